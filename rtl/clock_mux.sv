@@ -1,0 +1,64 @@
+module clock_mux (
+  input  logic clk_nat,
+  input  logic clk_leg,
+  input  logic reset_n,
+  input  logic select_legacy,
+  output logic clk_trk,
+  output logic legacy_active
+);
+
+  logic nat_reset_n;
+  logic nat_reset_stage;
+  logic nat_select_stage1;
+  logic nat_select;
+  logic nat_busy_stage1;
+  logic nat_busy;
+  logic nat_enable;
+  logic nat_enable_next;
+  logic nat_gated;
+
+  logic leg_reset_n;
+  logic leg_reset_stage;
+  logic leg_select_stage1;
+  logic leg_select;
+  logic leg_busy_stage1;
+  logic leg_busy;
+  logic leg_enable;
+  logic leg_enable_next;
+  logic leg_gated;
+
+  // native side reset release
+  sg13g2_dfrbp_1 u_nat_reset1 (.CLK(clk_nat), .D(1'b1),            .RESET_B(reset_n), .Q(nat_reset_stage), .Q_N());
+  sg13g2_dfrbp_1 u_nat_reset2 (.CLK(clk_nat), .D(nat_reset_stage), .RESET_B(reset_n), .Q(nat_reset_n),     .Q_N());
+
+  // native side synchronizers
+  sg13g2_dfrbp_1 u_nat_select1 (.CLK(clk_nat), .D(select_legacy),     .RESET_B(nat_reset_n), .Q(nat_select_stage1), .Q_N());
+  sg13g2_dfrbp_1 u_nat_select2 (.CLK(clk_nat), .D(nat_select_stage1), .RESET_B(nat_reset_n), .Q(nat_select),        .Q_N());
+  sg13g2_dfrbp_1 u_nat_busy1   (.CLK(clk_nat), .D(leg_enable),        .RESET_B(nat_reset_n), .Q(nat_busy_stage1),   .Q_N());
+  sg13g2_dfrbp_1 u_nat_busy2   (.CLK(clk_nat), .D(nat_busy_stage1),   .RESET_B(nat_reset_n), .Q(nat_busy),          .Q_N());
+
+  // native enable rises only once the legacy clock is off
+  sg13g2_nor2_1  u_nat_next    (.A(nat_select), .B(nat_busy), .Y(nat_enable_next));
+  sg13g2_dfrbp_1 u_nat_enable  (.CLK(clk_nat), .D(nat_enable_next), .RESET_B(nat_reset_n), .Q(nat_enable), .Q_N());
+  sg13g2_lgcp_1  u_nat_gate    (.CLK(clk_nat), .GATE(nat_enable), .GCLK(nat_gated));
+
+  // legacy side reset release
+  sg13g2_dfrbp_1 u_leg_reset1 (.CLK(clk_leg), .D(1'b1),            .RESET_B(reset_n), .Q(leg_reset_stage), .Q_N());
+  sg13g2_dfrbp_1 u_leg_reset2 (.CLK(clk_leg), .D(leg_reset_stage), .RESET_B(reset_n), .Q(leg_reset_n),     .Q_N());
+
+  // legacy side synchronizers
+  sg13g2_dfrbp_1 u_leg_select1 (.CLK(clk_leg), .D(select_legacy),     .RESET_B(leg_reset_n), .Q(leg_select_stage1), .Q_N());
+  sg13g2_dfrbp_1 u_leg_select2 (.CLK(clk_leg), .D(leg_select_stage1), .RESET_B(leg_reset_n), .Q(leg_select),        .Q_N());
+  sg13g2_dfrbp_1 u_leg_busy1   (.CLK(clk_leg), .D(nat_enable),        .RESET_B(leg_reset_n), .Q(leg_busy_stage1),   .Q_N());
+  sg13g2_dfrbp_1 u_leg_busy2   (.CLK(clk_leg), .D(leg_busy_stage1),   .RESET_B(leg_reset_n), .Q(leg_busy),          .Q_N());
+
+  // legacy enable rises only once the native clock is off
+  sg13g2_nor2b_1 u_leg_next    (.A(leg_busy), .B_N(leg_select), .Y(leg_enable_next));
+  sg13g2_dfrbp_1 u_leg_enable  (.CLK(clk_leg), .D(leg_enable_next), .RESET_B(leg_reset_n), .Q(leg_enable), .Q_N());
+  sg13g2_lgcp_1  u_leg_gate    (.CLK(clk_leg), .GATE(leg_enable), .GCLK(leg_gated));
+
+  sg13g2_or2_1   u_merge       (.A(nat_gated), .B(leg_gated), .X(clk_trk));
+
+  assign legacy_active = leg_enable;
+
+endmodule
