@@ -1,0 +1,259 @@
+Cross-track deskew and dropout resynchronizer
+=============================================
+
+The block takes the channel bits of the 16 read detectors of a linear tape drive, recovers each track's bit timing and frame position, stores each track in its own two-port SRAM, and sends the formatter one aligned 256-bit column at a time. It is built in IHP SG13G2 as the top level ``deskew_top``, which holds four copies of the hardened partition ``track_quad``. Each partition serves four tracks and holds their four SRAMs (``RM_IHPSG13_2P_256x16_c2_bm_bist``). The top holds the clock selection, the velocity estimator, the position snapshot, the aligner, the column merge and the register ring.
+
+The ports, the registers and the protocols at the ports are given in ``interface.rst``. This document gives the behaviour behind them.
+
+Frames, columns and labels
+--------------------------
+
+A track is recorded as frames of 1,024 channel bits: a 24-bit sync pattern, an 8-bit frame number that counts modulo 256, and 992 payload bits. A column is 16 consecutive bits of one frame starting at a multiple of 16, so a frame holds 64 columns. The column label is ``{frame[5:0], word[5:0]}`` and counts modulo 4,096. Columns with the same label on all 16 tracks form one 256-bit column of the formatter.
+
+A track's SRAM holds 256 words of 16 bits and is addressed by the low eight bits of the label, so it holds four frames. The skew window of 2,048 bits is 128 columns, which leaves 128 columns of each SRAM for formatter back-pressure. The sync field and the frame number are stored with the payload.
+
+Positions are compared modulo 4,096. For a label *x* and the read column *R*, the distance ``d(x)`` is ``(x - R) mod 4096`` taken as a signed number in [-2048, 2047].
+
+Track logic
+-----------
+
+Each partition holds four identical track channels. A channel contains a sync correlator, a loop filter, a dropout sequencer and a queue writer, and runs on clk_trk. The detector inputs of a track are registered at the partition's edge. The bit history below counts bits in arrival order, bit 0 of ``det_bits`` first.
+
+Sync correlator
+~~~~~~~~~~~~~~~
+
+The correlator keeps the last 32 received bits. After each received bit it compares the last 24 bits with the sync pattern, the oldest bit with pattern bit 23. A *match* is a difference of at most ``threshold`` bits (``CONTROL`` [8:7], 2 after reset). With two new bits in a cycle, both bit positions are compared. The frame number of a sync is the 8 bits received after its last bit.
+
+Track states
+~~~~~~~~~~~~
+
+The dropout sequencer holds the track state. The track position is a frame counter (8 bits) and a bit counter (0 to 1,023) that give the position of the next bit to be received. The position is defined in states LOCKED, HOLD and RELOCK, which have a *prediction*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Behaviour
+     - Leaves to
+   * - SEARCH
+     - No prediction. Compares every bit position. The first match starts a candidate and its frame number is captured 8 bits later.
+     - CONFIRM once the candidate's frame number is captured.
+   * - CONFIRM
+     - Counts received bits from the candidate's last sync bit. Exactly 1,024 bits after it, the correlator checks for a match, and 8 bits later for the frame number one above the candidate's.
+     - LOCKED if both hold. SEARCH if either fails, or on ``det_dropout``.
+   * - LOCKED
+     - The position advances with the received bits. At the predicted sync (the bit at frame position 23) the correlator checks for a match at exactly that position, and at position 31 for the predicted frame number. Both give a *hit*, anything else a *miss*.
+     - HOLD on ``det_dropout``. RELOCK on a miss while the relock is unconfirmed. SEARCH on the second miss in a row.
+   * - HOLD
+     - The loop is held and the position advances at the held frequency (see *Flywheel*).
+     - RELOCK when ``det_dropout`` falls.
+   * - RELOCK
+     - The position advances with the received bits. The correlator accepts the first match whose last bit falls within ``W`` bits of predicted position 23 (``CONTROL`` [12:9], 10 after reset), and 8 bits later checks the predicted frame number.
+     - LOCKED, with the position set to frame position 32, if the frame number is right. A wrong frame number or no match in the window is a miss, and the second miss in a row leads to SEARCH. HOLD on ``det_dropout``.
+
+Entry to LOCKED from CONFIRM or RELOCK takes place when frame position 31 has been received, and writing starts with column 2 of that frame. After an entry from RELOCK the relock is unconfirmed until the next hit. A miss in LOCKED without a pending confirmation leaves writing on, and resets only with a hit. A disabled track (``CONTROL`` [0] = 0) stays in SEARCH, ignores its inputs and writes nothing.
+
+The track reports ``pos_locked`` = 1 and ``det_locked`` = 1 in state LOCKED only. A track in HOLD or RELOCK keeps its prediction but is not locked. Its column count still advances, and the aligner neither waits for it nor measures the window from it.
+
+A track whose prediction is wrong (a long dropout at a slightly wrong held frequency, or a tape stop and restart) misses twice in RELOCK, returns to SEARCH and acquires on two syncs as after a reset. A bit slip without ``det_dropout`` gives misses in LOCKED and ends the same way.
+
+Loop filter
+~~~~~~~~~~~
+
+The loop filter is a proportional-integral filter with shift gains. Its integrator *I* is an 18-bit unsigned frequency word in units of 2\ :sup:`-16` bits per clk_trk cycle, so 2\ :sup:`17` is two bits a cycle. Its phase accumulator *P* is a 16-bit fraction of a bit.
+
+The registered error *e* (cycle *k*) gives in cycle *k*+1 the registered terms ``p = e <<< kp`` and ``i = e <<< ki`` (sign extended, ``kp`` and ``ki`` from ``CONTROL``) and the registered dropout flag. In cycle *k*+2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition (registered with the terms)
+     - Integrator
+     - Phase accumulator
+   * - dropout
+     - held
+     - ``P + I[15:0]``
+   * - first cycle without dropout after a dropout
+     - ``est_velocity``
+     - ``P + I[15:0] + p``
+   * - otherwise
+     - ``I + i``, saturated to [0, 2\ :sup:`18` - 1]
+     - ``P + I[15:0] + p``
+
+The phase accumulator wraps modulo 2\ :sup:`16`. In cycle *k*+3 the port flop ``det_phase`` takes ``P[15:6]``, so a timing error reaches the phase word in three cycles, within the limit of five. Both the integrator and the phase accumulator close in one cycle. After reset, and while the track is disabled, *I* is 2\ :sup:`17` and *P* is 0.
+
+Flywheel
+~~~~~~~~
+
+In HOLD the position advances without received bits. A 16-bit fraction *f*, cleared on entry to HOLD, takes ``f + I`` each cycle, and the bit counter advances by ``(f + I) >> 16``. Column boundaries passed in HOLD are losses.
+
+The track's live column count is the label of the column that holds the next bit, ``{frame[5:0], bit[9:4]}``. It is defined in LOCKED, HOLD and RELOCK. In SEARCH and CONFIRM it keeps the value it had when the prediction was lost (0 after reset).
+
+Queue writer
+~~~~~~~~~~~~
+
+While writing is on, the writer packs received bits into a 16-bit word, first bit in bit 15. When the last bit of a column is received, the column with label *c* is complete. It is written to SRAM port A at address ``c[7:0]`` only if ``rd_column_valid`` is 1 and ``(c - rd_column_trk) mod 4096`` is below 256. Otherwise the column is an overrun and is lost. The writer never writes without a valid read column, so a word that the aligner has not read is never overwritten.
+
+A *loss event* starts a run of lost columns: an overrun after a written column, entry to HOLD from LOCKED, a miss that leaves LOCKED, or a return to SEARCH. ``LOSSES`` counts loss events. The writer keeps the first column written since the last loss event. While no column has been written since the loss event, that value follows the live count.
+
+Position report
+~~~~~~~~~~~~~~~
+
+Each track reports its valid run, the columns in [``pos_first``, ``pos_column``), and ``pos_locked``. Every column in the run was written and is still in the SRAM.
+
+- Normally ``pos_column`` is the live count and ``pos_first`` is the first column written since the last loss event. If that lies more than 256 columns behind the count, ``pos_first`` is the count less 256.
+- When a loss event starts at column *s* while ``rd_column_valid`` is 1 and ``rd_column_trk`` lies within the reported run (unread columns remain), the report is held at its ``pos_first`` and ``pos_column`` = *s*. The hold ends as soon as ``rd_column_valid`` is 0 or ``rd_column_trk`` lies outside [``pos_first``, ``pos_column``). A further loss event during a hold changes nothing, so the columns written between two losses that come before the read column reaches the first are reported as lost. This costs good columns in that rare case and never passes a stale word as good.
+
+The hold keeps the columns queued before a loss from being erased by it. After a reset of clk_trk every report is 0 and ``pos_locked`` is 0.
+
+Interval measurement
+~~~~~~~~~~~~~~~~~~~~
+
+In LOCKED, each hit that follows another hit without leaving LOCKED gives the number of clk_trk cycles between their frame-number checks (saturating at 4,095) on ``est_interval``, with ``est_strobe`` high for one cycle. The entry to LOCKED starts the first measurement. An interval never spans a dropout, a miss or a relock.
+
+Read port and track registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read port registers the request at the partition's edge, reads all four SRAMs at ``rd_address`` on port B, registers the data beside the SRAMs and again in flops at the north edge, which drive ``rd_data``. The track registers are written and read over the configuration bus with the timing of ``interface.rst``.
+
+Top
+---
+
+Clock selection
+~~~~~~~~~~~~~~~
+
+``clock_mux`` selects clk_trk from clk_nat or clk_leg without glitches. The select (``CLOCK_SELECT`` [0]) is synchronized into each clock's domain. Each side has an enable flop that rises only once the other side's enable, synchronized in turn, has fallen, and a latch clock gate. The two gated clocks are joined by an OR gate, whose output is clk_trk. A switch turns the old clock off within three of its cycles and the new one on within three of its own, within the eight clk_leg cycles that the specification allows. The mux is reset by ``rst_trk_n`` through its own reset synchronizers, and clk_trk is stopped while that reset is asserted.
+
+Each domain (clk_trk, clk_fmt, clk_ring) has a scan clock mux selected by ``scan_mode``. Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain, and is held inactive while ``scan_mode`` is 1.
+
+Velocity estimator
+~~~~~~~~~~~~~~~~~~
+
+The estimator keeps the last ``INTERVALS`` intervals of each track (6, in the range 4 to 8) and the number it holds. A track's intervals are cleared when its ``pos_locked`` falls and on a clk_trk reset. A track *qualifies* when it holds ``INTERVALS`` intervals. For the *n* qualifying tracks, each track's sum less its largest and smallest interval is added into *S*, and a sequential divider computes
+
+``F = min(2^18 - 1, floor(2^26 * n * (INTERVALS - 2) / S))``
+
+which is 2\ :sup:`26` divided by the trimmed mean interval, in the units of the integrator. A new value of ``est_velocity`` is published within 64 cycles of the strobe that changed the inputs. With no qualifying track the last value is held. After a clk_trk reset and until a track first qualifies, ``est_velocity`` is ``{VELOCITY_PRESET, 2'b00}``.
+
+Position snapshot and read column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One handshake carries both directions. The clk_fmt side holds the read column and its valid bit and toggles a request. When the synchronized request reaches clk_trk, that side takes the read column as ``rd_column_trk`` and ``rd_column_valid`` of all partitions, samples all 16 tracks' ``pos_first``, ``pos_column`` and ``pos_locked`` in the same cycle, and toggles the acknowledge. When the synchronized acknowledge reaches clk_fmt, that side takes the snapshot and starts the next request. All tracks in a snapshot therefore have the same age.
+
+The read column sent is the lowest column whose data has not yet reached the merge, so every lower column has been read from the SRAMs. ``rd_column_valid`` is 0 while either domain is in reset, and the clk_fmt side discards its snapshot when either domain has been reset, so the aligner releases nothing until a fresh snapshot arrives.
+
+Aligner
+~~~~~~~
+
+The aligner holds the read column *R* and its valid bit, and decides from the latest snapshot. For each track *t*, with ``first``, ``count`` and ``locked`` from the snapshot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Definition
+   * - valid
+     - ``d(first) <= 0 < d(count)``, so *R* lies in the track's run
+   * - *L*
+     - the count of the locked track with the largest ``d(count)``; it exists only when some track is locked
+   * - out of window
+     - the track is locked and its ``d(count)`` is more than 128 below ``d(L)``
+   * - empty
+     - set when the track is not locked or out of window and ``d(count) <= 0``; cleared when a later snapshot shows a different count
+   * - waiting
+     - the track is locked, not out of window, and ``d(count) <= 0``
+   * - erased
+     - not valid, out of window, or empty
+   * - live data
+     - some track is valid and not erased
+
+Column *R* is released when *R* is valid, no track is waiting, and there is live data or a locked track with ``d(L) > 0``. The released column is read from every SRAM at ``R[7:0]``, goes to the merge with its label *R* and the erased tracks as its erasure mask, and *R* advances by one.
+
+*R* is re-anchored to ``L - 128`` when some track is locked and either *R* is not valid or ``d(L) > 256`` and there is no live data. The skipped labels are not sent. This happens after a reset, and after a formatter stall long enough that every buffered column has been sent. *R* never moves backwards.
+
+The rules give the following. A column waits for every locked track in the window, so a track up to 128 columns behind the leader is never erased for lack of time. A track more than 128 columns behind the leader is erased as a whole, whatever the age of the column, so a formatter stall does not erase good columns of the other tracks. A track in dropout neither holds the release nor moves *L*, and when it relocks in the window its columns are sent unerased from the first one written. With no locked track, columns that some track holds are still released, so the last columns of a recording are sent, and nothing else is released, so *R* never runs on through empty labels. A track whose count stops is marked empty once *R* reaches it and stays erased however far the labels wrap. After a clk_fmt reset every track is empty until its count moves.
+
+Column merge
+~~~~~~~~~~~~
+
+The merge holds released columns, whose data returns from the partitions a fixed number of cycles after the read. It sends each column as four beats. The formatter output flops (``fmt_data``, ``fmt_erasure``, ``fmt_column``, ``fmt_valid``) load in a cycle where ``fmt_valid`` is 0 or ``fmt_ready`` is 1, with ``fmt_ready`` driving their load enable directly. A two-entry skid buffer ahead of them is filled from registered state, so a late ``fmt_ready`` reaches only the output flops' enables and the buffer's read pointer. With ready high and a backlog, one beat leaves each cycle. The aligner issues reads only while the merge has room for their data.
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring node receives packets in the clk_ring domain, executes its own requests and forwards the others (``interface.rst``). Registers of clk_trk and clk_fmt are reached by a request and acknowledge handshake to that domain, which carries the address, the write data and the read data. Track registers are reached over each partition's configuration bus, where the top decodes the address into the partition's ``cfg_select``.
+
+Resets
+------
+
+Each reset acts on its own domain alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - clk_trk
+     - Every track returns to SEARCH with zero counts and empty runs, the track registers, the estimator and ``VELOCITY_PRESET`` take their reset values, and clk_trk is stopped until the reset ends. The SRAM contents are kept but no run refers to them. The clk_fmt side invalidates *R* and its snapshot, so output stops until a track locks and *R* is re-anchored.
+   * - clk_fmt
+     - The aligner invalidates *R* and marks every track empty, the merge drops its columns (a column in the middle of sending is cut short) and ``fmt_valid`` is 0. ``rd_column_valid`` falls in every partition, so the writers stop writing and record a loss. Tracks keep their lock. After the reset, *R* is re-anchored to ``L - 128``.
+   * - clk_ring
+     - The ring node and its registers take their reset values. ``CLOCK_SELECT`` returns to native, so this reset is made only with the tape stopped. An access in progress in another domain completes there, and its response is discarded.
+
+No port accepts a transfer while the logic behind it is in reset: the detector inputs are ignored, ``fmt_valid`` is 0, ring input is ignored, and a ring access to a domain in reset gets an error response.
+
+Modes
+-----
+
+The three modes share one layout and one clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - clk_trk
+     - Case analysis
+   * - native
+     - clk_nat, 7.5 ns
+     - ``scan_mode`` = 0, clock select native
+   * - legacy
+     - clk_leg, 10 ns
+     - ``scan_mode`` = 0, clock select legacy
+   * - shift
+     - clk_scan, 40 ns
+     - ``scan_mode`` = 1, ``scan_en`` = 1
+
+Setup uncertainty is 0.25 ns on 7.5 ns clocks, 0.3 ns on 10 ns clocks and 1.0 ns on 40 ns clocks, and hold uncertainty is 0.05 ns. Every mode sets 5% early and late derates on cells and nets. The crossings are the ring handshakes to clk_trk and clk_fmt, the snapshot and read column handshake, the clock select into clk_nat and clk_leg, the clock mux's enable feedback, and the three resets. All of them are at the top, each bounded by ``set_max_delay -ignore_clock_latency`` of at most 7.5 ns with ``set_false_path -hold``. Inside a partition the two domains meet only in the SRAMs.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at the slow corner
+   * - detector input port to port flop
+     - 7.5 - 3.4 - 0.25 = 3.85 ns, less setup
+   * - port flop to detector output port
+     - 7.5 - 3.0 - 0.25 = 4.25 ns, including clock to output
+   * - integrator and phase accumulator
+     - one cycle, 7.25 ns less a scan flop's overhead
+   * - SRAM read, B_CLK to read register
+     - 5.14 ns access (5.4 ns derated), about 4 ns left in 10 ns
+   * - partition read bus to the merge
+     - one clk_fmt cycle, flop to flop
+   * - ``fmt_ready`` to the formatter output flops' load enables
+     - 10 - 5.0 - 0.3 = 4.7 ns, less setup
+   * - formatter outputs
+     - 10 - 4.0 - 0.3 = 5.7 ns
+
+Floorplan and clocking
+----------------------
+
+The floorplan and the clock tree are derived in ``floorplan.rst``. The four partitions stand in a row on the south edge in track order, each above its own detector pins, so the loop's round trip from the south edge never crosses an SRAM. The SRAMs of a partition stand in one column in its north-west corner, and the track logic fills the southern band and the column east of the SRAMs. clk_trk and clk_fmt leave the centre of the north strip and are balanced to the partitions' clock pins at the middle of their north edges.
+
+Test
+----
+
+Scan chains are stitched by location with one clock domain to a chain, so no chain crosses between trees and no lockup latch is needed. Each partition has three clk_trk chains and one clk_fmt chain, and the top has one chain each for clk_trk, clk_fmt and clk_ring. Clock gates take ``scan_en`` on their test enable.
