@@ -1,0 +1,46 @@
+export PROJECT_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+export FLOW_LIBRARY = $(PROJECT_DIR)/flow
+export PLATFORM = ihp-sg13g2
+export PDK_ROOT ?= /opt/pdk
+
+# sram views
+export SRAM_MASTER = RM_IHPSG13_2P_256x16_c2_bm_bist
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS += $(SRAM_VIEWS)/lef/$(SRAM_MASTER).lef
+export ADDITIONAL_GDS += $(SRAM_VIEWS)/gds/$(SRAM_MASTER).gds
+SRAM_SLOW_LIB = $(SRAM_VIEWS)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
+SRAM_FAST_LIB = $(SRAM_VIEWS)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
+SRAM_TYP_LIB = $(SRAM_VIEWS)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
+
+# corners
+# Synthesis maps against the slow corner, and repair sees slow and fast together.
+export CORNERS ?= slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIB) $(BLOCK_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIB) $(BLOCK_FAST_LIBS)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_TYP_LIB) $(BLOCK_TYP_LIBS)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIER_SEPARATOR = /
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+export MAKE_TRACKS = $(FLOW_LIBRARY)/common/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_LIBRARY)/common/fastroute.tcl
+export TAPCELL_TCL = $(FLOW_LIBRARY)/common/rows.tcl
+
+# placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree
+# The kit's fanout limit of 8 holds on the tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.03
+
+# reports
+export SKIP_REPORT_METRICS ?= 0

@@ -1,0 +1,37 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/platform.mk
+
+export DESIGN_NAME = track_quad
+export VERILOG_FILES ?= $(filter-out %/deskew_top.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE = $(WORK_HOME)/flow.sdc
+export FLOW_SDC = $(PROJECT_DIR)/constraints/track_quad/native.sdc
+
+# synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+export SYNTH_HIERARCHICAL = 1
+
+# floorplan
+export DIE_AREA = 0 0 720.0 1330.56
+export CORE_AREA = 2.88 3.78 717.12 1326.78
+export LOAD_ADDITIONAL_FILES = 0
+export FOOTPRINT_TCL = $(FLOW_LIBRARY)/track_quad/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_LIBRARY)/track_quad/macros.tcl
+export NORTH_CHANNEL = 60
+export SRAM_CHANNEL = 80
+export MACRO_ROWS_HALO_X = 10
+export MACRO_ROWS_HALO_Y = 10
+export MACRO_PLACE_HALO = 10 10
+export PDN_TCL = $(FLOW_LIBRARY)/track_quad/pdn.tcl
+export SUPPLY_STRAP_PITCH = 60.0
+export SUPPLY_STRAP_OFFSET = 20.0
+
+# placement
+export PLACE_DENSITY = 0.60
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# scan
+export SCAN_DOMAINS = clk_trk:0,1,2 clk_fmt:3
+export POST_FLOORPLAN_TCL = $(FLOW_LIBRARY)/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIBRARY)/common/scan_stitch.tcl
