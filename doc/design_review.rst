@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading the requirements and the plan alone, working concrete cases through it, and recomputing its budgets. Findings R1 to R8 come from the first review of the plan, and S1 to S6 from a second review of the plan. Each was checked against the plan and held. The fix is in the specification (``plan.rst``, ``interface.rst``), and the last column names the testbench run (``verification.rst``) or the flow step that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``fmt_ready`` through a port flop. Ready high, low, high in three cycles makes the output flops learn of the low ready one cycle late, so a beat is lost and another repeated, or every beat takes two cycles (8 cycles a column against the tape's 6).
+     - high
+     - ``fmt_ready`` drives the output flops' load enable in the same cycle, and a two-entry skid buffer ahead of them works from registered state.
+     - runs ``ready_random`` (each beat once), ``workload`` (``column_cycles``), and the ``fmt_ready`` port budget in native and legacy timing.
+   * - R2
+     - Stale words after a relock or an overrun. A track that relocks ahead of the read column, or a writer that skips words at the read column plus 256, leaves words of four frames earlier that would be sent as good.
+     - high
+     - A skipped column is a loss. Each track reports the first column written since its last loss, and the aligner erases the track before it.
+     - runs ``dropout_phases`` and ``overrun`` (every unerased word equal to the stimulus at its label).
+   * - R3
+     - The read column outruns dropped tracks and resets. With every track in dropout the release rule holds for every label and the read column runs round the labels. After a clk_fmt reset the read column restarts at 0.
+     - high
+     - Nothing is released without a locked track unless a track's run holds the column. The read column is re-anchored to ``L - 128`` only when it lies outside ``[L - 256, L]`` with no live data, and never moves back. The read column returned to clk_trk has a valid bit that either reset clears.
+     - runs ``all_dropout``, ``reset_trk`` and ``reset_fmt``, each with an access in the first cycle after the reset ends.
+   * - R4
+     - The window edge moves with handshake age. Separate per-track handshakes give positions of unrelated ages, so tracks near 2,048 bits of skew toggle between live and erased.
+     - medium
+     - All 16 positions are sampled on one clk_trk edge and cross in one handshake.
+     - run ``skew_window`` (tracks just inside and just outside 128 columns).
+   * - R5
+     - Relock takes more than two sync intervals. A return inside a sync field misses that sync, and two further syncs end 2,077 bits after the return.
+     - medium
+     - The flywheel counts through the dropout at the held frequency, and the track relocks on the first sync within the relock window that carries the predicted frame number.
+     - run ``dropout_phases`` (bits from return to the first unerased column, at most 2,048).
+   * - R6
+     - The estimator after a reset. A track that locks first with one interval and five empty slots gives a zero divisor.
+     - medium
+     - A track counts only with ``INTERVALS`` intervals measured since it locked, an interval never spans a dropout, the last word is held with no qualifying track, and a register gives the word after reset.
+     - run ``reset_trk`` (``VELOCITY`` before, during and after the first tracks qualify).
+   * - R7
+     - Track logic density. The cells of a partition in the south band alone pack to about 76%.
+     - high
+     - The cells fill the south band and the column east of the SRAMs.
+     - placed partition utilization and density (``make check-floorplan``) and the global-route congestion map.
+   * - R8
+     - One scan chain for two domains in a partition crosses two trees with no skew budget.
+     - medium
+     - Three clk_trk chains and one clk_fmt chain per partition, with their pins in the RTL.
+     - shift-mode timing at both corners and the scan shift simulation through every chain.
+   * - S1
+     - Stationary positions wrap. A dead track's run of old columns looks complete again once the labels wrap after 4,096 columns, and a healthy track's first column drifts more than 2,048 behind its count.
+     - high
+     - ``pos_first`` is kept within 256 columns of the count. The aligner marks a stopped track empty once the read column reaches its count, and erases it until the count changes.
+     - run ``all_dropout`` (a dead track through a full label wrap).
+   * - S2
+     - A track whose prediction is wrong never relocks. After a long dropout at a slightly wrong frequency, or a tape stop, no sync falls near the prediction, and only a reset allows acquisition on two syncs.
+     - high
+     - Two misses in a row return the track to SEARCH, where it acquires on two syncs.
+     - run ``reacquire``.
+   * - S3
+     - With one dead track, a formatter stall erases good columns on all tracks, because the window was judged on the column's age.
+     - high
+     - The window is judged on each track's own count against the leader. A column's age erases nothing.
+     - run ``overrun`` (a dead track and a stall).
+   * - S4
+     - After a long overrun the writers and the aligner wait for each other until the labels wrap, and output resumes with 4,096 columns missing and no gap in the labels.
+     - high
+     - Column counts advance with the tape during a loss, the read column is re-anchored when it lies more than 256 behind the leader with no live data, and the label jumps forward.
+     - run ``overrun`` (ready held low for longer than the SRAMs hold).
+   * - S5
+     - The last columns of a recording are never sent once all tracks lose lock, because nothing is released without a locked track.
+     - medium
+     - Columns that some track's run holds are released whatever the lock state, erasing the tracks that lack them.
+     - run ``all_dropout`` (end of a recording).
+   * - S6
+     - A new loss erases good columns queued before it, because the first column after the loss moves past columns still waiting in the SRAM.
+     - medium
+     - A track's report is held at the start of a loss until the read column has passed the columns before it. Two losses before the read column reaches the first still cost the columns between them, which is safe and is stated in the specification.
+     - run ``overrun`` (stall then drain).
