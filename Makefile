@@ -31,3 +31,48 @@ cts-%: place-%
 
 clean-%:
 	rm -rf build/$*/results build/$*/logs build/$*/objects build/$*/reports
+
+# partition views for the top
+# Each corner's Liberty is written in a session of its own, because a session with several corners gives
+# every view the slow corner's clock-to-output.
+VIEW_SOURCE ?= 3_place
+abstract-%: place-%
+	for corner in slow typ fast; do \
+	  $(call ORFS,$*) VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=$$corner CORNERS=$$corner VIEWS_DIR=$(CURDIR)/build/$*/views \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+
+# floorplan and scan targets
+CHECK_STAGE ?= 3_place
+check-floorplan-%:
+	$(call ORFS,$*) CHECK_ODB=$(CURDIR)/$(call RESULTS,$*)/$(CHECK_STAGE).odb \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run
+
+# The bad case turns one SRAM and moves one detector pin, and the check must name both.
+check-floorplan-fault:
+	$(call ORFS,track_quad) CHECK_ODB=$(CURDIR)/$(call RESULTS,track_quad)/$(CHECK_STAGE).odb \
+	  CHECK_EDIT=$(CURDIR)/tests/cases/floorplan_bad_sram_and_pin.tcl \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_fault run \
+	  > build/track_quad/check_floorplan_fault.log 2>&1; \
+	  status=$$?; cat build/track_quad/check_floorplan_fault.log | grep -E '^(PASS|FAIL)'; \
+	  test $$status -ne 0 && grep -q '^FAIL sram_orientation' build/track_quad/check_floorplan_fault.log && \
+	  grep -q '^FAIL pin_sides' build/track_quad/check_floorplan_fault.log && \
+	  echo "check-floorplan-fault: the bad floorplan was caught"
+
+# continuous integration: the partition through global placement
+GP = $(CURDIR)/$(call RESULTS,track_quad)/3_3_place_gp.odb
+ci-flow: build/track_quad/flow.sdc
+	$(call ORFS,track_quad) $(GP)
+	for mode in native legacy shift; do \
+	  $(call ORFS,track_quad) CHECK_ODB=$(GP) CHECK_MODE=$$mode RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl \
+	    RUN_LOG_NAME_STEM=ci_$$mode run > build/track_quad/ci_$$mode.log 2>&1; status=$$?; \
+	  grep -E '^ci |^Warning|WARNING STA' build/track_quad/ci_$$mode.log; \
+	  if [ $$status -ne 0 ]; then echo "ci-flow: $$mode failed"; exit 1; fi; \
+	  if grep -E 'WARNING STA-[0-9]+\].* not found' build/track_quad/ci_$$mode.log; then \
+	    echo "ci-flow: a constraint of $$mode matches nothing"; exit 1; fi; \
+	done
+	$(call ORFS,track_quad) CHECK_ODB=$(CURDIR)/$(call RESULTS,track_quad)/2_floorplan.odb \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/ci_grid.tcl RUN_LOG_NAME_STEM=ci_grid run > build/track_quad/ci_grid.log 2>&1 \
+	  || { grep -E '^ci|ERROR' build/track_quad/ci_grid.log; echo "ci-flow: supply grid open"; exit 1; }
+	grep '^ci' build/track_quad/ci_grid.log
+	$(MAKE) --no-print-directory check-floorplan-track_quad CHECK_STAGE=3_3_place_gp

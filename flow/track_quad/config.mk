@@ -14,6 +14,8 @@ export DIE_AREA = 0 0 720.0 1330.56
 export CORE_AREA = 2.88 3.78 717.12 1326.78
 export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL = $(FLOW_LIBRARY)/track_quad/pins.tcl
+export SCAN_DOMAINS = clk_trk:0,1,2 clk_fmt:3
+export POST_FLOORPLAN_TCL = $(FLOW_LIBRARY)/common/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_LIBRARY)/track_quad/macros.tcl
 export NORTH_CHANNEL = 60
 export SRAM_CHANNEL = 80
@@ -26,12 +28,12 @@ export SUPPLY_STRAP_OFFSET = 20.0
 
 # placement
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIBRARY)/common/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_LIBRARY)/common/post_detail_place.tcl
+
+# clock tree
+export POST_CTS_TCL = $(FLOW_LIBRARY)/common/post_cts.tcl
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-
-# scan
-export SCAN_DOMAINS = clk_trk:0,1,2 clk_fmt:3
-export POST_FLOORPLAN_TCL = $(FLOW_LIBRARY)/common/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LIBRARY)/common/scan_stitch.tcl

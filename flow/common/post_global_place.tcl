@@ -107,3 +107,6 @@ dict for {root chains} $domains {
   }
 }
 close $report
+
+# Port buffers came after the power grid, so their supply pins are joined here.
+global_connect

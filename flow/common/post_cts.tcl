@@ -1,0 +1,10 @@
+# Port budgets count from the mean clock arrival at the registers, which exists only now, so the mode's SDC
+# is read again before timing repair.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect

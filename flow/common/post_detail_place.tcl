@@ -1,0 +1,2 @@
+# repair buffers join the supplies
+global_connect

@@ -1,0 +1,26 @@
+set corner $::env(VIEW_CORNER)
+set stage $::env(VIEW_SOURCE)
+set views $::env(VIEWS_DIR)
+file mkdir $views
+
+define_corners $corner
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty -corner $corner $library
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The view is timed from the mode's own SDC without driving cells, since write_timing_model would count
+# the driver into every arc.
+set ::timing_view 1
+set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# write_timing_model counts source latency into the model, and the top's tree supplies its own.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
+  $views/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+}
