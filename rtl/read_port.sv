@@ -1,0 +1,82 @@
+module read_port (
+  input  logic             clock,
+  input  logic             reset_n,
+  input  logic             scan_enable,
+  input  logic             rd_enable,
+  input  logic [7:0]       rd_address,
+  output logic [63:0]      rd_data,
+  output logic             read_enable,
+  output logic [7:0]       read_address,
+  input  logic [3:0][15:0] read_data
+);
+
+  // request port flops
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      read_enable <= 1'b0;
+      read_address <= 8'd0;
+    end else begin
+      read_enable <= rd_enable;
+      read_address <= rd_address;
+    end
+  end
+
+  // read pipeline
+  logic data_ready;
+  logic data_captured;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      data_ready <= 1'b0;
+      data_captured <= 1'b0;
+    end else begin
+      data_ready <= read_enable;
+      data_captured <= data_ready;
+    end
+  end
+
+  // read registers beside each sram
+  // gates open in reset so that simulation loads the reset values without a reset edge
+  logic [3:0][15:0] captured;
+
+  for (genvar t = 0; t < 4; t++) begin : g_track
+    logic        capture_clock;
+    logic [15:0] capture_value;
+
+    clock_gate u_capture_gate (
+      .clock       (clock),
+      .enable      (data_ready || !reset_n),
+      .test_enable (scan_enable),
+      .gated_clock (capture_clock)
+    );
+
+    always_ff @(posedge capture_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        capture_value <= 16'd0;
+      end else begin
+        capture_value <= read_data[t];
+      end
+    end
+
+    assign captured[t] = capture_value;
+  end
+
+  // north edge flops
+  logic output_clock;
+
+  clock_gate u_output_gate (
+    .clock       (clock),
+    .enable      (data_captured || !reset_n),
+    .test_enable (scan_enable),
+    .gated_clock (output_clock)
+  );
+
+  always_ff @(posedge output_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      rd_data <= 64'd0;
+    end else begin
+      rd_data <= captured;
+    end
+  end
+
+endmodule
