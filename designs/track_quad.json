@@ -1,0 +1,96 @@
+{
+  "top": "track_quad",
+  "files": [
+    "rtl/sram_2p_256x16.sv",
+    "rtl/clock_gate.sv",
+    "rtl/synchronizer.sv",
+    "rtl/sync_correlator.sv",
+    "rtl/loop_filter.sv",
+    "rtl/dropout_sequencer.sv",
+    "rtl/queue_writer.sv",
+    "rtl/track_registers.sv",
+    "rtl/track_channel.sv",
+    "rtl/read_port.sv",
+    "rtl/track_quad.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_trk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "clk_fmt",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_trk_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fmt_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "deskew_top_tb",
+    "files": [
+      "rtl/sram_2p_256x16.sv",
+      "rtl/clock_gate.sv",
+      "rtl/synchronizer.sv",
+      "rtl/reset_synchronizer.sv",
+      "rtl/scan_clock_mux.sv",
+      "rtl/clock_mux.sv",
+      "rtl/sync_correlator.sv",
+      "rtl/loop_filter.sv",
+      "rtl/dropout_sequencer.sv",
+      "rtl/queue_writer.sv",
+      "rtl/track_registers.sv",
+      "rtl/track_channel.sv",
+      "rtl/read_port.sv",
+      "rtl/track_quad.sv",
+      "rtl/reset_state.sv",
+      "rtl/register_bridge.sv",
+      "rtl/register_ring.sv",
+      "rtl/velocity_estimator.sv",
+      "rtl/position_snapshot.sv",
+      "rtl/aligner.sv",
+      "rtl/column_merge.sv",
+      "rtl/deskew_top.sv",
+      "tb/deskew_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_quad0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/deskew_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/track_quad/config.mk",
+    "sdc": [
+      "constraints/track_quad/native.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
