@@ -76,3 +76,13 @@ ci-flow: build/track_quad/flow.sdc
 	  || { grep -E '^ci|ERROR' build/track_quad/ci_grid.log; echo "ci-flow: supply grid open"; exit 1; }
 	grep '^ci' build/track_quad/ci_grid.log
 	$(MAKE) --no-print-directory check-floorplan-track_quad CHECK_STAGE=3_3_place_gp
+
+# timing of a stage at one corner and mode
+TIMING_STAGE ?= 3_place
+TIMING_CORNER ?= slow
+timing-%:
+	for mode in native legacy shift; do \
+	  $(call ORFS,$*) TIMING_ODB=$(CURDIR)/$(call RESULTS,$*)/$(TIMING_STAGE).odb TIMING_MODE=$$mode \
+	    TIMING_CORNER=$(TIMING_CORNER) RUN_SCRIPT=$(CURDIR)/flow/common/timing.tcl RUN_LOG_NAME_STEM=timing_$$mode run \
+	    | grep -E '^(native|legacy|shift|path|Error)' || exit 1; \
+	done

@@ -43,6 +43,32 @@ proc overlap_area {a b} {
   return [expr {$width > 0 && $height > 0 ? $width * $height : 0.0}]
 }
 
+# Halos of back-to-back macros overlap, so keep-out area is counted over the union of the boxes.
+proc union_area {boxes} {
+  set xs {}
+  set ys {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend xs $x0 $x1
+    lappend ys $y0 $y1
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set cell [list [lindex $xs $i] [lindex $ys $j] [lindex $xs [expr {$i + 1}]] [lindex $ys [expr {$j + 1}]]]
+      foreach box $boxes {
+        if {[overlap_area $cell $box] > 0} {
+          set area [expr {$area + [overlap_area $cell $cell]}]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+
 proc pin_box {bterm} {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
@@ -196,7 +222,7 @@ proc trace_chain {index} {
 
 set scan_registers 0
 foreach inst $cells {
-  if {[$inst findITerm SCE] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL"} {
     incr scan_registers
   }
 }
@@ -242,10 +268,13 @@ if {$level eq "track_quad"} {
   # utilization
   # Standard cells over the core less the SRAMs and their halos, with the target of 52% +-3 points.
   set core_box [box_microns $core]
-  set free [expr {[overlap_area $core_box $core_box]}]
+  set clipped {}
   foreach keepout $keepouts {
-    set free [expr {$free - [overlap_area $keepout $core_box]}]
+    lassign $keepout x0 y0 x1 y1
+    lassign $core_box cx0 cy0 cx1 cy1
+    lappend clipped [list [expr {max($x0, $cx0)}] [expr {max($y0, $cy0)}] [expr {min($x1, $cx1)}] [expr {min($y1, $cy1)}]]
   }
+  set free [expr {[overlap_area $core_box $core_box] - [union_area $clipped]}]
   set cell_area 0.0
   foreach inst $cells {
     set master [$inst getMaster]

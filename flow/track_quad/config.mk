@@ -10,8 +10,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 7500
 export SYNTH_HIERARCHICAL = 1
 
 # floorplan
-export DIE_AREA = 0 0 720.0 1330.56
-export CORE_AREA = 2.88 3.78 717.12 1326.78
+export DIE_AREA = 0 0 640.32 1039.5
+export CORE_AREA = 2.88 3.78 637.44 1035.72
 export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL = $(FLOW_LIBRARY)/track_quad/pins.tcl
 export SCAN_DOMAINS = clk_trk:0,1,2 clk_fmt:3
@@ -22,6 +22,7 @@ export SRAM_CHANNEL = 80
 export MACRO_ROWS_HALO_X = 10
 export MACRO_ROWS_HALO_Y = 10
 export MACRO_PLACE_HALO = 10 10
+export POST_MACRO_PLACE_TCL = $(FLOW_LIBRARY)/common/halos.tcl
 export PDN_TCL = $(FLOW_LIBRARY)/track_quad/pdn.tcl
 export SUPPLY_STRAP_PITCH = 60.0
 export SUPPLY_STRAP_OFFSET = 20.0

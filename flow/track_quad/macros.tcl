@@ -33,12 +33,3 @@ foreach name $srams place $places {
   place_macro -macro_name $name -location [list $core_left $y] -orientation $orientation -exact
 }
 
-# halos
-# A hard blockage keeps global placement out of the halo too, where rows alone bind only the legalizer.
-foreach name $srams {
-  set box [[$block findInst $name] getBBox]
-  set margin_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
-  set margin_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
-  odb::dbBlockage_create $block [expr {max([$box xMin] - $margin_x, [$core xMin])}] [expr {[$box yMin] - $margin_y}] \
-    [expr {[$box xMax] + $margin_x}] [expr {min([$box yMax] + $margin_y, [$core yMax])}]
-}

@@ -45,7 +45,7 @@ set middle [expr {$width / 2.0}]
 place_row {clk_fmt clk_trk} north [expr {$middle - 2.88}] 2.88
 
 # clk_fmt interface, west of the clocks
-set step 1.44
+set step 0.96
 set names [concat [bus rd_data 0 63] [bus rd_address 0 7] rd_enable rst_fmt_n {scan_in[3]} {scan_out[3]}]
 place_row $names north [expr {$middle - 2.88 - $step * [llength $names]}] $step
 
