@@ -160,7 +160,6 @@ module column_merge (
   end
 
   // formatter output flops
-  // fmt_ready reaches only these load enables and the skid read pointer.
   logic take_beat;
   logic fmt_last;
 
@@ -184,11 +183,19 @@ module column_merge (
     end
   end
 
+  // count taken columns one cycle later, so that fmt_ready reaches one
+  // more flop and not the counter's carry chain
+  logic column_taken;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      column_taken <= 1'b0;
       columns_sent <= 16'd0;
-    end else if (fmt_valid && fmt_ready && fmt_last) begin
-      columns_sent <= columns_sent + 16'd1;
+    end else begin
+      column_taken <= fmt_valid && fmt_ready && fmt_last;
+      if (column_taken) begin
+        columns_sent <= columns_sent + 16'd1;
+      end
     end
   end
 

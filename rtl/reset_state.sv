@@ -4,17 +4,17 @@ module reset_state (
   output logic active
 );
 
-  // Hold active low for eight cycles after the reset ends, so that a short
-  // reset is still seen by the slower domains that sample this flag.
-  logic [2:0] count;
+  // Hold active low for four cycles after the reset ends, so that a short
+  // reset is still seen by the domains that sample this flag.
+  logic [1:0] count;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      count <= 3'd0;
+      count <= 2'd0;
       active <= 1'b0;
     end else if (!active) begin
-      count <= count + 3'd1;
-      active <= count == 3'd7;
+      count <= count + 2'd1;
+      active <= count == 2'd3;
     end
   end
 
