@@ -23,7 +23,7 @@ module track_channel (
 
   output logic [2:0]  state,
   output logic [11:0] live_count,
-  output logic [17:0] integrator,
+  output logic [15:0] integrator_word,
   output logic        loss_event,
 
   input  logic        read_clock,
@@ -87,6 +87,7 @@ module track_channel (
   );
 
   // loop filter
+  logic [17:0] integrator;
   logic [9:0] phase_word;
 
   loop_filter u_loop (
@@ -169,6 +170,8 @@ module track_channel (
     .read_address  (read_address),
     .read_data     (read_data)
   );
+
+  assign integrator_word = integrator[17:2];
 
   // output port flops
   always_ff @(posedge clock or negedge reset_n) begin

@@ -13,7 +13,7 @@ module track_registers (
   output logic [3:0][23:0] pattern,
   input  logic [3:0][2:0]  state,
   input  logic [3:0][11:0] live_count,
-  input  logic [3:0][17:0] integrator,
+  input  logic [3:0][15:0] integrator_word,
   input  logic [3:0]       loss_event
 );
 
@@ -159,14 +159,28 @@ module track_registers (
     end
   end
 
+  // selected track, then register
+  logic [12:0] read_control;
+  logic [23:0] read_pattern;
+  logic [2:0]  read_state;
+  logic [11:0] read_live_count;
+  logic [15:0] read_losses;
+  logic [15:0] read_integrator;
+  assign read_control = control[read_track];
+  assign read_pattern = pattern[read_track];
+  assign read_state = state[read_track];
+  assign read_live_count = live_count[read_track];
+  assign read_losses = losses[read_track];
+  assign read_integrator = integrator_word[read_track];
+
   always_comb begin
     case (read_register)
-      CONTROL: read_value = {3'd0, control[read_track]};
-      SYNC_HIGH: read_value = {8'd0, pattern[read_track][23:16]};
-      SYNC_LOW: read_value = pattern[read_track][15:0];
-      STATUS: read_value = {live_count[read_track], 1'b0, state[read_track]};
-      LOSSES: read_value = losses[read_track];
-      INTEGRATOR: read_value = integrator[read_track][17:2];
+      CONTROL: read_value = {3'd0, read_control};
+      SYNC_HIGH: read_value = {8'd0, read_pattern[23:16]};
+      SYNC_LOW: read_value = read_pattern[15:0];
+      STATUS: read_value = {read_live_count, 1'b0, read_state};
+      LOSSES: read_value = read_losses;
+      INTEGRATOR: read_value = read_integrator;
       default: read_value = 16'd0;
     endcase
   end
