@@ -142,9 +142,9 @@ module track_registers (
   end
 
   // read data
-  logic       read_pending;
-  logic [1:0] read_track;
-  logic [5:0] read_register;
+  logic        read_pending;
+  logic [1:0]  read_track;
+  logic [5:0]  read_register;
   logic [15:0] read_value;
 
   always_ff @(posedge clock or negedge reset_n) begin
