@@ -162,7 +162,7 @@ Detector interface
 
 Each track delivers 0, 1 or 2 channel bits at every clk_trk edge. The bits of a track form a continuous stream that is recorded as frames of 1,024 bits. A frame holds the 24-bit sync pattern, then the 8-bit frame number (most significant bit first), then 992 payload bits. A column is 16 consecutive bits of one frame, starting at a multiple of 16 from the frame's first bit. Its word holds the first bit in bit 15 and the last in bit 0. The column label is ``{frame[5:0], word[5:0]}``, where *word* is the column's index in its frame (0 to 63).
 
-``det_error``, ``det_dropout``, ``det_bits`` and ``det_count`` are registered at each edge. ``det_phase`` of a track is the phase accumulator's bits [15:6], three cycles after the ``det_error`` that first affects it was registered (the loop latency is three cycles, against a limit of five). ``det_locked`` is 1 while the track is in state LOCKED.
+``det_error``, ``det_dropout``, ``det_bits`` and ``det_count`` are registered at each edge. ``det_phase`` of a track is the phase accumulator's bits [15:6], three cycles after the ``det_error`` that first affects it was registered (the loop latency is three cycles, against a limit of five). ``det_locked`` is 1 while the track is in state LOCKED. It changes three cycles after the edge at which the port flops registered the bit that changed the state.
 
 While the clk_trk domain is in reset, ``det_phase`` and ``det_locked`` are 0 and the detector inputs are ignored.
 

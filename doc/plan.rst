@@ -36,22 +36,22 @@ The dropout sequencer holds the track state. The track position is a frame count
      - Behaviour
      - Leaves to
    * - SEARCH
-     - No prediction. Compares every bit position. The first match starts a candidate and its frame number is captured 8 bits later.
+     - No prediction. Compares every bit position. The first match starts a candidate and its frame number is captured 8 bits later. Matches while the frame number is pending are ignored.
      - CONFIRM once the candidate's frame number is captured.
    * - CONFIRM
-     - Counts received bits from the candidate's last sync bit. Exactly 1,024 bits after it, the correlator checks for a match, and 8 bits later for the frame number one above the candidate's.
+     - Counts received bits from the candidate's last sync bit. Exactly 1,024 bits after it, the correlator checks for a match, and 8 bits later for the frame number one above the candidate's. Both results are acted on with the frame number.
      - LOCKED if both hold. SEARCH if either fails, or on ``det_dropout``.
    * - LOCKED
      - The position advances with the received bits. At the predicted sync (the bit at frame position 23) the correlator checks for a match at exactly that position, and at position 31 for the predicted frame number. Both give a *hit*, anything else a *miss*.
-     - HOLD on ``det_dropout``. RELOCK on a miss while the relock is unconfirmed. SEARCH on the second miss in a row.
+     - HOLD on ``det_dropout``. RELOCK on a miss, or SEARCH if it is the second miss in a row.
    * - HOLD
      - The loop is held and the position advances at the held frequency (see *Flywheel*).
      - RELOCK when ``det_dropout`` falls.
    * - RELOCK
      - The position advances with the received bits. The correlator accepts the first match whose last bit falls within ``W`` bits of predicted position 23 (``CONTROL`` [12:9], 10 after reset), and 8 bits later checks the predicted frame number.
-     - LOCKED, with the position set to frame position 32, if the frame number is right. A wrong frame number or no match in the window is a miss, and the second miss in a row leads to SEARCH. HOLD on ``det_dropout``.
+     - LOCKED, with the position set to frame position 32, if the frame number is right. A wrong frame number or no match in the window is a miss, and the second miss in a row leads to SEARCH. Only the first match in a frame's window is tried. HOLD on ``det_dropout``.
 
-Entry to LOCKED from CONFIRM or RELOCK takes place when frame position 31 has been received, and writing starts with column 2 of that frame. After an entry from RELOCK the relock is unconfirmed until the next hit. A miss in LOCKED without a pending confirmation leaves writing on, and resets only with a hit. A disabled track (``CONTROL`` [0] = 0) stays in SEARCH, ignores its inputs and writes nothing.
+Entry to LOCKED from CONFIRM or RELOCK takes place when frame position 31 has been received, and writing starts with column 2 of that frame. Any miss in LOCKED stops writing, so a slipped bit never passes misaligned words as good beyond the frame in which it happened. Column 1 of a frame whose frame number is missed is not written. Consecutive misses are counted, and the count is cleared by a hit, by a relock and on entry to HOLD. After a miss in LOCKED, the window of the current frame counts as tried, and RELOCK looks at the next frame's. Bits that arrive with ``det_dropout`` set, or to a disabled track, are not received. A disabled track (``CONTROL`` [0] = 0) stays in SEARCH, ignores its inputs and writes nothing.
 
 The track reports ``pos_locked`` = 1 and ``det_locked`` = 1 in state LOCKED only. A track in HOLD or RELOCK keeps its prediction but is not locked. Its column count still advances, and the aligner neither waits for it nor measures the window from it.
 
@@ -85,7 +85,7 @@ The phase accumulator wraps modulo 2\ :sup:`16`. In cycle *k*+3 the port flop ``
 Flywheel
 ~~~~~~~~
 
-In HOLD the position advances without received bits. A 16-bit fraction *f*, cleared on entry to HOLD, takes ``f + I`` each cycle, and the bit counter advances by ``(f + I) >> 16``. Column boundaries passed in HOLD are losses.
+In HOLD the position advances without received bits. The cycle in which ``det_dropout`` is first seen is the first cycle of HOLD. A 16-bit fraction *f*, 0 in that cycle, takes ``f + I`` each cycle, and the bit counter advances by ``(f + I) >> 16``. Column boundaries passed in HOLD are losses.
 
 The track's live column count is the label of the column that holds the next bit, ``{frame[5:0], bit[9:4]}``. It is defined in LOCKED, HOLD and RELOCK. In SEARCH and CONFIRM it keeps the value it had when the prediction was lost (0 after reset).
 
@@ -94,7 +94,7 @@ Queue writer
 
 While writing is on, the writer packs received bits into a 16-bit word, first bit in bit 15. When the last bit of a column is received, the column with label *c* is complete. It is written to SRAM port A at address ``c[7:0]`` only if ``rd_column_valid`` is 1 and ``(c - rd_column_trk) mod 4096`` is below 256. Otherwise the column is an overrun and is lost. The writer never writes without a valid read column, so a word that the aligner has not read is never overwritten.
 
-A *loss event* starts a run of lost columns: an overrun after a written column, entry to HOLD from LOCKED, a miss that leaves LOCKED, or a return to SEARCH. ``LOSSES`` counts loss events. The writer keeps the first column written since the last loss event. While no column has been written since the loss event, that value follows the live count.
+A *loss event* starts a run of lost columns. It is an overrun after a written column, or any exit from LOCKED (to HOLD, RELOCK or SEARCH, or by disabling the track). ``LOSSES`` counts loss events. The writer keeps the first column written since the last loss event. While no column has been written since the loss event, that value follows the live count.
 
 Position report
 ~~~~~~~~~~~~~~~
@@ -102,7 +102,7 @@ Position report
 Each track reports its valid run, the columns in [``pos_first``, ``pos_column``), and ``pos_locked``. Every column in the run was written and is still in the SRAM.
 
 - Normally ``pos_column`` is the live count and ``pos_first`` is the first column written since the last loss event. If that lies more than 256 columns behind the count, ``pos_first`` is the count less 256.
-- When a loss event starts at column *s* while ``rd_column_valid`` is 1 and ``rd_column_trk`` lies within the reported run (unread columns remain), the report is held at its ``pos_first`` and ``pos_column`` = *s*. The hold ends as soon as ``rd_column_valid`` is 0 or ``rd_column_trk`` lies outside [``pos_first``, ``pos_column``). A further loss event during a hold changes nothing, so the columns written between two losses that come before the read column reaches the first are reported as lost. This costs good columns in that rare case and never passes a stale word as good.
+- When a loss event starts at column *s* while the reported run is not empty, ``rd_column_valid`` is 1 and ``rd_column_trk`` lies behind *s* by 1 to 256 columns (unread columns of the run remain), the report is held at its ``pos_first`` and ``pos_column`` = *s*. The hold ends as soon as ``rd_column_valid`` is 0 or ``rd_column_trk`` is no longer 1 to 256 columns behind *s*. A further loss event during a hold changes nothing, so the columns written between two losses that come before the read column reaches the first are reported as lost. This costs good columns in that rare case and never passes a stale word as good.
 
 The hold keeps the columns queued before a loss from being erased by it. After a reset of clk_trk every report is 0 and ``pos_locked`` is 0.
 

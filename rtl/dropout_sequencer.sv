@@ -34,7 +34,6 @@ module dropout_sequencer (
   logic        tried;
   logic        sync_seen;
   logic        missed;
-  logic        unconfirmed;
   logic        measuring;
 
   logic [2:0]  state_next;
@@ -44,7 +43,6 @@ module dropout_sequencer (
   logic        tried_next;
   logic        sync_seen_next;
   logic        missed_next;
-  logic        unconfirmed_next;
   logic        hit;
   logic        miss;
   logic        entry;
@@ -142,7 +140,6 @@ module dropout_sequencer (
     tried_next = tried;
     sync_seen_next = sync_seen;
     missed_next = missed;
-    unconfirmed_next = unconfirmed;
     loss = 1'b0;
     hit = 1'b0;
     miss = 1'b0;
@@ -154,8 +151,7 @@ module dropout_sequencer (
       tried_next = 1'b0;
       sync_seen_next = 1'b0;
       missed_next = 1'b0;
-      unconfirmed_next = 1'b0;
-      loss = state != SEARCH;
+      loss = state == LOCKED;
     end else if (lost) begin
       number_wait_next = 4'd0;
       if (predicted) begin
@@ -167,7 +163,6 @@ module dropout_sequencer (
         loss = state == LOCKED;
       end else if (state == CONFIRM) begin
         state_next = SEARCH;
-        loss = 1'b1;
       end
     end else begin
       position_next = advanced[9:0];
@@ -198,11 +193,9 @@ module dropout_sequencer (
             if (number_good) begin
               state_next = LOCKED;
               missed_next = 1'b0;
-              unconfirmed_next = 1'b0;
-              entry = 1'b1;
+                      entry = 1'b1;
             end else begin
               state_next = SEARCH;
-              loss = 1'b1;
             end
           end
         end
@@ -212,17 +205,16 @@ module dropout_sequencer (
             if (number_good) begin
               hit = 1'b1;
               missed_next = 1'b0;
-              unconfirmed_next = 1'b0;
-            end else begin
+                    end else begin
+              // any miss stops writing, since a slipped bit would otherwise pass misaligned words as good
               miss = 1'b1;
               missed_next = 1'b1;
-              if (unconfirmed) begin
+              loss = 1'b1;
+              if (missed) begin
+                state_next = SEARCH;
+              end else begin
                 state_next = RELOCK;
                 tried_next = 1'b1;
-                loss = 1'b1;
-              end else if (missed) begin
-                state_next = SEARCH;
-                loss = 1'b1;
               end
             end
           end
@@ -237,14 +229,12 @@ module dropout_sequencer (
               state_next = LOCKED;
               position_next = {9'd16, check_after};
               missed_next = 1'b0;
-              unconfirmed_next = 1'b1;
               entry = 1'b1;
             end else begin
               miss = 1'b1;
               missed_next = 1'b1;
               if (missed) begin
                 state_next = SEARCH;
-                loss = 1'b1;
               end
             end
           end else if (waiting) begin
@@ -258,7 +248,6 @@ module dropout_sequencer (
             missed_next = 1'b1;
             if (missed) begin
               state_next = SEARCH;
-              loss = 1'b1;
             end
           end
         end
@@ -276,7 +265,6 @@ module dropout_sequencer (
       tried <= 1'b0;
       sync_seen <= 1'b0;
       missed <= 1'b0;
-      unconfirmed <= 1'b0;
     end else begin
       state <= state_next;
       position <= position_next;
@@ -286,7 +274,6 @@ module dropout_sequencer (
       tried <= tried_next;
       sync_seen <= sync_seen_next;
       missed <= missed_next;
-      unconfirmed <= unconfirmed_next;
     end
   end
 
@@ -301,7 +288,7 @@ module dropout_sequencer (
   logic column_end;
   logic leaving;
   assign column_end = any && (position[3:0] == 4'd15 || (two && position[3:0] == 4'd14));
-  assign leaving = number_here && !number_good && (unconfirmed || missed);
+  assign leaving = number_here && !number_good;
   assign column_done = enable && !lost && locked && column_end && !leaving;
   assign word = (two && position[0]) ? history[16:1] : history[15:0];
 

@@ -122,7 +122,7 @@ module queue_writer (
   assign run_column = holding ? hold_column : live_delayed;
   assign run_length = holding ? hold_length : length_delayed;
   assign run_distance = run_column - read_column;
-  assign in_run = read_valid && run_distance != 12'd0 && run_distance <= {3'd0, run_length};
+  assign in_run = read_valid && run_length != 9'd0 && run_distance != 12'd0 && run_distance <= 12'd256;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
