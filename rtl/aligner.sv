@@ -129,8 +129,10 @@ module aligner (
       sample_any_locked <= 1'b0;
     end else begin
       for (int t = 0; t < 16; t++) begin
+        logic [11:0] track_distance;
         logic [12:0] behind_leader;
-        behind_leader = {sample_leader[11], sample_leader[11:0]} - {distance[t][11], distance[t]};
+        track_distance = distance[t];
+        behind_leader = {sample_leader[11], sample_leader[11:0]} - {track_distance[11], track_distance};
         sample_outside[t] <= candidate[t] && !behind_leader[12] && behind_leader[11:0] > 12'd128;
       end
       sample_leader_column <= sample_leader[11:0] + sample_base;

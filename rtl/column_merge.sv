@@ -129,17 +129,19 @@ module column_merge (
   end
 
   // next beat, with erased tracks cleared
-  logic [63:0] beat_data;
-  logic [15:0] beat_erasure;
-  logic [3:0]  beat_erased;
+  logic [3:0][63:0] head;
+  logic [63:0]      head_beat;
+  logic [63:0]      beat_data;
+  logic [15:0]      beat_erasure;
+  logic [3:0]       beat_erased;
 
+  assign head = buffer[buffer_read];
+  assign head_beat = head[beat];
   assign beat_erasure = erasure[label_read];
   assign beat_erased = beat_erasure[4*beat +: 4];
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      beat_data[16*i +: 16] = beat_erased[i] ? 16'd0 : buffer[buffer_read][beat][16*i +: 16];
-    end
+  for (genvar i = 0; i < 4; i++) begin : g_word
+    assign beat_data[16*i +: 16] = beat_erased[i] ? 16'd0 : head_beat[16*i +: 16];
   end
 
   // two-entry skid buffer, filled from registered state only

@@ -183,9 +183,6 @@ module register_ring (
           state <= RECEIVE;
         end
 
-        default: begin
-          state <= RECEIVE;
-        end
       endcase
     end
   end

@@ -120,13 +120,16 @@ module velocity_estimator #(
   for (genvar g = 0; g < PAIRS; g++) begin : g_pair
     logic [11:0] first;
     logic [11:0] second;
+    logic [11:0] addend;
 
     assign first = selected[2*g];
 
     if (2*g + 1 < INTERVALS) begin : g_full
       assign second = selected[2*g+1];
+      assign addend = selected[2*g+1];
     end else begin : g_single
       assign second = selected[2*g];
+      assign addend = 12'd0;
     end
 
     always_ff @(posedge clock or negedge reset_n) begin
@@ -137,11 +140,7 @@ module velocity_estimator #(
       end else begin
         pair_high[g] <= (second > first) ? second : first;
         pair_low[g] <= (second > first) ? first : second;
-        if (2*g + 1 < INTERVALS) begin
-          pair_sum[g] <= {1'b0, first} + {1'b0, second};
-        end else begin
-          pair_sum[g] <= {1'b0, first};
-        end
+        pair_sum[g] <= {1'b0, first} + {1'b0, addend};
       end
     end
   end
@@ -153,17 +152,15 @@ module velocity_estimator #(
   logic [3:0][11:0] low_in;
   logic [3:0][14:0] sum_in;
 
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      if (g < PAIRS) begin
-        high_in[g] = pair_high[g];
-        low_in[g] = pair_low[g];
-        sum_in[g] = {2'b00, pair_sum[g]};
-      end else begin
-        high_in[g] = pair_high[0];
-        low_in[g] = pair_low[0];
-        sum_in[g] = 15'd0;
-      end
+  for (genvar g = 0; g < 4; g++) begin : g_tree_input
+    if (g < PAIRS) begin : g_pair_input
+      assign high_in[g] = pair_high[g];
+      assign low_in[g] = pair_low[g];
+      assign sum_in[g] = {2'b00, pair_sum[g]};
+    end else begin : g_repeat_input
+      assign high_in[g] = pair_high[0];
+      assign low_in[g] = pair_low[0];
+      assign sum_in[g] = 15'd0;
     end
   end
 
