@@ -1,6 +1,7 @@
 module column_merge (
   input  logic             clock,
   input  logic             reset_n,
+  input  logic             scan_en,
 
   input  logic             release_valid,
   input  logic [11:0]      release_column,
@@ -103,16 +104,36 @@ module column_merge (
   end
 
   // column buffer, loaded from all four partitions in one cycle
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic entry_clock;
+    logic [3:0][63:0] entry;
+
+    clock_gate u_entry_gate (
+      .clock       (clock),
+      .enable      (load && buffer_write == 1'(e)),
+      .test_enable (scan_en),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        entry <= '0;
+      end else begin
+        entry <= rd_data;
+      end
+    end
+
+    assign buffer[e] = entry;
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      buffer <= '0;
       buffer_write <= 1'b0;
       buffer_read <= 1'b0;
       buffered <= 2'd0;
       beat <= 2'd0;
     end else begin
       if (load) begin
-        buffer[buffer_write] <= rd_data;
         buffer_write <= !buffer_write;
       end
 

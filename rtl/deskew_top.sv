@@ -389,6 +389,7 @@ module deskew_top (
   column_merge u_column_merge (
     .clock           (clock_fmt),
     .reset_n         (reset_fmt_n),
+    .scan_en         (scan_en),
     .release_valid   (rd_enable),
     .release_column  (release_column),
     .release_erasure (release_erasure),
