@@ -31,6 +31,9 @@ export MAKE_TRACKS = $(FLOW_LIBRARY)/common/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_LIBRARY)/common/fastroute.tcl
 export TAPCELL_TCL = $(FLOW_LIBRARY)/common/rows.tcl
 
+# The partitions' TopMetal1 straps and the top's share this pitch.
+export SUPPLY_STRAP_PITCH = 60.0
+
 # placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

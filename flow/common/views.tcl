@@ -24,3 +24,30 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(D
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }
+
+# TopMetal1 holds only the supply straps, which are pins. Its blanket obstruction is dropped, so the top's own
+# straps can land on the pins and its signals can pass between them.
+if {$corner eq "slow"} {
+  set channel [open $views/$::env(DESIGN_NAME).lef]
+  set lines [split [read $channel] \n]
+  close $channel
+  set kept {}
+  set in_obstruction 0
+  set dropping 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+    }
+    if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      set dropping [expr {$layer eq "TopMetal1"}]
+    }
+    if {!($in_obstruction && $dropping)} {
+      lappend kept $line
+    }
+  }
+  set channel [open $views/$::env(DESIGN_NAME).lef w]
+  puts -nonewline $channel [join $kept \n]
+  close $channel
+}

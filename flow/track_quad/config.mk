@@ -24,7 +24,6 @@ export MACRO_ROWS_HALO_Y = 10
 export MACRO_PLACE_HALO = 10 10
 export POST_MACRO_PLACE_TCL = $(FLOW_LIBRARY)/common/halos.tcl
 export PDN_TCL = $(FLOW_LIBRARY)/track_quad/pdn.tcl
-export SUPPLY_STRAP_PITCH = 60.0
 export SUPPLY_STRAP_OFFSET = 20.0
 
 # placement

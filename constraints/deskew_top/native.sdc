@@ -1,0 +1,8 @@
+set trk_source clk_nat
+set idle_input B
+set trk_period 7.5
+set trk_uncertainty 0.25
+set detector_valid 3.4
+set detector_due 3.0
+
+source [file join [file dirname [info script]] functional.sdc]

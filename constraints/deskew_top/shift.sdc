@@ -1,0 +1,64 @@
+source [file join [file dirname [info script]] common.sdc]
+
+# clk_nat and clk_leg
+# Both pad clocks keep running for the clock mux's own synchronizers, which are on no chain.
+create_clock -name clk_nat -period 7.5 [get_ports clk_nat]
+set_clock_uncertainty -setup 0.25 [get_clocks clk_nat]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_nat]
+create_clock -name clk_leg -period 10.0 [get_ports clk_leg]
+set_clock_uncertainty -setup 0.3 [get_clocks clk_leg]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_leg]
+
+# clk_scan
+create_clock -name clk_scan -period 40.0 [get_ports clk_scan]
+set_clock_uncertainty -setup 1.0 [get_clocks clk_scan]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# test inputs
+# scan_mode and scan_en are held high by the tester for the whole shift, so every scan mux passes clk_scan.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+set scan [at_mean_arrival clk_scan]
+
+# every port
+# Each port gets half a clk_scan cycle.
+set inputs [get_ports {det_bits[*] det_count[*] det_error[*] det_dropout[*] fmt_ready ring_in_data[*] ring_in_valid scan_in[*]}]
+set_input_delay {*}$scan -max 20.0 $inputs
+set_input_delay {*}$scan -min 0.0 $inputs
+set_output_delay {*}$scan -max 20.0 [all_outputs]
+set_output_delay {*}$scan -min 0.0 [all_outputs]
+
+# resets
+set reset_inputs [get_ports {rst_trk_n rst_fmt_n rst_ring_n}]
+# The reset pins are asynchronous and each is released through its own synchronizer.
+set_max_delay 7.5 -from $reset_inputs
+# asynchronous reset pins, no hold check
+set_false_path -hold -from $reset_inputs
+
+# crossings
+# The ring's registers shift on clk_scan, and the clock mux's synchronizers stay on the pad clocks.
+# clock select into the native synchronizer
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_scan] -to [get_clocks clk_nat]
+# clock select into the native synchronizer, no hold check
+set_false_path -hold -from [get_clocks clk_scan] -to [get_clocks clk_nat]
+# clock select into the legacy synchronizer
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_scan] -to [get_clocks clk_leg]
+# clock select into the legacy synchronizer, no hold check
+set_false_path -hold -from [get_clocks clk_scan] -to [get_clocks clk_leg]
+# native enable into the legacy busy synchronizer
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_nat] -to [get_clocks clk_leg]
+# native enable into the legacy busy synchronizer, no hold check
+set_false_path -hold -from [get_clocks clk_nat] -to [get_clocks clk_leg]
+# legacy enable into the native busy synchronizer
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_leg] -to [get_clocks clk_nat]
+# legacy enable into the native busy synchronizer, no hold check
+set_false_path -hold -from [get_clocks clk_leg] -to [get_clocks clk_nat]
+# legacy active flag into its ring synchronizer
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_leg] -to [get_clocks clk_scan]
+# legacy active flag into its ring synchronizer, no hold check
+set_false_path -hold -from [get_clocks clk_leg] -to [get_clocks clk_scan]

@@ -1,0 +1,54 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/platform.mk
+
+export DESIGN_NAME = deskew_top
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(WORK_HOME)/flow.sdc
+export FLOW_SDC = $(PROJECT_DIR)/constraints/deskew_top/native.sdc
+
+# partition views
+PARTITION_VIEWS = $(PROJECT_DIR)/build/track_quad/views
+export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/track_quad.lef
+export BLOCK_SLOW_LIBS = $(PARTITION_VIEWS)/track_quad_slow.lib
+export BLOCK_FAST_LIBS = $(PARTITION_VIEWS)/track_quad_fast.lib
+export BLOCK_TYP_LIBS = $(PARTITION_VIEWS)/track_quad_typ.lib
+export ADDITIONAL_LIBS = $(BLOCK_SLOW_LIBS)
+
+# synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_BLACKBOXES = track_quad
+
+# floorplan
+# The outline is twice as wide as tall. Partitions stand 660 um apart, eleven supply strap pitches, which leaves
+# channels of 19.68 um between them.
+export DIE_AREA = 0 0 2880.0 1440.18
+export CORE_AREA = 2.88 3.78 2877.12 1436.4
+export LOAD_ADDITIONAL_FILES = 0
+export FOOTPRINT_TCL = $(FLOW_LIBRARY)/deskew_top/pins.tcl
+export SCAN_DOMAINS = clock_trk:16 clock_fmt:17 clock_ring:18
+export SCAN_EXCLUDE = */stage1*
+export POST_FLOORPLAN_TCL = $(FLOW_LIBRARY)/common/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_LIBRARY)/deskew_top/macros.tcl
+export PARTITION_WEST = 129.6
+export PARTITION_PITCH = 660.0
+export MACRO_ROWS_HALO_X = 10
+export MACRO_ROWS_HALO_Y = 10
+export MACRO_PLACE_HALO = 10 10
+export POST_MACRO_PLACE_TCL = $(FLOW_LIBRARY)/deskew_top/regions.tcl
+export CENTRE_WIDTH = 200
+export CENTRE_HEIGHT = 120
+export ESTIMATOR_WIDTH = 900
+export PDN_TCL = $(FLOW_LIBRARY)/deskew_top/pdn.tcl
+export POST_PDN_TCL = $(FLOW_LIBRARY)/deskew_top/straps.tcl
+
+# placement
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIBRARY)/common/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_LIBRARY)/common/post_detail_place.tcl
+
+# clock tree
+export POST_CTS_TCL = $(FLOW_LIBRARY)/common/post_cts.tcl
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
