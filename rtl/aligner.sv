@@ -119,8 +119,18 @@ module aligner (
 
   // side stage 4: window of each locked track
   logic [15:0] sample_outside;
+  logic [15:0] outside_next;
   logic [11:0] sample_leader_column;
   logic        sample_any_locked;
+
+  for (genvar t = 0; t < 16; t++) begin : g_window
+    logic [11:0] track_distance;
+    logic [12:0] behind_leader;
+
+    assign track_distance = distance[t];
+    assign behind_leader = {sample_leader[11], sample_leader[11:0]} - {track_distance[11], track_distance};
+    assign outside_next[t] = candidate[t] && !behind_leader[12] && behind_leader[11:0] > 12'd128;
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -128,13 +138,7 @@ module aligner (
       sample_leader_column <= 12'd0;
       sample_any_locked <= 1'b0;
     end else begin
-      for (int t = 0; t < 16; t++) begin
-        logic [11:0] track_distance;
-        logic [12:0] behind_leader;
-        track_distance = distance[t];
-        behind_leader = {sample_leader[11], sample_leader[11:0]} - {track_distance[11], track_distance};
-        sample_outside[t] <= candidate[t] && !behind_leader[12] && behind_leader[11:0] > 12'd128;
-      end
+      sample_outside <= outside_next;
       sample_leader_column <= sample_leader[11:0] + sample_base;
       sample_any_locked <= sample_leader[12];
     end
@@ -171,8 +175,20 @@ module aligner (
   // terms at the read column, one cycle behind it
   logic [15:0] behind;
   logic [15:0] valid;
+  logic [15:0] count_passed;
+  logic [15:0] first_passed;
   logic        leader_ahead;
   logic        leader_far;
+
+  for (genvar t = 0; t < 16; t++) begin : g_terms
+    logic [11:0] count_distance;
+    logic [11:0] first_distance;
+
+    assign count_distance = column[t] - read_column;
+    assign first_distance = first[t] - read_column;
+    assign count_passed[t] = count_distance[11] || count_distance == 12'd0;
+    assign first_passed[t] = first_distance[11] || first_distance == 12'd0;
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -181,18 +197,8 @@ module aligner (
       leader_ahead <= 1'b0;
       leader_far <= 1'b0;
     end else begin
-      for (int t = 0; t < 16; t++) begin
-        logic [11:0] count_distance;
-        logic [11:0] first_distance;
-        logic        count_passed;
-        logic        first_passed;
-        count_distance = column[t] - read_column;
-        first_distance = first[t] - read_column;
-        count_passed = count_distance[11] || count_distance == 12'd0;
-        first_passed = first_distance[11] || first_distance == 12'd0;
-        behind[t] <= count_passed;
-        valid[t] <= first_passed && !count_passed;
-      end
+      behind <= count_passed;
+      valid <= first_passed & ~count_passed;
       leader_ahead <= further(leader - read_column, 12'd0);
       leader_far <= further(leader - read_column, 12'd256);
     end
