@@ -68,7 +68,7 @@ module aligner (
   logic [11:0]       leader;
   logic              any_locked;
 
-  // side stage 1: distances of the new counts
+  // distances of the new counts
   logic              sample_clock;
   logic [15:0][11:0] distance;
   logic [15:0]       candidate;
@@ -98,7 +98,7 @@ module aligner (
     end
   end
 
-  // side stages 2 and 3: leader among the locked tracks
+  // leader among the locked tracks
   logic [3:0][12:0] group_leader;
   logic [12:0]      sample_leader;
 
@@ -117,7 +117,7 @@ module aligner (
     end
   end
 
-  // side stage 4: window of each locked track
+  // window of each locked track
   logic [15:0] sample_outside;
   logic [15:0] outside_next;
   logic [11:0] sample_leader_column;
@@ -310,7 +310,7 @@ module aligner (
   end
 
   // Columns released in the last three cycles may not have been read from
-  // the SRAMs yet, so the column sent to clk_trk stays behind them. A
+  // the SRAMs yet, and the column sent to clk_trk stays behind them. A
   // re-anchoring waits until none is left.
   logic [1:0] recent;
 

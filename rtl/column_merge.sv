@@ -21,10 +21,10 @@ module column_merge (
   // rd_data changes four cycles after rd_enable leaves its flop
   localparam int READ_LATENCY = 4;
 
-  // Three columns may be released and not yet sent: two in the column buffer
+  // Three columns may be released and not yet sent, two in the column buffer
   // and one held in the partitions' read flops. A read is issued only with
-  // a free place, so the held column always moves on before the next read's
-  // data replaces it.
+  // a free place, and the held column then always moves on before the next
+  // read's data replaces it.
   logic [2:0][11:0] label;
   logic [2:0][15:0] erasure;
   logic [1:0]       label_write;
@@ -206,8 +206,8 @@ module column_merge (
     end
   end
 
-  // count taken columns one cycle later, so that fmt_ready reaches one
-  // more flop and not the counter's carry chain
+  // Columns are counted one cycle after their last beat is taken, which
+  // keeps fmt_ready off the counter's carry chain.
   logic column_taken;
 
   always_ff @(posedge clock or negedge reset_n) begin

@@ -57,7 +57,7 @@ module velocity_estimator #(
 
   // sweep over the tracks after any change
   // Sweeps start at least SWEEP_STEPS cycles apart, which is longer than a
-  // division, so every sweep result is divided and none waits.
+  // division. Every sweep result is therefore divided and none waits.
   logic       pending;
   logic       sweeping;
   logic [4:0] step;
@@ -83,7 +83,7 @@ module velocity_estimator #(
     end
   end
 
-  // stage 1: one track's intervals
+  // intervals of one track
   logic [INTERVALS-1:0][11:0] selected;
   logic                       selected_qualified;
   logic [4:1]                 stage_valid;
@@ -112,7 +112,7 @@ module velocity_estimator #(
     end
   end
 
-  // stage 2: order each pair and add it
+  // pair order and pair sums
   logic [PAIRS-1:0][11:0] pair_high;
   logic [PAIRS-1:0][11:0] pair_low;
   logic [PAIRS-1:0][12:0] pair_sum;
@@ -145,7 +145,7 @@ module velocity_estimator #(
     end
   end
 
-  // stage 3: largest, smallest and total
+  // largest, smallest and total
   // Unused inputs of the four-way trees repeat pair 0, which leaves the
   // largest and smallest unchanged.
   logic [3:0][11:0] high_in;
@@ -190,7 +190,7 @@ module velocity_estimator #(
     end
   end
 
-  // stage 4: trimmed sum
+  // trimmed sum
   logic [14:0] trimmed;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -201,7 +201,7 @@ module velocity_estimator #(
     end
   end
 
-  // stage 5: sums over the qualifying tracks
+  // sums over the qualifying tracks
   logic [18:0] sum;
   logic [4:0]  count;
   logic [18:0] sum_base;
@@ -223,7 +223,7 @@ module velocity_estimator #(
     end
   end
 
-  // divider: F = min(2^18 - 1, 2^26 * count * (INTERVALS - 2) / sum)
+  // divider for min(2^18 - 1, 2^26 * count * (INTERVALS - 2) / sum)
   // The quotient is below 2^18 exactly when (count * (INTERVALS - 2)) << 8
   // is below the sum, and that shifted product is then the first remainder.
   logic [6:0]  scaled_count;
