@@ -224,7 +224,7 @@ module aligner (
 
   assign judge = !stale && settle == 2'd0 && snapshot_valid && trk_active;
   assign waiting = locked & ~outside & behind;
-  assign live = valid & ~outside & ~empty;
+  assign live = valid & ~empty;
   assign in_flight = rd_enable || (|released);
   assign anchor_due = any_locked && (!read_valid || (leader_far && !(|live)));
   assign anchor = judge && anchor_due && !in_flight;
