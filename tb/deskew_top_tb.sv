@@ -1,0 +1,2548 @@
+`timescale 1ns / 1ps
+
+module deskew_top_tb;
+  import deskew_model_pkg::*;
+
+  localparam int LAG = 4;
+  localparam int HISTORY = 256;
+  localparam int LOCK_LATENCY_MAX = 16;
+  localparam int COMPARE_DELAY = 20;
+  localparam int TRACE = 2048;
+  localparam int MERGE_COLUMNS = 128;
+  localparam real HANDSHAKE_NS = 1000.0;
+  localparam real SNAPSHOT_NS = 600.0;
+  localparam real VALID_MARGIN_NS = 1500.0;
+  localparam real FLUSH_NS = 2000.0;
+  localparam real JUMP_WINDOW_NS = 3000.0;
+  localparam int KEEP = 1;
+  localparam int ERASE = 0;
+  localparam int EITHER = 2;
+  localparam int RING_FORWARD = 0;
+  localparam int RING_RESPONSE = 1;
+
+  logic clk_nat = 1'b0;
+  logic clk_leg = 1'b0;
+  logic clk_fmt = 1'b0;
+  logic clk_ring = 1'b0;
+  logic clk_scan = 1'b0;
+  logic rst_trk_n = 1'b0;
+  logic rst_fmt_n = 1'b0;
+  logic rst_ring_n = 1'b0;
+  logic [31:0] det_bits = '0;
+  logic [31:0] det_count = '0;
+  logic [127:0] det_error = '0;
+  logic [15:0] det_dropout = '0;
+  logic [159:0] det_phase;
+  logic [15:0] det_locked;
+  logic [63:0] fmt_data;
+  logic [15:0] fmt_erasure;
+  logic [11:0] fmt_column;
+  logic fmt_valid;
+  logic fmt_ready = 1'b0;
+  logic [7:0] ring_in_data = '0;
+  logic ring_in_valid = 1'b0;
+  logic [7:0] ring_out_data;
+  logic ring_out_valid;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [18:0] scan_in = '0;
+  logic [18:0] scan_out;
+
+  deskew_top dut (
+    .clk_nat(clk_nat),
+    .clk_leg(clk_leg),
+    .clk_fmt(clk_fmt),
+    .clk_ring(clk_ring),
+    .clk_scan(clk_scan),
+    .rst_trk_n(rst_trk_n),
+    .rst_fmt_n(rst_fmt_n),
+    .rst_ring_n(rst_ring_n),
+    .det_bits(det_bits),
+    .det_count(det_count),
+    .det_error(det_error),
+    .det_dropout(det_dropout),
+    .det_phase(det_phase),
+    .det_locked(det_locked),
+    .fmt_data(fmt_data),
+    .fmt_erasure(fmt_erasure),
+    .fmt_column(fmt_column),
+    .fmt_valid(fmt_valid),
+    .fmt_ready(fmt_ready),
+    .ring_in_data(ring_in_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_out_data(ring_out_data),
+    .ring_out_valid(ring_out_valid),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  string test_name;
+  real native_period = 7.5;
+  real legacy_period = 10.0;
+  real format_period = 10.0;
+  real ring_period = 40.0;
+  real watchdog_ns = 400000.0;
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", native_period))
+      native_period = 7.5;
+    #0.37;
+    forever begin
+      #(native_period / 2.0);
+      clk_nat = ~clk_nat;
+    end
+  end
+
+  initial begin
+    #1.91;
+    forever begin
+      #(legacy_period / 2.0);
+      clk_leg = ~clk_leg;
+    end
+  end
+
+  initial begin
+    #3.13;
+    forever begin
+      #(format_period / 2.0);
+      clk_fmt = ~clk_fmt;
+    end
+  end
+
+  initial begin
+    #7.77;
+    forever begin
+      #(ring_period / 2.0);
+      clk_ring = ~clk_ring;
+    end
+  end
+
+  // error reporting
+  int errors = 0;
+  int error_lines = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (error_lines < 60) begin
+      $display("BENCH ERROR at %0.1f ns: %s", $realtime, message);
+      error_lines++;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("note at %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  // models
+  Random random;
+  TrackStream streams [TRACKS];
+  TrackModel models [TRACKS];
+  LoopModel loops [TRACKS];
+  Estimator estimator;
+  int first_frame_number;
+  longint unwrap_columns;
+
+  // stimulus and observed outputs by clk_trk cycle
+  logic [1:0] stimulus_bits [HISTORY][TRACKS];
+  int stimulus_count [HISTORY][TRACKS];
+  bit stimulus_dropout [HISTORY][TRACKS];
+  logic signed [7:0] stimulus_error [HISTORY][TRACKS];
+  longint stimulus_position [HISTORY][TRACKS];
+  bit stimulus_uncertain [HISTORY][TRACKS];
+  real stimulus_time [HISTORY];
+  bit stimulus_reset [HISTORY];
+  logic [9:0] observed_phase [HISTORY][TRACKS];
+  bit observed_locked [HISTORY][TRACKS];
+
+  // tape and detector settings
+  longint trk_cycle = 0;
+  bit trk_legacy = 1'b0;
+  bit trk_paused = 1'b0;
+  bit tape_running = 1'b0;
+  int rate_pattern [$] = '{2};
+  longint rate_index = 0;
+  longint tape_position = 0;
+  longint offset [TRACKS];
+  longint dropout_start [TRACKS][$];
+  longint dropout_stop [TRACKS][$];
+  int count_three_percent = 0;
+  int target_integrator [TRACKS];
+  bit quiet [TRACKS];
+  bit error_zero [TRACKS];
+  bit stopped [TRACKS];
+  bit status_loose [TRACKS];
+  int error_noise = 12;
+  longint probe_until = -1;
+  int pending_integral [TRACKS];
+  longint phase_skip_from [TRACKS][$];
+  longint phase_skip_to [TRACKS][$];
+  longint lock_skip_from [TRACKS][$];
+  longint lock_skip_to [TRACKS][$];
+  longint uncertain_from [TRACKS][$];
+  longint uncertain_to [TRACKS][$];
+
+  // model domain state
+  bit model_running = 1'b0;
+  longint model_cycle = -1;
+  longint trk_release_cycle = 0;
+  bit trk_release_seen = 1'b0;
+  longint first_accepted_offset = -1;
+  int lock_latency [CAUSE_COUNT];
+  int phase_errors [TRACKS];
+
+  // configuration changes applied to the model at a clk_trk cycle
+  typedef struct {
+    longint cycle;
+    int track;
+    int register;
+    logic [15:0] value;
+  } config_change_t;
+  config_change_t config_changes [$];
+
+  // per-cycle traces for register checks
+  real trace_time [TRACE];
+  longint trace_cycle [TRACE];
+  int trace_state [TRACE][TRACKS];
+  longint trace_count [TRACE][TRACKS];
+  int trace_integrator [TRACE][TRACKS];
+  int trace_losses [TRACE][TRACKS];
+  int trace_ambiguous [TRACE][TRACKS];
+
+  // window bookkeeping from the model
+  real window_time [TRACKS][$];
+  bit window_value [TRACKS][$];
+  real locked_time [$];
+  bit locked_value [$];
+  real leader_time [$];
+  longint leader_value [$];
+  bit window_last [TRACKS];
+  bit [TRACKS-1:0] model_locked = '0;
+  int model_state [TRACKS];
+  longint model_count [TRACKS];
+  int model_losses [TRACKS];
+  int model_ambiguous [TRACKS];
+  bit loop_certain [TRACKS];
+  bit locked_last = 1'b0;
+  longint leader_last = -1;
+
+  // reset events of clk_trk and clk_fmt, and the start
+  real reset_assert [$];
+  real reset_release [$];
+  real reset_first_output [$];
+  int reset_domain [$];
+  real trk_reset_assert [$];
+  real trk_reset_release [$];
+  real fmt_reset_assert [$];
+  real fmt_reset_release [$];
+  real ring_reset_assert [$];
+  real ring_reset_release [$];
+
+  // formatter output history
+  longint sent_count_time_count [$];
+  real sent_count_time [$];
+  real output_time [$];
+  longint output_column [$];
+  real jump_time [$];
+  longint last_column = -1;
+  bit epoch_open = 1'b1;
+  bit reanchor_allowed = 1'b0;
+  longint columns_sent = 0;
+  int columns_checked = 0;
+  int jumps_seen = 0;
+  int erased_words = 0;
+  int unerased_words = 0;
+
+  // formatter beats
+  longint fmt_cycle = 0;
+  bit held_valid = 1'b0;
+  bit held_ready = 1'b0;
+  logic [63:0] held_data;
+  logic [15:0] held_erasure;
+  logic [11:0] held_column;
+  int beat_index = 0;
+  logic [11:0] column_label;
+  logic [15:0] column_mask;
+  logic [15:0] column_words [TRACKS];
+  real column_time;
+  int ready_mode = 0;
+  int ready_percent = 75;
+  int ready_burst = 0;
+  bit ready_value = 1'b1;
+  longint beats_taken = 0;
+
+  // drain measurement
+  bit drain_armed = 1'b0;
+  bit drain_done = 1'b0;
+  longint drain_first_cycle;
+  longint drain_last_cycle;
+  longint drain_previous_cycle;
+  int drain_columns = 0;
+  int drain_beats = 0;
+  real column_cycles_figure = -1.0;
+
+  // relock measurement
+  longint relock_worst = -1;
+  int relocks_measured = 0;
+
+  // ring
+  longint ring_cycle = 0;
+  logic [7:0] tx_byte [$];
+  int tx_idle [$];
+  int tx_last [$];
+  int tx_wait = 0;
+  typedef struct {
+    logic [7:0] bytes [5];
+    int kind;
+    logic [15:0] address;
+    bit write;
+    logic [15:0] data;
+    int identifier;
+    longint last_in_cycle;
+    real time_first;
+    real time_last;
+    bit expect_error;
+    bit allow_error;
+  } ring_expectation_t;
+  ring_expectation_t ring_expected [$];
+  ring_expectation_t ring_pending [$];
+  int ring_identifier = 0;
+  bit ring_done [int];
+  logic [15:0] ring_data [int];
+  bit ring_was_error [int];
+  logic [7:0] ring_out_bytes [5];
+  int ring_out_count = 0;
+  longint ring_out_start;
+  longint ring_out_last;
+  int ring_packets = 0;
+
+  // register mirrors
+  logic [15:0] mirror_clock_select = '0;
+  bit mirror_overrun = 1'b0;
+  logic [15:0] mirror_preset = 16'h8000;
+  logic [15:0] preset_other;
+  bit preset_other_valid = 1'b0;
+  logic [15:0] mirror_control [TRACKS];
+  logic [15:0] mirror_sync_high [TRACKS];
+  logic [15:0] mirror_sync_low [TRACKS];
+  real clock_select_written = -1.0e9;
+
+  // throughput window
+  longint window_start_cycle = -1;
+  longint window_stop_cycle = -1;
+  longint window_first_bit [TRACKS];
+  longint window_last_bit [TRACKS];
+  real track_bits_figure = -1.0;
+
+  // time windows and history lookups
+
+  function automatic longint sent_before(real at);
+    int low;
+    int high;
+    int middle;
+    if (output_time.size() == 0 || output_time[0] > at)
+      return -1;
+    low = 0;
+    high = output_time.size() - 1;
+    while (low < high) begin
+      middle = (low + high + 1) / 2;
+      if (output_time[middle] <= at)
+        low = middle;
+      else
+        high = middle - 1;
+    end
+    return output_column[low];
+  endfunction
+
+  function automatic real output_time_of(longint column);
+    int low;
+    int high;
+    int middle;
+    if (output_column.size() == 0)
+      return -1.0;
+    low = 0;
+    high = output_column.size() - 1;
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (output_column[middle] < column)
+        low = middle + 1;
+      else
+        high = middle;
+    end
+    if (output_column[low] == column)
+      return output_time[low];
+    return -1.0;
+  endfunction
+
+  function automatic bit jump_near(real early, real late);
+    foreach (jump_time[index])
+      if (jump_time[index] >= early && jump_time[index] <= late)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // bounds of the read column that a partition used at a given time
+  function automatic bit read_low(real at, output longint low);
+    longint sent;
+    sent = sent_before(at - HANDSHAKE_NS);
+    low = sent + 1;
+    if (sent < 0)
+      return 1'b0;
+    foreach (reset_assert[index])
+      if (reset_assert[index] <= at && reset_assert[index] > at - HANDSHAKE_NS - FLUSH_NS)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit read_high(real at, output longint high);
+    longint sent;
+    sent = sent_before(at);
+    high = sent + 1 + MERGE_COLUMNS;
+    if (sent < 0)
+      return 1'b0;
+    if (jump_near(at - SNAPSHOT_NS, at + JUMP_WINDOW_NS))
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // 0 never, 1 always, 2 both within [early, late]
+  function automatic int flag_over(ref real times [$], ref bit values [$], input real early, input real late);
+    bit start;
+    bit seen_other;
+    start = 1'b0;
+    foreach (times[index])
+      if (times[index] <= early)
+        start = values[index];
+    seen_other = 1'b0;
+    foreach (times[index])
+      if (times[index] > early && times[index] <= late && values[index] != start)
+        seen_other = 1'b1;
+    if (seen_other)
+      return 2;
+    return start ? 1 : 0;
+  endfunction
+
+  function automatic void leader_range(real early, real late, output longint low, output longint high);
+    longint start;
+    start = -1;
+    foreach (leader_time[index])
+      if (leader_time[index] <= early)
+        start = leader_value[index];
+    low = start;
+    high = start;
+    foreach (leader_time[index])
+      if (leader_time[index] > early && leader_time[index] <= late) begin
+        if (low < 0 || leader_value[index] < low)
+          low = leader_value[index];
+        if (leader_value[index] > high)
+          high = leader_value[index];
+      end
+  endfunction
+
+  function automatic longint current_leader();
+    longint best;
+    best = -1;
+    for (int track = 0; track < TRACKS; track++)
+      if (model_state[track] == LOCKED && model_count[track] > best)
+        best = model_count[track];
+    return best;
+  endfunction
+
+  function automatic longint current_lead_any();
+    longint best;
+    best = -1;
+    for (int track = 0; track < TRACKS; track++)
+      if (model_count[track] > best)
+        best = model_count[track];
+    return best;
+  endfunction
+
+  // 2 in reset throughout, 0 out of reset throughout, 1 unclear
+  function automatic int domain_reset_state(ref real asserts [$], ref real releases [$], input real early, input real late, input bit is_trk);
+    real settle;
+    settle = is_trk ? 3000.0 : 1000.0;
+    for (int index = 0; index < asserts.size(); index++) begin
+      if (asserts[index] <= early - 1000.0 && (index >= releases.size() || releases[index] >= late + 500.0))
+        return 2;
+    end
+    for (int index = 0; index < asserts.size(); index++) begin
+      if (asserts[index] <= late + 500.0 && (index >= releases.size() || releases[index] + settle >= early))
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // erasure expected for one track word of a column sent at time sent_at
+  function automatic longint first_written(int track, int run_index);
+    run_record_t run;
+    longint column;
+    longint stop;
+    run = models[track].runs[run_index];
+    stop = run.finish >= 0 ? run.finish : run.first + 512;
+    for (column = run.first; column < stop; column++)
+      if (models[track].records[int'(column & (RECORDS - 1))].column == column
+          && models[track].records[int'(column & (RECORDS - 1))].run == run_index
+          && models[track].records[int'(column & (RECORDS - 1))].write_class != COLUMN_ABSENT)
+        return column;
+    return run.first;
+  endfunction
+
+  // the report is held when unread columns of a non-empty run precede the loss column
+  function automatic bit hold_certain(int track, int run_index);
+    run_record_t run;
+    longint low;
+    run = models[track].runs[run_index];
+    if (!read_low(run.time_loss, low))
+      return 1'b0;
+    return low >= run.finish - 256 && first_written(track, run_index) < run.finish;
+  endfunction
+
+  function automatic int classify(int track, longint column, real sent_at, real release_min, output string reason);
+    column_record_t record;
+    run_record_t run;
+    run_record_t previous;
+    real complete;
+    longint low;
+    longint high;
+    bit have_low;
+    bit have_high;
+    bit previous_held;
+    bit previous_maybe;
+    int result;
+    int window;
+
+    result = KEEP;
+    reason = "";
+    record = models[track].records[int'(column & (RECORDS - 1))];
+    if (record.column != column) begin
+      reason = "the track never completed this column";
+      return ERASE;
+    end
+    complete = record.time_complete;
+    if (complete > sent_at) begin
+      reason = "the column was not complete when sent";
+      return ERASE;
+    end
+
+    // resets of clk_trk or clk_fmt between the write and the send
+    for (int index = 0; index < reset_assert.size(); index++) begin
+      if (reset_assert[index] > sent_at)
+        continue;
+      if (complete < reset_assert[index] - 100.0) begin
+        if (sent_at > reset_assert[index] + FLUSH_NS) begin
+          reason = "written before a reset";
+          return ERASE;
+        end
+        result = EITHER;
+      end else if (reset_first_output[index] >= 0.0) begin
+        if (complete > reset_assert[index] + 100.0 && complete < reset_first_output[index] - VALID_MARGIN_NS) begin
+          reason = "completed while the read column was not valid";
+          return ERASE;
+        end
+        if (complete < reset_first_output[index] + VALID_MARGIN_NS)
+          result = EITHER;
+      end else
+        result = EITHER;
+    end
+
+    if (record.write_class == COLUMN_ABSENT) begin
+      reason = "the track did not write this column";
+      return ERASE;
+    end
+    if (record.write_class == COLUMN_MAYBE)
+      result = EITHER;
+
+    // overrun rule against the read column
+    have_low = read_low(complete, low);
+    have_high = read_high(complete, high);
+    if (have_low && column < low) begin
+      reason = "the read column had passed it when it completed";
+      return ERASE;
+    end
+    if (have_high && column - high >= 256) begin
+      reason = "overrun";
+      return ERASE;
+    end
+    if (!(have_low && column - low < 256))
+      result = EITHER;
+
+    // runs and later losses
+    if (record.run >= 0 && record.run < models[track].runs.size()) begin
+      run = models[track].runs[record.run];
+      if (complete - run.time_start < SNAPSHOT_NS && (!have_low || column - low < MERGE_COLUMNS + 64))
+        result = EITHER;
+      if (run.finish >= 0 && run.time_loss < sent_at && run.time_loss > complete - 1.0) begin
+        previous_held = 1'b0;
+        previous_maybe = 1'b0;
+        if (record.run > 0) begin
+          previous = models[track].runs[record.run - 1];
+          if (previous.finish >= 0 && hold_certain(track, record.run - 1)) begin
+            have_low = read_low(run.time_loss, low);
+            have_high = read_high(run.time_loss, high);
+            previous_held = have_low && have_high && high < previous.finish && low >= previous.finish - 256;
+            previous_maybe = !have_low || low < previous.finish;
+          end
+        end
+        if (previous_held) begin
+          if (run.time_loss + SNAPSHOT_NS < release_min) begin
+            reason = "a second loss came while the first was held";
+            return ERASE;
+          end
+          result = EITHER;
+        end else if (previous_maybe || !hold_certain(track, record.run))
+          result = EITHER;
+      end
+    end
+
+    // a track that is not waited for may see the read column pass a column just as it completes
+    window = flag_over(window_time[track], window_value[track], complete - SNAPSHOT_NS, complete + SNAPSHOT_NS);
+    if (window != 0 && (!have_low || column - low < MERGE_COLUMNS + 64))
+      result = EITHER;
+    return result;
+  endfunction
+
+  function automatic longint nearest_column(logic [11:0] label, longint reference);
+    longint base;
+    longint candidate;
+    base = reference - (reference % 4096);
+    candidate = base + longint'(label);
+    if (candidate - reference > 2048)
+      candidate -= 4096;
+    else if (reference - candidate > 2048)
+      candidate += 4096;
+    return candidate;
+  endfunction
+
+  function automatic void check_anchor(longint column, real sent_at, string when);
+    longint low;
+    longint high;
+    leader_range(sent_at - 4000.0, sent_at, low, high);
+    if (low < 0) begin
+      fail($sformatf("%s column %0d sent with no locked track", when, column % 4096));
+      return;
+    end
+    if (column + 128 < low || column + 128 > high)
+      fail($sformatf("%s re-anchored at label %0d, expected the leading column less 128 (leader between %0d and %0d)",
+                     when, column % 4096, low % 4096, high % 4096));
+  endfunction
+
+  function automatic void column_complete();
+    longint column;
+    longint delta;
+    real release_min;
+    real found;
+    string reason;
+    int expected;
+    bit erased;
+    bit all_erased;
+    int locked_state;
+    column_record_t record;
+    longint bits;
+
+    // column label sequence
+    if (epoch_open || last_column < 0) begin
+      if (current_leader() >= 0)
+        column = nearest_column(column_label, current_leader() - 128);
+      else
+        column = nearest_column(column_label, current_lead_any() - 128);
+      check_anchor(column, column_time, "first column after a reset");
+      if (reset_first_output.size() > 0 && reset_first_output[reset_first_output.size() - 1] < 0.0)
+        reset_first_output[reset_first_output.size() - 1] = column_time;
+      jump_time.push_back(column_time);
+      epoch_open = 1'b0;
+    end else begin
+      delta = (longint'(column_label) - last_column) & 4095;
+      column = last_column + delta;
+      if (reanchor_allowed && delta != 1) begin
+        column = nearest_column(column_label, current_leader() - 128);
+        delta = 1;
+        jumps_seen++;
+        jump_time.push_back(column_time);
+        check_anchor(column, column_time, "after a clk_trk reset");
+        reanchor_allowed = 1'b0;
+        if (reset_first_output.size() > 0 && reset_first_output[reset_first_output.size() - 1] < 0.0)
+          reset_first_output[reset_first_output.size() - 1] = column_time;
+      end
+      if (delta == 0 || delta >= 2048) begin
+        fail($sformatf("column label %0d after %0d does not move forward", column_label, last_column % 4096));
+        column = last_column + 1;
+      end else if (delta != 1) begin
+        jumps_seen++;
+        jump_time.push_back(column_time);
+        if (current_leader() - (last_column + 1) <= 250)
+          fail($sformatf("column label jumps from %0d to %0d while the leader is at %0d",
+                         last_column % 4096, column_label, current_leader() % 4096));
+        else
+          check_anchor(column, column_time, "re-anchored");
+      end
+    end
+    last_column = column;
+    output_time.push_back(column_time);
+    output_column.push_back(column);
+    columns_sent++;
+    sent_count_time.push_back(column_time);
+    sent_count_time_count.push_back(columns_sent);
+    columns_checked++;
+
+    found = output_time_of(column - MERGE_COLUMNS);
+    release_min = found >= 0.0 ? found : column_time - 4000.0;
+    if (jump_time.size() > 0 && jump_time[jump_time.size() - 1] > release_min)
+      release_min = jump_time[jump_time.size() - 1] - 2000.0;
+
+    // each track word against the model
+    all_erased = 1'b1;
+    for (int track = 0; track < TRACKS; track++) begin
+      erased = column_mask[track];
+      expected = classify(track, column, column_time, release_min, reason);
+      record = models[track].records[int'(column & (RECORDS - 1))];
+      if (erased) begin
+        erased_words++;
+        if (expected == KEEP) begin
+          fail($sformatf("track %0d column %0d erased, but it was written and is in the window", track, column % 4096));
+          if (error_lines < 4)
+            $display("  the column completed at %0.1f ns, write class %0d, run %0d, column %0d last sent then",
+                     record.time_complete, record.write_class, record.run, sent_before(record.time_complete) % 4096);
+        end
+        if (record.column == column)
+          models[track].records[int'(column & (RECORDS - 1))].erased_seen = 1'b1;
+      end else begin
+        all_erased = 1'b0;
+        unerased_words++;
+        if (expected == ERASE)
+          fail($sformatf("track %0d column %0d sent unerased, expected erased: %s", track, column % 4096, reason));
+        if (record.column != column)
+          fail($sformatf("track %0d column %0d sent unerased with no word recorded", track, column % 4096));
+        else begin
+          if (column_words[track] !== record.word)
+            fail($sformatf("track %0d column %0d data %h, the stream wrote %h", track, column % 4096, column_words[track], record.word));
+          models[track].records[int'(column & (RECORDS - 1))].unerased_seen = 1'b1;
+          for (int index = 0; index < models[track].returns.size(); index++)
+            if (models[track].returns[index].pending && record.time_complete > models[track].returns[index].time_return) begin
+              bits = record.last_bit - models[track].returns[index].return_bit + 1;
+              models[track].returns[index].pending = 1'b0;
+              relocks_measured++;
+              if (bits > relock_worst)
+                relock_worst = bits;
+              if (bits > 2048)
+                fail($sformatf("track %0d relock took %0d bits from the return to its first unerased column", track, bits));
+            end
+        end
+      end
+    end
+
+    // nothing is released without a locked track unless some track holds data
+    if (all_erased) begin
+      locked_state = flag_over(locked_time, locked_value, release_min - SNAPSHOT_NS, column_time);
+      if (locked_state == 0)
+        fail($sformatf("column %0d sent with every track erased while no track was locked", column % 4096));
+    end
+  endfunction
+
+  // det_locked against the model, COMPARE_DELAY cycles behind
+  function automatic bit in_ranges(ref longint from [$], ref longint to [$], input longint cycle);
+    foreach (from[index])
+      if (cycle >= from[index] && cycle <= to[index])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void compare_lock(int track, longint cycle);
+    string message;
+    TrackModel model;
+    model = models[track];
+    model.compare_lock(cycle, observed_locked[int'(cycle & (HISTORY - 1))][track],
+                       observed_locked[int'((cycle - 1) & (HISTORY - 1))][track],
+                       in_ranges(lock_skip_from[track], lock_skip_to[track], cycle), LOCK_LATENCY_MAX,
+                       lock_latency, message);
+    if (message != "") begin
+      if (model.lock_errors <= 3)
+        fail(message);
+      else
+        errors++;
+    end
+  endfunction
+
+  function automatic void apply_config(config_change_t change);
+    int track;
+    track = change.track;
+    case (change.register)
+      REGISTER_CONTROL: begin
+        models[track].enabled = change.value[0];
+        models[track].threshold = int'(change.value[8:7]);
+        models[track].window = int'(change.value[12:9]);
+        loops[track].enabled = change.value[0];
+        loops[track].kp = int'(change.value[3:1]);
+        loops[track].ki = int'(change.value[6:4]);
+      end
+      REGISTER_SYNC_HIGH:
+        models[track].pattern[23:16] = change.value[7:0];
+      REGISTER_SYNC_LOW:
+        models[track].pattern[15:0] = change.value;
+      REGISTER_LOSSES: begin
+        models[track].losses = 0;
+        models[track].ambiguous_losses = 0;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void restart_model(longint cycle, real at);
+    for (int track = 0; track < TRACKS; track++) begin
+      models[track].reset(at, cycle);
+      models[track].lock_changes.delete();
+      models[track].lock_base = 1'b0;
+      models[track].lock_open = 1'b0;
+      loops[track].kp = 2;
+      loops[track].ki = 0;
+      loops[track].enabled = 1'b1;
+      loops[track].reset();
+      pending_integral[track] = 0;
+    end
+    estimator.reset(at);
+    model_running = 1'b1;
+  endfunction
+
+  function automatic void model_step(longint cycle);
+    int slot;
+    real at;
+    int presets [$];
+    logic [9:0] expected;
+    bit matched;
+    int count;
+    longint leader;
+    bit any_locked;
+    bit outside;
+    int trace_slot;
+    interval_event_t event_entry;
+    interval_event_t events [$];
+    TrackModel model;
+    LoopModel loop;
+    logic [9:0] observed;
+    int integrators_now [TRACKS];
+
+    slot = int'((cycle) & (HISTORY - 1));
+    at = stimulus_time[slot];
+
+    // clk_trk reset and the first accepted edge after it
+    if (stimulus_reset[slot]) begin
+      model_running = 1'b0;
+      for (int track = 0; track < TRACKS; track++) begin
+        if (observed_phase[slot][track] != 0 || observed_locked[slot][track] != 0)
+          fail($sformatf("track %0d det_phase %0d det_locked %0d during the clk_trk reset",
+                         track, observed_phase[slot][track], observed_locked[slot][track]));
+      end
+      return;
+    end
+    if (!model_running) begin
+      if (!trk_release_seen)
+        return;
+      matched = 1'b0;
+      for (int track = 0; track < TRACKS; track++)
+        if (observed_phase[int'(((cycle + 3)) & (HISTORY - 1))][track] != 0)
+          matched = 1'b1;
+      if (!matched && cycle - trk_release_cycle < 40) begin
+        for (int track = 0; track < TRACKS; track++)
+          if (observed_phase[slot][track] != 0 || observed_locked[slot][track] != 0)
+            fail($sformatf("track %0d outputs change before the first accepted edge", track));
+        return;
+      end
+      if (!matched)
+        fail("no det_phase response within 40 clk_trk cycles of the end of the clk_trk reset");
+      note($sformatf("first clk_trk edge accepted %0d cycles after rst_trk_n rose", cycle - trk_release_cycle));
+      first_accepted_offset = cycle - trk_release_cycle;
+      trk_release_seen = 1'b0;
+      restart_model(cycle, at);
+    end
+    model_cycle = cycle;
+
+    while (config_changes.size() > 0 && config_changes[0].cycle <= cycle)
+      apply_config(config_changes.pop_front());
+
+    // loop filters and det_phase
+    for (int track = 0; track < TRACKS; track++) begin
+      loop = loops[track];
+      presets.delete();
+      if (loop.dropout_before && !stimulus_dropout[slot][track])
+        estimator.presets(at - 90.0 * native_period - 200.0, at, presets);
+      if (presets.size() == 0)
+        presets.push_back(loop.integrator());
+      observed = observed_phase[int'((cycle + 3) & (HISTORY - 1))][track];
+      integrators_now[track] = loop.integrator();
+      matched = loop.step(stimulus_error[slot][track], stimulus_dropout[slot][track], presets, observed, expected);
+      if (!matched && !loop.failed && !stimulus_reset[int'((cycle + 3) & (HISTORY - 1))]
+          && !in_ranges(phase_skip_from[track], phase_skip_to[track], cycle + 3)) begin
+        fail($sformatf("track %0d det_phase %0d at clk_trk cycle %0d, the loop equations give %0d",
+                       track, observed, cycle + 3, expected));
+        loop.failed = 1'b1;
+      end
+      integrators_now[track] = loop.integrator();
+      loop_certain[track] = loop.size == 1 && !loop.failed;
+    end
+
+    // track channels
+    for (int track = 0; track < TRACKS; track++) begin
+      model = models[track];
+      model.step(cycle, at, stimulus_bits[slot][track], stimulus_count[slot][track], stimulus_dropout[slot][track],
+                 stimulus_position[slot][track], integrators_now[track], stimulus_uncertain[slot][track],
+                 model_state[track], model_count[track]);
+    end
+
+    // estimator events in time order
+    events.delete();
+    for (int track = 0; track < TRACKS; track++) begin
+      model = models[track];
+      while (model.interval_events.size() > 0)
+        events.push_back(model.interval_events.pop_front());
+    end
+    foreach (events[index])
+      estimator.apply(events[index]);
+
+    // leader, skew window and lock bookkeeping
+    leader = current_leader();
+    any_locked = leader >= 0;
+    trace_slot = int'((cycle) & (TRACE - 1));
+    trace_time[trace_slot] = at;
+    trace_cycle[trace_slot] = cycle;
+    for (int track = 0; track < TRACKS; track++) begin
+      outside = model_state[track] == LOCKED && leader - model_count[track] > 128;
+      if (outside != window_last[track] || window_time[track].size() == 0) begin
+        window_time[track].push_back(at);
+        window_value[track].push_back(outside);
+        window_last[track] = outside;
+      end
+      model_locked[track] = model_state[track] == LOCKED;
+      trace_state[trace_slot][track] = model_state[track];
+      trace_count[trace_slot][track] = model_count[track];
+      trace_integrator[trace_slot][track] = loop_certain[track] ? integrators_now[track] : -1;
+    end
+    if ((cycle & 63) == 0)
+      for (int track = 0; track < TRACKS; track++) begin
+        model = models[track];
+        model_losses[track] = model.losses;
+        model_ambiguous[track] = model.ambiguous_losses;
+      end
+    for (int track = 0; track < TRACKS; track++) begin
+      trace_losses[trace_slot][track] = model_losses[track];
+      trace_ambiguous[trace_slot][track] = model_ambiguous[track];
+    end
+    if (any_locked != locked_last || locked_time.size() == 0) begin
+      locked_time.push_back(at);
+      locked_value.push_back(any_locked);
+      locked_last = any_locked;
+    end
+    if (any_locked && leader != leader_last) begin
+      leader_time.push_back(at);
+      leader_value.push_back(leader);
+      leader_last = leader;
+      while (leader_time.size() > 4096) begin
+        void'(leader_time.pop_front());
+        void'(leader_value.pop_front());
+      end
+    end
+  endfunction
+
+  // detector stimulus for the next clk_trk edge
+  function automatic bit in_dropout(int track, longint cycle, output bit near_edge, output bit interior);
+    bit active;
+    active = 1'b0;
+    near_edge = 1'b0;
+    interior = 1'b0;
+    foreach (dropout_start[track][index]) begin
+      if (cycle >= dropout_start[track][index] && cycle < dropout_stop[track][index]) begin
+        active = 1'b1;
+        if (cycle >= dropout_start[track][index] + 4 && cycle < dropout_stop[track][index] - 4)
+          interior = 1'b1;
+      end
+      if ((cycle - dropout_start[track][index] <= 3 && dropout_start[track][index] - cycle <= 3)
+          || (cycle - dropout_stop[track][index] <= 3 && dropout_stop[track][index] - cycle <= 3))
+        near_edge = 1'b1;
+    end
+    return active;
+  endfunction
+
+  function automatic int predicted_integrator(int track, longint cycle);
+    int value;
+    int shift;
+    LoopModel loop;
+    loop = loops[track];
+    value = loop.integrator();
+    shift = loop.ki;
+    for (longint past = model_cycle + 1; past < cycle; past++)
+      if (past >= 0)
+        value += int'(stimulus_error[int'((past) & (HISTORY - 1))][track]) <<< shift;
+    return value;
+  endfunction
+
+  function automatic logic signed [7:0] next_error(int track, longint cycle);
+    int gap;
+    int value;
+    if (probe_until >= cycle)
+      return 8'(-random.range(1, 100));
+    if (error_zero[track])
+      return 8'sd0;
+    gap = target_integrator[track] - predicted_integrator(track, cycle);
+    if (quiet[track]) begin
+      value = gap >>> loops[track].ki;
+      if (value > 127)
+        value = 127;
+      if (value < -128)
+        value = -128;
+      return 8'(value);
+    end
+    value = gap / 16;
+    if (value > 24)
+      value = 24;
+    if (value < -24)
+      value = -24;
+    value += random.range(-error_noise, error_noise);
+    if (value > 127)
+      value = 127;
+    if (value < -128)
+      value = -128;
+    return 8'(value);
+  endfunction
+
+  function automatic void drive_next(longint cycle, real at);
+    int slot;
+    int pattern_size;
+    int pattern_index;
+    int rate;
+    int code;
+    bit dropout;
+    bit near_edge;
+    bit interior;
+    logic [1:0] bits;
+    longint position;
+    logic signed [7:0] error;
+    TrackStream stream;
+    int track_rate;
+
+    slot = int'((cycle) & (HISTORY - 1));
+    rate = 0;
+    if (tape_running && !trk_paused) begin
+      pattern_size = rate_pattern.size();
+      pattern_index = int'(rate_index % longint'(pattern_size));
+      rate = rate_pattern[pattern_index];
+      rate_index++;
+    end
+    stimulus_time[slot] = at;
+    for (int track = 0; track < TRACKS; track++) begin
+      stream = streams[track];
+      track_rate = rate;
+      if (stopped[track]) begin
+        offset[track] -= rate;
+        track_rate = 0;
+      end
+      position = tape_position + offset[track];
+      dropout = in_dropout(track, cycle, near_edge, interior);
+      bits = '0;
+      for (int index = 0; index < track_rate; index++)
+        bits[index] = interior ? 1'(random.below(2)) : stream.bit_at(position + index);
+      code = track_rate;
+      if (track_rate == 2 && random.chance(count_three_percent))
+        code = 3;
+      error = trk_paused ? 8'sd0 : next_error(track, cycle);
+      stimulus_bits[slot][track] = bits;
+      stimulus_count[slot][track] = track_rate;
+      stimulus_dropout[slot][track] = dropout;
+      stimulus_error[slot][track] = error;
+      stimulus_position[slot][track] = position;
+      stimulus_uncertain[slot][track] = near_edge || in_ranges(uncertain_from[track], uncertain_to[track], cycle);
+      det_bits[2 * track +: 2] = bits;
+      det_count[2 * track +: 2] = 2'(code);
+      det_error[8 * track +: 8] = error;
+      det_dropout[track] = dropout;
+    end
+    tape_position += rate;
+  endfunction
+
+  // one clk_trk edge of the selected source clock
+  bit trk_reset_before = 1'b0;
+  event trk_tick_event;
+
+  task automatic trk_tick();
+    int slot;
+    if (trk_paused)
+      return;
+    slot = int'((trk_cycle) & (HISTORY - 1));
+    stimulus_reset[slot] = !rst_trk_n || trk_reset_before;
+    for (int track = 0; track < TRACKS; track++) begin
+      observed_phase[slot][track] = det_phase[10 * track +: 10];
+      observed_locked[slot][track] = det_locked[track] === 1'b1;
+    end
+    if (rst_trk_n && trk_reset_before) begin
+      trk_release_cycle = trk_cycle;
+      trk_release_seen = 1'b1;
+      probe_until = trk_cycle + 48;
+    end
+    trk_reset_before = !rst_trk_n;
+
+    if (trk_cycle >= LAG)
+      model_step(trk_cycle - LAG);
+    if (model_running && trk_cycle >= LAG + COMPARE_DELAY)
+      for (int track = 0; track < TRACKS; track++)
+        compare_lock(track, trk_cycle - LAG - COMPARE_DELAY);
+
+    drive_next(trk_cycle + 1, $realtime - 1.0 + (trk_legacy ? legacy_period : native_period));
+    trk_cycle++;
+    -> trk_tick_event;
+  endtask
+
+  always @(posedge clk_nat) begin
+    #1;
+    if (!trk_legacy)
+      trk_tick();
+  end
+
+  always @(posedge clk_leg) begin
+    #1;
+    if (trk_legacy)
+      trk_tick();
+  end
+
+  // formatter side
+  function automatic bit next_ready();
+    case (ready_mode)
+      0: return 1'b1;
+      1: return 1'b0;
+      default: begin
+        if (ready_burst > 0) begin
+          ready_burst--;
+          return ready_value;
+        end
+        if (random.chance(10)) begin
+          ready_value = random.chance(ready_percent);
+          ready_burst = random.range(2, 12);
+          return ready_value;
+        end
+        return random.chance(ready_percent);
+      end
+    endcase
+  endfunction
+
+  function automatic void accept_beat(logic [63:0] data, logic [15:0] erasure, logic [11:0] label);
+    int track;
+    beats_taken++;
+    if (beat_index == 0) begin
+      column_label = label;
+      column_mask = erasure;
+      column_time = $realtime;
+    end else if (label != column_label || erasure != column_mask)
+      fail($sformatf("beat %0d carries label %0d mask %h inside column %0d mask %h (a beat was lost or repeated)",
+                     beat_index, label, erasure, column_label, column_mask));
+    for (int lane = 0; lane < 4; lane++) begin
+      track = 4 * beat_index + lane;
+      column_words[track] = data[16 * lane +: 16];
+      if (erasure[track] && data[16 * lane +: 16] != 16'h0000)
+        fail($sformatf("erased track %0d of column %0d carries data %h", track, label, data[16 * lane +: 16]));
+    end
+
+    if (drain_armed && !drain_done) begin
+      if (drain_beats == 0 && beat_index == 0)
+        drain_first_cycle = fmt_cycle;
+      if (drain_beats > 0 || beat_index == 0) begin
+        if (drain_beats > 0 && fmt_cycle != drain_previous_cycle + 1)
+          fail($sformatf("beat gap of %0d cycles while draining a backlog with fmt_ready high", fmt_cycle - drain_previous_cycle - 1));
+        drain_previous_cycle = fmt_cycle;
+        drain_beats++;
+        if (drain_beats == 4 * 64) begin
+          drain_last_cycle = fmt_cycle;
+          drain_done = 1'b1;
+          column_cycles_figure = real'(drain_last_cycle - drain_first_cycle + 1) / 64.0;
+        end
+      end
+    end
+
+    beat_index++;
+    if (beat_index == 4) begin
+      beat_index = 0;
+      column_complete();
+    end
+  endfunction
+
+  task automatic format_tick();
+    bit ready;
+    fmt_cycle++;
+    if (!rst_fmt_n) begin
+      if (fmt_valid === 1'b1)
+        fail("fmt_valid is 1 during the clk_fmt reset");
+      beat_index = 0;
+      held_valid = 1'b0;
+      ready = next_ready();
+      fmt_ready = ready;
+      held_ready = ready;
+      return;
+    end
+    if (held_valid && held_ready)
+      accept_beat(held_data, held_erasure, held_column);
+    else if (held_valid && !held_ready) begin
+      if (fmt_valid !== 1'b1 || fmt_data !== held_data || fmt_erasure !== held_erasure || fmt_column !== held_column)
+        fail("the beat on the bus changed while fmt_ready was low");
+    end
+    held_valid = fmt_valid === 1'b1;
+    held_data = fmt_data;
+    held_erasure = fmt_erasure;
+    held_column = fmt_column;
+    ready = next_ready();
+    fmt_ready = ready;
+    held_ready = ready;
+  endtask
+
+  always @(posedge clk_fmt) begin
+    #1;
+    format_tick();
+  end
+
+  // register ring
+  function automatic int address_domain(logic [15:0] address);
+    if (address <= 16'h0002)
+      return 0;
+    if (address >= 16'h0100 && address <= 16'h0102)
+      return 1;
+    if (address >= 16'h0200 && address <= 16'h0201)
+      return 2;
+    if (address >= 16'h1000 && address < 16'h1400 && address[5:0] <= 6'd5)
+      return 1;
+    return 3;
+  endfunction
+
+  function automatic bit trace_window(real early, real late, output int first, output int last);
+    first = -1;
+    last = -1;
+    for (int index = 0; index < TRACE; index++) begin
+      if (trace_time[index] >= early && trace_time[index] <= late && trace_cycle[index] <= model_cycle
+          && model_cycle - trace_cycle[index] < TRACE) begin
+        if (first < 0 || trace_cycle[index] < trace_cycle[first])
+          first = index;
+        if (last < 0 || trace_cycle[index] > trace_cycle[last])
+          last = index;
+      end
+    end
+    return first >= 0;
+  endfunction
+
+  function automatic void check_track_register(int track, int register, logic [15:0] data, real early, real late);
+    int first;
+    int last;
+    bit found;
+    longint cycle;
+    int slot;
+    int losses_low;
+    int losses_high;
+    if (!trace_window(early - 200.0, late + 200.0, first, last)) begin
+      note($sformatf("no model trace for the read of track %0d register %0d", track, register));
+      return;
+    end
+    found = 1'b0;
+    losses_low = 1 << 30;
+    losses_high = -1;
+    for (cycle = trace_cycle[first]; cycle <= trace_cycle[last]; cycle++) begin
+      slot = int'((cycle) & (TRACE - 1));
+      case (register)
+        REGISTER_STATUS:
+          if (data[2:0] == 3'(trace_state[slot][track])
+              && (data[15:4] == 12'(trace_count[slot][track])
+                  || (status_loose[track] && trace_state[slot][track] <= CONFIRM
+                      && ((longint'(trace_count[slot][track]) - longint'(data[15:4])) & 4095) < 64)))
+            found = 1'b1;
+        REGISTER_INTEGRATOR:
+          if (trace_integrator[slot][track] < 0 || data == 16'(trace_integrator[slot][track] >>> 2))
+            found = 1'b1;
+        REGISTER_LOSSES: begin
+          if (trace_losses[slot][track] < losses_low)
+            losses_low = trace_losses[slot][track];
+          if (trace_losses[slot][track] + trace_ambiguous[slot][track] > losses_high)
+            losses_high = trace_losses[slot][track] + trace_ambiguous[slot][track];
+        end
+        default: ;
+      endcase
+    end
+    if (register == REGISTER_LOSSES)
+      found = int'(data) >= losses_low && int'(data) <= losses_high;
+    if (!found)
+      fail($sformatf("track %0d register %0d reads %h, outside what the model held during the access", track, register, data));
+  endfunction
+
+  function automatic void check_read(logic [15:0] address, logic [15:0] data, real early, real late);
+    int track;
+    int register;
+    int values [$];
+    int counts [$];
+    bit found;
+    longint low;
+    longint high;
+    real window_early;
+    if (address == ADDRESS_IDENTITY) begin
+      if (data != IDENTITY_VALUE)
+        fail($sformatf("IDENTITY reads %h", data));
+    end else if (address == ADDRESS_CLOCK_SELECT) begin
+      if (data[15:2] != 0 || data[0] != mirror_clock_select[0])
+        fail($sformatf("CLOCK_SELECT reads %h, select written %0d", data, mirror_clock_select[0]));
+      if (early - clock_select_written > 2000.0 && data[1] != mirror_clock_select[0])
+        fail($sformatf("CLOCK_SELECT reads %h long after the switch", data));
+    end else if (address == ADDRESS_RING_STATUS) begin
+      if (data != {15'd0, mirror_overrun})
+        fail($sformatf("RING_STATUS reads %h, expected %h", data, {15'd0, mirror_overrun}));
+    end else if (address == ADDRESS_VELOCITY_PRESET) begin
+      if (preset_other_valid && data == preset_other) begin
+        mirror_preset = preset_other;
+        preset_other_valid = 1'b0;
+      end else if (data != mirror_preset)
+        fail($sformatf("VELOCITY_PRESET reads %h, expected %h", data, mirror_preset));
+    end else if (address == ADDRESS_VELOCITY || address == ADDRESS_VELOCITY_TRACKS) begin
+      window_early = early - 90.0 * native_period - 300.0;
+      found = 1'b0;
+      for (int count = 4; count <= 8; count++) begin
+        if (!estimator.candidate[count])
+          continue;
+        values.delete();
+        counts.delete();
+        estimator.allowed(count, window_early, late, values, counts);
+        foreach (values[index])
+          if ((address == ADDRESS_VELOCITY && data == 16'(values[index] >>> 2))
+              || (address == ADDRESS_VELOCITY_TRACKS && data == 16'(counts[index])))
+            found = 1'b1;
+        if (address == ADDRESS_VELOCITY_TRACKS)
+          foreach (values[index])
+            if (counts[index] == 0 && index > 0 && data == 16'(counts[index - 1]))
+              found = 1'b1;
+      end
+      if (!found) begin
+        values.delete();
+        counts.delete();
+        estimator.allowed(6, window_early, late, values, counts);
+        fail($sformatf("%s reads %h; the estimator allows %p (tracks %p) for INTERVALS 6",
+                       address == ADDRESS_VELOCITY ? "VELOCITY" : "VELOCITY_TRACKS", data, values, counts));
+        for (int count = 4; count <= 8; count++)
+          foreach (estimator.history_time[count][index])
+            if (estimator.history_time[count][index] > early - 20000.0)
+              $display("  INTERVALS %0d from %0.1f ns: %h over %0d tracks (read from %0.1f to %0.1f ns)", count, estimator.history_time[count][index],
+                       estimator.history_value[count][index], estimator.history_tracks[count][index], early, late);
+      end else if (address == ADDRESS_VELOCITY) begin
+        for (int count = 4; count <= 8; count++) begin
+          if (!estimator.candidate[count])
+            continue;
+          values.delete();
+          counts.delete();
+          estimator.allowed(count, window_early, late, values, counts);
+          found = 1'b0;
+          foreach (values[index])
+            if (data == 16'(values[index] >>> 2))
+              found = 1'b1;
+          if (!found)
+            estimator.candidate[count] = 1'b0;
+        end
+      end
+    end else if (address == ADDRESS_READ_COLUMN) begin
+      if (read_low(early, low) && sent_before(late + 2000.0) > sent_before(early)) begin
+        high = sent_before(late) + 1 + MERGE_COLUMNS;
+        if (!data[12])
+          fail($sformatf("READ_COLUMN reads %h while columns are being sent", data));
+        else if (((longint'(data[11:0]) - low) & 4095) > high - low)
+          fail($sformatf("READ_COLUMN reads column %0d, outside %0d to %0d", data[11:0], low % 4096, high % 4096));
+      end
+    end else if (address == ADDRESS_COLUMNS_SENT) begin
+      if (!columns_in_range(data, early, late))
+        fail($sformatf("COLUMNS_SENT reads %0d", data));
+    end else if (address >= 16'h1000 && address < 16'h1400) begin
+      track = 4 * int'(address[9:8]) + int'(address[7:6]);
+      register = int'(address[5:0]);
+      case (register)
+        REGISTER_CONTROL:
+          if (data != (mirror_control[track] & 16'h1FFF))
+            fail($sformatf("track %0d CONTROL reads %h, expected %h", track, data, mirror_control[track] & 16'h1FFF));
+        REGISTER_SYNC_HIGH:
+          if (data != (mirror_sync_high[track] & 16'h00FF))
+            fail($sformatf("track %0d SYNC_HIGH reads %h, expected %h", track, data, mirror_sync_high[track] & 16'h00FF));
+        REGISTER_SYNC_LOW:
+          if (data != mirror_sync_low[track])
+            fail($sformatf("track %0d SYNC_LOW reads %h, expected %h", track, data, mirror_sync_low[track]));
+        REGISTER_STATUS, REGISTER_INTEGRATOR, REGISTER_LOSSES:
+          check_track_register(track, register, data, early, late);
+        default:
+          if (data != 0)
+            fail($sformatf("unmapped track register %h reads %h", address, data));
+      endcase
+    end else if (data != 0)
+      fail($sformatf("unmapped address %h reads %h", address, data));
+  endfunction
+
+  function automatic bit columns_in_range(logic [15:0] data, real early, real late);
+    longint low;
+    longint high;
+    low = -1;
+    high = -1;
+    foreach (sent_count_time[index]) begin
+      if (sent_count_time[index] <= early)
+        low = sent_count_time_count[index];
+      if (sent_count_time[index] <= late)
+        high = sent_count_time_count[index];
+    end
+    if (low < 0)
+      low = 0;
+    if (high < 0)
+      high = 0;
+    for (longint value = low - 1; value <= high + 1; value++)
+      if (16'(value) == data)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void ring_packet_received();
+    ring_expectation_t expected;
+    logic [7:0] head;
+    logic [15:0] data;
+    bit error_response;
+    longint latency;
+    ring_packets++;
+    if (ring_expected.size() == 0) begin
+      fail($sformatf("unexpected ring packet %h %h %h %h %h", ring_out_bytes[0], ring_out_bytes[1],
+                     ring_out_bytes[2], ring_out_bytes[3], ring_out_bytes[4]));
+      return;
+    end
+    expected = ring_expected.pop_front();
+    latency = ring_out_start - expected.last_in_cycle;
+    data = {ring_out_bytes[3], ring_out_bytes[4]};
+    if (expected.kind == RING_FORWARD) begin
+      for (int index = 0; index < 5; index++)
+        if (ring_out_bytes[index] != expected.bytes[index])
+          fail($sformatf("forwarded byte %0d is %h, sent %h", index, ring_out_bytes[index], expected.bytes[index]));
+      if (latency > 2)
+        fail($sformatf("forwarded packet started %0d cycles after its last byte, limit 2", latency));
+      ring_done[expected.identifier] = 1'b1;
+      return;
+    end
+    head = ring_out_bytes[0];
+    error_response = head == {2'b00, NODE_ADDRESS};
+    if (latency > 16)
+      fail($sformatf("response started %0d cycles after the request's last byte, limit 16", latency));
+    if (!error_response && head != {2'b11, NODE_ADDRESS})
+      fail($sformatf("response header %h to the request for %h", head, expected.address));
+    if ({ring_out_bytes[1], ring_out_bytes[2]} != expected.address)
+      fail($sformatf("response carries address %h, request %h", {ring_out_bytes[1], ring_out_bytes[2]}, expected.address));
+    if (error_response) begin
+      if (!expected.allow_error && !expected.expect_error)
+        fail($sformatf("error response to %h while its domain is out of reset", expected.address));
+      if (data != 0)
+        fail($sformatf("error response carries data %h", data));
+    end else begin
+      if (expected.expect_error)
+        fail($sformatf("normal response to %h while its domain is in reset", expected.address));
+      if (expected.write) begin
+        if (data != expected.data)
+          fail($sformatf("write response to %h carries %h, written %h", expected.address, data, expected.data));
+      end else if (!(expected.allow_error && !expected.expect_error && address_domain(expected.address) == 3))
+        check_read(expected.address, data, expected.time_first, $realtime);
+    end
+    ring_data[expected.identifier] = data;
+    ring_was_error[expected.identifier] = error_response;
+    ring_done[expected.identifier] = 1'b1;
+  endfunction
+
+  task automatic ring_tick();
+    ring_cycle++;
+    if (!rst_ring_n) begin
+      if (ring_out_valid === 1'b1)
+        fail("ring_out_valid is 1 during the clk_ring reset");
+      ring_out_count = 0;
+      ring_in_valid = 1'b0;
+      return;
+    end
+    if (ring_out_valid === 1'b1) begin
+      if (ring_out_count == 0)
+        ring_out_start = ring_cycle;
+      else if (ring_cycle != ring_out_last + 1)
+        fail("ring output bytes of one packet are not on consecutive cycles");
+      ring_out_bytes[ring_out_count] = ring_out_data;
+      ring_out_count++;
+      ring_out_last = ring_cycle;
+      if (ring_out_count == 5) begin
+        ring_out_count = 0;
+        ring_packet_received();
+      end
+    end else if (ring_out_count > 0) begin
+      fail("ring output packet interrupted");
+      ring_out_count = 0;
+    end
+
+    if (tx_wait > 0) begin
+      tx_wait--;
+      ring_in_valid = 1'b0;
+    end else if (tx_byte.size() > 0) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = tx_byte.pop_front();
+      tx_wait = tx_idle.pop_front();
+      if (tx_last.pop_front() >= 0) begin
+        ring_pending[0].last_in_cycle = ring_cycle + 1;
+        ring_pending[0].time_last = $realtime;
+        ring_expected.push_back(ring_pending.pop_front());
+      end
+    end else
+      ring_in_valid = 1'b0;
+  endtask
+
+  always @(posedge clk_ring) begin
+    #1;
+    ring_tick();
+  end
+
+  task automatic ring_wait_idle();
+    int guard;
+    guard = 0;
+    while ((tx_byte.size() > 0 || ring_expected.size() > 0 || ring_out_count > 0) && guard < 400) begin
+      @(posedge clk_ring);
+      guard++;
+    end
+    if (guard >= 400) begin
+      fail("the ring node did not answer within 400 clk_ring cycles");
+      ring_expected.delete();
+    end
+    repeat (2) @(posedge clk_ring);
+  endtask
+
+  // queue one packet; kind tells whether a response or the same bytes come back
+  task automatic ring_send(logic [7:0] bytes [5], int gap, int kind, logic [15:0] address, bit write,
+                           logic [15:0] data, output int identifier);
+    ring_expectation_t entry;
+    int domain;
+    int reset_state;
+    ring_wait_idle();
+    ring_identifier++;
+    identifier = ring_identifier;
+    entry.bytes = bytes;
+    entry.kind = kind;
+    entry.address = address;
+    entry.write = write;
+    entry.data = data;
+    entry.identifier = identifier;
+    entry.time_first = $realtime;
+    entry.expect_error = 1'b0;
+    entry.allow_error = 1'b0;
+    domain = address_domain(address);
+    if (kind == RING_RESPONSE) begin
+      if (domain == 1)
+        reset_state = domain_reset_state(trk_reset_assert, trk_reset_release, $realtime, $realtime + 2000.0, 1'b1);
+      else if (domain == 2)
+        reset_state = domain_reset_state(fmt_reset_assert, fmt_reset_release, $realtime, $realtime + 2000.0, 1'b0);
+      else if (domain == 3)
+        reset_state = 1;
+      else
+        reset_state = 0;
+      entry.expect_error = reset_state == 2;
+      entry.allow_error = reset_state == 1;
+    end
+    ring_done[identifier] = 1'b0;
+    ring_pending.push_back(entry);
+    for (int index = 0; index < 5; index++) begin
+      tx_byte.push_back(bytes[index]);
+      tx_idle.push_back(index < 4 ? gap : 0);
+      tx_last.push_back(index == 4 ? identifier : -1);
+    end
+  endtask
+
+  task automatic ring_access(bit write, logic [15:0] address, logic [15:0] data, int gap,
+                             output logic [15:0] result, output bit was_error);
+    logic [7:0] bytes [5];
+    int identifier;
+    int guard;
+    bytes[0] = {write ? 2'b01 : 2'b10, NODE_ADDRESS};
+    bytes[1] = address[15:8];
+    bytes[2] = address[7:0];
+    bytes[3] = write ? data[15:8] : 8'h00;
+    bytes[4] = write ? data[7:0] : 8'h00;
+    ring_send(bytes, gap, RING_RESPONSE, address, write, data, identifier);
+    guard = 0;
+    while (!ring_done[identifier] && guard < 400) begin
+      @(posedge clk_ring);
+      guard++;
+    end
+    if (!ring_done[identifier]) begin
+      fail($sformatf("no response to the ring access of %h", address));
+      ring_expected.delete();
+      ring_pending.delete();
+      tx_byte.delete();
+      tx_idle.delete();
+      tx_last.delete();
+      result = '0;
+      was_error = 1'b1;
+      return;
+    end
+    result = ring_data[identifier];
+    was_error = ring_was_error[identifier];
+  endtask
+
+  task automatic ring_read(logic [15:0] address, output logic [15:0] data);
+    bit was_error;
+    ring_access(1'b0, address, 16'h0000, 0, data, was_error);
+  endtask
+
+  // a write reaches the model at the clk_trk cycle of its response
+  task automatic ring_write(logic [15:0] address, logic [15:0] data);
+    logic [15:0] result;
+    bit was_error;
+    longint first_cycle;
+    config_change_t change;
+    int track;
+    first_cycle = trk_cycle;
+    if (address >= 16'h1000 && address < 16'h1400) begin
+      track = 4 * int'(address[9:8]) + int'(address[7:6]);
+      if (address[5:0] == 6'd0) begin
+        error_zero[track] = 1'b1;
+        status_loose[track] = 1'b1;
+        phase_skip_from[track].push_back(first_cycle);
+        phase_skip_to[track].push_back(first_cycle + 100000);
+        lock_skip_from[track].push_back(first_cycle);
+        lock_skip_to[track].push_back(first_cycle + 100000);
+        uncertain_from[track].push_back(first_cycle);
+        uncertain_to[track].push_back(first_cycle + 100000);
+      end
+    end
+    ring_access(1'b1, address, data, 0, result, was_error);
+    if (address >= 16'h1000 && address < 16'h1400 && address[5:0] == 6'd0)
+      fork
+        begin
+          trk_wait(16);
+          error_zero[4 * int'(address[9:8]) + int'(address[7:6])] = 1'b0;
+        end
+      join_none
+    if (was_error) begin
+      if (address >= 16'h1000 && address < 16'h1400 && address[5:0] == 6'd0) begin
+        phase_skip_to[track][phase_skip_to[track].size() - 1] = trk_cycle + 12;
+        lock_skip_to[track][lock_skip_to[track].size() - 1] = trk_cycle + LOCK_LATENCY_MAX + 4;
+        uncertain_to[track][uncertain_to[track].size() - 1] = trk_cycle + 4;
+      end
+      return;
+    end
+    if (address == ADDRESS_CLOCK_SELECT) begin
+      mirror_clock_select = data & 16'h0001;
+      clock_select_written = $realtime;
+    end else if (address == ADDRESS_RING_STATUS)
+      mirror_overrun = 1'b0;
+    else if (address == ADDRESS_VELOCITY_PRESET) begin
+      mirror_preset = data;
+      estimator.set_preset($realtime, int'(data));
+    end else if (address >= 16'h1000 && address < 16'h1400) begin
+      track = 4 * int'(address[9:8]) + int'(address[7:6]);
+      change.cycle = trk_cycle;
+      change.track = track;
+      change.register = int'(address[5:0]);
+      change.value = data;
+      case (change.register)
+        REGISTER_CONTROL: mirror_control[track] = data;
+        REGISTER_SYNC_HIGH: mirror_sync_high[track] = data;
+        REGISTER_SYNC_LOW: mirror_sync_low[track] = data;
+        default: ;
+      endcase
+      if (change.register <= REGISTER_SYNC_LOW || change.register == REGISTER_LOSSES)
+        config_changes.push_back(change);
+      if (change.register == REGISTER_CONTROL) begin
+        phase_skip_to[track][phase_skip_to[track].size() - 1] = trk_cycle + 12;
+        lock_skip_to[track][lock_skip_to[track].size() - 1] = trk_cycle + LOCK_LATENCY_MAX + 4;
+        uncertain_to[track][uncertain_to[track].size() - 1] = trk_cycle + 4;
+      end
+    end
+  endtask
+
+  // common test steps
+  task automatic setup(int seed, int frame_number);
+    random = new(longint'(seed));
+    first_frame_number = frame_number;
+    unwrap_columns = longint'(frame_number) * 64;
+    estimator = new();
+    for (int track = 0; track < TRACKS; track++) begin
+      streams[track] = new(seed * 131 + track * 7 + 1, frame_number);
+      models[track] = new(track, unwrap_columns * 16, streams[track]);
+      model_state[track] = SEARCH;
+      model_count[track] = 0;
+      model_losses[track] = 0;
+      model_ambiguous[track] = 0;
+      loop_certain[track] = 1'b1;
+      loops[track] = new();
+      offset[track] = 0;
+      target_integrator[track] = INTEGRATOR_RESET;
+      quiet[track] = 1'b0;
+      error_zero[track] = 1'b0;
+      stopped[track] = 1'b0;
+      status_loose[track] = 1'b0;
+      phase_errors[track] = 0;
+      window_last[track] = 1'b0;
+      mirror_control[track] = CONTROL_RESET;
+      mirror_sync_high[track] = 16'h00F3;
+      mirror_sync_low[track] = 16'h5A0C;
+    end
+    for (int cause = 0; cause < CAUSE_COUNT; cause++)
+      lock_latency[cause] = 3;
+    reset_assert.push_back(0.0);
+    reset_release.push_back(0.0);
+    reset_first_output.push_back(-1.0);
+    reset_domain.push_back(0);
+  endtask
+
+  task automatic trk_wait(int cycles);
+    repeat (cycles) @(trk_tick_event);
+  endtask
+
+  task automatic release_resets();
+    #200;
+    @(posedge clk_ring);
+    #1.5;
+    rst_ring_n = 1'b1;
+    @(posedge clk_fmt);
+    #1.5;
+    rst_fmt_n = 1'b1;
+    @(trk_tick_event);
+    #0.5;
+    rst_trk_n = 1'b1;
+  endtask
+
+  function automatic bit all_locked(bit [TRACKS-1:0] which);
+    return (which & ~model_locked) == '0;
+  endfunction
+
+  task automatic wait_locked(bit [TRACKS-1:0] which, int limit);
+    int waited;
+    waited = 0;
+    while (!all_locked(which) && waited < limit) begin
+      @(trk_tick_event);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("tracks %h did not all lock within %0d clk_trk cycles (model)", which, limit));
+  endtask
+
+  task automatic wait_columns(longint column, int limit_ns);
+    int waited;
+    waited = 0;
+    while (last_column < column && waited < limit_ns / 10) begin
+      @(posedge clk_fmt);
+      waited++;
+    end
+    if (last_column < column)
+      fail($sformatf("column %0d was not sent within %0d ns (last sent %0d)", column % 4096, limit_ns, last_column % 4096));
+  endtask
+
+  function automatic longint future_position(int track, longint cycle);
+    longint position;
+    longint steps;
+    longint period_bits;
+    int size;
+    int index;
+    position = tape_position + offset[track];
+    size = rate_pattern.size();
+    period_bits = 0;
+    foreach (rate_pattern[slot])
+      period_bits += rate_pattern[slot];
+    steps = cycle - trk_cycle - 1;
+    if (steps <= 0)
+      return position;
+    position += (steps / size) * period_bits;
+    for (longint step = 0; step < steps % size; step++) begin
+      index = int'((rate_index + step) % longint'(size));
+      position = position + longint'(rate_pattern[index]);
+    end
+    return position;
+  endfunction
+
+  // a dropout from start whose return lands on frame position phase
+  function automatic longint schedule_dropout(int track, longint start, int shortest, int phase);
+    longint stop;
+    stop = start + shortest;
+    while ((future_position(track, stop) & 1023) != phase && stop < start + shortest + 4096)
+      stop++;
+    if ((future_position(track, stop) & 1023) != phase)
+      stop = start + shortest;
+    dropout_start[track].push_back(start);
+    dropout_stop[track].push_back(stop);
+    return stop;
+  endfunction
+
+  function automatic void add_dropout(int track, longint start, int length);
+    dropout_start[track].push_back(start);
+    dropout_stop[track].push_back(start + length);
+  endfunction
+
+  task automatic wait_phase(int track, int low, int high);
+    int guard;
+    guard = 0;
+    while (((((tape_position + offset[track]) & 1023) < low) || (((tape_position + offset[track]) & 1023) > high)) && guard < 2000) begin
+      @(trk_tick_event);
+      guard++;
+    end
+  endtask
+
+  function automatic int current_frame(int track);
+    return int'((tape_position + offset[track]) >>> 10);
+  endfunction
+
+  task automatic assert_trk_reset();
+    @(trk_tick_event);
+    #0.5;
+    rst_trk_n = 1'b0;
+    trk_reset_assert.push_back($realtime);
+    reset_assert.push_back($realtime);
+    reset_release.push_back(-1.0);
+    reset_first_output.push_back(-1.0);
+    reset_domain.push_back(1);
+    reanchor_allowed = 1'b1;
+    mirror_preset = 16'h8000;
+    for (int track = 0; track < TRACKS; track++) begin
+      mirror_control[track] = CONTROL_RESET;
+      mirror_sync_high[track] = 16'h00F3;
+      mirror_sync_low[track] = 16'h5A0C;
+    end
+  endtask
+
+  task automatic release_trk_reset();
+    @(trk_tick_event);
+    #0.5;
+    rst_trk_n = 1'b1;
+    trk_reset_release.push_back($realtime);
+    reset_release[reset_release.size() - 1] = $realtime;
+  endtask
+
+  task automatic assert_fmt_reset();
+    @(posedge clk_fmt);
+    #1.5;
+    rst_fmt_n = 1'b0;
+    fmt_reset_assert.push_back($realtime);
+    reset_assert.push_back($realtime);
+    reset_release.push_back(-1.0);
+    reset_first_output.push_back(-1.0);
+    reset_domain.push_back(2);
+    epoch_open = 1'b1;
+    columns_sent = 0;
+    sent_count_time.push_back($realtime);
+    sent_count_time_count.push_back(0);
+  endtask
+
+  task automatic release_fmt_reset();
+    @(posedge clk_fmt);
+    #1.5;
+    rst_fmt_n = 1'b1;
+    fmt_reset_release.push_back($realtime);
+    reset_release[reset_release.size() - 1] = $realtime;
+  endtask
+
+  task automatic assert_ring_reset();
+    @(posedge clk_ring);
+    #1.5;
+    rst_ring_n = 1'b0;
+    ring_reset_assert.push_back($realtime);
+    mirror_clock_select = '0;
+    mirror_overrun = 1'b0;
+    ring_expected.delete();
+    ring_pending.delete();
+    tx_byte.delete();
+    tx_idle.delete();
+    tx_last.delete();
+    tx_wait = 0;
+  endtask
+
+  // sample bits of every track that came out unerased over the throughput window
+  task automatic measure_track_bits();
+    longint bits;
+    longint first;
+    longint last;
+    longint column;
+    longint low;
+    longint high;
+    longint stop_column;
+    int slot;
+    stop_column = -1;
+    for (int track = 0; track < TRACKS; track++) begin
+      column = ((window_last_bit[track] - 1) >>> 4) + unwrap_columns;
+      if (column > stop_column)
+        stop_column = column;
+    end
+    wait_columns(stop_column, 200000);
+    bits = 0;
+    for (int track = 0; track < TRACKS; track++) begin
+      first = window_first_bit[track];
+      last = window_last_bit[track];
+      for (longint stream_column = first >>> 4; stream_column <= (last - 1) >>> 4; stream_column++) begin
+        column = stream_column + unwrap_columns;
+        slot = int'(column & (RECORDS - 1));
+        low = stream_column * 16 > first ? stream_column * 16 : first;
+        high = stream_column * 16 + 16 < last ? stream_column * 16 + 16 : last;
+        if (models[track].records[slot].column == column && models[track].records[slot].unerased_seen)
+          bits += high - low;
+      end
+    end
+    track_bits_figure = real'(bits) / real'(TRACKS * (window_stop_cycle - window_start_cycle));
+  endtask
+
+  task automatic open_window(int cycles);
+    window_start_cycle = trk_cycle + 1;
+    for (int track = 0; track < TRACKS; track++)
+      window_first_bit[track] = tape_position + offset[track];
+    trk_wait(cycles);
+    window_stop_cycle = trk_cycle + 1;
+    for (int track = 0; track < TRACKS; track++)
+      window_last_bit[track] = tape_position + offset[track];
+  endtask
+
+  task automatic read_check(logic [15:0] address);
+    logic [15:0] data;
+    ring_read(address, data);
+  endtask
+
+  task automatic read_track(int track, int register);
+    read_check(track_address(track, register));
+  endtask
+
+  // sustained workload: 16 tracks at two bits a cycle, a backlog drained with fmt_ready high
+  task automatic test_workload();
+    int skew;
+    setup(11, 62);
+    for (int track = 0; track < TRACKS; track++) begin
+      skew = track == 0 ? 0 : (track == 9 ? 120 * 16 + 5 : random.range(0, 118 * 16));
+      offset[track] = 4096 + 1920 + 16 - skew;
+    end
+    rate_pattern = '{2};
+    tape_running = 1'b1;
+    ready_mode = 0;
+    release_resets();
+    wait_locked('1, 6000);
+    trk_wait(1500);
+    fork
+      open_window(5000);
+      begin
+        trk_wait(600);
+        ready_mode = 1;
+        #7000;
+        drain_armed = 1'b1;
+        ready_mode = 0;
+      end
+      begin
+        read_check(ADDRESS_VELOCITY);
+        read_check(ADDRESS_VELOCITY_TRACKS);
+        read_check(ADDRESS_COLUMNS_SENT);
+        read_check(ADDRESS_READ_COLUMN);
+        read_track(3, REGISTER_STATUS);
+        read_track(12, REGISTER_INTEGRATOR);
+        read_track(7, REGISTER_LOSSES);
+      end
+    join
+    measure_track_bits();
+    if (!drain_done)
+      fail("the backlog drain did not send 64 columns");
+  endtask
+
+  // clock switch to clk_leg with the tape stopped, traffic at 10 ns, and back
+  task automatic stop_tape_and_pause();
+    logic [15:0] data;
+    tape_running = 1'b0;
+    for (int track = 0; track < TRACKS; track++) begin
+      target_integrator[track] = INTEGRATOR_RESET;
+      quiet[track] = 1'b1;
+    end
+    trk_wait(200);
+    for (int track = 0; track < TRACKS; track++)
+      if (predicted_integrator(track, trk_cycle + 1) != INTEGRATOR_RESET)
+        fail($sformatf("track %0d integrator did not settle before the clock switch", track));
+    trk_wait(20);
+    trk_paused = 1'b1;
+    for (int track = 0; track < TRACKS; track++)
+      models[track].measure_poisoned = 1'b1;
+  endtask
+
+  task automatic resume_after_switch();
+    trk_paused = 1'b0;
+    trk_wait(30);
+    for (int track = 0; track < TRACKS; track++)
+      quiet[track] = 1'b0;
+    tape_running = 1'b1;
+  endtask
+
+  task automatic switch_clock(bit legacy);
+    logic [15:0] data;
+    int polls;
+    stop_tape_and_pause();
+    ring_write(ADDRESS_CLOCK_SELECT, {15'd0, legacy});
+    polls = 0;
+    data = '0;
+    do begin
+      ring_read(ADDRESS_CLOCK_SELECT, data);
+      polls++;
+    end while (data[1] != legacy && polls < 6);
+    if (data[1] != legacy)
+      fail($sformatf("CLOCK_SELECT[1] did not reach %0d after the switch", legacy));
+    #300;
+    trk_legacy = legacy;
+    resume_after_switch();
+  endtask
+
+  task automatic test_legacy();
+    longint start;
+    setup(23, 250);
+    for (int track = 0; track < TRACKS; track++)
+      offset[track] = 3000 + random.range(0, 60 * 16);
+    rate_pattern = '{2};
+    tape_running = 1'b1;
+    release_resets();
+    wait_locked('1, 6000);
+    trk_wait(1200);
+    read_check(ADDRESS_CLOCK_SELECT);
+    switch_clock(1'b1);
+    wait_locked('1, 4000);
+    start = trk_cycle + 200;
+    for (int track = 0; track < 4; track++)
+      void'(schedule_dropout(4 * track + 1, start + 300 * track, 60 + 20 * track, 500 + 37 * track));
+    trk_wait(4000);
+    read_check(ADDRESS_CLOCK_SELECT);
+    read_check(ADDRESS_VELOCITY);
+    read_track(1, REGISTER_STATUS);
+    switch_clock(1'b0);
+    wait_locked('1, 4000);
+    trk_wait(1500);
+    read_check(ADDRESS_CLOCK_SELECT);
+  endtask
+
+  // fmt_ready random every cycle, det_count 3, sync errors and misses
+  task automatic test_ready_random();
+    int frame;
+    setup(37, 120);
+    for (int track = 0; track < TRACKS; track++) begin
+      offset[track] = 3000 + random.range(0, 90 * 16);
+      target_integrator[track] = 104858;
+    end
+    rate_pattern = '{2, 2, 2, 1, 1};
+    count_three_percent = 25;
+    ready_mode = 2;
+    ready_percent = 80;
+    tape_running = 1'b1;
+    for (int track = 0; track < TRACKS; track++)
+      for (int ahead = 6; ahead < 40; ahead += 3)
+        streams[track].sync_errors[longint'(5 + ahead)] = random.range(1, 2);
+    streams[3].sync_errors[20] = 3;
+    streams[8].number_flip[22] = 8'h10;
+    streams[12].sync_errors[24] = 4;
+    streams[12].sync_errors[25] = 5;
+    release_resets();
+    wait_locked('1, 8000);
+    trk_wait(9000);
+    read_check(ADDRESS_VELOCITY);
+    read_check(ADDRESS_VELOCITY_TRACKS);
+    read_track(3, REGISTER_LOSSES);
+    read_track(12, REGISTER_STATUS);
+    trk_wait(3000);
+    read_check(ADDRESS_VELOCITY);
+    read_check(ADDRESS_COLUMNS_SENT);
+  endtask
+
+  // dropouts that end at every frame phase, skewed tracks, one wrong prediction
+  task automatic test_dropouts();
+    int phases [$];
+    int phase;
+    int track;
+    int next_track [2];
+    longint start [TRACKS];
+    longint stop;
+    int length;
+    setup(41, 190);
+    for (int index = 0; index < TRACKS; index++) begin
+      offset[index] = 3000 + 2 * random.range(0, 30 * 8) + (index % 2);
+      start[index] = -1;
+    end
+    rate_pattern = '{2};
+    tape_running = 1'b1;
+    release_resets();
+    wait_locked('1, 6000);
+    trk_wait(600);
+    for (phase = 0; phase < 48; phase++)
+      phases.push_back(phase);
+    for (phase = 48; phase < 1024; phase += 16)
+      phases.push_back(phase + (phase / 16) % 16);
+    next_track[0] = 0;
+    next_track[1] = 1;
+    for (int index = 0; index < TRACKS; index++)
+      start[index] = trk_cycle + 200 + 90 * index;
+    foreach (phases[index]) begin
+      phase = phases[index];
+      track = next_track[phase % 2];
+      next_track[phase % 2] = (track + 2) % TRACKS;
+      length = random.range(24, 360);
+      stop = schedule_dropout(track, start[track], length, phase);
+      start[track] = stop + 1500 + random.range(0, 200);
+    end
+    // wrong held frequency on track 6 after its last return
+    trk_wait(int'(start[6] - trk_cycle) - 400);
+    target_integrator[6] = INTEGRATOR_RESET + 3000;
+    trk_wait(380);
+    add_dropout(6, trk_cycle + 5, 1500);
+    trk_wait(10);
+    target_integrator[6] = INTEGRATOR_RESET;
+    begin
+      longint latest;
+      latest = 0;
+      for (int index = 0; index < TRACKS; index++)
+        if (dropout_stop[index].size() > 0 && dropout_stop[index][dropout_stop[index].size() - 1] > latest)
+          latest = dropout_stop[index][dropout_stop[index].size() - 1];
+      trk_wait(int'(latest - trk_cycle) + 200);
+    end
+    models[6].returns[models[6].returns.size() - 1].pending = 1'b0;
+    wait_locked('1, 5000);
+    trk_wait(2500);
+    read_track(2, REGISTER_LOSSES);
+    read_track(9, REGISTER_LOSSES);
+  endtask
+
+  // skews just inside and just outside 128 columns, a stopped track, a dead and a disabled track over the label wrap
+  task automatic test_window();
+    longint held;
+    real outside_time;
+    real resumed_time;
+    setup(53, 7);
+    for (int track = 0; track < TRACKS; track++)
+      offset[track] = 6000 - random.range(0, 40 * 16);
+    offset[0] = 6000;
+    offset[8] = 6000 - 2040;
+    offset[9] = 6000 - 2072;
+    rate_pattern = '{2};
+    tape_running = 1'b1;
+    release_resets();
+    wait_locked('1, 7000);
+    trk_wait(1500);
+
+    // a locked track that stops holds the read column until it falls more than 128 columns behind
+    stopped[5] = 1'b1;
+    trk_wait(LAG + 2);
+    held = model_count[5];
+    outside_time = -1.0;
+    resumed_time = -1.0;
+    repeat (2500) begin
+      @(trk_tick_event);
+      if (outside_time < 0.0 && current_leader() - held > 128)
+        outside_time = $realtime;
+      if (resumed_time < 0.0 && last_column >= held)
+        resumed_time = $realtime;
+    end
+    note($sformatf("stopped track at column %0d left the window at %0.1f ns, the column was sent at %0.1f ns",
+                   held % 4096, outside_time, resumed_time));
+    if (resumed_time < 0.0)
+      fail($sformatf("the read column stayed at the stopped track's column %0d", held % 4096));
+    else if (outside_time < 0.0 || resumed_time < outside_time - 1000.0)
+      fail($sformatf("column %0d was sent at %0.1f ns while the stopped track was still in the window (until %0.1f ns)",
+                     held % 4096, resumed_time, outside_time));
+    stopped[5] = 1'b0;
+    trk_wait(800);
+
+    // a dead track and a disabled track, a formatter stall, and the label wrap
+    streams[15].garbage_from = current_frame(15) + 3;
+    ring_write(track_address(14, REGISTER_CONTROL), CONTROL_RESET & 16'hFFFE);
+    trk_wait(3000);
+    read_track(15, REGISTER_STATUS);
+    read_track(14, REGISTER_STATUS);
+    ready_mode = 1;
+    #5000;
+    ready_mode = 0;
+    trk_wait(35000);
+    read_track(15, REGISTER_STATUS);
+    read_check(ADDRESS_COLUMNS_SENT);
+  endtask
+
+  // fmt_ready held low until the SRAMs overrun, then a stall with two losses on one track
+  task automatic test_overrun();
+    longint stop;
+    setup(67, 33);
+    for (int track = 0; track < TRACKS; track++)
+      offset[track] = 3000 + random.range(0, 24 * 16);
+    offset[3] = 3000 + 28 * 16;
+    rate_pattern = '{2};
+    tape_running = 1'b1;
+    release_resets();
+    wait_locked('1, 6000);
+    trk_wait(800);
+    ready_mode = 1;
+    trk_wait(3600);
+    ready_mode = 0;
+    trk_wait(4000);
+    read_check(ADDRESS_READ_COLUMN);
+
+    ready_mode = 1;
+    trk_wait(1000);
+    add_dropout(3, trk_cycle + 10, 40);
+    trk_wait(60);
+    wait_locked(16'h0008, 1200);
+    trk_wait(8 * 20);
+    add_dropout(3, trk_cycle + 10, 40);
+    trk_wait(110);
+      ready_mode = 0;
+    trk_wait(3000);
+    wait_locked('1, 4000);
+    trk_wait(1000);
+  endtask
+
+  // every track in dropout: the last columns go out, then nothing until a relock
+  task automatic test_all_dropout();
+    longint start;
+    longint expected_last;
+    longint finish;
+    setup(71, 99);
+    for (int track = 0; track < TRACKS; track++) begin
+      offset[track] = 3000 + random.range(0, 60 * 16);
+      target_integrator[track] = 104858;
+    end
+    rate_pattern = '{2, 2, 2, 1, 1};
+    tape_running = 1'b1;
+    release_resets();
+    wait_locked('1, 8000);
+    trk_wait(8000);
+    read_check(ADDRESS_VELOCITY);
+    start = trk_cycle + 20;
+    for (int track = 0; track < TRACKS; track++)
+      add_dropout(track, start + random.range(0, 40), 3000 + random.range(0, 40));
+    trk_wait(1500);
+    expected_last = -1;
+    for (int track = 0; track < TRACKS; track++) begin
+      finish = models[track].runs[models[track].runs.size() - 1].finish;
+      if (finish > expected_last)
+        expected_last = finish;
+    end
+    read_check(ADDRESS_VELOCITY);
+    if (last_column < expected_last - 2)
+      fail($sformatf("only column %0d was sent after every track lost lock; the tracks held data up to %0d",
+                     last_column % 4096, (expected_last - 1) % 4096));
+    trk_wait(2000);
+    wait_locked('1, 5000);
+    trk_wait(2500);
+    start = trk_cycle + 20;
+    for (int track = 0; track < TRACKS; track++)
+      add_dropout(track, start + random.range(0, 40), 700 + random.range(0, 40));
+    trk_wait(2000);
+    wait_locked('1, 5000);
+    trk_wait(2000);
+  endtask
+
+  // clk_trk reset alone in mid-traffic, the estimator preset, and the first accepted edge
+  task automatic test_reset_trk();
+    logic [15:0] data;
+    bit was_error;
+    longint release_cycle;
+    longint first_cycle;
+    longint frame;
+    setup(83, 140);
+    for (int track = 0; track < TRACKS; track++) begin
+      offset[track] = 3000 + random.range(0, 50 * 16);
+      target_integrator[track] = 104858;
+    end
+    rate_pattern = '{2, 2, 2, 1, 1};
+    tape_running = 1'b1;
+    release_resets();
+    wait_locked('1, 8000);
+    trk_wait(6500);
+    read_check(ADDRESS_VELOCITY);
+    read_check(ADDRESS_VELOCITY_TRACKS);
+
+    assert_trk_reset();
+    #400;
+    read_check(ADDRESS_VELOCITY);
+    ring_write(ADDRESS_VELOCITY_PRESET, 16'h4000);
+    read_track(5, REGISTER_STATUS);
+    read_check(ADDRESS_IDENTITY);
+    release_trk_reset();
+    wait (model_running);
+    ring_write(ADDRESS_VELOCITY_PRESET, 16'h7000);
+    read_check(ADDRESS_VELOCITY);
+    wait_locked(16'h0004, 4000);
+    add_dropout(2, trk_cycle + 40, 90);
+    repeat (30) begin
+      read_check(ADDRESS_VELOCITY);
+      read_check(ADDRESS_VELOCITY_TRACKS);
+      trk_wait(200);
+    end
+    read_check(ADDRESS_VELOCITY_PRESET);
+    trk_wait(2000);
+
+    // second reset: a sync with two errors starts on the first accepted edge
+    rate_pattern = '{2};
+    rate_index = 0;
+    trk_wait(200);
+    assert_trk_reset();
+    trk_wait(60);
+    release_cycle = trk_cycle + 1;
+    first_cycle = release_cycle + first_accepted_offset;
+    for (int track = 0; track < TRACKS; track++) begin
+      frame = ((tape_position + offset[track]) >>> 10) + 3;
+      streams[track].sync_mask[frame] = 24'h002040;
+      offset[track] = frame * 1024 - (tape_position + 2 * (first_cycle - trk_cycle - 1));
+    end
+    release_trk_reset();
+    wait (model_running);
+    if (model_cycle != first_cycle)
+      note($sformatf("first accepted edge moved from %0d to %0d cycles after the reset", first_cycle - release_cycle,
+                     model_cycle - release_cycle));
+    wait_locked('1, 3000);
+    trk_wait(3000);
+  endtask
+
+  // clk_fmt reset alone in the middle of a column, then a handshake on the first cycle
+  task automatic test_reset_fmt();
+    logic [15:0] data;
+    setup(97, 210);
+    for (int track = 0; track < TRACKS; track++)
+      offset[track] = 3000 + random.range(0, 70 * 16);
+    rate_pattern = '{2};
+    tape_running = 1'b1;
+    ready_mode = 2;
+    ready_percent = 85;
+    release_resets();
+    wait_locked('1, 6000);
+    trk_wait(2500);
+    read_check(ADDRESS_COLUMNS_SENT);
+    wait (beat_index == 2);
+    assert_fmt_reset();
+    #300;
+    read_check(ADDRESS_READ_COLUMN);
+    read_check(ADDRESS_COLUMNS_SENT);
+    read_check(ADDRESS_VELOCITY);
+    ready_mode = 0;
+    release_fmt_reset();
+    trk_wait(3000);
+    read_check(ADDRESS_COLUMNS_SENT);
+    read_check(ADDRESS_READ_COLUMN);
+    ready_mode = 2;
+    trk_wait(2000);
+  endtask
+
+  // register ring: every register, forwarding, overrun, the ring reset, track settings
+  task automatic ring_raw(logic [7:0] b0, logic [7:0] b1, logic [7:0] b2, logic [7:0] b3, logic [7:0] b4, int gap);
+    logic [7:0] bytes [5];
+    int identifier;
+    int guard;
+    bytes = '{b0, b1, b2, b3, b4};
+    ring_send(bytes, gap, RING_FORWARD, 16'h0000, 1'b0, 16'h0000, identifier);
+    guard = 0;
+    while (!ring_done[identifier] && guard < 200) begin
+      @(posedge clk_ring);
+      guard++;
+    end
+    if (!ring_done[identifier])
+      fail($sformatf("packet %h %h %h %h %h was not forwarded", b0, b1, b2, b3, b4));
+  endtask
+
+  task automatic test_ring();
+    logic [15:0] unmapped [10] = '{16'h0003, 16'h00FF, 16'h0103, 16'h0202, 16'h0300, 16'h1006, 16'h103F, 16'h1400,
+                                   16'h8001, 16'hFFFF};
+    logic [15:0] data;
+    logic [15:0] address;
+    bit was_error;
+    logic [7:0] bytes [5];
+    int identifier;
+    setup(101, 77);
+    for (int track = 0; track < TRACKS; track++)
+      offset[track] = 3000 + random.range(0, 50 * 16);
+    rate_pattern = '{2};
+    tape_running = 1'b1;
+    release_resets();
+    wait_locked('1, 6000);
+    trk_wait(300);
+
+    // every register of the map
+    read_check(ADDRESS_IDENTITY);
+    read_check(ADDRESS_CLOCK_SELECT);
+    read_check(ADDRESS_RING_STATUS);
+    read_check(ADDRESS_VELOCITY_PRESET);
+    read_check(ADDRESS_VELOCITY);
+    read_check(ADDRESS_VELOCITY_TRACKS);
+    read_check(ADDRESS_READ_COLUMN);
+    read_check(ADDRESS_COLUMNS_SENT);
+    for (int track = 0; track < TRACKS; track++)
+      read_track(track, REGISTER_CONTROL);
+    for (int index = 0; index < 4; index++)
+      for (int register = 1; register <= 6; register++)
+        read_track(5 * index, register);
+    ring_write(ADDRESS_VELOCITY_PRESET, 16'h5A5A);
+    read_check(ADDRESS_VELOCITY_PRESET);
+    ring_write(ADDRESS_VELOCITY_PRESET, 16'h8000);
+    ring_write(ADDRESS_IDENTITY, 16'h1234);
+    read_check(ADDRESS_IDENTITY);
+    ring_write(ADDRESS_VELOCITY, 16'h1111);
+    ring_write(ADDRESS_COLUMNS_SENT, 16'h2222);
+    foreach (unmapped[index]) begin
+      ring_write(unmapped[index], 16'hBEEF);
+      read_check(unmapped[index]);
+    end
+    ring_write(track_address(13, REGISTER_SYNC_HIGH), 16'hFFF3);
+    read_track(13, REGISTER_SYNC_HIGH);
+    ring_write(track_address(13, REGISTER_SYNC_LOW), 16'h5A0C);
+    ring_write(track_address(13, REGISTER_STATUS), 16'hFFFF);
+    read_track(13, REGISTER_STATUS);
+    ring_write(track_address(13, REGISTER_INTEGRATOR), 16'h0000);
+    read_track(13, REGISTER_INTEGRATOR);
+
+    // packets for other nodes and responses pass unchanged, with idle cycles between input bytes
+    ring_raw(8'h43, 8'h00, 8'h01, 8'h12, 8'h34, 0);
+    ring_raw(8'h83, 8'h01, 8'h00, 8'h00, 8'h00, 2);
+    ring_raw(8'hC5, 8'h00, 8'h00, 8'hD5, 8'h16, 1);
+    ring_raw(8'h05, 8'h01, 8'h01, 8'h00, 8'h00, 0);
+    ring_raw(8'h7F, 8'hAA, 8'h55, 8'hAA, 8'h55, 3);
+    ring_raw(8'h3F, 8'h00, 8'h00, 8'h00, 8'h00, 0);
+    ring_access(1'b0, ADDRESS_IDENTITY, 16'h0000, 3, data, was_error);
+
+    // a byte while the node is busy is discarded and sets the overrun flag
+    bytes = '{{2'b10, NODE_ADDRESS}, 8'h00, 8'h00, 8'h00, 8'h00};
+    ring_send(bytes, 0, RING_RESPONSE, ADDRESS_IDENTITY, 1'b0, 16'h0000, identifier);
+    tx_byte.push_back(8'h85);
+    tx_idle.push_back(0);
+    tx_last.push_back(-1);
+    tx_idle[tx_idle.size() - 2] = 1;
+    mirror_overrun = 1'b1;
+    ring_wait_idle();
+    read_check(ADDRESS_RING_STATUS);
+    ring_write(ADDRESS_RING_STATUS, 16'h0000);
+    read_check(ADDRESS_RING_STATUS);
+
+    // loop gains, threshold and relock window of single tracks
+    ring_write(track_address(6, REGISTER_CONTROL), 16'h1504);
+    trk_wait(100);
+    read_track(6, REGISTER_STATUS);
+    wait_phase(6, 100, 500);
+    ring_write(track_address(6, REGISTER_CONTROL), 16'h1519);
+    read_track(6, REGISTER_CONTROL);
+    ring_write(track_address(7, REGISTER_CONTROL), 16'h1405);
+    for (int ahead = 3; ahead < 9; ahead++)
+      streams[7].sync_errors[longint'(current_frame(7) + ahead)] = 1;
+    ring_write(track_address(11, REGISTER_CONTROL), 16'h1504);
+    ring_write(track_address(11, REGISTER_SYNC_HIGH), 16'h0030);
+    ring_write(track_address(11, REGISTER_SYNC_LOW), 16'h5ACF);
+    streams[11].pattern = 24'h305ACF;
+    ring_write(track_address(12, REGISTER_CONTROL), 16'h0505);
+    trk_wait(2400);
+    wait_phase(11, 100, 500);
+    ring_write(track_address(11, REGISTER_CONTROL), 16'h1505);
+    read_track(11, REGISTER_SYNC_HIGH);
+    read_track(11, REGISTER_SYNC_LOW);
+    target_integrator[12] = INTEGRATOR_RESET + 1500;
+    target_integrator[13] = INTEGRATOR_RESET + 400;
+    trk_wait(300);
+    add_dropout(12, trk_cycle + 4, 400);
+    add_dropout(13, trk_cycle + 4, 400);
+    add_dropout(4, trk_cycle + 4, 200);
+    trk_wait(20);
+    target_integrator[12] = INTEGRATOR_RESET;
+    target_integrator[13] = INTEGRATOR_RESET;
+    trk_wait(420);
+    models[12].returns[models[12].returns.size() - 1].pending = 1'b0;
+    trk_wait(1580);
+    read_track(4, REGISTER_LOSSES);
+    ring_write(track_address(4, REGISTER_LOSSES), 16'h0000);
+    read_track(4, REGISTER_LOSSES);
+    read_track(6, REGISTER_INTEGRATOR);
+    trk_wait(2500);
+    wait_locked('1, 8000);
+
+    // ring reset: a write in progress completes, a half packet is dropped, input is ignored
+    bytes = '{{2'b01, NODE_ADDRESS}, 8'h01, 8'h00, 8'h66, 8'h00};
+    ring_send(bytes, 0, RING_RESPONSE, ADDRESS_VELOCITY_PRESET, 1'b1, 16'h6600, identifier);
+    repeat (8) @(posedge clk_ring);
+    assert_ring_reset();
+    preset_other = mirror_preset;
+    preset_other_valid = 1'b1;
+    mirror_preset = 16'h6600;
+    repeat (3) @(posedge clk_ring);
+    #1.5;
+    ring_in_valid = 1'b1;
+    ring_in_data = 8'h85;
+    @(posedge clk_ring);
+    #1.5;
+    ring_in_valid = 1'b0;
+    repeat (6) @(posedge clk_ring);
+    #1.5;
+    rst_ring_n = 1'b1;
+    ring_reset_release.push_back($realtime);
+    bytes = '{{2'b10, NODE_ADDRESS}, 8'h00, 8'h01, 8'h00, 8'h00};
+    ring_pending.delete();
+    begin
+      ring_expectation_t entry;
+      ring_identifier++;
+      entry.bytes = bytes;
+      entry.kind = RING_RESPONSE;
+      entry.address = ADDRESS_CLOCK_SELECT;
+      entry.write = 1'b0;
+      entry.data = 16'h0000;
+      entry.identifier = ring_identifier;
+      entry.time_first = $realtime;
+      entry.expect_error = 1'b0;
+      entry.allow_error = 1'b0;
+      ring_done[ring_identifier] = 1'b0;
+      ring_pending.push_back(entry);
+      for (int index = 0; index < 5; index++) begin
+        tx_byte.push_back(bytes[index]);
+        tx_idle.push_back(0);
+        tx_last.push_back(index == 4 ? ring_identifier : -1);
+      end
+      tx_wait = 1;
+    end
+    ring_wait_idle();
+    read_check(ADDRESS_RING_STATUS);
+    read_check(ADDRESS_VELOCITY_PRESET);
+    read_check(ADDRESS_IDENTITY);
+    trk_wait(1000);
+  endtask
+
+  task automatic finish_test();
+    int pending;
+    trk_wait(200);
+    pending = 0;
+    for (int track = 0; track < TRACKS; track++)
+      foreach (models[track].returns[index])
+        if (models[track].returns[index].pending && models[track].returns[index].time_return < $realtime - 30000.0
+            && !window_last[track] && models[track].state == LOCKED) begin
+          fail($sformatf("track %0d sent no unerased column after its return at %0.1f ns", track,
+                         models[track].returns[index].time_return));
+          pending++;
+        end
+    $display("summary: %0d columns checked, %0d words unerased, %0d erased, %0d label jumps, %0d ring packets",
+             columns_checked, unerased_words, erased_words, jumps_seen, ring_packets);
+    $display("summary: det_locked latencies %p, INTERVALS candidates %p", lock_latency, estimator.candidate);
+    if (relocks_measured > 0)
+      $display("summary: %0d relocks measured, longest %0d bits from the return to the first unerased column",
+               relocks_measured, relock_worst);
+    if (test_name == "workload") begin
+      $display("FIGURE column_cycles %0.3f", column_cycles_figure);
+      $display("FIGURE track_bits_per_clock %0.3f", track_bits_figure);
+    end
+    if (test_name == "dropouts")
+      $display("FIGURE relock_bits %0d", relock_worst);
+    if (columns_checked == 0)
+      fail("no column was sent");
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    random = new(1);
+    case (test_name)
+      "workload": test_workload();
+      "legacy": test_legacy();
+      "ready_random": test_ready_random();
+      "dropouts": test_dropouts();
+      "window": test_window();
+      "overrun": test_overrun();
+      "all_dropout": test_all_dropout();
+      "reset_trk": test_reset_trk();
+      "reset_fmt": test_reset_fmt();
+      "ring": test_ring();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+  initial begin
+    if (!$value$plusargs("watchdog_ns=%f", watchdog_ns))
+      watchdog_ns = 800000.0;
+    #(watchdog_ns);
+    $display("BENCH ERROR at %0.1f ns: watchdog, the run did not finish", $realtime);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
