@@ -1,6 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 NUM_CORES ?= 8
+PYTHON_EXE ?= python3
 export FLOW_HOME PDK_ROOT
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
@@ -11,10 +12,11 @@ RESULTS = build/$(1)/results/ihp-sg13g2/$(1)/base
 .PRECIOUS: build/%/flow.sdc
 
 # flow stages
-# ORFS reads a copy of its SDC from the results folder, so it gets a one-line file that sources the mode's own.
-build/%/flow.sdc: constraints/%/native.sdc
+# ORFS reads a copy of its SDC from the results folder, so it gets a short file that sources the native
+# mode's own. flow_scan leaves scan_en free in the flow, so that shift paths get hold repair.
+build/%/flow.sdc: constraints/%/native.sdc constraints/%/functional.sdc constraints/%/common.sdc
 	mkdir -p build/$*
-	echo "source $(CURDIR)/$<" > $@
+	printf 'set ::flow_scan 1\nsource $(CURDIR)/$<\n' > $@
 
 synth-%: build/%/flow.sdc
 	$(call ORFS,$*) synth
@@ -86,3 +88,13 @@ timing-%:
 	    TIMING_CORNER=$(TIMING_CORNER) RUN_SCRIPT=$(CURDIR)/flow/common/timing.tcl RUN_LOG_NAME_STEM=timing_$$mode run \
 	    | grep -E '^(native|legacy|shift|path|Error)' || exit 1; \
 	done
+
+# pictures of the placed layouts
+picture-%:
+	mkdir -p build/$*/picture doc/images
+	$(call ORFS,$*) PICTURE_ODB=$(CURDIR)/$(call RESULTS,$*)/3_place.odb PICTURE_DEF=$(CURDIR)/build/$*/picture/placed.def \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture run > /dev/null
+	$(PYTHON_EXE) flow/common/picture.py build/$*/picture/placed.def doc/images/$*_placed.png \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
+	  $(wildcard $(CURDIR)/build/track_quad/views/track_quad.lef)

@@ -312,5 +312,134 @@ if {$level eq "track_quad"} {
   verdict clock_pin [expr {abs($clock_x - $die_width / 2.0) < 5.0}] "clk_trk at x = $clock_x um, north edge middle at [expr {$die_width / 2.0}]"
 }
 
+if {$level eq "deskew_top"} {
+  # outline
+  set ratio [expr {$die_width / $die_height}]
+  verdict outline [expr {abs($ratio - 2.0) <= 0.1}] [format "%.0f x %.0f um, %.2f times as wide as tall" $die_width $die_height $ratio]
+
+  # partitions in a row on the south edge
+  set partitions [lsort -dictionary [lmap macro $macros {$macro getName}]]
+  set boxes [lmap name $partitions {box_microns [[$block findInst $name] getBBox]}]
+  set core_bottom [microns [$core yMin]]
+  set row_ok [expr {[llength $partitions] == 4}]
+  set channels {}
+  for {set i 0} {$i < [llength $boxes]} {incr i} {
+    set box [lindex $boxes $i]
+    if {abs([lindex $box 1] - $core_bottom) > 0.01 || [[$block findInst [lindex $partitions $i]] getOrient] ne "R0"} {
+      set row_ok 0
+    }
+    if {$i > 0} {
+      lappend channels [format %.2f [expr {[lindex $box 0] - [lindex $boxes [expr {$i - 1}] 2]}]]
+    }
+  }
+  verdict partition_row $row_ok "[llength $partitions] partitions, R0, on the core's south edge in track order"
+  set widest [tcl::mathfunc::max {*}$channels]
+  verdict channels [expr {[lsort -real $channels] eq [lsort -real $channels] && [tcl::mathfunc::min {*}$channels] > 0 && $widest <= 25.0}] \
+    "channels of $channels um, at most 25"
+
+  # pins
+  set misplaced {}
+  set west_edge [lindex $boxes 0 0]
+  set east_edge [lindex $boxes end 2]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    lassign [pin_box $bterm] box layer
+    set side [pin_side $box]
+    set x [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}]
+    if {[regexp {^det_(bits|count|error|dropout|phase|locked)\[([0-9]+)\]$} $name -> field bit]} {
+      set width [dict get {bits 2 count 2 error 8 dropout 1 phase 10 locked 1} $field]
+      set quad [expr {$bit / $width / 4}]
+      lassign [lindex $boxes $quad] x0 y0 x1 y1
+      set ok [expr {$side eq "south" && $x >= $x0 && $x <= $x1}]
+    } elseif {[string match ring_* $name]} {
+      set ok [expr {$side eq "south" && $x < $west_edge}]
+    } elseif {[string match fmt_* $name]} {
+      set ok [expr {$side eq "south" && $x > $east_edge}]
+    } else {
+      set ok [expr {$side eq "north" && abs($x - $die_width / 2.0) < 0.05 * $die_width}]
+    }
+    if {!$ok} {
+      lappend misplaced $name
+    }
+  }
+  verdict pin_order [expr {[llength $misplaced] == 0}] \
+    "[llength $misplaced] pins off the order ring, tracks over their partitions, formatter, and north centre [lrange $misplaced 0 4]"
+
+  # straps on the partitions' supply pins
+  set uncovered 0
+  set pins 0
+  foreach name $partitions {
+    set inst [$block findInst $name]
+    set origin_x [microns [[$inst getBBox] xMin]]
+    set origin_y [microns [[$inst getBBox] yMin]]
+    foreach net_name {VDD VSS} {
+      set shapes {}
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+          if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal1"} {
+            lappend shapes [box_microns $wire]
+          }
+        }
+      }
+      foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+            continue
+          }
+          lassign [box_microns $box] x0 y0 x1 y1
+          set pin [list [expr {$origin_x + $x0}] [expr {$origin_y + $y0}] [expr {$origin_x + $x1}] [expr {$origin_y + $y1}]]
+          incr pins
+          set covered 0
+          foreach shape $shapes {
+            if {[overlap_area $pin $shape] >= 0.99 * [overlap_area $pin $pin]} {
+              set covered 1
+              break
+            }
+          }
+          if {!$covered} {
+            incr uncovered
+          }
+        }
+      }
+    }
+  }
+  verdict partition_straps [expr {$pins > 0 && $uncovered == 0}] "$uncovered of $pins partition supply pin shapes not covered by a top strap"
+
+  # partition chains pass straight through
+  # A port buffer may stand between the top's scan port and the partition's pin.
+  proc reaches {net inst_name pin {through ""}} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getName] eq $inst_name && [[$iterm getMTerm] getName] eq $pin} {
+        return 1
+      }
+      if {$inst ne $through && [regexp {^sg13g2_buf} [[$inst getMaster] getName]]} {
+        foreach other [$inst getITerms] {
+          if {[$other getNet] ne "NULL" && [$other getNet] ne $net && [$other getSigType] eq "SIGNAL"
+              && [reaches [$other getNet] $inst_name $pin $inst]} {
+            return 1
+          }
+        }
+      }
+    }
+    return 0
+  }
+  set wrong {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set quad [lindex $partitions [expr {$chain / 4}]]
+    set bit [expr {$chain % 4}]
+    foreach {port pin} [list "scan_in\[$chain\]" "scan_in\[$bit\]" "scan_out\[$chain\]" "scan_out\[$bit\]"] {
+      set net [[$block findBTerm $port] getNet]
+      if {$net eq "NULL" || ![reaches $net $quad $pin]} {
+        lappend wrong $port
+      }
+    }
+  }
+  verdict partition_chains [expr {[llength $wrong] == 0}] "[llength $wrong] scan ports not joined to their partition's pin [lrange $wrong 0 4]"
+}
+
 puts "check_floorplan: $passed passed, $failed failed"
 exit [expr {$failed > 0}]

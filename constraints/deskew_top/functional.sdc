@@ -85,24 +85,32 @@ foreach {clock chains period} [list $trk $trk_chains $trk_period $fmt $fmt_chain
   set_output_delay {*}$clock -max [expr {0.5 * $period}] $outputs
   set_output_delay {*}$clock -min 0.0 $outputs
 }
+
+# scan_en
 set_input_delay {*}$trk -max [expr {0.5 * $trk_period}] [get_ports scan_en]
 set_input_delay {*}$trk -min 0.0 [get_ports scan_en]
-set_input_delay {*}$fmt -max 5.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$fmt -min 0.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring -max 20.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring -min 0.0 -add_delay [get_ports scan_en]
-# scan_en changes only with the clocks stopped, so its clk_trk budget does not apply to clk_fmt registers
-set_false_path -from [get_clocks clk_trk] -through [get_ports scan_en] -to [get_clocks clk_fmt]
-# scan_en changes only with the clocks stopped, so its clk_trk budget does not apply to clk_ring registers
-set_false_path -from [get_clocks clk_trk] -through [get_ports scan_en] -to [get_clocks clk_ring]
-# scan_en changes only with the clocks stopped, so its clk_fmt budget does not apply to clk_trk registers
-set_false_path -from [get_clocks clk_fmt] -through [get_ports scan_en] -to [get_clocks clk_trk]
-# scan_en changes only with the clocks stopped, so its clk_fmt budget does not apply to clk_ring registers
-set_false_path -from [get_clocks clk_fmt] -through [get_ports scan_en] -to [get_clocks clk_ring]
-# scan_en changes only with the clocks stopped, so its clk_ring budget does not apply to clk_trk registers
-set_false_path -from [get_clocks clk_ring] -through [get_ports scan_en] -to [get_clocks clk_trk]
-# scan_en changes only with the clocks stopped, so its clk_ring budget does not apply to clk_fmt registers
-set_false_path -from [get_clocks clk_ring] -through [get_ports scan_en] -to [get_clocks clk_fmt]
+# The flow's own reading (flow_scan) leaves scan_en free, so that the shift paths get their hold repair.
+if {[info exists ::flow_scan] && $::flow_scan} {
+  set_input_delay {*}$fmt -max 5.0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$fmt -min 0.0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$ring -max 20.0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$ring -min 0.0 -add_delay [get_ports scan_en]
+  # scan_en changes only with the clocks stopped, so its clk_trk budget does not apply to clk_fmt registers
+  set_false_path -from [get_clocks clk_trk] -through [get_ports scan_en] -to [get_clocks clk_fmt]
+  # scan_en changes only with the clocks stopped, so its clk_trk budget does not apply to clk_ring registers
+  set_false_path -from [get_clocks clk_trk] -through [get_ports scan_en] -to [get_clocks clk_ring]
+  # scan_en changes only with the clocks stopped, so its clk_fmt budget does not apply to clk_trk registers
+  set_false_path -from [get_clocks clk_fmt] -through [get_ports scan_en] -to [get_clocks clk_trk]
+  # scan_en changes only with the clocks stopped, so its clk_fmt budget does not apply to clk_ring registers
+  set_false_path -from [get_clocks clk_fmt] -through [get_ports scan_en] -to [get_clocks clk_ring]
+  # scan_en changes only with the clocks stopped, so its clk_ring budget does not apply to clk_trk registers
+  set_false_path -from [get_clocks clk_ring] -through [get_ports scan_en] -to [get_clocks clk_trk]
+  # scan_en changes only with the clocks stopped, so its clk_ring budget does not apply to clk_fmt registers
+  set_false_path -from [get_clocks clk_ring] -through [get_ports scan_en] -to [get_clocks clk_fmt]
+} else {
+  # scan_en is held low outside scan test.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # crossings
 # Each crossing below passes a synchronizer or a handshake whose data is held until it is acknowledged, so it is

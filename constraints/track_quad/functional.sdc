@@ -58,11 +58,19 @@ set_input_delay {*}$fmt -max 5.0 [get_ports {scan_in[3]}]
 set_input_delay {*}$fmt -min 0.0 [get_ports {scan_in[3]}]
 set_output_delay {*}$fmt -max 5.0 [get_ports {scan_out[3]}]
 set_output_delay {*}$fmt -min 0.0 [get_ports {scan_out[3]}]
+
+# scan_en
 set_input_delay {*}$trk -max [expr {0.5 * $trk_period}] [get_ports scan_en]
 set_input_delay {*}$trk -min 0.0 [get_ports scan_en]
-set_input_delay {*}$fmt -max 5.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$fmt -min 0.0 -add_delay [get_ports scan_en]
-# scan_en changes only while the clocks are stopped, and each domain's registers take it against their own
-# clock, so its budget against the other domain's clock is no path.
-set_false_path -from [get_clocks clk_trk] -through [get_ports scan_en] -to [get_clocks clk_fmt]
-set_false_path -from [get_clocks clk_fmt] -through [get_ports scan_en] -to [get_clocks clk_trk]
+# The flow's own reading (flow_scan) leaves scan_en free, so that the shift paths get their hold repair.
+if {[info exists ::flow_scan] && $::flow_scan} {
+  set_input_delay {*}$fmt -max 5.0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$fmt -min 0.0 -add_delay [get_ports scan_en]
+  # scan_en changes only with the clocks stopped, so its clk_trk budget does not apply to clk_fmt registers
+  set_false_path -from [get_clocks clk_trk] -through [get_ports scan_en] -to [get_clocks clk_fmt]
+  # scan_en changes only with the clocks stopped, so its clk_fmt budget does not apply to clk_trk registers
+  set_false_path -from [get_clocks clk_fmt] -through [get_ports scan_en] -to [get_clocks clk_trk]
+} else {
+  # scan_en is held low outside scan test.
+  set_case_analysis 0 [get_ports scan_en]
+}

@@ -20,18 +20,18 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-text-transform", "false")
 
-# placement picture: cell outlines, macro obstructions and the supply straps
-shown = ("OUTLINE", "PLACEMENT_BLK", "Metal4", "Metal5", "TopMetal1")
+# placement picture: cells by their Metal2, macros by their outline and Metal4, and the TopMetal1 straps
+shown = ("OUTLINE", "Metal2 ", "Metal4 ", "TopMetal1 ")
 layers = view.begin_layers()
 while not layers.at_end():
     properties = layers.current().dup()
     name = properties.source_name or properties.name or properties.source
-    properties.visible = any(word in str(properties.source) for word in shown)
+    properties.visible = any(str(properties.source).startswith(word) for word in shown)
     view.set_layer_properties(layers, properties)
     layers.next()
 
-view.zoom_fit()
-box = view.box()
-width = 800
-height = int(width * box.height() / box.width())
+box = view.active_cellview().cell.dbbox()
+width = 900
+height = max(200, int(width * box.height() / box.width()))
+view.zoom_box(box)
 view.save_image(image, width, height)

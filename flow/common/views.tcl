@@ -10,9 +10,10 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The view is timed from the mode's own SDC without driving cells, since write_timing_model would count
-# the driver into every arc.
+# The view is timed from the flow's SDC without driving cells, since write_timing_model would count the
+# driver into every arc. scan_en is left free there, so the view keeps the scan arcs for the top's shift mode.
 set ::timing_view 1
+set ::flow_scan 1
 set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement

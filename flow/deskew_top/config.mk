@@ -3,7 +3,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common/platform.mk
 export DESIGN_NAME = deskew_top
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE = $(WORK_HOME)/flow.sdc
-export FLOW_SDC = $(PROJECT_DIR)/constraints/deskew_top/native.sdc
+export FLOW_SDC = $(WORK_HOME)/flow.sdc
 
 # partition views
 PARTITION_VIEWS = $(PROJECT_DIR)/build/track_quad/views
@@ -29,21 +29,19 @@ export SCAN_DOMAINS = clock_trk:16 clock_fmt:17 clock_ring:18
 export SCAN_EXCLUDE = */stage1*
 export POST_FLOORPLAN_TCL = $(FLOW_LIBRARY)/common/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_LIBRARY)/deskew_top/macros.tcl
-export PARTITION_WEST = 129.6
+export PARTITION_WEST = 48.96
 export PARTITION_PITCH = 660.0
 export MACRO_ROWS_HALO_X = 10
 export MACRO_ROWS_HALO_Y = 10
 export MACRO_PLACE_HALO = 10 10
-export POST_MACRO_PLACE_TCL = $(FLOW_LIBRARY)/deskew_top/regions.tcl
-export CENTRE_WIDTH = 200
-export CENTRE_HEIGHT = 120
-export ESTIMATOR_WIDTH = 900
+export POST_MACRO_PLACE_TCL = $(FLOW_LIBRARY)/common/halos.tcl
 export PDN_TCL = $(FLOW_LIBRARY)/deskew_top/pdn.tcl
 export POST_PDN_TCL = $(FLOW_LIBRARY)/deskew_top/straps.tcl
 
 # placement
 export PLACE_DENSITY = 0.50
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LIBRARY)/common/post_global_place.tcl
+export DONT_BUFFER_PORTS = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIBRARY)/deskew_top/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIBRARY)/common/post_detail_place.tcl
 
 # clock tree

@@ -29,7 +29,7 @@ proc bus {name low high} {
 
 # ring, west end of the south edge
 set names [concat [bus ring_in_data 0 7] ring_in_valid [bus ring_out_data 0 7] ring_out_valid]
-place_row $names $south 20.0 4.8
+place_row $names $south 8.0 1.92
 
 # detector, south edge
 # Each detector pin stands exactly below the same pin of the partition that serves its track.

@@ -3,7 +3,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common/platform.mk
 export DESIGN_NAME = track_quad
 export VERILOG_FILES ?= $(filter-out %/deskew_top.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
 export SDC_FILE = $(WORK_HOME)/flow.sdc
-export FLOW_SDC = $(PROJECT_DIR)/constraints/track_quad/native.sdc
+export FLOW_SDC = $(WORK_HOME)/flow.sdc
 
 # synthesis
 export ABC_CLOCK_PERIOD_IN_PS = 7500
