@@ -279,6 +279,8 @@ package deskew_model_pkg;
   typedef struct {
     longint column;
     logic [15:0] word;
+    logic [15:0] written;
+    bit misaligned;
     real time_complete;
     int write_class;
     int run;
@@ -339,7 +341,6 @@ package deskew_model_pkg;
     bit accepted;
     int accept_count;
     longint relock_frame;
-    longint clean_from;
     bit writing;
     logic [15:0] word;
     bit measure_valid;
@@ -348,9 +349,6 @@ package deskew_model_pkg;
     int losses;
     int ambiguous_losses;
     longint live_count;
-    longint maybe_from;
-    longint maybe_until;
-    bit unknown_open;
     bit uncertain_cycle;
     longint last_written;
 
@@ -403,9 +401,6 @@ package deskew_model_pkg;
       losses = 0;
       ambiguous_losses = 0;
       live_count = 0;
-      maybe_from = -1;
-      maybe_until = -1;
-      unknown_open = 1'b0;
       current_run = -1;
       last_written = -1;
       now = at;
@@ -488,9 +483,10 @@ package deskew_model_pkg;
       slot = int'(column & (RECORDS - 1));
       if (records[slot].column != column)
         $fatal(1, "track %0d wrote column %0d that the stream did not pass", track, column);
-      if (records[slot].word !== word)
-        $fatal(1, "track %0d model packed %h at column %0d, stream %h", track, word, column, records[slot].word);
-      if (uncertain_cycle || (column >= maybe_from && column < maybe_until))
+      // after a bit slip the words up to the next frame number check are written shifted
+      records[slot].written = word;
+      records[slot].misaligned = records[slot].word !== word;
+      if (uncertain_cycle)
         records[slot].write_class = COLUMN_MAYBE;
       else
         records[slot].write_class = COLUMN_WRITTEN;
@@ -524,7 +520,6 @@ package deskew_model_pkg;
         records[int'(column_one & (RECORDS - 1))].write_class = cause == CAUSE_MISS_NUMBER ? COLUMN_ABSENT : COLUMN_MAYBE;
       tried_frame = (position - 1) >>> 10;
       accepted = 1'b0;
-      clean_from = -1;
       if (misses >= 2) begin
         set_state(SEARCH, cause);
         capturing = 1'b0;
@@ -610,7 +605,7 @@ package deskew_model_pkg;
           live_count = position >>> 4;
           if (!accepted) begin
             if (phase >= 23 - window && phase <= 23 + window && ((position - 1) >>> 10) != tried_frame) begin
-              if (found && stream_bit - 23 >= clean_from) begin
+              if (found) begin
                 accepted = 1'b1;
                 accept_count = 0;
                 relock_frame = (position - 1) >>> 10;
@@ -644,21 +639,8 @@ package deskew_model_pkg;
       live_count = position >>> 4;
     endfunction
 
-    // frames whose sync the detector may or may not see in full after a return
     function void mark_return(longint stream_first);
-      longint frame;
-      longint sync_end;
       return_record_t entry;
-      for (frame = (stream_first >>> 10) - 1; frame <= (stream_first >>> 10) + 1; frame++) begin
-        sync_end = frame * 1024 + 23;
-        if (frame >= 0 && sync_end >= stream_first - 6 && frame * 1024 < clean_from) begin
-          maybe_from = (frame + unwrap / 1024) * 64 + 2;
-          maybe_until = maybe_from + 64;
-          if (!unknown_open)
-            note_lock(1'b0, CAUSE_UNKNOWN_BEGIN);
-          unknown_open = 1'b1;
-        end
-      end
       entry.time_return = now;
       entry.return_bit = stream_first;
       entry.pending = 1'b1;
@@ -672,8 +654,10 @@ package deskew_model_pkg;
       slot = int'(column & (RECORDS - 1));
       records[slot].column = column;
       records[slot].word = stream.word_at(stream_bit >>> 4);
+      records[slot].written = records[slot].word;
+      records[slot].misaligned = 1'b0;
       records[slot].time_complete = at;
-      records[slot].write_class = (uncertain || (column >= maybe_from && column < maybe_until)) ? COLUMN_MAYBE : COLUMN_ABSENT;
+      records[slot].write_class = uncertain ? COLUMN_MAYBE : COLUMN_ABSENT;
       records[slot].run = -1;
       records[slot].last_bit = stream_bit;
       records[slot].unerased_seen = 1'b0;
@@ -810,10 +794,6 @@ package deskew_model_pkg;
             capturing = 1'b0;
           default: ;
         endcase
-        if (unknown_open && state != RELOCK) begin
-          note_lock(1'b0, CAUSE_UNKNOWN_END);
-          unknown_open = 1'b0;
-        end
         if (state == HOLD)
           flywheel(integrator);
         return;
@@ -823,15 +803,10 @@ package deskew_model_pkg;
         misses = 0;
         accepted = 1'b0;
         tried_frame = -1;
-        clean_from = stream_first + 6;
         mark_return(stream_first);
       end
       for (int index = 0; index < count; index++)
         receive(bits[index], stream_first + index);
-      if (unknown_open && state != RELOCK) begin
-        note_lock(state == LOCKED, CAUSE_UNKNOWN_END);
-        unknown_open = 1'b0;
-      end
     endfunction
   endclass
 

@@ -253,6 +253,7 @@ module deskew_top_tb;
   int columns_checked = 0;
   int jumps_seen = 0;
   int erased_words = 0;
+  int misaligned_words = 0;
   int unerased_words = 0;
 
   // formatter beats
@@ -715,7 +716,12 @@ module deskew_top_tb;
         if (record.column != column)
           fail($sformatf("track %0d column %0d sent unerased with no word recorded", track, column % 4096));
         else begin
-          if (column_words[track] !== record.word)
+          if (record.misaligned && record.write_class == COLUMN_WRITTEN) begin
+            misaligned_words++;
+            if (column_words[track] !== record.written)
+              fail($sformatf("track %0d column %0d data %h, the track wrote %h after a bit slip", track, column % 4096,
+                             column_words[track], record.written));
+          end else if (column_words[track] !== record.word)
             fail($sformatf("track %0d column %0d data %h, the stream wrote %h", track, column % 4096, column_words[track], record.word));
           models[track].records[int'(column & (RECORDS - 1))].unerased_seen = 1'b1;
           for (int index = 0; index < models[track].returns.size(); index++)
@@ -944,22 +950,12 @@ module deskew_top_tb;
   endfunction
 
   // detector stimulus for the next clk_trk edge
-  function automatic bit in_dropout(int track, longint cycle, output bit near_edge, output bit interior);
-    bit active;
-    active = 1'b0;
-    near_edge = 1'b0;
-    interior = 1'b0;
-    foreach (dropout_start[track][index]) begin
-      if (cycle >= dropout_start[track][index] && cycle < dropout_stop[track][index]) begin
-        active = 1'b1;
-        if (cycle >= dropout_start[track][index] + 4 && cycle < dropout_stop[track][index] - 4)
-          interior = 1'b1;
-      end
-      if ((cycle - dropout_start[track][index] <= 3 && dropout_start[track][index] - cycle <= 3)
-          || (cycle - dropout_stop[track][index] <= 3 && dropout_stop[track][index] - cycle <= 3))
-        near_edge = 1'b1;
-    end
-    return active;
+  // bits that arrive with det_dropout set are never received, so they carry noise
+  function automatic bit in_dropout(int track, longint cycle);
+    foreach (dropout_start[track][index])
+      if (cycle >= dropout_start[track][index] && cycle < dropout_stop[track][index])
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic int predicted_integrator(int track, longint cycle);
@@ -1011,8 +1007,6 @@ module deskew_top_tb;
     int rate;
     int code;
     bit dropout;
-    bit near_edge;
-    bit interior;
     logic [1:0] bits;
     longint position;
     logic signed [7:0] error;
@@ -1036,10 +1030,10 @@ module deskew_top_tb;
         track_rate = 0;
       end
       position = tape_position + offset[track];
-      dropout = in_dropout(track, cycle, near_edge, interior);
+      dropout = in_dropout(track, cycle);
       bits = '0;
       for (int index = 0; index < track_rate; index++)
-        bits[index] = interior ? 1'(random.below(2)) : stream.bit_at(position + index);
+        bits[index] = dropout ? 1'(random.below(2)) : stream.bit_at(position + index);
       code = track_rate;
       if (track_rate == 2 && random.chance(count_three_percent))
         code = 3;
@@ -1049,7 +1043,7 @@ module deskew_top_tb;
       stimulus_dropout[slot][track] = dropout;
       stimulus_error[slot][track] = error;
       stimulus_position[slot][track] = position;
-      stimulus_uncertain[slot][track] = near_edge || in_ranges(uncertain_from[track], uncertain_to[track], cycle);
+      stimulus_uncertain[slot][track] = in_ranges(uncertain_from[track], uncertain_to[track], cycle);
       det_bits[2 * track +: 2] = bits;
       det_count[2 * track +: 2] = 2'(code);
       det_error[8 * track +: 8] = error;
@@ -2067,13 +2061,6 @@ module deskew_top_tb;
       stop = schedule_dropout(track, start[track], length, phase);
       start[track] = stop + 1500 + random.range(0, 200);
     end
-    // wrong held frequency on track 6 after its last return
-    trk_wait(int'(start[6] - trk_cycle) - 400);
-    target_integrator[6] = INTEGRATOR_RESET + 3000;
-    trk_wait(380);
-    add_dropout(6, trk_cycle + 5, 1500);
-    trk_wait(10);
-    target_integrator[6] = INTEGRATOR_RESET;
     begin
       longint latest;
       latest = 0;
@@ -2082,11 +2069,60 @@ module deskew_top_tb;
           latest = dropout_stop[index][dropout_stop[index].size() - 1];
       trk_wait(int'(latest - trk_cycle) + 200);
     end
-    models[6].returns[models[6].returns.size() - 1].pending = 1'b0;
     wait_locked('1, 5000);
     trk_wait(2500);
     read_track(2, REGISTER_LOSSES);
     read_track(9, REGISTER_LOSSES);
+  endtask
+
+  // wrong predictions: a wrong held frequency, a tape stop reported as a dropout, a bit slip
+  task automatic test_reacquire();
+    longint start;
+    setup(59, 230);
+    for (int track = 0; track < TRACKS; track++)
+      offset[track] = 3000 + random.range(0, 60 * 16);
+    rate_pattern = '{2};
+    tape_running = 1'b1;
+    release_resets();
+    wait_locked('1, 6000);
+    trk_wait(1000);
+
+    target_integrator[2] = INTEGRATOR_RESET + 3000;
+    target_integrator[11] = INTEGRATOR_RESET - 2500;
+    trk_wait(400);
+    add_dropout(2, trk_cycle + 5, 1500);
+    add_dropout(11, trk_cycle + 5, 1300);
+    trk_wait(20);
+    target_integrator[2] = INTEGRATOR_RESET;
+    target_integrator[11] = INTEGRATOR_RESET;
+    trk_wait(1500);
+    models[2].returns[models[2].returns.size() - 1].pending = 1'b0;
+    models[11].returns[models[11].returns.size() - 1].pending = 1'b0;
+    wait_locked('1, 5000);
+    trk_wait(1000);
+    read_track(2, REGISTER_LOSSES);
+    read_track(11, REGISTER_STATUS);
+
+    // the tape stops; tracks 4 to 7 report a dropout and their flywheels run on
+    tape_running = 1'b0;
+    start = trk_cycle + 2;
+    for (int track = 4; track < 8; track++)
+      add_dropout(track, start, 1200);
+    trk_wait(1210);
+    tape_running = 1'b1;
+    trk_wait(20);
+    for (int track = 4; track < 8; track++)
+      models[track].returns[models[track].returns.size() - 1].pending = 1'b0;
+    wait_locked('1, 6000);
+    trk_wait(1000);
+
+    // one bit of track 9 is lost without a dropout
+    wait_phase(9, 400, 600);
+    offset[9] += 1;
+    trk_wait(2500);
+    wait_locked('1, 4000);
+    read_track(9, REGISTER_LOSSES);
+    trk_wait(1500);
   endtask
 
   // skews just inside and just outside 128 columns, a stopped track, a dead and a disabled track over the label wrap
@@ -2497,6 +2533,8 @@ module deskew_top_tb;
         end
     $display("summary: %0d columns checked, %0d words unerased, %0d erased, %0d label jumps, %0d ring packets",
              columns_checked, unerased_words, erased_words, jumps_seen, ring_packets);
+    if (misaligned_words > 0)
+      $display("summary: %0d words written shifted after a bit slip were sent unerased", misaligned_words);
     $display("summary: det_locked latencies %p, INTERVALS candidates %p", lock_latency, estimator.candidate);
     if (relocks_measured > 0)
       $display("summary: %0d relocks measured, longest %0d bits from the return to the first unerased column",
@@ -2505,7 +2543,7 @@ module deskew_top_tb;
       $display("FIGURE column_cycles %0.3f", column_cycles_figure);
       $display("FIGURE track_bits_per_clock %0.3f", track_bits_figure);
     end
-    if (test_name == "dropouts")
+    if (test_name == "dropout_phases")
       $display("FIGURE relock_bits %0d", relock_worst);
     if (columns_checked == 0)
       fail("no column was sent");
@@ -2524,8 +2562,9 @@ module deskew_top_tb;
       "workload": test_workload();
       "legacy": test_legacy();
       "ready_random": test_ready_random();
-      "dropouts": test_dropouts();
-      "window": test_window();
+      "dropout_phases": test_dropouts();
+      "skew_window": test_window();
+      "reacquire": test_reacquire();
       "overrun": test_overrun();
       "all_dropout": test_all_dropout();
       "reset_trk": test_reset_trk();
