@@ -22,6 +22,12 @@ synth-%: build/%/flow.sdc
 	$(call ORFS,$*) synth
 	$(call ORFS,$*) RUN_SCRIPT=$(CURDIR)/flow/common/cell_count.tcl RUN_LOG_NAME_STEM=cell_count run
 
+# cells and area of any stage, for the run table
+COUNT_STAGE ?= 3_place
+count-%:
+	$(call ORFS,$*) COUNT_STAGE=$(COUNT_STAGE) RUN_SCRIPT=$(CURDIR)/flow/common/cell_count.tcl \
+	  RUN_LOG_NAME_STEM=cell_count_$(COUNT_STAGE) run | grep -E '^(logic|all|macros)'
+
 floorplan-%: synth-%
 	$(call ORFS,$*) floorplan
 
@@ -61,12 +67,13 @@ check-floorplan-fault:
 	  grep -q '^FAIL pin_sides' build/track_quad/check_floorplan_fault.log && \
 	  echo "check-floorplan-fault: the bad floorplan was caught"
 
-# continuous integration: the partition through global placement
-GP = $(CURDIR)/$(call RESULTS,track_quad)/3_3_place_gp.odb
+# continuous integration: the partition through placement
+# Placement is run to its end, global placement and legalization, so that keep-outs are judged on legal cells.
+PLACED = $(CURDIR)/$(call RESULTS,track_quad)/3_place.odb
 ci-flow: build/track_quad/flow.sdc
-	$(call ORFS,track_quad) $(GP)
+	$(call ORFS,track_quad) place
 	for mode in native legacy shift; do \
-	  $(call ORFS,track_quad) CHECK_ODB=$(GP) CHECK_MODE=$$mode RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl \
+	  $(call ORFS,track_quad) CHECK_ODB=$(PLACED) CHECK_MODE=$$mode RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl \
 	    RUN_LOG_NAME_STEM=ci_$$mode run > build/track_quad/ci_$$mode.log 2>&1; status=$$?; \
 	  grep -E '^ci |^Warning|WARNING STA' build/track_quad/ci_$$mode.log; \
 	  if [ $$status -ne 0 ]; then echo "ci-flow: $$mode failed"; exit 1; fi; \
@@ -77,7 +84,14 @@ ci-flow: build/track_quad/flow.sdc
 	  RUN_SCRIPT=$(CURDIR)/flow/common/ci_grid.tcl RUN_LOG_NAME_STEM=ci_grid run > build/track_quad/ci_grid.log 2>&1 \
 	  || { grep -E '^ci|ERROR' build/track_quad/ci_grid.log; echo "ci-flow: supply grid open"; exit 1; }
 	grep '^ci' build/track_quad/ci_grid.log
-	$(MAKE) --no-print-directory check-floorplan-track_quad CHECK_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory check-floorplan-track_quad CHECK_STAGE=3_place
+	$(MAKE) --no-print-directory early-track_quad
+
+# the sign-off command's early checks on a placed level
+early-%:
+	signoff run signoff/$*.toml --early $(call RESULTS,$*)/3_place.odb --out build/signoff-early-$* \
+	  > build/$*/signoff_early.log 2>&1; status=$$?; tail -20 build/$*/signoff_early.log; \
+	  test $$status -eq 0 && ! grep -q '^SIGNOFF FAIL' build/$*/signoff_early.log
 
 # timing of a stage at one corner and mode
 TIMING_STAGE ?= 3_place
@@ -98,3 +112,9 @@ picture-%:
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
 	  $(wildcard $(CURDIR)/build/track_quad/views/track_quad.lef)
+
+# bench and simulation
+
+# sign-off
+
+# documents

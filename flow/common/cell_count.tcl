@@ -1,4 +1,5 @@
-read_db $::env(RESULTS_DIR)/1_synth.odb
+set stage [expr {[info exists ::env(COUNT_STAGE)] ? $::env(COUNT_STAGE) : "1_synth"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -20,7 +21,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set report [open $::env(REPORTS_DIR)/cell_count.txt w]
+set report [open $::env(REPORTS_DIR)/cell_count_$stage.txt w]
 foreach kind {logic all macros} {
   set line [format "%-7s %7d cells %12.1f um2" $kind [dict get $counts $kind] [dict get $areas $kind]]
   puts $line

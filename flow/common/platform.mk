@@ -31,6 +31,10 @@ export MAKE_TRACKS = $(FLOW_LIBRARY)/common/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_LIBRARY)/common/fastroute.tcl
 export TAPCELL_TCL = $(FLOW_LIBRARY)/common/rows.tcl
 
+# scan
+# A synchronizer's first stage stays out of scan, so that no chain ends on it.
+export SCAN_EXCLUDE = */stage1*
+
 # The partitions' TopMetal1 straps and the top's share this pitch.
 export SUPPLY_STRAP_PITCH = 60.0
 

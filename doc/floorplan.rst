@@ -1,0 +1,223 @@
+Floorplan and clocking
+======================
+
+The block is a top level, ``deskew_top``, that holds four copies of one hardened partition, ``track_quad``.
+Both are built with OpenROAD-flow-scripts on IHP SG13G2 from the scripts in ``flow/``, and every size below
+was derived from the cell area measured on the design itself.
+
+Partition
+---------
+
+Sizes
+~~~~~
+
+The first synthesis of ``track_quad`` gave 11,733 cells and 173,800 um2, of which 11,206 cells and
+168,300 um2 are logic without buffers and ties. It holds 1,721 flip-flops. Swapping them for scan flip-flops
+adds about 14.5 um2 each, and placement adds port and repair buffers, so the placed partition holds 210,700 um2
+of standard cells.
+
+The standard cells must fill 52% of the core less the SRAMs and their halos. That area is therefore
+210,700 / 0.52 = 405,200 um2. The SRAMs (419.95 x 136.97 um each) stand flush with the core's west edge and
+keep a halo of 10 um, which takes a column 429.95 um wide. Each back-to-back pair with its halos is
+294.31 um tall, so the two pairs keep out 2 x 429.95 x 294.31 = 253,100 um2. The core is then about
+658,300 um2.
+
+The column east of the SRAMs carries every north to south route, because the SRAMs block Metal1 to Metal4
+and Metal5 runs east to west. It is made 204.6 um wide, which gives about 420 vertical tracks on each of
+Metal2 and Metal4. The core is therefore 634.56 um wide, and 1,031.94 um (273 rows) tall, which places
+52.4% of standard cells at the first placement.
+
+.. table:: Partition sizes
+
+   ============================  ====================
+   item                          size (um)
+   ============================  ====================
+   die                           640.32 x 1039.50
+   core                          634.56 x 1031.94
+   core margin                   2.88 west and east, 3.78 south and north
+   SRAM column with halo         429.95 wide
+   north channel                 60.43
+   SRAM 3 and SRAM 2, pair       274.31
+   shared channel                80.37
+   SRAM 1 and SRAM 0, pair       274.31
+   south band to SRAM 0          342.52
+   east column                   204.61 wide
+   ============================  ====================
+
+SRAM column
+~~~~~~~~~~~
+
+The SRAMs are found by their master and sorted by instance name, which follows the track order. From the
+north, SRAM 3 (MX) turns its pins to the north channel, SRAM 2 (R0) sits back to back with it, the shared
+channel follows, SRAM 1 (MX) turns its pins to that channel, and SRAM 0 (R0) turns its pins to the track
+logic in the south band. The pins of an SRAM are all on one long edge, so each queue writer and read
+register sits in the channel that its SRAM faces. Rows stop 10 um short of each SRAM, and a hard placement
+blockage over each SRAM and its halo keeps global placement out of the halo too.
+
+Pins
+~~~~
+
+The detector pins are on the south edge. Track t uses the t-th quarter of the edge, with its 24 pins 4.8 um
+apart around the quarter's middle, so each track's logic sits above its own pins. All other pins are on the
+north edge, 0.96 um apart on Metal2: ``clk_trk`` at the middle of the edge with ``clk_fmt`` beside it, the
+read interface, ``rst_fmt_n`` and clk_fmt's scan pins to the west, and every clk_trk interface to the east.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails follow the rows. TopMetal1 straps 2.2 um wide run north to south at a pitch of 60 um and are the
+partition's supply pins. VSS straps are centred 22.88 um plus a multiple of 60 um from the partition's west
+edge, and VDD straps 30 um east of them. The SRAMs' supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) stand
+upright on Metal4, so Metal5 straps 2 um wide at a pitch of 20 um cross every SRAM and reach the TopMetal1
+straps. Signals route on Metal2 to Metal5.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every partition port has a flop on both sides of the boundary except the detector ports, whose top pins lie
+3.78 um below the partition's own. A boundary path gets one full cycle. Each side takes half of it, and the
+clock uncertainty comes off each side's half. The detector ports keep the top's budgets with 0.1 ns more for
+the top's wire.
+
+.. table:: Partition port delays, in ns from the mean clock arrival at the registers
+
+   ==========================================================  =========  ==============  ==============  ======
+   ports                                                       clock      native          legacy          shift
+   ==========================================================  =========  ==============  ==============  ======
+   det_bits, det_count, det_error, det_dropout (in)            clk_trk    0.3 to 3.5      0.3 to 4.6      20
+   det_phase, det_locked (out)                                 clk_trk    3.1             4.1             20
+   rst_trk_n, est_velocity, cfg_*, rd_column_*, scan_in[2:0]   clk_trk    0 to 3.75       0 to 5.0        20
+   est_interval, est_strobe, cfg_rdata, pos_*, scan_out[2:0]   clk_trk    3.75            5.0             20
+   rst_fmt_n, rd_enable, rd_address, scan_in[3] (in)           clk_fmt    0 to 5.0        0 to 5.0        20
+   rd_data, scan_out[3] (out)                                  clk_fmt    5.0             5.0             20
+   ==========================================================  =========  ==============  ==============  ======
+
+Inputs are driven by ``sg13g2_buf_4`` and outputs load 20 fF. ``scan_en`` takes half a clk_trk cycle in the
+flow's own constraints and is held low in the native and legacy modes.
+
+Top level
+---------
+
+Sizes
+~~~~~
+
+The first synthesis of ``deskew_top`` with the partitions as black boxes gave 18,572 cells and 331,300 um2,
+of which 17,448 cells and 318,000 um2 are logic. It holds 4,054 flip-flops, of which 4,008 take scan.
+
+The four partitions stand in a row on the south edge, 660 um apart, which is eleven supply strap pitches and
+leaves plain channels of 19.68 um. The row is 2,620.32 um wide and 1,039.50 um tall. The outline must be
+twice as wide as tall, so its height follows from the width that the row and the side regions need. The east
+region holds the column merge and the formatter port flops (about 90,000 um2 with scan) and is made about
+200 um wide, which keeps it near half full. The west region holds only the ring node (about 9,000 um2) and is
+36 um wide. With a 2.88 um core margin this gives a die of 2,880 x 1,440.18 um, and the north strip above
+the partitions is 383 um tall.
+
+.. table:: Top sizes
+
+   ===============================  ==========================
+   item                             size or place (um)
+   ===============================  ==========================
+   die                              2880.00 x 1440.18
+   core                             2874.24 x 1432.62
+   partition p, lower left          48.96 + 660 p, 3.78
+   channels between partitions      19.68
+   west region                      2.88 to 38.96
+   east region                      2679.28 to 2877.12
+   north strip                      1053.28 to 1436.40
+   ===============================  ==========================
+
+Placement
+~~~~~~~~~
+
+The north strip holds the clock muxes, the reset synchronizers, the estimator, the register bridges, the
+aligner and the position snapshot. The ring node is drawn to its pins at the west end of the south edge,
+and the column merge to the formatter pins at the east end. Unit regions for the north strip were tried and
+dropped, because the global placer counted the partitions against every region and diverged.
+
+Pins
+~~~~
+
+The ring pins are at the west end of the south edge and the formatter pins at its east end. Each detector
+pin stands exactly below the same pin of the partition that serves its track, and is wired to it without a
+port buffer, because the partition's own port flop and buffer sit behind that pin. Clock, reset and test
+pins are at the centre of the north edge.
+
+Power grid
+~~~~~~~~~~
+
+The top has Metal1 rails and TopMetal1 straps at the partitions' pitch of 60 um. Their offset is read from
+the westmost VSS pin of the partition's abstract, so that the top's straps continue the partitions' straps.
+The grid generator stops the top's straps at each partition, so each strap is carried on over the partition,
+on the partition's supply pin, and the two join by overlap. Signals route on Metal2 to TopMetal1, and
+TopMetal2 is never used.
+
+Clocks and modes
+----------------
+
+.. table:: Clocks by mode
+
+   ========  ===================================  ========  ========  ========
+   clock     source                               native    legacy    shift
+   ========  ===================================  ========  ========  ========
+   clk_nat   port, 7.5 ns                         yes       yes       yes
+   clk_leg   port, 10 ns                          yes       yes       yes
+   clk_trk   generated, ``u_clock_mux/u_merge/X``  7.5 ns    10 ns     no
+   clk_fmt   port, 10 ns                          yes       yes       no
+   clk_ring  port, 40 ns                          yes       yes       no
+   clk_scan  port, 40 ns                          no        no        yes
+   ========  ===================================  ========  ========  ========
+
+``clk_trk`` is a ``-combinational`` generated clock on the output of the clock mux's merge gate, with
+``clk_nat`` as its source in native mode and ``clk_leg`` in legacy mode. Case analysis holds the other pad
+clock's input of the merge gate at 0. Both pad clocks run in every mode, because the clock mux keeps its own
+synchronizers on each. ``scan_mode`` is held at 0 in native and legacy mode and at 1 in shift mode, where
+``scan_en`` is held at 1 and every scan mux passes ``clk_scan``. In a partition, shift mode defines
+``clk_scan`` on both clock pins.
+
+Setup uncertainty is 0.25 ns on 7.5 ns clocks, 0.3 ns on 10 ns clocks and 1.0 ns on 40 ns clocks, and hold
+uncertainty is 0.05 ns. Every mode sets 5% early and late derates on cells and nets. Port delays count from
+the mean clock arrival at the registers (``at_mean_arrival``), and the flow reads its SDC again once the tree
+is built.
+
+Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of 7.5 ns, with ``set_false_path -hold``.
+
+.. table:: Crossings at the top
+
+   ==================  ==================  ================================================
+   from                to                  paths
+   ==================  ==================  ================================================
+   clk_trk             clk_fmt             position snapshot, reset state, bridge requests
+   clk_fmt             clk_trk             read column, reset state, bridge acknowledges
+   clk_trk, clk_fmt    clk_ring            bridge read data and reset state
+   clk_ring            clk_trk, clk_fmt    bridge writes
+   clk_ring            clk_nat, clk_leg    clock select into the clock mux
+   clk_nat             clk_leg             native enable into the legacy busy synchronizer
+   clk_leg             clk_nat             legacy enable into the native busy synchronizer
+   clk_leg             clk_ring            legacy active flag
+   ==================  ==================  ================================================
+
+In shift mode the ring's side of these crossings is clocked by ``clk_scan``. The reset pins are asynchronous
+and bounded from the port at 7.5 ns with no hold check.
+
+Scan
+----
+
+Scan flip-flops replace the plain ones after floorplanning and before the power grid. Chains are stitched
+after global placement by location: each clock domain is cut into upright strips, one for each of its
+chains, and each strip is walked in bands of 40 um from north to south. A chain never leaves its domain, and
+the first stage of a synchronizer is left out of scan, so no chain ends on one.
+
+.. table:: Scan chains
+
+   ========  ===========  =======================
+   chains    level        clock domain
+   ========  ===========  =======================
+   0 to 2    partition    clk_trk
+   3         partition    clk_fmt
+   16        top          clk_trk
+   17        top          clk_fmt
+   18        top          clk_ring
+   ========  ===========  =======================
+
+Chain 4p+k of the top is chain k of partition p, wired straight between the top's scan pins and the
+partition's.

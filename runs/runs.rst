@@ -1,0 +1,32 @@
+Runs
+====
+
+Every run is at the slow corner (1.08 V, 125 C) with 5% derates, placement parasitics and ideal clocks.
+WNS and TNS are setup slack of the native mode over all clocks, and hold is the native mode's worst hold
+slack before the tree, which hold repair after clock tree synthesis still has to mend. Overflow is the global
+placer's final density overflow. No run has been routed yet, so no DRC count exists. Area is the standard
+cells' area, and cells counts standard cells with buffers and ties.
+
+.. table:: Runs
+
+   ======================  =======  ==================  =======  ======  =======  ========  ====  ===========  ======
+   run                     commit   stage reached       WNS ns   TNS ns  hold ns  overflow  DRC   area um2     cells
+   ======================  =======  ==================  =======  ======  =======  ========  ====  ===========  ======
+   track_quad synthesis    e311eeb  synthesis           none     none    none     none      none  173,938      11,803
+   track_quad placement 1  7dcfa76  detailed placement  +0.735   0.000   -0.420   0.099     none  212,726      none
+   deskew_top regions      367bae8  global placement    none     none    none     none      none  none         none
+   deskew_top ports        cc334ef  detailed placement  none     none    none     none      none  none         none
+   deskew_top placement 1  cc334ef  detailed placement  +0.889   0.000   +0.256   0.100     none  none         none
+   track_quad placement 2  cc334ef  detailed placement  +0.963   0.000   -0.419   0.099     none  210,672      13,486
+   deskew_top placement 2  cc334ef  detailed placement  +0.889   0.000   +0.256   0.100     none  387,160      19,322
+   ======================  =======  ==================  =======  ======  =======  ========  ====  ===========  ======
+
+The records of the runs that decided something:
+
+- track_quad placement 1: ``track_quad_first_placement.rst``
+- deskew_top regions: ``deskew_top_unit_regions.rst``
+- deskew_top ports: ``deskew_top_port_buffers.rst``
+- track_quad placement 2: ``track_quad_scan_enable.rst``
+
+The top's own registers are timed with the partitions as their Liberty views, written from the placed
+partition, so the top's figures are estimates until the partition is routed.
