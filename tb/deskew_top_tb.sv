@@ -1774,6 +1774,9 @@ module deskew_top_tb;
     @(trk_tick_event);
     #0.5;
     rst_trk_n = 1'b0;
+    #0.3;
+    if (det_locked !== '0 || det_phase !== '0)
+      fail("det_locked or det_phase did not clear when rst_trk_n was asserted");
     trk_reset_assert.push_back($realtime);
     reset_assert.push_back($realtime);
     reset_release.push_back(-1.0);
@@ -1800,6 +1803,9 @@ module deskew_top_tb;
     @(posedge clk_fmt);
     #1.5;
     rst_fmt_n = 1'b0;
+    #0.3;
+    if (fmt_valid !== 1'b0)
+      fail("fmt_valid did not clear when rst_fmt_n was asserted");
     fmt_reset_assert.push_back($realtime);
     reset_assert.push_back($realtime);
     reset_release.push_back(-1.0);
@@ -1823,6 +1829,9 @@ module deskew_top_tb;
     @(posedge clk_ring);
     #1.5;
     rst_ring_n = 1'b0;
+    #0.3;
+    if (ring_out_valid !== 1'b0)
+      fail("ring_out_valid did not clear when rst_ring_n was asserted");
     ring_reset_assert.push_back($realtime);
     mirror_clock_select = '0;
     mirror_overrun = 1'b0;
@@ -1995,34 +2004,54 @@ module deskew_top_tb;
   endtask
 
   // fmt_ready random every cycle, det_count 3, sync errors and misses
+  function automatic void set_speed(int choice);
+    case (choice)
+      0: rate_pattern = '{2, 2, 2, 1, 1};
+      1: rate_pattern = '{2, 2, 1};
+      2: rate_pattern = '{2, 1};
+      default: rate_pattern = '{2};
+    endcase
+    rate_index = 0;
+    for (int track = 0; track < TRACKS; track++)
+      case (choice)
+        0: target_integrator[track] = 104858;
+        1: target_integrator[track] = 109227;
+        2: target_integrator[track] = 98304;
+        default: target_integrator[track] = INTEGRATOR_RESET;
+      endcase
+  endfunction
+
   task automatic test_ready_random();
-    int frame;
     setup(37, 120);
-    for (int track = 0; track < TRACKS; track++) begin
+    for (int track = 0; track < TRACKS; track++)
       offset[track] = 3000 + random.range(0, 90 * 16);
-      target_integrator[track] = 104858;
-    end
-    rate_pattern = '{2, 2, 2, 1, 1};
+    set_speed(0);
     count_three_percent = 25;
     ready_mode = 2;
     ready_percent = 80;
     tape_running = 1'b1;
-    for (int track = 0; track < TRACKS; track++)
-      for (int ahead = 6; ahead < 40; ahead += 3)
-        streams[track].sync_errors[longint'(5 + ahead)] = random.range(1, 2);
-    streams[3].sync_errors[20] = 3;
-    streams[8].number_flip[22] = 8'h10;
-    streams[12].sync_errors[24] = 4;
-    streams[12].sync_errors[25] = 5;
+    for (int track = 0; track < TRACKS; track++) begin
+      for (longint frame = 8; frame < 30; frame += 2)
+        streams[track].sync_errors[frame] = random.range(1, 2);
+      streams[track].sync_errors[longint'(11 + 2 * (track % 6))] = 3;
+      streams[track].number_flip[longint'(12 + 2 * (track % 5))] = 8'h01 << (track % 8);
+    end
+    for (int track = 0; track < TRACKS; track += 5) begin
+      streams[track].sync_errors[25] = 4;
+      streams[track].sync_errors[26] = 5;
+    end
     release_resets();
     wait_locked('1, 8000);
-    trk_wait(9000);
-    read_check(ADDRESS_VELOCITY);
-    read_check(ADDRESS_VELOCITY_TRACKS);
+    for (int speed = 1; speed <= 4; speed++) begin
+      repeat (4) begin
+        trk_wait(700);
+        read_check(ADDRESS_VELOCITY);
+        read_check(ADDRESS_VELOCITY_TRACKS);
+      end
+      set_speed(speed % 4);
+    end
     read_track(3, REGISTER_LOSSES);
     read_track(12, REGISTER_STATUS);
-    trk_wait(3000);
-    read_check(ADDRESS_VELOCITY);
     read_check(ADDRESS_COLUMNS_SENT);
   endtask
 
@@ -2081,47 +2110,49 @@ module deskew_top_tb;
     setup(59, 230);
     for (int track = 0; track < TRACKS; track++)
       offset[track] = 3000 + random.range(0, 60 * 16);
-    rate_pattern = '{2};
+    set_speed(1);
     tape_running = 1'b1;
     release_resets();
     wait_locked('1, 6000);
     trk_wait(1000);
 
-    target_integrator[2] = INTEGRATOR_RESET + 3000;
-    target_integrator[11] = INTEGRATOR_RESET - 2500;
+    for (int track = 0; track < TRACKS; track++)
+      target_integrator[track] += (track % 2 == 0 ? 3000 : -3000) + 100 * (track % 5);
     trk_wait(400);
-    add_dropout(2, trk_cycle + 5, 1500);
-    add_dropout(11, trk_cycle + 5, 1300);
-    trk_wait(20);
-    target_integrator[2] = INTEGRATOR_RESET;
-    target_integrator[11] = INTEGRATOR_RESET;
-    trk_wait(1500);
-    models[2].returns[models[2].returns.size() - 1].pending = 1'b0;
-    models[11].returns[models[11].returns.size() - 1].pending = 1'b0;
-    wait_locked('1, 5000);
+    for (int track = 0; track < TRACKS; track++)
+      add_dropout(track, trk_cycle + 5 + 20 * track, 1000 + 30 * track);
+    trk_wait(350);
+    set_speed(1);
+    trk_wait(1700);
+    for (int track = 0; track < TRACKS; track++)
+      models[track].returns[models[track].returns.size() - 1].pending = 1'b0;
+    wait_locked('1, 6000);
     trk_wait(1000);
     read_track(2, REGISTER_LOSSES);
     read_track(11, REGISTER_STATUS);
 
-    // the tape stops; tracks 4 to 7 report a dropout and their flywheels run on
+    // the tape stops and every track reports a dropout while its flywheel runs on
     tape_running = 1'b0;
     start = trk_cycle + 2;
-    for (int track = 4; track < 8; track++)
-      add_dropout(track, start, 1200);
-    trk_wait(1210);
+    for (int track = 0; track < TRACKS; track++)
+      add_dropout(track, start + track, 1200);
+    trk_wait(1230);
     tape_running = 1'b1;
     trk_wait(20);
-    for (int track = 4; track < 8; track++)
+    for (int track = 0; track < TRACKS; track++)
       models[track].returns[models[track].returns.size() - 1].pending = 1'b0;
     wait_locked('1, 6000);
     trk_wait(1000);
 
-    // one bit of track 9 is lost without a dropout
-    wait_phase(9, 400, 600);
-    offset[9] += 1;
+    // single bits lost without a dropout
+    for (int track = 3; track < TRACKS; track += 5) begin
+      wait_phase(track, 400, 600);
+      offset[track] += 1;
+      trk_wait(100);
+    end
     trk_wait(2500);
     wait_locked('1, 4000);
-    read_track(9, REGISTER_LOSSES);
+    read_track(8, REGISTER_LOSSES);
     trk_wait(1500);
   endtask
 
@@ -2181,6 +2212,7 @@ module deskew_top_tb;
 
   // fmt_ready held low until the SRAMs overrun, then a stall with two losses on one track
   task automatic test_overrun();
+    logic [15:0] data;
     longint stop;
     setup(67, 33);
     for (int track = 0; track < TRACKS; track++)
@@ -2199,6 +2231,9 @@ module deskew_top_tb;
 
     ready_mode = 1;
     trk_wait(1000);
+    ring_read(ADDRESS_READ_COLUMN, data);
+    note($sformatf("during the stall the read column is %0d, %0d columns past the last column sent",
+                   data[11:0], (longint'(data[11:0]) - last_column - 1) & 4095));
     add_dropout(3, trk_cycle + 10, 40);
     trk_wait(60);
     wait_locked(16'h0008, 1200);
@@ -2388,8 +2423,14 @@ module deskew_top_tb;
     for (int track = 0; track < TRACKS; track++)
       read_track(track, REGISTER_CONTROL);
     for (int index = 0; index < 4; index++)
-      for (int register = 1; register <= 6; register++)
+      for (int register = 1; register <= 2; register++)
         read_track(5 * index, register);
+    for (int track = 0; track < TRACKS; track++) begin
+      read_track(track, REGISTER_STATUS);
+      read_track(track, REGISTER_LOSSES);
+      read_track(track, REGISTER_INTEGRATOR);
+    end
+    read_track(15, 6);
     ring_write(ADDRESS_VELOCITY_PRESET, 16'h5A5A);
     read_check(ADDRESS_VELOCITY_PRESET);
     ring_write(ADDRESS_VELOCITY_PRESET, 16'h8000);
@@ -2470,10 +2511,23 @@ module deskew_top_tb;
     trk_wait(2500);
     wait_locked('1, 8000);
 
-    // ring reset: a write in progress completes, a half packet is dropped, input is ignored
+    // every track disabled, its count held, and enabled again away from its sync
+    for (int track = 0; track < TRACKS; track++)
+      ring_write(track_address(track, REGISTER_CONTROL), mirror_control[track] & 16'hFFFE);
+    trk_wait(1500);
+    for (int track = 0; track < TRACKS; track++)
+      read_track(track, REGISTER_STATUS);
+    for (int track = 0; track < TRACKS; track++) begin
+      wait_phase(track, 100, 600);
+      ring_write(track_address(track, REGISTER_CONTROL), mirror_control[track] | 16'h0001);
+    end
+    wait_locked('1, 6000);
+    trk_wait(500);
+
+    // ring reset: a write in progress completes, a response is cut, input is ignored
     bytes = '{{2'b01, NODE_ADDRESS}, 8'h01, 8'h00, 8'h66, 8'h00};
     ring_send(bytes, 0, RING_RESPONSE, ADDRESS_VELOCITY_PRESET, 1'b1, 16'h6600, identifier);
-    repeat (8) @(posedge clk_ring);
+    wait (ring_out_valid === 1'b1);
     assert_ring_reset();
     preset_other = mirror_preset;
     preset_other_valid = 1'b1;
