@@ -72,13 +72,24 @@
   "bench": {
     "top": "deskew_top_tb",
     "files": [
+      "model/deskew_model_pkg.sv",
       "tb/deskew_top_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=legacy",
+      "+test=ready_random",
+      "+test=dropout_phases",
+      "+test=skew_window",
+      "+test=reacquire",
+      "+test=overrun",
+      "+test=all_dropout",
+      "+test=reset_trk",
+      "+test=reset_fmt",
+      "+test=ring"
     ]
   },
   "spec": "doc/plan.rst",

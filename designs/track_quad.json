@@ -41,20 +41,9 @@
   "bench": {
     "top": "deskew_top_tb",
     "files": [
-      "rtl/sram_2p_256x16.sv",
-      "rtl/clock_gate.sv",
-      "rtl/synchronizer.sv",
       "rtl/reset_synchronizer.sv",
       "rtl/scan_clock_mux.sv",
       "rtl/clock_mux.sv",
-      "rtl/sync_correlator.sv",
-      "rtl/loop_filter.sv",
-      "rtl/dropout_sequencer.sv",
-      "rtl/queue_writer.sv",
-      "rtl/track_registers.sv",
-      "rtl/track_channel.sv",
-      "rtl/read_port.sv",
-      "rtl/track_quad.sv",
       "rtl/reset_state.sv",
       "rtl/register_bridge.sv",
       "rtl/register_ring.sv",
@@ -63,15 +52,26 @@
       "rtl/aligner.sv",
       "rtl/column_merge.sv",
       "rtl/deskew_top.sv",
+      "model/deskew_model_pkg.sv",
       "tb/deskew_top_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "instance": "dut.u_quad0",
+    "seconds": 30,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=legacy",
+      "+test=ready_random",
+      "+test=dropout_phases",
+      "+test=skew_window",
+      "+test=reacquire",
+      "+test=overrun",
+      "+test=all_dropout",
+      "+test=reset_trk",
+      "+test=reset_fmt",
+      "+test=ring"
+    ],
+    "instance": "dut.u_quad0"
   },
   "spec": "doc/plan.rst",
   "model": "model/deskew_model_pkg.sv",
