@@ -309,7 +309,7 @@ if {$level eq "track_quad"} {
     "[llength $misplaced] pins off their side or their track's quarter [lrange $misplaced 0 4]"
   lassign [pin_box [$block findBTerm clk_trk]] box
   set clock_x [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}]
-  verdict clock_pin [expr {abs($clock_x - $die_width / 2.0) < 5.0}] "clk_trk at x = $clock_x um, north edge middle at [expr {$die_width / 2.0}]"
+  verdict clock_pin [expr {abs($clock_x - $die_width / 2.0) < 5.0}] [format "clk_trk at x = %.2f um, north edge middle at %.2f" $clock_x [expr {$die_width / 2.0}]]
 }
 
 if {$level eq "deskew_top"} {

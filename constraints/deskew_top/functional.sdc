@@ -32,7 +32,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # test inputs
-# scan_mode is tied low on the board outside scan test, which selects the functional clock of every scan mux.
+# scan_mode is held low outside scan test, which selects the functional clock of every scan mux.
 set_case_analysis 0 [get_ports scan_mode]
 
 set trk [at_mean_arrival clk_trk]

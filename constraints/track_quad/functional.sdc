@@ -15,7 +15,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # test inputs
-# scan_mode is tied low on the board outside scan test.
+# scan_mode is held low outside scan test.
 set_case_analysis 0 [get_ports scan_mode]
 
 set trk [at_mean_arrival clk_trk]
