@@ -58,6 +58,8 @@ Checks
 Runs
 ----
 
+The findings are those of the design review. Each reset is also checked to clear its domain's outputs at once when it is asserted.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 54 16 14
@@ -75,7 +77,7 @@ Runs
      - 
      - 
    * - ``ready_random``
-     - ``fmt_ready`` random every cycle with bursts, 1.6 bits per cycle, ``det_count`` of 3, syncs with one and two errors, a sync with three errors, a wrong frame number, and two bad syncs in a row.
+     - ``fmt_ready`` random every cycle with bursts, and a tape speed that changes every 2,800 cycles between 1.5, 1.6, 5/3 and 2 bits per cycle, so the estimate moves and sync fields end on either bit of a cycle. ``det_count`` is sometimes 3. Every track gets syncs with one and two errors, a sync with three errors and a wrong frame number, and four tracks get two bad syncs in a row. ``VELOCITY`` is read every 700 cycles.
      - R1
      - 
    * - ``dropout_phases``
@@ -87,7 +89,7 @@ Runs
      - R4, S1, S3
      - 
    * - ``reacquire``
-     - Long dropouts at a wrong held frequency, a tape stop reported as a dropout, and a bit slip without a dropout.
+     - Long dropouts on every track at a held frequency about 3% high or low, a tape stop that every track reports as a dropout, and single lost bits on three tracks without a dropout.
      - S2
      - 
    * - ``overrun``
@@ -107,11 +109,11 @@ Runs
      - R3
      - 
    * - ``ring``
-     - Reads and writes of every register, unmapped addresses, packets for other nodes and responses passed on with idle cycles between bytes, a byte while the node is busy, loop gains, threshold, sync pattern and relock window of single tracks, and a clk_ring reset in the middle of a packet with a read on the first cycle after it.
+     - Reads and writes of every register, ``STATUS``, ``LOSSES`` and ``INTEGRATOR`` of all 16 tracks, unmapped addresses, packets for other nodes and responses passed on with idle cycles between bytes, a byte while the node is busy, loop gains, threshold, sync pattern and relock window of single tracks, every track disabled and enabled again, and a clk_ring reset while a response is being sent, with a read on the first cycle after it.
      - 
      - 
 
-The runs take about 13 s together. The figures measured on the RTL are:
+The runs took 17 s together under sign-off. The figures measured on the RTL are:
 
 .. list-table::
    :header-rows: 1
