@@ -1,4 +1,6 @@
-module deskew_top (
+module deskew_top #(
+  parameter int INTERVALS = 8
+) (
   input  logic          clk_nat,
   input  logic          clk_leg,
   input  logic          clk_fmt,
@@ -314,7 +316,9 @@ module deskew_top (
 
   assign pos_locked = quad_pos_locked;
 
-  velocity_estimator u_velocity_estimator (
+  velocity_estimator #(
+    .INTERVALS (INTERVALS)
+  ) u_velocity_estimator (
     .clock    (clock_trk),
     .reset_n  (reset_trk_n),
     .scan_en  (scan_en),
