@@ -8,7 +8,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)
 RESULTS = build/$(1)/results/ihp-sg13g2/$(1)/base
 
-.PHONY: synth-% floorplan-% place-% cts-% clean-% ci-flow check-floorplan check-floorplan-fault
+.PHONY: synth-% floorplan-% place-% cts-% clean-% ci-flow check-floorplan check-floorplan-fault ci ci-function
 .PRECIOUS: build/%/flow.sdc
 
 # flow stages
@@ -85,11 +85,14 @@ ci-flow: build/track_quad/flow.sdc
 	  || { grep -E '^ci|ERROR' build/track_quad/ci_grid.log; echo "ci-flow: supply grid open"; exit 1; }
 	grep '^ci' build/track_quad/ci_grid.log
 	$(MAKE) --no-print-directory check-floorplan-track_quad CHECK_STAGE=3_place
+	$(MAKE) --no-print-directory abstract-track_quad synth-deskew_top
+	$(MAKE) --no-print-directory early-deskew_top EARLY_INPUT=1_2_yosys.v
 	$(MAKE) --no-print-directory early-track_quad
 
-# the sign-off command's early checks on a placed level
+# the sign-off command's early checks on a placed level, or on its synthesized netlist
+EARLY_INPUT ?= 3_place.odb
 early-%:
-	signoff run signoff/$*.toml --early $(call RESULTS,$*)/3_place.odb --out build/signoff-early-$* \
+	signoff run signoff/$*.toml --early $(call RESULTS,$*)/$(EARLY_INPUT) --out build/signoff-early-$* \
 	  > build/$*/signoff_early.log 2>&1; status=$$?; tail -20 build/$*/signoff_early.log; \
 	  test $$status -eq 0 && ! grep -q '^SIGNOFF FAIL' build/$*/signoff_early.log
 
@@ -114,7 +117,22 @@ picture-%:
 	  $(wildcard $(CURDIR)/build/track_quad/views/track_quad.lef)
 
 # bench and simulation
+# The partition is tested where it stands, by the top's bench, and each level draws its own mutants.
+bench-%:
+	mkdir -p build/ci
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/ci/function-$* \
+	  > build/ci/function-$*.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|SIGNOFF|figures)|^ +(fail|note: survivor)' build/ci/function-$*.log; \
+	  test $$status -eq 0
+
+ci-function: bench-deskew_top bench-track_quad
+
+# continuous integration
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	$(MAKE) --no-print-directory check-floorplan-fault
+
 
 # sign-off
+include mk/checks.mk
 
 # documents

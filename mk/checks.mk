@@ -1,0 +1,1 @@
+# own checks that make signoff runs after the command
