@@ -248,6 +248,27 @@ Timing budgets
    * - formatter outputs
      - 10 - 4.0 - 0.3 = 5.7 ns
 
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Cells as placed
+   * - ``track_quad``
+     - 13,500 (first planned at 17,000)
+     - 13,486
+   * - ``deskew_top`` own logic
+     - 14,000
+     - 19,322 with ``INTERVALS`` = 6
+   * - block
+     - 82,000
+     - 73,266 with ``INTERVALS`` = 6, about 74,400 with 8
+
+``INTERVALS`` is 8, the value within 4 to 8 that brings the total nearest 82,000. The partition came out well below its first planned size, so its planned size was corrected. The counts and the choice are recorded in the runs (``runs/sizing.rst``).
+
 Floorplan and clocking
 ----------------------
 
