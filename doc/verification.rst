@@ -45,13 +45,13 @@ Checks
    * - unerased words
      - Equal to the word that the stream carried at that label on that track, and never a word of four frames earlier or from before a loss.
    * - erasure
-     - A word must be erased when the track never completed or never wrote that column, when it was written before a reset, when the read column had already passed it, or when it lies 256 or more beyond the highest possible read column. A word must be unerased when the track wrote it, no loss or reset can have removed it from the report, and the read column could not have passed it before it was complete. Every other word may be either.
+     - A word must be erased when the track never completed or never wrote that column, when it was written before a reset, when a second loss of the track came while the first was held, when the read column had already passed it, or when it lies 256 or more beyond the highest possible read column. A word must be unerased when the track wrote it, no loss or reset can have removed it from the report, and the read column could not have passed it before it was complete. Every other word may be either.
    * - all-erased columns
      - Sent only while some track is locked.
    * - relock
      - From a return to the end of the first unerased column written after it, at most 2,048 bits.
    * - ring
-     - Forwarded packets unchanged and started within 2 cycles of their last byte, responses started within 16 cycles, five bytes on consecutive cycles, the header, address and data of each response, and error responses exactly while the target domain is in reset.
+     - Forwarded packets unchanged and started within 2 cycles of their last byte, responses started within 16 cycles, five bytes on consecutive cycles, the header, address and data of each response, and an error response to every access made well inside a reset of the target domain and to none made well outside one.
    * - registers
      - Fixed registers and settings read back exactly. ``VELOCITY`` and ``VELOCITY_TRACKS`` against the estimator, ``STATUS``, ``LOSSES`` and ``INTEGRATOR`` against the model during the access, ``READ_COLUMN`` and ``COLUMNS_SENT`` against the columns sent.
 

@@ -21,7 +21,7 @@ package deskew_model_pkg;
   localparam int COLUMN_WRITTEN = 1;
   localparam int COLUMN_MAYBE = 2;
 
-  // causes of det_locked changes, each with its own latency
+  // causes of det_locked changes
   localparam int CAUSE_CONFIRM = 0;
   localparam int CAUSE_RELOCK = 1;
   localparam int CAUSE_DROPOUT = 2;
@@ -317,7 +317,7 @@ package deskew_model_pkg;
     bit pending;
   } return_record_t;
 
-  // one track channel as the specification describes it, bit by bit
+  // one track channel, bit by bit
   class TrackModel;
     int track;
     longint unwrap;

@@ -174,6 +174,8 @@ module deskew_top_tb;
   bit error_zero [TRACKS];
   bit stopped [TRACKS];
   bit status_loose [TRACKS];
+  longint held_low [TRACKS];
+  longint held_high [TRACKS];
   int error_noise = 12;
   longint probe_until = -1;
   int pending_integral [TRACKS];
@@ -1239,7 +1241,7 @@ module deskew_top_tb;
           if (data[2:0] == 3'(trace_state[slot][track])
               && (data[15:4] == 12'(trace_count[slot][track])
                   || (status_loose[track] && trace_state[slot][track] <= CONFIRM
-                      && ((longint'(trace_count[slot][track]) - longint'(data[15:4])) & 4095) < 64)))
+                      && ((longint'(data[15:4]) - held_low[track]) & 4095) <= held_high[track] - held_low[track])))
             found = 1'b1;
         REGISTER_INTEGRATOR:
           if (trace_integrator[slot][track] < 0 || data == 16'(trace_integrator[slot][track] >>> 2))
@@ -1585,6 +1587,7 @@ module deskew_top_tb;
       if (address[5:0] == 6'd0) begin
         error_zero[track] = 1'b1;
         status_loose[track] = 1'b1;
+        held_low[track] = model_count[track] - 1;
         phase_skip_from[track].push_back(first_cycle);
         phase_skip_to[track].push_back(first_cycle + 100000);
         lock_skip_from[track].push_back(first_cycle);
@@ -1632,6 +1635,7 @@ module deskew_top_tb;
       if (change.register <= REGISTER_SYNC_LOW || change.register == REGISTER_LOSSES)
         config_changes.push_back(change);
       if (change.register == REGISTER_CONTROL) begin
+        held_high[track] = model_count[track] + 2;
         phase_skip_to[track][phase_skip_to[track].size() - 1] = trk_cycle + 12;
         lock_skip_to[track][lock_skip_to[track].size() - 1] = trk_cycle + LOCK_LATENCY_MAX + 4;
         uncertain_to[track][uncertain_to[track].size() - 1] = trk_cycle + 4;
@@ -2015,7 +2019,7 @@ module deskew_top_tb;
     read_check(ADDRESS_CLOCK_SELECT);
   endtask
 
-  // fmt_ready random every cycle, det_count 3, sync errors and misses
+  // fmt_ready random every cycle, changing tape speed, det_count 3, sync errors and misses
   function automatic void set_speed(int choice);
     case (choice)
       0: rate_pattern = '{2, 2, 2, 1, 1};
@@ -2067,7 +2071,7 @@ module deskew_top_tb;
     read_check(ADDRESS_COLUMNS_SENT);
   endtask
 
-  // dropouts that end at every frame phase, skewed tracks, one wrong prediction
+  // dropouts that end at every frame phase on skewed tracks
   task automatic test_dropouts();
     int phases [$];
     int phase;
@@ -2116,7 +2120,7 @@ module deskew_top_tb;
     read_track(9, REGISTER_LOSSES);
   endtask
 
-  // wrong predictions: a wrong held frequency, a tape stop reported as a dropout, a bit slip
+  // wrong predictions: wrong held frequencies, a tape stop reported as a dropout, bit slips
   task automatic test_reacquire();
     longint start;
     setup(59, 230);
@@ -2128,8 +2132,9 @@ module deskew_top_tb;
     wait_locked('1, 6000);
     trk_wait(1000);
 
+    // held frequencies that put the prediction 40 bits ahead or 14 to 18 bits behind
     for (int track = 0; track < TRACKS; track++)
-      target_integrator[track] += (track % 2 == 0 ? 3000 : -3000) + 100 * (track % 5);
+      target_integrator[track] += (track % 2 == 0 ? 40 : -(14 + track % 5)) * 65536 / (1000 + 30 * track);
     trk_wait(400);
     for (int track = 0; track < TRACKS; track++)
       add_dropout(track, trk_cycle + 5 + 20 * track, 1000 + 30 * track);
@@ -2443,6 +2448,16 @@ module deskew_top_tb;
       read_track(track, REGISTER_INTEGRATOR);
     end
     read_track(15, 6);
+    for (int track = 12; track < 16; track++)
+      ring_write(track_address(track, REGISTER_CONTROL), (CONTROL_RESET & 16'hE1FF) | 16'((track - 4) << 9));
+    for (int track = 12; track < 16; track++) begin
+      read_track(track, REGISTER_CONTROL);
+      read_track(track, REGISTER_SYNC_LOW);
+      read_track(27 - track, REGISTER_CONTROL);
+      read_track(track, REGISTER_SYNC_HIGH);
+    end
+    for (int track = 12; track < 16; track++)
+      ring_write(track_address(track, REGISTER_CONTROL), CONTROL_RESET);
     ring_write(ADDRESS_VELOCITY_PRESET, 16'h5A5A);
     read_check(ADDRESS_VELOCITY_PRESET);
     ring_write(ADDRESS_VELOCITY_PRESET, 16'h8000);
