@@ -77,19 +77,22 @@ Port budgets
 Every partition port has a flop on both sides of the boundary except the detector ports, whose top pins lie
 3.78 um below the partition's own. A boundary path gets one full cycle. Each side takes half of it, and the
 clock uncertainty comes off each side's half. The detector ports keep the top's budgets with 0.1 ns more for
-the top's wire.
+the top's wire. Their hold budget is the 0 ns of shift mode rather than the detector's 0.3 ns, so that the
+flow's one hold repair covers every mode. For the same reason the clk_fmt outputs keep 0.2 ns of hold margin
+in the functional modes: in shift mode ``clk_scan`` drives both trees of the partition, and its mean arrival
+lies about 0.17 ns later than the clk_fmt registers' own.
 
 .. table:: Partition port delays, in ns from the mean clock arrival at the registers
 
    ==========================================================  =========  ==============  ==============  ======
    ports                                                       clock      native          legacy          shift
    ==========================================================  =========  ==============  ==============  ======
-   det_bits, det_count, det_error, det_dropout (in)            clk_trk    0.3 to 3.5      0.3 to 4.6      20
+   det_bits, det_count, det_error, det_dropout (in)            clk_trk    0 to 3.5        0 to 4.6        20
    det_phase, det_locked (out)                                 clk_trk    3.1             4.1             20
    rst_trk_n, est_velocity, cfg_*, rd_column_*, scan_in[2:0]   clk_trk    0 to 3.75       0 to 5.0        20
    est_interval, est_strobe, cfg_rdata, pos_*, scan_out[2:0]   clk_trk    3.75            5.0             20
    rst_fmt_n, rd_enable, rd_address, scan_in[3] (in)           clk_fmt    0 to 5.0        0 to 5.0        20
-   rd_data, scan_out[3] (out)                                  clk_fmt    5.0             5.0             20
+   rd_data, scan_out[3] (out)                                  clk_fmt    -0.2 to 5.0     -0.2 to 5.0     20
    ==========================================================  =========  ==============  ==============  ======
 
 Inputs are driven by ``sg13g2_buf_4`` and outputs load 20 fF. ``scan_en`` takes half a clk_trk cycle in the
