@@ -3,7 +3,8 @@ Runs
 
 Every run is at the slow corner (1.08 V, 125 C) with 5% derates, placement parasitics and ideal clocks.
 WNS and TNS are setup slack of the native mode over all clocks, and hold is the native mode's worst hold
-slack before the tree, which hold repair after clock tree synthesis still has to mend. Overflow is the global
+slack. Before the tree it is read with ideal clocks, and hold repair after clock tree synthesis still has to
+mend it. Overflow is the global
 placer's final density overflow. No run has been routed yet, so no DRC count exists. Area is the standard
 cells' area, and cells counts standard cells with buffers and ties.
 
@@ -19,6 +20,7 @@ cells' area, and cells counts standard cells with buffers and ties.
    deskew_top placement 1  cc334ef  detailed placement  +0.889   0.000   +0.256   0.100     none  none         none
    track_quad placement 2  cc334ef  detailed placement  +0.963   0.000   -0.419   0.099     none  210,672      13,486
    deskew_top placement 2  cc334ef  detailed placement  +0.889   0.000   +0.256   0.100     none  387,160      19,322
+   track_quad clock tree   c691464  clock tree          +0.118   0.000   +0.053   0.099     none  237,004      14,300
    ======================  =======  ==================  =======  ======  =======  ========  ====  ===========  ======
 
 The records of the runs that decided something:
@@ -27,6 +29,27 @@ The records of the runs that decided something:
 - deskew_top regions: ``deskew_top_unit_regions.rst``
 - deskew_top ports: ``deskew_top_port_buffers.rst``
 - track_quad placement 2: ``track_quad_scan_enable.rst``
+- track_quad clock tree: ``track_quad_clock_tree.rst``
 
 The top's own registers are timed with the partitions as their Liberty views, written from the placed
 partition, so the top's figures are estimates until the partition is routed.
+
+Cell counts
+-----------
+
+Logic cells exclude buffers, delay cells and tie cells. The SRAMs and the partitions are counted apart.
+
+.. table:: Cells by level
+
+   ===========  ================  ============  =======================  ===================
+   level        stage             logic cells   all standard cells       standard cell area
+   ===========  ================  ============  =======================  ===================
+   track_quad   synthesis         11,206        11,733                   173,800 um2
+   track_quad   placement         11,206        13,486                   210,672 um2
+   track_quad   clock tree        11,293        14,300                   237,004 um2
+   deskew_top   synthesis         17,448        18,572                   331,268 um2
+   deskew_top   placement         16,481        19,322                   387,160 um2
+   ===========  ================  ============  =======================  ===================
+
+The four partitions and the top hold 65,500 standard cells at synthesis and 73,300 at placement, against
+the plan's 82,000 as placed.
