@@ -59,3 +59,28 @@ check-clock-mux-fault:
 	  $(FAULT_DIR)/clock_mux/bad.v
 	$(call expect_failure,clock-mux,pulse of,$(CHECKS_PYTHON) scripts/check_clock_mux.py \
 	  --input $(FAULT_DIR)/clock_mux/bad.v --partition-lib $(PARTITION_LIB) --scratch $(FAULT_DIR)/clock_mux/run)
+
+# loop latency, by simulation of the partition's netlist
+LOOP_LATENCY_INPUT ?= $(call newest_netlist,track_quad)
+check-loop-latency:
+	$(CHECKS_PYTHON) scripts/check_loop_latency.py --input $(LOOP_LATENCY_INPUT)
+
+# The bad case puts three more flops between track 0's det_error pins and its port flops.
+check-loop-latency-fault:
+	$(CHECKS_PYTHON) tests/cases/loop_latency_extra_stages.py $(LOOP_LATENCY_INPUT) $(FAULT_DIR)/loop_latency \
+	  $(FAULT_DIR)/loop_latency/bad.v
+	$(call expect_failure,loop-latency,track 0 takes 6,$(CHECKS_PYTHON) scripts/check_loop_latency.py \
+	  --input $(FAULT_DIR)/loop_latency/bad.v --scratch $(FAULT_DIR)/loop_latency/run)
+
+# scan shift through every chain of both levels
+SCAN_PARTITION ?= $(call newest_netlist,track_quad)
+SCAN_TOP ?= $(call newest_netlist,deskew_top)
+check-scan-shift:
+	$(CHECKS_PYTHON) scripts/check_scan_shift.py --partition $(SCAN_PARTITION) --top $(SCAN_TOP)
+
+# The bad case ties one scan register's scan enable low, which the chain's structure does not show.
+check-scan-shift-fault:
+	$(CHECKS_PYTHON) tests/cases/scan_shift_enable_cut.py $(SCAN_PARTITION) $(FAULT_DIR)/scan_shift \
+	  $(FAULT_DIR)/scan_shift/bad.v
+	$(call expect_failure,scan-shift,wrong bits,$(CHECKS_PYTHON) scripts/check_scan_shift.py \
+	  --partition $(FAULT_DIR)/scan_shift/bad.v --top $(SCAN_TOP) --scratch $(FAULT_DIR)/scan_shift/run)

@@ -297,6 +297,14 @@ class Library:
                     elif function in (f"!{inputs[0]}", f"!({inputs[0]})", f"({inputs[0]})'"):
                         self.buffers[name] = (inputs[0], outputs[0].names[0], True)
 
+    def add_macro_liberty(self, path):
+        """Pin directions alone, for a macro's Liberty file that the full reader cannot take."""
+        with open(path) as stream:
+            text = stream.read()
+        name = re.search(r'\bcell\s*\(\s*"?(\w+)"?\s*\)', text).group(1)
+        pattern = r'\b(?:pin|bus)\s*\(\s*"?([A-Za-z_]\w*)"?\s*\)\s*\{\s*(?:bus_type\s*:\s*\w+\s*;\s*)?direction\s*:\s*(\w+)'
+        self.directions[name] = {pin: direction for pin, direction in re.findall(pattern, text)}
+
     def add_module(self, module):
         self.directions[module.name] = {name: module.directions[name] for name in module.port_order}
 
@@ -349,25 +357,28 @@ def legal(name):
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name + " "
 
 
-def write(path, module_name, ports, instances, net_names=None):
+def write(path, module_name, ports, instances):
     """ports: [(name, direction, [bits])]; instances: [(cell, name, {pin: [bits]})]."""
-    names = dict(net_names or {})
-    for name, direction, bits in ports:
-        if len(bits) == 1:
-            names.setdefault(bits[0], name)
-    counter = 0
+    names = {}
 
     def net(bit):
-        nonlocal counter
         if bit.startswith("1'b"):
             return bit
         if bit not in names:
-            names[bit] = f"n{counter}"
-            counter += 1
+            names[bit] = f"n{len(names)}"
         return names[bit]
 
     lines = [f"module {module_name} ({', '.join(name for name, _, _ in ports)});"]
     body = []
+    for name, direction, bits in ports:
+        width = f"[{len(bits) - 1}:0] " if len(bits) > 1 else ""
+        lines.append(f"  {direction} {width}{name};")
+        for index, bit in enumerate(reversed(bits)):
+            port = f"{name}[{index}]" if len(bits) > 1 else name
+            if direction == "input":
+                body.append(f"  assign {net(bit)} = {port};")
+            else:
+                body.append(f"  assign {port} = {net(bit)};")
     for cell, name, pins in instances:
         connections = []
         for pin, bits in pins.items():
@@ -376,19 +387,19 @@ def write(path, module_name, ports, instances, net_names=None):
             else:
                 connections.append(f".{pin}({{{', '.join(net(bit) for bit in bits)}}})")
         body.append(f"  {cell} {legal(name)} ({', '.join(connections)});")
-    for name, direction, bits in ports:
-        width = f"[{len(bits) - 1}:0] " if len(bits) > 1 else ""
-        lines.append(f"  {direction} {width}{name};")
-        if len(bits) > 1:
-            for index, bit in enumerate(reversed(bits)):
-                if direction == "input":
-                    body.append(f"  assign {net(bit)} = {name}[{index}];")
-                else:
-                    body.append(f"  assign {name}[{index}] = {net(bit)};")
-    port_names = {name for name, _, _ in ports}
-    wires = sorted({value for value in names.values() if value not in port_names})
-    lines += [f"  wire {wire};" for wire in wires]
+    lines += [f"  wire {wire};" for wire in names.values()]
     lines += body
+    lines.append("endmodule")
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+
+def write_stub(path, module):
+    """A module with the ports of another and nothing inside."""
+    lines = [f"module {legal(module.name)} ({', '.join(module.port_order)});"]
+    for name in module.port_order:
+        span = f"[{module.ranges[name][0]}:{module.ranges[name][1]}] " if name in module.ranges else ""
+        lines.append(f"  {module.directions[name]} {span}{name};")
     lines.append("endmodule")
     with open(path, "w") as stream:
         stream.write("\n".join(lines) + "\n")
