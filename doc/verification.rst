@@ -77,7 +77,7 @@ The findings are those of the design review. Each reset is also checked to clear
      - 
      - 
    * - ``ready_random``
-     - ``fmt_ready`` random every cycle with bursts, and a tape speed that changes every 2,800 cycles between 1.5, 1.6, 5/3 and 2 bits per cycle, so the estimate moves and sync fields end on either bit of a cycle. ``det_count`` is sometimes 3. Every track gets syncs with one and two errors, a sync with three errors and a wrong frame number, and four tracks get two bad syncs in a row. ``VELOCITY`` is read every 700 cycles.
+     - ``fmt_ready`` random every cycle with bursts, and a tape speed that changes every 2,800 cycles between 1.5, 1.6, 5/3 and 2 bits per cycle, so the estimate moves and sync fields end on either bit of a cycle. Twice the tape stops for 200 cycles and ``VELOCITY`` must then hold the estimate of every interval seen. ``det_count`` is sometimes 3. Every track gets syncs with one and two errors, a sync with three errors and a wrong frame number, and four tracks get two bad syncs in a row. ``VELOCITY`` is read every 700 cycles.
      - R1
      - 
    * - ``dropout_phases``
@@ -89,7 +89,7 @@ The findings are those of the design review. Each reset is also checked to clear
      - R4, S1, S3
      - 
    * - ``reacquire``
-     - Long dropouts on every track at a held frequency about 3% high or low, a tape stop that every track reports as a dropout, and single lost bits on three tracks without a dropout.
+     - Long dropouts on every track at a held frequency that puts the prediction 40 bits ahead or 14 to 18 bits behind the sync, a tape stop that every track reports as a dropout, and single lost bits on three tracks without a dropout.
      - S2
      - 
    * - ``overrun``
@@ -109,7 +109,7 @@ The findings are those of the design review. Each reset is also checked to clear
      - R3
      - 
    * - ``ring``
-     - Reads and writes of every register, ``STATUS``, ``LOSSES`` and ``INTEGRATOR`` of all 16 tracks, unmapped addresses, packets for other nodes and responses passed on with idle cycles between bytes, a byte while the node is busy, loop gains, threshold, sync pattern and relock window of single tracks, every track disabled and enabled again, and a clk_ring reset while a response is being sent, with a read on the first cycle after it.
+     - Reads and writes of every register, ``STATUS``, ``LOSSES`` and ``INTEGRATOR`` of all 16 tracks, unmapped addresses, packets for other nodes and responses passed on with idle cycles between bytes, a byte while the node is busy, loop gains, threshold, sync pattern and relock window of single tracks, distinct settings of one partition's tracks read back alternately, every track disabled and enabled again, and a clk_ring reset while a response is being sent, with a read on the first cycle after it.
      - 
      - 
 
@@ -141,10 +141,10 @@ The checks accept either outcome where the specification does not fix one, and o
 - The age of a position snapshot and of the read column seen by the writers is not given in cycles. The testbench bounds the read column from below by the last column sent 1 us earlier, plus one, and from above by the last column sent plus 129. An erasure that depends on where the read column lay within these bounds is not judged.
 - The depth of the merge is not given. The upper bound above assumes that at most 128 columns are released ahead of the last column sent. During a stall in the ``overrun`` run the RTL had released 3.
 - A failed sync in LOCKED may change the state at frame position 23 or with the frame number at position 31, so ``det_locked`` is not judged between those bits. Column 1 of such a frame may or may not be written.
-- ``INTERVALS`` may be 4 to 8 and a new ``est_velocity`` is published within 64 cycles, so a read of ``VELOCITY`` may return any value that the estimator held in that time for a value of ``INTERVALS`` that earlier reads have not ruled out. ``VELOCITY_TRACKS`` may hold its last count or read 0 when no track qualifies.
+- ``INTERVALS`` may be 4 to 8 and a new ``est_velocity`` is published within 64 cycles, so a read of ``VELOCITY`` may return any value that the estimator held in that time for a value of ``INTERVALS`` that earlier reads have not ruled out. ``VELOCITY_TRACKS`` may hold its last count or read 0 when no track qualifies. On the RTL the reads of the ``ready_random`` and ``reset_trk`` runs leave only ``INTERVALS`` = 8.
 - The first clk_trk edge after a clk_trk reset depends on the restart of the clock mux. The testbench finds it from ``det_phase`` and requires the bits of that same edge to be received.
 - The first cycle after a clk_ring reset is taken as the third edge after ``rst_ring_n`` rises, behind the two-flop synchronizer.
-- A write to ``CONTROL`` takes effect at some cycle of the ring access, so ``det_phase`` and ``det_locked`` of that track are not judged during the access, ``det_error`` is held at 0 around it, and the count that ``STATUS`` shows for a track stopped this way may lie up to 64 columns before the model's.
+- A write to ``CONTROL`` takes effect at some cycle of the ring access, so ``det_phase`` and ``det_locked`` of that track are not judged during the access, ``det_error`` is held at 0 around it, and the count that ``STATUS`` shows for a track stopped this way may be any count that the track passed during the access.
 - A write whose access is cut by a clk_ring reset may or may not have been made.
 - Columns that a track completes within 600 ns of locking, or while it is more than 128 columns behind the leader, may be passed by the read column before it knows of them.
 

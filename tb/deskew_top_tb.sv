@@ -1327,8 +1327,11 @@ module deskew_top_tb;
           foreach (values[index])
             if (data == 16'(values[index] >>> 2))
               found = 1'b1;
-          if (!found)
+          if (!found) begin
             estimator.candidate[count] = 1'b0;
+            note($sformatf("VELOCITY %h read from %0.1f to %0.1f ns rules out INTERVALS %0d, which allows %p",
+                           data, early, late, count, values));
+          end
         end
       end
     end else if (address == ADDRESS_READ_COLUMN) begin
@@ -2063,6 +2066,14 @@ module deskew_top_tb;
         trk_wait(700);
         read_check(ADDRESS_VELOCITY);
         read_check(ADDRESS_VELOCITY_TRACKS);
+      end
+      // with the tape stopped no strobe comes, so the estimate must hold every interval seen
+      if (speed % 2 == 0) begin
+        tape_running = 1'b0;
+        trk_wait(200);
+        read_check(ADDRESS_VELOCITY);
+        read_check(ADDRESS_VELOCITY_TRACKS);
+        tape_running = 1'b1;
       end
       set_speed(speed % 4);
     end
