@@ -113,7 +113,8 @@ twice as wide as tall, so its height follows from the width that the row and the
 region holds the column merge and the formatter port flops (about 90,000 um2 with scan) and is made about
 200 um wide, which keeps it near half full. The west region holds only the ring node (about 9,000 um2) and is
 36 um wide. With a 2.88 um core margin this gives a die of 2,880 x 1,440.18 um, and the north strip above
-the partitions is 383 um tall.
+the partitions is 383 um tall. The placed top holds 387,200 um2 of standard cells, which fill 28.7% of the
+core less the partitions and their halos, so the outline, not the logic, sets the top's size.
 
 .. table:: Top sizes
 

@@ -21,6 +21,7 @@ cells' area, and cells counts standard cells with buffers and ties.
    track_quad placement 2  cc334ef  detailed placement  +0.963   0.000   -0.419   0.099     none  210,672      13,486
    deskew_top placement 2  cc334ef  detailed placement  +0.889   0.000   +0.256   0.100     none  387,160      19,322
    track_quad clock tree   c691464  clock tree          +0.118   0.000   +0.053   0.099     none  237,004      14,300
+   deskew_top clock tree   c691464  clock tree, stopped -4.006   -55.8   -3.237   0.100     none  none         none
    ======================  =======  ==================  =======  ======  =======  ========  ====  ===========  ======
 
 The records of the runs that decided something:
@@ -30,6 +31,7 @@ The records of the runs that decided something:
 - deskew_top ports: ``deskew_top_port_buffers.rst``
 - track_quad placement 2: ``track_quad_scan_enable.rst``
 - track_quad clock tree: ``track_quad_clock_tree.rst``
+- deskew_top clock tree: ``deskew_top_clock_tree_trial.rst``
 
 The top's own registers are timed with the partitions as their Liberty views, written from the placed
 partition, so the top's figures are estimates until the partition is routed.
@@ -53,3 +55,25 @@ Logic cells exclude buffers, delay cells and tie cells. The SRAMs and the partit
 
 The four partitions and the top hold 65,500 standard cells at synthesis and 73,300 at placement, against
 the plan's 82,000 as placed.
+
+Worst paths
+-----------
+
+No path between registers misses at placement, so none has been sent back to the RTL. The deepest ones, and
+the port paths that come closest, are these (slow corner, native mode).
+
+.. table:: Worst paths
+
+   ===========  ==========  ===============================================  ===============================================  =====  ========
+   level        stage       start                                            end                                              depth  slack ns
+   ===========  ==========  ===============================================  ===============================================  =====  ========
+   track_quad   placement   u_track3/u_sequencer/position[8]                 u_track3/u_sequencer/interval[8]                 17     +1.371
+   track_quad   clock tree  rst_trk_n                                        u_track2/u_writer/u_word_gate/u_cell/GATE        7      +0.118
+   deskew_top   placement   u_velocity_estimator/step[1]                     u_velocity_estimator/g_pair[0].first[9]          11     +1.426
+   deskew_top   placement   u_position_snapshot/snapshot_column[37]          u_aligner/g_window[3].track_distance[11]         19     +3.409
+   deskew_top   placement   fmt_ready                                        u_column_merge/fmt_data[38] (load enable)        8      +0.955
+   deskew_top   placement   u_quad0/scan_out[0]                              scan_out[0]                                      3      +0.889
+   ===========  ==========  ===============================================  ===============================================  =====  ========
+
+Depth counts the cells on the path. The loop filter's one-cycle integrator is not among the worst clk_trk
+paths of the partition.
