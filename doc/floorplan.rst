@@ -160,16 +160,16 @@ Clocks and modes
 
 .. table:: Clocks by mode
 
-   ========  ===================================  ========  ========  ========
-   clock     source                               native    legacy    shift
-   ========  ===================================  ========  ========  ========
-   clk_nat   port, 7.5 ns                         yes       yes       yes
-   clk_leg   port, 10 ns                          yes       yes       yes
-   clk_trk   generated, ``u_clock_mux/u_merge/X``  7.5 ns    10 ns     no
-   clk_fmt   port, 10 ns                          yes       yes       no
-   clk_ring  port, 40 ns                          yes       yes       no
-   clk_scan  port, 40 ns                          no        no        yes
-   ========  ===================================  ========  ========  ========
+   ========  ======================================  ======  ======  =====
+   clock     source                                  native  legacy  shift
+   ========  ======================================  ======  ======  =====
+   clk_nat   port, 7.5 ns                            yes     yes     yes
+   clk_leg   port, 10 ns                             yes     yes     yes
+   clk_trk   generated on ``u_clock_mux/u_merge/X``  7.5 ns  10 ns   no
+   clk_fmt   port, 10 ns                             yes     yes     no
+   clk_ring  port, 40 ns                             yes     yes     no
+   clk_scan  port, 40 ns                             no      no      yes
+   ========  ======================================  ======  ======  =====
 
 ``clk_trk`` is a ``-combinational`` generated clock on the output of the clock mux's merge gate, with
 ``clk_nat`` as its source in native mode and ``clk_leg`` in legacy mode. Case analysis holds the other pad

@@ -10,19 +10,19 @@ cells' area, and cells counts standard cells with buffers and ties.
 
 .. table:: Runs
 
-   ======================  =======  ==================  =======  ======  =======  ========  ====  ===========  ======
-   run                     commit   stage reached       WNS ns   TNS ns  hold ns  overflow  DRC   area um2     cells
-   ======================  =======  ==================  =======  ======  =======  ========  ====  ===========  ======
-   track_quad synthesis    e311eeb  synthesis           none     none    none     none      none  173,938      11,803
-   track_quad placement 1  7dcfa76  detailed placement  +0.735   0.000   -0.420   0.099     none  212,726      none
-   deskew_top regions      367bae8  global placement    none     none    none     none      none  none         none
-   deskew_top ports        cc334ef  detailed placement  none     none    none     none      none  none         none
-   deskew_top placement 1  cc334ef  detailed placement  +0.889   0.000   +0.256   0.100     none  none         none
-   track_quad placement 2  cc334ef  detailed placement  +0.963   0.000   -0.419   0.099     none  210,672      13,486
-   deskew_top placement 2  cc334ef  detailed placement  +0.889   0.000   +0.256   0.100     none  387,160      19,322
-   track_quad clock tree   c691464  clock tree          +0.118   0.000   +0.053   0.099     none  237,004      14,300
-   deskew_top clock tree   c691464  clock tree, stopped -4.006   -55.8   -3.237   0.100     none  none         none
-   ======================  =======  ==================  =======  ======  =======  ========  ====  ===========  ======
+   ======================  =======  ===================  ======  =======  =======  ========  ====  ========  ======
+   run                     commit   stage reached        WNS ns  TNS ns   hold ns  overflow  DRC   area um2  cells
+   ======================  =======  ===================  ======  =======  =======  ========  ====  ========  ======
+   track_quad synthesis    e311eeb  synthesis            none    none     none     none      none  173,938   11,803
+   track_quad placement 1  7dcfa76  detailed placement   +0.735  0.000    -0.420   0.099     none  212,726   none
+   deskew_top regions      367bae8  global placement     none    none     none     none      none  none      none
+   deskew_top ports        cc334ef  detailed placement   none    none     none     none      none  none      none
+   deskew_top placement 1  cc334ef  detailed placement   +0.889  0.000    +0.256   0.100     none  none      none
+   track_quad placement 2  cc334ef  detailed placement   +0.963  0.000    -0.419   0.099     none  210,672   13,486
+   deskew_top placement 2  cc334ef  detailed placement   +0.889  0.000    +0.256   0.100     none  387,160   19,322
+   track_quad clock tree   c691464  clock tree           +0.118  0.000    +0.053   0.099     none  237,004   14,300
+   deskew_top clock tree   c691464  clock tree, stopped  -4.006  -2240.1  -3.237   0.100     none  none      none
+   ======================  =======  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:
 
