@@ -203,6 +203,19 @@ Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of 7.5 ns, w
 In shift mode the ring's side of these crossings is clocked by ``clk_scan``. The reset pins are asynchronous
 and bounded from the port at 7.5 ns with no hold check.
 
+Clock tree
+----------
+
+The tree builder works with clusters of at most 8 sinks, because the kit's fanout limit of 8 holds on the tree
+too, and with buffers about 100 um apart. In the partition it reaches the registers at a mean of 1.41 ns on
+clk_trk and 1.27 ns on clk_fmt at the slow corner, within the plan's 2.5 ns. Clock gates sit higher in the
+tree, about 0.74 ns from the pin, so port paths into their enables have the least slack after the tree.
+
+At the top the tree builder puts the partitions' clock pins on a tree of their own, apart from the top's
+registers. The top's tree must reach those pins earlier than its own registers by the partition's insertion,
+and it must be balanced against partition views written after the partition's own tree, which carry that
+insertion in their arcs. The top's tree is not built yet.
+
 Scan
 ----
 
