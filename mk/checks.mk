@@ -25,7 +25,7 @@ define expect_failure
 	fi
 endef
 
-.PHONY: checks $(addprefix check-,$(CHECK_NAMES)) $(addsuffix -fault,$(addprefix check-,$(CHECK_NAMES)))
+.PHONY: checks floorplan-figures $(addprefix check-,$(CHECK_NAMES)) $(addsuffix -fault,$(addprefix check-,$(CHECK_NAMES)))
 
 checks:
 	@failed=""; \
@@ -84,3 +84,71 @@ check-scan-shift-fault:
 	  $(FAULT_DIR)/scan_shift/bad.v
 	$(call expect_failure,scan-shift,wrong bits,$(CHECKS_PYTHON) scripts/check_scan_shift.py \
 	  --partition $(FAULT_DIR)/scan_shift/bad.v --top $(SCAN_TOP) --scratch $(FAULT_DIR)/scan_shift/run)
+
+# clock insertion and skew across partitions, flat
+signoff_spef = $(wildcard build/signoff/$(1)/parasitics/slow_1p08V_125C.spef)
+CLOCK_TREE_TOP_SPEF ?= $(call signoff_spef,deskew_top)
+CLOCK_TREE_PARTITION_SPEF ?= $(call signoff_spef,track_quad)
+CLOCK_TREE_TOP ?= $(if $(CLOCK_TREE_TOP_SPEF),build/signoff/deskew_top/layout/final.v,$(call newest_database,deskew_top))
+CLOCK_TREE_PARTITION ?= $(if $(CLOCK_TREE_PARTITION_SPEF),build/signoff/track_quad/layout/final.v,$(call newest_database,track_quad))
+check-clock-tree:
+	$(CHECKS_PYTHON) scripts/check_clock_tree.py --top $(CLOCK_TREE_TOP) --partition $(CLOCK_TREE_PARTITION) \
+	  $(if $(CLOCK_TREE_TOP_SPEF),--top-spef $(CLOCK_TREE_TOP_SPEF)) \
+	  $(if $(CLOCK_TREE_PARTITION_SPEF),--partition-spef $(CLOCK_TREE_PARTITION_SPEF))
+
+# The bad case puts thirty delay cells between the top's clk_trk tree and u_quad2.
+check-clock-tree-fault:
+	mkdir -p $(FAULT_DIR)/clock_tree
+	FAULT_ODB=$(call newest_database,deskew_top) FAULT_OUT=$(FAULT_DIR)/clock_tree/bad.odb \
+	  openroad -no_init -no_splash -exit tests/cases/clock_tree_partition_delay.tcl > $(FAULT_DIR)/clock_tree/edit.log 2>&1
+	$(call expect_failure,clock-tree,clk_trk skew.*latest in u_quad2,$(CHECKS_PYTHON) scripts/check_clock_tree.py \
+	  --top $(FAULT_DIR)/clock_tree/bad.odb --partition $(call newest_database,track_quad) \
+	  --scratch $(FAULT_DIR)/clock_tree/run)
+
+# utilization, channels, outline and static drop
+# The floorplan check already measures the first three, and its figures are judged here against the specification.
+FLOORPLAN_PARTITION_ODB ?= $(call newest_database,track_quad)
+FLOORPLAN_TOP_ODB ?= $(call newest_database,deskew_top)
+IR_PARTITION_REPORT ?= build/signoff/track_quad/report.json
+IR_TOP_REPORT ?= build/signoff/deskew_top/report.json
+FLOORPLAN_FIGURES = build/checks/floorplan_targets
+floorplan-figures:
+	mkdir -p $(FLOORPLAN_FIGURES)
+	-$(call ORFS,track_quad) CHECK_ODB=$(abspath $(FLOORPLAN_PARTITION_ODB)) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=floorplan_targets run > $(FLOORPLAN_FIGURES)/track_quad.log 2>&1
+	-$(call ORFS,deskew_top) CHECK_ODB=$(abspath $(FLOORPLAN_TOP_ODB)) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=floorplan_targets run > $(FLOORPLAN_FIGURES)/deskew_top.log 2>&1
+
+check-floorplan-targets: floorplan-figures
+	$(CHECKS_PYTHON) scripts/check_floorplan_targets.py --partition-log $(FLOORPLAN_FIGURES)/track_quad.log \
+	  --top-log $(FLOORPLAN_FIGURES)/deskew_top.log --partition-report $(IR_PARTITION_REPORT) --top-report $(IR_TOP_REPORT)
+
+# The bad case gives the partition 2.4% of drop on VDD and the top 0.9%, which add to more than 3%.
+check-floorplan-targets-fault: floorplan-figures
+	$(call expect_failure,floorplan-targets,VDD drops 3.300%,$(CHECKS_PYTHON) scripts/check_floorplan_targets.py \
+	  --partition-log $(FLOORPLAN_FIGURES)/track_quad.log --top-log $(FLOORPLAN_FIGURES)/deskew_top.log \
+	  --partition-report tests/cases/floorplan_targets_track_quad_report.json \
+	  --top-report tests/cases/floorplan_targets_deskew_top_report.json --scratch $(FAULT_DIR)/floorplan_targets)
+
+# flat timing across the hierarchy, on the final netlists and parasitics that a whole sign-off run writes
+# For a run on other netlists, give the parasitics folders empty: the check then times without parasitics and fails.
+FLAT_TOP ?= build/signoff/deskew_top/layout/final.v
+FLAT_PARTITION ?= build/signoff/track_quad/layout/final.v
+FLAT_TOP_PARASITICS ?= build/signoff/deskew_top/parasitics
+FLAT_PARTITION_PARASITICS ?= build/signoff/track_quad/parasitics
+check-flat-timing:
+	$(CHECKS_PYTHON) scripts/check_flat_timing.py --top $(FLAT_TOP) --partition $(FLAT_PARTITION) \
+	  --top-parasitics=$(FLAT_TOP_PARASITICS) --partition-parasitics=$(FLAT_PARTITION_PARASITICS)
+
+# The bad case puts 150 delay cells on one scan path of the partition, which misses setup in shift mode. Until the
+# final netlists exist it runs on the newest databases, without parasitics.
+FLAT_FAULT_TOP = $(if $(wildcard $(FLAT_TOP)),$(FLAT_TOP),$(call newest_database,deskew_top))
+FLAT_FAULT_PARTITION = $(if $(wildcard $(FLAT_PARTITION)),$(FLAT_PARTITION),$(call newest_database,track_quad))
+check-flat-timing-fault:
+	$(CHECKS_PYTHON) tests/cases/flat_timing_slow_scan_path.py $(FLAT_FAULT_PARTITION) $(FAULT_DIR)/flat_timing \
+	  $(FAULT_DIR)/flat_timing/bad.v
+	$(call expect_failure,flat-timing,setup -[0-9.]* ns in shift at the slow corner,$(CHECKS_PYTHON) \
+	  scripts/check_flat_timing.py --top $(FLAT_FAULT_TOP) --partition $(FAULT_DIR)/flat_timing/bad.v \
+	  --top-parasitics=$(if $(wildcard $(FLAT_TOP)),$(FLAT_TOP_PARASITICS)) \
+	  --partition-parasitics=$(if $(wildcard $(FLAT_PARTITION)),$(FLAT_PARTITION_PARASITICS)) \
+	  --scratch $(FAULT_DIR)/flat_timing/run)

@@ -58,7 +58,7 @@ class Check:
         if kind is None:
             reason = "; ".join(self.misses)
         elif issubclass(kind, Failed):
-            reason = str(value)
+            reason = "; ".join(self.misses + [str(value)])
         else:
             reason = f"the check crashed ({kind.__name__}: {value})"
         print(f"CHECK {self.name} FAIL {reason}", flush=True)
