@@ -5,7 +5,6 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 source $::env(FLOW_LIBRARY)/common/scan.tcl
 
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set level [$block getName]
 set die [$block getDieArea]
