@@ -77,7 +77,7 @@ The findings are those of the design review. Each reset is also checked to clear
      - 
      - 
    * - ``ready_random``
-     - ``fmt_ready`` random every cycle with bursts, and a tape speed that changes every 2,800 cycles between 1.5, 1.6, 5/3 and 2 bits per cycle, so the estimate moves and sync fields end on either bit of a cycle. Twice the tape stops for 200 cycles and ``VELOCITY`` must then hold the estimate of every interval seen. ``det_count`` is sometimes 3. Every track gets syncs with one and two errors, a sync with three errors and a wrong frame number, and four tracks get two bad syncs in a row. ``VELOCITY`` is read every 700 cycles.
+     - ``fmt_ready`` random every cycle with bursts, and a tape speed that changes about every 3,000 cycles between 1.5, 1.6, 5/3 and 2 bits per cycle, so the estimate moves and sync fields end on either bit of a cycle. Twice the tape stops for 200 cycles and ``VELOCITY`` must then hold the estimate of every interval seen. ``det_count`` is sometimes 3. Every track gets syncs with one and two errors, a sync with three errors and a wrong frame number, and four tracks get two bad syncs in a row. ``VELOCITY`` is read every 700 cycles.
      - R1
      - 
    * - ``dropout_phases``
@@ -159,6 +159,6 @@ After a bit slip the words of that frame are written shifted until the next fram
 Not checked
 -----------
 
-The surviving mutants are a stuck bit of the clk_trk reset-state counter that shortens the time a domain counts as in reset after its release, a lost reset of one track's ``pos_first`` and of one track's reported lock, a stuck input of the clock mux's handshake, an inverted term in the estimator's start logic, a hold condition that also admits a read column at the loss column, a configuration read register that loads outside reads, the ``LOSSES`` saturation, and a disable condition of one track's position. None of them changed an output in any run.
+The surviving mutants are a stuck bit of the clk_trk reset-state counter, a lost reset of one track's ``pos_first`` and of one track's reported lock, a stuck input of the clock mux's handshake, an inverted term in the estimator's start logic, a hold condition that also admits a read column at the loss column, a configuration read register that loads outside reads, the ``LOSSES`` saturation, and a disable condition of one track's position. None of them changed an output in any run.
 
 Scan shift is not run, and ``clk_scan`` is not toggled. The glitch-free width of clk_trk pulses and the eight-cycle switch time are not measured, only that ``CLOCK_SELECT`` [1] follows within the next ring read. ``LOSSES`` saturation and the wrap of ``COLUMNS_SENT`` are not reached. No run lets a locked track receive no bits for more than 2,048 columns, and no bit slip inserts a bit.
