@@ -2,9 +2,10 @@
 """Simulate the clock mux and clk_trk's scan mux, cut out of the top's netlist, across many switches."""
 
 import argparse
+import re
 import sys
 
-from check_common import CELL_LIBERTY, SCRIPTS, Check, cell_models, need, netlist, run
+from check_common import CELL_LIBERTY, CELL_VERILOG, SCRIPTS, Check, Failed, need, netlist, run
 
 ROLES = [
     "clk_nat=u_clock_mux/u_nat_reset1/CLK",
@@ -40,10 +41,19 @@ def main():
             command += ["--input", role]
         check.line(run(command, scratch / "cut.log", 300).strip())
 
-        # Every cell gets 50 ps with equal rise and fall, so a pulse keeps its width unless the mux cuts it.
-        models = cell_models(scratch, "0.1", "0.05")
+        # The kit's own models of the cut's cells, copied out of its library file
+        library = need(CELL_VERILOG / "sg13g2_stdcell.v", "Verilog models of the cells").read_text()
+        models = {name: text for text, name in re.findall(r"(module\s+(\w+)\s*\(.*?endmodule)", library, re.S)}
+        used = sorted(set(re.findall(r"^\s*(sg13g2_\w+)\s", cut.read_text(), re.M)))
+        missing = [name for name in used if name not in models]
+        if missing:
+            raise Failed(f"the kit has no Verilog model of {', '.join(missing)}")
+        cells = scratch / "kit_cells.v"
+        cells.write_text("`timescale 1ns/10ps\n" + "\n".join(models[name] for name in used) + "\n")
+        check.line(f"cell models: the kit's Verilog of {', '.join(used)}")
         simulation = scratch / "clock_mux.vvp"
-        run(["iverilog", "-g2012", "-o", simulation, "-s", "clock_mux_tb", models, cut, SCRIPTS / "clock_mux_tb.v"],
+        run(["iverilog", "-g2012", "-o", simulation, "-s", "clock_mux_tb", cells,
+             need(CELL_VERILOG / "sg13g2_udp.v", "primitives of the cell models"), cut, SCRIPTS / "clock_mux_tb.v"],
             scratch / "compile.log", 300)
         text = run(["vvp", "-n", simulation, f"+seed={arguments.seed}", f"+trials={arguments.trials}",
                     f"+switches={arguments.switches}"], scratch / "simulation.log", 600)

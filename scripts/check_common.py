@@ -13,6 +13,7 @@ CELL_LIBERTY = {
     "typical": PDK / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib",
     "fast": PDK / "sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib",
 }
+CELL_VERILOG = PDK / "sg13g2_stdcell/verilog"
 SRAM = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 SRAM_LIBERTY = {
     "slow": PDK / f"sg13g2_sram/lib/{SRAM}_slow_1p08V_125C.lib",
