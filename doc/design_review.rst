@@ -56,7 +56,7 @@ The plan was reviewed before design work by reading the requirements and the pla
      - Stationary positions wrap. A dead track's run of old columns looks complete again once the labels wrap after 4,096 columns, and a healthy track's first column drifts more than 2,048 behind its count.
      - high
      - ``pos_first`` is kept within 256 columns of the count. The aligner marks a stopped track empty once the read column reaches its count, and erases it until the count changes.
-     - run ``all_dropout`` (a dead track through a full label wrap).
+     - run ``skew_window`` (a dead and a disabled track through a full label wrap).
    * - S2
      - A track whose prediction is wrong never relocks. After a long dropout at a slightly wrong frequency, or a tape stop, no sync falls near the prediction, and only a reset allows acquisition on two syncs.
      - high
@@ -66,7 +66,7 @@ The plan was reviewed before design work by reading the requirements and the pla
      - With one dead track, a formatter stall erases good columns on all tracks, because the window was judged on the column's age.
      - high
      - The window is judged on each track's own count against the leader. A column's age erases nothing.
-     - run ``overrun`` (a dead track and a stall).
+     - run ``skew_window`` (a dead track and a formatter stall).
    * - S4
      - After a long overrun the writers and the aligner wait for each other until the labels wrap, and output resumes with 4,096 columns missing and no gap in the labels.
      - high
@@ -81,4 +81,4 @@ The plan was reviewed before design work by reading the requirements and the pla
      - A new loss erases good columns queued before it, because the first column after the loss moves past columns still waiting in the SRAM.
      - medium
      - A track's report is held at the start of a loss until the read column has passed the columns before it. Two losses before the read column reaches the first still cost the columns between them, which is safe and is stated in the specification.
-     - run ``overrun`` (stall then drain).
+     - runs ``dropout_phases`` and ``overrun`` (a stall, then a drain with two losses on one track).

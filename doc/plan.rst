@@ -43,7 +43,7 @@ The dropout sequencer holds the track state. The track position is a frame count
      - LOCKED if both hold. SEARCH if either fails, or on ``det_dropout``.
    * - LOCKED
      - The position advances with the received bits. At the predicted sync (the bit at frame position 23) the correlator checks for a match at exactly that position, and at position 31 for the predicted frame number. Both give a *hit*, anything else a *miss*.
-     - HOLD on ``det_dropout``. RELOCK on a miss, or SEARCH if it is the second miss in a row.
+     - HOLD on ``det_dropout``. RELOCK on a miss, or SEARCH if it is the second miss in a row. A missed sync is acted on with the frame number, at frame position 31.
    * - HOLD
      - The loop is held and the position advances at the held frequency (see *Flywheel*).
      - RELOCK when ``det_dropout`` falls.
@@ -155,13 +155,13 @@ The aligner holds the read column *R* and its valid bit, and decides from the la
    * - valid
      - ``d(first) <= 0 < d(count)``, so *R* lies in the track's run
    * - *L*
-     - the count of the locked track with the largest ``d(count)``; it exists only when some track is locked
+     - the count of the locked track with the largest ``d(count)``, among tracks that are not empty or whose count has moved; it exists only when some such track is locked
    * - out of window
      - the track is locked, ``d(count) <= 0``, and its ``d(count)`` is more than 128 below ``d(L)``
    * - empty
      - set when the track is not locked or out of window and ``d(count) <= 0``; cleared when a later snapshot shows a different count
    * - waiting
-     - the track is locked, not out of window, and ``d(count) <= 0``
+     - the track is locked, not out of window, not empty, and ``d(count) <= 0``
    * - erased
      - not valid, or empty
    * - live data
@@ -171,7 +171,7 @@ Column *R* is released when *R* is valid, no track is waiting, and there is live
 
 *R* is re-anchored to ``L - 128`` when some track is locked and either *R* is not valid or ``d(L) > 256`` and there is no live data. The skipped labels are not sent. This happens after a reset, and after a formatter stall long enough that every buffered column has been sent. *R* never moves backwards.
 
-The rules give the following. A column waits for every locked track in the window, so a track up to 128 columns behind the leader is never erased for lack of time. A track more than 128 columns behind the leader is not waited for and is erased on every column that it has not completed. The window is judged on the track's count and never on the column's age, so a formatter stall does not erase good columns. A column that a track has completed is sent unerased whatever the track's distance from the leader, which also keeps a track whose report is held at a loss from losing its queued columns while its live position runs on. A track in dropout neither holds the release nor moves *L*, and when it relocks in the window its columns are sent unerased from the first one written. With no locked track, columns that some track holds are still released, so the last columns of a recording are sent, and nothing else is released, so *R* never runs on through empty labels. A track whose count stops is marked empty once *R* reaches it and stays erased however far the labels wrap. After a clk_fmt reset every track is empty until its count moves.
+The rules give the following. A column waits for every locked track in the window, so a track up to 128 columns behind the leader is never erased for lack of time. A track more than 128 columns behind the leader is not waited for and is erased on every column that it has not completed. The window is judged on the track's count and never on the column's age, so a formatter stall does not erase good columns. A column that a track has completed is sent unerased whatever the track's distance from the leader, which also keeps a track whose report is held at a loss from losing its queued columns while its live position runs on. A track in dropout neither holds the release nor moves *L*, and when it relocks in the window its columns are sent unerased from the first one written. With no locked track, columns that some track holds are still released, so the last columns of a recording are sent, and nothing else is released, so *R* never runs on through empty labels. A track whose count stops is marked empty once *R* reaches it and stays erased however far the labels wrap. A locked track that stops receiving bits without ``det_dropout`` keeps its count, so it is waited for until it falls out of the window, and once empty it can never become the leader when the labels wrap. After a clk_fmt reset every track is empty until its count moves.
 
 Column merge
 ~~~~~~~~~~~~

@@ -65,6 +65,7 @@ module aligner (
   logic [15:0][11:0] first;
   logic [15:0]       locked;
   logic [15:0]       outside;
+  logic [15:0]       empty;
   logic [11:0]       leader;
   logic              any_locked;
 
@@ -93,7 +94,11 @@ module aligner (
         distance[t] <= snapshot_column[t] - read_column;
         moved[t] <= snapshot_column[t] != column[t];
       end
-      candidate <= snapshot_locked;
+      // an empty track whose count has not moved is no candidate, so a locked track that stopped
+      // receiving bits can never lead once the read column has passed it by half the label range
+      for (int t = 0; t < 16; t++) begin
+        candidate[t] <= snapshot_locked[t] && !(empty[t] && snapshot_column[t] == column[t]);
+      end
       sample_base <= read_column;
     end
   end
@@ -212,7 +217,6 @@ module aligner (
   logic [1:0]  settle;
   logic        snapshot_valid;
   logic        seen;
-  logic [15:0] empty;
   logic        judge;
   logic [15:0] waiting;
   logic [15:0] live;
@@ -223,7 +227,7 @@ module aligner (
   logic        in_flight;
 
   assign judge = !stale && settle == 2'd0 && snapshot_valid && trk_active;
-  assign waiting = locked & ~outside & behind;
+  assign waiting = locked & ~outside & ~empty & behind;
   assign live = valid & ~empty;
   assign in_flight = rd_enable || (|released);
   assign anchor_due = any_locked && (!read_valid || (leader_far && !(|live)));
