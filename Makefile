@@ -42,9 +42,12 @@ clean-%:
 
 # partition views for the top
 # Each corner's Liberty is written in a session of its own, because a session with several corners gives
-# every view the slow corner's clock-to-output.
-VIEW_SOURCE ?= 3_place
-abstract-%: place-%
+# every view the slow corner's clock-to-output. Views are written after the partition's tree, so that their
+# arcs carry its insertion and the top's tree can balance against it.
+VIEW_SOURCE ?= 4_cts
+VIEW_STAGE = $(if $(filter 4_cts,$(VIEW_SOURCE)),cts,place)
+abstract-%:
+	$(MAKE) --no-print-directory $(VIEW_STAGE)-$*
 	for corner in slow typ fast; do \
 	  $(call ORFS,$*) VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=$$corner CORNERS=$$corner VIEWS_DIR=$(CURDIR)/build/$*/views \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
@@ -85,7 +88,8 @@ ci-flow: build/track_quad/flow.sdc
 	  || { grep -E '^ci|ERROR' build/track_quad/ci_grid.log; echo "ci-flow: supply grid open"; exit 1; }
 	grep '^ci' build/track_quad/ci_grid.log
 	$(MAKE) --no-print-directory check-floorplan-track_quad CHECK_STAGE=3_place
-	$(MAKE) --no-print-directory abstract-track_quad synth-deskew_top
+	$(MAKE) --no-print-directory abstract-track_quad VIEW_SOURCE=3_place
+	$(MAKE) --no-print-directory synth-deskew_top
 	$(MAKE) --no-print-directory early-deskew_top EARLY_INPUT=1_2_yosys.v
 	$(MAKE) --no-print-directory early-track_quad
 

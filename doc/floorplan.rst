@@ -104,8 +104,9 @@ Top level
 Sizes
 ~~~~~
 
-The first synthesis of ``deskew_top`` with the partitions as black boxes gave 18,572 cells and 331,300 um2,
-of which 17,448 cells and 318,000 um2 are logic. It holds 4,054 flip-flops, of which 4,008 take scan.
+Synthesis of ``deskew_top`` with the partitions as black boxes, and ``INTERVALS`` at 8, gives 19,141 cells
+and 349,400 um2, of which 18,007 cells and 338,600 um2 are logic. It holds 4,499 flip-flops, of which 4,453
+take scan. The rest are the clock mux's own flip-flops and the first stages of the synchronizers.
 
 The four partitions stand in a row on the south edge, 660 um apart, which is eleven supply strap pitches and
 leaves plain channels of 19.68 um. The row is 2,620.32 um wide and 1,039.50 um tall. The outline must be
@@ -113,7 +114,7 @@ twice as wide as tall, so its height follows from the width that the row and the
 region holds the column merge and the formatter port flops (about 90,000 um2 with scan) and is made about
 200 um wide, which keeps it near half full. The west region holds only the ring node (about 9,000 um2) and is
 36 um wide. With a 2.88 um core margin this gives a die of 2,880 x 1,440.18 um, and the north strip above
-the partitions is 383 um tall. The placed top holds 387,200 um2 of standard cells, which fill 28.7% of the
+the partitions is 383 um tall. The placed top holds 426,600 um2 of standard cells, which fill 31.7% of the
 core less the partitions and their halos, so the outline, not the logic, sets the top's size.
 
 .. table:: Top sizes
@@ -212,9 +213,10 @@ clk_trk and 1.27 ns on clk_fmt at the slow corner, within the plan's 2.5 ns. Clo
 tree, about 0.74 ns from the pin, so port paths into their enables have the least slack after the tree.
 
 At the top the tree builder puts the partitions' clock pins on a tree of their own, apart from the top's
-registers. The top's tree must reach those pins earlier than its own registers by the partition's insertion,
-and it must be balanced against partition views written after the partition's own tree, which carry that
-insertion in their arcs. The top's tree is not built yet.
+registers, and balances the two with the insertion that the partition's views give. The views are therefore
+written after the partition's own tree. The top's registers then see a mean arrival of 4.08 ns on clk_trk,
+3.34 ns on clk_fmt and 1.29 ns on clk_ring at the slow corner. In shift mode ``clk_scan`` drives all three
+trees, so their insertions must still be brought together before shift mode meets hold at the top.
 
 Scan
 ----

@@ -5,24 +5,27 @@ Every run is at the slow corner (1.08 V, 125 C) with 5% derates, placement paras
 WNS and TNS are setup slack of the native mode over all clocks, and hold is the native mode's worst hold
 slack. Before the tree it is read with ideal clocks, and hold repair after clock tree synthesis still has to
 mend it. Overflow is the global
-placer's final density overflow. No run has been routed yet, so no DRC count exists. Area is the standard
+placer's final density overflow. The row of the top's first tree trial gives the flow's own figures when it was stopped. No run has been
+routed yet, so no DRC count exists. Area is the standard
 cells' area, and cells counts standard cells with buffers and ties.
 
 .. table:: Runs
 
-   ======================  =======  ===================  ======  =======  =======  ========  ====  ========  ======
-   run                     commit   stage reached        WNS ns  TNS ns   hold ns  overflow  DRC   area um2  cells
-   ======================  =======  ===================  ======  =======  =======  ========  ====  ========  ======
-   track_quad synthesis    e311eeb  synthesis            none    none     none     none      none  173,938   11,803
-   track_quad placement 1  7dcfa76  detailed placement   +0.735  0.000    -0.420   0.099     none  212,726   none
-   deskew_top regions      367bae8  global placement     none    none     none     none      none  none      none
-   deskew_top ports        cc334ef  detailed placement   none    none     none     none      none  none      none
-   deskew_top placement 1  cc334ef  detailed placement   +0.889  0.000    +0.256   0.100     none  none      none
-   track_quad placement 2  cc334ef  detailed placement   +0.963  0.000    -0.419   0.099     none  210,672   13,486
-   deskew_top placement 2  cc334ef  detailed placement   +0.889  0.000    +0.256   0.100     none  387,160   19,322
-   track_quad clock tree   c691464  clock tree           +0.118  0.000    +0.053   0.099     none  237,004   14,300
-   deskew_top clock tree   c691464  clock tree, stopped  -4.006  -2240.1  -3.237   0.100     none  none      none
-   ======================  =======  ===================  ======  =======  =======  ========  ====  ========  ======
+   =======================  =======  ===================  ======  =======  =======  ========  ====  ========  ======
+   run                      commit   stage reached        WNS ns  TNS ns   hold ns  overflow  DRC   area um2  cells
+   =======================  =======  ===================  ======  =======  =======  ========  ====  ========  ======
+   track_quad synthesis     e311eeb  synthesis            none    none     none     none      none  173,938   11,803
+   track_quad placement 1   7dcfa76  detailed placement   +0.735  0.000    -0.420   0.099     none  212,726   none
+   deskew_top regions       367bae8  global placement     none    none     none     none      none  none      none
+   deskew_top ports         cc334ef  detailed placement   none    none     none     none      none  none      none
+   deskew_top placement 1   cc334ef  detailed placement   +0.889  0.000    +0.256   0.100     none  none      none
+   track_quad placement 2   cc334ef  detailed placement   +0.963  0.000    -0.419   0.099     none  210,672   13,486
+   deskew_top placement 2   cc334ef  detailed placement   +0.889  0.000    +0.256   0.100     none  387,160   19,322
+   track_quad clock tree    c691464  clock tree           +0.118  0.000    +0.053   0.099     none  237,004   14,300
+   deskew_top clock tree 1  c691464  clock tree, stopped  -4.006  -2240.1  -3.237   0.100     none  none      none
+   deskew_top placement 3   c691464  detailed placement   +0.612  0.000    +0.419   0.100     none  426,613   21,166
+   deskew_top clock tree 2  c691464  clock tree           +0.572  0.000    +0.048   0.100     none  487,317   22,664
+   =======================  =======  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:
 
@@ -31,7 +34,8 @@ The records of the runs that decided something:
 - deskew_top ports: ``deskew_top_port_buffers.rst``
 - track_quad placement 2: ``track_quad_scan_enable.rst``
 - track_quad clock tree: ``track_quad_clock_tree.rst``
-- deskew_top clock tree: ``deskew_top_clock_tree_trial.rst``
+- deskew_top clock tree 1: ``deskew_top_clock_tree_trial.rst``
+- deskew_top clock tree 2: ``deskew_top_clock_tree.rst``
 
 The top's own registers are timed with the partitions as their Liberty views, written from the placed
 partition, so the top's figures are estimates until the partition is routed.
@@ -51,10 +55,12 @@ Logic cells exclude buffers, delay cells and tie cells. The SRAMs and the partit
    track_quad   clock tree        11,293        14,300                   237,004 um2
    deskew_top   synthesis         17,448        18,572                   331,268 um2
    deskew_top   placement         16,481        19,322                   387,160 um2
+   deskew_top   synthesis, 8      18,007        19,141                   349,366 um2
+   deskew_top   placement, 8      17,938        21,166                   426,613 um2
    ===========  ================  ============  =======================  ===================
 
-The four partitions and the top hold 65,500 standard cells at synthesis and 73,300 at placement, against
-the plan's 82,000 as placed.
+The rows marked 8 are after ``INTERVALS`` was set to 8. With them, the four partitions and the top hold
+66,100 standard cells at synthesis and 75,100 at placement, against the plan's 82,000 as placed.
 
 Worst paths
 -----------
