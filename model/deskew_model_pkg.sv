@@ -29,8 +29,6 @@ package deskew_model_pkg;
   localparam int CAUSE_MISS_NUMBER = 4;
   localparam int CAUSE_COUNT = 5;
   localparam int CAUSE_FORCED = 7;
-  localparam int CAUSE_UNKNOWN_BEGIN = 8;
-  localparam int CAUSE_UNKNOWN_END = 9;
 
   localparam int LOSS_DROPOUT = 0;
   localparam int LOSS_MISS = 1;
@@ -364,7 +362,6 @@ package deskew_model_pkg;
 
     // det_locked comparison state
     bit lock_base;
-    bit lock_open;
     int lock_errors;
 
     function new(int index, longint unwrap_bits, TrackStream source);
@@ -372,7 +369,6 @@ package deskew_model_pkg;
       unwrap = unwrap_bits;
       stream = source;
       lock_base = 1'b0;
-      lock_open = 1'b0;
       lock_errors = 0;
       for (int slot = 0; slot < RECORDS; slot++)
         records[slot].column = -1;
@@ -517,7 +513,7 @@ package deskew_model_pkg;
       lose(LOSS_MISS);
       column_one = (position >>> 4) - 1;
       if (last_written == column_one)
-        records[int'(column_one & (RECORDS - 1))].write_class = cause == CAUSE_MISS_NUMBER ? COLUMN_ABSENT : COLUMN_MAYBE;
+        records[int'(column_one & (RECORDS - 1))].write_class = COLUMN_ABSENT;
       tried_frame = (position - 1) >>> 10;
       accepted = 1'b0;
       if (misses >= 2) begin
@@ -525,8 +521,6 @@ package deskew_model_pkg;
         capturing = 1'b0;
       end else
         set_state(RELOCK, cause);
-      if (cause == CAUSE_MISS_SYNC)
-        note_lock(1'b0, CAUSE_UNKNOWN_END);
     endfunction
 
     function void relock_miss(longint frame);
@@ -584,12 +578,8 @@ package deskew_model_pkg;
             if ((phase & 15) == 15)
               column_done(position >>> 4);
           end
-          if (phase == 23) begin
+          if (phase == 23)
             sync_ok = found;
-            // the state may follow a failed sync at once or with the frame number
-            if (!found)
-              note_lock(1'b0, CAUSE_UNKNOWN_BEGIN);
-          end
           position++;
           live_count = position >>> 4;
           if (phase == 31) begin
@@ -669,7 +659,6 @@ package deskew_model_pkg;
                                ref int latency [CAUSE_COUNT], output string message);
       bit value;
       bit unknown;
-      bit open;
       bit learning;
       int learn_index;
       longint age;
@@ -677,7 +666,6 @@ package deskew_model_pkg;
 
       message = "";
       value = lock_base;
-      open = lock_open;
       unknown = 1'b0;
       learning = 1'b0;
       learn_index = -1;
@@ -686,15 +674,7 @@ package deskew_model_pkg;
         if (change.cycle > at_cycle)
           break;
         age = at_cycle - change.cycle;
-        if (change.cause == CAUSE_UNKNOWN_BEGIN)
-          open = 1'b1;
-        else if (change.cause == CAUSE_UNKNOWN_END) begin
-          value = change.value;
-          if (age >= latency_max)
-            open = 1'b0;
-          else
-            unknown = 1'b1;
-        end else if (change.cause == CAUSE_FORCED) begin
+        if (change.cause == CAUSE_FORCED) begin
           value = change.value;
           if (age < 2 * latency_max)
             unknown = 1'b1;
@@ -714,7 +694,7 @@ package deskew_model_pkg;
           end
         end
       end
-      if (open || skip)
+      if (skip)
         unknown = 1'b1;
 
       if (learning && !unknown) begin
@@ -734,13 +714,8 @@ package deskew_model_pkg;
 
       while (lock_changes.size() > 0) begin
         change = lock_changes[0];
-        if (change.cause == CAUSE_UNKNOWN_BEGIN && change.cycle <= at_cycle) begin
-          lock_open = 1'b1;
-          void'(lock_changes.pop_front());
-        end else if (at_cycle - change.cycle > 2 * latency_max) begin
+        if (at_cycle - change.cycle > 2 * latency_max) begin
           lock_base = change.value;
-          if (change.cause == CAUSE_UNKNOWN_END)
-            lock_open = 1'b0;
           void'(lock_changes.pop_front());
         end else
           break;

@@ -290,6 +290,13 @@ module deskew_top_tb;
   longint relock_worst = -1;
   int relocks_measured = 0;
 
+  // columns sent while a stopped track lies far behind the read column
+  longint watch_from = -1;
+  longint watch_to = -1;
+  int watch_columns = 0;
+  bit [TRACKS-1:0] watch_mask = '0;
+  int watch_excluded = -1;
+
   // ring
   longint ring_cycle = 0;
   logic [7:0] tx_byte [$];
@@ -740,6 +747,18 @@ module deskew_top_tb;
       end
     end
 
+    // every locked track in the window stays unerased while the read column passes a stopped track
+    if (column >= watch_from && column < watch_to) begin
+      if (watch_columns == 0)
+        for (int track = 0; track < TRACKS; track++)
+          watch_mask[track] = model_state[track] == LOCKED && !window_last[track] && track != watch_excluded;
+      watch_columns++;
+      for (int track = 0; track < TRACKS; track++)
+        if (watch_mask[track] && column_mask[track])
+          fail($sformatf("track %0d column %0d erased while the read column was %0d columns past the stopped track",
+                         track, column % 4096, column - watch_from + 2000));
+    end
+
     // nothing is released without a locked track unless some track holds data
     if (all_erased) begin
       locked_state = flag_over(locked_time, locked_value, release_min - SNAPSHOT_NS, column_time);
@@ -801,7 +820,6 @@ module deskew_top_tb;
       models[track].reset(at, cycle);
       models[track].lock_changes.delete();
       models[track].lock_base = 1'b0;
-      models[track].lock_open = 1'b0;
       loops[track].kp = 2;
       loops[track].ki = 0;
       loops[track].enabled = 1'b1;
@@ -2189,6 +2207,7 @@ module deskew_top_tb;
     longint held;
     real outside_time;
     real resumed_time;
+    int jumps_before;
     setup(53, 7);
     for (int track = 0; track < TRACKS; track++)
       offset[track] = 6000 - random.range(0, 40 * 16);
@@ -2221,8 +2240,12 @@ module deskew_top_tb;
     else if (outside_time < 0.0 || resumed_time < outside_time - 1000.0)
       fail($sformatf("column %0d was sent at %0.1f ns while the stopped track was still in the window (until %0.1f ns)",
                      held % 4096, resumed_time, outside_time));
-    stopped[5] = 1'b0;
-    trk_wait(800);
+
+    // the stopped track stays locked while the read column runs more than 2,048 columns past it
+    watch_excluded = 5;
+    watch_from = held + 2000;
+    watch_to = held + 2200;
+    jumps_before = jumps_seen;
 
     // a dead track and a disabled track, a formatter stall, and the label wrap
     streams[15].garbage_from = current_frame(15) + 3;
@@ -2235,7 +2258,17 @@ module deskew_top_tb;
     ready_mode = 0;
     trk_wait(35000);
     read_track(15, REGISTER_STATUS);
+    read_track(5, REGISTER_STATUS);
     read_check(ADDRESS_COLUMNS_SENT);
+    note($sformatf("%0d columns sent from %0d to %0d columns past the stopped track, %0d tracks watched, last column %0d past it",
+                   watch_columns, watch_from - held, watch_to - held, $countones(watch_mask), last_column - held));
+    if (watch_columns != watch_to - watch_from)
+      fail($sformatf("%0d of the %0d columns from %0d to %0d past the stopped track were sent",
+                     watch_columns, watch_to - watch_from, watch_from - held, watch_to - held));
+    if (jumps_seen != jumps_before)
+      fail($sformatf("%0d label jumps while the stopped track was behind the read column", jumps_seen - jumps_before));
+    if (model_state[5] != LOCKED)
+      fail("the stopped track left LOCKED without receiving bits");
   endtask
 
   // fmt_ready held low until the SRAMs overrun, then a stall with two losses on one track
