@@ -216,7 +216,8 @@ At the top the tree builder puts the partitions' clock pins on a tree of their o
 registers, and balances the two with the insertion that the partition's views give. The views are therefore
 written after the partition's own tree. The top's registers then see a mean arrival of 4.08 ns on clk_trk,
 3.34 ns on clk_fmt and 1.29 ns on clk_ring at the slow corner. In shift mode ``clk_scan`` drives all three
-trees, so their insertions must still be brought together before shift mode meets hold at the top.
+trees, and the functional crossings between them become paths on one clock with up to 2.4 ns of hold
+shortfall at the top. That is open.
 
 Scan
 ----

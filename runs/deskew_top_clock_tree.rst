@@ -37,5 +37,4 @@ In shift mode ``clk_scan`` drives all three of the top's trees, which the tree b
 1.29 ns long, so every functional crossing from the ring to the clk_fmt or clk_trk registers becomes a path
 on one clock with up to 2.8 ns of skew. The D pins of scan flip-flops are not captured while ``scan_en``
 is high, but the kit's Liberty gives their hold checks no condition on ``SCE``, so they are timed all the
-same. The trees of the three domains must be brought to the same insertion, by delay at the roots of the
-clk_ring and clk_fmt trees, before shift mode can close. That is open.
+same. The answers tried are recorded in ``deskew_top_shift_hold.rst``. Shift-mode hold at the top is open.

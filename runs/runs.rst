@@ -35,7 +35,7 @@ The records of the runs that decided something:
 - track_quad placement 2: ``track_quad_scan_enable.rst``
 - track_quad clock tree: ``track_quad_clock_tree.rst``
 - deskew_top clock tree 1: ``deskew_top_clock_tree_trial.rst``
-- deskew_top clock tree 2: ``deskew_top_clock_tree.rst``
+- deskew_top clock tree 2: ``deskew_top_clock_tree.rst``, and shift-mode hold: ``deskew_top_shift_hold.rst``
 
 The top's own registers are timed with the partitions as their Liberty views, written from the placed
 partition, so the top's figures are estimates until the partition is routed.

@@ -1,0 +1,65 @@
+deskew_top: hold in shift mode
+==============================
+
+After the top's tree (run deskew_top clock tree 2), shift mode missed hold on paths between the top's three
+clock domains. Four answers were tried on that database, each judged with the mode's own constraints at both
+corners.
+
+Plain tree
+----------
+
+::
+
+   shift  clk_scan  min  wns   -2.387 tns    -84.486 endpoints 9720     (slow)
+   shift  clk_scan  min  wns   -1.278 tns    -56.330 endpoints 9720     (fast)
+   u_bridge_fmt/u_request_sync/stage1$_DFF_PN0_/D (sg13g2_dfrbpq_1)    5.15    2.77   -2.39 (VIOLATED)
+
+The tree builder balanced each clock against the partitions' insertion, which gave mean register arrivals of
+4.08 ns (clk_trk), 3.34 ns (clk_fmt) and 1.29 ns (clk_ring). In shift mode all three come from ``clk_scan``,
+so a crossing from the ring into the clk_fmt registers is a path on one clock with about 2 ns of skew.
+
+Delay at the roots
+------------------
+
+Delay cells (``sg13g2_dlygate4sd3_1``) after the clk_fmt and clk_ring scan muxes brought the means together::
+
+   clock balance: clk_fmt mean arrival 4.261 ns after 2 delay cells, clk_trk at 4.089 ns
+   clock balance: clk_ring mean arrival 4.079 ns after 5 delay cells, clk_trk at 4.089 ns
+   shift  clk_scan  min  wns   -1.154 tns   -498.242 endpoints 9720     (slow)
+   shift  clk_scan  min  wns   -0.610 tns   -276.436 endpoints 9720     (fast)
+
+The worst misses moved to the position snapshot's gated registers feeding the aligner, whose own branches
+differ by about 1 ns. Equal means do not give equal branches, and more paths came near zero, so this was not
+kept.
+
+Hold repair in shift mode alone
+-------------------------------
+
+A session with only the shift constraints repaired hold::
+
+   [INFO RSZ-0046] Found 842 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1294 hold buffers.
+   shift  clk_scan  min  wns    0.030                                   (fast)
+   native clk_fmt   max  wns   -0.846 tns    -18.754 endpoints 5909     (slow)
+
+It put delay cells on ``fmt_ready``'s path to the formatter output flops, which has 4.7 ns in the functional
+modes, because that session knew nothing of the functional budgets. This was not kept.
+
+A clock for each domain in shift mode
+-------------------------------------
+
+With a clock generated on each scan mux output (``clk_scan_trk``, ``clk_scan_fmt``, ``clk_scan_ring``) and the
+functional crossings bounded between them as in the other modes, shift mode met hold with no repair::
+
+   shift  clk_scan_fmt min  wns    0.208 tns      0.000 endpoints 3419
+   shift  clk_scan_trk min  wns    0.132 tns      0.000 endpoints 5727
+
+The sign-off command's early run then failed the constraints, because the locked limits name only
+``clk_scan`` in shift mode::
+
+   fail uncertainty/shift: clk_scan_fmt, clk_scan_ring, clk_scan_trk: no [[timing.clock]] gives uncertainty_ns (the SDC has [hold, setup] = [0.05, 1.0])
+
+The committed shift constraints keep the one clock ``clk_scan``. Shift-mode hold at the top stays open. The
+clock for each domain closes it with no cost to the functional modes, and needs ``[[timing.clock]]`` entries
+for the three clocks in the top's sign-off configuration. The other way is a hold repair that sees the native
+and shift modes together.
