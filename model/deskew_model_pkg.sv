@@ -110,6 +110,7 @@ package deskew_model_pkg;
     int number_flip [longint];
     longint garbage_from;
     longint garbage_until;
+    bit tail_zero [longint];
 
     function new(int stream_seed, int frame_number);
       seed = stream_seed;
@@ -246,6 +247,9 @@ package deskew_model_pkg;
 
       for (int position = 0; position < 1024; position++)
         result[1023 - position] = buffer[23 + position];
+      // a last bit of 0 lets a pattern that ends in a single 1 match one bit before the sync that follows
+      if (tail_zero.exists(frame))
+        result[0] = 1'b0;
       frames[int'(frame & 7)] = result;
       frame_of_slot[int'(frame & 7)] = frame;
     endfunction
@@ -477,11 +481,18 @@ package deskew_model_pkg;
     function void column_done(longint column);
       int slot;
       slot = int'(column & (RECORDS - 1));
-      if (records[slot].column != column)
-        $fatal(1, "track %0d wrote column %0d that the stream did not pass", track, column);
-      // after a bit slip the words up to the next frame number check are written shifted
+      // after a bit slip the words up to the next frame number check are written shifted, and
+      // after a jump of the head they land on columns that the head never passed
+      if (records[slot].column != column) begin
+        records[slot].column = column;
+        records[slot].time_complete = now;
+        records[slot].last_bit = column * 16 + 15 - unwrap;
+        records[slot].unerased_seen = 1'b0;
+        records[slot].erased_seen = 1'b0;
+        records[slot].misaligned = 1'b1;
+      end else
+        records[slot].misaligned = records[slot].word !== word;
       records[slot].written = word;
-      records[slot].misaligned = records[slot].word !== word;
       if (uncertain_cycle)
         records[slot].write_class = COLUMN_MAYBE;
       else

@@ -509,6 +509,31 @@ module deskew_top_tb;
     return low >= run.finish - 256 && first_written(track, run_index) < run.finish;
   endfunction
 
+  // a locked track in the window whose count moves throughout holds the read column until it completes it
+  function automatic bit waited_for(int track, real early, real late);
+    int first;
+    int last;
+    longint cycle;
+    int slot;
+    if (model_state[track] != LOCKED || flag_over(window_time[track], window_value[track], early, late) != 0)
+      return 1'b0;
+    foreach (reset_assert[index])
+      if (reset_assert[index] > early - FLUSH_NS && reset_assert[index] <= late)
+        return 1'b0;
+    if (jump_near(early - FLUSH_NS, late))
+      return 1'b0;
+    if (!trace_window(early, late, first, last) || trace_time[first] > early + 100.0)
+      return 1'b0;
+    if (trace_count[last][track] == trace_count[first][track])
+      return 1'b0;
+    for (cycle = trace_cycle[first]; cycle <= trace_cycle[last]; cycle++) begin
+      slot = int'(cycle & (TRACE - 1));
+      if (trace_state[slot][track] != LOCKED)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   function automatic int classify(int track, longint column, real sent_at, real release_min, output string reason);
     column_record_t record;
     run_record_t run;
@@ -715,6 +740,10 @@ module deskew_top_tb;
             $display("  the column completed at %0.1f ns, write class %0d, run %0d, column %0d last sent then",
                      record.time_complete, record.write_class, record.run, sent_before(record.time_complete) % 4096);
         end
+        if ((record.column != column || record.time_complete > column_time)
+            && waited_for(track, release_min - SNAPSHOT_NS, column_time))
+          fail($sformatf("track %0d column %0d was released before the track completed it, while the track was locked in the window",
+                         track, column % 4096));
         if (record.column == column)
           models[track].records[int'(column & (RECORDS - 1))].erased_seen = 1'b1;
       end else begin
@@ -1664,6 +1693,9 @@ module deskew_top_tb;
     end
   endtask
 
+  bit access_done;
+  bit access_error;
+
   // common test steps
   task automatic setup(int seed, int frame_number);
     random = new(longint'(seed));
@@ -2058,6 +2090,55 @@ module deskew_top_tb;
       endcase
   endfunction
 
+  // the lowest track that receives frame position 31 in a clk_trk cycle still to come, and how many do
+  function automatic int sync_checks(longint cycle, output int lowest);
+    int count;
+    longint first;
+    longint after;
+    count = 0;
+    lowest = -1;
+    for (int track = TRACKS - 1; track >= 0; track--) begin
+      first = future_position(track, cycle);
+      after = future_position(track, cycle + 1);
+      if (((after - 32) >>> 10) != ((first - 32) >>> 10)) begin
+        count++;
+        lowest = track;
+      end
+    end
+    return count;
+  endfunction
+
+  // stop the tape just after a strobe that comes while the estimator still sweeps the tracks for the one
+  // before, and after it has read the strobing track
+  task automatic stop_after_close_strobes();
+    longint previous;
+    longint chosen;
+    longint gap;
+    int count;
+    int track;
+    previous = -1;
+    chosen = -1;
+    for (longint cycle = trk_cycle + 2; cycle < trk_cycle + 4000 && chosen < 0; cycle++) begin
+      count = sync_checks(cycle, track);
+      if (count > 0) begin
+        if (previous >= 0 && count == 1 && cycle - previous >= track + 4 && cycle - previous <= 18) begin
+          chosen = cycle;
+          gap = cycle - previous;
+        end
+        previous = cycle;
+      end
+    end
+    if (chosen < 0)
+      fail("no pair of sync checks close enough within 4,000 cycles");
+    else begin
+      note($sformatf("tape stops after the sync check of track %0d at clk_trk cycle %0d, %0d cycles after the one before",
+                     track, chosen, gap));
+      while (trk_cycle < chosen)
+        @(trk_tick_event);
+    end
+    tape_running = 1'b0;
+  endtask
+
   task automatic test_ready_random();
     setup(37, 120);
     for (int track = 0; track < TRACKS; track++)
@@ -2087,13 +2168,23 @@ module deskew_top_tb;
       end
       // with the tape stopped no strobe comes, so the estimate must hold every interval seen
       if (speed % 2 == 0) begin
-        tape_running = 1'b0;
+        stop_after_close_strobes();
         trk_wait(200);
         read_check(ADDRESS_VELOCITY);
         read_check(ADDRESS_VELOCITY_TRACKS);
         tape_running = 1'b1;
       end
       set_speed(speed % 4);
+    end
+
+    // a speed drop leaves the shortest intervals oldest in every track's history
+    set_speed(3);
+    trk_wait(8 * 512 + 600);
+    set_speed(2);
+    trk_wait(5 * 683);
+    repeat (8) begin
+      read_check(ADDRESS_VELOCITY);
+      trk_wait(200);
     end
     read_track(3, REGISTER_LOSSES);
     read_track(12, REGISTER_STATUS);
@@ -2200,6 +2291,39 @@ module deskew_top_tb;
     wait_locked('1, 4000);
     read_track(8, REGISTER_LOSSES);
     trk_wait(1500);
+    jump_ahead(16'hFF00);
+  endtask
+
+  // tracks that jump 140 columns ahead of the front, so that the others lie locked behind the read column
+  task automatic jump_ahead(bit [TRACKS-1:0] which);
+    longint front;
+    longint behind;
+    int waited;
+    front = offset[0];
+    for (int track = 1; track < TRACKS; track++)
+      if (offset[track] > front)
+        front = offset[track];
+    for (int track = 0; track < TRACKS; track++)
+      if (which[track])
+        offset[track] = front + 140 * 16 + 3 * track;
+    trk_wait(1200);
+    wait_locked(which, 4000);
+
+    // the tracks left behind are out of the window, so the read column must pass them
+    waited = 0;
+    do begin
+      trk_wait(100);
+      waited += 100;
+      behind = 1 << 30;
+      for (int track = 0; track < TRACKS; track++)
+        if (!which[track] && last_column - model_count[track] < behind)
+          behind = last_column - model_count[track];
+    end while (behind < 8 && waited < 6000);
+    note($sformatf("the last column sent lies %0d columns past the tracks left behind, %0d cycles after the jump",
+                   behind, waited + 1200));
+    if (behind < 8)
+      fail("the read column did not pass the tracks left more than 128 columns behind");
+    trk_wait(800);
   endtask
 
   // skews just inside and just outside 128 columns, a stopped track, a dead and a disabled track over the label wrap
@@ -2346,6 +2470,7 @@ module deskew_top_tb;
     trk_wait(2000);
     wait_locked('1, 5000);
     trk_wait(2000);
+    jump_ahead(16'h00FF);
   endtask
 
   // clk_trk reset alone in mid-traffic, the estimator preset, and the first accepted edge
@@ -2437,6 +2562,27 @@ module deskew_top_tb;
     read_check(ADDRESS_READ_COLUMN);
     ready_mode = 2;
     trk_wait(2000);
+
+    // a clk_fmt reset that starts while a read of that domain is in progress gives an error response
+    access_done = 1'b0;
+    fork
+      begin
+        ring_access(1'b0, ADDRESS_COLUMNS_SENT, 16'h0000, 0, data, access_error);
+        access_done = 1'b1;
+      end
+    join_none
+    wait (ring_expected.size() > 0);
+    @(posedge clk_ring);
+    assert_fmt_reset();
+    if (ring_expected.size() > 0)
+      ring_expected[0].expect_error = 1'b1;
+    else
+      fail("the read of COLUMNS_SENT was answered before the clk_fmt reset");
+    #200;
+    release_fmt_reset();
+    wait (access_done);
+    trk_wait(3000);
+    read_check(ADDRESS_COLUMNS_SENT);
   endtask
 
   // register ring: every register, forwarding, overrun, the ring reset, track settings
@@ -2466,10 +2612,16 @@ module deskew_top_tb;
     setup(101, 77);
     for (int track = 0; track < TRACKS; track++)
       offset[track] = 3000 + random.range(0, 50 * 16);
+
+    // wrong frame numbers and dropouts while tracks acquire
+    for (int track = 1; track <= 2; track++)
+      streams[track].number_flip[(offset[track] >>> 10) + 2] = 8'h10;
+    for (int track = 3; track <= 5; track++)
+      add_dropout(track, 300 * (track - 2), 20);
     rate_pattern = '{2};
     tape_running = 1'b1;
     release_resets();
-    wait_locked('1, 6000);
+    wait_locked('1, 7000);
     trk_wait(300);
 
     // every register of the map
@@ -2579,15 +2731,67 @@ module deskew_top_tb;
     ring_write(track_address(4, REGISTER_LOSSES), 16'h0000);
     read_track(4, REGISTER_LOSSES);
     read_track(6, REGISTER_INTEGRATOR);
+
+    // the integrator of one track driven into both limits
+    ring_write(track_address(9, REGISTER_CONTROL), CONTROL_RESET | 16'h0070);
+    quiet[9] = 1'b1;
+    target_integrator[9] = INTEGRATOR_MAX + 20000;
+    trk_wait(80);
+    read_track(9, REGISTER_INTEGRATOR);
+    target_integrator[9] = -20000;
+    trk_wait(80);
+    read_track(9, REGISTER_INTEGRATOR);
+    target_integrator[9] = INTEGRATOR_RESET;
+    trk_wait(80);
+    quiet[9] = 1'b0;
+    ring_write(track_address(9, REGISTER_CONTROL), CONTROL_RESET);
     trk_wait(2500);
     wait_locked('1, 8000);
+
+    // with the sync pattern 000001 and a threshold of 1, a slip of 10 bits puts a match one bit before the
+    // relock window and the accepted match on the first bit inside it, both in one cycle
+    for (int track = 0; track < TRACKS; track++)
+      ring_write(track_address(track, REGISTER_CONTROL), mirror_control[track] & 16'hFFFE);
+    for (int track = 0; track < TRACKS; track++) begin
+      ring_write(track_address(track, REGISTER_SYNC_HIGH), 16'h0000);
+      ring_write(track_address(track, REGISTER_SYNC_LOW), 16'h0001);
+      streams[track].pattern = 24'h000001;
+      offset[track] += offset[track] & 1;
+    end
+    for (int track = 0; track < TRACKS; track++) begin
+      wait_phase(track, 100, 600);
+      ring_write(track_address(track, REGISTER_CONTROL), (mirror_control[track] & 16'hE07F) | 16'h1481);
+    end
+    wait_locked('1, 8000);
+    trk_wait(300);
+    begin
+      bit [TRACKS-1:0] slipped;
+      int phase;
+      slipped = '0;
+      while (slipped != '1) begin
+        for (int track = 0; track < TRACKS; track++) begin
+          phase = int'((tape_position + offset[track]) & 1023);
+          if (!slipped[track] && phase >= 100 && phase <= 900) begin
+            streams[track].tail_zero[current_frame(track) + 1] = 1'b1;
+            offset[track] += 10;
+            slipped[track] = 1'b1;
+          end
+        end
+        @(trk_tick_event);
+      end
+    end
+    trk_wait(1500);
+    wait_locked('1, 4000);
+    trk_wait(300);
 
     // every track disabled, its count held, and enabled again away from its sync
     for (int track = 0; track < TRACKS; track++)
       ring_write(track_address(track, REGISTER_CONTROL), mirror_control[track] & 16'hFFFE);
     trk_wait(1500);
-    for (int track = 0; track < TRACKS; track++)
+    for (int track = 0; track < TRACKS; track++) begin
       read_track(track, REGISTER_STATUS);
+      read_track(track, REGISTER_LOSSES);
+    end
     for (int track = 0; track < TRACKS; track++) begin
       wait_phase(track, 100, 600);
       ring_write(track_address(track, REGISTER_CONTROL), mirror_control[track] | 16'h0001);
