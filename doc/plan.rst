@@ -248,6 +248,8 @@ Timing budgets
    * - formatter outputs
      - 10 - 4.0 - 0.3 = 5.7 ns
 
+Every partition port except the detector ports has a flop on both sides of the boundary, so a boundary path gets one full cycle, of which each side takes half less the clock uncertainty. The detector ports keep the top's budgets with 0.1 ns more for the top's wire. The resulting port delays of the partition, by mode, are tabled in ``floorplan.rst`` (Partition, Port budgets).
+
 Sizes
 -----
 
