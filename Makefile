@@ -73,8 +73,9 @@ check-floorplan-fault:
 # continuous integration: the partition through placement
 # Placement is run to its end, global placement and legalization, so that keep-outs are judged on legal cells.
 PLACED = $(CURDIR)/$(call RESULTS,track_quad)/3_place.odb
+# From a clean folder ORFS finds no rule for the floorplan's SDC unless synthesis and floorplan are made first.
 ci-flow: build/track_quad/flow.sdc
-	$(call ORFS,track_quad) place
+	$(MAKE) --no-print-directory place-track_quad
 	for mode in native legacy shift; do \
 	  $(call ORFS,track_quad) CHECK_ODB=$(PLACED) CHECK_MODE=$$mode RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl \
 	    RUN_LOG_NAME_STEM=ci_$$mode run > build/track_quad/ci_$$mode.log 2>&1; status=$$?; \
