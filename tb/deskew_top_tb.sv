@@ -2179,7 +2179,7 @@ module deskew_top_tb;
 
     // a speed drop leaves the shortest intervals oldest in every track's history
     set_speed(3);
-    trk_wait(8 * 512 + 600);
+    trk_wait(8 * 512 + 2000);
     set_speed(2);
     trk_wait(5 * 683);
     repeat (8) begin
@@ -2189,6 +2189,17 @@ module deskew_top_tb;
     read_track(3, REGISTER_LOSSES);
     read_track(12, REGISTER_STATUS);
     read_check(ADDRESS_COLUMNS_SENT);
+
+    // with the tape stopped, tracks that drop out one at a time leave the estimate without a strobe
+    tape_running = 1'b0;
+    trk_wait(200);
+    for (int track = 0; track < TRACKS; track++) begin
+      add_dropout(track, trk_cycle + 5, 100);
+      trk_wait(200);
+      read_check(ADDRESS_VELOCITY_TRACKS);
+      foreach (models[track].returns[index])
+        models[track].returns[index].pending = 1'b0;
+    end
   endtask
 
   // dropouts that end at every frame phase on skewed tracks
@@ -2241,7 +2252,7 @@ module deskew_top_tb;
   endtask
 
   // wrong predictions: wrong held frequencies, a tape stop reported as a dropout, bit slips
-  task automatic test_reacquire();
+  task automatic test_reacquire(int ahead, int spread);
     longint start;
     setup(59, 230);
     for (int track = 0; track < TRACKS; track++)
@@ -2291,6 +2302,22 @@ module deskew_top_tb;
     wait_locked('1, 4000);
     read_track(8, REGISTER_LOSSES);
     trk_wait(1500);
+
+    // a relock window of 2 bits, and held frequencies that put the prediction a few bits ahead of the sync
+    for (int track = 0; track < TRACKS; track++)
+      ring_write(track_address(track, REGISTER_CONTROL), (CONTROL_RESET & 16'hE1FF) | 16'h0400);
+    for (int track = 0; track < TRACKS; track++)
+      target_integrator[track] += (ahead + track % spread) * 65536 / (1000 + 30 * track);
+    trk_wait(400);
+    for (int track = 0; track < TRACKS; track++)
+      add_dropout(track, trk_cycle + 5 + 20 * track, 1000 + 30 * track);
+    trk_wait(350);
+    set_speed(1);
+    trk_wait(1700);
+    for (int track = 0; track < TRACKS; track++)
+      models[track].returns[models[track].returns.size() - 1].pending = 1'b0;
+    wait_locked('1, 6000);
+    trk_wait(500);
     jump_ahead(16'hFF00);
   endtask
 
@@ -2533,6 +2560,28 @@ module deskew_top_tb;
                      model_cycle - release_cycle));
     wait_locked('1, 3000);
     trk_wait(3000);
+
+    // a clk_trk reset that starts while a read of that domain is in progress gives an error response
+    access_done = 1'b0;
+    fork
+      begin
+        ring_access(1'b0, ADDRESS_VELOCITY_PRESET, 16'h0000, 0, data, access_error);
+        access_done = 1'b1;
+      end
+    join_none
+    wait (ring_expected.size() > 0);
+    @(posedge clk_ring);
+    assert_trk_reset();
+    if (ring_expected.size() > 0)
+      ring_expected[0].expect_error = 1'b1;
+    else
+      fail("the read of VELOCITY_PRESET was answered before the clk_trk reset");
+    trk_wait(60);
+    release_trk_reset();
+    wait (access_done);
+    wait (model_running);
+    wait_locked('1, 3000);
+    trk_wait(1500);
   endtask
 
   // clk_fmt reset alone in the middle of a column, then a handshake on the first cycle
@@ -2893,7 +2942,8 @@ module deskew_top_tb;
       "ready_random": test_ready_random();
       "dropout_phases": test_dropouts();
       "skew_window": test_window();
-      "reacquire": test_reacquire();
+      "reacquire": test_reacquire(7, 3);
+      "relock_edge": test_reacquire(5, 4);
       "overrun": test_overrun();
       "all_dropout": test_all_dropout();
       "reset_trk": test_reset_trk();
