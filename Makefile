@@ -34,8 +34,12 @@ floorplan-%: synth-%
 place-%: floorplan-%
 	$(call ORFS,$*) place
 
+# The top also repairs hold with shift mode read beside the native one, in a session of its own.
+SHIFT_MODE_LEVELS = deskew_top
 cts-%: place-%
 	$(call ORFS,$*) cts
+	$(if $(filter $*,$(SHIFT_MODE_LEVELS)),$(call ORFS,$*) RUN_SCRIPT=$(CURDIR)/flow/common/shift_mode.tcl \
+	  RUN_LOG_NAME_STEM=4_2_shift_mode run)
 
 clean-%:
 	rm -rf build/$*/results build/$*/logs build/$*/objects build/$*/reports

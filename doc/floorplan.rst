@@ -24,8 +24,8 @@ keep a halo of 10 um, which takes a column 429.95 um wide. Each back-to-back pai
 
 The column east of the SRAMs carries every north to south route, because the SRAMs block Metal1 to Metal4
 and Metal5 runs east to west. It is made 204.6 um wide, which gives about 420 vertical tracks on each of
-Metal2 and Metal4. The core is therefore 634.56 um wide, and 1,031.94 um (273 rows) tall, which places
-52.4% of standard cells at the first placement.
+Metal2 and Metal4. The core is therefore 634.56 um wide, and 273 rows (1,031.94 um) tall, the whole number of rows
+nearest that area, which gave 52.4% at placement.
 
 .. table:: Partition sizes
 
@@ -77,17 +77,21 @@ Port budgets
 Every partition port has a flop on both sides of the boundary except the detector ports, whose top pins lie
 3.78 um below the partition's own. A boundary path gets one full cycle. Each side takes half of it, and the
 clock uncertainty comes off each side's half. The detector ports keep the top's budgets with 0.1 ns more for
-the top's wire. Their hold budget is the 0 ns of shift mode rather than the detector's 0.3 ns, so that the
-flow's one hold repair covers every mode. For the same reason the clk_fmt outputs keep 0.2 ns of hold margin
-in the functional modes: in shift mode ``clk_scan`` drives both trees of the partition, and its mean arrival
-lies about 0.17 ns later than the clk_fmt registers' own.
+the top's wire.
+
+The flow repairs hold in the native mode, so two hold budgets are tighter there than the ports need, to
+cover shift mode too. The detector inputs get -0.3 ns rather than the detector's 0.3 ns, because in shift
+mode the top gives these pins 0 ns from the mean arrival of ``clk_scan`` over all three of its trees, which
+comes up to 0.3 ns before the partitions' own clk_trk pins. The clk_fmt outputs get -0.2 ns, because in the
+partition's own shift mode ``clk_scan`` drives both of its trees, and its mean arrival lies about 0.17 ns
+later than that of the clk_fmt registers.
 
 .. table:: Partition port delays, in ns from the mean clock arrival at the registers
 
    ==========================================================  =========  ==============  ==============  ======
    ports                                                       clock      native          legacy          shift
    ==========================================================  =========  ==============  ==============  ======
-   det_bits, det_count, det_error, det_dropout (in)            clk_trk    0 to 3.5        0 to 4.6        20
+   det_bits, det_count, det_error, det_dropout (in)            clk_trk    -0.3 to 3.5     -0.3 to 4.6     20
    det_phase, det_locked (out)                                 clk_trk    3.1             4.1             20
    rst_trk_n, est_velocity, cfg_*, rd_column_*, scan_in[2:0]   clk_trk    0 to 3.75       0 to 5.0        20
    est_interval, est_strobe, cfg_rdata, pos_*, scan_out[2:0]   clk_trk    3.75            5.0             20
@@ -155,6 +159,31 @@ the westmost VSS pin of the partition's abstract, so that the top's straps conti
 The grid generator stops the top's straps at each partition, so each strap is carried on over the partition,
 on the partition's supply pin, and the two join by overlap. Signals route on Metal2 to TopMetal1, and
 TopMetal2 is never used.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's port budgets are the specification's. Inputs are driven by ``sg13g2_buf_4`` and outputs load
+20 fF. In shift mode every port counts from the mean arrival of ``clk_scan``. The ring's outputs get a hold
+budget of -3.0 ns in the functional modes, because the flow repairs hold there and in shift mode they count
+from the mean arrival over all three trees, which comes up to 2.8 ns after the ring tree's own. The reset
+pins are asynchronous and bounded by ``set_max_delay`` alone.
+
+.. table:: Top port delays, in ns from the mean clock arrival at the registers
+
+   ==================================================  ========  =================  =================  =======
+   ports                                               clock     native             legacy             shift
+   ==================================================  ========  =================  =================  =======
+   det_bits, det_count, det_error, det_dropout (in)    clk_trk   0.3 to 3.4         0.3 to 4.5         0 to 20
+   det_phase, det_locked (out)                         clk_trk   0 to 3.0           0 to 4.0           0 to 20
+   fmt_ready (in)                                      clk_fmt   0 to 5.0           0 to 5.0           0 to 20
+   fmt_data, fmt_erasure, fmt_column, fmt_valid (out)  clk_fmt   0 to 4.0           0 to 4.0           0 to 20
+   ring_in_data, ring_in_valid (in)                    clk_ring  0 to 20            0 to 20            0 to 20
+   ring_out_data, ring_out_valid (out)                 clk_ring  -3.0 to 20         -3.0 to 20         0 to 20
+   scan_in, scan_out of chains 4p to 4p+2 and 16       clk_trk   0 to 3.75          0 to 5.0           0 to 20
+   scan_in, scan_out of chains 4p+3 and 17             clk_fmt   0 to 5.0           0 to 5.0           0 to 20
+   scan_in[18], scan_out[18]                           clk_ring  0 to 20, out -3.0  0 to 20, out -3.0  0 to 20
+   ==================================================  ========  =================  =================  =======
 
 Clocks and modes
 ----------------

@@ -55,10 +55,14 @@ set_output_delay {*}$fmt -max 4.0 $formatter_outputs
 set_output_delay {*}$fmt -min 0.0 $formatter_outputs
 
 # ring
+# The ring's outputs, and its scan output, keep 3 ns more hold margin here, in the mode where the flow repairs
+# hold. In shift mode they count from the mean arrival of clk_scan over all three trees, which comes up to
+# 2.8 ns after the ring's own, and their 20 ns budget leaves room for the delay.
+set ring_outputs [get_ports {ring_out_data[*] ring_out_valid}]
 set_input_delay {*}$ring -max 20.0 [get_ports {ring_in_data[*] ring_in_valid}]
 set_input_delay {*}$ring -min 0.0 [get_ports {ring_in_data[*] ring_in_valid}]
-set_output_delay {*}$ring -max 20.0 [get_ports {ring_out_data[*] ring_out_valid}]
-set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay {*}$ring -max 20.0 $ring_outputs
+set_output_delay {*}$ring -min -3.0 $ring_outputs
 
 # resets
 set reset_inputs [get_ports {rst_trk_n rst_fmt_n rst_ring_n}]
@@ -85,6 +89,7 @@ foreach {clock chains period} [list $trk $trk_chains $trk_period $fmt $fmt_chain
   set_output_delay {*}$clock -max [expr {0.5 * $period}] $outputs
   set_output_delay {*}$clock -min 0.0 $outputs
 }
+set_output_delay {*}$ring -min -3.0 [get_ports {scan_out[18]}]
 
 # scan_en
 set_input_delay {*}$trk -max [expr {0.5 * $trk_period}] [get_ports scan_en]

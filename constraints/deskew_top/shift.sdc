@@ -23,15 +23,18 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-set scan [at_mean_arrival clk_scan]
-
 # every port
-# Each port gets half a clk_scan cycle.
-set inputs [get_ports {det_bits[*] det_count[*] det_error[*] det_dropout[*] fmt_ready ring_in_data[*] ring_in_valid scan_in[*]}]
-set_input_delay {*}$scan -max 20.0 $inputs
-set_input_delay {*}$scan -min 0.0 $inputs
-set_output_delay {*}$scan -max 20.0 [all_outputs]
-set_output_delay {*}$scan -min 0.0 [all_outputs]
+# Each port gets half a clk_scan cycle. The flow's own reading of this mode (flow_shift) leaves the ports to
+# the native mode, because its port budgets cannot take their reference pin there, and repairs only the paths
+# inside the top.
+if {![info exists ::flow_shift] || !$::flow_shift} {
+  set scan [at_mean_arrival clk_scan]
+  set inputs [get_ports {det_bits[*] det_count[*] det_error[*] det_dropout[*] fmt_ready ring_in_data[*] ring_in_valid scan_in[*]}]
+  set_input_delay {*}$scan -max 20.0 $inputs
+  set_input_delay {*}$scan -min 0.0 $inputs
+  set_output_delay {*}$scan -max 20.0 [all_outputs]
+  set_output_delay {*}$scan -min 0.0 [all_outputs]
+}
 
 # resets
 set reset_inputs [get_ports {rst_trk_n rst_fmt_n rst_ring_n}]

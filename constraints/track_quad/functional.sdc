@@ -23,12 +23,13 @@ set fmt [at_mean_arrival clk_fmt]
 
 # detector
 # The partition's detector pins sit under the top's own pins, so the budgets are the top's with 0.1 ns for the
-# top's wire. The hold budget is shift mode's 0 ns rather than the detector's 0.3 ns, so that the flow's one
-# hold repair covers every mode.
+# top's wire. The hold budget is -0.3 ns rather than the detector's 0.3 ns, so that the flow's one hold repair
+# covers shift mode too. There the top gives these pins 0 ns from clk_scan's mean arrival over all three of its
+# trees, which comes up to 0.3 ns before the partitions' own clk_trk pins.
 set detector_inputs [get_ports {det_bits[*] det_count[*] det_error[*] det_dropout[*]}]
 set detector_outputs [get_ports {det_phase[*] det_locked[*]}]
 set_input_delay {*}$trk -max [expr {$detector_valid + 0.1}] $detector_inputs
-set_input_delay {*}$trk -min 0.0 $detector_inputs
+set_input_delay {*}$trk -min -0.3 $detector_inputs
 set_output_delay {*}$trk -max [expr {$detector_due + 0.1}] $detector_outputs
 set_output_delay {*}$trk -min 0.0 $detector_outputs
 
