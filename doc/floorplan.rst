@@ -243,10 +243,13 @@ tree, about 0.74 ns from the pin, so port paths into their enables have the leas
 
 At the top the tree builder puts the partitions' clock pins on a tree of their own, apart from the top's
 registers, and balances the two with the insertion that the partition's views give. The views are therefore
-written after the partition's own tree. The top's registers then see a mean arrival of 4.08 ns on clk_trk,
-3.34 ns on clk_fmt and 1.29 ns on clk_ring at the slow corner. In shift mode ``clk_scan`` drives all three
-trees, and the functional crossings between them become paths on one clock with up to 2.4 ns of hold
-shortfall at the top. That is open.
+written after the partition's own tree. The top's registers then see a mean arrival of about 4.5 ns on
+clk_trk, 3.1 ns on clk_fmt and 1.3 ns on clk_ring at the slow corner.
+
+In shift mode ``clk_scan`` drives all three trees, and the functional crossings between them become paths on
+one clock. The kit's scan flip-flops keep their D-pin hold checks while ``scan_en`` is high, so these paths
+need hold repair. After the tree step, a session of its own reads the shift constraints as a second mode
+beside the native ones and repairs hold over both, which adds delay only where the native mode can spare it.
 
 Scan
 ----

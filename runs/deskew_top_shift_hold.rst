@@ -59,7 +59,39 @@ The sign-off command's early run then failed the constraints, because the locked
 
    fail uncertainty/shift: clk_scan_fmt, clk_scan_ring, clk_scan_trk: no [[timing.clock]] gives uncertainty_ns (the SDC has [hold, setup] = [0.05, 1.0])
 
-The committed shift constraints keep the one clock ``clk_scan``. Shift-mode hold at the top stays open. The
-clock for each domain closes it with no cost to the functional modes, and needs ``[[timing.clock]]`` entries
-for the three clocks in the top's sign-off configuration. The other way is a hold repair that sees the native
-and shift modes together.
+The shift constraints keep the one clock ``clk_scan`` that the limits name.
+
+Hold repair over both modes
+---------------------------
+
+OpenROAD reads a second mode with ``read_sdc -mode``, and ``define_scene`` gives it its corners. A session
+after the tree step now reads the flow's native constraints and the shift constraints beside them and repairs
+hold over all four scenes, so the repair sees the native setup budgets while it adds delay for shift mode.
+The scenes must exist before the first parasitic estimate, or OpenROAD stops on an assertion
+(``stl_vector.h:1130 ... Assertion '__n < this->size()' failed``), so the step has a session of its own. The
+shift constraints leave their ports to the native mode there (``flow_shift``), because with two modes a port
+delay can take no reference pin from ``at_mean_arrival``, and the remaining port misses were closed by hold
+margins in the native constraints:
+
+- the partition's detector inputs, -0.3 ns, for the top's shift mode, which counts them from the mean of all
+  three trees, up to 0.3 ns before the partitions' clk_trk pins;
+- the top's ring outputs and ``scan_out[18]``, -3.0 ns, which shift mode counts from that same mean, up to
+  2.8 ns after the ring tree's own.
+
+::
+
+   [INFO RSZ-0046] Found 203 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 303 hold buffers.
+
+.. table:: Worst slack of the top after the tree and the two-mode hold repair, placement parasitics, ns
+
+   ======  =========  ==========  =========  ==========
+   mode    slow WNS   slow hold   fast WNS   fast hold
+   ======  =========  ==========  =========  ==========
+   native  +0.665     +0.087      +1.971     +0.031
+   legacy  +1.865     +0.087      +3.171     +0.031
+   shift   +6.256     +0.087      +6.998     +0.030
+   ======  =========  ==========  =========  ==========
+
+The native mode kept its setup slack (+0.646 ns before, +0.665 ns after on clk_trk). The sign-off command's
+early run passes every mode's constraints on this database (commit 2ec8e5c).

@@ -21,10 +21,12 @@ cells' area, and cells counts standard cells with buffers and ties.
    deskew_top placement 1   cc334ef  detailed placement   +0.889  0.000    +0.256   0.100     none  none      none
    track_quad placement 2   cc334ef  detailed placement   +0.963  0.000    -0.419   0.099     none  210,672   13,486
    deskew_top placement 2   cc334ef  detailed placement   +0.889  0.000    +0.256   0.100     none  387,160   19,322
-   track_quad clock tree    c691464  clock tree           +0.118  0.000    +0.053   0.099     none  237,004   14,300
+   track_quad clock tree 1  c691464  clock tree           +0.118  0.000    +0.053   0.099     none  237,004   14,300
    deskew_top clock tree 1  c691464  clock tree, stopped  -4.006  -2240.1  -3.237   0.100     none  none      none
    deskew_top placement 3   c691464  detailed placement   +0.612  0.000    +0.419   0.100     none  426,613   21,166
    deskew_top clock tree 2  c691464  clock tree           +0.572  0.000    +0.048   0.100     none  487,317   22,664
+   track_quad clock tree 2  2ec8e5c  clock tree           +0.118  0.000    +0.053   0.099     none  238,147   14,370
+   deskew_top clock tree 3  2ec8e5c  clock tree, 2 modes  +0.665  0.000    +0.087   0.100     none  494,417   23,147
    =======================  =======  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:
@@ -33,9 +35,10 @@ The records of the runs that decided something:
 - deskew_top regions: ``deskew_top_unit_regions.rst``
 - deskew_top ports: ``deskew_top_port_buffers.rst``
 - track_quad placement 2: ``track_quad_scan_enable.rst``
-- track_quad clock tree: ``track_quad_clock_tree.rst``
+- track_quad clock tree 1 and 2: ``track_quad_clock_tree.rst``
 - deskew_top clock tree 1: ``deskew_top_clock_tree_trial.rst``
-- deskew_top clock tree 2: ``deskew_top_clock_tree.rst``, and shift-mode hold: ``deskew_top_shift_hold.rst``
+- deskew_top clock tree 2: ``deskew_top_clock_tree.rst``
+- deskew_top clock tree 3: ``deskew_top_shift_hold.rst``
 
 The top's own registers are timed with the partitions as their Liberty views, written from the placed
 partition, so the top's figures are estimates until the partition is routed.
@@ -52,15 +55,16 @@ Logic cells exclude buffers, delay cells and tie cells. The SRAMs and the partit
    ===========  ================  ============  =======================  ===================
    track_quad   synthesis         11,206        11,733                   173,800 um2
    track_quad   placement         11,206        13,486                   210,672 um2
-   track_quad   clock tree        11,293        14,300                   237,004 um2
+   track_quad   clock tree        11,293        14,370                   238,147 um2
    deskew_top   synthesis         17,448        18,572                   331,268 um2
    deskew_top   placement         16,481        19,322                   387,160 um2
-   deskew_top   synthesis, 8      18,007        19,141                   349,366 um2
-   deskew_top   placement, 8      17,938        21,166                   426,613 um2
+   deskew_top   synthesis, 8      18,052        19,220                   349,827 um2
+   deskew_top   placement, 8      17,983        21,253                   426,983 um2
+   deskew_top   clock tree, 8     18,086        23,147                   494,417 um2
    ===========  ================  ============  =======================  ===================
 
 The rows marked 8 are after ``INTERVALS`` was set to 8. With them, the four partitions and the top hold
-66,100 standard cells at synthesis and 75,100 at placement, against the plan's 82,000 as placed.
+66,200 standard cells at synthesis and 75,200 at placement, against the plan's 82,000 as placed.
 
 Worst paths
 -----------

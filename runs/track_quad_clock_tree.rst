@@ -54,3 +54,10 @@ The worst setup path runs from ``rst_trk_n`` to the enable of a clock gate. A cl
 tree than the registers (0.74 ns against the mean of 1.41 ns), so a port path to it gets 0.67 ns less than a
 path to a register. The tree and the hold buffers took the standard cells from 210,672 um2 to 237,004 um2,
 which is 59.0% of the free core.
+
+Fourth run
+----------
+
+The detector inputs' hold budget went to -0.3 ns for the top's shift mode (``deskew_top_shift_hold.rst``).
+The partition kept the third run's slack in every mode and corner (native +0.118 ns setup at the slow corner,
+shift +0.031 ns hold at the fast corner), and its standard cells grew to 238,147 um2.
