@@ -20,3 +20,65 @@ sdc = ["constraints/track_quad/legacy.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/track_quad/shift.sdc"]
+
+# port budgets: half a cycle on each side of the boundary, less the uncertainty
+[[timing.port]]
+name = ["det_bits", "det_count", "det_error", "det_dropout"]
+modes = ["native"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["det_bits", "det_count", "det_error", "det_dropout"]
+modes = ["legacy"]
+input_ns = [0.0, 4.6]
+
+[[timing.port]]
+name = ["det_phase", "det_locked"]
+modes = ["native"]
+output_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = ["det_phase", "det_locked"]
+modes = ["legacy"]
+output_ns = [0.0, 4.1]
+
+[[timing.port]]
+name = ["rst_trk_n", "est_velocity", "cfg_select", "cfg_write", "cfg_address", "cfg_wdata", "rd_column_trk", "rd_column_valid", "scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_en"]
+modes = ["native"]
+input_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = ["rst_trk_n", "est_velocity", "cfg_select", "cfg_write", "cfg_address", "cfg_wdata", "rd_column_trk", "rd_column_valid", "scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_en"]
+modes = ["legacy"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["est_interval", "est_strobe", "cfg_rdata", "pos_column", "pos_first", "pos_locked", "scan_out[0]", "scan_out[1]", "scan_out[2]"]
+modes = ["native"]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = ["est_interval", "est_strobe", "cfg_rdata", "pos_column", "pos_first", "pos_locked", "scan_out[0]", "scan_out[1]", "scan_out[2]"]
+modes = ["legacy"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["rst_fmt_n", "rd_enable", "rd_address", "scan_in[3]"]
+modes = ["native", "legacy"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["rd_data", "scan_out[3]"]
+modes = ["native", "legacy"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
