@@ -264,10 +264,10 @@ Sizes
      - 13,486
    * - ``deskew_top`` own logic
      - 14,000
-     - 19,322 with ``INTERVALS`` = 6
+     - 21,253
    * - block
      - 82,000
-     - 73,266 with ``INTERVALS`` = 6, about 74,400 with 8
+     - 75,197, and 80,627 after the clock tree
 
 ``INTERVALS`` is 8, the value within 4 to 8 that brings the total nearest 82,000. The partition came out well below its first planned size, so its planned size was corrected. The counts and the choice are recorded in the runs (``runs/sizing.rst``).
 
