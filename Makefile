@@ -57,6 +57,12 @@ abstract-%:
 	    RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
 
+# The top reads the partition as a macro, so its synthesis needs the partition's views.
+build/track_quad/views/track_quad.lef:
+	$(MAKE) --no-print-directory abstract-track_quad
+
+synth-deskew_top: build/track_quad/views/track_quad.lef
+
 # floorplan and scan targets
 CHECK_STAGE ?= 3_place
 check-floorplan-%:
