@@ -89,7 +89,8 @@
       "+test=all_dropout",
       "+test=reset_trk",
       "+test=reset_fmt",
-      "+test=ring"
+      "+test=ring",
+      "+test=relock_edge"
     ]
   },
   "spec": "doc/plan.rst",

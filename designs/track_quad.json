@@ -69,7 +69,8 @@
       "+test=all_dropout",
       "+test=reset_trk",
       "+test=reset_fmt",
-      "+test=ring"
+      "+test=ring",
+      "+test=relock_edge"
     ],
     "instance": "dut.u_quad0"
   },

@@ -180,10 +180,10 @@ The checks accept either outcome where the specification does not fix one, and o
 
 After a bit slip the words of that frame are written shifted until the next frame number check, and the specification sends them unerased. The ``reacquire`` run checks that they carry exactly the shifted bits. After a jump of the head the words land on columns that the head never passed, and they are checked the same way.
 
-Open against the RTL
---------------------
+The ``relock_edge`` run
+-----------------------
 
-The run ``relock_edge`` is the ``reacquire`` run with predictions 5 to 8 bits ahead of the sync in the last part instead of 7 to 9. It fails on the RTL, and it is kept out of the sign-off runs because a run that fails on the RTL stops the mutant and coverage checks. At 161,795 ns (clk_trk cycle 21,548) track 4 returns from its dropout with the prediction 3 bits ahead of the sync by the model, so the sync ends at predicted position 26, outside the relock window of 21 to 25 that a window of 2 bits gives. The track must miss twice and acquire again in SEARCH. The RTL relocks on that sync instead (``det_locked`` 1, the model 0), and sends the track's following columns unerased. This points to a difference of one bit in the flywheel count or at the window edge. Every other track of the run agrees with the model.
+The run ``relock_edge`` is the ``reacquire`` run with predictions 5 to 8 bits ahead of the sync in the last part instead of 7 to 9. It first failed on the RTL: at 161,795 ns (clk_trk cycle 21,548) track 4 returned from its dropout with the prediction 3 bits ahead of the sync, so the sync ended at predicted position 26, outside the relock window of 21 to 25 that a window of 2 bits gives, and the RTL relocked on it. The flywheel had taken the whole part of the frequency twice at the start of each dropout and the fraction's carry one cycle late, so its count could lie one bit short of the specification's. With the flywheel's fraction added in the cycle that uses it, the run passes and is the twelfth run of the bench.
 
 Surviving mutants
 -----------------

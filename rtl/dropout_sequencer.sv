@@ -29,7 +29,6 @@ module dropout_sequencer (
   logic [11:0] column;
   logic [7:0]  frame;
   logic [11:0] held_count;
-  logic [18:0] flywheel;
   logic [3:0]  number_wait;
   logic        tried;
   logic        sync_seen;
@@ -107,19 +106,20 @@ module dropout_sequencer (
   assign wait_start = (two && accept_first) ? 4'd7 : 4'd8;
 
   // flywheel
-  // the register holds the next cycle's fraction plus frequency, so the bit step comes from a flop and the
-  // adder stays off the position path; it is cleared outside dropouts, which gives the zero fraction on
-  // entry to HOLD, where the step is the whole part of the frequency alone
-  logic [2:0] flywheel_step;
-  assign flywheel_step = (state == HOLD) ? flywheel[18:16] : {1'b0, integrator[17:16]};
+  // the fraction is cleared outside dropouts, so it is 0 in the first cycle of HOLD
+  logic [15:0] fraction;
+  logic [18:0] fraction_sum;
+  logic [2:0]  flywheel_step;
+  assign fraction_sum = {3'd0, fraction} + {1'b0, integrator};
+  assign flywheel_step = fraction_sum[18:16];
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      flywheel <= 19'd0;
+      fraction <= 16'd0;
     end else if (lost) begin
-      flywheel <= {3'd0, flywheel[15:0]} + {1'b0, integrator};
+      fraction <= fraction_sum[15:0];
     end else begin
-      flywheel <= 19'd0;
+      fraction <= 16'd0;
     end
   end
 
