@@ -135,7 +135,7 @@ picture-%:
 # The partition is tested where it stands, by the top's bench, and each level draws its own mutants.
 bench-%:
 	mkdir -p build/ci
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/ci/function-$* \
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/ci/function-$* \
 	  > build/ci/function-$*.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|SIGNOFF|figures)|^ +(fail|note: survivor)' build/ci/function-$*.log; \
 	  test $$status -eq 0
 
@@ -143,7 +143,7 @@ ci-function: bench-deskew_top bench-track_quad
 
 # continuous integration
 ci:
-	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	$(MAKE) --no-print-directory -j3 ci-function ci-flow
 	$(MAKE) --no-print-directory check-floorplan-fault
 
 
