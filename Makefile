@@ -4,7 +4,8 @@ NUM_CORES ?= 8
 PYTHON_EXE ?= python3
 export FLOW_HOME PDK_ROOT
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+# ORFS runs its steps one after another: under a parallel make its floorplan steps race.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)
 RESULTS = build/$(1)/results/ihp-sg13g2/$(1)/base
 
