@@ -39,6 +39,7 @@ The records of the runs that decided something:
 - deskew_top clock tree 1: ``deskew_top_clock_tree_trial.rst``
 - deskew_top clock tree 2: ``deskew_top_clock_tree.rst``
 - deskew_top clock tree 3: ``deskew_top_shift_hold.rst``
+- global route probes of the partition: ``track_quad_route_probes.rst``
 
 The top's own registers are timed with the partitions as their Liberty views, written from the placed
 partition, so the top's figures are estimates until the partition is routed.
