@@ -38,7 +38,7 @@ Closed: the specification (doc/plan.rst, doc/interface.rst), the review table (d
 
 Open:
 
-- routing, GDS and the abstracts of both levels from routed databases; the partition's global route overflows by 1,482 in its SRAM column, where no vertical layer is free;
+- routing, GDS and the abstracts of both levels from routed databases; the partition's global route overflows by 1,482 in its SRAM column, where no vertical layer is free, and three floorplan probes did not remove the crossings (runs/track_quad_route_probes.rst);
 - the whole `signoff run` of each level at both corners in every mode, so none of the sign-off command's layout, timing and deck checks has run yet;
 - the project's checks of clock insertion and skew, flat timing and the floorplan targets with IR drop, which need the routed levels and fail until then;
 - the partition's own mutant draw (24 of 30 caught), listed in `signoff/pending`;
