@@ -32,7 +32,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_LIBRARY)/common/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIBRARY)/common/post_detail_place.tcl
 
 # clock tree
+# The flow's session holds both corners, and its reference pins for port delays sat 40 ps off a one-corner
+# reading at the fast corner, so hold is repaired with 0.08 ns to spare.
 export POST_CTS_TCL = $(FLOW_LIBRARY)/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.08
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
