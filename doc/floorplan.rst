@@ -25,7 +25,8 @@ keep a halo of 10 um, which takes a column 429.95 um wide. Each back-to-back pai
 The column east of the SRAMs carries every north to south route, because the SRAMs block Metal1 to Metal4
 and Metal5 runs east to west. It is made 204.6 um wide, which gives about 420 vertical tracks on each of
 Metal2 and Metal4. The core is therefore 634.56 um wide, and 273 rows (1,031.94 um) tall, the whole number of rows
-nearest that area, which gave 52.4% at placement.
+nearest that area, which gave 52.4% at placement, and 52.3% with the present RTL (13,516 cells and
+210,137 um2 placed).
 
 .. table:: Partition sizes
 

@@ -27,6 +27,7 @@ cells' area, and cells counts standard cells with buffers and ties.
    deskew_top clock tree 2  c691464  clock tree           +0.572  0.000    +0.048   0.100     none  487,317   22,664
    track_quad clock tree 2  2ec8e5c  clock tree           +0.118  0.000    +0.053   0.099     none  238,147   14,370
    deskew_top clock tree 3  2ec8e5c  clock tree, 2 modes  +0.665  0.000    +0.087   0.100     none  494,417   23,147
+   track_quad clock tree 3  8d80232  clock tree           +0.337  0.000    +0.178   0.099     none  239,441   14,478
    =======================  =======  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:
@@ -35,7 +36,7 @@ The records of the runs that decided something:
 - deskew_top regions: ``deskew_top_unit_regions.rst``
 - deskew_top ports: ``deskew_top_port_buffers.rst``
 - track_quad placement 2: ``track_quad_scan_enable.rst``
-- track_quad clock tree 1 and 2: ``track_quad_clock_tree.rst``
+- track_quad clock tree 1 to 3: ``track_quad_clock_tree.rst``
 - deskew_top clock tree 1: ``deskew_top_clock_tree_trial.rst``
 - deskew_top clock tree 2: ``deskew_top_clock_tree.rst``
 - deskew_top clock tree 3: ``deskew_top_shift_hold.rst``
@@ -57,6 +58,9 @@ Logic cells exclude buffers, delay cells and tie cells. The SRAMs and the partit
    track_quad   synthesis         11,206        11,733                   173,800 um2
    track_quad   placement         11,206        13,486                   210,672 um2
    track_quad   clock tree        11,293        14,370                   238,147 um2
+   track_quad   synthesis, now    11,250        11,780                   173,651 um2
+   track_quad   placement, now    11,250        13,516                   210,137 um2
+   track_quad   clock tree, now   11,328        14,478                   239,441 um2
    deskew_top   synthesis         17,448        18,572                   331,268 um2
    deskew_top   placement         16,481        19,322                   387,160 um2
    deskew_top   synthesis, 8      18,052        19,220                   349,827 um2
@@ -64,8 +68,9 @@ Logic cells exclude buffers, delay cells and tie cells. The SRAMs and the partit
    deskew_top   clock tree, 8     18,086        23,147                   494,417 um2
    ===========  ================  ============  =======================  ===================
 
-The rows marked 8 are after ``INTERVALS`` was set to 8. With them, the four partitions and the top hold
-66,200 standard cells at synthesis and 75,200 at placement, against the plan's 82,000 as placed.
+The rows marked 8 are after ``INTERVALS`` was set to 8, and the rows marked now are of the partition's RTL
+at 8d80232. With them, the four partitions and the top hold 66,300 standard cells at synthesis and 75,300 at
+placement, against the plan's 82,000 as placed.
 
 Worst paths
 -----------

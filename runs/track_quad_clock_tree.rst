@@ -61,3 +61,25 @@ Fourth run
 The detector inputs' hold budget went to -0.3 ns for the top's shift mode (``deskew_top_shift_hold.rst``).
 The partition kept the third run's slack in every mode and corner (native +0.118 ns setup at the slow corner,
 shift +0.031 ns hold at the fast corner), and its standard cells grew to 238,147 um2.
+
+Fifth run
+---------
+
+With the partition's RTL at 8d80232, a one-corner reading after the tree missed hold at the fast corner on 24
+clk_fmt outputs::
+
+   rd_data[14] (output)                    0.96    0.92   -0.04 (VIOLATED)
+
+while the flow's own repair, in a session that holds both corners, had reported +0.030 ns. The port delays'
+reference pins are read differently with two corners loaded. The partition now repairs hold with 0.08 ns to
+spare (HOLD_SLACK_MARGIN), and reads:
+
+.. table:: Worst slack after the tree, placement parasitics, ns
+
+   ======  =========  ==========  =========  ==========
+   mode    slow WNS   slow hold   fast WNS   fast hold
+   ======  =========  ==========  =========  ==========
+   native  +0.337     +0.253      +2.170     +0.009
+   legacy  +1.537     +0.253      +3.370     +0.009
+   shift   +16.775    +0.178      +18.079    +0.081
+   ======  =========  ==========  =========  ==========
