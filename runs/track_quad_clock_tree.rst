@@ -65,9 +65,10 @@ shift +0.031 ns hold at the fast corner), and its standard cells grew to 238,147
 Fifth run
 ---------
 
-With the partition's RTL at 8d80232, a one-corner reading after the tree missed hold at the fast corner on 24
-clk_fmt outputs::
+With the partition's RTL at 8d80232, a one-corner reading after the tree missed hold at the fast corner on
+``rd_data`` outputs::
 
+   native clk_fmt   min  wns   -0.039 tns     -0.290 endpoints 527
    rd_data[14] (output)                    0.96    0.92   -0.04 (VIOLATED)
 
 while the flow's own repair, in a session that holds both corners, had reported +0.030 ns. The port delays'
