@@ -3,8 +3,8 @@ set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 
 # halos
-# A hard blockage over each macro and its halo keeps global placement out of the halo too, where rows alone bind only the
-# legalizer. It is made after macro placement, which would count the macro twice.
+# A hard blockage over each macro and its halo keeps global placement out of the halo too, where rows alone
+# bind only the legalizer. It is made after macro placement, which would count the macro twice.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue

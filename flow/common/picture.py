@@ -1,4 +1,3 @@
-import os
 import sys
 
 import klayout.db as db
@@ -25,7 +24,6 @@ shown = ("OUTLINE", "Metal2 ", "Metal4 ", "TopMetal1 ")
 layers = view.begin_layers()
 while not layers.at_end():
     properties = layers.current().dup()
-    name = properties.source_name or properties.name or properties.source
     properties.visible = any(str(properties.source).startswith(word) for word in shown)
     view.set_layer_properties(layers, properties)
     layers.next()
