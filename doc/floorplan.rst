@@ -165,26 +165,30 @@ Port budgets
 ~~~~~~~~~~~~
 
 The top's port budgets are the specification's. Inputs are driven by ``sg13g2_buf_4`` and outputs load
-20 fF. In shift mode every port counts from the mean arrival of ``clk_scan``. The ring's outputs get a hold
-budget of -3.0 ns in the functional modes, because the flow repairs hold there and in shift mode they count
-from the mean arrival over all three trees, which comes up to 2.8 ns after the ring tree's own. The reset
-pins are asynchronous and bounded by ``set_max_delay`` alone.
+20 fF. In shift mode every port counts from the mean arrival of ``clk_scan``. The ring's outputs and
+``scan_out[18]`` get a hold budget of -3.0 ns in the functional modes, because the flow repairs hold there
+and in shift mode they count from the mean arrival over all three trees, which comes up to 2.8 ns after the
+ring tree's own. For the same reason ``scan_in[16]`` and ``scan_in[17]`` get -0.3 ns, since that mean comes
+up to 0.3 ns before the first registers of those chains. The reset pins are asynchronous and bounded by
+``set_max_delay`` alone.
 
 .. table:: Top port delays, in ns from the mean clock arrival at the registers
 
-   ==================================================  ========  =================  =================  =======
-   ports                                               clock     native             legacy             shift
-   ==================================================  ========  =================  =================  =======
-   det_bits, det_count, det_error, det_dropout (in)    clk_trk   0.3 to 3.4         0.3 to 4.5         0 to 20
-   det_phase, det_locked (out)                         clk_trk   0 to 3.0           0 to 4.0           0 to 20
-   fmt_ready (in)                                      clk_fmt   0 to 5.0           0 to 5.0           0 to 20
-   fmt_data, fmt_erasure, fmt_column, fmt_valid (out)  clk_fmt   0 to 4.0           0 to 4.0           0 to 20
-   ring_in_data, ring_in_valid (in)                    clk_ring  0 to 20            0 to 20            0 to 20
-   ring_out_data, ring_out_valid (out)                 clk_ring  -3.0 to 20         -3.0 to 20         0 to 20
-   scan_in, scan_out of chains 4p to 4p+2 and 16       clk_trk   0 to 3.75          0 to 5.0           0 to 20
-   scan_in, scan_out of chains 4p+3 and 17             clk_fmt   0 to 5.0           0 to 5.0           0 to 20
-   scan_in[18], scan_out[18]                           clk_ring  0 to 20, out -3.0  0 to 20, out -3.0  0 to 20
-   ==================================================  ========  =================  =================  =======
+   ==================================================  ========  ===============  ==============  =======
+   ports                                               clock     native           legacy          shift
+   ==================================================  ========  ===============  ==============  =======
+   det_bits, det_count, det_error, det_dropout (in)    clk_trk   0.3 to 3.4       0.3 to 4.5      0 to 20
+   det_phase, det_locked (out)                         clk_trk   0 to 3.0         0 to 4.0        0 to 20
+   fmt_ready (in)                                      clk_fmt   0 to 5.0         0 to 5.0        0 to 20
+   fmt_data, fmt_erasure, fmt_column, fmt_valid (out)  clk_fmt   0 to 4.0         0 to 4.0        0 to 20
+   ring_in_data, ring_in_valid (in)                    clk_ring  0 to 20          0 to 20         0 to 20
+   ring_out_data, ring_out_valid (out)                 clk_ring  -3.0 to 20       -3.0 to 20      0 to 20
+   scan_in, scan_out of chains 4p to 4p+2              clk_trk   0 to 3.75        0 to 5.0        0 to 20
+   scan_in, scan_out of chains 4p+3                    clk_fmt   0 to 5.0         0 to 5.0        0 to 20
+   scan_in[16], scan_out[16]                           clk_trk   in -0.3 to 3.75  in -0.3 to 5.0  0 to 20
+   scan_in[17], scan_out[17]                           clk_fmt   in -0.3 to 5.0   in -0.3 to 5.0  0 to 20
+   scan_in[18], scan_out[18]                           clk_ring  out -3.0 to 20   out -3.0 to 20  0 to 20
+   ==================================================  ========  ===============  ==============  =======
 
 Clocks and modes
 ----------------
