@@ -76,7 +76,10 @@ margins in the native constraints:
 - the partition's detector inputs, -0.3 ns, for the top's shift mode, which counts them from the mean of all
   three trees, up to 0.3 ns before the partitions' clk_trk pins;
 - the top's ring outputs and ``scan_out[18]``, -3.0 ns, which shift mode counts from that same mean, up to
-  2.8 ns after the ring tree's own.
+  2.8 ns after the ring tree's own;
+- the top's ``scan_in[16]`` and ``scan_in[17]``, -0.3 ns, after a later run with the partition's fifth views
+  missed hold on the first register of chain 17 (``u_reset_fmt/stage2$_DFF_PN0_/SCD``, -0.100 ns at the slow
+  corner), which that mean reaches 0.4 ns early.
 
 ::
 
@@ -89,9 +92,23 @@ margins in the native constraints:
    mode    slow WNS   slow hold   fast WNS   fast hold
    ======  =========  ==========  =========  ==========
    native  +0.665     +0.087      +1.971     +0.031
-   legacy  +1.865     +0.087      +3.171     +0.031
+   legacy  +0.704     +0.087      +2.878     +0.031
    shift   +6.256     +0.087      +6.998     +0.030
    ======  =========  ==========  =========  ==========
 
 The native mode kept its setup slack (+0.646 ns before, +0.665 ns after on clk_trk). The sign-off command's
 early run passes every mode's constraints on this database (commit 2ec8e5c).
+
+With the partition's fifth views and the scan input margins, the top reads:
+
+.. table:: Worst slack of the top after the tree, with the partition's fifth views, ns
+
+   ======  =========  ==========  =========  ==========
+   mode    slow WNS   slow hold   fast WNS   fast hold
+   ======  =========  ==========  =========  ==========
+   native  +0.395     +0.094      +1.941     +0.031
+   legacy  +0.827     +0.094      +2.857     +0.031
+   shift   +5.867     +0.094      +6.805     +0.030
+   ======  =========  ==========  =========  ==========
+
+The sign-off command's early run passes every mode's constraints on that database too.

@@ -11,24 +11,25 @@ cells' area, and cells counts standard cells with buffers and ties.
 
 .. table:: Runs
 
-   =======================  =======  ===================  ======  =======  =======  ========  ====  ========  ======
-   run                      commit   stage reached        WNS ns  TNS ns   hold ns  overflow  DRC   area um2  cells
-   =======================  =======  ===================  ======  =======  =======  ========  ====  ========  ======
-   track_quad synthesis     e311eeb  synthesis            none    none     none     none      none  173,938   11,803
-   track_quad placement 1   7dcfa76  detailed placement   +0.735  0.000    -0.420   0.099     none  212,726   none
-   deskew_top regions       367bae8  global placement     none    none     none     none      none  none      none
-   deskew_top ports         cc334ef  detailed placement   none    none     none     none      none  none      none
-   deskew_top placement 1   cc334ef  detailed placement   +0.889  0.000    +0.256   0.100     none  none      none
-   track_quad placement 2   cc334ef  detailed placement   +0.963  0.000    -0.419   0.099     none  210,672   13,486
-   deskew_top placement 2   cc334ef  detailed placement   +0.889  0.000    +0.256   0.100     none  387,160   19,322
-   track_quad clock tree 1  c691464  clock tree           +0.118  0.000    +0.053   0.099     none  237,004   14,300
-   deskew_top clock tree 1  c691464  clock tree, stopped  -4.006  -2240.1  -3.237   0.100     none  none      none
-   deskew_top placement 3   c691464  detailed placement   +0.612  0.000    +0.419   0.100     none  426,613   21,166
-   deskew_top clock tree 2  c691464  clock tree           +0.572  0.000    +0.048   0.100     none  487,317   22,664
-   track_quad clock tree 2  2ec8e5c  clock tree           +0.118  0.000    +0.053   0.099     none  238,147   14,370
-   deskew_top clock tree 3  2ec8e5c  clock tree, 2 modes  +0.665  0.000    +0.087   0.100     none  494,417   23,147
-   track_quad clock tree 3  8d80232  clock tree           +0.337  0.000    +0.178   0.099     none  239,441   14,478
-   =======================  =======  ===================  ======  =======  =======  ========  ====  ========  ======
+   =======================  ========  ===================  ======  =======  =======  ========  ====  ========  ======
+   run                      commit    stage reached        WNS ns  TNS ns   hold ns  overflow  DRC   area um2  cells
+   =======================  ========  ===================  ======  =======  =======  ========  ====  ========  ======
+   track_quad synthesis     e311eeb   synthesis            none    none     none     none      none  173,938   11,803
+   track_quad placement 1   7dcfa76   detailed placement   +0.735  0.000    -0.420   0.099     none  212,726   none
+   deskew_top regions       367bae8   global placement     none    none     none     none      none  none      none
+   deskew_top ports         cc334ef   detailed placement   none    none     none     none      none  none      none
+   deskew_top placement 1   cc334ef   detailed placement   +0.889  0.000    +0.256   0.100     none  none      none
+   track_quad placement 2   cc334ef   detailed placement   +0.963  0.000    -0.419   0.099     none  210,672   13,486
+   deskew_top placement 2   cc334ef   detailed placement   +0.889  0.000    +0.256   0.100     none  387,160   19,322
+   track_quad clock tree 1  c691464   clock tree           +0.118  0.000    +0.053   0.099     none  237,004   14,300
+   deskew_top clock tree 1  c691464   clock tree, stopped  -4.006  -2240.1  -3.237   0.100     none  none      none
+   deskew_top placement 3   c691464   detailed placement   +0.612  0.000    +0.419   0.100     none  426,613   21,166
+   deskew_top clock tree 2  c691464   clock tree           +0.572  0.000    +0.048   0.100     none  487,317   22,664
+   track_quad clock tree 2  2ec8e5c   clock tree           +0.118  0.000    +0.053   0.099     none  238,147   14,370
+   deskew_top clock tree 3  2ec8e5c   clock tree, 2 modes  +0.665  0.000    +0.087   0.100     none  494,417   23,147
+   track_quad clock tree 3  8d80232   clock tree           +0.337  0.000    +0.253   0.099     none  239,441   14,478
+   deskew_top clock tree 4  d227725   clock tree, 2 modes  +0.395  0.000    +0.094   0.100     none  495,155   23,185
+   =======================  ========  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:
 
@@ -39,7 +40,7 @@ The records of the runs that decided something:
 - track_quad clock tree 1 to 3: ``track_quad_clock_tree.rst``
 - deskew_top clock tree 1: ``deskew_top_clock_tree_trial.rst``
 - deskew_top clock tree 2: ``deskew_top_clock_tree.rst``
-- deskew_top clock tree 3: ``deskew_top_shift_hold.rst``
+- deskew_top clock tree 3 and 4: ``deskew_top_shift_hold.rst``
 - global route probes of the partition: ``track_quad_route_probes.rst``
 
 The top's own registers are timed with the partitions as their Liberty views, written from the placed
@@ -66,6 +67,8 @@ Logic cells exclude buffers, delay cells and tie cells. The SRAMs and the partit
    deskew_top   synthesis, 8      18,052        19,220                   349,827 um2
    deskew_top   placement, 8      17,983        21,253                   426,983 um2
    deskew_top   clock tree, 8     18,086        23,147                   494,417 um2
+   deskew_top   placement, now    17,983        21,239                   426,745 um2
+   deskew_top   clock tree, now   18,080        23,185                   495,155 um2
    ===========  ================  ============  =======================  ===================
 
 The rows marked 8 are after ``INTERVALS`` was set to 8, and the rows marked now are of the partition's RTL
