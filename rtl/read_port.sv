@@ -3,21 +3,19 @@ module read_port (
   input  logic             reset_n,
   input  logic             scan_enable,
   input  logic             rd_enable,
-  input  logic [7:0]       rd_address,
   output logic [63:0]      rd_data,
-  output logic             read_enable,
-  output logic [7:0]       read_address,
   input  logic [3:0][15:0] read_data
 );
 
-  // request port flops
+  // request port flop
+  // The tracks register their own copies of the request for their SRAMs.
+  logic read_enable;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       read_enable <= 1'b0;
-      read_address <= 8'd0;
     end else begin
       read_enable <= rd_enable;
-      read_address <= rd_address;
     end
   end
 

@@ -27,8 +27,9 @@ module track_channel (
   output logic        loss_event,
 
   input  logic        read_clock,
-  input  logic        read_enable,
-  input  logic [7:0]  read_address,
+  input  logic        read_reset_n,
+  input  logic        rd_enable,
+  input  logic [7:0]  rd_address,
   output logic [15:0] read_data
 );
 
@@ -159,6 +160,22 @@ module track_channel (
     .report_column (report_column),
     .report_locked (report_locked)
   );
+
+  // read request flops
+  // Each track registers the request beside its own SRAM, so that no request net reaches across the SRAM
+  // column.
+  logic       read_enable;
+  logic [7:0] read_address;
+
+  always_ff @(posedge read_clock or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      read_enable <= 1'b0;
+      read_address <= 8'd0;
+    end else begin
+      read_enable <= rd_enable;
+      read_address <= rd_address;
+    end
+  end
 
   sram_2p_256x16 u_sram (
     .write_clock   (clock),

@@ -86,8 +86,6 @@ module track_quad (
   );
 
   // read port
-  logic             read_enable;
-  logic [7:0]       read_address;
   logic [3:0][15:0] read_data;
 
   read_port u_read_port (
@@ -95,10 +93,7 @@ module track_quad (
     .reset_n      (format_reset_n),
     .scan_enable  (scan_en),
     .rd_enable    (rd_enable),
-    .rd_address   (rd_address),
     .rd_data      (rd_data),
-    .read_enable  (read_enable),
-    .read_address (read_address),
     .read_data    (read_data)
   );
 
@@ -128,8 +123,9 @@ module track_quad (
     .integrator_word (integrator_word[0]),
     .loss_event      (loss_event[0]),
     .read_clock      (clk_fmt),
-    .read_enable     (read_enable),
-    .read_address    (read_address),
+    .read_reset_n    (format_reset_n),
+    .rd_enable       (rd_enable),
+    .rd_address      (rd_address),
     .read_data       (read_data[0])
   );
 
@@ -158,8 +154,9 @@ module track_quad (
     .integrator_word (integrator_word[1]),
     .loss_event      (loss_event[1]),
     .read_clock      (clk_fmt),
-    .read_enable     (read_enable),
-    .read_address    (read_address),
+    .read_reset_n    (format_reset_n),
+    .rd_enable       (rd_enable),
+    .rd_address      (rd_address),
     .read_data       (read_data[1])
   );
 
@@ -188,8 +185,9 @@ module track_quad (
     .integrator_word (integrator_word[2]),
     .loss_event      (loss_event[2]),
     .read_clock      (clk_fmt),
-    .read_enable     (read_enable),
-    .read_address    (read_address),
+    .read_reset_n    (format_reset_n),
+    .rd_enable       (rd_enable),
+    .rd_address      (rd_address),
     .read_data       (read_data[2])
   );
 
@@ -218,8 +216,9 @@ module track_quad (
     .integrator_word (integrator_word[3]),
     .loss_event      (loss_event[3]),
     .read_clock      (clk_fmt),
-    .read_enable     (read_enable),
-    .read_address    (read_address),
+    .read_reset_n    (format_reset_n),
+    .rd_enable       (rd_enable),
+    .rd_address      (rd_address),
     .read_data       (read_data[3])
   );
 
