@@ -2303,11 +2303,12 @@ module deskew_top_tb;
     read_track(8, REGISTER_LOSSES);
     trk_wait(1500);
 
-    // a relock window of 2 bits, and held frequencies that put the prediction a few bits ahead of the sync
+    // a relock window of 2 bits, and held frequencies that put the prediction a few bits ahead of the sync on
+    // even tracks and behind it on odd tracks
     for (int track = 0; track < TRACKS; track++)
       ring_write(track_address(track, REGISTER_CONTROL), (CONTROL_RESET & 16'hE1FF) | 16'h0400);
     for (int track = 0; track < TRACKS; track++)
-      target_integrator[track] += (ahead + track % spread) * 65536 / (1000 + 30 * track);
+      target_integrator[track] += (track % 2 == 0 ? 1 : -1) * (ahead + track % spread) * 65536 / (1000 + 30 * track);
     trk_wait(400);
     for (int track = 0; track < TRACKS; track++)
       add_dropout(track, trk_cycle + 5 + 20 * track, 1000 + 30 * track);
@@ -2658,6 +2659,8 @@ module deskew_top_tb;
     bit was_error;
     logic [7:0] bytes [5];
     int identifier;
+    bit [TRACKS-1:0] confirm_dropped;
+    confirm_dropped = '0;
     setup(101, 77);
     for (int track = 0; track < TRACKS; track++)
       offset[track] = 3000 + random.range(0, 50 * 16);
@@ -2670,6 +2673,18 @@ module deskew_top_tb;
     rate_pattern = '{2};
     tape_running = 1'b1;
     release_resets();
+
+    // a dropout while a track confirms its candidate sends it back to SEARCH
+    for (int cycle = 0; cycle < 4000 && (confirm_dropped & 16'h4444) != 16'h4444; cycle++) begin
+      @(trk_tick_event);
+      for (int track = 2; track < TRACKS; track += 4)
+        if (!confirm_dropped[track] && model_state[track] == CONFIRM) begin
+          add_dropout(track, trk_cycle + 30, 25);
+          confirm_dropped[track] = 1'b1;
+        end
+    end
+    if ((confirm_dropped & 16'h4444) != 16'h4444)
+      fail($sformatf("tracks %h never reached CONFIRM", ~confirm_dropped & 16'h4444));
     wait_locked('1, 7000);
     trk_wait(300);
 
@@ -2770,6 +2785,13 @@ module deskew_top_tb;
     add_dropout(12, trk_cycle + 4, 400);
     add_dropout(13, trk_cycle + 4, 400);
     add_dropout(4, trk_cycle + 4, 200);
+
+    // a wrong frame number on the first relock sync is one miss, and the rest of that window counts as tried
+    for (int track = 0; track < TRACKS; track += 10) begin
+      longint stop;
+      stop = schedule_dropout(track, trk_cycle + 4, 60, 600 + int'((tape_position + offset[track]) & 1));
+      streams[track].number_flip[(future_position(track, stop) >>> 10) + 1] = 8'h04;
+    end
     trk_wait(20);
     target_integrator[12] = INTEGRATOR_RESET;
     target_integrator[13] = INTEGRATOR_RESET;
