@@ -9,7 +9,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)
 RESULTS = build/$(1)/results/ihp-sg13g2/$(1)/base
 
-.PHONY: synth-% floorplan-% place-% cts-% clean-% ci-flow check-floorplan check-floorplan-fault ci ci-function
+.PHONY: synth-% floorplan-% place-% cts-% route-% final-% clean-% ci-flow check-floorplan check-floorplan-fault ci ci-function
 .PRECIOUS: build/%/flow.sdc
 
 # flow stages
@@ -42,15 +42,26 @@ cts-%: place-%
 	$(if $(filter $*,$(SHIFT_MODE_LEVELS)),$(call ORFS,$*) RUN_SCRIPT=$(CURDIR)/flow/common/shift_mode.tcl \
 	  RUN_LOG_NAME_STEM=4_2_shift_mode run)
 
+route-%: cts-%
+	$(call ORFS,$*) route
+
+# The sign-off configurations read the synthesized netlist, the final database and the GDS from fixed places.
+final-%: route-%
+	$(call ORFS,$*) finish
+	mkdir -p build/$*/final build/$*/synth
+	cp $(call RESULTS,$*)/6_final.odb build/$*/final/$*.odb
+	cp $(call RESULTS,$*)/6_final.gds build/$*/final/$*.gds
+	cp $(call RESULTS,$*)/1_2_yosys.v build/$*/synth/$*.v
+
 clean-%:
 	rm -rf build/$*/results build/$*/logs build/$*/objects build/$*/reports
 
 # partition views for the top
 # Each corner's Liberty is written in a session of its own, because a session with several corners gives
-# every view the slow corner's clock-to-output. Views are written after the partition's tree, so that their
-# arcs carry its insertion and the top's tree can balance against it.
-VIEW_SOURCE ?= 4_cts
-VIEW_STAGE = $(if $(filter 4_cts,$(VIEW_SOURCE)),cts,place)
+# every view the slow corner's clock-to-output. The views come from the routed partition with its extracted
+# parasitics; CI writes them from the placed one, whose arcs are estimates.
+VIEW_SOURCE ?= 6_final
+VIEW_STAGE = $(or $(word 2,$(subst :, ,$(filter $(VIEW_SOURCE):%,3_place:place 4_cts:cts 6_final:final))),final)
 abstract-%:
 	$(MAKE) --no-print-directory $(VIEW_STAGE)-$*
 	for corner in slow typ fast; do \

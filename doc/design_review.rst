@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading the requirements and the plan alone, working concrete cases through it, and recomputing its budgets. Findings R1 to R8 come from the first review of the plan, and S1 to S6 from a second review of the plan. Each was checked against the plan and held. The fix is in the specification (``plan.rst``, ``interface.rst``), and the last column names the testbench run (``verification.rst``) or the flow step that covers it.
+The plan was reviewed before design work by reading the requirements and the plan alone, working concrete cases through it, and recomputing its budgets. Findings R1 to R8 come from the first review of the plan, S1 to S6 from a second review of the plan, and T1 to T4 from the review of the partition's floorplan change that followed its first global route. Each was checked against the plan and held. The fix is in the specification (``plan.rst``, ``interface.rst``), and the last column names the testbench run (``verification.rst``) or the flow step that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +82,23 @@ The plan was reviewed before design work by reading the requirements and the pla
      - medium
      - A track's report is held at the start of a loss until the read column has passed the columns before it. Two losses before the read column reaches the first still cost the columns between them, which is safe and is stated in the specification.
      - runs ``dropout_phases`` and ``overrun`` (a stall, then a drain with two losses on one track).
+   * - T1
+     - Logic in the channels between SRAMs joins logic beyond an SRAM. Queue writers, read registers and other logic placed in the shared and north channels connect to the south band and to the north edge, but no vertical layer below Metal5 passes over an SRAM, so the first global route of the partition overflowed by 1,482, all over the SRAMs.
+     - high
+     - The channels hold only ties and buffers on the SRAMs' own pins. The registers on the pins of SRAMs 1 to 3 are placed at their channel's mouth in the east column through global placement, the north signal pins stand over the east column, each track registers its own read request, and the channels are narrowed to 50 and 40 um.
+     - global route of the partition (``runs/track_quad_channels.rst``).
+   * - T2
+     - The utilization is counted over channel rows that the logic may not use. The core less SRAMs and halos includes about 26,000 um2 of channel rows, so 53% by the specification's measure is about 56% over the rows open to the logic.
+     - medium
+     - None. The specification's measure is kept, and both figures are stated in ``floorplan.rst``. The partition cannot grow wider within the top's 660 um pitch, and the global route of the denser placement has no overflow.
+     - ``make check-floorplan-track_quad`` and the partition's global and detailed route.
+   * - T3
+     - The read data is no longer registered beside the SRAM. Capture registers at the channel's mouth are up to 440 um from ``B_DOUT``, more than the 64 fF output limit allows on Metal3.
+     - low
+     - The specification now places the capture registers at the mouth, and repair buffers the data nets in the channel. The read path keeps more than 3 ns of slack at the slow corner.
+     - the partition's electrical and timing checks at sign-off.
+   * - T4
+     - The stated reason for the per-track read request registers was wrong. The port nets ``rd_enable`` and ``rd_address`` still reach from the north edge to every track's register, about 650 um.
+     - low
+     - The reason is corrected. What the change removes is a net from one register to the pins of all four SRAMs, whose tree runs over the SRAM column. The port nets end at registers in the east column and at SRAM 0's register in the south band, so their routes stay in the column.
+     - global route of the partition (``runs/track_quad_channels.rst``).

@@ -24,7 +24,7 @@ keep a halo of 10 um, which takes a column 429.95 um wide. Each back-to-back pai
 
 The column east of the SRAMs carries every north to south route, because the SRAMs block Metal1 to Metal4
 and Metal5 runs east to west. It is made 204.6 um wide, which gives about 420 vertical tracks on each of
-Metal2 and Metal4. The core is therefore 634.56 um wide, and 273 rows (1,031.94 um) tall, the whole number of rows
+Metal2 and Metal4, of which the global router uses 35% on Metal2 and 85% on Metal4. The core is therefore 634.56 um wide, and 273 rows (1,031.94 um) tall, the whole number of rows
 nearest that area, which gave 52.4% at placement, and 52.3% with the present RTL (13,516 cells and
 210,137 um2 placed).
 
@@ -37,11 +37,11 @@ nearest that area, which gave 52.4% at placement, and 52.3% with the present RTL
    core                          634.56 x 1031.94
    core margin                   2.88 west and east, 3.78 south and north
    SRAM column with halo         429.95 wide
-   north channel                 60.43
+   north channel                 40.69
    SRAM 3 and SRAM 2, pair       274.31
-   shared channel                80.37
+   shared channel                50.37
    SRAM 1 and SRAM 0, pair       274.31
-   south band to SRAM 0          342.52
+   south band to SRAM 0          392.26
    east column                   204.61 wide
    ============================  ====================
 
@@ -51,17 +51,40 @@ SRAM column
 The SRAMs are found by their master and sorted by instance name, which follows the track order. From the
 north, SRAM 3 (MX) turns its pins to the north channel, SRAM 2 (R0) sits back to back with it, the shared
 channel follows, SRAM 1 (MX) turns its pins to that channel, and SRAM 0 (R0) turns its pins to the track
-logic in the south band. The pins of an SRAM are all on one long edge, so each queue writer and read
-register sits in the channel that its SRAM faces. Rows stop 10 um short of each SRAM, and a hard placement
-blockage over each SRAM and its halo keeps global placement out of the halo too.
+logic in the south band. Rows stop 10 um short of each SRAM, and a hard placement blockage over each SRAM
+and its halo keeps global placement out of the halo too.
+
+The pins of an SRAM are all on one long edge, and a channel between SRAMs is open only to the east column,
+because no vertical layer below Metal5 passes over an SRAM. A cell in a channel that joins logic south or
+north of it therefore needs a route around the whole SRAM column, which the global router does not find: the
+first routing of the partition, with its interface logic placed in the channels as first planned, overflowed
+by 1,482, all over the SRAMs (``runs/track_quad_global_route.rst``). The channels therefore hold only ties and
+buffers on the SRAMs' own pins. Every other cell on a pin of SRAMs 1 to 3 (the write address, data and
+enable registers of the queue writer, the read request registers of the track and the read capture
+registers) is placed at the mouth of its channel in the east column, five to a row in every other row,
+and held there through global placement. The placer arranges the logic behind those registers from there,
+and soft blockages keep it out of the channels. Both are released after global placement, so that
+legalization and repair can put buffers on the SRAM nets in the channels. Each track registers its own read
+request: one request register would drive the pins of all four SRAMs, and its nets would run over the SRAM
+column, whereas the port nets now end at registers in the east column. The read data of SRAMs 1 to 3 runs
+up to 440 um along its channel to the capture registers, more than an SRAM output's 64 fF limit allows on
+Metal3, so repair buffers those nets in the channel.
+
+The channels carry only the SRAMs' own nets to the east column, about 100 horizontal routes in the shared
+channel on Metal3 and Metal5, so they were narrowed to 50 um (shared) and 40 um (north). The height gained
+went to the south band. The core less SRAMs and halos, and with it the utilization as the specification
+defines it, is unchanged, but it now includes about 26,000 um2 of channel rows that hold only ties and
+buffers. Over the rows open to the logic, the standard cells fill about 56% at placement.
 
 Pins
 ~~~~
 
 The detector pins are on the south edge. Track t uses the t-th quarter of the edge, with its 24 pins 4.8 um
 apart around the quarter's middle, so each track's logic sits above its own pins. All other pins are on the
-north edge, 0.96 um apart on Metal2: ``clk_trk`` at the middle of the edge with ``clk_fmt`` beside it, the
-read interface, ``rst_fmt_n`` and clk_fmt's scan pins to the west, and every clk_trk interface to the east.
+north edge. ``clk_trk`` and ``clk_fmt`` are at the middle of the edge. Every other north pin stands over the
+east column, because a pin above the SRAMs could reach the logic only along the north channel: the clk_fmt
+interface and its scan pins first, then every clk_trk interface, spread evenly over the column's width from
+4.8 um inside it, on Metal2 and Metal4 in turn, so that pins on one layer are at least 0.96 um apart.
 
 Power grid
 ~~~~~~~~~~

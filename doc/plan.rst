@@ -114,7 +114,7 @@ In LOCKED, each hit that follows another hit without leaving LOCKED gives the nu
 Read port and track registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The read port registers the request at the partition's edge, reads all four SRAMs at ``rd_address`` on port B, registers the data beside the SRAMs and again in flops at the north edge, which drive ``rd_data``. The track registers are written and read over the configuration bus with the timing of ``interface.rst``.
+Each track channel registers ``rd_enable`` and ``rd_address`` for its own SRAM and reads it on port B. The read port registers the four words in capture registers and again in flops at the north edge, which drive ``rd_data``. The capture registers of SRAMs 1 to 3 stand at the mouth of their SRAM's channel in the east column (``floorplan.rst``), so the data nets are buffered along the channel. It keeps its own registered copy of ``rd_enable`` to time those two stages, so all five request registers load on the same clk_fmt edge. The track registers are written and read over the configuration bus with the timing of ``interface.rst``.
 
 Top
 ---
@@ -274,7 +274,7 @@ Sizes
 Floorplan and clocking
 ----------------------
 
-The floorplan and the clock tree are derived in ``floorplan.rst``. The four partitions stand in a row on the south edge in track order, each above its own detector pins, so the loop's round trip from the south edge never crosses an SRAM. The SRAMs of a partition stand in one column in its north-west corner, and the track logic fills the southern band and the column east of the SRAMs. clk_trk and clk_fmt leave the centre of the north strip and are balanced to the partitions' clock pins at the middle of their north edges.
+The floorplan and the clock tree are derived in ``floorplan.rst``. The four partitions stand in a row on the south edge in track order, each above its own detector pins, so the loop's round trip from the south edge never crosses an SRAM. The SRAMs of a partition stand in one column in its north-west corner, and the track logic fills the southern band and the column east of the SRAMs. The channels between the SRAMs hold only ties and buffers of the SRAMs' own pins, and the registers on those pins stand at each channel's mouth in the east column, so no signal has to cross an SRAM. clk_trk and clk_fmt leave the centre of the north strip and are balanced to the partitions' clock pins at the middle of their north edges.
 
 Test
 ----

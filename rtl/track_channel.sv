@@ -162,8 +162,8 @@ module track_channel (
   );
 
   // read request flops
-  // Each track registers the request beside its own SRAM, so that no request net reaches across the SRAM
-  // column.
+  // Each track registers the request for its own SRAM. One shared register would drive the pins of all four
+  // SRAMs, and its nets would run over the SRAM column, where no vertical layer is free.
   logic       read_enable;
   logic [7:0] read_address;
 

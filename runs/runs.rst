@@ -29,6 +29,8 @@ cells' area, and cells counts standard cells with buffers and ties.
    deskew_top clock tree 3  2ec8e5c   clock tree, 2 modes  +0.665  0.000    +0.087   0.100     none  494,417   23,147
    track_quad clock tree 3  8d80232   clock tree           +0.337  0.000    +0.253   0.099     none  239,441   14,478
    deskew_top clock tree 4  d227725   clock tree, 2 modes  +0.395  0.000    +0.094   0.100     none  495,155   23,185
+   track_quad channels 1    430cd1b   global route, 3 ovf  none    none     none     0.099     none  none      none
+   track_quad channels 2    430cd1b   global route         +0.217  0.000    +0.243   0.099     none  240,257   14,532
    =======================  ========  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:
@@ -42,6 +44,8 @@ The records of the runs that decided something:
 - deskew_top clock tree 2: ``deskew_top_clock_tree.rst``
 - deskew_top clock tree 3 and 4: ``deskew_top_shift_hold.rst``
 - global route probes of the partition: ``track_quad_route_probes.rst``
+- track_quad channels 1 and 2: ``track_quad_channels.rst`` (RTL of commit 430cd1b, with the flow of the
+  commit that adds the record; the figures of run 2 are those after the tree)
 
 The top's own registers are timed with the partitions as their Liberty views, written from the placed
 partition, so the top's figures are estimates until the partition is routed.

@@ -49,5 +49,9 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.03
 
+# routing
+# Fill only: decap cells are left out of the fill.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
 # reports
 export SKIP_REPORT_METRICS ?= 0

@@ -16,7 +16,11 @@ set ::timing_view 1
 set ::flow_scan 1
 set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
 read_sdc $::env(FLOW_SDC)
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # write_timing_model counts source latency into the model, and the top's tree supplies its own.
 set_clock_latency -source 0 [all_clocks]

@@ -17,18 +17,18 @@ export FOOTPRINT_TCL = $(FLOW_LIBRARY)/track_quad/pins.tcl
 export SCAN_DOMAINS = clk_trk:0,1,2 clk_fmt:3
 export POST_FLOORPLAN_TCL = $(FLOW_LIBRARY)/common/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_LIBRARY)/track_quad/macros.tcl
-export NORTH_CHANNEL = 60
-export SRAM_CHANNEL = 80
+export NORTH_CHANNEL = 40
+export SRAM_CHANNEL = 50
 export MACRO_ROWS_HALO_X = 10
 export MACRO_ROWS_HALO_Y = 10
 export MACRO_PLACE_HALO = 10 10
-export POST_MACRO_PLACE_TCL = $(FLOW_LIBRARY)/common/halos.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_LIBRARY)/track_quad/channels.tcl
 export PDN_TCL = $(FLOW_LIBRARY)/track_quad/pdn.tcl
 export SUPPLY_STRAP_OFFSET = 20.0
 
 # placement
-export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LIBRARY)/common/post_global_place.tcl
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIBRARY)/track_quad/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIBRARY)/common/post_detail_place.tcl
 
 # clock tree
@@ -38,5 +38,8 @@ export POST_CTS_TCL = $(FLOW_LIBRARY)/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.08
 
 # routing
+# Antennas are repaired after detailed routing. Repaired at global route, the diodes and the legalization
+# behind them left the incremental route with overflow at the shared channel's mouth (GRT-0232).
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export SKIP_ANTENNA_REPAIR = 1

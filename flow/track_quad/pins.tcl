@@ -4,15 +4,18 @@ set die [$block getDieArea]
 set width [expr {[$die xMax] / double($dbu)}]
 set height [expr {[$die yMax] / double($dbu)}]
 
-# Pins stand on Metal2 tracks, so each position is rounded to the 0.48 um track grid.
-proc place_row {names edge start step} {
+# Pins stand on the 0.48 um track grid of the vertical layers.
+proc place_row {names edge start step {layers Metal2}} {
   upvar height height
   set y [expr {$edge eq "south" ? 0.4 : $height - 0.4}]
   set x $start
+  set index 0
   foreach name $names {
     set x_track [expr {round($x / 0.48) * 0.48}]
-    place_pin -pin_name $name -layer Metal2 -location [list $x_track $y] -pin_size {0.2 0.8} -force_to_die_boundary
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    place_pin -pin_name $name -layer $layer -location [list $x_track $y] -pin_size {0.2 0.8} -force_to_die_boundary
     set x [expr {$x + $step}]
+    incr index
   }
 }
 
@@ -44,15 +47,18 @@ for {set track 0} {$track < 4} {incr track} {
 set middle [expr {$width / 2.0}]
 place_row {clk_fmt clk_trk} north [expr {$middle - 2.88}] 2.88
 
-# clk_fmt interface, west of the clocks
-set step 0.96
-set names [concat [bus rd_data 0 63] [bus rd_address 0 7] rd_enable rst_fmt_n {scan_in[3]} {scan_out[3]}]
-place_row $names north [expr {$middle - 2.88 - $step * [llength $names]}] $step
-
-# clk_trk interfaces, east of the clocks
-set names [concat rst_trk_n [bus rd_column_trk 0 11] rd_column_valid \
+# north signal pins over the east column
+# The SRAMs block every vertical layer below Metal5, so a pin above them could reach the logic only through
+# the north channel. They are spread over the column's width, and Metal2 and Metal4 alternate, so that pins on
+# one layer keep at least one free track between them.
+set sram [[ord::get_db] findMaster $::env(SRAM_MASTER)]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set column_left [expr {$core_left + [$sram getWidth] / double($dbu) + $::env(MACRO_ROWS_HALO_X)}]
+set names [concat [bus rd_data 0 63] [bus rd_address 0 7] rd_enable rst_fmt_n {scan_in[3]} {scan_out[3]} \
+  rst_trk_n [bus rd_column_trk 0 11] rd_column_valid \
   [bus est_velocity 0 17] [bus est_interval 0 47] [bus est_strobe 0 3] \
   cfg_select cfg_write [bus cfg_address 0 7] [bus cfg_wdata 0 15] [bus cfg_rdata 0 15] \
   [bus pos_column 0 47] [bus pos_first 0 47] [bus pos_locked 0 3] \
   scan_en scan_mode [bus scan_in 0 2] [bus scan_out 0 2]]
-place_row $names north [expr {$middle + 2.88}] $step
+set step [expr {($width - $column_left - 9.6) / ([llength $names] - 1)}]
+place_row $names north [expr {$column_left + 4.8}] $step {Metal2 Metal4}
