@@ -24,6 +24,10 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set box [lindex [$bpin getBoxes] 0]
+  if {$box eq ""} {
+    lappend faults "$name is not placed (no pin shape)"
+    continue
+  }
   set layer [[$box getTechLayer] getName]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
