@@ -157,9 +157,30 @@ ci-function: bench-deskew_top bench-track_quad
 ci:
 	$(MAKE) --no-print-directory -j3 ci-function ci-flow
 	$(MAKE) --no-print-directory check-floorplan-fault
+	$(MAKE) --no-print-directory check-pin-order-fault
 
 
 # sign-off
+# Every level is rebuilt to GDS and judged, the partition first, because the top reads its views and its
+# run. A failing level does not stop the rest, and the target fails at the end if any step failed.
+.PHONY: signoff signoff-%
+signoff-%:
+	mkdir -p build/signoff
+	signoff run signoff/$*.toml > build/signoff/$*.log 2>&1; status=$$?; tail -40 build/signoff/$*.log; \
+	  test $$status -eq 0 && ! grep -q '^SIGNOFF FAIL' build/signoff/$*.log
+
+signoff:
+	failed=""; \
+	$(MAKE) --no-print-directory final-track_quad || failed="$$failed final-track_quad"; \
+	$(MAKE) --no-print-directory abstract-track_quad || failed="$$failed abstract-track_quad"; \
+	$(MAKE) --no-print-directory signoff-track_quad || failed="$$failed signoff-track_quad"; \
+	$(MAKE) --no-print-directory final-deskew_top || failed="$$failed final-deskew_top"; \
+	$(MAKE) --no-print-directory signoff-deskew_top || failed="$$failed signoff-deskew_top"; \
+	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level built and judged, and the project's checks passed"
+
 include mk/checks.mk
+include mk/integration.mk
 
 # documents

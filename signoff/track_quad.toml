@@ -82,3 +82,10 @@ output_ns = [0.0, 20.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after floorplanning and stitched by location after global placement"

@@ -19,15 +19,19 @@ export POST_FLOORPLAN_TCL = $(FLOW_LIBRARY)/common/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_LIBRARY)/track_quad/macros.tcl
 export NORTH_CHANNEL = 40
 export SRAM_CHANNEL = 50
-export MACRO_ROWS_HALO_X = 10
-export MACRO_ROWS_HALO_Y = 10
-export MACRO_PLACE_HALO = 10 10
+# The channel scripts run in later stages, where the flow has dropped its floorplan variables, so the halo
+# has a name of its own.
+export SRAM_HALO = 10
+export MACRO_ROWS_HALO_X = $(SRAM_HALO)
+export MACRO_ROWS_HALO_Y = $(SRAM_HALO)
+export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
 export POST_MACRO_PLACE_TCL = $(FLOW_LIBRARY)/track_quad/channels.tcl
 export PDN_TCL = $(FLOW_LIBRARY)/track_quad/pdn.tcl
 export SUPPLY_STRAP_OFFSET = 20.0
 
 # placement
 export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_LIBRARY)/track_quad/interface.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIBRARY)/track_quad/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIBRARY)/common/post_detail_place.tcl
 

@@ -53,7 +53,7 @@ place_row {clk_fmt clk_trk} north [expr {$middle - 2.88}] 2.88
 # one layer keep at least one free track between them.
 set sram [[ord::get_db] findMaster $::env(SRAM_MASTER)]
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set column_left [expr {$core_left + [$sram getWidth] / double($dbu) + $::env(MACRO_ROWS_HALO_X)}]
+set column_left [expr {$core_left + [$sram getWidth] / double($dbu) + $::env(SRAM_HALO)}]
 set names [concat [bus rd_data 0 63] [bus rd_address 0 7] rd_enable rst_fmt_n {scan_in[3]} {scan_out[3]} \
   rst_trk_n [bus rd_column_trk 0 11] rd_column_valid \
   [bus est_velocity 0 17] [bus est_interval 0 47] [bus est_strobe 0 3] \

@@ -1,0 +1,113 @@
+source $::env(FLOW_LIBRARY)/track_quad/channel_geometry.tcl
+
+proc snap {value grid} {
+  return [expr {int(floor(double($value) / $grid)) * $grid}]
+}
+
+proc rows_between {block x0 x1 y0 y1} {
+  set found {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y0 && [$box yMax] <= $y1 && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
+      lappend found [$box yMin]
+    }
+  }
+  return [lsort -integer -unique $found]
+}
+
+# sram interface cells
+# They are placed once the rows are cut, since cut_rows leaves whole any row that holds a placed cell. Ties stay
+# in the channel beside their pins. Every other cell on an SRAM signal pin (the write and read
+# request registers and the read capture registers) is placed at the channel's mouth in the east column, and
+# the placer arranges the logic behind it from there. All are FIRM until global placement ends.
+set placed [dict create]
+set used [dict create]
+foreach channel $channels {
+  lassign $channel inst side y0 y1 mouth_x
+  set ties {}
+  set interface {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $pin in {A_CLK B_CLK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || [dict exists $placed [$cell getName]]} {
+        continue
+      }
+      dict set placed [$cell getName] 1
+      if {[regexp {^sg13g2_tie} [[$cell getMaster] getName]]} {
+        set pin_box [$iterm getBBox]
+        lappend ties [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $cell]
+      } else {
+        lappend interface $cell
+      }
+    }
+  }
+
+  # ties in the rows nearest the pins
+  set rows [rows_between $block [$core xMin] $mouth_x [expr {$y0 + $halo_y}] [expr {$y1 - $halo_y}]]
+  if {$side eq "south"} {
+    set rows [lreverse $rows]
+  }
+  set row_end [dict create]
+  foreach row_y $rows {
+    dict set row_end $row_y [$core xMin]
+  }
+  foreach entry [lsort -integer -index 0 $ties] {
+    lassign $entry pin_x cell
+    set width [[$cell getMaster] getWidth]
+    set target [snap [expr {$pin_x - $width / 2}] $site_width]
+    set spot ""
+    foreach row_y [lrange $rows 0 3] {
+      if {[dict get $row_end $row_y] <= $target} {
+        set spot $row_y
+        break
+      }
+    }
+    if {$spot eq ""} {
+      set spot [lindex $rows 0]
+      set target [dict get $row_end $spot]
+    }
+    $cell setLocation [expr {max($target, [$core xMin])}] $spot
+    $cell setPlacementStatus FIRM
+    dict set row_end $spot [expr {$target + $width}]
+  }
+
+  # interface cells in every other row of the east column, nearest the channel's middle first
+  set middle [expr {($y0 + $y1) / 2}]
+  set column_x [snap [expr {$mouth_x + $site_width - 1}] $site_width]
+  set rows {}
+  foreach row_y [rows_between $block $column_x [$core xMax] [$core yMin] [$core yMax]] {
+    lappend rows [list [expr {abs($row_y - $middle)}] $row_y]
+  }
+  set rows [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
+  set pitch [snap [expr {round(20.16 * $dbu)}] $site_width]
+  set per_row 5
+  set index 0
+  foreach row_y $rows {
+    if {$index >= [llength $interface]} {
+      break
+    }
+    set neighbour 0
+    foreach taken [dict keys $used] {
+      if {abs($taken - $row_y) < 2 * $row_height} {
+        set neighbour 1
+      }
+    }
+    if {$neighbour} {
+      continue
+    }
+    dict set used $row_y 1
+    for {set slot 0} {$slot < $per_row && $index < [llength $interface]} {incr slot} {
+      set cell [lindex $interface $index]
+      $cell setLocation [expr {$column_x + $slot * $pitch}] $row_y
+      $cell setPlacementStatus FIRM
+      incr index
+    }
+  }
+  puts [format "channel of %s: %d ties in the channel, %d interface cells at its mouth" \
+    [$inst getName] [llength $ties] [llength $interface]]
+}
