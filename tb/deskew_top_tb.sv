@@ -2252,7 +2252,7 @@ module deskew_top_tb;
   endtask
 
   // wrong predictions: wrong held frequencies, a tape stop reported as a dropout, bit slips
-  task automatic test_reacquire(int ahead, int spread);
+  task automatic test_reacquire(int ahead, int spread, bit edges);
     longint start;
     setup(59, 230);
     for (int track = 0; track < TRACKS; track++)
@@ -2319,7 +2319,55 @@ module deskew_top_tb;
       models[track].returns[models[track].returns.size() - 1].pending = 1'b0;
     wait_locked('1, 6000);
     trk_wait(500);
+    relock_at_window_edges(2, edges ? 4 : 1, !edges);
     jump_ahead(16'hFF00);
+  endtask
+
+  // exact held frequencies, with the head moved during the dropout so that the sync ends on the first or last
+  // bit of the relock window or just outside it, and a wrong frame number on the first sync at each edge;
+  // with late_sync the sync ends on the bit after the window, in the cycle of the window's last bit
+  task automatic relock_at_window_edges(int window, int passes, bit late_sync);
+    longint stop [TRACKS];
+    bit moved [TRACKS];
+    bit odd;
+    int role;
+    int shift;
+    set_speed(3);
+    for (int track = 0; track < TRACKS; track++)
+      quiet[track] = 1'b1;
+    trk_wait(300);
+    for (int pass = 0; pass < passes; pass++) begin
+      for (int track = 0; track < TRACKS; track++) begin
+        odd = 1'((tape_position + offset[track]) & 1);
+        moved[track] = !late_sync || odd;
+        if (moved[track])
+          stop[track] = schedule_dropout(track, trk_cycle + 10, 100, 600 + int'(odd));
+      end
+      trk_wait(20);
+      for (int track = 0; track < TRACKS; track++) begin
+        if (!moved[track])
+          continue;
+        odd = 1'((tape_position + offset[track]) & 1);
+        role = late_sync ? 1 : (track + pass) % 4;
+        case (role)
+          0: shift = window;
+          1: shift = window + 1 + int'(odd && !late_sync);
+          2: shift = -window;
+          default: shift = -window - 1;
+        endcase
+        offset[track] -= shift;
+        if (role % 2 == 0)
+          streams[track].number_flip[((future_position(track, stop[track]) >>> 10) + 1)] = 8'h02;
+      end
+      trk_wait(600);
+      for (int track = 0; track < TRACKS; track++)
+        if (moved[track])
+          models[track].returns[models[track].returns.size() - 1].pending = 1'b0;
+      wait_locked('1, 6000);
+      trk_wait(200);
+    end
+    for (int track = 0; track < TRACKS; track++)
+      quiet[track] = 1'b0;
   endtask
 
   // tracks that jump 140 columns ahead of the front, so that the others lie locked behind the read column
@@ -2964,8 +3012,8 @@ module deskew_top_tb;
       "ready_random": test_ready_random();
       "dropout_phases": test_dropouts();
       "skew_window": test_window();
-      "reacquire": test_reacquire(7, 3);
-      "relock_edge": test_reacquire(5, 4);
+      "reacquire": test_reacquire(7, 3, 1'b0);
+      "relock_edge": test_reacquire(5, 4, 1'b1);
       "overrun": test_overrun();
       "all_dropout": test_all_dropout();
       "reset_trk": test_reset_trk();
