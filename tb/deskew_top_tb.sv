@@ -2252,7 +2252,7 @@ module deskew_top_tb;
   endtask
 
   // wrong predictions: wrong held frequencies, a tape stop reported as a dropout, bit slips
-  task automatic test_reacquire(int ahead, int spread, bit edges);
+  task automatic test_reacquire(int ahead, int spread, int edges);
     longint start;
     setup(59, 230);
     for (int track = 0; track < TRACKS; track++)
@@ -2319,7 +2319,10 @@ module deskew_top_tb;
       models[track].returns[models[track].returns.size() - 1].pending = 1'b0;
     wait_locked('1, 6000);
     trk_wait(500);
-    relock_at_window_edges(2, edges ? 4 : 1, !edges);
+    if (edges == 1)
+      relock_at_window_edges(2, 4, 1'b0);
+    else if (edges == 2)
+      relock_at_window_edges(2, 1, 1'b1);
     jump_ahead(16'hFF00);
   endtask
 
@@ -3012,8 +3015,9 @@ module deskew_top_tb;
       "ready_random": test_ready_random();
       "dropout_phases": test_dropouts();
       "skew_window": test_window();
-      "reacquire": test_reacquire(7, 3, 1'b0);
-      "relock_edge": test_reacquire(5, 4, 1'b1);
+      "reacquire": test_reacquire(7, 3, 0);
+      "relock_edge": test_reacquire(5, 4, 1);
+      "late_sync": test_reacquire(7, 3, 2);
       "overrun": test_overrun();
       "all_dropout": test_all_dropout();
       "reset_trk": test_reset_trk();
