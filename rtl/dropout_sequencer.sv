@@ -248,6 +248,10 @@ module dropout_sequencer (
             missed_next = 1'b1;
             if (missed) begin
               state_next = SEARCH;
+              // A sync that ends on the cycle's second bit lies past the window, and SEARCH takes it at once.
+              if (accept_second) begin
+                number_wait_next = 4'd8;
+              end
             end
           end
         end
