@@ -49,7 +49,7 @@ export POST_CTS_TCL = $(FLOW_LIBRARY)/common/post_cts.tcl
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIBRARY)/deskew_top/partition_antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIBRARY)/deskew_top/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIBRARY)/deskew_top/route_timing.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_LIBRARY)/deskew_top/detail_route.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_LIBRARY)/deskew_top/route_timing.tcl
