@@ -133,15 +133,21 @@ timing-%:
 	    | grep -E '^(native|legacy|shift|path|Error)' || exit 1; \
 	done
 
-# pictures of the placed layouts
+# pictures of the placed and routed layouts
+PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
+  $(wildcard $(CURDIR)/build/track_quad/views/track_quad.lef)
 picture-%:
 	mkdir -p build/$*/picture doc/images
 	$(call ORFS,$*) PICTURE_ODB=$(CURDIR)/$(call RESULTS,$*)/3_place.odb PICTURE_DEF=$(CURDIR)/build/$*/picture/placed.def \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture run > /dev/null
-	$(PYTHON_EXE) flow/common/picture.py build/$*/picture/placed.def doc/images/$*_placed.png \
-	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
-	  $(wildcard $(CURDIR)/build/track_quad/views/track_quad.lef)
+	$(PYTHON_EXE) flow/common/picture.py build/$*/picture/placed.def doc/images/$*_placed.png placed $(PICTURE_LEFS)
+
+routed-picture-%:
+	mkdir -p build/$*/picture doc/images
+	$(call ORFS,$*) PICTURE_ODB=$(CURDIR)/$(call RESULTS,$*)/6_final.odb PICTURE_DEF=$(CURDIR)/build/$*/picture/routed.def \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=routed_picture run > /dev/null
+	$(PYTHON_EXE) flow/common/picture.py build/$*/picture/routed.def doc/images/$*_routed.png routed $(PICTURE_LEFS)
 
 # bench and simulation
 # The partition is tested where it stands, by the top's bench, and each level draws its own mutants.

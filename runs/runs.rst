@@ -31,6 +31,7 @@ cells' area, and cells counts standard cells with buffers and ties.
    deskew_top clock tree 4  d227725   clock tree, 2 modes  +0.395  0.000    +0.094   0.100     none  495,155   23,185
    track_quad channels 1    430cd1b   global route, 3 ovf  none    none     none     0.099     none  none      none
    track_quad channels 2    430cd1b   global route         +0.217  0.000    +0.243   0.099     none  240,257   14,532
+   track_quad route 1       a771db7   GDS, sign-off run    +0.015  0.000    +0.043   0.099     136   241,965   14,655
    =======================  ========  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:
@@ -44,6 +45,8 @@ The records of the runs that decided something:
 - deskew_top clock tree 2: ``deskew_top_clock_tree.rst``
 - deskew_top clock tree 3 and 4: ``deskew_top_shift_hold.rst``
 - global route probes of the partition: ``track_quad_route_probes.rst``
+- track_quad route 1: ``track_quad_route.rst`` (the sign-off command's figures: slack at the slow corner,
+  hold at the fast one, and its DRC markers)
 - track_quad channels 1 and 2: ``track_quad_channels.rst`` (RTL of commit 430cd1b, with the flow of the
   commit that adds the record; the figures of run 2 are those after the tree)
 

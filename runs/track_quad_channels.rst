@@ -75,3 +75,17 @@ After the tree, every mode met setup and hold at both corners in the flow's own 
 parasitics): legacy +1.417 ns setup, shift +16.815 ns setup, and +0.079 ns of hold at the fast corner in
 every mode. Most of the 382 hold buffers sit on the SRAMs' write address and data pins, whose hold
 requirement at the slow corner is 0.70 to 0.85 ns.
+
+Rows over the SRAMs
+-------------------
+
+The floorplan of the second run had 19 rows that ran across SRAMs 1 to 3, in three bands at the heights of
+the channels' mouths, and the power grid drew Metal1 rails on them over the SRAMs. The interface cells had
+been placed and held before the rows were cut, and the row cutter leaves whole any row that holds a placed
+cell::
+
+   [WARNING ODB-0386] ... will not be cut
+
+There were 22 such warnings in the tap cell stage. The interface cells are now placed just before global
+placement, after the rows are cut, and a floorplan of the present scripts has no row over a macro. The
+second run's detailed route was stopped, and the partition was built again from its floorplan.

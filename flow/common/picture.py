@@ -4,7 +4,8 @@ import klayout.db as db
 import klayout.lay as lay
 
 definition, image = sys.argv[1], sys.argv[2]
-lefs = sys.argv[3:]
+routed = sys.argv[3] == "routed"
+lefs = sys.argv[4:]
 
 options = db.LoadLayoutOptions()
 options.lefdef_config.macro_resolution_mode = 1
@@ -20,7 +21,10 @@ view.set_config("text-visible", "false")
 view.set_config("cell-box-text-transform", "false")
 
 # placement picture: cells by their Metal2, macros by their outline and Metal4, and the TopMetal1 straps
+# routed picture: every signal layer as well
 shown = ("OUTLINE", "Metal2 ", "Metal4 ", "TopMetal1 ")
+if routed:
+    shown = ("OUTLINE", "Metal2 ", "Metal3 ", "Metal4 ", "Metal5 ", "TopMetal1 ")
 layers = view.begin_layers()
 while not layers.at_end():
     properties = layers.current().dup()

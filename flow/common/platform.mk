@@ -39,6 +39,9 @@ export SCAN_EXCLUDE = */stage1*
 export SUPPLY_STRAP_PITCH = 60.0
 
 # placement
+# Sign-off reads the slow corner with 1.12 times the extracted capacitance, so repair keeps that much margin
+# under the Liberty limits.
+export CAP_MARGIN = 15
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -47,6 +50,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Timing repair keeps every buffer, because its buffer removal took the port buffers off three scan outputs,
+# and every port must keep one.
+export SKIP_BUFFER_REMOVAL = 1
 export HOLD_SLACK_MARGIN = 0.03
 
 # routing

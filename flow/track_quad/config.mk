@@ -40,6 +40,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_LIBRARY)/common/post_detail_place.tcl
 # reading at the fast corner, so hold is repaired with 0.08 ns to spare.
 export POST_CTS_TCL = $(FLOW_LIBRARY)/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.08
+# The reset's recovery path through its buffer tree met by 15 ps at sign-off in the first routed partition, so
+# repair keeps 0.1 ns of setup margin.
+export SETUP_SLACK_MARGIN = 0.1
 
 # routing
 # Antennas are repaired after detailed routing. Repaired at global route, the diodes and the legalization

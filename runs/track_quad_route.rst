@@ -1,0 +1,56 @@
+track_quad: first detailed route and whole sign-off run
+=======================================================
+
+The partition of the channel floorplan (``track_quad_channels.rst``, RTL of commit 430cd1b, flow of commit
+a771db7) was routed on eight threads. Global routing ended with no overflow. Detailed routing took 22
+minutes, and the router's own repair of antennas took two more rounds::
+
+   [INFO DRT-0199]   Number of violations = 4430.     (0th optimization iteration)
+   [INFO DRT-0199]   Number of violations = 18.       (3rd)
+   [INFO DRT-0199]   Number of violations = 0.        (6th, stubborn tiles)
+   [INFO GRT-0012] Found 38 antenna violations.
+   [INFO GRT-0015] Inserted 43 diodes.
+   [INFO GRT-0015] Inserted 2 diodes.
+   [INFO ANT-0002] Found 0 net violations.
+
+The GDS was written, and the views for the top were written from the routed database with its extracted
+parasitics, one corner a session. A whole ``signoff run signoff/track_quad.toml`` then gave::
+
+   SIGNOFF FAIL track_quad (not signed off): 25 passed; failed: mutants, drc, electrical, record;
+   not applicable: frozen, rebuilt, levels, goals, faults
+
+.. table:: Sign-off figures of the first routed partition
+
+   ===================================  ==========================
+   figure                               value
+   ===================================  ==========================
+   setup slack, native, slow            +0.015 ns
+   setup slack, legacy, slow            +1.215 ns
+   hold slack, every mode, fast         +0.043 ns
+   clock latency (clk_trk, slow)        1.43 ns
+   clock skew at the registers          0.49 ns
+   static IR drop                       0.13%
+   power (workload)                     21.5 mW
+   placed cells                         14,655
+   router violations, DRC markers       0, 136
+   mutants (all, control)               93%, 90%
+   ===================================  ==========================
+
+The failures and what followed:
+
+- electrical: ``B_DOUT[10]`` and ``B_DOUT[14]`` of SRAM 0 load 67.8 and 65.9 fF against 64 fF. Sign-off
+  reads the slow corner with 1.12 times the extracted capacitance, and the flow repaired to the nominal
+  figure, so repair now keeps 15% of capacitance margin (``CAP_MARGIN``).
+- electrical: ``scan_out[0]`` to ``scan_out[2]`` have no port buffer. Timing repair had removed those
+  buffers to speed up the scan outputs, so buffer removal is now off in every repair.
+- drc: 136 markers of NW.b1 (1.8 um of p-well between n-wells of different nets), along the 0.37 um gap
+  between the SRAMs of each back-to-back pair. The pairs now stand 2.52 um apart.
+- mutants: the partition's draw now clears its bar (93% of all, 90% in control logic), and its row in the
+  pending list was removed.
+- record: no ``runs/signoff.csv`` existed yet.
+
+The worst setup path is the recovery of ``rst_trk_n`` at a queue writer's registers: 3.75 ns of input
+budget and then 2.9 ns through a reset tree of ``sg13g2_buf_1`` cells with slews up to 0.72 ns. Repair now
+keeps 0.1 ns of setup margin in the partition. The same run showed a mismatch between the plan and the RTL
+in the bench (a sync on the bit after the relock window), which was fixed in the RTL (commit bc8158f), so the
+partition was built again from its synthesis with all of these changes.
