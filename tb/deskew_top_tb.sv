@@ -2331,35 +2331,53 @@ module deskew_top_tb;
   // with late_sync the sync ends on the bit after the window, in the cycle of the window's last bit
   task automatic relock_at_window_edges(int window, int passes, bit late_sync);
     longint stop [TRACKS];
+    longint length;
     bit moved [TRACKS];
     bit odd;
-    int role;
+    int role [TRACKS];
     int shift;
+    int extra [TRACKS];
+    int fraction;
     set_speed(3);
     for (int track = 0; track < TRACKS; track++)
       quiet[track] = 1'b1;
     trk_wait(300);
     for (int pass = 0; pass < passes; pass++) begin
+
+      // the flywheel's fraction ends just short of a carry, or just past one that adds a bit
       for (int track = 0; track < TRACKS; track++) begin
         odd = 1'((tape_position + offset[track]) & 1);
         moved[track] = !late_sync || odd;
-        if (moved[track])
-          stop[track] = schedule_dropout(track, trk_cycle + 10, 100, 600 + int'(odd));
+        role[track] = late_sync ? 1 : (track + pass) % 4;
+        extra[track] = 0;
+        if (!moved[track])
+          continue;
+        stop[track] = schedule_dropout(track, trk_cycle + 40, 100, 600 + int'(odd));
+        length = stop[track] - trk_cycle - 40;
+        fraction = 0;
+        if (!late_sync && (role[track] == 0 || role[track] == 3))
+          fraction = int'((65536 - 16) / length);
+        else if (!late_sync) begin
+          fraction = int'((65536 + 16 + length - 1) / length);
+          extra[track] = 1;
+        end
+        target_integrator[track] = INTEGRATOR_RESET + fraction;
       end
-      trk_wait(20);
+
+      // the sync placed against the window while the track is in dropout
+      trk_wait(60);
       for (int track = 0; track < TRACKS; track++) begin
         if (!moved[track])
           continue;
         odd = 1'((tape_position + offset[track]) & 1);
-        role = late_sync ? 1 : (track + pass) % 4;
-        case (role)
+        case (role[track])
           0: shift = window;
           1: shift = window + 1 + int'(odd && !late_sync);
           2: shift = -window;
           default: shift = -window - 1;
         endcase
-        offset[track] -= shift;
-        if (role % 2 == 0)
+        offset[track] -= shift - extra[track];
+        if (role[track] % 2 == 0)
           streams[track].number_flip[((future_position(track, stop[track]) >>> 10) + 1)] = 8'h02;
       end
       trk_wait(600);
@@ -2369,8 +2387,10 @@ module deskew_top_tb;
       wait_locked('1, 6000);
       trk_wait(200);
     end
-    for (int track = 0; track < TRACKS; track++)
+    for (int track = 0; track < TRACKS; track++) begin
       quiet[track] = 1'b0;
+      target_integrator[track] = INTEGRATOR_RESET;
+    end
   endtask
 
   // tracks that jump 140 columns ahead of the front, so that the others lie locked behind the read column
@@ -3015,9 +3035,8 @@ module deskew_top_tb;
       "ready_random": test_ready_random();
       "dropout_phases": test_dropouts();
       "skew_window": test_window();
-      "reacquire": test_reacquire(7, 3, 0);
+      "reacquire": test_reacquire(7, 3, 2);
       "relock_edge": test_reacquire(5, 4, 1);
-      "late_sync": test_reacquire(7, 3, 2);
       "overrun": test_overrun();
       "all_dropout": test_all_dropout();
       "reset_trk": test_reset_trk();
