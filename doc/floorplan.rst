@@ -38,10 +38,10 @@ nearest that area, which gave 52.4% at placement, and 52.3% with the present RTL
    core margin                   2.88 west and east, 3.78 south and north
    SRAM column with halo         429.95 wide
    north channel                 40.69
-   SRAM 3 and SRAM 2, pair       274.31
+   SRAM 3 and SRAM 2, pair       276.83
    shared channel                50.37
-   SRAM 1 and SRAM 0, pair       274.31
-   south band to SRAM 0          392.26
+   SRAM 1 and SRAM 0, pair       276.83
+   south band to SRAM 0          387.22
    east column                   204.61 wide
    ============================  ====================
 
@@ -51,7 +51,9 @@ SRAM column
 The SRAMs are found by their master and sorted by instance name, which follows the track order. From the
 north, SRAM 3 (MX) turns its pins to the north channel, SRAM 2 (R0) sits back to back with it, the shared
 channel follows, SRAM 1 (MX) turns its pins to that channel, and SRAM 0 (R0) turns its pins to the track
-logic in the south band. Rows stop 10 um short of each SRAM, and a hard placement blockage over each SRAM
+logic in the south band. The SRAMs of a back-to-back pair stand 2.89 um apart (2.52 um and the rounding of
+their height to the track grid), because their n-wells reach their edges and the kit wants 1.8 um of p-well
+between n-wells of different nets (NW.b1). Rows stop 10 um short of each SRAM, and a hard placement blockage over each SRAM
 and its halo keeps global placement out of the halo too.
 
 The pins of an SRAM are all on one long edge, and a channel between SRAMs is open only to the east column,

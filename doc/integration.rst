@@ -50,7 +50,7 @@ Partition outline
 -----------------
 
 The partition is 640.32 by 1,039.50 um. Its four SRAMs (``RM_IHPSG13_2P_256x16_c2_bm_bist``, 419.95 by
-136.97 um) stand in one column at the core's west edge, in pairs placed back to back. An SRAM placed R0 has
+136.97 um) stand in one column at the core's west edge, in pairs placed back to back, 2.89 um apart. An SRAM placed R0 has
 its pins on its south edge and one placed MX on its north edge, so SRAM 0 faces the track logic, SRAMs 1 and
 2 face the shared channel and SRAM 3 faces the north channel. The standard cells fill the south band and the
 east column beside the SRAMs, each track above its own detector pins.
@@ -62,14 +62,14 @@ east column beside the SRAMs, each track above its own detector pins.
    ============================================  ====================  ====================
    die                                           0 to 640.32           0 to 1039.50
    core                                          2.88 to 637.44        3.78 to 1035.72
-   south band                                    2.88 to 637.44        3.78 to 396.04
-   SRAM 0, ``u_track0/u_sram/u_macro``, R0       2.88 to 422.83        396.04 to 533.01
-   SRAM 1, ``u_track1/u_sram/u_macro``, MX       2.88 to 422.83        533.38 to 670.35
-   shared channel                                2.88 to 432.83        670.35 to 720.72
-   SRAM 2, ``u_track2/u_sram/u_macro``, R0       2.88 to 422.83        720.72 to 857.69
+   south band                                    2.88 to 637.44        3.78 to 391.00
+   SRAM 0, ``u_track0/u_sram/u_macro``, R0       2.88 to 422.83        391.00 to 527.97
+   SRAM 1, ``u_track1/u_sram/u_macro``, MX       2.88 to 422.83        530.86 to 667.83
+   shared channel                                2.88 to 432.83        667.83 to 718.20
+   SRAM 2, ``u_track2/u_sram/u_macro``, R0       2.88 to 422.83        718.20 to 855.17
    SRAM 3, ``u_track3/u_sram/u_macro``, MX       2.88 to 422.83        858.06 to 995.03
    north channel                                 2.88 to 432.83        995.03 to 1035.72
-   east column                                   432.83 to 637.44      386.04 to 1035.72
+   east column                                   432.83 to 637.44      381.00 to 1035.72
    ============================================  ====================  ====================
 
 Every SRAM keeps a halo of 10 um, so the SRAM column is 429.95 um wide and the east column 204.61 um. The

@@ -12,6 +12,7 @@ export BLOCK_SLOW_LIBS = $(PARTITION_VIEWS)/track_quad_slow.lib
 export BLOCK_FAST_LIBS = $(PARTITION_VIEWS)/track_quad_fast.lib
 export BLOCK_TYP_LIBS = $(PARTITION_VIEWS)/track_quad_typ.lib
 export ADDITIONAL_LIBS = $(BLOCK_SLOW_LIBS)
+export ADDITIONAL_GDS += $(PROJECT_DIR)/build/track_quad/final/track_quad.gds
 
 # synthesis
 export ABC_CLOCK_PERIOD_IN_PS = 7500
@@ -44,7 +45,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_LIBRARY)/deskew_top/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIBRARY)/common/post_detail_place.tcl
 
 # clock tree
+# Hold is repaired with the partition's margin, since the flow's two-corner session reads fast-corner hold
+# tens of picoseconds apart from sign-off's one-corner reading.
 export POST_CTS_TCL = $(FLOW_LIBRARY)/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.08
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
