@@ -280,3 +280,8 @@ Test
 ----
 
 Scan chains are stitched by location with one clock domain to a chain, so no chain crosses between trees and no lockup latch is needed. Each partition has three clk_trk chains and one clk_fmt chain, and the top has one chain each for clk_trk, clk_fmt and clk_ring. Clock gates take ``scan_en`` on their test enable.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at the commit named in the README's status section, with ``INTERVALS`` at 8. The outline and the pin order of both levels that go with it are given in ``integration.rst``. After the freeze, a change to the RTL needs a reason from a report, a review finding or a failing test, and its commit message names that reason.

@@ -26,3 +26,57 @@ sdc = ["constraints/deskew_top/legacy.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/deskew_top/shift.sdc"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after floorplanning and stitched by location after global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_fmt.acknowledge", "u_bridge_fmt.request", "u_bridge_trk.acknowledge", "u_bridge_trk.request", "u_clock_mux.u_leg_enable", "u_clock_mux.u_nat_enable", "u_fmt_state.active", "u_position_snapshot.acknowledge", "u_position_snapshot.request", "u_register_ring.clock_select", "u_trk_state.active"]
+reason = "request and acknowledge of the ring's bridges and of the position snapshot, the clock mux's enables and select, and the domains' reset states, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_reset_ring.stage1", "u_reset_ring.stage2"]
+modes = ["native", "legacy"]
+reason = "asserted asynchronously and released through the clk_ring reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fmt_n"]
+to = ["u_reset_fmt.stage1", "u_reset_fmt.stage2"]
+modes = ["native", "legacy"]
+reason = "asserted asynchronously and released through the clk_fmt reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_trk_n"]
+to = ["u_clock_mux.u_leg_reset1", "u_clock_mux.u_leg_reset2", "u_clock_mux.u_nat_reset1", "u_clock_mux.u_nat_reset2", "u_reset_trk.stage1", "u_reset_trk.stage2"]
+modes = ["native", "legacy"]
+reason = "asserted asynchronously and released through the clk_trk reset synchronizer and the clock mux's own reset synchronizers on clk_nat and clk_leg"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_fmt.read_data", "u_bridge_trk.read_data", "u_bridge_fmt.target_error", "u_bridge_trk.target_error"]
+reason = "read data and error of a bridge are held until the ring domain takes them on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_ring.op", "u_register_ring.request_data", "u_register_ring.request_address"]
+reason = "a ring access is held until the bridge takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_position_snapshot.request_valid", "u_position_snapshot.request_column"]
+reason = "the read column and its valid bit are held until clk_trk takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_position_snapshot.snapshot_first", "u_position_snapshot.snapshot_locked", "u_position_snapshot.snapshot_column"]
+reason = "the snapshot of all 16 positions is held until clk_fmt takes it on the synchronized request"
