@@ -5,8 +5,9 @@ Every run is at the slow corner (1.08 V, 125 C) with 5% derates, placement paras
 WNS and TNS are setup slack of the native mode over all clocks, and hold is the native mode's worst hold
 slack. Before the tree it is read with ideal clocks, and hold repair after clock tree synthesis still has to
 mend it. Overflow is the global
-placer's final density overflow. The row of the top's first tree trial gives the flow's own figures when it was stopped. No run has been
-routed yet, so no DRC count exists. Area is the standard
+placer's final density overflow. The row of the top's first tree trial gives the flow's own figures when it was stopped. The routed runs of the
+top are read instead on their extracted parasitics with the tree's clocks, one corner a session. Their
+overflow is the global router's total overflow and DRC is the detailed router's violation count. Area is the standard
 cells' area, and cells counts standard cells with buffers and ties.
 
 .. table:: Runs
@@ -29,6 +30,8 @@ cells' area, and cells counts standard cells with buffers and ties.
    deskew_top clock tree 3  2ec8e5c   clock tree, 2 modes  +0.665  0.000    +0.087   0.100     none  494,417   23,147
    track_quad clock tree 3  8d80232   clock tree           +0.337  0.000    +0.253   0.099     none  239,441   14,478
    deskew_top clock tree 4  d227725   clock tree, 2 modes  +0.395  0.000    +0.094   0.100     none  495,155   23,185
+   deskew_top route 1       3be9b75   route and fill       -0.236  -0.396   +0.197   0         0     504,445   24,869
+   deskew_top route 2       d6beb24   route and fill       +0.689  0.000    +0.187   0         0     505,407   24,907
    track_quad channels 1    430cd1b   global route, 3 ovf  none    none     none     0.099     none  none      none
    track_quad channels 2    430cd1b   global route         +0.217  0.000    +0.243   0.099     none  240,257   14,532
    track_quad route 1       a771db7   GDS, sign-off run    +0.015  0.000    +0.043   0.099     136   241,965   14,655
@@ -45,6 +48,8 @@ The records of the runs that decided something:
 - deskew_top clock tree 2: ``deskew_top_clock_tree.rst``
 - deskew_top clock tree 3 and 4: ``deskew_top_shift_hold.rst``
 - global route probes of the partition: ``track_quad_route_probes.rst``
+- deskew_top route 1: ``deskew_top_route.rst``
+- deskew_top route 2: ``deskew_top_route_capacitance.rst``
 - track_quad route 1: ``track_quad_route.rst`` (the sign-off command's figures: slack at the slow corner,
   hold at the fast one, and its DRC markers)
 - track_quad channels 1 and 2: ``track_quad_channels.rst`` (RTL of commit 430cd1b, with the flow of the
