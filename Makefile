@@ -163,7 +163,7 @@ picture-%:
 
 routed-picture-%:
 	mkdir -p build/$*/picture doc/images
-	$(call ORFS,$*) PICTURE_ODB=$(CURDIR)/$(call RESULTS,$*)/6_final.odb PICTURE_DEF=$(CURDIR)/build/$*/picture/routed.def \
+	$(call ORFS,$*) PICTURE_ODB=$(CURDIR)/build/$*/final/$*.odb PICTURE_DEF=$(CURDIR)/build/$*/picture/routed.def \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=routed_picture run > /dev/null
 	$(PYTHON_EXE) flow/common/picture.py build/$*/picture/routed.def doc/images/$*_routed.png routed $(PICTURE_LEFS)
 

@@ -21,10 +21,10 @@ view.set_config("text-visible", "false")
 view.set_config("cell-box-text-transform", "false")
 
 # placement picture: cells by their Metal2, macros by their outline and Metal4, and the TopMetal1 straps
-# routed picture: every signal layer as well
+# routed picture: the routing layers above the cells, without the fill cells that cover every row
 shown = ("OUTLINE", "Metal2 ", "Metal4 ", "TopMetal1 ")
 if routed:
-    shown = ("OUTLINE", "Metal2 ", "Metal3 ", "Metal4 ", "Metal5 ", "TopMetal1 ")
+    shown = ("Metal3 ", "Metal4 ", "Metal5 ")
 layers = view.begin_layers()
 while not layers.at_end():
     properties = layers.current().dup()
