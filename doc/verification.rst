@@ -91,8 +91,12 @@ The findings are those of the design review. Each reset is also checked to clear
      - R4, S1, S3
      - 
    * - ``reacquire``
-     - Long dropouts on every track at a held frequency that puts the prediction 40 bits ahead or 14 to 18 bits behind the sync, a tape stop that every track reports as a dropout, and single lost bits on three tracks without a dropout. Then a relock window of 2 bits with predictions 7 to 9 bits ahead, so that every track misses twice and acquires again, and half of the tracks jump 140 columns ahead, after which the read column must pass the others while they stay locked.
+     - Long dropouts on every track at a held frequency that puts the prediction 40 bits ahead or 14 to 18 bits behind the sync, a tape stop that every track reports as a dropout, and single lost bits on three tracks without a dropout. Then a relock window of 2 bits with predictions 7 to 9 bits ahead of the sync on even tracks and behind it on odd tracks, so that every track misses twice and acquires again, and half of the tracks jump 140 columns ahead, after which the read column must pass the others while they stay locked. Before the jump, the tracks whose relock window ends on the first bit of a cycle drop out once more and return with the sync on the bit after the window (see *The sync after the relock window*).
      - S2
+     - 
+   * - ``relock_edge``
+     - The ``reacquire`` run with predictions 5 to 8 bits from the sync, followed by four passes at exactly 2 bits a cycle before the jump. In each pass every track drops out with a known integrator and the head is moved during the dropout so that the sync ends on the first or the last bit of the 2-bit relock window, one bit before it, or one bit after it (two bits after it where the bit after the window comes in the cycle of the window's last bit, a case that the ``reacquire`` run covers). The first sync on an edge carries a wrong frame number, which is one miss, and the next sync on the same edge relocks. Every track takes each place once. The integrator is 2\ :sup:`17` plus a small amount chosen from the length of the dropout, so that the flywheel's fraction ends just short of a carry, or just past one whose extra bit the move of the head allows for. A carry taken in the wrong cycle then moves the sync across the window's edge.
+     - R5
      - 
    * - ``overrun``
      - ``fmt_ready`` held low until the SRAMs overrun and then released, and a second stall during which one track has two losses.
@@ -111,11 +115,11 @@ The findings are those of the design review. Each reset is also checked to clear
      - R3
      - 
    * - ``ring``
-     - Wrong frame numbers on the confirming sync of two tracks and dropouts on three tracks while they acquire. Reads and writes of every register, ``STATUS``, ``LOSSES`` and ``INTEGRATOR`` of all 16 tracks, unmapped addresses, packets for other nodes and responses passed on with idle cycles between bytes, a byte while the node is busy, loop gains, threshold, sync pattern and relock window of single tracks, distinct settings of one partition's tracks read back alternately, one track's integrator driven to both limits with ``ki`` = 7, and every track given the sync pattern ``24'h000001`` with a threshold of 1 and then a slip of 10 bits, so that in its relock the bit before the accepted match also matches, one bit outside the window and in the same cycle. Every track is disabled, with ``STATUS`` and ``LOSSES`` read, and enabled again, and a clk_ring reset comes while a response is being sent, with a read on the first cycle after it.
+     - Wrong frame numbers on the confirming sync of two tracks, dropouts on three tracks while they acquire, and a dropout on every fourth track while it confirms its candidate, which sends it back to SEARCH. Reads and writes of every register, ``STATUS``, ``LOSSES`` and ``INTEGRATOR`` of all 16 tracks, unmapped addresses, packets for other nodes and responses passed on with idle cycles between bytes, a byte while the node is busy, loop gains, threshold, sync pattern and relock window of single tracks, a wrong frame number on the first relock sync after a dropout of two tracks, which is one miss after which the track relocks on the next sync, distinct settings of one partition's tracks read back alternately, one track's integrator driven to both limits with ``ki`` = 7, and every track given the sync pattern ``24'h000001`` with a threshold of 1 and then a slip of 10 bits, so that in its relock the bit before the accepted match also matches, one bit outside the window and in the same cycle. Every track is disabled, with ``STATUS`` and ``LOSSES`` read, and enabled again, and a clk_ring reset comes while a response is being sent, with a read on the first cycle after it.
      - 
      - 
 
-The runs took 19.2 s together under sign-off. The figures measured on the RTL are:
+The runs took 23.1 s together under sign-off. The figures measured on the RTL are:
 
 .. list-table::
    :header-rows: 1
@@ -142,27 +146,42 @@ The runs took 19.2 s together under sign-off. The figures measured on the RTL ar
 Mutants and coverage
 --------------------
 
-Each draw of mutants was run with the eleven runs above. The bars are 26 of 30 over all modules and 14 of 20 in control logic.
+Every draw below was made by the sign-off's mutants check with the twelve runs of the bench, on the present RTL and testbench. The partition's own draw mutates ``track_quad`` and runs the top's bench with the partition at ``dut.u_quad0``. The bars at both levels are 85% of 30 mutants over all modules and 70% of 20 more in control logic.
 
 .. list-table::
    :header-rows: 1
 
-   * - Draw
+   * - Level
+     - Draw
      - All modules
      - Control logic
-   * - 1 (the default)
+     - Sign-off command
+   * - ``track_quad``
+     - default
+     - 28 of 30
+     - 18 of 20
+     - ``signoff run signoff/track_quad.toml --only mutants``
+   * - ``deskew_top``
+     - 1 (default)
      - 27 of 30
      - 15 of 20
-   * - 2
+     - ``signoff run signoff/deskew_top.toml --only mutants``
+   * - ``deskew_top``
+     - 2
      - 25 of 30
-     - 19 of 20
-   * - 3
-     - 24 of 30
+     - 17 of 20
+     - the same with ``--seed 2``
+   * - ``deskew_top``
+     - 3
+     - 26 of 30
      - 16 of 20
+     - the same with ``--seed 3``
 
-Draws 2 and 3 miss the bar over all modules. Their survivors, listed below, are lost resets of registers that are written before they are read, clock gate, scan and clock mux details that no functional port shows, and two cases that no run reaches. In draw 2, three mutants were proved to change no output and two were set aside by rule, and in draw 3 one was proved, so other mutants were drawn in their place.
+Before the runs were extended, the partition's draw caught 24 of 30 and 17 of 20. Three of its survivors are now caught: a dropout in CONFIRM that no longer returned the track to SEARCH (``ring``), the low edge of the relock window moved by a stuck bit of ``W`` (``reacquire``), and, in control logic, a relock window that was not marked as tried after its sync was accepted (``ring``). Sign-off set aside two more, the capture register's pipeline flag and a clock gate's test pin in ``read_port``, as changes of unused reads or of scan mode, and drew two others in their place, which are caught. In the third draw of the top, which caught 24 of 30 before, ``relock_edge`` now catches a relock on the last bit of the window whose wrong frame number was counted as a second miss, and a flywheel fraction with one bit inverted, and sign-off set aside the test pin of a ``LOSSES`` clock gate. In the other draws of the top the survivors are the same as before.
 
-All runs together reach 99.3% of the RTL's lines (915 of 921) and 98.7% of its branches (373 of 378), against 90% for both.
+Draw 2 of the top stays under the bar over all modules. Its survivors, like those of the other draws listed below, are each a lost reset of a register that is written before it is read, a clock gate, scan or clock mux detail that no functional port shows, a pipeline change that gives the same outputs, or a case that no run reaches.
+
+All runs together reach COVLINE of the RTL's lines and COVBRANCH of its branches, against 90% for both.
 
 Choices the specification leaves open
 -------------------------------------
@@ -183,90 +202,114 @@ After a bit slip the words of that frame are written shifted until the next fram
 The ``relock_edge`` run
 -----------------------
 
-The run ``relock_edge`` is the ``reacquire`` run with predictions 5 to 8 bits ahead of the sync in the last part instead of 7 to 9. It first failed on the RTL: at 161,795 ns (clk_trk cycle 21,548) track 4 returned from its dropout with the prediction 3 bits ahead of the sync, so the sync ended at predicted position 26, outside the relock window of 21 to 25 that a window of 2 bits gives, and the RTL relocked on it. The flywheel had taken the whole part of the frequency twice at the start of each dropout and the fraction's carry one cycle late, so its count could lie one bit short of the specification's. With the flywheel's fraction added in the cycle that uses it, the run passes and is the twelfth run of the bench.
+The run ``relock_edge`` began as the ``reacquire`` run with predictions 5 to 8 bits ahead of the sync in the last part instead of 7 to 9. It failed on the RTL at first: at 161,795 ns (clk_trk cycle 21,548) track 4 returned from its dropout with the prediction 3 bits ahead of the sync, so the sync ended at predicted position 26, outside the relock window of 21 to 25 that a window of 2 bits gives, and the RTL relocked on it. The flywheel had taken the whole part of the frequency twice at the start of each dropout and the fraction's carry one cycle late, so its count could lie one bit short of the specification's. With the flywheel's fraction added in the cycle that uses it, the run passes and is the twelfth run of the bench. Because a held frequency places the sync only to within a bit or two, the run now also places it exactly, from a known integrator and with the head moved during the dropout.
+
+The sync after the relock window
+--------------------------------
+
+The last pass of the ``reacquire`` run moves the head of the tracks whose relock window ends on the first bit of a cycle, so that the sync ends on the bit after the window, in the same cycle. Both relock syncs miss, and the second miss, at the window's last bit, returns the track to SEARCH. SEARCH compares every bit position, so the bit that completes the sync starts a candidate, and the track locks on the next sync.
+
+This pass failed on the RTL at first. At clk_trk cycle 25,559 track 10 missed for the second time at predicted position 25, and its sync ended on the next bit of the same cycle, which the model took as a candidate. The RTL entered SEARCH only from the next cycle, passed over that sync and locked one frame later::
+
+   BENCH ERROR at 195770.1 ns: track 10 det_locked is 0 at clk_trk cycle 26078, the model gives 1 (state 2)
+   BENCH FAIL 8234 errors
+
+Every moved track failed the same way. While the RTL failed it, the pass ran as a separate run outside the bench's list, because the mutant checks need every listed run to pass on the RTL. The sequencer now takes that sync in SEARCH, and the ``reacquire`` run passes with the pass included.
 
 Surviving mutants
 -----------------
 
-No run changes an output under the mutants below.
+No run changes an output under the mutants below. The draws of the top are numbered by seed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 45 45
+   :widths: 12 40 48
 
    * - Draw
      - Mutant
      - Reason
-   * - seed 1
+   * - ``track_quad``
+     - ``track_channel``: the detector count port flop never reset
+     - clk_trk is stopped during its reset. On the first edge after it the correlator takes the old count with the bits port at 0, which shifts zeros into a history that the reset has cleared, while the track is in SEARCH. No match, count or position that a port shows changes.
+   * - ``track_quad``
+     - ``dropout_sequencer``: a hit also taken outside LOCKED
+     - A hit outside LOCKED only starts an interval measurement, which the next cycle clears because the track is not locked, and every entry to LOCKED starts one anyway. No interval is reported from it.
+   * - ``track_quad``
+     - ``track_registers``: the request port flop ``cfg_select`` never reset
+     - A request taken just before a clk_trk reset is read once more on the first edge after it. That changes only ``cfg_rdata``, which the top takes only within its own accesses, and those start only once the domain counts as out of reset.
+   * - ``track_quad``
+     - ``queue_writer``: the hold taken without a valid read column or with an empty run
+     - A held empty run reports the same columns as no hold. A hold taken while ``rd_column_valid`` is 0, during a clk_fmt reset, keeps the track's report at its loss column until the read column moves after the reset, so the first label after the reset may be taken from a count as old as the reset. The runs' clk_fmt resets are short against the 4 us that the bench allows for the age of a snapshot, and no run was made to show it.
+   * - 1
      - ``reset_state``: a stuck bit of the clk_trk domain's counter
      - The clk_trk domain counts as out of reset two cycles early. The specification does not fix the cycle in which the ring node decides on an access, so that edge is not judged.
-   * - seed 1
+   * - 1
      - ``track_channel``: ``pos_first`` of one track never reset
      - clk_trk is stopped during its reset, and the first edge after it writes the port before any snapshot is taken.
-   * - seed 1
+   * - 1
      - ``clock_mux``: ``leg_busy`` stuck at 0
      - clk_leg is enabled before clk_nat is off. It shows only in the clk_trk pulses of a switch, made with the tape stopped, which no port shows. The clock mux netlist simulation measures them.
-   * - seed 1
+   * - 1
      - ``queue_writer``: ``report_locked`` of one track never reset
      - As for ``pos_first``.
-   * - seed 1
+   * - 1
      - ``queue_writer``: the hold also taken with the read column at the loss column
      - No unread column of the run is left then, so the track is erased on that column either way, and the hold ends as the read column moves on.
-   * - seed 1
-     - ``track_registers``: ``cfg_rdata`` of one partition loaded outside reads instead of on them
-     - The register follows the last register read, and the top takes it only within the ring access, where the checks accept any value that the register held.
-   * - seed 1
+   * - 1
+     - ``track_registers``: ``cfg_rdata`` loaded outside reads instead of on them
+     - The register follows the addressed register, and the top takes it only within the ring access, where the checks accept any value that the register held.
+   * - 1
      - ``track_registers``: ``LOSSES`` saturation removed
      - 65,535 loss events are not reached.
-   * - seed 1
+   * - 1
      - ``dropout_sequencer``: the disable branch of the position dropped
-     - A disabled track ignores its inputs, so its position stays put in either branch.
-   * - seed 2
+     - A disabled track receives no bits, so its position stays put in either branch.
+   * - 2
      - ``position_snapshot``: a bit of the read column inverted on a restart
      - The read column sent on a restart is marked invalid, and the next request replaces it.
-   * - seed 2
+   * - 2
      - ``clock_mux``: the first native select flop on the falling edge of clk_nat
      - A switch ends half a clk_nat cycle sooner. The switch time is not judged at the ports.
-   * - seed 2
+   * - 2
      - ``scan_clock_mux``: clk_scan stuck at 0 in the clk_ring domain's mux
-     - clk_scan is not toggled (see below).
-   * - seed 2
+     - clk_scan is not toggled (see *Not checked*).
+   * - 2
      - ``reset_state``: the clk_fmt domain's counter never reset
-     - As for the clk_trk counter of seed 1, after power-up only.
-   * - seed 2
+     - The counter wraps to its reset value each time the domain becomes active, so only a start from ones at power-up differs, by three cycles at the boundary that is not judged.
+   * - 2
      - ``clock_gate``: test enable of one read register's gate stuck at 1
      - The gate is always open, and the register takes the same SRAM output between reads.
-   * - seed 2
+   * - 2
      - ``queue_writer``: the hold column also loaded at a loss that starts no hold
      - It is read only while a hold lasts, and every hold loads it.
-   * - seed 3
+   * - 2
+     - ``velocity_estimator``: the divider's iteration count never reset
+     - Every load of the divider sets it before it is used.
+   * - 2
+     - ``track_quad``: the ``rd_column_valid`` port flop never reset
+     - clk_trk is stopped during its reset, and the first edge after it writes the flop. No column completes and no loss comes in that first cycle.
+   * - 3
      - ``position_snapshot``: ``snapshot_first`` never reset
      - Every handshake writes it, and the clk_fmt side discards its snapshot after either reset.
-   * - seed 3
+   * - 3
      - ``register_bridge``: ``busy`` of the clk_trk side never reset
-     - It matters only for a reset that comes in the few cycles while the clk_trk side of an access is busy, which the reset of the ``reset_trk`` run misses.
-   * - seed 3
+     - After a reset that comes while the clk_trk side is busy, that side raises an acknowledge in the first cycle after the reset. The ring side has already answered the access with an error when the domain entered reset, and the acknowledge falls before the domain counts as out of reset.
+   * - 3
      - ``track_channel``: ``pos_locked`` of one track never reset
      - As for ``pos_first``.
-   * - seed 3
-     - ``clock_gate``: test enable of one ``LOSSES`` gate stuck at 0
-     - Only shift mode raises it.
-   * - seed 3
+   * - 3
      - ``clock_mux``: reset of the second native select flop lost
-     - The select does not change across any reset of the runs, so the flop holds the value that the reset would give.
-   * - seed 3
-     - ``dropout_sequencer``: a relock match on the last bit of the window counted as a miss
-     - It shows only when the sync ends on the last bit of the window right after a miss in LOCKED, which needs a slip that repeats bits. No run slips backwards.
-   * - seed 3
+     - clk_nat runs during the reset, so the flop takes the first flop's reset value at its next edge.
+   * - 3
      - ``aligner``: ``leader_ahead`` stuck at 1
      - A locked leader at or behind the read column is waiting, so no column is released either way.
-   * - seed 3
+   * - 3
      - ``register_ring``: ``trk_start`` never reset
      - A one-cycle pulse. At power-up it keeps its first value only while the ring node is in reset, and the first edge after the reset clears it.
-   * - seed 3
+   * - 3
      - ``register_bridge``: the clk_fmt response loaded in every cycle but the answer's
      - The response is one cycle older or follows the register later, which the checks accept for the live registers of clk_fmt.
-   * - seed 3
+   * - 3
      - ``queue_writer``: the hold also taken after a loss with no column written
      - The held run is empty, as the live one is.
 
@@ -295,4 +338,4 @@ The lines and branches that no run reaches are these.
 Not checked
 -----------
 
-Scan shift is not run, and ``clk_scan`` is not toggled, because the design's clock table gives ``clk_scan`` no period for functional runs. The scan clock muxes and test enables are left to the scan shift simulation. The glitch-free width of clk_trk pulses and the eight-cycle switch time are not measured, only that ``CLOCK_SELECT`` [1] follows within the next ring read. ``LOSSES`` saturation and the wrap of ``COLUMNS_SENT`` are not reached. The boundary at which a ring access to a domain leaving reset stops getting an error response is not judged, since the specification does not fix the cycle in which the node decides. No bit slip inserts a bit, and no locked track resumes after the read column has passed its count by more than 2,048 columns.
+Scan shift is not run, and ``clk_scan`` is not toggled, because the design's clock table gives ``clk_scan`` no period for functional runs. The scan clock muxes and test enables are left to the scan shift simulation. The glitch-free width of clk_trk pulses and the eight-cycle switch time are not measured, only that ``CLOCK_SELECT`` [1] follows within the next ring read. ``LOSSES`` saturation and the wrap of ``COLUMNS_SENT`` are not reached. The boundary at which a ring access to a domain leaving reset stops getting an error response is not judged, since the specification does not fix the cycle in which the node decides. No bit slip of a locked track inserts a bit (the head moves back only during a dropout, in ``relock_edge``), and no locked track resumes after the read column has passed its count by more than 2,048 columns.
