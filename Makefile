@@ -9,7 +9,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)
 RESULTS = build/$(1)/results/ihp-sg13g2/$(1)/base
 
-.PHONY: synth-% floorplan-% place-% cts-% route-% final-% eco-track_quad final-track_quad clean-% ci-flow check-floorplan check-floorplan-fault ci ci-function
+.PHONY: synth-% floorplan-% place-% cts-% route-% final-% clean-% ci-flow check-floorplan check-floorplan-fault ci ci-function
 .PRECIOUS: build/%/flow.sdc
 
 # flow stages
@@ -53,23 +53,6 @@ final-%: route-%
 	cp $(call RESULTS,$*)/6_final.gds build/$*/final/$*.gds
 	cp $(call RESULTS,$*)/1_2_yosys.v build/$*/synth/$*.v
 
-# partition ECO
-# The routed partition gets buffers at the SRAM outputs whose loads stand beyond an SRAM's edge, and its
-# final report and GDS are then written from the changed database as the flow variant eco.
-ECO_RESULTS = build/track_quad/results/ihp-sg13g2/track_quad/eco
-eco-track_quad: route-track_quad
-	mkdir -p $(ECO_RESULTS)
-	$(call ORFS,track_quad) ECO_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/5_route.odb ECO_SRAM_OUTPUT_REACH=100 \
-	  ECO_BUFFER=sg13g2_buf_4 RUN_SCRIPT=$(CURDIR)/flow/track_quad/eco.tcl RUN_LOG_NAME_STEM=eco run
-	$(call ORFS,track_quad) FLOW_VARIANT=eco do-finish do-klayout_tech do-klayout do-gds-merged
-	cp $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
-
-final-track_quad: eco-track_quad
-	mkdir -p build/track_quad/final build/track_quad/synth
-	cp $(ECO_RESULTS)/6_final.odb build/track_quad/final/track_quad.odb
-	cp $(ECO_RESULTS)/6_final.gds build/track_quad/final/track_quad.gds
-	cp $(call RESULTS,track_quad)/1_2_yosys.v build/track_quad/synth/track_quad.v
-
 clean-%:
 	rm -rf build/$*/results build/$*/logs build/$*/objects build/$*/reports
 
@@ -82,8 +65,7 @@ VIEW_STAGE = $(or $(word 2,$(subst :, ,$(filter $(VIEW_SOURCE):%,3_place:place 4
 abstract-%:
 	$(MAKE) --no-print-directory $(VIEW_STAGE)-$*
 	for corner in slow typ fast; do \
-	  $(call ORFS,$*) $(if $(filter track_quad:6_final,$*:$(VIEW_SOURCE)),FLOW_VARIANT=eco) \
-	    VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=$$corner CORNERS=$$corner VIEWS_DIR=$(CURDIR)/build/$*/views \
+	  $(call ORFS,$*) VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=$$corner CORNERS=$$corner VIEWS_DIR=$(CURDIR)/build/$*/views \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
 

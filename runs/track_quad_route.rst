@@ -54,3 +54,30 @@ budget and then 2.9 ns through a reset tree of ``sg13g2_buf_1`` cells with slews
 keeps 0.1 ns of setup margin in the partition. The same run showed a mismatch between the plan and the RTL
 in the bench (a sync on the bit after the relock window), which was fixed in the RTL (commit bc8158f), so the
 partition was built again from its synthesis with all of these changes.
+
+Second build
+------------
+
+The partition was built again from synthesis with the RTL of commit bc8158f and those changes (flow of
+commit 12beca5, eight threads). Global routing ended with no overflow, detailed routing and its antenna rounds
+with no violation, and the whole sign-off run gave 27 passes; only ``electrical`` and ``record`` failed.
+``NW.b1`` and every other DRC rule were clean. Electrical still named SRAM 0's outputs (71.66 fF on
+``B_DOUT[14]`` and 67.87 fF on ``B_DOUT[12]`` at the slow corner), because the capacitance margin does not
+help where the placer's estimate itself is short: SRAM 0's read capture registers stood up to 280 um up the
+east column, towards the north edge's ``rd_data`` flops, and the route runs round the SRAM.
+
+An ECO of the routed partition was tried first. It put a buffer at each SRAM output whose nearest load lay
+more than 100 um away (51 outputs), legalized only the new buffers and rerouted their nets with an
+incremental global route and a detailed route, which ended with no violation. The sign-off run of that
+database then found the 102 changed nets without complete parasitics::
+
+   fail slow_1p08V_125C: 102 of 14641 loaded nets have no or partial parasitics (unrouted or open?)
+
+Each of the 51 nets from an SRAM pin to its new buffer reached the buffer's input only through a 20 ohm
+link that the extraction adds where a wire does not meet a pin, so the ECO was dropped and the second build
+stands as the partition's result. It also named ``scan_in[0]``, ``scan_out[0]``, ``scan_out[2]`` and
+``scan_out[3]`` without a port buffer: the flow buffers the ports before the scan chains are stitched, when
+the scan ports are still tied off.
+
+For the next build the flow places SRAM 0's interface registers beside its pins in the south band, as the
+channel SRAMs' ties are placed, and the partition buffers its ports after stitching, as the top does.

@@ -259,8 +259,9 @@ if {$level eq "track_quad"} {
   set channel [expr {[lindex $box2 1] - [lindex $box1 3]}]
   set pair_high [expr {[lindex $box3 1] - [lindex $box2 3]}]
   set north [expr {$core_top - [lindex $box3 3]}]
-  verdict sram_pairs [expr {$pair_low >= 0 && $pair_low < 1 && $pair_high >= 0 && $pair_high < 1}] \
-    [format "back-to-back gaps of %.2f and %.2f um" $pair_low $pair_high]
+  # A pair keeps the kit's 1.8 um of p-well between the SRAMs' n-wells (NW.b1), and no more than a row.
+  verdict sram_pairs [expr {$pair_low >= 1.8 && $pair_low < 3.78 && $pair_high >= 1.8 && $pair_high < 3.78}] \
+    [format "back-to-back gaps of %.2f and %.2f um, at least 1.8 and under 3.78" $pair_low $pair_high]
   verdict sram_channel [expr {abs($channel - $::env(SRAM_CHANNEL)) < 1}] [format "shared channel of %.2f um, planned %s" $channel $::env(SRAM_CHANNEL)]
   verdict north_channel [expr {abs($north - $::env(NORTH_CHANNEL)) < 1}] [format "north channel of %.2f um, planned %s" $north $::env(NORTH_CHANNEL)]
 

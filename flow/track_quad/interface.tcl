@@ -15,23 +15,19 @@ proc rows_between {block x0 x1 y0 y1} {
   return [lsort -integer -unique $found]
 }
 
-# sram interface cells
-# They are placed once the rows are cut, since cut_rows leaves whole any row that holds a placed cell. Ties stay
-# in the channel beside their pins. Every other cell on an SRAM signal pin (the write and read
-# request registers and the read capture registers) is placed at the channel's mouth in the east column, and
-# the placer arranges the logic behind it from there. All are FIRM until global placement ends.
-set placed [dict create]
-set used [dict create]
-foreach channel $channels {
-  lassign $channel inst side y0 y1 mouth_x
+# The cells on an SRAM's signal pins, each with the x of its pin, as ties and others.
+proc pin_cells {inst placed_name} {
+  upvar $placed_name placed
   set ties {}
-  set interface {}
+  set others {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     set pin [[$iterm getMTerm] getName]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $pin in {A_CLK B_CLK}} {
       continue
     }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     foreach other [$net getITerms] {
       set cell [$other getInst]
       if {$cell eq $inst || [dict exists $placed [$cell getName]]} {
@@ -39,29 +35,28 @@ foreach channel $channels {
       }
       dict set placed [$cell getName] 1
       if {[regexp {^sg13g2_tie} [[$cell getMaster] getName]]} {
-        set pin_box [$iterm getBBox]
-        lappend ties [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $cell]
+        lappend ties [list $pin_x $cell]
       } else {
-        lappend interface $cell
+        lappend others [list $pin_x $cell]
       }
     }
   }
+  return [list $ties $others]
+}
 
-  # ties in the rows nearest the pins
-  set rows [rows_between $block [$core xMin] $mouth_x [expr {$y0 + $halo_y}] [expr {$y1 - $halo_y}]]
-  if {$side eq "south"} {
-    set rows [lreverse $rows]
-  }
+# Each cell goes to the first of the given rows, nearest first, with room at its pin's x, and else to the end
+# of the nearest row.
+proc beside_pins {entries rows left site_width depth} {
   set row_end [dict create]
   foreach row_y $rows {
-    dict set row_end $row_y [$core xMin]
+    dict set row_end $row_y $left
   }
-  foreach entry [lsort -integer -index 0 $ties] {
+  foreach entry [lsort -integer -index 0 $entries] {
     lassign $entry pin_x cell
     set width [[$cell getMaster] getWidth]
-    set target [snap [expr {$pin_x - $width / 2}] $site_width]
+    set target [snap [expr {max($pin_x - $width / 2, $left)}] $site_width]
     set spot ""
-    foreach row_y [lrange $rows 0 3] {
+    foreach row_y [lrange $rows 0 [expr {$depth - 1}]] {
       if {[dict get $row_end $row_y] <= $target} {
         set spot $row_y
         break
@@ -71,10 +66,30 @@ foreach channel $channels {
       set spot [lindex $rows 0]
       set target [dict get $row_end $spot]
     }
-    $cell setLocation [expr {max($target, [$core xMin])}] $spot
+    $cell setLocation $target $spot
     $cell setPlacementStatus FIRM
     dict set row_end $spot [expr {$target + $width}]
   }
+}
+
+# sram interface cells
+# They are placed once the rows are cut, since cut_rows leaves whole any row that holds a placed cell. Ties stay
+# in the channel beside their pins. Every other cell on an SRAM signal pin (the write and read
+# request registers and the read capture registers) is placed at the channel's mouth in the east column, and
+# the placer arranges the logic behind it from there. All are FIRM until global placement ends.
+set placed [dict create]
+set used [dict create]
+foreach channel $channels {
+  lassign $channel inst side y0 y1 mouth_x
+  lassign [pin_cells $inst placed] ties others
+  set interface [lmap entry $others {lindex $entry 1}]
+
+  # ties in the rows nearest the pins
+  set rows [rows_between $block [$core xMin] $mouth_x [expr {$y0 + $halo_y}] [expr {$y1 - $halo_y}]]
+  if {$side eq "south"} {
+    set rows [lreverse $rows]
+  }
+  beside_pins $ties $rows [$core xMin] $site_width 4
 
   # interface cells in every other row of the east column, nearest the channel's middle first
   set middle [expr {($y0 + $y1) / 2}]
@@ -111,3 +126,13 @@ foreach channel $channels {
   puts [format "channel of %s: %d ties in the channel, %d interface cells at its mouth" \
     [$inst getName] [llength $ties] [llength $interface]]
 }
+
+# The lowest SRAM faces the south band. Its registers stand beside its pins there, because the placer drew its
+# read capture registers up the east column towards the north edge, and the routes round the SRAM then loaded
+# its outputs past their 64 fF.
+set lowest [lindex $srams 0]
+lassign [pin_cells $lowest placed] ties others
+set rows [lreverse [rows_between $block [$core xMin] [[$lowest getBBox] xMax] [$core yMin] \
+  [expr {[[$lowest getBBox] yMin] - $halo_y}]]]
+beside_pins $others $rows [$core xMin] $site_width 6
+puts [format "%s: %d interface cells beside its pins in the south band" [$lowest getName] [llength $others]]
