@@ -177,11 +177,11 @@ Every draw below was made by the sign-off's mutants check with the twelve runs o
      - 16 of 20
      - the same with ``--seed 3``
 
-Before the runs were extended, the partition's draw caught 24 of 30 and 17 of 20. Three of its survivors are now caught: a dropout in CONFIRM that no longer returned the track to SEARCH (``ring``), the low edge of the relock window moved by a stuck bit of ``W`` (``reacquire``), and, in control logic, a relock window that was not marked as tried after its sync was accepted (``ring``). Sign-off set aside two more, the capture register's pipeline flag and a clock gate's test pin in ``read_port``, as changes of unused reads or of scan mode, and drew two others in their place, which are caught. In the third draw of the top, which caught 24 of 30 before, ``relock_edge`` now catches a relock on the last bit of the window whose wrong frame number was counted as a second miss, and a flywheel fraction with one bit inverted, and sign-off set aside the test pin of a ``LOSSES`` clock gate. In the other draws of the top the survivors are the same as before.
+Before the runs were extended, the partition's draw caught 24 of 30 and 17 of 20. Three of its survivors are now caught: a dropout in CONFIRM that no longer returned the track to SEARCH (``ring``), the low edge of the relock window moved by a stuck bit of ``W`` (``reacquire``), and, in control logic, a relock window that was not marked as tried after its sync was accepted (``ring``). Sign-off set aside two more, the capture register's pipeline flag and a clock gate's test pin in ``read_port``, as changes of unused reads or of scan mode, and drew two others in their place, which are caught. In the third draw of the top, which caught 24 of 30 before, ``relock_edge`` now catches a relock on the last bit of the window whose wrong frame number was counted as a second miss, and a flywheel fraction with one bit inverted, and sign-off set aside the test pin of a ``LOSSES`` clock gate. In the other draws of the top the survivors over all modules are the same as before.
 
 Draw 2 of the top stays under the bar over all modules. Its survivors, like those of the other draws listed below, are each a lost reset of a register that is written before it is read, a clock gate, scan or clock mux detail that no functional port shows, a pipeline change that gives the same outputs, or a case that no run reaches.
 
-All runs together reach COVLINE of the RTL's lines and COVBRANCH of its branches, against 90% for both.
+All runs together reach 99.4% of the RTL's lines (921 of 927) and 98.7% of its branches (375 of 380) at the top, against 90% for both.
 
 Choices the specification leaves open
 -------------------------------------
@@ -239,7 +239,7 @@ No run changes an output under the mutants below. The draws of the top are numbe
      - A request taken just before a clk_trk reset is read once more on the first edge after it. That changes only ``cfg_rdata``, which the top takes only within its own accesses, and those start only once the domain counts as out of reset.
    * - ``track_quad``
      - ``queue_writer``: the hold taken without a valid read column or with an empty run
-     - A held empty run reports the same columns as no hold. A hold taken while ``rd_column_valid`` is 0, during a clk_fmt reset, keeps the track's report at its loss column until the read column moves after the reset, so the first label after the reset may be taken from a count as old as the reset. The runs' clk_fmt resets are short against the 4 us that the bench allows for the age of a snapshot, and no run was made to show it.
+     - Not shown by any run. A held empty run reports the same columns as no hold. A hold taken while ``rd_column_valid`` is 0, during a clk_fmt reset, would keep the track's count at its loss column until the first handshake after the reset, so the first label after the reset could be taken from a count as old as the reset. That shows only when the held track leads the others by more than the columns that pass during the reset, and the reset lasts longer than the 4 us that the bench allows for the age of a snapshot. No run does both.
    * - 1
      - ``reset_state``: a stuck bit of the clk_trk domain's counter
      - The clk_trk domain counts as out of reset two cycles early. The specification does not fix the cycle in which the ring node decides on an access, so that edge is not judged.
