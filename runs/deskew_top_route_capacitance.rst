@@ -90,7 +90,7 @@ The setup misses of the first route are gone. The total negative setup slack of 
 The ring outputs carry 3.0 ns of hold margin for shift mode, so their hold repair builds chains of ten
 delay cells. The chain's wires changed its slack from +0.032 ns at global routing to -0.006 ns in the flow's
 reading after extraction, so a hold margin of 0.03 ns at global routing is not enough here. The next run
-gives the global-route step a hold margin of 0.08 ns.
+gave the global-route step a hold margin of 0.08 ns (``deskew_top_route_hold.rst``).
 
 .. table:: Cells and wire of the two routes
 

@@ -32,6 +32,7 @@ cells' area, and cells counts standard cells with buffers and ties.
    deskew_top clock tree 4  d227725   clock tree, 2 modes  +0.395  0.000    +0.094   0.100     none  495,155   23,185
    deskew_top route 1       3be9b75   route and fill       -0.236  -0.396   +0.197   0         0     504,445   24,869
    deskew_top route 2       d6beb24   route and fill       +0.689  0.000    +0.187   0         0     505,407   24,907
+   deskew_top route 3       b2c0390   route and fill       +0.655  0.000    +0.200   0         0     506,824   24,998
    track_quad channels 1    430cd1b   global route, 3 ovf  none    none     none     0.099     none  none      none
    track_quad channels 2    430cd1b   global route         +0.217  0.000    +0.243   0.099     none  240,257   14,532
    track_quad route 1       a771db7   GDS, sign-off run    +0.015  0.000    +0.043   0.099     136   241,965   14,655
@@ -50,6 +51,7 @@ The records of the runs that decided something:
 - global route probes of the partition: ``track_quad_route_probes.rst``
 - deskew_top route 1: ``deskew_top_route.rst``
 - deskew_top route 2: ``deskew_top_route_capacitance.rst``
+- deskew_top route 3: ``deskew_top_route_hold.rst``
 - track_quad route 1: ``track_quad_route.rst`` (the sign-off command's figures: slack at the slow corner,
   hold at the fast one, and its DRC markers)
 - track_quad channels 1 and 2: ``track_quad_channels.rst`` (RTL of commit 430cd1b, with the flow of the

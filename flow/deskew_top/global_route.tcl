@@ -10,8 +10,3 @@ set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 2.087E-04
 # Extracted capacitance still spreads 20% either side of the fit from net to net.
 set ::env(CAP_MARGIN) 20
 set ::env(SLEW_MARGIN) 20
-
-# hold margin
-# The ring outputs carry 3.0 ns of hold margin for shift mode, met by chains of ten delay cells whose wires
-# moved their fast-corner slack by up to 38 ps between global and detailed routing.
-set ::env(HOLD_SLACK_MARGIN) 0.08
