@@ -36,6 +36,7 @@ cells' area, and cells counts standard cells with buffers and ties.
    track_quad channels 1    430cd1b   global route, 3 ovf  none    none     none     0.099     none  none      none
    track_quad channels 2    430cd1b   global route         +0.217  0.000    +0.243   0.099     none  240,257   14,532
    track_quad route 1       a771db7   GDS, sign-off run    +0.015  0.000    +0.043   0.099     136   241,965   14,655
+   track_quad route 2       12beca5   GDS, sign-off run    +0.505  0.000    +0.006   0.099     0     240,666   14,573
    =======================  ========  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:
@@ -52,8 +53,9 @@ The records of the runs that decided something:
 - deskew_top route 1: ``deskew_top_route.rst``
 - deskew_top route 2: ``deskew_top_route_capacitance.rst``
 - deskew_top route 3: ``deskew_top_route_hold.rst``
-- track_quad route 1: ``track_quad_route.rst`` (the sign-off command's figures: slack at the slow corner,
-  hold at the fast one, and its DRC markers)
+- track_quad route 1 and 2: ``track_quad_route.rst`` (the sign-off command's figures: slack at the slow
+  corner, hold at the fast one, and its DRC markers); the main figures of route 2's sign-off run are kept by
+  the command in ``signoff.csv`` (written by ``signoff run signoff/track_quad.toml --record``)
 - track_quad channels 1 and 2: ``track_quad_channels.rst`` (RTL of commit 430cd1b, with the flow of the
   commit that adds the record; the figures of run 2 are those after the tree)
 

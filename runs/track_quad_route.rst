@@ -79,5 +79,23 @@ stands as the partition's result. It also named ``scan_in[0]``, ``scan_out[0]``,
 ``scan_out[3]`` without a port buffer: the flow buffers the ports before the scan chains are stitched, when
 the scan ports are still tied off.
 
+.. table:: Sign-off figures of the second build (the partition's result)
+
+   ===================================  ==========================
+   figure                               value
+   ===================================  ==========================
+   setup slack, native, slow            +0.505 ns
+   setup slack, legacy, slow            +1.647 ns
+   hold slack, every mode, fast         +0.006 ns
+   hold slack, every mode, slow         +0.148 ns
+   clock latency (clk_trk, slow)        1.32 ns
+   clock skew at the registers          0.27 ns
+   static IR drop                       0.18%
+   power (workload)                     21.4 mW
+   placed cells                         14,573
+   router violations, DRC markers       0, 0
+   mutants (all, control)               93%, 90%
+   ===================================  ==========================
+
 For the next build the flow places SRAM 0's interface registers beside its pins in the south band, as the
 channel SRAMs' ties are placed, and the partition buffers its ports after stitching, as the top does.
