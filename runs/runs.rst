@@ -6,8 +6,10 @@ WNS and TNS are setup slack of the native mode over all clocks, and hold is the 
 slack. Before the tree it is read with ideal clocks, and hold repair after clock tree synthesis still has to
 mend it. Overflow is the global
 placer's final density overflow. The row of the top's first tree trial gives the flow's own figures when it was stopped. The routed runs of the
-top are read instead on their extracted parasitics with the tree's clocks, one corner a session. Their
-overflow is the global router's total overflow and DRC is the detailed router's violation count. Area is the standard
+top are read instead on their extracted parasitics with the tree's clocks, one corner a session, unless their
+record says otherwise, and the partition's routed runs give the figures of their whole sign-off run (setup at
+the slow corner, hold at the fast one, and the DRC deck's markers). For every routed run, overflow is the
+global router's total overflow, and DRC of the top's rows is the detailed router's violation count. Area is the standard
 cells' area, and cells counts standard cells with buffers and ties.
 
 .. table:: Runs
@@ -33,10 +35,11 @@ cells' area, and cells counts standard cells with buffers and ties.
    deskew_top route 1       3be9b75   route and fill       -0.236  -0.396   +0.197   0         0     504,445   24,869
    deskew_top route 2       d6beb24   route and fill       +0.689  0.000    +0.187   0         0     505,407   24,907
    deskew_top route 3       b2c0390   route and fill       +0.655  0.000    +0.200   0         0     506,824   24,998
-   track_quad channels 1    430cd1b   global route, 3 ovf  none    none     none     0.099     none  none      none
-   track_quad channels 2    430cd1b   global route         +0.217  0.000    +0.243   0.099     none  240,257   14,532
-   track_quad route 1       a771db7   GDS, sign-off run    +0.015  0.000    +0.043   0.099     136   241,965   14,655
-   track_quad route 2       12beca5   GDS, sign-off run    +0.505  0.000    +0.006   0.099     0     240,666   14,573
+   track_quad channels 1    430cd1b   global route         none    none     none     3         none  none      none
+   track_quad channels 2    430cd1b   global route         +0.217  0.000    +0.243   0         none  240,257   14,532
+   track_quad route 1       a771db7   GDS, sign-off run    +0.015  0.000    +0.043   0         136   241,965   14,655
+   track_quad route 2       12beca5   GDS, sign-off run    +0.505  0.000    +0.006   0         0     240,666   14,573
+   deskew_top route 3       cc6bd70   GDS                  +0.320  0.000    +0.040   0         0     514,885   25,326
    =======================  ========  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:
@@ -53,6 +56,8 @@ The records of the runs that decided something:
 - deskew_top route 1: ``deskew_top_route.rst``
 - deskew_top route 2: ``deskew_top_route_capacitance.rst``
 - deskew_top route 3: ``deskew_top_route_hold.rst``
+- deskew_top route 3: ``deskew_top_final.rst`` (flow figures after extraction, paths from ``scan_en``
+  apart, hold at the fast corner)
 - track_quad route 1 and 2: ``track_quad_route.rst`` (the sign-off command's figures: slack at the slow
   corner, hold at the fast one, and its DRC markers); the main figures of route 2's sign-off run are kept by
   the command in ``signoff.csv`` (written by ``signoff run signoff/track_quad.toml --record``)

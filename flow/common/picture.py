@@ -3,9 +3,28 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-definition, image = sys.argv[1], sys.argv[2]
-routed = sys.argv[3] == "routed"
+definition, image, kind = sys.argv[1], sys.argv[2], sys.argv[3]
+routed = kind == "routed"
 lefs = sys.argv[4:]
+
+# GDS picture: Metal3, Metal4 and Metal5 by their GDS layers, partitions and SRAMs drawn from their own GDS
+if kind == "gds":
+    view = lay.LayoutView()
+    view.load_layout(definition, True)
+    view.max_hier()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    layers = view.begin_layers()
+    while not layers.at_end():
+        properties = layers.current().dup()
+        properties.visible = (properties.source_layer, properties.source_datatype) in {(30, 0), (50, 0), (67, 0)}
+        view.set_layer_properties(layers, properties)
+        layers.next()
+    box = view.active_cellview().cell.dbbox()
+    view.zoom_box(box)
+    view.save_image(image, 900, int(900 * box.height() / box.width()))
+    sys.exit(0)
 
 options = db.LoadLayoutOptions()
 options.lefdef_config.macro_resolution_mode = 1

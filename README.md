@@ -2,47 +2,47 @@
 
 This block takes the channel bits of the 16 read detectors of a linear tape drive, recovers each track's bit timing and frame position, stores each track in its own two-port SRAM, and sends the formatter one aligned 256-bit column at a time. It is built in IHP SG13G2 as the top level `deskew_top`, which holds four hardened copies of the partition `track_quad` (four tracks and four `RM_IHPSG13_2P_256x16_c2_bm_bist` SRAMs each). It runs on a 133.33 MHz native or 100 MHz legacy sample clock, a 100 MHz formatter clock and a 25 MHz register ring, in three modes (native, legacy, scan shift) on one layout and one clock tree.
 
-![deskew_top placed](doc/images/deskew_top_placed.png)
+![deskew_top layout](doc/images/deskew_top_layout.png)
 
-The picture shows `deskew_top` after placement: the four partitions in a row on the south edge, the top's logic in the north strip and the east region.
+The picture shows the routed `deskew_top` from its GDS on Metal3 to Metal5: the four partitions in a row on the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, and the top's logic in the north strip and the east region.
 
-**Status: not signed off.** Both levels are placed at full size and have clock trees. Routing, GDS and the whole sign-off run are open: the partition's first global route overflows inside its SRAM column (runs/track_quad_global_route.rst).
+**Status: not signed off.** Both levels are routed, with GDS, and each has had a whole `signoff run` in all three modes at the slow, typical and fast corners. The partition passes 27 checks and fails only `electrical` (four SRAM output pins over their capacitance limit and four scan ports without a port buffer), which stands in `signoff/pending`. The flow has been changed for both causes, and the partition built with those changes is placed but not yet routed or signed off. The RTL of both levels is frozen at commit bc8158f. The outline and pin order are in doc/integration.rst.
 
 ## Targets and results
 
-Figures from the bench and the sign-off command come from commit 5abd9d2. The layout figures are the flow's own (OpenROAD after clock tree synthesis, slow and fast corners with placement parasitics, 5% derates), not the sign-off command's, and the top's rest on the partition's Liberty views written after its clock tree, so they are estimates.
+The sign-off figures of the partition come from its whole run on the build of commit 12beca5 (RTL of commit bc8158f), recorded in runs/track_quad_route.rst and runs/signoff.csv. The top's figures come from the flow's own reading of its routed and extracted database, with both corners in one session and `scan_en` paths counted apart (commit cc6bd70 with the routing hooks of commit d6beb24), recorded in runs/runs.rst, until its whole sign-off run is recorded. Bench figures come from the partition's sign-off run. The clock mux and loop latency figures come from the runs of those checks recorded in doc/checks.rst, on the databases before routing.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Columns to the formatter | at most 4.0 clk_fmt cycles a column | 4.0 | bench run `workload` |
 | Unerased bits per track | at least 2.0 bits per clk_trk cycle | 2.0 | bench run `workload` |
 | Relock after a dropout | at most 2,048 bits | 1,289 bits, worst phase | bench run `dropout_phases` |
-| Loop latency, error to phase word | at most 5 clk_trk cycles | 3 cycles | `make check-loop-latency` on the partition netlist after its tree |
+| Loop latency, error to phase word | at most 5 clk_trk cycles | 3 cycles | `make check-loop-latency` |
 | Clock mux | no pulse under 3.75 ns, switch within 8 clk_leg cycles | 3.750 ns, 7.08 cycles | `make check-clock-mux`, 400 switches on the placed top |
-| Setup slack, native clk_trk | not negative | +0.118 ns partition, +0.665 ns top (slow) | flow after clock tree, runs/runs.rst |
-| Hold slack, all modes | not negative | +0.031 ns partition, +0.030 ns top (fast) | flow after clock tree, runs/runs.rst |
-| Partition utilization | 52% | 52.4% placed, 59.0% after the tree and hold repair | `make check-floorplan-track_quad`, `make check-floorplan-targets` |
-| Outline | about 2:1 | 2,880 x 1,440 um | doc/floorplan.rst |
-| Channels between partitions | at most 25 um | 19.68 um | doc/floorplan.rst |
-| Coverage | 90% of lines and branches | 99.3% lines, 98.7% branches | `signoff run --only coverage` |
-| Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | `signoff run --only mutants`, default draw |
-| Mutants, partition | 26 of 30, 14 of 20 | 24 of 30 (pending) | `signoff run --only mutants`, default draw |
-| Clock insertion and skew, clk_trk and clk_fmt | 5.1 ns and 0.7 ns | open | needs the routed levels |
-| Setup and hold at sign-off, all modes, both corners | no negative slack | open | needs the routed levels |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | open | needs a whole sign-off run |
-| DRC and LVS | no marker | open | needs GDS |
+| Setup slack, every mode, slow corner | not negative | partition +0.505 ns (native); top +0.320 ns (flow) | partition sign-off run; top flow after extraction |
+| Hold slack, every mode, fast corner | not negative | partition +0.006 ns; top +0.040 ns (flow) | partition sign-off run; top flow after extraction |
+| Partition clock latency and skew at its registers | | 1.32 ns and 0.27 ns (clk_trk, slow) | partition sign-off run |
+| Clock insertion and skew across partitions, clk_trk and clk_fmt | 5.1 ns and 0.7 ns | open | `make check-clock-tree` needs the top's sign-off parasitics |
+| Partition utilization | 52% | 53.0% placed (about 56% over the rows open to logic) | `make check-floorplan-track_quad` |
+| Outline | about 2:1 | 2,880 x 1,440 um | doc/integration.rst |
+| Channels between partitions | at most 25 um | 19.68 um | doc/integration.rst |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.18% | partition sign-off run |
+| DRC, LVS, antennas | no marker | partition clean | partition sign-off run |
+| Coverage | 90% of lines and branches | 99.2% lines, 98.1% branches (partition run) | `signoff run --only coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30, 18 of 20; top 27 of 30, 15 of 20 | `signoff run --only mutants`, default draws |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst), the RTL of both levels with `INTERVALS` = 8, the reference model and the self-checking testbench (twelve runs, 21 s of simulation), coverage, the constraints of the three modes for both levels, scan insertion (three clk_trk chains and one clk_fmt chain a partition, three chains at the top), placement and clock trees of both levels, and the project's own checks of the four-state simulation, the clock mux, the loop latency and the scan shift (doc/checks.rst).
+Closed: the specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst, findings R1 to R8, S1 to S6 and T1 to T4), the RTL of both levels with `INTERVALS` = 8 and its freeze, the reference model and the self-checking testbench (twelve runs, 23.1 s of simulation), coverage and mutants in CI, the constraints of the three modes for both levels, scan insertion (three clk_trk chains and one clk_fmt chain a partition, three chains at the top), placement, clock trees, routing and GDS of both levels, the partition's views from its routed database (one corner a session), the integration notes with generated pin tables, `make signoff`, and the project's own checks of the four-state simulation, the clock mux, the loop latency and the scan shift (doc/checks.rst).
 
 Open:
 
-- routing, GDS and the abstracts of both levels from routed databases; the partition's global route overflows by 1,482 in its SRAM column, where no vertical layer is free, and three floorplan probes did not remove the crossings (runs/track_quad_route_probes.rst);
-- the whole `signoff run` of each level at both corners in every mode, so none of the sign-off command's layout, timing and deck checks has run yet;
-- the project's checks of clock insertion and skew, flat timing and the floorplan targets with IR drop, which need the routed levels and fail until then;
-- the partition's own mutant draw (24 of 30 caught), listed in `signoff/pending`;
-- RTL freeze, with the outline and pin order in an integration document.
+- `track_quad:electrical`: `B_DOUT[14]` and `B_DOUT[12]` of SRAM 0 load 71.66 and 67.87 fF against 64 fF at the slow corner, and `scan_in[0]`, `scan_out[0]`, `scan_out[2]` and `scan_out[3]` have no port buffer (signoff/pending). The flow now places SRAM 0's interface registers beside its pins and buffers the ports after scan stitching; that build has passed the floorplan check but is not yet routed. An ECO that buffered the SRAM outputs on the routed database was tried and dropped (runs/track_quad_route.rst).
+- The top's whole sign-off run and the figures that rest on it: the clock insertion and skew check, flat timing across the hierarchy and the floorplan targets with the combined IR drop fail until it is recorded.
+- The stricter antenna deck of the kit on the top's GDS was not run.
+- The top's mutant draw with seed 2 catches 25 of 30, under the bar; the default draw and seed 3 pass (doc/verification.rst lists each survivor).
+- The bench never toggles `clk_scan` (design.json gives it no period), so scan shift is covered only by `make check-scan-shift` on the netlists.
+- The flow's stages rebuild by file date, not content; a stage whose hook script is newer than its result is run again.
 
 ## Building
 
@@ -50,19 +50,21 @@ The tools the project needs are on the machine: `signoff` (the project's sign-of
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants of both levels, the partition through placement with its constraint, supply and macro checks, the early sign-off checks of both levels, and the floorplan check and its bad case |
-| `make place-track_quad` | Synthesis, floorplan and placement of the partition |
-| `make abstract-track_quad` | The partition's LEF and one Liberty view per corner, each in its own session |
-| `make place-deskew_top` | Synthesis, floorplan and placement of the top |
+| `make ci` | The test command: bench, coverage and mutants of both levels, the partition through placement with its constraint, supply and macro checks, the early sign-off checks of both levels, and the floorplan and pin order checks with their bad cases |
+| `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each level (partition first), then the project's own checks |
+| `make final-track_quad`, `make final-deskew_top` | One level to its final database and GDS, copied where its sign-off configuration reads them |
+| `make abstract-track_quad` | The partition's LEF and one Liberty view per corner from its routed database, each corner in its own session |
 | `make check-floorplan-track_quad` | The floorplan and scan targets on the placed partition |
 | `make checks` | The project's own checks (doc/checks.rst) |
+| `make integration-tables` | The pin tables of doc/integration.rst, generated from the placed databases |
 
 ## Documents
 
-- doc/plan.rst: the specification, with the behaviour of every unit, the resets, the modes and the sizes.
+- doc/plan.rst: the specification, with the behaviour of every unit, the resets, the modes, the sizes and the RTL freeze.
 - doc/interface.rst: ports, protocols and registers.
 - doc/floorplan.rst: the floorplan and clocking, derived from the measured cell area.
-- doc/verification.rst: the reference model, the testbench and its runs.
+- doc/integration.rst: the outline and pin order of both levels for the chip.
+- doc/verification.rst: the reference model, the testbench, its runs and the mutant draws.
 - doc/checks.rst: the project's own checks beside the sign-off command.
 - doc/design_review.rst: the review findings and the runs that cover them.
 - runs/: the table of runs and a record of each run that decided something.
