@@ -99,3 +99,19 @@ the scan ports are still tied off.
 
 For the next build the flow places SRAM 0's interface registers beside its pins in the south band, as the
 channel SRAMs' ties are placed, and the partition buffers its ports after stitching, as the top does.
+
+Third build, to global route
+----------------------------
+
+With SRAM 0's interface registers beside its pins and the ports buffered by the flow only after the scan
+chains were stitched, global routing overflowed by 885, in the north end of the east column, where the 310
+port buffers had been inserted after global placement at their pins::
+
+   Total           313328        115280           36.79%            22 / 45 / 885
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The ports are now buffered by the flow before global placement as before, and after stitching each scan
+port that lacks a buffer of its own gets one (all eight did). Placement, the tree and global routing of that
+flow then ended with no overflow; after the tree the native mode met setup by +0.169 ns and hold by
++0.222 ns at the slow corner and +0.079 ns at the fast one, and repair at global route left +0.062 ns of
+setup and +0.048 ns of hold against its margins.

@@ -32,7 +32,6 @@ export SUPPLY_STRAP_OFFSET = 20.0
 # placement
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_LIBRARY)/track_quad/interface.tcl
-export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIBRARY)/track_quad/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIBRARY)/common/post_detail_place.tcl
 
