@@ -6,11 +6,11 @@ This block takes the channel bits of the 16 read detectors of a linear tape driv
 
 The picture shows the routed `deskew_top` from its GDS on Metal3 to Metal5: the four partitions in a row on the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, and the top's logic in the north strip and the east region.
 
-**Status: not signed off.** Both levels are routed, with GDS, and each has had a whole `signoff run` in all three modes at the slow, typical and fast corners. The partition passes 27 checks and fails only `electrical` (four SRAM output pins over their capacitance limit and four scan ports without a port buffer), which stands in `signoff/pending`. The flow has been changed for both causes, and the partition built with those changes is placed but not yet routed or signed off. The RTL of both levels is frozen at commit bc8158f. The outline and pin order are in doc/integration.rst.
+**Status: not signed off.** Both levels are routed, with GDS, and each has had a whole `signoff run` in all three modes at the slow, typical and fast corners. The partition passes 27 checks and fails only `electrical` (four SRAM output pins over their capacitance limit and four scan ports without a port buffer). The top passes 23 checks and fails `electrical`, `slack` (one setup path by 0.125 ns, one output hold by 0.011 ns), `gatesim` (one random start of the final netlist), `clocks` (shift-mode port skew) and `levels`, since the partition is not signed off; its DRC result is given below when its run ends. Each failure stands in `signoff/pending` with its figure and cause. The flow has since been changed for both of the partition's causes, and that partition reaches global route with no overflow but is not yet signed off. The RTL of both levels is frozen at commit bc8158f. The outline and pin order are in doc/integration.rst.
 
 ## Targets and results
 
-The sign-off figures of the partition come from its whole run on the build of commit 12beca5 (RTL of commit bc8158f), recorded in runs/track_quad_route.rst and runs/signoff.csv. The top's figures come from the flow's own reading of its routed and extracted database, with both corners in one session and `scan_en` paths counted apart (commit cc6bd70 with the routing hooks of commit d6beb24), recorded in runs/runs.rst, until its whole sign-off run is recorded. Bench figures come from the partition's sign-off run. The clock mux and loop latency figures come from the runs of those checks recorded in doc/checks.rst, on the databases before routing.
+The sign-off figures of the partition come from its whole run on the build of commit 12beca5 (RTL of commit bc8158f), recorded in runs/track_quad_route.rst and runs/signoff.csv. The top's figures come from its whole run on the build of commit cc6bd70 (with the routing hooks of commit d6beb24), recorded in runs/deskew_top_final.rst, and the project's own checks from `make checks` on both levels' sign-off netlists and parasitics. Bench figures come from the partition's sign-off run. The clock mux and loop latency figures come from the runs of those checks recorded in doc/checks.rst, on the databases before routing.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -19,15 +19,14 @@ The sign-off figures of the partition come from its whole run on the build of co
 | Relock after a dropout | at most 2,048 bits | 1,289 bits, worst phase | bench run `dropout_phases` |
 | Loop latency, error to phase word | at most 5 clk_trk cycles | 3 cycles | `make check-loop-latency` |
 | Clock mux | no pulse under 3.75 ns, switch within 8 clk_leg cycles | 3.750 ns, 7.08 cycles | `make check-clock-mux`, 400 switches on the placed top |
-| Setup slack, every mode, slow corner | not negative | partition +0.505 ns (native); top +0.320 ns (flow) | partition sign-off run; top flow after extraction |
-| Hold slack, every mode, fast corner | not negative | partition +0.006 ns; top +0.040 ns (flow) | partition sign-off run; top flow after extraction |
-| Partition clock latency and skew at its registers | | 1.32 ns and 0.27 ns (clk_trk, slow) | partition sign-off run |
-| Clock insertion and skew across partitions, clk_trk and clk_fmt | 5.1 ns and 0.7 ns | open | `make check-clock-tree` needs the top's sign-off parasitics |
-| Partition utilization | 52% | 53.0% placed (about 56% over the rows open to logic) | `make check-floorplan-track_quad` |
-| Outline | about 2:1 | 2,880 x 1,440 um | doc/integration.rst |
-| Channels between partitions | at most 25 um | 19.68 um | doc/integration.rst |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.18% | partition sign-off run |
-| DRC, LVS, antennas | no marker | partition clean | partition sign-off run |
+| Setup slack, every mode, slow corner | not negative | partition +0.505 ns; top -0.125 ns (one path, pending); flat +0.084 ns | sign-off runs; `make check-flat-timing` |
+| Hold slack, every mode, fast corner | not negative | partition +0.006 ns; top -0.011 ns (one output, pending); flat -0.152 ns (pending) | sign-off runs; `make check-flat-timing` |
+| Clock insertion and skew across partitions | 5.1 ns and 0.7 ns | clk_trk 4.093 ns and 0.601 ns; clk_fmt 3.173 ns and 0.743 ns (pending) | `make check-clock-tree` |
+| Partition utilization | 52% | 53.0% placed (about 56% over the rows open to logic), 60.2% routed (pending) | `make check-floorplan-track_quad`, `make check-floorplan-targets` |
+| Outline | about 2:1 | 2,880 x 1,440 um | `make check-floorplan-targets` |
+| Channels between partitions | at most 25 um | 19.68 um | `make check-floorplan-targets` |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.18%, top reported in runs/deskew_top_final.rst | sign-off runs |
+| DRC, LVS, antennas | no marker | partition clean; top LVS and antennas clean | sign-off runs |
 | Coverage | 90% of lines and branches | 99.2% lines, 98.1% branches (partition run) | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30, 18 of 20; top 27 of 30, 15 of 20 | `signoff run --only mutants`, default draws |
 
@@ -35,10 +34,11 @@ The sign-off figures of the partition come from its whole run on the build of co
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst, findings R1 to R8, S1 to S6 and T1 to T4), the RTL of both levels with `INTERVALS` = 8 and its freeze, the reference model and the self-checking testbench (twelve runs, 23.1 s of simulation), coverage and mutants in CI, the constraints of the three modes for both levels, scan insertion (three clk_trk chains and one clk_fmt chain a partition, three chains at the top), placement, clock trees, routing and GDS of both levels, the partition's views from its routed database (one corner a session), the integration notes with generated pin tables, `make signoff`, and the project's own checks of the four-state simulation, the clock mux, the loop latency and the scan shift (doc/checks.rst).
 
-Open:
+Open (each in `signoff/pending` with its figure and cause):
 
-- `track_quad:electrical`: `B_DOUT[14]` and `B_DOUT[12]` of SRAM 0 load 71.66 and 67.87 fF against 64 fF at the slow corner, and `scan_in[0]`, `scan_out[0]`, `scan_out[2]` and `scan_out[3]` have no port buffer (signoff/pending). The flow now places SRAM 0's interface registers beside its pins and buffers the ports after scan stitching; that build has passed the floorplan check but is not yet routed. An ECO that buffered the SRAM outputs on the routed database was tried and dropped (runs/track_quad_route.rst).
-- The top's whole sign-off run and the figures that rest on it: the clock insertion and skew check, flat timing across the hierarchy and the floorplan targets with the combined IR drop fail until it is recorded.
+- `track_quad:electrical`: `B_DOUT[14]` and `B_DOUT[12]` of SRAM 0 load 71.66 and 67.87 fF against 64 fF at the slow corner, and four scan ports have no port buffer. The flow now places SRAM 0's interface registers beside its pins and gives each scan port a buffer after stitching; that build reaches global route with no overflow and is not yet routed. An ECO that buffered the SRAM outputs on the routed database was tried and dropped (runs/track_quad_route.rst).
+- `deskew_top`: slew on one partition-driven net, no top buffer on the 384 detector ports, one setup path of the estimator (-0.125 ns), one ring output's fast hold (-0.011 ns), the final netlist's gate simulation from one random start, shift-mode port skew at the ring, and the levels check.
+- The project's own checks: clk_fmt skew across the levels (0.743 ns), the routed partition's utilization (60.2%), and flat hold across the hierarchy (-0.214 ns slow, -0.152 ns fast). The four-state, clock mux, loop latency and scan shift checks pass.
 - The stricter antenna deck of the kit on the top's GDS was not run.
 - The top's mutant draw with seed 2 catches 25 of 30, under the bar; the default draw and seed 3 pass (doc/verification.rst lists each survivor).
 - The bench never toggles `clk_scan` (design.json gives it no period), so scan shift is covered only by `make check-scan-shift` on the netlists.
