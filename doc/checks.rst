@@ -82,8 +82,10 @@ clock mux and loop latency limits are those of *Interface* (sections *Registers*
 Last results
 ------------
 
-The results below come from one ``make checks`` at commit ``1d5bd07``, on the placed top (``3_place``) and the
-partition after its clock tree (``4_cts``). Neither level was routed, and no whole sign-off run had been made.
+The results below come from one ``make checks`` at commit ``e7c4e90``, on the netlists and parasitics of the
+whole sign-off runs of both levels: the partition of commit 12beca5 and the top of commit cc6bd70, both routed.
+The floorplan targets read the partition's final database and the top's sign-off report, which was still
+running, so that check names it missing.
 
 .. list-table::
    :header-rows: 1
@@ -103,20 +105,20 @@ partition after its clock tree (``4_cts``). Neither level was routed, and no who
      - 3 clk_trk cycles on every track.
    * - ``check-scan-shift``
      - PASS
-     - Partition chains of 527, 527, 528 and 139 registers. Top chains 16 to 18 of 2,537, 1,839 and 77 registers,
-       and chains 0 to 15 through the partitions. Every scan register on a chain, no bit wrong.
+     - Partition chains of 523, 523, 524 and 167 registers, top netlist with 19 chains, 16 of them shifted.
+       Every scan register on a chain, no bit wrong.
    * - ``check-clock-tree``
      - FAIL
-     - The top has no clock tree yet, and its unbuffered clock nets give an insertion of 34.8 ns and a skew of
-       16.5 ns on clk_trk, and 35.3 ns and 21.5 ns on clk_fmt, in both modes. Inside each partition the sinks lie
-       within 0.32 ns (clk_trk) and 0.50 ns (clk_fmt) of each other.
+     - clk_trk: insertion 4.093 ns, skew 0.601 ns in native and legacy. clk_fmt: insertion 3.173 ns, skew
+       0.743 ns against 0.7 ns, from the aligner's registers at 2.430 ns to u_quad2's SRAM clocks at 3.173 ns.
    * - ``check-floorplan-targets``
      - FAIL
-     - Partition utilization 59.0% after its clock tree, channels of 19.68 um, outline 2.00. No sign-off report
-       holds an ``ir`` check yet.
+     - Routed partition utilization 60.2% (53.0% placed), channels of 19.68 um, outline 2.00. The top's
+       sign-off report was not yet written.
    * - ``check-flat-timing``
      - FAIL
-     - No final netlist exists yet.
+     - Setup passes everywhere (worst +0.084 ns, native, slow). Hold misses by 0.214 ns at the slow corner (302
+       endpoints) and 0.152 ns at the fast corner (501 endpoints) in every mode.
 
 Bad cases
 ---------
