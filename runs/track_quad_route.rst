@@ -115,3 +115,6 @@ port that lacks a buffer of its own gets one (all eight did). Placement, the tre
 flow then ended with no overflow; after the tree the native mode met setup by +0.169 ns and hold by
 +0.222 ns at the slow corner and +0.079 ns at the fast one, and repair at global route left +0.062 ns of
 setup and +0.048 ns of hold against its margins.
+
+Its detailed route had come down to 72 violations after three passes when the session's runs were stopped,
+so that build has no GDS or sign-off run yet.

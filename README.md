@@ -6,7 +6,7 @@ This block takes the channel bits of the 16 read detectors of a linear tape driv
 
 The picture shows the routed `deskew_top` from its GDS on Metal3 to Metal5: the four partitions in a row on the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, and the top's logic in the north strip and the east region.
 
-**Status: not signed off.** Both levels are routed, with GDS, and each has had a whole `signoff run` in all three modes at the slow, typical and fast corners. The partition passes 27 checks and fails only `electrical` (four SRAM output pins over their capacitance limit and four scan ports without a port buffer). The top passes 23 checks and fails `electrical`, `slack` (one setup path by 0.125 ns, one output hold by 0.011 ns), `gatesim` (one random start of the final netlist), `clocks` (shift-mode port skew) and `levels`, since the partition is not signed off; its DRC result is given below when its run ends. Each failure stands in `signoff/pending` with its figure and cause. The flow has since been changed for both of the partition's causes, and that partition reaches global route with no overflow but is not yet signed off. The RTL of both levels is frozen at commit bc8158f. The outline and pin order are in doc/integration.rst.
+**Status: not signed off.** Both levels are routed, with GDS, and each has had a whole `signoff run` in all three modes at the slow, typical and fast corners; the top's run had finished every check but its DRC deck when the session's runs were stopped. The partition passes 27 checks and fails only `electrical` (four SRAM output pins over their capacitance limit and four scan ports without a port buffer). The top passes 23 checks and fails `electrical`, `slack` (one setup path by 0.125 ns, one output hold by 0.011 ns), `gatesim` (one random start of the final netlist), `clocks` (shift-mode port skew), and `levels` cannot pass while the partition is not signed off. The top's DRC result is not on record. Each failure stands in `signoff/pending` with its figure and cause. The flow has since been changed for both of the partition's causes, and that partition reaches global route with no overflow but is not yet signed off. The RTL of both levels is frozen at commit bc8158f. The outline and pin order are in doc/integration.rst.
 
 ## Targets and results
 
@@ -25,8 +25,8 @@ The sign-off figures of the partition come from its whole run on the build of co
 | Partition utilization | 52% | 53.0% placed (about 56% over the rows open to logic), 60.2% routed (pending) | `make check-floorplan-track_quad`, `make check-floorplan-targets` |
 | Outline | about 2:1 | 2,880 x 1,440 um | `make check-floorplan-targets` |
 | Channels between partitions | at most 25 um | 19.68 um | `make check-floorplan-targets` |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.18%, top reported in runs/deskew_top_final.rst | sign-off runs |
-| DRC, LVS, antennas | no marker | partition clean; top LVS and antennas clean | sign-off runs |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.18%; top 0.13% on VDD and 0.07% on VSS, each level with ideal supplies at its own pins | sign-off runs (`ir` logs) |
+| DRC, LVS, antennas | no marker | partition clean; top LVS and antennas clean, top DRC not finished | sign-off runs |
 | Coverage | 90% of lines and branches | 99.2% lines, 98.1% branches (partition run) | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30, 18 of 20; top 27 of 30, 15 of 20 | `signoff run --only mutants`, default draws |
 
