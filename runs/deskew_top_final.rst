@@ -38,6 +38,7 @@ runs table when it ends.
 Its whole sign-off run passed 23 checks and failed ``electrical``, ``slack`` (setup -0.125 ns at the slow
 corner on one estimator path, output hold -0.011 ns at the fast corner on ``ring_out_data[0]``), ``gatesim``
 (every run of the final netlist from the random start of seed 2) and ``clocks`` (clk_scan port skew 1.75 ns
-at the ring's registers in shift mode). The static drop was 0.13% on VDD and 0.07% on VSS. Its DRC deck was
-still running when the session's runs were stopped, so ``drc``, ``levels`` and the figures of its report
+at the ring's registers in shift mode). The static drop was 0.13% on VDD and 0.07% on VSS. Of its DRC decks,
+the front-end, well and back-end ones had found nothing and the others were still running when the session's
+runs were stopped, so ``drc``, ``levels`` and the figures of its report
 were not written. Each failure stands in the pending list.

@@ -6,7 +6,7 @@ This block takes the channel bits of the 16 read detectors of a linear tape driv
 
 The picture shows the routed `deskew_top` from its GDS on Metal3 to Metal5: the four partitions in a row on the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, and the top's logic in the north strip and the east region.
 
-**Status: not signed off.** Both levels are routed, with GDS, and each has had a whole `signoff run` in all three modes at the slow, typical and fast corners; the top's run had finished every check but its DRC deck when the session's runs were stopped. The partition passes 27 checks and fails only `electrical` (four SRAM output pins over their capacitance limit and four scan ports without a port buffer). The top passes 23 checks and fails `electrical`, `slack` (one setup path by 0.125 ns, one output hold by 0.011 ns), `gatesim` (one random start of the final netlist), `clocks` (shift-mode port skew), and `levels` cannot pass while the partition is not signed off. The top's DRC result is not on record. Each failure stands in `signoff/pending` with its figure and cause. The flow has since been changed for both of the partition's causes, and that partition reaches global route with no overflow but is not yet signed off. The RTL of both levels is frozen at commit bc8158f. The outline and pin order are in doc/integration.rst.
+**Status: not signed off.** Both levels are routed, with GDS, and each has had a whole `signoff run` in all three modes at the slow, typical and fast corners; the top's run had finished every check but its DRC deck when the session's runs were stopped. The partition passes 27 checks and fails only `electrical` (four SRAM output pins over their capacitance limit and four scan ports without a port buffer). The top passes 23 checks and fails `electrical`, `slack` (one setup path by 0.125 ns, one output hold by 0.011 ns), `gatesim` (one random start of the final netlist), `clocks` (shift-mode port skew), and `levels` cannot pass while the partition is not signed off. The top's DRC result is not on record: its front-end, well and back-end decks had found nothing, and its other decks were still running. Each failure stands in `signoff/pending` with its figure and cause. The flow has since been changed for both of the partition's causes, and that partition reaches global route with no overflow but is not yet signed off. The RTL of both levels is frozen at commit bc8158f. The outline and pin order are in doc/integration.rst.
 
 ## Targets and results
 
