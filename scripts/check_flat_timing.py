@@ -54,8 +54,28 @@ def main():
                        check.scratch / f"{mode}_{corner}.log", 900, environment=environment)
 
         jobs = [(mode, corner) for mode in MODES for corner in CORNERS]
-        with concurrent.futures.ThreadPoolExecutor(max_workers=THREADS) as pool:
+        workers = min(THREADS, len(os.sched_getaffinity(0)))
+        with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
             logs = dict(zip(jobs, pool.map(time, jobs)))
+
+        # Every loaded net must carry its level's parasitics, because a net without them is timed as a bare pin load.
+        for corner in CORNERS:
+            counts = {}
+            warnings = 0
+            for mode in MODES:
+                text = logs[(mode, corner)]
+                found = re.findall(r"^UNANNOTATED (\S+) (\d+) (\d+) (\S+)$", text, re.M)
+                if len(found) != 1 + len(PARTITIONS):
+                    raise Failed(f"sta gave no count of nets without parasitics in {mode} at the {corner} corner")
+                for level, bare, partial, example in found:
+                    counts.setdefault(level, (int(bare), int(partial), example))
+                warnings = max(warnings, len(re.findall(r"^Warning \d+: \S+\.spef line \d+", text, re.M)))
+            check.judge(warnings == 0, f"{corner} parasitics: {warnings} SPEF names not found in the netlists",
+                        f"{warnings} SPEF names not found at the {corner} corner")
+            for level, (bare, partial, example) in counts.items():
+                check.judge(bare + partial == 0, f"{corner} parasitics of {level}: {bare} loaded nets without, "
+                            f"{partial} with part" + (f", first {example}" if bare + partial else ""),
+                            f"{bare + partial} nets of {level} without full parasitics at the {corner} corner")
 
         for mode, corner in jobs:
             text = logs[(mode, corner)]

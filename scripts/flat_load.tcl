@@ -8,19 +8,59 @@ foreach netlist $::env(FLAT_NETLISTS) {
 link_design deskew_top
 
 # parasitics
-# Each entry is an instance path, empty for the top, and a SPEF file. The file's own divider is used while it is
-# read, because a flat layout's names hold slashes that are no hierarchy.
+# Each entry is an instance path, empty for the top, and a SPEF file. sta maps the file's divider onto its own and
+# escapes the slashes of the flat names, so the path divider must stay at its default while the files are read.
 set parasitics_read 0
 foreach {path spef} $::env(FLAT_SPEF) {
-  set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-  sta::set_path_divider $divider
   if {$path eq ""} {
     read_spef $spef
   } else {
     read_spef -path $path $spef
   }
-  sta::set_path_divider /
   incr parasitics_read
+}
+
+# nets without parasitics, by level
+# A driver with no load (a clock tree's dummy loads, unused outputs) needs no parasitics and is not counted.
+proc has_load {driver} {
+  set found 0
+  set pins [$driver connected_pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {$pin ne $driver && [$pin is_load] && ([$pin is_leaf] || [$pin is_top_level_port])} {
+      set found 1
+      break
+    }
+  }
+  $pins finish
+  return $found
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set missing [dict create deskew_top {} u_quad0 {} u_quad1 {} u_quad2 {} u_quad3 {}]
+set kind bare
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ partially} $line]} {
+    set kind partial
+  } elseif {[regexp {^Found \d+ unannotated} $line]} {
+    set kind bare
+  } elseif {[regexp {^ (\S+)$} $line -> name]} {
+    set driver [sta::find_pin $name]
+    if {$driver ne "NULL" && ![has_load $driver]} {
+      continue
+    }
+    set level deskew_top
+    regexp {^(u_quad\d+)/} $name -> level
+    dict lappend missing $level [list $kind $name]
+  }
+}
+dict for {level drivers} $missing {
+  set bare [llength [lsearch -all -index 0 $drivers bare]]
+  set partial [llength [lsearch -all -index 0 $drivers partial]]
+  set example [expr {[llength $drivers] ? [lindex $drivers 0 1] : "-"}]
+  puts "UNANNOTATED $level $bare $partial $example"
 }
 
 # constraints

@@ -10,5 +10,5 @@ foreach {check side} {setup max hold min} {
 }
 
 # worst paths
-report_checks -path_delay max -group_path_count 3 -digits 3
-report_checks -path_delay min -group_path_count 3 -digits 3
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3
