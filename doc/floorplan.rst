@@ -101,9 +101,9 @@ Port budgets
 ~~~~~~~~~~~~
 
 Every partition port has a flop on both sides of the boundary except the detector ports, whose top pins lie
-3.78 um below the partition's own. A boundary path gets one full cycle. Each side takes half of it, and the
+22.68 um below the partition's own. A boundary path gets one full cycle. Each side takes half of it, and the
 clock uncertainty comes off each side's half. The detector ports keep the top's budgets with 0.1 ns more for
-the top's wire.
+the top's port buffer and wire.
 
 The flow repairs hold in the native mode, so two hold budgets are tighter there than the ports need, to
 cover shift mode too. The detector inputs get -0.3 ns rather than the detector's 0.3 ns, because in shift
@@ -138,13 +138,13 @@ Synthesis of ``deskew_top`` with the partitions as black boxes, and ``INTERVALS`
 and 349,400 um2, of which 18,007 cells and 338,600 um2 are logic. It holds 4,499 flip-flops, of which 4,453
 take scan. The rest are the clock mux's own flip-flops and the first stages of the synchronizers.
 
-The four partitions stand in a row on the south edge, 660 um apart, which is eleven supply strap pitches and
+The four partitions stand in a row along the south edge, 660 um apart, which is eleven supply strap pitches and
 leaves plain channels of 19.68 um. The row is 2,620.32 um wide and 1,039.50 um tall. The outline must be
 twice as wide as tall, so its height follows from the width that the row and the side regions need. The east
 region holds the column merge and the formatter port flops (about 90,000 um2 with scan) and is made about
 200 um wide, which keeps it near half full. The west region holds only the ring node (about 9,000 um2) and is
 36 um wide. With a 2.88 um core margin this gives a die of 2,880 x 1,440.18 um, and the north strip above
-the partitions is 383 um tall. The placed top holds 426,600 um2 of standard cells, which fill 31.7% of the
+the partitions is 364 um tall. The placed top holds 426,600 um2 of standard cells, which fill 31.7% of the
 core less the partitions and their halos, so the outline, not the logic, sets the top's size.
 
 .. table:: Top sizes
@@ -154,11 +154,12 @@ core less the partitions and their halos, so the outline, not the logic, sets th
    ===============================  ==========================
    die                              2880.00 x 1440.18
    core                             2874.24 x 1432.62
-   partition p, lower left          48.96 + 660 p, 3.78
+   partition p, lower left          48.96 + 660 p, 22.68
    channels between partitions      19.68
    west region                      2.88 to 38.96
    east region                      2679.28 to 2877.12
-   north strip                      1053.28 to 1436.40
+   south rows                       3.78 to 11.34
+   north strip                      1072.18 to 1436.40
    ===============================  ==========================
 
 Placement
@@ -173,8 +174,9 @@ Pins
 ~~~~
 
 The ring pins are at the west end of the south edge and the formatter pins at its east end. Each detector
-pin stands exactly below the same pin of the partition that serves its track, and is wired to it without a
-port buffer, because the partition's own port flop and buffer sit behind that pin. Clock, reset and test
+pin stands exactly below the same pin of the partition that serves its track. Its port buffer sits in the
+two rows between the core's south edge and the partitions' halos, which is why the partitions stand five
+rows above that edge. Clock, reset and test
 pins are at the centre of the north edge.
 
 Power grid

@@ -16,8 +16,8 @@ of its abstract, and partition p adds its lower-left corner in the top.
 Top outline
 -----------
 
-The top is 2,880.00 by 1,440.18 um, twice as wide as tall. The four partitions stand in one row on the
-core's south edge, in track order from west to east, each placed R0. Their pitch is 660 um, eleven supply
+The top is 2,880.00 by 1,440.18 um, twice as wide as tall. The four partitions stand in one row 18.90 um
+(five rows) above the core's south edge, in track order from west to east, each placed R0. Their pitch is 660 um, eleven supply
 strap pitches, so the top's straps meet the same pins in every partition. Partition p is the instance
 ``u_quad<p>`` and serves tracks 4p to 4p+3.
 
@@ -28,19 +28,21 @@ strap pitches, so the top's straps meet the same pins in every partition. Partit
    ============================  ====================  ====================
    die                           0 to 2880.00          0 to 1440.18
    core                          2.88 to 2877.12       3.78 to 1436.40
-   ``u_quad0``, tracks 0 to 3    48.96 to 689.28       3.78 to 1043.28
-   ``u_quad1``, tracks 4 to 7    708.96 to 1349.28     3.78 to 1043.28
-   ``u_quad2``, tracks 8 to 11   1368.96 to 2009.28    3.78 to 1043.28
-   ``u_quad3``, tracks 12 to 15  2028.96 to 2669.28    3.78 to 1043.28
-   west region                   2.88 to 38.96         3.78 to 1053.28
-   east region                   2679.28 to 2877.12    3.78 to 1053.28
-   north strip                   2.88 to 2877.12       1053.28 to 1436.40
+   ``u_quad0``, tracks 0 to 3    48.96 to 689.28       22.68 to 1062.18
+   ``u_quad1``, tracks 4 to 7    708.96 to 1349.28     22.68 to 1062.18
+   ``u_quad2``, tracks 8 to 11   1368.96 to 2009.28    22.68 to 1062.18
+   ``u_quad3``, tracks 12 to 15  2028.96 to 2669.28    22.68 to 1062.18
+   south rows                    2.88 to 2877.12       3.78 to 11.34
+   west region                   2.88 to 38.96         3.78 to 1072.18
+   east region                   2679.28 to 2877.12    3.78 to 1072.18
+   north strip                   2.88 to 2877.12       1072.18 to 1436.40
    ============================  ====================  ====================
 
 Each partition keeps a halo of 10 um, where the top has neither rows nor placement. The channels between
 neighbouring partitions are 19.68 um wide, so the two halos cover them and they carry routes only. The west
 region holds the ring node and its port flops, and the east region the column merge and the formatter port
-flops. The north strip holds the clock muxes and reset synchronizers at its centre, the estimator, the
+flops. The two south rows below the partitions' halos hold the buffers of the 384 detector ports, each
+between its port and the partition pin above it. The north strip holds the clock muxes and reset synchronizers at its centre, the estimator, the
 register bridges, the aligner and the position snapshot. The regions are not fenced. The placer draws the
 ring node and the column merge to their pins.
 

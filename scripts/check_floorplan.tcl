@@ -320,19 +320,19 @@ if {$level eq "deskew_top"} {
   # partitions in a row on the south edge
   set partitions [lsort -dictionary [lmap macro $macros {$macro getName}]]
   set boxes [lmap name $partitions {box_microns [[$block findInst $name] getBBox]}]
-  set core_bottom [microns [$core yMin]]
+  set partition_bottom [expr {[microns [$core yMin]] + $::env(PARTITION_SOUTH)}]
   set row_ok [expr {[llength $partitions] == 4}]
   set channels {}
   for {set i 0} {$i < [llength $boxes]} {incr i} {
     set box [lindex $boxes $i]
-    if {abs([lindex $box 1] - $core_bottom) > 0.01 || [[$block findInst [lindex $partitions $i]] getOrient] ne "R0"} {
+    if {abs([lindex $box 1] - $partition_bottom) > 0.01 || [[$block findInst [lindex $partitions $i]] getOrient] ne "R0"} {
       set row_ok 0
     }
     if {$i > 0} {
       lappend channels [format %.2f [expr {[lindex $box 0] - [lindex $boxes [expr {$i - 1}] 2]}]]
     }
   }
-  verdict partition_row $row_ok "[llength $partitions] partitions, R0, on the core's south edge in track order"
+  verdict partition_row $row_ok "[llength $partitions] partitions, R0, $::env(PARTITION_SOUTH) um above the core's south edge in track order"
   set widest [tcl::mathfunc::max {*}$channels]
   verdict channels [expr {[lsort -real $channels] eq [lsort -real $channels] && [tcl::mathfunc::min {*}$channels] > 0 && $widest <= 25.0}] \
     "channels of $channels um, at most 25"

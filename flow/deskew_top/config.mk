@@ -21,7 +21,8 @@ export SYNTH_BLACKBOXES = track_quad
 
 # floorplan
 # The outline is twice as wide as tall. Partitions stand 660 um apart, eleven supply strap pitches, which leaves
-# channels of 19.68 um between them.
+# channels of 19.68 um between them. They stand five rows above the core's south edge, so that the halo leaves
+# two rows for the 384 detector port buffers.
 export DIE_AREA = 0 0 2880.0 1440.18
 export CORE_AREA = 2.88 3.78 2877.12 1436.4
 export LOAD_ADDITIONAL_FILES = 0
@@ -31,6 +32,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_LIBRARY)/common/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_LIBRARY)/deskew_top/macros.tcl
 export PARTITION_WEST = 48.96
 export PARTITION_PITCH = 660.0
+export PARTITION_SOUTH = 18.9
 export MACRO_ROWS_HALO_X = 10
 export MACRO_ROWS_HALO_Y = 10
 export MACRO_PLACE_HALO = 10 10
@@ -39,16 +41,21 @@ export PDN_TCL = $(FLOW_LIBRARY)/deskew_top/pdn.tcl
 export POST_PDN_TCL = $(FLOW_LIBRARY)/deskew_top/straps.tcl
 
 # placement
+# Extracted wires in the north strip come out slower than the placement estimate, so repair keeps a fifth of
+# the slew limit and 0.15 ns of setup in hand.
 export PLACE_DENSITY = 0.50
+export SLEW_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0.15
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIBRARY)/deskew_top/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIBRARY)/common/post_detail_place.tcl
 
 # clock tree
-# Hold is repaired with the partition's margin, since the flow's two-corner session reads fast-corner hold
-# tens of picoseconds apart from sign-off's one-corner reading.
-export POST_CTS_TCL = $(FLOW_LIBRARY)/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.08
+# Hold is repaired with 0.12 ns of margin, since the flow's two-corner session reads fast-corner hold up to
+# 0.09 ns apart from sign-off's one-corner reading of the routed top (ring_out_data[0]).
+export POST_CTS_TCL = $(FLOW_LIBRARY)/deskew_top/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.12
+export SCAN_CLOCK_DELAY_CELLS = 3
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

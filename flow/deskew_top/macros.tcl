@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set core_bottom [expr {[$core yMin] / double($dbu)}]
+set partition_bottom [expr {[$core yMin] / double($dbu) + $::env(PARTITION_SOUTH)}]
 
 # partitions by track order
 set partitions {}
@@ -15,11 +15,12 @@ if {[llength $partitions] != 4} {
   error "expected 4 instances of track_quad, found [llength $partitions]"
 }
 
-# one row on the south edge
+# one row along the south edge
 # Partition p serves tracks 4p to 4p+3 and stands at the p-th place from the west. Their pitch is a whole
-# number of supply strap pitches, so the top's straps meet every partition's pins.
+# number of supply strap pitches, so the top's straps meet every partition's pins. The rows below them hold
+# the detector port buffers.
 set x $::env(PARTITION_WEST)
 foreach name $partitions {
-  place_macro -macro_name $name -location [list $x $core_bottom] -orientation R0 -exact
+  place_macro -macro_name $name -location [list $x $partition_bottom] -orientation R0 -exact
   set x [expr {$x + $::env(PARTITION_PITCH)}]
 }

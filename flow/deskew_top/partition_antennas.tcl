@@ -11,8 +11,8 @@ proc add_partition_antenna {net x y} {
 }
 
 # partition pins
-# Detector inputs are left out. Their only wire at the top is the 3.78 um from the port to the pin, and no row
-# lies south of the partitions, so a diode would sit over 1 mm away on a wire of its own.
+# Detector inputs are left out. Their only wire at the top runs about 15 um from the port buffer in the south
+# rows to the pin, far below any antenna ratio.
 set block [ord::get_db_block]
 set ::partition_antenna_count 0
 set input_diodes 0

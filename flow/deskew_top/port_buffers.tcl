@@ -1,35 +1,41 @@
 # port buffers
-# Detector pins are wired straight to the partition pin above them, whose own port flop and buffer drive or
-# take them, so their buffers are taken out again and the partition pin joins the port's net. Every other port
-# keeps its buffer.
+# Every port keeps the buffer that buffer_ports gives it. The detector buffers land in the rows south of the
+# partitions, between each port and the partition pin above it.
 estimate_parasitics -placement
 buffer_ports
 set block [ord::get_db_block]
-set removed 0
-foreach bterm [$block getBTerms] {
-  if {![string match det_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+set dbu [$block getDbUnitsPerMicron]
+
+# partition outputs
+# A partition drives its ports through small buffers, and a net that crosses the north strip from a partition
+# pin to the register file or the aligner is over a millimetre long. Each output pin off the south edge gets a
+# buffer of its own just beyond the partition's 10 um halo, so the long wire is driven from the top's side.
+set master [[ord::get_db] findMaster sg13g2_buf_4]
+set halo [expr {round(10.5 * $dbu)}]
+set count 0
+foreach partition [$block getInsts] {
+  if {![[$partition getMaster] isBlock]} {
     continue
   }
-  set port_net [$bterm getNet]
-  foreach iterm [$port_net getITerms] {
-    set buffer [$iterm getInst]
-    if {![regexp {^sg13g2_buf} [[$buffer getMaster] getName]]} {
+  set partition_box [$partition getBBox]
+  foreach pin [$partition getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$pin isOutputSignal]} {
       continue
     }
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm X] getNet]
-    set inner [expr {$input eq $port_net ? $output : $input}]
-    set partition_pins [lmap pin [$inner getITerms] {expr {[$pin getInst] eq $buffer ? [continue] : $pin}}]
-    odb::dbInst_destroy $buffer
-    foreach pin $partition_pins {
-      $pin disconnect
-      $pin connect $port_net
+    set pin_box [$pin getBBox]
+    if {[$pin_box yMin] <= [$partition_box yMin]} {
+      continue
     }
-    odb::dbNet_destroy $inner
-    incr removed
+    incr count
+    set buffer [odb::dbInst_create $block $master "partition_output_$count"]
+    set inner [odb::dbNet_create $block "partition_output_net_$count"]
+    $pin disconnect
+    $pin connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [$pin_box xMin] [expr {[$partition_box yMax] + $halo}]
+    $buffer setPlacementStatus PLACED
   }
 }
-if {$removed != 384} {
-  error "expected 384 detector port buffers, removed $removed"
-}
-puts "port buffers: $removed detector buffers taken out"
+puts "port buffers: $count partition outputs buffered beside the partition"
