@@ -41,11 +41,12 @@ export PDN_TCL = $(FLOW_LIBRARY)/deskew_top/pdn.tcl
 export POST_PDN_TCL = $(FLOW_LIBRARY)/deskew_top/straps.tcl
 
 # placement
-# Extracted wires in the north strip come out slower than the placement estimate, so repair keeps a fifth of
-# the slew limit and 0.15 ns of setup in hand.
+# Sign-off reads the slow corner with 1.12 times the extracted capacitance, which the flow's estimate lacks.
+# On the estimator's millimetre nets that cost 0.38 ns between the flow's global route and sign-off, so repair
+# keeps 0.4 ns of setup and a fifth of the slew limit in hand.
 export PLACE_DENSITY = 0.50
 export SLEW_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.4
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIBRARY)/deskew_top/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIBRARY)/common/post_detail_place.tcl
