@@ -192,6 +192,8 @@ module deskew_top_tb;
   longint trk_release_cycle = 0;
   bit trk_release_seen = 1'b0;
   longint first_accepted_offset = -1;
+  bit trk_power_on = 1'b1;
+  longint trk_judged_from = 0;
   int lock_latency [CAUSE_COUNT];
   int phase_errors [TRACKS];
 
@@ -861,6 +863,7 @@ module deskew_top_tb;
 
   function automatic void model_step(longint cycle);
     int slot;
+    int earlier_slot;
     real at;
     int presets [$];
     logic [9:0] expected;
@@ -884,7 +887,7 @@ module deskew_top_tb;
     if (stimulus_reset[slot]) begin
       model_running = 1'b0;
       for (int track = 0; track < TRACKS; track++) begin
-        if (started && (observed_phase[slot][track] != 0 || observed_locked[slot][track] != 0))
+        if (!trk_power_on && (observed_phase[slot][track] != 0 || observed_locked[slot][track] != 0))
           fail($sformatf("track %0d det_phase %0d det_locked %0d during the clk_trk reset",
                          track, observed_phase[slot][track], observed_locked[slot][track]));
       end
@@ -899,12 +902,26 @@ module deskew_top_tb;
           matched = 1'b1;
       if (!matched && cycle - trk_release_cycle < 40) begin
         for (int track = 0; track < TRACKS; track++)
-          if (observed_phase[slot][track] != 0 || observed_locked[slot][track] != 0)
+          if (!trk_power_on && (observed_phase[slot][track] != 0 || observed_locked[slot][track] != 0))
             fail($sformatf("track %0d outputs change before the first accepted edge", track));
         return;
       end
       if (!matched)
         fail("no det_phase response within 40 clk_trk cycles of the end of the clk_trk reset");
+
+      // judge power-on outputs only from the first clk_trk edge, two cycles before the first accepted edge, because
+      // clk_trk is stopped while rst_trk_n is low and a random start can leave the synchronized reset low with no edge
+      if (trk_power_on) begin
+        trk_judged_from = cycle - 2;
+        for (longint earlier = trk_judged_from; earlier < cycle; earlier++) begin
+          earlier_slot = int'(earlier & (HISTORY - 1));
+          for (int track = 0; track < TRACKS; track++)
+            if (observed_phase[earlier_slot][track] != 0 || observed_locked[earlier_slot][track] != 0)
+              fail($sformatf("track %0d det_phase %0d det_locked %0d after the first clk_trk edge of the power-on reset",
+                             track, observed_phase[earlier_slot][track], observed_locked[earlier_slot][track]));
+        end
+      end
+      trk_power_on = 1'b0;
       note($sformatf("first clk_trk edge accepted %0d cycles after rst_trk_n rose", cycle - trk_release_cycle));
       first_accepted_offset = cycle - trk_release_cycle;
       trk_release_seen = 1'b0;
@@ -1124,7 +1141,7 @@ module deskew_top_tb;
 
     if (trk_cycle >= LAG)
       model_step(trk_cycle - LAG);
-    if (model_running && trk_cycle >= LAG + COMPARE_DELAY)
+    if (model_running && trk_cycle - LAG - COMPARE_DELAY >= trk_judged_from)
       for (int track = 0; track < TRACKS; track++)
         compare_lock(track, trk_cycle - LAG - COMPARE_DELAY);
 
