@@ -163,7 +163,7 @@ Every draw below was made by the sign-off's mutants check with the twelve runs o
      - ``signoff run signoff/track_quad.toml --only mutants``
    * - ``deskew_top``
      - 1 (default)
-     - 27 of 30
+     - 28 of 30
      - 15 of 20
      - ``signoff run signoff/deskew_top.toml --only mutants``
    * - ``deskew_top``
@@ -192,6 +192,7 @@ The checks accept either outcome where the specification does not fix one, and o
 - The depth of the merge is not given. The upper bound above assumes that at most 128 columns are released ahead of the last column sent. During a stall in the ``overrun`` run the RTL had released 3.
 - ``INTERVALS`` may be 4 to 8 and a new ``est_velocity`` is published within 64 cycles, so a read of ``VELOCITY`` may return any value that the estimator held in that time for a value of ``INTERVALS`` that earlier reads have not ruled out. ``VELOCITY_TRACKS`` may hold its last count or read 0 when no track qualifies. On the RTL the reads of the ``ready_random`` and ``reset_trk`` runs leave only ``INTERVALS`` = 8.
 - The first clk_trk edge after a clk_trk reset depends on the restart of the clock mux. The testbench finds it from ``det_phase`` and requires the bits of that same edge to be received.
+- clk_trk is stopped by the clock mux while ``rst_trk_n`` is low. At power-on ``det_phase`` and ``det_locked`` are judged from the first clk_trk edge of that reset, two cycles before the first accepted edge, because a two-state simulation that starts the reset synchronizer at 0 gives the partitions no reset edge before then. Silicon clears them at the reset level. Every later clk_trk reset is judged from its assertion.
 - The first cycle after a clk_ring reset is taken as the third edge after ``rst_ring_n`` rises, behind the two-flop synchronizer.
 - A write to ``CONTROL`` takes effect at some cycle of the ring access, so ``det_phase`` and ``det_locked`` of that track are not judged during the access, ``det_error`` is held at 0 around it, and the count that ``STATUS`` shows for a track stopped this way may be any count that the track passed during the access.
 - A write whose access is cut by a clk_ring reset may or may not have been made.
