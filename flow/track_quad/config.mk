@@ -45,8 +45,8 @@ export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.1
 
 # routing
-# Antennas are repaired after detailed routing. Repaired at global route, the diodes and the legalization
-# behind them left the incremental route with overflow at the shared channel's mouth (GRT-0232).
+# Antennas are repaired at global route. Repaired after detailed routing instead, the reroute around the 74
+# diodes stalled in its third iteration at 72 violations, on six threads as on eight.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export SKIP_ANTENNA_REPAIR = 1
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_LIBRARY)/track_quad/detail_route.tcl
