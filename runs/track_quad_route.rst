@@ -118,3 +118,53 @@ setup and +0.048 ns of hold against its margins.
 
 Its detailed route had come down to 72 violations after three passes when the session's runs were stopped,
 so that build has no GDS or sign-off run yet.
+
+Fourth build: antennas at global route
+--------------------------------------
+
+The third build's detailed route itself ended clean after six passes, but the antenna repair behind it put 74
+diodes in, and the reroute around them stalled in its third pass at 72 violations, with the router's memory
+jumping from 1.8 GB to 4.4 GB::
+
+   [INFO GRT-0015] Inserted 74 diodes.
+   [INFO DRT-0199]   Number of violations = 72.
+   [INFO DRT-0195] Start 3rd guides tiles iteration.
+       Completing 30% with 72 violations.
+
+It stalled at the same point on eight threads and again on six, with the same violation count after every
+pass, and each run was stopped after about 20 minutes there. The fourth build takes the same database from
+the tree, repairs antennas at global route (61 violations, 64 diodes, no overflow) and pins detailed routing
+to six threads. Detailed routing then ended with no violation, the check after it found one more net and the
+reroute around 14 diodes ended clean::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+Its whole sign-off run (``signoff run signoff/track_quad.toml --record``, flow of commit 69fc923 on the RTL
+of commit bc8158f) passed 25 checks and failed three. The port buffers of the scan ports and SRAM 0's
+capacitance are mended; the three failures are new.
+
+.. table:: Sign-off figures of the fourth build
+
+   ===================================  ====================================================
+   figure                               value
+   ===================================  ====================================================
+   setup slack, native, slow            -0.145 ns (rst_trk_n to u_track3/u_writer/u_word_gate)
+   setup slack, legacy, slow            +0.768 ns
+   hold slack, every mode, fast         +0.043 ns
+   hold slack, every mode, slow         +0.212 ns
+   clock latency, skew (clk_trk, slow)  1.42 ns, 0.41 ns
+   clock pin slew at typical            296 ps on 5 of 1,737 pins, against 150 ps
+   SRAM output load, slow               72.63 fF on SRAM 2's B_DOUT[2], against 64 fF
+   static IR drop                       0.11%
+   power (workload)                     21.7 mW
+   placed cells                         14,606
+   router violations, DRC markers       0, 0
+   mutants (all, control)               93%, 90%
+   ===================================  ====================================================
+
+The reset's path to a clock gate's enable missed by 0.145 ns where the flow's repair had kept 0.1 ns in hand.
+The read address registers that now stand beside SRAM 0's pins in the south band, and those of SRAM 3 by the
+north channel, hang straight on level-3 buffers of the clk_fmt tree 190 to 430 um away. SRAM 2's output pins
+near its west end are about 400 um along the shared channel from its read registers at the channel's mouth.
+The top was built on this partition.
