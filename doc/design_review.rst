@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading the requirements and the plan alone, working concrete cases through it, and recomputing its budgets. Findings R1 to R8 come from the first review of the plan, S1 to S6 from a second review of the plan, and T1 to T4 from the review of the partition's floorplan change that followed its first global route. Each was checked against the plan and held. The fix is in the specification (``plan.rst``, ``interface.rst``), and the last column names the testbench run (``verification.rst``) or the flow step that covers it.
+The plan was reviewed before design work by reading the requirements and the plan alone, working concrete cases through it, and recomputing its budgets. Findings R1 to R8 come from the first review of the plan, S1 to S6 from a second review of the plan, T1 to T4 from the review of the partition's floorplan change that followed its first global route, and U1 to U6 from the review of the top's port buffer, clock root and scan clock change. Each was checked against the plan and held. The fix is in the specification (``plan.rst``, ``interface.rst``), and the last column names the testbench run (``verification.rst``) or the flow step that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,33 @@ The plan was reviewed before design work by reading the requirements and the pla
      - low
      - The reason is corrected. What the change removes is a net from one register to the pins of all four SRAMs, whose tree runs over the SRAM column. The port nets end at registers in the east column and at SRAM 0's register in the south band, so their routes stay in the column.
      - global route of the partition (``runs/track_quad_channels.rst``).
+   * - U1
+     - The top's straps over a partition stop short of the stub below it. With the partitions 18.9 um above the core's edge, each strap carried over a partition starts at the partition's edge (y = 22.68) and the stub that pdngen drew below ends at y = 19.40, so the 384 detector port buffers in the south rows reach a full strap only through Metal1 rails, up to 1.3 mm long.
+     - medium
+     - Each carried strap starts 20 um below the partition, so it overlaps the stub. The fourth top build predates the fix.
+     - the floorplan stage of the top (each strap over ``u_quad0`` one TopMetal1 shape from y = 0 to 1,440.18 with the stubs), and the next top build's grid and IR checks.
+   * - U2
+     - The ring outputs' hold budget of -3.0 ns is no longer needed. It made up for clk_scan reaching the ring's registers 2.8 ns before the mean arrival in shift mode, which the delay cells on clk_scan now remove, and it alone asks for the 3 ns hold chain on ``ring_out_data[0]`` that misses by 0.042 ns at the fast corner.
+     - medium
+     - The ring outputs and ``scan_out[18]`` keep the specification's hold budget of 0 ns in every mode (``functional.sdc``).
+     - the top's slack check in native and legacy at the fast corner.
+   * - U3
+     - The clock roots are not where the change puts them. Global placement set the clk_trk scan mux beside the merge, but after the tree step it stands 716 um east and 178 um south of it, and the merge itself at x = 764.6 rather than below the clock pins at the strip's centre, so ``u_merge`` drives 170 fF with 0.547 ns edges at the slow corner.
+     - medium
+     - Open. The clock mux's cells and the scan clock muxes are to be placed at the strip's centre below the clock pins and fixed there before the tree step.
+     - the top's next build, and ``make check-clock-tree``.
+   * - U4
+     - The 0.1 ns that the partition's detector budgets leave for the top is less than the top's port buffer. A buf_1 takes about 0.14 ns on an input and 0.22 ns into the 20 fF port load at the slow corner with derates.
+     - low
+     - Open. It holds in the fourth build with 1.44 ns of input setup and 2.54 ns of output setup in hand at the top's ports. The allowance or the buffers' size is to be set with the partition's next budgets.
+     - the top's port timing at sign-off.
+   * - U5
+     - The port buffer on ``scan_in[17]`` is a buf_1 that drives the wire to the first register of chain 17, 323.3 fF against its 300 fF.
+     - medium
+     - Open (pending list). The scan input buffers are to be sized for their wire, or the chain is to start at the register nearest its pin.
+     - the top's electrical check.
+   * - U6
+     - The integration notes and the floorplan still described the detector pins as wired straight to the partition, the west VDD strap's old extent and the old utilization of the top.
+     - low
+     - The texts are corrected from the fourth top build's database.
+     - ``doc/integration.rst`` and ``doc/floorplan.rst``.

@@ -144,8 +144,9 @@ twice as wide as tall, so its height follows from the width that the row and the
 region holds the column merge and the formatter port flops (about 90,000 um2 with scan) and is made about
 200 um wide, which keeps it near half full. The west region holds only the ring node (about 9,000 um2) and is
 36 um wide. With a 2.88 um core margin this gives a die of 2,880 x 1,440.18 um, and the north strip above
-the partitions is 364 um tall. The placed top holds 426,600 um2 of standard cells, which fill 31.7% of the
-core less the partitions and their halos, so the outline, not the logic, sets the top's size.
+the partitions is 364 um tall. The core less the partitions and their halos is 1,319,200 um2. The placed top
+held 426,600 um2 of standard cells (32.3%) and the routed one holds 536,727 um2 before fill (40.7%), so the
+outline, not the logic, sets the top's size.
 
 .. table:: Top sizes
 
@@ -192,11 +193,11 @@ Port budgets
 ~~~~~~~~~~~~
 
 The top's port budgets are the specification's. Inputs are driven by ``sg13g2_buf_4`` and outputs load
-20 fF. In shift mode every port counts from the mean arrival of ``clk_scan``. The ring's outputs and
-``scan_out[18]`` get a hold budget of -3.0 ns in the functional modes, because the flow repairs hold there
-and in shift mode they count from the mean arrival over all three trees, which comes up to 2.8 ns after the
-ring tree's own. For the same reason ``scan_in[16]`` and ``scan_in[17]`` get -0.3 ns, since that mean comes
-up to 0.3 ns before the first registers of those chains. The reset pins are asynchronous and bounded by
+20 fF. In shift mode every port counts from the mean arrival of ``clk_scan``. Three delay cells on
+``clk_scan`` ahead of the ring's scan clock mux bring the ring's registers to that mean, so the ring's ports
+keep the specification's budgets in every mode. ``scan_in[16]`` and ``scan_in[17]`` get a hold budget of
+-0.3 ns in the functional modes, because the flow repairs hold there and the mean comes up to 0.3 ns before
+the first registers of those chains. The reset pins are asynchronous and bounded by
 ``set_max_delay`` alone.
 
 .. table:: Top port delays, in ns from the mean clock arrival at the registers
@@ -209,12 +210,12 @@ up to 0.3 ns before the first registers of those chains. The reset pins are asyn
    fmt_ready (in)                                      clk_fmt   0 to 5.0         0 to 5.0        0 to 20
    fmt_data, fmt_erasure, fmt_column, fmt_valid (out)  clk_fmt   0 to 4.0         0 to 4.0        0 to 20
    ring_in_data, ring_in_valid (in)                    clk_ring  0 to 20          0 to 20         0 to 20
-   ring_out_data, ring_out_valid (out)                 clk_ring  -3.0 to 20       -3.0 to 20      0 to 20
+   ring_out_data, ring_out_valid (out)                 clk_ring  0 to 20          0 to 20         0 to 20
    scan_in, scan_out of chains 4p to 4p+2              clk_trk   0 to 3.75        0 to 5.0        0 to 20
    scan_in, scan_out of chains 4p+3                    clk_fmt   0 to 5.0         0 to 5.0        0 to 20
    scan_in[16], scan_out[16]                           clk_trk   in -0.3 to 3.75  in -0.3 to 5.0  0 to 20
    scan_in[17], scan_out[17]                           clk_fmt   in -0.3 to 5.0   in -0.3 to 5.0  0 to 20
-   scan_in[18], scan_out[18]                           clk_ring  out -3.0 to 20   out -3.0 to 20  0 to 20
+   scan_in[18], scan_out[18]                           clk_ring  0 to 20          0 to 20         0 to 20
    ==================================================  ========  ===============  ==============  =======
 
 Clocks and modes

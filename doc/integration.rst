@@ -103,9 +103,9 @@ In a partition, Metal5 straps 2 um wide at a pitch of 20 um cross every SRAM and
 supply pins to the TopMetal1 straps. The top takes its strap offset from the westmost VSS pin of the
 partition's abstract, so each partition strap lies on a strap of the top (partition p's VSS strap at
 22.88 + 60 k stands at 71.84 + 660 p + 60 k in the top). The top's straps are carried on over every partition,
-on the partition's own pins, and the two join by overlap. The west region's rails end short of the VDD strap
-at x = 41.84, which falls in the halo of ``u_quad0``, so one more VDD strap stands at x = 19.88 from y = 3.56
-to 1059.03.
+on the partition's own pins, and down into the stubs below the partitions, and they join by overlap. The west
+region's rails end short of the VDD strap at x = 41.84, which falls in the halo of ``u_quad0``, so one more
+VDD strap stands at x = 19.88 from y = 6.93 to 1074.15.
 
 The chip's grid is on TopMetal2, which the block leaves free. It runs east to west over the block and drops a
 via onto each TopMetal1 strap that it crosses. Every strap of the pitch runs the height of the top, over the
@@ -131,7 +131,7 @@ All wide interfaces are on the south edge, in the order of the neighbouring bloc
   pitch of 0.96 um at the east end, below the east region
 
 Each detector pin of the top stands exactly below the same pin of the partition that serves its track, at the
-partition's x position plus 48.96 + 660 p, and is wired straight to it. Track t of the chip is track t mod 4
+partition's x position plus 48.96 + 660 p, and is joined to it through its port buffer in the south rows. Track t of the chip is track t mod 4
 of partition t div 4. Its 24 pins keep the partition's order (``det_bits``, ``det_count``, ``det_error``,
 ``det_dropout``, ``det_phase``, ``det_locked``), 4.8 um apart, with bits ``[w·t+w-1 : w·t]`` of each bus of
 width w per track.
@@ -191,9 +191,11 @@ Partition, SRAM column).
    partition cells, placed                     13,486 cells, 210,700 um2   track_quad placement 2 (commit cc334ef)
    partition cells, placed with present RTL    13,516 cells, 210,137 um2   track_quad placement, now (commit 8d80232)
    partition utilization, placed               52.4% (52.3% present RTL)   ``make check-floorplan-track_quad``
-   top cells, placed with ``INTERVALS`` = 8    426,600 um2, 31.7%          deskew_top placement 3 (commit c691464)
+   top cells, placed with ``INTERVALS`` = 8    426,600 um2, 32.3%          deskew_top placement 3 (commit c691464)
+   top cells, routed, before fill              536,727 um2, 40.7%          deskew_top route 4 (commit a3225d4)
    ==========================================  ==========================  ===========================================
 
 The runs are listed in *Runs*, and the cell counts at first synthesis are discussed in *Sizing: cell counts
-and INTERVALS*. The top's logic fills only 31.7% of its core less the partitions and their halos, so the
+and INTERVALS*. The top's cells fill only 40.7% of its core less the partitions and their halos (1,319,200 um2) once
+routed, so the
 required 2:1 outline, not the top's logic, sets the top's size.

@@ -55,14 +55,11 @@ set_output_delay {*}$fmt -max 4.0 $formatter_outputs
 set_output_delay {*}$fmt -min 0.0 $formatter_outputs
 
 # ring
-# The ring's outputs keep 3 ns more hold margin here, in the mode where the flow repairs hold. In shift mode
-# they count from the mean arrival of clk_scan over all three trees, which comes up to 2.8 ns after the ring's
-# own, and their 20 ns budget leaves room for the delay.
 set ring_outputs [get_ports {ring_out_data[*] ring_out_valid}]
 set_input_delay {*}$ring -max 20.0 [get_ports {ring_in_data[*] ring_in_valid}]
 set_input_delay {*}$ring -min 0.0 [get_ports {ring_in_data[*] ring_in_valid}]
 set_output_delay {*}$ring -max 20.0 $ring_outputs
-set_output_delay {*}$ring -min -3.0 $ring_outputs
+set_output_delay {*}$ring -min 0.0 $ring_outputs
 
 # resets
 set reset_inputs [get_ports {rst_trk_n rst_fmt_n rst_ring_n}]
@@ -81,12 +78,11 @@ for {set quad 0} {$quad < 4} {incr quad} {
 }
 lappend trk_chains 16
 lappend fmt_chains 17
-# The scan inputs of the top's own clk_trk and clk_fmt chains keep 0.3 ns more hold margin, and the ring
-# chain's scan output 3 ns, in the mode where the flow repairs hold. Shift mode counts them from the mean
-# arrival of clk_scan over all three trees, which comes up to 0.3 ns before the first registers of chains 16
-# and 17, and up to 2.8 ns after the ring's own tree.
+# The scan inputs of the top's own clk_trk and clk_fmt chains keep 0.3 ns more hold margin, in the mode where
+# the flow repairs hold. Shift mode counts them from the mean arrival of clk_scan over all three trees, which
+# comes up to 0.3 ns before the first registers of chains 16 and 17.
 set input_hold {16 -0.3 17 -0.3}
-set output_hold {18 -3.0}
+set output_hold {}
 foreach {clock chains period} [list $trk $trk_chains $trk_period $fmt $fmt_chains 10.0 $ring 18 40.0] {
   foreach chain $chains {
     set input [get_ports "scan_in\[$chain\]"]

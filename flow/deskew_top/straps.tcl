@@ -1,6 +1,7 @@
 # straps over the partitions
 # pdngen stops the top's straps short of each partition. Each strap is carried on over the partition, on its
-# own supply pin and up into the top's strap, so the two join by overlap.
+# own supply pin, down into the stub below it and up into the top's strap, so they join by overlap. The stub
+# below feeds the detector port buffers' rows.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round(2 * $::env(MACRO_ROWS_HALO_Y) * $dbu)}]
@@ -20,7 +21,7 @@ foreach inst [$block getInsts] {
         if {[[$box getTechLayer] getName] ne "TopMetal1" || [$box yMax] - [$box yMin] < 100 * $dbu} {
           continue
         }
-        odb::dbSBox_create $swire [$box getTechLayer] [expr {$origin_x + [$box xMin]}] $origin_y \
+        odb::dbSBox_create $swire [$box getTechLayer] [expr {$origin_x + [$box xMin]}] [expr {max($origin_y - $reach, 0)}] \
           [expr {$origin_x + [$box xMax]}] [expr {$top + $reach}] STRIPE
         incr count
       }
