@@ -41,6 +41,7 @@ cells' area, and cells counts standard cells with buffers and ties.
    track_quad route 2       12beca5   GDS, sign-off run    +0.505  0.000    +0.006   0         0     240,666   14,573
    deskew_top route 3       cc6bd70   GDS                  +0.320  0.000    +0.040   0         0     514,885   25,326
    track_quad route 4       69fc923   GDS, sign-off run    -0.145  -0.163   +0.043   0         0     241,598   14,606
+   track_quad route 5       69fc923   trial, global route  none    none     none     none      none  none      none
    =======================  ========  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:
@@ -59,7 +60,7 @@ The records of the runs that decided something:
 - deskew_top route 3: ``deskew_top_route_hold.rst``
 - deskew_top route 3: ``deskew_top_final.rst`` (flow figures after extraction, paths from ``scan_en``
   apart, hold at the fast corner)
-- track_quad route 1, 2 and 4: ``track_quad_route.rst`` (the sign-off command's figures: slack at the slow
+- track_quad route 1, 2, 4 and 5: ``track_quad_route.rst`` (the sign-off command's figures: slack at the slow
   corner, hold at the fast one, and its DRC markers); the main figures of route 2's sign-off run are kept by
   the command in ``signoff.csv`` (written by ``signoff run signoff/track_quad.toml --record``)
 - track_quad channels 1 and 2: ``track_quad_channels.rst`` (RTL of commit 430cd1b, with the flow of the

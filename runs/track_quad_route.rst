@@ -168,3 +168,21 @@ The read address registers that now stand beside SRAM 0's pins in the south band
 north channel, hang straight on level-3 buffers of the clk_fmt tree 190 to 430 um away. SRAM 2's output pins
 near its west end are about 400 um along the shared channel from its read registers at the channel's mouth.
 The top was built on this partition.
+
+Fifth build, stopped at global route
+------------------------------------
+
+A trial on the flow of commit 69fc923 for the fourth build's three misses put a buffer beside each SRAM read
+output more than 150 um from its channel's mouth (eight on each of SRAMs 1 to 3), buffered clock wires longer
+than 150 um after the tree (73 buffers on 40 nets) and kept 0.4 ns of setup in hand. Placement and the tree
+ran clean, and repair after the tree ended with +0.385 ns of setup against its margin. Global routing had no
+overflow before its antenna repair, but the incremental route around the 47 diodes did not converge::
+
+   [INFO GRT-0015] Inserted 47 diodes.
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+This is the failure that had moved antenna repair after detailed routing in the first place, and the fourth
+build escaped it only with its own diodes. The trial's changes are not kept in the flow, so the committed
+flow still rebuilds the fourth build. The next build needs antenna repair that neither stalls after detailed
+routing nor congests at global route, for instance diodes placed by the flow beside the pins that the repair
+named, before global routing.
