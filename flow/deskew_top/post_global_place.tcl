@@ -3,14 +3,50 @@ source $::env(FLOW_LIBRARY)/deskew_top/port_buffers.tcl
 
 # clock roots
 # The merged clk_trk and each scan clock mux drive the root of a tree that spans the north strip, and the kit's
-# smallest or2 and mux2 gave edges of up to 1.0 ns there. Each is upsized, and the clk_trk scan mux is placed
-# beside the merge, so the wire between them stays short.
+# smallest or2 and mux2 gave edges of up to 1.0 ns there. Each is upsized. The clock gates, the merge and the
+# scan muxes stand at the strip's centre below the clock pins, and stay FIRM so that the tree step and
+# legalization keep them there.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set core [$block getCoreArea]
+set row_height [expr {round(3.78 * $dbu)}]
+set row_y [expr {[$core yMin] + ([$core yMax] - [$core yMin]) / $row_height * $row_height - 7 * $row_height}]
 set merge [$block findInst u_clock_mux/u_merge]
 $merge swapMaster [[ord::get_db] findMaster sg13g2_or2_2]
 foreach name {u_scan_mux_trk/u_cell u_scan_mux_fmt/u_cell u_scan_mux_ring/u_cell} {
   set mux [$block findInst $name]
   $mux swapMaster [[ord::get_db] findMaster sg13g2_mux2_2]
 }
-[$block findInst u_scan_mux_trk/u_cell] setLocation {*}[$merge getLocation]
+set row_orient R0
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == $row_y} {
+    set row_orient [$row getOrient]
+  }
+}
+set site_width [expr {round(0.48 * $dbu)}]
+set x [expr {[$core xMin] + ($centre_x - round(20.0 * $dbu) - [$core xMin]) / $site_width * $site_width}]
+foreach name {u_clock_mux/u_nat_gate u_clock_mux/u_leg_gate u_clock_mux/u_merge u_scan_mux_trk/u_cell \
+    u_scan_mux_fmt/u_cell u_scan_mux_ring/u_cell} {
+  set cell [$block findInst $name]
+  $cell setOrient $row_orient
+  $cell setLocation $x $row_y
+  $cell setPlacementStatus FIRM
+  set x [expr {$x + [[$cell getMaster] getWidth] + round(2.88 * $dbu)}]
+}
+
+# scan inputs
+# buffer_ports gives every input a buf_1, and the wire from scan_in[17] to the first register of its chain
+# loaded it past its 300 fF. The scan input buffers drive the chains' first registers across the strip.
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in*} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[regexp {^sg13g2_buf_1$} [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+    }
+  }
+}
 global_connect
