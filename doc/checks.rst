@@ -82,10 +82,10 @@ clock mux and loop latency limits are those of *Interface* (sections *Registers*
 Last results
 ------------
 
-The results below come from one ``make checks`` at commit ``e7c4e90``, on the netlists and parasitics of the
-whole sign-off runs of both levels: the partition of commit 12beca5 and the top of commit cc6bd70, both routed.
-The floorplan targets read the partition's final database and the top's sign-off report, which was still
-running, so that check names it missing.
+The results below come from one ``make checks`` at commit ``b8226fa``, on the netlists and parasitics of the
+whole sign-off runs of both levels: the partition's fourth build (commit 69fc923) and the top's fourth build
+(commit a3225d4), both routed. The top's run had written its netlist and parasitics but not yet its report, so
+the floorplan targets could not judge the drop across the levels.
 
 .. list-table::
    :header-rows: 1
@@ -99,26 +99,33 @@ running, so that check names it missing.
      - No output unknown in 24,348 samples. 1,237 beats and 15 ring bytes were checked.
    * - ``check-clock-mux``
      - PASS
-     - 400 switches. Narrowest pulses 3.750 ns high and low, slowest switch 70.8 ns (7.08 clk_leg cycles).
+     - 400 switches on the final top netlist. Narrowest pulses 3.750 ns high and low, slowest switch 57.8 ns
+       (5.78 clk_leg cycles).
    * - ``check-loop-latency``
      - PASS
-     - 3 clk_trk cycles on every track.
+     - 3 clk_trk cycles on every track of the final partition netlist.
    * - ``check-scan-shift``
      - PASS
-     - Partition chains of 523, 523, 524 and 167 registers, top netlist with 19 chains, 16 of them shifted.
-       Every scan register on a chain, no bit wrong.
+     - Partition netlist with 4 chains of 1,737 registers, top netlist with 19 chains of 11,401 registers,
+       16 of them shifted. Every scan register on a chain, no bit wrong.
    * - ``check-clock-tree``
-     - FAIL
-     - clk_trk: insertion 4.093 ns, skew 0.601 ns in native and legacy. clk_fmt: insertion 3.173 ns, skew
-       0.743 ns against 0.7 ns, from the aligner's registers at 2.430 ns to u_quad2's SRAM clocks at 3.173 ns.
+     - PASS
+     - clk_trk: insertion 4.906 ns, skew 0.502 ns. clk_fmt: insertion 3.288 ns (u_quad2's SRAM clocks), skew
+       0.594 ns. Native and legacy, slow corner, every net annotated.
    * - ``check-floorplan-targets``
      - FAIL
-     - Routed partition utilization 60.2% (53.0% placed), channels of 19.68 um, outline 2.00. The top's
-       sign-off report was not yet written.
+     - Routed partition utilization 60.5% (241,598 um2 of cells in 399,584 um2) against 52%. Channels of
+       19.68 um, outline 2.00. The top's sign-off report was missing, so the static drop across the levels was
+       not judged (the partition's run gives 0.11%, the top's ``ir`` log 0.07% on VDD and 0.09% on VSS).
    * - ``check-flat-timing``
      - FAIL
-     - Setup passes everywhere (worst +0.084 ns, native, slow). Hold misses by 0.214 ns at the slow corner (302
-       endpoints) and 0.152 ns at the fast corner (501 endpoints) in every mode.
+     - Every net annotated at both corners. Setup passes everywhere (worst +0.187 ns, native, slow), and hold
+       at the slow corner (+0.192 ns). Hold misses by 1 ps at the fast corner in every mode, on one scan path inside
+       ``u_quad3`` (``u_track2/u_writer/write_data[7]`` to the scan input of ``u_track0/u_writer/live_taken[4]``).
+
+The flat timing check before commit f943e4c switched sta's path divider to the SPEF's before reading it, so
+19,213 nets of the top and 11,474 of each partition copy had no parasitics. Its figures of the third builds
+(hold -0.214 ns at the slow corner) rested on that reading. The check now fails on any net without parasitics.
 
 Bad cases
 ---------
@@ -167,12 +174,11 @@ What the checks leave out
   and no other delay.
 - The scan shift holds the resets inactive and does not test capture, so it shows the chains and their clocks but
   not the stuck-at coverage.
-- The clock tree is judged at the slow corner on late arrivals. Until both levels are routed it rests on placement
-  estimates.
+- The clock tree is judged at the slow corner on late arrivals.
 - The static drop is that of the sign-off reports, so the check fails until a whole sign-off run of each level
   has written one.
 - The flat timing check fails until a whole sign-off run of each level has written its final netlist and SPEF.
-  Given other netlists and no parasitics, it times them and still fails.
+  Given other netlists, it fails on their nets without parasitics.
 
 Once both levels are routed and signed off, every check is to be run again by ``make checks``, with no change of
 its inputs.

@@ -115,8 +115,8 @@ The plan was reviewed before design work by reading the requirements and the pla
    * - U3
      - The clock roots are not where the change puts them. Global placement set the clk_trk scan mux beside the merge, but after the tree step it stands 716 um east and 178 um south of it, and the merge itself at x = 764.6 rather than below the clock pins at the strip's centre, so ``u_merge`` drives 170 fF with 0.547 ns edges at the slow corner.
      - medium
-     - Open. The clock mux's cells and the scan clock muxes are to be placed at the strip's centre below the clock pins and fixed there before the tree step.
-     - the top's next build, and ``make check-clock-tree``.
+     - The clock mux's two gates, the merge and the three scan clock muxes stand in one row at the strip's centre below the clock pins and stay FIRM. At the tree step they stay there, and clk_trk's insertion falls by 0.46 ns in the estimate. The fourth top build predates the fix.
+     - the tree step of the top (``runs/deskew_top_route4.rst``), and ``make check-clock-tree`` on the next routed top.
    * - U4
      - The 0.1 ns that the partition's detector budgets leave for the top is less than the top's port buffer. A buf_1 takes about 0.14 ns on an input and 0.22 ns into the 20 fF port load at the slow corner with derates.
      - low
@@ -125,8 +125,8 @@ The plan was reviewed before design work by reading the requirements and the pla
    * - U5
      - The port buffer on ``scan_in[17]`` is a buf_1 that drives the wire to the first register of chain 17, 323.3 fF against its 300 fF.
      - medium
-     - Open (pending list). The scan input buffers are to be sized for their wire, or the chain is to start at the register nearest its pin.
-     - the top's electrical check.
+     - The scan inputs' port buffers are buf_4. The fourth top build predates the fix, so the miss stands in the pending list.
+     - the top's electrical check on the next routed top.
    * - U6
      - The integration notes and the floorplan still described the detector pins as wired straight to the partition, the west VDD strap's old extent and the old utilization of the top.
      - low

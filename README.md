@@ -4,42 +4,42 @@ This block takes the channel bits of the 16 read detectors of a linear tape driv
 
 ![deskew_top layout](doc/images/deskew_top_layout.png)
 
-The picture shows the routed `deskew_top` from its GDS on Metal3 to Metal5: the four partitions in a row on the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, and the top's logic in the north strip and the east region.
+The picture shows the routed `deskew_top` from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region.
 
-**Status: not signed off.** Both levels are routed, with GDS, and each has had a whole `signoff run` in all three modes at the slow, typical and fast corners; the top's run had finished every check but its DRC deck when the session's runs were stopped. The partition passes 27 checks and fails only `electrical` (four SRAM output pins over their capacitance limit and four scan ports without a port buffer). The top passes 23 checks and fails `electrical`, `slack` (one setup path by 0.125 ns, one output hold by 0.011 ns), `gatesim` (one random start of the final netlist), `clocks` (shift-mode port skew), and `levels` cannot pass while the partition is not signed off. The top's DRC result is not on record: its front-end, well and back-end decks had found nothing, and its other decks were still running. Each failure stands in `signoff/pending` with its figure and cause. The flow has since been changed for both of the partition's causes, and that partition reaches global route with no overflow but is not yet signed off. The RTL of both levels is frozen at commit bc8158f. The outline and pin order are in doc/integration.rst.
+**Status: not signed off.** Both levels are routed, with GDS, and each has been judged by a whole `signoff run` in all three modes at the slow, typical and fast corners. The partition's fourth build passes 25 checks and fails `slack` (the reset's path to one clock gate's enable by 0.145 ns), `clocks` (296 ps clock edges at five read address registers) and `electrical` (one SRAM output at 72.63 fF against 64). The top's fourth build, on that partition, had finished all but a few checks of its whole run when the session's runs were stopped: 19 checks pass, and it fails `electrical` (the buf_1 port buffer of `scan_in[17]` at 323.3 fF against 300), `slack` (output hold of `ring_out_data[0]` by 0.042 ns, under a -3.0 ns hold budget that the constraints have since returned to the specification's 0 ns; with the present constraints the slack check passes on the same database) and `clocks` (190 ps edges at three clock pins against 150 ps). One of its DRC decks found five minimum-area markers on Metal3 and Metal4 near the partitions' north edges, where the partition's own run is clean; two more DRC decks, LVS, `routing`, `coverage`, `rtl` and `levels` had not ended. Each failure stands in `signoff/pending` with its figure and cause, and `levels` cannot pass while the partition is not signed off. The RTL of both levels is frozen at commit bc8158f, and the outline and pin order are in doc/integration.rst. `make signoff` has not yet been run from a clean checkout; the figures below come from builds made stage by stage with the commits named.
 
 ## Targets and results
 
-The sign-off figures of the partition come from its whole run on the build of commit 12beca5 (RTL of commit bc8158f), recorded in runs/track_quad_route.rst and runs/signoff.csv. The top's figures come from its whole run on the build of commit cc6bd70 (with the routing hooks of commit d6beb24), recorded in runs/deskew_top_final.rst, and the project's own checks from `make checks` on both levels' sign-off netlists and parasitics. Bench figures come from the partition's sign-off run. The clock mux and loop latency figures come from the runs of those checks recorded in doc/checks.rst, on the databases before routing.
+The partition's sign-off figures come from its whole run on its fourth build (flow of commit 69fc923, RTL of commit bc8158f, runs/track_quad_route.rst and runs/signoff.csv). The top's come from its whole run on its fourth build (flow of commit a3225d4 with the partition's fourth build as views and GDS, runs/deskew_top_route4.rst). The project's own checks come from one `make checks` at commit b8226fa on the netlists and parasitics of those two runs (doc/checks.rst). Bench figures come from the partition's run.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Columns to the formatter | at most 4.0 clk_fmt cycles a column | 4.0 | bench run `workload` |
 | Unerased bits per track | at least 2.0 bits per clk_trk cycle | 2.0 | bench run `workload` |
 | Relock after a dropout | at most 2,048 bits | 1,289 bits, worst phase | bench run `dropout_phases` |
-| Loop latency, error to phase word | at most 5 clk_trk cycles | 3 cycles | `make check-loop-latency` |
-| Clock mux | no pulse under 3.75 ns, switch within 8 clk_leg cycles | 3.750 ns, 7.08 cycles | `make check-clock-mux`, 400 switches on the placed top |
-| Setup slack, every mode, slow corner | not negative | partition +0.505 ns; top -0.125 ns (one path, pending); flat +0.084 ns | sign-off runs; `make check-flat-timing` |
-| Hold slack, every mode, fast corner | not negative | partition +0.006 ns; top -0.011 ns (one output, pending); flat -0.152 ns (pending) | sign-off runs; `make check-flat-timing` |
-| Clock insertion and skew across partitions | 5.1 ns and 0.7 ns | clk_trk 4.093 ns and 0.601 ns; clk_fmt 3.173 ns and 0.743 ns (pending) | `make check-clock-tree` |
-| Partition utilization | 52% | 53.0% placed (about 56% over the rows open to logic), 60.2% routed (pending) | `make check-floorplan-track_quad`, `make check-floorplan-targets` |
+| Loop latency, error to phase word | at most 5 clk_trk cycles | 3 cycles | `make check-loop-latency` on the final netlists |
+| Clock mux | no pulse under 3.75 ns, switch within 8 clk_leg cycles | 3.750 ns, 5.78 cycles | `make check-clock-mux`, 400 switches on the final top netlist |
+| Setup slack, every mode, slow corner | not negative | partition -0.145 ns (one reset path, pending); top +0.523 ns; flat +0.187 ns | sign-off runs; `make check-flat-timing` |
+| Hold slack, every mode, fast corner | not negative | partition +0.043 ns; top +0.065 ns at the registers; output hold -0.042 ns on `ring_out_data[0]` with the old budget, +0.197 ns with the present constraints; flat -0.001 ns (one path, pending) | sign-off runs; `make check-flat-timing` |
+| Clock insertion and skew across partitions | 5.1 ns and 0.7 ns | clk_trk 4.906 ns and 0.502 ns; clk_fmt 3.288 ns and 0.594 ns | `make check-clock-tree` |
+| Partition utilization | 52% | 60.5% routed (pending) | `make check-floorplan-targets` |
 | Outline | about 2:1 | 2,880 x 1,440 um | `make check-floorplan-targets` |
 | Channels between partitions | at most 25 um | 19.68 um | `make check-floorplan-targets` |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.18%; top 0.13% on VDD and 0.07% on VSS, each level with ideal supplies at its own pins | sign-off runs (`ir` logs) |
-| DRC, LVS, antennas | no marker | partition clean; top LVS and antennas clean, top DRC not finished | sign-off runs |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.11%; top 0.07% on VDD and 0.09% on VSS, each level with ideal supplies at its own pins | sign-off runs (`ir`) |
+| DRC, LVS, antennas | no marker | partition clean; top five minimum-area markers on Metal3 and Metal4 from one deck (pending), two decks and LVS not ended; antennas clean | sign-off runs |
 | Coverage | 90% of lines and branches | 99.2% lines, 98.1% branches (partition run) | `signoff run --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30, 18 of 20; top 27 of 30, 15 of 20 | `signoff run --only mutants`, default draws |
+| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30, 18 of 20; top 28 of 30, 15 of 20 | `signoff run --only mutants`, default draws |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst, findings R1 to R8, S1 to S6 and T1 to T4), the RTL of both levels with `INTERVALS` = 8 and its freeze, the reference model and the self-checking testbench (twelve runs, 23.1 s of simulation), coverage and mutants in CI, the constraints of the three modes for both levels, scan insertion (three clk_trk chains and one clk_fmt chain a partition, three chains at the top), placement, clock trees, routing and GDS of both levels, the partition's views from its routed database (one corner a session), the integration notes with generated pin tables, `make signoff`, and the project's own checks of the four-state simulation, the clock mux, the loop latency and the scan shift (doc/checks.rst).
+Closed: the specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst, findings R1 to R8, S1 to S6, T1 to T4 and U1 to U6), the RTL of both levels with `INTERVALS` = 8 and its freeze, the reference model and the self-checking testbench (twelve runs), coverage and mutants in CI, the constraints of the three modes for both levels, scan insertion (three clk_trk chains and one clk_fmt chain a partition, three chains at the top), placement, clock trees, routing and GDS of both levels, a buffer on every port of both levels, the partition's views from its routed database (one corner a session), the integration notes with generated pin tables, and the project's own checks of the four-state simulation, the clock mux, the loop latency, the scan shift and the clock trees across the levels.
 
 Open (each in `signoff/pending` with its figure and cause):
 
-- `track_quad:electrical`: `B_DOUT[14]` and `B_DOUT[12]` of SRAM 0 load 71.66 and 67.87 fF against 64 fF at the slow corner, and four scan ports have no port buffer. The flow now places SRAM 0's interface registers beside its pins and gives each scan port a buffer after stitching; that build reaches global route with no overflow and is not yet routed. An ECO that buffered the SRAM outputs on the routed database was tried and dropped (runs/track_quad_route.rst).
-- `deskew_top`: slew on one partition-driven net, no top buffer on the 384 detector ports, one setup path of the estimator (-0.125 ns), one ring output's fast hold (-0.011 ns), the final netlist's gate simulation from one random start, shift-mode port skew at the ring, and the levels check.
-- The project's own checks: clk_fmt skew across the levels (0.743 ns), the routed partition's utilization (60.2%), and flat hold across the hierarchy (-0.214 ns slow, -0.152 ns fast). The four-state, clock mux, loop latency and scan shift checks pass.
-- The stricter antenna deck of the kit on the top's GDS was not run.
+- `track_quad`: SRAM 2's `B_DOUT[2]` loads 72.63 fF against 64 fF, the reset's path to u_track3's word clock gate misses setup by 0.145 ns, and five read address registers hang on level-3 clock buffers up to 430 um away (296 ps edges at typical against 150 ps). A trial that buffered the far SRAM outputs and long clock wires stopped at global route, where the antenna repair congested (runs/track_quad_route.rst).
+- `deskew_top`: the port buffer of `scan_in[17]` (323.3 fF against 300 fF), three clock pins of the column merge hung on a level-5 clk_fmt buffer 950 um away (190 ps edges at typical), the five DRC markers, and the levels check. The output hold miss of the recorded run is gone with the present constraints (a slack-only run on the same database). The flow now gives the scan inputs buf_4 buffers and holds the clock roots at the strip's centre; that flow is judged at the tree step only (runs/deskew_top_route4.rst).
+- The project's own checks: the routed partition's utilization (60.5% against 52%) and flat hold, which misses by 1 ps on one scan path inside u_quad3 at the fast corner. The other five checks pass.
+- The top's recorded build predates two fixes that it has not been rebuilt with: each strap over a partition now reaches the stub below it (review U1), and the clock mux cells are still to be held at the strip's centre (U3).
 - The top's mutant draw with seed 2 catches 25 of 30, under the bar; the default draw and seed 3 pass (doc/verification.rst lists each survivor).
 - The bench never toggles `clk_scan` (design.json gives it no period), so scan shift is covered only by `make check-scan-shift` on the netlists.
 - The flow's stages rebuild by file date, not content; a stage whose hook script is newer than its result is run again.
