@@ -48,6 +48,40 @@ The native mode holds ``scan_en`` at 0, so the paths from it are not timed there
 its 0.12 ns hold margin, so the hold chain that repair built on it at the tree step still extracts faster
 than its estimate.
 
+Sign-off run
+------------
+
+Its whole sign-off run (``signoff run signoff/deskew_top.toml --record``) judged every mode at the slow,
+typical and fast corners. When the session's runs were stopped, 19 checks had passed, among them ``bench``,
+``gatesim`` on the synthesized and final netlists from every start (the testbench now judges the power-on
+reset once it has acted), ``crossings``, ``sdc``, ``ir`` and ``mutants``, and four had failed. Two DRC decks,
+LVS, ``routing``, ``coverage``, ``rtl`` and ``levels`` had not ended.
+
+.. table:: Misses of the third build and of the fourth
+
+   =================================  =============================================  ==============================================
+   item                               third build                                    fourth build
+   =================================  =============================================  ==============================================
+   port buffers                       384 detector ports without one                 none
+   slew                               2.973 ns on two cfg_rdata nets                 none
+   setup, native, slow                -0.125 ns, estimator                           +0.523 ns
+   output hold, fast                  -0.011 ns, ring_out_data[0]                    -0.042 ns, ring_out_data[0]
+   shift-mode port skew               1.75 ns at the ring against 1.2 ns             none
+   gate simulation                    every run from the random start of seed 2      none
+   capacitance                        none                                           323.3 fF on scan_in[17]'s buf_1, against 300
+   clock pin slew, typical            none                                           190.5 ps on 3 of 4,481 pins, against 150
+   DRC                                not ended                                      5 minimum-area markers in one deck, two decks
+                                                                                     not ended
+   =================================  =============================================  ==============================================
+
+The output hold miss comes from the -3.0 ns hold budget that the ring's outputs had for the shift mode's
+clock skew, which the delay cells have removed. With the constraints of commit f8feced, which return it to
+0 ns, a slack-only run on the same database passes every item, with +0.197 ns of output hold at the fast
+corner. The three stray clock pins hang on a level-5 clk_fmt buffer 950 um away. The DRC deck that flagged the
+five markers (M4.d at the same place near the north edge of every partition copy, M3.d once over u_quad2) ran on
+the merged GDS, and the partition's own run on its GDS has none. The static drop was 0.07% on VDD and 0.09%
+on VSS, and worst hold at the registers +0.065 ns at the fast corner.
+
 Clock roots at the strip's centre, to the tree step
 ---------------------------------------------------
 

@@ -42,6 +42,7 @@ cells' area, and cells counts standard cells with buffers and ties.
    deskew_top route 3       cc6bd70   GDS                  +0.320  0.000    +0.040   0         0     514,885   25,326
    track_quad route 4       69fc923   GDS, sign-off run    -0.145  -0.163   +0.043   0         0     241,598   14,606
    track_quad route 5       69fc923   trial, global route  none    none     none     none      none  none      none
+   deskew_top route 4       a3225d4   GDS, sign-off run    +0.523  0.000    +0.065   0         0     536,727   26,771
    =======================  ========  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:
@@ -60,6 +61,8 @@ The records of the runs that decided something:
 - deskew_top route 3: ``deskew_top_route_hold.rst``
 - deskew_top route 3: ``deskew_top_final.rst`` (flow figures after extraction, paths from ``scan_en``
   apart, hold at the fast corner)
+- deskew_top route 4: ``deskew_top_route4.rst`` (the sign-off command's figures: setup at the slow corner, hold
+  at the registers at the fast one, and the router's violations)
 - track_quad route 1, 2, 4 and 5: ``track_quad_route.rst`` (the sign-off command's figures: slack at the slow
   corner, hold at the fast one, and its DRC markers); the main figures of route 2's sign-off run are kept by
   the command in ``signoff.csv`` (written by ``signoff run signoff/track_quad.toml --record``)
