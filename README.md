@@ -39,7 +39,7 @@ Open (each in `signoff/pending` with its figure and cause):
 - `track_quad`: SRAM 2's `B_DOUT[2]` loads 72.63 fF against 64 fF, the reset's path to u_track3's word clock gate misses setup by 0.145 ns, and five read address registers hang on level-3 clock buffers up to 430 um away (296 ps edges at typical against 150 ps). A trial that buffered the far SRAM outputs and long clock wires stopped at global route, where the antenna repair congested (runs/track_quad_route.rst).
 - `deskew_top`: the port buffer of `scan_in[17]` (323.3 fF against 300 fF), three clock pins of the column merge hung on a level-5 clk_fmt buffer 950 um away (190 ps edges at typical), the five DRC markers, and the levels check. The output hold miss of the recorded run is gone with the present constraints (a slack-only run on the same database). The flow now gives the scan inputs buf_4 buffers and holds the clock roots at the strip's centre; that flow is judged at the tree step only (runs/deskew_top_route4.rst).
 - The project's own checks: the routed partition's utilization (60.5% against 52%) and flat hold, which misses by 1 ps on one scan path inside u_quad3 at the fast corner. The other five checks pass.
-- The top's recorded build predates two fixes that it has not been rebuilt with: each strap over a partition now reaches the stub below it (review U1), and the clock mux cells are still to be held at the strip's centre (U3).
+- The top's recorded build predates four fixes that it has not been rebuilt with: each strap over a partition now reaches the stub below it (review U1), the ring outputs' hold budget is the specification's (U2), the clock roots are held at the strip's centre (U3) and the scan inputs have buf_4 port buffers (U5).
 - The top's mutant draw with seed 2 catches 25 of 30, under the bar; the default draw and seed 3 pass (doc/verification.rst lists each survivor).
 - The bench never toggles `clk_scan` (design.json gives it no period), so scan shift is covered only by `make check-scan-shift` on the netlists.
 - The flow's stages rebuild by file date, not content; a stage whose hook script is newer than its result is run again.
