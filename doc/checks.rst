@@ -84,8 +84,8 @@ Last results
 
 The results below come from one ``make checks`` at commit ``b8226fa``, on the netlists and parasitics of the
 whole sign-off runs of both levels: the partition's fourth build (commit 69fc923) and the top's fourth build
-(commit a3225d4), both routed. The top's run had written its netlist and parasitics but not yet its report, so
-the floorplan targets could not judge the drop across the levels.
+(commit a3225d4), both routed. The floorplan targets were judged again once the top's run had written its
+report.
 
 .. list-table::
    :header-rows: 1
@@ -115,8 +115,7 @@ the floorplan targets could not judge the drop across the levels.
    * - ``check-floorplan-targets``
      - FAIL
      - Routed partition utilization 60.5% (241,598 um2 of cells in 399,584 um2) against 52%. Channels of
-       19.68 um, outline 2.00. The top's sign-off report was missing, so the static drop across the levels was
-       not judged (the partition's run gives 0.11%, the top's ``ir`` log 0.07% on VDD and 0.09% on VSS).
+       19.68 um, outline 2.00, static drop 0.176% on VDD and 0.195% on VSS across the levels.
    * - ``check-flat-timing``
      - FAIL
      - Every net annotated at both corners. Setup passes everywhere (worst +0.187 ns, native, slow), and hold

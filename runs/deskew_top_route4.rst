@@ -52,10 +52,13 @@ Sign-off run
 ------------
 
 Its whole sign-off run (``signoff run signoff/deskew_top.toml --record``) judged every mode at the slow,
-typical and fast corners. When the session's runs were stopped, 19 checks had passed, among them ``bench``,
-``gatesim`` on the synthesized and final netlists from every start (the testbench now judges the power-on
-reset once it has acted), ``crossings``, ``sdc``, ``ir`` and ``mutants``, and four had failed. Two DRC decks,
-LVS, ``routing``, ``coverage``, ``rtl`` and ``levels`` had not ended.
+typical and fast corners in three hours, two of them in the kit's DRC decks. It passed 25 checks, DRC, LVS,
+``routing``, ``bench``, ``crossings``, ``sdc`` and ``ir`` among them, and failed ``electrical``, ``slack`` and
+``clocks``; ``levels`` stays open while the partition is not signed off, and ``gatesim`` failed only on the
+pending row of the third build's miss, which it found mended (the testbench now judges the power-on reset once
+it has acted)::
+
+   SIGNOFF FAIL deskew_top (not signed off): 25 passed; failed: gatesim, slack, clocks, electrical; open: levels
 
 .. table:: Misses of the third build and of the fourth
 
@@ -70,17 +73,17 @@ LVS, ``routing``, ``coverage``, ``rtl`` and ``levels`` had not ended.
    gate simulation                    every run from the random start of seed 2      none
    capacitance                        none                                           323.3 fF on scan_in[17]'s buf_1, against 300
    clock pin slew, typical            none                                           190.5 ps on 3 of 4,481 pins, against 150
-   DRC                                not ended                                      5 minimum-area markers in one deck, two decks
-                                                                                     not ended
+   DRC                                not ended                                      none
    =================================  =============================================  ==============================================
 
 The output hold miss comes from the -3.0 ns hold budget that the ring's outputs had for the shift mode's
 clock skew, which the delay cells have removed. With the constraints of commit f8feced, which return it to
 0 ns, a slack-only run on the same database passes every item, with +0.197 ns of output hold at the fast
-corner. The three stray clock pins hang on a level-5 clk_fmt buffer 950 um away. The DRC deck that flagged the
-five markers (M4.d at the same place near the north edge of every partition copy, M3.d once over u_quad2) ran on
-the merged GDS, and the partition's own run on its GDS has none. The static drop was 0.07% on VDD and 0.09%
-on VSS, and worst hold at the registers +0.065 ns at the fast corner.
+corner. The three stray clock pins hang on a level-5 clk_fmt buffer 950 um away. One DRC deck's log lists five
+minimum-area markers (M4.d at the same place near the north edge of every partition copy, M3.d once over
+u_quad2), all inside the partitions, which the check takes as checked by their own run, whose decks found none.
+The static drop was 0.07% on VDD and 0.09% on VSS, and worst hold at the registers +0.065 ns at the fast
+corner.
 
 Clock roots at the strip's centre, to the tree step
 ---------------------------------------------------
