@@ -172,19 +172,25 @@ ci:
 
 # sign-off
 # Every level is rebuilt to GDS and judged, the partition first, because the top reads its views and its
-# run. A failing level does not stop the rest, and the target fails at the end if any step failed.
+# run. The partition's run goes on beside the top's build, which needs only its views. A failing level does
+# not stop the rest, and the target fails at the end if any step failed. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from the run.
+SIGNOFF_JOBS_track_quad ?= 6
+SIGNOFF_JOBS_deskew_top ?= 8
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-%
 signoff-%:
 	mkdir -p build/signoff
-	signoff run signoff/$*.toml > build/signoff/$*.log 2>&1; status=$$?; tail -40 build/signoff/$*.log; \
-	  test $$status -eq 0 && ! grep -q '^SIGNOFF FAIL' build/signoff/$*.log
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) $(SIGNOFF_FLAGS) > build/signoff/$*.log 2>&1; status=$$?; \
+	  tail -40 build/signoff/$*.log; test $$status -eq 0 && ! grep -q '^SIGNOFF FAIL' build/signoff/$*.log
 
 signoff:
-	failed=""; \
+	failed=""; mkdir -p build/signoff; \
 	$(MAKE) --no-print-directory final-track_quad || failed="$$failed final-track_quad"; \
 	$(MAKE) --no-print-directory abstract-track_quad || failed="$$failed abstract-track_quad"; \
-	$(MAKE) --no-print-directory signoff-track_quad || failed="$$failed signoff-track_quad"; \
+	$(MAKE) --no-print-directory signoff-track_quad > build/signoff/track_quad.make.log 2>&1 & partition=$$!; \
 	$(MAKE) --no-print-directory final-deskew_top || failed="$$failed final-deskew_top"; \
+	wait $$partition || failed="$$failed signoff-track_quad"; cat build/signoff/track_quad.make.log; \
 	$(MAKE) --no-print-directory signoff-deskew_top || failed="$$failed signoff-deskew_top"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
