@@ -50,6 +50,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+# Registers that the tree hangs on an upper-level buffer this far away (um) get a leaf buffer of their own.
+export STRAY_SINK_REACH = 200
 
 # Timing repair keeps every buffer, because its buffer removal took the port buffers off three scan outputs,
 # and every port must keep one.

@@ -1,3 +1,5 @@
+source $::env(FLOW_LIBRARY)/common/stray_clock_sinks.tcl
+
 # Port budgets count from the mean clock arrival at the registers, which exists only now, so the mode's SDC
 # is read again before timing repair.
 set ::clock_tree_built 1
