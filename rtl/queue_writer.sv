@@ -20,13 +20,12 @@ module queue_writer (
 
   // completed column
   // word and address are taken as the column completes and hold at the sram pins for the write a cycle
-  // later, since the next column is at least eight cycles away; the gate also opens in reset so that
-  // simulation loads the reset values when reset is low from time zero without an edge
+  // later, since the next column is at least eight cycles away
   logic word_clock;
 
   clock_gate u_word_gate (
     .clock       (clock),
-    .enable      (column_done || !reset_n),
+    .enable      (column_done),
     .test_enable (scan_enable),
     .gated_clock (word_clock)
   );

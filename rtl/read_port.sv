@@ -34,7 +34,6 @@ module read_port (
   end
 
   // read registers beside each sram
-  // gates open in reset so that simulation loads the reset values without a reset edge
   logic [3:0][15:0] captured;
 
   for (genvar t = 0; t < 4; t++) begin : g_track
@@ -43,7 +42,7 @@ module read_port (
 
     clock_gate u_capture_gate (
       .clock       (clock),
-      .enable      (data_ready || !reset_n),
+      .enable      (data_ready),
       .test_enable (scan_enable),
       .gated_clock (capture_clock)
     );
@@ -64,7 +63,7 @@ module read_port (
 
   clock_gate u_output_gate (
     .clock       (clock),
-    .enable      (data_captured || !reset_n),
+    .enable      (data_captured),
     .test_enable (scan_enable),
     .gated_clock (output_clock)
   );
