@@ -45,8 +45,13 @@ export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.1
 
 # routing
-# Antennas are repaired at global route. Repaired after detailed routing instead, the reroute around the 74
-# diodes stalled in its third iteration at 72 violations, on six threads as on eight.
+# Antennas are repaired at global route, and what detailed routing leaves is repaired after it. The flow's own
+# repair at global route stopped the stage twice when its incremental route left one tile a track over
+# capacity by the north pins, so the repair in global_route.tcl, and global route itself, let such overflow
+# through to detailed routing, which clears it.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIBRARY)/track_quad/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_LIBRARY)/track_quad/detail_route.tcl

@@ -79,17 +79,44 @@ proc beside_pins {entries rows left site_width depth} {
 # the placer arranges the logic behind it from there. All are FIRM until global placement ends.
 set placed [dict create]
 set used [dict create]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set reach [expr {round(150.0 * $dbu)}]
+set read_buffers 0
 foreach channel $channels {
   lassign $channel inst side y0 y1 mouth_x
   lassign [pin_cells $inst placed] ties others
   set interface [lmap entry $others {lindex $entry 1}]
 
-  # ties in the rows nearest the pins
+  # buffers on far read outputs
+  # A read output more than 150 um from the channel's mouth gets a buffer beside its pin. Its wire along the
+  # channel to the capture register at the mouth loaded the SRAM past its 64 fF at the slow corner.
+  set buffers {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match {B_DOUT*} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {$mouth_x - $pin_x < $reach} {
+      continue
+    }
+    incr read_buffers
+    set buffer [odb::dbInst_create $block $buffer_master "read_buffer_$read_buffers"]
+    set inner [odb::dbNet_create $block "read_buffer_net_$read_buffers"]
+    $iterm disconnect
+    $iterm connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+    lappend buffers [list $pin_x $buffer]
+  }
+
+  # ties and read buffers in the rows nearest the pins
   set rows [rows_between $block [$core xMin] $mouth_x [expr {$y0 + $halo_y}] [expr {$y1 - $halo_y}]]
   if {$side eq "south"} {
     set rows [lreverse $rows]
   }
-  beside_pins $ties $rows [$core xMin] $site_width 4
+  beside_pins [concat $ties $buffers] $rows [$core xMin] $site_width 4
 
   # interface cells in every other row of the east column, nearest the channel's middle first
   set middle [expr {($y0 + $y1) / 2}]
@@ -123,8 +150,8 @@ foreach channel $channels {
       incr index
     }
   }
-  puts [format "channel of %s: %d ties in the channel, %d interface cells at its mouth" \
-    [$inst getName] [llength $ties] [llength $interface]]
+  puts [format "channel of %s: %d ties and %d read buffers in the channel, %d interface cells at its mouth" \
+    [$inst getName] [llength $ties] [llength $buffers] [llength $interface]]
 }
 
 # The lowest SRAM faces the south band. Its registers stand beside its pins there, because the placer drew its
