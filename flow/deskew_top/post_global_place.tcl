@@ -36,6 +36,31 @@ foreach name {u_clock_mux/u_nat_gate u_clock_mux/u_leg_gate u_clock_mux/u_merge 
   set x [expr {$x + [[$cell getMaster] getWidth] + round(2.88 * $dbu)}]
 }
 
+# The mux's enable flops and synchronizers stayed where global placement had put the gates, 690 um west of
+# the centre, and the enable's long wire hid a hold miss at its gate from the flow's estimate. They follow
+# the gates into the row below, where legalization packs them.
+set below_y [expr {$row_y - $row_height}]
+set below_orient R0
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == $below_y} {
+    set below_orient [$row getOrient]
+  }
+}
+set x [expr {[$core xMin] + ($centre_x - round(20.0 * $dbu) - [$core xMin]) / $site_width * $site_width}]
+set followers {}
+foreach cell [$block getInsts] {
+  if {[string match {u_clock_mux/*} [$cell getName]] && [$cell getPlacementStatus] ne "FIRM"} {
+    lappend followers [list [string match {*_enable} [$cell getName]] [$cell getName] $cell]
+  }
+}
+foreach entry [lsort -decreasing -index 0 [lsort -index 1 $followers]] {
+  set cell [lindex $entry 2]
+  $cell setOrient $below_orient
+  $cell setLocation $x $below_y
+  $cell setPlacementStatus PLACED
+  set x [expr {$x + [[$cell getMaster] getWidth]}]
+}
+
 # scan inputs
 # buffer_ports gives every input a buf_1, and the wire from scan_in[17] to the first register of its chain
 # loaded it past its 300 fF. The scan input buffers drive the chains' first registers across the strip.
