@@ -171,6 +171,11 @@ aligner and the position snapshot. The ring node is drawn to its pins at the wes
 and the column merge to the formatter pins at the east end. Unit regions for the north strip were tried and
 dropped, because the global placer counted the partitions against every region and diverged.
 
+The clock mux's gates and merge and the three scan clock muxes stand in one row at the strip's centre,
+below the clock pins, and are FIRM from the end of global placement. The mux's enable flops and synchronizers
+follow them into the row below, the enable flops nearest, so that each enable reaches its gate on a short
+wire whose hold the flow repairs.
+
 Pins
 ~~~~
 
@@ -270,8 +275,12 @@ Clock tree
 ----------
 
 The tree builder works with clusters of at most 8 sinks, because the kit's fanout limit of 8 holds on the tree
-too, and with buffers about 100 um apart. In the partition it reaches the registers at a mean of 1.41 ns on
-clk_trk and 1.27 ns on clk_fmt at the slow corner, within the plan's 2.5 ns. Clock gates sit higher in the
+too, and with buffers about 100 um apart. It leaves a few registers on an upper-level buffer hundreds of um
+away, and after the tree each register more than 200 um from such a buffer gets a leaf buffer of its own
+beside it (22 registers behind 9 buffers in the partition, 15 behind 12 at the top), because their clock pins
+otherwise see slow edges. In the partition the tree reaches the registers at a mean of 1.33 ns on
+clk_trk and 1.22 ns on clk_fmt at the slow corner in the sign-off run of the second rebuild
+(``runs/signoff_rebuild.rst``), within the plan's 2.5 ns. Clock gates sit higher in the
 tree, about 0.74 ns from the pin, so port paths into their enables have the least slack after the tree.
 
 At the top the tree builder puts the partitions' clock pins on a tree of their own, apart from the top's

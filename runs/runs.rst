@@ -43,6 +43,9 @@ cells' area, and cells counts standard cells with buffers and ties.
    track_quad route 4       69fc923   GDS, sign-off run    -0.145  -0.163   +0.043   0         0     241,598   14,606
    track_quad route 5       69fc923   trial, global route  none    none     none     none      none  none      none
    deskew_top route 4       a3225d4   GDS, sign-off run    +0.523  0.000    +0.065   0         0     536,727   26,771
+   track_quad rebuild 1     53046a1   GDS, sign-off run    -0.145  -0.163   +0.043   0         0     241,598   14,606
+   deskew_top rebuild 1     53046a1   GDS, sign-off run    +0.454  0.000    -0.004   0         0     531,616   26,527
+   track_quad route 6       5ba529d   trial, sign-off run  +0.184  0.000    +0.063   3         0     241,734   14,647
    =======================  ========  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:
@@ -63,9 +66,11 @@ The records of the runs that decided something:
   apart, hold at the fast corner)
 - deskew_top route 4: ``deskew_top_route4.rst`` (the sign-off command's figures: setup at the slow corner, hold
   at the registers at the fast one, and the router's violations)
-- track_quad route 1, 2, 4 and 5: ``track_quad_route.rst`` (the sign-off command's figures: slack at the slow
+- track_quad route 1, 2 and 4 to 6: ``track_quad_route.rst`` (the sign-off command's figures: slack at the slow
   corner, hold at the fast one, and its DRC markers); the main figures of route 2's sign-off run are kept by
   the command in ``signoff.csv`` (written by ``signoff run signoff/track_quad.toml --record``)
+- track_quad and deskew_top rebuilds by ``make signoff``: ``signoff_rebuild.rst`` (the sign-off command's
+  figures; overflow 3 of route 6 is the global router's before detailed routing cleared it)
 - track_quad channels 1 and 2: ``track_quad_channels.rst`` (RTL of commit 430cd1b, with the flow of the
   commit that adds the record; the figures of run 2 are those after the tree)
 

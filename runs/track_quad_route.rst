@@ -186,3 +186,53 @@ build escaped it only with its own diodes. The trial's changes are not kept in t
 flow still rebuilds the fourth build. The next build needs antenna repair that neither stalls after detailed
 routing nor congests at global route, for instance diodes placed by the flow beside the pins that the repair
 named, before global routing.
+
+Sixth build, a trial
+--------------------
+
+The sixth build is a trial of the fixes for the fourth build's three misses, made on four threads (detailed
+routing on six) with the partition flow and RTL that commit 5ba529d holds. It keeps the fifth build's read
+buffers and answers the other two misses differently:
+
+- The queue writer's word gate and the read port's capture and output gates no longer open in reset. Their
+  registers are loaded before first use, so the reset's path to a gate enable is gone from these gates.
+- Registers that the tree hangs on an upper-level buffer more than 200 um away get a leaf buffer of their own
+  after the tree (22 read-port registers behind 9 buffers), where the fifth build had buffered every long
+  clock wire and so lengthened the tree itself.
+- Global route and its antenna repair may leave a tile a track over capacity. The flow's own repair is
+  replaced by ``repair_antennas -allow_congestion`` after global route.
+
+Global routing ended with 3 tiles one track over (at SRAM 2's address pins and by the north pins), and the
+repair found 8 antenna violations and put in 8 diodes. Detailed routing cleared the overflow, the check after
+it found 17 violations, and the reroute around 20 diodes ended clean in three passes::
+
+   [INFO GRT-0015] Inserted 20 diodes.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+Its whole sign-off run (``signoff run signoff/track_quad.toml``, without ``--record``) passed 25 checks. The
+other four failed only on the pending rows of the fourth build's misses, which it found mended, and on the
+record of that build::
+
+   fail pending/setup/native/*: nothing fails under the pending row track_quad:slack:setup/native/*: remove the row
+   fail setup_slack_ns: 0.1837, recorded as -0.1448 (within 0.15)
+
+.. table:: Fourth build and sixth build, sign-off figures
+
+   ===================================  ==========================  ==========================
+   figure                               fourth build                sixth build (trial)
+   ===================================  ==========================  ==========================
+   setup slack, native, slow            -0.145 ns                   +0.184 ns
+   hold slack, every mode, fast         +0.043 ns                   +0.063 ns
+   worst clock pin slew                 296 ps                      65 ps
+   SRAM output load, slow               72.63 fF                    61.28 fF (SRAM 2, B_DOUT[8])
+   clock latency, skew (slow)           1.42 ns, 0.41 ns            1.33 ns, 0.30 ns
+   static IR drop                       0.11%                       0.13%
+   placed cells                         14,606                      14,647
+   router violations, DRC markers       0, 0                        0, 0
+   ===================================  ==========================  ==========================
+
+The worst setup path is now the reset's path to u_registers' low gate of track 0 (+0.184 ns). Those register
+bank gates still open in reset, because their reset values are the configuration's defaults, which a
+simulation without a reset edge would otherwise never load. The pending rows of the three misses were removed on the strength of this run, and the partition
+is rebuilt with this flow on eight threads by ``make signoff`` (``signoff_rebuild.rst``).
