@@ -279,14 +279,19 @@ too, and with buffers about 100 um apart. It leaves a few registers on an upper-
 away, and after the tree each register more than 200 um from such a buffer gets a leaf buffer of its own
 beside it (22 registers behind 9 buffers in the partition, 15 behind 12 at the top), because their clock pins
 otherwise see slow edges. In the partition the tree reaches the registers at a mean of 1.33 ns on
-clk_trk and 1.22 ns on clk_fmt at the slow corner in the sign-off run of the second rebuild
+clk_trk and 1.22 ns on clk_fmt at the slow corner in the sign-off run of the third rebuild
 (``runs/signoff_rebuild.rst``), within the plan's 2.5 ns. Clock gates sit higher in the
 tree, about 0.74 ns from the pin, so port paths into their enables have the least slack after the tree.
 
 At the top the tree builder puts the partitions' clock pins on a tree of their own, apart from the top's
 registers, and balances the two with the insertion that the partition's views give. The views are therefore
-written after the partition's own tree. The top's registers then see a mean arrival of about 4.5 ns on
-clk_trk, 3.1 ns on clk_fmt and 1.3 ns on clk_ring at the slow corner.
+written after the partition's own tree. In the third rebuild's sign-off run the top's port registers see a
+mean arrival of 3.58 ns on clk_trk, 2.55 ns on clk_fmt and 1.23 ns on clk_ring at the slow corner.
+
+Across the levels clk_fmt does not yet meet the skew limit (0.848 ns against 0.7 ns in that rebuild). The top's
+own clk_fmt registers span 0.6 ns, from the aligner's registers on upper-level buffers to the column merge's
+registers behind its entry clock gates, and routing moves the four partition pins up to 0.2 ns apart where
+the tree step's estimate had them within 13 ps (``runs/signoff_rebuild.rst``).
 
 In shift mode ``clk_scan`` drives all three trees, and the functional crossings between them become paths on
 one clock. The kit's scan flip-flops keep their D-pin hold checks while ``scan_en`` is high, so these paths

@@ -46,6 +46,10 @@ cells' area, and cells counts standard cells with buffers and ties.
    track_quad rebuild 1     53046a1   GDS, sign-off run    -0.145  -0.163   +0.043   0         0     241,598   14,606
    deskew_top rebuild 1     53046a1   GDS, sign-off run    +0.454  0.000    -0.004   0         0     531,616   26,527
    track_quad route 6       5ba529d   trial, sign-off run  +0.184  0.000    +0.063   3         0     241,734   14,647
+   track_quad rebuild 2     7dee2d0   GDS, sign-off run    +0.184  0.000    +0.063   0         0     241,734   14,647
+   deskew_top rebuild 2     7dee2d0   GDS, run cut off     none    none     none     none      0     none      none
+   track_quad rebuild 3     7dee2d0   GDS, sign-off run    +0.184  0.000    +0.063   0         0     241,734   14,647
+   deskew_top rebuild 3     7dee2d0   GDS, sign-off run    +0.477  0.000    +0.083   0         0     531,443   26,470
    =======================  ========  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:

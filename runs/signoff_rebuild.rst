@@ -58,3 +58,70 @@ the partition pins about 0.2 ns early. Several of the earliest top registers han
 The clock mux's flops now follow its gates into the row below them (commit 94d6266). The stray clock pins
 get leaf buffers of their own at the tree step (commit c8682cf), which also moves the earliest aligner
 registers later. The partition's misses are answered by its sixth build (``track_quad_route.rst``).
+
+Second rebuild, commit 7dee2d0, cut off
+---------------------------------------
+
+The second rebuild began from a clone of commit 5ba529d that was brought to commit 7dee2d0 before the
+partition's sign-off run and the top's synthesis began, so every step read the files of 7dee2d0. The
+partition's run passed (``SIGNOFF PASS track_quad: 28 passed``). The machine was shut down while the top's
+run was half done, which ended every run and lost the build folder, so nothing else of it is on record.
+
+Third rebuild, commit 7dee2d0
+-----------------------------
+
+The third rebuild ran in a fresh clone of commit 7dee2d0 and took 106 minutes. The partition came out as its
+sixth build had, and both levels' DRC and LVS are clean (the top's DRC on the kit's main rules)::
+
+   SIGNOFF PASS track_quad: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   SIGNOFF OPEN deskew_top (not signed off): 29 passed; open: clocks; not applicable: frozen, rebuilt, faults, record
+
+The clock mux's flops in the row below its gates mended the gate's hold, and the top's worst hold is now
++0.083 ns at the fast corner in the functional modes and +0.007 ns in shift mode (``ring_in_data[1]``). The
+top's only open item is the slew at four clock pins, on the pending row::
+
+   fail slew/native/typ_1p20V_25C: 182.42 ps (at most 150), u_column_merge/buffer[56]$_DFF_PN0_/CLK; 4 of 4481 pins over
+
+The leaf buffer of these pins, ``clkbuf_leaf_7`` of the column merge's first entry clock, drives eight
+registers with 361 fF at the slow corner. Six of them lie 200 to 380 um east of it and two
+(``buffer[56]`` and ``buffer[57]``) 900 um west. The tree builder's clusters at the top can be that wide
+because the merge's buffer registers sit beside the partitions whose reads they hold. The tree step now
+splits such leaves (commit 0639487).
+
+Three of the project's checks fail. Flat timing now passes in every mode and corner (worst setup +0.042 ns,
+worst hold +0.008 ns in shift mode at the fast corner)::
+
+   CHECK clock-mux FAIL pulse of 0.000 ns on clk_trk, under 3.75 ns
+   CHECK clock-tree FAIL native clk_fmt skew 0.848 ns, over 0.7 ns, latest in u_quad2; legacy clk_fmt skew 0.848 ns, over 0.7 ns, latest in u_quad2
+   CHECK floorplan-targets FAIL partition utilization 60.5%, not within 3 points of 52%
+
+The clock mux check simulates the mux's cells with the kit's Verilog models, whose delays are all zero. In
+this build it also saw a low pulse of 3.411 ns at a switch. Its findings are taken up in ``doc/checks.rst``.
+
+The clk_fmt skew is spread over both levels. The top's own registers span 2.342 to 2.941 ns and the
+partitions' sinks 2.697 to 3.190 ns. At the tree step the placement estimate gave 2.403 to 3.109 ns at the top
+and 2.835 to 3.142 ns in the partitions, with the four partition pins balanced to within 13 ps, so the tree
+builder left 0.739 ns of skew before routing. Routing then moved the partitions apart by 0.2 ns: the branch to
+``u_quad0`` reaches its pin 0.15 ns earlier than estimated and the branch to ``u_quad2`` 0.06 ns later. The
+branches to the four partition pins pass 9 to 11 buffers, several of them delay buffers that the tree builder
+inserted on some branches only. The earliest top registers are the aligner's ``group_leader`` bits, on
+level-5 buffers without a leaf, and the latest are the column merge's registers behind its two entry clock
+gates. The option ``-balance_levels`` of the tree builder was tried on this build's placement and gave the
+same tree.
+
+.. table:: First and third rebuilds
+
+   ==================================  ==========================  ==========================
+   figure                              first rebuild (53046a1)     third rebuild (7dee2d0)
+   ==================================  ==========================  ==========================
+   partition setup, hold               -0.145 ns, +0.043 ns        +0.184 ns, +0.063 ns
+   partition clock pin slew, typical   296 ps                      65 ps
+   top setup slack, slow               +0.454 ns                   +0.477 ns
+   top hold slack, fast                -0.004 ns (clock mux gate)  +0.007 ns (shift), +0.083 ns
+   top clock pin slew, typical         172.1 ps, 2 pins            182.4 ps, 4 pins
+   top static IR drop, VDD and VSS     0.073%, 0.073%              0.076%, 0.087%
+   clk_trk insertion, skew             4.506 ns, 0.512 ns          4.020 ns, 0.488 ns
+   clk_fmt insertion, skew             3.162 ns, 0.844 ns          3.190 ns, 0.848 ns
+   flat hold, fast                     -0.043 ns (shift)           +0.008 ns (shift)
+   top placed cells, area              26,527, 531,616 um2         26,470, 531,443 um2
+   ==================================  ==========================  ==========================
