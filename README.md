@@ -6,43 +6,45 @@ This block takes the channel bits of the 16 read detectors of a linear tape driv
 
 The picture shows the routed `deskew_top` from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region.
 
-**Status: not signed off.** Both levels are routed, with GDS, and each has been judged by a whole `signoff run` in all three modes at the slow, typical and fast corners. The partition's fourth build passes 25 checks and fails `slack` (the reset's path to one clock gate's enable by 0.145 ns), `clocks` (296 ps clock edges at five read address registers) and `electrical` (one SRAM output at 72.63 fF against 64). The top's fourth build, on that partition, passes 25 checks, with DRC and LVS clean, and fails `electrical` (the buf_1 port buffer of `scan_in[17]` at 323.3 fF against 300), `slack` (output hold of `ring_out_data[0]` by 0.042 ns, under a -3.0 ns hold budget that the constraints have since returned to the specification's 0 ns; with the present constraints the slack check passes on the same database) and `clocks` (190 ps edges at three clock pins against 150 ps). Its `gatesim` check and the other checks' remaining items failed only on pending rows of the third build that this run found mended, and those rows are gone from the list. Each failure stands in `signoff/pending` with its figure and cause, and `levels` cannot pass while the partition is not signed off. The RTL of both levels is frozen at commit bc8158f, and the outline and pin order are in doc/integration.rst. `make signoff` has not yet been run from a clean checkout; the figures below come from builds made stage by stage with the commits named.
+**Status: not signed off.** `make signoff` rebuilt both levels from a clean checkout of commit 7dee2d0 (the third rebuild, runs/signoff_rebuild.rst) in 106 minutes. The partition `track_quad` is signed off by the command (`SIGNOFF PASS track_quad: 28 passed`) in all three modes at the slow, typical and fast corners. The top `deskew_top` passes 29 checks, with DRC and LVS clean, and stays open on `clocks`: four clock pins of the column merge see 182.4 ps edges at the typical corner against 150 ps, because one leaf buffer of the tree drives registers up to 900 um apart. Three of the project's own checks fail: the clk_fmt skew across the levels (0.848 ns against 0.7 ns), the routed partition's utilization (60.5% against 52%) and the zero-delay simulation of the clock mux. Each miss stands in `signoff/pending` with its figure and cause. The RTL of both levels was frozen at commit bc8158f and has changed once since, for the reason given in its commit message (18129ae, a reset path to three clock gate enables that missed setup by 0.145 ns). The outline and pin order are in doc/integration.rst.
 
 ## Targets and results
 
-The partition's sign-off figures come from its whole run on its fourth build (flow of commit 69fc923, RTL of commit bc8158f, runs/track_quad_route.rst and runs/signoff.csv). The top's come from its whole run on its fourth build (flow of commit a3225d4 with the partition's fourth build as views and GDS, runs/deskew_top_route4.rst). The project's own checks come from one `make checks` at commit b8226fa on the netlists and parasitics of those two runs, with the floorplan targets judged again on the top's report (doc/checks.rst). Bench figures come from the partition's run.
+Every figure below comes from the third rebuild by `make signoff SIGNOFF_FLAGS=--record` at commit 7dee2d0: the sign-off command's runs of both levels (runs/signoff.csv holds their recorded figures) and the project's own checks that `make signoff` ran after them on the sign-off netlists and parasitics (doc/checks.rst). Bench figures come from the partition's run.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Columns to the formatter | at most 4.0 clk_fmt cycles a column | 4.0 | bench run `workload` |
 | Unerased bits per track | at least 2.0 bits per clk_trk cycle | 2.0 | bench run `workload` |
 | Relock after a dropout | at most 2,048 bits | 1,289 bits, worst phase | bench run `dropout_phases` |
-| Loop latency, error to phase word | at most 5 clk_trk cycles | 3 cycles | `make check-loop-latency` on the final netlists |
-| Clock mux | no pulse under 3.75 ns, switch within 8 clk_leg cycles | 3.750 ns, 5.78 cycles | `make check-clock-mux`, 400 switches on the final top netlist |
-| Setup slack, every mode, slow corner | not negative | partition -0.145 ns (one reset path, pending); top +0.523 ns; flat +0.187 ns | sign-off runs; `make check-flat-timing` |
-| Hold slack, every mode, fast corner | not negative | partition +0.043 ns; top +0.065 ns at the registers; output hold -0.042 ns on `ring_out_data[0]` with the old budget, +0.197 ns with the present constraints; flat -0.001 ns (one path, pending) | sign-off runs; `make check-flat-timing` |
-| Clock insertion and skew across partitions | 5.1 ns and 0.7 ns | clk_trk 4.906 ns and 0.502 ns; clk_fmt 3.288 ns and 0.594 ns | `make check-clock-tree` |
-| Partition utilization | 52% | 60.5% routed (pending) | `make check-floorplan-targets` |
-| Outline | about 2:1 | 2,880 x 1,440 um | `make check-floorplan-targets` |
-| Channels between partitions | at most 25 um | 19.68 um | `make check-floorplan-targets` |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | 0.176% on VDD and 0.195% on VSS across the levels (partition 0.107% and 0.108%, top 0.069% and 0.087%) | sign-off runs, `make check-floorplan-targets` |
-| DRC, LVS, antennas | no marker | both levels clean (the top's DRC takes the partitions as checked by their own run) | sign-off runs |
-| Coverage | 90% of lines and branches | 99.2% lines, 98.1% branches (partition run) | `signoff run --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30, 18 of 20; top 28 of 30, 15 of 20 | `signoff run --only mutants`, default draws |
+| Loop latency, error to phase word | at most 5 clk_trk cycles | 3 cycles | `check-loop-latency` on the final partition netlist |
+| Clock mux | no pulse under 3.75 ns, switch within 8 clk_leg cycles | zero-delay simulation: 0 ns high and 3.411 ns low pulse (pending); slowest switch 5.78 cycles | `check-clock-mux`, 400 switches on the final top netlist |
+| Setup slack, every mode, slow corner | not negative | partition +0.184 ns; top +0.477 ns; flat +0.042 ns | sign-off runs; `check-flat-timing` |
+| Hold slack, every mode, fast corner | not negative | partition +0.063 ns; top +0.083 ns functional, +0.007 ns shift; flat +0.008 ns | sign-off runs; `check-flat-timing` |
+| Clock insertion and skew across partitions | 5.1 ns and 0.7 ns | clk_trk 4.020 ns and 0.488 ns; clk_fmt 3.190 ns and 0.848 ns (pending) | `check-clock-tree` |
+| Clock pin slew, typical corner | 150 ps | partition 65 ps; top 182.4 ps on 4 of 4,481 pins (pending) | sign-off runs |
+| Partition utilization | 52% | 60.5% routed (pending) | `check-floorplan-targets` |
+| Outline | about 2:1 | 2,880 x 1,440 um | `check-floorplan-targets` |
+| Channels between partitions | at most 25 um | 19.68 um | `check-floorplan-targets` |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | 0.205% on VDD and 0.183% on VSS across the levels (partition 0.129% and 0.097%, top 0.076% and 0.087%) | sign-off runs, `check-floorplan-targets` |
+| DRC, LVS, antennas | no marker | both levels clean; the top's DRC ran the kit's main rules (the extra rules passed on an earlier top build) | sign-off runs |
+| Power, workload | none | partition 21.7 mW, top 109.1 mW | sign-off runs |
+| Coverage | 90% of lines and branches | 99.2% lines, 98.1% branches (partition run) | sign-off runs |
+| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30, 18 of 20; top 28 of 30, 15 of 20 | sign-off runs, default draws |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst, findings R1 to R8, S1 to S6, T1 to T4 and U1 to U6), the RTL of both levels with `INTERVALS` = 8 and its freeze, the reference model and the self-checking testbench (twelve runs), coverage and mutants in CI, the constraints of the three modes for both levels, scan insertion (three clk_trk chains and one clk_fmt chain a partition, three chains at the top), placement, clock trees, routing and GDS of both levels, a buffer on every port of both levels, the partition's views from its routed database (one corner a session), the integration notes with generated pin tables, and the project's own checks of the four-state simulation, the clock mux, the loop latency, the scan shift and the clock trees across the levels.
+Closed: the specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst, findings R1 to R8, S1 to S6, T1 to T4 and U1 to U6), the RTL of both levels with `INTERVALS` = 8 and its freeze, the reference model and the self-checking testbench (twelve runs), coverage and mutants in CI, the constraints of the three modes for both levels, scan insertion (three clk_trk chains and one clk_fmt chain a partition, three chains at the top), placement, clock trees, routing and GDS of both levels, a buffer on every port of both levels, the partition's views from its routed database (one corner a session), the integration notes with generated pin tables, `make signoff` from a clean checkout, the partition's sign-off, and the project's checks of the four-state simulation, the loop latency, the scan shift and flat timing.
 
 Open (each in `signoff/pending` with its figure and cause):
 
-- `track_quad`: SRAM 2's `B_DOUT[2]` loads 72.63 fF against 64 fF, the reset's path to u_track3's word clock gate misses setup by 0.145 ns, and five read address registers hang on level-3 clock buffers up to 430 um away (296 ps edges at typical against 150 ps). A trial that buffered the far SRAM outputs and long clock wires stopped at global route, where the antenna repair congested (runs/track_quad_route.rst).
-- `deskew_top`: the port buffer of `scan_in[17]` (323.3 fF against 300 fF), three clock pins of the column merge hung on a level-5 clk_fmt buffer 950 um away (190 ps edges at typical), and the levels check. The output hold miss of the recorded run is gone with the present constraints (a slack-only run on the same database). The flow now gives the scan inputs buf_4 buffers and holds the clock roots at the strip's centre; that flow is judged at the tree step only (runs/deskew_top_route4.rst).
-- The project's own checks: the routed partition's utilization (60.5% against 52%) and flat hold, which misses by 1 ps on one scan path inside u_quad3 at the fast corner. The other five checks pass.
-- The top's recorded build predates four fixes that it has not been rebuilt with: each strap over a partition now reaches the stub below it (review U1), the ring outputs' hold budget is the specification's (U2), the clock roots are held at the strip's centre (U3) and the scan inputs have buf_4 port buffers (U5).
+- `deskew_top` clocks: four clock pins of the column merge at 182.4 ps against 150 ps. The tree step now splits leaf clusters whose sinks lie beyond 200 um of their buffer (commit 0639487), which on the third rebuild's placement puts 31 sinks behind 14 sibling buffers; that flow has not yet been through a whole rebuild.
+- clk_fmt skew across the levels, 0.848 ns against 0.7 ns. The top's own clk_fmt registers span 0.6 ns, and routing moves the four partition pins up to 0.2 ns apart where the tree step had them within 13 ps (doc/floorplan.rst, section Clock tree).
+- The routed partition's utilization, 60.5% against 52%: placement gives about 53%, and the tree, hold repair, read buffers and antenna diodes add the rest.
+- The clock mux's zero-delay netlist simulation sees a 0 ns high pulse and a 3.411 ns low pulse on clk_trk, where sign-off timing passes hold at both clock gates' enables.
 - The top's mutant draw with seed 2 catches 25 of 30, under the bar; the default draw and seed 3 pass (doc/verification.rst lists each survivor).
-- The bench never toggles `clk_scan` (design.json gives it no period), so scan shift is covered only by `make check-scan-shift` on the netlists.
-- The flow's stages rebuild by file date, not content; a stage whose hook script is newer than its result is run again.
+- The bench never toggles `clk_scan` (design.json gives it no period), so scan shift is covered only by `check-scan-shift` on the netlists.
+- The flow's stages rebuild by file date, not content; a stage whose hook script is newer than its result is run again. `make signoff` is meant for a clean checkout.
 
 ## Building
 
@@ -51,7 +53,7 @@ The tools the project needs are on the machine: `signoff` (the project's sign-of
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: bench, coverage and mutants of both levels, the partition through placement with its constraint, supply and macro checks, the early sign-off checks of both levels, and the floorplan and pin order checks with their bad cases |
-| `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each level (partition first), then the project's own checks |
+| `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each level (the partition's run beside the top's build), then the project's own checks; about two hours on 15 cores with the pinned job counts. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. The top's DRC runs the kit's main rules only (`extra_rules = false` in signoff/deskew_top.toml), since the extra rules take over two hours on the top |
 | `make final-track_quad`, `make final-deskew_top` | One level to its final database and GDS, copied where its sign-off configuration reads them |
 | `make abstract-track_quad` | The partition's LEF and one Liberty view per corner from its routed database, each corner in its own session |
 | `make check-floorplan-track_quad` | The floorplan and scan targets on the placed partition |
