@@ -82,10 +82,9 @@ clock mux and loop latency limits are those of *Interface* (sections *Registers*
 Last results
 ------------
 
-The results below come from one ``make checks`` at commit ``b8226fa``, on the netlists and parasitics of the
-whole sign-off runs of both levels: the partition's fourth build (commit 69fc923) and the top's fourth build
-(commit a3225d4), both routed. The floorplan targets were judged again once the top's run had written its
-report.
+The results below come from the ``make checks`` that ``make signoff`` ran at the end of the third rebuild, in a
+clean clone of commit ``7dee2d0``, on the sign-off netlists and parasitics of both levels
+(``runs/signoff_rebuild.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -98,9 +97,10 @@ report.
      - PASS
      - No output unknown in 24,348 samples. 1,237 beats and 15 ring bytes were checked.
    * - ``check-clock-mux``
-     - PASS
-     - 400 switches on the final top netlist. Narrowest pulses 3.750 ns high and low, slowest switch 57.8 ns
-       (5.78 clk_leg cycles).
+     - FAIL
+     - 400 switches on the final top netlist. Narrowest high pulse 0.000 ns at 213.750 ns, narrowest low pulse
+       3.411 ns at 1,289.661 ns, slowest switch 57.8 ns (5.78 clk_leg cycles). No edge of the old clock after a
+       switch and no unknown level.
    * - ``check-loop-latency``
      - PASS
      - 3 clk_trk cycles on every track of the final partition netlist.
@@ -109,18 +109,17 @@ report.
      - Partition netlist with 4 chains of 1,737 registers, top netlist with 19 chains of 11,401 registers,
        16 of them shifted. Every scan register on a chain, no bit wrong.
    * - ``check-clock-tree``
-     - PASS
-     - clk_trk: insertion 4.906 ns, skew 0.502 ns. clk_fmt: insertion 3.288 ns (u_quad2's SRAM clocks), skew
-       0.594 ns. Native and legacy, slow corner, every net annotated.
+     - FAIL
+     - clk_trk: insertion 4.020 ns, skew 0.488 ns. clk_fmt: insertion 3.190 ns (``u_quad2``'s SRAM clocks), skew
+       0.848 ns from ``u_aligner/group_leader[6]`` at 2.342 ns. Native and legacy, slow corner, every net annotated.
    * - ``check-floorplan-targets``
      - FAIL
-     - Routed partition utilization 60.5% (241,598 um2 of cells in 399,584 um2) against 52%. Channels of
-       19.68 um, outline 2.00, static drop 0.176% on VDD and 0.195% on VSS across the levels.
+     - Routed partition utilization 60.5% (241,734 um2 of cells in 399,584 um2) against 52%. Channels of
+       19.68 um, outline 2.00, static drop 0.205% on VDD and 0.183% on VSS across the levels.
    * - ``check-flat-timing``
-     - FAIL
-     - Every net annotated at both corners. Setup passes everywhere (worst +0.187 ns, native, slow), and hold
-       at the slow corner (+0.192 ns). Hold misses by 1 ps at the fast corner in every mode, on one scan path inside
-       ``u_quad3`` (``u_track2/u_writer/write_data[7]`` to the scan input of ``u_track0/u_writer/live_taken[4]``).
+     - PASS
+     - Every net annotated at both corners. Worst setup +0.042 ns (native, slow), worst hold +0.040 ns in the
+       functional modes and +0.008 ns in shift mode, both at the fast corner.
 
 The flat timing check before commit f943e4c switched sta's path divider to the SPEF's before reading it, so
 19,213 nets of the top and 11,474 of each partition copy had no parasitics. Its figures of the third builds
