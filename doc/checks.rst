@@ -2,8 +2,8 @@ Own sign-off checks
 ===================
 
 The sign-off command judges function, logic, timing per level and layout. The targets of the specification
-(*Cross-track deskew and dropout resynchronizer*) that it does not measure are held by seven checks of the project's
-own, in ``scripts/`` with their make targets in ``mk/checks.mk``. ``make checks`` runs all seven. Each check prints one line for each measured item and ends with ``CHECK NAME PASS`` or
+(*Cross-track deskew and dropout resynchronizer*) that it does not measure are held by eight checks of the project's
+own, in ``scripts/`` with their make targets in ``mk/checks.mk``. ``make checks`` runs all eight. Each check prints one line for each measured item and ends with ``CHECK NAME PASS`` or
 ``CHECK NAME FAIL`` and the reason, and exits non-zero on a failure. A missing input, tool or report section, a crash
 and a time-out are failures.
 
@@ -41,6 +41,19 @@ Checks
      - No pulse under 3.75 ns. Each switch complete within eight clk_leg cycles (80 ns). No edge of the old clock
        after the switch.
      - ``CLOCK_MUX_INPUT``, a netlist or database of ``deskew_top``
+   * - ``check-clock-mux-timed``
+     - The same cut and testbench, simulated at the slow and the fast corner with the delays of an SDF file. For
+       each corner, OpenSTA reads the top's sign-off netlist, the corner's Liberty files of the cells, the SRAM and
+       the partition, the top's extracted SPEF and the native SDC, and writes the SDF without derates. The SDF is
+       cut down to the cut's cells and the nets between their pins. A net that enters the cut from outside keeps
+       its interconnect delay, from the cut's input port. Icarus (``-gspecify -ginterconnect``) simulates the late
+       values at the slow corner and the early values at the fast corner. A clk_trk edge is traced to the pad
+       clock whose edge came sta's delay before it, within 50 ps. The delay from each pad clock to clk_trk is
+       measured and compared with the arrival that sta gives at the scan mux output.
+     - As ``check-clock-mux``, at both corners. No message from ``$sdf_annotate``, no net of the cut without
+       parasitics, and each pad to clk_trk delay within 10 ps of sta's.
+     - ``CLOCK_MUX_TIMED_INPUT``, ``CLOCK_MUX_TIMED_PARASITICS``, ``CLOCK_MUX_TIMED_VIEWS``, by default the
+       sign-off netlist, its parasitics folder and the partition's views
    * - ``check-loop-latency``
      - Simulation of the partition's netlist in Icarus. A step of 64 on one track's ``det_error`` is taken by the
        port flop at one clk_trk edge, and the later edges are counted until that track's ``det_phase`` changes.
@@ -125,6 +138,60 @@ The flat timing check before commit f943e4c switched sta's path divider to the S
 19,213 nets of the top and 11,474 of each partition copy had no parasitics. Its figures of the third builds
 (hold -0.214 ns at the slow corner) rested on that reading. The check now fails on any net without parasitics.
 
+Clock mux with delays
+---------------------
+
+Both clock mux checks were run on the sign-off netlist and parasitics of the top's rebuild at commit 7dee2d0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 16 16 16 16
+
+   * - Check
+     - Delays
+     - Narrowest high pulse
+     - Narrowest low pulse
+     - Slowest switch
+     - clk_nat to clk_trk
+   * - ``check-clock-mux``
+     - none
+     - 0.000 ns
+     - 3.411 ns
+     - 57.8 ns
+     - 0
+   * - ``check-clock-mux-timed``
+     - slow, late
+     - 3.882 ns
+     - 3.618 ns
+     - 67.0 ns
+     - 1.317 ns (sta 1.314 ns)
+   * - ``check-clock-mux-timed``
+     - fast, early
+     - 3.806 ns
+     - 3.694 ns
+     - 67.3 ns
+     - 0.537 ns (sta 0.535 ns)
+
+All three runs fail on a pulse under 3.75 ns, for two different causes.
+
+Without delays, the pulse of 0 ns is a race between ``u_clock_mux/u_nat_enable``, clocked through three tree
+buffers, and the latch of ``u_clock_mux/u_nat_gate``, clocked through six. When the native enable falls at
+213.75 ns, its new value reaches the gate's GATE pin in the same time step as the clock edge reaches CLK. The
+model's AND gate passes the edge to GCLK before the latch closes, the latch takes the new 0, and GCLK falls
+again in the same step. The legacy side races the same way when its enable rises, so the legacy clock starts one
+cycle early. In the trial whose reset ends at 1,249.4 ns this puts the first legacy edge (1,289.661 ns) 3.411 ns
+after a native pulse of 0 ns at 1,286.25 ns.
+
+With delays, the enable reaches GATE well after the clock, 0.69 ns at the slow corner and 0.28 ns at the fast,
+through the hold buffer in front of it. The last native pulse before a switch is whole, and no pulse shorter
+than a clock phase is left. A switch takes up to one cycle of the new clock longer than without delays, as the
+new gate opens at the next edge, and the pad to clk_trk delay is added. The first switch of the run takes
+43.7 ns without delays and 55.0 ns at the slow corner. The narrowest pulses are the low phases of clk_nat,
+since the mux and tree delay a falling edge more than a rising one: sta gives 1.314 ns rising and 1.448 ns
+falling at the slow corner, which leaves 3.616 ns low in every clk_nat cycle, and 0.535 ns and 0.589 ns at the
+fast corner, which leave 3.696 ns. The limit of 3.75 ns is exactly half the native period, so any such
+difference puts one phase under it. The check applies the limit as the specification states it.
+
 Bad cases
 ---------
 
@@ -144,6 +211,10 @@ the check failed and named the expected cause. Each was seen to fail as listed.
    * - ``check-clock-mux-fault``
      - The native clock gate made a plain AND gate in the netlist.
      - Pulse of 0.000 ns on clk_trk.
+   * - ``check-clock-mux-timed-fault``
+     - The same netlist as for ``check-clock-mux-fault``. The SPEF then misses the changed gate's pins, which the
+       check reports as well.
+     - Pulse of 0.810 ns on clk_trk at the slow corner and of 0.318 ns at the fast corner.
    * - ``check-loop-latency-fault``
      - Three more clk_trk flops behind track 0's ``det_error`` pins.
      - Track 0 takes 6 clk_trk cycles.
@@ -166,7 +237,14 @@ What the checks leave out
 - The four-state simulation runs native mode only, from one seed, and looks at the ports alone. Scan mode, the
   switch to clk_leg and a reset of one domain in mid-traffic are not run.
 - The clock mux simulation has the zero delays of the kit's models and no SDF, so it judges the logic of the
-  switch and not the pulse widths that wire and cell delays would give.
+  switch and not the pulse widths that wire and cell delays would give. Its enable flops and clock gates also
+  change within one time step, and the order of their events there decides whether a gate takes the new enable
+  at the same clock edge (see *Clock mux with delays*).
+- The timed clock mux simulation runs no timing checks. Icarus ignores the ``$setuphold`` and ``$width`` checks
+  of the cell models, so the SDF's timing checks are left out, and setup and hold at the mux's flops and gates
+  rest on the sign-off timing. The SDF's two conditional paths from the scan mux's select are left out too, as
+  ``scan_mode`` stays low. clk_trk is taken at the scan mux output, without the tree behind it, and the pad
+  clocks are ideal steps with equal high and low times.
 - The loop latency is measured on the proportional path, which is the first to reach ``det_phase``. Netlist
   simulations other than the clock mux use models written from the kit's Liberty, with 0.1 ns from clock to output
   and no other delay.

@@ -2,7 +2,7 @@
 # Each check prints one line per item and ends with CHECK NAME PASS or CHECK NAME FAIL REASON. Inputs are make
 # variables, so the same checks run on the synthesized, placed and final netlists and databases.
 CHECKS_PYTHON ?= python3
-CHECK_NAMES = four-state clock-mux loop-latency scan-shift clock-tree floorplan-targets flat-timing
+CHECK_NAMES = four-state clock-mux clock-mux-timed loop-latency scan-shift clock-tree floorplan-targets flat-timing
 FAULT_DIR = build/checks/faults
 
 # the most advanced view of a level: the sign-off netlist, the flow's latest database, or the synthesized netlist
@@ -59,6 +59,23 @@ check-clock-mux-fault:
 	  $(FAULT_DIR)/clock_mux/bad.v
 	$(call expect_failure,clock-mux,pulse of,$(CHECKS_PYTHON) scripts/check_clock_mux.py \
 	  --input $(FAULT_DIR)/clock_mux/bad.v --partition-lib $(PARTITION_LIB) --scratch $(FAULT_DIR)/clock_mux/run)
+
+# clock mux in netlist simulation with the SDF delays of the slow and fast corners
+# The SDF is written from the sign-off netlist and its own parasitics, so both default to the sign-off run's.
+CLOCK_MUX_TIMED_INPUT ?= build/signoff/deskew_top/layout/final.v
+CLOCK_MUX_TIMED_PARASITICS ?= build/signoff/deskew_top/parasitics
+CLOCK_MUX_TIMED_VIEWS ?= build/track_quad/views
+check-clock-mux-timed:
+	$(CHECKS_PYTHON) scripts/check_clock_mux_timed.py --input $(CLOCK_MUX_TIMED_INPUT) \
+	  --parasitics $(CLOCK_MUX_TIMED_PARASITICS) --partition-views $(CLOCK_MUX_TIMED_VIEWS)
+
+# The bad case is the one of check-clock-mux-fault, timed.
+check-clock-mux-timed-fault:
+	$(CHECKS_PYTHON) tests/cases/clock_mux_plain_and_gate.py $(CLOCK_MUX_TIMED_INPUT) $(FAULT_DIR)/clock_mux_timed \
+	  $(FAULT_DIR)/clock_mux_timed/bad.v
+	$(call expect_failure,clock-mux-timed,pulse of,$(CHECKS_PYTHON) scripts/check_clock_mux_timed.py \
+	  --input $(FAULT_DIR)/clock_mux_timed/bad.v --parasitics $(CLOCK_MUX_TIMED_PARASITICS) \
+	  --partition-views $(CLOCK_MUX_TIMED_VIEWS) --scratch $(FAULT_DIR)/clock_mux_timed/run)
 
 # loop latency, by simulation of the partition's netlist
 LOOP_LATENCY_INPUT ?= $(call newest_netlist,track_quad)

@@ -33,6 +33,19 @@ module clock_mux_tb;
   integer seed;
   integer trials;
   integer switches;
+  // A timed run centres a narrower window on the pad to clk_trk delays that sta gives.
+  real native_delay = 0.0;
+  real legacy_delay = 0.0;
+  real path_early = 0.0;
+  real path_late = PATH_WINDOW;
+
+`ifdef CLOCK_MUX_SDF
+  initial $sdf_annotate(`CLOCK_MUX_SDF, dut);
+`endif
+
+  function traced(input real offset);
+    traced = offset >= -path_early && offset < path_late;
+  endfunction
 
   function real random_ns(input real low, input real high);
     random_ns = low + (high - low) * ($urandom % 100000) / 100000.0;
@@ -76,6 +89,12 @@ module clock_mux_tb;
   integer unknown_level;
   integer measured;
   integer incomplete;
+  realtime native_fastest;
+  realtime native_slowest;
+  realtime legacy_fastest;
+  realtime legacy_slowest;
+  integer native_traced;
+  integer legacy_traced;
   reg switch_pending;
   reg switch_target;
   reg switch_done;
@@ -98,6 +117,12 @@ module clock_mux_tb;
     unknown_level = 0;
     measured = 0;
     incomplete = 0;
+    native_fastest = 1.0e9;
+    native_slowest = 0.0;
+    legacy_fastest = 1.0e9;
+    legacy_slowest = 0.0;
+    native_traced = 0;
+    legacy_traced = 0;
     switch_pending = 1'b0;
     switch_done = 1'b0;
     switch_target = 1'b0;
@@ -122,12 +147,21 @@ module clock_mux_tb;
         narrowest_low = $realtime - last_fall;
         narrowest_low_at = $realtime;
       end
-      from_native = $realtime - last_native < PATH_WINDOW;
-      from_legacy = $realtime - last_legacy < PATH_WINDOW;
+      from_native = traced($realtime - last_native - native_delay);
+      from_legacy = traced($realtime - last_legacy - legacy_delay);
       if (!from_native && !from_legacy) begin
         unexplained = unexplained + 1;
         $display("clk_trk rises at %0.3f ns with no pad clock edge before it", $realtime);
       end else if (from_native != from_legacy) begin
+        if (from_native) begin
+          native_traced = native_traced + 1;
+          if ($realtime - last_native < native_fastest) native_fastest = $realtime - last_native;
+          if ($realtime - last_native > native_slowest) native_slowest = $realtime - last_native;
+        end else begin
+          legacy_traced = legacy_traced + 1;
+          if ($realtime - last_legacy < legacy_fastest) legacy_fastest = $realtime - last_legacy;
+          if ($realtime - last_legacy > legacy_slowest) legacy_slowest = $realtime - last_legacy;
+        end
         if (switch_pending && from_legacy == switch_target) begin
           switch_pending = 1'b0;
           switch_done = 1'b1;
@@ -163,6 +197,10 @@ module clock_mux_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("trials=%d", trials)) trials = 50;
     if (!$value$plusargs("switches=%d", switches)) switches = 8;
+    if (!$value$plusargs("native_delay=%f", native_delay)) native_delay = 0.0;
+    if (!$value$plusargs("legacy_delay=%f", legacy_delay)) legacy_delay = 0.0;
+    if (!$value$plusargs("path_early=%f", path_early)) path_early = 0.0;
+    if (!$value$plusargs("path_late=%f", path_late)) path_late = PATH_WINDOW;
     waited = $urandom(seed);
 
     for (trial = 0; trial < trials; trial = trial + 1) begin
@@ -208,6 +246,10 @@ module clock_mux_tb;
     $display("slowest switch: %0.3f ns, %0.2f clk_leg cycles (at most 8)", slowest_switch, slowest_switch / (2.0 * LEGACY_HALF));
     $display("edges from the old clock after a switch: %0d, edges with no pad clock edge: %0d, unknown levels: %0d",
              mixed, unexplained, unknown_level);
+`ifdef CLOCK_MUX_SDF
+    $display("pad to clk_trk rise: clk_nat %0.3f to %0.3f ns over %0d edges, clk_leg %0.3f to %0.3f ns over %0d edges",
+             native_fastest, native_slowest, native_traced, legacy_fastest, legacy_slowest, legacy_traced);
+`endif
 
     failed = 1'b1;
     if (measured == 0) begin
