@@ -114,6 +114,11 @@ clean clone of commit ``7dee2d0``, on the sign-off netlists and parasitics of bo
      - 400 switches on the final top netlist. Narrowest high pulse 0.000 ns at 213.750 ns, narrowest low pulse
        3.411 ns at 1,289.661 ns, slowest switch 57.8 ns (5.78 clk_leg cycles). No edge of the old clock after a
        switch and no unknown level.
+   * - ``check-clock-mux-timed``
+     - FAIL
+     - Run at commit ``9da4884`` on the same netlist and parasitics. Narrowest high pulse 3.882 ns (slow) and
+       3.806 ns (fast), narrowest low pulse 3.618 ns (slow) and 3.694 ns (fast), slowest switch 67.3 ns (6.73
+       clk_leg cycles). Pad to clk_trk 1.317 ns (slow) and 0.537 ns (fast), within 3 ps of sta.
    * - ``check-loop-latency``
      - PASS
      - 3 clk_trk cycles on every track of the final partition netlist.
