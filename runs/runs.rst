@@ -50,6 +50,8 @@ cells' area, and cells counts standard cells with buffers and ties.
    deskew_top rebuild 2     7dee2d0   GDS, run cut off     none    none     none     none      0     none      none
    track_quad rebuild 3     7dee2d0   GDS, sign-off run    +0.184  0.000    +0.063   0         0     241,734   14,647
    deskew_top rebuild 3     7dee2d0   GDS, sign-off run    +0.477  0.000    +0.083   0         0     531,443   26,470
+   track_quad rebuild 4     0639487   GDS, sign-off run    +0.184  0.000    +0.063   0         0     241,734   14,647
+   deskew_top rebuild 4     0639487   GDS, sign-off run    +0.481  0.000    +0.088   0         0     533,034   26,548
    =======================  ========  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:

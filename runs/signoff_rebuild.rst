@@ -125,3 +125,45 @@ same tree.
    flat hold, fast                     -0.043 ns (shift)           +0.008 ns (shift)
    top placed cells, area              26,527, 531,616 um2         26,470, 531,443 um2
    ==================================  ==========================  ==========================
+
+Fourth rebuild, commit 0639487
+------------------------------
+
+The fourth rebuild ran in a fresh clone of commit 0639487, whose tree step at the top splits leaf clusters
+with sinks beyond 200 um of their buffer (31 sinks behind 14 sibling buffers), and took 79 minutes. The
+partition's database came out bit for bit as in the third rebuild, and its run passed again. The split mended
+the top's clock pins, whose worst edge fell from 182.4 to 55.8 ps at the typical corner, and the command
+flagged the pending row. The column merge's placement moved with the new buffers, and three small electrical
+misses appeared at the slow corner::
+
+   SIGNOFF FAIL deskew_top (not signed off): 28 passed; failed: clocks, electrical; not applicable: frozen, rebuilt, faults, record
+   fail slew/native/slow_1p08V_125C: 2 pins over; worst u_column_merge/_3920_/B 2.682 ns (at most 2.507), u_column_merge/_3919_/Y 2.679 ns (at most 2.507)
+   fail capacitance/native/slow_1p08V_125C: 1 pins over; worst place7695/X 607 fF (at most 600)
+   fail pending/slew/*: nothing fails under the pending row deskew_top:clocks:slew/*: remove the row
+
+Flat timing also failed on a shift-mode hold at the fast corner, on the crossing from
+``u_position_snapshot/request_valid`` (clk_fmt tree) to the functional input of ``rd_column_valid`` (clk_trk
+tree), both clocked by clk_scan. The top's own run gives that corner +0.016 ns, so the partitions' real clock
+loads move the capture edge by about 30 ps::
+
+   CHECK flat-timing FAIL hold -0.017 ns in shift at the fast corner
+   CHECK clock-tree FAIL native clk_fmt skew 0.819 ns, over 0.7 ns, latest in u_quad2; legacy clk_fmt skew 0.819 ns, over 0.7 ns, latest in u_quad2
+
+The split is therefore taken back out of the flow (the commit after the record), so that the flow rebuilds the
+third rebuild's top, whose only miss at sign-off is the pending clock slew. It can return together with a
+scripted ECO on the routed top for the slew, load and hold misses that it moves around.
+
+.. table:: Third and fourth rebuilds, top
+
+   ==================================  ==========================  ==========================
+   figure                              third rebuild (7dee2d0)     fourth rebuild (0639487)
+   ==================================  ==========================  ==========================
+   setup slack, slow                   +0.477 ns                   +0.481 ns
+   hold slack, fast, functional        +0.083 ns                   +0.088 ns
+   hold slack, fast, shift             +0.007 ns                   +0.016 ns
+   clock pin slew, typical             182.4 ps, 4 pins over       55.8 ps
+   signal slew and load, slow          2.146 ns, 262.6 fF          2.682 ns, 607 fF (3 pins over)
+   clk_fmt skew across levels          0.848 ns                    0.819 ns
+   flat hold, fast                     +0.008 ns (shift)           -0.017 ns (shift, 7 endpoints)
+   placed cells, area                  26,470, 531,443 um2         26,548, 533,034 um2
+   ==================================  ==========================  ==========================
