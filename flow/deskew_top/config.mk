@@ -56,7 +56,6 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_LIBRARY)/common/post_detail_place.tcl
 # 0.09 ns apart from sign-off's one-corner reading of the routed top (ring_out_data[0]).
 export POST_CTS_TCL = $(FLOW_LIBRARY)/deskew_top/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.12
-export STRAY_LEAF_REACH = 200
 export SCAN_CLOCK_DELAY_CELLS = 3
 
 # routing
