@@ -4,9 +4,9 @@ This block takes the channel bits of the 16 read detectors of a linear tape driv
 
 ![deskew_top layout](doc/images/deskew_top_layout.png)
 
-The picture shows the routed `deskew_top` from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region.
+The picture shows the routed `deskew_top` of the third rebuild from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region.
 
-**Status: not signed off.** `make signoff` rebuilt both levels from a clean checkout of commit 7dee2d0 (the third rebuild, runs/signoff_rebuild.rst) in 106 minutes. The partition `track_quad` is signed off by the command (`SIGNOFF PASS track_quad: 28 passed`) in all three modes at the slow, typical and fast corners. The top `deskew_top` passes 29 checks, with DRC and LVS clean, and stays open on `clocks`: four clock pins of the column merge see 182.4 ps edges at the typical corner against 150 ps, because one leaf buffer of the tree drives registers up to 900 um apart. Four of the project's own checks fail: the clk_fmt skew across the levels (0.848 ns against 0.7 ns), the routed partition's utilization (60.5% against 52%), and both simulations of the clock mux (zero-delay races, and with delays a clk_nat low phase of 3.618 ns against 3.75 ns). Each miss stands in `signoff/pending` with its figure and cause. The RTL of both levels was frozen at commit bc8158f and has changed once since, for the reason given in its commit message (18129ae, a reset path to three clock gate enables that missed setup by 0.145 ns). The outline and pin order are in doc/integration.rst.
+**Status: not signed off.** `make signoff` rebuilt both levels from a clean checkout of commit 7dee2d0 (the third rebuild, runs/signoff_rebuild.rst) in 106 minutes. The partition `track_quad` is signed off by the command (`SIGNOFF PASS track_quad: 28 passed`) in all three modes at the slow, typical and fast corners. The top `deskew_top` passes 29 checks, with DRC and LVS clean, and stays open on `clocks`: four clock pins of the column merge see 182.4 ps edges at the typical corner against 150 ps, because one leaf buffer of the tree drives registers up to 900 um apart. Four of the project's own checks fail: the clk_fmt skew across the levels (0.848 ns against 0.7 ns), the routed partition's utilization (60.5% against 52%), and both simulations of the clock mux (zero-delay races, and with delays a clk_nat low phase of 3.618 ns against 3.75 ns). Each miss stands in `signoff/pending` with its figure and cause. The flow, constraints and RTL at the head of main are those of commit 7dee2d0; later commits add records, documents and the timed clock mux check. The RTL of both levels was frozen at commit bc8158f and has changed once since, for the reason given in its commit message (18129ae, a reset path to three clock gate enables that missed setup by 0.145 ns). The outline and pin order are in doc/integration.rst.
 
 ## Targets and results
 
@@ -38,7 +38,7 @@ Closed: the specification (doc/plan.rst, doc/interface.rst), the review table (d
 
 Open (each in `signoff/pending` with its figure and cause):
 
-- `deskew_top` clocks: four clock pins of the column merge at 182.4 ps against 150 ps. The tree step now splits leaf clusters whose sinks lie beyond 200 um of their buffer (commit 0639487), which on the third rebuild's placement puts 31 sinks behind 14 sibling buffers; that flow has not yet been through a whole rebuild.
+- `deskew_top` clocks: four clock pins of the column merge at 182.4 ps against 150 ps. A fourth rebuild whose tree step split leaf clusters with sinks beyond 200 um of their buffer brought the worst edge to 55.8 ps, but it moved the column merge into two slew misses (2.682 ns against 2.507 ns), one load miss (607 fF against 600 fF) and a flat shift-mode hold miss of 17 ps, so the split was taken back out (runs/signoff_rebuild.rst). It can return with a scripted ECO on the routed top.
 - clk_fmt skew across the levels, 0.848 ns against 0.7 ns. The top's own clk_fmt registers span 0.6 ns, and routing moves the four partition pins up to 0.2 ns apart where the tree step had them within 13 ps (doc/floorplan.rst, section Clock tree).
 - The routed partition's utilization, 60.5% against 52%: placement gives about 53%, and the tree, hold repair, read buffers and antenna diodes add the rest.
 - The clock mux's zero-delay netlist simulation sees a 0 ns high pulse and a 3.411 ns low pulse on clk_trk. Both are delta-cycle races between an enable flop and its clock gate. The same simulation with the sign-off SDF delays shows no glitch, but every low phase of clk_nat comes out at 3.618 ns (slow) and 3.694 ns (fast), because the mux and tree delay a falling edge more than a rising one. The limit of 3.75 ns is exactly half the native period, so it leaves no room for duty-cycle distortion (doc/checks.rst, section Clock mux with delays).
