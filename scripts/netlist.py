@@ -365,6 +365,11 @@ def legal(name):
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name + " "
 
 
+def sdf_safe(name):
+    """An instance name that Icarus's SDF reader takes whole."""
+    return name.replace(".", "_")
+
+
 def write(path, module_name, ports, instances):
     """ports: [(name, direction, [bits])]; instances: [(cell, name, {pin: [bits]})]."""
     names = {}

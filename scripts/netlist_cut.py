@@ -154,7 +154,11 @@ def main():
     for role, bits in outputs.items():
         ports.append((role, "output", bits[::-1]))
 
-    instances = [flat.instances[index] for index in sorted(kept)]
+    # Icarus's SDF reader splits an instance path at a dot even where it is escaped, so the cut's instances
+    # take an underscore in its place, and sdf_cut.py renames the SDF's instances alike.
+    instances = [(cell, netlist.sdf_safe(name), pins) for cell, name, pins in (flat.instances[index] for index in sorted(kept))]
+    if len({name for _, name, _ in instances}) != len(instances):
+        sys.exit("netlist_cut: two instances of the cut have one name once dots are replaced")
     netlist.write(arguments.write, arguments.module, ports, instances)
     buffers = sum(1 for index in kept if flat.instances[index][0] in library.buffers)
     extra = f", {len(tree)} clock tree cells to {len(sinks)} sinks with {len(tied)} clock gates held open" if sinks else ""

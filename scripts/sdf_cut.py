@@ -92,13 +92,14 @@ def main():
     cells = []
     entered = set()
     outside = 0
+    tied = 0
     conditional = 0
     checks = 0
     for entry in tree[1:]:
         if not (isinstance(entry, list) and entry and entry[0] == "CELL"):
             continue
         instance = field(entry, "INSTANCE")
-        name = unescape(" ".join(instance[1:])) if instance and len(instance) > 1 else ""
+        name = netlist.sdf_safe(unescape(" ".join(instance[1:]))) if instance and len(instance) > 1 else ""
         delays = [item for item in entry if isinstance(item, list) and item and item[0] == "DELAY"]
         if name and name not in instances:
             continue
@@ -121,11 +122,17 @@ def main():
                     if name:
                         source_instance = f"{name}/{source_instance}" if source_instance else name
                         load_instance = f"{name}/{load_instance}" if load_instance else name
+                    source_instance = netlist.sdf_safe(source_instance)
+                    load_instance = netlist.sdf_safe(load_instance)
                     if load_instance not in instances:
                         continue
                     if source_instance not in instances:
-                        # A driver outside the cut reaches the load through one of the cut's input ports.
+                        # A driver outside the cut reaches the load through one of the cut's input ports. A clock
+                        # gate's enable that the cut holds open has no net, and its wire is left out.
                         bit = instances[load_instance][1][load_pin][0]
+                        if bit.startswith("1'b"):
+                            tied += 1
+                            continue
                         if bit not in inputs:
                             sys.exit(f"sdf_cut: {load} is driven from outside the cut, not by one of its input ports")
                         source = escape(bit)
@@ -161,8 +168,8 @@ def main():
     with open(arguments.write, "w") as stream:
         stream.write(write(["DELAYFILE"] + header + [top] + cells) + "\n")
     print(f"sdf_cut: {len(cells)} cells and {len(wires)} interconnects ({outside} from drivers outside the cut, "
-          f"onto its ports) into {arguments.write}; left out: {conditional} conditional paths and {checks} "
-          f"timing check groups")
+          f"onto its ports) into {arguments.write}; left out: {conditional} conditional paths, {tied} wires to pins "
+          f"held constant and {checks} timing check groups")
 
 
 if __name__ == "__main__":
