@@ -37,7 +37,8 @@ text = rewrite(gate, "sg13g2_and2_1", {"A": pins["GATE"], "B": pins["CLK"], "X":
 # A plain AND gate stays whole while its enable changes on the falling edge, so the enable flop is moved as well,
 # which makes the enable change at the edge that the gate passes. A netlist built before the flop took the falling
 # edge has no clock inverter, and its flop is left as it is.
-invert = instance(r"sg13g2_inv_\d+", "u_nat_clock_invert", required=False)
+# The flow can give the inverter a numeric suffix (u_nat_clock_invert_9958).
+invert = instance(r"sg13g2_inv_\d+", r"u_nat_clock_invert(?:_\d+)?", required=False)
 flop = instance(r"sg13g2_s?dfrbp_\d+", "u_nat_enable")
 pins = dict(PIN.findall(flop.group(3)))
 if invert:
