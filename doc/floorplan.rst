@@ -302,27 +302,14 @@ needs no balance against its enable flop. Then, for each of clk_fmt and clk_trk:
 2. The tree builder's buffers that serve only the partition pins are removed, and the pins get a trunk of
    their own. It leaves the domain's scan clock mux at the north strip's centre, runs to a centre buffer
    midway between the four pins and 15 um above them, and on to two branch buffers at 660 um to either side,
-   each midway between two pins, 330 um from each. Every pin sees the same three ``sg13g2_buf_16`` cells (inverter pairs on clk_trk)
-   and the same wire lengths. The trunk's nets route by the default rule: a rule of double width and spacing
+   each midway between two pins, 330 um from each. Every pin sees the same three ``sg13g2_buf_16`` cells and
+   the same wire lengths. The trunk's nets route by the default rule: a rule of double width and spacing
    gave wires that the sign-off extraction left without parasitics on the trial route.
-3. A delay line beside the mux is lengthened one stage at a time until the partitions' mean register arrival
-   (pin arrival plus the partition's own mean insertion, 1.22 ns on clk_fmt and 1.33 ns on clk_trk at the slow
-   corner in its sign-off run) meets the top registers' mean arrival within 0.05 ns, at the tree step's
-   estimate. Its stages go ahead of the centre buffer while the partitions arrive early, and ahead of the top's
-   own tree while they arrive late. The port budgets of both levels count from those two means, so this keeps
-   them consistent.
-
-On clk_trk every buffer below the scan clock mux becomes a pair of inverters before step 3, and the delay
-line's stages are pairs too, because the specification
-holds each phase of clk_trk to half the native period and every ``sg13g2_buf_16`` delays a falling edge about
-8 ps more than a rising one at the slow corner. With 20 buffers from the scan clock mux to the top's latest
-registers, the low phase there had come out 0.14 ns short. In a pair each edge meets one rising and one falling
-output. The second inverter has the buffer's size, and the first is sized after step 3 by measurement, one level
-of the tree at a time from the root. Every size from ``sg13g2_inv_2`` to ``sg13g2_inv_16`` is tried on the
-level, and each pair keeps the one that brings the difference between the falling and the rising edge's delay
-from the pad to its output nearest zero, at the worse of the slow and fast corners. Clock gates and wires on the
-way are counted with the pairs, and the next level takes up what one level leaves. clk_fmt keeps its buffers,
-since no limit applies to its duty cycle.
+3. A delay line of ``sg13g2_buf_16`` stages beside the mux, ahead of the centre buffer, is lengthened one stage
+   at a time until the partitions' mean register arrival (pin arrival plus the partition's own mean
+   insertion, 1.22 ns on clk_fmt and 1.33 ns on clk_trk at the slow corner in its sign-off run) reaches the top
+   registers' mean arrival, at the tree step's estimate. The port budgets of both levels count from those two
+   means, so this keeps them consistent.
 
 The router can't hold single nets to layers, so the trunk's layers are left free, and the routed pins can
 differ by about 40 ps where the two centre legs take different layers.

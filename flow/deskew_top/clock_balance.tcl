@@ -1,12 +1,11 @@
 # clock balance across the levels
 # The tree builder strings the partitions' clock pins on chains of delay buffers, one partition behind another,
 # and routing then moves the four pins up to 0.29 ns apart. Each partition clock gets a trunk of its own
-# instead: from the domain's scan clock mux, a centre buffer midway between the four pins and two branch
-# buffers each midway between two pins, so every pin sees the same cells and wire lengths. A delay line ahead
-# of the trunk or ahead of the top's own tree then brings the partitions' mean register arrival to the top's,
-# which is also where the port budgets of both levels count from. Before that, the clock mux's gates get their
-# pad clocks through inverter pairs of their own, the top's earliest leaves are lifted by a buffer, and
-# clk_trk's buffers become inverter pairs.
+# instead: from the domain's scan clock mux, a delay line, a centre buffer midway between the four pins, and
+# two branch buffers each midway between two pins, so every pin sees the same cells and wire lengths. The
+# delay line brings the partitions' mean register arrival to the top's, which is also where the port budgets
+# of both levels count from. Before that, the clock mux's gates get their pad clocks through inverter pairs
+# of their own, and the top's earliest leaves are lifted by a buffer.
 set ::trunk_master [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
 set ::trunk_lift [expr {$::env(TRUNK_HEIGHT) * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set_propagated_clock [all_clocks]
@@ -227,37 +226,13 @@ proc lift_early_leaves {clock clock_name} {
   }
 }
 
-# one delay stage of a clock, a buffer or, on a paired clock, a pair of inverters
-proc place_stage {clock name input x y} {
-  if {[lsearch -exact $::env(PAIRED_CLOCKS) $clock] < 0} {
-    return [place_buffer $name $input $x $y]
-  }
-  set first [place_buffer ${name}_invert_1 $input $x $y [pair_master $::env(PAIR_FIRST_SIZE)]]
-  return [place_buffer ${name}_invert_2 $first $x $y [pair_master $::env(PAIR_SECOND_SIZE)]]
-}
-
-# partitions' pins against the target, once the pairs are sized
-proc report_trunk {clock_name insertion pins} {
-  set pins [lmap iterm $pins {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-  set target [expr {[mean_of [register_arrivals $clock_name]] - $insertion * 1e-9}]
-  puts [format "clock balance: %s pins %s ns with the pairs sized, target %.3f ns" $clock_name \
-    [join [lmap pin $pins {format %.3f [expr {[clock_arrival $pin] * 1e9}]}] " "] [expr {$target * 1e9}]]
-}
-
-# delay line ahead of the centre buffer, or ahead of the top's own tree, one stage at a time up to the target
-# The partitions' pins are delayed while they arrive early for the target and the top's registers while the
-# pins arrive late, so the line only ever grows on one side.
+# delay line ahead of the centre buffer, one stage at a time up to the target
 proc tune_trunk {clock clock_name insertion root pins} {
   set block [ord::get_db_block]
   set centre [$block findInst "trunk_${clock}_centre"]
-  if {$centre eq "NULL"} {
-    set centre [$block findInst "trunk_${clock}_centre_invert_1"]
-  }
-  set driver [driver_of $root]
-  lassign [$driver getAvgXY] found mux_x mux_y
+  lassign [[driver_of $root] getAvgXY] found mux_x mux_y
   set pins [lmap iterm $pins {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
   set stage 0
-  set side ""
   while {1} {
     estimate_parasitics -placement
     set arrivals [register_arrivals $clock_name]
@@ -265,236 +240,21 @@ proc tune_trunk {clock clock_name insertion root pins} {
     set target [expr {$mean - $insertion * 1e-9}]
     set pin_arrivals [lmap pin $pins {clock_arrival $pin}]
     set arrival [tcl::mathfunc::max {*}$pin_arrivals]
-    puts [format "clock balance: %s trunk with %d delay stages %s, pins %s ns, target %.3f ns, top registers' mean %.3f ns" \
-      $clock_name $stage $side [join [lmap time $pin_arrivals {format %.3f [expr {$time * 1e9}]}] " "] \
-      [expr {$target * 1e9}] [expr {$mean * 1e9}]]
-    set early [expr {$arrival < $target - $::env(TRUNK_STAGE_TOLERANCE) * 1e-9}]
-    set late [expr {$arrival > $target + $::env(TRUNK_STAGE_TOLERANCE) * 1e-9}]
-    if {$side eq ""} {
-      set side [expr {$early ? "ahead of the partitions" : ($late ? "ahead of the top" : "")}]
-    }
-    if {($side eq "ahead of the partitions" && !$early) || ($side eq "ahead of the top" && !$late) || $side eq ""} {
+    puts [format "clock balance: %s trunk with %d delay stages, pins %s ns, target %.3f ns, top registers' mean %.3f ns" \
+      $clock_name $stage [join [lmap time $pin_arrivals {format %.3f [expr {$time * 1e9}]}] " "] [expr {$target * 1e9}] \
+      [expr {$mean * 1e9}]]
+    if {$arrival >= $target - $::env(TRUNK_STAGE_TOLERANCE) * 1e-9} {
       break
     }
     if {$stage == $::env(TRUNK_MAX_DELAY_STAGES)} {
-      error "clock balance: the $clock_name trunk is still off its target after $stage delay stages"
+      error "clock balance: the $clock_name trunk is still short of its target after $stage delay stages"
     }
-    if {$side eq "ahead of the partitions"} {
-      set sink [$centre findITerm A]
-      set input [$sink getNet]
-      $sink disconnect
-      $sink connect [place_stage $clock "trunk_${clock}_delay_$stage" $input $mux_x $mux_y]
-    } else {
-      # every load of the root but the trunk's moves behind the new stage
-      set trunk_input [$centre findITerm A]
-      while {[$trunk_input getNet] ne $root} {
-        set trunk_input [[[driver_of [$trunk_input getNet]] getInst] findITerm A]
-      }
-      set moved {}
-      foreach iterm [$root getITerms] {
-        if {![$iterm isOutputSignal] && $iterm ne $trunk_input} {
-          lappend moved $iterm
-        }
-      }
-      set delayed [place_stage $clock "top_${clock}_delay_$stage" $root $mux_x $mux_y]
-      foreach iterm $moved {
-        $iterm disconnect
-        $iterm connect $delayed
-      }
-    }
+    set sink [$centre findITerm A]
+    set input [$sink getNet]
+    $sink disconnect
+    $sink connect [place_buffer "trunk_${clock}_delay_$stage" $input $mux_x $mux_y]
     incr stage
   }
-}
-
-# inverter pairs
-# Every buffer of the clk_trk tree delays a falling edge about 8 ps more than a rising one at the slow corner,
-# and the 20 buffers between the scan clock mux and the top's latest registers took 0.14 ns from the low phase.
-# Each buffer of a paired clock becomes two inverters, the second of the buffer's size, so both edges see one
-# rising and one falling output. The two stages cancel only where each sees the same load for its drive, so
-# the first inverters are then sized by measurement, one level of the tree at a time from the root: every
-# size in turn on the level, and each pair keeps the size that brings the fall less rise delay from the pad
-# to its output nearest zero at the worse of the two corners. Clock gates and wires on the way are counted
-# with the pairs, and an error of one level is taken up by the next.
-proc pair_master {size} {
-  set master [[ord::get_db] findMaster sg13g2_inv_$size]
-  if {$master eq "NULL"} {
-    error "clock balance: no inverter of size $size"
-  }
-  return $master
-}
-
-proc pair_tree {clock mux_name} {
-  set block [ord::get_db_block]
-  set buffers {}
-  set nets [list [[output_of [$block findInst $mux_name]] getNet]]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![regexp {^sg13g2_(buf_|slgcp_|lgcp_)} $master]} {
-        continue
-      }
-      set output [output_of $inst]
-      if {[$output getNet] eq "NULL"} {
-        continue
-      }
-      lappend nets [$output getNet]
-      if {[string match {sg13g2_buf_*} $master]} {
-        lappend buffers $inst
-      }
-    }
-  }
-
-  foreach buffer $buffers {
-    set name [$buffer getName]
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm X] getNet]
-    lassign [[$buffer findITerm A] getAvgXY] found x y
-    regexp {_([0-9]+)$} [[$buffer getMaster] getName] -> size
-    odb::dbInst_destroy $buffer
-    set first [odb::dbInst_create $block [pair_master $::env(PAIR_FIRST_SIZE)] ${name}_invert_1]
-    set second [odb::dbInst_create $block [pair_master $size] ${name}_invert_2]
-    set middle [odb::dbNet_create $block ${name}_invert_net]
-    $middle setSigType CLOCK
-    [$first findITerm A] connect $input
-    [$first findITerm Y] connect $middle
-    [$second findITerm A] connect $middle
-    [$second findITerm Y] connect $output
-    foreach inst [list $first $second] {
-      $inst setLocation [expr {int($x)}] [expr {int($y)}]
-      $inst setPlacementStatus PLACED
-    }
-  }
-  puts "clock balance: $clock tree has [llength $buffers] inverter pairs in place of its buffers"
-}
-
-# pairs below a scan clock mux, each with the number of pairs ahead of it
-proc tree_pairs {mux_name} {
-  set block [ord::get_db_block]
-  set pairs {}
-  set nets [list [list [[output_of [$block findInst $mux_name]] getNet] 0]]
-  while {[llength $nets] > 0} {
-    lassign [lindex $nets 0] net depth
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^sg13g2_(slgcp_|lgcp_)} $master]} {
-        set output [[output_of $inst] getNet]
-        if {$output ne "NULL"} {
-          lappend nets [list $output $depth]
-        }
-      } elseif {[string match {sg13g2_inv_*} $master]} {
-        # the tree builder's dummy loads are inverters without an output net
-        if {[[output_of $inst] getNet] eq "NULL"} {
-          continue
-        }
-        set second [[lindex [lsearch -all -inline -not -exact [[[output_of $inst] getNet] getITerms] [output_of $inst]] 0] getInst]
-        if {![string match {sg13g2_inv_*} [[$second getMaster] getName]]} {
-          error "clock balance: [$inst getName] drives [$second getName], not the second inverter of a pair"
-        }
-        lappend pairs [list $inst $second $depth]
-        lappend nets [list [[output_of $second] getNet] [expr {$depth + 1}]]
-      }
-    }
-  }
-  return $pairs
-}
-
-# late arrival of both edges of a clock at a pin, in ns from each edge
-proc edge_arrivals {pin clock_name {scene slow}} {
-  sta::redirect_string_begin
-  report_arrival -scene $scene -digits 5 $pin
-  set text [sta::redirect_string_end]
-  set rise ""
-  set fall ""
-  foreach line [split $text "\n"] {
-    if {[regexp "^\\($clock_name \\^\\) r \\S+:(\\S+) f" $line -> time]} {
-      set rise $time
-    } elseif {[regexp "^\\($clock_name v\\) r \\S+ f \\S+:(\\S+)" $line -> time]} {
-      set fall $time
-    }
-  }
-  if {![string is double -strict $rise] || ![string is double -strict $fall]} {
-    error "clock balance: no arrival of both $clock_name edges at [get_full_name $pin] in scene $scene"
-  }
-  set fall_edge [expr {[[sta::find_clock $clock_name] time fall] * 1e9}]
-  return [list $rise [expr {$fall - $fall_edge}]]
-}
-
-# fall less rise delay from the pad, the larger of the two corners
-proc duty_error {pin clock_name} {
-  set worst 0.0
-  foreach scene {slow fast} {
-    lassign [edge_arrivals $pin $clock_name $scene] rise fall
-    if {abs($fall - $rise) > abs($worst)} {
-      set worst [expr {$fall - $rise}]
-    }
-  }
-  return $worst
-}
-
-proc size_pairs {pairs clock_name} {
-  set levels [dict create]
-  foreach pair $pairs {
-    dict lappend levels [lindex $pair 2] $pair
-  }
-  set chosen [dict create]
-  foreach depth [lsort -integer [dict keys $levels]] {
-    set level [dict get $levels $depth]
-    set errors [dict create]
-    foreach size $::env(PAIR_FIRST_SIZES) {
-      foreach pair $level {
-        [lindex $pair 0] swapMaster [pair_master $size]
-      }
-      estimate_parasitics -placement
-      foreach pair $level {
-        dict set errors [[lindex $pair 0] getName] $size [duty_error [get_pins [[lindex $pair 1] getName]/Y] $clock_name]
-      }
-    }
-    foreach pair $level {
-      set best ""
-      dict for {size error} [dict get $errors [[lindex $pair 0] getName]] {
-        if {$best eq "" || abs($error) < abs($best_error)} {
-          set best $size
-          set best_error $error
-        }
-      }
-      [lindex $pair 0] swapMaster [pair_master $best]
-      dict incr chosen $best
-    }
-  }
-  estimate_parasitics -placement
-  puts "clock balance: $clock_name first inverters by size [join [lmap {size count} $chosen {format "inv_%s %d" $size $count}] ", "]\
-    over [dict size $levels] levels"
-}
-
-# edges at the sinks
-proc sink_lags {clock_name scene} {
-  set low ""
-  set high ""
-  foreach pin [all_registers -clock_pins -clock [get_clocks $clock_name]] {
-    if {[string match {u_quad*} [get_full_name $pin]] && ![string match */$clock_name [get_full_name $pin]]} {
-      continue
-    }
-    lassign [edge_arrivals $pin $clock_name $scene] rise fall
-    set lag [expr {$fall - $rise}]
-    if {$low eq "" || $lag < $low} {
-      set low $lag
-    }
-    if {$high eq "" || $lag > $high} {
-      set high $lag
-    }
-  }
-  return [list $low $high]
 }
 
 # clock mux inputs
@@ -522,22 +282,8 @@ foreach {clock clock_name pin_name mux_name insertion} [list \
   trk clk_trk clk_trk u_scan_mux_trk/u_cell $::env(PARTITION_TRK_INSERTION)] {
   lift_early_leaves $clock $clock_name
   lassign [build_trunk $clock $pin_name $mux_name] root pins
-  set paired [expr {[lsearch -exact $::env(PAIRED_CLOCKS) $clock] >= 0}]
-  if {$paired} {
-    pair_tree $clock $mux_name
-  }
   tune_trunk $clock $clock_name $insertion $root $pins
-  if {$paired} {
-    size_pairs [tree_pairs $mux_name] $clock_name
-    report_trunk $clock_name $insertion $pins
-  }
   set times [lmap entry [register_arrivals $clock_name] {lindex $entry 1}]
   puts [format "clock balance: %s top registers %.3f to %.3f ns" $clock_name [expr {[tcl::mathfunc::min {*}$times] * 1e9}] \
     [expr {[tcl::mathfunc::max {*}$times] * 1e9}]]
-  foreach scene {slow fast} {
-    lassign [edge_arrivals [get_pins $mux_name/X] $clock_name $scene] rise fall
-    lassign [sink_lags $clock_name $scene] low high
-    puts [format "clock balance: %s %s fall less rise delay %+.3f ns at the scan clock mux, %+.3f to %+.3f ns at the sinks" \
-      $clock_name $scene [expr {$fall - $rise}] $low $high]
-  }
 }

@@ -61,10 +61,10 @@ export SCAN_CLOCK_DELAY_CELLS = 3
 # clock balance across the levels
 # After the tree, each clock mux gate takes its pad clock through a pair of inverters beside it, top leaves
 # whose registers all arrive more than 0.35 ns before the latest top register get one buffer ahead of their
-# leaf buffer, in up to three rounds, and the partitions' clock pins get trunks of their own. A delay line
-# ahead of the trunk or ahead of the top's own tree brings the partitions' mean register arrival to the top's.
-# The partition's mean insertion from its clock pins is the slow-corner figure of its sign-off run (1.33 ns on
-# clk_trk, 1.22 ns on clk_fmt). The trunk stands 15 um above the partitions' pins, clear of their halos.
+# leaf buffer, in up to three rounds, and the partitions' clock pins get trunks of their own that bring the
+# partitions' mean register arrival to the top's. The partition's mean insertion from its clock pins is the
+# slow-corner figure of its sign-off run (1.33 ns on clk_trk, 1.22 ns on clk_fmt). The trunk stands 15 um above
+# the partitions' pins, clear of their halos.
 export CLOCK_BALANCE_TCL = $(FLOW_LIBRARY)/deskew_top/clock_balance.tcl
 export MUX_INPUT_INVERTER = sg13g2_inv_4
 export LIFT_MARGIN = 0.35
@@ -75,14 +75,6 @@ export TRUNK_BUFFER = sg13g2_buf_16
 export TRUNK_HEIGHT = 15
 export TRUNK_MAX_DELAY_STAGES = 12
 export TRUNK_STAGE_TOLERANCE = 0.05
-
-# clk_trk's buffers become inverter pairs of inv_8 and the buffer's size once the trunks are built, and
-# the delay line's stages are pairs of inv_8 and inv_16. Each pair's first inverter is then sized, one level
-# at a time from the root, for equal rise and fall delay from the pad.
-export PAIRED_CLOCKS = trk
-export PAIR_FIRST_SIZE = 8
-export PAIR_SECOND_SIZE = 16
-export PAIR_FIRST_SIZES = 2 4 8 16
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

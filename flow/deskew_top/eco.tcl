@@ -3,8 +3,6 @@
 # of that wire. Sinks beyond ECO_LEAF_REACH um of their leaf buffer are grouped within that reach, and each
 # group gets a copy of the leaf buffer at its centre. The copy hangs on the parent net of the same clock and
 # level whose driver lies nearest the group, so the group keeps its depth in the tree and its wire stays short.
-# On clk_trk the leaf is driven by a pair of inverters, and the copy is a copy of the pair on the net ahead of
-# a pair of the same level, since a pair's middle net is sized for its one load.
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {$::env(ECO_LEAF_REACH) * $dbu}]
 set fanout_limit 8
@@ -21,23 +19,6 @@ proc driver_of {net} {
     }
   }
   return ""
-}
-
-proc output_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-# first cell of a leaf stage, the leaf driver or the first inverter of its pair
-proc leaf_head {inst} {
-  if {![string match {sg13g2_inv_*} [[$inst getMaster] getName]]} {
-    return $inst
-  }
-  return [[driver_of [[$inst findITerm A] getNet]] getInst]
 }
 
 proc net_loads {net} {
@@ -62,8 +43,7 @@ foreach net [$block getNets] {
   }
   set clock [leaf_clock [$net getName]]
   lappend leaves $net
-  set head [leaf_head [$driver getInst]]
-  set parent [[$head findITerm A] getNet]
+  set parent [[[$driver getInst] findITerm A] getNet]
   if {$parent ne "NULL"} {
     dict set parents $clock [$parent getName] $parent
   }
@@ -73,7 +53,7 @@ set splits 0
 set split_sinks 0
 foreach net $leaves {
   set buffer [[driver_of $net] getInst]
-  lassign [[output_of $buffer] getAvgXY] found buffer_x buffer_y
+  lassign [[$buffer findITerm X] getAvgXY] found buffer_x buffer_y
   set far {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -134,37 +114,20 @@ foreach net $leaves {
     }
 
     incr splits
+    set copy [odb::dbInst_create $block [$buffer getMaster] "clkbuf_eco_leaf_$splits"]
     set leaf [odb::dbNet_create $block "clknet_eco_leaf_$splits"]
     $leaf setSigType CLOCK
-    set copy [odb::dbInst_create $block [$buffer getMaster] "clkbuf_eco_leaf_$splits"]
-    set head [leaf_head $buffer]
-    if {$head eq $buffer} {
-      [$copy findITerm A] connect $best
-      set copies [list $copy]
-    } else {
-      set head_copy [odb::dbInst_create $block [$head getMaster] "clkbuf_eco_leaf_${splits}_head"]
-      set middle [odb::dbNet_create $block "clknet_eco_leaf_${splits}_head"]
-      $middle setSigType CLOCK
-      [$head_copy findITerm A] connect $best
-      [output_of $head_copy] connect $middle
-      [$copy findITerm A] connect $middle
-      set copies [list $head_copy $copy]
-    }
-    [output_of $copy] connect $leaf
+    [$copy findITerm A] connect $best
+    [$copy findITerm X] connect $leaf
     foreach sink $group {
       lassign $sink iterm sink_x sink_y
       $iterm disconnect
       $iterm connect $leaf
       incr split_sinks
     }
-    foreach inst $copies {
-      $inst setLocation $centre_x $centre_y
-      $inst setPlacementStatus PLACED
-    }
+    $copy setLocation $centre_x $centre_y
+    $copy setPlacementStatus PLACED
     lappend ::eco_nets [$leaf getName] [$best getName]
-    if {[llength $copies] == 2} {
-      lappend ::eco_nets [$middle getName]
-    }
     puts [format "eco: %d sinks of %s behind clkbuf_eco_leaf_%d on %s, %.0f um from its driver" [llength $group] \
       [$net getName] $splits [$best getName] [expr {double($best_distance) / $dbu}]]
   }
