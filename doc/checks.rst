@@ -274,10 +274,17 @@ What the checks leave out
   ``scan_mode`` stays low. The pad clocks are ideal steps with equal high and low times.
 - The timed check simulates only the sinks that sta picks by their rise and fall arrivals, and the clk_trk tree
   inside the partitions lies beyond their ``clk_trk`` pins. A sink's last wire is added as sta's rise and fall
-  delays rather than annotated. A clock gate on the way to a sink is held open. No gated sink was picked on the
-  third rebuild, so that case has run through the cut but not through the simulation. A sink that clk_trk reaches
+  delays rather than annotated. A clock gate on the way to a sink is held open, and the wire to its enable is
+  left out of the cut's SDF. Gated sinks of the velocity estimator were picked and simulated on the rebuild of
+  47a1734, where the cut first stopped on them (fixed in 8af75c6). The cut's instances carry an underscore for every dot of their names, because
+  Icarus's SDF reader splits an instance path at a dot even where it is escaped. A sink that clk_trk reaches
   inverted fails the check, because the testbench traces each edge to the pad clock's edge of the same
   direction.
+- The checks read the kit's Liberty files from the PDK (revision 0.1.4, which gives each input pin a range of
+  capacitance), while the flow and the sign-off command read the copies in the flow's platform (revision 0.1.3,
+  one value a pin). On the rebuild of 9dabb29 the flat check's worst hold in native mode at the fast corner is
+  +0.025 ns with 0.1.4 and +0.037 ns with 0.1.3. The gap grows with the number of cell inputs on the clock
+  paths, and a tree of inverter pairs opened it to 0.17 ns (``runs/clock_mux_duty.rst``).
 - The loop latency is measured on the proportional path, which is the first to reach ``det_phase``. Netlist
   simulations other than the clock mux use models written from the kit's Liberty, with 0.1 ns from clock to output
   and no other delay.

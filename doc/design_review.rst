@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading the requirements and the plan alone, working concrete cases through it, and recomputing its budgets. Findings R1 to R8 come from the first review of the plan, S1 to S6 from a second review of the plan, T1 to T4 from the review of the partition's floorplan change that followed its first global route, U1 to U6 from the review of the top's port buffer, clock root and scan clock change, V1 to V7 from the review of the top's clock balance across the levels, W1 to W4 from the review of the clock mux's falling-edge enables, and X1 to X3 from the review of clk_trk's tree of inverter pairs. Each was checked against the plan and held. The fix is in the specification (``plan.rst``, ``interface.rst``), and the last column names the testbench run (``verification.rst``) or the flow step that covers it.
+The plan was reviewed before design work by reading the requirements and the plan alone, working concrete cases through it, and recomputing its budgets. Findings R1 to R8 come from the first review of the plan, S1 to S6 from a second review of the plan, T1 to T4 from the review of the partition's floorplan change that followed its first global route, U1 to U6 from the review of the top's port buffer, clock root and scan clock change, V1 to V7 from the review of the top's clock balance across the levels, W1 to W4 from the review of the clock mux's falling-edge enables, and X1 to X3 from the review of clk_trk's tree of inverter pairs, which was built, measured and taken out again. Each was checked against the plan and held. The fix is in the specification (``plan.rst``, ``interface.rst``), and the last column names the testbench run (``verification.rst``) or the flow step that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -190,15 +190,15 @@ The plan was reviewed before design work by reading the requirements and the pla
    * - X1
      - The limit with pairs. The timed check passes a phase only within 1 ps of 3.75 ns, and the proposal's own estimates miss at every point: smaller merge inverters (``sg13g2_inv_2``) give 3.726 ns high at the merge and 3.730 ns low after the scan clock mux at the slow corner, 13 to 15 ps away from the fast corner's figures, and routing moved the merge by 13 ps from the estimate on the last rebuild.
      - high
-     - The merge inverters stay ``sg13g2_inv_8`` and the RTL is unchanged. The pairs are kept for the sinks, the miss stays in ``signoff/pending`` with its new figures, and the duty-cycle tolerance remains a question for the customer.
-     - ``make check-clock-mux-timed`` on the routed top, both corners and both functional modes.
+     - The merge inverters stay ``sg13g2_inv_8`` and the RTL is unchanged. The pairs were built and measured on a clean rebuild and then taken out, because they moved the narrowest pulse by 4 ps and cost flat hold margin (``runs/clock_mux_duty.rst``). The miss stays in ``signoff/pending``, and the duty-cycle tolerance remains a question for the customer.
+     - ``make check-clock-mux-timed`` on the rebuilds of 47a1734 (pairs) and dadf9df (buffers).
    * - X2
      - Pairs sized one by one. Each pair's size was chosen on its own fall less rise delay at the slow corner, before the delay line and without the clock gates and wires, so the errors added up: every pair within 4.8 ps, but the sinks spread from -0.050 to +0.008 ns.
      - medium
      - The first inverters are sized one level at a time from the root, after the delay line is in, each on the fall less rise delay from the pad to its pair's output at the worse of the slow and fast corners.
-     - the tree step's log (fall less rise at the scan clock mux and the sinks at both corners) and ``make check-clock-mux-timed``.
+     - the tree step's log of the rebuild of 47a1734 (+0.012 to +0.022 ns at the sinks slow, -0.023 to -0.016 ns fast) and ``make check-clock-mux-timed`` on it. The pairs are no longer in the flow.
    * - X3
      - An ECO leaf copy on a pair's middle net. The copy of a leaf's second inverter (41 fF of input) on another pair's middle net, with 300 um of wire, takes that net's load from about 45 to 130 fF, and an ``sg13g2_inv_8`` pair then goes from 143 to 214 ps and from +0.8 to +10 ps of fall less rise delay. Every middle net has one load, so the fanout check never stops it.
      - medium
      - On a paired clock the copy is a whole pair, hung on the net ahead of a pair of the same level, where the fanout check applies.
-     - the ECO stage's log. No clk_trk leaf was far enough to be split on the trial build, so the pair copy has not run yet.
+     - the ECO stage's log. No clk_trk leaf was far enough to be split on the rebuild of 47a1734, so the pair copy never ran, and the pairs are no longer in the flow.
