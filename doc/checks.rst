@@ -106,9 +106,10 @@ clock mux and loop latency limits are those of *Interface* (sections *Registers*
 Last results
 ------------
 
-The results below come from the ``make checks`` that ``make signoff`` ran at the end of the rebuild of commit
-``9dabb29``, in a clean clone, on the sign-off netlists and parasitics of both levels
-(``runs/signoff_rebuild.rst``).
+The results below come from the ``make checks`` that ``make signoff`` ran at the end of the release rebuild of
+commit ``dadf9df``, in a clean clone, on the sign-off netlists and parasitics of both levels
+(``runs/signoff_rebuild.rst``). Every line of their output was the same as in the rebuild of 9dabb29, whose
+design files are the same.
 
 .. list-table::
    :header-rows: 1
@@ -282,8 +283,8 @@ What the checks leave out
   direction.
 - The checks read the kit's Liberty files from the PDK (revision 0.1.4, which gives each input pin a range of
   capacitance), while the flow and the sign-off command read the copies in the flow's platform (revision 0.1.3,
-  one value a pin). On the rebuild of 9dabb29 the flat check's worst hold in native mode at the fast corner is
-  +0.025 ns with 0.1.4 and +0.037 ns with 0.1.3. The gap grows with the number of cell inputs on the clock
+  one value a pin). On the rebuild of 9dabb29 the flat check's worst hold at the fast corner is +0.025 ns in
+  native mode and +0.003 ns in shift mode with 0.1.4, and +0.037 ns in both with 0.1.3. The gap grows with the number of cell inputs on the clock
   paths, and a tree of inverter pairs opened it to 0.17 ns (``runs/clock_mux_duty.rst``).
 - The loop latency is measured on the proportional path, which is the first to reach ``det_phase``. Netlist
   simulations other than the clock mux use models written from the kit's Liberty, with 0.1 ns from clock to output

@@ -205,11 +205,11 @@ with the latency that the block's registers see.
 The table gives the insertion from each clock pin to the register and SRAM clock pins that it reaches, as the
 latest arrival of the rising edge with 5% derates, from the earliest to the latest sink. It was read flat by
 ``make views`` on both levels' hand-off netlists and parasitics with the top's hand-off SDC, on the final
-databases of the rebuild of commit 9dabb29. The port budgets count from the register nearest the mean arrival of each
+databases of the release rebuild (commit dadf9df). The port budgets count from the register nearest the mean arrival of each
 clock, which the hand-off SDC names as the ``-reference_pin`` of every port delay, so the chip balances to
 that register's arrival rather than to either end of the range.
 
-.. table:: Clock insertion, ns, earliest to latest sink, rebuild of 9dabb29
+.. table:: Clock insertion, ns, earliest to latest sink, release rebuild of dadf9df
 
    ============  ==============================  ==============  ============  ============  ============
    pin           sinks                           mode            slow          typical       fast
@@ -390,13 +390,20 @@ models at -55 C), and the modes ``native``, ``legacy`` and ``shift``.
 Open items
 ----------
 
-The block is not signed off. Both levels pass the sign-off command in the rebuild of commit 9dabb29, and the
-README lists what stays open, the first item in ``signoff/pending`` with its figure and cause:
+The block is not signed off. Release 1.0 is commit dadf9df, and both levels pass the sign-off command in its
+clean rebuild. The README lists what stays open, the first item in ``signoff/pending`` with its figure and
+cause:
 
 - The clock mux with the sign-off SDF. The specification's 3.75 ns is exactly half the native period, and the
-  narrowest clk_trk pulse is 3.745 ns at the scan clock mux and 3.611 ns at the tree's worst sink at the slow
-  corner (``runs/clock_mux_duty.rst``). The chip's own clock tree adds its own rise and fall difference.
+  narrowest clk_trk pulse at the slow corner is 3.710 ns high at the clock mux output, 3.745 ns low at the scan
+  clock mux and 3.611 ns low at the tree's worst sink (``runs/clock_mux_duty.rst``, three attempts). The chip's
+  own clock tree adds its own rise and fall difference.
 - Flat shift-mode hold at the fast corner is +0.003 ns, the least margin of any figure.
+- The block is timed and signed off with the kit's Liberty revision 0.1.3, as copied into the flow's
+  platform, and every Liberty view here is written from it. The PDK's revision 0.1.4 gives each input pin a
+  range of capacitance and takes up to 34 ps off the flat hold figures (*Own sign-off checks*, section What
+  the checks leave out). A chip signed off with revision 0.1.4 should time the block flat or with a hold
+  margin of that size.
 - A clk_ring reset or a write of ``CLOCK_SELECT`` within eight clk_leg cycles of the last can open both clock
   gates, and the interface forbids it.
 - The bench runs scan mode only with ``scan_en`` low, so scan shift is covered by ``check-scan-shift`` on the

@@ -138,6 +138,6 @@ flat session gives +0.037 ns of hold in native mode at the fast corner for both 
 
 The pairs were taken out again (dadf9df): they buy 4 ps at the mux output, which sets the narrowest pulse,
 and leave the block's hold dependent on the Liberty revision. The miss stays listed with the figures of the
-rebuild of 9dabb29's design. After three attempts it rests on two causes: the merge's own edge difference,
+release rebuild of dadf9df, which are those of the rebuild of 9dabb29. After three attempts it rests on two causes: the merge's own edge difference,
 and the specification's limit at exactly half the period, which leaves no room for any difference between
 rise and fall delay.

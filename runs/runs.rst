@@ -64,6 +64,10 @@ cells' area, and cells counts standard cells with buffers and ties.
    track_quad hold 1        ff2e023   GDS, sign-off run    +0.060  0.000    +0.037   0         0     240,408   14,572
    track_quad hold 2        9e27764   GDS, sign-off run    -0.043  -0.169   +0.045   0         0     241,038   14,618
    track_quad hold 3        7ed59e1   GDS, timing checks   -0.094  -0.574   +0.044   0         none  241,397   14,646
+   track_quad rebuild 8     47a1734   GDS, sign-off run    +0.514  0.000    +0.037   0         0     237,800   none
+   deskew_top pairs         47a1734   GDS, sign-off run    +0.319  0.000    +0.048   0         0     551,270   none
+   track_quad release       dadf9df   GDS, sign-off run    +0.514  0.000    +0.037   0         0     237,800   none
+   deskew_top release       dadf9df   GDS, sign-off run    +0.526  0.000    +0.048   0         0     539,850   none
    =======================  ========  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:
@@ -102,6 +106,9 @@ The records of the runs that decided something:
 - track_quad hold 1 to 3: ``track_quad_area.rst`` (the partition alone, rebuilt from synthesis on four
   threads, with the sign-off command's figures, of its timing checks only for hold 3; the setup figures of
   holds 2 and 3 are their recovery misses)
+- track_quad rebuild 8 and deskew_top pairs: ``clock_mux_duty.rst`` (the clean rebuild of 47a1734 with clk_trk's
+  tree of inverter pairs, which the flat check failed on hold)
+- track_quad and deskew_top release: ``signoff_rebuild.rst`` (the clean rebuild of release 1.0)
 
 The top's own registers are timed with the partitions as their Liberty views, written from the placed
 partition, so the top's figures are estimates until the partition is routed.

@@ -223,4 +223,43 @@ split one leaf and found no driver near its load limit and no endpoint within 30
    ==================================  ==========================  ==========================
 
 Flat shift-mode hold at the fast corner is the thinnest figure left (+0.003 ns). The top's own run reads the
-same corner at +0.048 ns, so the partitions' real clock loads still take about 45 ps off it.
+same corner at +0.048 ns. Most of that gap is the Liberty revision: the flat check reads the PDK's revision
+0.1.4 of the kit's cells, and with the flow's revision 0.1.3, which the sign-off command reads, the same flat
+session gives +0.037 ns (``runs/clock_mux_duty.rst``, section *Third attempt, inverter pairs*).
+
+Rebuild of 47a1734, inverter pairs
+----------------------------------
+
+The clean rebuild of 47a1734 carried clk_trk's tree of inverter pairs, the third attempt at the timed clock
+mux check. Both levels passed the sign-off command (partition 29, top 30), but the flat check failed on hold
+(-0.129 ns in native mode at the fast corner) and the pairs were taken out (``runs/clock_mux_duty.rst``).
+
+Release rebuild of dadf9df
+--------------------------
+
+Release 1.0 is commit dadf9df. Its design files are those of 9dabb29, and the commits between them changed
+the timed clock mux check's cut of gated sinks, its bad case, documents, and the pairs that came and went.
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with an empty ``build/`` took 72 minutes and gave::
+
+   SIGNOFF PASS track_quad: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS deskew_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   CHECK four-state PASS
+   CHECK clock-mux PASS
+   CHECK clock-mux-timed FAIL mux output u_clock_mux/u_merge/Y, slow corner: pulse of 3.710 ns on clk_trk, under 3.75 ns; scan mux output u_scan_mux_trk/u_cell/X, slow corner: pulse of 3.745 ns on clk_trk, under 3.75 ns; sink u_velocity_estimator/low_in[21]$_DFF_PN0_/CLK, slow corner: pulse of 3.611 ns on clk_trk, under 3.75 ns; ...
+   CHECK loop-latency PASS
+   CHECK scan-shift PASS
+   CHECK clock-tree PASS
+   CHECK floorplan-targets PASS
+   CHECK flat-timing PASS
+   checks failed: clock-mux-timed
+
+The recorded ``runs/signoff.csv`` came out the same as that of the rebuild of 9dabb29, and every result line
+of the project's checks was the same, so the table of that rebuild above holds for the release. The release
+bars were then run on the same databases, each level with ``--out`` in a folder of its own::
+
+   SIGNOFF PASS track_quad: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS deskew_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make views`` built every view of both levels from the release's final databases and passed every view's
+check. The views equal those of the rebuild of 9dabb29 but for the date line of the hand-off SDC, and so does
+the layout picture in the README.

@@ -104,7 +104,8 @@ Not checked
   ``final-track_quad`` would rebuild the copy, whose flow SDC names the folder that it was made in. Its views
   script was run at the slow and fast corners into a scratch folder, and wrote the same abstract byte for
   byte and the same models less the two supply pins.
-- The views have not been written from a database after an ECO.
+- The views of the third rebuild were not written from a database after an ECO. Those of the rebuilds of
+  9dabb29 and dadf9df were, from the final databases that follow the ECO stage.
 
 Views of the rebuild of 9dabb29
 -------------------------------
@@ -115,3 +116,12 @@ clock figures in ``doc/integration.rst``. The top's GDS still holds 217 cells' s
 
    gds deskew_top: note: 217 cells below track_quad hold each shape twice
    CHECK views-gds PASS
+
+Views of release 1.0
+--------------------
+
+``make views`` ran in the clean clone of release commit dadf9df after its ``make signoff``, on its final
+databases, and every view of both levels passed its check (exit 0). Each LEF, Liberty model and the flat
+insertion table is the same file as from the rebuild of 9dabb29, and the hand-off SDC differ only in their
+date line, so the clock figures in ``doc/integration.rst`` stand. The top's GDS still holds 217 cells' shapes
+twice.

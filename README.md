@@ -4,13 +4,13 @@ This block takes the channel bits of the 16 read detectors of a linear tape driv
 
 ![deskew_top layout](doc/images/deskew_top_layout.png)
 
-The picture shows the routed `deskew_top` of the rebuild of commit 9dabb29 from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region.
+The picture shows the routed `deskew_top` of the release rebuild (commit dadf9df) from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region.
 
-**Status: both levels pass the sign-off command, and the block is not signed off.** `make signoff SIGNOFF_FLAGS=--record` rebuilt both levels from a clean checkout of commit 9dabb29 in 76 minutes (runs/signoff_rebuild.rst). The command gives `SIGNOFF PASS track_quad: 29 passed` and `SIGNOFF PASS deskew_top: 30 passed`, in all three modes at the slow, typical and fast corners, with DRC (the kit's main rules at the top) and LVS clean. Seven of the project's eight own checks pass. `check-clock-mux-timed` fails: with the sign-off delays the narrowest clk_trk pulse is 3.745 ns at the scan clock mux and 3.611 ns at the tree's worst sink, against 3.75 ns, which is exactly half the native period (runs/clock_mux_duty.rst). It stands in `signoff/pending`. The RTL of both levels was frozen at commit bc8158f and has changed twice since, each for the reason in its commit message: 18129ae (a reset path to three clock gate enables that missed setup) and c0f587a (the clock mux's enable races in the failing zero-delay `check-clock-mux`, with a NAND merge that delays both edges alike). The outline and pin order are in doc/integration.rst.
+**Status: release 1.0 is commit dadf9df. Both levels pass the sign-off command, and the block is not signed off.** `make signoff SIGNOFF_FLAGS=--record` rebuilt both levels from a clean checkout of dadf9df in 72 minutes (runs/signoff_rebuild.rst). The command gives `SIGNOFF PASS track_quad: 29 passed` and `SIGNOFF PASS deskew_top: 30 passed`, in all three modes at the slow, typical and fast corners, with DRC (the kit's main rules at the top) and LVS clean. Seven of the project's eight own checks pass. `check-clock-mux-timed` fails: with the sign-off delays the narrowest clk_trk pulse is 3.710 ns high at the clock mux output, 3.745 ns low at the scan clock mux and 3.611 ns low at the tree's worst sink, against 3.75 ns, which is exactly half the native period. Three attempts at it have been made (runs/clock_mux_duty.rst), and it stands in `signoff/pending`. The RTL of both levels was frozen at commit bc8158f and has changed twice since, each for the reason in its commit message: 18129ae (a reset path to three clock gate enables that missed setup) and c0f587a (the clock mux's enable races in the failing zero-delay `check-clock-mux`, with a NAND merge that delays both edges alike). The outline and pin order are in doc/integration.rst. Commits after dadf9df change only documents and run records.
 
 ## Targets and results
 
-Every figure below comes from the rebuild of commit 9dabb29 by `make signoff SIGNOFF_FLAGS=--record`: the sign-off command's runs of both levels (runs/signoff.csv holds their recorded figures) and the project's own checks that `make signoff` ran after them on the sign-off netlists and parasitics (doc/checks.rst). Bench figures come from the top's run.
+Every figure below comes from the release rebuild of commit dadf9df by `make signoff SIGNOFF_FLAGS=--record`: the sign-off command's runs of both levels (runs/signoff.csv holds their recorded figures) and the project's own checks that `make signoff` ran after them on the sign-off netlists and parasitics (doc/checks.rst). Bench figures come from the top's run.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -36,25 +36,27 @@ Every figure below comes from the rebuild of commit 9dabb29 by `make signoff SIG
 
 ## Release
 
-Release 1.0 has not been cut. The block is not signed off while the timed clock mux simulation fails, and one
-more attempt at it, or the customer's answer on a duty-cycle tolerance, comes first. The command's release bars
-were run on the sign-off databases of the rebuild of commit 9dabb29, each level in a folder of its own:
-`SIGNOFF PASS track_quad: 30 passed` and `SIGNOFF PASS deskew_top: 31 passed`, with `record` within 2% of
-runs/signoff.csv at both levels. The hand-off views of both levels were built from the same databases by `make
-views`, and every view passed its check (runs/views.rst).
+Release 1.0 is commit dadf9df. It is released without sign-off, because the timed clock mux simulation fails
+after three attempts, and the commits after it add only documents and run records. Its figures are those of
+the table above, from a clean `make signoff SIGNOFF_FLAGS=--record` of dadf9df (runs/signoff_rebuild.rst). The
+command's release bars were run on the same sign-off databases, each level in a folder of its own:
+`SIGNOFF PASS track_quad: 30 passed` and `SIGNOFF PASS deskew_top: 31 passed`, with `record` within 2% of runs/signoff.csv at both levels. The hand-off views of both levels were built from the same databases by `make
+views`, and every view passed its check (runs/views.rst). The open items below go with the release, each
+with its figure and cause.
 
 ## What is closed and what is open
 
-Closed: the specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst, findings R1 to R8, S1 to S6, T1 to T4, U1 to U6, V1 to V7 and W1 to W4), the RTL of both levels with `INTERVALS` = 8 and its freeze, the reference model and the self-checking testbench (twelve runs), coverage and mutants in CI, the constraints of the three modes for both levels, scan insertion (three clk_trk chains and one clk_fmt chain a partition, three chains at the top), placement, clock trees with the top's balance across the levels, routing, the ECO stage on the routed database of both levels, GDS, a buffer on every port of both levels, the partition's views from its routed database (one corner a session), the integration notes with generated pin tables, the hand-off views by `make views`, stage reuse by content stamps, `make signoff` from a clean checkout, the sign-off of both levels by the command, and the project's checks of the four-state simulation, the zero-delay clock mux, the loop latency, the scan shift, the clock tree, the floorplan targets and flat timing.
+Closed: the specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst, findings R1 to R8, S1 to S6, T1 to T4, U1 to U6, V1 to V7, W1 to W4 and X1 to X3), the RTL of both levels with `INTERVALS` = 8 and its freeze, the reference model and the self-checking testbench (twelve runs), coverage and mutants in CI, the constraints of the three modes for both levels, scan insertion (three clk_trk chains and one clk_fmt chain a partition, three chains at the top), placement, clock trees with the top's balance across the levels, routing, the ECO stage on the routed database of both levels, GDS, a buffer on every port of both levels, the partition's views from its routed database (one corner a session), the integration notes with generated pin tables, the hand-off views by `make views`, stage reuse by content stamps, `make signoff` from a clean checkout, the sign-off of both levels by the command, and the project's checks of the four-state simulation, the zero-delay clock mux, the loop latency, the scan shift, the clock tree, the floorplan targets and flat timing.
 
 Open:
 
-- The clock mux with the sign-off SDF (`signoff/pending`). The specification's 3.75 ns is exactly half the native period, so any difference between the rise and fall delays from the pad puts one phase of clk_trk under it. Two attempts are in the design: a NAND merge of inverted gated clocks, and pad clocks that reach the gates through inverter pairs in place of the tree builder's six buffers. They bring the scan clock mux's output to within 5 ps of the limit, but the merge now passes a falling edge 40 ps early (3.710 ns high at its output), and the clock tree's buffers add 0.139 ns of fall lag on the way to the worst sink (3.611 ns low). The tree builder offers buffers only, so a tree of inverter pairs has not been tried. Whether the limit allows a duty-cycle tolerance is a question for the customer.
-- Flat shift-mode hold at the fast corner is +0.003 ns, against +0.048 ns in the top's own run, because the partitions' real clock loads move the capture edge. It passes, with the least margin of any figure.
+- The clock mux with the sign-off SDF (`signoff/pending`). The specification's 3.75 ns is exactly half the native period, so any difference between the rise and fall delays from the pad puts one phase of clk_trk under it. Three attempts were made. A NAND merge of inverted gated clocks and pad clocks that reach the gates through inverter pairs are in the design. They bring the scan clock mux's output to within 5 ps of the limit, but the merge passes a falling edge 40 ps early (3.710 ns high at its output), and the tree's buffers add 0.139 ns of fall lag on the way to the worst sink (3.611 ns low). The third attempt, clk_trk's tree built from inverter pairs sized for equal edges, brought the worst sink to 3.726 ns but left the merge at 3.714 ns, and under the kit's Liberty revision 0.1.4 it failed flat hold by 0.129 ns, so it was taken out again. Whether the limit allows a duty-cycle tolerance is a question for the customer.
+- Flat shift-mode hold at the fast corner is +0.003 ns, the least margin of any figure. The top's own run gives +0.048 ns. Most of the gap is the Liberty revision (next item): the same flat session gives +0.037 ns with the revision that the sign-off command reads.
 - A clk_ring reset or a write of `CLOCK_SELECT` within eight clk_leg cycles of the last can open both clock gates (review finding W1). The interface forbids it; no bench run drives it.
 - The bench runs scan mode only with `scan_en` low, so scan shift and the clock gates' test enables are covered by `check-scan-shift` on the netlists.
 - Hand-off views (runs/views.rst): the top's GDS holds the shapes of 217 cells twice, because its merge reads them from the cell libraries and from the partition's GDS, and no run has yet read the top's abstract and models.
 - The top's DRC in `make signoff` runs the kit's main rules only; the extra rules take over two hours at the top.
+- The flow and the sign-off command read the kit's Liberty files as copied into the flow's platform (revision 0.1.3), and the project's own checks read those of the PDK (revision 0.1.4, with a range of capacitance on each input pin). Flat hold at the fast corner is +0.037 ns with 0.1.3 and +0.025 ns (native) or +0.003 ns (shift) with 0.1.4, measured on the rebuild of 9dabb29 (doc/checks.rst). Sign-off with revision 0.1.4 has not been run.
 
 ## Building
 
