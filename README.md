@@ -6,7 +6,7 @@ This block takes the channel bits of the 16 read detectors of a linear tape driv
 
 The picture shows the routed `deskew_top` of the release rebuild (commit dadf9df) from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region.
 
-**Status: release 1.0 is commit dadf9df. Both levels pass the sign-off command, and the block is not signed off.** `make signoff SIGNOFF_FLAGS=--record` rebuilt both levels from a clean checkout of dadf9df in 72 minutes (runs/signoff_rebuild.rst). The command gives `SIGNOFF PASS track_quad: 29 passed` and `SIGNOFF PASS deskew_top: 30 passed`, in all three modes at the slow, typical and fast corners, with DRC (the kit's main rules at the top) and LVS clean. Seven of the project's eight own checks pass. `check-clock-mux-timed` fails: with the sign-off delays the narrowest clk_trk pulse is 3.710 ns high at the clock mux output, 3.745 ns low at the scan clock mux and 3.611 ns low at the tree's worst sink, against 3.75 ns, which is exactly half the native period. Three attempts at it have been made (runs/clock_mux_duty.rst), and it stands in `signoff/pending`. The RTL of both levels was frozen at commit bc8158f and has changed twice since, each for the reason in its commit message: 18129ae (a reset path to three clock gate enables that missed setup) and c0f587a (the clock mux's enable races in the failing zero-delay `check-clock-mux`, with a NAND merge that delays both edges alike). The outline and pin order are in doc/integration.rst. Commits after dadf9df change only documents and run records.
+**Status: release 1.0 is commit dadf9df. Both levels pass the sign-off command, and the block is not signed off.** `make signoff SIGNOFF_FLAGS=--record` rebuilt both levels from a clean checkout of dadf9df in 72 minutes (runs/signoff_rebuild.rst). The command gives `SIGNOFF PASS track_quad: 29 passed` and `SIGNOFF PASS deskew_top: 30 passed`, in all three modes at the slow, typical and fast corners, with DRC (the kit's main rules at the top) and LVS clean. Seven of the project's eight own checks pass. `check-clock-mux-timed` fails: with the sign-off delays the narrowest clk_trk pulse is 3.710 ns high at the clock mux output, 3.745 ns low at the scan clock mux and 3.611 ns low at the tree's worst sink, against 3.75 ns, which is exactly half the native period. Three attempts at it have been made (runs/clock_mux_duty.rst), and it stands in `signoff/pending`. The RTL of both levels was frozen at commit bc8158f and has changed twice since, each for the reason in its commit message: 18129ae (a reset path to three clock gate enables that missed setup) and c0f587a (the clock mux's enable races in the failing zero-delay `check-clock-mux`, with a NAND merge that delays both edges alike). The outline and pin order are in doc/integration.rst. Commits after dadf9df change only documents, run records and the reason given in `signoff/pending`.
 
 ## Targets and results
 
@@ -37,7 +37,7 @@ Every figure below comes from the release rebuild of commit dadf9df by `make sig
 ## Release
 
 Release 1.0 is commit dadf9df. It is released without sign-off, because the timed clock mux simulation fails
-after three attempts, and the commits after it add only documents and run records. Its figures are those of
+after three attempts, and the commits after it change only documents, run records and the reason in `signoff/pending`. Its figures are those of
 the table above, from a clean `make signoff SIGNOFF_FLAGS=--record` of dadf9df (runs/signoff_rebuild.rst). The
 command's release bars were run on the same sign-off databases, each level in a folder of its own:
 `SIGNOFF PASS track_quad: 30 passed` and `SIGNOFF PASS deskew_top: 31 passed`, with `record` within 2% of runs/signoff.csv at both levels. The hand-off views of both levels were built from the same databases by `make
