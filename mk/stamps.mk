@@ -15,8 +15,9 @@ previous.abstract = $(VIEW_STAGE:final=finish)
 # kit and tools
 KIT_FOLDER = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_FOLDER = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CELL_FOLDER = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 KIT_VIEWS = $(KIT_FOLDER)/lef/sg13g2_tech.lef $(KIT_FOLDER)/lef/sg13g2_stdcell.lef \
-  $(wildcard $(KIT_FOLDER)/lib/sg13g2_stdcell_*.lib) $(KIT_FOLDER)/config.mk $(KIT_FOLDER)/setRC.tcl \
+  $(wildcard $(CELL_FOLDER)/lib/sg13g2_stdcell_*.lib) $(KIT_FOLDER)/config.mk $(KIT_FOLDER)/setRC.tcl \
   $(KIT_FOLDER)/cells_latch.v $(KIT_FOLDER)/cells_clkgate.v \
   $(SRAM_FOLDER)/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef $(wildcard $(SRAM_FOLDER)/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_*.lib)
 FLOW_SCRIPTS = $(FLOW_HOME)/Makefile $(wildcard $(addprefix $(FLOW_HOME)/scripts/*.,tcl mk sh py script v))

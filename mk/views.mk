@@ -5,12 +5,13 @@ VIEWS_HOME = build/views
 VIEW_CORES ?= 2
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = native legacy shift
+CELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-VIEW_LIBS_slow = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+VIEW_LIBS_slow = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SRAM_LIB_DIR)/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib
-VIEW_LIBS_typ = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+VIEW_LIBS_typ = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_LIB_DIR)/RM_IHPSG13_2P_256x16_c2_bm_bist_typ_1p20V_25C.lib
-VIEW_LIBS_fast = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+VIEW_LIBS_fast = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_LIB_DIR)/RM_IHPSG13_2P_256x16_c2_bm_bist_fast_1p32V_m55C.lib
 PARTITION_HANDOFF = $(CURDIR)/$(VIEWS_HOME)/track_quad
 # The top's constraints are written with the partition's hand-off models. Its own models are written flat, in

@@ -1,10 +1,28 @@
-include = "signoff/deskew_top.limits.toml"
+include = ["signoff/deskew_top.limits.toml", "signoff/deskew_top_decks_$decks.toml"]
 design = "design.json"
+
+# The DRC deck is chosen with -D decks=main or -D decks=full.
+[vars]
+decks = "main"
 
 [files]
 synth = "build/deskew_top/synth/deskew_top.v"
 odb = "build/deskew_top/final/deskew_top.odb"
 gds = "build/deskew_top/final/deskew_top.gds"
+
+# corners
+# The cells are timed with the PDK's own Liberty (revision 0.1.4), which the flow reads too.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
@@ -80,9 +98,3 @@ reason = "the read column and its valid bit are held until clk_trk takes them on
 scheme = "qualified"
 from = ["u_position_snapshot.snapshot_first", "u_position_snapshot.snapshot_locked", "u_position_snapshot.snapshot_column"]
 reason = "the snapshot of all 16 positions is held until clk_fmt takes it on the synchronized request"
-
-# drc decks
-# The kit's extra rules take over two hours on the top's 5 mm2, so the main rules alone are run here, as the
-# command does for a release of over 10,000 cells. The extra rules passed on the fourth build.
-[decks]
-extra_rules = false

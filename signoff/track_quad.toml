@@ -6,6 +6,20 @@ synth = "build/track_quad/synth/track_quad.v"
 odb = "build/track_quad/final/track_quad.odb"
 gds = "build/track_quad/final/track_quad.gds"
 
+# corners
+# The cells are timed with the PDK's own Liberty (revision 0.1.4), which the flow reads too.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 

@@ -13,11 +13,14 @@ SRAM_FAST_LIB = $(SRAM_VIEWS)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
 SRAM_TYP_LIB = $(SRAM_VIEWS)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
 
 # corners
+# Every timing step reads the cells' Liberty from the PDK (revision 0.1.4), where the chip is timed. The flow
+# platform's copy is the older 0.1.3, without the input capacitance ranges. The platform's LEF and GDS are kept.
 # Synthesis maps against the slow corner, and repair sees slow and fast together.
+export CELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 export CORNERS ?= slow fast
-export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIB) $(BLOCK_SLOW_LIBS)
-export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIB) $(BLOCK_FAST_LIBS)
-export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_TYP_LIB) $(BLOCK_TYP_LIBS)
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIB) $(BLOCK_SLOW_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIB) $(BLOCK_FAST_LIBS)
+export TYP_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_TYP_LIB) $(BLOCK_TYP_LIBS)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # synthesis

@@ -1,0 +1,3 @@
+# the kit's main and extra rules
+[decks]
+extra_rules = true
