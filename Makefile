@@ -65,10 +65,17 @@ eco-%: route-%
 	  $(call ORFS,$*) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
 	  scripts/stamp.sh done $* eco; }
 
+# The top's GDS merge reads the partition through a shell of its GDS (flow/deskew_top/config.mk).
+KIT_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x16_c2_bm_bist.gds
+PARTITION_SHELL = $(PYTHON_EXE) flow/common/gds_shell.py build/track_quad/final/track_quad.gds \
+  build/track_quad/final/track_quad_shell.gds --kit $(KIT_GDS)
+
 # The sign-off configurations read the synthesized netlist, the final database and the GDS from fixed places.
 # A kept finish stage is not passed to ORFS, whose GDS merge depends on a phony target and would run again.
 final-%: eco-%
 	scripts/stamp.sh current $* finish || { test $$? = 1 && \
+	  $(if $(filter deskew_top,$*),$(PARTITION_SHELL) &&) \
 	  $(call ORFS,$*) finish && \
 	  mkdir -p build/$*/final build/$*/synth && \
 	  cp $(call RESULTS,$*)/6_final.odb build/$*/final/$*.odb && \

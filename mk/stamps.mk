@@ -60,7 +60,7 @@ inputs.place.deskew_top = flow/deskew_top/port_buffers.tcl
 
 inputs.cts = flow/common/post_cts.tcl flow/common/stray_clock_sinks.tcl
 inputs.cts.deskew_top = flow/deskew_top/post_cts.tcl flow/deskew_top/clock_balance.tcl flow/common/shift_mode.tcl \
-  constraints/deskew_top/shift.sdc
+  constraints/deskew_top/shift.sdc build/track_quad/views/track_quad_insertion.txt
 values.cts = shift_mode=$(if $(filter $(1),$(SHIFT_MODE_LEVELS)),yes,no)
 
 inputs.route = flow/common/fastroute.tcl flow/$(1)/global_route.tcl flow/$(1)/detail_route.tcl
@@ -70,7 +70,7 @@ inputs.eco = flow/common/eco.tcl flow/common/eco_loads.tcl flow/common/eco_find.
   flow/$(1)/eco.tcl
 
 inputs.finish = $(KIT_LAYOUT)
-inputs.finish.deskew_top = flow/deskew_top/route_timing.tcl build/track_quad/final/track_quad.gds
+inputs.finish.deskew_top = flow/deskew_top/route_timing.tcl build/track_quad/final/track_quad.gds flow/common/gds_shell.py
 tools.finish = klayout
 
 inputs.abstract = flow/common/views.tcl
@@ -103,7 +103,8 @@ products.route = $(addprefix $(RESULT_FOLDER)/,5_route.odb 5_route.sdc)
 products.eco = $(RESULT_FOLDER)/5_route.odb $(LOG_FOLDER)/5_4_eco.log
 products.finish = $(addprefix $(RESULT_FOLDER)/,6_final.odb 6_final.sdc 6_final.v 6_final.spef 6_final.gds) \
   $(LOG_FOLDER)/6_report.log build/$(1)/final/$(1).odb build/$(1)/final/$(1).gds build/$(1)/synth/$(1).v
-products.abstract = build/$(1)/views/$(1).lef $(foreach corner,slow typ fast,build/$(1)/views/$(1)_$(corner).lib)
+products.abstract = build/$(1)/views/$(1).lef $(foreach corner,slow typ fast,build/$(1)/views/$(1)_$(corner).lib) \
+  $(if $(filter track_quad,$(1)),build/$(1)/views/$(1)_insertion.txt)
 
 # stamp commands
 # Every stage target exports its own entries, results, products and later results to scripts/stamp.sh.

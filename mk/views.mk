@@ -29,7 +29,8 @@ VIEW_FILES_deskew_top = deskew_top.gds deskew_top.lef deskew_top.v deskew_top_po
 
 views views-% views-liberty-% views-insertion check-views-%: NUM_CORES = $(VIEW_CORES)
 
-.PHONY: views views-% views-liberty-track_quad views-liberty-deskew_top views-insertion check-views-% check-views-fault
+.PHONY: views views-% views-liberty-track_quad views-liberty-deskew_top views-insertion check-views-% check-views-fault \
+  check-views-gds-fault
 
 views:
 	$(MAKE) --no-print-directory views-track_quad
@@ -165,4 +166,19 @@ check-views-fault:
 	    echo "check-views-fault: the missing pin was caught"; \
 	  else \
 	    echo "check-views-fault: the missing pin was not caught"; exit 1; \
+	  fi
+
+# The second bad case merges the kit's cell GDS into a copy of the partition's GDS, as the top's merge did
+# before it read the partition's shell. The check must fail on the cells that this defines twice.
+check-views-gds-fault:
+	rm -rf $(VIEW_FAULT) && mkdir -p $(VIEW_FAULT)
+	cp $(VIEWS_HOME)/track_quad/track_quad.gds $(VIEW_FAULT)/
+	$(PYTHON_EXE) tests/cases/gds_cell_twice.py $(VIEW_FAULT)/track_quad.gds $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
+	$(PYTHON_EXE) flow/common/views_gds.py $(VIEW_FAULT)/track_quad.gds $(VIEWS_HOME)/track_quad/track_quad.lef track_quad \
+	  > $(VIEW_FAULT)/check.log 2>&1; \
+	  status=$$?; cat $(VIEW_FAULT)/check.log; echo "exit status $$status"; \
+	  if [ $$status -ne 0 ] && grep -q '^CHECK views-gds FAIL .* cells defined more than once' $(VIEW_FAULT)/check.log; then \
+	    echo "check-views-gds-fault: the cells defined twice were caught"; \
+	  else \
+	    echo "check-views-gds-fault: the cells defined twice were not caught"; exit 1; \
 	  fi

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Checks a level's hand-off GDS against its abstract, and the top's merged partition against the partition's GDS."""
 import argparse
+import collections
 import re
 import sys
 
@@ -12,6 +13,20 @@ TOP_METAL2 = 134
 def shapes(layout, cell, layers=None):
     return sum(1 for index in (layers if layers is not None else layout.layer_indexes())
                for _ in cell.begin_shapes_rec(index))
+
+
+def stream_structures(path):
+    """Yields the name of every structure in a GDS stream, as often as the stream defines it."""
+    with open(path, "rb") as stream:
+        data = stream.read()
+    offset = 0
+    while offset + 4 <= len(data):
+        length = int.from_bytes(data[offset:offset + 2], "big")
+        if length < 4:
+            break
+        if data[offset + 2] == 0x06:
+            yield data[offset + 4:offset + length].rstrip(b"\0").decode()
+        offset += length
 
 
 def main():
@@ -60,8 +75,23 @@ def main():
     if drawn:
         failures.append(f"{drawn} shapes on TopMetal2")
 
-    # The partition's own cell must match its GDS. Cells below it that the top's merge read twice (from the cell
-    # libraries and from the partition) hold every shape twice, which is reported and not judged.
+    # A cell that a merge read from two files holds each of its shapes twice.
+    twice = []
+    for cell in layout.each_cell():
+        counts = collections.Counter()
+        for index in layout.layer_indexes():
+            for shape in cell.shapes(index).each():
+                counts[(index, str(shape))] += 1
+        if counts and min(counts.values()) >= 2:
+            twice.append(cell.name)
+    names = collections.Counter(stream_structures(arguments.gds))
+    twice += [name for name, count in names.items() if count > 1 and name not in twice]
+    print(f"gds {arguments.design}: {len(twice)} cells defined more than once")
+    if twice:
+        failures.append(f"{len(twice)} cells defined more than once, {', '.join(sorted(twice)[:5])}")
+
+    # The partition's own cell must match its GDS. The top's merge gives the partition's cells that are not the
+    # kit's the partition's name in front.
     if arguments.partition:
         partition = db.Layout()
         partition.read(arguments.partition)
@@ -73,19 +103,12 @@ def main():
             instances = sum(1 for instance in top.each_inst() if instance.cell.name == own.name)
             counts = [sum(cell.shapes(index).size() for index in source.layer_indexes())
                       for source, cell in ((partition, own), (layout, merged))]
-            children = [sorted(source.cell(index).name for index in cell.each_child_cell())
+            children = [sorted(source.cell(index).name.removeprefix(f"{own.name}_") for index in cell.each_child_cell())
                         for source, cell in ((partition, own), (layout, merged))]
             print(f"gds {arguments.design}: {instances} instances of {own.name}, {counts[1]} shapes and "
                   f"{len(children[1])} child cells in its cell, {counts[0]} and {len(children[0])} in its own GDS")
             if counts[0] != counts[1] or children[0] != children[1]:
                 failures.append(f"{own.name} differs from its own GDS")
-            doubled = 0
-            for cell in partition.each_cell():
-                copy = layout.cell(cell.name)
-                if copy is not None and sum(copy.shapes(index).size() for index in layout.layer_indexes()) \
-                        == 2 * sum(cell.shapes(index).size() for index in partition.layer_indexes()) > 0:
-                    doubled += 1
-            print(f"gds {arguments.design}: note: {doubled} cells below {own.name} hold each shape twice")
 
     for failure in failures:
         print(f"gds {arguments.design}: {failure}")

@@ -277,9 +277,23 @@ proc feed_clock_gate {port gate} {
 feed_clock_gate clk_nat u_clock_mux/u_nat_gate
 feed_clock_gate clk_leg u_clock_mux/u_leg_gate
 
+# The partition's views give its mean register insertion from each clock pin at the slow corner.
+set channel [open $::env(PARTITION_INSERTION)]
+set partition_insertion [dict create]
+foreach line [split [string trim [read $channel]] \n] {
+  dict set partition_insertion [lindex $line 0] [lindex $line 1]
+}
+close $channel
+foreach clock_name {clk_fmt clk_trk} {
+  if {![dict exists $partition_insertion $clock_name]} {
+    error "clock balance: $::env(PARTITION_INSERTION) gives no insertion for $clock_name"
+  }
+  puts "clock balance: partition insertion of $clock_name [dict get $partition_insertion $clock_name] ns, from $::env(PARTITION_INSERTION)"
+}
+
 foreach {clock clock_name pin_name mux_name insertion} [list \
-  fmt clk_fmt clk_fmt u_scan_mux_fmt/u_cell $::env(PARTITION_FMT_INSERTION) \
-  trk clk_trk clk_trk u_scan_mux_trk/u_cell $::env(PARTITION_TRK_INSERTION)] {
+  fmt clk_fmt clk_fmt u_scan_mux_fmt/u_cell [dict get $partition_insertion clk_fmt] \
+  trk clk_trk clk_trk u_scan_mux_trk/u_cell [dict get $partition_insertion clk_trk]] {
   lift_early_leaves $clock $clock_name
   lassign [build_trunk $clock $pin_name $mux_name] root pins
   tune_trunk $clock $clock_name $insertion $root $pins

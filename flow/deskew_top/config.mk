@@ -12,7 +12,9 @@ export BLOCK_SLOW_LIBS = $(PARTITION_VIEWS)/track_quad_slow.lib
 export BLOCK_FAST_LIBS = $(PARTITION_VIEWS)/track_quad_fast.lib
 export BLOCK_TYP_LIBS = $(PARTITION_VIEWS)/track_quad_typ.lib
 export ADDITIONAL_LIBS = $(BLOCK_SLOW_LIBS)
-export ADDITIONAL_GDS += $(PROJECT_DIR)/build/track_quad/final/track_quad.gds
+# The merge reads the partition's shell, whose kit cells are empty and whose other cells carry its name, so
+# that every cell of the top's GDS is defined once.
+export ADDITIONAL_GDS += $(PROJECT_DIR)/build/track_quad/final/track_quad_shell.gds
 
 # synthesis
 export ABC_CLOCK_PERIOD_IN_PS = 7500
@@ -62,15 +64,14 @@ export SCAN_CLOCK_DELAY_CELLS = 3
 # After the tree, each clock mux gate takes its pad clock through a pair of inverters beside it, top leaves
 # whose registers all arrive more than 0.35 ns before the latest top register get one buffer ahead of their
 # leaf buffer, in up to three rounds, and the partitions' clock pins get trunks of their own that bring the
-# partitions' mean register arrival to the top's. The partition's mean insertion from its clock pins is the
-# slow-corner figure of its sign-off run (1.33 ns on clk_trk, 1.22 ns on clk_fmt). The trunk stands 15 um above
-# the partitions' pins, clear of their halos.
+# partitions' mean register arrival to the top's. The partition's mean insertion from its clock pins is read
+# from its views, where its slow-corner session on the routed partition writes it. The trunk stands 15 um
+# above the partitions' pins, clear of their halos.
 export CLOCK_BALANCE_TCL = $(FLOW_LIBRARY)/deskew_top/clock_balance.tcl
 export MUX_INPUT_INVERTER = sg13g2_inv_4
 export LIFT_MARGIN = 0.35
 export LIFT_ROUNDS = 3
-export PARTITION_TRK_INSERTION = 1.33
-export PARTITION_FMT_INSERTION = 1.22
+export PARTITION_INSERTION = $(PARTITION_VIEWS)/track_quad_insertion.txt
 export TRUNK_BUFFER = sg13g2_buf_16
 export TRUNK_HEIGHT = 15
 export TRUNK_MAX_DELAY_STAGES = 12

@@ -59,3 +59,6 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_LIBRARY)/track_quad/detail_route.tcl
 # views
 # The partition's TopMetal1 holds only its supply straps, and the top routes between them.
 export LEF_OPEN_LAYERS = TopMetal1
+# The slow-corner view also gives the top's clock balance the mean register insertion from each clock pin.
+export VIEW_INSERTION_CLOCKS = clk_trk clk_fmt
+export VIEW_INSERTION_DRIVER = sg13g2_buf_4
