@@ -312,6 +312,34 @@ Bit 4p+k belongs to partition p (``u_quad<p>``). The 19 chains hold 11,401 regis
 16, takes 2,537 clk_scan cycles (101.5 us) to load. The clock mux's own flip-flops and the first stages of
 the synchronizers are on no chain. Capture has not been simulated.
 
+Kit files
+---------
+
+Every timing step reads the standard cells' Liberty from the PDK, revision 0.1.4 (``libs.ref/sg13g2_stdcell/lib``),
+which gives each input pin a range of capacitance. The flow platform's copy of the same files is the older
+revision 0.1.3 and is read by no step. The cells' LEF and GDS, the technology LEF and the flow's extraction
+rules are the flow platform's, and the SRAM's views are the PDK's.
+
+.. table:: Kit files read by each step
+
+   ==========================================  =================================================================
+   step                                        kit files
+   ==========================================  =================================================================
+   synthesis                                   cell and SRAM Liberty, slow corner (PDK); the platform's latch and
+                                               clock gate maps
+   floorplan to ECO (OpenROAD)                 technology and cell LEF (platform), SRAM LEF (PDK); cell and SRAM
+                                               Liberty, slow and fast corners (PDK); the platform's RC values
+   partition views for the top                 cell and SRAM Liberty of the view's corner (PDK); the platform's
+                                               extraction rules
+   GDS merge                                   cell GDS (platform), SRAM GDS (PDK), the platform's layer map
+   hand-off views                              cell and SRAM Liberty of each corner (PDK); the platform's
+                                               extraction rules
+   sign-off command                            cell Liberty of each corner from ``[[corner]]`` in
+                                               ``signoff/<level>.toml`` (PDK), SRAM Liberty (PDK); the PDK's
+                                               extraction rules, DRC deck and Magic technology
+   own checks                                  cell and SRAM Liberty (PDK), the cells' Verilog models (PDK)
+   ==========================================  =================================================================
+
 Views
 -----
 
