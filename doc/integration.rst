@@ -112,10 +112,13 @@ VDD strap stands at x = 19.88 from y = 6.93 to 1074.15.
 
 The chip's grid is on TopMetal2, which the block leaves free. Its straps run east to west over the block and
 drop a TopVia2 onto each TopMetal1 strap that they cross, and these vias are the block's only supply
-connection. Every strap of the pitch runs the height of the top, over the partitions as well, so the chip is
-free to choose the pitch and offset of its own straps. The abstract of ``deskew_top`` gives the straps as
-``VDD`` and ``VSS`` pins on TopMetal1 and obstructs Metal1 to TopMetal1 over the core, so a via of the chip's
-grid lands on a pin.
+connection. Every strap of the pitch runs the height of the top in the layout, over the partitions as well.
+The abstract of ``deskew_top`` gives the straps as ``VDD`` and ``VSS`` pins on TopMetal1 and obstructs Metal1
+to TopMetal1 over the core, so a via of the chip's grid lands on a pin. Over the band of the partitions
+(y = 19.40 to 1,065.46 um) it has pins only on the straps of the west region, the channels and the east region,
+9 for VDD and 4 for VSS, and the obstruction covers the rest (Open items). Every strap is a pin over the
+north strip, from y = 1,065.46 um to the north edge, so any pitch that places chip straps there reaches
+every strap of the block.
 
 Static IR drop
 --------------
@@ -384,8 +387,28 @@ models at -55 C), and the modes ``native``, ``legacy`` and ``shift``.
    * - ``<level>_<mode>.sdc``
      - none, apart from the flat insertion of ``make views``, which reads the top's. The sign-off runs read
        the project's constraints, from which these are written.
-   * - ``deskew_top.lef``, ``deskew_top_<mode>_<corner>.lib``
+   * - ``deskew_top.lef``
+     - the chip stand-in run ``make standin-deskew_top`` (Chip stand-in)
+   * - ``deskew_top_<mode>_<corner>.lib``
      - none
+
+Chip stand-in
+~~~~~~~~~~~~~
+
+``make standin-deskew_top`` is the run that reads the top's abstract as the chip will. It reads
+``build/views/deskew_top/deskew_top.lef`` with the platform's technology and cell LEFs, places the block FIXED
+(R0) in a die 302.40 um larger on every side, gives it a chip grid of TopMetal2 straps and routes a net from a
+pin at the die edge to each of its 544 signal ports by global and detailed route. The straps are 10 um wide,
+with one VDD and one VSS strap every 100 um, and pdngen drops a TopVia2 wherever one crosses a TopMetal1 pin of
+its net. The run fails on any error or pin access warning in its log, on a supply strap of the abstract
+without a via, on an unrouted port and on any marker of the router's checks. ``make check-standin-fault``
+shows it failing on a port moved under the obstruction, which the router names, and on a VSS strap too narrow
+for a via.
+
+On the views of release 1.0 it routed all 544 ports with no access error and no violation, and put 282 TopVia2
+vias on the 49 VDD straps and 236 on the 48 VSS straps, each strap receiving at least four
+(``runs/deskew_top_standin.rst``). The router's checks do not judge the chip grid's own shapes, so the grid has
+not been checked against the kit's DRC rules.
 
 Open items
 ----------
@@ -410,7 +433,11 @@ cause:
   netlists.
 - Hand-off views (runs/views.rst). The top's GDS holds the shapes of 217 cells twice, because its merge reads
   them from the cell libraries and from the partition's GDS. The clock insertion in the top's Liberty models
-  differs from the flat insertion above, and no run has yet read the top's abstract and models.
+  differs from the flat insertion above, and no run has yet read the top's models.
+- The top's abstract has no supply pins on the straps over the partitions, apart from those in the west
+  region, the channels and the east region, because the top's flow carries those straps over the partitions as
+  wires after its grid has written the pins. A chip strap over the partitions reaches 9 VDD and 4 VSS straps
+  of the block (``runs/deskew_top_standin.rst``).
 - The top's DRC in ``make signoff`` runs the kit's main rules only.
 
 The item of the hand-off views covers the following:
@@ -420,8 +447,9 @@ The item of the hand-off views covers the following:
 - The insertion that the top's Liberty models carry on each clock pin differs from the flat table above (for
   example ``clk_nat`` in native at the slow corner, 3.66 ns on the rising edge against 3.98 ns in the table),
   so a chip tool that balances to a model's ``max_clock_tree_path`` must be given the table's figures instead.
-- No run of this repository has read the top's abstract and models, nor the hand-off SDC and SPEF outside
-  ``make views``. No chip-level LVS has been run with the netlist with supply pins.
+- No run of this repository has read the top's models, nor the hand-off SDC and SPEF outside ``make views``.
+  The top's abstract is read by the chip stand-in run alone. No chip-level LVS has been run with the netlist
+  with supply pins.
 
 Derivation of the outline
 -------------------------

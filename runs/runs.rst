@@ -68,6 +68,7 @@ cells' area, and cells counts standard cells with buffers and ties.
    deskew_top pairs         47a1734   GDS, sign-off run    +0.319  0.000    +0.048   0         0     551,270   none
    track_quad release       dadf9df   GDS, sign-off run    +0.514  0.000    +0.037   0         0     237,800   none
    deskew_top release       dadf9df   GDS, sign-off run    +0.526  0.000    +0.048   0         0     539,850   none
+   deskew_top stand-in      6f9b53e   chip stand-in route  none    none     none     0         0     none      none
    =======================  ========  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:
@@ -109,6 +110,8 @@ The records of the runs that decided something:
 - track_quad rebuild 8 and deskew_top pairs: ``clock_mux_duty.rst`` (the clean rebuild of 47a1734 with clk_trk's
   tree of inverter pairs, which the flat check failed on hold)
 - track_quad and deskew_top release: ``signoff_rebuild.rst`` (the clean rebuild of release 1.0)
+- deskew_top stand-in: ``deskew_top_standin.rst`` (the top's abstract of release 1.0 read in a chip stand-in, with
+  the router's figures of the stand-in's own routes)
 
 The top's own registers are timed with the partitions as their Liberty views, written from the placed
 partition, so the top's figures are estimates until the partition is routed.

@@ -6,7 +6,7 @@ This block takes the channel bits of the 16 read detectors of a linear tape driv
 
 The picture shows the routed `deskew_top` of the release rebuild (commit dadf9df) from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region.
 
-**Status: release 1.0 is commit dadf9df. Both levels pass the sign-off command, and the block is not signed off.** `make signoff SIGNOFF_FLAGS=--record` rebuilt both levels from a clean checkout of dadf9df in 72 minutes (runs/signoff_rebuild.rst). The command gives `SIGNOFF PASS track_quad: 29 passed` and `SIGNOFF PASS deskew_top: 30 passed`, in all three modes at the slow, typical and fast corners, with DRC (the kit's main rules at the top) and LVS clean. Seven of the project's eight own checks pass. `check-clock-mux-timed` fails: with the sign-off delays the narrowest clk_trk pulse is 3.710 ns high at the clock mux output, 3.745 ns low at the scan clock mux and 3.611 ns low at the tree's worst sink, against 3.75 ns, which is exactly half the native period. Three attempts at it have been made (runs/clock_mux_duty.rst), and it stands in `signoff/pending`. The RTL of both levels was frozen at commit bc8158f and has changed twice since, each for the reason in its commit message: 18129ae (a reset path to three clock gate enables that missed setup) and c0f587a (the clock mux's enable races in the failing zero-delay `check-clock-mux`, with a NAND merge that delays both edges alike). The outline and pin order are in doc/integration.rst. Commits after dadf9df change only documents, run records and the reason given in `signoff/pending`.
+**Status: release 1.0 is commit dadf9df. Both levels pass the sign-off command, and the block is not signed off.** `make signoff SIGNOFF_FLAGS=--record` rebuilt both levels from a clean checkout of dadf9df in 72 minutes (runs/signoff_rebuild.rst). The command gives `SIGNOFF PASS track_quad: 29 passed` and `SIGNOFF PASS deskew_top: 30 passed`, in all three modes at the slow, typical and fast corners, with DRC (the kit's main rules at the top) and LVS clean. Seven of the project's eight own checks pass. `check-clock-mux-timed` fails: with the sign-off delays the narrowest clk_trk pulse is 3.710 ns high at the clock mux output, 3.745 ns low at the scan clock mux and 3.611 ns low at the tree's worst sink, against 3.75 ns, which is exactly half the native period. Three attempts at it have been made (runs/clock_mux_duty.rst), and it stands in `signoff/pending`. The RTL of both levels was frozen at commit bc8158f and has changed twice since, each for the reason in its commit message: 18129ae (a reset path to three clock gate enables that missed setup) and c0f587a (the clock mux's enable races in the failing zero-delay `check-clock-mux`, with a NAND merge that delays both edges alike). The outline and pin order are in doc/integration.rst. Commits after dadf9df change only documents, run records and the reason given in `signoff/pending`. The chip stand-in run (`make standin-deskew_top`) was added later. It reads the release's views and changes no flow stage.
 
 ## Targets and results
 
@@ -54,7 +54,8 @@ Open:
 - Flat shift-mode hold at the fast corner is +0.003 ns, the least margin of any figure. The top's own run gives +0.048 ns. Most of the gap is the Liberty revision (next item): the same flat session gives +0.037 ns with the revision that the sign-off command reads.
 - A clk_ring reset or a write of `CLOCK_SELECT` within eight clk_leg cycles of the last can open both clock gates (review finding W1). The interface forbids it; no bench run drives it.
 - The bench runs scan mode only with `scan_en` low, so scan shift and the clock gates' test enables are covered by `check-scan-shift` on the netlists.
-- Hand-off views (runs/views.rst): the top's GDS holds the shapes of 217 cells twice, because its merge reads them from the cell libraries and from the partition's GDS, and no run has yet read the top's abstract and models.
+- Hand-off views (runs/views.rst): the top's GDS holds the shapes of 217 cells twice, because its merge reads them from the cell libraries and from the partition's GDS, and no run has yet read the top's models.
+- The top's abstract gives no supply pins on the straps over the partitions, apart from the west region, the channels and the east region, so a chip strap over the partitions reaches only 9 VDD and 4 VSS straps of the block. The chip stand-in run found it on the views of release 1.0 (runs/deskew_top_standin.rst), where it routed all 544 ports with no access error or violation.
 - The top's DRC in `make signoff` runs the kit's main rules only; the extra rules take over two hours at the top.
 - The flow and the sign-off command read the kit's Liberty files as copied into the flow's platform (revision 0.1.3), and the project's own checks read those of the PDK (revision 0.1.4, with a range of capacitance on each input pin). Flat hold at the fast corner is +0.037 ns with 0.1.3 and +0.025 ns (native) or +0.003 ns (shift) with 0.1.4, measured on the rebuild of 9dabb29 (doc/checks.rst). Sign-off with revision 0.1.4 has not been run.
 
@@ -74,6 +75,7 @@ A flow stage keeps its results while the content of everything it reads is uncha
 | `make checks` | The project's own checks (doc/checks.rst) |
 | `make integration-tables` | The pin tables of doc/integration.rst, generated from the placed databases |
 | `make views` | The hand-off views of both levels in build/views/, from their final databases, and the check of every view (`make views-track_quad` and `make views-deskew_top` for one level); about 18 minutes on two threads |
+| `make standin-deskew_top` | The top's abstract in a chip stand-in: placed in a larger die, given a TopMetal2 grid and routed to from pins at the die edge, failing on any access error, strap without a via, unrouted port or router marker; `make check-standin-fault` shows it failing on its two bad cases. Under ten seconds on four threads |
 
 ## Documents
 
