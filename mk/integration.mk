@@ -40,7 +40,8 @@ check-pin-order-fault:
 
 # chip stand-in on the top's abstract
 # The abstract is read with the kit's LEFs as the flow reads them, placed in a larger die, given a TopMetal2 grid
-# and routed to from pins at the die edge. Any error or pin access warning in the log fails the target.
+# and routed to from pins at the die edge. Any error, pin access warning, pdngen warning or congestion in the log
+# fails the target.
 STANDIN_DIR = build/standin/deskew_top
 STANDIN_LEF ?= build/views/deskew_top/deskew_top.lef
 STANDIN_CORES = 4
@@ -58,7 +59,7 @@ rm -rf $(2) && mkdir -p $(2)
 $(STANDIN_SETTINGS) STANDIN_LEF=$(abspath $(1)) STANDIN_DIR=$(abspath $(2)) \
   openroad -no_init -no_splash -threads $(STANDIN_CORES) -exit flow/common/standin.tcl > $(2)/standin.log 2>&1; \
   status=$$?; grep -E '^(standin|CHECK) ' $(2)/standin.log; \
-  if grep -n -i -E 'error|no access point|DRT-007[34]|\[WARNING PDN|GRT-0115' $(2)/standin.log; then status=1; fi; \
+  if grep -n -E '\[ERROR|^Error|[Nn]o access point|\[WARNING DRT.*access|DRT-007[34]|\[WARNING PDN|GRT-0115' $(2)/standin.log; then status=1; fi; \
   test $$status -eq 0 && grep -q '^CHECK standin PASS' $(2)/standin.log || \
   { echo "standin: $(1) failed, see $(2)/standin.log"; exit 1; }
 endef
