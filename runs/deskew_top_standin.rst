@@ -7,7 +7,8 @@ will. ``make standin-deskew_top`` does so in OpenROAD on four threads (``flow/co
 them, and builds a chip around the block from nothing else.
 
 The run recorded here was made at commit 6f9b53e on the hand-off views of release 1.0, which ``make views``
-wrote from the final databases of the release rebuild (commit dadf9df).
+wrote from the final databases of the release rebuild (commit dadf9df). It was repeated at commit cec4b00,
+whose log check matches error and warning tags only, with the same figures apart from the times.
 
 Set-up
 ------
@@ -62,8 +63,8 @@ The run passed. Its own lines read::
                                                Metal5 1,643), 340 vias
    VDD straps of the abstract with vias        49 of 49, 282 TopVia2 vias
    VSS straps of the abstract with vias        48 of 48, 236 TopVia2 vias
-   route time                                  0.4 s global, 5.7 s detailed
-   wall time of the target                     6.6 s
+   route time                                  0.4 s global, 5.7 s detailed (6.8 s at cec4b00)
+   wall time of the target                     6.6 s (7.7 s at cec4b00)
    ==========================================  =============================================================
 
 Every port is reached from outside the block, along Metal2 onto the pin's edge at the die boundary of the

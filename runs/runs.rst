@@ -68,7 +68,7 @@ cells' area, and cells counts standard cells with buffers and ties.
    deskew_top pairs         47a1734   GDS, sign-off run    +0.319  0.000    +0.048   0         0     551,270   none
    track_quad release       dadf9df   GDS, sign-off run    +0.514  0.000    +0.037   0         0     237,800   none
    deskew_top release       dadf9df   GDS, sign-off run    +0.526  0.000    +0.048   0         0     539,850   none
-   deskew_top stand-in      6f9b53e   chip stand-in route  none    none     none     0         0     none      none
+   deskew_top stand-in      cec4b00   chip stand-in route  none    none     none     0         0     none      none
    =======================  ========  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:
