@@ -17,7 +17,8 @@ PARTITION_HANDOFF = $(CURDIR)/$(VIEWS_HOME)/track_quad
 # The top's constraints are written with the partition's hand-off models. Its own models are written flat, in
 # sessions without its database, so its abstract comes with the layout views.
 VIEW_SETTINGS_deskew_top = BLOCK_SLOW_LIBS=$(PARTITION_HANDOFF)/track_quad_slow.lib \
-  BLOCK_TYP_LIBS=$(PARTITION_HANDOFF)/track_quad_typ.lib BLOCK_FAST_LIBS=$(PARTITION_HANDOFF)/track_quad_fast.lib VIEW_ABSTRACT=1
+  BLOCK_TYP_LIBS=$(PARTITION_HANDOFF)/track_quad_typ.lib BLOCK_FAST_LIBS=$(PARTITION_HANDOFF)/track_quad_fast.lib VIEW_ABSTRACT=1 \
+  VIEW_STRAP_PINS=TopMetal1
 
 # the views that each level must have
 VIEW_FILES_track_quad = track_quad.gds track_quad.lef track_quad.v track_quad_power.v \

@@ -39,5 +39,38 @@ foreach {corner scale} {slow 1.12 typ 1.0 fast 0.88} {
 # The top's timing models are written flat, in sessions without its database, so its abstract is written here.
 # The partition's comes with its timing models, as for the top's flow.
 if {[info exists ::env(VIEW_ABSTRACT)] && $::env(VIEW_ABSTRACT)} {
+  # The top's straps over the partitions are special wires without pins, since the flow carries them on after
+  # pdngen has written the supply pins. Each supply stripe on a layer of VIEW_STRAP_PINS that no pin shape
+  # holds gets a pin shape of its own for the abstract, so that the chip's grid can land on it.
+  set block [ord::get_db_block]
+  set strap_layers [expr {[info exists ::env(VIEW_STRAP_PINS)] ? $::env(VIEW_STRAP_PINS) : ""}]
+  foreach net_name {VDD VSS} {
+    set terminal [$block findBTerm $net_name]
+    set added 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ni $strap_layers || [$box getWireShapeType] ne "STRIPE"} {
+          continue
+        }
+        set held 0
+        foreach bpin [$terminal getBPins] {
+          foreach shape [$bpin getBoxes] {
+            if {[[$shape getTechLayer] getName] eq [$layer getName] && [$shape xMin] <= [$box xMin]
+                && [$shape xMax] >= [$box xMax] && [$shape yMin] <= [$box yMin] && [$shape yMax] >= [$box yMax]} {
+              set held 1
+            }
+          }
+        }
+        if {!$held} {
+          set bpin [odb::dbBPin_create $terminal]
+          odb::dbBox_create $bpin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          $bpin setPlacementStatus FIRM
+          incr added
+        }
+      }
+    }
+    puts "views: $net_name stripes given pin shapes for the abstract: $added"
+  }
   source [file join [file dirname [info script]] abstract.tcl]
 }
