@@ -373,8 +373,11 @@ failing on a partition abstract that lacks one pin. Every session runs on two th
 The corners are ``slow`` (1.08 V, 125 C), ``typ`` (1.2 V, 25 C) and ``fast`` (1.32 V, -40 C, the SRAMs'
 models at -55 C), and the modes ``native``, ``legacy`` and ``shift``.
 
-- The top's GDS holds the four partitions, the SRAMs and the cells, merged by the top's flow. Cells that the
-  merge read both from the cell libraries and from the partition's GDS hold each of their shapes twice.
+- The top's GDS holds the four partitions, the SRAMs and the cells, merged by the top's flow. The merge reads
+  the cells and the SRAM from the kit's GDS and the partition from a shell of its GDS, in which the kit's cells
+  are empty and the partition's own via cells carry the prefix ``track_quad_``, so every cell is defined once.
+  The check counts the cells defined more than once, and ``make check-views-gds-fault`` shows it failing on a
+  partition GDS into which the kit's cell GDS has been merged again.
 - The partition's abstract obstructs Metal1 to Metal5 over its core and leaves TopMetal1 open between its
   strap pins, where the top routes. The top's abstract obstructs Metal1 to TopMetal1 over its core. Neither
   has a shape on TopMetal2.
