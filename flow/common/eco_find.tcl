@@ -1,6 +1,6 @@
 # what the ECO repairs, found on extracted wires
 # The routed wires are extracted with the platform's rules. With their capacitance raised by ECO_CAP_MARGIN
-# percent, every driver that breaks its limit is named. With it lowered by 12%, as sign-off reads the fast
+# percent, every driver that breaks its load limit, or whose net breaks a slew limit, is named. With it lowered by 12%, as sign-off reads the fast
 # corner, every endpoint whose hold slack lies under ECO_HOLD_MARGIN ns there is named.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -40,8 +40,27 @@ foreach line [read_report $::env(REPORTS_DIR)/5_4_eco_loads.rpt] {
     lappend drivers [database_name $pin]
   }
 }
+
+# A pin over its slew limit names the driver of its net, since the buffer beside the driver takes the load.
+report_check_types -max_slew -violators > $::env(REPORTS_DIR)/5_4_eco_slews.rpt
+set slow_nets 0
+foreach line [read_report $::env(REPORTS_DIR)/5_4_eco_slews.rpt] {
+  if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $load direction] eq "output"} {
+        lappend drivers [database_name [get_full_name $load]]
+        incr slow_nets
+      }
+    }
+  }
+}
+puts "eco: $slow_nets pins over their slew limit name a driver"
 write_list $::env(RESULTS_DIR)/5_4_eco_loads.txt $drivers
-puts "eco: [llength [lsort -unique $drivers]] drivers near their load limit"
+puts "eco: [llength [lsort -unique $drivers]] drivers near their load or slew limit"
 
 # hold
 set factor [expr {0.88 / $factor}]
