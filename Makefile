@@ -11,7 +11,7 @@ RESULTS = build/$(1)/results/ihp-sg13g2/$(1)/base
 
 include mk/stamps.mk
 
-.PHONY: synth-% floorplan-% place-% cts-% route-% eco-% final-% clean-% ci-flow check-floorplan check-floorplan-fault ci ci-function
+.PHONY: synth-% floorplan-% place-% cts-% route-% eco-% final-% clean-% slack-gap-% ci-flow check-floorplan check-floorplan-fault ci ci-function
 .PRECIOUS: build/%/flow.sdc
 
 # flow stages
@@ -113,6 +113,11 @@ AREA_TO ?= 6_final
 area-added-%:
 	AREA_BEFORE=$(call RESULTS,$*)/$(AREA_FROM).odb AREA_AFTER=$(call RESULTS,$*)/$(AREA_TO).odb \
 	  openroad -no_init -no_splash -threads 1 -exit flow/common/area_added.tcl
+
+# the flow's final setup and hold against the sign-off run's, one difference of reading at a time
+slack-gap-%:
+	$(call ORFS,$*) GAP_SIGNOFF=$(CURDIR)/build/signoff/$* RUN_SCRIPT=$(CURDIR)/flow/common/slack_gap.tcl \
+	  RUN_LOG_NAME_STEM=slack_gap run | grep -E '^gap '
 
 # hold cells that the modes in HOLD_MODES call for on the tree database, once its own are taken out
 HOLD_MODES ?= native
