@@ -29,7 +29,8 @@ VIEW_FILES_deskew_top = deskew_top.gds deskew_top.lef deskew_top.v deskew_top_po
 
 views views-% views-liberty-% views-insertion check-views-%: NUM_CORES = $(VIEW_CORES)
 
-.PHONY: views views-% views-liberty-track_quad views-liberty-deskew_top views-insertion check-views-% check-views-fault
+.PHONY: views views-% views-liberty-track_quad views-liberty-deskew_top views-insertion check-views-% check-views-fault \
+  check-models-deskew_top check-models-fault
 
 views:
 	$(MAKE) --no-print-directory views-track_quad
@@ -165,4 +166,34 @@ check-views-fault:
 	    echo "check-views-fault: the missing pin was caught"; \
 	  else \
 	    echo "check-views-fault: the missing pin was not caught"; exit 1; \
+	  fi
+
+# the top's timing models read as a cell
+# Each mode and corner is timed three times: flat with the hand-off SDC, to find the reference registers' arrival,
+# then the model in a wrapper and the flat design, both with the port constraints derived from that SDC. Two
+# sessions run at once. MODEL_LEAVE_OUT names SDC commands that neither session reads, for a diagnosis.
+MODEL_CHECK = build/checks/models
+MODEL_LEAVE_OUT ?=
+MODEL_CHECK_FLAGS ?=
+model_check = $(CHECKS_PYTHON) scripts/check_models.py --views $(VIEWS_HOME) \
+  $(foreach corner,$(VIEW_CORNERS),--liberty-$(corner) $(firstword $(VIEW_LIBS_$(corner)))) \
+  --threads $(VIEW_CORES) --sessions 2 --leave-out "$(MODEL_LEAVE_OUT)"
+
+check-models-deskew_top:
+	$(model_check) --scratch $(MODEL_CHECK) $(MODEL_CHECK_FLAGS)
+
+# The bad case moves the setup arc of det_error[5] in a copy of the native slow model by 100 ps. It is timed without
+# derates and driving cells, the conditions that the model is written in, where the other arcs agree within 1 ps.
+MODEL_FAULT = build/checks/faults/models
+check-models-fault:
+	rm -rf $(MODEL_FAULT) && mkdir -p $(MODEL_FAULT)
+	$(CHECKS_PYTHON) tests/cases/models_shifted_arc.py $(VIEWS_HOME)/deskew_top/deskew_top_native_slow.lib \
+	  $(MODEL_FAULT)/deskew_top_native_slow.lib
+	$(model_check) --models $(MODEL_FAULT) --modes native --corners slow --leave-out "set_timing_derate set_driving_cell" \
+	  --scratch $(MODEL_FAULT)/run > $(MODEL_FAULT)/check.log 2>&1; status=$$?; \
+	  grep -E '^(over|FAIL|CHECK)' $(MODEL_FAULT)/check.log; echo "exit status $$status"; \
+	  if [ $$status -ne 0 ] && grep -q '^CHECK models FAIL .*det_error\[5\] (setup_rising to clk_nat)' $(MODEL_FAULT)/check.log; then \
+	    echo "check-models-fault: the moved arc was caught"; \
+	  else \
+	    echo "check-models-fault: the moved arc was not caught"; exit 1; \
 	  fi
