@@ -228,7 +228,7 @@ top; the two readings differ by up to 60 ps, because the hand-off SDC drops the 
 
 ``clk_nat`` and ``clk_leg`` also reach the clock mux's own rising-edge registers (six on each side)
 directly, in every mode, at 0.43 to 0.44 ns and 0.41 ns at the slow corner. The Liberty models carry an insertion of their own on
-each clock pin (Views), which is not the figure to balance to (Open items).
+each clock pin, the nominal figure from an ideal edge at the pin (Views, Timing models read as a cell).
 
 Port budgets
 ------------
@@ -382,10 +382,36 @@ models at -55 C), and the modes ``native``, ``legacy`` and ``shift``.
    * - ``<level>_<corner>.spef``
      - none. The sign-off runs extracted their own, which agree with these net by net within 0.001%.
    * - ``<level>_<mode>.sdc``
-     - none, apart from the flat insertion of ``make views``, which reads the top's. The sign-off runs read
-       the project's constraints, from which these are written.
-   * - ``deskew_top.lef``, ``deskew_top_<mode>_<corner>.lib``
+     - none, apart from the flat insertion of ``make views`` and ``make check-models-deskew_top``, which read
+       the top's. The sign-off runs read the project's constraints, from which these are written.
+   * - ``deskew_top_<mode>_<corner>.lib``
+     - ``make check-models-deskew_top``, as a cell against both levels' views timed flat
+       (``runs/deskew_top_models.rst``)
+   * - ``deskew_top.lef``
      - none
+
+Timing models read as a cell
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-models-deskew_top`` is the run that reads the top's models as the chip will. Each model is one
+cell in a wrapper, timed with port constraints derived from the hand-off SDC of its mode, where each port delay
+counts from the clock pin with its reference register's mean arrival added and ``clk_trk`` is replaced by its pad
+clock. The same constraints time both levels' views flat, and the check compares the required time at every
+input, the arrival at every output and each clock pin's insertion, with a limit of 20 ps. It was run on the
+views of release 1.0 (``runs/deskew_top_models.rst``). The release's models put every output up to 0.089 ns late,
+because the output load of the constraints stayed in their tables. The models are now written without it, and
+with derates and driving cells left out of both readings every figure agrees within 3 ps.
+
+The check fails on the whole hand-off SDC, and the chip must allow for two differences. The models are written
+without derates, and no derate stretches a setup or hold arc, so with the 5% derates of the hand-off SDC their
+input setup and hold are optimistic by up to 0.27 ns at the slow corner (0.17 ns typical, 0.13 ns fast). The
+models also take an ideal edge at every pin, and an ``sg13g2_buf_4`` at the pin slows the first cell inside by
+up to 0.04 ns. A chip that uses the models should therefore time the detector and formatter inputs with that
+margin, or time the block flat. The insertion that a model carries on a clock pin is the nominal arrival at the
+latest and earliest sink from an ideal edge, for example 3.173 ns on the rising edge of ``clk_nat`` in native
+at the slow corner. The table in *Clocks* gives the same sink with the 5% late derate and the driving cell
+(3.435 ns). A chip tool that balances to ``max_clock_tree_path`` reads the nominal figure, and the table is the
+figure to use in timing.
 
 Open items
 ----------
@@ -409,19 +435,21 @@ cause:
 - The bench runs scan mode only with ``scan_en`` low, so scan shift is covered by ``check-scan-shift`` on the
   netlists.
 - Hand-off views (runs/views.rst). The top's GDS holds the shapes of 217 cells twice, because its merge reads
-  them from the cell libraries and from the partition's GDS. The clock insertion in the top's Liberty models
-  differs from the flat insertion above, and no run has yet read the top's abstract and models.
+  them from the cell libraries and from the partition's GDS. The top's models hold setup and hold arcs
+  without derates (``check-models-deskew_top``, in ``signoff/pending``), and no run has yet read the top's
+  abstract.
 - The top's DRC in ``make signoff`` runs the kit's main rules only.
 
 The item of the hand-off views covers the following:
 
 - The top's GDS holds the shapes of 217 cells twice (the cells, vias and SRAM subcells that the partition's GDS
   brings in again). The top's sign-off run read the same file, and its DRC and LVS were clean.
-- The insertion that the top's Liberty models carry on each clock pin differs from the flat table above (for
-  example ``clk_nat`` in native at the slow corner, 3.66 ns on the rising edge against 3.98 ns in the table),
-  so a chip tool that balances to a model's ``max_clock_tree_path`` must be given the table's figures instead.
-- No run of this repository has read the top's abstract and models, nor the hand-off SDC and SPEF outside
-  ``make views``. No chip-level LVS has been run with the netlist with supply pins.
+- The top's models are optimistic on input setup and hold by up to 0.27 ns at the slow corner under the 5%
+  derates, and their clock insertion is the nominal figure, not the derated one of the table above (Views,
+  Timing models read as a cell). The release 1.0 models also put every output up to 0.089 ns late, which the
+  models written by the present scripts do not.
+- No run of this repository has read the top's abstract, nor the hand-off SPEF outside ``make views`` and
+  ``make check-models-deskew_top``. No chip-level LVS has been run with the netlist with supply pins.
 
 Derivation of the outline
 -------------------------

@@ -1,0 +1,123 @@
+Timing models of the top read as a cell
+=======================================
+
+``make check-models-deskew_top`` reads each of the top's nine Liberty models (``deskew_top_<mode>_<corner>.lib``)
+as one cell in a wrapper whose ports carry the block's port names, and times the same ports flat on both
+levels' hand-off netlists and parasitics. Both sessions read one port SDC, derived from the mode's hand-off SDC.
+In it ``clk_trk`` is replaced by the pad clock that it is generated from, as the model writer does, and every port
+delay counts from the clock pin with its reference register's arrival added, midway between early and late at
+that corner. The flat session also reads the one constraint on a pin inside the block, the case analysis on the
+idle input of the clock mux's merge gate. The check compares, port by port, the required time at every input
+(setup and hold), the arrival at every output (max and min) and each clock pin's insertion (min and max, rise
+and fall). A difference over 20 ps fails it.
+
+The views were those of release 1.0 (commit dadf9df), copied into this build folder. The cells were timed with
+the flow platform's Liberty revision 0.1.3, which the views were written with (``CELL_LIB_DIR`` in
+``mk/views.mk`` set to the platform's ``lib`` folder). The scripts were those of this branch, with sta on two
+threads and two sessions at once. One full run of nine modes and corners took 4 min 13 s.
+
+Outputs counted the driver twice
+--------------------------------
+
+The first run failed on every output. With derates and driving cells left out of both sessions
+(``MODEL_LEAVE_OUT="set_timing_derate set_driving_cell"``), inputs and insertion agreed within 0.1 ps, but every
+output of the native slow model was 0.09 to 0.11 ns late::
+
+   largest native slow input setup: -0.0001 ns at ring_in_data[3] (flat 39.0336, model 39.0335, 242 compared)
+   largest native slow output max: +0.1057 ns at fmt_column[2] (flat 3.7992, model 3.9049, 297 compared)
+
+The model's table for ``det_phase[0]`` gave 3.596 ns at 1 fF, the flat arrival with the 20 fF load. The
+constraints set that load on every output, and the timer keeps an output net's reduced parasitics with the load
+that it first saw, so a ``set_load 0`` before ``write_timing_model`` changed no value of the model
+(``report_dcalc`` still gave ``Ceff=0.0205`` on the port's buffer). ``write_timing_model`` then added the
+driver's delay at the chip's load on top. The constraints now set the output load only outside the timing
+views, as they already did the driving cell, and the nine models were written again by
+``make views-liberty-deskew_top``. Only output tables changed.
+
+What remains is the derates and the driving cell
+------------------------------------------------
+
+With derates and driving cells left out of both sessions, the models written again agree with flat timing within
+3 ps on every port, mode and corner, and the check passes::
+
+   largest output min: +0.0029 ns at det_locked[6] (rising_edge to clk_nat) in native at slow
+   largest insertion max: +0.0001 ns at clk_fmt rise in native at fast
+   CHECK models PASS
+
+With the hand-off SDC whole, the check fails. ``write_timing_model`` always sets the SDC's derates aside, so
+the models hold arcs without derates. The chip's 5% cell derates stretch the output arcs as they stretch the flat
+paths, but no derate applies to a setup or hold arc, which holds the data delay less the clock insertion. The
+setup and hold arcs are therefore optimistic by 5% of the insertion plus the data delay, up to 0.27 ns at the
+slow corner. The models are also written without a driving cell, so they take an ideal edge at every pin. The
+hand-off SDC drives every input with ``sg13g2_buf_4``, whose slower edge adds up to 0.04 ns to the first cell
+inside the block. A run with only the derates left out (``MODEL_LEAVE_OUT=set_timing_derate``) gives that part
+alone, up to -0.040 ns on inputs, -0.036 ns on outputs and -0.050 ns on insertion.
+
+The same two causes explain the insertion that the models carry. For ``clk_nat`` in native at the slow corner,
+the model's ``max_clock_tree_path`` is 3.173 ns on the rising edge. The flat table of ``make views`` gives 3.435
+ns, the latest sink with the 5% late derate (3.33 ns), the driving cell's own delay at the pin (0.068 ns) and its
+slower edge (0.035 ns). Without derates and driving cells both give the same figure within 0.1 ps. The models'
+figure is the nominal insertion from an ideal edge at the pin, and the table is the derated arrival behind the
+hand-off driver.
+
+.. table:: Largest difference, model less flat, in ns, hand-off SDC whole, release 1.0 views
+
+   ============  ============  ===========  ==========  ==========  =============  =============
+   mode, corner  input setup   input hold   output max  output min  insertion min  insertion max
+   ============  ============  ===========  ==========  ==========  =============  =============
+   native slow   +0.248        -0.266       -0.037      -0.030      +0.111         -0.196
+   native typ    +0.155        -0.170       -0.017      -0.014      +0.072         -0.117
+   native fast   +0.107        -0.125       -0.009      -0.008      +0.051         -0.075
+   legacy slow   +0.248        -0.266       -0.037      -0.029      +0.111         -0.195
+   legacy typ    +0.154        -0.171       -0.017      -0.014      +0.072         -0.119
+   legacy fast   +0.106        -0.127       -0.009      -0.008      +0.051         -0.077
+   shift slow    +0.267        -0.243       -0.023      -0.019      +0.116         -0.188
+   shift typ     +0.165        -0.160       -0.012      -0.010      +0.077         -0.115
+   shift fast    +0.109        -0.122       -0.007      -0.005      +0.054         -0.075
+   ============  ============  ===========  ==========  ==========  =============  =============
+
+A positive input setup difference means that the model lets data arrive later than the flat design does, and a
+negative input hold difference that it lets data leave earlier. Both are optimistic. The largest figures are at
+``fmt_ready`` (setup, shift slow), ``scan_in[16]`` (hold, native slow), ``scan_out[16]`` (outputs, native slow)
+and ``clk_nat`` falling (insertion, native slow).
+
+.. table:: Largest difference over all modes and corners, in ns
+
+   =============  ================  ==================  ===========================  ====================
+   kind           release 1.0       written again       written again, no derates    written again, no
+                  models            (this branch)       (buf_4 drivers kept)         derates or drivers
+   =============  ================  ==================  ===========================  ====================
+   input setup    +0.267            +0.267              -0.037                       -0.0001
+   input hold     -0.266            -0.266              -0.040                       -0.0001
+   output max     +0.089            -0.037              -0.036                       -0.001
+   output min     +0.069            -0.030              -0.032                       +0.003
+   insertion min  +0.116            +0.116              -0.050                       +0.000
+   insertion max  -0.196            -0.196              -0.050                       +0.0001
+   =============  ================  ==================  ===========================  ====================
+
+The first column was read with an earlier form of the check, which took the models' insertion from sta's clock
+latency report and so left out ``clk_leg`` in native and ``clk_nat`` in legacy, whose only sinks are the clock
+mux's own registers. The check now adds each model's clock tree paths to the arrival at its clock pins.
+
+``make check-models-fault`` moves the setup arc of ``det_error[5]`` in a copy of the native slow model by
+100 ps and times it without derates and driving cells. The check fails and names the arc::
+
+   over native slow input setup det_error[5] (setup_rising to clk_nat): model 8.9783 ns, flat 9.0783 ns, -0.1000 ns
+   CHECK models FAIL input setup differs by more than 0.020 ns at 1 ports, by -0.100 ns at det_error[5] (setup_rising to clk_nat) in native at slow
+   check-models-fault: the moved arc was caught
+
+Not checked
+-----------
+
+- The derates and the driving cell are explained, not fixed. The check fails on the hand-off SDC and stands in
+  ``signoff/pending``. Setup and hold arcs that hold the derates would have to be computed apart from
+  ``write_timing_model``, which has no option to keep them.
+- The release 1.0 models in the release's own build folder still carry the output error. Only the copies in
+  this build folder were written again.
+- The partition's models are written by the same kind of session from constraints that also set 20 fF on every
+  output, and were not compared here.
+- Only positive-unate clock tree paths were compared. The models' negative-unate paths (the clock mux's
+  falling-edge registers, about 0.35 ns) and their slew and capacitance limits were not.
+- The derived port SDC's slacks were not compared with those of the hand-off SDC read flat, which counts from
+  the reference register's early or late arrival and gets clock reconvergence credit on the common tree.
+- The top's abstract was not read, and no run used the PDK's Liberty revision 0.1.4.

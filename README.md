@@ -54,7 +54,7 @@ Open:
 - Flat shift-mode hold at the fast corner is +0.003 ns, the least margin of any figure. The top's own run gives +0.048 ns. Most of the gap is the Liberty revision (next item): the same flat session gives +0.037 ns with the revision that the sign-off command reads.
 - A clk_ring reset or a write of `CLOCK_SELECT` within eight clk_leg cycles of the last can open both clock gates (review finding W1). The interface forbids it; no bench run drives it.
 - The bench runs scan mode only with `scan_en` low, so scan shift and the clock gates' test enables are covered by `check-scan-shift` on the netlists.
-- Hand-off views (runs/views.rst): the top's GDS holds the shapes of 217 cells twice, because its merge reads them from the cell libraries and from the partition's GDS, and no run has yet read the top's abstract and models.
+- Hand-off views (runs/views.rst): the top's GDS holds the shapes of 217 cells twice, because its merge reads them from the cell libraries and from the partition's GDS, and no run has yet read the top's abstract. `make check-models-deskew_top` read the top's models against flat timing (runs/deskew_top_models.rst): their setup and hold arcs hold no derates, so under the 5% derates they are optimistic by up to 0.27 ns at the slow corner, and it stands in `signoff/pending`.
 - The top's DRC in `make signoff` runs the kit's main rules only; the extra rules take over two hours at the top.
 - The flow and the sign-off command read the kit's Liberty files as copied into the flow's platform (revision 0.1.3), and the project's own checks read those of the PDK (revision 0.1.4, with a range of capacitance on each input pin). Flat hold at the fast corner is +0.037 ns with 0.1.3 and +0.025 ns (native) or +0.003 ns (shift) with 0.1.4, measured on the rebuild of 9dabb29 (doc/checks.rst). Sign-off with revision 0.1.4 has not been run.
 
