@@ -112,13 +112,12 @@ VDD strap stands at x = 19.88 from y = 6.93 to 1074.15.
 
 The chip's grid is on TopMetal2, which the block leaves free. Its straps run east to west over the block and
 drop a TopVia2 onto each TopMetal1 strap that they cross, and these vias are the block's only supply
-connection. Every strap of the pitch runs the height of the top in the layout, over the partitions as well.
-The abstract of ``deskew_top`` gives the straps as ``VDD`` and ``VSS`` pins on TopMetal1 and obstructs Metal1
-to TopMetal1 over the core, so a via of the chip's grid lands on a pin. Over the band of the partitions
-(y = 19.40 to 1,065.46 um) it has pins only on the straps of the west region, the channels and the east region,
-9 for VDD and 4 for VSS, and the obstruction covers the rest (Open items). Every strap is a pin over the
-north strip, from y = 1,065.46 um to the north edge, so any pitch that places chip straps there reaches
-every strap of the block.
+connection. Every strap of the pitch runs the height of the top, over the partitions as well, so the chip is
+free to choose the pitch and offset of its own straps. The abstract of ``deskew_top`` gives every strap as a
+``VDD`` or ``VSS`` pin on TopMetal1 over its whole length and obstructs Metal1 to TopMetal1 over the core, so
+a via of the chip's grid lands on a pin. The straps over the partitions are carried there by the top's flow
+after its grid has written the supply pins, and the views session gives each of them a pin shape before it
+writes the abstract.
 
 Static IR drop
 --------------
@@ -489,10 +488,6 @@ cause:
 - Hand-off views (runs/views.rst). The top's GDS holds the shapes of 217 cells twice, because its merge reads
   them from the cell libraries and from the partition's GDS. The clock insertion in the top's Liberty models
   differs from the flat insertion above, and no run has yet read the top's models.
-- The top's abstract has no supply pins on the straps over the partitions, apart from those in the west
-  region, the channels and the east region, because the top's flow carries those straps over the partitions as
-  wires after its grid has written the pins. A chip strap over the partitions reaches 9 VDD and 4 VSS straps
-  of the block (``runs/deskew_top_standin.rst``).
 - The top's models hold setup and hold arcs without derates (``check-models-deskew_top``, in
   ``signoff/pending``).
 - The top's DRC in ``make signoff`` runs the kit's main rules only.

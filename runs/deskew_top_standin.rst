@@ -102,9 +102,27 @@ and ``flow/deskew_top/straps.tcl`` carries the straps over the partitions later 
 A chip strap that crosses the partitions therefore lands on 9 VDD straps and 4 VSS straps of the block, where
 *Integration notes*, section Supply straps, says that every strap runs the height of the top. The strap
 pitch stays free for the chip as long as its straps reach the north strip, where every strap is a pin over
-374.72 um. This run does not fix the abstract. A fix would give the carried straps pins in the top's flow,
-or take the supply pin shapes from the special wires when the abstract is written, and would need new views
-of the top.
+374.72 um. The fix below takes the supply pin shapes from the special wires when the abstract is written.
+
+The hand-off views session now gives each TopMetal1 supply stripe that no pin holds a pin shape of its own
+before it writes the top's abstract (``flow/common/views_layout.tcl``, commit acb9ec1). On the final database
+of release 1.0 it added 40 VDD and 44 VSS pin shapes, one for each strap over a partition, and the stand-in
+run on that abstract passed with every chip strap landing on every block strap of its net::
+
+   views: VDD stripes given pin shapes for the abstract: 40
+   views: VSS stripes given pin shapes for the abstract: 44
+   standin grid VDD: 49 TopMetal1 straps of the abstract with 10 to 14 TopVia2 vias each, 682 of 682 vias on them
+   standin grid VSS: 48 TopMetal1 straps of the abstract with 15 to 15 TopVia2 vias each, 720 of 720 vias on them
+   CHECK standin PASS
+
+.. table:: TopVia2 vias on each chip strap over the partitions
+
+   ==============================  ============  ============
+   abstract                        VDD           VSS
+   ==============================  ============  ============
+   release 1.0                     9             4
+   with the stripes' pin shapes    49            48
+   ==============================  ============  ============
 
 Trials
 ------
