@@ -66,7 +66,8 @@ values.cts = shift_mode=$(if $(filter $(1),$(SHIFT_MODE_LEVELS)),yes,no)
 inputs.route = flow/common/fastroute.tcl flow/$(1)/global_route.tcl flow/$(1)/detail_route.tcl
 inputs.route.deskew_top = flow/deskew_top/partition_antennas.tcl flow/deskew_top/route_timing.tcl
 
-inputs.eco = flow/common/eco.tcl flow/common/eco_loads.tcl flow/common/eco_find.tcl flow/common/eco_hold.tcl \
+inputs.eco = flow/common/eco.tcl flow/common/eco_loads.tcl flow/common/eco_find.tcl flow/common/eco_find_shift.tcl \
+  flow/common/eco_hold.tcl \
   flow/$(1)/eco.tcl
 
 inputs.finish = $(KIT_LAYOUT)

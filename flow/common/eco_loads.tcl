@@ -7,6 +7,8 @@
 # left to the tree.
 exec $::env(OPENROAD_EXE) -threads 2 -no_init -no_splash -exit $::env(FLOW_LIBRARY)/common/eco_find.tcl \
   >& $::env(LOG_DIR)/5_4_eco_find.log
+exec $::env(OPENROAD_EXE) -threads 2 -no_init -no_splash -exit $::env(FLOW_LIBRARY)/common/eco_find_shift.tcl \
+  >& $::env(LOG_DIR)/5_4_eco_find_shift.log
 set file [open $::env(RESULTS_DIR)/5_4_eco_loads.txt]
 set drivers [split [string trim [read $file]] "\n"]
 close $file
