@@ -281,11 +281,11 @@ What the checks leave out
   Icarus's SDF reader splits an instance path at a dot even where it is escaped. A sink that clk_trk reaches
   inverted fails the check, because the testbench traces each edge to the pad clock's edge of the same
   direction.
-- The checks read the kit's Liberty files from the PDK (revision 0.1.4, which gives each input pin a range of
-  capacitance), while the flow and the sign-off command read the copies in the flow's platform (revision 0.1.3,
-  one value a pin). On the rebuild of 9dabb29 the flat check's worst hold at the fast corner is +0.025 ns in
-  native mode and +0.003 ns in shift mode with 0.1.4, and +0.037 ns in both with 0.1.3. The gap grows with the number of cell inputs on the clock
-  paths, and a tree of inverter pairs opened it to 0.17 ns (``runs/clock_mux_duty.rst``).
+- The checks, the flow and the sign-off command all read the cells' Liberty from the PDK (revision 0.1.4, which
+  gives each input pin a range of capacitance). Until release 1.0 the flow and the sign-off command read the
+  flow platform's copy (revision 0.1.3, one value a pin). On the rebuild of 9dabb29 that gap was worth 0.034 ns
+  of flat hold at the fast corner in shift mode (+0.003 ns with 0.1.4 against +0.037 ns with 0.1.3), and a tree
+  of inverter pairs opened it to 0.17 ns (``runs/clock_mux_duty.rst``).
 - The loop latency is measured on the proportional path, which is the first to reach ``det_phase``. Netlist
   simulations other than the clock mux use models written from the kit's Liberty, with 0.1 ns from clock to output
   and no other delay.
