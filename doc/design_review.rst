@@ -135,7 +135,7 @@ The plan was reviewed before design work by reading the requirements and the pla
    * - V1
      - The trunk aimed at the middle of the top registers' earliest and latest arrival less the middle of the partition view's clock tree paths (0.86 to 1.13 ns on clk_fmt). Flat timing puts the partition's registers 0.97 to 1.36 ns behind its pin, 0.11 to 0.23 ns more than the view, so the partitions would land late and clk_fmt skew at 0.67 to 0.71 ns.
      - high
-     - The delay line brings the partitions' mean register arrival to the top registers' mean, with the partition's mean insertion taken from its sign-off run (1.22 ns on clk_fmt, 1.33 ns on clk_trk at the slow corner).
+     - The delay line brings the partitions' mean register arrival to the top registers' mean, with the partition's mean insertion read at build time from the partition's views (slow corner, 1.261 ns on clk_fmt and 1.375 ns on clk_trk in release 1.1), where it was first typed in from a sign-off run.
      - ``make check-clock-tree`` on the routed top, both clocks in native and legacy.
    * - V2
      - With the means apart, the port budgets of the two levels no longer meet. The partition may deliver ``det_phase`` 4.15 ns after its own mean, which would be 4.57 ns after the top's mean where the top needs it by 4.25 ns.

@@ -277,9 +277,9 @@ The tree builder works with clusters of at most 8 sinks, because the kit's fanou
 too, and with buffers about 100 um apart. It leaves a few registers on an upper-level buffer hundreds of um
 away, and after the tree each register more than 200 um from such a buffer gets a leaf buffer of its own
 beside it (22 registers behind 9 buffers in the partition, 15 behind 12 at the top), because their clock pins
-otherwise see slow edges. In the partition the tree reaches the registers at a mean of 1.33 ns on
-clk_trk and 1.22 ns on clk_fmt at the slow corner in the sign-off run of the third rebuild
-(``runs/signoff_rebuild.rst``), within the plan's 2.5 ns. Clock gates sit higher in the
+otherwise see slow edges. In the partition the tree reaches the registers at a mean of 1.375 ns on
+clk_trk and 1.261 ns on clk_fmt at the slow corner, from pins driven by ``sg13g2_buf_4``, in the views of
+the release 1.1 rebuild (``runs/release_1_1.rst``), within the plan's 2.5 ns. Clock gates sit higher in the
 tree, about 0.74 ns from the pin, so port paths into their enables have the least slack after the tree.
 
 At the top the tree builder balances the top's registers against the partitions with the insertion that
@@ -307,8 +307,11 @@ needs no balance against its enable flop. Then, for each of clk_fmt and clk_trk:
    gave wires that the sign-off extraction left without parasitics on the trial route.
 3. A delay line of ``sg13g2_buf_16`` stages beside the mux, ahead of the centre buffer, is lengthened one stage
    at a time until the partitions' mean register arrival (pin arrival plus the partition's own mean
-   insertion, 1.22 ns on clk_fmt and 1.33 ns on clk_trk at the slow corner in its sign-off run) reaches the top
-   registers' mean arrival, at the tree step's estimate. The port budgets of both levels count from those two
+   insertion) reaches the top registers' mean arrival, at the tree step's estimate. The partition's mean
+   insertion is read from ``build/track_quad/views/track_quad_insertion.txt``, which the slow-corner session of
+   the partition's views writes on its routed database and extracted wires, with each clock pin driven by
+   ``sg13g2_buf_4`` as in the partition's sign-off run. The top's tree stage is stamped with that file, so a
+   change of the partition's tree reaches the top's balance. The port budgets of both levels count from those two
    means, so this keeps them consistent.
 
 The router can't hold single nets to layers, so the trunk's layers are left free, and the routed pins can
