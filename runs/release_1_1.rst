@@ -40,3 +40,58 @@ found that both levels wrote their models with the constraints' 20 fF output loa
 (``runs/deskew_top_models.rst``). Both levels' constraints now leave that load out of timing views, which
 changes the partition's models that the top's flow reads. The third (9143865) was stopped in the top's
 placement for the shift-mode ECO above.
+
+Fourth candidate, the release rebuild of 28600b8
+------------------------------------------------
+
+Commit 28600b8 carries the design and flow of 49aba6e; the commits between them change documents, the views
+scripts and the checks, and no input of a flow stage. A fifth clone of 49aba6e had already passed both levels
+before the build folder was lost with its machine. ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone
+of 28600b8 with an empty ``build/`` took 73 minutes (4,406 s) and gave::
+
+   SIGNOFF PASS track_quad: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS deskew_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   CHECK clock-mux-timed FAIL mux output u_clock_mux/u_merge/Y, slow corner: pulse of 3.711 ns on clk_trk, under 3.75 ns; scan mux output u_scan_mux_trk/u_cell/X, slow corner: pulse of 3.746 ns on clk_trk, under 3.75 ns; sink u_velocity_estimator/low_in[42]$_DFF_PN0_/CLK, slow corner: pulse of 3.611 ns on clk_trk, under 3.75 ns; ...
+   checks failed: clock-mux-timed
+
+The other seven checks passed. The recorded ``runs/signoff.csv`` is the same, figure for figure, as that of
+the clone of 49aba6e. The top's clock balance read 1.375 ns (clk_trk) and 1.261 ns (clk_fmt) from the
+partition's views. ``make views`` on the same databases reports the top's GDS with no cell defined twice::
+
+   gds deskew_top: 0 cells defined more than once
+   CHECK views-gds PASS
+
+The full DRC deck ran on the top's GDS of this rebuild, beside the top's sign-off run::
+
+   signoff run signoff/deskew_top.toml -D decks=full --only drc -j 4 --out build/full-deck
+   PASS  drc          3 of 3 items passed, 3949 s
+           note: black boxes, not checked inside: track_quad (passed in build/signoff/track_quad/report.json)
+
+It found no marker. The partition's own run applies the kit's extra rules (its configuration keeps the
+default), so the whole deck has covered both levels of this GDS.
+
+Flow against sign-off
+---------------------
+
+``make slack-gap-LEVEL`` on this rebuild's final databases (ns; setup at the slow corner, hold at the fast one,
+native mode):
+
+.. table:: Flow and sign-off slack
+
+   ==========  ===============  ==================  ===================  ==================
+   level       flow's reading   ``scan_en`` low     and sign-off's SPEF  sign-off command
+   ==========  ===============  ==================  ===================  ==================
+   track_quad  -0.006 / +0.094  +0.295 / +0.094     +0.147 / +0.088      +0.128 / +0.088
+   deskew_top  -1.227 / +0.061  +0.681 / +0.061     +0.196 / +0.056      +0.196 / +0.031
+   ==========  ===============  ==================  ===================  ==================
+
+The flow's negative setup is ``scan_en``'s native path to scan enable pins, which sign-off holds by case
+analysis, and the rest of the setup gap is the flow's own extraction against sign-off's. Aligned, the
+partition reads 19 ps over sign-off and the top the same figure. The top's sign-off hold of +0.031 ns is a
+shift-mode path at the ports, which this native reading does not include; the ECO stage reads shift mode
+alone for it. The margins set against the old gap were kept: the partition's ``HOLD_SLACK_MARGIN`` of
+0.08 ns and the top's 0.12 ns leave +0.088 and +0.031 ns at sign-off, and no lower figure was tried on this
+rebuild.
+
+The release bars (``--release``) on these databases were started after the rebuild and had not ended when
+this record was written.

@@ -6,11 +6,11 @@ This block takes the channel bits of the 16 read detectors of a linear tape driv
 
 The picture shows the routed `deskew_top` of the release rebuild (commit dadf9df) from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region.
 
-**Status: release 1.0 is commit dadf9df. Both levels pass the sign-off command, and the block is not signed off.** `make signoff SIGNOFF_FLAGS=--record` rebuilt both levels from a clean checkout of dadf9df in 72 minutes (runs/signoff_rebuild.rst). The command gives `SIGNOFF PASS track_quad: 29 passed` and `SIGNOFF PASS deskew_top: 30 passed`, in all three modes at the slow, typical and fast corners, with DRC (the kit's main rules at the top) and LVS clean. Seven of the project's eight own checks pass. `check-clock-mux-timed` fails: with the sign-off delays the narrowest clk_trk pulse is 3.710 ns high at the clock mux output, 3.745 ns low at the scan clock mux and 3.611 ns low at the tree's worst sink, against 3.75 ns, which is exactly half the native period. Three attempts at it have been made (runs/clock_mux_duty.rst), and it stands in `signoff/pending`. The RTL of both levels was frozen at commit bc8158f and has changed twice since, each for the reason in its commit message: 18129ae (a reset path to three clock gate enables that missed setup) and c0f587a (the clock mux's enable races in the failing zero-delay `check-clock-mux`, with a NAND merge that delays both edges alike). The outline and pin order are in doc/integration.rst. Commits after dadf9df change only documents, run records and the reason given in `signoff/pending`. The chip stand-in run (`make standin-deskew_top`) was added later. It reads the release's views and changes no flow stage.
+**Status: release 1.1 is built from commit 28600b8 (design and flow as at 49aba6e, whose later commits change only documents, view scripts and checks). Both levels pass the sign-off command, and the block is not signed off.** `make signoff SIGNOFF_FLAGS=--record` rebuilt both levels from a clean checkout of 28600b8 in 73 minutes (runs/release_1_1.rst). Every timing reader now takes the cells' Liberty from the PDK, revision 0.1.4, at all three corners. The command gives `SIGNOFF PASS track_quad: 29 passed` and `SIGNOFF PASS deskew_top: 30 passed`, in all three modes at the slow, typical and fast corners, with DRC and LVS clean. The kit's full DRC deck (main and extra rules, `-D decks=full --only drc`) passed on the top's GDS of the same rebuild in 66 minutes. Seven of the project's eight own checks pass. `check-clock-mux-timed` fails, as in release 1.0: the narrowest clk_trk pulse is 3.711 ns high at the clock mux output, 3.746 ns low at the scan clock mux and 3.611 ns low at the tree's worst sink, against 3.75 ns, exactly half the native period (runs/clock_mux_duty.rst, three attempts), and it stands in `signoff/pending`. Release 1.0 (commit dadf9df) stays buildable from its own commit. The RTL is that of release 1.0. The outline and pin order are in doc/integration.rst.
 
 ## Targets and results
 
-Every figure below comes from the release rebuild of commit dadf9df by `make signoff SIGNOFF_FLAGS=--record`: the sign-off command's runs of both levels (runs/signoff.csv holds their recorded figures) and the project's own checks that `make signoff` ran after them on the sign-off netlists and parasitics (doc/checks.rst). Bench figures come from the top's run.
+Every figure below comes from the release 1.1 rebuild of commit 28600b8 by `make signoff SIGNOFF_FLAGS=--record`: the sign-off command's runs of both levels (runs/signoff.csv holds their recorded figures) and the project's own checks that `make signoff` ran after them on the sign-off netlists and parasitics (doc/checks.rst). Bench figures come from the top's run.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -19,46 +19,88 @@ Every figure below comes from the release rebuild of commit dadf9df by `make sig
 | Relock after a dropout | at most 2,048 bits | 1,289 bits, worst phase | bench run `dropout_phases` |
 | Loop latency, error to phase word | at most 5 clk_trk cycles | 3 cycles | `check-loop-latency` on the final partition netlist |
 | Clock mux, zero delay | no pulse under 3.75 ns, switch within 8 clk_leg cycles | narrowest pulse 3.750 ns, slowest switch 4.84 cycles (5.58 into legacy) | `check-clock-mux`, 400 switches on the final top netlist |
-| Clock mux, with the sign-off SDF | no pulse under 3.75 ns | 3.710 ns high at the mux output, 3.745 ns low at the scan clock mux, 3.611 ns low at the worst sink, slow corner (3.733, 3.747 and 3.690 ns fast) (pending) | `check-clock-mux-timed` |
-| Setup slack, every mode, slow corner | not negative | partition +0.514 ns; top +0.526 ns; flat +0.389 ns | sign-off runs; `check-flat-timing` |
-| Hold slack, every mode, fast corner | not negative | partition +0.037 ns; top +0.048 ns (shift); flat +0.003 ns (shift) | sign-off runs; `check-flat-timing` |
-| clk_trk insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.491 ns and 0.403 ns, native and legacy | `check-clock-tree` |
-| clk_fmt insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.072 ns and 0.468 ns, native and legacy | `check-clock-tree` |
-| Clock pin slew, typical corner | 150 ps | partition 56.2 ps; top 66.4 ps | sign-off runs |
-| Partition utilization | 52%, as placed | 52.5% placed; 59.5% routed, with the tree and repairs | `check-floorplan-targets` |
+| Clock mux, with the sign-off SDF | no pulse under 3.75 ns | 3.711 ns high at the mux output, 3.746 ns low at the scan clock mux, 3.611 ns low at the worst sink, slow corner (3.734, 3.747 and 3.691 ns fast) (pending) | `check-clock-mux-timed` |
+| Setup slack, every mode, slow corner | not negative | partition +0.128 ns; top +0.196 ns; flat +0.196 ns | sign-off runs; `check-flat-timing` |
+| Hold slack, every mode, fast corner | not negative | partition +0.088 ns; top +0.031 ns (shift); flat +0.031 ns (shift) | sign-off runs; `check-flat-timing` |
+| clk_trk insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.521 ns and 0.443 ns, native and legacy | `check-clock-tree` |
+| clk_fmt insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.232 ns and 0.527 ns, native and legacy | `check-clock-tree` |
+| Clock pin slew, typical corner | 150 ps | partition 72.1 ps; top 66.7 ps | sign-off runs |
+| Partition utilization | 52%, as placed | 52.4% placed; 59.8% routed, with the tree and repairs | `check-floorplan-targets` |
 | Outline | about 2:1; 4,148,000 and 665,700 um2 at most | 2,880 x 1,440.18 um (4,147,718 um2); partition 640.32 x 1,039.50 um (665,613 um2) | `check-floorplan-targets`; sign-off goals |
 | Channels between partitions | at most 25 um | 19.68 um | `check-floorplan-targets` |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | 0.191% on VDD and 0.185% on VSS across the levels (partition 0.119% and 0.102%, top 0.072% and 0.083%) | sign-off runs, `check-floorplan-targets` |
-| DRC, LVS, antennas | no marker | both levels clean; the top's DRC ran the kit's main rules | sign-off runs |
-| Power, workload | none | partition 21.6 mW, top 110.6 mW | sign-off runs |
-| Coverage | 90% of lines and branches | 99.4% lines, 98.7% branches (top run) | sign-off runs |
-| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30, 18 of 20; top 29 of 30, 15 of 20 | sign-off runs, default draws |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.133%, top 0.096%, worst rail of each | sign-off runs |
+| DRC, LVS, antennas | no marker | both levels clean; the top's full deck (main and extra rules) clean on the same GDS | sign-off runs; `signoff run ... -D decks=full --only drc` |
+| Power, workload | none | partition 22.18 mW, top 114.66 mW | sign-off runs |
+| Coverage | 90% of lines and branches | passes at both levels; 99.4% lines and 98.7% branches at the top in release 1.0, with the same RTL and bench | sign-off runs |
+| Mutants | 85% of 30, 70% of 20 in control | passes at both levels, default draws; 1.0 counts in doc/verification.rst | sign-off runs |
 
 ## Release
 
-Release 1.0 is commit dadf9df. It is released without sign-off, because the timed clock mux simulation fails
-after three attempts, and the commits after it change only documents, run records and the reason in `signoff/pending`. Its figures are those of
-the table above, from a clean `make signoff SIGNOFF_FLAGS=--record` of dadf9df (runs/signoff_rebuild.rst). The
-command's release bars were run on the same sign-off databases, each level in a folder of its own:
-`SIGNOFF PASS track_quad: 30 passed` and `SIGNOFF PASS deskew_top: 31 passed`, with `record` within 2% of runs/signoff.csv at both levels. The hand-off views of both levels were built from the same databases by `make
-views`, and every view passed its check (runs/views.rst). The open items below go with the release, each
-with its figure and cause.
+Release 1.1 is built from commit 28600b8; its figures are those of the table above, from the clean rebuild
+recorded in runs/release_1_1.rst. It is released without sign-off, because the timed clock mux simulation
+still fails. Since release 1.0 (dadf9df) it changes the following, with the RTL unchanged:
+
+- Every timing reader (synthesis, every flow stage, the partition's views, the hand-off views, the sign-off
+  command through a `[[corner]]` entry for each corner, and the own checks) reads the PDK's cell Liberty,
+  revision 0.1.4. doc/integration.rst (Kit files) lists what each step reads.
+- The top's GDS merge reads the partition through a shell of its GDS, so each cell is defined once. The views
+  check counts cells defined more than once and fails on any: 217 on the GDS of 1.0, none on 1.1.
+- The kit's full DRC deck ran once on the top's GDS of the 1.1 rebuild and passed (`signoff run
+  signoff/deskew_top.toml -D decks=full --only drc`, 3,951 s). `make signoff` keeps the main rules at the top.
+  The partitions are black boxes in that run, and the partition's own run applies the full deck.
+- The top's abstract is read in a chip stand-in (`make standin-deskew_top`) and its models as a cell against
+  flat timing (`make check-models-deskew_top`). The abstract now has a supply pin on every TopMetal1 strap
+  over the partitions, and the models are written without the output load.
+- The top's clock balance reads the partition's mean insertion from the partition's views at build time
+  (clk_trk 1.375 ns, clk_fmt 1.261 ns on this rebuild, where 1.33 and 1.22 ns had been typed in).
+- The ECO stage also buffers drivers of nets over their slew limit, and repairs shift-mode hold at the ports.
+
+| Figure | Release 1.0 (dadf9df) | Release 1.1 (28600b8) |
+|---|---|---|
+| Setup, slow corner: partition, top, flat | +0.514, +0.526, +0.389 ns | +0.128, +0.196, +0.196 ns |
+| Hold, fast corner: partition, top, flat | +0.037, +0.048, +0.003 ns | +0.088, +0.031, +0.031 ns |
+| clk_trk insertion and skew | 3.491 and 0.403 ns | 3.521 and 0.443 ns |
+| clk_fmt insertion and skew | 3.072 and 0.468 ns | 3.232 and 0.527 ns |
+| Clock mux pulse, slow corner: mux output, scan mux, worst sink | 3.710, 3.745, 3.611 ns | 3.711, 3.746, 3.611 ns |
+| Static IR drop, worst rail: partition, top | 0.119%, 0.083% | 0.133%, 0.096% |
+| Power: partition, top | 21.6, 110.6 mW | 22.18, 114.66 mW |
+| Partition utilization, placed and routed | 52.5%, 59.5% | 52.4%, 59.8% |
+
+Release 1.0's figures read the platform's Liberty revision 0.1.3 in the flow and the command, and 0.1.4 in
+the flat check. The setup margins are smaller in 1.1 because revision 0.1.4 loads each input pin more
+heavily; every figure is still met.
 
 ## What is closed and what is open
 
-Closed: the specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst, findings R1 to R8, S1 to S6, T1 to T4, U1 to U6, V1 to V7, W1 to W4 and X1 to X3), the RTL of both levels with `INTERVALS` = 8 and its freeze, the reference model and the self-checking testbench (twelve runs), coverage and mutants in CI, the constraints of the three modes for both levels, scan insertion (three clk_trk chains and one clk_fmt chain a partition, three chains at the top), placement, clock trees with the top's balance across the levels, routing, the ECO stage on the routed database of both levels, GDS, a buffer on every port of both levels, the partition's views from its routed database (one corner a session), the integration notes with generated pin tables, the hand-off views by `make views`, stage reuse by content stamps, `make signoff` from a clean checkout, the sign-off of both levels by the command, and the project's checks of the four-state simulation, the zero-delay clock mux, the loop latency, the scan shift, the clock tree, the floorplan targets and flat timing.
+Closed: the specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst), the RTL
+of both levels and its freeze, the reference model and the self-checking testbench, coverage and mutants in
+CI, the constraints of the three modes for both levels, scan insertion, placement, clock trees with the top's
+balance across the levels, routing, the ECO stage of both levels, GDS with each cell defined once, the
+partition's views one corner a session, the hand-off views by `make views`, the chip stand-in and the models
+reading, stage reuse by content stamps, `make signoff` from a clean checkout, the sign-off of both levels by
+the command on Liberty revision 0.1.4, the top's full DRC deck, and seven of the project's eight checks.
 
 Open:
 
-- The clock mux with the sign-off SDF (`signoff/pending`). The specification's 3.75 ns is exactly half the native period, so any difference between the rise and fall delays from the pad puts one phase of clk_trk under it. Three attempts were made. A NAND merge of inverted gated clocks and pad clocks that reach the gates through inverter pairs are in the design. They bring the scan clock mux's output to within 5 ps of the limit, but the merge passes a falling edge 40 ps early (3.710 ns high at its output), and the tree's buffers add 0.139 ns of fall lag on the way to the worst sink (3.611 ns low). The third attempt, clk_trk's tree built from inverter pairs sized for equal edges, brought the worst sink to 3.726 ns but left the merge at 3.714 ns, and under the kit's Liberty revision 0.1.4 it failed flat hold by 0.129 ns, so it was taken out again. Whether the limit allows a duty-cycle tolerance is a question for the customer.
-- Flat shift-mode hold at the fast corner is +0.003 ns, the least margin of any figure. The top's own run gives +0.048 ns. Most of the gap is the Liberty revision (next item): the same flat session gives +0.037 ns with the revision that the sign-off command reads.
-- A clk_ring reset or a write of `CLOCK_SELECT` within eight clk_leg cycles of the last can open both clock gates (review finding W1). The interface forbids it; no bench run drives it.
-- The bench runs scan mode only with `scan_en` low, so scan shift and the clock gates' test enables are covered by `check-scan-shift` on the netlists.
-- Hand-off views (runs/views.rst): the top's GDS holds the shapes of 217 cells twice, because its merge reads them from the cell libraries and from the partition's GDS, and no run has yet read the top's models.
-- The top's abstract gives no supply pins on the straps over the partitions, apart from the west region, the channels and the east region, so a chip strap over the partitions reaches only 9 VDD and 4 VSS straps of the block. The chip stand-in run found it on the views of release 1.0 (runs/deskew_top_standin.rst), where it routed all 544 ports with no access error or violation.
-- `make check-models-deskew_top` read the top's models against flat timing (runs/deskew_top_models.rst): their setup and hold arcs hold no derates, so under the 5% derates they are optimistic by up to 0.27 ns at the slow corner, and it stands in `signoff/pending`.
-- The top's DRC in `make signoff` runs the kit's main rules only; the extra rules take over two hours at the top.
-- The flow and the sign-off command read the kit's Liberty files as copied into the flow's platform (revision 0.1.3), and the project's own checks read those of the PDK (revision 0.1.4, with a range of capacitance on each input pin). Flat hold at the fast corner is +0.037 ns with 0.1.3 and +0.025 ns (native) or +0.003 ns (shift) with 0.1.4, measured on the rebuild of 9dabb29 (doc/checks.rst). Sign-off with revision 0.1.4 has not been run.
+- The clock mux with the sign-off SDF (`signoff/pending`), with the figures above. The specification's
+  3.75 ns is exactly half the native period, so any difference between rise and fall delay puts one phase of
+  clk_trk under it. Three attempts were made (runs/clock_mux_duty.rst). Whether the limit allows a duty-cycle
+  tolerance is a question for the customer.
+- The top's models (`signoff/pending`, key `models`): write_timing_model sets the 5% derates aside, so their
+  input setup and hold arcs are optimistic by up to 0.27 ns at the slow corner against flat timing
+  (runs/deskew_top_models.rst, read on the views of 1.0). The models of 1.1 have not been read by that check.
+- The chip stand-in ran on views written by the present scripts from the databases of release 1.0
+  (runs/deskew_top_standin.rst); it has not been run on the views of 1.1.
+- A clk_ring reset or a write of `CLOCK_SELECT` within eight clk_leg cycles of the last can open both clock
+  gates (review finding W1). The interface forbids it; no bench run drives it.
+- The bench runs scan mode only with `scan_en` low, so scan shift and the clock gates' test enables are
+  covered by `check-scan-shift` on the netlists.
+- The flow's last setup figure differs from sign-off's by more than 20 ps at both levels. `make slack-gap-LEVEL`
+  shows the cause (runs/release_1_1.rst): the flow times `scan_en` as a native path, which sign-off holds by
+  case analysis, and reads its own parasitics. With both aligned, the figures come within 19 ps.
+- The release bars (`--release`) and `make views` on the 1.1 databases were still running when this README was
+  written, and their verdicts are not recorded here. The layout picture above is of release 1.0.
+- Stage stamps do not hash the views scripts that write the partition's abstract for the top's flow.
 
 ## Building
 
@@ -77,6 +119,10 @@ A flow stage keeps its results while the content of everything it reads is uncha
 | `make integration-tables` | The pin tables of doc/integration.rst, generated from the placed databases |
 | `make views` | The hand-off views of both levels in build/views/, from their final databases, and the check of every view (`make views-track_quad` and `make views-deskew_top` for one level); about 18 minutes on two threads |
 | `make standin-deskew_top` | The top's abstract in a chip stand-in: placed in a larger die, given a TopMetal2 grid and routed to from pins at the die edge, failing on any access error, strap without a via, unrouted port or router marker; `make check-standin-fault` shows it failing on its two bad cases. Under ten seconds on four threads |
+| `make check-models-deskew_top` | The top's Liberty models read as a cell in STA against both levels' views timed flat, port by port; `make check-models-fault` shows it failing on a moved arc |
+| `make check-views-gds-fault` | The GDS check failing on a partition GDS with the kit's cells merged in again |
+| `make slack-gap-LEVEL` | The flow's final setup and hold at each corner, again with `scan_en` held low and with the sign-off run's parasitics |
+| `signoff run signoff/deskew_top.toml -D decks=full --only drc --out build/full-deck` | The top's DRC with the kit's full deck (main and extra rules); about 66 minutes on four cores |
 
 ## Documents
 
