@@ -93,5 +93,10 @@ alone for it. The margins set against the old gap were kept: the partition's ``H
 0.08 ns and the top's 0.12 ns leave +0.088 and +0.031 ns at sign-off, and no lower figure was tried on this
 rebuild.
 
-The release bars (``--release``) on these databases were started after the rebuild and had not ended when
-this record was written.
+The release bars ran on the same databases, each level with its own ``--out``::
+
+   SIGNOFF PASS track_quad: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS deskew_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make views`` on the same databases ended with exit 0, every view of both levels passing its check. The
+chip stand-in and the models check were not run again on these views.

@@ -6,7 +6,7 @@ This block takes the channel bits of the 16 read detectors of a linear tape driv
 
 The picture shows the routed `deskew_top` of the release rebuild (commit dadf9df) from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region.
 
-**Status: release 1.1 is built from commit 28600b8 (design and flow as at 49aba6e, whose later commits change only documents, view scripts and checks). Both levels pass the sign-off command, and the block is not signed off.** `make signoff SIGNOFF_FLAGS=--record` rebuilt both levels from a clean checkout of 28600b8 in 73 minutes (runs/release_1_1.rst). Every timing reader now takes the cells' Liberty from the PDK, revision 0.1.4, at all three corners. The command gives `SIGNOFF PASS track_quad: 29 passed` and `SIGNOFF PASS deskew_top: 30 passed`, in all three modes at the slow, typical and fast corners, with DRC and LVS clean. The kit's full DRC deck (main and extra rules, `-D decks=full --only drc`) passed on the top's GDS of the same rebuild in 66 minutes. Seven of the project's eight own checks pass. `check-clock-mux-timed` fails, as in release 1.0: the narrowest clk_trk pulse is 3.711 ns high at the clock mux output, 3.746 ns low at the scan clock mux and 3.611 ns low at the tree's worst sink, against 3.75 ns, exactly half the native period (runs/clock_mux_duty.rst, three attempts), and it stands in `signoff/pending`. Release 1.0 (commit dadf9df) stays buildable from its own commit. The RTL is that of release 1.0. The outline and pin order are in doc/integration.rst.
+**Status: release 1.1 is built from commit 28600b8 (design and flow as at 49aba6e, whose later commits change only documents, view scripts and checks). Both levels pass the sign-off command, and the block is not signed off.** `make signoff SIGNOFF_FLAGS=--record` rebuilt both levels from a clean checkout of 28600b8 in 73 minutes (runs/release_1_1.rst). Every timing reader now takes the cells' Liberty from the PDK, revision 0.1.4, at all three corners. The command gives `SIGNOFF PASS track_quad: 29 passed` and `SIGNOFF PASS deskew_top: 30 passed`, in all three modes at the slow, typical and fast corners, with DRC and LVS clean. The kit's full DRC deck (main and extra rules, `-D decks=full --only drc`) passed on the top's GDS of the same rebuild in 66 minutes. Seven of the project's eight own checks pass. `check-clock-mux-timed` fails, as in release 1.0: the narrowest clk_trk pulse is 3.711 ns high at the clock mux output, 3.746 ns low at the scan clock mux and 3.611 ns low at the tree's worst sink, against 3.75 ns, exactly half the native period (runs/clock_mux_duty.rst, three attempts), and it stands in `signoff/pending`. The release bars on the same databases give `SIGNOFF PASS track_quad: 30 passed` and `SIGNOFF PASS deskew_top: 31 passed`, and `make views` built and checked every view of both levels (exit 0). Release 1.0 (commit dadf9df) stays buildable from its own commit. The RTL is that of release 1.0. The outline and pin order are in doc/integration.rst.
 
 ## Targets and results
 
@@ -98,8 +98,7 @@ Open:
 - The flow's last setup figure differs from sign-off's by more than 20 ps at both levels. `make slack-gap-LEVEL`
   shows the cause (runs/release_1_1.rst): the flow times `scan_en` as a native path, which sign-off holds by
   case analysis, and reads its own parasitics. With both aligned, the figures come within 19 ps.
-- The release bars (`--release`) and `make views` on the 1.1 databases were still running when this README was
-  written, and their verdicts are not recorded here. The layout picture above is of release 1.0.
+- The layout picture above is of release 1.0; the 1.1 picture was not redrawn.
 - Stage stamps do not hash the views scripts that write the partition's abstract for the top's flow.
 
 ## Building
