@@ -74,7 +74,7 @@ inputs.finish = $(KIT_LAYOUT)
 inputs.finish.deskew_top = flow/deskew_top/route_timing.tcl build/track_quad/final/track_quad.gds flow/common/gds_shell.py
 tools.finish = klayout
 
-inputs.abstract = flow/common/views.tcl
+inputs.abstract = flow/common/views.tcl flow/common/abstract.tcl
 values.abstract = view_source=$(VIEW_SOURCE) corners=slow,typ,fast
 
 # stage results
