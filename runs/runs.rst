@@ -69,6 +69,9 @@ cells' area, and cells counts standard cells with buffers and ties.
    track_quad release       dadf9df   GDS, sign-off run    +0.514  0.000    +0.037   0         0     237,800   none
    deskew_top release       dadf9df   GDS, sign-off run    +0.526  0.000    +0.048   0         0     539,850   none
    deskew_top stand-in      cec4b00   chip stand-in route  none    none     none     0         0     none      none
+   track_quad release 1.1   28600b8   GDS, sign-off run    +0.128  0.000    +0.088   0         0     238,844   none
+   deskew_top release 1.1   28600b8   GDS, sign-off run    +0.196  0.000    +0.031   0         0     552,913   none
+   deskew_top full deck     28600b8   DRC, full deck       none    none     none     none      0     none      none
    =======================  ========  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:
@@ -112,6 +115,8 @@ The records of the runs that decided something:
 - track_quad and deskew_top release: ``signoff_rebuild.rst`` (the clean rebuild of release 1.0)
 - deskew_top stand-in: ``deskew_top_standin.rst`` (the top's abstract of release 1.0 read in a chip stand-in, with
   the router's figures of the stand-in's own routes)
+- track_quad and deskew_top release 1.1, deskew_top full deck: ``release_1_1.rst`` (the clean rebuild of release
+  1.1 on Liberty revision 0.1.4, its three earlier candidates, and the kit's full DRC deck on the top's GDS)
 
 The top's own registers are timed with the partitions as their Liberty views, written from the placed
 partition, so the top's figures are estimates until the partition is routed.
