@@ -106,10 +106,10 @@ clock mux and loop latency limits are those of *Interface* (sections *Registers*
 Last results
 ------------
 
-The results below come from the ``make checks`` that ``make signoff`` ran at the end of the release rebuild of
-commit ``dadf9df``, in a clean clone, on the sign-off netlists and parasitics of both levels
-(``runs/signoff_rebuild.rst``). Every line of their output was the same as in the rebuild of 9dabb29, whose
-design files are the same.
+The results below come from the ``make checks`` that ``make signoff`` ran at the end of a clean rebuild of
+commit ``b2dae98``, whose design files and flow are those of release 1.1 (commit ``28600b8``), on the sign-off
+netlists and parasitics of both levels (``runs/release_1_1.rst``). Every figure below is the same as in the
+release rebuild of 28600b8.
 
 .. list-table::
    :header-rows: 1
@@ -128,9 +128,9 @@ design files are the same.
        switch, no unknown level.
    * - ``check-clock-mux-timed``
      - FAIL
-     - Narrowest native pulse 3.710 ns high at the mux output, 3.745 ns low at the scan clock mux and 3.611 ns
-       low at the tree's worst sink (slow corner; 3.733, 3.747 and 3.690 ns fast). Every simulated pad to
-       clk_trk delay within 6 ps of sta (``runs/clock_mux_duty.rst``).
+     - Narrowest native pulse 3.711 ns high at the mux output, 3.746 ns low at the scan clock mux and 3.611 ns
+       low at the tree's worst sink (slow corner; 3.734, 3.747 and 3.691 ns fast). Every simulated pad to
+       clk_trk delay within 4 ps of sta (``runs/clock_mux_duty.rst``).
    * - ``check-loop-latency``
      - PASS
      - 3 clk_trk cycles on every track of the final partition netlist.
@@ -140,15 +140,15 @@ design files are the same.
        16 of them shifted. Every scan register on a chain, no bit wrong.
    * - ``check-clock-tree``
      - PASS
-     - clk_trk: insertion 3.491 ns, skew 0.403 ns. clk_fmt: insertion 3.072 ns, skew 0.468 ns. Native and
+     - clk_trk: insertion 3.521 ns, skew 0.443 ns. clk_fmt: insertion 3.232 ns, skew 0.527 ns. Native and
        legacy, slow corner, every net annotated.
    * - ``check-floorplan-targets``
      - PASS
-     - Partition utilization 52.5% as placed (59.5% routed, not judged), channels 19.68 um, outline 2.00 to 1,
-       static drop 0.191% on VDD and 0.185% on VSS across the levels.
+     - Partition utilization 52.4% as placed (59.8% routed, not judged), channels 19.68 um, outline 2.00 to 1,
+       static drop 0.218% on VDD and 0.186% on VSS across the levels.
    * - ``check-flat-timing``
      - PASS
-     - Worst setup +0.389 ns (native, slow), worst hold +0.003 ns (shift, fast), every net of both levels
+     - Worst setup +0.196 ns (native, slow), worst hold +0.031 ns (shift, fast), every net of both levels
        annotated at both corners.
 
 

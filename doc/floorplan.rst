@@ -31,8 +31,10 @@ nearest that area, which gave 52.4% at placement. With the RTL and read buffers 
 after placement, so the routed partition holds more: 241,734 um2 (60.5%) in the third rebuild and
 241,397 um2 (60.4%) at 7ed59e1, of which about 21,800 um2 is the clock tree (``runs/track_quad_area.rst``).
 Tie cells within 20 um of each other now share one after detailed placement, which takes about 430 cells
-off the partition, and the release rebuild (commit dadf9df) gives 52.5% placed (209,717 um2) and 59.5%
-routed (237,801 um2). The specification's 52% is judged as placed.
+off the partition. The release 1.0 rebuild (commit dadf9df) gave 52.5% placed (209,717 um2) and 59.5%
+routed (237,801 um2). The release 1.1 rebuild (commit 28600b8), with the cells' Liberty revision 0.1.4,
+gives 52.4% placed and 59.8% routed, and the rebuild of the same design at b2dae98 gives 209,563 um2 placed
+and 238,844 um2 routed. The specification's 52% is judged as placed.
 
 .. table:: Partition sizes
 

@@ -8,10 +8,10 @@ aligner, the column merge and the register ring.
 
 The RTL is frozen at the commit named in the README's status section, and the outline, supply straps and pin
 order below are fixed with it. The sizes are derived in *Floorplan and clocking*, and the pin tables are
-written from the levels' databases by ``make integration-tables``. Measured figures come from the third
-rebuild by ``make signoff`` at commit 7dee2d0 (``runs/signoff_rebuild.rst``) and from ``make views`` on its
-final databases (``runs/views.rst``). The block is not signed off, and the items still open are listed at the
-end.
+written from the levels' databases by ``make integration-tables``. Measured figures come from a clean
+rebuild by ``make signoff`` of commit b2dae98, whose design files and flow are those of release 1.1, and from
+``make views`` on its final databases (``runs/release_1_1.rst``, ``runs/views.rst``), unless a table names
+another run. The block is not signed off, and the items still open are listed at the end.
 
 Coordinates are in um from the lower-left corner of the level's die. A partition's own coordinates are those
 of its abstract, and partition p adds its lower-left corner in the top.
@@ -127,14 +127,14 @@ The static drop limit of 3% of the supply per rail is shared between the levels,
 top's TopMetal1 straps with each partition drawing its current at its own pins. The drop in the chip's grid
 above the TopMetal1 straps comes on top of these and is the chip's to budget.
 
-.. table:: Static IR drop, third rebuild (commit 7dee2d0), each level's sign-off run
+.. table:: Static IR drop, release 1.1 design (rebuild of commit b2dae98), each level's sign-off run
 
    ============  =====  ==================  ==================  ==============================================
    level         limit  VDD                 VSS                 power at the workload, typical corner
    ============  =====  ==================  ==================  ==============================================
-   track_quad    2.0%   0.129% (1.54 mV)    0.097% (1.16 mV)    21.7 mW a partition
-   deskew_top    1.0%   0.076% (0.92 mV)    0.087% (1.04 mV)    109.1 mW, the four partitions included
-   both levels   3.0%   0.205%              0.183%
+   track_quad    2.0%   0.133% (1.60 mV)    0.090% (1.08 mV)    22.18 mW a partition
+   deskew_top    1.0%   0.085% (1.02 mV)    0.096% (1.15 mV)    114.66 mW, the four partitions included
+   both levels   3.0%   0.218%              0.186%
    ============  =====  ==================  ==================  ==============================================
 
 The sign-off runs feed each level over all its TopMetal1 strap pins as ideal supplies at 1.2 V. The sum of the
@@ -207,29 +207,29 @@ with the latency that the block's registers see.
 The table gives the insertion from each clock pin to the register and SRAM clock pins that it reaches, as the
 latest arrival of the rising edge with 5% derates, from the earliest to the latest sink. It was read flat by
 ``make views`` on both levels' hand-off netlists and parasitics with the top's hand-off SDC, on the final
-databases of the release rebuild (commit dadf9df). The port budgets count from the register nearest the mean arrival of each
+databases of the rebuild of b2dae98 (release 1.1's design). The port budgets count from the register nearest the mean arrival of each
 clock, which the hand-off SDC names as the ``-reference_pin`` of every port delay, so the chip balances to
 that register's arrival rather than to either end of the range.
 
-.. table:: Clock insertion, ns, earliest to latest sink, release rebuild of dadf9df
+.. table:: Clock insertion, ns, earliest to latest sink, rebuild of b2dae98 (release 1.1's design)
 
    ============  ==============================  ==============  ============  ============  ============
    pin           sinks                           mode            slow          typical       fast
    ============  ==============================  ==============  ============  ============  ============
-   ``clk_nat``   clk_trk, both levels (8,837)    native          3.04 to 3.44  1.96 to 2.19  1.35 to 1.50
-   ``clk_leg``   clk_trk, both levels (8,837)    legacy          3.03 to 3.43  1.96 to 2.19  1.35 to 1.50
-   ``clk_fmt``   clk_fmt, both levels (2,527)    native, legacy  2.58 to 3.04  1.65 to 1.95  1.14 to 1.36
-   ``clk_ring``  clk_ring, top (83)              native, legacy  1.26 to 1.43  0.78 to 0.88  0.50 to 0.57
-   ``clk_scan``  both levels (11,447)            shift           2.79 to 3.49  1.79 to 2.17  1.23 to 1.45
+   ``clk_nat``   clk_trk, both levels (8,837)    native          3.07 to 3.51  1.98 to 2.24  1.36 to 1.54
+   ``clk_leg``   clk_trk, both levels (8,837)    legacy          3.08 to 3.52  1.99 to 2.25  1.37 to 1.55
+   ``clk_fmt``   clk_fmt, both levels (2,527)    native, legacy  2.71 to 3.23  1.72 to 2.06  1.18 to 1.43
+   ``clk_ring``  clk_ring, top (83)              native, legacy  1.30 to 1.45  0.80 to 0.90  0.53 to 0.59
+   ``clk_scan``  both levels (11,447)            shift           2.82 to 3.54  1.81 to 2.22  1.24 to 1.52
    ============  ==============================  ==============  ============  ============  ============
 
 The counts are the sinks reached, registers and SRAM clock pins. The spread of clk_fmt across the levels is
-0.47 ns at the slow corner, within the specification's 0.7 ns. ``check-clock-tree``, which reads the same
-netlists with the project's constraints, gives clk_trk 3.210 to 3.491 ns and clk_fmt 2.604 to 3.072 ns at the
-top; the two readings differ by up to 60 ps, because the hand-off SDC drops the flow's settings.
+0.53 ns at the slow corner, within the specification's 0.7 ns. ``check-clock-tree``, which reads the sign-off
+run's netlists and parasitics with the project's constraints, gives the same earliest and latest sink of every
+level to the picosecond (clk_trk 3.069 to 3.521 ns, clk_fmt 2.705 to 3.232 ns).
 
 ``clk_nat`` and ``clk_leg`` also reach the clock mux's own rising-edge registers (six on each side)
-directly, in every mode, at 0.43 to 0.44 ns and 0.41 ns at the slow corner. The Liberty models carry an insertion of their own on
+directly, in every mode, at 0.43 to 0.44 ns and 0.42 ns at the slow corner. The Liberty models carry an insertion of their own on
 each clock pin, the nominal figure from an ideal edge at the pin (Views, Timing models read as a cell).
 
 Port budgets

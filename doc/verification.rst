@@ -150,7 +150,7 @@ The runs took 19.2 s together under sign-off. The figures measured on the RTL ar
 Mutants and coverage
 --------------------
 
-Every draw below was made by the sign-off's mutants check with the twelve runs of the bench. The draws of the top were made on the present RTL and testbench (``runs/deskew_top_mutants.rst``). The default draws of both levels were made again, with the same results, by the sign-off runs of the clean rebuilds of commit 9dabb29 and of release commit dadf9df (``runs/signoff_rebuild.rst``). The partition's own draw mutates ``track_quad`` and runs the top's bench with the partition at ``dut.u_quad0``. The bars at both levels are 85% of 30 mutants over all modules and 70% of 20 more in control logic.
+Every draw below was made by the sign-off's mutants check with the twelve runs of the bench. The draws of the top were made on the present RTL and testbench (``runs/deskew_top_mutants.rst``). The default draws of both levels were made again, with the same results, by the sign-off runs of the clean rebuilds of commit 9dabb29 and of release commit dadf9df (``runs/signoff_rebuild.rst``), and of commit b2dae98, whose design files are those of release 1.1 (``runs/release_1_1.rst``). The partition's own draw mutates ``track_quad`` and runs the top's bench with the partition at ``dut.u_quad0``. The bars at both levels are 85% of 30 mutants over all modules and 70% of 20 more in control logic.
 
 .. list-table::
    :header-rows: 1

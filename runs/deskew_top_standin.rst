@@ -124,6 +124,22 @@ run on that abstract passed with every chip strap landing on every block strap o
    with the stripes' pin shapes    49            48
    ==============================  ============  ============
 
+Views of release 1.1
+--------------------
+
+``make standin-deskew_top`` ran again on the hand-off views that ``make views`` wrote from the final databases
+of a clean rebuild of commit b2dae98, whose design files and flow are those of release 1.1 (commit 28600b8),
+after that rebuild's ``make signoff`` (``runs/release_1_1.rst``). It passed with the same grid and route
+figures as on the views of release 1.0::
+
+   standin 544 signal ports of deskew_top
+   standin grid VDD: 49 TopMetal1 straps of the abstract with 10 to 14 TopVia2 vias each, 682 of 682 vias on them
+   standin grid VSS: 48 TopMetal1 straps of the abstract with 15 to 15 TopVia2 vias each, 720 of 720 vias on them
+   standin route: global route 0.3 s, detailed route 7.3 s
+   standin route: 544 of 544 ports routed
+   standin route: 0 markers of the router's checks after detailed route
+   CHECK standin PASS
+
 Trials
 ------
 

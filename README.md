@@ -31,8 +31,8 @@ Every figure below comes from the release 1.1 rebuild of commit 28600b8 by `make
 | Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.133%, top 0.096%, worst rail of each | sign-off runs |
 | DRC, LVS, antennas | no marker | both levels clean; the top's full deck (main and extra rules) clean on the same GDS | sign-off runs; `signoff run ... -D decks=full --only drc` |
 | Power, workload | none | partition 22.18 mW, top 114.66 mW | sign-off runs |
-| Coverage | 90% of lines and branches | passes at both levels; 99.4% lines and 98.7% branches at the top in release 1.0, with the same RTL and bench | sign-off runs |
-| Mutants | 85% of 30, 70% of 20 in control | passes at both levels, default draws; 1.0 counts in doc/verification.rst | sign-off runs |
+| Coverage | 90% of lines and branches | top 99.4% of lines and 98.7% of branches; partition 99.2% and 98.1% (rebuild of b2dae98) | sign-off runs |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 15 of 20; partition 28 of 30 and 18 of 20, default draws (rebuild of b2dae98) | sign-off runs |
 
 ## Release
 
