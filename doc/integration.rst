@@ -418,10 +418,11 @@ models at -55 C), and the modes ``native``, ``legacy`` and ``shift``.
      - none, apart from the flat insertion of ``make views`` and ``make check-models-deskew_top``, which read
        the top's. The sign-off runs read the project's constraints, from which these are written.
    * - ``deskew_top.lef``
-     - the chip stand-in run ``make standin-deskew_top`` (Chip stand-in)
+     - the chip stand-in run ``make standin-deskew_top`` (Chip stand-in), on the views of 1.0 and of the
+       release 1.1 design
    * - ``deskew_top_<mode>_<corner>.lib``
-     - ``make check-models-deskew_top``, as a cell against both levels' views timed flat
-       (``runs/deskew_top_models.rst``)
+     - ``make check-models-deskew_top``, as a cell against both levels' views timed flat, on the views of 1.0
+       and of the release 1.1 design (``runs/deskew_top_models.rst``)
 
 Chip stand-in
 ~~~~~~~~~~~~~
@@ -438,7 +439,9 @@ for a via.
 
 On the views of release 1.0 it routed all 544 ports with no access error and no violation, and put 282 TopVia2
 vias on the 49 VDD straps and 236 on the 48 VSS straps, each strap receiving at least four
-(``runs/deskew_top_standin.rst``). The router's checks do not judge the chip grid's own shapes, so the grid has
+(``runs/deskew_top_standin.rst``). Since the abstract gives every strap over the partitions a pin, it puts
+682 vias on the 49 VDD straps and 720 on the 48 VSS straps, at least ten on each, on the views of 1.0 and of
+the release 1.1 design alike. The router's checks do not judge the chip grid's own shapes, so the grid has
 not been checked against the kit's DRC rules.
 
 Timing models read as a cell
@@ -449,59 +452,53 @@ cell in a wrapper, timed with port constraints derived from the hand-off SDC of 
 counts from the clock pin with its reference register's mean arrival added and ``clk_trk`` is replaced by its pad
 clock. The same constraints time both levels' views flat, and the check compares the required time at every
 input, the arrival at every output and each clock pin's insertion, with a limit of 20 ps. It was run on the
-views of release 1.0 (``runs/deskew_top_models.rst``). The release's models put every output up to 0.089 ns late,
-because the output load of the constraints stayed in their tables. The models are now written without it, and
-with derates and driving cells left out of both readings every figure agrees within 3 ps.
+views of release 1.0 and again on those of the release 1.1 design (rebuild of b2dae98,
+``runs/deskew_top_models.rst``). The models of 1.0 put every output up to 0.089 ns late, because the output
+load of the constraints stayed in their tables, and the models are now written without it.
 
-The check fails on the whole hand-off SDC, and the chip must allow for two differences. The models are written
+The check fails on the whole hand-off SDC, and the chip must allow for three differences. The models are written
 without derates, and no derate stretches a setup or hold arc, so with the 5% derates of the hand-off SDC their
-input setup and hold are optimistic by up to 0.27 ns at the slow corner (0.17 ns typical, 0.13 ns fast). The
+input setup and hold are optimistic by up to 0.30 ns at the slow corner (0.18 ns typical, 0.12 ns fast). The
 models also take an ideal edge at every pin, and an ``sg13g2_buf_4`` at the pin slows the first cell inside by
-up to 0.04 ns. A chip that uses the models should therefore time the detector and formatter inputs with that
-margin, or time the block flat. The insertion that a model carries on a clock pin is the nominal arrival at the
-latest and earliest sink from an ideal edge, for example 3.173 ns on the rising edge of ``clk_nat`` in native
-at the slow corner. The table in *Clocks* gives the same sink with the 5% late derate and the driving cell
-(3.435 ns). A chip tool that balances to ``max_clock_tree_path`` reads the nominal figure, and the table is the
-figure to use in timing.
+up to 0.04 ns. The third difference is at the outputs. ``write_timing_model`` writes each clock-to-output arc
+from the late analysis alone, while the Liberty revision 0.1.4 gives each input pin a range of capacitance,
+so the early analysis of the flat block is faster even without derates. The models' earliest output arrival is
+therefore up to 0.141 ns late at the slow corner (0.099 ns typical, 0.079 ns fast), which is optimistic for the
+chip's hold at the detector and formatter inputs. With derates and driving cells left out, every other figure
+agrees within 1.2 ps. A chip that uses the models should therefore time the ports with these margins, or time
+the block flat. The insertion that a model carries on a clock pin is the nominal arrival at the latest and
+earliest sink from an ideal edge, for example 3.242 ns on the rising edge of ``clk_nat`` in native at the slow
+corner. The table in *Clocks* gives the latest sink with the 5% late derate and the driving cell (3.51 ns). A
+chip tool that balances to ``max_clock_tree_path`` reads the nominal figure, and the table is the figure to use
+in timing.
 
 Open items
 ----------
 
-The block is not signed off. Release 1.0 is commit dadf9df, and both levels pass the sign-off command in its
-clean rebuild. The README lists what stays open, the first item in ``signoff/pending`` with its figure and
-cause:
+The block is not signed off. Release 1.1 is commit 28600b8, and both levels pass the sign-off command in its
+clean rebuild and in a second clean rebuild of the same design at b2dae98. The README lists what stays open,
+and ``signoff/pending`` holds the first two items below with their figures and causes.
 
 - The clock mux with the sign-off SDF. The specification's 3.75 ns is exactly half the native period, and the
-  narrowest clk_trk pulse at the slow corner is 3.710 ns high at the clock mux output, 3.745 ns low at the scan
+  narrowest clk_trk pulse at the slow corner is 3.711 ns high at the clock mux output, 3.746 ns low at the scan
   clock mux and 3.611 ns low at the tree's worst sink (``runs/clock_mux_duty.rst``, three attempts). The chip's
   own clock tree adds its own rise and fall difference.
-- Flat shift-mode hold at the fast corner is +0.003 ns, the least margin of any figure.
-- The block is timed and signed off with the kit's Liberty revision 0.1.3, as copied into the flow's
-  platform, and every Liberty view here is written from it. The PDK's revision 0.1.4 gives each input pin a
-  range of capacitance and takes up to 34 ps off the flat hold figures (*Own sign-off checks*, section What
-  the checks leave out). A chip signed off with revision 0.1.4 should time the block flat or with a hold
-  margin of that size.
+- The top's timing models (key ``models``). Under the hand-off SDC they are optimistic on input setup and hold
+  by up to 0.30 ns and on output hold by up to 0.141 ns at the slow corner, and their clock insertion is the
+  nominal figure, not the derated one of the table in *Clocks* (Views, Timing models read as a cell). The
+  partition's models are written by the same command, so their clock-to-output arcs also come from the late
+  analysis alone. They were not compared with the partition timed flat. The top's flow and sign-off run time
+  the top with them, and ``check-flat-timing``, which times both levels flat, passes hold at +0.031 ns.
 - A clk_ring reset or a write of ``CLOCK_SELECT`` within eight clk_leg cycles of the last can open both clock
-  gates, and the interface forbids it.
+  gates, and the interface forbids it. No bench run drives it.
 - The bench runs scan mode only with ``scan_en`` low, so scan shift is covered by ``check-scan-shift`` on the
   netlists.
-- Hand-off views (runs/views.rst). The top's GDS holds the shapes of 217 cells twice, because its merge reads
-  them from the cell libraries and from the partition's GDS. The clock insertion in the top's Liberty models
-  differs from the flat insertion above, and no run has yet read the top's models.
-- The top's models hold setup and hold arcs without derates (``check-models-deskew_top``, in
-  ``signoff/pending``).
-- The top's DRC in ``make signoff`` runs the kit's main rules only.
-
-The item of the hand-off views covers the following:
-
-- The top's GDS holds the shapes of 217 cells twice (the cells, vias and SRAM subcells that the partition's GDS
-  brings in again). The top's sign-off run read the same file, and its DRC and LVS were clean.
-- The top's models are optimistic on input setup and hold by up to 0.27 ns at the slow corner under the 5%
-  derates, and their clock insertion is the nominal figure, not the derated one of the table above (Views,
-  Timing models read as a cell). The release 1.0 models also put every output up to 0.089 ns late, which the
-  models written by the present scripts do not.
+- The top's DRC in ``make signoff`` runs the kit's main rules only. The kit's full deck ran once, on the top's
+  GDS of the release 1.1 rebuild, and found no marker (``runs/release_1_1.rst``).
 - The top's abstract is read by the chip stand-in run alone, and the hand-off SPEF only by ``make views`` and
-  ``make check-models-deskew_top``. No chip-level LVS has been run with the netlist with supply pins.
+  ``make check-models-deskew_top``. No chip-level LVS has been run with the netlist with supply pins, and the
+  stand-in's chip grid has not been checked against the kit's DRC rules.
+- Flat shift-mode hold at the fast corner is +0.031 ns, the least margin of any timing figure.
 
 Derivation of the outline
 -------------------------

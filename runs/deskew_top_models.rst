@@ -106,6 +106,45 @@ mux's own registers. The check now adds each model's clock tree paths to the arr
    CHECK models FAIL input setup differs by more than 0.020 ns at 1 ports, by -0.100 ns at det_error[5] (setup_rising to clk_nat) in native at slow
    check-models-fault: the moved arc was caught
 
+Models of release 1.1
+---------------------
+
+``make check-models-deskew_top`` ran on the views that ``make views`` wrote in a clean rebuild of commit b2dae98,
+whose design files and flow are those of release 1.1 (``runs/release_1_1.rst``). These models and the flat
+reading take the cells' Liberty revision 0.1.4 from the PDK. Each full run took about 5 minutes. With the
+hand-off SDC whole the check fails, as on the views of 1.0::
+
+   largest input setup: +0.2978 ns at fmt_ready (setup_rising to clk_scan) in shift at slow
+   largest input hold: -0.2613 ns at scan_in[16] (hold_rising to clk_nat) in native at slow
+   largest output max: -0.0414 ns at scan_out[9] (rising_edge to clk_nat) in native at slow
+   largest output min: +0.1103 ns at scan_out[13] (rising_edge to clk_leg) in legacy at slow
+   largest insertion min: +0.1125 ns at clk_scan fall in shift at slow
+   largest insertion max: -0.2028 ns at clk_nat fall in native at slow
+
+With derates and driving cells left out of both sessions, inputs, output max and insertion agree within 1.2 ps,
+but the output min does not::
+
+   largest output max: -0.0012 ns at scan_out[9] (rising_edge to clk_nat) in native at slow
+   largest output min: +0.1408 ns at scan_out[13] (rising_edge to clk_nat) in native at slow
+   CHECK models FAIL output min differs by more than 0.020 ns at 2653 ports, by +0.141 ns at scan_out[13] (rising_edge to clk_nat) in native at slow
+
+The difference is on nearly every output, +0.06 to +0.14 ns by mode and corner, and always late. Revision 0.1.4
+gives each input pin a range of capacitance, so the early analysis loads every net with the low end of the
+range and the late analysis with the high end, and the two arrivals differ with no derate at all. The flat
+reading of ``det_locked[0]`` in native at the slow corner, without derates, shows it on one path::
+
+   min: 0.1238 pF on clkbuf_5_5_0_clk_trk_regs/X, clock pin at 2.8816 ns, det_locked[0] at 3.6747 ns
+   max: 0.1421 pF on clkbuf_5_5_0_clk_trk_regs/X, clock pin at 2.9942 ns, det_locked[0] at 3.8412 ns
+
+``write_timing_model`` writes a clock-to-output arc from the late analysis only, one table a transition, so the
+model gives 3.8048 ns as the earliest arrival (its faster transition), 0.130 ns after the flat one. The setup and
+hold arcs are written from the late and the early analysis in turn, which is why inputs agree. Under revision
+0.1.3, which has one capacitance a pin, the two analyses gave the same arrival and the output min agreed within
+3 ps (table above). The models of 1.1 are therefore optimistic on output hold by up to 0.141 ns at the slow
+corner, 0.099 ns typical and 0.079 ns fast. This stands in ``signoff/pending`` with the derates. Models written
+from the early analysis, as a second library for hold, would remove it, and ``write_timing_model`` has no
+option for that.
+
 Not checked
 -----------
 
@@ -120,4 +159,5 @@ Not checked
   falling-edge registers, about 0.35 ns) and their slew and capacitance limits were not.
 - The derived port SDC's slacks were not compared with those of the hand-off SDC read flat, which counts from
   the reference register's early or late arrival and gets clock reconvergence credit on the common tree.
-- The top's abstract was not read, and no run used the PDK's Liberty revision 0.1.4.
+- The run on the views of 1.0 read neither the top's abstract nor the PDK's Liberty revision 0.1.4. The run on
+  the views of 1.1 read revision 0.1.4.

@@ -100,3 +100,42 @@ The release bars ran on the same databases, each level with its own ``--out``::
 
 ``make views`` on the same databases ended with exit 0, every view of both levels passing its check. The
 chip stand-in and the models check were not run again on these views.
+
+A second rebuild on a new machine
+---------------------------------
+
+The build folder of the release rebuild was lost with its machine, so the design was rebuilt once more from a
+clean clone of commit b2dae98. Its design files and flow are those of 28600b8; the commits between them change
+documents and the partition's abstract stamp, which now hashes ``flow/common/abstract.tcl`` as well. ``make
+signoff SIGNOFF_FLAGS=--record`` took 95 minutes and gave the same verdicts::
+
+   SIGNOFF PASS track_quad: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS deskew_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   checks failed: clock-mux-timed
+
+The recorded ``runs/signoff.csv`` is the same as that of the release rebuild, figure for figure, and so is
+every figure of the own checks that the README and *Own sign-off checks* give. ``make views`` built and
+checked every view (17 minutes, no cell defined twice in the top's GDS). On those views:
+
+.. table:: Runs on the views of the release 1.1 design
+
+   =================================  ======  ==========================================================
+   run                                result  figures
+   =================================  ======  ==========================================================
+   ``make standin-deskew_top``        PASS    544 of 544 ports routed, 0 router markers, 682 TopVia2 on
+                                              49 VDD straps and 720 on 48 VSS straps
+   ``make check-models-deskew_top``   FAIL    input setup +0.298 ns, input hold -0.261 ns, output min
+                                              +0.110 ns, insertion -0.203 ns, slow corner, hand-off SDC
+   the same, without derates and      FAIL    output min +0.141 ns on 2,653 of 2,673 output checks;
+   driving cells                              every other figure within 1.2 ps
+   ``make gds-picture-deskew_top``    done    the README's layout picture
+   =================================  ======  ==========================================================
+
+The models check found one difference that the views of 1.0 did not show: the models' clock-to-output arcs come
+from the late analysis alone, and revision 0.1.4's pin capacitance ranges make the early arrival of the flat
+block faster without any derate (``runs/deskew_top_models.rst``). It is stated in ``signoff/pending`` and in
+the integration notes.
+
+The coverage and mutant figures of this rebuild are those of the README: 99.4% of lines and 98.7% of branches
+at the top, 99.2% and 98.1% in the partition, and 29 of 30 and 15 of 20 mutants caught at the top, 28 of 30
+and 18 of 20 in the partition.

@@ -125,3 +125,22 @@ databases, and every view of both levels passed its check (exit 0). Each LEF, Li
 insertion table is the same file as from the rebuild of 9dabb29, and the hand-off SDC differ only in their
 date line, so the clock figures in ``doc/integration.rst`` stand. The top's GDS still holds 217 cells' shapes
 twice.
+
+Views of release 1.1
+--------------------
+
+``make views`` ran in the clean clone of release commit 28600b8 after its ``make signoff``, and again in a clean
+clone of commit b2dae98, whose design files and flow are the same, on a new machine (``runs/release_1_1.rst``).
+Both ended with exit 0 and every view of both levels passing its check. The top's GDS merge now reads the
+partition through a shell of its GDS, and the check counts the cells defined more than once::
+
+   gds deskew_top: 65 cells placed in the top cell, 0 of them empty
+   gds deskew_top: 0 shapes on TopMetal2
+   gds deskew_top: 0 cells defined more than once
+   gds deskew_top: 4 instances of track_quad, 123565 shapes and 60 child cells in its cell, 123565 and 60 in its own GDS
+   CHECK views-gds PASS
+
+The second build took 17 minutes. Its flat insertion table gives the clock figures in
+``doc/integration.rst``, the same as those of ``check-clock-tree`` on the sign-off run's netlists. The chip
+stand-in (``runs/deskew_top_standin.rst``) and the models check (``runs/deskew_top_models.rst``) read its
+views.

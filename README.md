@@ -4,13 +4,13 @@ This block takes the channel bits of the 16 read detectors of a linear tape driv
 
 ![deskew_top layout](doc/images/deskew_top_layout.png)
 
-The picture shows the routed `deskew_top` of the release rebuild (commit dadf9df) from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region.
+The picture shows the routed `deskew_top` of the release 1.1 design (rebuild of commit b2dae98) from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region.
 
-**Status: release 1.1 is built from commit 28600b8 (design and flow as at 49aba6e, whose later commits change only documents, view scripts and checks). Both levels pass the sign-off command, and the block is not signed off.** `make signoff SIGNOFF_FLAGS=--record` rebuilt both levels from a clean checkout of 28600b8 in 73 minutes (runs/release_1_1.rst). Every timing reader now takes the cells' Liberty from the PDK, revision 0.1.4, at all three corners. The command gives `SIGNOFF PASS track_quad: 29 passed` and `SIGNOFF PASS deskew_top: 30 passed`, in all three modes at the slow, typical and fast corners, with DRC and LVS clean. The kit's full DRC deck (main and extra rules, `-D decks=full --only drc`) passed on the top's GDS of the same rebuild in 66 minutes. Seven of the project's eight own checks pass. `check-clock-mux-timed` fails, as in release 1.0: the narrowest clk_trk pulse is 3.711 ns high at the clock mux output, 3.746 ns low at the scan clock mux and 3.611 ns low at the tree's worst sink, against 3.75 ns, exactly half the native period (runs/clock_mux_duty.rst, three attempts), and it stands in `signoff/pending`. The release bars on the same databases give `SIGNOFF PASS track_quad: 30 passed` and `SIGNOFF PASS deskew_top: 31 passed`, and `make views` built and checked every view of both levels (exit 0). Release 1.0 (commit dadf9df) stays buildable from its own commit. The RTL is that of release 1.0. The outline and pin order are in doc/integration.rst.
+**Status: release 1.1 is built from commit 28600b8 (design and flow as at 49aba6e, whose later commits change only documents, view scripts and checks). Both levels pass the sign-off command, and the block is not signed off.** `make signoff SIGNOFF_FLAGS=--record` rebuilt both levels from a clean checkout of 28600b8 in 73 minutes (runs/release_1_1.rst). Every timing reader now takes the cells' Liberty from the PDK, revision 0.1.4, at all three corners. The command gives `SIGNOFF PASS track_quad: 29 passed` and `SIGNOFF PASS deskew_top: 30 passed`, in all three modes at the slow, typical and fast corners, with DRC and LVS clean. The kit's full DRC deck (main and extra rules, `-D decks=full --only drc`) passed on the top's GDS of the same rebuild in 66 minutes. Seven of the project's eight own checks pass. `check-clock-mux-timed` fails, as in release 1.0: the narrowest clk_trk pulse is 3.711 ns high at the clock mux output, 3.746 ns low at the scan clock mux and 3.611 ns low at the tree's worst sink, against 3.75 ns, exactly half the native period (runs/clock_mux_duty.rst, three attempts), and it stands in `signoff/pending`. The release bars on the same databases give `SIGNOFF PASS track_quad: 30 passed` and `SIGNOFF PASS deskew_top: 31 passed`, and `make views` built and checked every view of both levels (exit 0). A second clean rebuild of the same design, at commit b2dae98 on a new machine, gave the same verdicts, the same runs/signoff.csv and the same figures of every own check, and its views were read by the chip stand-in (pass) and the models check (fail, `signoff/pending`). Release 1.0 (commit dadf9df) stays buildable from its own commit. The RTL is that of release 1.0. The outline and pin order are in doc/integration.rst.
 
 ## Targets and results
 
-Every figure below comes from the release 1.1 rebuild of commit 28600b8 by `make signoff SIGNOFF_FLAGS=--record`: the sign-off command's runs of both levels (runs/signoff.csv holds their recorded figures) and the project's own checks that `make signoff` ran after them on the sign-off netlists and parasitics (doc/checks.rst). Bench figures come from the top's run.
+Every figure below comes from the release 1.1 rebuild of commit 28600b8 by `make signoff SIGNOFF_FLAGS=--record`: the sign-off command's runs of both levels (runs/signoff.csv holds their recorded figures) and the project's own checks that `make signoff` ran after them on the sign-off netlists and parasitics (doc/checks.rst). Bench figures come from the top's run. The coverage and mutant counts were read from the second rebuild of the same design (commit b2dae98), which gave every other figure unchanged.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -87,10 +87,12 @@ Open:
   clk_trk under it. Three attempts were made (runs/clock_mux_duty.rst). Whether the limit allows a duty-cycle
   tolerance is a question for the customer.
 - The top's models (`signoff/pending`, key `models`): write_timing_model sets the 5% derates aside, so their
-  input setup and hold arcs are optimistic by up to 0.27 ns at the slow corner against flat timing
-  (runs/deskew_top_models.rst, read on the views of 1.0). The models of 1.1 have not been read by that check.
-- The chip stand-in ran on views written by the present scripts from the databases of release 1.0
-  (runs/deskew_top_standin.rst); it has not been run on the views of 1.1.
+  input setup and hold arcs are optimistic by up to 0.30 ns at the slow corner against flat timing, and it
+  writes clock-to-output arcs from the late analysis alone, so under Liberty revision 0.1.4's pin capacitance
+  ranges their earliest output arrival is up to 0.141 ns late (runs/deskew_top_models.rst, views of the
+  rebuild of b2dae98). The chip should time the ports with these margins or time the block flat.
+  The partition's models come from the same command and were not compared with the partition timed flat;
+  `check-flat-timing` times both levels flat and passes.
 - A clk_ring reset or a write of `CLOCK_SELECT` within eight clk_leg cycles of the last can open both clock
   gates (review finding W1). The interface forbids it; no bench run drives it.
 - The bench runs scan mode only with `scan_en` low, so scan shift and the clock gates' test enables are
@@ -98,8 +100,6 @@ Open:
 - The flow's last setup figure differs from sign-off's by more than 20 ps at both levels. `make slack-gap-LEVEL`
   shows the cause (runs/release_1_1.rst): the flow times `scan_en` as a native path, which sign-off holds by
   case analysis, and reads its own parasitics. With both aligned, the figures come within 19 ps.
-- The layout picture above is of release 1.0; the 1.1 picture was not redrawn.
-- Stage stamps do not hash the views scripts that write the partition's abstract for the top's flow.
 
 ## Building
 
