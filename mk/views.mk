@@ -25,7 +25,8 @@ VIEW_FILES_track_quad = track_quad.gds track_quad.lef track_quad.v track_quad_po
   $(foreach corner,$(VIEW_CORNERS),track_quad_$(corner).lib track_quad_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),track_quad_$(mode).sdc)
 VIEW_FILES_deskew_top = deskew_top.gds deskew_top.lef deskew_top.v deskew_top_power.v \
-  $(foreach corner,$(VIEW_CORNERS),deskew_top_$(corner).spef $(foreach mode,$(VIEW_MODES),deskew_top_$(mode)_$(corner).lib)) \
+  $(foreach corner,$(VIEW_CORNERS),deskew_top_$(corner).spef \
+    $(foreach mode,$(VIEW_MODES),deskew_top_$(mode)_$(corner).lib deskew_top_$(mode)_$(corner)_early.lib)) \
   $(foreach mode,$(VIEW_MODES),deskew_top_$(mode).sdc) deskew_top_insertion.txt
 
 views views-% views-liberty-% views-insertion check-views-%: NUM_CORES = $(VIEW_CORES)
@@ -86,9 +87,55 @@ awk '/^UNANNOTATED/ { levels++; if ($$3 || $$4) { print "views: $(3): nets witho
   $(VIEWS_HOME)/deskew_top/logs/$(3).log
 endef
 
-# The top's models read both levels flat, one mode and corner a session.
+# The top's models read both levels flat, one mode and corner a session. write_timing_model sets the SDC's
+# derates aside, so the block's OCV is put into early and late copies of the cells' Liberty (delay tables scaled)
+# and of the parasitics (resistance scaled), which one scene reads as its min and max sides. The derates are read
+# from the top's constraints. The model is written from that scene. The early model, which the chip reads for
+# min analysis, takes its clock-to-output arcs from a second scene whose max side is the early copy with every
+# input pin at the low end of its capacitance range, because write_timing_model writes those arcs from the late
+# analysis alone. Every input carries the slew that the hand-off driving cell gives it at that corner, found in
+# a session of its own.
+MODEL_OCV = build/deskew_top/model_ocv
+OCV = $(PYTHON_EXE) flow/common/views_ocv.py
+derate = $(shell awk '$$1 == "set_timing_derate" && $$2 == "-$(1)" { print $$3 }' constraints/deskew_top/common.sdc | sort -u)
+
+# $(1) corner
+define ocv_copies
+rm -rf $(MODEL_OCV)/$(1) && mkdir -p $(MODEL_OCV)/$(1)
+$(OCV) liberty $(word 1,$(VIEW_LIBS_$(1))) $(MODEL_OCV)/$(1)/cells_late.lib --scale $(call derate,late) --suffix _late
+$(OCV) liberty $(word 2,$(VIEW_LIBS_$(1))) $(MODEL_OCV)/$(1)/sram_late.lib --scale $(call derate,late) --suffix _late
+$(OCV) liberty $(word 1,$(VIEW_LIBS_$(1))) $(MODEL_OCV)/$(1)/cells_early.lib --scale $(call derate,early) --suffix _early
+$(OCV) liberty $(word 2,$(VIEW_LIBS_$(1))) $(MODEL_OCV)/$(1)/sram_early.lib --scale $(call derate,early) --suffix _early
+$(OCV) liberty $(word 1,$(VIEW_LIBS_$(1))) $(MODEL_OCV)/$(1)/cells_low.lib --scale $(call derate,early) --suffix _low \
+  --lowest-capacitance
+$(OCV) liberty $(word 2,$(VIEW_LIBS_$(1))) $(MODEL_OCV)/$(1)/sram_low.lib --scale $(call derate,early) --suffix _low
+$(OCV) spef $(VIEWS_HOME)/deskew_top/deskew_top_$(1).spef $(MODEL_OCV)/$(1)/deskew_top_late.spef --scale $(call derate,late)
+$(OCV) spef $(VIEWS_HOME)/deskew_top/deskew_top_$(1).spef $(MODEL_OCV)/$(1)/deskew_top_early.spef --scale $(call derate,early)
+$(OCV) spef $(PARTITION_HANDOFF)/track_quad_$(1).spef $(MODEL_OCV)/$(1)/track_quad_late.spef --scale $(call derate,late)
+$(OCV) spef $(PARTITION_HANDOFF)/track_quad_$(1).spef $(MODEL_OCV)/$(1)/track_quad_early.spef --scale $(call derate,early)
+$(call flat_run,native,$(1),slews_$(1),FLAT_SDC=constraints/deskew_top/native.sdc VIEW_SLEWS=$(MODEL_OCV)/$(1)/slews.tcl sta -no_init -no_splash -threads $(VIEW_CORES) -exit flow/common/views_port_slews.tcl)
+endef
+
+# $(1) corner, $(2) libraries of the max side, $(3) parasitics of the max side
+define ocv_scene
+FLAT_LIBS_MAX="$(MODEL_OCV)/$(1)/cells_$(2).lib $(MODEL_OCV)/$(1)/sram_$(2).lib" \
+  FLAT_LIBS_MIN="$(MODEL_OCV)/$(1)/cells_early.lib $(MODEL_OCV)/$(1)/sram_early.lib" \
+  FLAT_SPEF_MAX="{} $(MODEL_OCV)/$(1)/deskew_top_$(3).spef $(foreach quad,0 1 2 3,u_quad$(quad) $(MODEL_OCV)/$(1)/track_quad_$(3).spef)" \
+  FLAT_SPEF_MIN="{} $(MODEL_OCV)/$(1)/deskew_top_early.spef $(foreach quad,0 1 2 3,u_quad$(quad) $(MODEL_OCV)/$(1)/track_quad_early.spef)" \
+  VIEW_SLEWS=$(MODEL_OCV)/$(1)/slews.tcl
+endef
+
+# $(1) mode, $(2) corner
+define model_runs
+$(call flat_run,$(1),$(2),liberty_$(1)_$(2),$(call ocv_scene,$(2),late,late) FLAT_SDC=constraints/deskew_top/$(1).sdc VIEW_LIBRARY=deskew_top_$(1)_$(2) VIEW_MODEL=$(VIEWS_HOME)/deskew_top/deskew_top_$(1)_$(2).lib sta -no_init -no_splash -threads $(VIEW_CORES) -exit flow/common/views_flat_model.tcl)
+$(call flat_run,$(1),$(2),liberty_$(1)_$(2)_early,$(call ocv_scene,$(2),low,early) FLAT_SDC=constraints/deskew_top/$(1).sdc VIEW_LIBRARY=deskew_top_$(1)_$(2)_low VIEW_MODEL=$(MODEL_OCV)/$(2)/early_arcs_$(1).lib sta -no_init -no_splash -threads $(VIEW_CORES) -exit flow/common/views_flat_model.tcl)
+$(OCV) early-model $(VIEWS_HOME)/deskew_top/deskew_top_$(1)_$(2).lib $(VIEWS_HOME)/deskew_top/deskew_top_$(1)_$(2)_early.lib \
+  --early-arcs $(MODEL_OCV)/$(2)/early_arcs_$(1).lib --name deskew_top_$(1)_$(2)_early
+endef
+
 views-liberty-deskew_top:
-	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call flat_run,$(mode),$(corner),liberty_$(mode)_$(corner),FLAT_SDC=constraints/deskew_top/$(mode).sdc sta -no_init -no_splash -threads $(VIEW_CORES) -exit flow/common/views_flat_model.tcl)$(newline)))
+	$(foreach corner,$(VIEW_CORNERS),$(call ocv_copies,$(corner))$(newline))
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call model_runs,$(mode),$(corner))$(newline)))
 
 # clock insertion of the top, flat
 # The top's hand-off SDC is read with both levels' netlists and parasitics, one mode and corner a session. The
@@ -121,7 +168,7 @@ CHECK_SETTINGS_deskew_top = VIEW_OBSTRUCTED="Metal1 Metal2 Metal3 Metal4 Metal5 
   CHECK_LEFS="$(CHECK_LEFS) $(PARTITION_HANDOFF)/track_quad.lef"
 CHECK_PARTITION_deskew_top = $(PARTITION_HANDOFF)/track_quad_$(1).lib
 VIEW_LIBERTY_track_quad = track_quad_$(2)
-VIEW_LIBERTY_deskew_top = deskew_top_$(1)_$(2)
+VIEW_LIBERTY_deskew_top = deskew_top_$(1)_$(2) deskew_top_$(1)_$(2)_early
 VIEW_CLOCKS_track_quad_native = clk_trk clk_fmt
 VIEW_CLOCKS_track_quad_legacy = clk_trk clk_fmt
 VIEW_CLOCKS_track_quad_shift = clk_trk clk_fmt
@@ -141,9 +188,9 @@ PARTITION_GDS_deskew_top = --partition $(PARTITION_HANDOFF)/track_quad.gds
 define view_check
 VIEW_DESIGN=$(1) VIEWS_DIR=$(CHECK_VIEWS)/$(1) VIEW_MODE=$(2) VIEW_FILES="$(VIEW_FILES_$(1))" CHECK_LEFS="$(CHECK_LEFS)" \
   VIEW_FREE=TopMetal2 VIEW_CLOCKS="$(VIEW_CLOCKS_$(1)_$(2))" VIEW_SDC_CLOCKS="$(VIEW_SDC_CLOCKS_$(1)_$(2))" \
-  CHECK_LIBS_SLOW="$(VIEW_LIBS_slow) $(call CHECK_PARTITION_$(1),slow)" VIEW_LIBERTY_SLOW=$(call VIEW_LIBERTY_$(1),$(2),slow) \
-  CHECK_LIBS_TYP="$(VIEW_LIBS_typ) $(call CHECK_PARTITION_$(1),typ)" VIEW_LIBERTY_TYP=$(call VIEW_LIBERTY_$(1),$(2),typ) \
-  CHECK_LIBS_FAST="$(VIEW_LIBS_fast) $(call CHECK_PARTITION_$(1),fast)" VIEW_LIBERTY_FAST=$(call VIEW_LIBERTY_$(1),$(2),fast) \
+  CHECK_LIBS_SLOW="$(VIEW_LIBS_slow) $(call CHECK_PARTITION_$(1),slow)" VIEW_LIBERTY_SLOW="$(call VIEW_LIBERTY_$(1),$(2),slow)" \
+  CHECK_LIBS_TYP="$(VIEW_LIBS_typ) $(call CHECK_PARTITION_$(1),typ)" VIEW_LIBERTY_TYP="$(call VIEW_LIBERTY_$(1),$(2),typ)" \
+  CHECK_LIBS_FAST="$(VIEW_LIBS_fast) $(call CHECK_PARTITION_$(1),fast)" VIEW_LIBERTY_FAST="$(call VIEW_LIBERTY_$(1),$(2),fast)" \
   $(CHECK_SETTINGS_$(1)) \
   openroad -no_init -no_splash -threads $(VIEW_CORES) -exit flow/common/views_check.tcl > $(CHECK_VIEWS)/$(1)/logs/check_$(2).log 2>&1; \
   status=$$?; grep -E '^(views|CHECK) ' $(CHECK_VIEWS)/$(1)/logs/check_$(2).log; \
@@ -196,14 +243,14 @@ model_check = $(CHECKS_PYTHON) scripts/check_models.py --views $(VIEWS_HOME) \
 check-models-deskew_top:
 	$(model_check) --scratch $(MODEL_CHECK) $(MODEL_CHECK_FLAGS)
 
-# The bad case moves the setup arc of det_error[5] in a copy of the native slow model by 100 ps. It is timed without
-# derates and driving cells, the conditions that the model is written in, where the other arcs agree within 1 ps.
+# The bad case moves the setup arc of det_error[5] in a copy of the native slow model by 100 ps.
 MODEL_FAULT = build/checks/faults/models
 check-models-fault:
 	rm -rf $(MODEL_FAULT) && mkdir -p $(MODEL_FAULT)
 	$(CHECKS_PYTHON) tests/cases/models_shifted_arc.py $(VIEWS_HOME)/deskew_top/deskew_top_native_slow.lib \
 	  $(MODEL_FAULT)/deskew_top_native_slow.lib
-	$(model_check) --models $(MODEL_FAULT) --modes native --corners slow --leave-out "set_timing_derate set_driving_cell" \
+	cp $(VIEWS_HOME)/deskew_top/deskew_top_native_slow_early.lib $(MODEL_FAULT)/
+	$(model_check) --models $(MODEL_FAULT) --modes native --corners slow \
 	  --scratch $(MODEL_FAULT)/run > $(MODEL_FAULT)/check.log 2>&1; status=$$?; \
 	  grep -E '^(over|FAIL|CHECK)' $(MODEL_FAULT)/check.log; echo "exit status $$status"; \
 	  if [ $$status -ne 0 ] && grep -q '^CHECK models FAIL .*det_error\[5\] (setup_rising to clk_nat)' $(MODEL_FAULT)/check.log; then \

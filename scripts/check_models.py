@@ -165,7 +165,8 @@ def measured(text, session, trees=None):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", default="build/views", help="folder of the levels' hand-off views")
-    parser.add_argument("--models", default="", help="folder of deskew_top_MODE_CORNER.lib; default the top's views")
+    parser.add_argument("--models", default="", help="folder of deskew_top_MODE_CORNER.lib and its early twin "
+                        "deskew_top_MODE_CORNER_early.lib; default the top's views")
     for corner in CORNERS:
         parser.add_argument(f"--liberty-{corner}", required=True, help=f"the cells' Liberty file at the {corner} corner")
     parser.add_argument("--modes", default=" ".join(MODES))
@@ -228,12 +229,14 @@ def main():
             flat_sdc.write_text(f"source {port_sdc.resolve()}\n" + "\n".join(rest) + "\n")
 
             model = need(models / f"deskew_top_{mode}_{corner}.lib", f"timing model of {mode} at {corner}")
+            early = need(models / f"deskew_top_{mode}_{corner}_early.lib", f"early timing model of {mode} at {corner}")
             model_text = model.read_text()
             signals, arcs = model_ports(model_text)
             wrapper(signals, folder / "wrapper.v")
 
             cell = run(sta + [SCRIPTS / "model_cell.tcl"], folder / "model.log", 900,
-                       environment=dict(os.environ, MODEL_LIBS=f"{liberty[0]} {model}", MODEL_SDC=str(port_sdc),
+                       environment=dict(os.environ, MODEL_LIBS_MAX=f"{liberty[0]} {model}",
+                                        MODEL_LIBS_MIN=f"{liberty[0]} {early}", MODEL_SDC=str(port_sdc),
                                         MODEL_CELL="u_block",
                                         MODEL_WRAPPER=str(folder / "wrapper.v")))
             whole = run(sta + [SCRIPTS / "model_flat.tcl"], folder / "flat.log", 900,

@@ -1,5 +1,13 @@
 # deskew_top with every track_quad copy linked in from its own netlist, in one sta session and one corner
-foreach lib $::env(FLAT_LIBS) {
+# With FLAT_LIBS_MAX and FLAT_LIBS_MIN the late and early analyses read libraries of their own, and with
+# FLAT_SPEF_MAX and FLAT_SPEF_MIN parasitics of their own, in one scene named ocv.
+set sides [info exists ::env(FLAT_LIBS_MAX)]
+if {$sides} {
+  set libraries [lsort -unique [concat $::env(FLAT_LIBS_MAX) $::env(FLAT_LIBS_MIN)]]
+} else {
+  set libraries $::env(FLAT_LIBS)
+}
+foreach lib $libraries {
   read_liberty $lib
 }
 foreach netlist $::env(FLAT_NETLISTS) {
@@ -11,13 +19,28 @@ link_design deskew_top
 # Each entry is an instance path, empty for the top, and a SPEF file. sta maps the file's divider onto its own and
 # escapes the slashes of the flat names, so the path divider must stay at its default while the files are read.
 set parasitics_read 0
-foreach {path spef} $::env(FLAT_SPEF) {
-  if {$path eq ""} {
-    read_spef $spef
-  } else {
-    read_spef -path $path $spef
+if {$sides} {
+  foreach side {max min} {
+    foreach {path spef} $::env(FLAT_SPEF_[string toupper $side]) {
+      if {$path eq ""} {
+        read_spef -name $side $spef
+      } else {
+        read_spef -name $side -path $path $spef
+      }
+      incr parasitics_read
+    }
   }
-  incr parasitics_read
+  define_scene ocv -mode default -liberty_min $::env(FLAT_LIBS_MIN) -liberty_max $::env(FLAT_LIBS_MAX) \
+    -spef_min min -spef_max max
+} else {
+  foreach {path spef} $::env(FLAT_SPEF) {
+    if {$path eq ""} {
+      read_spef $spef
+    } else {
+      read_spef -path $path $spef
+    }
+    incr parasitics_read
+  }
 }
 
 # nets without parasitics, by level

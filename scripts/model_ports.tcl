@@ -1,6 +1,7 @@
 sta::worst_slack_cmd max
 
-# A port's required time is its arrival plus or less its slack, so it does not depend on the port's own delay.
+# An input is judged by its slack, which counts the driving cell's delay into the port's load as the chip will
+# time it: into the model's pin capacitance, or into the flat block's wire.
 proc bound {pin kind side} {
   set found {}
   foreach edge {rise fall} {
@@ -9,17 +10,12 @@ proc bound {pin kind side} {
     if {$slack eq "INF" || $arrival eq "INF" || $arrival eq "-INF" || $slack eq "-INF"} {
       continue
     }
-    if {$kind eq "required"} {
-      set value [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
-    } else {
-      set value $arrival
-    }
-    lappend found $value
+    lappend found [expr {$kind eq "slack" ? $slack : $arrival}]
   }
   if {![llength $found]} {
     return none
   }
-  set worst [expr {($kind eq "required") == ($side eq "max") ? "min" : "max"}]
+  set worst [expr {$kind eq "slack" || $side eq "min" ? "min" : "max"}]
   return [format %.4f [tcl::mathfunc::$worst {*}$found]]
 }
 
@@ -32,7 +28,7 @@ foreach port [get_ports *] {
   }
   switch [get_property $port direction] {
     input {
-      puts "INPUT $name [bound $pin required max] [bound $pin required min]"
+      puts "INPUT $name [bound $pin slack max] [bound $pin slack min]"
     }
     output {
       puts "OUTPUT $name [bound $pin arrival max] [bound $pin arrival min]"

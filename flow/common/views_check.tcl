@@ -75,38 +75,39 @@ foreach corner {slow typ fast} {
   }
 }
 foreach corner {slow typ fast} {
-  set library $::env(VIEW_LIBERTY_[string toupper $corner])
-  read_liberty -corner $corner $views/$library.lib
-  set cell [get_lib_cells $library/$design]
-  set roles {}
-  set clocks {}
-  foreach arcs [$cell timing_arc_sets] {
-    dict incr roles [$arcs role]
-    if {[$arcs role] eq "setup"} {
-      lappend clocks [[$arcs from] name]
+  foreach library $::env(VIEW_LIBERTY_[string toupper $corner]) {
+    read_liberty -corner $corner $views/$library.lib
+    set cell [get_lib_cells $library/$design]
+    set roles {}
+    set clocks {}
+    foreach arcs [$cell timing_arc_sets] {
+      dict incr roles [$arcs role]
+      if {[$arcs role] eq "setup"} {
+        lappend clocks [[$arcs from] name]
+      }
     }
-  }
-  set clocks [lsort -unique $clocks]
-  set lib_pins {}
-  foreach port [get_lib_pins $library/$design/*] {
-    if {![$port is_bus] && ![$port is_pwr_gnd]} {
-      lappend lib_pins [$port name]
+    set clocks [lsort -unique $clocks]
+    set lib_pins {}
+    foreach port [get_lib_pins $library/$design/*] {
+      if {![$port is_bus] && ![$port is_pwr_gnd]} {
+        lappend lib_pins [$port name]
+      }
     }
+    set lib_pins [lsort -unique $lib_pins]
+    set counts [lmap role {setup hold {Reg Clk to Q} {min clock tree path} {max clock tree path}} {
+      expr {[dict exists $roles $role] ? [dict get $roles $role] : 0}
+    }]
+    judge [expr {[lindex $counts 0] && [lindex $counts 1] && [lindex $counts 2] && [lindex $counts 3] && [lindex $counts 4]}] \
+      "$library.lib: [join $counts /] setup/hold/clock-to-output/insertion min/max arcs, setup to [join $clocks {, }]" \
+      "$library.lib lacks setup, hold, clock-to-output or insertion arcs"
+    foreach clock $::env(VIEW_CLOCKS) {
+      judge [expr {$clock in $clocks}] "$library.lib: setup arcs to $clock" "$library.lib has no setup arc to $clock"
+    }
+    set missing [lmap pin [dict keys $lef_pins] { expr {$pin in $lib_pins ? [continue] : $pin} }]
+    set extra [lmap pin $lib_pins { expr {[dict exists $lef_pins $pin] ? [continue] : $pin} }]
+    judge [expr {![llength $missing] && ![llength $extra]}] "$library.lib: [llength $lib_pins] signal pins, those of the abstract" \
+      "$library.lib and $design.lef differ in pins: [lrange [concat $missing $extra] 0 4]"
   }
-  set lib_pins [lsort -unique $lib_pins]
-  set counts [lmap role {setup hold {Reg Clk to Q} {min clock tree path} {max clock tree path}} {
-    expr {[dict exists $roles $role] ? [dict get $roles $role] : 0}
-  }]
-  judge [expr {[lindex $counts 0] && [lindex $counts 1] && [lindex $counts 2] && [lindex $counts 3] && [lindex $counts 4]}] \
-    "$library.lib: [join $counts /] setup/hold/clock-to-output/insertion min/max arcs, setup to [join $clocks {, }]" \
-    "$library.lib lacks setup, hold, clock-to-output or insertion arcs"
-  foreach clock $::env(VIEW_CLOCKS) {
-    judge [expr {$clock in $clocks}] "$library.lib: setup arcs to $clock" "$library.lib has no setup arc to $clock"
-  }
-  set missing [lmap pin [dict keys $lef_pins] { expr {$pin in $lib_pins ? [continue] : $pin} }]
-  set extra [lmap pin $lib_pins { expr {[dict exists $lef_pins $pin] ? [continue] : $pin} }]
-  judge [expr {![llength $missing] && ![llength $extra]}] "$library.lib: [llength $lib_pins] signal pins, those of the abstract" \
-    "$library.lib and $design.lef differ in pins: [lrange [concat $missing $extra] 0 4]"
 }
 
 # netlist
