@@ -229,8 +229,8 @@ run's netlists and parasitics with the project's constraints, gives the same ear
 level to the picosecond (clk_trk 3.069 to 3.521 ns, clk_fmt 2.705 to 3.232 ns).
 
 ``clk_nat`` and ``clk_leg`` also reach the clock mux's own rising-edge registers (six on each side)
-directly, in every mode, at 0.43 to 0.44 ns and 0.42 ns at the slow corner. The Liberty models carry an insertion of their own on
-each clock pin, the nominal figure from an ideal edge at the pin (Views, Timing models read as a cell).
+directly, in every mode, at 0.43 to 0.44 ns and 0.42 ns at the slow corner. The Liberty models carry the
+same insertion on each clock pin, within 0.008 ns of the flat figures (Views, Timing models read as a cell).
 
 Port budgets
 ------------
@@ -360,8 +360,8 @@ failing on a partition abstract that lacks one pin. Every session runs on two th
    GDS        ``<level>.gds``                            the level's final GDS, copied
    abstract   ``<level>.lef``                            ``write_abstract_lef`` on the final database
    timing     ``track_quad_<corner>.lib``,               ``write_timing_model``, one corner a session, on the
-              ``deskew_top_<mode>_<corner>.lib``         final database (partition) or both levels read flat
-                                                         (top)
+              ``deskew_top_<mode>_<corner>.lib``,        final database (partition) or both levels read flat
+              ``deskew_top_<mode>_<corner>_early.lib``   (top)
    netlist    ``<level>.v``, ``<level>_power.v``         ``write_verilog``, the second with supply pins
    SPEF       ``<level>_<corner>.spef``                  OpenRCX on the final database
    SDC        ``<level>_<mode>.sdc``                     ``write_sdc`` after reading the project's
@@ -385,6 +385,13 @@ models at -55 C), and the modes ``native``, ``legacy`` and ``shift``.
   has one model a mode and corner, read flat so that its arcs cross the partitions on their own cells. Its
   arcs refer to the clock pins, with the registers behind the clock mux timed from ``clk_nat`` or ``clk_leg``
   through the mux. The models hold no power data and no supply pins.
+- The top's models hold the block's 5% OCV and come in pairs. ``deskew_top_<mode>_<corner>.lib`` serves max
+  analysis and ``deskew_top_<mode>_<corner>_early.lib`` min analysis at the same corner, in OpenSTA as the two
+  sides of one scene (``define_scene -liberty_max ... -liberty_min ...``) or with ``read_liberty -max`` and
+  ``-min``. The chip must set the derate of the block's instance to 1.0 (``set_timing_derate -early 1.0
+  -cell_delay`` and ``-late 1.0``), or the OCV is counted twice. The arcs are written at the slew that
+  ``sg13g2_buf_4`` gives each input, and begin at the loads of each input net, whose wire the pin capacitance
+  holds. The partition's models hold no derate and give clock-to-output arcs from the late analysis only.
 - The netlists leave out fill cells and keep the antenna diodes. In the top's netlists each partition is an
   instance of the module ``track_quad``, which the partition's netlist defines.
 - The parasitics are extracted with the kit's rules and its resistance per via cut. The slow corner takes 1.12
@@ -420,9 +427,10 @@ models at -55 C), and the modes ``native``, ``legacy`` and ``shift``.
    * - ``deskew_top.lef``
      - the chip stand-in run ``make standin-deskew_top`` (Chip stand-in), on the views of 1.0 and of the
        release 1.1 design
-   * - ``deskew_top_<mode>_<corner>.lib``
+   * - ``deskew_top_<mode>_<corner>.lib``, ``deskew_top_<mode>_<corner>_early.lib``
      - ``make check-models-deskew_top``, as a cell against both levels' views timed flat, on the views of 1.0
-       and of the release 1.1 design (``runs/deskew_top_models.rst``)
+       and of the release 1.1 design, and on the pairs of models written by the views scripts of this commit
+       from the release 1.1 design (``runs/deskew_top_models.rst``)
 
 Chip stand-in
 ~~~~~~~~~~~~~
@@ -447,30 +455,32 @@ not been checked against the kit's DRC rules.
 Timing models read as a cell
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-models-deskew_top`` is the run that reads the top's models as the chip will. Each model is one
-cell in a wrapper, timed with port constraints derived from the hand-off SDC of its mode, where each port delay
-counts from the clock pin with its reference register's mean arrival added and ``clk_trk`` is replaced by its pad
-clock. The same constraints time both levels' views flat, and the check compares the required time at every
-input, the arrival at every output and each clock pin's insertion, with a limit of 20 ps. It was run on the
-views of release 1.0 and again on those of the release 1.1 design (rebuild of b2dae98,
-``runs/deskew_top_models.rst``). The models of 1.0 put every output up to 0.089 ns late, because the output
-load of the constraints stayed in their tables, and the models are now written without it.
+``make check-models-deskew_top`` is the run that reads the top's models as the chip will. Each pair of models is
+one cell in a wrapper, with the late model on the max side and the early model on the min side of one scene and
+the derate of the cell at 1.0. The cell is timed with port constraints derived from the hand-off SDC of its
+mode, where each port delay counts from the clock pin with its reference register's mean arrival added and
+``clk_trk`` is replaced by its pad clock. The same constraints time both levels' views flat. The check compares
+the setup and hold slack at every input, the arrival at every output and each clock pin's insertion, with a
+limit of 20 ps, and ``make check-models-fault`` shows it failing on a setup arc moved by 100 ps.
 
-The check fails on the whole hand-off SDC, and the chip must allow for three differences. The models are written
-without derates, and no derate stretches a setup or hold arc, so with the 5% derates of the hand-off SDC their
-input setup and hold are optimistic by up to 0.30 ns at the slow corner (0.18 ns typical, 0.12 ns fast). The
-models also take an ideal edge at every pin, and an ``sg13g2_buf_4`` at the pin slows the first cell inside by
-up to 0.04 ns. The third difference is at the outputs. ``write_timing_model`` writes each clock-to-output arc
-from the late analysis alone, while the Liberty revision 0.1.4 gives each input pin a range of capacitance,
-so the early analysis of the flat block is faster even without derates. The models' earliest output arrival is
-therefore up to 0.141 ns late at the slow corner (0.099 ns typical, 0.079 ns fast), which is optimistic for the
-chip's hold at the detector and formatter inputs. With derates and driving cells left out, every other figure
-agrees within 1.2 ps. A chip that uses the models should therefore time the ports with these margins, or time
-the block flat. The insertion that a model carries on a clock pin is the nominal arrival at the latest and
-earliest sink from an ideal edge, for example 3.242 ns on the rising edge of ``clk_nat`` in native at the slow
-corner. The table in *Clocks* gives the latest sink with the 5% late derate and the driving cell (3.51 ns). A
-chip tool that balances to ``max_clock_tree_path`` reads the nominal figure, and the table is the figure to use
-in timing.
+``write_timing_model`` leaves out three things that the chip needs, and the models are written around each of
+them (``runs/deskew_top_models.rst``). It sets the SDC's derates aside, so the models are written from a scene
+whose min and max sides read copies of the cells' Liberty and of the parasitics scaled by the early and late
+derates. It writes clock-to-output arcs from the late analysis alone, while Liberty revision 0.1.4 gives each
+input pin a range of capacitance, so the early model takes those arcs from a second scene that times the early
+copies at the low end of each range. It takes an ideal edge at every pin, so each input is given the slew of
+the hand-off driver.
+
+On the pairs written from the release 1.1 design every port of every mode and corner agrees with flat timing
+within 20 ps but one. ``scan_in[14]``, whose net carries 0.19 pF of wire to its buffer, differs by up to 0.025 ns
+on hold, where the model is pessimistic, and by 0.0205 ns on setup at the fast corner, where it is optimistic.
+The check therefore fails and stands in ``signoff/pending``. Outputs agree within 0.011 ns and clock insertion
+within 0.008 ns. The insertion that a model carries on a clock pin is the derated arrival at the latest and
+earliest sink from the hand-off driver's edge, the figure of the table in *Clocks* without the driver's own
+delay into the pin, which the chip's timing adds.
+
+The models of release 1.1 as first written, without these three, were optimistic by up to 0.30 ns on input
+setup and hold and 0.11 ns on output hold at the slow corner.
 
 Open items
 ----------
@@ -483,12 +493,11 @@ and ``signoff/pending`` holds the first two items below with their figures and c
   narrowest clk_trk pulse at the slow corner is 3.711 ns high at the clock mux output, 3.746 ns low at the scan
   clock mux and 3.611 ns low at the tree's worst sink (``runs/clock_mux_duty.rst``, three attempts). The chip's
   own clock tree adds its own rise and fall difference.
-- The top's timing models (key ``models``). Under the hand-off SDC they are optimistic on input setup and hold
-  by up to 0.30 ns and on output hold by up to 0.141 ns at the slow corner, and their clock insertion is the
-  nominal figure, not the derated one of the table in *Clocks* (Views, Timing models read as a cell). The
-  partition's models are written by the same command, so their clock-to-output arcs also come from the late
-  analysis alone. They were not compared with the partition timed flat. The top's flow and sign-off run time
-  the top with them, and ``check-flat-timing``, which times both levels flat, passes hold at +0.031 ns.
+- The top's timing models (key ``models``). They agree with flat timing within 20 ps at every port but
+  ``scan_in[14]``, by up to 0.025 ns (Views, Timing models read as a cell). The partition's models hold no
+  derate and give clock-to-output arcs from the late analysis alone, and were not compared with the partition
+  timed flat. The top's flow and sign-off run time the top with them, and ``check-flat-timing``, which times
+  both levels flat, passes hold at +0.031 ns.
 - A clk_ring reset or a write of ``CLOCK_SELECT`` within eight clk_leg cycles of the last can open both clock
   gates, and the interface forbids it. No bench run drives it.
 - The bench runs scan mode only with ``scan_en`` low, so scan shift is covered by ``check-scan-shift`` on the

@@ -145,18 +145,112 @@ corner, 0.099 ns typical and 0.079 ns fast. This stands in ``signoff/pending`` w
 from the early analysis, as a second library for hold, would remove it, and ``write_timing_model`` has no
 option for that.
 
+Models that hold the block's OCV
+--------------------------------
+
+The models are now written with the three missing things in them, and read by the chip as two libraries a mode
+and corner. The run below used the views of the rebuild of b2dae98 (the release 1.1 design) with the scripts of
+this branch, sta on eight threads for the models and two sessions of four threads for the check.
+
+- Derates. ``write_timing_model`` sets the SDC's derates aside, so ``flow/common/views_ocv.py`` writes
+  run-time copies of the cells' and the SRAM's Liberty with every ``cell_rise`` and ``cell_fall`` table scaled
+  by the top's early and late derates (0.95 and 1.05, read from ``constraints/deskew_top/common.sdc``), and of
+  both levels' parasitics with every resistance scaled by the same factors, which scales each Elmore wire
+  delay. One sta scene reads the early copies as its min side and the late ones as its max side
+  (``define_scene -liberty_min -liberty_max -spef_min -spef_max``). Before the models were written from it,
+  the native slow constraints were read flat in that scene without derates, and in the usual session with
+  them. Worst setup slack was +0.20 ns derated and +0.19 ns in the scene, worst hold slack +0.27 and +0.26 ns
+  (the report's resolution is 10 ps), and the clock arrival at 2,001 registers agreed within 5.4 ps.
+- Early clock-to-output arcs. A second scene, whose max side reads the early copies with every input pin at
+  the low end of its capacitance range, writes a model whose clock-to-output arcs are the early arrivals.
+  ``deskew_top_<mode>_<corner>_early.lib`` is the late model with those arcs in place, and serves min
+  analysis. Its setup, hold and clock tree arcs are those of the late model, which already come from the
+  early analysis where a hold check needs it.
+- The driver's edge. A session of its own reads the constraints with their driving cells at each corner and
+  records the slew that ``sg13g2_buf_4`` gives each of the 247 inputs. The model sessions set that slew on each
+  input, so the arcs see the driver's edge without its delay.
+
+The check now reads the late and the early model as the max and min sides of one scene, and sets the derate of
+the model's cell to 1.0, as the chip must. It compares the slack at each input, which counts the driving cell's
+delay into the pin, where it compared the required time, which left that delay out. The bad case was run
+again with the whole hand-off SDC and still names the moved arc (-0.098 ns at ``det_error[5]``).
+
+The first full run of the new models, which still compared required times, put three inputs over the limit,
+``scan_in[12]`` to ``scan_in[14]`` in every mode, by up to 0.057 ns on setup and 0.039 ns on hold::
+
+   over native slow input setup scan_in[14] (setup_rising to clk_nat): model 8.4083 ns, flat 8.4566 ns, -0.0483 ns
+
+Each of these nets carries 0.19 pF of wire from its pin to a buffer about 1.3 mm away. The flat block puts
+that wire into the driving cell's delay (0.247 ns at ``scan_in[14]``, with no delay on the wire after it). The
+model session, which has no driver, added an Elmore delay from an ideal edge at the pin on top. The chip times
+its driver into the model's pin capacitance, which holds the wire. The model sessions therefore set the wire
+delay of every input net to zero (``set_assigned_delay -net``), so that the arcs begin at the net's loads.
+Comparing slacks alone, without that change, still gave -0.048 ns at ``scan_in[14]`` in native at the slow
+corner, and with it +0.010 ns. The second full run gave the figures below.
+
+.. table:: Largest difference, model less flat slack or arrival, in ns, hand-off SDC whole
+
+   ============  ===========  ==========  ==========  ==========  =============  =============
+   mode, corner  input setup  input hold  output max  output min  insertion min  insertion max
+   ============  ===========  ==========  ==========  ==========  =============  =============
+   native slow   +0.010       -0.014      +0.009      +0.011      +0.008         +0.004
+   native typ    +0.016       -0.021      +0.009      +0.007      +0.005         +0.003
+   native fast   +0.021       -0.025      +0.007      +0.004      +0.003         +0.002
+   legacy slow   +0.010       -0.014      +0.009      +0.011      +0.008         +0.004
+   legacy typ    +0.016       -0.021      +0.009      +0.007      +0.005         +0.003
+   legacy fast   +0.020       -0.025      +0.007      +0.004      +0.003         +0.002
+   shift slow    -0.007       -0.014      +0.009      -0.006      +0.008         +0.002
+   shift typ     +0.012       -0.021      +0.009      -0.005      -0.007         +0.003
+   shift fast    +0.017       -0.025      +0.007      -0.005      -0.004         +0.002
+   ============  ===========  ==========  ==========  ==========  =============  =============
+
+For inputs a positive difference is optimistic, and for outputs a positive one is late. Every input figure
+is ``scan_in[14]``. The check still fails, on that input alone::
+
+   largest input setup: +0.0205 ns at scan_in[14] (setup_rising to clk_nat) in native at fast
+   largest input hold: -0.0251 ns at scan_in[14] (hold_rising to clk_nat) in native at fast
+   largest output min: +0.0114 ns at det_phase[79] (rising_edge to clk_leg) in legacy at slow
+   CHECK models FAIL input hold differs by more than 0.020 ns at 6 ports, by -0.025 ns at scan_in[14] (hold_rising to clk_nat) in native at fast; input setup differs by more than 0.020 ns at 2 ports, by +0.021 ns at scan_in[14] (setup_rising to clk_nat) in native at fast
+
+The model session times the driving cell of ``scan_in[14]`` into the pin's lumped capacitance, and the flat
+reading into 0.19 pF of distributed wire (at the slow corner its late delay is 0.215 ns in the model session
+and 0.247 ns flat). The difference grows at the typical and fast corners, where the model's hold slack is up to
+0.025 ns less than the flat one, which is pessimistic, and its setup slack 0.0205 ns more at the fast corner,
+0.5 ps over the limit at a corner that the specification does not time setup at. Every other port of every mode and corner agrees within 0.020 ns, and
+the largest difference of any output or clock pin is 0.011 ns, where it was 0.30 ns on the models of 1.1.
+
+.. table:: Largest difference over all modes and corners, in ns
+
+   =============  ===================  =====================
+   kind           release 1.1 models   models with the OCV
+   =============  ===================  =====================
+   input setup    +0.298               +0.021
+   input hold     -0.261               -0.025
+   output max     -0.041               +0.009
+   output min     +0.110               +0.011
+   insertion min  +0.113               +0.008
+   insertion max  -0.203               +0.004
+   =============  ===================  =====================
+
+The release 1.1 figures compare required times, and the second column compares slacks. Writing the models took
+11 min 13 s, the check 2 min 44 s.
+
 Not checked
 -----------
 
-- The derates and the driving cell are explained, not fixed. The check fails on the hand-off SDC and stands in
-  ``signoff/pending``. Setup and hold arcs that hold the derates would have to be computed apart from
-  ``write_timing_model``, which has no option to keep them.
-- The release 1.0 models in the release's own build folder still carry the output error. Only the copies in
-  this build folder were written again.
-- The partition's models are written by the same kind of session from constraints that also set 20 fF on every
-  output, and were not compared here.
+- ``scan_in[14]`` stays over the limit by up to 5 ps, and the check fails and stands in ``signoff/pending``.
+- The partition's models are unchanged. They are written without derates and with clock-to-output arcs from
+  the late analysis alone, and were not compared with the partition timed flat. The top's flow and sign-off
+  run read them, and ``check-flat-timing`` times both levels flat.
+- The scaled copies fold the derates into cell delays and Elmore wire delays. Slews, timing checks and the
+  effective capacitance seen by each driver are not derated in the flat reading either, and the scene and the
+  derated reading were compared at the native slow corner only, before the models were written.
+- The early model's hold and clock tree arcs are those of the late model. Its setup arcs are not used in min
+  analysis and were not judged.
 - Only positive-unate clock tree paths were compared. The models' negative-unate paths (the clock mux's
   falling-edge registers, about 0.35 ns) and their slew and capacitance limits were not.
+- The models were judged against the hand-off driving cell. A chip driver much weaker or stronger than
+  ``sg13g2_buf_4`` gives each pin another slew, and the arcs do not change with it.
 - The derived port SDC's slacks were not compared with those of the hand-off SDC read flat, which counts from
   the reference register's early or late arrival and gets clock reconvergence credit on the common tree.
 - The run on the views of 1.0 read neither the top's abstract nor the PDK's Liberty revision 0.1.4. The run on

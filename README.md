@@ -6,7 +6,7 @@ This block takes the channel bits of the 16 read detectors of a linear tape driv
 
 The picture shows the routed `deskew_top` of the release 1.1 design (rebuild of commit b2dae98) from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region.
 
-**Status: release 1.1 is built from commit 28600b8 (design and flow as at 49aba6e, whose later commits change only documents, view scripts and checks). Both levels pass the sign-off command, and the block is not signed off.** `make signoff SIGNOFF_FLAGS=--record` rebuilt both levels from a clean checkout of 28600b8 in 73 minutes (runs/release_1_1.rst). Every timing reader now takes the cells' Liberty from the PDK, revision 0.1.4, at all three corners. The command gives `SIGNOFF PASS track_quad: 29 passed` and `SIGNOFF PASS deskew_top: 30 passed`, in all three modes at the slow, typical and fast corners, with DRC and LVS clean. The kit's full DRC deck (main and extra rules, `-D decks=full --only drc`) passed on the top's GDS of the same rebuild in 66 minutes. Seven of the project's eight own checks pass. `check-clock-mux-timed` fails, as in release 1.0: the narrowest clk_trk pulse is 3.711 ns high at the clock mux output, 3.746 ns low at the scan clock mux and 3.611 ns low at the tree's worst sink, against 3.75 ns, exactly half the native period (runs/clock_mux_duty.rst, three attempts), and it stands in `signoff/pending`. The release bars on the same databases give `SIGNOFF PASS track_quad: 30 passed` and `SIGNOFF PASS deskew_top: 31 passed`, and `make views` built and checked every view of both levels (exit 0). A second clean rebuild of the same design, at commit b2dae98 on a new machine, gave the same verdicts, the same runs/signoff.csv and the same figures of every own check, and its views were read by the chip stand-in (pass) and the models check (fail, `signoff/pending`). Release 1.0 (commit dadf9df) stays buildable from its own commit. The RTL is that of release 1.0. The outline and pin order are in doc/integration.rst.
+**Status: release 1.1 is built from commit 28600b8 (design and flow as at 49aba6e, whose later commits change only documents, view scripts and checks). Both levels pass the sign-off command, and the block is not signed off.** `make signoff SIGNOFF_FLAGS=--record` rebuilt both levels from a clean checkout of 28600b8 in 73 minutes (runs/release_1_1.rst). Every timing reader now takes the cells' Liberty from the PDK, revision 0.1.4, at all three corners. The command gives `SIGNOFF PASS track_quad: 29 passed` and `SIGNOFF PASS deskew_top: 30 passed`, in all three modes at the slow, typical and fast corners, with DRC and LVS clean. The kit's full DRC deck (main and extra rules, `-D decks=full --only drc`) passed on the top's GDS of the same rebuild in 66 minutes. Seven of the project's eight own checks pass. `check-clock-mux-timed` fails, as in release 1.0: the narrowest clk_trk pulse is 3.711 ns high at the clock mux output, 3.746 ns low at the scan clock mux and 3.611 ns low at the tree's worst sink, against 3.75 ns, exactly half the native period (runs/clock_mux_duty.rst, three attempts), and it stands in `signoff/pending`. The release bars on the same databases give `SIGNOFF PASS track_quad: 30 passed` and `SIGNOFF PASS deskew_top: 31 passed`, and `make views` built and checked every view of both levels (exit 0). A second clean rebuild of the same design, at commit b2dae98 on a new machine, gave the same verdicts, the same runs/signoff.csv and the same figures of every own check, and its views were read by the chip stand-in (pass) and the models check (fail, `signoff/pending`). The top's timing models have since been written with the block's OCV and an early twin (commit 3fde5dc), and the models check then fails only at `scan_in[14]`, by 0.025 ns. Release 1.0 (commit dadf9df) stays buildable from its own commit. The RTL is that of release 1.0. The outline and pin order are in doc/integration.rst.
 
 ## Targets and results
 
@@ -86,13 +86,12 @@ Open:
   3.75 ns is exactly half the native period, so any difference between rise and fall delay puts one phase of
   clk_trk under it. Three attempts were made (runs/clock_mux_duty.rst). Whether the limit allows a duty-cycle
   tolerance is a question for the customer.
-- The top's models (`signoff/pending`, key `models`): write_timing_model sets the 5% derates aside, so their
-  input setup and hold arcs are optimistic by up to 0.30 ns at the slow corner against flat timing, and it
-  writes clock-to-output arcs from the late analysis alone, so under Liberty revision 0.1.4's pin capacitance
-  ranges their earliest output arrival is up to 0.141 ns late (runs/deskew_top_models.rst, views of the
-  rebuild of b2dae98). The chip should time the ports with these margins or time the block flat.
-  The partition's models come from the same command and were not compared with the partition timed flat;
-  `check-flat-timing` times both levels flat and passes.
+- The top's models (`signoff/pending`, key `models`). They are now written with the block's 5% OCV, an early
+  model for min analysis and the hand-off driver's edge, and agree with flat timing within 20 ps at every port
+  but `scan_in[14]`, whose net carries 0.19 pF of wire and differs by up to 0.025 ns (runs/deskew_top_models.rst,
+  views of the release 1.1 design written by the scripts of 3fde5dc). The models of 1.1 as first written were
+  optimistic by up to 0.30 ns. The partition's models hold no derate and were not compared with the partition
+  timed flat; `check-flat-timing` times both levels flat and passes.
 - A clk_ring reset or a write of `CLOCK_SELECT` within eight clk_leg cycles of the last can open both clock
   gates (review finding W1). The interface forbids it; no bench run drives it.
 - The bench runs scan mode only with `scan_en` low, so scan shift and the clock gates' test enables are
@@ -118,7 +117,7 @@ A flow stage keeps its results while the content of everything it reads is uncha
 | `make integration-tables` | The pin tables of doc/integration.rst, generated from the placed databases |
 | `make views` | The hand-off views of both levels in build/views/, from their final databases, and the check of every view (`make views-track_quad` and `make views-deskew_top` for one level); about 18 minutes on two threads |
 | `make standin-deskew_top` | The top's abstract in a chip stand-in: placed in a larger die, given a TopMetal2 grid and routed to from pins at the die edge, failing on any access error, strap without a via, unrouted port or router marker; `make check-standin-fault` shows it failing on its two bad cases. Under ten seconds on four threads |
-| `make check-models-deskew_top` | The top's Liberty models read as a cell in STA against both levels' views timed flat, port by port; `make check-models-fault` shows it failing on a moved arc |
+| `make check-models-deskew_top` | The top's Liberty models, late and early, read as a cell in STA against both levels' views timed flat, port by port; `make check-models-fault` shows it failing on a moved arc |
 | `make check-views-gds-fault` | The GDS check failing on a partition GDS with the kit's cells merged in again |
 | `make slack-gap-LEVEL` | The flow's final setup and hold at each corner, again with `scan_en` held low and with the sign-off run's parasitics |
 | `signoff run signoff/deskew_top.toml -D decks=full --only drc --out build/full-deck` | The top's DRC with the kit's full deck (main and extra rules); about 66 minutes on four cores |
