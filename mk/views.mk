@@ -22,7 +22,7 @@ VIEW_SETTINGS_deskew_top = BLOCK_SLOW_LIBS=$(PARTITION_HANDOFF)/track_quad_slow.
 
 # the views that each level must have
 VIEW_FILES_track_quad = track_quad.gds track_quad.lef track_quad.v track_quad_power.v \
-  $(foreach corner,$(VIEW_CORNERS),track_quad_$(corner).lib track_quad_$(corner).spef) \
+  $(foreach corner,$(VIEW_CORNERS),track_quad_$(corner).lib track_quad_$(corner)_early.lib track_quad_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),track_quad_$(mode).sdc)
 VIEW_FILES_deskew_top = deskew_top.gds deskew_top.lef deskew_top.v deskew_top_power.v \
   $(foreach corner,$(VIEW_CORNERS),deskew_top_$(corner).spef \
@@ -32,7 +32,7 @@ VIEW_FILES_deskew_top = deskew_top.gds deskew_top.lef deskew_top.v deskew_top_po
 views views-% views-liberty-% views-insertion check-views-%: NUM_CORES = $(VIEW_CORES)
 
 .PHONY: views views-% views-liberty-track_quad views-liberty-deskew_top views-insertion check-views-% check-views-fault \
-  check-views-gds-fault check-models-deskew_top check-models-fault
+  check-views-gds-fault check-models-deskew_top check-models-track_quad check-models-fault
 
 views:
 	$(MAKE) --no-print-directory views-track_quad
@@ -64,78 +64,90 @@ views-%:
 	$(if $(filter deskew_top,$*),$(MAKE) --no-print-directory views-insertion)
 	$(MAKE) --no-print-directory check-views-$*
 
-# The partition has one model a corner for every mode, because its clock pins are the same in each. It reads the
-# native constraints as the flow does, with scan_en left free, so the scan arcs stay in.
-views-liberty-track_quad:
-	$(foreach corner,$(VIEW_CORNERS),$(call view_run,track_quad,liberty_$(corner),views.tcl,VIEW_SOURCE=6_final \
-	  FLOW_SDC=$(CURDIR)/constraints/track_quad/native.sdc VIEW_CORNER=$(corner) CORNERS=$(corner) VIEW_SPEF=$(PARTITION_HANDOFF)/track_quad_$(corner).spef)$(newline))
-
-# both levels' hand-off netlists and parasitics at corner $(1), for a flat sta session
-define flat_views
+# hand-off netlists and parasitics at corner $(1) for a flat sta session: both levels, or the partition's alone
+define flat_views_deskew_top
 FLAT_LIBS="$(VIEW_LIBS_$(1))" FLAT_NETLISTS="$(PARTITION_HANDOFF)/track_quad.v $(VIEWS_HOME)/deskew_top/deskew_top.v" \
   FLAT_SPEF="{} $(VIEWS_HOME)/deskew_top/deskew_top_$(1).spef $(foreach quad,0 1 2 3,u_quad$(quad) $(PARTITION_HANDOFF)/track_quad_$(1).spef)" \
   FLAT_SRAM=RM_IHPSG13_2P_256x16_c2_bm_bist
 endef
+define flat_views_track_quad
+FLAT_TOP=track_quad FLAT_LIBS="$(VIEW_LIBS_$(1))" FLAT_NETLISTS="$(PARTITION_HANDOFF)/track_quad.v" \
+  FLAT_SPEF="{} $(PARTITION_HANDOFF)/track_quad_$(1).spef" FLAT_SRAM=RM_IHPSG13_2P_256x16_c2_bm_bist
+endef
+FLAT_LEVELS_deskew_top = 5
+FLAT_LEVELS_track_quad = 1
+flat_level = $(or $(1),deskew_top)
 
-# $(1) mode, $(2) corner, $(3) log name, $(4) script and its settings
+# $(1) mode, $(2) corner, $(3) log name, $(4) script and its settings, $(5) level, the top when empty
 define flat_run
-$(call flat_views,$(2)) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEWS_DIR=$(VIEWS_HOME)/deskew_top $(4) \
-  > $(VIEWS_HOME)/deskew_top/logs/$(3).log 2>&1 || \
-  { tail -20 $(VIEWS_HOME)/deskew_top/logs/$(3).log; echo "views: $(3) of deskew_top failed"; exit 1; }
+$(call flat_views_$(call flat_level,$(5)),$(2)) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEWS_DIR=$(VIEWS_HOME)/$(call flat_level,$(5)) $(4) \
+  > $(VIEWS_HOME)/$(call flat_level,$(5))/logs/$(3).log 2>&1 || \
+  { tail -20 $(VIEWS_HOME)/$(call flat_level,$(5))/logs/$(3).log; echo "views: $(3) of $(call flat_level,$(5)) failed"; exit 1; }
 awk '/^UNANNOTATED/ { levels++; if ($$3 || $$4) { print "views: $(3): nets without parasitics,", $$0; bad = 1 } } \
-  END { if (levels != 5) print "views: $(3): annotation reported for", levels + 0, "of 5 levels"; exit bad || levels != 5 }' \
-  $(VIEWS_HOME)/deskew_top/logs/$(3).log
+  END { if (levels != $(FLAT_LEVELS_$(call flat_level,$(5)))) print "views: $(3): annotation reported for", levels + 0, "of $(FLAT_LEVELS_$(call flat_level,$(5))) levels"; \
+  exit bad || levels != $(FLAT_LEVELS_$(call flat_level,$(5))) }' $(VIEWS_HOME)/$(call flat_level,$(5))/logs/$(3).log
 endef
 
-# The top's models read both levels flat, one mode and corner a session. write_timing_model sets the SDC's
-# derates aside, so the block's OCV is put into early and late copies of the cells' Liberty (delay tables scaled)
-# and of the parasitics (resistance scaled), which one scene reads as its min and max sides. The derates are read
-# from the top's constraints. The model is written from that scene. The early model, which the chip reads for
-# min analysis, takes its clock-to-output arcs from a second scene whose max side is the early copy with every
-# input pin at the low end of its capacitance range, because write_timing_model writes those arcs from the late
-# analysis alone. Every input carries the slew that the hand-off driving cell gives it at that corner, found in
-# a session of its own.
-MODEL_OCV = build/deskew_top/model_ocv
+# timing models
+# Each level's models are written in sta from its hand-off netlist and parasitics, the top's with the
+# partitions read flat, one mode and corner a session. write_timing_model sets the SDC's derates aside, so the
+# block's OCV is put into early and late copies of the cells' Liberty (delay tables scaled) and of the parasitics
+# (resistance scaled), which one scene reads as its min and max sides. The derates are read from the level's
+# constraints. The model is written from that scene. The early model, which the chip reads for min analysis,
+# takes its clock-to-output arcs from a second scene whose max side is the early copy with every input pin at the
+# low end of its capacitance range, because write_timing_model writes those arcs from the late analysis alone.
+# Every input carries the slew that the hand-off driving cell gives it at that corner, found in a session of its
+# own. The partition has one model a corner for every mode, because its clock pins are the same in each. It reads
+# the native constraints with scan_en left free, so the scan arcs stay in.
+MODEL_OCV = build/model_ocv
 OCV = $(PYTHON_EXE) flow/common/views_ocv.py
-derate = $(shell awk '$$1 == "set_timing_derate" && $$2 == "-$(1)" { print $$3 }' constraints/deskew_top/common.sdc | sort -u)
+derate = $(shell awk '$$1 == "set_timing_derate" && $$2 == "-$(2)" { print $$3 }' constraints/$(1)/common.sdc | sort -u)
+MODEL_PARTS_deskew_top = deskew_top track_quad
+MODEL_PARTS_track_quad = track_quad
+MODEL_SPEF_deskew_top = {} $(1)/deskew_top_$(2).spef $(foreach quad,0 1 2 3,u_quad$(quad) $(1)/track_quad_$(2).spef)
+MODEL_SPEF_track_quad = {} $(1)/track_quad_$(2).spef
+MODEL_NAME_deskew_top = deskew_top_$(1)_$(2)
+MODEL_NAME_track_quad = track_quad_$(2)
+MODEL_SETTINGS_track_quad = VIEW_SCAN_FREE=1
 
-# $(1) corner
+# $(1) level, $(2) corner
 define ocv_copies
-rm -rf $(MODEL_OCV)/$(1) && mkdir -p $(MODEL_OCV)/$(1)
-$(OCV) liberty $(word 1,$(VIEW_LIBS_$(1))) $(MODEL_OCV)/$(1)/cells_late.lib --scale $(call derate,late) --suffix _late
-$(OCV) liberty $(word 2,$(VIEW_LIBS_$(1))) $(MODEL_OCV)/$(1)/sram_late.lib --scale $(call derate,late) --suffix _late
-$(OCV) liberty $(word 1,$(VIEW_LIBS_$(1))) $(MODEL_OCV)/$(1)/cells_early.lib --scale $(call derate,early) --suffix _early
-$(OCV) liberty $(word 2,$(VIEW_LIBS_$(1))) $(MODEL_OCV)/$(1)/sram_early.lib --scale $(call derate,early) --suffix _early
-$(OCV) liberty $(word 1,$(VIEW_LIBS_$(1))) $(MODEL_OCV)/$(1)/cells_low.lib --scale $(call derate,early) --suffix _low \
+rm -rf $(MODEL_OCV)/$(1)/$(2) && mkdir -p $(MODEL_OCV)/$(1)/$(2)
+$(foreach side,late early,
+$(OCV) liberty $(word 1,$(VIEW_LIBS_$(2))) $(MODEL_OCV)/$(1)/$(2)/cells_$(side).lib --scale $(call derate,$(1),$(side)) --suffix _$(side)
+$(OCV) liberty $(word 2,$(VIEW_LIBS_$(2))) $(MODEL_OCV)/$(1)/$(2)/sram_$(side).lib --scale $(call derate,$(1),$(side)) --suffix _$(side)
+$(foreach part,$(MODEL_PARTS_$(1)),$(OCV) spef $(VIEWS_HOME)/$(part)/$(part)_$(2).spef $(MODEL_OCV)/$(1)/$(2)/$(part)_$(side).spef \
+  --scale $(call derate,$(1),$(side))$(newline)))
+$(OCV) liberty $(word 1,$(VIEW_LIBS_$(2))) $(MODEL_OCV)/$(1)/$(2)/cells_low.lib --scale $(call derate,$(1),early) --suffix _low \
   --lowest-capacitance
-$(OCV) liberty $(word 2,$(VIEW_LIBS_$(1))) $(MODEL_OCV)/$(1)/sram_low.lib --scale $(call derate,early) --suffix _low
-$(OCV) spef $(VIEWS_HOME)/deskew_top/deskew_top_$(1).spef $(MODEL_OCV)/$(1)/deskew_top_late.spef --scale $(call derate,late)
-$(OCV) spef $(VIEWS_HOME)/deskew_top/deskew_top_$(1).spef $(MODEL_OCV)/$(1)/deskew_top_early.spef --scale $(call derate,early)
-$(OCV) spef $(PARTITION_HANDOFF)/track_quad_$(1).spef $(MODEL_OCV)/$(1)/track_quad_late.spef --scale $(call derate,late)
-$(OCV) spef $(PARTITION_HANDOFF)/track_quad_$(1).spef $(MODEL_OCV)/$(1)/track_quad_early.spef --scale $(call derate,early)
-$(call flat_run,native,$(1),slews_$(1),FLAT_SDC=constraints/deskew_top/native.sdc VIEW_SLEWS=$(MODEL_OCV)/$(1)/slews.tcl sta -no_init -no_splash -threads $(VIEW_CORES) -exit flow/common/views_port_slews.tcl)
+$(OCV) liberty $(word 2,$(VIEW_LIBS_$(2))) $(MODEL_OCV)/$(1)/$(2)/sram_low.lib --scale $(call derate,$(1),early) --suffix _low
+$(call flat_run,native,$(2),slews_$(2),FLAT_SDC=constraints/$(1)/native.sdc VIEW_SLEWS=$(MODEL_OCV)/$(1)/$(2)/slews.tcl sta -no_init -no_splash -threads $(VIEW_CORES) -exit flow/common/views_port_slews.tcl,$(1))
 endef
 
-# $(1) corner, $(2) libraries of the max side, $(3) parasitics of the max side
+# $(1) level, $(2) corner, $(3) libraries of the max side, $(4) parasitics of the max side
 define ocv_scene
-FLAT_LIBS_MAX="$(MODEL_OCV)/$(1)/cells_$(2).lib $(MODEL_OCV)/$(1)/sram_$(2).lib" \
-  FLAT_LIBS_MIN="$(MODEL_OCV)/$(1)/cells_early.lib $(MODEL_OCV)/$(1)/sram_early.lib" \
-  FLAT_SPEF_MAX="{} $(MODEL_OCV)/$(1)/deskew_top_$(3).spef $(foreach quad,0 1 2 3,u_quad$(quad) $(MODEL_OCV)/$(1)/track_quad_$(3).spef)" \
-  FLAT_SPEF_MIN="{} $(MODEL_OCV)/$(1)/deskew_top_early.spef $(foreach quad,0 1 2 3,u_quad$(quad) $(MODEL_OCV)/$(1)/track_quad_early.spef)" \
-  VIEW_SLEWS=$(MODEL_OCV)/$(1)/slews.tcl
+FLAT_LIBS_MAX="$(MODEL_OCV)/$(1)/$(2)/cells_$(3).lib $(MODEL_OCV)/$(1)/$(2)/sram_$(3).lib" \
+  FLAT_LIBS_MIN="$(MODEL_OCV)/$(1)/$(2)/cells_early.lib $(MODEL_OCV)/$(1)/$(2)/sram_early.lib" \
+  FLAT_SPEF_MAX="$(call MODEL_SPEF_$(1),$(MODEL_OCV)/$(1)/$(2),$(4))" \
+  FLAT_SPEF_MIN="$(call MODEL_SPEF_$(1),$(MODEL_OCV)/$(1)/$(2),early)" \
+  VIEW_SLEWS=$(MODEL_OCV)/$(1)/$(2)/slews.tcl $(MODEL_SETTINGS_$(1))
 endef
 
-# $(1) mode, $(2) corner
+# $(1) level, $(2) mode, $(3) corner
 define model_runs
-$(call flat_run,$(1),$(2),liberty_$(1)_$(2),$(call ocv_scene,$(2),late,late) FLAT_SDC=constraints/deskew_top/$(1).sdc VIEW_LIBRARY=deskew_top_$(1)_$(2) VIEW_MODEL=$(VIEWS_HOME)/deskew_top/deskew_top_$(1)_$(2).lib sta -no_init -no_splash -threads $(VIEW_CORES) -exit flow/common/views_flat_model.tcl)
-$(call flat_run,$(1),$(2),liberty_$(1)_$(2)_early,$(call ocv_scene,$(2),low,early) FLAT_SDC=constraints/deskew_top/$(1).sdc VIEW_LIBRARY=deskew_top_$(1)_$(2)_low VIEW_MODEL=$(MODEL_OCV)/$(2)/early_arcs_$(1).lib sta -no_init -no_splash -threads $(VIEW_CORES) -exit flow/common/views_flat_model.tcl)
-$(OCV) early-model $(VIEWS_HOME)/deskew_top/deskew_top_$(1)_$(2).lib $(VIEWS_HOME)/deskew_top/deskew_top_$(1)_$(2)_early.lib \
-  --early-arcs $(MODEL_OCV)/$(2)/early_arcs_$(1).lib --name deskew_top_$(1)_$(2)_early
+$(call flat_run,$(2),$(3),liberty_$(2)_$(3),$(call ocv_scene,$(1),$(3),late,late) FLAT_SDC=constraints/$(1)/$(2).sdc VIEW_LIBRARY=$(call MODEL_NAME_$(1),$(2),$(3)) VIEW_MODEL=$(VIEWS_HOME)/$(1)/$(call MODEL_NAME_$(1),$(2),$(3)).lib sta -no_init -no_splash -threads $(VIEW_CORES) -exit flow/common/views_flat_model.tcl,$(1))
+$(call flat_run,$(2),$(3),liberty_$(2)_$(3)_early,$(call ocv_scene,$(1),$(3),low,early) FLAT_SDC=constraints/$(1)/$(2).sdc VIEW_LIBRARY=$(call MODEL_NAME_$(1),$(2),$(3))_low VIEW_MODEL=$(MODEL_OCV)/$(1)/$(3)/early_arcs_$(2).lib sta -no_init -no_splash -threads $(VIEW_CORES) -exit flow/common/views_flat_model.tcl,$(1))
+$(OCV) early-model $(VIEWS_HOME)/$(1)/$(call MODEL_NAME_$(1),$(2),$(3)).lib $(VIEWS_HOME)/$(1)/$(call MODEL_NAME_$(1),$(2),$(3))_early.lib \
+  --early-arcs $(MODEL_OCV)/$(1)/$(3)/early_arcs_$(2).lib --name $(call MODEL_NAME_$(1),$(2),$(3))_early
 endef
+
+views-liberty-track_quad:
+	$(foreach corner,$(VIEW_CORNERS),$(call ocv_copies,track_quad,$(corner))$(newline))
+	$(foreach corner,$(VIEW_CORNERS),$(call model_runs,track_quad,native,$(corner))$(newline))
 
 views-liberty-deskew_top:
-	$(foreach corner,$(VIEW_CORNERS),$(call ocv_copies,$(corner))$(newline))
-	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call model_runs,$(mode),$(corner))$(newline)))
+	$(foreach corner,$(VIEW_CORNERS),$(call ocv_copies,deskew_top,$(corner))$(newline))
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call model_runs,deskew_top,$(mode),$(corner))$(newline)))
 
 # clock insertion of the top, flat
 # The top's hand-off SDC is read with both levels' netlists and parasitics, one mode and corner a session. The
@@ -167,7 +179,7 @@ CHECK_SETTINGS_track_quad = VIEW_OBSTRUCTED="Metal1 Metal2 Metal3 Metal4 Metal5"
 CHECK_SETTINGS_deskew_top = VIEW_OBSTRUCTED="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1" \
   CHECK_LEFS="$(CHECK_LEFS) $(PARTITION_HANDOFF)/track_quad.lef"
 CHECK_PARTITION_deskew_top = $(PARTITION_HANDOFF)/track_quad_$(1).lib
-VIEW_LIBERTY_track_quad = track_quad_$(2)
+VIEW_LIBERTY_track_quad = track_quad_$(2) track_quad_$(2)_early
 VIEW_LIBERTY_deskew_top = deskew_top_$(1)_$(2) deskew_top_$(1)_$(2)_early
 VIEW_CLOCKS_track_quad_native = clk_trk clk_fmt
 VIEW_CLOCKS_track_quad_legacy = clk_trk clk_fmt
@@ -229,10 +241,10 @@ check-views-gds-fault:
 	    echo "check-views-gds-fault: the cells defined twice were caught"; \
 	  else \
 	    echo "check-views-gds-fault: the cells defined twice were not caught"; exit 1; \
-# the top's timing models read as a cell
+# each level's timing models read as a cell
 # Each mode and corner is timed three times: flat with the hand-off SDC, to find the reference registers' arrival,
-# then the model in a wrapper and the flat design, both with the port constraints derived from that SDC. Two
-# sessions run at once. MODEL_LEAVE_OUT names SDC commands that neither session reads, for a diagnosis.
+# then the models in a wrapper and the flat design, both with the port constraints derived from that SDC. The
+# partition's one model a corner is read against each mode's SDC. Two sessions run at once. MODEL_LEAVE_OUT names SDC commands that neither session reads, for a diagnosis.
 MODEL_CHECK = build/checks/models
 MODEL_LEAVE_OUT ?=
 MODEL_CHECK_FLAGS ?=
@@ -242,6 +254,9 @@ model_check = $(CHECKS_PYTHON) scripts/check_models.py --views $(VIEWS_HOME) \
 
 check-models-deskew_top:
 	$(model_check) --scratch $(MODEL_CHECK) $(MODEL_CHECK_FLAGS)
+
+check-models-track_quad:
+	$(model_check) --level track_quad --scratch $(MODEL_CHECK)_track_quad $(MODEL_CHECK_FLAGS)
 
 # The bad case moves the setup arc of det_error[5] in a copy of the native slow model by 100 ps.
 MODEL_FAULT = build/checks/faults/models

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""The top's timing models read as a cell, against both levels' hand-off views timed flat, port by port."""
+"""A level's timing models read as a cell, against its hand-off views timed flat, port by port.
+
+The top is timed flat with its partitions.
+"""
 
 import argparse
 import concurrent.futures
@@ -119,7 +122,7 @@ def tree_paths(text):
     return found
 
 
-def wrapper(ports, path):
+def wrapper(level, ports, path):
     declarations = []
     connections = []
     for name, (direction, low, high) in sorted(ports.items()):
@@ -129,7 +132,7 @@ def wrapper(ports, path):
         width = f" [{high}:{low}]" if low is not None else ""
         declarations.append(f"  {kind}{width} {name}")
         connections.append(f"    .{name}({name})")
-    path.write_text("module deskew_top_wrapper (\n" + ",\n".join(declarations) + "\n);\n\n  deskew_top u_block (\n"
+    path.write_text(f"module {level}_wrapper (\n" + ",\n".join(declarations) + f"\n);\n\n  {level} u_block (\n"
                     + ",\n".join(connections) + "\n  );\n\nendmodule\n")
 
 
@@ -145,8 +148,10 @@ def measured(text, session, trees=None):
                              [float(value) for value in words[3:]]))
             for edge in ("rise", "fall"):
                 if all((edge, side) in trees.get(pin, {}) for side in ("min", "max")):
-                    found["LATENCY"][f"{clock} {edge}"] = [times[(edge, side)] + trees[pin][(edge, side)]
-                                                           for side in ("min", "max")]
+                    # a clock on several pins (clk_scan on the partition) keeps its earliest and latest sink
+                    latency = [times[(edge, side)] + trees[pin][(edge, side)] for side in ("min", "max")]
+                    earlier = found["LATENCY"].get(f"{clock} {edge}", latency)
+                    found["LATENCY"][f"{clock} {edge}"] = [min(earlier[0], latency[0]), max(earlier[1], latency[1])]
             continue
         if not words or words[0] not in found:
             continue
@@ -164,9 +169,10 @@ def measured(text, session, trees=None):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", default="deskew_top", choices=["deskew_top", "track_quad"])
     parser.add_argument("--views", default="build/views", help="folder of the levels' hand-off views")
-    parser.add_argument("--models", default="", help="folder of deskew_top_MODE_CORNER.lib and its early twin "
-                        "deskew_top_MODE_CORNER_early.lib; default the top's views")
+    parser.add_argument("--models", default="", help="folder of the level's models, deskew_top_MODE_CORNER.lib or "
+                        "track_quad_CORNER.lib, each with its early twin NAME_early.lib; default the level's views")
     for corner in CORNERS:
         parser.add_argument(f"--liberty-{corner}", required=True, help=f"the cells' Liberty file at the {corner} corner")
     parser.add_argument("--modes", default=" ".join(MODES))
@@ -178,11 +184,16 @@ def main():
     parser.add_argument("--scratch", default="build/checks/models")
     arguments = parser.parse_args()
 
-    with Check("models", arguments.scratch) as check:
+    level = arguments.level
+    with Check("models" if level == "deskew_top" else f"models-{level}", arguments.scratch) as check:
         views = pathlib.Path(arguments.views)
-        top = views / "deskew_top"
+        top = views / level
         quad = views / "track_quad"
         models = pathlib.Path(arguments.models) if arguments.models else top
+
+        def model_name(mode, corner):
+            return f"deskew_top_{mode}_{corner}" if level == "deskew_top" else f"track_quad_{corner}"
+
         sram = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
         sram_files = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m55C"}
         left_out = arguments.leave_out.split()
@@ -190,9 +201,13 @@ def main():
             check.line(f"left out of both sessions' constraints: {' '.join(left_out)}")
         modes = arguments.modes.split()
         corners = arguments.corners.split()
-        check.line(f"models: {models}/deskew_top_MODE_CORNER.lib, modes {' '.join(modes)}, corners {' '.join(corners)}")
-        check.line(f"flat: {top / 'deskew_top.v'} with {quad / 'track_quad.v'} in {', '.join(PARTITIONS)}, "
-                   f"parasitics of both levels, hand-off SDC of each mode")
+        check.line(f"models: {models}/{model_name('MODE', 'CORNER')}.lib, modes {' '.join(modes)}, "
+                   f"corners {' '.join(corners)}")
+        if level == "deskew_top":
+            check.line(f"flat: {top / 'deskew_top.v'} with {quad / 'track_quad.v'} in {', '.join(PARTITIONS)}, "
+                       f"parasitics of both levels, hand-off SDC of each mode")
+        else:
+            check.line(f"flat: {quad / 'track_quad.v'} with its parasitics, hand-off SDC of each mode")
 
         def session(job):
             mode, corner = job
@@ -200,16 +215,20 @@ def main():
             folder.mkdir(parents=True, exist_ok=True)
             liberty = [str(need(getattr(arguments, f"liberty_{corner}"), f"Liberty file of the cells at {corner}")),
                        str(need(sram / f"{SRAM}_{sram_files[corner]}.lib", "Liberty file of the SRAM"))]
-            spef = ["{}", str(need(top / f"deskew_top_{corner}.spef", "parasitics of deskew_top"))]
-            spef += [item for path in PARTITIONS
-                     for item in (path, str(need(quad / f"track_quad_{corner}.spef", "parasitics of track_quad")))]
-            flat = dict(os.environ, FLAT_LIBS=" ".join(liberty), FLAT_SPEF=" ".join(spef), FLAT_SRAM=SRAM,
-                        FLAT_NETLISTS=f"{need(quad / 'track_quad.v', 'netlist of track_quad')} "
-                                      f"{need(top / 'deskew_top.v', 'netlist of deskew_top')}")
+            quad_spef = str(need(quad / f"track_quad_{corner}.spef", "parasitics of track_quad"))
+            netlists = [str(need(quad / "track_quad.v", "netlist of track_quad"))]
+            if level == "deskew_top":
+                spef = ["{}", str(need(top / f"deskew_top_{corner}.spef", "parasitics of deskew_top"))]
+                spef += [item for path in PARTITIONS for item in (path, quad_spef)]
+                netlists.append(str(need(top / "deskew_top.v", "netlist of deskew_top")))
+            else:
+                spef = ["{}", quad_spef]
+            flat = dict(os.environ, FLAT_TOP=level, FLAT_LIBS=" ".join(liberty), FLAT_SPEF=" ".join(spef),
+                        FLAT_SRAM=SRAM, FLAT_NETLISTS=" ".join(netlists))
             sta = ["sta", "-no_init", "-no_splash", "-threads", arguments.threads, "-exit"]
 
             # reference registers, flat with the hand-off SDC
-            handoff = need(top / f"deskew_top_{mode}.sdc", f"hand-off SDC of {mode}")
+            handoff = need(top / f"{level}_{mode}.sdc", f"hand-off SDC of {mode}")
             commands = statements(handoff.read_text())
             pins = references(commands)
             text = run(sta + [SCRIPTS / "model_reference.tcl"], folder / "reference.log", 900,
@@ -223,20 +242,21 @@ def main():
             # the port constraints that both sessions read
             ports, rest = derive(commands, latency)
             ports = [command for command in ports if command.split()[0] not in left_out]
-            port_sdc = folder / f"deskew_top_{mode}_{corner}_ports.sdc"
+            port_sdc = folder / f"{level}_{mode}_{corner}_ports.sdc"
             port_sdc.write_text("\n".join(ports) + "\n")
-            flat_sdc = folder / f"deskew_top_{mode}_{corner}_flat.sdc"
+            flat_sdc = folder / f"{level}_{mode}_{corner}_flat.sdc"
             flat_sdc.write_text(f"source {port_sdc.resolve()}\n" + "\n".join(rest) + "\n")
 
-            model = need(models / f"deskew_top_{mode}_{corner}.lib", f"timing model of {mode} at {corner}")
-            early = need(models / f"deskew_top_{mode}_{corner}_early.lib", f"early timing model of {mode} at {corner}")
+            model = need(models / f"{model_name(mode, corner)}.lib", f"timing model of {mode} at {corner}")
+            early = need(models / f"{model_name(mode, corner)}_early.lib", f"early timing model of {mode} at {corner}")
             model_text = model.read_text()
             signals, arcs = model_ports(model_text)
-            wrapper(signals, folder / "wrapper.v")
+            wrapper(level, signals, folder / "wrapper.v")
 
             cell = run(sta + [SCRIPTS / "model_cell.tcl"], folder / "model.log", 900,
                        environment=dict(os.environ, MODEL_LIBS_MAX=f"{liberty[0]} {model}",
                                         MODEL_LIBS_MIN=f"{liberty[0]} {early}", MODEL_SDC=str(port_sdc),
+                                        MODEL_TOP=f"{level}_wrapper",
                                         MODEL_CELL="u_block",
                                         MODEL_WRAPPER=str(folder / "wrapper.v")))
             whole = run(sta + [SCRIPTS / "model_flat.tcl"], folder / "flat.log", 900,

@@ -1,4 +1,5 @@
-# deskew_top with every track_quad copy linked in from its own netlist, in one sta session and one corner
+# deskew_top with every track_quad copy linked in from its own netlist, in one sta session and one corner, or
+# the level that FLAT_TOP names
 # With FLAT_LIBS_MAX and FLAT_LIBS_MIN the late and early analyses read libraries of their own, and with
 # FLAT_SPEF_MAX and FLAT_SPEF_MIN parasitics of their own, in one scene named ocv.
 set sides [info exists ::env(FLAT_LIBS_MAX)]
@@ -13,7 +14,8 @@ foreach lib $libraries {
 foreach netlist $::env(FLAT_NETLISTS) {
   read_verilog $netlist
 }
-link_design deskew_top
+set flat_top [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "deskew_top"}]
+link_design $flat_top
 
 # parasitics
 # Each entry is an instance path, empty for the top, and a SPEF file. sta maps the file's divider onto its own and
@@ -62,7 +64,12 @@ proc has_load {driver} {
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-set missing [dict create deskew_top {} u_quad0 {} u_quad1 {} u_quad2 {} u_quad3 {}]
+set missing [dict create $flat_top {}]
+foreach {path spef} $::env([expr {$sides ? "FLAT_SPEF_MAX" : "FLAT_SPEF"}]) {
+  if {$path ne ""} {
+    dict set missing $path {}
+  }
+}
 set kind bare
 foreach line [split $annotation "\n"] {
   if {[regexp {^Found \d+ partially} $line]} {
@@ -74,8 +81,12 @@ foreach line [split $annotation "\n"] {
     if {$driver ne "NULL" && ![has_load $driver]} {
       continue
     }
-    set level deskew_top
-    regexp {^(u_quad\d+)/} $name -> level
+    set level $flat_top
+    foreach path [dict keys $missing] {
+      if {[string match $path/* $name]} {
+        set level $path
+      }
+    }
     dict lappend missing $level [list $kind $name]
   }
 }

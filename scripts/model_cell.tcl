@@ -1,10 +1,10 @@
-# deskew_top as one cell of its timing models, in a wrapper whose ports carry the block's port names
+# the level as one cell of its timing models, in a wrapper whose ports carry the level's port names
 # The late model serves max analysis and the early model min analysis.
 foreach library [lsort -unique [concat $::env(MODEL_LIBS_MAX) $::env(MODEL_LIBS_MIN)]] {
   read_liberty $library
 }
 read_verilog $::env(MODEL_WRAPPER)
-link_design deskew_top_wrapper
+link_design $::env(MODEL_TOP)
 define_scene model -mode default -liberty_min $::env(MODEL_LIBS_MIN) -liberty_max $::env(MODEL_LIBS_MAX)
 source $::env(MODEL_SDC)
 

@@ -1,10 +1,14 @@
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 
-# Both levels are read flat, so the model times the paths through the partitions on their own cells and counts
-# the partitions' registers into each clock pin's insertion. The constraints are the mode's own, without driving
-# cells, since write_timing_model would count the driver into every arc.
+# The top is read flat with its partitions, so the model times the paths through them on their own cells and
+# counts their registers into each clock pin's insertion. The constraints are the mode's own, without driving
+# cells, since write_timing_model would count the driver into every arc. The partition has one model for every
+# mode, so scan_en is left free there and the scan arcs stay in.
 set ::timing_view 1
+if {[info exists ::env(VIEW_SCAN_FREE)]} {
+  set ::flow_scan 1
+}
 source [file join [file dirname [info script]] .. .. scripts flat_load.tcl]
 
 # Each input carries the slew that the hand-off driving cell gives it, so the arcs see the edge that the chip's
@@ -41,4 +45,4 @@ set_clock_latency -source 0 [all_clocks]
 
 # write_timing_model sets the SDC's derates aside. The block's OCV comes from the early and late libraries and
 # parasitics of the scene instead.
-write_timing_model -scene ocv -library_name $::env(VIEW_LIBRARY) -cell_name deskew_top $::env(VIEW_MODEL)
+write_timing_model -scene ocv -library_name $::env(VIEW_LIBRARY) -cell_name $flat_top $::env(VIEW_MODEL)
