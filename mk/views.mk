@@ -14,8 +14,9 @@ VIEW_LIBS_typ = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
 VIEW_LIBS_fast = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_LIB_DIR)/RM_IHPSG13_2P_256x16_c2_bm_bist_fast_1p32V_m55C.lib
 PARTITION_HANDOFF = $(CURDIR)/$(VIEWS_HOME)/track_quad
-# The top's constraints are written with the partition's hand-off models. Its own models are written flat, in
-# sessions without its database, so its abstract comes with the layout views.
+# The models are written in sta sessions without the database, so each level's abstract comes with the layout
+# views. The top's constraints are written with the partition's hand-off models.
+VIEW_SETTINGS_track_quad = VIEW_ABSTRACT=1
 VIEW_SETTINGS_deskew_top = BLOCK_SLOW_LIBS=$(PARTITION_HANDOFF)/track_quad_slow.lib \
   BLOCK_TYP_LIBS=$(PARTITION_HANDOFF)/track_quad_typ.lib BLOCK_FAST_LIBS=$(PARTITION_HANDOFF)/track_quad_fast.lib VIEW_ABSTRACT=1 \
   VIEW_STRAP_PINS=TopMetal1

@@ -36,8 +36,7 @@ foreach {corner scale} {slow 1.12 typ 1.0 fast 0.88} {
 }
 
 # abstract
-# The top's timing models are written flat, in sessions without its database, so its abstract is written here.
-# The partition's comes with its timing models, as for the top's flow.
+# The timing models are written in sta sessions without the database, so each level's abstract is written here.
 if {[info exists ::env(VIEW_ABSTRACT)] && $::env(VIEW_ABSTRACT)} {
   # The top's straps over the partitions are special wires without pins, since the flow carries them on after
   # pdngen has written the supply pins. Each supply stripe on a layer of VIEW_STRAP_PINS that no pin shape
