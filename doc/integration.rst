@@ -359,9 +359,10 @@ failing on a partition abstract that lacks one pin. Every session runs on two th
    =========  =========================================  ====================================================
    GDS        ``<level>.gds``                            the level's final GDS, copied
    abstract   ``<level>.lef``                            ``write_abstract_lef`` on the final database
-   timing     ``track_quad_<corner>.lib``,               ``write_timing_model``, one corner a session, on the
-              ``deskew_top_<mode>_<corner>.lib``,        final database (partition) or both levels read flat
-              ``deskew_top_<mode>_<corner>_early.lib``   (top)
+   timing     ``track_quad_<corner>.lib``,               ``write_timing_model`` in sta on the hand-off
+              ``track_quad_<corner>_early.lib``,         netlists and parasitics, the top read flat with its
+              ``deskew_top_<mode>_<corner>.lib``,        partitions, one corner (partition) or one mode and
+              ``deskew_top_<mode>_<corner>_early.lib``   corner (top) a session
    netlist    ``<level>.v``, ``<level>_power.v``         ``write_verilog``, the second with supply pins
    SPEF       ``<level>_<corner>.spef``                  OpenRCX on the final database
    SDC        ``<level>_<mode>.sdc``                     ``write_sdc`` after reading the project's
@@ -385,13 +386,14 @@ models at -55 C), and the modes ``native``, ``legacy`` and ``shift``.
   has one model a mode and corner, read flat so that its arcs cross the partitions on their own cells. Its
   arcs refer to the clock pins, with the registers behind the clock mux timed from ``clk_nat`` or ``clk_leg``
   through the mux. The models hold no power data and no supply pins.
-- The top's models hold the block's 5% OCV and come in pairs. ``deskew_top_<mode>_<corner>.lib`` serves max
-  analysis and ``deskew_top_<mode>_<corner>_early.lib`` min analysis at the same corner, in OpenSTA as the two
-  sides of one scene (``define_scene -liberty_max ... -liberty_min ...``) or with ``read_liberty -max`` and
-  ``-min``. The chip must set the derate of the block's instance to 1.0 (``set_timing_derate -early 1.0
-  -cell_delay`` and ``-late 1.0``), or the OCV is counted twice. The arcs are written at the slew that
-  ``sg13g2_buf_4`` gives each input, and begin at the loads of each input net, whose wire the pin capacitance
-  holds. The partition's models hold no derate and give clock-to-output arcs from the late analysis only.
+- The models of both levels hold the block's 5% OCV and come in pairs. ``<name>.lib`` serves max analysis and
+  ``<name>_early.lib`` min analysis at the same corner, in OpenSTA as the two sides of one scene
+  (``define_scene -liberty_max ... -liberty_min ...``) or with ``read_liberty -max`` and ``-min``. The chip
+  must set the derate of the block's instance to 1.0 (``set_timing_derate -early 1.0 -cell_delay`` and
+  ``-late 1.0``), or the OCV is counted twice. The arcs are written at the slew that ``sg13g2_buf_4`` gives
+  each input, and begin at the loads of each input net, whose wire the pin capacitance holds. The partition
+  views that the top's flow reads (``make abstract-track_quad``) are written apart from these, on the routed
+  database without derates, and their clock-to-output arcs come from the late analysis only.
 - The netlists leave out fill cells and keep the antenna diodes. In the top's netlists each partition is an
   instance of the module ``track_quad``, which the partition's netlist defines.
 - The parasitics are extracted with the kit's rules and its resistance per via cut. The slow corner takes 1.12
@@ -412,11 +414,11 @@ models at -55 C), and the modes ``native``, ``legacy`` and ``shift``.
      - the partition's sign-off run, and the top's flow, which merged it into the top's GDS
    * - ``track_quad.lef``
      - the top's flow and the top's sign-off run, which read this abstract byte for byte
-   * - ``track_quad_<corner>.lib``
-     - none. The top's flow and sign-off run read models written by the same script from the same database
-       (``make abstract-track_quad``), but with the flow's nominal parasitics at every corner and the supply
-       pins listed as inputs. The hand-off models' arcs are up to 0.18 ns longer at the slow corner, up to
-       0.08 ns shorter at the fast one and the same at the typical one.
+   * - ``track_quad_<corner>.lib``, ``track_quad_<corner>_early.lib``
+     - ``make check-models-track_quad``, as a cell against the partition timed flat, on the pairs written from
+       the release 1.1 design (``runs/track_quad_models.rst``). The top's flow and sign-off run read models
+       written apart from the routed database (``make abstract-track_quad``), without derates and with the
+       flow's nominal parasitics at every corner.
    * - ``<level>.v``, ``<level>_power.v``
      - each level's sign-off run, which exported the same netlists, byte for byte, from the same database
    * - ``<level>_<corner>.spef``
@@ -482,6 +484,13 @@ delay into the pin, which the chip's timing adds.
 The models of release 1.1 as first written, without these three, were optimistic by up to 0.30 ns on input
 setup and hold and 0.11 ns on output hold at the slow corner.
 
+``make check-models-track_quad`` reads the partition's pairs the same way, against the partition's hand-off
+netlist and parasitics timed flat with its hand-off SDC of each mode. They agree within 0.026 ns. The
+differences over 20 ps are at the ``clk_fmt`` pin, whose net carries 0.096 pF of wire to the tree's first
+buffers, so that the model's clk_fmt insertion is up to 0.026 ns late, and at the ports timed against it. In
+shift mode the models keep the arcs of ``rst_trk_n`` and ``rst_fmt_n``, which ``scan_mode`` bypasses
+(``runs/track_quad_models.rst``).
+
 Open items
 ----------
 
@@ -493,11 +502,13 @@ and ``signoff/pending`` holds the first two items below with their figures and c
   narrowest clk_trk pulse at the slow corner is 3.711 ns high at the clock mux output, 3.746 ns low at the scan
   clock mux and 3.611 ns low at the tree's worst sink (``runs/clock_mux_duty.rst``, three attempts). The chip's
   own clock tree adds its own rise and fall difference.
-- The top's timing models (key ``models``). They agree with flat timing within 20 ps at every port but
-  ``scan_in[14]``, by up to 0.025 ns (Views, Timing models read as a cell). The partition's models hold no
-  derate and give clock-to-output arcs from the late analysis alone, and were not compared with the partition
-  timed flat. The top's flow and sign-off run time the top with them, and ``check-flat-timing``, which times
-  both levels flat, passes hold at +0.031 ns.
+- The timing models (keys ``models`` and ``models-track_quad``). The top's agree with flat timing within
+  20 ps at every port but ``scan_in[14]``, by up to 0.025 ns (Views, Timing models read as a cell). The
+  partition's agree within 0.026 ns, and the differences over 20 ps are at the ``clk_fmt`` pin, whose net
+  carries 0.096 pF of wire, and the ports timed against it. In shift mode the partition's models keep the
+  reset arcs that ``scan_mode`` bypasses (``runs/track_quad_models.rst``). The partition views that the top's
+  flow and sign-off run read hold no derate and give clock-to-output arcs from the late analysis alone, and
+  ``check-flat-timing``, which times both levels flat, passes hold at +0.031 ns.
 - A clk_ring reset or a write of ``CLOCK_SELECT`` within eight clk_leg cycles of the last can open both clock
   gates, and the interface forbids it. No bench run drives it.
 - The bench runs scan mode only with ``scan_en`` low, so scan shift is covered by ``check-scan-shift`` on the

@@ -72,7 +72,7 @@ FLAT_LIBS="$(VIEW_LIBS_$(1))" FLAT_NETLISTS="$(PARTITION_HANDOFF)/track_quad.v $
   FLAT_SRAM=RM_IHPSG13_2P_256x16_c2_bm_bist
 endef
 define flat_views_track_quad
-FLAT_TOP=track_quad FLAT_LIBS="$(VIEW_LIBS_$(1))" FLAT_NETLISTS="$(PARTITION_HANDOFF)/track_quad.v" \
+FLAT_DESIGN=track_quad FLAT_LIBS="$(VIEW_LIBS_$(1))" FLAT_NETLISTS="$(PARTITION_HANDOFF)/track_quad.v" \
   FLAT_SPEF="{} $(PARTITION_HANDOFF)/track_quad_$(1).spef" FLAT_SRAM=RM_IHPSG13_2P_256x16_c2_bm_bist
 endef
 FLAT_LEVELS_deskew_top = 5

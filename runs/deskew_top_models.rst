@@ -239,9 +239,9 @@ Not checked
 -----------
 
 - ``scan_in[14]`` stays over the limit by up to 5 ps, and the check fails and stands in ``signoff/pending``.
-- The partition's models are unchanged. They are written without derates and with clock-to-output arcs from
-  the late analysis alone, and were not compared with the partition timed flat. The top's flow and sign-off
-  run read them, and ``check-flat-timing`` times both levels flat.
+- The partition views that the top's flow and sign-off run read are unchanged. They are written without
+  derates and with clock-to-output arcs from the late analysis alone, and ``check-flat-timing`` times both
+  levels flat. The partition's hand-off models are now written as the top's are (``runs/track_quad_models.rst``).
 - The scaled copies fold the derates into cell delays and Elmore wire delays. Slews, timing checks and the
   effective capacitance seen by each driver are not derated in the flat reading either, and the scene and the
   derated reading were compared at the native slow corner only, before the models were written.

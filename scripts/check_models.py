@@ -223,7 +223,7 @@ def main():
                 netlists.append(str(need(top / "deskew_top.v", "netlist of deskew_top")))
             else:
                 spef = ["{}", quad_spef]
-            flat = dict(os.environ, FLAT_TOP=level, FLAT_LIBS=" ".join(liberty), FLAT_SPEF=" ".join(spef),
+            flat = dict(os.environ, FLAT_DESIGN=level, FLAT_LIBS=" ".join(liberty), FLAT_SPEF=" ".join(spef),
                         FLAT_SRAM=SRAM, FLAT_NETLISTS=" ".join(netlists))
             sta = ["sta", "-no_init", "-no_splash", "-threads", arguments.threads, "-exit"]
 

@@ -1,5 +1,5 @@
 # deskew_top with every track_quad copy linked in from its own netlist, in one sta session and one corner, or
-# the level that FLAT_TOP names
+# the level that FLAT_DESIGN names
 # With FLAT_LIBS_MAX and FLAT_LIBS_MIN the late and early analyses read libraries of their own, and with
 # FLAT_SPEF_MAX and FLAT_SPEF_MIN parasitics of their own, in one scene named ocv.
 set sides [info exists ::env(FLAT_LIBS_MAX)]
@@ -14,8 +14,8 @@ foreach lib $libraries {
 foreach netlist $::env(FLAT_NETLISTS) {
   read_verilog $netlist
 }
-set flat_top [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "deskew_top"}]
-link_design $flat_top
+set flat_design [expr {[info exists ::env(FLAT_DESIGN)] ? $::env(FLAT_DESIGN) : "deskew_top"}]
+link_design $flat_design
 
 # parasitics
 # Each entry is an instance path, empty for the top, and a SPEF file. sta maps the file's divider onto its own and
@@ -64,7 +64,7 @@ proc has_load {driver} {
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-set missing [dict create $flat_top {}]
+set missing [dict create $flat_design {}]
 foreach {path spef} $::env([expr {$sides ? "FLAT_SPEF_MAX" : "FLAT_SPEF"}]) {
   if {$path ne ""} {
     dict set missing $path {}
@@ -81,7 +81,7 @@ foreach line [split $annotation "\n"] {
     if {$driver ne "NULL" && ![has_load $driver]} {
       continue
     }
-    set level $flat_top
+    set level $flat_design
     foreach path [dict keys $missing] {
       if {[string match $path/* $name]} {
         set level $path

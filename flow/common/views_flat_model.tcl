@@ -45,4 +45,4 @@ set_clock_latency -source 0 [all_clocks]
 
 # write_timing_model sets the SDC's derates aside. The block's OCV comes from the early and late libraries and
 # parasitics of the scene instead.
-write_timing_model -scene ocv -library_name $::env(VIEW_LIBRARY) -cell_name $flat_top $::env(VIEW_MODEL)
+write_timing_model -scene ocv -library_name $::env(VIEW_LIBRARY) -cell_name $flat_design $::env(VIEW_MODEL)

@@ -90,8 +90,11 @@ Open:
   model for min analysis and the hand-off driver's edge, and agree with flat timing within 20 ps at every port
   but `scan_in[14]`, whose net carries 0.19 pF of wire and differs by up to 0.025 ns (runs/deskew_top_models.rst,
   views of the release 1.1 design written by the scripts of 3fde5dc). The models of 1.1 as first written were
-  optimistic by up to 0.30 ns. The partition's models hold no derate and were not compared with the partition
-  timed flat; `check-flat-timing` times both levels flat and passes.
+  optimistic by up to 0.30 ns. The partition's hand-off models, written the same way, agree with the partition
+  timed flat within 0.026 ns, over 20 ps only at the `clk_fmt` pin and the ports timed against it, and keep
+  the reset arcs in shift mode (`signoff/pending`, key `models-track_quad`, runs/track_quad_models.rst). The
+  partition views that the top's flow reads hold no derate; `check-flat-timing` times both levels flat and
+  passes.
 - A clk_ring reset or a write of `CLOCK_SELECT` within eight clk_leg cycles of the last can open both clock
   gates (review finding W1). The interface forbids it; no bench run drives it.
 - The bench runs scan mode only with `scan_en` low, so scan shift and the clock gates' test enables are
@@ -117,7 +120,7 @@ A flow stage keeps its results while the content of everything it reads is uncha
 | `make integration-tables` | The pin tables of doc/integration.rst, generated from the placed databases |
 | `make views` | The hand-off views of both levels in build/views/, from their final databases, and the check of every view (`make views-track_quad` and `make views-deskew_top` for one level); about 18 minutes on two threads |
 | `make standin-deskew_top` | The top's abstract in a chip stand-in: placed in a larger die, given a TopMetal2 grid and routed to from pins at the die edge, failing on any access error, strap without a via, unrouted port or router marker; `make check-standin-fault` shows it failing on its two bad cases. Under ten seconds on four threads |
-| `make check-models-deskew_top` | The top's Liberty models, late and early, read as a cell in STA against both levels' views timed flat, port by port; `make check-models-fault` shows it failing on a moved arc |
+| `make check-models-deskew_top`, `make check-models-track_quad` | A level's Liberty models, late and early, read as a cell in STA against its views timed flat (the top with its partitions), port by port; `make check-models-fault` shows it failing on a moved arc |
 | `make check-views-gds-fault` | The GDS check failing on a partition GDS with the kit's cells merged in again |
 | `make slack-gap-LEVEL` | The flow's final setup and hold at each corner, again with `scan_en` held low and with the sign-off run's parasitics |
 | `signoff run signoff/deskew_top.toml -D decks=full --only drc --out build/full-deck` | The top's DRC with the kit's full deck (main and extra rules); about 66 minutes on four cores |
