@@ -233,7 +233,12 @@ the largest difference of any output or clock pin is 0.011 ns, where it was 0.30
    =============  ===================  =====================
 
 The release 1.1 figures compare required times, and the second column compares slacks. Writing the models took
-11 min 13 s, the check 2 min 44 s.
+11 min 13 s on eight threads, the check 2 min 44 s.
+
+A whole ``make views`` of commit 9a4346a on the same databases, two threads a session as the Makefile sets, wrote
+and checked every view of both levels in 21 min 34 s (exit 0), and the check then gave the figures above to the
+tenth of a picosecond in 3 min 15 s. ``make check-models-fault`` still names the moved arc, and the chip
+stand-in passes on the same abstract.
 
 Not checked
 -----------

@@ -72,6 +72,7 @@ cells' area, and cells counts standard cells with buffers and ties.
    track_quad release 1.1   28600b8   GDS, sign-off run    +0.128  0.000    +0.088   0         0     238,844   none
    deskew_top release 1.1   28600b8   GDS, sign-off run    +0.196  0.000    +0.031   0         0     552,913   none
    deskew_top full deck     28600b8   DRC, full deck       none    none     none     none      0     none      none
+   views with OCV           9a4346a   hand-off views       none    none     none     none      none  none      none
    =======================  ========  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:
@@ -117,6 +118,9 @@ The records of the runs that decided something:
   the router's figures of the stand-in's own routes)
 - track_quad and deskew_top release 1.1, deskew_top full deck: ``release_1_1.rst`` (the clean rebuild of release
   1.1 on Liberty revision 0.1.4, its three earlier candidates, and the kit's full DRC deck on the top's GDS)
+- views with OCV: ``deskew_top_models.rst`` and ``track_quad_models.rst`` (``make views`` on the databases of
+  the rebuild of b2dae98, with both levels' timing models written with the block's OCV and an early twin, and
+  the models read as a cell against flat timing; no flow stage run)
 
 The top's own registers are timed with the partitions as their Liberty views, written from the placed
 partition, so the top's figures are estimates until the partition is routed.

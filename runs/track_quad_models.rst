@@ -13,7 +13,9 @@ pair a corner for every mode, written from the native constraints with ``scan_en
 and parasitics flat, with the port constraints derived from the partition's hand-off SDC of each mode, and
 compares them port by port with a limit of 20 ps, as the top's check does. The run used the views of the
 rebuild of b2dae98 (the release 1.1 design), sta on four threads and two sessions at once, and took 29 s after
-45 s of writing. The check first read ``clk_scan``, which the shift constraints put on both clock pins, from one
+45 s of writing. A whole ``make views`` of commit 9a4346a gave the same figures, and the partition's abstract,
+now written with its layout views, is byte for byte the one that the model sessions on the database wrote
+before. The check first read ``clk_scan``, which the shift constraints put on both clock pins, from one
 pin only. It now keeps the earliest and latest sink over every pin of a clock, for both levels.
 
 .. table:: Largest difference, model less flat slack or arrival, in ns

@@ -118,7 +118,7 @@ A flow stage keeps its results while the content of everything it reads is uncha
 | `make check-floorplan-track_quad` | The floorplan and scan targets on the placed partition |
 | `make checks` | The project's own checks (doc/checks.rst) |
 | `make integration-tables` | The pin tables of doc/integration.rst, generated from the placed databases |
-| `make views` | The hand-off views of both levels in build/views/, from their final databases, and the check of every view (`make views-track_quad` and `make views-deskew_top` for one level); about 18 minutes on two threads |
+| `make views` | The hand-off views of both levels in build/views/, from their final databases, and the check of every view (`make views-track_quad` and `make views-deskew_top` for one level); about 22 minutes on two threads |
 | `make standin-deskew_top` | The top's abstract in a chip stand-in: placed in a larger die, given a TopMetal2 grid and routed to from pins at the die edge, failing on any access error, strap without a via, unrouted port or router marker; `make check-standin-fault` shows it failing on its two bad cases. Under ten seconds on four threads |
 | `make check-models-deskew_top`, `make check-models-track_quad` | A level's Liberty models, late and early, read as a cell in STA against its views timed flat (the top with its partitions), port by port; `make check-models-fault` shows it failing on a moved arc |
 | `make check-views-gds-fault` | The GDS check failing on a partition GDS with the kit's cells merged in again |
