@@ -86,19 +86,21 @@ Open:
   3.75 ns is exactly half the native period, so any difference between rise and fall delay puts one phase of
   clk_trk under it. Three attempts were made (runs/clock_mux_duty.rst). Whether the limit allows a duty-cycle
   tolerance is a question for the customer.
-- The top's models (`signoff/pending`, key `models`). They are now written with the block's 5% OCV, an early
-  model for min analysis and the hand-off driver's edge, and agree with flat timing within 20 ps at every port
+- The timing models (`signoff/pending`, keys `models` and `models-track_quad`). The top's are now written with
+  the block's 5% OCV, an early model for min analysis and the hand-off driver's edge, and agree with flat timing within 20 ps at every port
   but `scan_in[14]`, whose net carries 0.19 pF of wire and differs by up to 0.025 ns (runs/deskew_top_models.rst,
   views of the release 1.1 design written by the scripts of 3fde5dc). The models of 1.1 as first written were
   optimistic by up to 0.30 ns. The partition's hand-off models, written the same way, agree with the partition
   timed flat within 0.026 ns, over 20 ps only at the `clk_fmt` pin and the ports timed against it, and keep
-  the reset arcs in shift mode (`signoff/pending`, key `models-track_quad`, runs/track_quad_models.rst). The
+  the reset arcs in shift mode (runs/track_quad_models.rst). The
   partition views that the top's flow reads hold no derate; `check-flat-timing` times both levels flat and
   passes.
 - A clk_ring reset or a write of `CLOCK_SELECT` within eight clk_leg cycles of the last can open both clock
   gates (review finding W1). The interface forbids it; no bench run drives it.
 - The bench runs scan mode only with `scan_en` low, so scan shift and the clock gates' test enables are
   covered by `check-scan-shift` on the netlists.
+- The chip stand-in's grid has not been checked against the kit's DRC rules, and no chip-level LVS has been run
+  with the netlist with supply pins.
 - The flow's last setup figure differs from sign-off's by more than 20 ps at both levels. `make slack-gap-LEVEL`
   shows the cause (runs/release_1_1.rst): the flow times `scan_en` as a native path, which sign-off holds by
   case analysis, and reads its own parasitics. With both aligned, the figures come within 19 ps.
