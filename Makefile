@@ -11,6 +11,13 @@ RESULTS = build/$(1)/results/ihp-sg13g2/$(1)/base
 
 include mk/stamps.mk
 
+# Each level's final database and GDS and its constraints, as the views and the project's checks read them. The
+# top of release 1.2 is the ECO's result (mk/eco.mk), timed with the patched constraints.
+FINAL_DIR_track_quad = build/track_quad/final
+FINAL_DIR_deskew_top = build/deskew_top_eco/final
+CONSTRAINTS_track_quad = constraints/track_quad
+CONSTRAINTS_deskew_top = build/eco/src/constraints/deskew_top
+
 .PHONY: synth-% floorplan-% place-% cts-% route-% eco-% final-% clean-% slack-gap-% ci-flow check-floorplan check-floorplan-fault ci ci-function
 .PRECIOUS: build/%/flow.sdc
 
@@ -163,14 +170,15 @@ ci-flow: build/track_quad/flow.sdc
 	grep '^ci' build/track_quad/ci_grid.log
 	$(MAKE) --no-print-directory check-floorplan-track_quad CHECK_STAGE=3_place
 	$(MAKE) --no-print-directory abstract-track_quad VIEW_SOURCE=3_place
-	$(MAKE) --no-print-directory synth-deskew_top
-	$(MAKE) --no-print-directory early-deskew_top EARLY_INPUT=1_2_yosys.v
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory early-deskew_top EARLY_PATH=$(ECO_RESULTS)/1_2_yosys.v
 	$(MAKE) --no-print-directory early-track_quad
 
 # the sign-off command's early checks on a placed level, or on its synthesized netlist
 EARLY_INPUT ?= 3_place.odb
+EARLY_PATH ?= $(call RESULTS,$*)/$(EARLY_INPUT)
 early-%:
-	signoff run signoff/$*.toml --early $(call RESULTS,$*)/$(EARLY_INPUT) --out build/signoff-early-$* \
+	signoff run signoff/$*.toml --early $(EARLY_PATH) --out build/signoff-early-$* \
 	  > build/$*/signoff_early.log 2>&1; status=$$?; tail -20 build/$*/signoff_early.log; \
 	  test $$status -eq 0 && ! grep -q '^SIGNOFF FAIL' build/$*/signoff_early.log
 
@@ -212,6 +220,9 @@ bench-%:
 	  > build/ci/function-$*.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|SIGNOFF|figures)|^ +(fail|note: survivor)' build/ci/function-$*.log; \
 	  test $$status -eq 0
 
+# The top's bench runs on the release 1.2 RTL, which eco-source patches into build/eco/src.
+bench-deskew_top: eco-source
+
 ci-function: bench-deskew_top bench-track_quad
 
 # continuous integration
@@ -232,7 +243,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-%
 signoff-%:
 	mkdir -p build/signoff
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) $(SIGNOFF_FLAGS) > build/signoff/$*.log 2>&1; status=$$?; \
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) --out build/signoff/$* $(SIGNOFF_FLAGS) > build/signoff/$*.log 2>&1; status=$$?; \
 	  tail -40 build/signoff/$*.log; test $$status -eq 0 && ! grep -q '^SIGNOFF FAIL' build/signoff/$*.log
 
 signoff:
@@ -241,6 +252,7 @@ signoff:
 	$(MAKE) --no-print-directory abstract-track_quad || failed="$$failed abstract-track_quad"; \
 	$(MAKE) --no-print-directory signoff-track_quad > build/signoff/track_quad.make.log 2>&1 & partition=$$!; \
 	$(MAKE) --no-print-directory final-deskew_top || failed="$$failed final-deskew_top"; \
+	$(MAKE) --no-print-directory eco-final || failed="$$failed eco-final"; \
 	wait $$partition || failed="$$failed signoff-track_quad"; cat build/signoff/track_quad.make.log; \
 	$(MAKE) --no-print-directory signoff-deskew_top || failed="$$failed signoff-deskew_top"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
@@ -250,5 +262,6 @@ signoff:
 include mk/checks.mk
 include mk/integration.mk
 include mk/views.mk
+include mk/eco.mk
 
 # documents

@@ -2,8 +2,8 @@ Own sign-off checks
 ===================
 
 The sign-off command judges function, logic, timing per level and layout. The targets of the specification
-(*Cross-track deskew and dropout resynchronizer*) that it does not measure are held by eight checks of the project's
-own, in ``scripts/`` with their make targets in ``mk/checks.mk``. ``make checks`` runs all eight. Each check prints one line for each measured item and ends with ``CHECK NAME PASS`` or
+(*Cross-track deskew and dropout resynchronizer*) that it does not measure are held by nine checks of the project's
+own, in ``scripts/`` with their make targets in ``mk/checks.mk``. ``make checks`` runs all nine. Each check prints one line for each measured item and ends with ``CHECK NAME PASS`` or
 ``CHECK NAME FAIL`` and the reason, and exits non-zero on a failure. A missing input, tool or report section, a crash
 and a time-out are failures.
 
@@ -41,6 +41,25 @@ Checks
      - No pulse under 3.75 ns. Each switch complete within eight clk_leg cycles (80 ns). No edge of the old clock
        after the switch.
      - ``CLOCK_MUX_INPUT``, a netlist or database of ``deskew_top``
+   * - ``check-clock-mux-return``
+     - The cut of ``check-clock-mux``, with the outputs of the two clock gates (``sg13g2_lgcp_1``) as further
+       ports, is simulated in Icarus with the kit's Verilog of its cells. The testbench models ``CLOCK_SELECT`` [0]
+       as a register that a write sets at a clk_ring edge and a clk_ring reset clears at once, and drives
+       ``select_legacy`` from it. In each case the mux leaves reset and settles, and the select then changes and
+       returns. Either it is written to 1 and the ring is reset (to clk_leg and back), or the ring is reset from 1
+       and the select written to 1 again (to clk_nat and back). The return comes 0 to 70 ns after the change in
+       steps of 0.5 ns. The change comes 0.1, 1.85, 3.6 or 5.35 ns after a clk_nat rise, and clk_leg rises at eight
+       phases 1.5 ns apart, so the closest approach of the two clocks' edges varies too. The review's case (finding
+       W1 in *Design review*) runs first, with the write 0.05 ns after a clk_nat rise, clk_leg 1.5 ns after
+       clk_nat and the reset 21.5 ns after the write. A gate counts as open from the falling edge of its clock
+       before its first gated pulse, where its enable changes and the latch passes it, to the end of its last
+       gated pulse.
+     - In every case: no clk_trk pulse under 3.75 ns, every clk_trk edge at an edge of clk_nat or clk_leg, the two
+       gates never open at once, each switch complete within eight clk_leg cycles (80 ns) of the select change at
+       the mux that started it, and clk_trk on the clock of the final select within 80 ns of the last select
+       change and still running 400 ns after the return. A switch that the next select change overtakes within
+       80 ns is judged only through the other items.
+     - ``CLOCK_MUX_RETURN_INPUT``, by default that of ``check-clock-mux``
    * - ``check-clock-mux-timed``
      - The cut of ``check-clock-mux``, extended by the clk_trk tree to the sinks with the narrowest phases, is
        simulated at the slow and the fast corner with the delays of an SDF file. For each corner and functional
@@ -216,6 +235,31 @@ instance name is escaped (``u_clock_mux\/u_merge/X``), so it could not see an un
 The escapes are now removed before the comparison. On the third rebuild every one of the cut's 85 nets has
 parasitics at both corners.
 
+Clock mux with a returning select
+---------------------------------
+
+``check-clock-mux-return`` was run on the sign-off netlist of the release 1.1 top, in 21 s. It fails, as finding W1
+(*Design review*) predicts, because the select reaches the mux straight from its ring register. In the review's
+case the native gate passes pulses again from 37.45 ns after the write, while the legacy side still takes the
+select of 1 and opens its gate at 36.45 ns, so both gates are open from 36.45 to 46.45 ns. clk_trk then has a low
+pulse of 0.250 ns at 41.45 ns. The times are 0.05 ns earlier than the review's, which counts from the clk_nat
+edge before the write.
+
+.. table:: Returning select on the release 1.1 top, 8 phases and 4 change times of 141 returns each
+
+   ========================  =====  ======  ==================  ===============  ==================
+   direction                 cases  failed  failing returns     narrowest pulse  failed on a pulse
+   ========================  =====  ======  ==================  ===============  ==================
+   to clk_leg and back to 0  4,512  662     14.0 to 37.0 ns     0.050 ns         284
+   to clk_nat and back to 1  4,512  116     19.0 to 39.0 ns     1.550 ns         55
+   ========================  =====  ======  ==================  ===============  ==================
+
+Every failing case has both gates open at once. In those without a pulse under 3.75 ns the two gates' pulses
+overlap or interleave with every phase at least that long, so only the gate assertion catches them. No edge came
+without a pad clock edge, and every case settled on its final select and finished each switch within the limit.
+The failing returns lie within the review's windows (11.5 to 37 ns and 18 to 39.5 ns), and the grid of change
+times and phases does not reach their ends.
+
 Bad cases
 ---------
 
@@ -242,6 +286,10 @@ the check failed and named the expected cause. Each was seen to fail as listed.
        the changed gate's pins, which the check reports as well.
      - Pulse of 0.755 ns at the merge output, 0.809 ns at the scan mux output and 0.947 ns at the sink with the
        narrowest low phase at the slow corner, and of 0.297, 0.318 and 0.378 ns at the fast corner.
+   * - ``check-clock-mux-return``
+     - No target of its own. The release 1.1 netlist, whose select reaches the mux straight from the ring
+       register, is its bad input.
+     - Both gates open from 36.45 to 46.45 ns and a low pulse of 0.250 ns in the review's case.
    * - ``check-loop-latency-fault``
      - Three more clk_trk flops behind track 0's ``det_error`` pins.
      - Track 0 takes 6 clk_trk cycles.
@@ -269,6 +317,15 @@ What the checks leave out
   edge, they and the clock gates changed within one time step, and the order of their events there decided
   whether a gate took the new enable at the same clock edge (see *Clock mux with delays*). The enable flops now
   take the falling edge, so no enable changes at an edge that its gate passes.
+- The returning select check has the zero delays of ``check-clock-mux``, and its cases lie on a grid of change
+  times, phases and returns. The ring reset is a pulse of 0.25 ns, so that a write can follow it within the
+  sweep, which the ring itself cannot do.
+- Once the top's netlist holds ``u_select_hold``, which holds the mux's select during a switch, the returning
+  select check cuts that unit out with the mux and runs its held form. The testbench then drives the ring
+  register's next value (net ``select_next``) and a free-running 40 ns clk_ring, whose edges fall on the case's
+  writes, and judges switches at the unit's output. There a switch that the next select change overtakes fails,
+  because the unit must keep the select until the switch is complete. The hold may delay the select by up to the
+  400 ns that each case runs after the return. No netlist has the unit yet, so the held form has never run on one.
 - The timed clock mux simulation runs no timing checks. Icarus ignores the ``$setuphold`` and ``$width`` checks
   of the cell models, so the SDF's timing checks are left out, and setup and hold at the mux's flops and gates
   rest on the sign-off timing. The SDF's two conditional paths from the scan mux's select are left out too, as

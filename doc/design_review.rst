@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading the requirements and the plan alone, working concrete cases through it, and recomputing its budgets. Findings R1 to R8 come from the first review of the plan, S1 to S6 from a second review of the plan, T1 to T4 from the review of the partition's floorplan change that followed its first global route, U1 to U6 from the review of the top's port buffer, clock root and scan clock change, V1 to V7 from the review of the top's clock balance across the levels, W1 to W4 from the review of the clock mux's falling-edge enables, and X1 to X3 from the review of clk_trk's tree of inverter pairs, which was built, measured and taken out again. Each was checked against the plan and held. The fix is in the specification (``plan.rst``, ``interface.rst``), and the last column names the testbench run (``verification.rst``) or the flow step that covers it.
+The plan was reviewed before design work by reading the requirements and the plan alone, working concrete cases through it, and recomputing its budgets. Findings R1 to R8 come from the first review of the plan, S1 to S6 from a second review of the plan, T1 to T4 from the review of the partition's floorplan change that followed its first global route, U1 to U6 from the review of the top's port buffer, clock root and scan clock change, V1 to V7 from the review of the top's clock balance across the levels, W1 to W4 from the review of the clock mux's falling-edge enables, X1 to X3 from the review of clk_trk's tree of inverter pairs, which was built, measured and taken out again, and Y1 to Y6 from the review of the clock select hold of release 1.2, made before it was coded. Each was checked against the plan and held. The fix is in the specification (``plan.rst``, ``interface.rst``), and the last column names the testbench run (``verification.rst``) or the flow step that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -170,8 +170,8 @@ The plan was reviewed before design work by reading the requirements and the pla
    * - W1
      - A select that returns during a switch. With clk_nat selected, ``CLOCK_SELECT`` [0] written to 1 and a clk_ring reset 21.5 ns later, the reset returns the select to 0 before the legacy side has seen the native enable fall, and both gates are open from 36.5 to 46.5 ns, with a 0.25 ns low pulse on clk_trk. Returns 11.5 to 37 ns after a switch to clk_leg, or 18 to 39.5 ns after a switch to clk_nat, give pulses down to 0.05 ns. Two ring writes are at least ten clk_ring cycles apart, so only the reset can bring the select back that soon. This predates the change to falling-edge enables.
      - medium
-     - Stated in the interface: a clk_ring reset starts a switch like a write and must come with the tape stopped, and neither may come within eight clk_leg cycles of the last. The select's register keeps its clk_ring reset.
-     - ``interface.rst``, section Registers. No bench run drives it yet.
+     - Release 1.1 stated in the interface that neither a write nor a clk_ring reset may come within eight clk_leg cycles of the last. Release 1.2 adds the clock select hold (``plan.rst``, Clock selection): the mux's select changes only while the mux is settled on it, so a select that returns during a switch is held until the switch is complete.
+     - run ``legacy`` (the review's case and a sweep of clk_ring resets across the switch) on the RTL and, through the command's gate simulation, on both netlists, and ``make check-clock-mux-return`` on the final netlist; both fail on release 1.1 (``runs/clock_select_hold.rst``).
    * - W2
      - The pulse limit with delays. The bench drives clk_nat at exactly 3.75 ns high and low, so clk_trk's two phases add up to 7.5 ns and the timed check can pass only if rise and fall delays from pad to clk_trk agree within its 1 ps rounding at both corners. The estimate after the change is a low phase of 3.687 ns (slow) and 3.727 ns (fast). A merge that corrects past zero moves the miss to the high phase.
      - medium
@@ -202,3 +202,33 @@ The plan was reviewed before design work by reading the requirements and the pla
      - medium
      - On a paired clock the copy is a whole pair, hung on the net ahead of a pair of the same level, where the fanout check applies.
      - the ECO stage's log. No clk_trk leaf was far enough to be split on the rebuild of 47a1734, so the pair copy never ran, and the pairs are no longer in the flow.
+   * - Y1
+     - A clk_trk reset in legacy use. The hold leaves reset with ``applied`` at 0, so after the release clk_trk runs on clk_nat until the hold has left reset and seen the mux settled, 21 to 26 clk_nat pulses, where release 1.1 passed two.
+     - medium
+     - Stated in the plan and the interface: the track logic leaves that reset unlocked and relocks after the switch, and the switch to clk_leg comes within five clk_ring and eight clk_leg cycles of the release. Y2's reset value shortens it.
+     - run ``legacy`` (a clk_trk reset with clk_leg selected, checking the switch bound).
+   * - Y2
+     - A write in the first clk_ring cycle after a clk_trk reset. With both busy synchronizers leaving reset at 0, ``settled`` waits for the legacy side to see the native gate open and the write of 1 reaches clk_leg 208 ns later, against 62.5 ns in release 1.1.
+     - medium
+     - The legacy busy synchronizer leaves reset at 1, since the mux always restarts on clk_nat. No overlap was found over 23,040 reset cases, and the interface gives the bound for a write within five clk_ring cycles of the release.
+     - run ``legacy`` (a write in the first clk_ring cycle after the release) and ``make check-clock-mux-return``.
+   * - Y3
+     - clk_nat absent in legacy use. With both busy synchronizers at 0, ``settled`` never rises and clk_trk never starts, where release 1.1 ran on clk_leg.
+     - medium
+     - Y2's reset value lets the first write through. A pad clock that starts after the release of ``rst_trk_n`` opens its gate beside the other in release 1.1 as well, so the interface requires both pad clocks to run at that release.
+     - ``interface.rst``, section Registers. No run stops a pad clock.
+   * - Y4
+     - The interface's bounds. A clk_ring reset 1 ns after a write is served 206 ns after the write, over three clk_ring and eight clk_leg cycles, and a reset 81 ns after a write, after ``CLOCK_SELECT`` [1] already reads 1, is held for 79 ns.
+     - medium
+     - The interface gives five clk_ring cycles for a write or reset to be taken at once, and five clk_ring and eight clk_leg cycles for a held one. The register map is unchanged, so software has no settled bit and keeps the five cycles.
+     - run ``legacy`` and ``make check-clock-mux-return`` (settling bounds).
+   * - Y5
+     - Scan. The flow swaps every clk_ring register but the first synchronizer stages for a scan flop, so a hold built by the flow would shift scan data into ``applied``, and leaving shift mode with a shifted ``applied`` and busy flag gives the W1 return.
+     - medium
+     - The ECO adds the hold's flops as plain flops on no chain, so in shift mode ``settled`` still follows the mux, which runs on the pad clocks. A layout made again must exclude ``u_select_hold`` from scan as it does the mux.
+     - ``make check-scan-shift`` and the command's equivalence check of release 1.2.
+   * - Y6
+     - Constraints. The busy flags cross from clk_nat into clk_ring (clk_scan in shift mode), which no entry bounded, and the crossing entries still named ``CLOCK_SELECT`` as the mux's select.
+     - low
+     - Both mode files bound clk_nat into clk_ring and clk_scan like the other crossings, and the release 1.2 configuration names the busy flags, the held select and the hold's reset synchronizer.
+     - the command's crossings, sdc and timing checks of release 1.2 in all three modes.

@@ -349,3 +349,39 @@ the first stage of a synchronizer is left out of scan, so no chain ends on one.
 
 Chain 4p+k of the top is chain k of partition p, wired straight between the top's scan pins and the
 partition's.
+
+Functional ECO
+--------------
+
+Release 1.2 is the routed top of release 1.1 changed by a functional ECO, not a new layout. The design files
+of release 1.1 stay as they are, so ``make final-deskew_top`` still rebuilds its database, and the change is
+the patch ``eco/select_hold.patch``, which ``make eco-source`` applies to a copy of the RTL and constraints in
+``build/eco/src``. The partition is not touched. The stages below (``mk/eco.mk``) run in a flow variant of
+their own and keep their results by content stamps, as the flow's stages do.
+
+.. table:: ECO stages
+
+   ===============  ============================================================================================
+   target           what it does
+   ===============  ============================================================================================
+   ``eco-synth``    synthesizes the patched RTL with the top's own synthesis settings
+   ``eco-import``   copies the cells of ``u_select_hold`` from that netlist into the routed release 1.1 top and
+                    routes the changed nets (``flow/common/eco_import.tcl``, ``eco/select_hold.tcl``)
+   ``eco-repair``   runs the ECO stage of release 1.1 again, unchanged: load and hold repair on extracted
+                    wires and the split of wide clock leaves
+   ``eco-final``    fill, the final report and the GDS, in ``build/deskew_top_eco/final``
+   ===============  ============================================================================================
+
+The import takes the unit's cells under their synthesized names. Each net at the unit's boundary is found in
+the database on a pin that both netlists share (a register keeps its name, and so does every cell that the
+RTL instantiates), and the ring's new output ``clock_select_next`` is the net at the data pin of the
+``CLOCK_SELECT`` register, whose next state it is. The two select synchronizer inputs of the mux move onto the
+unit's output, and the buffer that drove them, left with no load, is removed. The new cells are placed in free
+sites beside the ``CLOCK_SELECT`` register with every other cell locked, after the fill is taken out, and the
+fill is placed again around them. Each new register joins the nearest leaf of the clk_ring tree that has room
+under the fanout limit of 8, so the tree keeps its buffers. A new branch longer than 200 um gets a
+``sg13g2_buf_8`` beside its driver. Only the nets whose pins changed lose their wires and are routed again,
+with antenna repair as in the route stage.
+
+The sign-off configuration of release 1.2 (``signoff/deskew_top_release_1_2.toml``) gives the start database
+under ``[frozen]`` and lists the cells that the change adds and removes, and the fill taken out for them.

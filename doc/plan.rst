@@ -62,7 +62,7 @@ Loop filter
 
 The loop filter is a proportional-integral filter with shift gains. Its integrator *I* is an 18-bit unsigned frequency word in units of 2\ :sup:`-16` bits per clk_trk cycle, so 2\ :sup:`17` is two bits a cycle. Its phase accumulator *P* is a 16-bit fraction of a bit.
 
-The registered error *e* (cycle *k*) gives in cycle *k*+1 the registered terms ``p = e <<< kp`` and ``i = e <<< ki`` (sign extended, ``kp`` and ``ki`` from ``CONTROL``) and the registered dropout flag. In cycle *k*+2:
+The registered error *e* (cycle *k*) gives in cycle *k* + 1 the registered terms ``p = e <<< kp`` and ``i = e <<< ki`` (sign extended, ``kp`` and ``ki`` from ``CONTROL``) and the registered dropout flag. In cycle *k* + 2:
 
 .. list-table::
    :header-rows: 1
@@ -138,9 +138,13 @@ A switch to clk_leg takes the steps below. *T*\ :sub:`nat` is 7.5 ns and *T*\ :s
    first clk_leg pulse on clk_trk                      clk_leg rise   2.5 *T*\ :sub:`nat` + 3 *T*\ :sub:`leg` = 48.75 ns
    ==================================================  =============  ==========================================
 
-A switch to clk_nat takes the same steps with the clocks exchanged, 2.5 *T*\ :sub:`leg` + 3 *T*\ :sub:`nat` = 47.5 ns. The worst switch is therefore 4.9 clk_leg cycles, within the eight that the specification allows. Between the last pulse of the old clock and the first of the new one, clk_trk stays low for at least two cycles of the new clock. The select must stay unchanged until the switch is complete, because a select that returns early can open both gates.
+A switch to clk_nat takes the same steps with the clocks exchanged, 2.5 *T*\ :sub:`leg` + 3 *T*\ :sub:`nat` = 47.5 ns. The worst switch is therefore 4.9 clk_leg cycles, within the eight that the specification allows. Between the last pulse of the old clock and the first of the new one, clk_trk stays low for at least two cycles of the new clock.
 
-The mux is reset by ``rst_trk_n`` through its own reset synchronizers. While that reset is asserted both enables are 0 and clk_trk is stopped once any pulse under way has ended, because the latch of each gate is closed while its clock is high. After the release, the enable of the selected side rises on the falling edge after its second reset stage, and the first pulse on clk_trk comes at the third rising edge of that clock. Both select synchronizers leave reset at 0, so with ``CLOCK_SELECT`` [0] at 1 clk_nat passes two pulses before the switch to clk_leg begins.
+The mux's select must stay unchanged until the switch is complete, because a select that returns early opens both gates (review finding W1). From release 1.2 the select comes from ``clock_select_hold`` (``u_select_hold``), a clk_ring unit between the register and the mux, and no longer from ``CLOCK_SELECT`` [0] directly. Its register ``applied`` drives the mux. It takes the register's next value (``clock_select_next`` of the ring, the write data on a write of ``CLOCK_SELECT``, else the bit itself) only while the mux is settled on ``applied``, so in legal use it changes on the same clk_ring edge as the register. The mux is settled on clk_leg once its native side has seen the legacy enable (``nat_busy``), and on clk_nat once its legacy side has seen the native enable (``leg_busy``). Both flags reach clk_ring through two-flop synchronizers. Before a switch each flag points the other way, so ``settled`` is 0 from the edge at which ``applied`` changes until the new gate is open, the old side has seen it, and two more clk_ring edges have passed. A write or a clk_ring reset during a switch is therefore held, and the mux switches to the register's value once the switch under way is complete. The latest times after the select change are 58.75 ns for ``nat_busy`` (or 63.75 ns for ``leg_busy``), 120 ns for ``settled`` and 160 ns for the next change of ``applied``, or 200 ns with one more clk_ring cycle for a metastable first stage, which is five clk_ring cycles.
+
+The hold is reset by ``rst_trk_n`` alone, through its own reset synchronizer on clk_ring, and the clk_ring reset never reaches it. Its ``applied`` leaves reset at 0, like the mux's select synchronizers, and its legacy busy synchronizer leaves reset at 1, so the hold starts out settled on clk_nat and a write in the first clk_ring cycle after the release is taken at once. Its flops were added to the routed release 1.1 top by the ECO and are on no scan chain. In shift mode they run on clk_scan, and ``settled`` still follows the mux, which keeps running on the pad clocks.
+
+The mux is reset by ``rst_trk_n`` through its own reset synchronizers. While that reset is asserted both enables are 0 and clk_trk is stopped once any pulse under way has ended, because the latch of each gate is closed while its clock is high. After the release the native enable rises on the falling edge after its second reset stage, and the first pulse on clk_trk comes at the third rising edge of clk_nat. With ``CLOCK_SELECT`` [0] at 1 the hold then switches the mux to clk_leg at its third clk_ring edge after the release or later, so clk_trk runs on clk_nat for up to 26 cycles, in which the track logic leaves reset unlocked. In release 1.1 the select stayed at 1 through the reset, and clk_nat passed two pulses before the switch. Both pad clocks must be running when ``rst_trk_n`` is released, as in release 1.1: a side whose clock starts later leaves reset with its select and busy flags at 0 and can open its gate beside the other.
 
 The flops of the mux are clocked from clk_nat and clk_leg, which feed no scan chain, so scan insertion leaves them as they are and the inverters on their clocks change nothing there. In shift mode they keep running on the pad clocks, and the scan mux of clk_trk passes clk_scan instead of the mux output.
 

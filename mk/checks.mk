@@ -2,12 +2,14 @@
 # Each check prints one line per item and ends with CHECK NAME PASS or CHECK NAME FAIL REASON. Inputs are make
 # variables, so the same checks run on the synthesized, placed and final netlists and databases.
 CHECKS_PYTHON ?= python3
-CHECK_NAMES = four-state clock-mux clock-mux-timed loop-latency scan-shift clock-tree floorplan-targets flat-timing
+CHECK_NAMES = four-state clock-mux clock-mux-return clock-mux-timed loop-latency scan-shift clock-tree floorplan-targets \
+  flat-timing
 FAULT_DIR = build/checks/faults
 
 # the most advanced view of a level: the sign-off netlist, the flow's latest database, or the synthesized netlist
 level_base = build/$(1)/results/ihp-sg13g2/$(1)/base
-newest_database = $(firstword $(wildcard $(call level_base,$(1))/6_final.odb $(call level_base,$(1))/5_route.odb \
+newest_database = $(firstword $(wildcard $(FINAL_DIR_$(1))/$(1).odb $(call level_base,$(1))/6_final.odb \
+  $(call level_base,$(1))/5_route.odb \
   $(call level_base,$(1))/4_cts.odb $(call level_base,$(1))/3_place.odb))
 newest_netlist = $(firstword $(wildcard build/signoff/$(1)/layout/final.v) $(call newest_database,$(1)) \
   $(call level_base,$(1))/1_2_yosys.v)
@@ -36,7 +38,7 @@ checks:
 	echo "checks passed: $(CHECK_NAMES)"
 
 # four-state simulation of the RTL
-FOUR_STATE_ROOT ?= .
+FOUR_STATE_ROOT ?= $(ECO_SOURCE)
 check-four-state:
 	$(CHECKS_PYTHON) scripts/check_four_state.py --root $(FOUR_STATE_ROOT)
 
@@ -60,13 +62,19 @@ check-clock-mux-fault:
 	$(call expect_failure,clock-mux,pulse of,$(CHECKS_PYTHON) scripts/check_clock_mux.py \
 	  --input $(FAULT_DIR)/clock_mux/bad.v --partition-lib $(PARTITION_LIB) --scratch $(FAULT_DIR)/clock_mux/run)
 
+# clock mux in netlist simulation, with a select that returns during a switch
+# The check takes the held form of the cut when the netlist has u_select_hold.
+CLOCK_MUX_RETURN_INPUT ?= $(CLOCK_MUX_INPUT)
+check-clock-mux-return:
+	$(CHECKS_PYTHON) scripts/check_clock_mux_return.py --input $(CLOCK_MUX_RETURN_INPUT) --partition-lib $(PARTITION_LIB)
+
 # clock mux in netlist simulation with the SDF delays of the slow and fast corners, at the mux output and sinks
 # The SDF is written from the sign-off netlist and its own parasitics, so both default to the sign-off run's. The
 # constraints must be those that the netlist was built with, because they name the merge gate's output pin.
 CLOCK_MUX_TIMED_INPUT ?= build/signoff/deskew_top/layout/final.v
 CLOCK_MUX_TIMED_PARASITICS ?= build/signoff/deskew_top/parasitics
 CLOCK_MUX_TIMED_VIEWS ?= build/track_quad/views
-CLOCK_MUX_TIMED_CONSTRAINTS ?= constraints/deskew_top
+CLOCK_MUX_TIMED_CONSTRAINTS ?= $(CONSTRAINTS_deskew_top)
 check-clock-mux-timed:
 	$(CHECKS_PYTHON) scripts/check_clock_mux_timed.py --input $(CLOCK_MUX_TIMED_INPUT) \
 	  --parasitics $(CLOCK_MUX_TIMED_PARASITICS) --partition-views $(CLOCK_MUX_TIMED_VIEWS) \
@@ -115,7 +123,7 @@ CLOCK_TREE_TOP ?= $(if $(CLOCK_TREE_TOP_SPEF),build/signoff/deskew_top/layout/fi
 CLOCK_TREE_PARTITION ?= $(if $(CLOCK_TREE_PARTITION_SPEF),build/signoff/track_quad/layout/final.v,$(call newest_database,track_quad))
 check-clock-tree:
 	$(CHECKS_PYTHON) scripts/check_clock_tree.py --top $(CLOCK_TREE_TOP) --partition $(CLOCK_TREE_PARTITION) \
-	  $(if $(CLOCK_TREE_TOP_SPEF),--top-spef $(CLOCK_TREE_TOP_SPEF)) \
+	  --constraints $(CONSTRAINTS_deskew_top) $(if $(CLOCK_TREE_TOP_SPEF),--top-spef $(CLOCK_TREE_TOP_SPEF)) \
 	  $(if $(CLOCK_TREE_PARTITION_SPEF),--partition-spef $(CLOCK_TREE_PARTITION_SPEF))
 
 # The bad case puts thirty delay cells between the top's clk_trk tree and u_quad2.
@@ -125,7 +133,7 @@ check-clock-tree-fault:
 	  openroad -no_init -no_splash -exit tests/cases/clock_tree_partition_delay.tcl > $(FAULT_DIR)/clock_tree/edit.log 2>&1
 	$(call expect_failure,clock-tree,clk_trk skew.*latest in u_quad2,$(CHECKS_PYTHON) scripts/check_clock_tree.py \
 	  --top $(FAULT_DIR)/clock_tree/bad.odb --partition $(call newest_database,track_quad) \
-	  --scratch $(FAULT_DIR)/clock_tree/run)
+	  --constraints $(CONSTRAINTS_deskew_top) --scratch $(FAULT_DIR)/clock_tree/run)
 
 # utilization, channels, outline and static drop
 # The floorplan check already measures the first three, and its figures are judged here against the specification.
@@ -167,7 +175,7 @@ FLAT_TOP_PARASITICS ?= build/signoff/deskew_top/parasitics
 FLAT_PARTITION_PARASITICS ?= build/signoff/track_quad/parasitics
 check-flat-timing:
 	$(CHECKS_PYTHON) scripts/check_flat_timing.py --top $(FLAT_TOP) --partition $(FLAT_PARTITION) \
-	  --top-parasitics=$(FLAT_TOP_PARASITICS) --partition-parasitics=$(FLAT_PARTITION_PARASITICS)
+	  --constraints $(CONSTRAINTS_deskew_top) --top-parasitics=$(FLAT_TOP_PARASITICS) --partition-parasitics=$(FLAT_PARTITION_PARASITICS)
 
 # The bad case puts 150 delay cells on one scan path of the partition, which misses setup in shift mode. Until the
 # final netlists exist it runs on the newest databases, without parasitics.
@@ -178,6 +186,7 @@ check-flat-timing-fault:
 	  $(FAULT_DIR)/flat_timing/bad.v
 	$(call expect_failure,flat-timing,setup -[0-9.]* ns in shift at the slow corner,$(CHECKS_PYTHON) \
 	  scripts/check_flat_timing.py --top $(FLAT_FAULT_TOP) --partition $(FAULT_DIR)/flat_timing/bad.v \
+	  --constraints $(CONSTRAINTS_deskew_top) \
 	  --top-parasitics=$(if $(wildcard $(FLAT_TOP)),$(FLAT_TOP_PARASITICS)) \
 	  --partition-parasitics=$(if $(wildcard $(FLAT_PARTITION)),$(FLAT_PARTITION_PARASITICS)) \
 	  --scratch $(FAULT_DIR)/flat_timing/run)

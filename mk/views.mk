@@ -1,6 +1,7 @@
 # hand-off views of both levels
-# Every view is written from the level's final database and GDS, build/LEVEL/final/, where an ECO writes its own
-# result in place. The partition comes first, because the top's constraints are written with its models.
+# Every view is written from the level's final database and GDS (FINAL_DIR_LEVEL, where the top's ECO writes
+# release 1.2) and with the level's constraints (CONSTRAINTS_LEVEL). The partition comes first, because the
+# top's constraints are written with its models.
 VIEWS_HOME = build/views
 VIEW_CORES ?= 2
 VIEW_CORNERS = slow typ fast
@@ -46,7 +47,7 @@ endef
 
 # $(1) level, $(2) log name, $(3) script, $(4) settings
 define view_run
-$(call ORFS,$(1)) VIEW_ODB=$(CURDIR)/build/$(1)/final/$(1).odb \
+$(call ORFS,$(1)) VIEW_ODB=$(CURDIR)/$(FINAL_DIR_$(1))/$(1).odb VIEW_CONSTRAINTS=$(CURDIR)/$(CONSTRAINTS_$(1)) \
   VIEWS_DIR=$(CURDIR)/$(VIEWS_HOME)/$(1) $(VIEW_SETTINGS_$(1)) $(4) RUN_SCRIPT=$(CURDIR)/flow/common/$(3) \
   RUN_LOG_NAME_STEM=views_$(2) run > $(VIEWS_HOME)/$(1)/logs/$(2).log 2>&1 || \
   { tail -20 $(VIEWS_HOME)/$(1)/logs/$(2).log; echo "views: $(2) of $(1) failed"; exit 1; }
@@ -55,10 +56,10 @@ endef
 # Each level: its GDS, netlists and parasitics, the constraints of each mode, the timing models and the abstract,
 # the top's flat clock insertion, and the check of every view.
 views-%:
-	@test -s build/$*/final/$*.odb && test -s build/$*/final/$*.gds || \
-	  { echo "views: build/$*/final/$*.odb or .gds is missing, make final-$* builds both"; exit 1; }
+	@test -s $(FINAL_DIR_$*)/$*.odb && test -s $(FINAL_DIR_$*)/$*.gds || \
+	  { echo "views: $(FINAL_DIR_$*)/$*.odb or .gds is missing, make signoff builds both"; exit 1; }
 	rm -rf $(VIEWS_HOME)/$* && mkdir -p $(VIEWS_HOME)/$*/logs
-	cp build/$*/final/$*.gds $(VIEWS_HOME)/$*/$*.gds
+	cp $(FINAL_DIR_$*)/$*.gds $(VIEWS_HOME)/$*/$*.gds
 	$(call view_run,$*,layout,views_layout.tcl)
 	$(foreach mode,$(VIEW_MODES),$(call view_run,$*,sdc_$(mode),views_sdc.tcl,VIEW_MODE=$(mode))$(newline))
 	$(MAKE) --no-print-directory views-liberty-$*
@@ -102,7 +103,7 @@ endef
 # the native constraints with scan_en left free, so the scan arcs stay in.
 MODEL_OCV = build/model_ocv
 OCV = $(PYTHON_EXE) flow/common/views_ocv.py
-derate = $(shell awk '$$1 == "set_timing_derate" && $$2 == "-$(2)" { print $$3 }' constraints/$(1)/common.sdc | sort -u)
+derate = $(shell awk '$$1 == "set_timing_derate" && $$2 == "-$(2)" { print $$3 }' $(CONSTRAINTS_$(1))/common.sdc | sort -u)
 MODEL_PARTS_deskew_top = deskew_top track_quad
 MODEL_PARTS_track_quad = track_quad
 MODEL_SPEF_deskew_top = {} $(1)/deskew_top_$(2).spef $(foreach quad,0 1 2 3,u_quad$(quad) $(1)/track_quad_$(2).spef)
@@ -122,7 +123,7 @@ $(foreach part,$(MODEL_PARTS_$(1)),$(OCV) spef $(VIEWS_HOME)/$(part)/$(part)_$(2
 $(OCV) liberty $(word 1,$(VIEW_LIBS_$(2))) $(MODEL_OCV)/$(1)/$(2)/cells_low.lib --scale $(call derate,$(1),early) --suffix _low \
   --lowest-capacitance
 $(OCV) liberty $(word 2,$(VIEW_LIBS_$(2))) $(MODEL_OCV)/$(1)/$(2)/sram_low.lib --scale $(call derate,$(1),early) --suffix _low
-$(call flat_run,native,$(2),slews_$(2),FLAT_SDC=constraints/$(1)/native.sdc VIEW_SLEWS=$(MODEL_OCV)/$(1)/$(2)/slews.tcl sta -no_init -no_splash -threads $(VIEW_CORES) -exit flow/common/views_port_slews.tcl,$(1))
+$(call flat_run,native,$(2),slews_$(2),FLAT_SDC=$(CONSTRAINTS_$(1))/native.sdc VIEW_SLEWS=$(MODEL_OCV)/$(1)/$(2)/slews.tcl sta -no_init -no_splash -threads $(VIEW_CORES) -exit flow/common/views_port_slews.tcl,$(1))
 endef
 
 # $(1) level, $(2) corner, $(3) libraries of the max side, $(4) parasitics of the max side
@@ -136,8 +137,8 @@ endef
 
 # $(1) level, $(2) mode, $(3) corner
 define model_runs
-$(call flat_run,$(2),$(3),liberty_$(2)_$(3),$(call ocv_scene,$(1),$(3),late,late) FLAT_SDC=constraints/$(1)/$(2).sdc VIEW_LIBRARY=$(call MODEL_NAME_$(1),$(2),$(3)) VIEW_MODEL=$(VIEWS_HOME)/$(1)/$(call MODEL_NAME_$(1),$(2),$(3)).lib sta -no_init -no_splash -threads $(VIEW_CORES) -exit flow/common/views_flat_model.tcl,$(1))
-$(call flat_run,$(2),$(3),liberty_$(2)_$(3)_early,$(call ocv_scene,$(1),$(3),low,early) FLAT_SDC=constraints/$(1)/$(2).sdc VIEW_LIBRARY=$(call MODEL_NAME_$(1),$(2),$(3))_low VIEW_MODEL=$(MODEL_OCV)/$(1)/$(3)/early_arcs_$(2).lib sta -no_init -no_splash -threads $(VIEW_CORES) -exit flow/common/views_flat_model.tcl,$(1))
+$(call flat_run,$(2),$(3),liberty_$(2)_$(3),$(call ocv_scene,$(1),$(3),late,late) FLAT_SDC=$(CONSTRAINTS_$(1))/$(2).sdc VIEW_LIBRARY=$(call MODEL_NAME_$(1),$(2),$(3)) VIEW_MODEL=$(VIEWS_HOME)/$(1)/$(call MODEL_NAME_$(1),$(2),$(3)).lib sta -no_init -no_splash -threads $(VIEW_CORES) -exit flow/common/views_flat_model.tcl,$(1))
+$(call flat_run,$(2),$(3),liberty_$(2)_$(3)_early,$(call ocv_scene,$(1),$(3),low,early) FLAT_SDC=$(CONSTRAINTS_$(1))/$(2).sdc VIEW_LIBRARY=$(call MODEL_NAME_$(1),$(2),$(3))_low VIEW_MODEL=$(MODEL_OCV)/$(1)/$(3)/early_arcs_$(2).lib sta -no_init -no_splash -threads $(VIEW_CORES) -exit flow/common/views_flat_model.tcl,$(1))
 $(OCV) early-model $(VIEWS_HOME)/$(1)/$(call MODEL_NAME_$(1),$(2),$(3)).lib $(VIEWS_HOME)/$(1)/$(call MODEL_NAME_$(1),$(2),$(3))_early.lib \
   --early-arcs $(MODEL_OCV)/$(1)/$(3)/early_arcs_$(2).lib --name $(call MODEL_NAME_$(1),$(2),$(3))_early
 endef

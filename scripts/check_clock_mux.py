@@ -17,6 +17,33 @@ ROLES = [
 ]
 
 
+def cut_mux(check, source, partition_lib, keep, inputs, outputs):
+    """The mux cut out of the top's netlist, and the kit's own models of its cells copied out of its library file."""
+    scratch = check.scratch
+    cut = scratch / "clock_mux_cut.v"
+    command = [sys.executable, SCRIPTS / "netlist_cut.py", source, "--top", "deskew_top",
+               "--liberty", CELL_LIBERTY["typical"], "--liberty", need(partition_lib, "Liberty view of track_quad"),
+               "--output", "clk_trk=u_scan_mux_trk/u_cell/X", "--module", "clock_mux_cut", "--write", cut]
+    for path in keep:
+        command += ["--keep", path]
+    for role in inputs:
+        command += ["--input", role]
+    for role in outputs:
+        command += ["--output", role]
+    check.line(run(command, scratch / "cut.log", 300).strip())
+
+    library = need(CELL_VERILOG / "sg13g2_stdcell.v", "Verilog models of the cells").read_text()
+    models = {name: text for text, name in re.findall(r"(module\s+(\w+)\s*\(.*?endmodule)", library, re.S)}
+    used = sorted(set(re.findall(r"^\s*(sg13g2_\w+)\s", cut.read_text(), re.M)))
+    missing = [name for name in used if name not in models]
+    if missing:
+        raise Failed(f"the kit has no Verilog model of {', '.join(missing)}")
+    cells = scratch / "kit_cells.v"
+    cells.write_text("`timescale 1ns/10ps\n" + "\n".join(models[name] for name in used) + "\n")
+    check.line(f"cell models: the kit's Verilog of {', '.join(used)}")
+    return cut, cells
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--input", required=True, help="netlist or database of deskew_top")
@@ -32,25 +59,7 @@ def main():
         check.line(f"input: {arguments.input}")
         source = netlist(arguments.input, scratch, "deskew_top")
 
-        cut = scratch / "clock_mux_cut.v"
-        command = [sys.executable, SCRIPTS / "netlist_cut.py", source, "--top", "deskew_top",
-                   "--liberty", CELL_LIBERTY["typical"], "--liberty", need(arguments.partition_lib, "Liberty view of track_quad"),
-                   "--keep", "u_clock_mux", "--keep", "u_scan_mux_trk",
-                   "--output", "clk_trk=u_scan_mux_trk/u_cell/X", "--module", "clock_mux_cut", "--write", cut]
-        for role in ROLES:
-            command += ["--input", role]
-        check.line(run(command, scratch / "cut.log", 300).strip())
-
-        # The kit's own models of the cut's cells, copied out of its library file
-        library = need(CELL_VERILOG / "sg13g2_stdcell.v", "Verilog models of the cells").read_text()
-        models = {name: text for text, name in re.findall(r"(module\s+(\w+)\s*\(.*?endmodule)", library, re.S)}
-        used = sorted(set(re.findall(r"^\s*(sg13g2_\w+)\s", cut.read_text(), re.M)))
-        missing = [name for name in used if name not in models]
-        if missing:
-            raise Failed(f"the kit has no Verilog model of {', '.join(missing)}")
-        cells = scratch / "kit_cells.v"
-        cells.write_text("`timescale 1ns/10ps\n" + "\n".join(models[name] for name in used) + "\n")
-        check.line(f"cell models: the kit's Verilog of {', '.join(used)}")
+        cut, cells = cut_mux(check, source, arguments.partition_lib, ["u_clock_mux", "u_scan_mux_trk"], ROLES, [])
         simulation = scratch / "clock_mux.vvp"
         run(["iverilog", "-g2012", "-o", simulation, "-s", "clock_mux_tb", cells,
              need(CELL_VERILOG / "sg13g2_udp.v", "primitives of the cell models"), cut, SCRIPTS / "clock_mux_tb.v"],

@@ -15,7 +15,9 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("--keep", action="append", required=True, help="hierarchy path whose instances are kept")
-    parser.add_argument("--input", action="append", default=[], help="ROLE=INSTANCE/PIN: the net that reaches this pin is the port ROLE")
+    parser.add_argument("--input", action="append", default=[],
+                        help="ROLE=INSTANCE/PIN: the net that reaches this pin is the port ROLE; ROLE=net:NAME names the "
+                             "net itself")
     parser.add_argument("--output", action="append", default=[], help="ROLE=INSTANCE/PIN: the net on this pin is the port ROLE")
     parser.add_argument("--sink", action="append", default=[],
                         help="ROLE=INSTANCE/PIN: the clock tree cells between the cut and this pin join the cut, and the "
@@ -109,25 +111,30 @@ def main():
                 kept.add(driver[0])
                 queue.append(driver[0])
 
-    def boundary(name, pin):
-        """The net outside the cut that reaches this pin through kept buffers."""
-        index = find(name)
-        bit = flat.instances[index][2][pin][0]
+    def boundary(bit, name):
+        """The net outside the cut that reaches this net through kept buffers."""
         while True:
             driver = graph.driver.get(bit)
             if driver is None or driver[0] == "port" or driver[0] not in kept:
                 return bit
             cell = flat.instances[driver[0]][0]
             if cell not in library.buffers:
-                sys.exit(f"netlist_cut: {name}/{pin} is driven inside the cut by {flat.instances[driver[0]][1]}")
+                sys.exit(f"netlist_cut: {name} is driven inside the cut by {flat.instances[driver[0]][1]}")
             bit = flat.instances[driver[0]][2][library.buffers[cell][0]][0]
 
     ports = []
     named = {}
     for entry in arguments.input:
         role, _, path = entry.partition("=")
-        name, _, pin = path.rpartition("/")
-        bit = boundary(name, pin)
+        if path.startswith("net:"):
+            name = path[4:]
+            bit = flat.find(name)
+            if bit not in graph.driver and bit not in graph.loads:
+                sys.exit(f"netlist_cut: no net {name}")
+        else:
+            name, _, pin = path.rpartition("/")
+            bit = flat.instances[find(name)][2][pin][0]
+        bit = boundary(bit, path)
         if bit in named and named[bit] != role:
             sys.exit(f"netlist_cut: {role} and {named[bit]} are one net")
         if bit not in named:

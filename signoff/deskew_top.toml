@@ -1,14 +1,12 @@
-include = ["signoff/deskew_top.limits.toml", "signoff/deskew_top_decks_$decks.toml"]
-design = "design.json"
+include = ["signoff/deskew_top.limits.toml", "signoff/deskew_top_decks_$decks.toml",
+  "signoff/deskew_top_release_$release.toml"]
+name = "deskew_top-$release"
 
-# The DRC deck is chosen with -D decks=main or -D decks=full.
+# The DRC deck is chosen with -D decks=main or -D decks=full. Release 1.2 is the routed release 1.1 top changed
+# by a functional ECO; -D release=1_1 judges the release 1.1 design, which the ECO starts from.
 [vars]
 decks = "main"
-
-[files]
-synth = "build/deskew_top/synth/deskew_top.v"
-odb = "build/deskew_top/final/deskew_top.odb"
-gds = "build/deskew_top/final/deskew_top.gds"
+release = "1_2"
 
 # corners
 # The cells are timed with the PDK's own Liberty (revision 0.1.4), which the flow reads too.
@@ -33,18 +31,6 @@ lef = "build/track_quad/views/track_quad.lef"
 gds = "build/track_quad/final/track_quad.gds"
 lib = { slow = "build/track_quad/views/track_quad_slow.lib", typical = "build/track_quad/views/track_quad_typ.lib", fast = "build/track_quad/views/track_quad_fast.lib" }
 
-[[mode]]
-name = "native"
-sdc = ["constraints/deskew_top/native.sdc"]
-
-[[mode]]
-name = "legacy"
-sdc = ["constraints/deskew_top/legacy.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/deskew_top/shift.sdc"]
-
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
@@ -53,11 +39,6 @@ stage = "layout"
 reason = "scan flip-flops are swapped in after floorplanning and stitched by location after global placement"
 
 # clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_bridge_fmt.acknowledge", "u_bridge_fmt.request", "u_bridge_trk.acknowledge", "u_bridge_trk.request", "u_clock_mux.u_leg_enable", "u_clock_mux.u_nat_enable", "u_fmt_state.active", "u_position_snapshot.acknowledge", "u_position_snapshot.request", "u_register_ring.clock_select", "u_trk_state.active"]
-reason = "request and acknowledge of the ring's bridges and of the position snapshot, the clock mux's enables and select, and the domains' reset states, each through a two-flop synchronizer"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_ring_n"]
@@ -71,13 +52,6 @@ from = ["rst_fmt_n"]
 to = ["u_reset_fmt.stage1", "u_reset_fmt.stage2"]
 modes = ["native", "legacy"]
 reason = "asserted asynchronously and released through the clk_fmt reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_trk_n"]
-to = ["u_clock_mux.u_leg_reset1", "u_clock_mux.u_leg_reset2", "u_clock_mux.u_nat_reset1", "u_clock_mux.u_nat_reset2", "u_reset_trk.stage1", "u_reset_trk.stage2"]
-modes = ["native", "legacy"]
-reason = "asserted asynchronously and released through the clk_trk reset synchronizer and the clock mux's own reset synchronizers on clk_nat and clk_leg"
 
 [[crossing]]
 scheme = "qualified"

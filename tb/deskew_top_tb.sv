@@ -86,12 +86,20 @@ module deskew_top_tb;
   real watchdog_ns = 400000.0;
 
   // clocks
+  // a stretch lengthens one low phase of its clock, moving it against the other clocks
+  real native_stretch = 0.0;
+  real legacy_stretch = 0.0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", native_period))
       native_period = 7.5;
     #0.37;
     forever begin
       #(native_period / 2.0);
+      if (!clk_nat && native_stretch > 0.0) begin
+        #(native_stretch);
+        native_stretch = 0.0;
+      end
       clk_nat = ~clk_nat;
     end
   end
@@ -100,6 +108,10 @@ module deskew_top_tb;
     #1.91;
     forever begin
       #(legacy_period / 2.0);
+      if (!clk_leg && legacy_stretch > 0.0) begin
+        #(legacy_stretch);
+        legacy_stretch = 0.0;
+      end
       clk_leg = ~clk_leg;
     end
   end
@@ -1582,10 +1594,15 @@ module deskew_top_tb;
   // queue one packet; kind tells whether a response or the same bytes come back
   task automatic ring_send(logic [7:0] bytes [5], int gap, int kind, logic [15:0] address, bit write,
                            logic [15:0] data, output int identifier);
+    ring_wait_idle();
+    ring_queue(bytes, gap, kind, address, write, data, identifier);
+  endtask
+
+  function automatic void ring_queue(logic [7:0] bytes [5], int gap, int kind, logic [15:0] address, bit write,
+                                     logic [15:0] data, output int identifier);
     ring_expectation_t entry;
     int domain;
     int reset_state;
-    ring_wait_idle();
     ring_identifier++;
     identifier = ring_identifier;
     entry.bytes = bytes;
@@ -1617,7 +1634,7 @@ module deskew_top_tb;
       tx_idle.push_back(index < 4 ? gap : 0);
       tx_last.push_back(index == 4 ? identifier : -1);
     end
-  endtask
+  endfunction
 
   task automatic ring_access(bit write, logic [15:0] address, logic [15:0] data, int gap,
                              output logic [15:0] result, output bit was_error);
@@ -1930,6 +1947,10 @@ module deskew_top_tb;
   task automatic assert_ring_reset();
     @(posedge clk_ring);
     #1.5;
+    ring_reset_now();
+  endtask
+
+  task automatic ring_reset_now();
     rst_ring_n = 1'b0;
     #0.3;
     if (ring_out_valid !== 1'b0)
@@ -2050,6 +2071,35 @@ module deskew_top_tb;
   real switch_leg [$];
   real switch_trk [$];
 
+  // clock select returned by a clk_ring reset during a switch
+  localparam int SELECT_PHASES = 4;
+  localparam int SELECT_OFFSETS = 151;
+  localparam real SELECT_OFFSET_FIRST = 0.25;
+  localparam real SELECT_OFFSET_STEP = 0.5;
+  localparam int SELECT_HOLD_RING_CYCLES = 3;
+  localparam int FAULT_PULSE = 0;
+  localparam int FAULT_NEITHER = 1;
+  localparam int FAULT_ORDER = 2;
+  localparam int FAULT_LATE = 3;
+  localparam int FAULT_SETTLE = 4;
+  localparam int FAULT_READ = 5;
+  localparam int FAULT_RING = 6;
+  localparam int FAULT_KINDS = 7;
+
+  bit select_watch = 1'b0;
+  int case_kinds;
+  string case_faults [$];
+  string case_kind_fault [FAULT_KINDS];
+
+  // the first fault of each kind is kept
+  function automatic void case_fault(int kind, string message);
+    if (case_kinds[kind] == 1'b0) begin
+      case_faults.push_back(message);
+      case_kind_fault[kind] = message;
+    end
+    case_kinds[kind] = 1'b1;
+  endfunction
+
   always @(posedge clk_nat)
     if (switch_watch)
       switch_nat.push_back($realtime);
@@ -2060,9 +2110,14 @@ module deskew_top_tb;
 
   always @(det_phase)
     if (switch_watch && det_phase[10 * PROBE_TRACK +: 10] != switch_phase) begin
-      if (det_phase[10 * PROBE_TRACK +: 10] != switch_phase + 10'd1)
-        fail($sformatf("det_phase of the probe track stepped from %0d to %0d at one instant of the clock switch",
-                       switch_phase, det_phase[10 * PROBE_TRACK +: 10]));
+      if (det_phase[10 * PROBE_TRACK +: 10] != switch_phase + 10'd1) begin
+        if (select_watch)
+          case_fault(FAULT_PULSE, $sformatf("det_phase of the probe track stepped by %0d at %0.3f ns",
+                                            10'(det_phase[10 * PROBE_TRACK +: 10] - switch_phase), $realtime));
+        else
+          fail($sformatf("det_phase of the probe track stepped from %0d to %0d at one instant of the clock switch",
+                         switch_phase, det_phase[10 * PROBE_TRACK +: 10]));
+      end
       switch_edges += int'(10'(det_phase[10 * PROBE_TRACK +: 10] - switch_phase));
       switch_phase = det_phase[10 * PROBE_TRACK +: 10];
       switch_trk.push_back($realtime);
@@ -2222,6 +2277,474 @@ module deskew_top_tb;
     wait_locked('1, 4000);
     trk_wait(1500);
     read_check(ADDRESS_CLOCK_SELECT);
+    select_returns();
+  endtask
+
+  // Each phase places the write's clk_ring edge this long after a rise of clk_nat and of clk_leg. Phase 0 is the
+  // review's case, clk_nat rising just before the write and clk_leg 1.4 ns after it. No edge of either clock meets
+  // a clk_ring edge or a reset, whose offsets are kept off the bench's ring ticks at 1 ns after an edge.
+  real select_after_native [SELECT_PHASES] = '{0.1, 2.1, 4.4, 6.35};
+  real select_after_legacy [SELECT_PHASES] = '{8.6, 4.9, 1.15, 3.55};
+  real select_latency = -1.0;
+  real write_after_native;
+  real write_after_legacy;
+  real response_rise = -1.0;
+  int select_kinds [2 * SELECT_PHASES * SELECT_OFFSETS];
+  string select_first [2 * SELECT_PHASES * FAULT_KINDS];
+  string select_phase_text [SELECT_PHASES];
+  string case_text;
+
+  always @(posedge ring_out_valid)
+    response_rise = $realtime;
+
+  function automatic string clock_name(int source);
+    if (source == 0)
+      return "clk_nat";
+    if (source == 1)
+      return "clk_leg";
+    return "neither clock";
+  endfunction
+
+  function automatic string direction_name(bit toward_legacy);
+    return toward_legacy ? "switch to clk_leg cut short" : "switch to clk_nat";
+  endfunction
+
+  function automatic string fault_name(int kind);
+    case (kind)
+      FAULT_PULSE: return "short pulse";
+      FAULT_NEITHER: return "edge on neither clock";
+      FAULT_ORDER: return "edge order";
+      FAULT_LATE: return "switch late";
+      FAULT_SETTLE: return "not settled";
+      FAULT_READ: return "CLOCK_SELECT read";
+      default: return "ring timing";
+    endcase
+  endfunction
+
+  function automatic real high_time(int source);
+    if (source == 0)
+      return native_period / 2.0;
+    if (source == 1)
+      return legacy_period / 2.0;
+    return PULSE_MIN_NS;
+  endfunction
+
+  function automatic void select_watch_start(output real watch_from);
+    switch_nat.delete();
+    switch_leg.delete();
+    switch_trk.delete();
+    watch_from = $realtime;
+  endfunction
+
+  function automatic string edge_text(real at);
+    real nat_before;
+    real leg_before;
+    nat_before = at;
+    leg_before = at;
+    foreach (switch_nat[index])
+      if (switch_nat[index] <= at)
+        nat_before = switch_nat[index];
+    foreach (switch_leg[index])
+      if (switch_leg[index] <= at)
+        leg_before = switch_leg[index];
+    write_after_native = at - nat_before;
+    write_after_legacy = at - leg_before;
+    return $sformatf("write edge at %0.2f ns, %0.2f ns after a clk_nat rise and %0.2f ns after a clk_leg rise", at,
+                     write_after_native, write_after_legacy);
+  endfunction
+
+  function automatic real wrap(real value, real period);
+    return value - period * $floor(value / period);
+  endfunction
+
+  // write edges lie a multiple of 120 ns apart, so the last one gives the stretches
+  task automatic select_phase(int phase);
+    native_stretch = wrap(write_after_native - select_after_native[phase], native_period);
+    legacy_stretch = wrap(write_after_legacy - select_after_legacy[phase], legacy_period);
+    repeat (2) @(posedge clk_ring);
+  endtask
+
+  // The low phase before a rising edge is taken as the time since the last one less that edge's own high phase,
+  // which the merge can only lengthen. A pulse merged with one of the other clock hides that clock's rising edge,
+  // so a short phase inside such a merge is not seen.
+  function automatic void judge_select(bit from_legacy, bit must_switch, bit returns, real watch_from,
+                                       real written_from, real done_by, real return_from, real settle_by,
+                                       bit settle_legacy, real watch_to, output real last_old);
+    real pad_time [$];
+    int pad_source [$];
+    int pad_ordinal [$];
+    bit pad_taken [];
+    int expected [3];
+    real run_first [3];
+    int runs;
+    int nat;
+    int leg;
+    int pointer;
+    int source;
+    int ordinal;
+    int previous_source;
+    int previous_ordinal;
+    real previous;
+    real at;
+
+    // both pad clocks in time order
+    nat = 0;
+    leg = 0;
+    while (nat < switch_nat.size() || leg < switch_leg.size())
+      if (leg >= switch_leg.size() || (nat < switch_nat.size() && switch_nat[nat] < switch_leg[leg])) begin
+        pad_time.push_back(switch_nat[nat]);
+        pad_source.push_back(0);
+        pad_ordinal.push_back(nat);
+        nat++;
+      end else begin
+        pad_time.push_back(switch_leg[leg]);
+        pad_source.push_back(1);
+        pad_ordinal.push_back(leg);
+        leg++;
+      end
+    pad_taken = new[pad_time.size()];
+
+    // clk_trk edges
+    expected = '{int'(from_legacy), int'(!from_legacy), int'(from_legacy)};
+    runs = 0;
+    pointer = 0;
+    previous = -1.0;
+    previous_source = -1;
+    previous_ordinal = -1;
+    last_old = -1.0;
+    foreach (switch_trk[index]) begin
+      at = switch_trk[index];
+      while (pointer < pad_time.size() && pad_time[pointer] < at - 0.0005)
+        pointer++;
+      source = -1;
+      ordinal = -1;
+      if (pointer < pad_time.size() && pad_time[pointer] <= at + 0.0005) begin
+        source = pad_source[pointer];
+        ordinal = pad_ordinal[pointer];
+        pad_taken[pointer] = 1'b1;
+      end
+      if (previous >= 0.0 && at - previous < high_time(previous_source) + PULSE_MIN_NS - 0.0005)
+        case_fault(FAULT_PULSE, $sformatf("clk_trk edges at %0.3f ns (%s) and %0.3f ns (%s) leave a low phase of at most %0.3f ns",
+                                          previous, clock_name(previous_source), at, clock_name(source),
+                                          at - previous - high_time(previous_source)));
+      if (source < 0)
+        case_fault(FAULT_NEITHER, $sformatf("clk_trk edge at %0.3f ns is on neither clk_nat nor clk_leg", at));
+      else if (runs > 0 && source == expected[runs - 1]) begin
+        if (source == previous_source && ordinal != previous_ordinal + 1)
+          case_fault(FAULT_ORDER, $sformatf("clk_trk leaves out %s edges between %0.3f and %0.3f ns and then follows it again",
+                                            clock_name(source), previous, at));
+      end else if (runs < (returns ? 3 : 2) && source == expected[runs]) begin
+        run_first[runs] = at;
+        runs++;
+      end else if (runs == 0)
+        case_fault(FAULT_ORDER, $sformatf("the first clk_trk edge, at %0.3f ns, is on %s", at, clock_name(source)));
+      else
+        case_fault(FAULT_ORDER, $sformatf("clk_trk follows %s at %0.3f ns, after %s took over at %0.3f ns",
+                                          clock_name(source), at, clock_name(expected[runs - 1]), run_first[runs - 1]));
+      if (runs == 1 && source == expected[0])
+        last_old = at;
+      previous = at;
+      previous_source = source;
+      previous_ordinal = ordinal;
+    end
+
+    // switch and return times
+    if (runs >= 2) begin
+      if (run_first[1] < written_from)
+        case_fault(FAULT_ORDER, $sformatf("clk_trk follows %s from %0.3f ns, before the write's last byte at %0.3f ns",
+                                          clock_name(expected[1]), run_first[1], written_from));
+      if (run_first[1] > done_by + 0.0005)
+        case_fault(FAULT_LATE, $sformatf("clk_trk follows %s from %0.3f ns, over %0d clk_leg cycles after the write (%0.3f ns)",
+                                         clock_name(expected[1]), run_first[1], SWITCH_CYCLES_MAX, done_by));
+    end else if (must_switch)
+      case_fault(FAULT_LATE, $sformatf("clk_trk never follows %s, which it must by %0.3f ns", clock_name(expected[1]),
+                                       done_by));
+    if (runs == 3 && run_first[2] < return_from)
+      case_fault(FAULT_ORDER, $sformatf("clk_trk returns to %s at %0.3f ns, before the return was asked for at %0.3f ns",
+                                        clock_name(expected[2]), run_first[2], return_from));
+
+    // pad edges that clk_trk must or must not take
+    foreach (pad_time[index]) begin
+      at = pad_time[index];
+      source = pad_source[index];
+      if (at > watch_from + 0.001 && at < written_from && source == expected[0] && !pad_taken[index])
+        case_fault(FAULT_ORDER, $sformatf("clk_trk leaves out the %s edge at %0.3f ns, before the write",
+                                          clock_name(source), at));
+      if (runs >= 2 && at > done_by && at < return_from && source == expected[1] && !pad_taken[index])
+        case_fault(FAULT_ORDER, $sformatf("clk_trk leaves out the %s edge at %0.3f ns, after the switch to it",
+                                          clock_name(source), at));
+      if (at > settle_by && at < watch_to - 0.001) begin
+        if (source == int'(settle_legacy) && !pad_taken[index])
+          case_fault(FAULT_SETTLE, $sformatf("clk_trk leaves out the %s edge at %0.3f ns, after it must have settled by %0.3f ns",
+                                             clock_name(source), at, settle_by));
+        if (source != int'(settle_legacy) && pad_taken[index])
+          case_fault(FAULT_SETTLE, $sformatf("clk_trk follows %s at %0.3f ns, after it must have settled on %s by %0.3f ns",
+                                             clock_name(source), at, clock_name(int'(settle_legacy)), settle_by));
+      end
+    end
+  endfunction
+
+  // a write of CLOCK_SELECT started on every third clk_ring cycle
+  task automatic select_send(bit legacy, output real written_from);
+    logic [7:0] bytes [5];
+    int identifier;
+    bytes = '{{2'b01, NODE_ADDRESS}, 8'h00, 8'h01, 8'h00, {7'd0, legacy}};
+    ring_wait_idle();
+    while (ring_cycle % 3 != 0)
+      @(posedge clk_ring);
+    response_rise = -1.0;
+    ring_queue(bytes, 0, RING_RESPONSE, ADDRESS_CLOCK_SELECT, 1'b1, {15'd0, legacy}, identifier);
+    mirror_clock_select = {15'd0, legacy};
+    clock_select_written = $realtime;
+    while (tx_byte.size() > 0)
+      @(posedge clk_ring);
+    written_from = ring_last_byte_time;
+  endtask
+
+  task automatic select_read();
+    logic [15:0] data;
+    bit was_error;
+    ring_access(1'b0, ADDRESS_CLOCK_SELECT, 16'h0000, 0, data, was_error);
+    if (was_error)
+      case_fault(FAULT_READ, $sformatf("the read of CLOCK_SELECT at %0.3f ns gets an error response", $realtime));
+    else if (data[0] !== 1'b0 || data[1] !== 1'b0)
+      case_fault(FAULT_READ, $sformatf("CLOCK_SELECT reads %h at %0.3f ns, where [0] must be 0 and [1] equal to it",
+                                       data, $realtime));
+  endtask
+
+  // one clk_ring reset at offset ns after the clk_ring edge at which the write changes the select
+  task automatic select_case(bit toward_legacy, real offset);
+    real watch_from;
+    real written_from;
+    real write_edge;
+    real reset_at;
+    real write_by;
+    real done_by;
+    real settle_by;
+    real last_old;
+    bit made;
+    case_faults.delete();
+    case_kinds = 0;
+
+    // on clk_leg first for a switch back
+    if (!toward_legacy) begin
+      select_watch_start(watch_from);
+      select_send(1'b1, written_from);
+      ring_wait_idle();
+      if (response_rise < written_from)
+        case_fault(FAULT_RING, "no response to the write of CLOCK_SELECT that switches to clk_leg");
+      done_by = response_rise + SWITCH_CYCLES_MAX * legacy_period;
+      judge_select(1'b0, 1'b1, 1'b0, watch_from, written_from, done_by, $realtime, done_by, 1'b1, $realtime,
+                   last_old);
+    end
+
+    select_watch_start(watch_from);
+    select_send(toward_legacy, written_from);
+    write_edge = written_from - 1.0 + select_latency;
+    reset_at = write_edge + offset;
+    if (reset_at < $realtime) begin
+      case_fault(FAULT_RING, $sformatf("the write edge at %0.3f ns came before its last byte", write_edge));
+      reset_at = $realtime;
+    end
+    #(reset_at - $realtime);
+
+    // the write is known to be made once its response has begun, and is made by the reset at the latest
+    made = response_rise > written_from;
+    if (made && (response_rise < write_edge - 0.001 || response_rise > write_edge + 0.001))
+      case_fault(FAULT_RING, $sformatf("the response began at %0.3f ns, not at the write edge %0.3f ns",
+                                       response_rise, write_edge));
+    write_by = made ? response_rise : reset_at;
+    done_by = write_by + SWITCH_CYCLES_MAX * legacy_period;
+
+    // A reset during the switch waits for it to complete, and the switch back then takes three clk_ring and eight
+    // clk_leg cycles. A later reset starts the switch back within one clk_ring cycle, as does a reset that finds
+    // the write to clk_nat lost.
+    if (toward_legacy)
+      settle_by = reset_at <= done_by ? done_by + SELECT_HOLD_RING_CYCLES * ring_period + SWITCH_CYCLES_MAX * legacy_period
+                                      : reset_at + ring_period + SWITCH_CYCLES_MAX * legacy_period;
+    else begin
+      if (!made && reset_at + ring_period + SWITCH_CYCLES_MAX * legacy_period > done_by)
+        done_by = reset_at + ring_period + SWITCH_CYCLES_MAX * legacy_period;
+      settle_by = done_by;
+    end
+    ring_reset_now();
+    @(posedge clk_ring);
+    #1.5;
+    rst_ring_n = 1'b1;
+    ring_reset_release.push_back($realtime);
+
+    // the read's last byte comes three clk_ring cycles after settle_by, so [1] has passed its synchronizer
+    if (settle_by - 3.0 * ring_period > $realtime)
+      #(settle_by - 3.0 * ring_period - $realtime);
+    select_read();
+    judge_select(!toward_legacy, toward_legacy ? made : 1'b1, toward_legacy, watch_from, written_from, done_by,
+                 reset_at, settle_by, 1'b0, $realtime, last_old);
+    case_text = edge_text(write_edge);
+  endtask
+
+  function automatic void report_case(string label, bit toward_legacy, real offset, int phase);
+    string heading;
+    heading = $sformatf("%s: %s, clk_ring reset %0.2f ns after the write edge, phase %0d (%s)", label,
+                        direction_name(toward_legacy), offset, phase, case_text);
+    if (case_kinds == 0) begin
+      note({heading, ", passed"});
+      return;
+    end
+    fail({heading, ", failed"});
+    foreach (case_faults[index])
+      fail({label, ": ", case_faults[index]});
+  endfunction
+
+  function automatic string offset_ranges(int direction, int phase, int kind);
+    string text;
+    int first;
+    bit hit;
+    text = "";
+    first = -1;
+    for (int step = 0; step <= SELECT_OFFSETS; step++) begin
+      hit = step < SELECT_OFFSETS && select_kinds[(direction * SELECT_PHASES + phase) * SELECT_OFFSETS + step][kind];
+      if (hit && first < 0)
+        first = step;
+      if (!hit && first >= 0) begin
+        if (text != "")
+          text = {text, ", "};
+        if (first == step - 1)
+          text = {text, $sformatf("%0.2f", SELECT_OFFSET_FIRST + first * SELECT_OFFSET_STEP)};
+        else
+          text = {text, $sformatf("%0.2f-%0.2f", SELECT_OFFSET_FIRST + first * SELECT_OFFSET_STEP,
+                                  SELECT_OFFSET_FIRST + (step - 1) * SELECT_OFFSET_STEP)};
+        first = -1;
+      end
+    end
+    return text;
+  endfunction
+
+  // CLOCK_SELECT written to 1 and then to 0, the second write's first byte arriving at the edge that takes the
+  // response's last byte. The two writes still change the select ten clk_ring cycles apart, long after the first
+  // switch has completed. The first write also gives the clk_ring edge at which the select changes.
+  task automatic select_second_write();
+    real watch_from;
+    real first_from;
+    real first_by;
+    real second_from;
+    real second_by;
+    real last_old;
+    logic [7:0] bytes [5];
+    int identifier;
+    int guard;
+    case_faults.delete();
+    case_kinds = 0;
+    select_watch_start(watch_from);
+    select_send(1'b1, first_from);
+    wait (response_rise > first_from);
+    first_by = response_rise;
+    select_latency = first_by - (first_from - 1.0);
+
+    bytes = '{{2'b01, NODE_ADDRESS}, 8'h00, 8'h01, 8'h00, 8'h00};
+    tx_wait = 4;
+    ring_queue(bytes, 0, RING_RESPONSE, ADDRESS_CLOCK_SELECT, 1'b1, 16'h0000, identifier);
+    mirror_clock_select = '0;
+    clock_select_written = $realtime;
+    guard = 0;
+    while (!ring_done[identifier] && guard < 100) begin
+      @(posedge clk_ring);
+      guard++;
+    end
+    if (!ring_done[identifier])
+      case_fault(FAULT_RING, "no response to the second write of CLOCK_SELECT");
+    second_from = ring_last_byte_time;
+    second_by = response_rise;
+    select_read();
+    judge_select(1'b0, 1'b1, 1'b1, watch_from, first_from, first_by + SWITCH_CYCLES_MAX * legacy_period, second_from,
+                 second_by + SWITCH_CYCLES_MAX * legacy_period, 1'b0, $realtime, last_old);
+    case_text = edge_text(first_by);
+    if (case_kinds == 0)
+      note($sformatf("second write: CLOCK_SELECT written at %0.3f and %0.3f ns, passed (%s)", first_by, second_by,
+                     case_text));
+    else begin
+      fail($sformatf("second write: CLOCK_SELECT written at %0.3f and %0.3f ns, failed", first_by, second_by));
+      foreach (case_faults[index])
+        fail({"second write: ", case_faults[index]});
+    end
+
+    // the sweep counts its offsets from the response's first byte, so the select must change at that edge
+    if (last_old - first_by <= native_period || last_old - first_by > 2.0 * native_period + 0.001)
+      fail($sformatf("the last clk_nat edge at %0.3f ns is not the second one after the response edge at %0.3f ns",
+                     last_old, first_by));
+  endtask
+
+  task automatic select_returns();
+    longint pause_cycle;
+    int index;
+    int failed;
+    bit shown;
+    string line;
+    string ranges;
+    stop_tape_and_pause();
+    pause_cycle = trk_cycle;
+    switch_phase = det_phase[10 * PROBE_TRACK +: 10];
+    switch_edges = 0;
+    switch_watch = 1'b1;
+    select_watch = 1'b1;
+
+    select_second_write();
+    select_phase(0);
+    select_case(1'b1, 21.5);
+    report_case("review case", 1'b1, 21.5, 0);
+
+    // sweep
+    shown = 1'b0;
+    for (int phase = 0; phase < SELECT_PHASES; phase++) begin
+      select_phase(phase);
+      for (int direction = 0; direction < 2; direction++)
+        for (int step = 0; step < SELECT_OFFSETS; step++) begin
+          select_case(direction == 0, SELECT_OFFSET_FIRST + step * SELECT_OFFSET_STEP);
+          index = (direction * SELECT_PHASES + phase) * SELECT_OFFSETS + step;
+          select_kinds[index] = case_kinds;
+          for (int kind = 0; kind < FAULT_KINDS; kind++)
+            if (case_kinds[kind] && select_first[(direction * SELECT_PHASES + phase) * FAULT_KINDS + kind] == "")
+              select_first[(direction * SELECT_PHASES + phase) * FAULT_KINDS + kind] =
+                $sformatf("%0.2f ns: %s", SELECT_OFFSET_FIRST + step * SELECT_OFFSET_STEP, case_kind_fault[kind]);
+          if (direction == 0 && step == 0)
+            select_phase_text[phase] = case_text;
+          if (case_kinds != 0 && !shown) begin
+            report_case("first failing case", direction == 0, SELECT_OFFSET_FIRST + step * SELECT_OFFSET_STEP, phase);
+            shown = 1'b1;
+          end
+        end
+    end
+
+    // counts by direction and phase
+    for (int direction = 0; direction < 2; direction++)
+      for (int phase = 0; phase < SELECT_PHASES; phase++) begin
+        failed = 0;
+        for (int step = 0; step < SELECT_OFFSETS; step++)
+          if (select_kinds[(direction * SELECT_PHASES + phase) * SELECT_OFFSETS + step] != 0)
+            failed++;
+        line = $sformatf("select sweep: %s, phase %0d (%s): %0d cases, %0d failed", direction_name(direction == 0),
+                         phase, select_phase_text[phase], SELECT_OFFSETS, failed);
+        if (failed == 0)
+          note(line);
+        else begin
+          fail(line);
+          for (int kind = 0; kind < FAULT_KINDS; kind++) begin
+            ranges = offset_ranges(direction, phase, kind);
+            if (ranges != "")
+              $display("select sweep:   %s at offsets %s ns, first at %s", fault_name(kind), ranges,
+                       select_first[(direction * SELECT_PHASES + phase) * FAULT_KINDS + kind]);
+          end
+        end
+      end
+
+    // back on clk_nat with the tape running
+    select_watch = 1'b0;
+    trk_paused = 1'b0;
+    @(trk_tick_event);
+    switch_watch = 1'b0;
+    phase_extra_cycle[PROBE_TRACK] = pause_cycle - 3;
+    phase_extra[PROBE_TRACK] = PROBE_STEP * (switch_edges - 1);
+    target_integrator[PROBE_TRACK] = INTEGRATOR_RESET;
+    resume_after_switch();
   endtask
 
   // fmt_ready random every cycle, changing tape speed, det_count 3, sync errors and misses
@@ -3318,8 +3841,9 @@ module deskew_top_tb;
   end
 
   initial begin
+    string run;
     if (!$value$plusargs("watchdog_ns=%f", watchdog_ns))
-      watchdog_ns = 800000.0;
+      watchdog_ns = $value$plusargs("test=%s", run) && run == "legacy" ? 3000000.0 : 800000.0;
     #(watchdog_ns);
     $display("BENCH ERROR at %0.1f ns: watchdog, the run did not finish", $realtime);
     $display("BENCH FAIL watchdog");

@@ -28,7 +28,11 @@ foreach name $endpoints {
     continue
   }
   set net [$pin getNet]
+  # a later ECO on the same database numbers on from the cells already there
   incr delayed
+  while {[$block findInst "eco_hold_delay_$delayed"] ne "NULL"} {
+    incr delayed
+  }
   set cell [odb::dbInst_create $block $master "eco_hold_delay_$delayed"]
   set output [odb::dbNet_create $block "eco_hold_net_$delayed"]
   $pin disconnect

@@ -36,6 +36,9 @@ foreach name $drivers {
     }
   }
   incr buffered
+  while {[$block findInst "eco_load_buffer_$buffered"] ne "NULL"} {
+    incr buffered
+  }
   set buffer [odb::dbInst_create $block $master "eco_load_buffer_$buffered"]
   set output [odb::dbNet_create $block "eco_load_net_$buffered"]
   foreach iterm $loads {

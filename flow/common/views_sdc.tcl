@@ -17,5 +17,5 @@ foreach corner {slow typ fast} {
 # The mode's own constraints, with the clock tree built and without the flow's settings, written out by the timer
 # so that the file reads nothing else.
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_DIR)/constraints/$design/$mode.sdc
+read_sdc $::env(VIEW_CONSTRAINTS)/$mode.sdc
 write_sdc -digits 4 $views/${design}_$mode.sdc

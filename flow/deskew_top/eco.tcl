@@ -114,6 +114,9 @@ foreach net $leaves {
     }
 
     incr splits
+    while {[$block findInst "clkbuf_eco_leaf_$splits"] ne "NULL"} {
+      incr splits
+    }
     set copy [odb::dbInst_create $block [$buffer getMaster] "clkbuf_eco_leaf_$splits"]
     set leaf [odb::dbNet_create $block "clknet_eco_leaf_$splits"]
     $leaf setSigType CLOCK
