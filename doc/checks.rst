@@ -2,8 +2,8 @@ Own sign-off checks
 ===================
 
 The sign-off command judges function, logic, timing per level and layout. The targets of the specification
-(*Cross-track deskew and dropout resynchronizer*) that it does not measure are held by nine checks of the project's
-own, in ``scripts/`` with their make targets in ``mk/checks.mk``. ``make checks`` runs all nine. Each check prints one line for each measured item and ends with ``CHECK NAME PASS`` or
+(*Cross-track deskew and dropout resynchronizer*) that it does not measure are held by ten checks of the project's
+own, in ``scripts/`` with their make targets in ``mk/checks.mk``. ``make checks`` runs all ten. Each check prints one line for each measured item and ends with ``CHECK NAME PASS`` or
 ``CHECK NAME FAIL`` and the reason, and exits non-zero on a failure. A missing input, tool or report section, a crash
 and a time-out are failures.
 
@@ -80,6 +80,17 @@ Checks
      - ``CLOCK_MUX_TIMED_INPUT``, ``CLOCK_MUX_TIMED_PARASITICS``, ``CLOCK_MUX_TIMED_VIEWS``, by default the
        sign-off netlist, its parasitics folder and the partition's views. ``CLOCK_MUX_TIMED_CONSTRAINTS``, the
        SDC folder that the netlist was built with, by default ``constraints/deskew_top``
+   * - ``check-clock-mux-return-timed``
+     - The cases of ``check-clock-mux-return``, on its cut of the top's sign-off netlist (with ``u_select_hold``
+       and the clk_ring tree's buffers from the ring's scan clock mux when the netlist holds the unit), simulated at
+       the slow and the fast corner with the SDF delays of ``check-clock-mux-timed``. sta writes each corner's SDF
+       and gives the pad to clk_trk rise and fall delays at the merge gate's output and at the scan mux output in
+       native and legacy mode. clk_trk is observed at each of the two places in a run of its own, and each of its
+       edges is traced to the pad clock edge that came sta's delay before it, within 50 ps. Each run prints the
+       narrowest high and low pulse over all cases and the number of cases with both gates open at once.
+     - As ``check-clock-mux-return`` in every case, except that a pulse fails only under 3.0 ns. No message from
+       ``$sdf_annotate`` and no net of the cut without parasitics.
+     - The inputs of ``check-clock-mux-timed``
    * - ``check-loop-latency``
      - Simulation of the partition's netlist in Icarus. A step of 64 on one track's ``det_error`` is taken by the
        port flop at one clk_trk edge, and the later edges are counted until that track's ``det_phase`` changes.
@@ -260,6 +271,49 @@ without a pad clock edge, and every case settled on its final select and finishe
 The failing returns lie within the review's windows (11.5 to 37 ns and 18 to 39.5 ns), and the grid of change
 times and phases does not reach their ends.
 
+Returning select with delays
+----------------------------
+
+The pads' rise and fall delays to clk_trk differ by a few tens of ps, so with delays a clk_trk phase misses the
+specification's 3.75 ns even in legal switching, which ``check-clock-mux-timed`` reports and fails on. The timed
+returning select check therefore fails on a pulse under 3.0 ns only. A narrowest pulse from 3.0 to 3.75 ns is
+printed as the known duty-cycle miss and does not fail it. Two gates open at once, an edge from neither pad clock,
+a switch or a final select not settled within its bound and an unknown level on clk_trk fail it as they fail
+``check-clock-mux-return``. Note that a phase cut short by an early return can still be longer than 3.0 ns (3.05 ns
+on release 1.1 without delays), so such a case fails here through the gate assertion, and the zero-delay check
+keeps the limit of 3.75 ns.
+
+The check was run on the sign-off netlist and parasitics of the release 1.1 top in 72 s, and on those of the
+release 1.2 top, which holds ``u_select_hold``, in 65 s, each with the constraints that it was built with. Each
+run covers the review's case and 9,024 cases of the sweep at each corner and at each place, the merge gate's output
+(``u_clock_mux/u_merge/Y``) and the scan mux output (``u_scan_mux_trk/u_cell/X``).
+
+.. table:: Returning select with the sign-off delays, 9,025 cases at each corner and place (ns)
+
+   =======  ======  ===============  ======  =========  =========  ==========
+   release  corner  place            failed  narrowest  narrowest  both gates
+                                             high       low        open
+   =======  ======  ===============  ======  =========  =========  ==========
+   1.1      slow    merge output     825     3.711      0.099      825
+   1.1      slow    scan mux output  825     3.754      0.556      825
+   1.1      fast    merge output     779     3.734      0.070      779
+   1.1      fast    scan mux output  779     3.753      0.251      779
+   1.2      slow    merge output     0       3.710      3.790      0
+   1.2      slow    scan mux output  0       3.753      3.747      0
+   1.2      fast    merge output     0       3.734      3.765      0
+   1.2      fast    scan mux output  0       3.753      3.746      0
+   =======  ======  ===============  ======  =========  =========  ==========
+
+On release 1.1 every failing case has both gates open, the review's case among them (from 36.85 to 46.79 ns after
+the write at the slow corner, with a low pulse of 0.299 ns at the merge output). The first failing case of the
+sweep at both corners returns 20.5 ns after the write, with clk_leg 0.30 ns after clk_nat. The fast corner fails
+779 cases, as many as the zero-delay check in every group of phase and direction. The slow corner fails 46 more, all
+of them switches to clk_leg with clk_leg 1.80 ns after clk_nat, where returns up to 37.0 ns fail against 29.5 ns
+at the fast corner. On release 1.2 no case fails. Its narrowest pulses are the phases of legal switching, as in
+``check-clock-mux-timed``, and the narrowest at each place and corner lies between 3.0 and 3.75 ns. No edge came
+without a pad clock edge, no level was unknown, and every net of the cut (53 on release 1.1, 86 on release 1.2)
+has parasitics at both corners.
+
 Bad cases
 ---------
 
@@ -290,6 +344,10 @@ the check failed and named the expected cause. Each was seen to fail as listed.
      - No target of its own. The release 1.1 netlist, whose select reaches the mux straight from the ring
        register, is its bad input.
      - Both gates open from 36.45 to 46.45 ns and a low pulse of 0.250 ns in the review's case.
+   * - ``check-clock-mux-return-timed``
+     - No target of its own. The release 1.1 netlist and parasitics are its bad input.
+     - Both gates open at once in 825 of 9,025 cases at the slow corner and 779 at the fast, the review's case
+       among them.
    * - ``check-loop-latency-fault``
      - Three more clk_trk flops behind track 0's ``det_error`` pins.
      - Track 0 takes 6 clk_trk cycles.
@@ -322,10 +380,16 @@ What the checks leave out
   sweep, which the ring itself cannot do.
 - Once the top's netlist holds ``u_select_hold``, which holds the mux's select during a switch, the returning
   select check cuts that unit out with the mux and runs its held form. The testbench then drives the ring
-  register's next value (net ``select_next``) and a free-running 40 ns clk_ring, whose edges fall on the case's
+  register's next value (at the unit's inverter of it, ``u_select_hold/_7_``) and a free-running 40 ns clk_ring, whose edges fall on the case's
   writes, and judges switches at the unit's output. There a switch that the next select change overtakes fails,
   because the unit must keep the select until the switch is complete. The hold may delay the select by up to the
-  400 ns that each case runs after the return. No netlist has the unit yet, so the held form has never run on one.
+  400 ns that each case runs after the return. The held form has run on the release 1.2 top, with and
+  without delays.
+- The timed returning select check places its cases on the pad clock edges, as ``check-clock-mux-return`` does,
+  while the cut's flops see the select and their clocks after the delays of their own paths. Its grid therefore
+  lies shifted against the flops' edges, and the review's case no longer has exactly the review's timing. As in
+  the other simulations, Icarus runs no setup or hold check and no synchronizer goes metastable, so a select or
+  ring edge that meets a clock edge at a flop is resolved by the model alone.
 - The timed clock mux simulation runs no timing checks. Icarus ignores the ``$setuphold`` and ``$width`` checks
   of the cell models, so the SDF's timing checks are left out, and setup and hold at the mux's flops and gates
   rest on the sign-off timing. The SDF's two conditional paths from the scan mux's select are left out too, as

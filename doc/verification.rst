@@ -79,8 +79,8 @@ The findings are those of the design review. Each reset is also checked to clear
      - R1
      - ``column_cycles``, ``track_bits_per_clock``
    * - ``legacy``
-     - The tape stops, ``CLOCK_SELECT`` switches clk_trk to clk_leg, traffic and dropouts run at 10 ns, and the clock is switched back to native. During each switch the integrator of track 0 stands 64 above its reset value, so its ``det_phase`` steps by one at every clk_trk edge and times the switch.
-     - 
+     - The tape stops, ``CLOCK_SELECT`` switches clk_trk to clk_leg, traffic and dropouts run at 10 ns, and the clock is switched back to native. During each switch the integrator of track 0 stands 64 above its reset value, so its ``det_phase`` steps by one at every clk_trk edge and times the switch. With the tape stopped again, switches are cut short by a clk_ring reset: the review's case (a reset 21.5 ns after the write edge) and a sweep of resets from 0.25 to 75.25 ns after the write edge in steps of 0.5 ns, toward clk_leg and toward clk_nat, at four phases of the pad clocks, and a second write as early as the ring allows. Each case checks every clk_trk low phase against 3.75 ns, every edge against the pad clocks, the order old clock, new clock, old clock, the first switch within eight clk_leg cycles, the settling within the interface's bound, and ``CLOCK_SELECT`` read back with [1] equal to [0].
+     - W1
      - 
    * - ``ready_random``
      - ``fmt_ready`` random every cycle with bursts, and a tape speed that changes about every 3,000 cycles between 1.5, 1.6, 5/3 and 2 bits per cycle, so the estimate moves and sync fields end on either bit of a cycle. Twice the tape stops for 200 cycles just after a sync check that comes 4 to 18 cycles after the one before, while the estimator still works on the first, and ``VELOCITY`` must then hold the estimate of every interval seen. A drop from 2 to 1.5 bits per cycle leaves the shortest intervals oldest in every history, and ``VELOCITY`` is read eight times from the fifth new interval on. At the end the tape stops and the tracks drop out one at a time, with ``VELOCITY_TRACKS`` read after each. ``det_count`` is sometimes 3. Every track gets syncs with one and two errors, a sync with three errors and a wrong frame number, and four tracks get two bad syncs in a row. ``VELOCITY`` is read every 700 cycles.

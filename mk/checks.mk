@@ -2,8 +2,8 @@
 # Each check prints one line per item and ends with CHECK NAME PASS or CHECK NAME FAIL REASON. Inputs are make
 # variables, so the same checks run on the synthesized, placed and final netlists and databases.
 CHECKS_PYTHON ?= python3
-CHECK_NAMES = four-state clock-mux clock-mux-return clock-mux-timed loop-latency scan-shift clock-tree floorplan-targets \
-  flat-timing
+CHECK_NAMES = four-state clock-mux clock-mux-return clock-mux-timed clock-mux-return-timed loop-latency scan-shift \
+  clock-tree floorplan-targets flat-timing
 FAULT_DIR = build/checks/faults
 
 # the most advanced view of a level: the sign-off netlist, the flow's latest database, or the synthesized netlist
@@ -89,6 +89,14 @@ check-clock-mux-timed-fault:
 	  --input $(FAULT_DIR)/clock_mux_timed/bad.v --parasitics $(CLOCK_MUX_TIMED_PARASITICS) \
 	  --partition-views $(CLOCK_MUX_TIMED_VIEWS) --constraints $(CLOCK_MUX_TIMED_CONSTRAINTS) \
 	  --scratch $(FAULT_DIR)/clock_mux_timed/run)
+
+# the returning select with the SDF delays of both corners, on the inputs of check-clock-mux-timed
+# A pulse between 3.0 ns and the specification's 3.75 ns is the known duty-cycle miss of check-clock-mux-timed, so
+# it is printed and fails only there.
+check-clock-mux-return-timed:
+	$(CHECKS_PYTHON) scripts/check_clock_mux_return_timed.py --input $(CLOCK_MUX_TIMED_INPUT) \
+	  --parasitics $(CLOCK_MUX_TIMED_PARASITICS) --partition-views $(CLOCK_MUX_TIMED_VIEWS) \
+	  --constraints $(CLOCK_MUX_TIMED_CONSTRAINTS)
 
 # loop latency, by simulation of the partition's netlist
 LOOP_LATENCY_INPUT ?= $(call newest_netlist,track_quad)

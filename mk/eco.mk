@@ -106,3 +106,11 @@ eco-final: eco-repair
 eco-adopt:
 	@$(foreach stage,synth import repair final,STAMP_ENTRIES='$(strip $(eco_entries.$(stage)))' \
 	  STAMP_PRODUCTS='$(strip $(eco_products.$(stage)))' scripts/stamp.sh adopt deskew_top eco_$(stage) &&) true
+
+# The partition's netlist, GDS and views, hashed by content, to show that the ECO left it as release 1.1 built it.
+PARTITION_FILES = build/track_quad/results/ihp-sg13g2/track_quad/base/6_final.v build/track_quad/final/track_quad.gds \
+  build/track_quad/views/track_quad.lef $(foreach corner,slow typ fast,build/track_quad/views/track_quad_$(corner).lib) \
+  build/track_quad/views/track_quad_insertion.txt
+.PHONY: digest-track_quad
+digest-track_quad:
+	$(PYTHON_EXE) scripts/digest.py $(PARTITION_FILES)

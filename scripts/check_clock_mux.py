@@ -17,8 +17,8 @@ ROLES = [
 ]
 
 
-def cut_mux(check, source, partition_lib, keep, inputs, outputs):
-    """The mux cut out of the top's netlist, and the kit's own models of its cells copied out of its library file."""
+def cut_mux(check, source, partition_lib, keep, inputs, outputs, precision="10ps"):
+    """The mux cut out of the top's netlist, and the kit's own models of its cells."""
     scratch = check.scratch
     cut = scratch / "clock_mux_cut.v"
     command = [sys.executable, SCRIPTS / "netlist_cut.py", source, "--top", "deskew_top",
@@ -31,17 +31,21 @@ def cut_mux(check, source, partition_lib, keep, inputs, outputs):
     for role in outputs:
         command += ["--output", role]
     check.line(run(command, scratch / "cut.log", 300).strip())
+    return cut, kit_models(check, cut.read_text(), scratch, precision)
 
+
+def kit_models(check, text, scratch, precision="10ps"):
+    """The kit's own models of the cells that a netlist uses, copied out of its library file."""
     library = need(CELL_VERILOG / "sg13g2_stdcell.v", "Verilog models of the cells").read_text()
-    models = {name: text for text, name in re.findall(r"(module\s+(\w+)\s*\(.*?endmodule)", library, re.S)}
-    used = sorted(set(re.findall(r"^\s*(sg13g2_\w+)\s", cut.read_text(), re.M)))
+    models = {name: body for body, name in re.findall(r"(module\s+(\w+)\s*\(.*?endmodule)", library, re.S)}
+    used = sorted(set(re.findall(r"^\s*(sg13g2_\w+)\s", text, re.M)))
     missing = [name for name in used if name not in models]
     if missing:
         raise Failed(f"the kit has no Verilog model of {', '.join(missing)}")
     cells = scratch / "kit_cells.v"
-    cells.write_text("`timescale 1ns/10ps\n" + "\n".join(models[name] for name in used) + "\n")
+    cells.write_text(f"`timescale 1ns/{precision}\n" + "\n".join(models[name] for name in used) + "\n")
     check.line(f"cell models: the kit's Verilog of {', '.join(used)}")
-    return cut, cells
+    return cells
 
 
 def main():

@@ -13,13 +13,27 @@ GATED = ["nat_gated=u_clock_mux/u_nat_gate/GCLK", "leg_gated=u_clock_mux/u_leg_g
 
 # held form
 # u_select_hold takes the ring's next value on clk_ring and drives the mux's select, which becomes an output of the
-# cut. No netlist has the unit yet, so this form has never run.
+# cut. The ring's next value enters at the hold's inverter of it, and the clk_ring tree's buffers up to the
+# ring's scan clock mux join the cut.
 HOLD = "u_select_hold"
 HELD_ROLES = [role for role in ROLES if not role.startswith("select_legacy=")] + [
-    "select_next=net:select_next",
+    "select_next=u_select_hold/_7_/A",
     "clk_ring=u_scan_mux_ring/u_cell/X",
 ]
 HELD_OUTPUTS = ["select_legacy=u_clock_mux/u_nat_select1/D"]
+
+
+def cut_return(check, source, partition_lib, outputs=(), precision="10ps"):
+    """Whether the netlist has the select hold, and the cut of its form with the kit's models of the cells."""
+    held = re.search(rf"^\s*\S+\s+\\?{HOLD}[/.]", source.read_text(), re.M) is not None
+    if held:
+        check.line(f"form: select held by {HOLD}")
+        cut, cells = cut_mux(check, source, partition_lib, KEEP + [HOLD], HELD_ROLES,
+                             GATED + HELD_OUTPUTS + list(outputs), precision)
+    else:
+        check.line("form: select straight from the ring register")
+        cut, cells = cut_mux(check, source, partition_lib, KEEP, ROLES, GATED + list(outputs), precision)
+    return held, cut, cells
 
 
 def main():
@@ -37,14 +51,7 @@ def main():
         check.line(f"input: {arguments.input}")
         source = netlist(arguments.input, scratch, "deskew_top")
 
-        held = re.search(rf"^\s*\S+\s+\\?{HOLD}[/.]", source.read_text(), re.M) is not None
-        if held:
-            check.line(f"form: select held by {HOLD}")
-            cut, cells = cut_mux(check, source, arguments.partition_lib, KEEP + [HOLD], HELD_ROLES,
-                                 GATED + HELD_OUTPUTS)
-        else:
-            check.line("form: select straight from the ring register")
-            cut, cells = cut_mux(check, source, arguments.partition_lib, KEEP, ROLES, GATED)
+        held, cut, cells = cut_return(check, source, arguments.partition_lib)
 
         simulation = scratch / "clock_mux_return.vvp"
         run(["iverilog", "-g2012", "-o", simulation, "-s", "clock_mux_return_tb"] + (["-DSELECT_HOLD"] if held else [])

@@ -9,7 +9,7 @@ import pathlib
 import re
 import sys
 
-from check_clock_mux import ROLES
+from check_clock_mux import ROLES, kit_models
 from check_common import CELL_LIBERTY, CELL_VERILOG, SCRIPTS, SRAM_LIBERTY, THREADS, Check, Failed, need, netlist, run
 
 # SPEF of each corner, and the value of the SDF triples that is simulated: late at the slow corner, early at the fast
@@ -50,6 +50,106 @@ def read_timing(text):
     return timing
 
 
+class SignoffTiming:
+    """sta on the top's sign-off netlist with its parasitics, the partition's views and the mode constraints."""
+
+    def __init__(self, scratch, source, parasitics, partition_views, constraints):
+        self.scratch = scratch
+        self.source = source
+        self.views = {corner: need(pathlib.Path(partition_views) / f"track_quad_{corner}.lib",
+                                   f"{corner} Liberty view of track_quad") for corner in CORNERS}
+        self.spef = {corner: need(pathlib.Path(parasitics) / f"{name}.spef", f"{corner} parasitics of deskew_top")
+                     for corner, (name, _) in CORNERS.items()}
+        self.constraints = {mode: need(pathlib.Path(constraints) / f"{mode}.sdc", f"{mode} SDC") for mode in MODES}
+        self.workers = max(1, THREADS)
+        self.timing = {}
+
+    def sta(self, corner, mode, log, instances=(), sdf=""):
+        environment = dict(os.environ, MUX_NETLIST=str(self.source), MUX_SPEF=str(self.spef[corner]),
+                           MUX_LIBS=f"{need(CELL_LIBERTY[corner], 'Liberty file of the cells')} "
+                                    f"{need(SRAM_LIBERTY[corner], 'Liberty file of the SRAM')} {self.views[corner]}",
+                           MUX_SDC=str(self.constraints[mode].resolve()), MUX_SDF=str(sdf),
+                           MUX_INSTANCES=" ".join(instances))
+        return run(["sta", "-no_init", "-no_splash", "-threads", 1, "-exit", SCRIPTS / "clock_mux_sdf.tcl"],
+                   self.scratch / log, 900, environment=environment)
+
+    def arrivals(self):
+        """Arrivals at the merge gate, the scan mux and every sink in each corner and mode, and each corner's SDF."""
+        def one(job):
+            corner, mode = job
+            sdf = self.scratch / f"deskew_top_{corner}.sdf" if mode == "native" else ""
+            return read_timing(self.sta(corner, mode, f"sta_{corner}_{mode}.log", sdf=sdf))
+
+        jobs = [(corner, mode) for corner in CORNERS for mode in MODES]
+        with concurrent.futures.ThreadPoolExecutor(max_workers=min(self.workers, len(jobs))) as pool:
+            self.timing = dict(zip(jobs, pool.map(one, jobs)))
+
+        merges = {pin for job in jobs for pin in self.timing[job]["merge"]}
+        for job in jobs:
+            corner, mode = job
+            found = self.timing[job]
+            if found["problems"]:
+                raise Failed(f"sta's {corner} {mode} run: {len(found['problems'])} lines not understood, "
+                             f"first {found['problems'][0]}")
+            if len(found["merge"]) != 1 or len(merges) != 1:
+                raise Failed(f"u_clock_mux/u_merge has {len(found['merge'])} output pins in the {corner} {mode} run")
+            if found["sources"] != found["merge"]:
+                raise Failed(f"the {mode} constraints generate clk_trk at {', '.join(found['sources']) or 'no pin'}, "
+                             f"not at the merge gate's output {found['merge'][0]}")
+        return merges.pop()
+
+    def latency(self, job, pin, transition):
+        """Delay of clk_trk from its pad clock to a pin: late at the slow corner, early at the fast."""
+        entry = self.timing[job]["arrivals"].get((pin, transition))
+        if entry is None:
+            return None
+        edge, early, late = entry
+        if edge != {"rise": "^", "fall": "v"}[transition]:
+            raise Failed(f"{pin} sees clk_trk inverted, which the testbench does not trace")
+        return late if CORNERS[job[0]][1] == "max" else early
+
+    def annotate(self, check, instances):
+        """Judges the parasitics of the nets of a cut's instances at each corner."""
+        def one(corner):
+            return self.sta(corner, "native", f"sta_{corner}_annotation.log", instances=instances)
+
+        with concurrent.futures.ThreadPoolExecutor(max_workers=min(self.workers, len(CORNERS))) as pool:
+            annotations = dict(zip(CORNERS, pool.map(one, CORNERS)))
+        for corner, text in annotations.items():
+            unknown = re.findall(r"^Warning \d+: \S+\.spef line \d+", text, re.M)
+            bare = re.findall(r"^UNANNOTATED (\S+)$", text, re.M)
+            nets = re.findall(r"^NETS (\d+)$", text, re.M)
+            if re.search(r"^UNPARSED", text, re.M) or not nets:
+                raise Failed(f"sta did not list the cut's nets at the {corner} corner")
+            check.judge(not unknown and not bare, f"{corner} parasitics: {len(unknown)} SPEF names not found, "
+                        f"{len(bare)} of the cut's {nets[0]} nets without" + (f", first {bare[0]}" if bare else ""),
+                        f"nets of the cut without parasitics at the {corner} corner")
+            if not re.search(r"^SDF \S+$", (self.scratch / f"sta_{corner}_native.log").read_text(), re.M):
+                raise Failed(f"sta wrote no SDF at the {corner} corner")
+
+    def cut_sdf(self, corner, cut, module, log):
+        """The corner's SDF cut down to a cut's cells and nets."""
+        sdf = self.scratch / f"{module}_{corner}.sdf"
+        line = run([sys.executable, SCRIPTS / "sdf_cut.py", self.scratch / f"deskew_top_{corner}.sdf",
+                    "--netlist", cut, "--module", module, "--liberty", CELL_LIBERTY[corner], "--write", sdf],
+                   self.scratch / log, 300).strip()
+        return sdf, line
+
+
+def join_inputs(cut, joined):
+    """The cut with each input port joined to its loads, and the names of its cell instances."""
+    # Icarus puts an INTERCONNECT delay only between two pins of one net, so each input port of the cut is joined
+    # to its loads in place of the assignment that netlist_cut.py writes.
+    text = cut.read_text()
+    inputs = set(re.findall(r"^  input (\w+);$", text, re.M))
+    for net, port in re.findall(r"^  assign (n\d+) = (\w+);$", text, re.M):
+        if port in inputs:
+            text = text.replace(f"  assign {net} = {port};\n", "").replace(f"  wire {net};\n", "")
+            text = re.sub(rf"\({net}\)", f"({port})", text)
+    joined.write_text(text)
+    return text, re.findall(r"^\s*sg13g2_\w+\s+\\?(\S+)\s*\(", text, re.M)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--input", required=True, help="sign-off netlist of deskew_top, as extracted")
@@ -68,55 +168,15 @@ def main():
         check.line(f"input: {arguments.input}")
         check.line(f"constraints: {arguments.constraints}")
         source = netlist(arguments.input, scratch, "deskew_top")
-        views = {corner: need(pathlib.Path(arguments.partition_views) / f"track_quad_{corner}.lib",
-                              f"{corner} Liberty view of track_quad") for corner in CORNERS}
-        spef = {corner: need(pathlib.Path(arguments.parasitics) / f"{name}.spef", f"{corner} parasitics of deskew_top")
-                for corner, (name, _) in CORNERS.items()}
-        constraints = {mode: need(pathlib.Path(arguments.constraints) / f"{mode}.sdc", f"{mode} SDC") for mode in MODES}
-        workers = max(1, THREADS)
-
-        def sta(corner, mode, log, instances=(), sdf=""):
-            environment = dict(os.environ, MUX_NETLIST=str(source), MUX_SPEF=str(spef[corner]),
-                               MUX_LIBS=f"{need(CELL_LIBERTY[corner], 'Liberty file of the cells')} "
-                                        f"{need(SRAM_LIBERTY[corner], 'Liberty file of the SRAM')} {views[corner]}",
-                               MUX_SDC=str(constraints[mode].resolve()), MUX_SDF=str(sdf),
-                               MUX_INSTANCES=" ".join(instances))
-            return run(["sta", "-no_init", "-no_splash", "-threads", 1, "-exit", SCRIPTS / "clock_mux_sdf.tcl"],
-                       scratch / log, 900, environment=environment)
+        signoff = SignoffTiming(scratch, source, arguments.parasitics, arguments.partition_views, arguments.constraints)
+        workers = signoff.workers
+        latency = signoff.latency
 
         # arrivals at the merge gate, the scan mux and every sink, and the SDF
-        def arrivals(job):
-            corner, mode = job
-            sdf = scratch / f"deskew_top_{corner}.sdf" if mode == "native" else ""
-            return read_timing(sta(corner, mode, f"sta_{corner}_{mode}.log", sdf=sdf))
-
-        jobs = [(corner, mode) for corner in CORNERS for mode in MODES]
-        with concurrent.futures.ThreadPoolExecutor(max_workers=min(workers, len(jobs))) as pool:
-            timing = dict(zip(jobs, pool.map(arrivals, jobs)))
-
-        merges = {pin for job in jobs for pin in timing[job]["merge"]}
-        for job in jobs:
-            corner, mode = job
-            found = timing[job]
-            if found["problems"]:
-                raise Failed(f"sta's {corner} {mode} run: {len(found['problems'])} lines not understood, "
-                             f"first {found['problems'][0]}")
-            if len(found["merge"]) != 1 or len(merges) != 1:
-                raise Failed(f"u_clock_mux/u_merge has {len(found['merge'])} output pins in the {corner} {mode} run")
-            if found["sources"] != found["merge"]:
-                raise Failed(f"the {mode} constraints generate clk_trk at {', '.join(found['sources']) or 'no pin'}, "
-                             f"not at the merge gate's output {found['merge'][0]}")
-        merge = merges.pop()
+        merge = signoff.arrivals()
+        timing = signoff.timing
+        jobs = list(timing)
         check.line(f"merge gate output, where clk_trk is generated: {merge}")
-
-        def latency(job, pin, transition):
-            entry = timing[job]["arrivals"].get((pin, transition))
-            if entry is None:
-                return None
-            edge, early, late = entry
-            if edge != {"rise": "^", "fall": "v"}[transition]:
-                raise Failed(f"{pin} sees clk_trk inverted, which the testbench does not trace")
-            return late if CORNERS[job[0]][1] == "max" else early
 
         # sinks with the narrowest phases
         # High at a pin lasts half a period plus its fall's latency less its rise's, and low the other way round.
@@ -157,7 +217,8 @@ def main():
         # cut with the tree to each sink
         cut = scratch / "clock_mux_cut.v"
         command = [sys.executable, SCRIPTS / "netlist_cut.py", source, "--top", "deskew_top",
-                   "--liberty", need(CELL_LIBERTY["slow"], "Liberty file of the cells"), "--liberty", views["slow"],
+                   "--liberty", need(CELL_LIBERTY["slow"], "Liberty file of the cells"),
+                   "--liberty", signoff.views["slow"],
                    "--keep", "u_clock_mux", "--keep", "u_scan_mux_trk", "--module", "clock_mux_cut", "--write", cut]
         for _, pin, driver in places:
             command += ["--sink" if driver else "--output", f"clk_trk={pin}"]
@@ -165,48 +226,16 @@ def main():
             command += ["--input", role]
         check.line(run(command, scratch / "cut.log", 300).strip())
 
-        # Icarus puts an INTERCONNECT delay only between two pins of one net, so each input port of the cut is joined
-        # to its loads in place of the assignment that netlist_cut.py writes.
-        text = cut.read_text()
-        inputs = set(re.findall(r"^  input (\w+);$", text, re.M))
-        for net, port in re.findall(r"^  assign (n\d+) = (\w+);$", text, re.M):
-            if port in inputs:
-                text = text.replace(f"  assign {net} = {port};\n", "").replace(f"  wire {net};\n", "")
-                text = re.sub(rf"\({net}\)", f"({port})", text)
         joined = scratch / "clock_mux_cut_joined.v"
-        joined.write_text(text)
-        kept = re.findall(r"^\s*sg13g2_\w+\s+\\?(\S+)\s*\(", text, re.M)
+        text, kept = join_inputs(cut, joined)
         if len(re.findall(r"^  assign clk_trk\[\d+\] = ", text, re.M)) != len(places):
             raise Failed(f"the cut does not have {len(places)} clk_trk outputs")
 
         # The cells are compiled at 0.1 ps, the SDF's last digit, so that the annotated delays are not rounded.
-        library = need(CELL_VERILOG / "sg13g2_stdcell.v", "Verilog models of the cells").read_text()
-        models = {name: body for body, name in re.findall(r"(module\s+(\w+)\s*\(.*?endmodule)", library, re.S)}
-        used = sorted(set(re.findall(r"^\s*(sg13g2_\w+)\s", text, re.M)))
-        missing = [name for name in used if name not in models]
-        if missing:
-            raise Failed(f"the kit has no Verilog model of {', '.join(missing)}")
-        cells = scratch / "kit_cells.v"
-        cells.write_text("`timescale 1ns/100fs\n" + "\n".join(models[name] for name in used) + "\n")
-        check.line(f"cell models: the kit's Verilog of {', '.join(used)}")
+        cells = kit_models(check, text, scratch, "100fs")
 
         # parasitics of the cut's nets
-        def annotation(corner):
-            return sta(corner, "native", f"sta_{corner}_annotation.log", instances=kept)
-
-        with concurrent.futures.ThreadPoolExecutor(max_workers=min(workers, len(CORNERS))) as pool:
-            annotations = dict(zip(CORNERS, pool.map(annotation, CORNERS)))
-        for corner, text in annotations.items():
-            unknown = re.findall(r"^Warning \d+: \S+\.spef line \d+", text, re.M)
-            bare = re.findall(r"^UNANNOTATED (\S+)$", text, re.M)
-            nets = re.findall(r"^NETS (\d+)$", text, re.M)
-            if re.search(r"^UNPARSED", text, re.M) or not nets:
-                raise Failed(f"sta did not list the cut's nets at the {corner} corner")
-            check.judge(not unknown and not bare, f"{corner} parasitics: {len(unknown)} SPEF names not found, "
-                        f"{len(bare)} of the cut's {nets[0]} nets without" + (f", first {bare[0]}" if bare else ""),
-                        f"nets of the cut without parasitics at the {corner} corner")
-            if not re.search(r"^SDF \S+$", (scratch / f"sta_{corner}_native.log").read_text(), re.M):
-                raise Failed(f"sta wrote no SDF at the {corner} corner")
+        signoff.annotate(check, kept)
 
         # delays that the testbench expects at each place
         def settings(corner):
@@ -228,10 +257,7 @@ def main():
         # simulation at each corner
         def simulate(corner):
             value = CORNERS[corner][1]
-            sdf = scratch / f"clock_mux_cut_{corner}.sdf"
-            cut_line = run([sys.executable, SCRIPTS / "sdf_cut.py", scratch / f"deskew_top_{corner}.sdf",
-                            "--netlist", joined, "--module", "clock_mux_cut", "--liberty", CELL_LIBERTY[corner],
-                            "--write", sdf], scratch / f"sdf_cut_{corner}.log", 300).strip()
+            sdf, cut_line = signoff.cut_sdf(corner, joined, "clock_mux_cut", f"sdf_cut_{corner}.log")
             simulation = scratch / f"clock_mux_{corner}.vvp"
             compiled = run(["iverilog", "-g2012", "-gspecify", "-ginterconnect", f"-T{value}",
                             f"-Pclock_mux_tb.PLACES={len(places)}", f'-DCLOCK_MUX_SDF="{sdf}"', "-o", simulation,

@@ -44,6 +44,7 @@ module clock_mux_return_tb;
   reg select_register = 1'b0;
   wire mux_select;
   wire clk_trk;
+  wire clk_merge;
   wire nat_gated;
   wire leg_gated;
 
@@ -67,6 +68,9 @@ module clock_mux_return_tb;
     .scan_mode     (scan_mode),
     .clk_scan      (clk_scan),
     .clk_trk       (clk_trk),
+`ifdef CLOCK_MUX_SDF
+    .clk_merge     (clk_merge),
+`endif
     .nat_gated     (nat_gated),
     .leg_gated     (leg_gated),
     .select_legacy (mux_select)
@@ -80,11 +84,42 @@ module clock_mux_return_tb;
     .scan_mode     (scan_mode),
     .clk_scan      (clk_scan),
     .clk_trk       (clk_trk),
+`ifdef CLOCK_MUX_SDF
+    .clk_merge     (clk_merge),
+`endif
     .nat_gated     (nat_gated),
     .leg_gated     (leg_gated)
   );
   assign mux_select = select_register;
 `endif
+
+  // timed form
+  // clk_trk is observed at the scan mux output or, with +observe=merge, at the merge gate's output. Each edge is
+  // traced to the pad clock edge that came sta's delay before it, within path_margin.
+  real min_pulse;
+  real path_margin;
+  real native_rise;
+  real native_fall;
+  real legacy_rise;
+  real legacy_fall;
+  reg at_merge = 1'b0;
+  string observed_at;
+  wire observed = at_merge ? clk_merge : clk_trk;
+
+`ifdef CLOCK_MUX_SDF
+  initial $sdf_annotate(`CLOCK_MUX_SDF, dut);
+`endif
+
+  initial begin
+    if (!$value$plusargs("observe=%s", observed_at)) observed_at = "scan";
+    at_merge = observed_at == "merge";
+    if (!$value$plusargs("min_pulse=%f", min_pulse)) min_pulse = MIN_PULSE;
+    if (!$value$plusargs("path_margin=%f", path_margin)) path_margin = ROUNDING;
+    if (!$value$plusargs("native_rise=%f", native_rise)) native_rise = 0.0;
+    if (!$value$plusargs("native_fall=%f", native_fall)) native_fall = 0.0;
+    if (!$value$plusargs("legacy_rise=%f", legacy_rise)) legacy_rise = 0.0;
+    if (!$value$plusargs("legacy_fall=%f", legacy_fall)) legacy_fall = 0.0;
+  end
 
   // pad and ring clocks
   // clk_nat runs throughout. clk_leg and clk_ring stop while the mux is in reset and restart at the phases of
@@ -210,12 +245,12 @@ module clock_mux_return_tb;
   reg nat_seen = 1'b0;
   reg leg_seen = 1'b0;
 
-  always @(clk_trk) trk_seen <= clk_trk;
+  always @(observed) trk_seen <= observed;
   always @(nat_gated) nat_seen <= nat_gated;
   always @(leg_gated) leg_seen <= leg_gated;
 
-  function same_step(input realtime when);
-    same_step = $realtime - when < ROUNDING && $realtime - when > -ROUNDING;
+  function from_edge(input realtime when, input real delay);
+    from_edge = $realtime - when - delay < path_margin && $realtime - when - delay > -path_margin;
   endfunction
 
   always @(trk_seen) begin
@@ -229,7 +264,7 @@ module clock_mux_return_tb;
         low_width = $realtime - last_fall;
         low_at = $realtime;
       end
-      source = same_step(legacy_rose) ? 1 : same_step(native_rose) ? 0 : 2;
+      source = from_edge(legacy_rose, legacy_rise) ? 1 : from_edge(native_rose, native_rise) ? 0 : 2;
       if (source == 2) begin
         if (unexplained == 0) unexplained_at = $realtime;
         unexplained = unexplained + 1;
@@ -254,7 +289,7 @@ module clock_mux_return_tb;
         high_width = $realtime - last_rise;
         high_at = $realtime;
       end
-      if (!same_step(native_fell) && !same_step(legacy_fell)) begin
+      if (!from_edge(native_fell, native_fall) && !from_edge(legacy_fell, legacy_fall)) begin
         if (unexplained == 0) unexplained_at = $realtime;
         unexplained = unexplained + 1;
       end
@@ -394,7 +429,7 @@ module clock_mux_return_tb;
       faults = 5'b0;
       final_select = select_register;
 
-      if (high_width < MIN_PULSE - ROUNDING || low_width < MIN_PULSE - ROUNDING) faults[PULSE] = 1'b1;
+      if (high_width < min_pulse - ROUNDING || low_width < min_pulse - ROUNDING) faults[PULSE] = 1'b1;
       if (unexplained != 0 || unknown_level != 0) faults[EDGE] = 1'b1;
 
       // settled when the last run of clk_trk edges comes from the final clock and is still running
@@ -434,7 +469,7 @@ module clock_mux_return_tb;
     begin
       words = "";
       if (found[GATES]) words = {words, ", both gates open at once"};
-      if (found[PULSE]) words = {words, ", a pulse under 3.75 ns"};
+      if (found[PULSE]) words = {words, $sformatf(", a pulse under %0.2f ns", min_pulse)};
       if (found[EDGE]) words = {words, ", an edge without a pad clock edge"};
       if (found[SETTLE]) words = {words, ", not settled on the final select"};
       if (found[SWITCH]) words = {words, ", a switch unfinished within eight clk_leg cycles"};
@@ -493,6 +528,29 @@ module clock_mux_return_tb;
   string review_reason;
   string verdict;
 
+  // narrowest pulses and gate overlaps over all cases
+  real all_high;
+  real all_low;
+  string all_high_case;
+  string all_low_case;
+  integer overlaps;
+
+  task tally(input integer direction, input real phase, input real offset, input real after);
+    string title;
+    begin
+      title = $sformatf("%0s, clk_leg %0.2f ns after clk_nat, change %0.2f ns after clk_nat, return after %0.1f ns",
+                        direction ? "to clk_nat" : "to clk_leg", phase, offset, after);
+      if (high_width < all_high) begin
+        all_high = high_width;
+        all_high_case = $sformatf("%0s, ending %0.3f ns after the change", title, high_at - change_time);
+      end
+      if (low_width < all_low) begin
+        all_low = low_width;
+        all_low_case = $sformatf("%0s, ending %0.3f ns after the change", title, low_at - change_time);
+      end
+      if (faults[GATES]) overlaps = overlaps + 1;
+    end
+  endtask
 
   initial begin
     if (!$value$plusargs("phases=%d", phases)) phases = 8;
@@ -505,11 +563,17 @@ module clock_mux_return_tb;
     total = 0;
     total_failed = 0;
     have_first = 1'b0;
+    all_high = NONE;
+    all_low = NONE;
+    all_high_case = "";
+    all_low_case = "";
+    overlaps = 0;
 
     // the review's case
     run_case(0, REVIEW_PHASE, REVIEW_OFFSET, REVIEW_RETURN);
     judge_case;
     show_case("review case", 0, REVIEW_PHASE, REVIEW_OFFSET, REVIEW_RETURN);
+    tally(0, REVIEW_PHASE, REVIEW_OFFSET, REVIEW_RETURN);
     total = total + 1;
     review_reason = "";
     if (faults != 0) begin
@@ -533,6 +597,7 @@ module clock_mux_return_tb;
           after = (case_index % returns) * step;
           run_case(direction, phase, offset, after);
           judge_case;
+          tally(direction, phase, offset, after);
           group_cases = group_cases + 1;
           if (high_width < narrowest) narrowest = high_width;
           if (low_width < narrowest) narrowest = low_width;
@@ -563,6 +628,9 @@ module clock_mux_return_tb;
     end
 
     $display("cases: %0d, failed: %0d", total, total_failed);
+    $display("narrowest high pulse %0.3f ns: %0s", all_high, all_high_case);
+    $display("narrowest low pulse %0.3f ns: %0s", all_low, all_low_case);
+    $display("cases with both gates open at once: %0d", overlaps);
     if (total_failed == 0) begin
       $display("CHECK clock-mux-return PASS");
       $finish(0);

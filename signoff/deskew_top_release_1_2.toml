@@ -11,8 +11,8 @@ gds = "build/deskew_top_eco/final/deskew_top.gds"
 [frozen]
 start = "build/deskew_top/final/deskew_top.odb"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = []
-reason = "to be filled"
+except = ["u_select_hold.*", "u_clock_mux.wire8516"]
+reason = "the clock select hold's cells, whose seven registers join the clk_ring tree at its leaves, and the buffer that drove the mux's select synchronizers, left without a load when they moved to the hold's output"
 
 [[mode]]
 name = "native"
