@@ -220,8 +220,9 @@ bench-%:
 	  > build/ci/function-$*.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|SIGNOFF|figures)|^ +(fail|note: survivor)' build/ci/function-$*.log; \
 	  test $$status -eq 0
 
-# The top's bench runs on the release 1.2 RTL, which eco-source patches into build/eco/src.
-bench-deskew_top: eco-source
+# The top's bench runs on the release 1.2 RTL, which eco-source patches into build/eco/src, and so does the
+# partition's, which tests the partition inside that top.
+bench-deskew_top bench-track_quad: eco-source
 
 ci-function: bench-deskew_top bench-track_quad
 
@@ -234,9 +235,10 @@ ci:
 
 # sign-off
 # Every level is rebuilt to GDS and judged, the partition first, because the top reads its views and its
-# run. The partition's run goes on beside the top's build, which needs only its views. A failing level does
-# not stop the rest, and the target fails at the end if any step failed. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv from the run.
+# run. The partition's run goes on beside the top's build, which needs only its views. The top is the release
+# 1.1 layout changed by the ECO of mk/eco.mk, and both benches run on the patched RTL that eco-source writes. A
+# failing level does not stop the rest, and the target fails at the end if any step failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_JOBS_track_quad ?= 6
 SIGNOFF_JOBS_deskew_top ?= 8
 SIGNOFF_FLAGS ?=
@@ -248,6 +250,7 @@ signoff-%:
 
 signoff:
 	failed=""; mkdir -p build/signoff; \
+	$(MAKE) --no-print-directory eco-source || failed="$$failed eco-source"; \
 	$(MAKE) --no-print-directory final-track_quad || failed="$$failed final-track_quad"; \
 	$(MAKE) --no-print-directory abstract-track_quad || failed="$$failed abstract-track_quad"; \
 	$(MAKE) --no-print-directory signoff-track_quad > build/signoff/track_quad.make.log 2>&1 & partition=$$!; \

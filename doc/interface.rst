@@ -289,7 +289,7 @@ Registers are 16 bits wide. Reading an unmapped address returns 0, and writing o
 
 The clock select must be written only with the tape stopped. A write of ``CLOCK_SELECT`` that comes at least five clk_ring cycles after the last write, clk_ring reset or release of ``rst_trk_n`` starts the switch on the clk_ring edge that takes the write, and the switch is complete within eight clk_leg cycles. clk_trk has no pulse shorter than 3.75 ns at any time. A clk_ring reset returns ``CLOCK_SELECT`` to 0, which starts a switch to clk_nat like a write, so it must also come with the tape stopped.
 
-A write or a clk_ring reset that comes sooner is held until the switch under way is complete. The mux then switches to the value that ``CLOCK_SELECT`` [0] holds at that time, and is settled on it within five clk_ring cycles and eight clk_leg cycles of the earlier write or reset. After the release of ``rst_trk_n`` the mux starts on clk_nat, and with ``CLOCK_SELECT`` [0] at 1 it switches to clk_leg within five clk_ring cycles and eight clk_leg cycles of the release. Both pad clocks must be running when ``rst_trk_n`` is released. In release 1.1 a write or a clk_ring reset within eight clk_leg cycles of the last was forbidden, because a select that returned before a switch had completed could open both gates at once.
+A write or a clk_ring reset that comes sooner is held until the switch under way is complete, and clk_trk runs on the new clock for at least two clk_ring cycles. The mux then switches to the value that ``CLOCK_SELECT`` [0] holds at that time, and is settled on it within five clk_ring cycles and eight clk_leg cycles of the earlier write or reset. After the release of ``rst_trk_n`` the mux starts on clk_nat, and with ``CLOCK_SELECT`` [0] at 1 it switches to clk_leg within five clk_ring cycles and eight clk_leg cycles of the release. Both pad clocks must be running when ``rst_trk_n`` is released. In release 1.1 a write or a clk_ring reset within eight clk_leg cycles of the last was forbidden, because a select that returned before a switch had completed could open both gates at once.
 
 Track registers
 ~~~~~~~~~~~~~~~

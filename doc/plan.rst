@@ -140,7 +140,7 @@ A switch to clk_leg takes the steps below. *T*\ :sub:`nat` is 7.5 ns and *T*\ :s
 
 A switch to clk_nat takes the same steps with the clocks exchanged, 2.5 *T*\ :sub:`leg` + 3 *T*\ :sub:`nat` = 47.5 ns. The worst switch is therefore 4.9 clk_leg cycles, within the eight that the specification allows. Between the last pulse of the old clock and the first of the new one, clk_trk stays low for at least two cycles of the new clock.
 
-The mux's select must stay unchanged until the switch is complete, because a select that returns early opens both gates (review finding W1). From release 1.2 the select comes from ``clock_select_hold`` (``u_select_hold``), a clk_ring unit between the register and the mux, and no longer from ``CLOCK_SELECT`` [0] directly. Its register ``applied`` drives the mux. It takes the register's next value (``clock_select_next`` of the ring, the write data on a write of ``CLOCK_SELECT``, else the bit itself) only while the mux is settled on ``applied``, so in legal use it changes on the same clk_ring edge as the register. The mux is settled on clk_leg once its native side has seen the legacy enable (``nat_busy``), and on clk_nat once its legacy side has seen the native enable (``leg_busy``). Both flags reach clk_ring through two-flop synchronizers. Before a switch each flag points the other way, so ``settled`` is 0 from the edge at which ``applied`` changes until the new gate is open, the old side has seen it, and two more clk_ring edges have passed. A write or a clk_ring reset during a switch is therefore held, and the mux switches to the register's value once the switch under way is complete. The latest times after the select change are 58.75 ns for ``nat_busy`` (or 63.75 ns for ``leg_busy``), 120 ns for ``settled`` and 160 ns for the next change of ``applied``, or 200 ns with one more clk_ring cycle for a metastable first stage, which is five clk_ring cycles.
+The mux's select must stay unchanged until the switch is complete, because a select that returns early opens both gates (review finding W1). From release 1.2 the select comes from ``clock_select_hold`` (``u_select_hold``), a clk_ring unit between the register and the mux, and no longer from ``CLOCK_SELECT`` [0] directly. Its register ``applied`` drives the mux. It takes the register's next value (``clock_select_next`` of the ring, the write data on a write of ``CLOCK_SELECT``, else the bit itself) only while the mux is settled on ``applied``, so in legal use it changes on the same clk_ring edge as the register. The mux is settled on clk_leg once its native side has seen the legacy enable (``nat_busy``), and on clk_nat once its legacy side has seen the native enable (``leg_busy``). Both flags reach clk_ring through two-flop synchronizers. Before a switch each flag points the other way, so ``settled`` is 0 from the edge at which ``applied`` changes until the new gate is open, the old side has seen it, and two more clk_ring edges have passed. A write or a clk_ring reset during a switch is therefore held, and the mux switches to the register's value once the switch under way is complete. The held change reaches the mux no sooner than the third clk_ring edge after the old side has seen the new gate open, which is more than two clk_ring cycles (80 ns) after the first pulse of the new clock, so clk_trk runs on the new clock at least that long before the switch back begins. The latest times after the select change are 58.75 ns for ``nat_busy`` (or 63.75 ns for ``leg_busy``), 120 ns for ``settled`` and 160 ns for the next change of ``applied``, or 200 ns with one more clk_ring cycle for a metastable first stage, which is five clk_ring cycles.
 
 The hold is reset by ``rst_trk_n`` alone, through its own reset synchronizer on clk_ring, and the clk_ring reset never reaches it. Its ``applied`` leaves reset at 0, like the mux's select synchronizers, and its legacy busy synchronizer leaves reset at 1, so the hold starts out settled on clk_nat and a write in the first clk_ring cycle after the release is taken at once. Its flops were added to the routed release 1.1 top by the ECO and are on no scan chain. In shift mode they run on clk_scan, and ``settled`` still follows the mux, which keeps running on the pad clocks.
 
