@@ -51,3 +51,55 @@ specification and the interface, on an edge-level model of the mux and the hold.
 bounds were corrected to five clk_ring cycles, and the crossings were added to both mode files and to the
 configuration. W1 itself held: over 300 phase pairs and returns 1 to 150 ns after the write, no case opened
 both gates.
+
+The ECO
+-------
+
+The release 1.1 top was rebuilt by ``make final-deskew_top`` from this checkout, whose design and flow files
+are those of 28600b8, and the ECO stages of ``mk/eco.mk`` ran on it (``doc/floorplan.rst``, Functional ECO).
+The rebuilt database was byte for byte that of the release 1.1 rebuild of 28600b8 (sha256 e3b815bad8bb...), and
+its GDS the same once the library and structure dates are cleared (``scripts/digest.py``).
+
+The synthesis of the patched RTL gave ``u_select_hold`` 18 cells: seven flops (``applied``, two synchronizers
+and the reset synchronizer), a tie cell, and ten gates and inverters, two of them the inverters that make the
+legacy busy synchronizer's flops leave reset at 1. The import took them under their synthesized names::
+
+   eco: input clock_select_next is u_register_ring/_052_, by anchor u_register_ring/clock_select/D
+   eco: input legacy_busy is u_clock_mux/leg_busy, by shared pin u_clock_mux/u_leg_busy2/Q
+   eco: input native_busy is u_clock_mux/nat_busy, by shared pin u_clock_mux/u_nat_busy2/Q
+   eco: input rst_trk_n is net8188, by shared pin u_reset_trk/stage1$_DFF_PN0_/RESET_B
+   eco: u_clock_mux/u_nat_select1/D moves from u_clock_mux/net8512 to select_legacy
+   eco: u_clock_mux/wire8516 (sg13g2_buf_8) drives nothing and is removed
+   eco: u_select_hold/select_legacy$_DFFE_PN0P_/CLK joins clknet_4_12__leaf_clock_ring, 38 um from its driver
+   eco: the far loads of u_clock_mux/nat_busy hang on u_select_hold/branch_buffer_2 beside u_clock_mux/u_nat_busy2
+
+The seven flops joined four leaves of the clk_ring tree (``clknet_4_4``, ``4_5``, ``4_12`` and ``4_13``), each
+within 40 um of its leaf buffer and within the fanout limit of 8. The tree keeps its buffers and gains these
+seven sinks, and no other clock tree changes. Four ``sg13g2_buf_8`` carry the busy flags from the mux, the held
+select to the mux and ``rst_trk_n`` to the hold, each about 1.2 mm. The detailed router started from 300
+violations around the new cells and ended with none. Two rounds of antenna repair added six diodes to the long
+branches. The import took 16 minutes on four threads.
+
+The ECO stage of release 1.1 then ran again, unchanged but for one thing: it failed at first with ``ODB-0440``,
+because it named its first hold delay cell ``eco_hold_delay_1``, which release 1.1's own run had already made.
+Its repairs now number on from the cells already there, and its shift-mode search reads the patched
+constraints when an ECO gives them (``ECO_SHIFT_SDC``). Neither change moves a cell of release 1.1: after them
+the release 1.1 top's ECO stage ran again and gave the same database byte for byte, and the partition's gave
+the same netlist, GDS and views. On the changed top the stage found no load or slew to repair and one
+shift-mode hold endpoint within its 0.03 ns margin, ``u_bridge_trk/u_request_sync/stage1`` (0.03 ns in its
+session), which got a delay cell, ``eco_hold_delay_5``.
+
+.. table:: ECO figures (sign-off's ``frozen`` check against the rebuilt release 1.1 top)
+
+   ==============  =====  ========================================================================
+   figure          value  cells
+   ==============  =====  ========================================================================
+   cells_added     23     ``u_select_hold``'s 18 cells, its four branch buffers, ``eco_hold_delay_5``
+   cells_removed   1      ``u_clock_mux/wire8516``
+   cells_resized   0
+   cells_moved     0
+   nets_rerouted   108    the 32 nets whose wires the import removed, and those the router moved
+   ==============  =====  ========================================================================
+
+The command does not count antenna diodes or fill among these cells. The import's own count adds the six
+diodes, and it took out 187 fill cells where the new cells stand and placed 49 in the gaps around them.

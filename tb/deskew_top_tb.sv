@@ -1892,6 +1892,10 @@ module deskew_top_tb;
   task automatic assert_trk_reset();
     @(trk_tick_event);
     #0.5;
+    trk_reset_now();
+  endtask
+
+  task automatic trk_reset_now();
     rst_trk_n = 1'b0;
     #0.3;
     if (det_locked !== '0 || det_phase !== '0)
@@ -2071,12 +2075,26 @@ module deskew_top_tb;
   real switch_leg [$];
   real switch_trk [$];
 
+  // After a clk_trk reset the probe track's det_error is held at 16 instead, so that its phase word moves at every
+  // clk_trk edge from the loop's reset values, by at least one step and by a known amount.
+  localparam logic signed [7:0] RAMP_ERROR = 8'sd16;
+
+  bit ramp_watch = 1'b0;
+  LoopModel ramp_loop = new();
+  int ramp_presets [$];
+  logic [9:0] ramp_expected;
+
   // clock select returned by a clk_ring reset during a switch
   localparam int SELECT_PHASES = 4;
-  localparam int SELECT_OFFSETS = 151;
+  localparam int SELECT_FINE_OFFSETS = 151;
+  localparam int SELECT_OFFSETS = 158;
   localparam real SELECT_OFFSET_FIRST = 0.25;
   localparam real SELECT_OFFSET_STEP = 0.5;
-  localparam int SELECT_HOLD_RING_CYCLES = 3;
+  localparam real SELECT_COARSE_FIRST = 80.25;
+  localparam real SELECT_COARSE_STEP = 20.0;
+  localparam int SELECT_HOLD_RING_CYCLES = 5;
+  localparam real SELECT_RELEASE_LEAD = 0.75;
+  localparam real SELECT_RESET_AFTER_EDGE = 20.25;
   localparam int FAULT_PULSE = 0;
   localparam int FAULT_NEITHER = 1;
   localparam int FAULT_ORDER = 2;
@@ -2110,7 +2128,11 @@ module deskew_top_tb;
 
   always @(det_phase)
     if (switch_watch && det_phase[10 * PROBE_TRACK +: 10] != switch_phase) begin
-      if (det_phase[10 * PROBE_TRACK +: 10] != switch_phase + 10'd1) begin
+      if (ramp_watch) begin
+        if (!ramp_loop.step(RAMP_ERROR, 1'b0, ramp_presets, det_phase[10 * PROBE_TRACK +: 10], ramp_expected))
+          case_fault(FAULT_PULSE, $sformatf("det_phase of the probe track reads %0d at %0.3f ns, where one more edge gives %0d",
+                                            det_phase[10 * PROBE_TRACK +: 10], $realtime, ramp_expected));
+      end else if (det_phase[10 * PROBE_TRACK +: 10] != switch_phase + 10'd1) begin
         if (select_watch)
           case_fault(FAULT_PULSE, $sformatf("det_phase of the probe track stepped by %0d at %0.3f ns",
                                             10'(det_phase[10 * PROBE_TRACK +: 10] - switch_phase), $realtime));
@@ -2118,7 +2140,8 @@ module deskew_top_tb;
           fail($sformatf("det_phase of the probe track stepped from %0d to %0d at one instant of the clock switch",
                          switch_phase, det_phase[10 * PROBE_TRACK +: 10]));
       end
-      switch_edges += int'(10'(det_phase[10 * PROBE_TRACK +: 10] - switch_phase));
+      if (!ramp_watch)
+        switch_edges += int'(10'(det_phase[10 * PROBE_TRACK +: 10] - switch_phase));
       switch_phase = det_phase[10 * PROBE_TRACK +: 10];
       switch_trk.push_back($realtime);
     end
@@ -2278,6 +2301,9 @@ module deskew_top_tb;
     trk_wait(1500);
     read_check(ADDRESS_CLOCK_SELECT);
     select_returns();
+    wait_locked('1, 6000);
+    trk_wait(1000);
+    read_check(ADDRESS_CLOCK_SELECT);
   endtask
 
   // Each phase places the write's clk_ring edge this long after a rise of clk_nat and of clk_leg. Phase 0 is the
@@ -2366,8 +2392,9 @@ module deskew_top_tb;
 
   // The low phase before a rising edge is taken as the time since the last one less that edge's own high phase,
   // which the merge can only lengthen. A pulse merged with one of the other clock hides that clock's rising edge,
-  // so a short phase inside such a merge is not seen.
-  function automatic void judge_select(bit from_legacy, bit must_switch, bit returns, real watch_from,
+  // so a short phase inside such a merge is not seen. After a clk_trk reset (restart) the first edges are hidden by
+  // the reset synchronizer and the loop's pipeline, so the watch may begin on the new clock.
+  function automatic void judge_select(bit from_legacy, bit must_switch, bit returns, bit restart, real watch_from,
                                        real written_from, real done_by, real return_from, real settle_by,
                                        bit settle_legacy, real watch_to, output real last_old);
     real pad_time [$];
@@ -2436,6 +2463,10 @@ module deskew_top_tb;
       end else if (runs < (returns ? 3 : 2) && source == expected[runs]) begin
         run_first[runs] = at;
         runs++;
+      end else if (runs == 0 && restart && source == expected[1]) begin
+        run_first[0] = at;
+        run_first[1] = at;
+        runs = 2;
       end else if (runs == 0)
         case_fault(FAULT_ORDER, $sformatf("the first clk_trk edge, at %0.3f ns, is on %s", at, clock_name(source)));
       else
@@ -2453,7 +2484,10 @@ module deskew_top_tb;
       if (run_first[1] < written_from)
         case_fault(FAULT_ORDER, $sformatf("clk_trk follows %s from %0.3f ns, before the write's last byte at %0.3f ns",
                                           clock_name(expected[1]), run_first[1], written_from));
-      if (run_first[1] > done_by + 0.0005)
+      if (run_first[1] > done_by + 0.0005 && restart)
+        case_fault(FAULT_LATE, $sformatf("clk_trk follows %s from %0.3f ns, after the bound of %0.3f ns from the release",
+                                         clock_name(expected[1]), run_first[1], done_by));
+      else if (run_first[1] > done_by + 0.0005)
         case_fault(FAULT_LATE, $sformatf("clk_trk follows %s from %0.3f ns, over %0d clk_leg cycles after the write (%0.3f ns)",
                                          clock_name(expected[1]), run_first[1], SWITCH_CYCLES_MAX, done_by));
     end else if (must_switch)
@@ -2501,15 +2535,15 @@ module deskew_top_tb;
     written_from = ring_last_byte_time;
   endtask
 
-  task automatic select_read();
+  task automatic select_read(bit legacy);
     logic [15:0] data;
     bit was_error;
     ring_access(1'b0, ADDRESS_CLOCK_SELECT, 16'h0000, 0, data, was_error);
     if (was_error)
       case_fault(FAULT_READ, $sformatf("the read of CLOCK_SELECT at %0.3f ns gets an error response", $realtime));
-    else if (data[0] !== 1'b0 || data[1] !== 1'b0)
-      case_fault(FAULT_READ, $sformatf("CLOCK_SELECT reads %h at %0.3f ns, where [0] must be 0 and [1] equal to it",
-                                       data, $realtime));
+    else if (data[0] !== legacy || data[1] !== legacy)
+      case_fault(FAULT_READ, $sformatf("CLOCK_SELECT reads %h at %0.3f ns, where [0] must be %0d and [1] equal to it",
+                                       data, $realtime, legacy));
   endtask
 
   // one clk_ring reset at offset ns after the clk_ring edge at which the write changes the select
@@ -2534,7 +2568,7 @@ module deskew_top_tb;
       if (response_rise < written_from)
         case_fault(FAULT_RING, "no response to the write of CLOCK_SELECT that switches to clk_leg");
       done_by = response_rise + SWITCH_CYCLES_MAX * legacy_period;
-      judge_select(1'b0, 1'b1, 1'b0, watch_from, written_from, done_by, $realtime, done_by, 1'b1, $realtime,
+      judge_select(1'b0, 1'b1, 1'b0, 1'b0, watch_from, written_from, done_by, $realtime, done_by, 1'b1, $realtime,
                    last_old);
     end
 
@@ -2556,12 +2590,14 @@ module deskew_top_tb;
     write_by = made ? response_rise : reset_at;
     done_by = write_by + SWITCH_CYCLES_MAX * legacy_period;
 
-    // A reset during the switch waits for it to complete, and the switch back then takes three clk_ring and eight
-    // clk_leg cycles. A later reset starts the switch back within one clk_ring cycle, as does a reset that finds
-    // the write to clk_nat lost.
+    // A reset within five clk_ring cycles of the write is held, and the mux is settled within five clk_ring and eight
+    // clk_leg cycles of the write. A later reset starts the switch back on the next clk_ring edge. A reset that finds
+    // the write to clk_leg lost may still have come just after it, so it counts as held. After a write to clk_nat
+    // the reset asks for the same clock, so the write's own bound holds, or the reset's if it finds the write lost.
     if (toward_legacy)
-      settle_by = reset_at <= done_by ? done_by + SELECT_HOLD_RING_CYCLES * ring_period + SWITCH_CYCLES_MAX * legacy_period
-                                      : reset_at + ring_period + SWITCH_CYCLES_MAX * legacy_period;
+      settle_by = !made || reset_at < write_by + SELECT_HOLD_RING_CYCLES * ring_period
+                  ? write_by + SELECT_HOLD_RING_CYCLES * ring_period + SWITCH_CYCLES_MAX * legacy_period
+                  : reset_at + ring_period + SWITCH_CYCLES_MAX * legacy_period;
     else begin
       if (!made && reset_at + ring_period + SWITCH_CYCLES_MAX * legacy_period > done_by)
         done_by = reset_at + ring_period + SWITCH_CYCLES_MAX * legacy_period;
@@ -2576,11 +2612,18 @@ module deskew_top_tb;
     // the read's last byte comes three clk_ring cycles after settle_by, so [1] has passed its synchronizer
     if (settle_by - 3.0 * ring_period > $realtime)
       #(settle_by - 3.0 * ring_period - $realtime);
-    select_read();
-    judge_select(!toward_legacy, toward_legacy ? made : 1'b1, toward_legacy, watch_from, written_from, done_by,
+    select_read(1'b0);
+    judge_select(!toward_legacy, toward_legacy ? made : 1'b1, toward_legacy, 1'b0, watch_from, written_from, done_by,
                  reset_at, settle_by, 1'b0, $realtime, last_old);
     case_text = edge_text(write_edge);
   endtask
+
+  // fine steps across the switch, then coarse ones up to the end of the hold
+  function automatic real select_offset(int step);
+    if (step < SELECT_FINE_OFFSETS)
+      return SELECT_OFFSET_FIRST + step * SELECT_OFFSET_STEP;
+    return SELECT_COARSE_FIRST + (step - SELECT_FINE_OFFSETS) * SELECT_COARSE_STEP;
+  endfunction
 
   function automatic void report_case(string label, bit toward_legacy, real offset, int phase);
     string heading;
@@ -2609,10 +2652,9 @@ module deskew_top_tb;
         if (text != "")
           text = {text, ", "};
         if (first == step - 1)
-          text = {text, $sformatf("%0.2f", SELECT_OFFSET_FIRST + first * SELECT_OFFSET_STEP)};
+          text = {text, $sformatf("%0.2f", select_offset(first))};
         else
-          text = {text, $sformatf("%0.2f-%0.2f", SELECT_OFFSET_FIRST + first * SELECT_OFFSET_STEP,
-                                  SELECT_OFFSET_FIRST + (step - 1) * SELECT_OFFSET_STEP)};
+          text = {text, $sformatf("%0.2f-%0.2f", select_offset(first), select_offset(step - 1))};
         first = -1;
       end
     end
@@ -2654,8 +2696,8 @@ module deskew_top_tb;
       case_fault(FAULT_RING, "no response to the second write of CLOCK_SELECT");
     second_from = ring_last_byte_time;
     second_by = response_rise;
-    select_read();
-    judge_select(1'b0, 1'b1, 1'b1, watch_from, first_from, first_by + SWITCH_CYCLES_MAX * legacy_period, second_from,
+    select_read(1'b0);
+    judge_select(1'b0, 1'b1, 1'b1, 1'b0, watch_from, first_from, first_by + SWITCH_CYCLES_MAX * legacy_period, second_from,
                  second_by + SWITCH_CYCLES_MAX * legacy_period, 1'b0, $realtime, last_old);
     case_text = edge_text(first_by);
     if (case_kinds == 0)
@@ -2673,15 +2715,158 @@ module deskew_top_tb;
                      last_old, first_by));
   endtask
 
+  // rst_trk_n asserted again within the clk_trk reset that the bench has recorded
+  task automatic probe_reset();
+    switch_watch = 1'b0;
+    rst_trk_n = 1'b0;
+    #0.3;
+    if (det_locked !== '0 || det_phase !== '0)
+      fail("det_locked or det_phase did not clear when rst_trk_n was asserted");
+  endtask
+
+  function automatic void ramp_start();
+    det_error[8 * PROBE_TRACK +: 8] = RAMP_ERROR;
+    ramp_loop.reset();
+    switch_phase = '0;
+    ramp_watch = 1'b1;
+    switch_watch = 1'b1;
+  endfunction
+
+  function automatic string restart_text(real release_at, real last_old);
+    real first_new;
+    first_new = -1.0;
+    foreach (switch_trk[index])
+      if (first_new < 0.0 && switch_trk[index] > last_old + 0.001)
+        first_new = switch_trk[index];
+    if (last_old < 0.0)
+      return $sformatf("no clk_nat edge seen, first clk_leg edge %0.3f ns, %0.2f clk_ring cycles after the release",
+                       first_new, (first_new - release_at) / ring_period);
+    return $sformatf("last clk_nat edge %0.3f ns, first clk_leg edge %0.3f ns, %0.2f clk_ring cycles after the release",
+                     last_old, first_new, (first_new - release_at) / ring_period);
+  endfunction
+
+  function automatic void report_select(string label, string text);
+    if (case_kinds == 0) begin
+      note($sformatf("%s: %s, passed", label, text));
+      return;
+    end
+    fail($sformatf("%s: %s, failed", label, text));
+    foreach (case_faults[index])
+      fail({label, ": ", case_faults[index]});
+  endfunction
+
+  // CLOCK_SELECT written to 1 with clk_nat selected, the write taken at the first clk_ring edge after the release
+  // of rst_trk_n. The write comes within five clk_ring cycles of the release, so its bound runs from the release.
+  task automatic select_after_release();
+    logic [7:0] bytes [5];
+    int identifier;
+    int guard;
+    real watch_from;
+    real write_edge;
+    real release_at;
+    real written_from;
+    real settle_by;
+    real last_old;
+    case_faults.delete();
+    case_kinds = 0;
+    ring_wait_idle();
+    switch_watch = 1'b0;
+    trk_reset_now();
+    ramp_start();
+    repeat (3) @(posedge clk_ring);
+    while (ring_cycle % 3 != 0)
+      @(posedge clk_ring);
+
+    bytes = '{{2'b01, NODE_ADDRESS}, 8'h00, 8'h01, 8'h00, 8'h01};
+    response_rise = -1.0;
+    ring_queue(bytes, 0, RING_RESPONSE, ADDRESS_CLOCK_SELECT, 1'b1, 16'h0001, identifier);
+    mirror_clock_select = 16'h0001;
+    clock_select_written = $realtime;
+    write_edge = $realtime + 4.0 * ring_period + select_latency;
+    #(write_edge - SELECT_RELEASE_LEAD - $realtime);
+    select_watch_start(watch_from);
+    rst_trk_n = 1'b1;
+    release_at = $realtime;
+    guard = 0;
+    while (!ring_done[identifier] && guard < 100) begin
+      @(posedge clk_ring);
+      guard++;
+    end
+    written_from = ring_last_byte_time;
+    if (!ring_done[identifier])
+      case_fault(FAULT_RING, "no response to the write of CLOCK_SELECT after the release");
+    else if (response_rise < write_edge - 0.001 || response_rise > write_edge + 0.001)
+      case_fault(FAULT_RING, $sformatf("the response began at %0.3f ns, not at %0.3f ns, the first clk_ring edge after the release",
+                                       response_rise, write_edge));
+
+    settle_by = release_at + SELECT_HOLD_RING_CYCLES * ring_period + SWITCH_CYCLES_MAX * legacy_period;
+    if (settle_by - 3.0 * ring_period > $realtime)
+      #(settle_by - 3.0 * ring_period - $realtime);
+    select_read(1'b1);
+    judge_select(1'b0, 1'b1, 1'b0, 1'b1, watch_from, written_from, settle_by, $realtime, settle_by, 1'b1, $realtime,
+                 last_old);
+    report_select("write after a clk_trk reset",
+                  $sformatf("rst_trk_n released at %0.3f ns, CLOCK_SELECT written at %0.3f ns, %s", release_at,
+                            write_edge, restart_text(release_at, last_old)));
+  endtask
+
+  // rst_trk_n asserted and released alone with clk_leg selected
+  task automatic select_reset_on_legacy();
+    real watch_from;
+    real release_at;
+    real settle_by;
+    real last_old;
+    case_faults.delete();
+    case_kinds = 0;
+    ring_wait_idle();
+    while (ring_cycle % 3 != 0)
+      @(posedge clk_ring);
+    #(SELECT_RESET_AFTER_EDGE);
+    probe_reset();
+    ramp_start();
+    repeat (3) @(posedge clk_ring);
+    while (ring_cycle % 3 != 0)
+      @(posedge clk_ring);
+    #(SELECT_RESET_AFTER_EDGE);
+    select_watch_start(watch_from);
+    rst_trk_n = 1'b1;
+    release_at = $realtime;
+
+    settle_by = release_at + SELECT_HOLD_RING_CYCLES * ring_period + SWITCH_CYCLES_MAX * legacy_period;
+    #(settle_by - 3.0 * ring_period - $realtime);
+    select_read(1'b1);
+    judge_select(1'b0, 1'b1, 1'b0, 1'b1, watch_from, release_at, settle_by, $realtime, settle_by, 1'b1, $realtime,
+                 last_old);
+    report_select("clk_trk reset on clk_leg", $sformatf("rst_trk_n released at %0.3f ns, %s", release_at,
+                                                         restart_text(release_at, last_old)));
+  endtask
+
+  task automatic select_native_after_resets();
+    real watch_from;
+    real written_from;
+    real done_by;
+    real last_old;
+    case_faults.delete();
+    case_kinds = 0;
+    select_watch_start(watch_from);
+    select_send(1'b0, written_from);
+    ring_wait_idle();
+    if (response_rise < written_from)
+      case_fault(FAULT_RING, "no response to the write of CLOCK_SELECT that switches to clk_nat");
+    done_by = response_rise + SWITCH_CYCLES_MAX * legacy_period;
+    judge_select(1'b1, 1'b1, 1'b0, 1'b0, watch_from, written_from, done_by, $realtime, done_by, 1'b0, $realtime,
+                 last_old);
+    report_select("switch to clk_nat after the clk_trk resets", $sformatf("CLOCK_SELECT written at %0.3f ns",
+                                                                           response_rise));
+  endtask
+
   task automatic select_returns();
-    longint pause_cycle;
     int index;
     int failed;
     bit shown;
     string line;
     string ranges;
     stop_tape_and_pause();
-    pause_cycle = trk_cycle;
     switch_phase = det_phase[10 * PROBE_TRACK +: 10];
     switch_edges = 0;
     switch_watch = 1'b1;
@@ -2698,17 +2883,17 @@ module deskew_top_tb;
       select_phase(phase);
       for (int direction = 0; direction < 2; direction++)
         for (int step = 0; step < SELECT_OFFSETS; step++) begin
-          select_case(direction == 0, SELECT_OFFSET_FIRST + step * SELECT_OFFSET_STEP);
+          select_case(direction == 0, select_offset(step));
           index = (direction * SELECT_PHASES + phase) * SELECT_OFFSETS + step;
           select_kinds[index] = case_kinds;
           for (int kind = 0; kind < FAULT_KINDS; kind++)
             if (case_kinds[kind] && select_first[(direction * SELECT_PHASES + phase) * FAULT_KINDS + kind] == "")
               select_first[(direction * SELECT_PHASES + phase) * FAULT_KINDS + kind] =
-                $sformatf("%0.2f ns: %s", SELECT_OFFSET_FIRST + step * SELECT_OFFSET_STEP, case_kind_fault[kind]);
+                $sformatf("%0.2f ns: %s", select_offset(step), case_kind_fault[kind]);
           if (direction == 0 && step == 0)
             select_phase_text[phase] = case_text;
           if (case_kinds != 0 && !shown) begin
-            report_case("first failing case", direction == 0, SELECT_OFFSET_FIRST + step * SELECT_OFFSET_STEP, phase);
+            report_case("first failing case", direction == 0, select_offset(step), phase);
             shown = 1'b1;
           end
         end
@@ -2736,13 +2921,21 @@ module deskew_top_tb;
         end
       end
 
-    // back on clk_nat with the tape running
+    // clk_trk resets, counted by the bench as one from the first assertion to the last release
+    select_after_release();
+    select_reset_on_legacy();
+    select_native_after_resets();
+    probe_reset();
+    ramp_watch = 1'b0;
+    det_error[8 * PROBE_TRACK +: 8] = 8'sd0;
+
+    // The last release comes with the ticks running on clk_nat, so the model restarts from it as after any clk_trk
+    // reset. Its det_locked checks lag the ticks, so the reset must last longer than that lag before the release.
     select_watch = 1'b0;
     trk_paused = 1'b0;
-    @(trk_tick_event);
-    switch_watch = 1'b0;
-    phase_extra_cycle[PROBE_TRACK] = pause_cycle - 3;
-    phase_extra[PROBE_TRACK] = PROBE_STEP * (switch_edges - 1);
+    trk_wait(60);
+    release_trk_reset();
+    wait (model_running);
     target_integrator[PROBE_TRACK] = INTEGRATOR_RESET;
     resume_after_switch();
   endtask
