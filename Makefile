@@ -204,13 +204,13 @@ picture-%:
 
 routed-picture-%:
 	mkdir -p build/$*/picture doc/images
-	$(call ORFS,$*) PICTURE_ODB=$(CURDIR)/build/$*/final/$*.odb PICTURE_DEF=$(CURDIR)/build/$*/picture/routed.def \
+	$(call ORFS,$*) PICTURE_ODB=$(CURDIR)/$(FINAL_DIR_$*)/$*.odb PICTURE_DEF=$(CURDIR)/build/$*/picture/routed.def \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=routed_picture run > /dev/null
 	$(PYTHON_EXE) flow/common/picture.py build/$*/picture/routed.def doc/images/$*_routed.png routed $(PICTURE_LEFS)
 
 gds-picture-%:
 	mkdir -p doc/images
-	$(PYTHON_EXE) flow/common/picture.py build/$*/final/$*.gds doc/images/$*_layout.png gds
+	$(PYTHON_EXE) flow/common/picture.py $(FINAL_DIR_$*)/$*.gds doc/images/$*_layout.png gds
 
 # bench and simulation
 # The partition is tested where it stands, by the top's bench, and each level draws its own mutants.

@@ -206,12 +206,12 @@ The plan was reviewed before design work by reading the requirements and the pla
      - A clk_trk reset in legacy use. The hold leaves reset with ``applied`` at 0, so after the release clk_trk runs on clk_nat until the hold has left reset and seen the mux settled, 21 to 26 clk_nat pulses, where release 1.1 passed two.
      - medium
      - Stated in the plan and the interface: the track logic leaves that reset unlocked and relocks after the switch, and the switch to clk_leg comes within five clk_ring and eight clk_leg cycles of the release. Y2's reset value shortens it.
-     - run ``legacy`` (a clk_trk reset with clk_leg selected, checking the switch bound).
+     - run ``legacy`` (a clk_trk reset alone with clk_leg selected: clk_leg follows 136 ns after the release, against 280 ns). The first pulses after the release lie behind the reset synchronizer and are not observed, so the run also passes on release 1.1.
    * - Y2
      - A write in the first clk_ring cycle after a clk_trk reset. With both busy synchronizers leaving reset at 0, ``settled`` waits for the legacy side to see the native gate open and the write of 1 reaches clk_leg 208 ns later, against 62.5 ns in release 1.1.
      - medium
      - The legacy busy synchronizer leaves reset at 1, since the mux always restarts on clk_nat. No overlap was found over 23,040 reset cases, and the interface gives the bound for a write within five clk_ring cycles of the release.
-     - run ``legacy`` (a write in the first clk_ring cycle after the release) and ``make check-clock-mux-return``.
+     - run ``legacy`` (a write taken at the first clk_ring edge after the release: clk_leg follows 117 ns later, against 280 ns). The 208 ns of the design before the fix would also pass that bound, and no run drives the design before the fix.
    * - Y3
      - clk_nat absent in legacy use. With both busy synchronizers at 0, ``settled`` never rises and clk_trk never starts, where release 1.1 ran on clk_leg.
      - medium
@@ -221,7 +221,7 @@ The plan was reviewed before design work by reading the requirements and the pla
      - The interface's bounds. A clk_ring reset 1 ns after a write is served 206 ns after the write, over three clk_ring and eight clk_leg cycles, and a reset 81 ns after a write, after ``CLOCK_SELECT`` [1] already reads 1, is held for 79 ns.
      - medium
      - The interface gives five clk_ring cycles for a write or reset to be taken at once, and five clk_ring and eight clk_leg cycles for a held one. The register map is unchanged, so software has no settled bit and keeps the five cycles.
-     - run ``legacy`` and ``make check-clock-mux-return`` (settling bounds).
+     - run ``legacy`` (resets 0.25 to 200.25 ns after the write, each judged against the interface's bounds: resets at 80 to 120 ns are held and the switch back lands 194.9 ns after the write) and ``make check-clock-mux-return``.
    * - Y5
      - Scan. The flow swaps every clk_ring register but the first synchronizer stages for a scan flop, so a hold built by the flow would shift scan data into ``applied``, and leaving shift mode with a shifted ``applied`` and busy flag gives the W1 return.
      - medium

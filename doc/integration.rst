@@ -285,7 +285,9 @@ is held inactive.
                                                        ignored
    ==============  ==================================  ================================================
 
-A reset of clk_ring returns ``CLOCK_SELECT`` to native, so it is made only with the tape stopped. A ring
+A reset of clk_ring returns ``CLOCK_SELECT`` to native, so it is made only with the tape stopped. A clk_ring
+reset or a write during a switch is held until the switch is complete (*Interface*, section Registers), so no
+reset order can open both clock gates. Both pad clocks must run when ``rst_trk_n`` is released. A ring
 access to a domain in reset gets an error response (*Interface*, section Ring interface).
 
 Scan chains
@@ -346,7 +348,10 @@ Views
 -----
 
 ``make views`` writes every view of both levels into ``build/views/<level>/`` from the levels' final
-databases and GDS (``build/<level>/final/``, where an ECO writes its result as well). ``make views-track_quad``
+databases and GDS: ``build/track_quad/final/`` for the partition, and ``build/deskew_top_eco/final/`` for the
+top of release 1.2, the release 1.1 layout changed by the functional ECO (``floorplan.rst``). The top's
+constraints are those of release 1.2 (``build/eco/src/constraints``), which add the bounds of the clock select
+hold's crossings. ``make views-track_quad``
 and ``make views-deskew_top`` write one level, the partition first, because the top's constraints are
 written with the partition's timing models. Each view is checked after it is written, and a view that is
 missing, empty or does not agree with the others fails the target. ``make check-views-fault`` shows the check
@@ -509,8 +514,6 @@ and ``signoff/pending`` holds the first two items below with their figures and c
   reset arcs that ``scan_mode`` bypasses (``runs/track_quad_models.rst``). The partition views that the top's
   flow and sign-off run read hold no derate and give clock-to-output arcs from the late analysis alone, and
   ``check-flat-timing``, which times both levels flat, passes hold at +0.031 ns.
-- A clk_ring reset or a write of ``CLOCK_SELECT`` within eight clk_leg cycles of the last can open both clock
-  gates, and the interface forbids it. No bench run drives it.
 - The bench runs scan mode only with ``scan_en`` low, so scan shift is covered by ``check-scan-shift`` on the
   netlists.
 - The top's DRC in ``make signoff`` runs the kit's main rules only. The kit's full deck ran once, on the top's

@@ -79,7 +79,7 @@ The findings are those of the design review. Each reset is also checked to clear
      - R1
      - ``column_cycles``, ``track_bits_per_clock``
    * - ``legacy``
-     - The tape stops, ``CLOCK_SELECT`` switches clk_trk to clk_leg, traffic and dropouts run at 10 ns, and the clock is switched back to native. During each switch the integrator of track 0 stands 64 above its reset value, so its ``det_phase`` steps by one at every clk_trk edge and times the switch. With the tape stopped again, switches are cut short by a clk_ring reset: the review's case (a reset 21.5 ns after the write edge) and a sweep of resets from 0.25 to 75.25 ns after the write edge in steps of 0.5 ns, toward clk_leg and toward clk_nat, at four phases of the pad clocks, and a second write as early as the ring allows. Each case checks every clk_trk low phase against 3.75 ns, every edge against the pad clocks, the order old clock, new clock, old clock, the first switch within eight clk_leg cycles, the settling within the interface's bound, and ``CLOCK_SELECT`` read back with [1] equal to [0].
+     - The tape stops, ``CLOCK_SELECT`` switches clk_trk to clk_leg, traffic and dropouts run at 10 ns, and the clock is switched back to native. During each switch the integrator of track 0 stands 64 above its reset value, so its ``det_phase`` steps by one at every clk_trk edge and times the switch. With the tape stopped again, switches are cut short by a clk_ring reset: the review's case (a reset 21.5 ns after the write edge) and a sweep of resets from 0.25 to 75.25 ns after the write edge in steps of 0.5 ns, toward clk_leg and toward clk_nat, at four phases of the pad clocks, resets 80.25 to 200.25 ns after the write in steps of 20 ns, and a second write as early as the ring allows. A clk_trk reset alone with clk_leg selected, and a write taken at the first clk_ring edge after a clk_trk reset, check the switch after the reset. Each case checks every clk_trk low phase against 3.75 ns, every edge against the pad clocks, the order old clock, new clock, old clock, the first switch within eight clk_leg cycles, the settling within the interface's bound, and ``CLOCK_SELECT`` read back with [1] equal to [0].
      - W1
      - 
    * - ``ready_random``

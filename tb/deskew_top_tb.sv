@@ -2102,7 +2102,8 @@ module deskew_top_tb;
   localparam int FAULT_SETTLE = 4;
   localparam int FAULT_READ = 5;
   localparam int FAULT_RING = 6;
-  localparam int FAULT_KINDS = 7;
+  localparam int FAULT_HELD = 7;
+  localparam int FAULT_KINDS = 8;
 
   bit select_watch = 1'b0;
   int case_kinds;
@@ -2343,6 +2344,7 @@ module deskew_top_tb;
       FAULT_LATE: return "switch late";
       FAULT_SETTLE: return "not settled";
       FAULT_READ: return "CLOCK_SELECT read";
+      FAULT_HELD: return "held return too soon";
       default: return "ring timing";
     endcase
   endfunction
@@ -2396,7 +2398,8 @@ module deskew_top_tb;
   // the reset synchronizer and the loop's pipeline, so the watch may begin on the new clock.
   function automatic void judge_select(bit from_legacy, bit must_switch, bit returns, bit restart, real watch_from,
                                        real written_from, real done_by, real return_from, real settle_by,
-                                       bit settle_legacy, real watch_to, output real last_old);
+                                       bit settle_legacy, real watch_to, output real last_old,
+                                       input bit held = 1'b0);
     real pad_time [$];
     int pad_source [$];
     int pad_ordinal [$];
@@ -2497,6 +2500,18 @@ module deskew_top_tb;
       case_fault(FAULT_ORDER, $sformatf("clk_trk returns to %s at %0.3f ns, before the return was asked for at %0.3f ns",
                                         clock_name(expected[2]), run_first[2], return_from));
 
+    // held return, two clk_ring cycles on the new clock
+    if (held && runs == 3 && run_first[2] < run_first[1] + 2.0 * ring_period - 0.0005)
+      case_fault(FAULT_HELD, $sformatf("clk_trk returns to %s at %0.3f ns, %0.3f ns after its first %s edge at %0.3f ns, where a held return waits %0.0f ns",
+                                       clock_name(expected[2]), run_first[2], run_first[2] - run_first[1],
+                                       clock_name(expected[1]), run_first[1], 2.0 * ring_period));
+    if (held && runs >= 2)
+      foreach (pad_time[index])
+        if (pad_source[index] == expected[1] && pad_time[index] > run_first[1] + 0.0005
+            && pad_time[index] < run_first[1] + 2.0 * ring_period - 0.0005 && !pad_taken[index])
+          case_fault(FAULT_HELD, $sformatf("clk_trk leaves out the %s edge at %0.3f ns, within %0.0f ns of its first one at %0.3f ns, before a held return",
+                                           clock_name(expected[1]), pad_time[index], 2.0 * ring_period, run_first[1]));
+
     // pad edges that clk_trk must or must not take
     foreach (pad_time[index]) begin
       at = pad_time[index];
@@ -2557,6 +2572,7 @@ module deskew_top_tb;
     real settle_by;
     real last_old;
     bit made;
+    bit held;
     case_faults.delete();
     case_kinds = 0;
 
@@ -2603,6 +2619,7 @@ module deskew_top_tb;
         done_by = reset_at + ring_period + SWITCH_CYCLES_MAX * legacy_period;
       settle_by = done_by;
     end
+    held = toward_legacy && made && reset_at < write_by + SELECT_HOLD_RING_CYCLES * ring_period;
     ring_reset_now();
     @(posedge clk_ring);
     #1.5;
@@ -2614,7 +2631,7 @@ module deskew_top_tb;
       #(settle_by - 3.0 * ring_period - $realtime);
     select_read(1'b0);
     judge_select(!toward_legacy, toward_legacy ? made : 1'b1, toward_legacy, 1'b0, watch_from, written_from, done_by,
-                 reset_at, settle_by, 1'b0, $realtime, last_old);
+                 reset_at, settle_by, 1'b0, $realtime, last_old, held);
     case_text = edge_text(write_edge);
   endtask
 
