@@ -136,10 +136,9 @@ clock mux and loop latency limits are those of *Interface* (sections *Registers*
 Last results
 ------------
 
-The results below come from the ``make checks`` that ``make signoff`` ran at the end of a clean rebuild of
-commit ``b2dae98``, whose design files and flow are those of release 1.1 (commit ``28600b8``), on the sign-off
-netlists and parasitics of both levels (``runs/release_1_1.rst``). Every figure below is the same as in the
-release rebuild of 28600b8.
+The results below come from the ``make checks`` that ``make signoff`` ran at the end of the release 1.2 run
+(``runs/clock_select_hold.rst``), on the sign-off netlists and parasitics of both levels. The top is the
+release 1.1 layout changed by the functional ECO. The figures of release 1.1 are given where they differ.
 
 .. list-table::
    :header-rows: 1
@@ -158,9 +157,18 @@ release rebuild of 28600b8.
        switch, no unknown level.
    * - ``check-clock-mux-timed``
      - FAIL
-     - Narrowest native pulse 3.711 ns high at the mux output, 3.746 ns low at the scan clock mux and 3.611 ns
-       low at the tree's worst sink (slow corner; 3.734, 3.747 and 3.691 ns fast). Every simulated pad to
-       clk_trk delay within 4 ps of sta (``runs/clock_mux_duty.rst``).
+     - Narrowest native pulse 3.710 ns high at the mux output, 3.747 ns low at the scan clock mux and 3.613 ns
+       low at the tree's worst sink (slow corner; 3.734, 3.746 and 3.690 ns fast). Release 1.1 gave 3.711,
+       3.746 and 3.611 ns (``runs/clock_mux_duty.rst``).
+   * - ``check-clock-mux-return``
+     - PASS
+     - 9,025 cases of a select that returns during a switch, on the final top netlist with the clock select
+       hold. No pulse under 3.750 ns, both gates never open at once. Release 1.1 fails 779.
+   * - ``check-clock-mux-return-timed``
+     - PASS
+     - The same 9,025 cases at each corner with the sign-off SDF. Both gates never open at once. The narrowest
+       pulses, 3.710 ns high at the mux output (slow) and 3.746 ns low after the scan clock mux (fast), are the
+       duty-cycle miss of ``check-clock-mux-timed``.
    * - ``check-loop-latency``
      - PASS
      - 3 clk_trk cycles on every track of the final partition netlist.
@@ -170,16 +178,16 @@ release rebuild of 28600b8.
        16 of them shifted. Every scan register on a chain, no bit wrong.
    * - ``check-clock-tree``
      - PASS
-     - clk_trk: insertion 3.521 ns, skew 0.443 ns. clk_fmt: insertion 3.232 ns, skew 0.527 ns. Native and
-       legacy, slow corner, every net annotated.
+     - clk_trk: insertion 3.521 ns, skew 0.443 ns. clk_fmt: insertion 3.232 ns, skew 0.524 ns (0.527 ns in
+       release 1.1). Native and legacy, slow corner, every net annotated.
    * - ``check-floorplan-targets``
      - PASS
      - Partition utilization 52.4% as placed (59.8% routed, not judged), channels 19.68 um, outline 2.00 to 1,
        static drop 0.218% on VDD and 0.186% on VSS across the levels.
    * - ``check-flat-timing``
      - PASS
-     - Worst setup +0.196 ns (native, slow), worst hold +0.031 ns (shift, fast), every net of both levels
-       annotated at both corners.
+     - Worst setup +0.195 ns (native, slow), worst hold +0.046 ns (shift, fast), every net of both levels
+       annotated at both corners. Release 1.1 gave +0.196 and +0.031 ns.
 
 
 Clock mux with delays

@@ -432,12 +432,12 @@ models at -55 C), and the modes ``native``, ``legacy`` and ``shift``.
      - none, apart from the flat insertion of ``make views`` and ``make check-models-deskew_top``, which read
        the top's. The sign-off runs read the project's constraints, from which these are written.
    * - ``deskew_top.lef``
-     - the chip stand-in run ``make standin-deskew_top`` (Chip stand-in), on the views of 1.0 and of the
-       release 1.1 design
+     - the chip stand-in run ``make standin-deskew_top`` (Chip stand-in), on the views of 1.0, of the
+       release 1.1 design and of release 1.2
    * - ``deskew_top_<mode>_<corner>.lib``, ``deskew_top_<mode>_<corner>_early.lib``
      - ``make check-models-deskew_top``, as a cell against both levels' views timed flat, on the views of 1.0
-       and of the release 1.1 design, and on the pairs of models written by the views scripts of this commit
-       from the release 1.1 design (``runs/deskew_top_models.rst``)
+       and of the release 1.1 design, on the pairs of models written by the present views scripts from the
+       release 1.1 design (``runs/deskew_top_models.rst``), and on those of release 1.2
 
 Chip stand-in
 ~~~~~~~~~~~~~
@@ -479,7 +479,9 @@ copies at the low end of each range. It takes an ideal edge at every pin, so eac
 the hand-off driver.
 
 On the pairs written from the release 1.1 design every port of every mode and corner agrees with flat timing
-within 20 ps but one. ``scan_in[14]``, whose net carries 0.19 pF of wire to its buffer, differs by up to 0.025 ns
+within 20 ps but one. On those of release 1.2 a second port differs: ``rst_trk_n`` in shift mode at the slow
+corner, whose net now carries the ECO's 1.2 mm branch to the clock select hold's reset synchronizer, by
+0.088 ns on setup, where the model is optimistic, with 6.1 ns of slack. ``scan_in[14]``, whose net carries 0.19 pF of wire to its buffer, differs by up to 0.025 ns
 on hold, where the model is pessimistic, and by 0.0205 ns on setup at the fast corner, where it is optimistic.
 The check therefore fails and stands in ``signoff/pending``. Outputs agree within 0.011 ns and clock insertion
 within 0.008 ns. The insertion that a model carries on a clock pin is the derated arrival at the latest and
@@ -499,21 +501,24 @@ shift mode the models keep the arcs of ``rst_trk_n`` and ``rst_fmt_n``, which ``
 Open items
 ----------
 
-The block is not signed off. Release 1.1 is commit 28600b8, and both levels pass the sign-off command in its
-clean rebuild and in a second clean rebuild of the same design at b2dae98. The README lists what stays open,
+The block is not signed off. Release 1.2 is commit 84a770f, the routed release 1.1 top changed by the
+functional ECO of the clock select hold, and both levels pass the sign-off command in its release run
+(``runs/clock_select_hold.rst``). The README lists what stays open,
 and ``signoff/pending`` holds the first two items below with their figures and causes.
 
 - The clock mux with the sign-off SDF. The specification's 3.75 ns is exactly half the native period, and the
-  narrowest clk_trk pulse at the slow corner is 3.711 ns high at the clock mux output, 3.746 ns low at the scan
-  clock mux and 3.611 ns low at the tree's worst sink (``runs/clock_mux_duty.rst``, three attempts). The chip's
+  narrowest clk_trk pulse at the slow corner is 3.710 ns high at the clock mux output, 3.747 ns low at the scan
+  clock mux and 3.613 ns low at the tree's worst sink (``runs/clock_mux_duty.rst``, three attempts). The chip's
   own clock tree adds its own rise and fall difference.
 - The timing models (keys ``models`` and ``models-track_quad``). The top's agree with flat timing within
-  20 ps at every port but ``scan_in[14]``, by up to 0.025 ns (Views, Timing models read as a cell). The
+  20 ps at every port but ``scan_in[14]``, by up to 0.026 ns, and ``rst_trk_n`` in shift mode at the slow
+  corner, by 0.088 ns on setup, whose net carries the ECO's branch to the clock select hold (Views, Timing
+  models read as a cell). The
   partition's agree within 0.026 ns, and the differences over 20 ps are at the ``clk_fmt`` pin, whose net
   carries 0.096 pF of wire, and the ports timed against it. In shift mode the partition's models keep the
   reset arcs that ``scan_mode`` bypasses (``runs/track_quad_models.rst``). The partition views that the top's
   flow and sign-off run read hold no derate and give clock-to-output arcs from the late analysis alone, and
-  ``check-flat-timing``, which times both levels flat, passes hold at +0.031 ns.
+  ``check-flat-timing``, which times both levels flat, passes hold at +0.046 ns.
 - The bench runs scan mode only with ``scan_en`` low, so scan shift is covered by ``check-scan-shift`` on the
   netlists.
 - The top's DRC in ``make signoff`` runs the kit's main rules only. The kit's full deck ran once, on the top's
@@ -521,7 +526,9 @@ and ``signoff/pending`` holds the first two items below with their figures and c
 - The top's abstract is read by the chip stand-in run alone, and the hand-off SPEF only by ``make views`` and
   ``make check-models-deskew_top``. No chip-level LVS has been run with the netlist with supply pins, and the
   stand-in's chip grid has not been checked against the kit's DRC rules.
-- Flat shift-mode hold at the fast corner is +0.031 ns, the least margin of any timing figure.
+- Flat shift-mode hold at the fast corner is +0.046 ns, the least margin of any timing figure.
+- The clock select hold's seven flops, added by the ECO, are on no scan chain. Both pad clocks must be running
+  when ``rst_trk_n`` is released, and no run stops a pad clock.
 
 Derivation of the outline
 -------------------------

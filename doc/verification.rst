@@ -123,7 +123,7 @@ The findings are those of the design review. Each reset is also checked to clear
      - 
      - 
 
-The runs took 19.2 s together under sign-off. The figures measured on the RTL are:
+The runs took 17.7 s together under sign-off on the release 1.2 RTL. The figures measured on the RTL are:
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +150,7 @@ The runs took 19.2 s together under sign-off. The figures measured on the RTL ar
 Mutants and coverage
 --------------------
 
-Every draw below was made by the sign-off's mutants check with the twelve runs of the bench. The draws of the top were made on the present RTL and testbench (``runs/deskew_top_mutants.rst``). The default draws of both levels were made again, with the same results, by the sign-off runs of the clean rebuilds of commit 9dabb29 and of release commit dadf9df (``runs/signoff_rebuild.rst``), and of commit b2dae98, whose design files are those of release 1.1 (``runs/release_1_1.rst``). The partition's own draw mutates ``track_quad`` and runs the top's bench with the partition at ``dut.u_quad0``. The bars at both levels are 85% of 30 mutants over all modules and 70% of 20 more in control logic.
+Every draw below was made by the sign-off's mutants check with the twelve runs of the bench. The draws of the top were made on the present RTL and testbench (``runs/deskew_top_mutants.rst``). The default draws of both levels were made again, with the same results, by the sign-off runs of the clean rebuilds of commit 9dabb29 and of release commit dadf9df (``runs/signoff_rebuild.rst``), and of commit b2dae98, whose design files are those of release 1.1 (``runs/release_1_1.rst``). The partition's own draw mutates ``track_quad`` and runs the top's bench with the partition at ``dut.u_quad0``. From release 1.2 both levels' benches run on the patched RTL of ``build/eco/src``, so the partition is tested inside the release 1.2 top. The default draws of both levels were made again on it by the function checks of the release 1.2 run (``runs/clock_select_hold.rst``). In its first draw of the top, ``settled`` of the clock select hold stuck at 1 survived, because a ring-clocked select returns no sooner than one clk_ring cycle after the write, after the window in which both gates can open. The ``legacy`` run now requires a held switch back to leave clk_trk on clk_leg for two clk_ring cycles, as the specification states, and catches it. The draws with seeds 2 and 3 were not made again on release 1.2. The bars at both levels are 85% of 30 mutants over all modules and 70% of 20 more in control logic.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +183,7 @@ Every draw below was made by the sign-off's mutants check with the twelve runs o
 
 Before the runs were extended, the partition's draw caught 24 of 30 and 17 of 20. Three of its survivors are now caught: a dropout in CONFIRM that no longer returned the track to SEARCH (``ring``), the low edge of the relock window moved by a stuck bit of ``W`` (``reacquire``), and, in control logic, a relock window that was not marked as tried after its sync was accepted (``ring``). Sign-off set aside two more, the capture register's pipeline flag and a clock gate's test pin in ``read_port``, as changes of unused reads or of scan mode, and drew two others in their place, which are caught. In the third draw of the top, which caught 24 of 30 before, ``relock_edge`` now catches a relock on the last bit of the window whose wrong frame number was counted as a second miss, and a flywheel fraction with one bit inverted, and sign-off set aside the test pin of a ``LOSSES`` clock gate. The clock switch check of the ``legacy`` run and the scan mode part of the ``ring`` run were added for the survivors of the top's draws. The scan part catches clk_scan stuck at 0 in the clk_ring scan clock mux in draw 2, and the new clock mux with falling-edge enable flops moved the default draw's clock mux mutant to one that the ``legacy`` run catches. The survivors listed below are each a lost reset of a register that is written before it is read, a clock mux detail within the bounds that the specification sets, a pipeline change that gives the same outputs, or a case that no run reaches.
 
-All runs together reach 99.4% of the RTL's lines (921 of 927) and 98.7% of its branches (375 of 380) at the top, against 90% for both.
+All runs together reach 99.4% of the RTL's lines (928 of 934) and 98.7% of its branches (382 of 387) at the top on the release 1.2 RTL, against 90% for both.
 
 Choices the specification leaves open
 -------------------------------------

@@ -38,7 +38,9 @@ check ran on the final netlist of the release 1.1 rebuild of 28600b8::
 
 Every failing case has both gates open at once. The failing returns lie 14.0 to 37.0 ns after a switch to
 clk_leg and 19.0 to 39.0 ns after a switch to clk_nat, inside the review's windows, and the narrowest pulse is
-0.050 ns. The review's row was right, so the change is made.
+0.050 ns. The review's row was right, so the change is made. The bench later gained resets of 80 to 200 ns after the
+write, the cases of findings Y1 and Y2, and the two clk_ring cycles of a held return. Run on release 1.1 at
+6f83556, it failed the same cases and no new one.
 
 The change and its review
 -------------------------
@@ -103,3 +105,86 @@ session), which got a delay cell, ``eco_hold_delay_5``.
 
 The command does not count antenna diodes or fill among these cells. The import's own count adds the six
 diodes, and it took out 187 fill cells where the new cells stand and placed 49 in the gaps around them.
+
+Sign-off of release 1.2
+-----------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone whose ``build/`` began empty. Its build of release
+1.1 started at e5ad0f7, whose design and flow files are those of 28600b8, and took 66 minutes; its release
+1.1 top was byte for byte that of the release 1.1 rebuild. The clone was then brought to 46eba2b, and ``make
+signoff`` reran what had changed, by content stamps: the partition's ECO stage, finish and views, whose
+results came out the same by content hash, and the top's functional ECO, whose routed database was byte for
+byte that of the development run. That took 58 minutes::
+
+   SIGNOFF PASS track_quad: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS deskew_top-1_2: 30 passed; not applicable: lock, rebuilt, faults, record
+   CHECK clock-mux-timed FAIL mux output u_clock_mux/u_merge/Y, slow corner: pulse of 3.710 ns on clk_trk,
+   under 3.75 ns; scan mux output u_scan_mux_trk/u_cell/X, slow corner: pulse of 3.747 ns on clk_trk ...
+   checks failed: clock-mux-timed
+
+The lock check has nothing to compare in a clone outside the project's folder, and passed in the development
+run. The record check wrote its figures, and runs/signoff.csv holds them. Among the top's checks, ``frozen``
+allowed the one removed cell and the seven new registers of the tree that its ``except`` names, and ``equiv``
+(against the new synthesis) and ``rtl`` (against the patched RTL) passed with ``scan_en`` at 0. Gate simulation
+ran every bench run, the W1 cases among them, on the synthesized and the final netlists. The crossings check
+took the hold's busy synchronizers, the held select and its reset synchronizer.
+
+The testbench changed after 46eba2b (the Y1 and Y2 cases and the held return's two clk_ring cycles, up to
+84a770f). The command's function checks, ``--only design,bench,coverage,mutants,gatesim --record``, ran again
+at 84a770f on the same databases for both levels, and their figures are those in the README.
+
+Nine of the ten own checks passed. ``check-clock-mux-return`` passed all 9,025 cases on the final netlist with
+no delays, and ``check-clock-mux-return-timed`` with the sign-off SDF::
+
+   figures: slow, u_clock_mux/u_merge/Y, 9025, 0, 3.710, 3.790, 0
+   figures: slow, u_scan_mux_trk/u_cell/X, 9025, 0, 3.753, 3.747, 0
+   figures: fast, u_clock_mux/u_merge/Y, 9025, 0, 3.734, 3.765, 0
+   figures: fast, u_scan_mux_trk/u_cell/X, 9025, 0, 3.753, 3.746, 0
+
+With delays the narrowest pulse of the returning select sweep is the duty-cycle miss of legal switching,
+3.710 ns high at the mux output at the slow corner, and both gates were never open at once at either corner.
+On release 1.1 the same run failed 825 cases at the slow corner and 779 at the fast one, with low pulses down
+to 0.099 ns at the mux output.
+
+.. table:: Release 1.1 and release 1.2
+
+   ==========================================  ========================  ========================
+   figure                                      1.1 (28600b8)             1.2
+   ==========================================  ========================  ========================
+   setup, slow: partition, top, flat           +0.128, +0.196, +0.196    +0.128, +0.195, +0.195
+   hold, fast: partition, top, flat            +0.088, +0.031, +0.031    +0.088, +0.047, +0.046
+   clk_trk insertion, skew                     3.521, 0.443 ns           3.521, 0.443 ns
+   clk_fmt insertion, skew                     3.232, 0.527 ns           3.232, 0.524 ns
+   mux pulse, slow: merge, scan mux, sink      3.711, 3.746, 3.611 ns    3.710, 3.747, 3.613 ns
+   static drop, worst rail: partition, top     0.133%, 0.096%            0.133%, 0.095%
+   power: partition, top                       22.18, 114.66 mW          22.18, 114.68 mW
+   top: placed cells, cell area                27,466, 552,913 um2       27,494, 553,468 um2
+   ==========================================  ========================  ========================
+
+The release bars, ``signoff run signoff/deskew_top.toml --release``, ran on the same top database (byte for
+byte that of the release run, in the development build) at 84a770f and gave ``SIGNOFF PASS deskew_top-1_2: 33
+passed``, with the planted fault ``select_hold_bypass``, the select of release 1.1 put back into the patched
+RTL, caught by the bench, and the record check within its 2% of runs/signoff.csv.
+
+Views
+-----
+
+``make views`` on the release run's databases wrote and checked every view of both levels in 32 minutes on
+two threads (``CHECK views PASS`` for both levels in all three modes, and ``CHECK views-gds PASS``). The
+partition's views are those of release 1.1 by content hash. ``make standin-deskew_top`` routed all 544 ports
+of the top's abstract with 682 VDD and 720 VSS vias on its straps, and passed. ``make check-models-fault``
+caught its moved arc.
+
+``make check-models-deskew_top`` fails, as it did on release 1.1, now at two ports::
+
+   over native fast input hold scan_in[14] (hold_rising to clk_nat): model 0.3621 ns, flat 0.3877 ns, -0.0256 ns
+   over shift slow input setup rst_trk_n (setup_rising to clk_leg, setup_rising to clk_nat, setup_rising to
+   clk_scan): model 6.2132 ns, flat 6.1256 ns, +0.0876 ns
+
+``scan_in[14]`` differs as before. ``rst_trk_n`` is new: the ECO hung the hold's reset synchronizer on a
+1.2 mm branch of its net behind a ``sg13g2_buf_8`` beside the port buffer, and the model is optimistic there
+by 0.088 ns, with 6.1 ns of slack. No other port moved by more than 20 ps. ``make check-models-track_quad``
+gives the figures of release 1.1 (within 0.026 ns, over 20 ps only at the ports timed against ``clk_fmt``).
+Both stay in ``signoff/pending``.
+
+Not run: any run with a stopped pad clock, and the release bars of the partition, which did not change.

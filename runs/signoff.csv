@@ -15,6 +15,22 @@ deskew_top,setup_slack_ns,0.195923
 deskew_top,synth_cells,19224
 deskew_top,timed_endpoints,38203
 deskew_top,wire_length_um,2.32097e+06
+deskew_top-1_2,bench_column_cycles,4
+deskew_top-1_2,bench_relock_bits,1289
+deskew_top-1_2,bench_track_bits_per_clock,2
+deskew_top-1_2,cell_area_um2,553468
+deskew_top-1_2,core_area_um2,4.11769e+06
+deskew_top-1_2,die_area_um2,4.14772e+06
+deskew_top-1_2,excepted_endpoints,3082
+deskew_top-1_2,exceptions,45
+deskew_top-1_2,hold_slack_ns,0.047317
+deskew_top-1_2,max_delays_ns,7.5
+deskew_top-1_2,period_ns,7.5
+deskew_top-1_2,power_mw,114.677
+deskew_top-1_2,setup_slack_ns,0.194972
+deskew_top-1_2,synth_cells,19187
+deskew_top-1_2,timed_endpoints,38249
+deskew_top-1_2,wire_length_um,2.3254e+06
 track_quad,bench_column_cycles,4
 track_quad,bench_relock_bits,1289
 track_quad,bench_track_bits_per_clock,2
