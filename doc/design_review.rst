@@ -171,7 +171,7 @@ The plan was reviewed before design work by reading the requirements and the pla
      - A select that returns during a switch. With clk_nat selected, ``CLOCK_SELECT`` [0] written to 1 and a clk_ring reset 21.5 ns later, the reset returns the select to 0 before the legacy side has seen the native enable fall, and both gates are open from 36.5 to 46.5 ns, with a 0.25 ns low pulse on clk_trk. Returns 11.5 to 37 ns after a switch to clk_leg, or 18 to 39.5 ns after a switch to clk_nat, give pulses down to 0.05 ns. Two ring writes are at least ten clk_ring cycles apart, so only the reset can bring the select back that soon. This predates the change to falling-edge enables.
      - medium
      - Release 1.1 stated in the interface that neither a write nor a clk_ring reset may come within eight clk_leg cycles of the last. Release 1.2 adds the clock select hold (``plan.rst``, Clock selection): the mux's select changes only while the mux is settled on it, so a select that returns during a switch is held until the switch is complete.
-     - run ``legacy`` (the review's case and a sweep of clk_ring resets across the switch) on the RTL and, through the command's gate simulation, on both netlists, and ``make check-clock-mux-return`` on the final netlist, and with the sign-off delays ``make check-clock-mux-return-timed``; all fail on release 1.1 (``runs/clock_select_hold.rst``).
+     - run ``legacy`` (the review's case and a sweep of clk_ring resets across the switch) on the RTL and, through the command's gate simulation, on both netlists, and ``make check-clock-mux-return`` on the final netlist, and with the sign-off delays ``make check-clock-mux-return-timed``; all fail on release 1.1 and pass on release 1.2, so the finding is closed (``runs/clock_select_hold.rst``).
    * - W2
      - The pulse limit with delays. The bench drives clk_nat at exactly 3.75 ns high and low, so clk_trk's two phases add up to 7.5 ns and the timed check can pass only if rise and fall delays from pad to clk_trk agree within its 1 ps rounding at both corners. The estimate after the change is a low phase of 3.687 ns (slow) and 3.727 ns (fast). A merge that corrects past zero moves the miss to the high phase.
      - medium

@@ -6,7 +6,7 @@ This block takes the channel bits of the 16 read detectors of a linear tape driv
 
 The picture shows the routed `deskew_top` of release 1.2 from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region.
 
-**Status: release 1.2 is commit 84a770f. It is the routed top of release 1.1 changed by a functional ECO, and both levels pass the sign-off command. The block is not signed off.** Release 1.2 adds a clock select hold, so that a `CLOCK_SELECT` write or a clk_ring reset during a clock switch can no longer open both clock mux gates (review finding W1). The design files of release 1.1 (28600b8) are unchanged in this checkout, and the change is the patch eco/select_hold.patch, which the ECO stages of mk/eco.mk apply to a copy, synthesize and import into the routed release 1.1 top (doc/floorplan.rst, Functional ECO). The partition is not changed. `make signoff SIGNOFF_FLAGS=--record` ran in a fresh clone whose `build/` began empty (runs/clock_select_hold.rst). It gives `SIGNOFF PASS track_quad: 28 passed` and `SIGNOFF PASS deskew_top-1_2: 30 passed`, in all three modes at the slow, typical and fast corners, with DRC and LVS clean and the `frozen`, `equiv` and `rtl` checks of the ECO passing. Nine of the project's ten own checks pass. `check-clock-mux-timed` fails as in releases 1.0 and 1.1: the narrowest clk_trk pulse is 3.710 ns high at the clock mux output, 3.747 ns low at the scan clock mux and 3.613 ns low at the tree's worst sink, against 3.75 ns, exactly half the native period (runs/clock_mux_duty.rst, three attempts), and it stands in `signoff/pending`. Releases 1.0 (dadf9df) and 1.1 (28600b8) stay buildable from their own commits, and `-D release=1_1` judges the release 1.1 design from this checkout. The outline and pin order are in doc/integration.rst.
+**Status: release 1.2 is commit 84a770f (its later commits change only documents, records and the pending list). It is the routed top of release 1.1 changed by a functional ECO, and both levels pass the sign-off command. The block is not signed off.** Release 1.2 adds a clock select hold, so that a `CLOCK_SELECT` write or a clk_ring reset during a clock switch can no longer open both clock mux gates (review finding W1). The design files of release 1.1 (28600b8) are unchanged in this checkout, and the change is the patch eco/select_hold.patch, which the ECO stages of mk/eco.mk apply to a copy, synthesize and import into the routed release 1.1 top (doc/floorplan.rst, Functional ECO). The partition is not changed. `make signoff SIGNOFF_FLAGS=--record` ran in a fresh clone whose `build/` began empty (runs/clock_select_hold.rst). It gives `SIGNOFF PASS track_quad: 28 passed` and `SIGNOFF PASS deskew_top-1_2: 30 passed`, in all three modes at the slow, typical and fast corners, with DRC and LVS clean and the `frozen`, `equiv` and `rtl` checks of the ECO passing. Nine of the project's ten own checks pass. `check-clock-mux-timed` fails as in releases 1.0 and 1.1: the narrowest clk_trk pulse is 3.710 ns high at the clock mux output, 3.747 ns low at the scan clock mux and 3.613 ns low at the tree's worst sink, against 3.75 ns, exactly half the native period (runs/clock_mux_duty.rst, three attempts), and it stands in `signoff/pending`. Releases 1.0 (dadf9df) and 1.1 (28600b8) stay buildable from their own commits, and `-D release=1_1` judges the release 1.1 design from this checkout. The outline and pin order are in doc/integration.rst.
 
 ## Targets and results
 
