@@ -187,4 +187,10 @@ by 0.088 ns, with 6.1 ns of slack. No other port moved by more than 20 ps. ``mak
 gives the figures of release 1.1 (within 0.026 ns, over 20 ps only at the ports timed against ``clk_fmt``).
 Both stay in ``signoff/pending``.
 
+The kit's full deck (``signoff run signoff/deskew_top.toml -D decks=full --only drc``, four processes) was
+started on the release run's GDS of 1.2. The main rules (front and back end), the well rules and five of the
+six parts of the extra rules finished with no marker, the longest in 4,449 s. The sixth part of the extra
+rules (``extra4``) was still running after 82 minutes, under a heavier machine load than the run on release
+1.1, which took 3,951 s in all. Its result is not part of this record.
+
 Not run: any run with a stopped pad clock, and the release bars of the partition, which did not change.

@@ -97,8 +97,10 @@ Open:
   net now carries the ECO's 1.2 mm branch to the clock select hold, by 0.088 ns on setup with 6.1 ns of slack
   (runs/clock_select_hold.rst). The partition's models, unchanged, agree with the partition timed flat within 0.026 ns, over 20 ps only at the `clk_fmt` pin and the ports timed against it, and keep the reset arcs in shift mode (runs/track_quad_models.rst). The partition views that the top's
   flow reads hold no derate; `check-flat-timing` times both levels flat and passes.
-- `make signoff` runs the top's DRC with the kit's main rules only. The full deck (main and extra rules) passed
-  on the top's GDS of release 1.1, and its run on the GDS of 1.2 is recorded in runs/clock_select_hold.rst.
+- `make signoff` runs the top's DRC with the kit's main rules only, which pass on 1.2. The full deck (main and
+  extra rules) passed on the top's GDS of release 1.1. On the GDS of 1.2 every part of it but one had finished
+  with no marker when this was written, and one part of the extra rules was still running after 82 minutes
+  (runs/clock_select_hold.rst), so the full deck is not yet judged on 1.2.
 - The unit's flops, added by the ECO, are on no scan chain, and the first pulses after a clk_trk reset are not
   observed by the bench, so its Y1 and Y2 cases also pass on release 1.1.
 - The bench runs scan mode only with `scan_en` low, so scan shift and the clock gates' test enables are
