@@ -522,8 +522,8 @@ and ``signoff/pending`` holds the first two items below with their figures and c
 - The bench runs scan mode only with ``scan_en`` low, so scan shift is covered by ``check-scan-shift`` on the
   netlists.
 - The top's DRC in ``make signoff`` runs the kit's main rules only. The kit's full deck found no marker on the
-  top's GDS of the release 1.1 rebuild (``runs/release_1_1.rst``). On that of release 1.2, one part of its
-  extra rules had not finished when this was written (``runs/clock_select_hold.rst``).
+  top's GDS of the release 1.1 rebuild (``runs/release_1_1.rst``) nor on that of release 1.2
+  (``runs/clock_select_hold.rst``).
 - The top's abstract is read by the chip stand-in run alone, and the hand-off SPEF only by ``make views`` and
   ``make check-models-deskew_top``. No chip-level LVS has been run with the netlist with supply pins, and the
   stand-in's chip grid has not been checked against the kit's DRC rules.

@@ -188,9 +188,12 @@ gives the figures of release 1.1 (within 0.026 ns, over 20 ps only at the ports 
 Both stay in ``signoff/pending``.
 
 The kit's full deck (``signoff run signoff/deskew_top.toml -D decks=full --only drc``, four processes) was
-started on the release run's GDS of 1.2. The main rules (front and back end), the well rules and five of the
-six parts of the extra rules finished with no marker, the longest in 4,449 s. The sixth part of the extra
-rules (``extra4``) was still running after 82 minutes, under a heavier machine load than the run on release
-1.1, which took 3,951 s in all. Its result is not part of this record.
+run on the release run's GDS of 1.2 and passed in 5,293 s, under a heavier machine load than the run on
+release 1.1 (3,951 s)::
+
+   PASS  drc          3 of 3 items passed, 5293 s
+           note: black boxes, not checked inside: track_quad (passed in build/signoff/track_quad/report.json)
+
+The main rules (front and back end), the well rules and all six parts of the extra rules gave no marker.
 
 Not run: any run with a stopped pad clock, and the release bars of the partition, which did not change.

@@ -30,7 +30,7 @@ Every figure below comes from the release 1.2 run of `make signoff SIGNOFF_FLAGS
 | Outline | about 2:1; 4,148,000 and 665,700 um2 at most | 2,880 x 1,440.18 um (4,147,718 um2); partition 640.32 x 1,039.50 um (665,613 um2) | `check-floorplan-targets`; sign-off goals |
 | Channels between partitions | at most 25 um | 19.68 um | `check-floorplan-targets` |
 | Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.133%, top 0.095%, worst rail of each | sign-off runs |
-| DRC, LVS, antennas | no marker | both levels clean (the top with the kit's main rules) | sign-off runs |
+| DRC, LVS, antennas | no marker | both levels clean; the top's full deck (main and extra rules) clean on the same GDS | sign-off runs; `signoff run ... -D decks=full --only drc` |
 | Power, workload | none | partition 22.18 mW, top 114.68 mW | sign-off runs |
 | Coverage | 90% of lines and branches | top 99.4% of lines (928 of 934) and 98.7% of branches (382 of 387); partition 99.2% and 98.1% | sign-off function checks |
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 15 of 20; partition 28 of 30 and 18 of 20, default draws | sign-off function checks |
@@ -82,7 +82,7 @@ levels, scan insertion, placement, clock trees with the top's balance across the
 stage of both levels and the functional ECO of the top, GDS with each cell defined once, the partition's
 views one corner a session, the hand-off views by `make views`, the chip stand-in and the models reading,
 stage reuse by content stamps, `make signoff` from a clean checkout, the sign-off of both levels by the
-command, and nine of the project's ten checks.
+command, the top's full DRC deck on the GDS of 1.2, and nine of the project's ten checks.
 
 Open:
 
@@ -97,10 +97,6 @@ Open:
   net now carries the ECO's 1.2 mm branch to the clock select hold, by 0.088 ns on setup with 6.1 ns of slack
   (runs/clock_select_hold.rst). The partition's models, unchanged, agree with the partition timed flat within 0.026 ns, over 20 ps only at the `clk_fmt` pin and the ports timed against it, and keep the reset arcs in shift mode (runs/track_quad_models.rst). The partition views that the top's
   flow reads hold no derate; `check-flat-timing` times both levels flat and passes.
-- `make signoff` runs the top's DRC with the kit's main rules only, which pass on 1.2. The full deck (main and
-  extra rules) passed on the top's GDS of release 1.1. On the GDS of 1.2 every part of it but one had finished
-  with no marker when this was written, and one part of the extra rules was still running after 82 minutes
-  (runs/clock_select_hold.rst), so the full deck is not yet judged on 1.2.
 - The unit's flops, added by the ECO, are on no scan chain, and the first pulses after a clk_trk reset are not
   observed by the bench, so its Y1 and Y2 cases also pass on release 1.1.
 - The bench runs scan mode only with `scan_en` low, so scan shift and the clock gates' test enables are
@@ -133,7 +129,7 @@ A flow stage keeps its results while the content of everything it reads is uncha
 | `make check-models-deskew_top`, `make check-models-track_quad` | A level's Liberty models, late and early, read as a cell in STA against its views timed flat (the top with its partitions), port by port; `make check-models-fault` shows it failing on a moved arc |
 | `make check-views-gds-fault` | The GDS check failing on a partition GDS with the kit's cells merged in again |
 | `make slack-gap-LEVEL` | The flow's final setup and hold at each corner, again with `scan_en` held low and with the sign-off run's parasitics |
-| `signoff run signoff/deskew_top.toml -D decks=full --only drc --out build/full-deck` | The top's DRC with the kit's full deck (main and extra rules); about 66 minutes on four cores |
+| `signoff run signoff/deskew_top.toml -D decks=full --only drc --out build/full-deck` | The top's DRC with the kit's full deck (main and extra rules); 66 to 88 minutes on four cores |
 
 ## Documents
 
