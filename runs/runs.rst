@@ -77,7 +77,7 @@ cells' area, and cells counts standard cells with buffers and ties.
    deskew_top ECO           f643b9b   ECO, sign-off run    +0.195  0.000    +0.047   0         0     553,468   none
    track_quad release 1.2   46eba2b   GDS, sign-off run    +0.128  0.000    +0.088   0         0     238,844   none
    deskew_top release 1.2   46eba2b   ECO, sign-off run    +0.195  0.000    +0.047   0         0     553,468   none
-   deskew_top full deck 1.2 d4484cf   DRC, full deck       none    none     none     none      0     none      none
+   deskew_top deck 1.2      d4484cf   DRC, full deck       none    none     none     none      0     none      none
    =======================  ========  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:
@@ -123,7 +123,7 @@ The records of the runs that decided something:
   the router's figures of the stand-in's own routes)
 - track_quad and deskew_top release 1.1, deskew_top full deck: ``release_1_1.rst`` (the clean rebuild of release
   1.1 on Liberty revision 0.1.4, its three earlier candidates, and the kit's full DRC deck on the top's GDS)
-- W1 on release 1.1, deskew_top ECO, track_quad and deskew_top release 1.2, deskew_top full deck 1.2:
+- W1 on release 1.1, deskew_top ECO, track_quad and deskew_top release 1.2, deskew_top deck 1.2:
   ``clock_select_hold.rst`` (the
   W1 runs failing on release 1.1, the review of the clock select hold, the functional ECO and the release run).
 - views with OCV: ``deskew_top_models.rst`` and ``track_quad_models.rst`` (``make views`` on the databases of
