@@ -265,6 +265,7 @@ signoff:
 include mk/checks.mk
 include mk/integration.mk
 include mk/views.mk
+include mk/power.mk
 include mk/eco.mk
 
 # documents
