@@ -11,12 +11,11 @@ RESULTS = build/$(1)/results/ihp-sg13g2/$(1)/base
 
 include mk/stamps.mk
 
-# Each level's final database and GDS and its constraints, as the views and the project's checks read them. The
-# top of release 1.2 is the ECO's result (mk/eco.mk), timed with the patched constraints.
+# Each level's final database and GDS and its constraints, as the views and the project's checks read them.
 FINAL_DIR_track_quad = build/track_quad/final
-FINAL_DIR_deskew_top = build/deskew_top_eco/final
+FINAL_DIR_deskew_top = build/deskew_top/final
 CONSTRAINTS_track_quad = constraints/track_quad
-CONSTRAINTS_deskew_top = build/eco/src/constraints/deskew_top
+CONSTRAINTS_deskew_top = constraints/deskew_top
 
 .PHONY: synth-% floorplan-% place-% cts-% route-% eco-% final-% clean-% slack-gap-% ci-flow check-floorplan check-floorplan-fault ci ci-function
 .PRECIOUS: build/%/flow.sdc
@@ -170,8 +169,8 @@ ci-flow: build/track_quad/flow.sdc
 	grep '^ci' build/track_quad/ci_grid.log
 	$(MAKE) --no-print-directory check-floorplan-track_quad CHECK_STAGE=3_place
 	$(MAKE) --no-print-directory abstract-track_quad VIEW_SOURCE=3_place
-	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory early-deskew_top EARLY_PATH=$(ECO_RESULTS)/1_2_yosys.v
+	$(MAKE) --no-print-directory synth-deskew_top
+	$(MAKE) --no-print-directory early-deskew_top EARLY_INPUT=1_2_yosys.v
 	$(MAKE) --no-print-directory early-track_quad
 
 # the sign-off command's early checks on a placed level, or on its synthesized netlist
@@ -220,10 +219,6 @@ bench-%:
 	  > build/ci/function-$*.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|SIGNOFF|figures)|^ +(fail|note: survivor)' build/ci/function-$*.log; \
 	  test $$status -eq 0
 
-# The top's bench runs on the release 1.2 RTL, which eco-source patches into build/eco/src, and so does the
-# partition's, which tests the partition inside that top.
-bench-deskew_top bench-track_quad: eco-source
-
 ci-function: bench-deskew_top bench-track_quad
 
 # continuous integration
@@ -235,10 +230,9 @@ ci:
 
 # sign-off
 # Every level is rebuilt to GDS and judged, the partition first, because the top reads its views and its
-# run. The partition's run goes on beside the top's build, which needs only its views. The top is the release
-# 1.1 layout changed by the ECO of mk/eco.mk, and both benches run on the patched RTL that eco-source writes. A
-# failing level does not stop the rest, and the target fails at the end if any step failed.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+# run. The partition's run goes on beside the top's build, which needs only its views. A failing level does not
+# stop the rest, and the target fails at the end if any step failed. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from the run.
 SIGNOFF_JOBS_track_quad ?= 6
 SIGNOFF_JOBS_deskew_top ?= 8
 SIGNOFF_FLAGS ?=
@@ -250,12 +244,10 @@ signoff-%:
 
 signoff:
 	failed=""; mkdir -p build/signoff; \
-	$(MAKE) --no-print-directory eco-source || failed="$$failed eco-source"; \
 	$(MAKE) --no-print-directory final-track_quad || failed="$$failed final-track_quad"; \
 	$(MAKE) --no-print-directory abstract-track_quad || failed="$$failed abstract-track_quad"; \
 	$(MAKE) --no-print-directory signoff-track_quad > build/signoff/track_quad.make.log 2>&1 & partition=$$!; \
 	$(MAKE) --no-print-directory final-deskew_top || failed="$$failed final-deskew_top"; \
-	$(MAKE) --no-print-directory eco-final || failed="$$failed eco-final"; \
 	wait $$partition || failed="$$failed signoff-track_quad"; cat build/signoff/track_quad.make.log; \
 	$(MAKE) --no-print-directory signoff-deskew_top || failed="$$failed signoff-deskew_top"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
@@ -266,6 +258,5 @@ include mk/checks.mk
 include mk/integration.mk
 include mk/views.mk
 include mk/power.mk
-include mk/eco.mk
 
 # documents

@@ -6,6 +6,7 @@
     "rtl/synchronizer.sv",
     "rtl/reset_synchronizer.sv",
     "rtl/scan_clock_mux.sv",
+    "rtl/clock_select_hold.sv",
     "rtl/clock_mux.sv",
     "rtl/sync_correlator.sv",
     "rtl/loop_filter.sv",

@@ -40,19 +40,19 @@
   "bench": {
     "top": "deskew_top_tb",
     "files": [
-      "build/eco/src/rtl/synchronizer.sv",
-      "build/eco/src/rtl/reset_synchronizer.sv",
-      "build/eco/src/rtl/scan_clock_mux.sv",
-      "build/eco/src/rtl/clock_select_hold.sv",
-      "build/eco/src/rtl/clock_mux.sv",
-      "build/eco/src/rtl/reset_state.sv",
-      "build/eco/src/rtl/register_bridge.sv",
-      "build/eco/src/rtl/register_ring.sv",
-      "build/eco/src/rtl/velocity_estimator.sv",
-      "build/eco/src/rtl/position_snapshot.sv",
-      "build/eco/src/rtl/aligner.sv",
-      "build/eco/src/rtl/column_merge.sv",
-      "build/eco/src/rtl/deskew_top.sv",
+      "rtl/synchronizer.sv",
+      "rtl/reset_synchronizer.sv",
+      "rtl/scan_clock_mux.sv",
+      "rtl/clock_select_hold.sv",
+      "rtl/clock_mux.sv",
+      "rtl/reset_state.sv",
+      "rtl/register_bridge.sv",
+      "rtl/register_ring.sv",
+      "rtl/velocity_estimator.sv",
+      "rtl/position_snapshot.sv",
+      "rtl/aligner.sv",
+      "rtl/column_merge.sv",
+      "rtl/deskew_top.sv",
       "model/deskew_model_pkg.sv",
       "tb/deskew_top_tb.sv"
     ],

@@ -38,7 +38,7 @@ checks:
 	echo "checks passed: $(CHECK_NAMES)"
 
 # four-state simulation of the RTL
-FOUR_STATE_ROOT ?= $(ECO_SOURCE)
+FOUR_STATE_ROOT ?= .
 check-four-state:
 	$(CHECKS_PYTHON) scripts/check_four_state.py --root $(FOUR_STATE_ROOT)
 

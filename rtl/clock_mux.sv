@@ -4,7 +4,9 @@ module clock_mux (
   input  logic reset_n,
   input  logic select_legacy,
   output logic clk_trk,
-  output logic legacy_active
+  output logic legacy_active,
+  output logic native_busy,
+  output logic legacy_busy
 );
 
   logic nat_reset_n;
@@ -73,5 +75,7 @@ module clock_mux (
   sg13g2_nand2_2 u_merge       (.A(nat_gated_n), .B(leg_gated_n), .Y(clk_trk));
 
   assign legacy_active = leg_enable;
+  assign native_busy = nat_busy;
+  assign legacy_busy = leg_busy;
 
 endmodule

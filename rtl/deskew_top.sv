@@ -38,6 +38,10 @@ module deskew_top #(
   logic clk_trk;
   logic legacy_active;
   logic clock_select;
+  logic clock_select_next;
+  logic select_legacy;
+  logic native_busy;
+  logic legacy_busy;
   logic clock_trk;
   logic clock_fmt;
   logic clock_ring;
@@ -46,9 +50,11 @@ module deskew_top #(
     .clk_nat       (clk_nat),
     .clk_leg       (clk_leg),
     .reset_n       (rst_trk_n),
-    .select_legacy (clock_select),
+    .select_legacy (select_legacy),
     .clk_trk       (clk_trk),
-    .legacy_active (legacy_active)
+    .legacy_active (legacy_active),
+    .native_busy   (native_busy),
+    .legacy_busy   (legacy_busy)
   );
 
   scan_clock_mux u_scan_mux_trk (
@@ -70,6 +76,17 @@ module deskew_top #(
     .scan_clock       (clk_scan),
     .scan_mode        (scan_mode),
     .clock            (clock_ring)
+  );
+
+  // clock select, held during a switch
+  clock_select_hold u_select_hold (
+    .clock         (clock_ring),
+    .trk_reset_n   (rst_trk_n),
+    .scan_mode     (scan_mode),
+    .select_next   (clock_select_next),
+    .native_busy   (native_busy),
+    .legacy_busy   (legacy_busy),
+    .select_legacy (select_legacy)
   );
 
   // resets
@@ -429,6 +446,7 @@ module deskew_top #(
     .ring_out_valid  (ring_out_valid),
     .legacy_active   (legacy_active_ring),
     .clock_select    (clock_select),
+    .clock_select_next (clock_select_next),
     .request_write   (request_write),
     .request_address (request_address),
     .request_data    (request_data),

@@ -9,6 +9,7 @@ module register_ring (
 
   input  logic        legacy_active,
   output logic        clock_select,
+  output logic        clock_select_next,
 
   output logic        request_write,
   output logic [15:0] request_address,
@@ -188,6 +189,8 @@ module register_ring (
   end
 
   // ring registers
+  assign clock_select_next = local_write && address == 16'h0001 ? in_data[0] : clock_select;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       clock_select <= 1'b0;

@@ -1,5 +1,6 @@
 module synchronizer #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clock,
   input  logic             reset_n,
@@ -12,8 +13,8 @@ module synchronizer #(
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      stage1 <= '0;
-      stage2 <= '0;
+      stage1 <= RESET_VALUE;
+      stage2 <= RESET_VALUE;
     end else begin
       stage1 <= data_in;
       stage2 <= stage1;

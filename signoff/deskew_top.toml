@@ -1,12 +1,21 @@
-include = ["signoff/deskew_top.limits.toml", "signoff/deskew_top_decks_$decks.toml",
-  "signoff/deskew_top_release_$release.toml"]
-name = "deskew_top-$release"
+include = ["signoff/deskew_top.limits.toml", "signoff/deskew_top_decks_$decks.toml"]
+design = "design.json"
 
-# The DRC deck is chosen with -D decks=main or -D decks=full. Release 1.2 is the routed release 1.1 top changed
-# by a functional ECO; -D release=1_1 judges the release 1.1 design, which the ECO starts from.
+# The DRC deck is chosen with -D decks=main or -D decks=full.
 [vars]
 decks = "main"
-release = "1_2"
+
+[files]
+synth = "build/deskew_top/synth/deskew_top.v"
+odb = "build/deskew_top/final/deskew_top.odb"
+gds = "build/deskew_top/final/deskew_top.gds"
+
+# workload power
+# Release 1.2 spent 114.68 mW in the workload run, the four partitions' 88.72 mW included (its make signoff run,
+# runs/clock_select_hold.rst). Release 1.3 must spend at least 10% less.
+[[goal]]
+figure = "power_mw"
+max = 103.2
 
 # corners
 # The cells are timed with the PDK's own Liberty (revision 0.1.4), which the flow reads too.
@@ -31,6 +40,18 @@ lef = "build/track_quad/views/track_quad.lef"
 gds = "build/track_quad/final/track_quad.gds"
 lib = { slow = "build/track_quad/views/track_quad_slow.lib", typical = "build/track_quad/views/track_quad_typ.lib", fast = "build/track_quad/views/track_quad_fast.lib" }
 
+[[mode]]
+name = "native"
+sdc = ["constraints/deskew_top/native.sdc"]
+
+[[mode]]
+name = "legacy"
+sdc = ["constraints/deskew_top/legacy.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/deskew_top/shift.sdc"]
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
@@ -39,6 +60,18 @@ stage = "layout"
 reason = "scan flip-flops are swapped in after floorplanning and stitched by location after global placement"
 
 # clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_fmt.acknowledge", "u_bridge_fmt.request", "u_bridge_trk.acknowledge", "u_bridge_trk.request", "u_clock_mux.u_leg_enable", "u_clock_mux.u_nat_enable", "u_clock_mux.u_leg_busy2", "u_clock_mux.u_nat_busy2", "u_fmt_state.active", "u_position_snapshot.acknowledge", "u_position_snapshot.request", "u_select_hold.select_legacy", "u_trk_state.active"]
+reason = "request and acknowledge of the ring's bridges and of the position snapshot, the clock mux's enables, busy flags and held select, and the domains' reset states, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_trk_n"]
+to = ["u_clock_mux.u_leg_reset1", "u_clock_mux.u_leg_reset2", "u_clock_mux.u_nat_reset1", "u_clock_mux.u_nat_reset2", "u_reset_trk.stage1", "u_reset_trk.stage2", "u_select_hold.u_reset.stage1", "u_select_hold.u_reset.stage2"]
+modes = ["native", "legacy"]
+reason = "asserted asynchronously and released through the clk_trk reset synchronizer, the clock mux's own reset synchronizers on clk_nat and clk_leg, and the select hold's on clk_ring"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_ring_n"]
@@ -72,3 +105,10 @@ reason = "the read column and its valid bit are held until clk_trk takes them on
 scheme = "qualified"
 from = ["u_position_snapshot.snapshot_first", "u_position_snapshot.snapshot_locked", "u_position_snapshot.snapshot_column"]
 reason = "the snapshot of all 16 positions is held until clk_fmt takes it on the synchronized request"
+
+# The bench must fail when the mux takes the ring's select straight, as in release 1.1.
+[[fault]]
+name = "select_hold_bypass"
+patch = "tests/cases/select_hold_bypass.patch"
+fails = "bench"
+release = true

@@ -6,6 +6,13 @@ synth = "build/track_quad/synth/track_quad.v"
 odb = "build/track_quad/final/track_quad.odb"
 gds = "build/track_quad/final/track_quad.gds"
 
+# workload power
+# Release 1.2 spent 22.18 mW in the workload run (its make signoff run, runs/clock_select_hold.rst). Release 1.3
+# must spend at least 10% less.
+[[goal]]
+figure = "power_mw"
+max = 19.96
+
 # corners
 # The cells are timed with the PDK's own Liberty (revision 0.1.4), which the flow reads too.
 [[corner]]

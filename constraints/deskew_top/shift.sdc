@@ -61,7 +61,11 @@ set_false_path -hold -from [get_clocks clk_nat] -to [get_clocks clk_leg]
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_leg] -to [get_clocks clk_nat]
 # legacy enable into the native busy synchronizer, no hold check
 set_false_path -hold -from [get_clocks clk_leg] -to [get_clocks clk_nat]
-# legacy active flag into its ring synchronizer
+# legacy active and busy flags into their ring synchronizers
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_leg] -to [get_clocks clk_scan]
-# legacy active flag into its ring synchronizer, no hold check
+# legacy active and busy flags into their ring synchronizers, no hold check
 set_false_path -hold -from [get_clocks clk_leg] -to [get_clocks clk_scan]
+# native busy flag into its ring synchronizer
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_nat] -to [get_clocks clk_scan]
+# native busy flag into its ring synchronizer, no hold check
+set_false_path -hold -from [get_clocks clk_nat] -to [get_clocks clk_scan]

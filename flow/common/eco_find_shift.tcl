@@ -7,12 +7,7 @@ foreach library $::env(FAST_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 set ::clock_tree_built 1
-# A functional ECO times its own patched constraints.
-if {[info exists ::env(ECO_SHIFT_SDC)]} {
-  read_sdc $::env(ECO_SHIFT_SDC)
-} else {
-  read_sdc $::env(PROJECT_DIR)/constraints/$::env(DESIGN_NAME)/shift.sdc
-}
+read_sdc $::env(PROJECT_DIR)/constraints/$::env(DESIGN_NAME)/shift.sdc
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
 write_spef $::env(RESULTS_DIR)/5_4_eco_shift.spef

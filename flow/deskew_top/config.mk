@@ -30,6 +30,8 @@ export CORE_AREA = 2.88 3.78 2877.12 1436.4
 export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL = $(FLOW_LIBRARY)/deskew_top/pins.tcl
 export SCAN_DOMAINS = clock_trk:16 clock_fmt:17 clock_ring:18
+# The clock select hold stays off the chains like the clock mux that it drives.
+export SCAN_EXCLUDE += u_select_hold/*
 export POST_FLOORPLAN_TCL = $(FLOW_LIBRARY)/common/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_LIBRARY)/deskew_top/macros.tcl
 export PARTITION_WEST = 48.96

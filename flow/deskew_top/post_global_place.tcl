@@ -39,7 +39,8 @@ foreach name {u_clock_mux/u_nat_gate u_clock_mux/u_nat_gated_invert u_clock_mux/
 
 # The mux's enable flops and synchronizers stayed where global placement had put the gates, 690 um west of
 # the centre, and the enable's long wire hid a hold miss at its gate from the flow's estimate. They follow
-# the gates into the row below, where legalization packs them.
+# the gates into the row below, where legalization packs them, and so does the clock select hold, whose
+# select and busy nets then stay short.
 set below_y [expr {$row_y - $row_height}]
 set below_orient R0
 foreach row [$block getRows] {
@@ -50,7 +51,8 @@ foreach row [$block getRows] {
 set x [expr {[$core xMin] + ($centre_x - round(20.0 * $dbu) - [$core xMin]) / $site_width * $site_width}]
 set followers {}
 foreach cell [$block getInsts] {
-  if {[string match {u_clock_mux/*} [$cell getName]] && [$cell getPlacementStatus] ne "FIRM"} {
+  set name [$cell getName]
+  if {([string match {u_clock_mux/*} $name] || [string match {u_select_hold/*} $name]) && [$cell getPlacementStatus] ne "FIRM"} {
     lappend followers [list [string match {*_enable} [$cell getName]] [$cell getName] $cell]
   }
 }
