@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading the requirements and the plan alone, working concrete cases through it, and recomputing its budgets. Findings R1 to R8 come from the first review of the plan, S1 to S6 from a second review of the plan, T1 to T4 from the review of the partition's floorplan change that followed its first global route, U1 to U6 from the review of the top's port buffer, clock root and scan clock change, V1 to V7 from the review of the top's clock balance across the levels, W1 to W4 from the review of the clock mux's falling-edge enables, X1 to X3 from the review of clk_trk's tree of inverter pairs, which was built, measured and taken out again, and Y1 to Y6 from the review of the clock select hold of release 1.2, made before it was coded. Each was checked against the plan and held. The fix is in the specification (``plan.rst``, ``interface.rst``), and the last column names the testbench run (``verification.rst``) or the flow step that covers it.
+The plan was reviewed before design work by reading the requirements and the plan alone, working concrete cases through it, and recomputing its budgets. Findings R1 to R8 come from the first review of the plan, S1 to S6 from a second review of the plan, T1 to T4 from the review of the partition's floorplan change that followed its first global route, U1 to U6 from the review of the top's port buffer, clock root and scan clock change, V1 to V7 from the review of the top's clock balance across the levels, W1 to W4 from the review of the clock mux's falling-edge enables, X1 to X3 from the review of clk_trk's tree of inverter pairs, which was built, measured and taken out again, Y1 to Y6 from the review of the clock select hold of release 1.2, made before it was coded, and Z1 to Z3 from the review of the power change of release 1.3, made before it was coded with the requirements, the specification and the power breakdown of release 1.2, on trial clock trees built by the flow's own tree step on the placed release 1.2 databases. Each was checked against the plan and held. The fix is in the specification (``plan.rst``, ``interface.rst``), and the last column names the testbench run (``verification.rst``) or the flow step that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +232,18 @@ The plan was reviewed before design work by reading the requirements and the pla
      - low
      - Both mode files bound clk_nat into clk_ring and clk_scan like the other crossings, and the release 1.2 configuration names the busy flags, the held select and the hold's reset synchronizer.
      - the command's crossings, sdc and timing checks of release 1.2 in all three modes.
+   * - Z1
+     - Clock tree sizes at the top. With buf_4 leaves and buf_8 levels at the top as well, the tree builder put 13 delay buffers ahead of the estimator's history gates (5 before), the snapshot gate's 400 registers got none, and the lift step lifted the same 56 leaves in each of its three rounds. The top's clk_trk registers spread from 3.448 to 4.309 ns and the skew across the levels came to 0.913 ns, against 0.7 ns.
+     - high
+     - Only the partitions' trees are sized. The top's tree is built as in release 1.2. The lift step now counts the leaves still early after its last round, so the tree step's log shows whether it converged.
+     - ``make check-clock-tree`` on the release run, and on the tree trials of ``runs/power_recovery.rst`` (the top's tree as in release 1.2: 0.387 ns, against 0.558 ns with buf_8 leaves at the top).
+   * - Z2
+     - Clock mux pulse widths. Smaller clock buffers widen the gap between the rising and the falling arrival. With buf_4 leaves the narrowest low phase at a top sink fell from 3.606 to 3.553 ns, and the worst fall less rise arrival inside a partition went from 0.062 to 0.114 ns, which ``check-clock-mux-timed`` never sees because it stops at the partition pins.
+     - medium
+     - The top's tree is kept (Z1), and the partitions' leaves are buf_8, whose gap of 0.072 ns is within 0.010 ns of release 1.2's. The timed check is not extended into the partitions, so their sinks stay outside it.
+     - ``make check-clock-mux-timed`` on the release run, and the ``clock-mux-timed`` row of ``signoff/pending``.
+   * - Z3
+     - The power prediction. The plan took every buf_16 of the tree to shrink, but the tree's roots, the gated trees' leaves and its delay buffers stay buf_16, and the trial saved 5.25 mW in a partition and 7.5 mW at the top's own cells, against 5.5 and 8.5 mW predicted. buf_8 leaves in the partitions alone still meet both goals.
+     - low
+     - The prediction is taken from the tree trials, and the partitions get buf_8 leaves and levels.
+     - the sign-off command's ``power_mw`` goals of both levels on the release run.

@@ -276,7 +276,12 @@ Clock tree
 ----------
 
 The tree builder works with clusters of at most 8 sinks, because the kit's fanout limit of 8 holds on the tree
-too, and with buffers about 100 um apart. It leaves a few registers on an upper-level buffer hundreds of um
+too, and with buffers about 100 um apart. In the partition its leaves and levels are ``sg13g2_buf_8``, with
+``sg13g2_buf_16`` only at the roots, the gated trees' first buffers and the delay buffers, and it adds no dummy
+loads. Left to choose, it had made every buffer a ``sg13g2_buf_16``, whose internal power took 31% of the
+partition's workload power (``runs/power_recovery.rst``). The top's tree is built as the tree builder
+chooses, because sized buffers there spread its clk_trk registers over 0.86 ns and broke the skew limit across
+the levels (review finding Z1). It leaves a few registers on an upper-level buffer hundreds of um
 away, and after the tree each register more than 200 um from such a buffer gets a leaf buffer of its own
 beside it (22 registers behind 9 buffers in the partition, 15 behind 12 at the top), because their clock pins
 otherwise see slow edges. In the partition the tree reaches the registers at a mean of 1.375 ns on
@@ -350,38 +355,15 @@ the first stage of a synchronizer is left out of scan, so no chain ends on one.
 Chain 4p+k of the top is chain k of partition p, wired straight between the top's scan pins and the
 partition's.
 
-Functional ECO
---------------
+Clock select hold
+-----------------
 
-Release 1.2 is the routed top of release 1.1 changed by a functional ECO, not a new layout. The design files
-of release 1.1 stay as they are, so ``make final-deskew_top`` still rebuilds its database, and the change is
-the patch ``eco/select_hold.patch``, which ``make eco-source`` applies to a copy of the RTL and constraints in
-``build/eco/src``. The partition is not touched. The stages below (``mk/eco.mk``) run in a flow variant of
-their own and keep their results by content stamps, as the flow's stages do.
+The clock select hold (``u_select_hold``, ``plan.rst``) is placed with the clock mux. After global placement
+its cells join the mux's enable flops and synchronizers in the row below the clock gates at the north strip's
+centre, where legalization packs them, so its select and busy nets to the mux stay a few micrometres long. Its
+seven registers are on the clk_ring tree and on no scan chain, like the mux's own registers, because a shifted
+``applied`` or busy flag would give the mux a select that returns during a switch (review finding Y5).
 
-.. table:: ECO stages
-
-   ===============  ============================================================================================
-   target           what it does
-   ===============  ============================================================================================
-   ``eco-synth``    synthesizes the patched RTL with the top's own synthesis settings
-   ``eco-import``   copies the cells of ``u_select_hold`` from that netlist into the routed release 1.1 top and
-                    routes the changed nets (``flow/common/eco_import.tcl``, ``eco/select_hold.tcl``)
-   ``eco-repair``   runs the ECO stage of release 1.1 again, unchanged: load and hold repair on extracted
-                    wires and the split of wide clock leaves
-   ``eco-final``    fill, the final report and the GDS, in ``build/deskew_top_eco/final``
-   ===============  ============================================================================================
-
-The import takes the unit's cells under their synthesized names. Each net at the unit's boundary is found in
-the database on a pin that both netlists share (a register keeps its name, and so does every cell that the
-RTL instantiates), and the ring's new output ``clock_select_next`` is the net at the data pin of the
-``CLOCK_SELECT`` register, whose next state it is. The two select synchronizer inputs of the mux move onto the
-unit's output, and the buffer that drove them, left with no load, is removed. The new cells are placed in free
-sites beside the ``CLOCK_SELECT`` register with every other cell locked, after the fill is taken out, and the
-fill is placed again around them. Each new register joins the nearest leaf of the clk_ring tree that has room
-under the fanout limit of 8, so the tree keeps its buffers. A new branch longer than 200 um gets a
-``sg13g2_buf_8`` beside its driver. Only the nets whose pins changed lose their wires and are routed again,
-with antenna repair as in the route stage.
-
-The sign-off configuration of release 1.2 (``signoff/deskew_top_release_1_2.toml``) gives the start database
-under ``[frozen]`` and lists the cells that the change adds and removes, and the fill taken out for them.
+Release 1.2 added the hold to the routed top of release 1.1 as a functional ECO, which placed it beside the
+``CLOCK_SELECT`` register in the west region with branches of up to 1.2 mm to the mux
+(``runs/clock_select_hold.rst``). Its ECO stages and patch are kept in that release's commit, 84a770f.

@@ -142,7 +142,7 @@ A switch to clk_nat takes the same steps with the clocks exchanged, 2.5 *T*\ :su
 
 The mux's select must stay unchanged until the switch is complete, because a select that returns early opens both gates (review finding W1). From release 1.2 the select comes from ``clock_select_hold`` (``u_select_hold``), a clk_ring unit between the register and the mux, and no longer from ``CLOCK_SELECT`` [0] directly. Its register ``applied`` drives the mux. It takes the register's next value (``clock_select_next`` of the ring, the write data on a write of ``CLOCK_SELECT``, else the bit itself) only while the mux is settled on ``applied``, so in legal use it changes on the same clk_ring edge as the register. The mux is settled on clk_leg once its native side has seen the legacy enable (``nat_busy``), and on clk_nat once its legacy side has seen the native enable (``leg_busy``). Both flags reach clk_ring through two-flop synchronizers. Before a switch each flag points the other way, so ``settled`` is 0 from the edge at which ``applied`` changes until the new gate is open, the old side has seen it, and two more clk_ring edges have passed. A write or a clk_ring reset during a switch is therefore held, and the mux switches to the register's value once the switch under way is complete. The held change reaches the mux no sooner than the third clk_ring edge after the old side has seen the new gate open, which is more than two clk_ring cycles (80 ns) after the first pulse of the new clock, so clk_trk runs on the new clock at least that long before the switch back begins. The latest times after the select change are 58.75 ns for ``nat_busy`` (or 63.75 ns for ``leg_busy``), 120 ns for ``settled`` and 160 ns for the next change of ``applied``, or 200 ns with one more clk_ring cycle for a metastable first stage, which is five clk_ring cycles.
 
-The hold is reset by ``rst_trk_n`` alone, through its own reset synchronizer on clk_ring, and the clk_ring reset never reaches it. Its ``applied`` leaves reset at 0, like the mux's select synchronizers, and its legacy busy synchronizer leaves reset at 1, so the hold starts out settled on clk_nat and a write in the first clk_ring cycle after the release is taken at once. Its flops were added to the routed release 1.1 top by the ECO and are on no scan chain. In shift mode they run on clk_scan, and ``settled`` still follows the mux, which keeps running on the pad clocks.
+The hold is reset by ``rst_trk_n`` alone, through its own reset synchronizer on clk_ring, and the clk_ring reset never reaches it. Its ``applied`` leaves reset at 0, like the mux's select synchronizers, and its legacy busy synchronizer leaves reset at 1, so the hold starts out settled on clk_nat and a write in the first clk_ring cycle after the release is taken at once. Its flops are on no scan chain, like the mux's own. In shift mode they run on clk_scan, and ``settled`` still follows the mux, which keeps running on the pad clocks.
 
 The mux is reset by ``rst_trk_n`` through its own reset synchronizers. While that reset is asserted both enables are 0 and clk_trk is stopped once any pulse under way has ended, because the latch of each gate is closed while its clock is high. After the release the native enable rises on the falling edge after its second reset stage, and the first pulse on clk_trk comes at the third rising edge of clk_nat. With ``CLOCK_SELECT`` [0] at 1 the hold then switches the mux to clk_leg at its third clk_ring edge after the release or later, so clk_trk runs on clk_nat for up to 26 cycles, in which the track logic leaves reset unlocked. In release 1.1 the select stayed at 1 through the reset, and clk_nat passed two pulses before the switch. Both pad clocks must be running when ``rst_trk_n`` is released, as in release 1.1: a side whose clock starts later leaves reset with its select and busy flags at 0 and can open its gate beside the other.
 

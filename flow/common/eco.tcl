@@ -16,6 +16,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set ::eco_nets {}
+set ::eco_load_outputs {}
+set ::eco_hold_list 5_4_eco_hold.txt
 set block [ord::get_db_block]
 
 # edits
@@ -34,50 +36,83 @@ if {[llength $::eco_nets] == 0} {
   pass_through
 }
 
-# legalize the new cells alone
-# Every placed cell is locked for the legalizer and released after it.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [info exists existing([$inst getName])]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# legalize the new cells alone and route the changed nets
+# Every placed cell is locked for the legalizer and released after it. A rerouted long net can break an
+# antenna rule again, so antennas are repaired and routed again, as the route stage does, up to three rounds.
+proc place_and_route {} {
+  global existing
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [info exists existing([$inst getName])]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# route the changed nets
-foreach name $::eco_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "eco: net $name is missing"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  check_placement -verbose
+
+  foreach name $::eco_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: net $name is missing"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-set_thread_count $::env(ECO_ROUTE_THREADS)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
-
-# A rerouted long net can break an antenna rule again, so antennas are repaired and routed again, as the
-# route stage does, up to three rounds.
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
+  set_thread_count $::env(ECO_ROUTE_THREADS)
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-  incr rounds
+  if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+  }
+
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+    incr rounds
+  }
+  if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
+    error "eco: antenna violations remain after $rounds rounds of repair"
+  }
 }
-if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
-  error "eco: antenna violations remain after $rounds rounds of repair"
+
+place_and_route
+
+# hold after the edits
+# A load buffer takes a long wire off its driver and can make a path a few tenths of a ns faster than the
+# extraction before the edits saw. A partition's SRAM address lost 0.38 ns so and missed hold by 0.011 ns at
+# sign-off. When the edits added load buffers, the edited database is extracted again in a session of its own,
+# and the endpoints that it names get delay cells in a second round.
+if {[llength $::eco_load_outputs] > 0} {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_edited.odb
+  set ::env(ECO_FIND_DATABASE) 5_4_eco_edited.odb
+  set ::env(ECO_FIND_STEM) 5_4_eco_edited
+  exec $::env(OPENROAD_EXE) -threads 2 -no_init -no_splash -exit $::env(FLOW_LIBRARY)/common/eco_find.tcl \
+    >& $::env(LOG_DIR)/5_4_eco_find_edited.log
+  exec $::env(OPENROAD_EXE) -threads 2 -no_init -no_splash -exit $::env(FLOW_LIBRARY)/common/eco_find_shift.tcl \
+    >& $::env(LOG_DIR)/5_4_eco_find_shift_edited.log
+  set ::eco_hold_list 5_4_eco_edited_hold.txt
+  set ::eco_nets {}
+  foreach inst [$block getInsts] {
+    set existing([$inst getName]) 1
+  }
+  global_route -start_incremental
+  source $::env(FLOW_LIBRARY)/common/eco_hold.tcl
+  set ::eco_nets [lsort -unique $::eco_nets]
+  puts "eco: second round, [llength $::eco_nets] nets to route again"
+  if {[llength $::eco_nets] > 0} {
+    place_and_route
+  } else {
+    global_route -end_incremental
+  }
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -1,7 +1,7 @@
 # hold repair on extracted wires
 # Each endpoint that eco_find.tcl names gets a delay cell ahead of it, on its own pin alone, where its setup
 # slack in this session leaves room for the cell's delay.
-set file [open $::env(RESULTS_DIR)/5_4_eco_hold.txt]
+set file [open $::env(RESULTS_DIR)/$::eco_hold_list]
 set endpoints [split [string trim [read $file]] "\n"]
 close $file
 

@@ -51,6 +51,7 @@ foreach name $drivers {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend ::eco_nets [$net getName] [$output getName]
+  lappend ::eco_load_outputs "eco_load_buffer_$buffered/X"
   puts "eco: $inst_name/$pin_name drives its [llength $loads] loads through eco_load_buffer_$buffered"
 }
 global_connect

@@ -186,11 +186,12 @@ proc mean_of {arrivals} {
 
 # lift early leaves
 # A leaf buffer whose registers all arrive more than LIFT_MARGIN before the clock's latest top register gets
-# one buffer ahead of it, in up to LIFT_ROUNDS rounds, each measured again.
+# one buffer ahead of it, in up to LIFT_ROUNDS rounds, each measured again. The leaves still early after the
+# last round are counted, since the skew check judges them.
 proc lift_early_leaves {clock clock_name} {
   set block [ord::get_db_block]
   set lifted 0
-  for {set round 1} {$round <= $::env(LIFT_ROUNDS)} {incr round} {
+  for {set round 1} {$round <= $::env(LIFT_ROUNDS) + 1} {incr round} {
     estimate_parasitics -placement
     set arrivals [register_arrivals $clock_name]
     set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
@@ -210,6 +211,10 @@ proc lift_early_leaves {clock clock_name} {
       if {![string match {sg13g2_buf_*} [[$leaf getMaster] getName]]} {
         continue
       }
+      if {$round > $::env(LIFT_ROUNDS)} {
+        incr early
+        continue
+      }
       set sink [$leaf findITerm A]
       set parent [$sink getNet]
       lassign [$sink getAvgXY] found x y
@@ -217,6 +222,11 @@ proc lift_early_leaves {clock clock_name} {
       incr lifted
       incr early
       $sink connect [place_buffer "lift_${clock}_$lifted" $parent $x $y [$leaf getMaster]]
+    }
+    if {$round > $::env(LIFT_ROUNDS)} {
+      puts [format "clock balance: %d leaves of %s still early after %d rounds, latest top register %.3f ns" $early \
+        $clock_name $::env(LIFT_ROUNDS) [expr {$latest * 1e9}]]
+      break
     }
     puts [format "clock balance: round %d lifts %d leaves of %s, latest top register %.3f ns" $round $early \
       $clock_name [expr {$latest * 1e9}]]

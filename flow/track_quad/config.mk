@@ -36,6 +36,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_LIBRARY)/track_quad/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIBRARY)/common/post_detail_place.tcl
 
 # clock tree
+# Left to itself the tree builder made every buffer a buf_16, which took 44% of the partition's workload power.
+# Its leaves and levels are buf_8 instead, with buf_16 at the root, and no dummy loads, which only burn power
+# for a few picoseconds of balance. Leaves of buf_4 saved 1.1 mW more but widened the gap between the rise and
+# fall arrival at the partition's registers from 0.062 to 0.114 ns, which narrows one phase of clk_trk.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -buf_list "sg13g2_buf_8 sg13g2_buf_16" \
+  -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_8 -dont_use_dummy_load
 # The flow's session holds both corners, and its reference pins for port delays sat 40 ps off a one-corner
 # reading at the fast corner, so hold is repaired with 0.08 ns to spare.
 export POST_CTS_TCL = $(FLOW_LIBRARY)/common/post_cts.tcl
@@ -47,11 +54,13 @@ export SETUP_SLACK_MARGIN = 0.1
 # routing
 # Antennas are repaired at global route, and what detailed routing leaves is repaired after it. The flow's own
 # repair at global route stopped the stage twice when its incremental route left one tile a track over
-# capacity by the north pins, so the repair in global_route.tcl, and global route itself, let such overflow
-# through to detailed routing, which clears it.
+# capacity by the north pins, so the repair in global_route.tcl, global route itself and the repairs'
+# incremental routes let such overflow through to detailed routing, which clears it. The partition with the
+# sized clock tree left six tiles a track over, four by the north pins and two beside the SRAM column.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIBRARY)/common/incremental_overflow.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIBRARY)/track_quad/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_LIBRARY)/track_quad/detail_route.tcl

@@ -1,1 +1,2 @@
 source $::env(FLOW_LIBRARY)/common/eco_loads.tcl
+source $::env(FLOW_LIBRARY)/common/eco_hold.tcl
