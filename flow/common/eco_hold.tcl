@@ -1,8 +1,9 @@
 # hold repair on extracted wires
 # Each endpoint that eco_find.tcl names gets a delay cell ahead of it, on its own pin alone, where its setup
 # slack in this session leaves room for the cell's delay.
+# An endpoint that both the native and the shift-mode readings name gets one cell.
 set file [open $::env(RESULTS_DIR)/$::eco_hold_list]
-set endpoints [split [string trim [read $file]] "\n"]
+set endpoints [lsort -unique [split [string trim [read $file]] "\n"]]
 close $file
 
 estimate_parasitics -placement
@@ -18,7 +19,11 @@ foreach name $endpoints {
     error "eco: endpoint $inst_name is missing"
   }
   set pin [$inst findITerm $pin_name]
-  set sta_pin [get_pins -quiet "$inst_name/[string map {[ \\[ ] \\]} $pin_name]"]
+  # A macro's bus pin is found by its plain name, a cell's pin behind an escaped instance name.
+  set sta_pin [get_pins -quiet "$inst_name/$pin_name"]
+  if {$sta_pin eq ""} {
+    set sta_pin [get_pins -quiet "$inst_name/[string map {[ \\[ ] \\]} $pin_name]"]
+  }
   if {$sta_pin eq ""} {
     error "eco: the timer does not find $inst_name/$pin_name"
   }
