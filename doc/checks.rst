@@ -136,6 +136,12 @@ clock mux and loop latency limits are those of *Interface* (sections *Registers*
 Last results
 ------------
 
+The ``make checks`` that ``make signoff`` ran at the end of the release 1.3 run (``runs/power_recovery.rst``)
+passed eight of the ten checks. ``check-clock-mux-timed`` failed with 3.712 ns at the mux output, 3.744 ns at
+the scan clock mux and 3.611 ns at the worst sink (slow corner), and ``check-flat-timing`` failed shift-mode hold
+at the fast corner by 0.009 ns at ``scan_in[18]``, with setup at +0.257 ns. ``check-clock-tree`` gave 3.530 and
+0.475 ns for clk_trk and 3.202 and 0.529 ns for clk_fmt. The table below has not been renewed since release 1.2.
+
 The results below come from the ``make checks`` that ``make signoff`` ran at the end of the release 1.2 run
 (``runs/clock_select_hold.rst``), on the sign-off netlists and parasitics of both levels. The top is the
 release 1.1 layout changed by the functional ECO. The figures of release 1.1 are given where they differ.

@@ -348,10 +348,7 @@ Views
 -----
 
 ``make views`` writes every view of both levels into ``build/views/<level>/`` from the levels' final
-databases and GDS: ``build/track_quad/final/`` for the partition, and ``build/deskew_top_eco/final/`` for the
-top of release 1.2, the release 1.1 layout changed by the functional ECO (``floorplan.rst``). The top's
-constraints are those of release 1.2 (``build/eco/src/constraints``), which add the bounds of the clock select
-hold's crossings. ``make views-track_quad``
+databases and GDS in ``build/track_quad/final/`` and ``build/deskew_top/final/``. ``make views-track_quad``
 and ``make views-deskew_top`` write one level, the partition first, because the top's constraints are
 written with the partition's timing models. Each view is checked after it is written, and a view that is
 missing, empty or does not agree with the others fails the target. ``make check-views-fault`` shows the check
@@ -501,35 +498,29 @@ shift mode the models keep the arcs of ``rst_trk_n`` and ``rst_fmt_n``, which ``
 Open items
 ----------
 
-The block is not signed off. Release 1.2 is commit 84a770f, the routed release 1.1 top changed by the
-functional ECO of the clock select hold, and both levels pass the sign-off command in its release run
-(``runs/clock_select_hold.rst``). The README lists what stays open,
-and ``signoff/pending`` holds the first two items below with their figures and causes.
+The block is not signed off. Release 1.3 is commit cd3c728, both levels laid out again from RTL with the
+partition's clock tree sized for power, and both levels pass the sign-off command with their power goals in
+its release run (``runs/power_recovery.rst``). ``signoff/pending`` holds the first three items below with
+their figures and causes.
 
 - The clock mux with the sign-off SDF. The specification's 3.75 ns is exactly half the native period, and the
-  narrowest clk_trk pulse at the slow corner is 3.710 ns high at the clock mux output, 3.747 ns low at the scan
-  clock mux and 3.613 ns low at the tree's worst sink (``runs/clock_mux_duty.rst``, three attempts). The chip's
+  narrowest clk_trk pulse at the slow corner is 3.712 ns high at the clock mux output, 3.744 ns low at the scan
+  clock mux and 3.611 ns low at the tree's worst sink (``runs/clock_mux_duty.rst``, three attempts). The chip's
   own clock tree adds its own rise and fall difference.
-- The timing models (keys ``models`` and ``models-track_quad``). The top's agree with flat timing within
-  20 ps at every port but ``scan_in[14]``, by up to 0.026 ns, and ``rst_trk_n`` in shift mode at the slow
-  corner, by 0.088 ns on setup, whose net carries the ECO's branch to the clock select hold (Views, Timing
-  models read as a cell). The
-  partition's agree within 0.026 ns, and the differences over 20 ps are at the ``clk_fmt`` pin, whose net
-  carries 0.096 pF of wire, and the ports timed against it. In shift mode the partition's models keep the
-  reset arcs that ``scan_mode`` bypasses (``runs/track_quad_models.rst``). The partition views that the top's
-  flow and sign-off run read hold no derate and give clock-to-output arcs from the late analysis alone, and
-  ``check-flat-timing``, which times both levels flat, passes hold at +0.046 ns.
+- Flat shift-mode hold at the fast corner misses by 0.009 ns at ``scan_in[18]``, whose budget is referenced to
+  a clk_trk register's clk_scan arrival. The chip's scan input timing must leave that margin.
+- The timing models (keys ``models`` and ``models-track_quad``). The top's agree with flat timing within 20 ps
+  at every output and clock pin and differ by up to 0.039 ns at scan inputs with long wires. The partition's
+  agree within 0.030 ns, and keep in shift mode the reset arcs that ``scan_mode`` bypasses.
 - The bench runs scan mode only with ``scan_en`` low, so scan shift is covered by ``check-scan-shift`` on the
   netlists.
 - The top's DRC in ``make signoff`` runs the kit's main rules only. The kit's full deck found no marker on the
-  top's GDS of the release 1.1 rebuild (``runs/release_1_1.rst``) nor on that of release 1.2
-  (``runs/clock_select_hold.rst``).
+  top's GDS of release 1.3 (``runs/power_recovery.rst``).
 - The top's abstract is read by the chip stand-in run alone, and the hand-off SPEF only by ``make views`` and
   ``make check-models-deskew_top``. No chip-level LVS has been run with the netlist with supply pins, and the
   stand-in's chip grid has not been checked against the kit's DRC rules.
-- Flat shift-mode hold at the fast corner is +0.046 ns, the least margin of any timing figure.
-- The clock select hold's seven flops, added by the ECO, are on no scan chain. Both pad clocks must be running
-  when ``rst_trk_n`` is released, and no run stops a pad clock.
+- The clock select hold's seven flops are on no scan chain. Both pad clocks must be running when
+  ``rst_trk_n`` is released, and no run stops a pad clock.
 
 Derivation of the outline
 -------------------------

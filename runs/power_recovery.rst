@@ -130,3 +130,77 @@ Global route of the sized partition left six gcells one track over, four by the 
 the SRAM column, and the flow's incremental route after its repairs stopped on them (GRT-0116). Its
 incremental routes now let that overflow through to detailed routing, as the first global route already did
 (``flow/common/incremental_overflow.tcl``); the detailed route then finished with no violation.
+
+The ECO's load repair
+---------------------
+
+The first sign-off run of the sized partition missed hold by 0.011 ns at the fast corner in all three modes,
+on one endpoint::
+
+   fail hold/native/fast_1p32V_m40C: -0.011372 ns (at least 0), u_track0/read_address[1]$_DFF_PN0_/Q to
+   u_track0/u_sram/u_macro/B_ADDR[1]; 1 of 3643 endpoints miss, by 0.01137 ns in all
+
+The ECO stage had found the register's Q pin driving 0.28 pF and given it ``eco_load_buffer_3``. Before the
+buffer the path reached the SRAM with 0.37 ns of hold slack, and the buffer took 0.38 ns off it. The ECO stage
+found hold endpoints only on the database before its edits, so it never saw that. It now extracts the
+edited database again in a session of its own whenever it has added load buffers, and repairs the hold
+endpoints that this names in a second round (``flow/common/eco.tcl``). A first attempt read the buffered
+paths again in the same session on placement estimates, which put this endpoint above its 0.03 ns margin, so
+the second round reads extracted wires.
+
+Release 1.3
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran at cd3c728 in a fresh clone whose ``build/`` began empty, in 97
+minutes. Both levels pass the sign-off command with their power goals::
+
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS track_quad: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS deskew_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The partition spends 18.32 mW (17.4% under release 1.2) and the top 99.05 mW (13.6% under). The breakdown of
+the release run's databases, beside that of release 1.2:
+
+.. table:: Workload power by group, mW (make power-breakdown-LEVEL)
+
+   ===================  ===============  ===============  ===============  ===============
+   group                partition 1.2    partition 1.3    top 1.2          top 1.3
+   ===================  ===============  ===============  ===============  ===============
+   partitions           none             none             88.832           73.327
+   clock network        10.204           6.335            15.944           15.732
+   register clock pins  6.434            6.420            6.514            6.515
+   registers            2.314            2.320            0.756            0.760
+   combinational logic  2.433            2.430            0.692            0.686
+   SRAMs                0.340            0.340            none             none
+   port buffers         0.109            0.110            0.139            0.141
+   other buffers        0.374            0.378            1.547            1.574
+   total                22.208           18.332           114.424          98.735
+   sign-off power_mw    22.181           18.320           114.677          99.048
+   ===================  ===============  ===============  ===============  ===============
+
+The whole saving is in the partition's clock network, 3.87 mW a copy, of which the four copies give the top
+15.5 mW. By unit, the partition's loop filters fell from 4.47 to 3.86 mW, the sequencers from 3.56 to 3.01,
+the writers from 3.71 to 3.00, the rest of the channels from 3.27 to 2.81, the correlators from 2.43 to 2.24
+and the shared clock trunk from 2.16 to 0.95 mW. The top's own cells are as in release 1.2 within 0.1 mW. The
+breakdown comes within 0.07% of the command's figure in the partition and 0.32% at the top, for the causes
+given above.
+
+Timing held. Setup at the slow corner is +0.251 ns in the partition (release 1.2: +0.128) and +0.290 ns at the
+top (+0.195), and hold at the fast corner +0.046 and +0.019 ns (+0.088 and +0.047), the top's in shift mode.
+The clk_trk tree reaches the partition's registers at a mean of 1.431 ns from its pin (1.375 ns), and across
+the levels clk_trk has 3.530 ns of insertion and 0.475 ns of skew, clk_fmt 3.202 and 0.529 ns. Hold buffering
+remains as follows. The flow's hold repair left 420 delay cells in the partition (388 in release 1.2) and 1,595
+at the top (1,637), most of them on shift-mode paths between the scan clock's trees. The ECO stage added one
+more in the partition, at the SRAM address of its second round, in native and shift mode, and nine at the top,
+all for shift-mode endpoints (eight in its first round and one in its second).
+
+Of the project's ten checks, eight pass. ``check-clock-mux-timed`` fails as before (3.712, 3.744 and 3.611 ns at
+the slow corner). ``check-flat-timing`` fails hold in shift mode at the fast corner by 0.009 ns on the path
+from ``scan_in[18]`` into the first register of chain 18, whose port budget is referenced to the clk_scan
+arrival at a clk_trk register, 0.38 ns ahead of the ring's registers. The top's own sign-off run passes that
+port at +0.019 ns. Both stand in ``signoff/pending``.
+
+The kit's full DRC deck, main and extra rules, found no marker on the top's GDS of this run
+(``signoff run signoff/deskew_top.toml -D decks=full --only drc``, 3,671 s on four jobs)::
+
+   PASS  drc          3 of 3 items passed, 3671 s

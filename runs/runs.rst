@@ -78,6 +78,13 @@ cells' area, and cells counts standard cells with buffers and ties.
    track_quad release 1.2   46eba2b   GDS, sign-off run    +0.128  0.000    +0.088   0         0     238,844   none
    deskew_top release 1.2   46eba2b   ECO, sign-off run    +0.195  0.000    +0.047   0         0     553,468   none
    deskew_top deck 1.2      d4484cf   DRC, full deck       none    none     none     none      0     none      none
+   track_quad trees buf_4   169cd76   GDS, views           none    none     none     6         none  none      none
+   deskew_top trees 1 to 4  169cd76   clock tree           none    none     none     none      none  none      none
+   track_quad trees buf_8   e517a3d   GDS, sign-off run    +0.251  0.000    -0.011   none      0     231,628   none
+   deskew_top trees buf_8   e517a3d   GDS, sign-off run    +0.192  0.000    +0.038   0         0     562,805   none
+   track_quad release 1.3   cd3c728   GDS, sign-off run    +0.251  0.000    +0.046   0         0     231,644   14,145
+   deskew_top release 1.3   cd3c728   GDS, sign-off run    +0.290  0.000    +0.019   0         0     558,469   27,514
+   deskew_top deck 1.3      cd3c728   DRC, full deck       none    none     none     none      0     none      none
    =======================  ========  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:
@@ -126,6 +133,8 @@ The records of the runs that decided something:
 - W1 on release 1.1, deskew_top ECO, track_quad and deskew_top release 1.2, deskew_top deck 1.2:
   ``clock_select_hold.rst`` (the
   W1 runs failing on release 1.1, the review of the clock select hold, the functional ECO and the release run).
+- track_quad trees, deskew_top trees, track_quad and deskew_top release 1.3: ``power_recovery.rst`` (the power
+  breakdown of release 1.2, the tree trials and their review, the ECO's second hold round and the release run).
 - views with OCV: ``deskew_top_models.rst`` and ``track_quad_models.rst`` (``make views`` on the databases of
   the rebuild of b2dae98, with both levels' timing models written with the block's OCV and an early twin, and
   the models read as a cell against flat timing; no flow stage run)

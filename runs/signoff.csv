@@ -2,19 +2,19 @@ name,figure,value
 deskew_top,bench_column_cycles,4
 deskew_top,bench_relock_bits,1289
 deskew_top,bench_track_bits_per_clock,2
-deskew_top,cell_area_um2,552913
+deskew_top,cell_area_um2,558469
 deskew_top,core_area_um2,4.11769e+06
 deskew_top,die_area_um2,4.14772e+06
-deskew_top,excepted_endpoints,3034
-deskew_top,exceptions,41
-deskew_top,hold_slack_ns,0.03133
+deskew_top,excepted_endpoints,3058
+deskew_top,exceptions,45
+deskew_top,hold_slack_ns,0.018527
 deskew_top,max_delays_ns,7.5
 deskew_top,period_ns,7.5
-deskew_top,power_mw,114.664
-deskew_top,setup_slack_ns,0.195923
-deskew_top,synth_cells,19224
-deskew_top,timed_endpoints,38203
-deskew_top,wire_length_um,2.32097e+06
+deskew_top,power_mw,99.0475
+deskew_top,setup_slack_ns,0.289689
+deskew_top,synth_cells,19187
+deskew_top,timed_endpoints,38237
+deskew_top,wire_length_um,2.35793e+06
 deskew_top-1_2,bench_column_cycles,4
 deskew_top-1_2,bench_relock_bits,1289
 deskew_top-1_2,bench_track_bits_per_clock,2
@@ -34,15 +34,15 @@ deskew_top-1_2,wire_length_um,2.3254e+06
 track_quad,bench_column_cycles,4
 track_quad,bench_relock_bits,1289
 track_quad,bench_track_bits_per_clock,2
-track_quad,cell_area_um2,238844
+track_quad,cell_area_um2,231644
 track_quad,core_area_um2,654828
 track_quad,die_area_um2,665613
 track_quad,excepted_endpoints,0
 track_quad,exceptions,4
-track_quad,hold_slack_ns,0.087884
+track_quad,hold_slack_ns,0.045945
 track_quad,period_ns,7.5
-track_quad,power_mw,22.1811
-track_quad,setup_slack_ns,0.128069
+track_quad,power_mw,18.3198
+track_quad,setup_slack_ns,0.251195
 track_quad,synth_cells,11835
 track_quad,timed_endpoints,15243
-track_quad,wire_length_um,767649
+track_quad,wire_length_um,768693

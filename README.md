@@ -4,13 +4,13 @@ This block takes the channel bits of the 16 read detectors of a linear tape driv
 
 ![deskew_top layout](doc/images/deskew_top_layout.png)
 
-The picture shows the routed `deskew_top` of release 1.2 from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region.
+The picture shows the routed `deskew_top` of release 1.3 from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region.
 
-**Status: release 1.2 is commit 84a770f (its later commits change only documents, records and the pending list). It is the routed top of release 1.1 changed by a functional ECO, and both levels pass the sign-off command. The block is not signed off.** Release 1.2 adds a clock select hold, so that a `CLOCK_SELECT` write or a clk_ring reset during a clock switch can no longer open both clock mux gates (review finding W1). The design files of release 1.1 (28600b8) are unchanged in this checkout, and the change is the patch eco/select_hold.patch, which the ECO stages of mk/eco.mk apply to a copy, synthesize and import into the routed release 1.1 top (doc/floorplan.rst, Functional ECO). The partition is not changed. `make signoff SIGNOFF_FLAGS=--record` ran in a fresh clone whose `build/` began empty (runs/clock_select_hold.rst). It gives `SIGNOFF PASS track_quad: 28 passed` and `SIGNOFF PASS deskew_top-1_2: 30 passed`, in all three modes at the slow, typical and fast corners, with DRC and LVS clean and the `frozen`, `equiv` and `rtl` checks of the ECO passing. Nine of the project's ten own checks pass. `check-clock-mux-timed` fails as in releases 1.0 and 1.1: the narrowest clk_trk pulse is 3.710 ns high at the clock mux output, 3.747 ns low at the scan clock mux and 3.613 ns low at the tree's worst sink, against 3.75 ns, exactly half the native period (runs/clock_mux_duty.rst, three attempts), and it stands in `signoff/pending`. Releases 1.0 (dadf9df) and 1.1 (28600b8) stay buildable from their own commits, and `-D release=1_1` judges the release 1.1 design from this checkout. The outline and pin order are in doc/integration.rst.
+**Status: release 1.3 is commit cd3c728 (its later commits change only documents, records and the pending list). Both levels were laid out again from RTL on the floorplan of release 1.2, and both pass the sign-off command with their workload power goals. The block is not signed off.** Release 1.3 cuts the workload power by 17.4% in the partition (18.32 mW) and 13.6% at the top (99.05 mW, the four partitions included), against goals of 10%, by giving the partition's clock tree buffers of the size that each level of the tree needs (runs/power_recovery.rst). The clock select hold of release 1.2 is now part of the design files. `make signoff SIGNOFF_FLAGS=--record` ran in a fresh clone whose `build/` began empty. It gives `SIGNOFF PASS track_quad: 29 passed` and `SIGNOFF PASS deskew_top: 30 passed`, in all three modes at the slow, typical and fast corners, with DRC and LVS clean and both `power_mw` goals met. Eight of the project's ten own checks pass. `check-clock-mux-timed` fails as in every release (3.611 ns at the tree's worst sink against 3.75 ns, exactly half the native period), and `check-flat-timing` fails shift-mode hold at the fast corner by 0.009 ns on one scan input port. Both stand in `signoff/pending`. Releases 1.0 (dadf9df), 1.1 (28600b8) and 1.2 (84a770f) stay buildable from their own commits.
 
 ## Targets and results
 
-Every figure below comes from the release 1.2 run of `make signoff SIGNOFF_FLAGS=--record` at commit 46eba2b, whose design, flow and ECO files are those of 84a770f: the sign-off command's runs of both levels (runs/signoff.csv) and the project's own checks that it ran after them (doc/checks.rst). The bench, coverage and mutant figures come from the command's function checks run again at 84a770f, whose later commits change only the testbench. Bench figures come from the top's run.
+Every figure below comes from the release 1.3 run of `make signoff SIGNOFF_FLAGS=--record` at commit cd3c728: the sign-off command's runs of both levels (runs/signoff.csv) and the project's own checks that it ran after them (doc/checks.rst). Bench figures come from the top's run.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -18,94 +18,105 @@ Every figure below comes from the release 1.2 run of `make signoff SIGNOFF_FLAGS
 | Unerased bits per track | at least 2.0 bits per clk_trk cycle | 2.0 | bench run `workload` |
 | Relock after a dropout | at most 2,048 bits | 1,289 bits, worst phase | bench run `dropout_phases` |
 | Loop latency, error to phase word | at most 5 clk_trk cycles | 3 cycles | `check-loop-latency` on the final partition netlist |
+| Workload power, partition | at most 19.96 mW (10% under release 1.2) | 18.32 mW | sign-off goal |
+| Workload power, top with partitions | at most 103.2 mW (10% under release 1.2) | 99.05 mW | sign-off goal |
 | Clock mux, zero delay | no pulse under 3.75 ns, switch within 8 clk_leg cycles | narrowest pulse 3.750 ns, slowest switch 4.84 cycles (5.58 into legacy) | `check-clock-mux`, 400 switches on the final top netlist |
-| Clock mux, select returning during a switch | no pulse under 3.75 ns, never both gates open | 9,025 cases pass: narrowest pulse 3.750 ns, gates never open together (release 1.1: 779 fail, down to 0.050 ns) | `check-clock-mux-return`; bench run `legacy` |
-| Clock mux, with the sign-off SDF | no pulse under 3.75 ns | 3.710 ns high at the mux output, 3.747 ns low at the scan clock mux, 3.613 ns low at the worst sink, slow corner (3.734, 3.746 and 3.690 ns fast) (pending); with a returning select, gates never open together at either corner | `check-clock-mux-timed`, `check-clock-mux-return-timed` |
-| Setup slack, every mode, slow corner | not negative | partition +0.128 ns; top +0.195 ns; flat +0.195 ns | sign-off runs; `check-flat-timing` |
-| Hold slack, every mode, fast corner | not negative | partition +0.088 ns; top +0.047 ns (shift); flat +0.046 ns (shift) | sign-off runs; `check-flat-timing` |
-| clk_trk insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.521 ns and 0.443 ns, native and legacy | `check-clock-tree` |
-| clk_fmt insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.232 ns and 0.524 ns, native and legacy | `check-clock-tree` |
-| Clock pin slew, typical corner | 150 ps | partition 72.1 ps; top 66.7 ps | sign-off runs |
-| Partition utilization | 52%, as placed | 52.4% placed; 59.8% routed, with the tree and repairs | `check-floorplan-targets` |
+| Clock mux, select returning during a switch | no pulse under 3.75 ns, never both gates open | every case passes, narrowest pulse 3.750 ns | `check-clock-mux-return`; bench run `legacy` |
+| Clock mux, with the sign-off SDF | no pulse under 3.75 ns | 3.712 ns high at the mux output, 3.744 ns low at the scan clock mux, 3.611 ns low at the worst sink, slow corner (3.735, 3.746 and 3.689 ns fast) (pending); with a returning select, gates never open together at either corner | `check-clock-mux-timed`, `check-clock-mux-return-timed` |
+| Setup slack, every mode, slow corner | not negative | partition +0.251 ns; top +0.290 ns; flat +0.257 ns | sign-off runs; `check-flat-timing` |
+| Hold slack, every mode, fast corner | not negative | partition +0.046 ns; top +0.019 ns (shift); flat -0.009 ns (shift, one scan input port, pending) | sign-off runs; `check-flat-timing` |
+| clk_trk insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.530 ns and 0.475 ns, native and legacy | `check-clock-tree` |
+| clk_fmt insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.202 ns and 0.529 ns, native and legacy | `check-clock-tree` |
+| Clock pin slew, typical corner | 150 ps | partition 71.5 ps; top 88.7 ps | sign-off runs |
+| Partition utilization | 52%, as placed | 52.4% placed; 58.0% routed, with the tree and repairs | `check-floorplan-targets` |
 | Outline | about 2:1; 4,148,000 and 665,700 um2 at most | 2,880 x 1,440.18 um (4,147,718 um2); partition 640.32 x 1,039.50 um (665,613 um2) | `check-floorplan-targets`; sign-off goals |
 | Channels between partitions | at most 25 um | 19.68 um | `check-floorplan-targets` |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.133%, top 0.095%, worst rail of each | sign-off runs |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.094%, top 0.101%, worst rail of each | sign-off runs |
 | DRC, LVS, antennas | no marker | both levels clean; the top's full deck (main and extra rules) clean on the same GDS | sign-off runs; `signoff run ... -D decks=full --only drc` |
-| Power, workload | none | partition 22.18 mW, top 114.68 mW | sign-off runs |
-| Coverage | 90% of lines and branches | top 99.4% of lines (928 of 934) and 98.7% of branches (382 of 387); partition 99.2% and 98.1% | sign-off function checks |
+| Coverage | 90% of lines and branches | top 99.4% of lines and 98.7% of branches; partition 99.2% and 98.1% | sign-off function checks |
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 15 of 20; partition 28 of 30 and 18 of 20, default draws | sign-off function checks |
 
 ## Release
 
-Release 1.2 is commit 84a770f. It is released without sign-off, because the timed clock mux simulation
-still fails. Since release 1.1 (28600b8) it changes the following:
+Release 1.3 is commit cd3c728. It is released without sign-off, because the timed clock mux simulation and
+the flat shift-mode hold of one scan port still fail. Since release 1.2 (84a770f) it changes the following:
 
-- The clock select hold (`u_select_hold`, doc/plan.rst) sits between `CLOCK_SELECT` [0] and the clock mux and
-  changes the mux's select only while the mux is settled on it, so a write or a clk_ring reset during a
-  switch is held until the switch is complete. In legal use a switch still starts on the clk_ring edge that
-  takes the write and completes within eight clk_leg cycles, and the register map is unchanged. The interface
-  now states the bounds for a held switch and for the first clk_ring cycles after a clk_trk reset, and keeps
-  one rule on use: both pad clocks must run when `rst_trk_n` is released. The design was reviewed before it
-  was coded (findings Y1 to Y6 of doc/design_review.rst).
-- The change was made as a functional ECO on the routed release 1.1 top: 23 cells added, 1 removed, none
-  resized or moved, 108 nets routed again (sign-off's `frozen` figures); the hold's seven registers joined
-  four leaves of the clk_ring tree, which keeps its buffers (runs/clock_select_hold.rst). The partition's
-  netlist, GDS and views are those of release 1.1, by content hash (`make digest-track_quad`).
-- The W1 runs: the `legacy` bench run now ends with switches cut short by clk_ring resets, and
-  `check-clock-mux-return` and `check-clock-mux-return-timed` simulate the mux with a select that returns
-  during a switch. All three fail on release 1.1 and pass on 1.2. The fault `select_hold_bypass`, which puts the
-  select of 1.1 back, fails the bench: the release bars on the top of 1.2 give `SIGNOFF PASS deskew_top-1_2:
-  33 passed`, the fault among them.
+- The partition's clock tree is built from `sg13g2_buf_8` leaves and levels with `sg13g2_buf_16` roots and no
+  dummy loads, where the tree builder had made every buffer a `sg13g2_buf_16`. Its clock network falls from
+  10.20 to 6.34 mW. The top's tree is built as before, because sized buffers there broke the clk_trk skew
+  limit across the levels (review finding Z1). The change was reviewed before it was coded (findings Z1 to Z3
+  of doc/design_review.rst), and the RTL is unchanged.
+- The clock select hold is part of the design files and constraints. It is placed beside the clock mux and
+  kept off the scan chains like the mux. The functional ECO stages of release 1.2 are gone from this checkout.
+- Both levels were laid out again from RTL with the outline, macros, pins, pin order and supply straps of
+  release 1.2. The ECO stage now extracts its edited database again after it adds load buffers and repairs
+  the hold endpoints that this shows in a second round, because a load buffer made a partition's SRAM address
+  miss hold at sign-off (runs/power_recovery.rst).
+- `make power-breakdown-LEVEL` breaks a level's workload power down by group, clock domain and unit.
 
-| Figure | Release 1.1 (28600b8) | Release 1.2 (84a770f) |
+| Figure | Release 1.2 (84a770f) | Release 1.3 (cd3c728) |
 |---|---|---|
-| Setup, slow corner: partition, top, flat | +0.128, +0.196, +0.196 ns | +0.128, +0.195, +0.195 ns |
-| Hold, fast corner: partition, top, flat | +0.088, +0.031, +0.031 ns | +0.088, +0.047, +0.046 ns |
-| clk_trk insertion and skew | 3.521 and 0.443 ns | 3.521 and 0.443 ns |
-| clk_fmt insertion and skew | 3.232 and 0.527 ns | 3.232 and 0.524 ns |
-| Clock mux pulse, slow corner: mux output, scan mux, worst sink | 3.711, 3.746, 3.611 ns | 3.710, 3.747, 3.613 ns |
-| Select returning during a switch, zero delay | 779 of 9,025 cases fail, both gates open | none fails |
-| Static IR drop, worst rail: partition, top | 0.133%, 0.096% | 0.133%, 0.095% |
-| Power: partition, top | 22.18, 114.66 mW | 22.18, 114.68 mW |
-| Partition utilization, placed and routed | 52.4%, 59.8% | 52.4%, 59.8% (the same partition) |
-| Top: placed cells, cell area | 27,466, 552,913 um2 | 27,494, 553,468 um2 |
+| Power: partition, top | 22.18, 114.68 mW | 18.32, 99.05 mW |
+| Partition power: clock network, register clock pins, registers, logic, SRAMs | 10.20, 6.43, 2.31, 2.43, 0.34 mW | 6.34, 6.42, 2.32, 2.43, 0.34 mW |
+| Top's own cells: clock network, register clock pins, other | 15.94, 6.51, 3.13 mW | 15.73, 6.52, 3.16 mW |
+| Setup, slow corner: partition, top, flat | +0.128, +0.195, +0.195 ns | +0.251, +0.290, +0.257 ns |
+| Hold, fast corner: partition, top, flat | +0.088, +0.047, +0.046 ns | +0.046, +0.019, -0.009 ns |
+| clk_trk insertion and skew | 3.521 and 0.443 ns | 3.530 and 0.475 ns |
+| clk_fmt insertion and skew | 3.232 and 0.524 ns | 3.202 and 0.529 ns |
+| Clock mux pulse, slow corner: mux output, scan mux, worst sink | 3.710, 3.747, 3.613 ns | 3.712, 3.744, 3.611 ns |
+| Static IR drop, worst rail: partition, top | 0.133%, 0.095% | 0.094%, 0.101% |
+| Partition utilization, placed and routed | 52.4%, 59.8% | 52.4%, 58.0% |
+| Partition: placed cells, cell area | 14,207, 238,844 um2 | 14,145, 231,644 um2 |
+| Top: placed cells, cell area | 27,494, 553,468 um2 | 27,514, 558,469 um2 |
 
-The top's hold improves because the ECO stage, run again, gave the ring's request synchronizer in shift mode
-a delay cell (runs/clock_select_hold.rst).
+The power figures of each group come from `make power-breakdown-LEVEL` on each release run's databases, which
+lies within 0.32% of the command's figure. Every release builds from its own commit with `make signoff`:
+
+| Release | Commit | What `make signoff` builds |
+|---|---|---|
+| 1.0 | dadf9df | both levels from RTL |
+| 1.1 | 28600b8 | both levels from RTL, on Liberty revision 0.1.4 |
+| 1.2 | 84a770f | both levels as in 1.1, then the functional ECO of the top (`make eco-final`) |
+| 1.3 | cd3c728 | both levels from RTL |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst) with
-finding W1, the RTL of both levels and its freeze, the release 1.2 change as an ECO patch, the reference model
-and the self-checking testbench, coverage and mutants in CI, the constraints of the three modes for both
-levels, scan insertion, placement, clock trees with the top's balance across the levels, routing, the ECO
-stage of both levels and the functional ECO of the top, GDS with each cell defined once, the partition's
-views one corner a session, the hand-off views by `make views`, the chip stand-in and the models reading,
-stage reuse by content stamps, `make signoff` from a clean checkout, the sign-off of both levels by the
-command, the top's full DRC deck on the GDS of 1.2, and nine of the project's ten checks.
+findings W1 and Z1 to Z3, the RTL of both levels with the clock select hold, the reference model and the
+self-checking testbench, coverage and mutants in CI, the constraints of the three modes for both levels, scan
+insertion, placement, the sized partition clock tree and the top's balance across the levels, routing, the
+ECO stage of both levels with its second hold round, GDS with each cell defined once, the partition's views one
+corner a session, the hand-off views by `make views` on release 1.3, the chip stand-in (544 of 544 ports
+routed, no marker), stage reuse by content stamps, `make signoff` from a clean checkout, the sign-off of both
+levels by the command with both power goals, the top's full DRC deck on the GDS of 1.3, the power breakdown,
+and eight of the project's ten checks.
 
 Open:
 
 - The clock mux with the sign-off SDF (`signoff/pending`), with the figures above. The specification's
   3.75 ns is exactly half the native period, so any difference between rise and fall delay puts one phase of
   clk_trk under it. Three attempts were made (runs/clock_mux_duty.rst). Whether the limit allows a duty-cycle
-  tolerance is a question for the customer.
-- The timing models (`signoff/pending`, keys `models` and `models-track_quad`). The top's models of release
-  1.2, written with the block's 5% OCV, an early model for min analysis and the hand-off driver's edge, agree
-  with flat timing within 20 ps at every port but two: `scan_in[14]`, whose net carries 0.19 pF of wire, by up
-  to 0.026 ns on hold (pessimistic), as in release 1.1, and `rst_trk_n` in shift mode at the slow corner, whose
-  net now carries the ECO's 1.2 mm branch to the clock select hold, by 0.088 ns on setup with 6.1 ns of slack
-  (runs/clock_select_hold.rst). The partition's models, unchanged, agree with the partition timed flat within 0.026 ns, over 20 ps only at the `clk_fmt` pin and the ports timed against it, and keep the reset arcs in shift mode (runs/track_quad_models.rst). The partition views that the top's
-  flow reads hold no derate; `check-flat-timing` times both levels flat and passes.
-- The unit's flops, added by the ECO, are on no scan chain, and the first pulses after a clk_trk reset are not
-  observed by the bench, so its Y1 and Y2 cases also pass on release 1.1.
+  tolerance is a question for the customer. The check stops at the partitions' clock pins, so the partitions'
+  own sinks are not simulated (review finding Z2).
+- Flat shift-mode hold at the fast corner (`signoff/pending`, key `flat-timing`): -0.009 ns from `scan_in[18]`
+  into the first register of chain 18, whose input delay is referenced to the clk_scan arrival at a clk_trk
+  register, 0.38 ns ahead of the ring's registers. The top's own sign-off run passes the port at +0.019 ns. No
+  ECO was run on it.
+- The timing models (`signoff/pending`, keys `models` and `models-track_quad`). The top's agree with flat
+  timing within 20 ps at every output and clock pin, and differ by up to 0.039 ns at scan inputs whose nets
+  carry long wires. The partition's agree within 0.030 ns, over 20 ps at the `clk_fmt` pin, the ports timed
+  against it and `cfg_rdata[10]`, and keep the reset arcs in shift mode.
+- Clock gating of the registers that hold their value was estimated (at most about 3 mW a partition) and not
+  done, because it needs new RTL enables (runs/power_recovery.rst).
+- The first pulses after a clk_trk reset are not observed by the bench, so its Y1 and Y2 cases also pass on
+  release 1.1. Both pad clocks must be running when `rst_trk_n` is released, and no run stops a pad clock.
 - The bench runs scan mode only with `scan_en` low, so scan shift and the clock gates' test enables are
   covered by `check-scan-shift` on the netlists.
 - The chip stand-in's grid has not been checked against the kit's DRC rules, and no chip-level LVS has been run
   with the netlist with supply pins.
 - The flow's last setup figure differs from sign-off's by more than 20 ps at both levels. `make slack-gap-LEVEL`
   shows the cause (runs/release_1_1.rst): the flow times `scan_en` as a native path, which sign-off holds by
-  case analysis, and reads its own parasitics. With both aligned, the figures come within 19 ps.
+  case analysis, and reads its own parasitics. The mutant draws of seeds 2 and 3 were not run again on 1.3.
 
 ## Building
 
@@ -116,10 +127,9 @@ A flow stage keeps its results while the content of everything it reads is uncha
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: bench, coverage and mutants of both levels, the partition through placement with its constraint, supply and macro checks, the early sign-off checks of both levels, and the floorplan and pin order checks with their bad cases |
-| `make signoff` | Every level from a clean checkout to GDS, the release 1.1 top and its functional ECO included, the sign-off command on each level (the partition's run beside the top's build), then the project's own checks; about two hours on 15 cores with the pinned job counts. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. The top's DRC runs the kit's main rules only (`extra_rules = false` in signoff/deskew_top_decks_main.toml), since the extra rules take over an hour on the top |
-| `make eco-final` | The functional ECO of release 1.2 (mk/eco.mk): `eco-source` patches the RTL and constraints into build/eco/src, `eco-synth` synthesizes them, `eco-import` brings the changed unit into the routed release 1.1 top, `eco-repair` runs the ECO stage's repairs again, and the variant is finished to GDS in build/deskew_top_eco/final; about 25 minutes on four threads |
-| `make digest-track_quad` | Content hashes of the partition's netlist, GDS (dates cleared) and views, which show that the ECO left the partition as release 1.1 built it |
-| `make final-track_quad`, `make final-deskew_top` | One level to its final database and GDS (for the top, the release 1.1 layout that the functional ECO starts from), through the ECO stage (`make eco-LEVEL`: load and hold repair on extracted wires, and the top's leaf splits), copied where its sign-off configuration reads them |
+| `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each level (the partition's run beside the top's build), then the project's own checks; about two hours on 15 cores with the pinned job counts. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. The top's DRC runs the kit's main rules only (`extra_rules = false` in signoff/deskew_top_decks_main.toml), since the extra rules take over an hour on the top |
+| `make final-track_quad`, `make final-deskew_top` | One level to its final database and GDS, through the ECO stage (`make eco-LEVEL`: load and hold repair on extracted wires, a second hold round after load buffers, and the top's leaf splits), copied where its sign-off configuration reads them |
+| `make power-breakdown-track_quad`, `make power-breakdown-deskew_top` | Workload power by group, clock domain and unit, from the final database with the sign-off run's parasitics and activity (`POWER_STAGE=place` or `cts` for an earlier database on estimated wires), in build/LEVEL/power/ |
 | `make abstract-track_quad` | The partition's LEF and one Liberty view per corner from its routed database, each corner in its own session |
 | `make check-floorplan-track_quad` | The floorplan and scan targets on the placed partition |
 | `make checks` | The project's own checks (doc/checks.rst), among them `check-clock-mux-return` and `check-clock-mux-return-timed`, the W1 sweeps of a select that returns during a switch |
