@@ -198,3 +198,31 @@ check-flat-timing-fault:
 	  --top-parasitics=$(if $(wildcard $(FLAT_TOP)),$(FLAT_TOP_PARASITICS)) \
 	  --partition-parasitics=$(if $(wildcard $(FLAT_PARTITION)),$(FLAT_PARTITION_PARASITICS)) \
 	  --scratch $(FAULT_DIR)/flat_timing/run)
+
+# clock arrivals by level, partition clock pins, port references, port flops and thin port holds, read flat on
+# the final netlists and parasitics of a whole sign-off run, one mode and corner a session (a report, not a check)
+# With FLAT_CLOCKS_ALONE=1 the top is read alone with the partition's Liberty models, as its sign-off reads it.
+FLAT_CLOCKS_DIR = build/checks/flat_clocks$(if $(FLAT_CLOCKS_ALONE),_alone)
+FLAT_CLOCKS_VIEWS ?= build/track_quad/views
+FLAT_CLOCKS_RUNS = native:slow legacy:slow shift:slow native:fast legacy:fast shift:fast
+flat_corner_slow = slow_1p08V_125C
+flat_corner_fast = fast_1p32V_m40C
+flat_sram_slow = slow_1p08V_125C
+flat_sram_fast = fast_1p32V_m55C
+flat_clocks_libs = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$(flat_corner_$(1)).lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_$(flat_sram_$(1)).lib \
+  $(if $(FLAT_CLOCKS_ALONE),$(FLAT_CLOCKS_VIEWS)/track_quad_$(1).lib)
+flat_clocks_netlists = $(if $(FLAT_CLOCKS_ALONE),,$(FLAT_PARTITION)) $(FLAT_TOP)
+flat_clocks_spef = {} $(FLAT_TOP_PARASITICS)/$(flat_corner_$(1)).spef $(if $(FLAT_CLOCKS_ALONE),, \
+  $(foreach quad,0 1 2 3,u_quad$(quad) $(FLAT_PARTITION_PARASITICS)/$(flat_corner_$(1)).spef))
+
+.PHONY: flat-clocks
+flat-clocks:
+	mkdir -p $(FLAT_CLOCKS_DIR)
+	$(foreach run,$(FLAT_CLOCKS_RUNS),FLAT_LIBS="$(call flat_clocks_libs,$(lastword $(subst :, ,$(run))))" \
+	  FLAT_NETLISTS="$(flat_clocks_netlists)" FLAT_SPEF="$(call flat_clocks_spef,$(lastword $(subst :, ,$(run))))" \
+	  FLAT_SDC=$(CONSTRAINTS_deskew_top)/$(firstword $(subst :, ,$(run))).sdc \
+	  sta -no_init -no_splash -threads 1 -exit scripts/flat_clocks.tcl \
+	  > $(FLAT_CLOCKS_DIR)/$(subst :,_,$(run)).log 2>&1 & ) wait
+	grep -H -E '^(REGISTERS|PIN|REFERENCE|PORTFLOPS)' $(FLAT_CLOCKS_DIR)/*.log | sed 's|^$(FLAT_CLOCKS_DIR)/||'
+	for log in $(FLAT_CLOCKS_DIR)/*.log; do grep -q '^THIN outputs' $$log || { echo "flat-clocks: $$log is incomplete"; exit 1; }; done

@@ -1,0 +1,114 @@
+Flat clock balance and shift-mode port hold
+===========================================
+
+Release 1.3 passes the sign-off command at both levels, but the block timed flat misses hold in shift mode at
+the fast corner by 0.009 ns, from ``scan_in[18]`` into ``u_reset_ring/stage2``, the first register of chain 18.
+This record measures the cause on the release 1.3 databases, gives the change that follows from it, and the
+runs that judged the change.
+
+Every figure in the first part comes from ``make flat-clocks`` (``scripts/flat_clocks.tcl``) on the netlists and
+extracted parasitics of the release 1.3 run of ``make signoff`` (commit cd3c728), one mode and corner a
+session, with the project's constraints. Times are the late arrival of the rising edge at the register clock
+pins, with the 5% derates of the constraints. ``FLAT_CLOCKS_ALONE=1`` reads the top alone with the partition's
+Liberty models of the flow, as the top's sign-off run reads it.
+
+The failing path on release 1.3
+-------------------------------
+
+Flat, shift mode, fast corner::
+
+   Startpoint: scan_in[18] (input port clocked by clk_scan)
+   Endpoint: u_reset_ring/stage2$_DFF_PN0_
+   reference u_velocity_estimator/g_track[14].intervals[43]$_DFF_PN0_/CLK   early 1.165
+   scan_in[18] -> hold9198 (sg13g2_dlygate4sd3_1) -> input8206 (sg13g2_buf_4) -> SCD
+   u_reset_ring/stage2$_DFF_PN0_/SCD    required 1.496    actual 1.487    slack -0.009 (VIOLATED)
+
+The top's own sign-off run times the same path at +0.0185 ns. Its reference is
+``u_velocity_estimator/quotient[7]``, whose clock arrives at 1.192 ns, and the capture register's clock arrives
+at 1.541 ns, behind the ring's tree and the three delay cells on clk_scan ahead of the ring's scan clock mux::
+
+   1.1923 ^ u_velocity_estimator/quotient[7]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+   1.5142   data arrival time
+   1.5414 ^ u_reset_ring/stage2$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+   1.4957   data required time
+   0.0185   slack (MET)
+
+The two readings differ only in the reference register. Flat, the mean arrival of clk_scan also counts the
+6,980 partition registers, whose mean arrives earlier than the top's (below), so the reference moves 0.021 to
+0.027 ns earlier and the hold slack falls by as much. In both readings this is the only port path in shift mode
+with less than 0.05 ns of hold slack, at either corner, and no output has one.
+
+No step of the flow repaired this path. The flow repairs shift-mode hold in one session with the native mode
+(``flow/common/shift_mode.tcl``, margin 0.12 ns), where the top's constraints left the ports out of shift mode.
+The ECO's shift-mode search reads the routed top alone with a margin of 0.03 ns and read the path above it.
+
+Clock arrivals by level
+-----------------------
+
+.. table:: Register clock arrivals in flat timing, release 1.3, slow corner, ns
+
+   ==========  ============  ============  ================================  ========  ========
+   clock       level         registers     mean                              earliest  latest
+   ==========  ============  ============  ================================  ========  ========
+   clk_trk     top           2,541         3.403                             3.150     3.530
+   clk_trk     u_quad0 to 3  1,574 each    3.275, 3.251, 3.355, 3.347        3.055     3.459
+   clk_fmt     top           1,843         2.901                             2.733     3.202
+   clk_fmt     u_quad0 to 3  171 each      2.854, 2.819, 2.889, 2.841        2.673     3.136
+   clk_scan    top, shift    4,474         3.159                             2.890     3.862
+   clk_scan    u_quad0 to 3  1,745 each    3.024, 2.999, 3.100, 3.087        2.794     3.393
+   ==========  ============  ============  ================================  ========  ========
+
+The partitions' clk_trk registers arrive 0.096 ns before the top's on average (0.048 to 0.152 ns by copy), and
+their clk_fmt registers 0.050 ns before. Legacy mode gives the same figures.
+
+The top's clock balance brings the partitions' pins to the top registers' mean arrival less the partition's
+mean insertion, which it read from the partition's views: 1.475 ns on clk_trk and 1.379 ns on clk_fmt. The
+views measured them with ``sg13g2_buf_4`` driving each clock pin, as the hand-off constraints give every port.
+The top drives those pins from its own trunk of ``sg13g2_buf_16``, one branch buffer for two pins.
+
+.. table:: Partition clock pins on release 1.3, slow corner, ns
+
+   ===========  ============================  ==============================  ===================
+   pin          top alone: arrival, slew      flat: partition's first loads   flat insertion
+   ===========  ============================  ==============================  ===================
+   u_quad0 trk  1.906, 0.197                  1.945, 0.253                    1.369 from the pin
+   u_quad1 trk  1.889, 0.183                  1.929, 0.232                    1.362
+   u_quad2 trk  1.967, 0.223                  2.011, 0.290                    1.388
+   u_quad3 trk  1.962, 0.217                  2.005, 0.283                    1.385
+   u_quad0 fmt  1.573, 0.199                  1.575 to 1.611                  1.281
+   u_quad1 fmt  1.549, 0.179                  1.551 to 1.587                  1.270
+   u_quad2 fmt  1.596, 0.216                  1.599 to 1.635                  1.293
+   u_quad3 fmt  1.564, 0.187                  1.565 to 1.602                  1.277
+   ===========  ============================  ==============================  ===================
+
+The insertion from the pin is the flat register mean less the pin's arrival in the top's own reading. It is
+about 0.1 ns under the figure that the balance read, because a driving cell's own delay into the pin's load was
+counted in the views and is not there at the top. The tree step's estimate also saw the pins late: 1.975 to
+1.980 ns on clk_trk, where the routed top gives 1.889 to 1.967 ns, because the estimate gives every clock wire
+the platform's clock resistance and the router takes the long trunk nets onto the upper layers. The west
+branch arrives up to 0.078 ns before the east one once routed, and the tree step saw them within 0.005 ns.
+
+Skew across the levels, from ``check-clock-tree`` on the same run, is 0.475 ns on clk_trk (3.530 ns at the top,
+3.055 ns in u_quad1) and 0.529 ns on clk_fmt (3.202 ns at the top, 2.673 ns in u_quad1).
+
+References of the port budgets
+------------------------------
+
+The interface specification gives every port time at the port flops, and the chip balances its tree to the
+block's. The budgets count from the register nearest the mean arrival of the port's clock, which the hand-off
+constraints name as the reference pin.
+
+.. table:: Port references and port flops, release 1.3, slow corner (shift mode at the fast corner), ns
+
+   ==================  =========  ================================  ================================  ===================
+   port group          clock      flat reference                    top alone                         port flops, mean
+   ==================  =========  ================================  ================================  ===================
+   detector inputs     clk_trk    u_quad3 register, 3.333           top estimator register, 3.395     3.371 (208 flops)
+   detector outputs    clk_trk    same                              same                              3.374 (176 flops)
+   formatter ports     clk_fmt    column merge register, 2.889      column merge register, 2.894      2.814 and 2.812
+   ring ports          clk_ring   u_reset_ring/stage2, 1.570        same                              1.550 and 1.580
+   scan ports, shift   clk_scan   estimator register, 1.345         column merge register, 1.368      1.317 and 1.364
+   ==================  =========  ================================  ================================  ===================
+
+The detector port flops lie in the partitions, between 3.223 and 3.459 ns. Each group's flops lie within
+0.08 ns of its reference in both readings.
