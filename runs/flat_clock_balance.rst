@@ -84,9 +84,12 @@ The top drives those pins from its own trunk of ``sg13g2_buf_16``, one branch bu
 The insertion from the pin is the flat register mean less the pin's arrival in the top's own reading. It is
 about 0.1 ns under the figure that the balance read, because a driving cell's own delay into the pin's load was
 counted in the views and is not there at the top. The tree step's estimate also saw the pins late: 1.975 to
-1.980 ns on clk_trk, where the routed top gives 1.889 to 1.967 ns, because the estimate gives every clock wire
-the platform's clock resistance and the router takes the long trunk nets onto the upper layers. The west
-branch arrives up to 0.078 ns before the east one once routed, and the tree step saw them within 0.005 ns.
+1.980 ns on clk_trk, where the routed top gives 1.889 to 1.967 ns. The estimate gives every clock wire the
+platform's clock resistance of 2.49 ohm/um, and the router laid the trunk nets on Metal3 (1.54 ohm/um) and
+Metal5 (0.68 ohm/um), read from the final DEF. The tree step saw the four pins within 0.005 ns, and once routed
+the west branch arrives up to 0.078 ns before the east one. The east branch net of clk_trk has 784 um of wire
+against the west's 692 um, and the clk_trk centre net runs 815 um of its 1,603 um on Metal3, where the clk_fmt
+centre net runs 1,310 um of 1,330 um on Metal5.
 
 Skew across the levels, from ``check-clock-tree`` on the same run, is 0.475 ns on clk_trk (3.530 ns at the top,
 3.055 ns in u_quad1) and 0.529 ns on clk_fmt (3.202 ns at the top, 2.673 ns in u_quad1).
