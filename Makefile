@@ -50,12 +50,18 @@ place-%: floorplan-%
 	  $(call ORFS,$*) place && \
 	  scripts/stamp.sh done $* place; }
 
-# Both levels also repair hold with shift mode read beside the native one, in a session of its own.
+# Both levels also repair hold with shift mode read beside the native one, in a session of its own. The top's
+# scan ports count there from the register that a session of shift mode alone chooses first.
 SHIFT_MODE_LEVELS = deskew_top track_quad
+SHIFT_REFERENCE_LEVELS = deskew_top
+shift_reference = $(if $(filter $(1),$(SHIFT_REFERENCE_LEVELS)),SHIFT_REFERENCE=$(CURDIR)/$(call RESULTS,$(1))/4_shift_reference.txt)
 cts-%: place-%
 	scripts/stamp.sh current $* cts || { test $$? = 1 && \
-	  $(call ORFS,$*) cts && $(if $(filter $*,$(SHIFT_MODE_LEVELS)),$(call ORFS,$*) \
-	    RUN_SCRIPT=$(CURDIR)/flow/common/shift_mode.tcl RUN_LOG_NAME_STEM=4_2_shift_mode run &&) \
+	  $(call ORFS,$*) cts && \
+	  $(if $(filter $*,$(SHIFT_REFERENCE_LEVELS)),$(call ORFS,$*) $(call shift_reference,$*) \
+	    RUN_SCRIPT=$(CURDIR)/flow/deskew_top/shift_reference.tcl RUN_LOG_NAME_STEM=4_2_shift_reference run &&) \
+	  $(if $(filter $*,$(SHIFT_MODE_LEVELS)),$(call ORFS,$*) $(call shift_reference,$*) \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/shift_mode.tcl RUN_LOG_NAME_STEM=4_3_shift_mode run &&) \
 	  scripts/stamp.sh done $* cts; }
 
 route-%: cts-%
@@ -129,7 +135,7 @@ slack-gap-%:
 HOLD_MODES ?= native
 HOLD_ODB ?=
 hold-need-%:
-	$(call ORFS,$*) HOLD_ODB=$(abspath $(or $(HOLD_ODB),$(call RESULTS,$*)/4_cts.odb)) HOLD_MODES="$(HOLD_MODES)" \
+	$(call ORFS,$*) HOLD_ODB=$(abspath $(or $(HOLD_ODB),$(call RESULTS,$*)/4_cts.odb)) HOLD_MODES="$(HOLD_MODES)" $(call shift_reference,$*) \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/hold_need.tcl RUN_LOG_NAME_STEM=hold_need run | grep -E '^(hold|worst)'
 
 # floorplan and scan targets

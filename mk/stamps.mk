@@ -58,9 +58,9 @@ inputs.place = flow/$(1)/post_global_place.tcl flow/common/post_global_place.tcl
 inputs.place.track_quad = flow/track_quad/interface.tcl flow/track_quad/channel_geometry.tcl
 inputs.place.deskew_top = flow/deskew_top/port_buffers.tcl
 
-inputs.cts = flow/common/post_cts.tcl flow/common/stray_clock_sinks.tcl
-inputs.cts.deskew_top = flow/deskew_top/post_cts.tcl flow/deskew_top/clock_balance.tcl flow/common/shift_mode.tcl \
-  constraints/deskew_top/shift.sdc build/track_quad/views/track_quad_insertion.txt
+inputs.cts = flow/common/post_cts.tcl flow/common/stray_clock_sinks.tcl flow/common/shift_mode.tcl constraints/$(1)/shift.sdc
+inputs.cts.deskew_top = flow/deskew_top/post_cts.tcl flow/deskew_top/clock_balance.tcl flow/deskew_top/shift_reference.tcl \
+  build/track_quad/views/track_quad_insertion.txt
 values.cts = shift_mode=$(if $(filter $(1),$(SHIFT_MODE_LEVELS)),yes,no)
 
 inputs.route = flow/common/fastroute.tcl flow/$(1)/global_route.tcl flow/$(1)/detail_route.tcl

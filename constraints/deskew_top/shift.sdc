@@ -24,17 +24,23 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # every port
-# Each port gets half a clk_scan cycle. The flow's own reading of this mode (flow_shift) leaves the ports to
-# the native mode, because its port budgets cannot take their reference pin there, and repairs only the paths
-# inside the top.
-if {![info exists ::flow_shift] || !$::flow_shift} {
+# Each port gets half a clk_scan cycle. The flow's own reading of this mode (flow_shift) shares its session with
+# the native mode, where clk_scan's mean arrival can't be measured and the ports already carry native delays. There
+# the ports count from the register that a session of shift mode alone chose (shift_reference), and their shift
+# delays are added beside the native ones.
+if {[info exists ::flow_shift] && $::flow_shift} {
+  if {![info exists ::shift_reference]} {
+    error "shift.sdc: the flow's reading of shift mode needs ::shift_reference, the register that its ports count from"
+  }
+  set scan [list -clock clk_scan -reference_pin [get_pins $::shift_reference] -add_delay]
+} else {
   set scan [at_mean_arrival clk_scan]
-  set inputs [get_ports {det_bits[*] det_count[*] det_error[*] det_dropout[*] fmt_ready ring_in_data[*] ring_in_valid scan_in[*]}]
-  set_input_delay {*}$scan -max 20.0 $inputs
-  set_input_delay {*}$scan -min 0.0 $inputs
-  set_output_delay {*}$scan -max 20.0 [all_outputs]
-  set_output_delay {*}$scan -min 0.0 [all_outputs]
 }
+set inputs [get_ports {det_bits[*] det_count[*] det_error[*] det_dropout[*] fmt_ready ring_in_data[*] ring_in_valid scan_in[*]}]
+set_input_delay {*}$scan -max 20.0 $inputs
+set_input_delay {*}$scan -min 0.0 $inputs
+set_output_delay {*}$scan -max 20.0 [all_outputs]
+set_output_delay {*}$scan -min 0.0 [all_outputs]
 
 # resets
 set reset_inputs [get_ports {rst_trk_n rst_fmt_n rst_ring_n}]

@@ -28,6 +28,11 @@ if {[lindex $modes 0] eq "shift"} {
 }
 if {"shift" in [lrange $modes 1 end]} {
   set ::flow_shift 1
+  if {[info exists ::env(SHIFT_REFERENCE)]} {
+    set channel [open $::env(SHIFT_REFERENCE)]
+    set ::shift_reference [string trim [read $channel]]
+    close $channel
+  }
   read_sdc -mode shift $constraints/shift.sdc
   define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
   define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)

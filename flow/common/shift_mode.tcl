@@ -10,6 +10,12 @@ read_db $::env(RESULTS_DIR)/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set ::flow_shift 1
+# The top's scan ports count from the register that its session of shift mode alone chose.
+if {[info exists ::env(SHIFT_REFERENCE)]} {
+  set channel [open $::env(SHIFT_REFERENCE)]
+  set ::shift_reference [string trim [read $channel]]
+  close $channel
+}
 read_sdc -mode shift $::env(PROJECT_DIR)/constraints/$::env(DESIGN_NAME)/shift.sdc
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)

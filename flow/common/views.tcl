@@ -49,41 +49,40 @@ set channel [open $views/$model.lib w]
 puts -nonewline $channel $text
 close $channel
 
-# mean register insertion from each clock pin, which the top's clock balance reads
-# The clock pins are driven by the cell that the sign-off configuration gives every port, so the figure is
-# the clock arrival that the partition's sign-off run reports.
+# mean register insertion from each clock pin, by the transition at the pin, which the top's clock balance reads
+# The top drives these pins from its own trunk buffers, whose slew differs from any driving cell's, so the table
+# starts at the pin itself. A driving cell would add its own delay, about 0.1 ns, which the top does not see.
 if {$corner eq "slow" && [info exists ::env(VIEW_INSERTION_CLOCKS)]} {
-  set_driving_cell -lib_cell $::env(VIEW_INSERTION_DRIVER) [get_ports $::env(VIEW_INSERTION_CLOCKS)]
-  sta::worst_slack_cmd max
   set channel [open $views/${design}_insertion.txt w]
   foreach clock $::env(VIEW_INSERTION_CLOCKS) {
-    set times {}
-    foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
-      set latest ""
-      foreach vertex [$pin vertices] {
-        set paths [$vertex path_iterator rise max]
-        while {[$paths has_next]} {
-          set time [[$paths next] arrival]
-          if {$latest eq "" || $time > $latest} {
-            set latest $time
+    foreach transition $::env(VIEW_INSERTION_TRANSITIONS) {
+      set_input_transition $transition [get_ports $clock]
+      sta::worst_slack_cmd max
+      set times {}
+      foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+        set latest ""
+        foreach vertex [$pin vertices] {
+          set paths [$vertex path_iterator rise max]
+          while {[$paths has_next]} {
+            set time [[$paths next] arrival]
+            if {$latest eq "" || $time > $latest} {
+              set latest $time
+            }
           }
+          $paths finish
         }
-        $paths finish
+        if {$latest ne ""} {
+          lappend times $latest
+        }
       }
-      if {$latest ne ""} {
-        lappend times $latest
+      if {[llength $times] == 0} {
+        error "views: no register of $clock has a clock arrival"
       }
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}]
+      puts $channel [format "%s %.3f %.3f %d" $clock $transition $mean [llength $times]]
+      puts [format "views: %s mean register insertion %.3f ns at a transition of %.3f ns, over %d registers" $clock $mean \
+        $transition [llength $times]]
     }
-    if {[llength $times] == 0} {
-      error "views: no register of $clock has a clock arrival"
-    }
-    set sum 0.0
-    foreach time $times {
-      set sum [expr {$sum + $time}]
-    }
-    set mean [expr {$sum / [llength $times] * 1e9}]
-    puts $channel [format "%s %.3f %d" $clock $mean [llength $times]]
-    puts [format "views: %s mean register insertion %.3f ns over %d registers" $clock $mean [llength $times]]
   }
   close $channel
 }

@@ -236,8 +236,29 @@ proc lift_early_leaves {clock clock_name} {
   }
 }
 
-# delay line ahead of the centre buffer, one stage at a time up to the target
-proc tune_trunk {clock clock_name insertion root pins} {
+# the partition's insertion at the given transition on its clock pin, in ns, from the views' table
+proc insertion_at {table transition} {
+  set points [lsort -real -index 0 $table]
+  if {$transition < [lindex $points 0 0] || $transition > [lindex $points end 0]} {
+    error "clock balance: a transition of $transition ns at a partition clock pin lies outside the views' table"
+  }
+  foreach low [lrange $points 0 end-1] high [lrange $points 1 end] {
+    lassign $low low_transition low_insertion
+    lassign $high high_transition high_insertion
+    if {$transition <= $high_transition} {
+      set share [expr {($transition - $low_transition) / ($high_transition - $low_transition)}]
+      return [expr {$low_insertion + $share * ($high_insertion - $low_insertion)}]
+    }
+  }
+  return [lindex $points end 1]
+}
+
+# delay line ahead of the centre buffer, one stage at a time
+# Each partition's mean register arrival is its pin's arrival plus the views' insertion at the pin's transition.
+# The line stops at the first stage count whose partitions' mean lies no more than TRUNK_STAGE_TOLERANCE short
+# of the top registers' mean. A stage moves the pins by about 0.1 ns, so the means then agree within half a
+# stage at this step's placement estimate.
+proc tune_trunk {clock clock_name table root pins} {
   set block [ord::get_db_block]
   set centre [$block findInst "trunk_${clock}_centre"]
   lassign [[driver_of $root] getAvgXY] found mux_x mux_y
@@ -247,17 +268,26 @@ proc tune_trunk {clock clock_name insertion root pins} {
     estimate_parasitics -placement
     set arrivals [register_arrivals $clock_name]
     set mean [mean_of $arrivals]
-    set target [expr {$mean - $insertion * 1e-9}]
-    set pin_arrivals [lmap pin $pins {clock_arrival $pin}]
-    set arrival [tcl::mathfunc::max {*}$pin_arrivals]
-    puts [format "clock balance: %s trunk with %d delay stages, pins %s ns, target %.3f ns, top registers' mean %.3f ns" \
-      $clock_name $stage [join [lmap time $pin_arrivals {format %.3f [expr {$time * 1e9}]}] " "] [expr {$target * 1e9}] \
+    set pin_arrivals {}
+    set transitions {}
+    set partition_means {}
+    foreach pin $pins {
+      set time [clock_arrival $pin]
+      set transition [get_property $pin slew_max]
+      lappend pin_arrivals $time
+      lappend transitions $transition
+      lappend partition_means [expr {$time + [insertion_at $table $transition] * 1e-9}]
+    }
+    set partition_mean [expr {[tcl::mathop::+ {*}$partition_means] / [llength $partition_means]}]
+    puts [format "clock balance: %s trunk with %d delay stages, pins %s ns, transitions %s ns, partitions' mean %.3f ns, top registers' mean %.3f ns" \
+      $clock_name $stage [join [lmap time $pin_arrivals {format %.3f [expr {$time * 1e9}]}] " "] \
+      [join [lmap transition $transitions {format %.3f $transition}] " "] [expr {$partition_mean * 1e9}] \
       [expr {$mean * 1e9}]]
-    if {$arrival >= $target - $::env(TRUNK_STAGE_TOLERANCE) * 1e-9} {
+    if {$partition_mean >= $mean - $::env(TRUNK_STAGE_TOLERANCE) * 1e-9} {
       break
     }
     if {$stage == $::env(TRUNK_MAX_DELAY_STAGES)} {
-      error "clock balance: the $clock_name trunk is still short of its target after $stage delay stages"
+      error "clock balance: the $clock_name trunk is still short of the top's mean after $stage delay stages"
     }
     set sink [$centre findITerm A]
     set input [$sink getNet]
@@ -287,18 +317,22 @@ proc feed_clock_gate {port gate} {
 feed_clock_gate clk_nat u_clock_mux/u_nat_gate
 feed_clock_gate clk_leg u_clock_mux/u_leg_gate
 
-# The partition's views give its mean register insertion from each clock pin at the slow corner.
+# The partition's views give its mean register insertion from each clock pin at the slow corner, by the
+# transition at the pin.
 set channel [open $::env(PARTITION_INSERTION)]
 set partition_insertion [dict create]
 foreach line [split [string trim [read $channel]] \n] {
-  dict set partition_insertion [lindex $line 0] [lindex $line 1]
+  if {[llength $line] != 4 || ![string is double [lindex $line 1]] || ![string is double [lindex $line 2]]} {
+    error "clock balance: $::env(PARTITION_INSERTION) has a line that is no clock, transition, insertion and count: $line"
+  }
+  dict lappend partition_insertion [lindex $line 0] [lrange $line 1 2]
 }
 close $channel
 foreach clock_name {clk_fmt clk_trk} {
-  if {![dict exists $partition_insertion $clock_name]} {
-    error "clock balance: $::env(PARTITION_INSERTION) gives no insertion for $clock_name"
+  if {![dict exists $partition_insertion $clock_name] || [llength [dict get $partition_insertion $clock_name]] < 2} {
+    error "clock balance: $::env(PARTITION_INSERTION) gives no insertion table for $clock_name"
   }
-  puts "clock balance: partition insertion of $clock_name [dict get $partition_insertion $clock_name] ns, from $::env(PARTITION_INSERTION)"
+  puts "clock balance: partition insertion of $clock_name [dict get $partition_insertion $clock_name], from $::env(PARTITION_INSERTION)"
 }
 
 foreach {clock clock_name pin_name mux_name insertion} [list \

@@ -68,6 +68,7 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_LIBRARY)/track_quad/detail_route.tcl
 # views
 # The partition's TopMetal1 holds only its supply straps, and the top routes between them.
 export LEF_OPEN_LAYERS = TopMetal1
-# The slow-corner view also gives the top's clock balance the mean register insertion from each clock pin.
+# The slow-corner view also gives the top's clock balance the mean register insertion from each clock pin, at
+# transitions that span the 0.15 to 0.3 ns which the top's trunk gives those pins.
 export VIEW_INSERTION_CLOCKS = clk_trk clk_fmt
-export VIEW_INSERTION_DRIVER = sg13g2_buf_4
+export VIEW_INSERTION_TRANSITIONS = 0.05 0.10 0.15 0.20 0.25 0.30 0.40 0.50
