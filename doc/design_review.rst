@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading the requirements and the plan alone, working concrete cases through it, and recomputing its budgets. Findings R1 to R8 come from the first review of the plan, S1 to S6 from a second review of the plan, T1 to T4 from the review of the partition's floorplan change that followed its first global route, U1 to U6 from the review of the top's port buffer, clock root and scan clock change, V1 to V7 from the review of the top's clock balance across the levels, W1 to W4 from the review of the clock mux's falling-edge enables, X1 to X3 from the review of clk_trk's tree of inverter pairs, which was built, measured and taken out again, Y1 to Y6 from the review of the clock select hold of release 1.2, made before it was coded, and Z1 to Z3 from the review of the power change of release 1.3, made before it was coded with the requirements, the specification and the power breakdown of release 1.2, on trial clock trees built by the flow's own tree step on the placed release 1.2 databases. Each was checked against the plan and held. The fix is in the specification (``plan.rst``, ``interface.rst``), and the last column names the testbench run (``verification.rst``) or the flow step that covers it.
+The plan was reviewed before design work by reading the requirements and the plan alone, working concrete cases through it, and recomputing its budgets. Findings R1 to R8 come from the first review of the plan, S1 to S6 from a second review of the plan, T1 to T4 from the review of the partition's floorplan change that followed its first global route, U1 to U6 from the review of the top's port buffer, clock root and scan clock change, V1 to V7 from the review of the top's clock balance across the levels, W1 to W4 from the review of the clock mux's falling-edge enables, X1 to X3 from the review of clk_trk's tree of inverter pairs, which was built, measured and taken out again, Y1 to Y6 from the review of the clock select hold of release 1.2, made before it was coded, Z1 to Z3 from the review of the power change of release 1.3, made before it was coded with the requirements, the specification and the power breakdown of release 1.2, on trial clock trees built by the flow's own tree step on the placed release 1.2 databases, and AA1 to AA6 from the review of the flat clock balance and shift-mode port hold of release 1.4, made with the requirements, the specification and the flat measurements of release 1.3 (``runs/flat_clock_balance.rst``), on a trial tree step of the change. Each was checked against the plan and held. The fix is in the specification (``plan.rst``, ``interface.rst``), and the last column names the testbench run (``verification.rst``) or the flow step that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +247,33 @@ The plan was reviewed before design work by reading the requirements and the pla
      - low
      - The prediction is taken from the tree trials, and the partitions get buf_8 leaves and levels.
      - the sign-off command's ``power_mw`` goals of both levels on the release run.
+   * - AA1
+     - Shift-mode hold repair of the top's ports. With every port in the flow's reading of shift mode, the repair put a 0.622 ns delay cell on ``fmt_ready`` for a shift-mode hold of +0.094 ns, and native setup from ``fmt_ready`` to ``u_column_merge/column_taken`` fell from +0.539 to -0.067 ns (release 1.3: +0.812 ns). Once shift mode is read, the session's native scenes report no path, so the repair never checks native setup. Release 1.3 had the same gap, with no port paths in shift mode.
+     - high
+     - The flow's reading of shift mode gives delays only to the ports whose native budgets are 20 ns on clk_ring (the ring ports, ``scan_in[18]`` and ``scan_out[18]``), where no delay cell can take a native budget. The other ports keep their shift-mode hold to the sign-off reading. The session's comment now says what it checks.
+     - the command's timing check of both modes on the release run, ``make check-flat-timing``, and the tree step of ``runs/flat_clock_balance.rst``.
+   * - AA2
+     - The shift-mode reference register was picked before the wires were estimated. It lay 0.027 ns after clk_scan's mean at the fast corner, where the register picked with wires lies 0.006 ns after it, so the flow read shift-mode input hold 0.021 ns optimistic.
+     - low
+     - The session estimates the wires before it reads the constraints, and logs the register's offset from the mean at both corners.
+     - the tree step's log (``4_2_shift_reference.log``) of the release run.
+   * - AA3
+     - The expected shift of clk_fmt. The tree step adds a whole buf_16 stage (0.10 ns) on clk_fmt as well, so with release 1.3's change from the tree step to routing the partitions' clk_fmt registers come out about 0.05 ns after the top's, and the skew across the levels falls only from 0.529 to about 0.50 ns.
+     - low
+     - The expected figures are corrected, and clk_fmt is judged on the routed databases.
+     - ``make flat-clocks`` and ``make check-clock-tree`` on the release run.
+   * - AA4
+     - Clock pulse at the partition pins. The added buf_16 stage delays the falling edge 8.8 ps more than the rising one at the slow corner, so the low phase at the partition pins falls to about 3.743 ns by static timing. The top's worst sink (3.611 ns) is not on the trunk.
+     - low
+     - No design change. The ``clock-mux-timed`` row of ``signoff/pending`` gives the figures measured on release 1.4.
+     - ``make check-clock-mux-timed`` on the release run.
+   * - AA5
+     - The figures the chip is told. The scripts of the hand-off views are unchanged, but the partitions' later arrival moves the insertion in the top's timing models and in the integration notes, from 3.055 to 3.530 ns on clk_trk to about 3.150 to 3.559 ns. The port budgets' reference registers are top registers and do not move.
+     - low
+     - The hand-off views are written again from the release run, and the integration notes give their insertion.
+     - ``make views`` and ``make check-models-deskew_top`` on the release run.
+   * - AA6
+     - ``make hold-need-deskew_top HOLD_MODES="native shift"`` stops, because the top's shift constraints now need the reference register in the flow's reading.
+     - low
+     - The hold-need script reads the reference as the repair session does, and its target passes the file.
+     - ``make hold-need-deskew_top`` on a tree database (not run on the release run).

@@ -313,12 +313,17 @@ needs no balance against its enable flop. Then, for each of clk_fmt and clk_trk:
    the same wire lengths. The trunk's nets route by the default rule: a rule of double width and spacing
    gave wires that the sign-off extraction left without parasitics on the trial route.
 3. A delay line of ``sg13g2_buf_16`` stages beside the mux, ahead of the centre buffer, is lengthened one stage
-   at a time until the partitions' mean register arrival (pin arrival plus the partition's own mean
-   insertion) reaches the top registers' mean arrival, at the tree step's estimate. The partition's mean
-   insertion is read from ``build/track_quad/views/track_quad_insertion.txt``, which the slow-corner session of
-   the partition's views writes on its routed database and extracted wires, with each clock pin driven by
-   ``sg13g2_buf_4`` as in the partition's sign-off run. The top's tree stage is stamped with that file, so a
-   change of the partition's tree reaches the top's balance. The port budgets of both levels count from those two
+   at a time until the partitions' mean register arrival is no more than 0.05 ns short of the top registers'
+   mean arrival, at the tree step's estimate. A stage moves the pins by about 0.10 ns, so the two means then
+   agree within half a stage at that estimate. Each partition's mean is its pin's arrival plus the partition's
+   mean insertion at the transition that the trunk gives the pin. The insertion is read from
+   ``build/track_quad/views/track_quad_insertion.txt``, which the slow-corner session of the partition's views
+   writes on its routed database and extracted wires, as a table over the transition at the clock pin from
+   0.05 to 0.50 ns, with no driving cell. Release 1.3 measured it once with ``sg13g2_buf_4`` driving the pin,
+   which counted the driver's own delay into the pin's load, about 0.1 ns that the top's trunk does not add,
+   and left the partitions' registers 0.096 ns (clk_trk) and 0.050 ns (clk_fmt) before the top's in flat
+   timing (``runs/flat_clock_balance.rst``). The top's tree stage is stamped with that file, so a change of
+   the partition's tree reaches the top's balance. The port budgets of both levels count from those two
    means, so this keeps them consistent.
 
 The router can't hold single nets to layers, so the trunk's layers are left free, and the routed pins can
@@ -327,10 +332,15 @@ differ by about 40 ps where the two centre legs take different layers.
 In shift mode ``clk_scan`` drives every tree, and the paths between them become paths on one clock. The kit's
 scan flip-flops keep their D-pin hold checks while ``scan_en`` is high, so these paths need hold repair. At
 both levels, after the tree step, a session of its own reads the shift constraints as a second mode beside the
-native ones and repairs hold over both, which adds delay only where the native mode can spare it. At the top
-that session leaves the ports to the native mode. In the partition the ports are kept, and because
+native ones and repairs hold. Once shift mode is read, the session's native scenes report no path, so the
+repair sees shift mode alone and does not check native setup. In the partition the ports are kept, and because
 ``clk_scan``'s mean arrival can't be measured in a second mode, they take the register that the native mode
-chose as its clk_trk reference, within 10 ps of that mean.
+chose as its clk_trk reference, within 10 ps of that mean. At the top a session of shift mode alone first
+picks the register nearest clk_scan's mean arrival, as the top's sign-off run does, and the repair session
+gives the ports whose native budgets are 20 ns on clk_ring (the ring ports and chain 18's scan ports) their
+shift-mode delays from it. A delay cell on another port could take its native budget, as one did on
+``fmt_ready`` in a trial (review finding AA1), so those ports keep their shift-mode hold to the sign-off
+reading.
 
 Scan
 ----

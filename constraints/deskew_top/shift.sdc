@@ -27,20 +27,25 @@ set_case_analysis 1 [get_ports scan_en]
 # Each port gets half a clk_scan cycle. The flow's own reading of this mode (flow_shift) shares its session with
 # the native mode, where clk_scan's mean arrival can't be measured and the ports already carry native delays. There
 # the ports count from the register that a session of shift mode alone chose (shift_reference), and their shift
-# delays are added beside the native ones.
+# delays are added beside the native ones. That session times only the shift mode, so a hold cell that it adds
+# can take a native budget. It therefore gets only the ports whose native budgets are 20 ns on clk_ring, the
+# ring ports and chain 18's scan ports, and the other ports keep their shift-mode hold to the sign-off reading.
 if {[info exists ::flow_shift] && $::flow_shift} {
   if {![info exists ::shift_reference]} {
     error "shift.sdc: the flow's reading of shift mode needs ::shift_reference, the register that its ports count from"
   }
   set scan [list -clock clk_scan -reference_pin [get_pins $::shift_reference] -add_delay]
+  set inputs [get_ports {ring_in_data[*] ring_in_valid scan_in[18]}]
+  set outputs [get_ports {ring_out_data[*] ring_out_valid scan_out[18]}]
 } else {
   set scan [at_mean_arrival clk_scan]
+  set inputs [get_ports {det_bits[*] det_count[*] det_error[*] det_dropout[*] fmt_ready ring_in_data[*] ring_in_valid scan_in[*]}]
+  set outputs [all_outputs]
 }
-set inputs [get_ports {det_bits[*] det_count[*] det_error[*] det_dropout[*] fmt_ready ring_in_data[*] ring_in_valid scan_in[*]}]
 set_input_delay {*}$scan -max 20.0 $inputs
 set_input_delay {*}$scan -min 0.0 $inputs
-set_output_delay {*}$scan -max 20.0 [all_outputs]
-set_output_delay {*}$scan -min 0.0 [all_outputs]
+set_output_delay {*}$scan -max 20.0 $outputs
+set_output_delay {*}$scan -min 0.0 $outputs
 
 # resets
 set reset_inputs [get_ports {rst_trk_n rst_fmt_n rst_ring_n}]

@@ -1,9 +1,10 @@
 # hold repair with shift mode beside the native one
 # In shift mode clk_scan drives every domain's tree, so the functional crossings between domains become paths
 # on one clock, and the kit's scan flip-flops keep their D-pin hold checks while scan_en is high. This session
-# reads shift mode as a second mode beside the flow's native one and repairs hold over both at once, so no
-# delay lands where the native mode needs the time. Scenes must exist before the first parasitic estimate,
-# or OpenROAD stops on an assertion, hence a session of its own after the tree step.
+# reads shift mode as a second mode beside the flow's native one. Once shift mode is read, the session's
+# native scenes report no path, so its repair sees shift mode alone and does not check native setup. Scenes
+# must exist before the first parasitic estimate, or OpenROAD stops on an assertion, hence a session of its
+# own after the tree step.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
