@@ -170,18 +170,28 @@ Every draw below was made by the sign-off's mutants check with the twelve runs o
      - 29 of 30
      - 15 of 20
      - ``signoff run signoff/deskew_top.toml --only mutants``
+   * - ``track_quad``
+     - 2
+     - 27 of 30
+     - 20 of 20
+     - the same with ``--seed 2``
+   * - ``track_quad``
+     - 3
+     - 27 of 30
+     - 17 of 20
+     - the same with ``--seed 3``
    * - ``deskew_top``
      - 2
      - 27 of 30
-     - 19 of 20
+     - 18 of 20
      - the same with ``--seed 2``
    * - ``deskew_top``
      - 3
-     - 26 of 30
+     - 25 of 30, under the bar
      - 16 of 20
      - the same with ``--seed 3``
 
-Before the runs were extended, the partition's draw caught 24 of 30 and 17 of 20. Three of its survivors are now caught: a dropout in CONFIRM that no longer returned the track to SEARCH (``ring``), the low edge of the relock window moved by a stuck bit of ``W`` (``reacquire``), and, in control logic, a relock window that was not marked as tried after its sync was accepted (``ring``). Sign-off set aside two more, the capture register's pipeline flag and a clock gate's test pin in ``read_port``, as changes of unused reads or of scan mode, and drew two others in their place, which are caught. In the third draw of the top, which caught 24 of 30 before, ``relock_edge`` now catches a relock on the last bit of the window whose wrong frame number was counted as a second miss, and a flywheel fraction with one bit inverted, and sign-off set aside the test pin of a ``LOSSES`` clock gate. The clock switch check of the ``legacy`` run and the scan mode part of the ``ring`` run were added for the survivors of the top's draws. The scan part catches clk_scan stuck at 0 in the clk_ring scan clock mux in draw 2, and the new clock mux with falling-edge enable flops moved the default draw's clock mux mutant to one that the ``legacy`` run catches. The survivors listed below are each a lost reset of a register that is written before it is read, a clock mux detail within the bounds that the specification sets, a pipeline change that gives the same outputs, or a case that no run reaches.
+Before the runs were extended, the partition's draw caught 24 of 30 and 17 of 20. Three of its survivors are now caught: a dropout in CONFIRM that no longer returned the track to SEARCH (``ring``), the low edge of the relock window moved by a stuck bit of ``W`` (``reacquire``), and, in control logic, a relock window that was not marked as tried after its sync was accepted (``ring``). Sign-off set aside two more, the capture register's pipeline flag and a clock gate's test pin in ``read_port``, as changes of unused reads or of scan mode, and drew two others in their place, which are caught. In the third draw of the top, which caught 24 of 30 before, ``relock_edge`` now catches a relock on the last bit of the window whose wrong frame number was counted as a second miss, and a flywheel fraction with one bit inverted, and sign-off set aside the test pin of a ``LOSSES`` clock gate. The clock switch check of the ``legacy`` run and the scan mode part of the ``ring`` run were added for the survivors of the top's draws. The scan part catches clk_scan stuck at 0 in the clk_ring scan clock mux in draw 2, and the new clock mux with falling-edge enable flops moved the default draw's clock mux mutant to one that the ``legacy`` run catches. The survivors listed below are each a lost reset of a register that is written before it is read, a clock mux detail within the bounds that the specification sets, a pipeline change that gives the same outputs, or a case that no run reaches. Draws 2 and 3 of both levels were made again on the RTL of releases 1.3 and 1.4, which is the same (``runs/mutant_draws.rst``). The top's draw 3 catches 25 of 30 and misses the bar of 85%, where it caught 26 before the clock select hold was added. Its new survivor is the hold's reset synchronizer with a second stage that is never reset, which a short ``rst_trk_n`` pulse with clk_leg selected did not show at the ports. One survivor of the partition's draw 3, a dropout in RELOCK that stops the flywheel, is visible at the ports, and a second dropout while each track waits in RELOCK catches it. The testbench is not changed in this release, so it stays a survivor.
 
 All runs together reach 99.4% of the RTL's lines (928 of 934) and 98.7% of its branches (382 of 387) at the top on the release 1.2 RTL, against 90% for both.
 
