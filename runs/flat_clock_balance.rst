@@ -115,3 +115,69 @@ constraints name as the reference pin.
 
 The detector port flops lie in the partitions, between 3.223 and 3.459 ns. Each group's flops lie within
 0.08 ns of its reference in both readings.
+
+The change
+----------
+
+The partition's views now give its mean register insertion as a table over the transition at the clock pin,
+with no driving cell (``flow/common/views.tcl``). Its Liberty models and abstract are unchanged byte for byte,
+and so is its database. Only the top's clock balance reads the table.
+
+.. table:: Partition insertion from the pin, slow corner, ns
+
+   ==========  =====  =====  =====  =====  =====  =====  =====  =====
+   transition  0.05   0.10   0.15   0.20   0.25   0.30   0.40   0.50
+   ==========  =====  =====  =====  =====  =====  =====  =====  =====
+   clk_trk     1.285  1.309  1.329  1.348  1.367  1.381  1.408  1.434
+   clk_fmt     1.201  1.225  1.246  1.265  1.284  1.300  1.326  1.352
+   ==========  =====  =====  =====  =====  =====  =====  =====  =====
+
+The clock balance adds, for each partition pin, the table's insertion at the pin's own transition to its
+arrival, and lengthens the delay line until the four partitions' mean is no more than 0.05 ns short of the top
+registers' mean. A stage moves the pins by 0.099 to 0.112 ns at the tree step, so the resolution at the tree
+step's estimate is about half a stage, 0.05 ns. The hand-off views are written as before, from the hand-off
+constraints with ``sg13g2_buf_4`` driving each port.
+
+A session of shift mode alone now picks the register that the scan ports count from, after the wires are
+estimated, and the two-mode hold repair gives the ring ports and chain 18's scan ports their shift-mode delays
+from it. A first version gave every port its shift-mode delays. On that trial the repair put a 0.622 ns delay
+cell on ``fmt_ready``, whose native setup to ``u_column_merge/column_taken`` fell from +0.539 to -0.067 ns,
+because once shift mode is read the session's native scenes report no path (review finding AA1). The ports
+with native budgets on clk_trk and clk_fmt keep their shift-mode hold to the sign-off reading. The change was
+reviewed on that trial before the second version (findings AA1 to AA6 of ``doc/design_review.rst``).
+
+Trials
+------
+
+Both trials started from the release 1.3 databases with the new views and rebuilt the top from its tree step.
+Flat figures come from ``scripts/check_flat_timing.py`` and ``make flat-clocks`` on the partition's release 1.3
+netlist and parasitics and the top's database, with placement-estimated parasitics at the tree step and
+OpenRCX extraction (capacitance times 1.12 slow, 0.88 fast, as the ECO stage reads it) after routing. The same
+extraction on release 1.3's final top gives the flat check's figures of its release run to the picosecond.
+
+.. code-block:: text
+
+   clock balance: clk_fmt trunk with 4 delay stages, pins 1.624 1.625 1.629 1.630 ns, transitions 0.245 0.246 0.245 0.246 ns, partitions' mean 2.909 ns, top registers' mean 2.984 ns
+   clock balance: clk_fmt trunk with 5 delay stages, pins 1.724 1.724 1.728 1.729 ns, transitions 0.245 0.246 0.245 0.246 ns, partitions' mean 3.008 ns, top registers' mean 2.984 ns
+   clock balance: clk_trk trunk with 2 delay stages, pins 1.975 1.975 1.979 1.980 ns, transitions 0.263 0.264 0.263 0.264 ns, partitions' mean 3.348 ns, top registers' mean 3.405 ns
+   clock balance: clk_trk trunk with 3 delay stages, pins 2.074 2.075 2.078 2.079 ns, transitions 0.263 0.264 0.263 0.264 ns, partitions' mean 3.447 ns, top registers' mean 3.405 ns
+   shift reference: u_aligner/moved[14]$_DFF_PN0_/CLK, -0.005 ns from clk_scan's mean arrival of 3.030 ns at the slow corner
+   shift reference: u_aligner/moved[14]$_DFF_PN0_/CLK, 0.006 ns from clk_scan's mean arrival of 1.410 ns at the fast corner
+
+Each trunk gets one stage more than in release 1.3 (3 on clk_trk, 5 on clk_fmt).
+
+.. table:: Partitions' mean register arrival less the top's, flat, slow corner, ns
+
+   =====================================  ========  ========
+   database                               clk_trk   clk_fmt
+   =====================================  ========  ========
+   release 1.3, tree step                 -0.014    -0.039
+   release 1.3, final                     -0.096    -0.050
+   first trial, tree step                 +0.087    +0.060
+   first trial, routed, before the ECO    +0.033    +0.108
+   =====================================  ========  ========
+
+From the tree step to routing the top's clk_fmt registers came 0.09 ns earlier in both release 1.3 and the trial
+(2.993 ns at the tree step, 2.901 and 2.905 ns routed), where the trunk's pins moved by -0.05 ns in release 1.3 and hardly at all in the
+trial. So clk_trk lands within the tree step's resolution, and clk_fmt lands about one stage late. At the fast
+corner the trial's partitions arrive 0.048 ns (clk_fmt) and 0.021 ns (clk_trk) after the top's registers.
