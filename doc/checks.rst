@@ -136,15 +136,9 @@ clock mux and loop latency limits are those of *Interface* (sections *Registers*
 Last results
 ------------
 
-The ``make checks`` that ``make signoff`` ran at the end of the release 1.3 run (``runs/power_recovery.rst``)
-passed eight of the ten checks. ``check-clock-mux-timed`` failed with 3.712 ns at the mux output, 3.744 ns at
-the scan clock mux and 3.611 ns at the worst sink (slow corner), and ``check-flat-timing`` failed shift-mode hold
-at the fast corner by 0.009 ns at ``scan_in[18]``, with setup at +0.257 ns. ``check-clock-tree`` gave 3.530 and
-0.475 ns for clk_trk and 3.202 and 0.529 ns for clk_fmt. The table below has not been renewed since release 1.2.
-
-The results below come from the ``make checks`` that ``make signoff`` ran at the end of the release 1.2 run
-(``runs/clock_select_hold.rst``), on the sign-off netlists and parasitics of both levels. The top is the
-release 1.1 layout changed by the functional ECO. The figures of release 1.1 are given where they differ.
+The results below come from the ``make checks`` of the release 1.4 run (``runs/flat_clock_balance.rst``), on
+the sign-off netlists and parasitics of both levels at commit e3e88cb. The top's sign-off run was made again
+in the same clone before them, because a process of an aborted earlier run had written into its folder.
 
 .. list-table::
    :header-rows: 1
@@ -163,9 +157,10 @@ release 1.1 layout changed by the functional ECO. The figures of release 1.1 are
        switch, no unknown level.
    * - ``check-clock-mux-timed``
      - FAIL
-     - Narrowest native pulse 3.710 ns high at the mux output, 3.747 ns low at the scan clock mux and 3.613 ns
-       low at the tree's worst sink (slow corner; 3.734, 3.746 and 3.690 ns fast). Release 1.1 gave 3.711,
-       3.746 and 3.611 ns (``runs/clock_mux_duty.rst``).
+     - Narrowest native pulse 3.712 ns high at the mux output, 3.745 ns low at the scan clock mux, 3.608 ns
+       low at the tree's worst sink and 3.747 ns low at the partition pins ``u_quad0/clk_trk`` and
+       ``u_quad1/clk_trk`` (slow corner; 3.734, 3.747, 3.689 and 3.745 ns fast). Release 1.3 gave 3.712, 3.744
+       and 3.611 ns, with its partition pins over 3.75 ns.
    * - ``check-clock-mux-return``
      - PASS
      - 9,025 cases of a select that returns during a switch, on the final top netlist with the clock select
@@ -173,27 +168,25 @@ release 1.1 layout changed by the functional ECO. The figures of release 1.1 are
    * - ``check-clock-mux-return-timed``
      - PASS
      - The same 9,025 cases at each corner with the sign-off SDF. Both gates never open at once. The narrowest
-       pulses, 3.710 ns high at the mux output (slow) and 3.746 ns low after the scan clock mux (fast), are the
-       duty-cycle miss of ``check-clock-mux-timed``.
+       pulses are the duty-cycle miss of ``check-clock-mux-timed``.
    * - ``check-loop-latency``
      - PASS
      - 3 clk_trk cycles on every track of the final partition netlist.
    * - ``check-scan-shift``
      - PASS
-     - Partition netlist with 4 chains of 1,737 registers, top netlist with 19 chains of 11,401 registers,
-       16 of them shifted. Every scan register on a chain, no bit wrong.
+     - Partition netlist with 4 chains of 1,737 registers, top netlist with 19 chains of 11,401 registers. Every scan register on a chain, no bit wrong.
    * - ``check-clock-tree``
      - PASS
-     - clk_trk: insertion 3.521 ns, skew 0.443 ns. clk_fmt: insertion 3.232 ns, skew 0.524 ns (0.527 ns in
-       release 1.1). Native and legacy, slow corner, every net annotated.
+     - clk_trk: insertion 3.585 ns (3.593 ns legacy), skew 0.428 ns. clk_fmt: insertion 3.295 ns, skew
+       0.554 ns. Release 1.3 gave 3.530 and 0.475 ns, 3.202 and 0.529 ns. Slow corner, every net annotated.
    * - ``check-floorplan-targets``
      - PASS
-     - Partition utilization 52.4% as placed (59.8% routed, not judged), channels 19.68 um, outline 2.00 to 1,
-       static drop 0.218% on VDD and 0.186% on VSS across the levels.
+     - Partition utilization 52.4% as placed (58.0% routed, not judged), channels 19.68 um, outline 2.00 to 1,
+       static drop 0.195% on VDD and 0.184% on VSS across the levels.
    * - ``check-flat-timing``
      - PASS
-     - Worst setup +0.195 ns (native, slow), worst hold +0.046 ns (shift, fast), every net of both levels
-       annotated at both corners. Release 1.1 gave +0.196 and +0.031 ns.
+     - Worst setup +0.185 ns (native, slow), worst hold +0.033 ns (shift, fast, ``ring_in_data[4]``), every
+       net of both levels annotated at both corners. Release 1.3 gave +0.257 and -0.009 ns.
 
 
 Clock mux with delays

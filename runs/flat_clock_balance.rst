@@ -181,3 +181,60 @@ From the tree step to routing the top's clk_fmt registers came 0.09 ns earlier i
 (2.993 ns at the tree step, 2.901 and 2.905 ns routed), where the trunk's pins moved by -0.05 ns in release 1.3 and hardly at all in the
 trial. So clk_trk lands within the tree step's resolution, and clk_fmt lands about one stage late. At the fast
 corner the trial's partitions arrive 0.048 ns (clk_fmt) and 0.021 ns (clk_trk) after the top's registers.
+
+The second trial, with the ports of the flow's shift reading cut to the clk_ring ones, gave flat setup
++0.185 ns and hold +0.046 ns native, and shift-mode hold +0.004 ns at ``ring_in_data[4]`` on the top's extraction
+(the sign-off parasitics later gave +0.033 ns). Its ring input paths show why the repair at the tree step
+leaves them: the estimate there gave their long nets about 0.9 ns more delay than the routed wires, so their
+shift-mode hold read +0.33 ns at the tree step and -0.26 ns before the ECO, which repaired them to its margin of
+0.03 ns.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of e3e88cb whose ``build/`` began empty. The
+partition's database came out equal to release 1.3's by content hash (its GDS differs only in the date stamps
+of its structures, and its synthesized netlist in the source paths). The partition's sign-off run passed. The
+top's sign-off run stopped at once with::
+
+   SIGNOFF ERROR: build/signoff/deskew_top holds files that signoff did not write; give another --out
+
+because a process of an earlier, aborted run of the same clone path had written into that folder. The folder
+was emptied, and ``make signoff-deskew_top SIGNOFF_FLAGS=--record`` and ``make checks`` ran in the same clone,
+with every flow stage current by its stamps. The run took 76 minutes to the end of the checks that could run,
+and the top's sign-off and the checks 27 minutes more.
+
+.. code-block:: text
+
+   SIGNOFF PASS track_quad: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS deskew_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   CHECK flat-timing PASS
+   CHECK clock-tree PASS
+   CHECK clock-mux-timed FAIL ... sink u_velocity_estimator/high_in[24]$_DFF_PN0_/CLK, slow corner: pulse of 3.608 ns ...
+   checks failed: clock-mux-timed
+
+.. table:: Release 1.3 and release 1.4, slow corner unless named, ns
+
+   ====================================================  ======================  ======================
+   figure                                                release 1.3             release 1.4
+   ====================================================  ======================  ======================
+   flat setup, worst mode                                +0.257                  +0.185
+   flat hold, worst mode, fast corner                    -0.009 (shift)          +0.033 (shift)
+   top's own hold, fast corner                           +0.019                  +0.024
+   worst shift-mode port hold, top and flat              +0.019 and -0.009       +0.024 and +0.033
+   partitions' mean less the top's, clk_trk              -0.096                  +0.043
+   partitions' mean less the top's, clk_fmt              -0.050                  +0.106
+   clk_trk insertion and skew across the levels          3.530 and 0.475         3.585 and 0.428
+   clk_fmt insertion and skew across the levels          3.202 and 0.529         3.295 and 0.554
+   top's workload power, mW                              99.05                   99.12
+   ====================================================  ======================  ======================
+
+The release run repeated the second trial's top to the picosecond in every flat figure above. clk_trk lands
+within the balance step's resolution, 0.05 ns at the tree step's estimate. clk_fmt lands one stage late,
+because from the tree step to routing the top's own clk_fmt registers came 0.09 ns earlier while the trunk's
+pins did not, as the first trial showed. That is a change of the estimate, not of the insertion that the top
+read, and no correction was tried on the routed database. In flat shift mode the reference at the fast corner is
+now a partition register, 1.383 ns against the top registers' mean of 1.368 ns, and every port path keeps at
+least 0.033 ns of hold.
+
+Not run on release 1.4: the top's full DRC deck, and ``make hold-need-deskew_top`` with the shift reference.

@@ -85,6 +85,10 @@ cells' area, and cells counts standard cells with buffers and ties.
    track_quad release 1.3   cd3c728   GDS, sign-off run    +0.251  0.000    +0.046   0         0     231,644   14,145
    deskew_top release 1.3   cd3c728   GDS, sign-off run    +0.290  0.000    +0.019   0         0     558,469   27,514
    deskew_top deck 1.3      cd3c728   DRC, full deck       none    none     none     none      0     none      none
+   deskew_top balance 1     5c4ceb1   route, before ECO    +0.163  0.000    -0.094   none      none  none      none
+   deskew_top balance 2     e3e88cb   GDS                  +0.185  0.000    +0.046   none      none  none      none
+   track_quad release 1.4   e3e88cb   GDS, sign-off run    +0.251  0.000    +0.046   0         0     231,644   14,145
+   deskew_top release 1.4   e3e88cb   GDS, sign-off run    +0.197  0.000    +0.024   0         0     558,356   27,498
    =======================  ========  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:
@@ -135,6 +139,10 @@ The records of the runs that decided something:
   W1 runs failing on release 1.1, the review of the clock select hold, the functional ECO and the release run).
 - track_quad trees, deskew_top trees, track_quad and deskew_top release 1.3: ``power_recovery.rst`` (the power
   breakdown of release 1.2, the tree trials and their review, the ECO's second hold round and the release run).
+- deskew_top balance 1 and 2, track_quad and deskew_top release 1.4: ``flat_clock_balance.rst`` (the flat
+  clock balance and shift-mode port hold of release 1.3, the change, its review trials, whose figures are flat
+  timing of both levels with the top's extraction before the sign-off run, and the release run)
+- mutant draws 2 and 3 of both levels: ``mutant_draws.rst``
 - views with OCV: ``deskew_top_models.rst`` and ``track_quad_models.rst`` (``make views`` on the databases of
   the rebuild of b2dae98, with both levels' timing models written with the block's OCV and an early twin, and
   the models read as a cell against flat timing; no flow stage run)

@@ -2,35 +2,19 @@ name,figure,value
 deskew_top,bench_column_cycles,4
 deskew_top,bench_relock_bits,1289
 deskew_top,bench_track_bits_per_clock,2
-deskew_top,cell_area_um2,558469
+deskew_top,cell_area_um2,558356
 deskew_top,core_area_um2,4.11769e+06
 deskew_top,die_area_um2,4.14772e+06
 deskew_top,excepted_endpoints,3058
 deskew_top,exceptions,45
-deskew_top,hold_slack_ns,0.018527
+deskew_top,hold_slack_ns,0.023731
 deskew_top,max_delays_ns,7.5
 deskew_top,period_ns,7.5
-deskew_top,power_mw,99.0475
-deskew_top,setup_slack_ns,0.289689
+deskew_top,power_mw,99.1239
+deskew_top,setup_slack_ns,0.197055
 deskew_top,synth_cells,19187
 deskew_top,timed_endpoints,38237
-deskew_top,wire_length_um,2.35793e+06
-deskew_top-1_2,bench_column_cycles,4
-deskew_top-1_2,bench_relock_bits,1289
-deskew_top-1_2,bench_track_bits_per_clock,2
-deskew_top-1_2,cell_area_um2,553468
-deskew_top-1_2,core_area_um2,4.11769e+06
-deskew_top-1_2,die_area_um2,4.14772e+06
-deskew_top-1_2,excepted_endpoints,3082
-deskew_top-1_2,exceptions,45
-deskew_top-1_2,hold_slack_ns,0.047317
-deskew_top-1_2,max_delays_ns,7.5
-deskew_top-1_2,period_ns,7.5
-deskew_top-1_2,power_mw,114.677
-deskew_top-1_2,setup_slack_ns,0.194972
-deskew_top-1_2,synth_cells,19187
-deskew_top-1_2,timed_endpoints,38249
-deskew_top-1_2,wire_length_um,2.3254e+06
+deskew_top,wire_length_um,2.35844e+06
 track_quad,bench_column_cycles,4
 track_quad,bench_relock_bits,1289
 track_quad,bench_track_bits_per_clock,2

@@ -4,13 +4,13 @@ This block takes the channel bits of the 16 read detectors of a linear tape driv
 
 ![deskew_top layout](doc/images/deskew_top_layout.png)
 
-The picture shows the routed `deskew_top` of release 1.3 from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region.
+The picture shows the routed `deskew_top` of release 1.4 from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region.
 
-**Status: release 1.3 is commit cd3c728 (its later commits change only documents, records and the pending list). Both levels were laid out again from RTL on the floorplan of release 1.2, and both pass the sign-off command with their workload power goals. The block is not signed off.** Release 1.3 cuts the workload power by 17.4% in the partition (18.32 mW) and 13.6% at the top (99.05 mW, the four partitions included), against goals of 10%, by giving the partition's clock tree buffers of the size that each level of the tree needs (runs/power_recovery.rst). The clock select hold of release 1.2 is now part of the design files. `make signoff SIGNOFF_FLAGS=--record` ran in a fresh clone whose `build/` began empty. It gives `SIGNOFF PASS track_quad: 29 passed` and `SIGNOFF PASS deskew_top: 30 passed`, in all three modes at the slow, typical and fast corners, with DRC and LVS clean and both `power_mw` goals met. Eight of the project's ten own checks pass. `check-clock-mux-timed` fails as in every release (3.611 ns at the tree's worst sink against 3.75 ns, exactly half the native period), and `check-flat-timing` fails shift-mode hold at the fast corner by 0.009 ns on one scan input port. Both stand in `signoff/pending`. Releases 1.0 (dadf9df), 1.1 (28600b8) and 1.2 (84a770f) stay buildable from their own commits.
+**Status: release 1.4 is commit e3e88cb (its later commits change only documents, records and the pending list). Both levels pass the sign-off command with their workload power goals, and the block timed flat passes setup and hold in all three modes at both corners. The block is not signed off.** Release 1.4 balances the top's partition trunks at the transition that the top really gives the partitions' clock pins, and lets the top's shift-mode hold repair cover its clk_ring ports (runs/flat_clock_balance.rst). The partition's database is release 1.3's, byte for byte. A clean `make signoff SIGNOFF_FLAGS=--record` gives `SIGNOFF PASS track_quad: 29 passed` and `SIGNOFF PASS deskew_top: 30 passed`, in all three modes at the slow, typical and fast corners, with DRC and LVS clean and both `power_mw` goals met. Nine of the project's ten own checks pass, `check-flat-timing` among them. `check-clock-mux-timed` fails as in every release (3.608 ns at the tree's worst sink against 3.75 ns, exactly half the native period) and stands in `signoff/pending`. Releases 1.0 (dadf9df), 1.1 (28600b8), 1.2 (84a770f) and 1.3 (cd3c728) stay buildable from their own commits.
 
 ## Targets and results
 
-Every figure below comes from the release 1.3 run of `make signoff SIGNOFF_FLAGS=--record` at commit cd3c728: the sign-off command's runs of both levels (runs/signoff.csv) and the project's own checks that it ran after them (doc/checks.rst). Bench figures come from the top's run.
+Every figure below comes from the release 1.4 run of `make signoff SIGNOFF_FLAGS=--record` at commit e3e88cb: the sign-off command's runs of both levels (runs/signoff.csv) and the project's own checks that it ran after them (doc/checks.rst). Bench figures come from the top's run. In that run the top's sign-off stopped at once, because a process of an aborted earlier run had written into its output folder. The folder was emptied and `make signoff-deskew_top SIGNOFF_FLAGS=--record` and `make checks` were run again in the same clone, with every flow stage current.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -19,58 +19,75 @@ Every figure below comes from the release 1.3 run of `make signoff SIGNOFF_FLAGS
 | Relock after a dropout | at most 2,048 bits | 1,289 bits, worst phase | bench run `dropout_phases` |
 | Loop latency, error to phase word | at most 5 clk_trk cycles | 3 cycles | `check-loop-latency` on the final partition netlist |
 | Workload power, partition | at most 19.96 mW (10% under release 1.2) | 18.32 mW | sign-off goal |
-| Workload power, top with partitions | at most 103.2 mW (10% under release 1.2) | 99.05 mW | sign-off goal |
+| Workload power, top with partitions | at most 103.2 mW (10% under release 1.2) | 99.12 mW | sign-off goal |
 | Clock mux, zero delay | no pulse under 3.75 ns, switch within 8 clk_leg cycles | narrowest pulse 3.750 ns, slowest switch 4.84 cycles (5.58 into legacy) | `check-clock-mux`, 400 switches on the final top netlist |
 | Clock mux, select returning during a switch | no pulse under 3.75 ns, never both gates open | every case passes, narrowest pulse 3.750 ns | `check-clock-mux-return`; bench run `legacy` |
-| Clock mux, with the sign-off SDF | no pulse under 3.75 ns | 3.712 ns high at the mux output, 3.744 ns low at the scan clock mux, 3.611 ns low at the worst sink, slow corner (3.735, 3.746 and 3.689 ns fast) (pending); with a returning select, gates never open together at either corner | `check-clock-mux-timed`, `check-clock-mux-return-timed` |
-| Setup slack, every mode, slow corner | not negative | partition +0.251 ns; top +0.290 ns; flat +0.257 ns | sign-off runs; `check-flat-timing` |
-| Hold slack, every mode, fast corner | not negative | partition +0.046 ns; top +0.019 ns (shift); flat -0.009 ns (shift, one scan input port, pending) | sign-off runs; `check-flat-timing` |
-| clk_trk insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.530 ns and 0.475 ns, native and legacy | `check-clock-tree` |
-| clk_fmt insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.202 ns and 0.529 ns, native and legacy | `check-clock-tree` |
-| Clock pin slew, typical corner | 150 ps | partition 71.5 ps; top 88.7 ps | sign-off runs |
+| Clock mux, with the sign-off SDF | no pulse under 3.75 ns | 3.712 ns high at the mux output, 3.745 ns low at the scan clock mux, 3.608 ns low at the worst sink and 3.747 ns at two partition pins, slow corner (3.734, 3.747, 3.689 and 3.745 ns fast) (pending); with a returning select, gates never open together at either corner | `check-clock-mux-timed`, `check-clock-mux-return-timed` |
+| Setup slack, every mode, slow corner | not negative | partition +0.251 ns; top +0.197 ns; flat +0.185 ns | sign-off runs; `check-flat-timing` |
+| Hold slack, every mode, fast corner | not negative | partition +0.046 ns; top +0.024 ns (shift); flat +0.033 ns (shift) | sign-off runs; `check-flat-timing` |
+| clk_trk insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.585 ns and 0.428 ns, native; 3.593 and 0.428 ns, legacy | `check-clock-tree` |
+| clk_fmt insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.295 ns and 0.554 ns, native and legacy | `check-clock-tree` |
+| Clock pin slew, typical corner | 150 ps | partition 71.5 ps; top 96.8 ps | sign-off runs |
 | Partition utilization | 52%, as placed | 52.4% placed; 58.0% routed, with the tree and repairs | `check-floorplan-targets` |
 | Outline | about 2:1; 4,148,000 and 665,700 um2 at most | 2,880 x 1,440.18 um (4,147,718 um2); partition 640.32 x 1,039.50 um (665,613 um2) | `check-floorplan-targets`; sign-off goals |
 | Channels between partitions | at most 25 um | 19.68 um | `check-floorplan-targets` |
 | Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.094%, top 0.101%, worst rail of each | sign-off runs |
-| DRC, LVS, antennas | no marker | both levels clean; the top's full deck (main and extra rules) clean on the same GDS | sign-off runs; `signoff run ... -D decks=full --only drc` |
+| DRC, LVS, antennas | no marker | both levels clean (the top with the kit's main rules); the top's full deck was clean on release 1.3's GDS and was not run on 1.4's | sign-off runs; `signoff run ... -D decks=full --only drc` on 1.3 |
 | Coverage | 90% of lines and branches | top 99.4% of lines and 98.7% of branches; partition 99.2% and 98.1% | sign-off function checks |
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 15 of 20; partition 28 of 30 and 18 of 20, default draws | sign-off function checks |
 
 ## Release
 
-Release 1.3 is commit cd3c728. It is released without sign-off, because the timed clock mux simulation and
-the flat shift-mode hold of one scan port still fail. Since release 1.2 (84a770f) it changes the following:
+Release 1.4 is commit e3e88cb. It is released without sign-off, because the timed clock mux simulation still
+fails. Since release 1.3 (cd3c728) it changes the following. The plan and a first trial of it were reviewed before
+the release run (findings AA1 to AA6 of doc/design_review.rst):
 
-- The partition's clock tree is built from `sg13g2_buf_8` leaves and levels with `sg13g2_buf_16` roots and no
-  dummy loads, where the tree builder had made every buffer a `sg13g2_buf_16`. Its clock network falls from
-  10.20 to 6.34 mW. The top's tree is built as before, because sized buffers there broke the clk_trk skew
-  limit across the levels (review finding Z1). The change was reviewed before it was coded (findings Z1 to Z3
-  of doc/design_review.rst), and the RTL is unchanged.
-- The clock select hold is part of the design files and constraints. It is placed beside the clock mux and
-  kept off the scan chains like the mux. The functional ECO stages of release 1.2 are gone from this checkout.
-- Both levels were laid out again from RTL with the outline, macros, pins, pin order and supply straps of
-  release 1.2. The ECO stage now extracts its edited database again after it adds load buffers and repairs
-  the hold endpoints that this shows in a second round, because a load buffer made a partition's SRAM address
-  miss hold at sign-off (runs/power_recovery.rst).
-- `make power-breakdown-LEVEL` breaks a level's workload power down by group, clock domain and unit.
+- The partition's views give its clock insertion as a table over the transition at the clock pin, with no
+  driving cell. Release 1.3 read one figure measured with `sg13g2_buf_4` driving the pin, which counted about
+  0.1 ns of the driver's own delay that the top's trunk does not add, and left the partitions' registers
+  0.096 ns (clk_trk) and 0.050 ns (clk_fmt) before the top's in flat timing. The top's clock balance now adds
+  the table's insertion at each pin's own transition, and each trunk got one `sg13g2_buf_16` stage more.
+  Only the top's balance reads the table, and the partition's database, Liberty and abstract are unchanged.
+- A session of shift mode alone picks the register that the top's scan ports count from, and the flow's
+  shift-mode hold repair gives the ports whose native budgets are 20 ns on clk_ring (the ring ports and chain
+  18's scan ports) their shift-mode delays from it. The repair session times shift mode alone, so the other
+  ports are left to the sign-off reading, where a delay cell could have taken a native budget (AA1).
+- `make flat-clocks` reports the flat clock arrivals by level, the partition pins, the port references and
+  port flops, and every port path with under 0.05 ns of hold.
 
-| Figure | Release 1.2 (84a770f) | Release 1.3 (cd3c728) |
+| Figure | Release 1.3 (cd3c728) | Release 1.4 (e3e88cb) |
 |---|---|---|
-| Power: partition, top | 22.18, 114.68 mW | 18.32, 99.05 mW |
-| Partition power: clock network, register clock pins, registers, logic, SRAMs | 10.20, 6.43, 2.31, 2.43, 0.34 mW | 6.34, 6.42, 2.32, 2.43, 0.34 mW |
-| Top's own cells: clock network, register clock pins, other | 15.94, 6.51, 3.13 mW | 15.73, 6.52, 3.16 mW |
-| Setup, slow corner: partition, top, flat | +0.128, +0.195, +0.195 ns | +0.251, +0.290, +0.257 ns |
-| Hold, fast corner: partition, top, flat | +0.088, +0.047, +0.046 ns | +0.046, +0.019, -0.009 ns |
-| clk_trk insertion and skew | 3.521 and 0.443 ns | 3.530 and 0.475 ns |
-| clk_fmt insertion and skew | 3.232 and 0.524 ns | 3.202 and 0.529 ns |
-| Clock mux pulse, slow corner: mux output, scan mux, worst sink | 3.710, 3.747, 3.613 ns | 3.712, 3.744, 3.611 ns |
-| Static IR drop, worst rail: partition, top | 0.133%, 0.095% | 0.094%, 0.101% |
-| Partition utilization, placed and routed | 52.4%, 59.8% | 52.4%, 58.0% |
-| Partition: placed cells, cell area | 14,207, 238,844 um2 | 14,145, 231,644 um2 |
-| Top: placed cells, cell area | 27,494, 553,468 um2 | 27,514, 558,469 um2 |
+| Setup, slow corner: partition, top, flat | +0.251, +0.290, +0.257 ns | +0.251, +0.197, +0.185 ns |
+| Hold, fast corner: partition, top, flat | +0.046, +0.019, -0.009 ns | +0.046, +0.024, +0.033 ns |
+| Worst shift-mode port hold, fast corner: top, flat | +0.019, -0.009 ns (`scan_in[18]`) | +0.024, +0.033 ns (`ring_in_data[4]`) |
+| clk_trk insertion and skew across the levels | 3.530 and 0.475 ns | 3.585 and 0.428 ns |
+| clk_fmt insertion and skew across the levels | 3.202 and 0.529 ns | 3.295 and 0.554 ns |
+| Partitions' mean register arrival less the top's, flat, slow: clk_trk, clk_fmt | -0.096, -0.050 ns | +0.043, +0.106 ns |
+| Clock mux pulse, slow corner: mux output, scan mux, worst sink, partition pins | 3.712, 3.744, 3.611 ns, over 3.75 ns | 3.712, 3.745, 3.608, 3.747 ns |
+| Static IR drop, worst rail: partition, top | 0.094%, 0.101% | 0.094%, 0.101% |
+| Power: partition, top | 18.32, 99.05 mW | 18.32, 99.12 mW |
+| Partition utilization, placed and routed | 52.4%, 58.0% | 52.4%, 58.0% |
+| Partition: placed cells, cell area | 14,145, 231,644 um2 | 14,145, 231,644 um2 |
+| Top: placed cells, cell area | 27,514, 558,469 um2 | 27,498, 558,356 um2 |
 
-The power figures of each group come from `make power-breakdown-LEVEL` on each release run's databases, which
-lies within 0.32% of the command's figure. Every release builds from its own commit with `make signoff`:
+Open items of release 1.4, with their figures and causes:
+
+- The timed clock mux (`signoff/pending`), as in every release. The trunks' added stage takes the partition
+  pins' low phase to 3.747 ns (AA4).
+- The partitions' clk_fmt registers arrive 0.106 ns after the top's in flat timing, a whole delay stage, where
+  clk_trk lands within the balance step's resolution of half a stage (0.05 ns at the tree step's estimate).
+  From the tree step to routing the top's own clk_fmt registers came 0.09 ns earlier, in release 1.3 as well,
+  while the trunk's pins stayed. The clk_fmt skew across the levels rose from 0.529 to 0.554 ns, within 0.7 ns.
+- The top's timing models (`signoff/pending`, key `models`) differ from flat timing by up to 0.048 ns at scan
+  inputs with long wires, and the partition's (key `models-track_quad`) by up to 0.030 ns, as in release 1.3.
+- The tree step's estimate gives the long ring input nets about 0.9 ns more delay than routing does, so the
+  shift-mode repair leaves them and the ECO's 0.03 ns margin sets their hold (+0.024 ns at `ring_in_data[4]`).
+- The top's mutant draw 3 catches 25 of 30, under the bar of 85% (runs/mutant_draws.rst). The default draws
+  of both levels pass.
+- The top's full DRC deck was not run on release 1.4's GDS.
+
+The figures of release 1.3 come from its own release run. Every release builds from its own commit with
+`make signoff`:
 
 | Release | Commit | What `make signoff` builds |
 |---|---|---|
@@ -78,18 +95,20 @@ lies within 0.32% of the command's figure. Every release builds from its own com
 | 1.1 | 28600b8 | both levels from RTL, on Liberty revision 0.1.4 |
 | 1.2 | 84a770f | both levels as in 1.1, then the functional ECO of the top (`make eco-final`) |
 | 1.3 | cd3c728 | both levels from RTL |
+| 1.4 | e3e88cb | both levels from RTL; the partition's database is 1.3's |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst) with
-findings W1 and Z1 to Z3, the RTL of both levels with the clock select hold, the reference model and the
-self-checking testbench, coverage and mutants in CI, the constraints of the three modes for both levels, scan
-insertion, placement, the sized partition clock tree and the top's balance across the levels, routing, the
-ECO stage of both levels with its second hold round, GDS with each cell defined once, the partition's views one
-corner a session, the hand-off views by `make views` on release 1.3, the chip stand-in (544 of 544 ports
-routed, no marker), stage reuse by content stamps, `make signoff` from a clean checkout, the sign-off of both
-levels by the command with both power goals, the top's full DRC deck on the GDS of 1.3, the power breakdown,
-and eight of the project's ten checks.
+findings W1, Z1 to Z3 and AA1 to AA6, the RTL of both levels with the clock select hold, the reference model
+and the self-checking testbench, coverage and mutants in CI, the constraints of the three modes for both
+levels, scan insertion, placement, the sized partition clock tree and the top's balance across the levels at
+the drive that the top gives the partition pins, the top's shift-mode hold repair of its clk_ring ports,
+routing, the ECO stage of both levels with its second hold round, GDS with each cell defined once, the
+partition's views one corner a session, the hand-off views by `make views` on release 1.4, the chip stand-in
+(544 of 544 ports routed, no marker, release 1.4), stage reuse by content stamps, `make signoff` from a clean
+checkout, the sign-off of both levels by the command with both power goals, flat timing of both levels in all
+three modes at both corners, the power breakdown, and nine of the project's ten checks.
 
 Open:
 
@@ -98,14 +117,18 @@ Open:
   clk_trk under it. Three attempts were made (runs/clock_mux_duty.rst). Whether the limit allows a duty-cycle
   tolerance is a question for the customer. The check stops at the partitions' clock pins, so the partitions'
   own sinks are not simulated (review finding Z2).
-- Flat shift-mode hold at the fast corner (`signoff/pending`, key `flat-timing`): -0.009 ns from `scan_in[18]`
-  into the first register of chain 18, whose input delay is referenced to the clk_scan arrival at a clk_trk
-  register, 0.38 ns ahead of the ring's registers. The top's own sign-off run passes the port at +0.019 ns. No
-  ECO was run on it.
+- The clk_fmt balance across the levels lands one delay stage late (+0.106 ns) after routing, and its skew rose
+  to 0.554 ns (release section).
 - The timing models (`signoff/pending`, keys `models` and `models-track_quad`). The top's agree with flat
-  timing within 20 ps at every output and clock pin, and differ by up to 0.039 ns at scan inputs whose nets
-  carry long wires. The partition's agree within 0.030 ns, over 20 ps at the `clk_fmt` pin, the ports timed
-  against it and `cfg_rdata[10]`, and keep the reset arcs in shift mode.
+  timing within 14 ps at every output and 11 ps at every clock pin, and differ by up to 0.048 ns at scan inputs
+  whose nets carry long wires. The partition's agree within 0.030 ns, over 20 ps at the `clk_fmt` pin, the
+  ports timed against it and `cfg_rdata[10]`, and keep the reset arcs in shift mode.
+- The flow's two-mode hold repair sees shift mode alone once it is read, so it never checks native setup
+  (review finding AA1). The partition's ports and the top's clk_trk and clk_fmt ports rely on the sign-off
+  run for that.
+- The top's mutant draw 3 is under the bar (25 of 30). Its new survivor, the select hold's reset synchronizer,
+  was not shown at the ports by a short reset pulse, and a partition survivor that a second dropout in RELOCK
+  catches is not added to the locked testbench (runs/mutant_draws.rst).
 - Clock gating of the registers that hold their value was estimated (at most about 3 mW a partition) and not
   done, because it needs new RTL enables (runs/power_recovery.rst).
 - The first pulses after a clk_trk reset are not observed by the bench, so its Y1 and Y2 cases also pass on
@@ -113,10 +136,10 @@ Open:
 - The bench runs scan mode only with `scan_en` low, so scan shift and the clock gates' test enables are
   covered by `check-scan-shift` on the netlists.
 - The chip stand-in's grid has not been checked against the kit's DRC rules, and no chip-level LVS has been run
-  with the netlist with supply pins.
+  with the netlist with supply pins. The top's full DRC deck was last run on release 1.3.
 - The flow's last setup figure differs from sign-off's by more than 20 ps at both levels. `make slack-gap-LEVEL`
   shows the cause (runs/release_1_1.rst): the flow times `scan_en` as a native path, which sign-off holds by
-  case analysis, and reads its own parasitics. The mutant draws of seeds 2 and 3 were not run again on 1.3.
+  case analysis, and reads its own parasitics.
 
 ## Building
 
@@ -132,6 +155,7 @@ A flow stage keeps its results while the content of everything it reads is uncha
 | `make power-breakdown-track_quad`, `make power-breakdown-deskew_top` | Workload power by group, clock domain and unit, from the final database with the sign-off run's parasitics and activity (`POWER_STAGE=place` or `cts` for an earlier database on estimated wires), in build/LEVEL/power/ |
 | `make abstract-track_quad` | The partition's LEF and one Liberty view per corner from its routed database, each corner in its own session |
 | `make check-floorplan-track_quad` | The floorplan and scan targets on the placed partition |
+| `make flat-clocks` | Flat clock arrivals by level, the partitions' clock pins, the port references and port flops, and every port path under 0.05 ns of hold, on the sign-off netlists and parasitics of both levels (`FLAT_CLOCKS_ALONE=1` reads the top alone with the partition's models), in build/checks/flat_clocks/ |
 | `make checks` | The project's own checks (doc/checks.rst), among them `check-clock-mux-return` and `check-clock-mux-return-timed`, the W1 sweeps of a select that returns during a switch |
 | `make integration-tables` | The pin tables of doc/integration.rst, generated from the placed databases |
 | `make views` | The hand-off views of both levels in build/views/, from their final databases, and the check of every view (`make views-track_quad` and `make views-deskew_top` for one level); about 22 minutes on two threads |
