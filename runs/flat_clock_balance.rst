@@ -229,7 +229,7 @@ and the top's sign-off and the checks 27 minutes more.
    top's workload power, mW                              99.05                   99.12
    ====================================================  ======================  ======================
 
-The release run repeated the second trial's top to the picosecond in every flat figure above. clk_trk lands
+The release run's register arrivals equal the second trial's to the picosecond. clk_trk lands
 within the balance step's resolution, 0.05 ns at the tree step's estimate. clk_fmt lands one stage late,
 because from the tree step to routing the top's own clk_fmt registers came 0.09 ns earlier while the trunk's
 pins did not, as the first trial showed. That is a change of the estimate, not of the insertion that the top
