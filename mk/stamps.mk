@@ -53,7 +53,7 @@ inputs.floorplan = flow/common/tracks.tcl flow/common/fastroute.tcl flow/$(1)/pi
 inputs.floorplan.track_quad = flow/track_quad/channels.tcl flow/track_quad/channel_geometry.tcl
 inputs.floorplan.deskew_top = flow/deskew_top/straps.tcl
 
-inputs.place = flow/$(1)/post_global_place.tcl flow/common/post_global_place.tcl flow/common/scan.tcl \
+inputs.place = flow/$(1)/post_global_place.tcl flow/common/post_global_place.tcl flow/common/scan.tcl flow/common/spares.tcl \
   flow/common/post_detail_place.tcl
 inputs.place.track_quad = flow/track_quad/interface.tcl flow/track_quad/channel_geometry.tcl
 inputs.place.deskew_top = flow/deskew_top/port_buffers.tcl

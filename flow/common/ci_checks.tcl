@@ -17,6 +17,39 @@ set report $::env(REPORTS_DIR)/check_setup_$mode.txt
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $report
 set findings [string trim [read [set channel [open $report]]]]
 close $channel
+
+# spare flops
+# A spare flop's clock pin is tied low until a metal-only fix uses it, so OpenSTA lists it as unclocked. Such a
+# pin is taken out of the findings only when its net is driven by a tie cell of a spare group.
+set kept {}
+set unclocked {}
+set spares 0
+set section ""
+foreach line [split $findings "\n"] {
+  if {[regexp {^Warning: There (?:is|are) \d+ unclocked register/latch pins?\.$} $line]} {
+    set section unclocked
+    continue
+  }
+  if {$section eq "unclocked" && [regexp {^\s+(\S+)$} $line -> name]} {
+    set pin [$block findITerm $name]
+    set net [expr {$pin eq "NULL" ? "NULL" : [$pin getNet]}]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {[string match spare_* $name] && $driver ne "NULL" && [string match spare_* [[$driver getInst] getName]]
+        && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"} {
+      incr spares
+    } else {
+      lappend unclocked $line
+    }
+    continue
+  }
+  set section ""
+  lappend kept $line
+}
+if {[llength $unclocked]} {
+  lappend kept "Warning: There are [llength $unclocked] unclocked register/latch pins." {*}$unclocked
+}
+set findings [string trim [join $kept "\n"]]
+puts "ci $mode: $spares spare flop clock pins tied low, not counted as unclocked"
 if {$findings ne ""} {
   incr failed
   puts "ci $mode: check_setup reports\n$findings"

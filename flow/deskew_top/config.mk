@@ -54,6 +54,17 @@ export SETUP_SLACK_MARGIN = 0.4
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIBRARY)/deskew_top/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIBRARY)/common/post_detail_place.tcl
+# Spare groups stand 160 um apart over the strips and regions around the partitions, as in the partition. One
+# more group, with two flops, a clock buffer of the trunks' size and a second delay cell, stands in the row
+# below the clock mux and the select hold, whose cells the grid cannot reach within a few um.
+export SPARE_PITCH = 160
+export SPARE_KEEPOUT = 10
+export SPARE_CELLS = sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_buf_8 sg13g2_dlygate4sd3_1
+export SPARE_FLOP = sg13g2_dfrbp_1
+export SPARE_TIE = sg13g2_tielo
+export SPARE_ANCHOR = u_clock_mux/*
+export SPARE_ANCHOR_CELLS = sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_buf_8 \
+  sg13g2_buf_16 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dfrbp_1 sg13g2_dfrbp_1
 
 # clock tree
 # Hold is repaired with 0.12 ns of margin, since the flow's two-corner session reads fast-corner hold up to

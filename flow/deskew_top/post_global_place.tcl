@@ -78,3 +78,5 @@ foreach bterm [$block getBTerms] {
   }
 }
 global_connect
+
+source $::env(FLOW_LIBRARY)/common/spares.tcl

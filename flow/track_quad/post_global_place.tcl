@@ -60,3 +60,5 @@ foreach blockage [$block getBlockages] {
   }
 }
 puts "channels released: $released cells, $removed soft blockages"
+
+source $::env(FLOW_LIBRARY)/common/spares.tcl
