@@ -2,9 +2,10 @@ Own sign-off checks
 ===================
 
 The sign-off command judges function, logic, timing per level and layout. The targets of the specification
-(*Cross-track deskew and dropout resynchronizer*) that it does not measure are held by ten checks of the project's
-own, in ``scripts/`` with their make targets in ``mk/checks.mk``. ``make checks`` runs all ten. Each check prints one line for each measured item and ends with ``CHECK NAME PASS`` or
-``CHECK NAME FAIL`` and the reason, and exits non-zero on a failure. A missing input, tool or report section, a crash
+(*Cross-track deskew and dropout resynchronizer*) that it does not measure are held by twelve checks of the
+project's own, in ``scripts/`` with their make targets in ``mk/checks.mk``. ``make checks`` runs all twelve.
+Each check prints one line for each measured item and ends with ``CHECK NAME PASS`` or ``CHECK NAME FAIL`` and
+the reason, and exits non-zero on a failure. A missing input, tool or report section, a crash
 and a time-out are failures.
 
 Every input is a make variable. By default a check reads the most advanced view of each level: the sign-off
@@ -90,6 +91,32 @@ Checks
        narrowest high and low pulse over all cases and the number of cases with both gates open at once.
      - As ``check-clock-mux-return`` in every case, except that a pulse fails only under 3.0 ns. No message from
        ``$sdf_annotate`` and no net of the cut without parasitics.
+     - The inputs of ``check-clock-mux-timed``
+   * - ``check-clock-start``
+     - The cut of ``check-clock-mux-return`` (its held form when the netlist holds ``u_select_hold``), with the
+       merge gate's output and the two enable flops' outputs as further ports, is simulated in Icarus with the
+       kit's Verilog of its cells. In each case ``rst_trk_n`` is released with one pad clock running and the
+       other stopped, and ``CLOCK_SELECT`` [0] at 0 or at 1 through the reset. The late clock's first edge comes
+       0.3 ns, half a cycle, 1, 2, 3, 5, 10, 30 or 100 of its cycles or 5,000.3 ns after the release, or 0.3 ns
+       before, 0.3 ns after, and half a cycle and two cycles and 0.3 ns after the third clk_ring edge after the
+       release, at which the hold first takes the select. Further cases write the other select at the third or
+       tenth clk_ring edge while the late clock is absent, and start it 0.3 ns, 1, 10 or 100 cycles and 0.3 ns
+       after the write. Each of these 88 groups runs at six phases, which move the release by 1.6 ns against the
+       running clock and the first clk_ring edge by 6.65 ns against the release (528 cases). No release, clk_ring
+       edge or start comes closer than 0.05 ns to an edge of another clock.
+     - From the release until the late clock has run 80 cycles, and at least 600 ns after a write: no clk_trk
+       pulse under 3.75 ns at the merge gate's output or at the scan mux output, the two gated clocks never high
+       at once, the two enables (``u_nat_enable``, ``u_leg_enable``) never 1 at once, and no unknown level. At the
+       end clk_trk at both places runs on the final select's clock for at least eight cycles, only that side's
+       gate passes pulses, and the mux's select is the final one.
+     - ``CLOCK_START_INPUT``, by default that of ``check-clock-mux``
+   * - ``check-clock-start-timed``
+     - The cases of ``check-clock-start``, on its cut of the top's sign-off netlist, simulated at the slow and the
+       fast corner with the SDF delays of ``check-clock-mux-timed``. Each corner is one run, which observes both
+       places.
+     - As ``check-clock-start`` at each corner, except that a pulse fails only under 3.0 ns, as in
+       ``check-clock-mux-return-timed``. No message from ``$sdf_annotate`` and no net of the cut without
+       parasitics.
      - The inputs of ``check-clock-mux-timed``
    * - ``check-loop-latency``
      - Simulation of the partition's netlist in Icarus. A step of 64 on one track's ``det_error`` is taken by the
@@ -187,6 +214,11 @@ in the same clone before them, because a process of an aborted earlier run had w
      - PASS
      - Worst setup +0.185 ns (native, slow), worst hold +0.033 ns (shift, fast, ``ring_in_data[4]``), every
        net of both levels annotated at both corners. Release 1.3 gave +0.257 and -0.009 ns.
+
+
+``check-clock-start`` and ``check-clock-start-timed`` were added after the release run. Their runs on the
+sign-off outputs of release 1.4, which fail on a late clk_nat (review finding Y3), are in the run record *Late
+start of a pad clock (release 1.4)*.
 
 
 Clock mux with delays
@@ -355,6 +387,17 @@ the check failed and named the expected cause. Each was seen to fail as listed.
      - No target of its own. The release 1.1 netlist and parasitics are its bad input.
      - Both gates open at once in 825 of 9,025 cases at the slow corner and 779 at the fast, the review's case
        among them.
+   * - ``check-clock-start-fault``
+     - The netlist with the native busy flag leaving reset at 0 (``tests/cases/clock_start_busy_flag.py
+       unfixed``). ``u_nat_busy1`` takes D from ``u_leg_enable``'s Q and ``u_nat_busy2`` drives ``native_busy``
+       from Q. A netlist that has the flag at 0 already, as every release up to 1.4, is copied unchanged.
+     - Both gated clocks high at once in 83 of 528 cases and both enables 1 in 90, every one with clk_nat
+       late, narrowest pulse 0.050 ns, on release 1.4 and on its netlist with the fix made and undone.
+   * - ``check-clock-start-timed-fault``
+     - The same change, with the SPEF of each corner changed along with it. The wire of ``u_leg_enable``'s Q_N
+       is joined to that of its Q.
+     - Both gated clocks high at once in 79 cases at the slow corner and 83 at the fast, narrowest pulse 0.097
+       and 0.071 ns at the merge gate.
    * - ``check-loop-latency-fault``
      - Three more clk_trk flops behind track 0's ``det_error`` pins.
      - Track 0 takes 6 clk_trk cycles.
@@ -397,6 +440,9 @@ What the checks leave out
   lies shifted against the flops' edges, and the review's case no longer has exactly the review's timing. As in
   the other simulations, Icarus runs no setup or hold check and no synchronizer goes metastable, so a select or
   ring edge that meets a clock edge at a flop is resolved by the model alone.
+- The late start checks start one pad clock late while the other runs from before the release, on a grid of
+  start delays and six phases. Both pad clocks late, a pad clock that stops and starts again and a
+  ``rst_trk_n`` assertion while a pad clock is absent are not run, and no synchronizer goes metastable.
 - The timed clock mux simulation runs no timing checks. Icarus ignores the ``$setuphold`` and ``$width`` checks
   of the cell models, so the SDF's timing checks are left out, and setup and hold at the mux's flops and gates
   rest on the sign-off timing. The SDF's two conditional paths from the scan mux's select are left out too, as

@@ -2,8 +2,8 @@
 # Each check prints one line per item and ends with CHECK NAME PASS or CHECK NAME FAIL REASON. Inputs are make
 # variables, so the same checks run on the synthesized, placed and final netlists and databases.
 CHECKS_PYTHON ?= python3
-CHECK_NAMES = four-state clock-mux clock-mux-return clock-mux-timed clock-mux-return-timed loop-latency scan-shift \
-  clock-tree floorplan-targets flat-timing
+CHECK_NAMES = four-state clock-mux clock-mux-return clock-mux-timed clock-mux-return-timed clock-start \
+  clock-start-timed loop-latency scan-shift clock-tree floorplan-targets flat-timing
 FAULT_DIR = build/checks/faults
 
 # the most advanced view of a level: the sign-off netlist, the flow's latest database, or the synthesized netlist
@@ -97,6 +97,38 @@ check-clock-mux-return-timed:
 	$(CHECKS_PYTHON) scripts/check_clock_mux_return_timed.py --input $(CLOCK_MUX_TIMED_INPUT) \
 	  --parasitics $(CLOCK_MUX_TIMED_PARASITICS) --partition-views $(CLOCK_MUX_TIMED_VIEWS) \
 	  --constraints $(CLOCK_MUX_TIMED_CONSTRAINTS)
+
+# clock mux in netlist simulation, with one pad clock starting after the release of rst_trk_n
+CLOCK_START_INPUT ?= $(CLOCK_MUX_INPUT)
+check-clock-start:
+	$(CHECKS_PYTHON) scripts/check_clock_start.py --input $(CLOCK_START_INPUT) --partition-lib $(PARTITION_LIB)
+
+# The bad case is the netlist with the native busy flag leaving reset at 0 (review finding Y3). A netlist that
+# already has that flag is copied unchanged.
+check-clock-start-fault:
+	$(CHECKS_PYTHON) tests/cases/clock_start_busy_flag.py unfixed $(CLOCK_START_INPUT) $(FAULT_DIR)/clock_start \
+	  $(FAULT_DIR)/clock_start/bad.v
+	$(call expect_failure,clock-start,both gated clocks high at once in [1-9],$(CHECKS_PYTHON) \
+	  scripts/check_clock_start.py --input $(FAULT_DIR)/clock_start/bad.v --partition-lib $(PARTITION_LIB) \
+	  --scratch $(FAULT_DIR)/clock_start/run)
+
+# the late pad clock with the SDF delays of both corners, on the inputs of check-clock-mux-timed
+# As in check-clock-mux-return-timed, a pulse between 3.0 ns and the specification's 3.75 ns is printed and fails
+# only there.
+check-clock-start-timed:
+	$(CHECKS_PYTHON) scripts/check_clock_start_timed.py --input $(CLOCK_MUX_TIMED_INPUT) \
+	  --parasitics $(CLOCK_MUX_TIMED_PARASITICS) --partition-views $(CLOCK_MUX_TIMED_VIEWS) \
+	  --constraints $(CLOCK_MUX_TIMED_CONSTRAINTS)
+
+# The bad case is that of check-clock-start-fault, with the parasitics of the changed nets moved along.
+check-clock-start-timed-fault:
+	$(CHECKS_PYTHON) tests/cases/clock_start_busy_flag.py unfixed $(CLOCK_MUX_TIMED_INPUT) \
+	  $(FAULT_DIR)/clock_start_timed $(FAULT_DIR)/clock_start_timed/bad.v \
+	  --parasitics $(CLOCK_MUX_TIMED_PARASITICS) --parasitics-out $(FAULT_DIR)/clock_start_timed/parasitics
+	$(call expect_failure,clock-start-timed,both gated clocks high at once in [1-9],$(CHECKS_PYTHON) \
+	  scripts/check_clock_start_timed.py --input $(FAULT_DIR)/clock_start_timed/bad.v \
+	  --parasitics $(FAULT_DIR)/clock_start_timed/parasitics --partition-views $(CLOCK_MUX_TIMED_VIEWS) \
+	  --constraints $(CLOCK_MUX_TIMED_CONSTRAINTS) --scratch $(FAULT_DIR)/clock_start_timed/run)
 
 # loop latency, by simulation of the partition's netlist
 LOOP_LATENCY_INPUT ?= $(call newest_netlist,track_quad)

@@ -1,0 +1,186 @@
+Late start of a pad clock (release 1.4)
+=======================================
+
+Each side of the clock mux is held in reset by its own two reset flops until its pad clock has given them two
+rising edges, and its select and busy flags leave reset at 0. On the legacy side that is safe, because the
+legacy enable needs ``leg_select`` at 1, and the select and busy synchronizers have the same length, so the
+busy flag arrives no later than the select. The native enable needs only ``nat_select`` and ``nat_busy`` at 0.
+A clk_nat that starts after the release of ``rst_trk_n`` therefore raises the native enable on the falling edge
+after its second reset stage, whatever the select and whatever the legacy gate is doing, and holds it until the
+two flags arrive two cycles later. With ``CLOCK_SELECT`` [0] at 1 the hold switches the mux to clk_leg at its
+third clk_ring edge after the release, and a clk_nat that starts after that opens the native gate beside the
+open legacy gate. This is review finding Y3 (*Design review*), which the interface answers by requiring both
+pad clocks to run at the release. No run had stopped a pad clock before.
+
+The checks
+----------
+
+``make check-clock-start`` cuts the mux, the hold and the scan clock mux out of the top's netlist, as
+``check-clock-mux-return`` does, and simulates 528 cases in Icarus without delays. One pad clock runs from
+before the release and the other starts late, with the select at 0 or at 1 through the reset. The late clock's
+first edge comes 0.3 ns, half a cycle, 1, 2, 3, 5, 10, 30 or 100 of its cycles or 5,000.3 ns after the release,
+0.3 ns before or after the hold's third clk_ring edge, or half a cycle or two cycles and 0.3 ns after it. Further
+cases write the other select at the third or tenth clk_ring edge while the late clock is absent, and start it
+0.3 ns, 1, 10 or 100 cycles and 0.3 ns after the write. Each of these 88 groups runs at six phases of the
+release against the running clock and of clk_ring against the release. ``make check-clock-start-timed`` runs the
+same cases at the slow and fast corners with the sign-off SDF, where a pulse between 3.0 and 3.75 ns is the
+known duty-cycle miss of ``check-clock-mux-timed`` and is printed without failing. Both judge clk_trk at the
+merge gate and at the scan mux output, the two gated clocks and the two enables from the release until the late
+clock has run 80 cycles (*Own sign-off checks*, Checks).
+
+The runs used the sign-off outputs of release 1.4 (commit e3e88cb), whose constraints are those of this
+checkout. ``REL`` is a checkout of e3e88cb after its ``make signoff``::
+
+   make check-clock-start CLOCK_START_INPUT=$REL/build/signoff/deskew_top/layout/final.v \
+     PARTITION_LIB=$REL/build/track_quad/views/track_quad_typ.lib
+   make check-clock-start-timed CLOCK_MUX_TIMED_INPUT=$REL/build/signoff/deskew_top/layout/final.v \
+     CLOCK_MUX_TIMED_PARASITICS=$REL/build/signoff/deskew_top/parasitics \
+     CLOCK_MUX_TIMED_VIEWS=$REL/build/track_quad/views
+
+The zero-delay check takes about 4 s and the timed check about 30 s on four threads.
+
+Release 1.4
+-----------
+
+Both checks fail, every failing case with clk_nat late and both enables 1 at once::
+
+   clk_nat late 100.0 cycles (750.000 ns) after the release, select 1: 6 phases, 6 failed (gated clocks 6,
+   enables 6, pulse 5, unknown 0, final 0), narrowest pulse 0.100 ns, both gates open from 11.250 to 26.250 ns
+   after the start
+     first failing phase 0: ... gated clocks both high once, from 22.500 to 24.900 ns, enables both 1 once,
+     from 11.250 to 26.250 ns, after the start; narrowest pulse 0.100 ns (low at the merge gate); ...
+   CHECK clock-start FAIL 90 of 528 cases failed (both gated clocks high at once in 83, both enables 1 at once
+   in 90, a pulse under 3.75 ns in 69, an unknown level in 0, clk_trk not on the final select's clock in 0), ...
+
+The native enable rises 11.25 ns after clk_nat's first edge and falls at 26.25 ns, so the native gate passes
+the clk_nat pulses at 15 and 22.5 ns beside clk_leg's. No case with a late clk_leg fails, and neither does a
+clk_nat that starts up to ten cycles (75 ns) after the release, because the native side then runs before the
+hold's third clk_ring edge (80.55 to 113.8 ns after the release in these phases) and the switch to clk_leg is an
+ordinary one. A write of 1 at the hold's third clk_ring edge is taken with the reset, as a select held at 1
+would be. A write of 0 at the tenth edge, with the select at 1 and clk_nat absent, is held by the hold until
+clk_nat has run, because the native busy flag reads 0 in reset, so the mux still selects clk_leg when clk_nat
+starts. The groups that fail are listed below. Every other group (73 of 88) passes in all three runs, with
+narrowest pulses of 3.750 ns (zero delay), 3.712 ns (slow) and 3.734 ns (fast).
+
+.. table:: Groups of six phases that fail on release 1.4 (failed cases and narrowest pulse without delays, at
+           the slow and at the fast corner, and the zero-delay window with both gates open, in ns after
+           clk_nat's first edge)
+
+   ==========================================  ======  ==========  ===================  ==================
+   clk_nat starts                              select  failed      narrowest pulse      both gates open
+   ==========================================  ======  ==========  ===================  ==================
+   30 cycles (225 ns) after the release        1       6, 6, 6     0.600, 0.584, 0.591  11.25 to 26.25
+   100 cycles (750 ns) after the release       1       6, 6, 6     0.100, 0.126, 0.111  11.25 to 26.25
+   5,000.3 ns after the release                1       6, 6, 6     0.150, 0.197, 0.151  11.25 to 26.25
+   0.3 ns before the third clk_ring edge       1       6, 5, 6     0.400, 0.447, 0.401  16.40 to 26.25
+   0.3 ns after the third clk_ring edge        1       6, 6, 6     1.550, 1.554, 1.551  15.80 to 26.25
+   4.05 ns after the third clk_ring edge       1       6, 6, 6     0.050, 0.097, 0.071  12.05 to 26.25
+   15.3 ns after the third clk_ring edge       1       6, 6, 6     0.550, 0.554, 0.551  11.25 to 26.25
+   0.3 ns after a write of 1 at ring edge 3    0       6, 6, 6     1.550, 1.554, 1.551  15.80 to 26.25
+   1 cycle and 0.3 ns after that write         0       6, 6, 6     0.550, 0.554, 0.551  11.25 to 26.25
+   10 cycles and 0.3 ns after that write       0       6, 6, 6     0.550, 0.554, 0.551  11.25 to 26.25
+   100 cycles and 0.3 ns after that write      0       6, 6, 6     0.300, 0.347, 0.301  11.25 to 26.25
+   0.3 ns after a write of 0 at ring edge 10   1       6, 6, 6     0.300, 0.347, 0.301  11.25 to 26.25
+   1 cycle and 0.3 ns after that write         1       6, 6, 6     0.550, 0.554, 0.551  11.25 to 26.25
+   10 cycles and 0.3 ns after that write       1       6, 6, 6     0.550, 0.554, 0.551  11.25 to 26.25
+   100 cycles and 0.3 ns after that write      1       6, 6, 6     0.300, 0.347, 0.301  11.25 to 26.25
+   ==========================================  ======  ==========  ===================  ==================
+
+With delays both gates are open from 12.09 to 27.06 ns at the slow corner and from 11.59 to 26.58 ns at the
+fast corner, and the narrowest pulses are 0.097 and 0.071 ns at the merge gate. One phase of the start 0.3 ns
+before the third clk_ring edge passes at the slow corner. In that group the first clk_leg edge that takes the
+new select decides the case. If it comes before the native enable rises (12.09 ns after clk_nat's first edge,
+slow), the legacy side takes the select without the busy flag and opens its gate. The hold's select reaches the
+mux 2.05 ns after the clk_ring edge at the slow corner, so in one phase it misses the clk_leg edge at 1.4 ns
+that takes it without delays, and the next edge sees the native enable as well.
+
+The fix
+-------
+
+The native busy synchronizer is to leave reset at 1, with the existing flops. ``u_nat_busy1`` takes D from
+``u_leg_enable``'s Q_N instead of ``legacy_active``, and ``u_nat_busy2`` drives ``native_busy`` from its Q_N and
+leaves Q open. The native side then waits in reset until it has seen the legacy enable at 0 for two cycles.
+``tests/cases/clock_start_busy_flag.py`` makes exactly that change in a copy of the release 1.4 netlist, and
+with ``--parasitics`` in a copy of its SPEF of each corner, since the timed check has sta write its SDF from
+the netlist and the SPEF:
+
+- ``native_busy`` keeps its wire, and its driver becomes ``u_nat_busy2:Q_N``.
+- The new net ``u_clock_mux/leg_enable_n`` gets a copy of the branch of the ``legacy_active`` wire from
+  ``u_leg_enable`` to ``u_nat_busy1``'s D pin, six resistors and 0.0199 pF at the slow corner, with the
+  branch's coupling counted to ground.
+- ``legacy_active`` keeps its whole wire with that D pin taken off.
+
+Neither net is on a clock path. sta gives the new pins their delays from the Liberty file (clock to Q_N
+0.36 to 0.39 ns at the slow corner at ``u_nat_busy2``), and every net of the cut has parasitics at both corners.
+No placement or routing was made for the new connection::
+
+   python3 tests/cases/clock_start_busy_flag.py fixed $REL/build/signoff/deskew_top/layout/final.v \
+     build/clock_start_fix build/clock_start_fix/final.v \
+     --parasitics $REL/build/signoff/deskew_top/parasitics --parasitics-out build/clock_start_fix/parasitics
+   make check-clock-start CLOCK_START_INPUT=build/clock_start_fix/final.v \
+     PARTITION_LIB=$REL/build/track_quad/views/track_quad_typ.lib
+   make check-clock-start-timed CLOCK_MUX_TIMED_INPUT=build/clock_start_fix/final.v \
+     CLOCK_MUX_TIMED_PARASITICS=build/clock_start_fix/parasitics CLOCK_MUX_TIMED_VIEWS=$REL/build/track_quad/views
+
+Both checks pass on the patched netlist::
+
+   slow: known duty-cycle miss, narrowest high pulse 3.712 ns at the merge gate under the specification's 3.75 ns,
+   not under 3.00 ns (...)
+   slow: known duty-cycle miss, narrowest low pulse 3.745 ns at the scan mux under the specification's 3.75 ns,
+   not under 3.00 ns (...)
+   CHECK clock-start-timed PASS
+
+.. table:: All 528 cases before and after the fix (narrowest high and low pulse in ns)
+
+   =================  ==========  ======  ===========  ==========  =============  =============
+   netlist            run         failed  gated        enables     merge gate     scan mux
+                                          clocks high  both 1
+   =================  ==========  ======  ===========  ==========  =============  =============
+   release 1.4        zero delay  90      83           90          3.750, 0.050   3.750, 0.050
+   release 1.4        slow        89      79           89          3.712, 0.097   3.755, 0.454
+   release 1.4        fast        90      83           90          3.734, 0.071   3.753, 0.151
+   patched            zero delay  0       0            0           3.750, 3.750   3.750, 3.750
+   patched            slow        0       0            0           3.712, 3.788   3.755, 3.745
+   patched            fast        0       0            0           3.734, 3.766   3.753, 3.747
+   =================  ==========  ======  ===========  ==========  =============  =============
+
+The patched netlist's narrowest pulses are those of ``check-clock-mux-timed`` on release 1.4 (3.712 ns high at
+the mux output and 3.745 ns low at the scan clock mux, slow). In the groups that failed before, clk_trk now runs
+on clk_leg alone and the native gate never opens (narrowest pulse 5.000, 4.965 and 4.985 ns).
+
+The fix costs two clk_nat cycles at every release of ``rst_trk_n``. The native side now waits for its busy flag
+to fall, so the first clk_trk pulse comes at the fifth rising edge of clk_nat instead of the third (30 ns after
+clk_nat's first edge instead of 15 ns, without delays), and a clk_leg that starts with the release leaves clk_trk
+on clk_nat 15 ns later than before. The specification (*Cross-track deskew and dropout resynchronizer*, Clock
+selection) gives the third edge.
+
+The other clock mux checks were run on the patched netlist with the same variables. ``check-clock-mux`` passes
+(400 switches, the slowest 4.84 clk_leg cycles into native and 5.58 into legacy, as on release 1.4), and
+``check-clock-mux-return`` and ``check-clock-mux-return-timed`` pass all 9,025 cases, the timed one at each corner
+and place. ``check-clock-mux-timed`` fails on the duty-cycle figures of release 1.4 alone (3.712, 3.745, 3.608
+and 3.747 ns at the slow corner).
+
+``make check-clock-start-fault`` and ``make check-clock-start-timed-fault`` undo the change with the same script
+(``unfixed``), which joins the two wires again at ``u_leg_enable``. On the patched netlist both fail with the
+figures of release 1.4 (90 cases at zero delay, 89 and 90 at the two corners). On the release 1.4 netlist, which
+already has the flag at 0, the script copies the netlist and SPEF unchanged and both fail alike.
+
+Other behaviour seen
+--------------------
+
+A select written while the clock that it leaves is absent is held until that clock has run, in both netlists.
+With clk_leg absent and the select at 1, clk_trk stops at the hold's third clk_ring edge. A write of 0 at the
+tenth edge is held, clk_trk stays stopped while clk_nat runs, and it returns to clk_nat 177 to 197 ns after
+clk_leg's first edge (without delays). With clk_nat absent and the select at 0, a write of 1 is held the same
+way. On the patched netlist a write of 0 with clk_nat absent and the select at 1 is taken at once, because the
+native busy flag now reads 1 in reset. clk_trk then stops until clk_nat starts and runs on clk_nat 30 to 45 ns
+after its first edge. No such case opens both gates.
+
+Not run
+-------
+
+The fix was not made in the RTL of this checkout, synthesized, placed or routed, and neither the bench nor the
+sign-off command ran on it. The patched netlist's two connections have copied parasitics, not extracted ones.
+The cases start one pad clock late with the other running. Both clocks late, a clock that stops and starts again
+and a ``rst_trk_n`` assertion while a clock is absent were not run, and as in the other mux simulations no
+synchronizer goes metastable.
