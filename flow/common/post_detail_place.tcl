@@ -1,7 +1,7 @@
 # shared tie cells
 # The floorplan's tie repair gives every tied pin a tie cell of its own, 568 of them in the partition, most on
 # the SRAMs' test and delay pins a few um apart. Tie cells of one kind within TIE_SHARE_REACH um of a kept one
-# hand it their loads, up to the kit's fanout limit of 8, and are removed.
+# hand it their loads, up to the kit's fanout limit of 8, and are removed. The spare groups keep their own.
 proc tie_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -17,7 +17,7 @@ set removed 0
 foreach kind {sg13g2_tielo sg13g2_tiehi} {
   set ties {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $kind} {
+    if {[[$inst getMaster] getName] eq $kind && ![string match spare_* [$inst getName]]} {
       lassign [$inst getLocation] x y
       lappend ties [list $inst $x $y]
     }
