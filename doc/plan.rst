@@ -144,7 +144,39 @@ The mux's select must stay unchanged until the switch is complete, because a sel
 
 The hold is reset by ``rst_trk_n`` alone, through its own reset synchronizer on clk_ring, and the clk_ring reset never reaches it. Its ``applied`` leaves reset at 0, like the mux's select synchronizers, and its legacy busy synchronizer leaves reset at 1, so the hold starts out settled on clk_nat and a write in the first clk_ring cycle after the release is taken at once. Its flops are on no scan chain, like the mux's own. In shift mode they run on clk_scan, and ``settled`` still follows the mux, which keeps running on the pad clocks.
 
-The mux is reset by ``rst_trk_n`` through its own reset synchronizers. While that reset is asserted both enables are 0 and clk_trk is stopped once any pulse under way has ended, because the latch of each gate is closed while its clock is high. After the release the native enable rises on the falling edge after its second reset stage, and the first pulse on clk_trk comes at the third rising edge of clk_nat. With ``CLOCK_SELECT`` [0] at 1 the hold then switches the mux to clk_leg at its third clk_ring edge after the release or later, so clk_trk runs on clk_nat for up to 26 cycles, in which the track logic leaves reset unlocked. In release 1.1 the select stayed at 1 through the reset, and clk_nat passed two pulses before the switch. Both pad clocks must be running when ``rst_trk_n`` is released, as in release 1.1: a side whose clock starts later leaves reset with its select and busy flags at 0 and can open its gate beside the other.
+The mux is reset by ``rst_trk_n`` through its own reset synchronizers, one on each pad clock. While that reset is asserted both enables are 0 and clk_trk is stopped once any pulse under way has ended, because the latch of each gate is closed while its clock is high. Each side leaves reset on its own clock. Both select synchronizers leave reset at 0, which selects clk_nat. From release 1.5 the native busy synchronizer leaves reset at 1, so the native side takes the legacy gate as open until it has sampled the legacy enable. Because the kit's flops reset to 0, its two flops hold the flag inverted: the first takes the legacy enable flop's inverted output and the second gives the flag at its own inverted output. The legacy busy synchronizer still leaves reset at 0, because the legacy enable also needs the legacy select at 1, and that select is sampled on the same edges as the busy flag.
+
+After the release the native busy flag falls at the fourth rising edge of clk_nat, the native enable rises on the falling edge after it, and the first pulse on clk_trk comes at the fifth rising edge. With ``CLOCK_SELECT`` [0] at 1 the hold then switches the mux to clk_leg at its third clk_ring edge after the release or later, so clk_trk runs on clk_nat for up to 24 cycles, in which the track logic leaves reset unlocked. In release 1.1 the select stayed at 1 through the reset, and clk_nat passed two pulses before the switch.
+
+Either pad clock may start after the release of ``rst_trk_n``, at any delay, or stay absent and start later. Its side of the mux stays in reset until its clock runs and then takes four edges to sample the select and the other side's enable, and it opens its gate only when both allow it. A native side that leaves reset beside an open legacy gate therefore stays closed. Until release 1.4 its busy flag left reset at 0 and it opened its gate for two pulses beside the legacy one. The outcomes are:
+
+.. list-table:: A pad clock that starts after the release of ``rst_trk_n``
+   :header-rows: 1
+
+   * - ``CLOCK_SELECT`` [0]
+     - Late clock
+     - clk_trk until the late clock starts
+     - clk_trk after it starts
+   * - 0
+     - clk_nat
+     - stopped
+     - clk_nat, from its fifth rising edge
+   * - 0
+     - clk_leg
+     - clk_nat
+     - unchanged
+   * - 1
+     - clk_nat
+     - clk_nat is absent, so clk_leg once the hold has switched
+     - unchanged
+   * - 1
+     - clk_leg
+     - clk_nat until the hold switches, then stopped
+     - clk_leg, from its fifth rising edge
+
+A clk_nat that starts before the hold has switched gives the start of a release with both clocks running, followed by the switch.
+
+The hold's ``settled`` follows the busy flags, so a write of ``CLOCK_SELECT`` while a pad clock is absent is taken only where the absent side allows it. With clk_nat absent its side is held in reset with the busy flag at 1, so the hold is settled on clk_leg and takes a write of 0 at once. The legacy gate then closes and clk_trk stops until clk_nat starts. With clk_leg absent and ``applied`` at 1 the native side never sees a legacy enable, so a write of 0 is held until clk_leg has started and the switch to it is complete. A clk_trk reset returns the mux to clk_nat at once in that case, because ``applied`` leaves reset at 0. With clk_nat absent and ``applied`` at 0, a write of 1 is taken only in the two clk_ring cycles after the hold leaves reset, while its legacy busy synchronizer still holds its reset value, and is otherwise held until clk_nat runs.
 
 The flops of the mux are clocked from clk_nat and clk_leg, which feed no scan chain, so scan insertion leaves them as they are and the inverters on their clocks change nothing there. In shift mode they keep running on the pad clocks, and the scan mux of clk_trk passes clk_scan instead of the mux output.
 

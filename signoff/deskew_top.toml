@@ -1,14 +1,11 @@
-include = ["signoff/deskew_top.limits.toml", "signoff/deskew_top_decks_$decks.toml"]
-design = "design.json"
+include = ["signoff/deskew_top.limits.toml", "signoff/deskew_top_decks_$decks.toml",
+  "signoff/deskew_top_release_$release.toml"]
 
-# The DRC deck is chosen with -D decks=main or -D decks=full.
+# The DRC deck is chosen with -D decks=main or -D decks=full. Release 1.5 is its base, laid out with spare cells
+# from the design's own files, changed by a metal-only ECO; -D release=1_5_base judges the base.
 [vars]
 decks = "main"
-
-[files]
-synth = "build/deskew_top/synth/deskew_top.v"
-odb = "build/deskew_top/final/deskew_top.odb"
-gds = "build/deskew_top/final/deskew_top.gds"
+release = "1_5"
 
 # workload power
 # Release 1.2 spent 114.68 mW in the workload run, the four partitions' 88.72 mW included (its make signoff run,
@@ -105,10 +102,3 @@ reason = "the read column and its valid bit are held until clk_trk takes them on
 scheme = "qualified"
 from = ["u_position_snapshot.snapshot_first", "u_position_snapshot.snapshot_locked", "u_position_snapshot.snapshot_column"]
 reason = "the snapshot of all 16 positions is held until clk_fmt takes it on the synchronized request"
-
-# The bench must fail when the mux takes the ring's select straight, as in release 1.1.
-[[fault]]
-name = "select_hold_bypass"
-patch = "tests/cases/select_hold_bypass.patch"
-fails = "bench"
-release = true

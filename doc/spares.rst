@@ -1,0 +1,115 @@
+Spare cells and metal-only changes
+==================================
+
+From release 1.5 both levels carry spare cells, placed with the logic, so that a fix found after the masks of the
+base layers are made can be done on the metal and via layers alone. A metal-only change reconnects existing
+cells and spares and routes the touched nets again. It never adds, moves, resizes or removes a cell, and the fill
+stays as it is.
+
+Spare groups
+------------
+
+Spares come in groups. Every group has its own tie cell (``sg13g2_tielo``), which holds every input of its gates
+low, so no spare switches and a spare costs only its leakage. Every other group also has a flop with a reset, with
+a tie cell of its own.
+
+.. list-table:: Cells of a grid group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in a change
+   * - ``sg13g2_inv_1``
+     - 1
+     - inversion, as in a reset value changed from 0 to 1
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - any small function, with the inverter
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select, or a gate that an inverter and a NAND gate would take two cells for
+   * - ``sg13g2_buf_8``
+     - 1
+     - a slew repair on a data net, or a clock buffer of the size of the partitions' tree levels
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - a hold repair, the cell that the flow's own hold repair uses
+   * - ``sg13g2_dfrbp_1``
+     - 1 in every other group
+     - a register with an asynchronous reset, the kind that every register of the design has
+
+The groups stand on a grid of 160 um pitch, so every cell of the logic area lies within 113 um of a group in a
+straight line and 160 um along a route. At the flow's wire values 160 um is about 28 fF, which an ``sg13g2_inv_1``
+drives in about 0.1 ns at the slow corner, and the buffer of every group can take over a longer branch. A grid point is left out when its group would
+lie on a macro, a partition, their 10 um halos or a hard placement blockage, or would pass the end of a row.
+
+The top has one more group in the row below the clock mux and the select hold, because the clock root and the
+mux's synchronizers stand at the centre of the north strip and the grid reaches them only within about 100 um.
+It holds two inverters, a NAND and a NOR gate, a multiplexer, a ``sg13g2_buf_8``, a ``sg13g2_buf_16`` (the size of
+the top's trunks), two delay cells and two flops.
+
+.. list-table:: Spares by level, in the release 1.4 placements on which the grid was tried
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Area
+   * - ``track_quad``
+     - 12
+     - 96
+     - 1,383 um2, 0.35 points of utilization
+   * - ``deskew_top``
+     - 36 and the clock group
+     - 300
+     - 4,396 um2
+
+The counts of the base of release 1.5 are in its report ``spares.txt`` of each level's placement and in the README.
+
+Flow
+----
+
+The spares are created by ``flow/common/spares.tcl`` at the end of each level's global placement hook, after scan
+stitching and, at the top, after the clock mux and the hold have been placed in their rows. Legalization then
+packs them among the logic, and the later steps treat them as placed cells.
+
+- Scan. Spares are created after the chains are stitched and are plain flops, so they are on no chain.
+- Repair. The gates, their tie cells and their tie nets are ``dont_touch``, so repair neither sizes nor removes
+  them. The flops are left free, because the tree builder stops on a ``dont_touch`` register (ODB-0370).
+- Clock tree. A spare flop's clock pin is tied low, so it is no sink of any tree.
+- Constraints. OpenSTA lists a spare flop's clock pin as unclocked. The CI check of the placed partition takes such
+  a pin out of its findings only when the pin is on a spare and its net is driven by a spare group's tie cell, and
+  a register of the design whose clock pin is tied still fails it.
+- Equivalence. Spares drive nothing, so they add no output, register function or path to the netlist that the
+  sign-off command compares with the synthesis.
+- Utilization. The partition's placed utilization counts the spares. Its 12 groups add 0.35 points to the 52.4%
+  of release 1.4, which stays within a point of the specification's 52%.
+
+Metal-only change
+-----------------
+
+A change of function is kept as a patch of the RTL and the testbench in ``eco/``, and make applies it to a copy,
+so that the design's own files still build the base. The copy is synthesized in a flow variant of its own, and
+the change is made on a copy of the base's routed top in these steps:
+
+1. ``flow/common/eco_metal.py`` compares the changed unit between the base's synthesis and the new one, pin by
+   pin. A driver pin whose loads all move to one pin that drove nothing before becomes a *swap*, which hands the
+   whole net, with any buffers that repair put on it, to the new pin. Every other load whose driver changed
+   becomes a *move* to the new driver's net. A new cell of the unit is listed by its cell name. A removed or
+   swapped cell, or a load tied to a constant, stops the script, because those need steps that this flow does
+   not have.
+2. ``flow/common/eco_metal.tcl`` takes each new cell from the nearest unused spare of the same cell (unused: its
+   outputs drive nothing), releases its inputs from the group's tie, and makes the swaps and moves. The wires of
+   every touched net are removed, and the touched nets are routed again by the incremental global route and the
+   detailed router. A diode would be a new cell, so an antenna violation stops the stage. The stage writes the
+   figures of the change (cells added, removed, resized and moved, which must all be 0, spares used and nets
+   rerouted) to ``metal_eco.txt`` in the variant's reports.
+3. The flow's report step extracts the changed database, and the GDS is written from it.
+
+A hold miss or a slow edge on a touched net is mended in the same way, with a spare delay cell or buffer put in
+the net by two moves: the load moves to the spare's output, and the spare's input to the net.
+
+The sign-off configuration of the change judges ``[frozen]`` against the base's routed database. It keeps
+``base_layers`` (the same cells in the same places, fill included), the ports, the pins and their order, and the
+outline, and lists the metal and via layers that may change. It judges ``equiv`` against the new synthesis and
+``rtl`` against the patched RTL.
