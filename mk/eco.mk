@@ -4,7 +4,9 @@
 # changed unit's connections are made on a copy of the base's routed top with its own cells and spares alone
 # (doc/spares.rst). The variant is then extracted and written to GDS.
 ECO_VARIANT = clock_start
-ECO_PATCHES = eco/clock_start.patch
+# The testbench's patch is kept apart, so that a change of the bench alone leaves the layout's stamps current.
+ECO_RTL_PATCHES = eco/clock_start.patch
+ECO_PATCHES = $(ECO_RTL_PATCHES) $(wildcard eco/clock_start_bench.patch)
 ECO_SOURCE = build/eco/src
 ECO_UNIT = u_clock_mux
 ECO_RESULTS = build/deskew_top/results/ihp-sg13g2/deskew_top/$(ECO_VARIANT)
@@ -30,7 +32,7 @@ eco-source:
 	  else rm -rf $(ECO_SOURCE) && mv $$copy $(ECO_SOURCE); fi
 
 # stage stamps, as mk/stamps.mk keeps them for the flow's own stages
-eco_inputs.synth = $(ECO_PATCHES) designs/deskew_top_eco.json $(sort $(wildcard rtl/*.sv)) \
+eco_inputs.synth = $(ECO_RTL_PATCHES) $(sort $(wildcard rtl/*.sv)) \
   $(wildcard constraints/deskew_top/*.sdc) flow/deskew_top/config.mk flow/common/platform.mk \
   $(KIT_VIEWS) $(FLOW_SCRIPTS) build/track_quad/views/track_quad.lef \
   $(foreach corner,slow typ fast,build/track_quad/views/track_quad_$(corner).lib)
