@@ -91,8 +91,7 @@
       "+test=reset_trk",
       "+test=reset_fmt",
       "+test=ring",
-      "+test=relock_edge",
-      "+test=clock_start"
+      "+test=relock_edge"
     ]
   },
   "spec": "doc/plan.rst",

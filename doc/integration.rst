@@ -291,7 +291,8 @@ is held inactive.
 
 A reset of clk_ring returns ``CLOCK_SELECT`` to native, so it is made only with the tape stopped. A clk_ring
 reset or a write during a switch is held until the switch is complete (*Interface*, section Registers), so no
-reset order can open both clock gates. Both pad clocks must run when ``rst_trk_n`` is released. A ring
+reset order can open both clock gates. From release 1.5 either pad clock may start after the release of
+``rst_trk_n``, and clk_trk runs once the selected clock does (``plan.rst``, section Clock selection). A ring
 access to a domain in reset gets an error response (*Interface*, section Ring interface).
 
 Scan chains
@@ -523,8 +524,9 @@ holds the first two items below with their figures and causes.
 - The top's abstract is read by the chip stand-in run alone, and the hand-off SPEF only by ``make views`` and
   ``make check-models-deskew_top``. No chip-level LVS has been run with the netlist with supply pins, and the
   stand-in's chip grid has not been checked against the kit's DRC rules.
-- The clock select hold's seven flops are on no scan chain. Both pad clocks must be running when
-  ``rst_trk_n`` is released, and no run stops a pad clock.
+- The clock select hold's seven flops are on no scan chain. Late starts of either pad clock are simulated on
+  the netlist (``check-clock-start``, ``check-clock-start-timed``) and in the testbench (run ``clock_start``). A
+  pad clock that stops while clk_trk runs on it is not simulated.
 
 Derivation of the outline
 -------------------------

@@ -48,23 +48,35 @@ mux's synchronizers stand at the centre of the north strip and the grid reaches 
 It holds two inverters, a NAND and a NOR gate, a multiplexer, a ``sg13g2_buf_8``, a ``sg13g2_buf_16`` (the size of
 the top's trunks), two delay cells and two flops.
 
-.. list-table:: Spares by level, in the release 1.4 placements on which the grid was tried
+.. list-table:: Spares of the base of release 1.5, from each level's ``spares.txt``
    :header-rows: 1
 
-   * - Level
-     - Groups
-     - Cells
-     - Area
-   * - ``track_quad``
+   * - Cell
+     - ``track_quad`` (each copy)
+     - ``deskew_top``
+   * - ``sg13g2_inv_1``
      - 12
-     - 96
-     - 1,383 um2, 0.35 points of utilization
-   * - ``deskew_top``
-     - 36 and the clock group
-     - 300
-     - 4,396 um2
+     - 38
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_8``
+     - 12 each
+     - 37 each
+   * - ``sg13g2_dlygate4sd3_1``
+     - 12
+     - 38
+   * - ``sg13g2_buf_16``
+     - 0
+     - 1
+   * - ``sg13g2_dfrbp_1``
+     - 6
+     - 20
+   * - ``sg13g2_tielo``
+     - 18
+     - 56
+   * - groups, cells and area
+     - 12 groups, 96 cells, 1,383 um2
+     - 36 grid groups and the clock group, 301 cells, 4,413 um2
 
-The counts of the base of release 1.5 are in its report ``spares.txt`` of each level's placement and in the README.
+The four partitions and the top hold 685 spares, 9,943 um2 in all.
 
 Flow
 ----

@@ -87,7 +87,7 @@ The findings are those of the design review. Each reset is also checked to clear
      - R1
      - 
    * - ``dropout_phases``
-     - Skewed tracks with 109 dropouts whose returns fall on every bit of the sync, frame number and first data column, and on one bit of every later column.
+     - Skewed tracks with 109 dropouts whose returns fall on every bit of the sync, frame number and first data column, and on one bit of every later column. From release 1.5 every track then drops out a second time while it waits in RELOCK after its last return, and must relock on the predicted sync.
      - R2, R5, S6
      - ``relock_bits``
    * - ``skew_window``
@@ -111,8 +111,8 @@ The findings are those of the design review. Each reset is also checked to clear
      - R3, S5
      - 
    * - ``reset_trk``
-     - A clk_trk reset alone in mid-traffic with ring accesses during it, ``VELOCITY_PRESET`` written after it, a dropout before any track qualifies, a second reset after which a sync with two errors starts on the first accepted edge, and a third reset that starts while a read of ``VELOCITY_PRESET`` is in progress.
-     - R3, R6
+     - A clk_trk reset alone in mid-traffic with ring accesses during it, ``VELOCITY_PRESET`` written after it, a dropout before any track qualifies, a second reset after which a sync with two errors starts on the first accepted edge, and a third reset that starts while a read of ``VELOCITY_PRESET`` is in progress. From release 1.5 the run goes on with 32 late pad clock starts: each pad clock late, with ``CLOCK_SELECT`` [0] at 0 and at 1, 0.3 ns, half a cycle, 1, 3, 10 and 100 cycles after the release of ``rst_trk_n``, just past the hold's third clk_ring edge, and after 20 us. Each start is made twice. The first time every clk_trk edge is read from track 0's ``det_phase`` and judged against the specification (first pulse at the fifth rising edge of the applied clock, no low phase under 3.75 ns, only the applied clock), the second time with traffic, after which every track must lock and send unerased columns.
+     - R3, R6, late pad clock start
      - 
    * - ``reset_fmt``
      - A clk_fmt reset alone in the middle of a column, ring accesses during it, ``fmt_ready`` high from the first cycle after it, and a second reset that starts while a read of ``COLUMNS_SENT`` is in progress.
