@@ -282,3 +282,11 @@ include mk/power.mk
 include mk/eco.mk
 
 # documents
+
+# excerpt of the routed top around the spare group below the clock mux: spares red, the clock mux's cells blue
+spare-picture:
+	mkdir -p build/deskew_top/picture doc/images
+	$(call ORFS,deskew_top) PICTURE_ODB=$(CURDIR)/$(FINAL_DIR_deskew_top)/deskew_top.odb \
+	  PICTURE_WINDOW="1370 1385 1490 1425" PICTURE_BOXES=$(CURDIR)/build/deskew_top/picture/spares.txt \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/spare_picture.tcl RUN_LOG_NAME_STEM=spare_picture run > /dev/null
+	$(PYTHON_EXE) flow/common/spare_picture.py build/deskew_top/picture/spares.txt doc/images/deskew_top_spares.png
