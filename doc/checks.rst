@@ -163,9 +163,9 @@ clock mux and loop latency limits are those of *Interface* (sections *Registers*
 Last results
 ------------
 
-The results below come from the ``make checks`` of the release 1.4 run (``runs/flat_clock_balance.rst``), on
-the sign-off netlists and parasitics of both levels at commit e3e88cb. The top's sign-off run was made again
-in the same clone before them, because a process of an aborted earlier run had written into its folder.
+The results below come from the ``make checks`` of the release 1.5 run (``runs/release_1_5.rst``), on the
+sign-off netlists and parasitics of the partition and of the ECO's top, built in the working build folder from
+the design files of commit 7028798.
 
 .. list-table::
    :header-rows: 1
@@ -184,10 +184,10 @@ in the same clone before them, because a process of an aborted earlier run had w
        switch, no unknown level.
    * - ``check-clock-mux-timed``
      - FAIL
-     - Narrowest native pulse 3.712 ns high at the mux output, 3.745 ns low at the scan clock mux, 3.608 ns
-       low at the tree's worst sink and 3.747 ns low at the partition pins ``u_quad0/clk_trk`` and
-       ``u_quad1/clk_trk`` (slow corner; 3.734, 3.747, 3.689 and 3.745 ns fast). Release 1.3 gave 3.712, 3.744
-       and 3.611 ns, with its partition pins over 3.75 ns.
+     - Narrowest native pulse 3.711 ns high at the mux output, 3.745 ns low at the scan clock mux, 3.592 ns
+       low at the tree's worst sink and 3.748 ns low at the partition pins ``u_quad0/clk_trk`` and
+       ``u_quad2/clk_trk`` (slow corner; 3.734, 3.746, 3.681 and 3.742 ns fast). Release 1.4 gave 3.712, 3.745,
+       3.608 and 3.747 ns.
    * - ``check-clock-mux-return``
      - PASS
      - 9,025 cases of a select that returns during a switch, on the final top netlist with the clock select
@@ -196,29 +196,32 @@ in the same clone before them, because a process of an aborted earlier run had w
      - PASS
      - The same 9,025 cases at each corner with the sign-off SDF. Both gates never open at once. The narrowest
        pulses are the duty-cycle miss of ``check-clock-mux-timed``.
+   * - ``check-clock-start``
+     - PASS
+     - 528 cases of a late pad clock on the ECO's netlist, none failed, narrowest pulse 3.750 ns. The base's
+       netlist fails 90, as release 1.4 does.
+   * - ``check-clock-start-timed``
+     - PASS
+     - The same 528 cases at each corner with the sign-off SDF, none failed. The narrowest pulses are the
+       duty-cycle miss of ``check-clock-mux-timed``. The base's netlist fails 87 at the slow corner.
    * - ``check-loop-latency``
      - PASS
      - 3 clk_trk cycles on every track of the final partition netlist.
    * - ``check-scan-shift``
      - PASS
-     - Partition netlist with 4 chains of 1,737 registers, top netlist with 19 chains of 11,401 registers. Every scan register on a chain, no bit wrong.
+     - Partition netlist with 4 chains of 1,737 registers, top netlist with 19 chains of 11,401 registers. Every scan register on a chain, no bit wrong. The spare flops are on no chain.
    * - ``check-clock-tree``
      - PASS
-     - clk_trk: insertion 3.585 ns (3.593 ns legacy), skew 0.428 ns. clk_fmt: insertion 3.295 ns, skew
-       0.554 ns. Release 1.3 gave 3.530 and 0.475 ns, 3.202 and 0.529 ns. Slow corner, every net annotated.
+     - clk_trk: insertion 3.733 ns (3.750 ns legacy), skew 0.391 ns. clk_fmt: insertion 3.277 ns, skew
+       0.528 ns. Release 1.4 gave 3.585 and 0.428 ns, 3.295 and 0.554 ns. Slow corner, every net annotated.
    * - ``check-floorplan-targets``
      - PASS
-     - Partition utilization 52.4% as placed (58.0% routed, not judged), channels 19.68 um, outline 2.00 to 1,
-       static drop 0.195% on VDD and 0.184% on VSS across the levels.
+     - Partition utilization 52.8% as placed with the spares (58.2% routed, not judged), channels 19.68 um,
+       outline 2.00 to 1, static drop 0.211% on VDD and 0.170% on VSS across the levels.
    * - ``check-flat-timing``
      - PASS
-     - Worst setup +0.185 ns (native, slow), worst hold +0.033 ns (shift, fast, ``ring_in_data[4]``), every
-       net of both levels annotated at both corners. Release 1.3 gave +0.257 and -0.009 ns.
-
-
-``check-clock-start`` and ``check-clock-start-timed`` were added after the release run. Their runs on the
-sign-off outputs of release 1.4, which fail on a late clk_nat (review finding Y3), are in the run record *Late
-start of a pad clock (release 1.4)*.
+     - Worst setup +0.165 ns (native, slow), worst hold +0.034 ns (shift, fast), every net of both levels
+       annotated at both corners. Release 1.4 gave +0.185 and +0.033 ns.
 
 
 Clock mux with delays

@@ -4,90 +4,98 @@ This block takes the channel bits of the 16 read detectors of a linear tape driv
 
 ![deskew_top layout](doc/images/deskew_top_layout.png)
 
-The picture shows the routed `deskew_top` of release 1.4 from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region.
+The picture shows the routed `deskew_top` of release 1.5 from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region. doc/images/deskew_top_spares.png shows the spare group below the clock mux (spares red, the mux's cells blue).
 
-**Status: release 1.4 is commit e3e88cb (its later commits change only documents, records and the pending list). Both levels pass the sign-off command with their workload power goals, and the block timed flat passes setup and hold in all three modes at both corners. The block is not signed off.** Release 1.4 balances the top's partition trunks at the transition that the top really gives the partitions' clock pins, and lets the top's shift-mode hold repair cover its clk_ring ports (runs/flat_clock_balance.rst). The partition's database is release 1.3's, byte for byte. A clean `make signoff SIGNOFF_FLAGS=--record` gives `SIGNOFF PASS track_quad: 29 passed` and `SIGNOFF PASS deskew_top: 30 passed`, in all three modes at the slow, typical and fast corners, with DRC and LVS clean and both `power_mw` goals met. Nine of the project's ten own checks pass, `check-flat-timing` among them. `check-clock-mux-timed` fails as in every release (3.608 ns at the tree's worst sink against 3.75 ns, exactly half the native period) and stands in `signoff/pending`. Releases 1.0 (dadf9df), 1.1 (28600b8), 1.2 (84a770f) and 1.3 (cd3c728) stay buildable from their own commits.
+**Status: release 1.5 is the base of commit 7028798 changed by its metal-only ECO. Both levels, the base and the ECO pass the sign-off command with their workload power goals, the ECO passes `frozen` with the base layers kept, and the block timed flat passes setup and hold in all three modes at both corners. The block is not signed off**, because `check-clock-mux-timed` still fails (3.592 ns at the tree's worst sink against 3.75 ns, exactly half the native period) and stands in `signoff/pending`. Release 1.5 puts spare cells into both levels (doc/spares.rst) and lets either pad clock start after the release of `rst_trk_n`, which release 1.4 forbade (runs/clock_start.rst, runs/release_1_5.rst). Releases 1.0 (dadf9df), 1.1 (28600b8), 1.2 (84a770f), 1.3 (cd3c728) and 1.4 (e3e88cb) stay buildable from their own commits.
 
 ## Targets and results
 
-Every figure below comes from the release 1.4 run of `make signoff SIGNOFF_FLAGS=--record` at commit e3e88cb: the sign-off command's runs of both levels (runs/signoff.csv) and the project's own checks that it ran after them (doc/checks.rst). Bench figures come from the top's run. In that run the top's sign-off stopped at once, because a process of an aborted earlier run had written into its output folder. The folder was emptied and `make signoff-deskew_top SIGNOFF_FLAGS=--record` and `make checks` were run again in the same clone, with every flow stage current.
+Every figure below comes from the run of `make signoff SIGNOFF_FLAGS=--record` in the working build folder with the design, flow and configuration files of commit 7028798 (every stage of both levels was rebuilt, because the flow's configuration changed): the sign-off command's runs of the partition, the top's base and the ECO (runs/signoff.csv holds the partition's and the ECO's), and the project's own checks that it ran after them (doc/checks.rst). Bench figures come from the ECO's run. The same command in a fresh clone of that commit was started afterwards (see Release).
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Columns to the formatter | at most 4.0 clk_fmt cycles a column | 4.0 | bench run `workload` |
 | Unerased bits per track | at least 2.0 bits per clk_trk cycle | 2.0 | bench run `workload` |
-| Relock after a dropout | at most 2,048 bits | 1,289 bits, worst phase | bench run `dropout_phases` |
+| Relock after a dropout | at most 2,048 bits | 1,359 bits, worst phase, with a second dropout in RELOCK (1,289 without it) | bench run `dropout_phases` |
 | Loop latency, error to phase word | at most 5 clk_trk cycles | 3 cycles | `check-loop-latency` on the final partition netlist |
-| Workload power, partition | at most 19.96 mW (10% under release 1.2) | 18.32 mW | sign-off goal |
-| Workload power, top with partitions | at most 103.2 mW (10% under release 1.2) | 99.12 mW | sign-off goal |
+| Workload power, partition | at most 19.96 mW (10% under release 1.2) | 18.30 mW | sign-off goal |
+| Workload power, top with partitions | at most 103.2 mW (10% under release 1.2) | 99.48 mW (base 99.48 mW) | sign-off goal |
 | Clock mux, zero delay | no pulse under 3.75 ns, switch within 8 clk_leg cycles | narrowest pulse 3.750 ns, slowest switch 4.84 cycles (5.58 into legacy) | `check-clock-mux`, 400 switches on the final top netlist |
 | Clock mux, select returning during a switch | no pulse under 3.75 ns, never both gates open | every case passes, narrowest pulse 3.750 ns | `check-clock-mux-return`; bench run `legacy` |
-| Clock mux, with the sign-off SDF | no pulse under 3.75 ns | 3.712 ns high at the mux output, 3.745 ns low at the scan clock mux, 3.608 ns low at the worst sink and 3.747 ns at two partition pins, slow corner (3.734, 3.747, 3.689 and 3.745 ns fast) (pending); with a returning select, gates never open together at either corner | `check-clock-mux-timed`, `check-clock-mux-return-timed` |
-| Setup slack, every mode, slow corner | not negative | partition +0.251 ns; top +0.197 ns; flat +0.185 ns | sign-off runs; `check-flat-timing` |
-| Hold slack, every mode, fast corner | not negative | partition +0.046 ns; top +0.024 ns (shift); flat +0.033 ns (shift) | sign-off runs; `check-flat-timing` |
-| clk_trk insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.585 ns and 0.428 ns, native; 3.593 and 0.428 ns, legacy | `check-clock-tree` |
-| clk_fmt insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.295 ns and 0.554 ns, native and legacy | `check-clock-tree` |
-| Clock pin slew, typical corner | 150 ps | partition 71.5 ps; top 96.8 ps | sign-off runs |
-| Partition utilization | 52%, as placed | 52.4% placed; 58.0% routed, with the tree and repairs | `check-floorplan-targets` |
+| Clock mux, a pad clock starting late | no pulse under 3.75 ns, never both gates open | every one of 528 cases passes at zero delay and with the sign-off SDF of both corners (the base's netlist fails 90 at zero delay and 87 at the slow corner); 32 starts in the bench | `check-clock-start`, `check-clock-start-timed`; bench run `reset_trk` |
+| Clock mux, with the sign-off SDF | no pulse under 3.75 ns | 3.711 ns high at the mux output, 3.745 ns low at the scan clock mux, 3.592 ns low at the worst sink and 3.748 ns at two partition pins, slow corner (3.734, 3.746, 3.681 and 3.742 ns fast) (pending); with a returning select, gates never open together at either corner | `check-clock-mux-timed`, `check-clock-mux-return-timed` |
+| Setup slack, every mode, slow corner | not negative | partition +0.284 ns; top +0.165 ns; flat +0.165 ns | sign-off runs; `check-flat-timing` |
+| Hold slack, every mode, fast corner | not negative | partition +0.049 ns; top +0.034 ns (shift); flat +0.034 ns (shift) | sign-off runs; `check-flat-timing` |
+| clk_trk insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.733 ns and 0.391 ns, native; 3.750 and 0.391 ns, legacy | `check-clock-tree` |
+| clk_fmt insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.277 ns and 0.528 ns, native and legacy | `check-clock-tree` |
+| Clock pin slew | 150 ps | partition 67.5 ps; top 78.5 ps | sign-off runs |
+| Partition utilization | 52%, as placed | 52.8% placed with the spares; 58.2% routed, with the tree and repairs | `check-floorplan-targets` |
 | Outline | about 2:1; 4,148,000 and 665,700 um2 at most | 2,880 x 1,440.18 um (4,147,718 um2); partition 640.32 x 1,039.50 um (665,613 um2) | `check-floorplan-targets`; sign-off goals |
 | Channels between partitions | at most 25 um | 19.68 um | `check-floorplan-targets` |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.094%, top 0.101%, worst rail of each | sign-off runs |
-| DRC, LVS, antennas | no marker | both levels clean (the top with the kit's main rules); the top's full deck was clean on release 1.3's GDS and was not run on 1.4's | sign-off runs; `signoff run ... -D decks=full --only drc` on 1.3 |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.097%, top 0.114%, worst rail of each | sign-off runs |
+| DRC, LVS, antennas | no marker | both levels clean (the top with the kit's main rules); the top's full deck on the ECO's GDS: see Release | sign-off runs |
 | Coverage | 90% of lines and branches | top 99.4% of lines and 98.7% of branches; partition 99.2% and 98.1% | sign-off function checks |
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 15 of 20; partition 28 of 30 and 18 of 20, default draws | sign-off function checks |
+| Metal-only ECO | no cell added, removed, resized or moved; base layers, pins and outline kept | 0, 0, 0, 0; `frozen` passes; 3 nets reconnected, 69 rerouted | `frozen` in the ECO's sign-off run |
 
 ## Release
 
-Release 1.4 is commit e3e88cb. It is released without sign-off, because the timed clock mux simulation still
-fails. Since release 1.3 (cd3c728) it changes the following. The plan and a first trial of it were reviewed before
-the release run (findings AA1 to AA6 of doc/design_review.rst):
+Release 1.5 is the base of commit 7028798, laid out with spare cells from the design files of release 1.4, changed
+by the metal-only ECO of mk/eco.mk (`make eco-final`). It is released without sign-off, because the timed clock
+mux simulation still fails. The plans of the spares, the fix and the ECO were reviewed before the base was built
+(doc/design_review.rst). Since release 1.4 (e3e88cb) it changes the following:
 
-- The partition's views give its clock insertion as a table over the transition at the clock pin, with no
-  driving cell. Release 1.3 read one figure measured with `sg13g2_buf_4` driving the pin, which counted about
-  0.1 ns of the driver's own delay that the top's trunk does not add, and left the partitions' registers
-  0.096 ns (clk_trk) and 0.050 ns (clk_fmt) before the top's in flat timing. The top's clock balance now adds
-  the table's insertion at each pin's own transition, and each trunk got one `sg13g2_buf_16` stage more.
-  Only the top's balance reads the table, and the partition's database, Liberty and abstract are unchanged.
-- A session of shift mode alone picks the register that the top's scan ports count from, and the flow's
-  shift-mode hold repair gives the ports whose native budgets are 20 ns on clk_ring (the ring ports and chain
-  18's scan ports) their shift-mode delays from it. The repair session times shift mode alone, so the other
-  ports are left to the sign-off reading, where a delay cell could have taken a native budget (AA1).
-- `make flat-clocks` reports the flat clock arrivals by level, the partition pins, the port references and
-  port flops, and every port path with under 0.05 ns of hold.
+- Spare cells in both levels (doc/spares.rst). Each group has an inverter, a NAND and a NOR gate, a multiplexer,
+  an `sg13g2_buf_8` and a delay cell on one tie cell, and every other group has a reset flop, on a 160 um grid.
+  The top has one more group below the clock mux and the select hold, with a `sg13g2_buf_16`.
 
-| Figure | Release 1.3 (cd3c728) | Release 1.4 (e3e88cb) |
+  | Cell | Each partition | Top |
+  |---|---|---|
+  | `sg13g2_inv_1` | 12 | 38 |
+  | `sg13g2_nand2_1`, `sg13g2_nor2_1`, `sg13g2_mux2_1`, `sg13g2_buf_8` | 12 each | 37 each |
+  | `sg13g2_dlygate4sd3_1` | 12 | 38 |
+  | `sg13g2_buf_16` | 0 | 1 |
+  | `sg13g2_dfrbp_1` | 6 | 20 |
+  | `sg13g2_tielo` | 18 | 56 |
+  | Total | 96 cells, 1,383 um2 | 301 cells, 4,413 um2 |
+
+- The native busy synchronizer of the clock mux leaves reset at 1 (eco/clock_start.patch), so either pad clock
+  may start after the release of `rst_trk_n`. The native side's first pulse now comes at the fifth rising edge
+  of clk_nat, not the third. The change reconnects two existing flops and adds no cell. The testbench's patch
+  (eco/clock_start_bench.patch) adds 32 late starts to the `reset_trk` run and a second dropout in RELOCK to
+  `dropout_phases`.
+- The ECO: cells added 0, spares used 0, nets reconnected 3 (`native_busy`, `legacy_active` and the new net on
+  `u_leg_enable`'s Q_N), nets rerouted 69 by the command's count, since the router rewired neighbours, and every
+  routing layer from Metal1 to Metal5 may change; TopMetal1 and its vias are unchanged.
+
+| Figure | Release 1.4 (e3e88cb) | Release 1.5 (base of 7028798 with the ECO) |
 |---|---|---|
-| Setup, slow corner: partition, top, flat | +0.251, +0.290, +0.257 ns | +0.251, +0.197, +0.185 ns |
-| Hold, fast corner: partition, top, flat | +0.046, +0.019, -0.009 ns | +0.046, +0.024, +0.033 ns |
-| Worst shift-mode port hold, fast corner: top, flat | +0.019, -0.009 ns (`scan_in[18]`) | +0.024, +0.033 ns (`ring_in_data[4]`) |
-| clk_trk insertion and skew across the levels | 3.530 and 0.475 ns | 3.585 and 0.428 ns |
-| clk_fmt insertion and skew across the levels | 3.202 and 0.529 ns | 3.295 and 0.554 ns |
-| Partitions' mean register arrival less the top's, flat, slow: clk_trk, clk_fmt | -0.096, -0.050 ns | +0.043, +0.106 ns |
-| Clock mux pulse, slow corner: mux output, scan mux, worst sink, partition pins | 3.712, 3.744, 3.611 ns, over 3.75 ns | 3.712, 3.745, 3.608, 3.747 ns |
-| Static IR drop, worst rail: partition, top | 0.094%, 0.101% | 0.094%, 0.101% |
-| Power: partition, top | 18.32, 99.05 mW | 18.32, 99.12 mW |
-| Partition utilization, placed and routed | 52.4%, 58.0% | 52.4%, 58.0% |
-| Partition: placed cells, cell area | 14,145, 231,644 um2 | 14,145, 231,644 um2 |
-| Top: placed cells, cell area | 27,514, 558,469 um2 | 27,498, 558,356 um2 |
+| Setup, slow corner: partition, top, flat | +0.251, +0.197, +0.185 ns | +0.284, +0.165, +0.165 ns |
+| Hold, fast corner: partition, top, flat | +0.046, +0.024, +0.033 ns | +0.049, +0.034, +0.034 ns |
+| clk_trk insertion and skew across the levels | 3.585 and 0.428 ns | 3.733 and 0.391 ns |
+| clk_fmt insertion and skew across the levels | 3.295 and 0.554 ns | 3.277 and 0.528 ns |
+| Clock mux pulse, slow corner: mux output, scan mux, worst sink, partition pins | 3.712, 3.745, 3.608, 3.747 ns | 3.711, 3.745, 3.592, 3.748 ns |
+| Late pad clock starts that fail, zero delay | 90 of 528 | 0 of 528 |
+| Static IR drop, worst rail: partition, top | 0.094%, 0.101% | 0.097%, 0.114% |
+| Power: partition, top | 18.32, 99.12 mW | 18.30, 99.48 mW |
+| Partition utilization, placed and routed | 52.4%, 58.0% | 52.8%, 58.2% |
+| Partition: placed cells, cell area | 14,145, 231,644 um2 | 14,229, 232,706 um2 |
+| Top: placed cells, cell area | 27,498, 558,356 um2 | 27,801, 563,877 um2 |
 
-Open items of release 1.4, with their figures and causes:
+Open items of release 1.5, with their figures and causes:
 
-- The timed clock mux (`signoff/pending`), as in every release. The trunks' added stage takes the partition
-  pins' low phase to 3.747 ns (AA4).
-- The partitions' clk_fmt registers arrive 0.106 ns after the top's in flat timing, a whole delay stage, where
-  clk_trk lands within the balance step's resolution of half a stage (0.05 ns at the tree step's estimate).
-  From the tree step to routing the top's own clk_fmt registers came 0.09 ns earlier, in release 1.3 as well,
-  while the trunk's pins stayed. The clk_fmt skew across the levels rose from 0.529 to 0.554 ns, within 0.7 ns.
-- The top's timing models (`signoff/pending`, key `models`) differ from flat timing by up to 0.048 ns at scan
-  inputs with long wires, and the partition's (key `models-track_quad`) by up to 0.030 ns, as in release 1.3.
-- The tree step's estimate gives the long ring input nets about 0.9 ns more delay than routing does, so the
-  shift-mode repair leaves them and the ECO's 0.03 ns margin sets their hold (+0.024 ns at `ring_in_data[4]`).
-- The top's mutant draw 3 catches 25 of 30, under the bar of 85% (runs/mutant_draws.rst). The default draws
-  of both levels pass.
-- The top's full DRC deck was not run on release 1.4's GDS.
+- The timed clock mux (`signoff/pending`), as in every release: 3.592 ns at the worst sink.
+- The ECO's router rewired 66 nets that the change did not touch, clock nets near the clock mux among them, so
+  only TopMetal1 is kept as a layer. Holding the other nets as special wires while the three nets are routed
+  was not tried.
+- The top's and the partition's timing models (`signoff/pending`) were last checked on release 1.4.
+- The configuration's fault `clock_start_unfixed` (the bench must fail on the RTL without the fix) is planted
+  only by a release run (`--release`). The testbench's failure on the base RTL was shown by runs of the bench
+  alone (runs/release_1_5.rst).
+- The mutant draws of seeds 2 and 3 were not repeated on release 1.5's testbench, so the top's draw 3 (25 of
+  30 on release 1.4) is still under the bar as far as known.
 
-The figures of release 1.3 come from its own release run. Every release builds from its own commit with
-`make signoff`:
+Every release builds from its own commit with `make signoff`:
 
 | Release | Commit | What `make signoff` builds |
 |---|---|---|
@@ -96,19 +104,20 @@ The figures of release 1.3 come from its own release run. Every release builds f
 | 1.2 | 84a770f | both levels as in 1.1, then the functional ECO of the top (`make eco-final`) |
 | 1.3 | cd3c728 | both levels from RTL |
 | 1.4 | e3e88cb | both levels from RTL; the partition's database is 1.3's |
+| 1.5 base | 7028798 | both levels from the RTL of 1.4, with spare cells (`make final-deskew_top`, judged by `make signoff-base`) |
+| 1.5 | 7028798 | the base, then the metal-only ECO of the top (`make eco-final`) |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst) with
-findings W1, Z1 to Z3 and AA1 to AA6, the RTL of both levels with the clock select hold, the reference model
-and the self-checking testbench, coverage and mutants in CI, the constraints of the three modes for both
-levels, scan insertion, placement, the sized partition clock tree and the top's balance across the levels at
-the drive that the top gives the partition pins, the top's shift-mode hold repair of its clk_ring ports,
-routing, the ECO stage of both levels with its second hold round, GDS with each cell defined once, the
-partition's views one corner a session, the hand-off views by `make views` on release 1.4, the chip stand-in
-(544 of 544 ports routed, no marker, release 1.4), stage reuse by content stamps, `make signoff` from a clean
-checkout, the sign-off of both levels by the command with both power goals, flat timing of both levels in all
-three modes at both corners, the power breakdown, and nine of the project's ten checks.
+Closed: the specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst), the RTL
+of both levels with the clock select hold and the late pad clock fix, the reference model and the
+self-checking testbench, coverage and mutants in CI, the constraints of the three modes for both levels, scan
+insertion, placement with spare cells, the sized partition clock tree and the top's balance across the levels,
+the top's shift-mode hold repair of its clk_ring ports, routing, the ECO stage of both levels, the metal-only
+ECO of the top judged with `frozen`, GDS with each cell defined once, the partition's views one corner a
+session, stage reuse by content stamps, the sign-off of both levels, the base and the ECO by the command with
+both power goals, flat timing of both levels in all three modes at both corners, and eleven of the project's
+twelve checks.
 
 Open:
 
@@ -117,26 +126,19 @@ Open:
   clk_trk under it. Three attempts were made (runs/clock_mux_duty.rst). Whether the limit allows a duty-cycle
   tolerance is a question for the customer. The check stops at the partitions' clock pins, so the partitions'
   own sinks are not simulated (review finding Z2).
-- The clk_fmt balance across the levels lands one delay stage late (+0.106 ns) after routing, and its skew rose
-  to 0.554 ns (release section).
-- The timing models (`signoff/pending`, keys `models` and `models-track_quad`). The top's agree with flat
-  timing within 14 ps at every output and 11 ps at every clock pin, and differ by up to 0.048 ns at scan inputs
-  whose nets carry long wires. The partition's agree within 0.030 ns, over 20 ps at the `clk_fmt` pin, the
-  ports timed against it and `cfg_rdata[10]`, and keep the reset arcs in shift mode.
+- The timing models (`signoff/pending`, keys `models` and `models-track_quad`), with release 1.4's figures.
+- The ECO's neighbouring reroutes and the mutant draws, as listed under Release.
 - The flow's two-mode hold repair sees shift mode alone once it is read, so it never checks native setup
   (review finding AA1). The partition's ports and the top's clk_trk and clk_fmt ports rely on the sign-off
   run for that.
-- The top's mutant draw 3 is under the bar (25 of 30). Its new survivor, the select hold's reset synchronizer,
-  was not shown at the ports by a short reset pulse, and a partition survivor that a second dropout in RELOCK
-  catches is not added to the locked testbench (runs/mutant_draws.rst).
 - Clock gating of the registers that hold their value was estimated (at most about 3 mW a partition) and not
   done, because it needs new RTL enables (runs/power_recovery.rst).
-- The first pulses after a clk_trk reset are not observed by the bench, so its Y1 and Y2 cases also pass on
-  release 1.1. Both pad clocks must be running when `rst_trk_n` is released, and no run stops a pad clock.
+- A pad clock that stops while clk_trk runs on it is not simulated. The bench infers the first pulse after a
+  clk_trk reset from the edge count, because the first two edges pass the reset synchronizer unseen.
 - The bench runs scan mode only with `scan_en` low, so scan shift and the clock gates' test enables are
   covered by `check-scan-shift` on the netlists.
 - The chip stand-in's grid has not been checked against the kit's DRC rules, and no chip-level LVS has been run
-  with the netlist with supply pins. The top's full DRC deck was last run on release 1.3.
+  with the netlist with supply pins.
 - The flow's last setup figure differs from sign-off's by more than 20 ps at both levels. `make slack-gap-LEVEL`
   shows the cause (runs/release_1_1.rst): the flow times `scan_en` as a native path, which sign-off holds by
   case analysis, and reads its own parasitics.
@@ -150,13 +152,15 @@ A flow stage keeps its results while the content of everything it reads is uncha
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: bench, coverage and mutants of both levels, the partition through placement with its constraint, supply and macro checks, the early sign-off checks of both levels, and the floorplan and pin order checks with their bad cases |
-| `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each level (the partition's run beside the top's build), then the project's own checks; about two hours on 15 cores with the pinned job counts. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. The top's DRC runs the kit's main rules only (`extra_rules = false` in signoff/deskew_top_decks_main.toml), since the extra rules take over an hour on the top |
+| `make signoff` | Every level from a clean checkout to GDS: the partition, the top's base with spare cells and its metal-only ECO, the sign-off command on the partition, the base (`make signoff-base`, `-D release=1_5_base`) and the ECO, then the project's own checks; about two and a half hours on 15 cores with the pinned job counts. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. The top's DRC runs the kit's main rules only (`extra_rules = false` in signoff/deskew_top_decks_main.toml), since the extra rules take over an hour on the top |
+| `make eco-final` | The metal-only ECO on the routed base (mk/eco.mk): the patched RTL and testbench in build/eco/src, their synthesis, the netlist difference of `u_clock_mux` made on a copy of the routed base with its own cells and spares, and the report and GDS of the result in build/deskew_top_eco/final |
+| `make spare-picture` | The excerpt of the routed top around the spare group below the clock mux |
 | `make final-track_quad`, `make final-deskew_top` | One level to its final database and GDS, through the ECO stage (`make eco-LEVEL`: load and hold repair on extracted wires, a second hold round after load buffers, and the top's leaf splits), copied where its sign-off configuration reads them |
 | `make power-breakdown-track_quad`, `make power-breakdown-deskew_top` | Workload power by group, clock domain and unit, from the final database with the sign-off run's parasitics and activity (`POWER_STAGE=place` or `cts` for an earlier database on estimated wires), in build/LEVEL/power/ |
 | `make abstract-track_quad` | The partition's LEF and one Liberty view per corner from its routed database, each corner in its own session |
 | `make check-floorplan-track_quad` | The floorplan and scan targets on the placed partition |
 | `make flat-clocks` | Flat clock arrivals by level, the partitions' clock pins, the port references and port flops, and every port path under 0.05 ns of hold, on the sign-off netlists and parasitics of both levels (`FLAT_CLOCKS_ALONE=1` reads the top alone with the partition's models), in build/checks/flat_clocks/ |
-| `make checks` | The project's own checks (doc/checks.rst), among them `check-clock-mux-return` and `check-clock-mux-return-timed`, the W1 sweeps of a select that returns during a switch |
+| `make checks` | The project's own checks (doc/checks.rst), among them `check-clock-mux-return` and `check-clock-mux-return-timed`, the W1 sweeps of a select that returns during a switch, and `check-clock-start` and `check-clock-start-timed`, the late pad clock starts |
 | `make integration-tables` | The pin tables of doc/integration.rst, generated from the placed databases |
 | `make views` | The hand-off views of both levels in build/views/, from their final databases, and the check of every view (`make views-track_quad` and `make views-deskew_top` for one level); about 22 minutes on two threads |
 | `make standin-deskew_top` | The top's abstract in a chip stand-in: placed in a larger die, given a TopMetal2 grid and routed to from pins at the die edge, failing on any access error, strap without a via, unrouted port or router marker; `make check-standin-fault` shows it failing on its two bad cases. Under ten seconds on four threads |
@@ -174,4 +178,5 @@ A flow stage keeps its results while the content of everything it reads is uncha
 - doc/verification.rst: the reference model, the testbench, its runs and the mutant draws.
 - doc/checks.rst: the project's own checks beside the sign-off command.
 - doc/design_review.rst: the review findings and the runs that cover them.
+- doc/spares.rst: the spare cells of both levels and the metal-only change procedure.
 - runs/: the table of runs and a record of each run that decided something.
