@@ -207,26 +207,27 @@ with the latency that the block's registers see.
 The table gives the insertion from each clock pin to the register and SRAM clock pins that it reaches, as the
 latest arrival of the rising edge with 5% derates, from the earliest to the latest sink. It was read flat by
 ``make views`` on both levels' hand-off netlists and parasitics with the top's hand-off SDC, on the final
-databases of release 1.4. The port budgets count from the register nearest the mean arrival of each
+databases of release 1.5. The port budgets count from the register nearest the mean arrival of each
 clock, which the hand-off SDC names as the ``-reference_pin`` of every port delay, so the chip balances to
 that register's arrival rather than to either end of the range.
 
-.. table:: Clock insertion, ns, earliest to latest sink, release 1.4
+.. table:: Clock insertion, ns, earliest to latest sink, release 1.5
 
    ============  ==============================  ==============  ============  ============  ============
    pin           sinks                           mode            slow          typical       fast
    ============  ==============================  ==============  ============  ============  ============
-   ``clk_nat``   clk_trk, both levels (8,837)    native          3.16 to 3.59  2.02 to 2.31  1.37 to 1.59
-   ``clk_leg``   clk_trk, both levels (8,837)    legacy          3.17 to 3.59  2.02 to 2.31  1.38 to 1.59
-   ``clk_fmt``   clk_fmt, both levels (2,527)    native, legacy  2.74 to 3.30  1.76 to 2.13  1.22 to 1.49
-   ``clk_ring``  clk_ring, top (90)              native, legacy  1.57 to 1.85  0.98 to 1.17  0.66 to 0.80
-   ``clk_scan``  both levels (11,454)            shift           2.89 to 3.97  1.84 to 2.50  1.24 to 1.70
+   ``clk_nat``   clk_trk, both levels (8,837)    native          3.34 to 3.73  2.13 to 2.42  1.45 to 1.68
+   ``clk_leg``   clk_trk, both levels (8,837)    legacy          3.36 to 3.75  2.14 to 2.43  1.46 to 1.69
+   ``clk_fmt``   clk_fmt, both levels (2,527)    native, legacy  2.75 to 3.28  1.77 to 2.12  1.23 to 1.48
+   ``clk_ring``  clk_ring, top (90)              native, legacy  1.52 to 1.89  0.95 to 1.22  0.64 to 0.84
+   ``clk_scan``  both levels (11,454)            shift           3.03 to 4.12  1.94 to 2.60  1.33 to 1.76
    ============  ==============================  ==============  ============  ============  ============
 
-The counts are the sinks reached, registers and SRAM clock pins. The spread of clk_fmt across the levels is
-0.554 ns at the slow corner, within the specification's 0.7 ns. ``check-clock-tree``, which reads the sign-off
-run's netlists and parasitics with the project's constraints, gives the same latest sink and spread (clk_trk
-3.585 and 0.428 ns, clk_fmt 3.295 and 0.554 ns). Release 1.3 gave clk_trk 3.055 to 3.530 ns and clk_fmt
+The counts are the sinks reached, registers and SRAM clock pins, and no spare flop is among them. The spread
+of clk_fmt across the levels is 0.528 ns at the slow corner, within the specification's 0.7 ns.
+``check-clock-tree``, which reads the sign-off run's netlists and parasitics with the project's constraints,
+gives the same latest sink and spread (clk_trk 3.733 and 0.391 ns, clk_fmt 3.277 and 0.528 ns). Release 1.4
+gave clk_trk 3.585 and 0.428 ns and clk_fmt 3.295 and 0.554 ns. Release 1.3 gave clk_trk 3.055 to 3.530 ns and clk_fmt
 2.673 to 3.202 ns, with the partitions' registers earlier than the top's. Release 1.4 balances the partitions to
 the top at the transition that the top's trunk gives their clock pins, read from a table that the partition's
 views write for the flow alone (``build/track_quad/views/track_quad_insertion.txt``). No hand-off view carries
@@ -503,29 +504,28 @@ shift mode the models keep the arcs of ``rst_trk_n`` and ``rst_fmt_n``, which ``
 Open items
 ----------
 
-The block is not signed off. Release 1.4 is commit e3e88cb, whose top is balanced across the levels at the
-drive that its trunks give the partitions, and both levels pass the sign-off command with their power goals in
-its release run, as does flat timing of both levels (``runs/flat_clock_balance.rst``). ``signoff/pending``
-holds the first two items below with their figures and causes.
+The block is not signed off. Release 1.5 is the base of commit 7028798, both levels laid out again with spare
+cells, changed by a metal-only ECO of the top that lets either pad clock start late. Both levels, the base and
+the ECO pass the sign-off command with their power goals, as does flat timing of both levels
+(``runs/release_1_5.rst``). ``signoff/pending`` holds the first two items below with their figures and causes.
 
 - The clock mux with the sign-off SDF. The specification's 3.75 ns is exactly half the native period, and the
-  narrowest clk_trk pulse at the slow corner is 3.712 ns high at the clock mux output, 3.745 ns low at the scan
-  clock mux, 3.608 ns low at the tree's worst sink and 3.747 ns low at two partition pins
+  narrowest clk_trk pulse at the slow corner is 3.711 ns high at the clock mux output, 3.745 ns low at the scan
+  clock mux, 3.592 ns low at the tree's worst sink and 3.748 ns low at two partition pins
   (``runs/clock_mux_duty.rst``, three attempts). The chip's own clock tree adds its own rise and fall difference.
 - The timing models (keys ``models`` and ``models-track_quad``). The top's agree with flat timing within 14 ps
   at every output and 11 ps at every clock pin and differ by up to 0.048 ns at scan inputs with long wires. The
   partition's agree within 0.030 ns, and keep in shift mode the reset arcs that ``scan_mode`` bypasses.
-- The partitions' clk_fmt registers arrive 0.106 ns after the top's at the slow corner, one delay stage of the
-  balance, so the clk_fmt spread in the table above is 0.554 ns.
 - The bench runs scan mode only with ``scan_en`` low, so scan shift is covered by ``check-scan-shift`` on the
   netlists.
 - The top's DRC in ``make signoff`` runs the kit's main rules only. The kit's full deck found no marker on the
-  top's GDS of release 1.3 (``runs/power_recovery.rst``) and was not run on release 1.4's.
+  top's GDS of release 1.3 (``runs/power_recovery.rst``). Its run on release 1.5's GDS is recorded in
+  ``runs/release_1_5.rst``.
 - The top's abstract is read by the chip stand-in run alone, and the hand-off SPEF only by ``make views`` and
   ``make check-models-deskew_top``. No chip-level LVS has been run with the netlist with supply pins, and the
   stand-in's chip grid has not been checked against the kit's DRC rules.
 - The clock select hold's seven flops are on no scan chain. Late starts of either pad clock are simulated on
-  the netlist (``check-clock-start``, ``check-clock-start-timed``) and in the testbench (run ``clock_start``). A
+  the netlist (``check-clock-start``, ``check-clock-start-timed``) and in the testbench (run ``reset_trk``). A
   pad clock that stops while clk_trk runs on it is not simulated.
 
 Derivation of the outline
