@@ -107,6 +107,20 @@ at 99.48 mW. The release 1.4 column of the late starts is ``runs/clock_start.rst
 ``make check-clock-start`` and ``make check-clock-start-timed`` on ``build/signoff/deskew_top_base``'s netlist
 and parasitics. The spares moved the partition's placed utilization from 52.4% to 52.8%.
 
+Views
+-----
+
+``make views`` on the ECO's top and the partition passed, and the chip stand-in routed 544 of 544 ports with no
+marker. ``make check-models-deskew_top`` fails at 9 scan inputs in input hold, by up to -0.025 ns at
+``scan_in[13]`` (native, fast), pessimistic in the model (release 1.4: 0.048 ns). ``make
+check-models-track_quad`` fails by up to 0.079 ns, where release 1.4 agreed within 0.030 ns::
+
+   largest native fast insertion max: -0.0677 ns at clk_trk fall (flat 0.7834, model 0.7157, 4 compared)
+   largest native fast output max: -0.0792 ns at cfg_rdata[10] (rising_edge to clk_trk) (flat 1.4323, model 1.3531, 280 compared)
+
+The ports timed against clk_trk follow the pin's insertion. Why the clk_trk pin's insertion now differs more
+between the model and the flat reading was not looked into. Both rows stay in ``signoff/pending``.
+
 What was not run
 ----------------
 

@@ -34,6 +34,7 @@ Every figure below comes from the run of `make signoff SIGNOFF_FLAGS=--record` i
 | Channels between partitions | at most 25 um | 19.68 um | `check-floorplan-targets` |
 | Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.097%, top 0.114%, worst rail of each | sign-off runs |
 | DRC, LVS, antennas | no marker | both levels clean (the top with the kit's main rules); the top's full deck on the ECO's GDS: see Release | sign-off runs |
+| Hand-off views | every view written and checked; the chip stand-in routes every port | `make views` passes; stand-in 544 of 544 ports routed, no marker | `make views`, `make standin-deskew_top` on release 1.5 |
 | Coverage | 90% of lines and branches | top 99.4% of lines and 98.7% of branches; partition 99.2% and 98.1% | sign-off function checks |
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 15 of 20; partition 28 of 30 and 18 of 20, default draws | sign-off function checks |
 | Metal-only ECO | no cell added, removed, resized or moved; base layers, pins and outline kept | 0, 0, 0, 0; `frozen` passes; 3 nets reconnected, 69 rerouted | `frozen` in the ECO's sign-off run |
@@ -88,7 +89,10 @@ Open items of release 1.5, with their figures and causes:
 - The ECO's router rewired 66 nets that the change did not touch, clock nets near the clock mux among them, so
   only TopMetal1 is kept as a layer. Holding the other nets as special wires while the three nets are routed
   was not tried.
-- The top's and the partition's timing models (`signoff/pending`) were last checked on release 1.4.
+- The timing models (`signoff/pending`). The top's differ from flat timing by up to 0.025 ns in input hold at
+  scan inputs (0.048 ns in release 1.4). The partition's differ by up to 0.079 ns, because the insertion from its
+  clk_trk pin reads up to 0.068 ns less in the model than flat at the fast corner, where release 1.4 agreed
+  within 0.030 ns. The cause was not looked into.
 - The configuration's fault `clock_start_unfixed` (the bench must fail on the RTL without the fix) is planted
   only by a release run (`--release`). The testbench's failure on the base RTL was shown by runs of the bench
   alone (runs/release_1_5.rst).
@@ -126,7 +130,7 @@ Open:
   clk_trk under it. Three attempts were made (runs/clock_mux_duty.rst). Whether the limit allows a duty-cycle
   tolerance is a question for the customer. The check stops at the partitions' clock pins, so the partitions'
   own sinks are not simulated (review finding Z2).
-- The timing models (`signoff/pending`, keys `models` and `models-track_quad`), with release 1.4's figures.
+- The timing models (`signoff/pending`, keys `models` and `models-track_quad`), with the figures under Release.
 - The ECO's neighbouring reroutes and the mutant draws, as listed under Release.
 - The flow's two-mode hold repair sees shift mode alone once it is read, so it never checks native setup
   (review finding AA1). The partition's ports and the top's clk_trk and clk_fmt ports rely on the sign-off
