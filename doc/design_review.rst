@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading the requirements and the plan alone, working concrete cases through it, and recomputing its budgets. Findings R1 to R8 come from the first review of the plan, S1 to S6 from a second review of the plan, T1 to T4 from the review of the partition's floorplan change that followed its first global route, U1 to U6 from the review of the top's port buffer, clock root and scan clock change, V1 to V7 from the review of the top's clock balance across the levels, W1 to W4 from the review of the clock mux's falling-edge enables, X1 to X3 from the review of clk_trk's tree of inverter pairs, which was built, measured and taken out again, Y1 to Y6 from the review of the clock select hold of release 1.2, made before it was coded, Z1 to Z3 from the review of the power change of release 1.3, made before it was coded with the requirements, the specification and the power breakdown of release 1.2, on trial clock trees built by the flow's own tree step on the placed release 1.2 databases, and AA1 to AA6 from the review of the flat clock balance and shift-mode port hold of release 1.4, made with the requirements, the specification and the flat measurements of release 1.3 (``runs/flat_clock_balance.rst``), on a trial tree step of the change. Each was checked against the plan and held. The fix is in the specification (``plan.rst``, ``interface.rst``), and the last column names the testbench run (``verification.rst``) or the flow step that covers it.
+The plan was reviewed before design work by reading the requirements and the plan alone, working concrete cases through it, and recomputing its budgets. Findings R1 to R8 come from the first review of the plan, S1 to S6 from a second review of the plan, T1 to T4 from the review of the partition's floorplan change that followed its first global route, U1 to U6 from the review of the top's port buffer, clock root and scan clock change, V1 to V7 from the review of the top's clock balance across the levels, W1 to W4 from the review of the clock mux's falling-edge enables, X1 to X3 from the review of clk_trk's tree of inverter pairs, which was built, measured and taken out again, Y1 to Y6 from the review of the clock select hold of release 1.2, made before it was coded, Z1 to Z3 from the review of the power change of release 1.3, made before it was coded with the requirements, the specification and the power breakdown of release 1.2, on trial clock trees built by the flow's own tree step on the placed release 1.2 databases, AA1 to AA6 from the review of the flat clock balance and shift-mode port hold of release 1.4, made with the requirements, the specification and the flat measurements of release 1.3 (``runs/flat_clock_balance.rst``), on a trial tree step of the change, and AB1 to AB7 from the review of the spare cells, the late pad clock fix and the metal-only ECO of release 1.5, made with the requirements, the specification, the plans and ``runs/clock_start.rst``, by simulation of the mux and the hold and on the placed and routed databases. The review ran beside the build of the base, so AB1, AB2, AB4, AB5 and AB7 came after the base and the ECO had been signed off and stay open. Each was checked against the plan and held. The fix is in the specification (``plan.rst``, ``interface.rst``), and the last column names the testbench run (``verification.rst``) or the flow step that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +277,38 @@ The plan was reviewed before design work by reading the requirements and the pla
      - low
      - The hold-need script reads the reference as the repair session does, and its target passes the file.
      - ``make hold-need-deskew_top`` on a tree database (not run on the release run).
+   * - AB1
+     - A late clk_nat racing the hold's first switch. With ``CLOCK_SELECT`` [0] at 1 and clk_nat starting 15 to 26.25 ns before the clk_ring edge at which ``applied`` first changes, the native side opens on the select it sampled before that edge, and the legacy side opens as soon as its select arrives. The gates never overlap, but clk_trk is low for as little as 1.25 ns (1.35 ns in the worked case, clk_nat at 67.5 ns and the hold's edge at 90 ns), and the domain's first cycle out of reset can be 5.1 ns, which breaks the reset's recovery timing. The hold took ``applied`` on the reset value of its legacy busy synchronizer, not on a sample of the mux. Release 1.4 has the same window, with phases down to 0.1 ns. Neither ``check-clock-start`` nor the bench places a start in that window.
+     - high
+     - Open. The release 1.5 candidate keeps a restriction in the interface: with ``CLOCK_SELECT`` [0] at 1, clk_nat runs at the release of ``rst_trk_n`` or starts only after ``CLOCK_SELECT`` [1] reads 1. The proposed fix, the hold's legacy busy synchronizer leaving reset at 0 with the qualifier of AB2, was clean in the review's 1,400 runs of this window, but it brings Y3 back and needs a new base.
+     - the review's simulation of the mux and the hold (36 of 1,400 starts under 3.75 ns). No project run covers it yet; ``check-clock-start`` and the bench's ``reset_trk`` run need starts swept across the hold's edge.
+   * - AB2
+     - Both pad clocks late, then a return to clk_nat. With both clocks absent at the release and ``CLOCK_SELECT`` [0] at 1, ``native_busy`` reads 1 while the native side is held in reset, so the hold counts as settled on clk_leg before any legacy gate has opened, and a write of 0 or a clk_ring reset is taken at once. When the clocks then start, both gates are open from 270 to 273.75 ns in the worked case, and 188 of 900 start combinations open both gates, with phases down to 0.25 ns.
+     - medium
+     - Open. The proposed fix settles on clk_leg only when the ring's copy of ``legacy_active`` is 1 as well, an AND that spares can make. Until then the interface asks that ``CLOCK_SELECT`` be written, and clk_ring reset, only while ``CLOCK_SELECT`` [1] equals [0].
+     - the review's simulation. No project run starts both clocks late.
+   * - AB3
+     - The reviewed copy of the spare script set dont_touch before ``global_connect``, which skips such cells, so 524 supply pins of the top's spare gates and ties (168 in the partition) had no net.
+     - high
+     - Fixed before the base was built: the supply pins are joined first, and dont_touch is set after.
+     - the CI supply check of the placed partition (0 unconnected supply pins), and the grid and LVS checks of the sign-off runs of both levels.
+   * - AB4
+     - Spare coverage. At the top the row lookup takes the first row segment at a height, which in the partitions' band is the west one, so every grid point of the east region is dropped, and the west region and the south rows of port buffers get no point at all. All 36 top groups stand in the north strip, and the east region's cells lie up to 1.19 mm from a group (about 200 fF). In the partition 10% of the logic area lies over 113 um from a group, up to 198 um at the mouth of the north channel.
+     - medium
+     - Open. ``doc/spares.rst`` gives the measured reach. The proposed fix looks up the segment that holds the point, gives each region groups of its own, moves a blocked point to the nearest free segment, and writes the farthest distance to ``spares.txt``. It changes the base layers, so it waits for a new base.
+     - the base's ``spares.txt`` of both levels; no run holds the reach yet.
+   * - AB5
+     - The ECO stage could not take a spare gate, because odb refuses to disconnect or connect a pin of a dont_touch cell or net (ODB-0370, ODB-0369). The fix of release 1.5 needs no spare, so it was not hit.
+     - medium
+     - ``eco_metal.tcl`` now releases dont_touch on the spare it takes and on the group's tie net while it disconnects the spare's inputs.
+     - not run: no change has yet needed a spare.
+   * - AB6
+     - The spare trial figures given for the top were the partition's report.
+     - low
+     - ``doc/spares.rst`` gives the base's own reports (301 cells and 4,413 um2 at the top).
+     - the base's ``spares.txt`` of both levels.
+   * - AB7
+     - The ECO reroutes the whole wire of every touched net: ``legacy_active`` runs about 1 mm without a buffer and is routed again only to drop a 100 um branch, and a load that sits behind a repair buffer would be moved straight onto the new net.
+     - low
+     - Open. The ECO's sign-off run passed the antenna, timing and ``frozen`` checks with 69 nets rerouted. Trimming a branch instead of rerouting the net, and stopping on a load behind a buffer, are not done.
+     - the ECO's sign-off run (``runs/release_1_5.rst``).

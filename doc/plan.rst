@@ -148,7 +148,7 @@ The mux is reset by ``rst_trk_n`` through its own reset synchronizers, one on ea
 
 After the release the native busy flag falls at the fourth rising edge of clk_nat, the native enable rises on the falling edge after it, and the first pulse on clk_trk comes at the fifth rising edge. With ``CLOCK_SELECT`` [0] at 1 the hold then switches the mux to clk_leg at its third clk_ring edge after the release or later, so clk_trk runs on clk_nat for up to 24 cycles, in which the track logic leaves reset unlocked. In release 1.1 the select stayed at 1 through the reset, and clk_nat passed two pulses before the switch.
 
-Either pad clock may start after the release of ``rst_trk_n``, at any delay, or stay absent and start later. Its side of the mux stays in reset until its clock runs and then takes four edges to sample the select and the other side's enable, and it opens its gate only when both allow it. A native side that leaves reset beside an open legacy gate therefore stays closed. Until release 1.4 its busy flag left reset at 0 and it opened its gate for two pulses beside the legacy one. The outcomes are:
+A pad clock may start after the release of ``rst_trk_n``, or stay absent and start later, within the two rules of the interface (section Registers), which keep out the cases of review findings AB1 and AB2. Its side of the mux stays in reset until its clock runs and then takes four edges to sample the select and the other side's enable, and it opens its gate only when both allow it. A native side that leaves reset beside an open legacy gate therefore stays closed. Until release 1.4 its busy flag left reset at 0 and it opened its gate for two pulses beside the legacy one. The outcomes are:
 
 .. list-table:: A pad clock that starts after the release of ``rst_trk_n``
    :header-rows: 1
@@ -174,7 +174,7 @@ Either pad clock may start after the release of ``rst_trk_n``, at any delay, or 
      - clk_nat until the hold switches, then stopped
      - clk_leg, from its fifth rising edge
 
-A clk_nat that starts before the hold has switched gives the start of a release with both clocks running, followed by the switch.
+A clk_nat that starts well before the hold has switched gives the start of a release with both clocks running, followed by the switch. One that starts 15 to 26.25 ns before the clk_ring edge at which ``applied`` first changes opens the native gate on the select it sampled before that edge while the legacy side opens on the new one. The gates do not overlap, but clk_trk can be low for as little as 1.25 ns (review finding AB1), so the interface keeps such a start out.
 
 The hold's ``settled`` follows the busy flags, so a write of ``CLOCK_SELECT`` while a pad clock is absent is taken only where the absent side allows it. With clk_nat absent its side is held in reset with the busy flag at 1, so the hold is settled on clk_leg and takes a write of 0 at once. The legacy gate then closes and clk_trk stops until clk_nat starts. With clk_leg absent and ``applied`` at 1 the native side never sees a legacy enable, so a write of 0 is held until clk_leg has started and the switch to it is complete. A clk_trk reset returns the mux to clk_nat at once in that case, because ``applied`` leaves reset at 0. With clk_nat absent and ``applied`` at 0, a write of 1 is taken only in the two clk_ring cycles after the hold leaves reset, while its legacy busy synchronizer still holds its reset value, and is otherwise held until clk_nat runs.
 

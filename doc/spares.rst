@@ -38,9 +38,13 @@ a tie cell of its own.
      - 1 in every other group
      - a register with an asynchronous reset, the kind that every register of the design has
 
-The groups stand on a grid of 160 um pitch, so every cell of the logic area lies within 113 um of a group in a
-straight line and 160 um along a route. At the flow's wire values 160 um is about 28 fF, which an ``sg13g2_inv_1``
-drives in about 0.1 ns at the slow corner, and the buffer of every group can take over a longer branch. A grid point is left out when its group would
+The groups stand on a grid of 160 um pitch, which would put every cell within 113 um of a group in a straight
+line and 160 um along a route. At the flow's wire values 160 um is about 28 fF, which an ``sg13g2_inv_1`` drives
+in about 0.1 ns at the slow corner, and the buffer of every group can take over a longer branch. The base falls
+short of that reach (review finding AB4). In the partition 10% of the logic area lies over 113 um from a group,
+up to 198 um at the mouth of the north channel. At the top the grid's row lookup takes the first row segment at
+a height, which in the partitions' band is the west one, so all 36 grid groups stand in the north strip, and the
+east region, the west region and the south rows of port buffers lie up to about 1.2 mm from a group. A grid point is left out when its group would
 lie on a macro, a partition, their 10 um halos or a hard placement blockage, or would pass the end of a row.
 
 The top has one more group in the row below the clock mux and the select hold, because the clock root and the
@@ -74,7 +78,7 @@ the top's trunks), two delay cells and two flops.
      - 56
    * - groups, cells and area
      - 12 groups, 96 cells, 1,383 um2
-     - 36 grid groups and the clock group, 301 cells, 4,413 um2
+     - 36 grid groups, all in the north strip, and the clock group, 301 cells, 4,413 um2
 
 The four partitions and the top hold 685 spares, 9,943 um2 in all.
 

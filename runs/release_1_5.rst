@@ -1,5 +1,5 @@
-Release 1.5: spare cells and a metal-only ECO for late pad clocks
-=================================================================
+Release 1.5 candidate: spare cells and a metal-only ECO for late pad clocks
+===========================================================================
 
 Release 1.4 required both pad clocks to run when ``rst_trk_n`` is released, because a native side that leaves
 reset after the legacy gate has opened raises its enable for two clk_nat pulses beside it. The netlist checks of
@@ -47,6 +47,16 @@ the bench within the command's twelve runs. In that form they also failed 32 of 
 CPU time together. The second dropout in RELOCK raises ``relock_bits`` from 1,289 to 1,359 bits, within 2,048.
 The configuration's fault ``clock_start_unfixed`` (the bench must fail on the RTL without the fix) is planted
 only by a release run (``--release``), which was not made.
+
+Review
+------
+
+The plans were reviewed (findings AB1 to AB7 of ``doc/design_review.rst``), but the review ran beside the build
+and ended after the sign-off runs below. It found that a clk_nat starting 15 to 26.25 ns before the hold's first
+switch still gives clk_trk a low phase of 1.25 ns (AB1), that two late clocks and a return to clk_nat can open
+both gates (AB2), and that the top's spare groups all stand in the north strip (AB4). Neither
+``check-clock-start`` nor the bench places a start in those windows, which is why both passed. The candidate is
+therefore not released as 1.5, and the interface keeps the two cases out by rule.
 
 Results
 -------
@@ -127,5 +137,5 @@ What was not run
 - The configuration's faults, which only a release run (``--release``) plants.
 - The mutant draws of seeds 2 and 3 on release 1.5's testbench. Two top draws were started and stopped for
   machine time after their bench had passed.
-- A repeat of the whole run in a fresh clone was started at commit 7028798 after this run; the README says
-  whether it ended.
+- A repeat of the whole run in a fresh clone of commit 7028798. It was started and stopped for machine time
+  while the partition was being routed.

@@ -85,10 +85,17 @@ foreach entry $eco_cells {
   }
   set spare_of($name) [$best getName]
   lappend spares_used [$best getName]
+
+  # The spare and its group's tie net are dont_touch, which odb enforces on every edit (ODB-0369, ODB-0370), so
+  # both are released first. The tie net keeps the group's other spares and is marked again.
+  $best setDoNotTouch 0
   foreach iterm [$best getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend touched [[$iterm getNet] getName]
+      set tie_net [$iterm getNet]
+      lappend touched [$tie_net getName]
+      $tie_net setDoNotTouch 0
       $iterm disconnect
+      $tie_net setDoNotTouch 1
     }
   }
   puts [format "eco: %s on spare %s, %.1f um from %s" $name [$best getName] [expr {double($best_distance) / $dbu}] \

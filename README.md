@@ -4,13 +4,13 @@ This block takes the channel bits of the 16 read detectors of a linear tape driv
 
 ![deskew_top layout](doc/images/deskew_top_layout.png)
 
-The picture shows the routed `deskew_top` of release 1.5 from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region. doc/images/deskew_top_spares.png shows the spare group below the clock mux (spares red, the mux's cells blue).
+The picture shows the routed `deskew_top` of the release 1.5 candidate from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region. doc/images/deskew_top_spares.png shows the spare group below the clock mux (spares red, the mux's cells blue).
 
-**Status: release 1.5 is the base of commit 7028798 changed by its metal-only ECO. Both levels, the base and the ECO pass the sign-off command with their workload power goals, the ECO passes `frozen` with the base layers kept, and the block timed flat passes setup and hold in all three modes at both corners. The block is not signed off**, because `check-clock-mux-timed` still fails (3.592 ns at the tree's worst sink against 3.75 ns, exactly half the native period) and stands in `signoff/pending`. Release 1.5 puts spare cells into both levels (doc/spares.rst) and lets either pad clock start after the release of `rst_trk_n`, which release 1.4 forbade (runs/clock_start.rst, runs/release_1_5.rst). Releases 1.0 (dadf9df), 1.1 (28600b8), 1.2 (84a770f), 1.3 (cd3c728) and 1.4 (e3e88cb) stay buildable from their own commits.
+**Status: the release 1.5 candidate is the base of commit 7028798 changed by its metal-only ECO. Both levels, the base and the ECO pass the sign-off command with their workload power goals, the ECO passes `frozen` with the base layers kept, and the block timed flat passes setup and hold in all three modes at both corners. The block is not signed off, and the candidate is not yet released as 1.5**: `check-clock-mux-timed` still fails (3.592 ns at the tree's worst sink against 3.75 ns, exactly half the native period), and the review of the change, which ran beside the build, found a window of late clk_nat starts that still gives a 1.25 ns low phase (finding AB1) and a return to clk_nat with both clocks late that opens both gates (AB2). The interface keeps both out by two rules until a new base fixes them. The candidate puts spare cells into both levels (doc/spares.rst, whose reach at the top misses the east and west regions, AB4) and lets a pad clock start after the release of `rst_trk_n`, which release 1.4 forbade (runs/clock_start.rst, runs/release_1_5.rst). Releases 1.0 (dadf9df), 1.1 (28600b8), 1.2 (84a770f), 1.3 (cd3c728) and 1.4 (e3e88cb) stay buildable from their own commits.
 
 ## Targets and results
 
-Every figure below comes from the run of `make signoff SIGNOFF_FLAGS=--record` in the working build folder with the design, flow and configuration files of commit 7028798 (every stage of both levels was rebuilt, because the flow's configuration changed): the sign-off command's runs of the partition, the top's base and the ECO (runs/signoff.csv holds the partition's and the ECO's), and the project's own checks that it ran after them (doc/checks.rst). Bench figures come from the ECO's run. The same command in a fresh clone of that commit was started afterwards (see Release).
+Every figure below comes from the run of `make signoff SIGNOFF_FLAGS=--record` in the working build folder with the design, flow and configuration files of commit 7028798 (every stage of both levels was rebuilt, because the flow's configuration changed): the sign-off command's runs of the partition, the top's base and the ECO (runs/signoff.csv holds the partition's and the ECO's), and the project's own checks that it ran after them (doc/checks.rst). Bench figures come from the ECO's run. A repeat in a fresh clone of that commit was started and stopped for machine time in the partition's routing, so no run from a clean checkout of the candidate exists yet.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -22,7 +22,7 @@ Every figure below comes from the run of `make signoff SIGNOFF_FLAGS=--record` i
 | Workload power, top with partitions | at most 103.2 mW (10% under release 1.2) | 99.48 mW (base 99.48 mW) | sign-off goal |
 | Clock mux, zero delay | no pulse under 3.75 ns, switch within 8 clk_leg cycles | narrowest pulse 3.750 ns, slowest switch 4.84 cycles (5.58 into legacy) | `check-clock-mux`, 400 switches on the final top netlist |
 | Clock mux, select returning during a switch | no pulse under 3.75 ns, never both gates open | every case passes, narrowest pulse 3.750 ns | `check-clock-mux-return`; bench run `legacy` |
-| Clock mux, a pad clock starting late | no pulse under 3.75 ns, never both gates open | every one of 528 cases passes at zero delay and with the sign-off SDF of both corners (the base's netlist fails 90 at zero delay and 87 at the slow corner); 32 starts in the bench | `check-clock-start`, `check-clock-start-timed`; bench run `reset_trk` |
+| Clock mux, a pad clock starting late | no pulse under 3.75 ns, never both gates open | every one of 528 cases passes at zero delay and with the sign-off SDF of both corners (the base's netlist fails 90 at zero delay and 87 at the slow corner); 32 starts in the bench; not met in the windows of review findings AB1 (1.25 ns low phase) and AB2 (both gates open), which no project run covers and the interface keeps out | `check-clock-start`, `check-clock-start-timed`; bench run `reset_trk`; the review's simulation |
 | Clock mux, with the sign-off SDF | no pulse under 3.75 ns | 3.711 ns high at the mux output, 3.745 ns low at the scan clock mux, 3.592 ns low at the worst sink and 3.748 ns at two partition pins, slow corner (3.734, 3.746, 3.681 and 3.742 ns fast) (pending); with a returning select, gates never open together at either corner | `check-clock-mux-timed`, `check-clock-mux-return-timed` |
 | Setup slack, every mode, slow corner | not negative | partition +0.284 ns; top +0.165 ns; flat +0.165 ns | sign-off runs; `check-flat-timing` |
 | Hold slack, every mode, fast corner | not negative | partition +0.049 ns; top +0.034 ns (shift); flat +0.034 ns (shift) | sign-off runs; `check-flat-timing` |
@@ -34,17 +34,18 @@ Every figure below comes from the run of `make signoff SIGNOFF_FLAGS=--record` i
 | Channels between partitions | at most 25 um | 19.68 um | `check-floorplan-targets` |
 | Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.097%, top 0.114%, worst rail of each | sign-off runs |
 | DRC, LVS, antennas | no marker | both levels clean (the top with the kit's main rules); the top's full deck on the ECO's GDS: see Release | sign-off runs |
-| Hand-off views | every view written and checked; the chip stand-in routes every port | `make views` passes; stand-in 544 of 544 ports routed, no marker | `make views`, `make standin-deskew_top` on release 1.5 |
+| Hand-off views | every view written and checked; the chip stand-in routes every port | `make views` passes; stand-in 544 of 544 ports routed, no marker | `make views`, `make standin-deskew_top` on the candidate |
 | Coverage | 90% of lines and branches | top 99.4% of lines and 98.7% of branches; partition 99.2% and 98.1% | sign-off function checks |
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 15 of 20; partition 28 of 30 and 18 of 20, default draws | sign-off function checks |
 | Metal-only ECO | no cell added, removed, resized or moved; base layers, pins and outline kept | 0, 0, 0, 0; `frozen` passes; 3 nets reconnected, 69 rerouted | `frozen` in the ECO's sign-off run |
 
 ## Release
 
-Release 1.5 is the base of commit 7028798, laid out with spare cells from the design files of release 1.4, changed
-by the metal-only ECO of mk/eco.mk (`make eco-final`). It is released without sign-off, because the timed clock
-mux simulation still fails. The plans of the spares, the fix and the ECO were reviewed before the base was built
-(doc/design_review.rst). Since release 1.4 (e3e88cb) it changes the following:
+The release 1.5 candidate is the base of commit 7028798, laid out with spare cells from the design files of
+release 1.4, changed by the metal-only ECO of mk/eco.mk (`make eco-final`). It is not released: besides the timed
+clock mux, the review of its three plans (findings AB1 to AB7 of doc/design_review.rst), which ran beside the
+build of the base and ended after its sign-off, found two faults of the fix (AB1, AB2) and a gap in the spares'
+reach (AB4) that the candidate does not mend. Since release 1.4 (e3e88cb) it changes the following:
 
 - Spare cells in both levels (doc/spares.rst). Each group has an inverter, a NAND and a NOR gate, a multiplexer,
   an `sg13g2_buf_8` and a delay cell on one tie cell, and every other group has a reset flop, on a 160 um grid.
@@ -69,7 +70,7 @@ mux simulation still fails. The plans of the spares, the fix and the ECO were re
   `u_leg_enable`'s Q_N), nets rerouted 69 by the command's count, since the router rewired neighbours, and every
   routing layer from Metal1 to Metal5 may change; TopMetal1 and its vias are unchanged.
 
-| Figure | Release 1.4 (e3e88cb) | Release 1.5 (base of 7028798 with the ECO) |
+| Figure | Release 1.4 (e3e88cb) | Release 1.5 candidate (base of 7028798 with the ECO) |
 |---|---|---|
 | Setup, slow corner: partition, top, flat | +0.251, +0.197, +0.185 ns | +0.284, +0.165, +0.165 ns |
 | Hold, fast corner: partition, top, flat | +0.046, +0.024, +0.033 ns | +0.049, +0.034, +0.034 ns |
@@ -83,8 +84,18 @@ mux simulation still fails. The plans of the spares, the fix and the ECO were re
 | Partition: placed cells, cell area | 14,145, 231,644 um2 | 14,229, 232,706 um2 |
 | Top: placed cells, cell area | 27,498, 558,356 um2 | 27,801, 563,877 um2 |
 
-Open items of release 1.5, with their figures and causes:
+Open items of the release 1.5 candidate, with their figures and causes:
 
+- Review finding AB1: with `CLOCK_SELECT` [0] at 1, a clk_nat that starts 15 to 26.25 ns before the hold's first
+  switch gives clk_trk a low phase of as little as 1.25 ns, and a 5.1 ns first cycle out of reset. The hold takes
+  its first change on the reset value of its legacy busy synchronizer. The interface keeps such a start out; the
+  proposed fix needs a new base.
+- Review finding AB2: with both pad clocks late, the hold counts as settled on clk_leg while the native side is
+  in reset, and a return to clk_nat can open both gates. The interface asks for writes only while
+  `CLOCK_SELECT` [1] equals [0]; the proposed fix is an AND that spares can make.
+- Review finding AB4: the top's spare groups all stand in the north strip, because the grid's row lookup takes the
+  first row segment at a height, and 10% of the partition's logic area lies over 113 um from a group.
+- The checks of late starts (`check-clock-start` and the bench) place no start in the windows of AB1 and AB2.
 - The timed clock mux (`signoff/pending`), as in every release: 3.592 ns at the worst sink.
 - The ECO's router rewired 66 nets that the change did not touch, clock nets near the clock mux among them, so
   only TopMetal1 is kept as a layer. Holding the other nets as special wires while the three nets are routed
@@ -108,8 +119,8 @@ Every release builds from its own commit with `make signoff`:
 | 1.2 | 84a770f | both levels as in 1.1, then the functional ECO of the top (`make eco-final`) |
 | 1.3 | cd3c728 | both levels from RTL |
 | 1.4 | e3e88cb | both levels from RTL; the partition's database is 1.3's |
-| 1.5 base | 7028798 | both levels from the RTL of 1.4, with spare cells (`make final-deskew_top`, judged by `make signoff-base`) |
-| 1.5 | 7028798 | the base, then the metal-only ECO of the top (`make eco-final`) |
+| 1.5 candidate base | 7028798 | both levels from the RTL of 1.4, with spare cells (`make final-deskew_top`, judged by `make signoff-base`) |
+| 1.5 candidate | 7028798 | the base, then the metal-only ECO of the top (`make eco-final`) |
 
 ## What is closed and what is open
 
