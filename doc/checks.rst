@@ -102,8 +102,14 @@ Checks
        release, at which the hold first takes the select. Further cases write the other select at the third or
        tenth clk_ring edge while the late clock is absent, and start it 0.3 ns, 1, 10 or 100 cycles and 0.3 ns
        after the write. Each of these 88 groups runs at six phases, which move the release by 1.6 ns against the
-       running clock and the first clk_ring edge by 6.65 ns against the release (528 cases). No release, clk_ring
-       edge or start comes closer than 0.05 ns to an edge of another clock.
+       running clock and the first clk_ring edge by 6.65 ns against the release (528 cases). Two further sets of
+       groups cover the windows of review findings AB1 and AB2 (*Design review*), both with ``CLOCK_SELECT`` [0]
+       at 1. In the first, clk_nat starts 12.55 to 27.55 ns before the third clk_ring edge in steps of 0.25 ns,
+       and each of these 61 groups delays clk_leg by 0 to 9 ns in steps of 1 ns instead of taking the six phases
+       (610 cases). In the second, both pad clocks are stopped at the release and 0 is written at the seventh
+       clk_ring edge. clk_leg starts 30.1 to 0.1 ns before the write in steps of 1 ns, and each of these 31 groups
+       starts clk_nat 100.05 to 92.8 ns before the write in steps of 0.25 ns (930 cases). The check runs 2,068
+       cases in all. No release, clk_ring edge or start comes closer than 0.05 ns to an edge of another clock.
      - From the release until the late clock has run 80 cycles, and at least 600 ns after a write: no clk_trk
        pulse under 3.75 ns at the merge gate's output or at the scan mux output, the two gated clocks never high
        at once, the two enables (``u_nat_enable``, ``u_leg_enable``) never 1 at once, and no unknown level. At the
@@ -197,13 +203,18 @@ the design files of commit 7028798.
      - The same 9,025 cases at each corner with the sign-off SDF. Both gates never open at once. The narrowest
        pulses are the duty-cycle miss of ``check-clock-mux-timed``.
    * - ``check-clock-start``
-     - PASS
-     - 528 cases of a late pad clock on the ECO's netlist, none failed, narrowest pulse 3.750 ns. The base's
-       netlist fails 90, as release 1.4 does.
+     - PASS, then FAIL
+     - In the release run the check had 528 cases of a late pad clock, and none failed on the ECO's netlist
+       (narrowest pulse 3.750 ns), while the base's netlist fails 90, as release 1.4 does. With the cases of
+       review findings AB1 and AB2 added after the run, the ECO's netlist fails 359 of 2,068: 64 of AB1's 610
+       (both enables 1 at once, gates never both high, narrowest pulse 1.650 ns) and 295 of AB2's 930 (both
+       gated clocks high at once in 210, narrowest pulse 0.050 ns). The first 528 cases still pass.
    * - ``check-clock-start-timed``
-     - PASS
-     - The same 528 cases at each corner with the sign-off SDF, none failed. The narrowest pulses are the
-       duty-cycle miss of ``check-clock-mux-timed``. The base's netlist fails 87 at the slow corner.
+     - PASS, then FAIL
+     - The same 528 cases at each corner with the sign-off SDF passed in the release run, with the duty-cycle
+       miss of ``check-clock-mux-timed`` as the narrowest pulses, and the base's netlist fails 87 at the slow
+       corner. With the review's cases the ECO's netlist fails 363 of 2,068 at the slow corner and 332 at the
+       fast one (AB1 48 and 42, narrowest 1.409 ns slow; AB2 315 and 290, both gates open in 220 and 196).
    * - ``check-loop-latency``
      - PASS
      - 3 clk_trk cycles on every track of the final partition netlist.
@@ -395,7 +406,8 @@ the check failed and named the expected cause. Each was seen to fail as listed.
        unfixed``). ``u_nat_busy1`` takes D from ``u_leg_enable``'s Q and ``u_nat_busy2`` drives ``native_busy``
        from Q. A netlist that has the flag at 0 already, as every release up to 1.4, is copied unchanged.
      - Both gated clocks high at once in 83 of 528 cases and both enables 1 in 90, every one with clk_nat
-       late, narrowest pulse 0.050 ns, on release 1.4 and on its netlist with the fix made and undone.
+       late, narrowest pulse 0.050 ns, on release 1.4 and on its netlist with the fix made and undone. With the
+       review's cases added, the undone ECO netlist fails the same 90 of 2,068.
    * - ``check-clock-start-timed-fault``
      - The same change, with the SPEF of each corner changed along with it. The wire of ``u_leg_enable``'s Q_N
        is joined to that of its Q.

@@ -176,11 +176,82 @@ way. On the patched netlist a write of 0 with clk_nat absent and the select at 1
 native busy flag now reads 1 in reset. clk_trk then stops until clk_nat starts and runs on clk_nat 30 to 45 ns
 after its first edge. No such case opens both gates.
 
+Review windows on the release 1.5 candidate
+-------------------------------------------
+
+Review findings AB1 and AB2 (*Design review*) name two windows that the 528 cases never place, so two sets of
+groups were added to both checks, each with ``CLOCK_SELECT`` [0] at 1 (*Own sign-off checks*, Checks). The
+first starts clk_nat 12.55 to 27.55 ns before the hold's third clk_ring edge in steps of 0.25 ns, with clk_leg
+delayed by 0 to 9 ns against clk_ring (610 cases). The second stops both pad clocks at the release, writes 0 at
+the seventh clk_ring edge, and starts clk_leg 30.1 to 0.1 ns and clk_nat 100.05 to 92.8 ns before the write
+(930 cases). The 528 earlier cases and their judgement are unchanged, and their lines are the same as before.
+
+The runs used the candidate's sign-off outputs, the base of commit 7028798 with its metal-only ECO. ``CAND`` is
+the checkout whose ``make signoff`` built them::
+
+   make check-clock-start CLOCK_START_INPUT=$CAND/build/signoff/deskew_top/layout/final.v \
+     PARTITION_LIB=$CAND/build/track_quad/views/track_quad_typ.lib
+   make check-clock-start-timed CLOCK_MUX_TIMED_INPUT=$CAND/build/signoff/deskew_top/layout/final.v \
+     CLOCK_MUX_TIMED_PARASITICS=$CAND/build/signoff/deskew_top/parasitics \
+     CLOCK_MUX_TIMED_VIEWS=$CAND/build/track_quad/views
+
+The zero-delay check takes about 9 s and the timed check about 1 minute on four threads. The zero-delay check
+fails, and only in the new groups::
+
+   CHECK clock-start FAIL 359 of 2068 cases failed (both gated clocks high at once in 210, both enables 1 at once
+   in 359, a pulse under 3.75 ns in 198, an unknown level in 0, clk_trk not on the final select's clock in 0),
+   first clk_nat late 15.050 ns before the third clk_ring edge, clk_leg delayed 0 to 9 ns, select 1, clk_leg
+   delay 1, with both enables 1 at once, a pulse under 3.75 ns, last clk_leg late 20.100 ns before a write of 0
+   at clk_ring edge 7, clk_nat 100.050 to 92.800 ns before the write, select 1, clk_nat start 29
+
+The timed check fails at both corners, again only in the new groups::
+
+   CHECK clock-start-timed FAIL slow corner: 363 of 2068 cases failed (both gated clocks high at once in 220,
+   both enables 1 at once in 363, a pulse under 3.00 ns in 159, an unknown level in 0, clk_trk not on the final
+   select's clock in 0), first clk_nat late 13.800 ns before the third clk_ring edge, clk_leg delayed 0 to 9 ns,
+   select 1, clk_leg delay 2, with both enables 1 at once, a pulse under 3.00 ns, last clk_leg late 19.100 ns
+   before a write of 0 at clk_ring edge 7, clk_nat 100.050 to 92.800 ns before the write, select 1, clk_nat
+   start 29; fast corner: 332 of 2068 cases failed (both gated clocks high at once in 196, both enables 1 at
+   once in 332, a pulse under 3.00 ns in 139, ...), first clk_nat late 14.550 ns before the third clk_ring
+   edge, ...
+
+.. table:: The new groups on the release 1.5 candidate (failed cases, cases with both gated clocks high, and
+           narrowest pulse in ns)
+
+   ===========================================  =====  ==========  ======  ===========  ========
+   window                                       cases  run         failed  gated        narrowest
+                                                                           clocks high  pulse
+   ===========================================  =====  ==========  ======  ===========  ========
+   clk_nat before the third clk_ring edge       610    zero delay  64      0            1.650
+   clk_nat before the third clk_ring edge       610    slow        48      0            1.409
+   clk_nat before the third clk_ring edge       610    fast        42      0            2.152
+   both clocks late, write of 0 at ring edge 7  930    zero delay  295     210          0.050
+   both clocks late, write of 0 at ring edge 7  930    slow        315     220          0.070
+   both clocks late, write of 0 at ring edge 7  930    fast        290     196          0.059
+   ===========================================  =====  ==========  ======  ===========  ========
+
+In the first window the two gated clocks never overlap, but both enables are 1 at once (from 30.4 to 33.75 ns after
+clk_nat's first edge in the first failing case), and clk_trk is low for as little as 1.65 ns without delays (1.409
+ns at the slow corner and 2.152 ns at the fast). Without delays the failing starts lie 15.05 to 18.3 and 22.55 to
+25.8 ns before the clk_ring edge, one clk_nat cycle apart, and at the slow corner they lie 1.25 ns closer to it
+(13.8 to 16.55 and 21.3 to 24.05 ns). The narrowest pulse depends on where clk_leg rises against that edge, and 30
+cases give a pulse under 3.75 ns without delays.
+
+In the second window every case fails when clk_leg starts 20.1 to 26.1 ns before the write, and 18 to 26 of 30 when
+it starts 27.1 to 30.1 ns before, so the window reaches beyond the grid. Both gates are open at once in 210 of them,
+with pulses down to 0.05 ns. No case with clk_leg starting 19.1 ns or less before the write fails without delays,
+and at the slow corner the window reaches 19.1 ns.
+
+``make check-clock-start-fault`` on the candidate's netlist, with the native busy flag put back to leave reset
+at 0, still fails as it should, in 90 of 2,068 cases. Every one of them is among the 528, and none of the new
+groups fails on that netlist.
+
 Not run
 -------
 
 The fix was not made in the RTL of this checkout, synthesized, placed or routed, and neither the bench nor the
 sign-off command ran on it. The patched netlist's two connections have copied parasitics, not extracted ones.
-The cases start one pad clock late with the other running. Both clocks late, a clock that stops and starts again
-and a ``rst_trk_n`` assertion while a clock is absent were not run, and as in the other mux simulations no
-synchronizer goes metastable.
+Apart from the second window above, the cases start one pad clock late with the other running. A clock that
+stops and starts again, a clk_ring reset in the second window and a ``rst_trk_n`` assertion while a clock is
+absent were not run, and as in the other mux simulations no synchronizer goes metastable. The timed fault target
+was not run with the new groups.

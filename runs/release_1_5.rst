@@ -55,8 +55,10 @@ The plans were reviewed (findings AB1 to AB7 of ``doc/design_review.rst``), but 
 and ended after the sign-off runs below. It found that a clk_nat starting 15 to 26.25 ns before the hold's first
 switch still gives clk_trk a low phase of 1.25 ns (AB1), that two late clocks and a return to clk_nat can open
 both gates (AB2), and that the top's spare groups all stand in the north strip (AB4). Neither
-``check-clock-start`` nor the bench places a start in those windows, which is why both passed. The candidate is
-therefore not released as 1.5, and the interface keeps the two cases out by rule.
+``check-clock-start`` nor the bench placed a start in those windows, which is why both passed. The check's cases
+were extended to both windows after the run, and it now fails on the candidate's netlist in 359 of 2,068 cases
+(``runs/clock_start.rst``, ``signoff/pending``). The candidate is therefore not released as 1.5, and the
+interface keeps the two cases out by rule.
 
 Results
 -------

@@ -105,6 +105,7 @@ module clock_start_tb;
   realtime native_start = 0.0;
   realtime legacy_start = 0.0;
   realtime ring_start = 0.0;
+  realtime other_start = 0.0;
 
   initial begin
     forever begin
@@ -274,9 +275,10 @@ module clock_start_tb;
 
   // late: 0 clk_nat, 1 clk_leg. The late clock's first edge comes start_after from the release (reference 0), from
   // the hold's third clk_ring edge after the release (1) or from the write (2). write_edge: the clk_ring edge after
-  // the release that takes a write of the other select, 0 for none.
+  // the release that takes a write of the other select, 0 for none. The other clock starts other_after from its
+  // usual start, or from the write when both_late is set and it is absent at the release too.
   task run_case(input integer late, input reg select, input integer phase, input integer reference,
-                input real start_after, input integer write_edge);
+                input real start_after, input integer write_edge, input reg both_late, input real other_after);
     real late_period;
     begin
       live = 1'b0;
@@ -294,8 +296,9 @@ module clock_start_tb;
       write_time = write_edge ? ring_first + RING_PERIOD * (write_edge - 1) : 0.0;
       late_start = start_after + (reference == 2 ? write_time : reference == 1 ? ring_first + 2.0 * RING_PERIOD
                                                                                 : released);
-      native_start = late ? case_start : late_start;
-      legacy_start = late ? late_start : case_start;
+      other_start = other_after + (both_late ? write_time : case_start);
+      native_start = late ? other_start : late_start;
+      legacy_start = late ? late_start : other_start;
       late_period = late ? 2.0 * LEGACY_HALF : 2.0 * NATIVE_HALF;
       final_select = write_edge ? !select : select;
       final_period = final_select ? 2.0 * LEGACY_HALF : 2.0 * NATIVE_HALF;
@@ -393,12 +396,19 @@ module clock_start_tb;
   integer delay_index;
   integer phase;
   integer write_edge;
+  integer steps;
+  reg stepped;
+  reg both_late;
+  string step_name;
+  real other_first;
+  real other_step;
   reg select;
   real period;
   real start_after;
   string late_name;
   string title;
   string first_reason;
+  string last_reason;
   string verdict;
 
   integer group_failed;
@@ -425,6 +435,20 @@ module clock_start_tb;
   real ring_delays [0:RING_DELAYS-1];
   real write_delays [0:WRITE_DELAYS-1];
 
+  // windows of a clk_nat start racing the hold's first switch, and of both clocks late with a write of 0
+  // Both grids sit 0.05 ns or more off every edge of the other clocks, so no start shares a time step with them.
+  localparam integer NEAR_SWITCH_STARTS = 61;
+  localparam integer NEAR_SWITCH_LEGACY_DELAYS = 10;
+  localparam real NEAR_SWITCH_FIRST = 12.55;
+  localparam real NEAR_SWITCH_STEP = 0.25;
+  localparam integer BOTH_LATE_WRITE_EDGE = 7;
+  localparam integer BOTH_LATE_NATIVE_STARTS = 30;
+  localparam real BOTH_LATE_NATIVE_FIRST = 100.05;
+  localparam real BOTH_LATE_NATIVE_STEP = 0.25;
+  localparam integer BOTH_LATE_LEGACY_STARTS = 31;
+  localparam real BOTH_LATE_LEGACY_FIRST = 30.1;
+  localparam real BOTH_LATE_LEGACY_STEP = 1.0;
+
   initial begin
     cycle_delays[0] = 0.0;
     cycle_delays[1] = 0.5;
@@ -447,8 +471,12 @@ module clock_start_tb;
 
   task run_group(input string name, input integer reference);
     integer index;
+    integer step;
+    integer group_steps;
+    real lead;
     string opened;
     begin
+      group_steps = stepped ? steps : phases;
       group_failed = 0;
       for (index = 0; index < 5; index = index + 1) group_kinds[index] = 0;
       group_narrowest = NONE;
@@ -456,8 +484,10 @@ module clock_start_tb;
       group_close = -NONE;
       group_settle = 0.0;
       group_detail = "";
-      for (phase = 0; phase < phases; phase = phase + 1) begin
-        run_case(late, select, phase, reference, start_after, write_edge);
+      for (step = 0; step < group_steps; step = step + 1) begin
+        phase = stepped ? 0 : step;
+        run_case(late, select, phase, reference, start_after, write_edge, both_late,
+                 stepped ? other_first + other_step * step : 0.0);
         judge_case;
         total = total + 1;
         if (narrowest < group_narrowest) group_narrowest = narrowest;
@@ -469,11 +499,11 @@ module clock_start_tb;
           end
           if (high_width[index] < all_high[index]) begin
             all_high[index] = high_width[index];
-            all_high_case[index] = $sformatf("%0s, phase %0d", name, phase);
+            all_high_case[index] = $sformatf("%0s, %0s %0d", name, step_name, step);
           end
           if (low_width[index] < all_low[index]) begin
             all_low[index] = low_width[index];
-            all_low_case[index] = $sformatf("%0s, phase %0d", name, phase);
+            all_low_case[index] = $sformatf("%0s, %0s %0d", name, step_name, step);
           end
         end
         if (run_start[1] - late_start > group_settle) group_settle = run_start[1] - late_start;
@@ -484,23 +514,38 @@ module clock_start_tb;
             group_kinds[index] = group_kinds[index] + faults[index];
             total_kinds[index] = total_kinds[index] + faults[index];
           end
+          if (group_detail == "" && stepped && !both_late) begin
+            lead = ring_first + 2.0 * RING_PERIOD - other_start;
+            lead = lead - 2.0 * LEGACY_HALF * $floor(lead / (2.0 * LEGACY_HALF));
+            group_detail = $sformatf("  first failing %0s %0d: clk_leg rises %0.3f ns before the third clk_ring edge; gated clocks both high %0s, enables both 1 %0s, after the start; narrowest pulse %0.3f ns (%0s); %0s",
+                                     step_name, step, lead, overlap_text(0), overlap_text(1), narrowest,
+                                     narrowest_where, fault_list(faults));
+          end
+          if (group_detail == "" && both_late) begin
+            group_detail = $sformatf("  first failing %0s %0d: %0s %0.3f ns after the release, the write %0.3f ns after it; gated clocks both high %0s, enables both 1 %0s, after the start; narrowest pulse %0.3f ns (%0s); %0s",
+                                     step_name, step, late ? "clk_nat" : "clk_leg", other_start - released,
+                                     write_time - other_start, overlap_text(0), overlap_text(1), narrowest,
+                                     narrowest_where, fault_list(faults));
+          end
           if (group_detail == "") begin
-            group_detail = $sformatf("  first failing phase %0d: release %0.3f ns after the running clock's first edge, first clk_ring edge %0.3f ns after the release; gated clocks both high %0s, enables both 1 %0s, after the start; narrowest pulse %0.3f ns (%0s); %0s",
-                                     phase, released - case_start, ring_first - released, overlap_text(0),
+            group_detail = $sformatf("  first failing %0s %0d: release %0.3f ns after the running clock's first edge, first clk_ring edge %0.3f ns after the release; gated clocks both high %0s, enables both 1 %0s, after the start; narrowest pulse %0.3f ns (%0s); %0s",
+                                     step_name, step, released - case_start, ring_first - released, overlap_text(0),
                                      overlap_text(1), narrowest, narrowest_where, fault_list(faults));
           end
-          if (first_reason == "") first_reason = $sformatf("%0s, phase %0d, with %0s", name, phase, fault_list(faults));
+          if (first_reason == "") first_reason = $sformatf("%0s, %0s %0d, with %0s", name, step_name, step,
+                                                           fault_list(faults));
+          last_reason = $sformatf("%0s, %0s %0d", name, step_name, step);
         end
       end
       if (group_failed == 0)
-        $display("%0s: %0d phases, none failed, narrowest pulse %0.3f ns, gates never open at once, clk_trk on %0s from %0.3f ns after the start at the latest",
-                 name, phases, group_narrowest, final_select ? "clk_leg" : "clk_nat", group_settle);
+        $display("%0s: %0d %0ss, none failed, narrowest pulse %0.3f ns, gates never open at once, clk_trk on %0s from %0.3f ns after the start at the latest",
+                 name, group_steps, step_name, group_narrowest, final_select ? "clk_leg" : "clk_nat", group_settle);
       else begin
         if (group_open < NONE) opened = $sformatf("both gates open from %0.3f to %0.3f ns after the start", group_open,
                                                   group_close);
         else opened = "gates never open at once";
-        $display("%0s: %0d phases, %0d failed (gated clocks %0d, enables %0d, pulse %0d, unknown %0d, final %0d), narrowest pulse %0.3f ns, %0s",
-                 name, phases, group_failed, group_kinds[GATES], group_kinds[ENABLES], group_kinds[PULSE],
+        $display("%0s: %0d %0ss, %0d failed (gated clocks %0d, enables %0d, pulse %0d, unknown %0d, final %0d), narrowest pulse %0.3f ns, %0s",
+                 name, group_steps, step_name, group_failed, group_kinds[GATES], group_kinds[ENABLES], group_kinds[PULSE],
                  group_kinds[UNKNOWN], group_kinds[FINAL], group_narrowest, opened);
         $display("%0s", group_detail);
       end
@@ -513,6 +558,10 @@ module clock_start_tb;
     total_failed = 0;
     for (kind = 0; kind < 5; kind = kind + 1) total_kinds[kind] = 0;
     first_reason = "";
+    last_reason = "";
+    stepped = 1'b0;
+    both_late = 1'b0;
+    step_name = "phase";
     overlap_cases[0] = 0;
     overlap_cases[1] = 0;
     all_high[0] = NONE;
@@ -565,6 +614,42 @@ module clock_start_tb;
       end
     end
 
+    // clk_nat starting just before the hold's first switch to clk_leg
+    // These groups step clk_leg in 1 ns against clk_ring instead of taking the phases, because the narrowest pulse
+    // depends on where clk_leg's edges fall after the switch.
+    late = 0;
+    select = 1'b1;
+    period = 2.0 * NATIVE_HALF;
+    stepped = 1'b1;
+    steps = NEAR_SWITCH_LEGACY_DELAYS;
+    other_first = 0.0;
+    other_step = 1.0;
+    step_name = "clk_leg delay";
+    for (delay_index = 0; delay_index < NEAR_SWITCH_STARTS; delay_index = delay_index + 1) begin
+      start_after = -NEAR_SWITCH_FIRST - NEAR_SWITCH_STEP * delay_index;
+      run_group($sformatf("clk_nat late %0.3f ns before the third clk_ring edge, clk_leg delayed 0 to %0d ns, select 1",
+                          -start_after, NEAR_SWITCH_LEGACY_DELAYS - 1), 1);
+    end
+
+    // both clocks absent at the release, clk_nat first, then a write of 0 around clk_leg's start
+    late = 1;
+    period = 2.0 * LEGACY_HALF;
+    write_edge = BOTH_LATE_WRITE_EDGE;
+    both_late = 1'b1;
+    steps = BOTH_LATE_NATIVE_STARTS;
+    step_name = "clk_nat start";
+    other_first = -BOTH_LATE_NATIVE_FIRST;
+    other_step = BOTH_LATE_NATIVE_STEP;
+    for (delay_index = 0; delay_index < BOTH_LATE_LEGACY_STARTS; delay_index = delay_index + 1) begin
+      start_after = -BOTH_LATE_LEGACY_FIRST + BOTH_LATE_LEGACY_STEP * delay_index;
+      run_group($sformatf("clk_leg late %0.3f ns before a write of 0 at clk_ring edge %0d, clk_nat %0.3f to %0.3f ns before the write, select 1",
+                          -start_after, write_edge, -other_first,
+                          -other_first - other_step * (BOTH_LATE_NATIVE_STARTS - 1)), 2);
+    end
+    stepped = 1'b0;
+    both_late = 1'b0;
+    write_edge = 0;
+
     $display("cases: %0d, failed: %0d", total, total_failed);
     $display("narrowest high pulse %0.3f ns at the merge gate: %0s", all_high[0], all_high_case[0]);
     $display("narrowest low pulse %0.3f ns at the merge gate: %0s", all_low[0], all_low_case[0]);
@@ -579,6 +664,7 @@ module clock_start_tb;
     verdict = $sformatf("%0d of %0d cases failed (both gated clocks high at once in %0d, both enables 1 at once in %0d, a pulse under %0.2f ns in %0d, an unknown level in %0d, clk_trk not on the final select's clock in %0d), first %0s",
                         total_failed, total, total_kinds[GATES], total_kinds[ENABLES], min_pulse, total_kinds[PULSE],
                         total_kinds[UNKNOWN], total_kinds[FINAL], first_reason);
+    if (total_failed > 1) verdict = {verdict, ", last ", last_reason};
     $display("CHECK clock-start FAIL %0s", verdict);
     $finish(1);
   end

@@ -22,7 +22,7 @@ Every figure below comes from the run of `make signoff SIGNOFF_FLAGS=--record` i
 | Workload power, top with partitions | at most 103.2 mW (10% under release 1.2) | 99.48 mW (base 99.48 mW) | sign-off goal |
 | Clock mux, zero delay | no pulse under 3.75 ns, switch within 8 clk_leg cycles | narrowest pulse 3.750 ns, slowest switch 4.84 cycles (5.58 into legacy) | `check-clock-mux`, 400 switches on the final top netlist |
 | Clock mux, select returning during a switch | no pulse under 3.75 ns, never both gates open | every case passes, narrowest pulse 3.750 ns | `check-clock-mux-return`; bench run `legacy` |
-| Clock mux, a pad clock starting late | no pulse under 3.75 ns, never both gates open | every one of 528 cases passes at zero delay and with the sign-off SDF of both corners (the base's netlist fails 90 at zero delay and 87 at the slow corner); 32 starts in the bench; not met in the windows of review findings AB1 (1.25 ns low phase) and AB2 (both gates open), which no project run covers and the interface keeps out | `check-clock-start`, `check-clock-start-timed`; bench run `reset_trk`; the review's simulation |
+| Clock mux, a pad clock starting late | no pulse under 3.75 ns, never both gates open | not met: the first 528 cases pass at zero delay and with the sign-off SDF of both corners (the base's netlist fails 90 at zero delay and 87 at the slow corner), but the cases of review findings AB1 and AB2, added after the run, fail 359 of 2,068 (AB1 down to 1.650 ns, AB2 with both gates open in 210), 363 and 332 at the slow and fast corners (pending); the interface keeps both out by rule; 32 starts in the bench pass | `check-clock-start`, `check-clock-start-timed`; bench run `reset_trk` |
 | Clock mux, with the sign-off SDF | no pulse under 3.75 ns | 3.711 ns high at the mux output, 3.745 ns low at the scan clock mux, 3.592 ns low at the worst sink and 3.748 ns at two partition pins, slow corner (3.734, 3.746, 3.681 and 3.742 ns fast) (pending); with a returning select, gates never open together at either corner | `check-clock-mux-timed`, `check-clock-mux-return-timed` |
 | Setup slack, every mode, slow corner | not negative | partition +0.284 ns; top +0.165 ns; flat +0.165 ns | sign-off runs; `check-flat-timing` |
 | Hold slack, every mode, fast corner | not negative | partition +0.049 ns; top +0.034 ns (shift); flat +0.034 ns (shift) | sign-off runs; `check-flat-timing` |
@@ -77,7 +77,7 @@ reach (AB4) that the candidate does not mend. Since release 1.4 (e3e88cb) it cha
 | clk_trk insertion and skew across the levels | 3.585 and 0.428 ns | 3.733 and 0.391 ns |
 | clk_fmt insertion and skew across the levels | 3.295 and 0.554 ns | 3.277 and 0.528 ns |
 | Clock mux pulse, slow corner: mux output, scan mux, worst sink, partition pins | 3.712, 3.745, 3.608, 3.747 ns | 3.711, 3.745, 3.592, 3.748 ns |
-| Late pad clock starts that fail, zero delay | 90 of 528 | 0 of 528 |
+| Late pad clock starts that fail, zero delay: first 528 cases, all 2,068 | 90 of 528 | 0 of 528, 359 of 2,068 |
 | Static IR drop, worst rail: partition, top | 0.094%, 0.101% | 0.097%, 0.114% |
 | Power: partition, top | 18.32, 99.12 mW | 18.30, 99.48 mW |
 | Partition utilization, placed and routed | 52.4%, 58.0% | 52.8%, 58.2% |
@@ -95,7 +95,8 @@ Open items of the release 1.5 candidate, with their figures and causes:
   `CLOCK_SELECT` [1] equals [0]; the proposed fix is an AND that spares can make.
 - Review finding AB4: the top's spare groups all stand in the north strip, because the grid's row lookup takes the
   first row segment at a height, and 10% of the partition's logic area lies over 113 um from a group.
-- The checks of late starts (`check-clock-start` and the bench) place no start in the windows of AB1 and AB2.
+- `check-clock-start` and `check-clock-start-timed` (`signoff/pending`) fail in the windows of AB1 and AB2, which
+  they cover since the release run; the bench places no start there.
 - The timed clock mux (`signoff/pending`), as in every release: 3.592 ns at the worst sink.
 - The ECO's router rewired 66 nets that the change did not touch, clock nets near the clock mux among them, so
   only TopMetal1 is kept as a layer. Holding the other nets as special wires while the three nets are routed
@@ -131,7 +132,7 @@ insertion, placement with spare cells, the sized partition clock tree and the to
 the top's shift-mode hold repair of its clk_ring ports, routing, the ECO stage of both levels, the metal-only
 ECO of the top judged with `frozen`, GDS with each cell defined once, the partition's views one corner a
 session, stage reuse by content stamps, the sign-off of both levels, the base and the ECO by the command with
-both power goals, flat timing of both levels in all three modes at both corners, and eleven of the project's
+both power goals, flat timing of both levels in all three modes at both corners, and nine of the project's
 twelve checks.
 
 Open:
