@@ -48,3 +48,26 @@ The testbench is the locked copy, so the check that catches No. 26 is not added 
 stay survivors. With that check the ``dropout_phases`` figure ``relock_bits`` rose from 1,289 to 1,359 bits,
 within the 2,048 bits of the specification. The reduced form of that change, without the two checks that did not
 catch, was not built or run, and the 20 survivors judged invisible were not simulated.
+
+Draws 2 and 3 on the testbench of the release 1.5 candidate
+-----------------------------------------------------------
+
+The same draws were run again with the testbench of ``eco/clock_start_bench.patch``, whose ``dropout_phases`` run
+drops every track out again while it waits in RELOCK, on the RTL with ``eco/clock_start.patch`` applied (a clone
+of commit 4c15b6b with both patches on its working files; the top with ``-D release=1_5_base``, which reads those
+files). The partition's draws ended:
+
+.. table:: Draws 2 and 3 of the partition on the candidate's testbench
+
+   ============  ====  ================  ==============  =======
+   level         draw  all modules       control logic   verdict
+   ============  ====  ================  ==============  =======
+   track_quad    2     27 of 30 (90%)    20 of 20        pass
+   track_quad    3     28 of 30 (93%)    17 of 20 (85%)  pass
+   ============  ====  ================  ==============  =======
+
+Draw 3 rises from 27 to 28 of 30. Its survivors among all modules are No. 23 (``u_track2.u_sequencer.position``
+never reset) and No. 24 (``u_track3.u_writer.live_taken`` never reset), and in control logic No. 96, 97 and 99.
+Draw 2 leaves No. 6 (``u_read_port.data_ready`` stuck at 1), No. 17 and No. 27. These were not compared one by
+one with the survivors of the release 1.4 draws. The top's draws were still running when these records were
+written.
