@@ -137,7 +137,7 @@ What was not run
 ----------------
 
 - The configuration's faults, which only a release run (``--release``) plants.
-- The mutant draws of seeds 2 and 3 on release 1.5's testbench. Two top draws were started and stopped for
-  machine time after their bench had passed.
+- The top's mutant draws of seeds 2 and 3 on the candidate's testbench had not ended when this record was written.
+  The partition's are in ``mutant_draws.rst``.
 - A repeat of the whole run in a fresh clone of commit 7028798. It was started and stopped for machine time
   while the partition was being routed.

@@ -108,8 +108,9 @@ Open items of the release 1.5 candidate, with their figures and causes:
 - The configuration's fault `clock_start_unfixed` (the bench must fail on the RTL without the fix) is planted
   only by a release run (`--release`). The testbench's failure on the base RTL was shown by runs of the bench
   alone (runs/release_1_5.rst).
-- The mutant draws of seeds 2 and 3 were not repeated on release 1.5's testbench, so the top's draw 3 (25 of
-  30 on release 1.4) is still under the bar as far as known.
+- The mutant draws of seeds 2 and 3 on the candidate's testbench: the partition's give 27 and 28 of 30 (the
+  second dropout in RELOCK catches draw 3's former survivor). The top's had not ended when this README was
+  written, so its draw 3 (25 of 30 on release 1.4) is still under the bar as far as known (runs/mutant_draws.rst).
 
 Every release builds from its own commit with `make signoff`:
 
