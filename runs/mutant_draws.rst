@@ -55,19 +55,21 @@ Draws 2 and 3 on the testbench of the release 1.5 candidate
 The same draws were run again with the testbench of ``eco/clock_start_bench.patch``, whose ``dropout_phases`` run
 drops every track out again while it waits in RELOCK, on the RTL with ``eco/clock_start.patch`` applied (a clone
 of commit 4c15b6b with both patches on its working files; the top with ``-D release=1_5_base``, which reads those
-files). The partition's draws ended:
+files).
 
-.. table:: Draws 2 and 3 of the partition on the candidate's testbench
+.. table:: Draws 2 and 3 on the candidate's testbench
 
    ============  ====  ================  ==============  =======
    level         draw  all modules       control logic   verdict
    ============  ====  ================  ==============  =======
    track_quad    2     27 of 30 (90%)    20 of 20        pass
    track_quad    3     28 of 30 (93%)    17 of 20 (85%)  pass
+   deskew_top    2     27 of 30 (90%)    18 of 20 (90%)  pass
+   deskew_top    3     26 of 30 (87%)    16 of 20 (80%)  pass
    ============  ====  ================  ==============  =======
 
 Draw 3 rises from 27 to 28 of 30. Its survivors among all modules are No. 23 (``u_track2.u_sequencer.position``
 never reset) and No. 24 (``u_track3.u_writer.live_taken`` never reset), and in control logic No. 96, 97 and 99.
-Draw 2 leaves No. 6 (``u_read_port.data_ready`` stuck at 1), No. 17 and No. 27. These were not compared one by
-one with the survivors of the release 1.4 draws. The top's draws were still running when these records were
-written.
+Draw 2 leaves No. 6 (``u_read_port.data_ready`` stuck at 1), No. 17 and No. 27. The top's draw 3 now catches 26 of 30, over the bar of 85% where release 1.4's testbench caught 25.
+The select hold's reset synchronizer (``u_select_hold.u_reset.stage2`` never reset) survives both top draws again.
+The survivors were not compared one by one with those of the release 1.4 draws.

@@ -137,7 +137,7 @@ What was not run
 ----------------
 
 - The configuration's faults, which only a release run (``--release``) plants.
-- The top's mutant draws of seeds 2 and 3 on the candidate's testbench had not ended when this record was written.
-  The partition's are in ``mutant_draws.rst``.
+- The kit's full DRC deck on the ECO's GDS, started after the sign-off run, had not ended when this record was
+  written. The mutant draws of seeds 2 and 3 on the candidate's testbench are in ``mutant_draws.rst``.
 - A repeat of the whole run in a fresh clone of commit 7028798. It was started and stopped for machine time
   while the partition was being routed.
