@@ -133,11 +133,13 @@ check-models-track_quad`` fails by up to 0.079 ns, where release 1.4 agreed with
 The ports timed against clk_trk follow the pin's insertion. Why the clk_trk pin's insertion now differs more
 between the model and the flat reading was not looked into. Both rows stay in ``signoff/pending``.
 
+The kit's full DRC deck on the ECO's GDS passed (``signoff run signoff/deskew_top.toml -D decks=full --only
+drc``, 5,990 s on four jobs, the partitions as black boxes, density not checked). The mutant draws of seeds 2 and
+3 on the candidate's testbench are in ``mutant_draws.rst``.
+
 What was not run
 ----------------
 
 - The configuration's faults, which only a release run (``--release``) plants.
-- The kit's full DRC deck on the ECO's GDS, started after the sign-off run, had not ended when this record was
-  written. The mutant draws of seeds 2 and 3 on the candidate's testbench are in ``mutant_draws.rst``.
 - A repeat of the whole run in a fresh clone of commit 7028798. It was started and stopped for machine time
   while the partition was being routed.

@@ -33,7 +33,7 @@ Every figure below comes from the run of `make signoff SIGNOFF_FLAGS=--record` i
 | Outline | about 2:1; 4,148,000 and 665,700 um2 at most | 2,880 x 1,440.18 um (4,147,718 um2); partition 640.32 x 1,039.50 um (665,613 um2) | `check-floorplan-targets`; sign-off goals |
 | Channels between partitions | at most 25 um | 19.68 um | `check-floorplan-targets` |
 | Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.097%, top 0.114%, worst rail of each | sign-off runs |
-| DRC, LVS, antennas | no marker | both levels clean (the top with the kit's main rules); the kit's full deck has not ended a run on the candidate's GDS (it was clean on release 1.3's) | sign-off runs |
+| DRC, LVS, antennas | no marker | both levels clean (the top with the kit's main rules); the kit's full deck on the candidate's ECO GDS passes, with the partitions as black boxes | sign-off runs; `signoff run ... -D decks=full --only drc` |
 | Hand-off views | every view written and checked; the chip stand-in routes every port | `make views` passes; stand-in 544 of 544 ports routed, no marker | `make views`, `make standin-deskew_top` on the candidate |
 | Coverage | 90% of lines and branches | top 99.4% of lines and 98.7% of branches; partition 99.2% and 98.1% | sign-off function checks |
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 15 of 20; partition 28 of 30 and 18 of 20, default draws | sign-off function checks |
@@ -144,8 +144,7 @@ Open:
   tolerance is a question for the customer. The check stops at the partitions' clock pins, so the partitions'
   own sinks are not simulated (review finding Z2).
 - The timing models (`signoff/pending`, keys `models` and `models-track_quad`), with the figures under Release.
-- The ECO's neighbouring reroutes and the select hold's surviving mutant, as listed under Release. The kit's full
-  DRC deck has not been run to its end on the candidate's GDS.
+- The ECO's neighbouring reroutes and the select hold's surviving mutant, as listed under Release.
 - The flow's two-mode hold repair sees shift mode alone once it is read, so it never checks native setup
   (review finding AA1). The partition's ports and the top's clk_trk and clk_fmt ports rely on the sign-off
   run for that.
