@@ -142,13 +142,13 @@ A switch to clk_nat takes the same steps with the clocks exchanged, 2.5 *T*\ :su
 
 The mux's select must stay unchanged until the switch is complete, because a select that returns early opens both gates (review finding W1). From release 1.2 the select comes from ``clock_select_hold`` (``u_select_hold``), a clk_ring unit between the register and the mux, and no longer from ``CLOCK_SELECT`` [0] directly. Its register ``applied`` drives the mux. It takes the register's next value (``clock_select_next`` of the ring, the write data on a write of ``CLOCK_SELECT``, else the bit itself) only while the mux is settled on ``applied``, so in legal use it changes on the same clk_ring edge as the register. The mux is settled on clk_leg once its native side has seen the legacy enable (``nat_busy``), and on clk_nat once its legacy side has seen the native enable (``leg_busy``). Both flags reach clk_ring through two-flop synchronizers. Before a switch each flag points the other way, so ``settled`` is 0 from the edge at which ``applied`` changes until the new gate is open, the old side has seen it, and two more clk_ring edges have passed. A write or a clk_ring reset during a switch is therefore held, and the mux switches to the register's value once the switch under way is complete. The held change reaches the mux no sooner than the third clk_ring edge after the old side has seen the new gate open, which is more than two clk_ring cycles (80 ns) after the first pulse of the new clock, so clk_trk runs on the new clock at least that long before the switch back begins. The latest times after the select change are 58.75 ns for ``nat_busy`` (or 63.75 ns for ``leg_busy``), 120 ns for ``settled`` and 160 ns for the next change of ``applied``, or 200 ns with one more clk_ring cycle for a metastable first stage, which is five clk_ring cycles.
 
-The hold is reset by ``rst_trk_n`` alone, through its own reset synchronizer on clk_ring, and the clk_ring reset never reaches it. Its ``applied`` leaves reset at 0, like the mux's select synchronizers, and its legacy busy synchronizer leaves reset at 1, so the hold starts out settled on clk_nat and a write in the first clk_ring cycle after the release is taken at once. Its flops are on no scan chain, like the mux's own. In shift mode they run on clk_scan, and ``settled`` still follows the mux, which keeps running on the pad clocks.
+The hold is reset by ``rst_trk_n`` alone, through its own reset synchronizer on clk_ring, and the clk_ring reset never reaches it. Its ``applied`` and both busy synchronizers leave reset at 0, like the mux's select synchronizers, so the hold leaves reset waiting for the mux to settle on clk_nat, and takes a write only once the legacy side has seen the native gate open. Up to the release 1.5 candidate the legacy busy synchronizer left reset at 1, so that a write in the first clk_ring cycle after the release was taken at once (review finding Y2). With a late clk_nat that let the hold switch before the native gate had opened, and a clk_nat that started just before that switch opened its gate on the old select and closed it again at once (review finding AB1). Its flops are on no scan chain, like the mux's own. In shift mode they run on clk_scan, and ``settled`` still follows the mux, which keeps running on the pad clocks.
 
 The mux is reset by ``rst_trk_n`` through its own reset synchronizers, one on each pad clock. While that reset is asserted both enables are 0 and clk_trk is stopped once any pulse under way has ended, because the latch of each gate is closed while its clock is high. Each side leaves reset on its own clock. Both select synchronizers leave reset at 0, which selects clk_nat. From release 1.5 the native busy synchronizer leaves reset at 1, so the native side takes the legacy gate as open until it has sampled the legacy enable. Because the kit's flops reset to 0, its two flops hold the flag inverted: the first takes the legacy enable flop's inverted output and the second gives the flag at its own inverted output. The legacy busy synchronizer still leaves reset at 0, because the legacy enable also needs the legacy select at 1, and that select is sampled on the same edges as the busy flag.
 
-After the release the native busy flag falls at the fourth rising edge of clk_nat, the native enable rises on the falling edge after it, and the first pulse on clk_trk comes at the fifth rising edge. With ``CLOCK_SELECT`` [0] at 1 the hold then switches the mux to clk_leg at its third clk_ring edge after the release or later, so clk_trk runs on clk_nat for up to 24 cycles, in which the track logic leaves reset unlocked. In release 1.1 the select stayed at 1 through the reset, and clk_nat passed two pulses before the switch.
+After the release the native busy flag falls at the fourth rising edge of clk_nat, the native enable rises on the falling edge after it, and the first pulse on clk_trk comes at the fifth rising edge. The legacy side sees the native enable two clk_leg edges later, and the hold sees that through its synchronizer. With ``CLOCK_SELECT`` [0] at 1 the hold then switches the mux to clk_leg at its fourth or fifth clk_ring edge after the release, so clk_trk runs on clk_nat for up to about 27 cycles, in which the track logic leaves reset unlocked. In release 1.1 the select stayed at 1 through the reset, and clk_nat passed two pulses before the switch.
 
-A pad clock may start after the release of ``rst_trk_n``, or stay absent and start later, within the two rules of the interface (section Registers), which keep out the cases of review findings AB1 and AB2. Its side of the mux stays in reset until its clock runs and then takes four edges to sample the select and the other side's enable, and it opens its gate only when both allow it. A native side that leaves reset beside an open legacy gate therefore stays closed. Until release 1.4 its busy flag left reset at 0 and it opened its gate for two pulses beside the legacy one. The outcomes are:
+A pad clock may start after the release of ``rst_trk_n``, in either order, or stay absent and start later. Its side of the mux stays in reset until its clock runs and then takes four edges to sample the select and the other side's enable, and it opens its gate only when both allow it. A native side that leaves reset beside an open legacy gate therefore stays closed. Until release 1.4 its busy flag left reset at 0 and it opened its gate for two pulses beside the legacy one. The hold's first switch needs the native gate to have opened and the legacy side to have seen it, so both pad clocks must have run before clk_trk can move to clk_leg, and the select never changes while a late side is still sampling it. The outcomes are:
 
 .. list-table:: A pad clock that starts after the release of ``rst_trk_n``
    :header-rows: 1
@@ -167,16 +167,14 @@ A pad clock may start after the release of ``rst_trk_n``, or stay absent and sta
      - unchanged
    * - 1
      - clk_nat
-     - clk_nat is absent, so clk_leg once the hold has switched
-     - unchanged
+     - stopped
+     - clk_nat from its fifth rising edge, then clk_leg once the hold has switched
    * - 1
      - clk_leg
-     - clk_nat until the hold switches, then stopped
-     - clk_leg, from its fifth rising edge
+     - clk_nat
+     - clk_leg once the hold has switched
 
-A clk_nat that starts well before the hold has switched gives the start of a release with both clocks running, followed by the switch. One that starts 15 to 26.25 ns before the clk_ring edge at which ``applied`` first changes opens the native gate on the select it sampled before that edge while the legacy side opens on the new one. The gates do not overlap, but clk_trk can be low for as little as 1.25 ns (review finding AB1), so the interface keeps such a start out.
-
-The hold's ``settled`` follows the busy flags, so a write of ``CLOCK_SELECT`` while a pad clock is absent is taken only where the absent side allows it. With clk_nat absent its side is held in reset with the busy flag at 1, so the hold is settled on clk_leg and takes a write of 0 at once. The legacy gate then closes and clk_trk stops until clk_nat starts. With clk_leg absent and ``applied`` at 1 the native side never sees a legacy enable, so a write of 0 is held until clk_leg has started and the switch to it is complete. A clk_trk reset returns the mux to clk_nat at once in that case, because ``applied`` leaves reset at 0. With clk_nat absent and ``applied`` at 0, a write of 1 is taken only in the two clk_ring cycles after the hold leaves reset, while its legacy busy synchronizer still holds its reset value, and is otherwise held until clk_nat runs.
+With both clocks late, clk_trk starts on clk_nat once clk_nat runs, and the switch to clk_leg follows once clk_leg runs as well. The hold's ``settled`` follows the busy flags, so a write of ``CLOCK_SELECT`` while a pad clock is absent is taken only where the absent side allows it. Until both sides have left reset and the native gate has opened, ``settled`` stays 0, and a write or a clk_ring reset is held until the absent clock runs. A clk_trk reset returns the mux to clk_nat at once, because ``applied`` leaves reset at 0.
 
 The flops of the mux are clocked from clk_nat and clk_leg, which feed no scan chain, so scan insertion leaves them as they are and the inverters on their clocks change nothing there. In shift mode they keep running on the pad clocks, and the scan mux of clk_trk passes clk_scan instead of the mux output.
 

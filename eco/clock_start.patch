@@ -41,3 +41,19 @@
    sg13g2_lgcp_1  u_leg_gate    (.CLK(clk_leg), .GATE(leg_enable), .GCLK(leg_gated));
    sg13g2_inv_8   u_leg_gated_invert (.A(leg_gated), .Y(leg_gated_n));
  
+--- a/rtl/clock_select_hold.sv
++++ b/rtl/clock_select_hold.sv
+@@ -29,10 +29,9 @@
+     .data_out (native_busy_ring)
+   );
+ 
+-  // The mux restarts on clk_nat after a clk_trk reset, so the hold leaves reset settled on clk_nat.
+-  synchronizer #(
+-    .RESET_VALUE (1'b1)
+-  ) u_sync_legacy_busy (
++  // The hold's first switch waits until the legacy side has seen the native gate open. A clk_nat that starts
++  // late could otherwise open its gate on the select it sampled before that switch and close it again at once.
++  synchronizer u_sync_legacy_busy (
+     .clock    (clock),
+     .reset_n  (hold_reset_n),
+     .data_in  (legacy_busy),

@@ -43,15 +43,69 @@ proc spare_blocked {blocked x0 y0 x1 y1} {
   return 0
 }
 
-# The row that holds y, as its box and orientation, or nothing.
-proc spare_row {block y} {
+# Free stretches of every row segment that overlaps the box x0 y0 x1 y1, clipped to it, as
+# {start end y0 y1 orient}. A row is cut into several segments at one height where partitions or macros stand.
+proc spare_stretches {block blocked x0 y0 x1 y1 site_width} {
+  set stretches {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {$y >= [$box yMin] && $y < [$box yMax]} {
-      return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient]]
+    if {[$box yMin] < $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set free [list [list [expr {max($x0, [$box xMin])}] [expr {min($x1, [$box xMax])}]]]
+    foreach keepout $blocked {
+      lassign $keepout bx0 by0 bx1 by1
+      if {$by0 >= [$box yMax] || $by1 <= [$box yMin]} {
+        continue
+      }
+      set cut {}
+      foreach stretch $free {
+        lassign $stretch a b
+        if {$bx1 <= $a || $bx0 >= $b} {
+          lappend cut $stretch
+          continue
+        }
+        if {$bx0 > $a} {
+          lappend cut [list $a $bx0]
+        }
+        if {$bx1 < $b} {
+          lappend cut [list $bx1 $b]
+        }
+      }
+      set free $cut
+    }
+    foreach stretch $free {
+      lassign $stretch a b
+      # snap inwards to the row's sites
+      set a [expr {[$box xMin] + ($a - [$box xMin] + $site_width - 1) / $site_width * $site_width}]
+      set b [expr {[$box xMin] + ($b - [$box xMin]) / $site_width * $site_width}]
+      lappend stretches [list $a $b [$box yMin] [$box yMax] [$row getOrient]]
     }
   }
-  return {}
+  return $stretches
+}
+
+# The place in the box nearest its centre where a group of the given width fits, as {x y orient}, or nothing.
+proc spare_spot {block blocked x0 y0 x1 y1 width site_width} {
+  set centre_x [expr {($x0 + $x1) / 2}]
+  set centre_y [expr {($y0 + $y1) / 2}]
+  set best {}
+  set best_distance 0
+  foreach stretch [spare_stretches $block $blocked $x0 $y0 $x1 $y1 $site_width] {
+    lassign $stretch a b row_y0 row_y1 orient
+    if {$b - $a < $width} {
+      continue
+    }
+    set start [expr {$centre_x - $width / 2}]
+    set start [expr {$a + ($start - $a) / $site_width * $site_width}]
+    set start [expr {min(max($start, $a), $b - $width)}]
+    set distance [expr {abs($start + $width / 2 - $centre_x) + abs(($row_y0 + $row_y1) / 2 - $centre_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list $start $row_y0 $orient]
+      set best_distance $distance
+    }
+  }
+  return $best
 }
 
 proc spare_tie {block master name} {
@@ -130,28 +184,33 @@ foreach master [concat [list $tie_master $tie_master $flop_master] $group_master
 }
 
 # grid
-# Points that would put a group on a keep-out or past a row's end are left out. Every other group has a flop.
+# The core is cut into equal squares of at most the pitch. Each square gets one group, at the free place in its rows nearest the square's centre, so that a
+# keep-out or a row cut by a partition moves the group but never drops it. A square with no row room is left
+# out. Every other group has a flop.
 set report [open $::env(REPORTS_DIR)/spares.txt w]
 set index 0
 set placed {}
-for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
-    set row [spare_row $block $y]
-    if {$row eq ""} {
+set centres {}
+set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
+set lines [expr {int(ceil(double([$core dy]) / $pitch))}]
+set square_x [expr {[$core dx] / $columns}]
+set square_y [expr {[$core dy] / $lines}]
+for {set line 0} {$line < $lines} {incr line} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {[$core xMin] + $column * $square_x}]
+    set y [expr {[$core yMin] + $line * $square_y}]
+    set spot [spare_spot $block $blocked $x $y [expr {$x + $square_x}] [expr {$y + $square_y}] $group_width $site_width]
+    if {$spot eq ""} {
       continue
     }
-    lassign $row row_x0 row_y0 row_x1 row_y1 orient
-    set start [expr {$row_x0 + ($x - $row_x0) / $site_width * $site_width}]
-    if {$start + $group_width > $row_x1
-        || [spare_blocked $blocked $start $row_y0 [expr {$start + $group_width}] $row_y1]} {
-      continue
-    }
+    lassign $spot start row_y orient
     set flop [expr {$index % 2 ? $flop_master : ""}]
     set cells [spare_group $block $index $group_masters $flop $tie_master]
-    spare_place $cells $start $row_y0 $orient
+    spare_place $cells $start $row_y $orient
     lappend placed {*}$cells
+    lappend centres [list [expr {$start + [spare_width $cells] / 2}] $row_y]
     puts $report [format "group %d at %.2f %.2f, %d cells" $index [expr {double($start) / $dbu}] \
-      [expr {double($row_y0) / $dbu}] [llength $cells]]
+      [expr {double($row_y) / $dbu}] [llength $cells]]
     incr index
   }
 }
@@ -175,16 +234,64 @@ if {[info exists ::env(SPARE_ANCHOR)] && $::env(SPARE_ANCHOR) ne ""} {
   if {$lowest eq ""} {
     error "spares: the anchor $::env(SPARE_ANCHOR) matches no cell"
   }
-  set row [spare_row $block [expr {$lowest - 1}]]
+  set row {}
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    if {$lowest - 1 >= [$box yMin] && $lowest - 1 < [$box yMax] && $left >= [$box xMin] && $left < [$box xMax]} {
+      set row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$candidate getOrient]]
+    }
+  }
+  if {$row eq ""} {
+    error "spares: no row below the anchor $::env(SPARE_ANCHOR)"
+  }
   lassign $row row_x0 row_y0 row_x1 row_y1 orient
   set masters [lmap name $::env(SPARE_ANCHOR_CELLS) {$db findMaster $name}]
   set cells [spare_group $block anchor $masters "" $tie_master]
   set start [expr {$row_x0 + ($left - $row_x0) / $site_width * $site_width}]
   spare_place $cells $start $row_y0 $orient
   lappend placed {*}$cells
+  lappend centres [list [expr {$start + [spare_width $cells] / 2}] $row_y0]
   puts $report [format "group anchor at %.2f %.2f, %d cells, below %s" [expr {double($start) / $dbu}] \
     [expr {double($row_y0) / $dbu}] [llength $cells] $::env(SPARE_ANCHOR)]
 }
+
+# reach
+# distance from each logic cell to the nearest group, in a straight line
+set farthest 0.0
+set farthest_cell ""
+set beyond 0
+set counted 0
+set half_diagonal [expr {hypot($square_x, $square_y) / 2}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  foreach centre $centres {
+    lassign $centre group_x group_y
+    set distance [expr {hypot($x - $group_x, $y - $group_y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "spares: no group was placed"
+  }
+  incr counted
+  if {$nearest > $half_diagonal} {
+    incr beyond
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_cell [$inst getName]
+  }
+}
+puts $report [format "reach farthest %.1f um at %s, %d of %d cells beyond %.1f um" [expr {$farthest / $dbu}] \
+  $farthest_cell $beyond $counted [expr {$half_diagonal / $dbu}]]
 
 # inventory
 set kinds [dict create]

@@ -34,9 +34,10 @@ export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_LIBRARY)/track_quad/interface.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIBRARY)/track_quad/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIBRARY)/common/post_detail_place.tcl
-# Spare groups stand 160 um apart, so that no cell is more than about 113 um from every kind. Twelve groups
-# fit the logic area and add 1,383 um2, which keeps the placed utilization within a point of 52%.
-export SPARE_PITCH = 160
+# The spare grid's pitch is set by the utilization budget. Without spares the partition places at about 52.45%,
+# and a point above 52% leaves about 2,200 um2. Squares of 212 by 206 um give at most 15 groups (about
+# 1,700 um2), with every cell within about 148 um of every kind.
+export SPARE_PITCH = 215
 export SPARE_KEEPOUT = $(SRAM_HALO)
 export SPARE_CELLS = sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_buf_8 sg13g2_dlygate4sd3_1
 export SPARE_FLOP = sg13g2_dfrbp_1
