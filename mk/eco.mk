@@ -9,6 +9,8 @@ ECO_RTL_PATCHES = eco/clock_start.patch
 ECO_PATCHES = $(ECO_RTL_PATCHES) $(wildcard eco/clock_start_bench.patch)
 ECO_SOURCE = build/eco/src
 ECO_UNIT = u_clock_mux
+# The select hold is synthesized logic, whose cell names change with every synthesis, so it is compared by function.
+ECO_LOGIC_UNITS = u_select_hold
 ECO_RESULTS = build/deskew_top/results/ihp-sg13g2/deskew_top/$(ECO_VARIANT)
 ECO_LOGS = build/deskew_top/logs/ihp-sg13g2/deskew_top/$(ECO_VARIANT)
 ECO_REPORTS = build/deskew_top/reports/ihp-sg13g2/deskew_top/$(ECO_VARIANT)
@@ -74,7 +76,7 @@ eco-metal: eco-synth final-deskew_top
 	scripts/stamp.sh current deskew_top eco_metal || { test $$? = 1 && \
 	  mkdir -p $(ECO_RESULTS) && \
 	  $(PYTHON_EXE) flow/common/eco_metal.py build/deskew_top/synth/deskew_top.v $(ECO_RESULTS)/1_2_yosys.v \
-	    --top deskew_top --unit $(ECO_UNIT) --liberty $(ECO_LIBERTY) $(addprefix --macro-liberty ,$(ECO_MACRO_LIBERTY)) \
+	    --top deskew_top --unit $(ECO_UNIT) $(addprefix --logic-unit ,$(ECO_LOGIC_UNITS)) --liberty $(ECO_LIBERTY) $(addprefix --macro-liberty ,$(ECO_MACRO_LIBERTY)) \
 	    --write $(ECO_RESULTS)/metal_eco.tcl && \
 	  cp build/deskew_top/final/deskew_top.odb $(ECO_RESULTS)/6_start.odb && \
 	  cp $(call RESULTS,deskew_top)/6_final.sdc $(ECO_RESULTS)/6_start.sdc && \
