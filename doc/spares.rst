@@ -108,12 +108,21 @@ A change of function is kept as a patch of the RTL and the testbench in ``eco/``
 so that the design's own files still build the base. The copy is synthesized in a flow variant of its own, and
 the change is made on a copy of the base's routed top in these steps:
 
-1. ``flow/common/eco_metal.py`` compares the changed unit between the base's synthesis and the new one, pin by
-   pin. A driver pin whose loads all move to one pin that drove nothing before becomes a *swap*, which hands the
-   whole net, with any buffers that repair put on it, to the new pin. Every other load whose driver changed
-   becomes a *move* to the new driver's net. A new cell of the unit is listed by its cell name. A removed or
-   swapped cell, or a load tied to a constant, stops the script, because those need steps that this flow does
-   not have.
+1. ``flow/common/eco_metal.py`` compares the changed units between the base's synthesis and the new one. A unit
+   of kit cells (``u_clock_mux``) keeps its cell names, so it is compared pin by pin. A driver pin whose loads
+   all move to one pin that drove nothing before becomes a *swap*, which hands the whole net, with any buffers
+   that repair put on it, to the new pin. Every other load whose driver changed becomes a *move* to the new
+   driver's net. A new cell of the unit is listed by its cell name. A removed or swapped cell, or a load tied to
+   a constant, stops the script, because those need steps that this flow does not have.
+
+   A synthesized unit (``u_select_hold``) gets new cell names from every synthesis, so it is compared by
+   function. Its registers are matched by name, and the input of every register and every output of the unit
+   is compared as a truth table of the unit's inputs and the registers' values. A register whose reset value
+   changes keeps its flop, which resets to 0, and is stored the other way. The unit's logic still reads it as
+   before, through the inverter that synthesis had put on its output, whose loads move to the flop, or else
+   through a spare inverter. A register input whose function changed moves to a net of the base that already
+   gives the new function, or its inverse through a spare inverter. A change that needs any other logic, a new
+   register or a new output function stops the script.
 2. ``flow/common/eco_metal.tcl`` takes each new cell from the nearest unused spare of the same cell (unused: its
    outputs drive nothing), releases its inputs from the group's tie, and makes the swaps and moves. The wires of
    every touched net are removed, and the touched nets are routed again by the incremental global route and the

@@ -30,3 +30,11 @@ name = "clock_start_unfixed"
 build = "make eco-source && patch -s -p1 -d build/eco/src < tests/cases/clock_start_unfixed.patch"
 fails = "bench"
 release = true
+
+# The bench must fail when the hold's legacy busy synchronizer leaves reset at 1, as in the release 1.5
+# candidate, whose first switch could race a late clk_nat.
+[[fault]]
+name = "hold_start_unfixed"
+build = "make eco-source && patch -s -p1 -d build/eco/src < tests/cases/hold_start_unfixed.patch"
+fails = "bench"
+release = true
