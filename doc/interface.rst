@@ -287,9 +287,9 @@ Registers are 16 bits wide. Reading an unmapped address returns 0, and writing o
      -
      - Register *a* of partition *p* (tracks 4p to 4p+3), see below.
 
-The clock select must be written only with the tape stopped. A write of ``CLOCK_SELECT`` that comes at least five clk_ring cycles after the last write, clk_ring reset or release of ``rst_trk_n`` starts the switch on the clk_ring edge that takes the write, and the switch is complete within eight clk_leg cycles. clk_trk has no pulse shorter than 3.75 ns at any time. A clk_ring reset returns ``CLOCK_SELECT`` to 0, which starts a switch to clk_nat like a write, so it must also come with the tape stopped.
+The clock select must be written only with the tape stopped. A write of ``CLOCK_SELECT`` that comes at least five clk_ring cycles after the last write or clk_ring reset, and at least ten clk_ring cycles after the release of ``rst_trk_n``, starts the switch on the clk_ring edge that takes the write, and the switch is complete within eight clk_leg cycles. clk_trk has no pulse shorter than 3.75 ns at any time. A clk_ring reset returns ``CLOCK_SELECT`` to 0, which starts a switch to clk_nat like a write, so it must also come with the tape stopped.
 
-A write or a clk_ring reset that comes sooner is held until the switch under way is complete, and clk_trk runs on the new clock for at least two clk_ring cycles. The mux then switches to the value that ``CLOCK_SELECT`` [0] holds at that time, and is settled on it within five clk_ring cycles and eight clk_leg cycles of the earlier write or reset. After the release of ``rst_trk_n`` the mux starts on clk_nat, and with ``CLOCK_SELECT`` [0] at 1 it switches to clk_leg within five clk_ring cycles and eight clk_leg cycles of the release. From release 1.5 either pad clock may start after the release of ``rst_trk_n``, in either order, or stay absent and start later. The side of an absent clock stays in reset, and a switch that needs that clock is held until it runs. After every release clk_trk starts on clk_nat, at its fifth rising edge, and the hold makes its first switch only once the legacy side has seen the native gate open. With ``CLOCK_SELECT`` [0] at 1, clk_trk therefore stays stopped until clk_nat has run, and clk_nat must run until ``CLOCK_SELECT`` [1] reads 1. A chip that uses clk_leg alone must still run clk_nat for that time after each release of ``rst_trk_n`` (``plan.rst``, section Clock selection, gives each order). No pulse is shorter than 3.75 ns, and the two pad clocks never reach clk_trk together. Up to release 1.4 both pad clocks had to be running at the release of ``rst_trk_n``. In release 1.1 a write or a clk_ring reset within eight clk_leg cycles of the last was forbidden, because a select that returned before a switch had completed could open both gates at once.
+A write or a clk_ring reset that comes sooner is held until the switch under way is complete, and clk_trk runs on the new clock for at least two clk_ring cycles. The mux then switches to the value that ``CLOCK_SELECT`` [0] holds at that time, and is settled on it within five clk_ring cycles and eight clk_leg cycles of the earlier write or reset. After the release of ``rst_trk_n`` the mux starts on clk_nat, and with ``CLOCK_SELECT`` [0] at 1 it switches to clk_leg within five clk_ring cycles and eight clk_leg cycles of the release. The release counts as a write taken at the fifth clk_ring edge after it, so a write or a clk_ring reset within ten clk_ring cycles of the release, with both pad clocks running, is settled within ten clk_ring cycles and eight clk_leg cycles of the release. The hold is reset by ``rst_trk_n`` in shift mode as well, so a release of ``rst_trk_n`` in shift mode restarts the mux and the hold together, as in the functional modes. From release 1.5 either pad clock may start after the release of ``rst_trk_n``, in either order, or stay absent and start later. The side of an absent clock stays in reset, and a switch that needs that clock is held until it runs. After every release clk_trk starts on clk_nat, at its fifth rising edge, and the hold makes its first switch only once the legacy side has seen the native gate open. With ``CLOCK_SELECT`` [0] at 1, clk_trk therefore stays stopped until clk_nat has run, and clk_nat must run until ``CLOCK_SELECT`` [1] reads 1. A chip that uses clk_leg alone must still run clk_nat for that time after each release of ``rst_trk_n`` (``plan.rst``, section Clock selection, gives each order). No pulse is shorter than 3.75 ns, and the two pad clocks never reach clk_trk together. Up to release 1.4 both pad clocks had to be running at the release of ``rst_trk_n``. In release 1.1 a write or a clk_ring reset within eight clk_leg cycles of the last was forbidden, because a select that returned before a switch had completed could open both gates at once.
 
 Track registers
 ~~~~~~~~~~~~~~~

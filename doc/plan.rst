@@ -142,11 +142,11 @@ A switch to clk_nat takes the same steps with the clocks exchanged, 2.5 *T*\ :su
 
 The mux's select must stay unchanged until the switch is complete, because a select that returns early opens both gates (review finding W1). From release 1.2 the select comes from ``clock_select_hold`` (``u_select_hold``), a clk_ring unit between the register and the mux, and no longer from ``CLOCK_SELECT`` [0] directly. Its register ``applied`` drives the mux. It takes the register's next value (``clock_select_next`` of the ring, the write data on a write of ``CLOCK_SELECT``, else the bit itself) only while the mux is settled on ``applied``, so in legal use it changes on the same clk_ring edge as the register. The mux is settled on clk_leg once its native side has seen the legacy enable (``nat_busy``), and on clk_nat once its legacy side has seen the native enable (``leg_busy``). Both flags reach clk_ring through two-flop synchronizers. Before a switch each flag points the other way, so ``settled`` is 0 from the edge at which ``applied`` changes until the new gate is open, the old side has seen it, and two more clk_ring edges have passed. A write or a clk_ring reset during a switch is therefore held, and the mux switches to the register's value once the switch under way is complete. The held change reaches the mux no sooner than the third clk_ring edge after the old side has seen the new gate open, which is more than two clk_ring cycles (80 ns) after the first pulse of the new clock, so clk_trk runs on the new clock at least that long before the switch back begins. The latest times after the select change are 58.75 ns for ``nat_busy`` (or 63.75 ns for ``leg_busy``), 120 ns for ``settled`` and 160 ns for the next change of ``applied``, or 200 ns with one more clk_ring cycle for a metastable first stage, which is five clk_ring cycles.
 
-The hold is reset by ``rst_trk_n`` alone, through its own reset synchronizer on clk_ring, and the clk_ring reset never reaches it. Its ``applied`` and both busy synchronizers leave reset at 0, like the mux's select synchronizers, so the hold leaves reset waiting for the mux to settle on clk_nat, and takes a write only once the legacy side has seen the native gate open. Up to the release 1.5 candidate the legacy busy synchronizer left reset at 1, so that a write in the first clk_ring cycle after the release was taken at once (review finding Y2). With a late clk_nat that let the hold switch before the native gate had opened, and a clk_nat that started just before that switch opened its gate on the old select and closed it again at once (review finding AB1). Its flops are on no scan chain, like the mux's own. In shift mode they run on clk_scan, and ``settled`` still follows the mux, which keeps running on the pad clocks.
+The hold is reset by ``rst_trk_n`` alone, through its own reset synchronizer on clk_ring, and the clk_ring reset never reaches it. Its ``applied`` and both busy synchronizers leave reset at 0, like the mux's select synchronizers, so the hold leaves reset waiting for the mux to settle on clk_nat, and takes a write only once the legacy side has seen the native gate open. Up to the release 1.5 candidate the legacy busy synchronizer left reset at 1, so that a write in the first clk_ring cycle after the release was taken at once (review finding Y2). With a late clk_nat that let the hold switch before the native gate had opened, and a clk_nat that started just before that switch opened its gate on the old select and closed it again at once (review finding AB1). Its flops are on no scan chain, like the mux's own. In shift mode they run on clk_scan, and ``settled`` still follows the mux, which keeps running on the pad clocks. The hold's reset synchronizer is not bypassed in shift mode, unlike those of the scanned domains, so a release of ``rst_trk_n`` in shift mode restarts the hold with the mux. Up to the release 1.5 candidate the bypass held the hold out of reset there, and with the native busy flag at 1 in reset the hold took shift-mode select values while the mux restarted, which could open both gates.
 
 The mux is reset by ``rst_trk_n`` through its own reset synchronizers, one on each pad clock. While that reset is asserted both enables are 0 and clk_trk is stopped once any pulse under way has ended, because the latch of each gate is closed while its clock is high. Each side leaves reset on its own clock. Both select synchronizers leave reset at 0, which selects clk_nat. From release 1.5 the native busy synchronizer leaves reset at 1, so the native side takes the legacy gate as open until it has sampled the legacy enable. Because the kit's flops reset to 0, its two flops hold the flag inverted: the first takes the legacy enable flop's inverted output and the second gives the flag at its own inverted output. The legacy busy synchronizer still leaves reset at 0, because the legacy enable also needs the legacy select at 1, and that select is sampled on the same edges as the busy flag.
 
-After the release the native busy flag falls at the fourth rising edge of clk_nat, the native enable rises on the falling edge after it, and the first pulse on clk_trk comes at the fifth rising edge. The legacy side sees the native enable two clk_leg edges later, and the hold sees that through its synchronizer. With ``CLOCK_SELECT`` [0] at 1 the hold then switches the mux to clk_leg at its fourth or fifth clk_ring edge after the release, so clk_trk runs on clk_nat for up to about 27 cycles, in which the track logic leaves reset unlocked. In release 1.1 the select stayed at 1 through the reset, and clk_nat passed two pulses before the switch.
+After the release the native busy flag falls at the fourth rising edge of clk_nat, the native enable rises on the falling edge after it, and the first pulse on clk_trk comes at the fifth rising edge. The legacy side sees the native enable two clk_leg edges later, and the hold sees that through its synchronizer. With ``CLOCK_SELECT`` [0] at 1 the hold then switches the mux to clk_leg at its fifth clk_ring edge after the release (160 to 200 ns), so clk_trk runs on clk_nat for up to about 27 cycles, in which the track logic leaves reset unlocked. In release 1.1 the select stayed at 1 through the reset, and clk_nat passed two pulses before the switch.
 
 A pad clock may start after the release of ``rst_trk_n``, in either order, or stay absent and start later. Its side of the mux stays in reset until its clock runs and then takes four edges to sample the select and the other side's enable, and it opens its gate only when both allow it. A native side that leaves reset beside an open legacy gate therefore stays closed. Until release 1.4 its busy flag left reset at 0 and it opened its gate for two pulses beside the legacy one. The hold's first switch needs the native gate to have opened and the legacy side to have seen it, so both pad clocks must have run before clk_trk can move to clk_leg, and the select never changes while a late side is still sampling it. The outcomes are:
 

@@ -38,14 +38,28 @@ a tie cell of its own.
      - 1 in every other group
      - a register with an asynchronous reset, the kind that every register of the design has
 
-The groups stand on a grid of 160 um pitch, which would put every cell within 113 um of a group in a straight
-line and 160 um along a route. At the flow's wire values 160 um is about 28 fF, which an ``sg13g2_inv_1`` drives
-in about 0.1 ns at the slow corner, and the buffer of every group can take over a longer branch. The base falls
-short of that reach (review finding AB4). In the partition 10% of the logic area lies over 113 um from a group,
-up to 198 um at the mouth of the north channel. At the top the grid's row lookup takes the first row segment at
-a height, which in the partitions' band is the west one, so all 36 grid groups stand in the north strip, and the
-east region, the west region and the south rows of port buffers lie up to about 1.2 mm from a group. A grid point is left out when its group would
-lie on a macro, a partition, their 10 um halos or a hard placement blockage, or would pass the end of a row.
+Each level's core is cut into equal squares no wider or taller than the level's pitch, and each square gets one
+group, at the free place in its rows nearest the square's centre. A place is free when the group lies in one row
+segment and clear of macros, partitions, their halos and hard placement blockages, so a square whose centre lies
+on a macro or a partition still gets a group in a channel or a strip beside it. A square with no row room at all
+is left out. Each level's ``spares.txt`` lists the groups and gives the reach, the distance in a straight line
+from the farthest logic cell to its nearest group, as placed.
+
+At the top the pitch is 160 um, which puts a cell within about 113 um of a group when the group stands at the
+centre of its square. At the flow's wire values 160 um is about 28 fF, which an ``sg13g2_inv_1`` drives in about
+0.1 ns at the slow corner, and the buffer of every group can take over a longer branch. The top's 78 grid groups
+stand in the north strip, in the east region and in the rows of port buffers south of the partitions, and its
+farthest cell lies 126.6 um from a group (39 of 22,500 cells lie beyond 112.7 um, where a square's group had to
+stand off its centre). In the partition the pitch is set by the utilization budget. Release 1.4 placed at about
+52.45% without spares, and the specification's 52% with the check's band of one point leaves about 2,200 um2.
+Squares of 211.5 by 206.4 um give 13 groups (two squares lie on the SRAMs with no channel), 1,468 um2, and a
+placed utilization of 52.8%. The farthest cell lies 153.5 um from a group (9 of 13,541 cells lie beyond the
+half diagonal of 147.8 um).
+
+Up to the release 1.5 candidate the grid took one point at each square's centre and the first row segment at its
+height, which at the top is the one west of the partitions. A point on a keep-out was dropped. All 36 top groups
+then stood in the north strip, with cells of the east region up to 1.19 mm from a group, and in the partition
+10% of the logic area lay over 113 um from one (review finding AB4).
 
 The top has one more group in the row below the clock mux and the select hold, because the clock root and the
 mux's synchronizers stand at the centre of the north strip and the grid reaches them only within about 100 um.
@@ -59,28 +73,28 @@ the top's trunks), two delay cells and two flops.
      - ``track_quad`` (each copy)
      - ``deskew_top``
    * - ``sg13g2_inv_1``
-     - 12
-     - 38
+     - 13
+     - 79
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_8``
-     - 12 each
-     - 37 each
+     - 13 each
+     - 78 each
    * - ``sg13g2_dlygate4sd3_1``
-     - 12
-     - 38
+     - 13
+     - 79
    * - ``sg13g2_buf_16``
      - 0
      - 1
    * - ``sg13g2_dfrbp_1``
      - 6
-     - 20
+     - 40
    * - ``sg13g2_tielo``
-     - 18
-     - 56
+     - 19
+     - 117
    * - groups, cells and area
-     - 12 groups, 96 cells, 1,383 um2
-     - 36 grid groups, all in the north strip, and the clock group, 301 cells, 4,413 um2
+     - 13 groups, 103 cells, 1,468 um2
+     - 78 grid groups and the clock group, 628 cells, 9,107 um2
 
-The four partitions and the top hold 685 spares, 9,943 um2 in all.
+The four partitions and the top hold 1,040 spares, 14,978 um2 in all.
 
 Flow
 ----
@@ -98,8 +112,8 @@ packs them among the logic, and the later steps treat them as placed cells.
   a register of the design whose clock pin is tied still fails it.
 - Equivalence. Spares drive nothing, so they add no output, register function or path to the netlist that the
   sign-off command compares with the synthesis.
-- Utilization. The partition's placed utilization counts the spares. Its 12 groups add 0.35 points to the 52.4%
-  of release 1.4, which stays within a point of the specification's 52%.
+- Utilization. The partition's placed utilization counts the spares. Its 13 groups bring it to 52.8%, within a
+  point of the specification's 52%.
 
 Metal-only change
 -----------------

@@ -43,7 +43,22 @@
  
 --- a/rtl/clock_select_hold.sv
 +++ b/rtl/clock_select_hold.sv
-@@ -29,10 +29,9 @@
+@@ -14,11 +14,12 @@
+   logic settled;
+   logic applied;
+ 
+-  // A clk_ring reset never reaches the hold, so it cannot cut a switch short.
++  // A clk_ring reset never reaches the hold, so it cannot cut a switch short. A clk_trk reset restarts the mux
++  // in shift mode too, so the hold, whose flops are on no chain, leaves its reset unbypassed there.
+   reset_synchronizer u_reset (
+     .clock       (clock),
+     .reset_in_n  (trk_reset_n),
+-    .scan_mode   (scan_mode),
++    .scan_mode   (1'b0),
+     .reset_out_n (hold_reset_n)
+   );
+ 
+@@ -29,10 +30,9 @@
      .data_out (native_busy_ring)
    );
  
