@@ -281,12 +281,12 @@ The plan was reviewed before design work by reading the requirements and the pla
      - A late clk_nat racing the hold's first switch. With ``CLOCK_SELECT`` [0] at 1 and clk_nat starting 15 to 26.25 ns before the clk_ring edge at which ``applied`` first changes, the native side opens on the select it sampled before that edge, and the legacy side opens as soon as its select arrives. The gates never overlap, but clk_trk is low for as little as 1.25 ns (1.35 ns in the worked case, clk_nat at 67.5 ns and the hold's edge at 90 ns), and the domain's first cycle out of reset can be 5.1 ns, which breaks the reset's recovery timing. The hold took ``applied`` on the reset value of its legacy busy synchronizer, not on a sample of the mux. Release 1.4 has the same window, with phases down to 0.1 ns. Neither ``check-clock-start`` nor the bench places a start in that window.
      - high
      - Open. The release 1.5 candidate keeps a restriction in the interface: with ``CLOCK_SELECT`` [0] at 1, clk_nat runs at the release of ``rst_trk_n`` or starts only after ``CLOCK_SELECT`` [1] reads 1. The proposed fix, the hold's legacy busy synchronizer leaving reset at 0 with the qualifier of AB2, was clean in the review's 1,400 runs of this window, but it brings Y3 back and needs a new base.
-     - the review's simulation of the mux and the hold (36 of 1,400 starts under 3.75 ns). No project run covers it yet; ``check-clock-start`` and the bench's ``reset_trk`` run need starts swept across the hold's edge.
+     - the review's simulation of the mux and the hold (36 of 1,400 starts under 3.75 ns), and the bench's ``reset_trk`` run, whose 201 starts of clk_nat from 60 ns before to 40 ns after the third clk_ring edge after the release, where the candidate's hold first switches, all fail on the candidate's RTL. The short low phase falls among the first five clk_trk edges after the release, which ``det_phase`` does not show, so the run fails those starts on their first pulse.
    * - AB2
      - Both pad clocks late, then a return to clk_nat. With both clocks absent at the release and ``CLOCK_SELECT`` [0] at 1, ``native_busy`` reads 1 while the native side is held in reset, so the hold counts as settled on clk_leg before any legacy gate has opened, and a write of 0 or a clk_ring reset is taken at once. When the clocks then start, both gates are open from 270 to 273.75 ns in the worked case, and 188 of 900 start combinations open both gates, with phases down to 0.25 ns.
      - medium
      - Open. The proposed fix settles on clk_leg only when the ring's copy of ``legacy_active`` is 1 as well, an AND that spares can make. Until then the interface asks that ``CLOCK_SELECT`` be written, and clk_ring reset, only while ``CLOCK_SELECT`` [1] equals [0].
-     - the review's simulation. No project run starts both clocks late.
+     - the review's simulation, and the 54 cases of the bench's ``reset_trk`` run that stop both pad clocks at the release, 53 of which fail on the candidate's RTL.
    * - AB3
      - The reviewed copy of the spare script set dont_touch before ``global_connect``, which skips such cells, so 524 supply pins of the top's spare gates and ties (168 in the partition) had no net.
      - high

@@ -111,8 +111,8 @@ The findings are those of the design review. Each reset is also checked to clear
      - R3, S5
      - 
    * - ``reset_trk``
-     - A clk_trk reset alone in mid-traffic with ring accesses during it, ``VELOCITY_PRESET`` written after it, a dropout before any track qualifies, a second reset after which a sync with two errors starts on the first accepted edge, and a third reset that starts while a read of ``VELOCITY_PRESET`` is in progress. From release 1.5 the run goes on with 32 late pad clock starts: each pad clock late, with ``CLOCK_SELECT`` [0] at 0 and at 1, 0.3 ns, half a cycle, 1, 3, 10 and 100 cycles after the release of ``rst_trk_n``, just past the hold's third clk_ring edge, and after 20 us. Each start is made twice. The first time every clk_trk edge is read from track 0's ``det_phase`` and judged against the specification (first pulse at the fifth rising edge of the applied clock, no low phase under 3.75 ns, only the applied clock), the second time with traffic, after which every track must lock and send unerased columns.
-     - R3, R6, late pad clock start
+     - A clk_trk reset alone in mid-traffic with ring accesses during it, ``VELOCITY_PRESET`` written after it, a dropout before any track qualifies, a second reset after which a sync with two errors starts on the first accepted edge, and a third reset that starts while a read of ``VELOCITY_PRESET`` is in progress. From release 1.5 the run goes on with 32 late pad clock starts: each pad clock late, with ``CLOCK_SELECT`` [0] at 0 and at 1, 0.3 ns, half a cycle, 1, 3, 10 and 100 cycles after the release of ``rst_trk_n``, just past the third clk_ring edge after the release, and after 20 us. Each start is made twice. The first time every clk_trk edge is read from track 0's ``det_phase`` and judged against the specification (first pulse at the fifth rising edge of clk_nat, clk_leg only from the hold's first switch as the steps of *Cross-track deskew and dropout resynchronizer*, Clock selection, time it, no low phase under 3.75 ns, every edge of the clock in use), the second time with traffic, after which every track must lock and send unerased columns. Judged the first way alone, 201 starts of clk_nat with [0] at 1 follow, from 60 ns before to 40 ns after that clk_ring edge in steps of 0.5 ns at four phases of clk_leg, then 54 cases that stop both pad clocks at the release and start them in either order around a write of 0 or a clk_ring reset, and 4 in which one pad clock stays absent for 25 us while ``CLOCK_SELECT`` is written to the other value and read back.
+     - R3, R6, AB1, AB2, late pad clock start
      - 
    * - ``reset_fmt``
      - A clk_fmt reset alone in the middle of a column, ring accesses during it, ``fmt_ready`` high from the first cycle after it, and a second reset that starts while a read of ``COLUMNS_SENT`` is in progress.
@@ -209,6 +209,7 @@ The checks accept either outcome where the specification does not fix one, and o
 - The node makes a write before it sends the response, so the eight clk_leg cycles of a clock switch are counted from the first byte of the response to the write of ``CLOCK_SELECT``, the latest time at which the select can have changed. The switch may not begin before the last byte of the write.
 - A write to ``CONTROL`` takes effect at some cycle of the ring access, so ``det_phase`` and ``det_locked`` of that track are not judged during the access, ``det_error`` is held at 0 around it, and the count that ``STATUS`` shows for a track stopped this way may be any count that the track passed during the access.
 - A write whose access is cut by a clk_ring reset may or may not have been made.
+- With a pad clock late, the hold's first switch stands in for the release of ``rst_trk_n`` in the rule for a write that comes within five clk_ring cycles. A write of 0 or a clk_ring reset that comes between the earliest and the latest time of that switch may leave clk_trk on clk_nat or send it to clk_leg and back.
 - Columns that a track completes within 600 ns of locking, or while it is more than 128 columns behind the leader, may be passed by the read column before it knows of them.
 
 After a bit slip the words of that frame are written shifted until the next frame number check, and the specification sends them unerased. The ``reacquire`` run checks that they carry exactly the shifted bits. After a jump of the head the words land on columns that the head never passed, and they are checked the same way.

@@ -255,3 +255,125 @@ Apart from the second window above, the cases start one pad clock late with the 
 stops and starts again, a clk_ring reset in the second window and a ``rst_trk_n`` assertion while a clock is
 absent were not run, and as in the other mux simulations no synchronizer goes metastable. The timed fault target
 was not run with the new groups.
+
+The testbench on the hold's change
+----------------------------------
+
+The RTL patch of release 1.5 now also has the hold's legacy busy synchronizer leave reset at 0, so the hold makes its
+first switch only once the legacy side has seen the native gate open (*Cross-track deskew and dropout
+resynchronizer*, Clock selection). The bench as it stood was run on that patch::
+
+   make eco-source
+   signoff run signoff/deskew_top.toml --only bench --out build/b1 -j 4
+
+Eleven runs passed. ``reset_trk`` failed in the 16 late starts with ``CLOCK_SELECT`` [0] at 1::
+
+   BENCH ERROR at 229947.8 ns: clock start, CLOCK_SELECT [0] at 1, clk_nat 0.30 ns (0.04 cycles) after the
+   release: clk_trk follows clk_nat at 229208.470 ns, over 2.5 clk_nat cycles after the hold took
+   CLOCK_SELECT [0] at 1 at 229187.770 ns
+   BENCH ERROR at 230777.9 ns: track 0 det_phase 1014 at clk_trk cycle 30533, the loop equations give 1022
+   clock start: 16 of 32 starts failed
+
+The fault was the bench's. It placed the hold's first switch at the third clk_ring edge after the release, as the
+earlier text did. In that case the design switched at the fifth edge, 179.6 ns after the release, and its first
+clk_leg pulse came 218.7 ns after the release, within the five clk_ring and eight clk_leg cycles (280 ns) that the
+interface allows. The half of each start that runs traffic let the model tick on clk_leg from the old switch time while
+clk_trk still ran on clk_nat, which gave the ``det_phase`` errors.
+
+The bench now takes the time of the hold's first switch from the pad clock edges that it sees, by the steps of the
+specification. The native gate opens on the falling edge before the fifth rising edge of clk_nat, the legacy side has
+seen it at its second edge after the two that release its reset, and the hold changes its select on the third clk_ring
+edge after that. The latest time counts each first synchronizer stage as a whole cycle. The first clk_leg pulse must
+come no sooner than the third clk_leg edge after the earliest switch and no later than 2.5 clk_nat and 3 clk_leg
+cycles after the latest, and every start must have the fifth rising edge of clk_nat as its first pulse. With clk_leg
+selected the model's ticks wait for the interface's bound from the later of the release and the late clock's start.
+Three groups were added to the run. Each case is judged at ``det_phase`` alone, with the pulse, edge order, start,
+switch and settling checks of the other starts, and ``CLOCK_SELECT`` is read back after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Group
+     - Cases
+     - Stimulus
+   * - start sweep
+     - 201
+     - ``CLOCK_SELECT`` [0] at 1 and clk_nat starting from 60 ns before to 40 ns after the third clk_ring edge after
+       the release, in steps of 0.5 ns. clk_leg rises 0.9, 3.4, 5.9 or 8.4 ns after clk_ring, in turn.
+   * - both clocks late
+     - 54
+     - Both pad clocks stopped at the release with [0] at 1, in either order. In 36 cases the first clock starts
+       100.05 or 40.35 ns before a write of 0 and the second from 30.1 ns before to 120.3 ns after it. In 6 the first
+       starts 100.05 ns before a clk_ring reset and the second 20.1 ns before to 40.3 ns after it. In 12 both start
+       110 to 331 ns before the write, so that it falls around the hold's first switch.
+   * - long absence
+     - 4
+     - One pad clock absent for 25 us with either value of [0] at the release, written to the other value 5 us after
+       the release and read back at once, when [1] must read 0.
+
+On the patch all twelve runs pass (``--out build/b2``)::
+
+   clock start: 0 of 32 starts failed
+   start sweep: 0 of 201 starts of clk_nat from -60.00 to 40.00 ns of the third clk_ring edge failed
+   both clocks late: 0 of 54 cases failed
+   long absence: 0 of 4 cases failed
+
+The runs took 31.4 s of simulation together, against 26.3 s before, and ``reset_trk`` simulates 1.36 ms instead of
+0.85 ms (9.1 s against 4.0 s, on a machine that other jobs were loading more during the second run).
+
+Faults
+~~~~~~
+
+The hold's change was then taken out of the copy, which leaves the candidate's RTL with the native busy flag changed
+alone, and both changes were taken out, which leaves the RTL of release 1.4. Neither variant is committed::
+
+   make eco-source && cp rtl/clock_select_hold.sv build/eco/src/rtl/
+   signoff run signoff/deskew_top.toml --only bench --out build/b3 -j 4
+   make eco-source && cp rtl/clock_mux.sv rtl/clock_select_hold.sv build/eco/src/rtl/
+   signoff run signoff/deskew_top.toml --only bench --out build/b4 -j 4
+
+Both fail ``reset_trk`` alone. On the candidate's RTL::
+
+   start sweep: 201 of 201 starts of clk_nat from -60.00 to 40.00 ns of the third clk_ring edge failed
+   start sweep:   switch late at -52.00 to 40.00 ns, first in clk_nat -52.00 ns from the third clk_ring edge,
+   clk_leg 0.90 ns after clk_ring: the first clk_trk edge seen, at 879188.670 ns, is the rising edge 15 of clk_leg
+   after the release, where the first pulse must be the fifth rising edge of clk_nat and the first edge seen its
+   tenth
+   both clocks late:   held return too soon in 12, first in clk_nat -30.10 ns and clk_leg -100.05 ns from the
+   write of 0: clk_trk returns to clk_nat at 1180872.670 ns, 54.950 ns after its first clk_leg edge at
+   1180817.720 ns, where a held return waits 80 ns
+
+On the RTL of release 1.4::
+
+   both clocks late:   short pulse in 8, first in clk_nat 0.30 ns and clk_leg -100.05 ns from the write of 0:
+   clk_trk edges at 1189797.720 ns (clk_leg) and 1189803.070 ns (clk_nat) leave a low phase of at most 0.350 ns
+   long absence:   edge order in 2, first in clk_nat absent for 25 us, CLOCK_SELECT [0] at 1 written to 0 during
+   the absence: clk_trk follows clk_leg at 1300556.770 ns, after its return to clk_nat at 1300543.320 ns
+
+.. table:: Failed cases of the ``reset_trk`` run
+
+   ================================  =========  ===========  ================  ============  ====
+   RTL and bench                     32 starts  start sweep  both clocks late  long absence  run
+   ================================  =========  ===========  ================  ============  ====
+   release 1.5 patch, bench before   16         not run      not run           not run       fail
+   release 1.5 patch                 0          0            0                 0             pass
+   candidate                         16         201          53                2             fail
+   release 1.4                       32         201          54                4             fail
+   ================================  =========  ===========  ================  ============  ====
+
+On the candidate's RTL the hold switches at the third clk_ring edge whether or not the native gate has opened, and
+every start of the sweep fails. The first lines of each kind show a first clk_leg pulse before the earliest switch
+that the specification allows and, from 52 ns before that edge on, a clk_trk that starts on clk_leg. The low phase of
+review finding AB1 is not seen. It falls among the first five clk_trk edges after the release, which pass the clk_trk
+reset synchronizer and the loop's pipeline before ``det_phase`` moves, so the sweep catches AB1 by the start on
+clk_leg. With both clocks late, 48 of the candidate's cases fail on the start or switch times and 12 on a held return
+that comes too soon, and none has a low phase under 3.75 ns. On the RTL of release 1.4 the first pulse comes at the
+third rising edge of clk_nat where clk_nat runs, so the starts with [0] at 0 fail as well. There 8 cases with both
+clocks late and one long absence merge clk_leg and clk_nat into low phases under 3.75 ns (the first of them 0.35 and
+1.55 ns), besides the two starts that gave 0.86 ns before.
+
+Only rising clk_trk edges from the sixth after each release are seen, so a fault inside the first five shows only
+through the edge at which clk_trk is found. The RTL runs without delays and no synchronizer goes metastable, so the
+cases near a window's edges are judged against the specification's latest times alone. Coverage, mutants and the
+netlist simulations were not run with the new cases.
