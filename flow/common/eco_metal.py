@@ -77,7 +77,7 @@ class Unit:
     """The cells of one unit of a flat netlist, with the functions of its nets over the unit's inputs and the
     true values of its registers."""
 
-    def __init__(self, graph, prefix, functions):
+    def __init__(self, graph, prefix, functions, storage=None):
         self.graph = graph
         self.prefix = prefix
         self.functions = functions
@@ -93,30 +93,28 @@ class Unit:
             if functions[cell][1]:
                 key, inverted = register_of(name)
                 self.registers[key] = (index, name, inverted)
-        # A register listed here is read at its own pins with this storage instead, and through a spare
-        # inverter, as before, by the unit's logic.
-        self.storage = {}
-        self.aliases = {}
+        # how each register is stored, where it differs from what its name says
+        self.storage = {key: inverted for key, (_, _, inverted) in self.registers.items()}
+        self.storage.update(storage or {})
 
     def inside(self, index):
         return index in self.cells
 
     def variable(self, bit):
-        """The variable that a net is, or None where a cell of the unit computes it."""
+        """The variable that a net is, or None where a cell of the unit computes it. A net from outside is
+        known by the pin that drives it."""
         if bit.startswith("1'b"):
             return ("constant", bit)
         source = self.graph.driver.get(bit)
         if source is None:
             return ("net", bit)
         if source[0] == "port" or not self.inside(source[0]):
-            # a net from outside is known by the pin that drives it, after the changes of the units of kit cells
-            pin = pin_name(self.graph, source)
-            return ("net", self.aliases.get(pin, pin))
+            return ("net",) + pin_name(self.graph, source)
         if self.functions[self.graph.flat.instances[source[0]][0]][1]:
             return ("register", register_of(self.cells[source[0]])[0])
         return None
 
-    def inputs(self, index, output):
+    def inputs(self, index, output=None):
         cell, _, pins = self.graph.flat.instances[index]
         directions = self.graph.library.directions[cell]
         return {name: bits[0] for name, bits in pins.items() if name != output and directions.get(name) == "input"}
@@ -135,19 +133,17 @@ class Unit:
             found |= self.support(input_bit, seen)
         return found
 
-    def evaluate(self, bit, masks, full, memo, own_pins):
-        """The net's truth table as a bit mask. own_pins reads a register at its pins with self.storage."""
-        if (bit, own_pins) in memo:
-            return memo[(bit, own_pins)]
+    def evaluate(self, bit, masks, full, memo):
+        """The net's truth table as a bit mask, each variable's mask given."""
+        if bit in memo:
+            return memo[bit]
         variable = self.variable(bit)
         if variable is not None:
             if variable[0] == "constant":
                 value = full if variable[1] == "1'b1" else 0
             elif variable[0] == "register":
                 index, pin = self.graph.driver[bit]
-                key = variable[1]
-                inverted = self.storage[key] if own_pins and key in self.storage else self.registers[key][2]
-                stored = masks[variable] ^ (full if inverted else 0)
+                stored = masks[variable] ^ (full if self.storage[variable[1]] else 0)
                 function = self.functions[self.graph.flat.instances[index][0]][0][pin]
                 value = stored if function == "IQ" else full ^ stored
             else:
@@ -158,10 +154,10 @@ class Unit:
             names, values = {}, {}
             for position, (name, input_bit) in enumerate(sorted(self.inputs(index, pin).items())):
                 names[name] = f"v{position}"
-                values[f"v{position}"] = self.evaluate(input_bit, masks, full, memo, False)
+                values[f"v{position}"] = self.evaluate(input_bit, masks, full, memo)
             text = liberty_models.expression(function, names).replace("1'b0", "0").replace("1'b1", "full")
             value = eval(text, {"full": full}, values) & full
-        memo[(bit, own_pins)] = value
+        memo[bit] = value
         return value
 
 
@@ -173,15 +169,67 @@ def truth(entries):
     masks = {}
     for position, variable in enumerate(variables):
         masks[variable] = sum(1 << row for row in range(rows) if row >> position & 1)
-    return [unit.evaluate(bit, masks, full, {}, True) for unit, bit in entries], full
+    return [unit.evaluate(bit, masks, full, {}) for unit, bit in entries], full
 
 
-def logic_edits(base_graph, new_graph, prefix, functions, aliases, settled):
+def edited(graph, cells, moves):
+    """A copy of a flat design's graph with new cells added and loads moved to other drivers' nets."""
+    flat = graph.flat
+    instances = [(cell, name, {pin: list(bits) for pin, bits in pins.items()}) for cell, name, pins in flat.instances]
+    by_name = {netlist.normal(name): index for index, (_, name, _) in enumerate(instances)}
+    for name, master in cells:
+        by_name[name] = len(instances)
+        instances.append((master, name, {}))
+    ports = {name: bits for name, _, bits in flat.ports}
+
+    def driver_bit(pin):
+        inst, pin = pin
+        if inst == "port":
+            if len(ports[pin]) != 1:
+                sys.exit(f"eco_metal: a move to the bus port {pin} is not handled")
+            return ports[pin][0]
+        pins = instances[by_name[inst]][2]
+        if pin not in pins:
+            pins[pin] = [f"eco:{inst}/{pin}"]
+        return pins[pin][0]
+
+    for (inst, pin), driver in moves:
+        instances[by_name[inst]][2][pin] = [driver_bit(driver)]
+    copy = netlist.Flat(flat.top)
+    copy.ports = flat.ports
+    copy.instances = instances
+    return netlist.Graph(copy, graph.library)
+
+
+def compare(unit, new, external_loads):
+    """Register inputs and unit outputs whose function differs, as (what, name, pin)."""
+    differences = []
+    for key in sorted(new.registers):
+        index = unit.registers[key][0]
+        mine = unit.inputs(index)
+        for pin, bit in sorted(new.inputs(new.registers[key][0]).items()):
+            if pin not in mine:
+                differences.append(("register", key, pin))
+                continue
+            (left, right), _ = truth([(unit, mine[pin]), (new, bit)])
+            if left != right:
+                differences.append(("register", key, pin))
+    by_name = {netlist.normal(name): index for index, (_, name, _) in enumerate(unit.graph.flat.instances)}
+    for (inst, pin), bit in sorted(external_loads.items()):
+        index = by_name.get(inst)
+        if index is None:
+            differences.append(("output", inst, pin))
+            continue
+        (left, right), _ = truth([(unit, unit.graph.flat.instances[index][2][pin][0]), (new, bit)])
+        if left != right:
+            differences.append(("output", inst, pin))
+    return differences
+
+
+def logic_edits(base_graph, new_graph, prefix, functions, settled):
     """Connection changes that give a synthesized unit the new netlist's function on the base's cells and spare
-    inverters. aliases gives the new driver of each driver pin that a swap replaced, and settled the load pins
-    that the units of kit cells already move."""
+    inverters, with the changes of the units of kit cells (settled, load pins already moved) made first."""
     base = Unit(base_graph, prefix, functions)
-    base.aliases = aliases
     new = Unit(new_graph, prefix, functions)
     added = sorted(set(new.registers) - set(base.registers))
     if added:
@@ -192,14 +240,11 @@ def logic_edits(base_graph, new_graph, prefix, functions, aliases, settled):
     cells, moves = [], []
 
     # A register whose reset value changed keeps its flop, which resets to 0, and is stored the other way.
-    # Every load of its output but the unit's register inputs, which are derived again below, takes it through
-    # a spare inverter, so the base's logic reads it as before.
+    # Every load of its output but the unit's register inputs, which are derived again below, reads it through
+    # an inverter: one that the unit already has there, whose loads then take the flop's own pin, or a spare.
     flipped = sorted(key for key in base.registers if base.registers[key][2] != new.registers[key][2])
-    base.storage = {key: new.registers[key][2] for key in flipped}
-    register_inputs = set()
-    for index, _, _ in base.registers.values():
-        for pin in base.inputs(index, None):
-            register_inputs.add((index, pin))
+    storage = {key: new.registers[key][2] for key in base.registers}
+    register_inputs = {(index, pin) for index, _, _ in base.registers.values() for pin in base.inputs(index)}
     for key in flipped:
         index, name, _ = base.registers[key]
         cell, _, pins = base_graph.flat.instances[index]
@@ -207,8 +252,6 @@ def logic_edits(base_graph, new_graph, prefix, functions, aliases, settled):
             if pin not in pins:
                 continue
             loads = [load for load in base_graph.loads.get(pins[pin][0], []) if load not in register_inputs]
-            # An inverter of the unit on the output already gives the old reading, so its loads take the
-            # register's own pin and the inverter is left driving nothing.
             for load in list(loads):
                 if load[0] == "port" or not base.inside(load[0]):
                     continue
@@ -226,67 +269,61 @@ def logic_edits(base_graph, new_graph, prefix, functions, aliases, settled):
             for load in loads:
                 moves.append((pin_name(base_graph, load), (inverter, "Y")))
 
-    # nets that the unit reads or computes, as candidates for a register's new input
-    candidates = []
-    for bit in sorted(set(base_graph.driver) | set(base_graph.loads)):
-        driver = base_graph.driver.get(bit)
-        if driver is None or bit.startswith("1'b"):
-            continue
-        loads = base_graph.loads.get(bit, [])
-        if (driver[0] != "port" and base.inside(driver[0])) or any(
-                load[0] != "port" and base.inside(load[0]) for load in loads):
-            candidates.append(bit)
-
-    for key in sorted(new.registers):
-        base_index, base_name, _ = base.registers[key]
-        new_index = new.registers[key][0]
-        base_inputs = base.inputs(base_index, None)
-        for pin, new_bit in sorted(new.inputs(new_index, None).items()):
-            if pin not in base_inputs:
-                sys.exit(f"eco_metal: register {key} has a new pin {pin}")
-            if (base_name, pin) in settled:
-                continue
-            (current, wanted), _ = truth([(base, base_inputs[pin]), (new, new_bit)])
-            if current == wanted:
-                continue
-            if pin != "D":
-                sys.exit(f"eco_metal: pin {pin} of register {key} changes function")
-            found = None
-            for bit in candidates:
-                (table, target), full = truth([(base, bit), (new, new_bit)])
-                if table == target:
-                    found = (bit, False)
-                    break
-                if table == full ^ target and found is None:
-                    found = (bit, True)
-            if found is None:
-                sys.exit(f"eco_metal: no net of the base gives the new input of register {key}, so the change "
-                         "needs logic from spares, which this script does not build")
-            bit, invert = found
-            driver = pin_name(base_graph, base_graph.driver[bit])
-            if invert:
-                inverter = f"{prefix}eco_{key[len(prefix):].replace('/', '_')}_{pin}_n"
-                cells.append((inverter, SPARE_INVERTER))
-                moves.append(((inverter, "A"), driver))
-                moves.append(((base_name, pin), (inverter, "Y")))
-            else:
-                moves.append(((base_name, pin), driver))
-
-    # The unit's outputs are read through the restoring inverters, so they must keep their function.
-    for bit, loads in sorted(new_graph.loads.items()):
+    # the unit's outputs, by the loads outside it in the new netlist
+    external_loads = {}
+    for bit, loads in new_graph.loads.items():
         driver = new_graph.driver.get(bit)
         if driver is None or driver[0] == "port" or not new.inside(driver[0]):
             continue
-        if all(load[0] != "port" and new.inside(load[0]) for load in loads):
+        for load in loads:
+            if load[0] != "port" and not new.inside(load[0]):
+                external_loads[pin_name(new_graph, load)] = bit
+
+    # Every register input whose function still differs moves to a net that gives the new function, or its
+    # inverse through a spare inverter. Flops' outputs and the nets that enter the unit come first.
+    settled_moves = [(load, driver) for load, driver in settled.items()]
+    step = Unit(edited(base_graph, cells, settled_moves + moves), prefix, functions, storage)
+    candidates = []
+    for bit in set(step.graph.driver) | set(step.graph.loads):
+        driver = step.graph.driver.get(bit)
+        if driver is None or bit.startswith("1'b"):
             continue
-        if bit not in base_graph.driver:
-            sys.exit(f"eco_metal: the unit's output {bit} is new")
-        base_memo = base.storage
-        base.storage = {}
-        (current, wanted), _ = truth([(base, bit), (new, bit)])
-        base.storage = base_memo
-        if current != wanted:
-            sys.exit(f"eco_metal: the unit's output {bit} changes function, which this script does not mend")
+        reads = any(load[0] != "port" and step.inside(load[0]) for load in step.graph.loads.get(bit, []))
+        computes = driver[0] != "port" and step.inside(driver[0])
+        if reads or computes:
+            variable = step.variable(bit)
+            candidates.append((variable is None, not step.graph.loads.get(bit), bit))
+    candidates = [bit for _, _, bit in sorted(candidates)]
+    for what, key, pin in compare(step, new, {}):
+        index, name, _ = base.registers[key]
+        new_bit = new.inputs(new.registers[key][0])[pin]
+        found = None
+        for bit in candidates:
+            (table, target), full = truth([(step, bit), (new, new_bit)])
+            if table == target:
+                found = (bit, False)
+                break
+            if table == full ^ target and found is None:
+                found = (bit, True)
+        if found is None:
+            sys.exit(f"eco_metal: no net of the base gives the new function of pin {pin} of register {key}, so "
+                     "the change needs logic from spares, which this script does not build")
+        bit, invert = found
+        driver = pin_name(step.graph, step.graph.driver[bit])
+        if invert:
+            inverter = f"{prefix}eco_{key[len(prefix):].replace('/', '_')}_{pin}_n"
+            cells.append((inverter, SPARE_INVERTER))
+            moves.append(((inverter, "A"), driver))
+            moves.append(((name, pin), (inverter, "Y")))
+        else:
+            moves.append(((name, pin), driver))
+
+    # The edited unit must now match the new netlist at every register input and every output.
+    final = Unit(edited(base_graph, cells, settled_moves + moves), prefix, functions, storage)
+    differences = compare(final, new, external_loads)
+    if differences:
+        sys.exit("eco_metal: the edited unit still differs from the new netlist at "
+                 + ", ".join(f"{what} {name} pin {pin}" for what, name, pin in differences))
     return cells, moves, flipped
 
 
@@ -383,9 +420,13 @@ def main():
     # synthesized units
     functions = cell_functions(arguments.liberty)
     for unit in arguments.logic_unit:
-        aliases = {old: target for old, target in swaps}
+        # the kit cells' changes as moves of load pins, a swap as a move of every load of its old pin
+        settled = {load: now for load, (_, now) in moved.items()}
+        for old, target in swaps:
+            for load in base_loads.get(old, set()):
+                settled[load] = target
         unit_cells, unit_moves, flipped = logic_edits(base, new, netlist.normal(unit).rstrip("/") + "/", functions,
-                                                      aliases, set(moved))
+                                                      settled)
         for key in flipped:
             print(f"eco_metal: {key} changes its reset value and is stored the other way")
         for load, driver in unit_moves:
@@ -401,9 +442,14 @@ def main():
         stream.write("set eco_swaps {\n")
         for old, target in swaps:
             stream.write(f"  {{{old[0]} {old[1]} {target[0]} {target[1]}}}\n")
+        # Each move names the driver that the base's synthesis gave the load, which the stage checks in the
+        # routed database before it moves the pin, since repair may have swapped equivalent pins.
         stream.write("}\nset eco_moves {\n")
         for load, (old, now) in sorted(moved.items()):
-            stream.write(f"  {{{load[0]} {load[1]} {now[0]} {now[1]}}}\n")
+            if old is None:
+                old = base_driver.get(load) if load in base_driver else None
+            was = f"{old[0]} {old[1]}" if old and old[0] != "constant" else "{} {}"
+            stream.write(f"  {{{load[0]} {load[1]} {now[0]} {now[1]} {was}}}\n")
         stream.write("}\nset eco_cells {\n")
         for name in added:
             stream.write(f"  {{{name} {new_cells[name]}}}\n")

@@ -36,6 +36,42 @@ proc eco_net {iterm} {
   return $net
 }
 
+# The driver of a pin's net, traced back through repair's buffers, as {instance pin}, or {port name}.
+proc eco_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      return [list [$inst getName] [[$driver getMTerm] getName]]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+# A load must still hang on the driver that the base's synthesis gave it, or the routed base differs from the
+# netlist that the edits were found on (repair swaps equivalent input pins), and the stage stops before any edit.
+foreach entry $eco_moves {
+  lassign $entry load_inst load_pin driver_inst driver_pin old_inst old_pin
+  if {$old_inst ne "" && [eco_source [eco_iterm $load_inst $load_pin]] ne [list $old_inst $old_pin]} {
+    error "eco: $load_inst/$load_pin hangs on [eco_source [eco_iterm $load_inst $load_pin]], where the edits expect $old_inst/$old_pin"
+  }
+}
+
 set touched {}
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -123,7 +159,7 @@ foreach entry $eco_swaps {
 
 # moved loads
 foreach entry $eco_moves {
-  lassign $entry load_inst load_pin driver_inst driver_pin
+  lassign $entry load_inst load_pin driver_inst driver_pin old_inst old_pin
   set load [eco_iterm [eco_inst_name $load_inst] $load_pin]
   set driver [eco_iterm [eco_inst_name $driver_inst] $driver_pin]
   set old [$load getNet]
