@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading the requirements and the plan alone, working concrete cases through it, and recomputing its budgets. Findings R1 to R8 come from the first review of the plan, S1 to S6 from a second review of the plan, T1 to T4 from the review of the partition's floorplan change that followed its first global route, U1 to U6 from the review of the top's port buffer, clock root and scan clock change, V1 to V7 from the review of the top's clock balance across the levels, W1 to W4 from the review of the clock mux's falling-edge enables, X1 to X3 from the review of clk_trk's tree of inverter pairs, which was built, measured and taken out again, Y1 to Y6 from the review of the clock select hold of release 1.2, made before it was coded, Z1 to Z3 from the review of the power change of release 1.3, made before it was coded with the requirements, the specification and the power breakdown of release 1.2, on trial clock trees built by the flow's own tree step on the placed release 1.2 databases, AA1 to AA6 from the review of the flat clock balance and shift-mode port hold of release 1.4, made with the requirements, the specification and the flat measurements of release 1.3 (``runs/flat_clock_balance.rst``), on a trial tree step of the change, and AB1 to AB7 from the review of the spare cells, the late pad clock fix and the metal-only ECO of release 1.5, made with the requirements, the specification, the plans and ``runs/clock_start.rst``, by simulation of the mux and the hold and on the placed and routed databases. The review ran beside the build of the base, so AB1, AB2, AB4, AB5 and AB7 came after the base and the ECO had been signed off and stay open. Each was checked against the plan and held. The fix is in the specification (``plan.rst``, ``interface.rst``), and the last column names the testbench run (``verification.rst``) or the flow step that covers it.
+The plan was reviewed before design work by reading the requirements and the plan alone, working concrete cases through it, and recomputing its budgets. Findings R1 to R8 come from the first review of the plan, S1 to S6 from a second review of the plan, T1 to T4 from the review of the partition's floorplan change that followed its first global route, U1 to U6 from the review of the top's port buffer, clock root and scan clock change, V1 to V7 from the review of the top's clock balance across the levels, W1 to W4 from the review of the clock mux's falling-edge enables, X1 to X3 from the review of clk_trk's tree of inverter pairs, which was built, measured and taken out again, Y1 to Y6 from the review of the clock select hold of release 1.2, made before it was coded, Z1 to Z3 from the review of the power change of release 1.3, made before it was coded with the requirements, the specification and the power breakdown of release 1.2, on trial clock trees built by the flow's own tree step on the placed release 1.2 databases, AA1 to AA6 from the review of the flat clock balance and shift-mode port hold of release 1.4, made with the requirements, the specification and the flat measurements of release 1.3 (``runs/flat_clock_balance.rst``), on a trial tree step of the change, AB1 to AB7 from the review of the spare cells, the late pad clock fix and the metal-only ECO of release 1.5, made with the requirements, the specification, the plans and ``runs/clock_start.rst``, by simulation of the mux and the hold and on the placed and routed databases, and AC1 to AC5 from the review of the hold's change that fixes AB1 and of the functional comparison of the ECO script, made with the requirements, the specification and the patch, by simulation of the patched mux and hold and of the testbench. The first review ran beside the build of the release 1.5 candidate, so AB1, AB2 and AB4 were fixed in a new base and ECO, and AB5 and AB7 stay open. Each was checked against the plan and held. The fix is in the specification (``plan.rst``, ``interface.rst``), and the last column names the testbench run (``verification.rst``) or the flow step that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -280,13 +280,13 @@ The plan was reviewed before design work by reading the requirements and the pla
    * - AB1
      - A late clk_nat racing the hold's first switch. With ``CLOCK_SELECT`` [0] at 1 and clk_nat starting 15 to 26.25 ns before the clk_ring edge at which ``applied`` first changes, the native side opens on the select it sampled before that edge, and the legacy side opens as soon as its select arrives. The gates never overlap, but clk_trk is low for as little as 1.25 ns (1.35 ns in the worked case, clk_nat at 67.5 ns and the hold's edge at 90 ns), and the domain's first cycle out of reset can be 5.1 ns, which breaks the reset's recovery timing. The hold took ``applied`` on the reset value of its legacy busy synchronizer, not on a sample of the mux. Release 1.4 has the same window, with phases down to 0.1 ns. Neither ``check-clock-start`` nor the bench places a start in that window.
      - high
-     - Open. The release 1.5 candidate keeps a restriction in the interface: with ``CLOCK_SELECT`` [0] at 1, clk_nat runs at the release of ``rst_trk_n`` or starts only after ``CLOCK_SELECT`` [1] reads 1. The proposed fix, the hold's legacy busy synchronizer leaving reset at 0 with the qualifier of AB2, was clean in the review's 1,400 runs of this window, but it brings Y3 back and needs a new base.
-     - the review's simulation of the mux and the hold (36 of 1,400 starts under 3.75 ns), and the bench's ``reset_trk`` run, whose 201 starts of clk_nat from 60 ns before to 40 ns after the third clk_ring edge after the release, where the candidate's hold first switches, all fail on the candidate's RTL. The short low phase falls among the first five clk_trk edges after the release, which ``det_phase`` does not show, so the run fails those starts on their first pulse.
+     - Fixed in release 1.5. The hold's legacy busy synchronizer leaves reset at 0, so the hold makes its first switch only once the legacy side has seen the native gate open, and the native side has then already sampled a select of 0. The change is part of the metal-only ECO: the synchronizer's two flops are stored the other way, and the hold's logic reads the second one directly instead of through its inverter. It brings Y3 back, so with ``CLOCK_SELECT`` [0] at 1 clk_trk waits for clk_nat after every release, which the interface states.
+     - ``make check-clock-start`` and ``make check-clock-start-timed`` (610 starts in this window among 2,068 cases) and the ``reset_trk`` run's sweep of 201 clk_nat starts across the hold's old first edge, which the fault ``hold_start_unfixed`` of the release configuration must fail.
    * - AB2
      - Both pad clocks late, then a return to clk_nat. With both clocks absent at the release and ``CLOCK_SELECT`` [0] at 1, ``native_busy`` reads 1 while the native side is held in reset, so the hold counts as settled on clk_leg before any legacy gate has opened, and a write of 0 or a clk_ring reset is taken at once. When the clocks then start, both gates are open from 270 to 273.75 ns in the worked case, and 188 of 900 start combinations open both gates, with phases down to 0.25 ns.
      - medium
-     - Open. The proposed fix settles on clk_leg only when the ring's copy of ``legacy_active`` is 1 as well, an AND that spares can make. Until then the interface asks that ``CLOCK_SELECT`` be written, and clk_ring reset, only while ``CLOCK_SELECT`` [1] equals [0].
-     - the review's simulation, and the 54 cases of the bench's ``reset_trk`` run that stop both pad clocks at the release, 53 of which fail on the candidate's RTL.
+     - Fixed in release 1.5 by the change of AB1. The hold leaves ``applied`` at 0 until the native gate has opened and the legacy side has seen it, and the native side's busy flag has fallen before its gate opened, so the hold cannot count as settled on clk_leg while either side is in reset. The proposed AND with the ring's copy of ``legacy_active`` was not made, because that copy is reset by ``rst_ring_n``, which would hold a return to clk_nat for the whole of a clk_ring reset.
+     - ``make check-clock-start`` and ``make check-clock-start-timed`` (930 cases with both clocks late) and the ``reset_trk`` run's 54 cases with both pad clocks late around a write of 0 or a clk_ring reset.
    * - AB3
      - The reviewed copy of the spare script set dont_touch before ``global_connect``, which skips such cells, so 524 supply pins of the top's spare gates and ties (168 in the partition) had no net.
      - high
@@ -295,8 +295,8 @@ The plan was reviewed before design work by reading the requirements and the pla
    * - AB4
      - Spare coverage. At the top the row lookup takes the first row segment at a height, which in the partitions' band is the west one, so every grid point of the east region is dropped, and the west region and the south rows of port buffers get no point at all. All 36 top groups stand in the north strip, and the east region's cells lie up to 1.19 mm from a group (about 200 fF). In the partition 10% of the logic area lies over 113 um from a group, up to 198 um at the mouth of the north channel.
      - medium
-     - Open. ``doc/spares.rst`` gives the measured reach. The proposed fix looks up the segment that holds the point, gives each region groups of its own, moves a blocked point to the nearest free segment, and writes the farthest distance to ``spares.txt``. It changes the base layers, so it waits for a new base.
-     - the base's ``spares.txt`` of both levels; no run holds the reach yet.
+     - Fixed in the base of release 1.5. The core is cut into equal squares of at most the pitch, and each square's group stands at the free place nearest its centre in the row segment that holds it. The partition's pitch is 215 um, set by its utilization budget. ``spares.txt`` gives the farthest cell: 126.6 um at the top with 78 grid groups, 153.5 um in the partition with 13.
+     - each level's ``spares.txt`` of the release run and ``make check-floorplan-targets`` (partition utilization 52.8% as placed).
    * - AB5
      - The ECO stage could not take a spare gate, because odb refuses to disconnect or connect a pin of a dont_touch cell or net (ODB-0370, ODB-0369). The fix of release 1.5 needs no spare, so it was not hit.
      - medium
@@ -312,3 +312,28 @@ The plan was reviewed before design work by reading the requirements and the pla
      - low
      - Open. The ECO's sign-off run passed the antenna, timing and ``frozen`` checks with 69 nets rerouted. Trimming a branch instead of rerouting the net, and stopping on a load behind a buffer, are not done.
      - the ECO's sign-off run (``runs/release_1_5.rst``).
+   * - AC1
+     - The testbench's late starts. The ``reset_trk`` run placed the hold's first switch at the third clk_ring edge after the release, so on the patched RTL it failed 16 of its 32 starts, where the hold now switches at the fifth, and it passed on the hold before the change, so the fault ``hold_start_unfixed`` could not be caught.
+     - high
+     - The run times the hold's first switch from the pad clock edges that it sees, by the steps of ``plan.rst``, and takes clk_nat's fifth rising edge as the first pulse of every start.
+     - the ``reset_trk`` run, which passes on the patched RTL and fails on the candidate's and release 1.4's RTL (``runs/clock_start.rst``).
+   * - AC2
+     - Bounds counted from the release. With both pad clocks running and ``CLOCK_SELECT`` [0] at 1 through a clk_trk reset, the hold's first switch comes at the fifth clk_ring edge (160.5 to 199.5 ns after the release). A write of 0 taken 200.97 ns after the release is held and reaches clk_nat 153.34 ns after the write, and a clk_ring reset 1 ns after the first switch settles 341 to 392.45 ns after the release, against 80 ns and 280 ns. The candidate's hold already missed in 17 and 29 of 40 phases.
+     - medium
+     - The interface counts the release as a write taken at the hold's fifth clk_ring edge. A write or clk_ring reset at least ten clk_ring cycles after the release starts at once, and one that comes sooner is settled within ten clk_ring cycles and eight clk_leg cycles of the release (480 ns).
+     - the ``legacy`` run's writes and clk_ring resets after a release, over 40 clk_ring phases.
+   * - AC3
+     - A clk_trk reset in shift mode. ``scan_mode`` held the hold's reset synchronizer off, so the mux restarted while the hold did not. With the native busy flag at 1 in reset the hold counted as settled on clk_leg and took shift-mode select values, and 8 of 300 pulses of ``rst_trk_n`` opened both gates, 21 of 300 on leaving shift mode 20 to 60 ns after the release, with phases down to 0.90 ns.
+     - medium
+     - The hold's reset synchronizer is no longer bypassed in shift mode. The hold's flops are on no chain. In the ECO the five flops' reset pins move from the bypass gate to the synchronizer's second flop.
+     - the testbench's scan phase with ``rst_trk_n`` released in shift mode and the select changing, and ``make check-scan-shift``.
+   * - AC4
+     - The ECO script's candidates. A register input could move to the output of an inverter whose loads had just moved to a flipped register, because candidates were judged on the unedited base, where that inverter still read the old storage. In a two-register example the edited unit differed from the new netlist in 199 of 200 cycles, and only the sign-off equivalence would have stopped it.
+     - medium
+     - The script makes the flipped registers' moves and the kit cells' changes on a copy of the base first, judges candidates there, and compares the whole edited unit with the new netlist at every register input and output, stopping on any difference.
+     - the ECO stage's log and ``equiv`` of the ECO's sign-off run.
+   * - AC5
+     - The ECO stage moved a pin by name, whatever net it was on, so a pin that repair had swapped with an equivalent one in the routed base would have been moved off the wrong net without a stop.
+     - low
+     - Each move names the driver that the base's synthesis gave the pin, and the stage checks it in the routed base, through repair's buffers, before any edit.
+     - the ECO stage's log of the release run.
