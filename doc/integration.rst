@@ -293,7 +293,10 @@ is held inactive.
 A reset of clk_ring returns ``CLOCK_SELECT`` to native, so it is made only with the tape stopped. A clk_ring
 reset or a write during a switch is held until the switch is complete (*Interface*, section Registers), so no
 reset order can open both clock gates. From release 1.5 either pad clock may start after the release of
-``rst_trk_n``, and clk_trk runs once the selected clock does (``plan.rst``, section Clock selection). A ring
+``rst_trk_n``, in either order. clk_trk starts on clk_nat after every release, and with ``CLOCK_SELECT`` [0]
+at 1 it moves to clk_leg once both pad clocks have run, so a chip that uses clk_leg alone must still run clk_nat
+after each release until ``CLOCK_SELECT`` [1] reads 1 (``plan.rst``, section Clock selection). The select hold
+is reset by ``rst_trk_n`` in shift mode as well. A ring
 access to a domain in reset gets an error response (*Interface*, section Ring interface).
 
 Scan chains

@@ -377,3 +377,31 @@ Only rising clk_trk edges from the sixth after each release are seen, so a fault
 through the edge at which clk_trk is found. The RTL runs without delays and no synchronizer goes metastable, so the
 cases near a window's edges are judged against the specification's latest times alone. Coverage, mutants and the
 netlist simulations were not run with the new cases.
+
+Release 1.5
+-----------
+
+The same checks ran on the synthesis of the patched RTL before the layout, as a flat netlist written by
+``scripts/netlist.py`` from the flow's synthesis, and then on the sign-off netlist and parasitics of the release
+run (``runs/release_1_5.rst``). The synthesis of release 1.4's RTL, with the spares' base flow, still fails 90 of
+the 2,068 cases at zero delay, all in the first 528::
+
+   cases: 2068, failed: 90
+   narrowest low pulse 0.050 ns at the merge gate: clk_nat late 4.050 ns after the third clk_ring edge, select 1, phase 2
+
+.. table:: Failed cases of ``check-clock-start`` and ``check-clock-start-timed``, 2,068 cases
+
+   ================================================  ==========  ===========  ===========
+   netlist                                           zero delay  slow corner  fast corner
+   ================================================  ==========  ===========  ===========
+   release 1.4's RTL, synthesis of the base flow     90          not run      not run
+   release 1.5 candidate, ECO netlist                359         363          332
+   release 1.5 RTL, synthesis                        0           not run      not run
+   release 1.5, ECO netlist of the release run       0           0            0
+   ================================================  ==========  ===========  ===========
+
+In the release run the narrowest pulse is 3.750 ns at zero delay, and no case opens both gated clocks or raises
+both enables at either corner. The timed check judges the parasitics of every net of the cut that has a load. The
+ECO leaves three nets of the select hold without loads (the outputs of the two inverters and of the reset bypass
+gate that the hold no longer reads), which carry no wire and are listed in the check's log as not judged. With the
+wire of a loaded net of the cut (``native_busy``) taken out of both SPEF files, the check fails as before.

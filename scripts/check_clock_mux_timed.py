@@ -118,6 +118,10 @@ class SignoffTiming:
         for corner, text in annotations.items():
             unknown = re.findall(r"^Warning \d+: \S+\.spef line \d+", text, re.M)
             bare = re.findall(r"^UNANNOTATED (\S+)$", text, re.M)
+            unloaded = re.findall(r"^UNLOADED (\S+)$", text, re.M)
+            if unloaded:
+                check.line(f"note {corner}: {len(unloaded)} nets of the cut drive nothing and carry no wire, not "
+                           f"judged: {', '.join(unloaded)}")
             nets = re.findall(r"^NETS (\d+)$", text, re.M)
             if re.search(r"^UNPARSED", text, re.M) or not nets:
                 raise Failed(f"sta did not list the cut's nets at the {corner} corner")

@@ -33,6 +33,14 @@ if {$::env(MUX_INSTANCES) ne ""} {
     }
   }
   foreach net [lsort -unique $nets] {
+    # A net that drives nothing has no wire, so it has no parasitics to carry. A metal-only change leaves such
+    # nets on the outputs of the cells that it no longer reads.
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+      [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {![llength $loads]} {
+      puts "UNLOADED [get_full_name $net]"
+      continue
+    }
     foreach driver [concat [get_pins -quiet -of_objects $net] [get_ports -quiet -of_objects $net]] {
       if {[dict exists $unannotated [get_full_name $driver]]} {
         puts "UNANNOTATED [get_full_name $net]"
