@@ -59,7 +59,7 @@ Checks
    * - clock switch
      - Every clk_trk edge from the pause before the write of ``CLOCK_SELECT`` to the first cycle on the new clock lies on an edge of clk_nat or clk_leg, and consecutive edges are at least 7.5 ns apart, so no pulse can be under 3.75 ns. Up to the last byte of the write, clk_trk takes every edge of the old clock and none of the new one. No edge of the old clock follows one of the new clock. From eight clk_leg cycles after the response to the write, clk_trk takes every edge of the new clock and none of the old one.
    * - scan mode
-     - With ``scan_mode`` at 1 and all three resets asserted, a packet for another node is forwarded unchanged within 2 cycles of clk_scan, ``IDENTITY`` reads ``0xD516``, ``VELOCITY_PRESET`` is written and read back, and ``COLUMNS_SENT`` gets a normal response, each within 16 cycles. ``det_phase`` of track 0 changes at least 10 times with ``det_error`` held at 5, and every output changes only on a rising edge of clk_scan.
+     - With ``scan_mode`` at 1 and all three resets asserted, a packet for another node is forwarded unchanged within 2 cycles of clk_scan, ``IDENTITY`` reads ``0xD516``, ``VELOCITY_PRESET`` is written and read back, and ``COLUMNS_SENT`` gets a normal response, each within 16 cycles. ``det_phase`` of track 0 changes at least 10 times with ``det_error`` held at 5, and every output changes only on a rising edge of clk_scan. After a release of ``rst_trk_n`` in shift mode, clk_trk is judged from the exit as after any release.
 
 Runs
 ----
@@ -79,7 +79,7 @@ The findings are those of the design review. Each reset is also checked to clear
      - R1
      - ``column_cycles``, ``track_bits_per_clock``
    * - ``legacy``
-     - The tape stops, ``CLOCK_SELECT`` switches clk_trk to clk_leg, traffic and dropouts run at 10 ns, and the clock is switched back to native. During each switch the integrator of track 0 stands 64 above its reset value, so its ``det_phase`` steps by one at every clk_trk edge and times the switch. With the tape stopped again, switches are cut short by a clk_ring reset: the review's case (a reset 21.5 ns after the write edge) and a sweep of resets from 0.25 to 75.25 ns after the write edge in steps of 0.5 ns, toward clk_leg and toward clk_nat, at four phases of the pad clocks, resets 80.25 to 200.25 ns after the write in steps of 20 ns, and a second write as early as the ring allows. A clk_trk reset alone with clk_leg selected, and a write taken at the first clk_ring edge after a clk_trk reset, check the switch after the reset. Each case checks every clk_trk low phase against 3.75 ns, every edge against the pad clocks, the order old clock, new clock, old clock, the first switch within eight clk_leg cycles, the settling within the interface's bound, and ``CLOCK_SELECT`` read back with [1] equal to [0].
+     - The tape stops, ``CLOCK_SELECT`` switches clk_trk to clk_leg, traffic and dropouts run at 10 ns, and the clock is switched back to native. During each switch the integrator of track 0 stands 64 above its reset value, so its ``det_phase`` steps by one at every clk_trk edge and times the switch. With the tape stopped again, switches are cut short by a clk_ring reset: the review's case (a reset 21.5 ns after the write edge) and a sweep of resets from 0.25 to 75.25 ns after the write edge in steps of 0.5 ns, toward clk_leg and toward clk_nat, at four phases of the pad clocks, resets 80.25 to 200.25 ns after the write in steps of 20 ns, and a second write as early as the ring allows. A clk_trk reset alone with clk_leg selected, and a write taken at the first clk_ring edge after a clk_trk reset, check the switch after the reset. Each case checks every clk_trk low phase against 3.75 ns, every edge against the pad clocks, the order old clock, new clock, old clock, the first switch within eight clk_leg cycles, the settling within the interface's bound, and ``CLOCK_SELECT`` read back with [1] equal to [0]. From release 1.5 the write after a clk_trk reset is followed by 40 phases of the release against clk_ring, clk_nat and clk_leg, each with ``CLOCK_SELECT`` [0] at 1 through a clk_trk reset and a return to clk_nat asked for around the hold's first switch, once by a write of 0 taken at the first clk_ring edge 200 ns or more after the release and once by a clk_ring reset 1 ns after the clk_ring edge of that switch. Each is judged like a late start of the ``reset_trk`` run, and clk_trk must be back on clk_nat within ten clk_ring and eight clk_leg cycles of the release.
      - W1
      - 
    * - ``ready_random``
@@ -119,7 +119,7 @@ The findings are those of the design review. Each reset is also checked to clear
      - R3
      - 
    * - ``ring``
-     - Wrong frame numbers on the confirming sync of two tracks, dropouts on three tracks while they acquire, and a dropout on every fourth track while it confirms its candidate, which sends it back to SEARCH. Reads and writes of every register, ``STATUS``, ``LOSSES`` and ``INTEGRATOR`` of all 16 tracks, unmapped addresses, packets for other nodes and responses passed on with idle cycles between bytes, a byte while the node is busy, loop gains, threshold, sync pattern and relock window of single tracks, a wrong frame number on the first relock sync after a dropout of two tracks, which is one miss after which the track relocks on the next sync, distinct settings of one partition's tracks read back alternately, one track's integrator driven to both limits with ``ki`` = 7, and every track given the sync pattern ``24'h000001`` with a threshold of 1 and then a slip of 10 bits, so that in its relock the bit before the accepted match also matches, one bit outside the window and in the same cycle. Every track is disabled, with ``STATUS`` and ``LOSSES`` read, and enabled again, and a clk_ring reset comes while a response is being sent, with a read on the first cycle after it. The run ends in scan mode, with clk_scan at 40 ns and every reset asserted, and the functional checks stop there.
+     - Wrong frame numbers on the confirming sync of two tracks, dropouts on three tracks while they acquire, and a dropout on every fourth track while it confirms its candidate, which sends it back to SEARCH. Reads and writes of every register, ``STATUS``, ``LOSSES`` and ``INTEGRATOR`` of all 16 tracks, unmapped addresses, packets for other nodes and responses passed on with idle cycles between bytes, a byte while the node is busy, loop gains, threshold, sync pattern and relock window of single tracks, a wrong frame number on the first relock sync after a dropout of two tracks, which is one miss after which the track relocks on the next sync, distinct settings of one partition's tracks read back alternately, one track's integrator driven to both limits with ``ki`` = 7, and every track given the sync pattern ``24'h000001`` with a threshold of 1 and then a slip of 10 bits, so that in its relock the bit before the accepted match also matches, one bit outside the window and in the same cycle. Every track is disabled, with ``STATUS`` and ``LOSSES`` read, and enabled again, and a clk_ring reset comes while a response is being sent, with a read on the first cycle after it. The run ends in scan mode, with clk_scan at 40 ns and every reset asserted, and the functional checks stop there. From release 1.5 clk_scan is then moved onto the clk_ring edges and clk_trk is restarted 24 times in shift mode, at 8 phases of the pad clocks. With clk_trk on clk_leg through the hold, ``rst_trk_n`` is asserted for 56 ns and shift mode is left 20.45 to 57.95 ns after the release, while clk_scan is still high. ``CLOCK_SELECT`` [0] is held at 1, written to 0 at the first clk_scan edge after the release, or returned to 0 by a clk_ring reset at the exit, with ``rst_ring_n`` held low through shift mode. From the exit clk_trk is judged like a late start of the ``reset_trk`` run.
      - 
      - 
 
@@ -335,4 +335,4 @@ The lines and branches that no run reaches are these.
 Not checked
 -----------
 
-Scan shift is not run. ``scan_en`` stays at 0 in every run, because the chains exist only in the netlists after scan insertion, so the test enables of the clock gates are left to the scan shift simulation on the netlists. Only the rising edges of clk_trk are seen at the ports, so the clock switch check bounds the time between rising edges, and the width of each high and low phase is left to the clock mux simulations of the netlist. ``LOSSES`` saturation and the wrap of ``COLUMNS_SENT`` are not reached. The boundary at which a ring access to a domain leaving reset stops getting an error response is not judged, since the specification does not fix the cycle in which the node decides. No bit slip of a locked track inserts a bit (the head moves back only during a dropout, in ``relock_edge``), and no locked track resumes after the read column has passed its count by more than 2,048 columns.
+Scan shift is not run. ``scan_en`` stays at 0 in every run, because the chains exist only in the netlists after scan insertion, so the test enables of the clock gates are left to the scan shift simulation on the netlists. Only the rising edges of clk_trk are seen at the ports, so the clock switch check bounds the time between rising edges, and the width of each high and low phase is left to the clock mux simulations of the netlist. After a release in shift mode only clk_trk edges from the fifth after the exit are seen, so an overlap of the two gates just after the exit shows only through the edge at which clk_trk is found. ``LOSSES`` saturation and the wrap of ``COLUMNS_SENT`` are not reached. The boundary at which a ring access to a domain leaving reset stops getting an error response is not judged, since the specification does not fix the cycle in which the node decides. No bit slip of a locked track inserts a bit (the head moves back only during a dropout, in ``relock_edge``), and no locked track resumes after the read column has passed its count by more than 2,048 columns.

@@ -378,20 +378,6 @@ through the edge at which clk_trk is found. The RTL runs without delays and no s
 cases near a window's edges are judged against the specification's latest times alone. Coverage, mutants and the
 netlist simulations were not run with the new cases.
 
-Release 1.5
------------
-
-The same checks ran on the synthesis of the patched RTL before the layout, as a flat netlist written by
-``scripts/netlist.py`` from the flow's synthesis, and then on the sign-off netlist and parasitics of the release
-run (``runs/release_1_5.rst``). The synthesis of release 1.4's RTL, with the spares' base flow, still fails 90 of
-the 2,068 cases at zero delay, all in the first 528::
-
-   cases: 2068, failed: 90
-   narrowest low pulse 0.050 ns at the merge gate: clk_nat late 4.050 ns after the third clk_ring edge, select 1, phase 2
-
-.. table:: Failed cases of ``check-clock-start`` and ``check-clock-start-timed``, 2,068 cases
-
-   ================================================  ==========  ===========  ===========
    netlist                                           zero delay  slow corner  fast corner
    ================================================  ==========  ===========  ===========
    release 1.4's RTL, synthesis of the base flow     90          not run      not run
@@ -405,3 +391,136 @@ both enables at either corner. The timed check judges the parasitics of every ne
 ECO leaves three nets of the select hold without loads (the outputs of the two inverters and of the reset bypass
 gate that the hold no longer reads), which carry no wire and are listed in the check's log as not judged. With the
 wire of a loaded net of the cut (``native_busy``) taken out of both SPEF files, the check fails as before.
+=======
+The testbench on the shift-mode reset and the release taken as a write
+----------------------------------------------------------------------
+
+The RTL patch now ties the ``scan_mode`` input of the hold's reset synchronizer to 0, so a release of ``rst_trk_n``
+in shift mode restarts the hold with the mux. The interface now takes the release as a write at the hold's fifth
+clk_ring edge, and a write or clk_ring reset within ten clk_ring cycles of the release, with both pad clocks running,
+must be settled within ten clk_ring and eight clk_leg cycles of the release (480 ns). The bench as it stood was run on
+this patch::
+
+   make eco-source
+   signoff run signoff/deskew_top.toml --only bench --out build/b1 -j 4
+
+All twelve runs passed, with 33.2 s of simulation (533 s with the build). No run failed, so no check was changed. The
+write after a clk_trk reset in the ``legacy`` run is still held to five clk_ring and eight clk_leg cycles of the
+release, which the patch meets (first clk_leg edge 5.18 clk_ring cycles after the release).
+
+Two groups of cases were added, both judged at ``det_phase`` by the checks of the late starts (every edge on a pad
+clock, no low phase under 3.75 ns, the first pulse at the fifth rising edge of clk_nat, clk_leg only from the hold's
+first switch, and the settling on the last select). ``judge_late`` takes the index of the first clk_nat edge that
+``det_phase`` must show, which is the tenth after a release in the functional modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 8 66
+
+   * - Group
+     - Run
+     - Cases
+     - Stimulus
+   * - release return
+     - ``legacy``
+     - 80
+     - ``CLOCK_SELECT`` [0] at 1 through a clk_trk reset, with clk_trk on clk_leg before it. At each of 40 phases the
+       release lies 0.625 to 39.375 ns after a clk_ring edge and clk_nat and clk_leg first rise 0.3 to 7.175 and
+       0.775 to 9.525 ns after it. A write of 0 is taken at the first clk_ring edge 200 ns or more after the release,
+       or a clk_ring reset comes 1 ns after the clk_ring edge of the hold's first switch, which the pad clock edges
+       give. clk_trk must also be back on clk_nat within 480 ns of the release.
+   * - scan restart
+     - ``ring``
+     - 24
+     - At the end of the scan phase, with clk_scan moved onto the clk_ring edges and clk_trk on clk_leg through the
+       hold, ``rst_trk_n`` is asserted for 56 ns and shift mode is left 20.45 to 57.95 ns after the release, 19.2 ns
+       after a clk_scan edge. At each of 8 phases ``CLOCK_SELECT`` [0] is held at 1, written to 0 at the first
+       clk_scan edge after the release, or returned to 0 by a clk_ring reset at the exit. One clk_scan edge lies
+       between the release and the exit, so the clk_trk domain is in reset from the exit to the next clk_trk edge,
+       and ``det_phase`` shows clk_trk from the fifth edge after the exit.
+
+On the patch all twelve runs pass (``--out build/b2``), with 27.6 s of simulation on a machine that other jobs were
+loading less. The ``legacy`` run simulates 1.86 ms instead of 1.70 ms and the ``ring`` run 415 us instead of 375 us::
+
+   release return: 0 of 80 cases failed
+   release return: clk_trk back on clk_nat 334.050 to 398.425 ns after the release, within 480 ns
+   scan restart: 0 of 24 cases failed
+
+In the release returns the hold makes its first switch 160.6 to 199.4 ns after the release, at its fifth clk_ring
+edge, and the writes are taken 200.6 to 239.4 ns after the release. Both kinds of return give the same settling times.
+
+Faults
+~~~~~~
+
+The scan tie was taken out of the patched copy, and separately the fault ``hold_start_unfixed`` was put in. Neither
+variant is committed::
+
+   make eco-source && sed -i "s/\.scan_mode   (1'b0)/.scan_mode   (scan_mode)/" build/eco/src/rtl/clock_select_hold.sv
+   signoff run signoff/deskew_top.toml --only bench --out build/b3 -j 4
+   make eco-source && patch -s -p1 -d build/eco/src < tests/cases/hold_start_unfixed.patch
+   signoff run signoff/deskew_top.toml --only bench --out build/b4 -j 4
+
+Without the tie only the ``ring`` run fails, in 19 of the 24 restarts::
+
+   scan restart: 19 of 24 cases failed
+   scan restart:   switch late in 19, first in CLOCK_SELECT [0] held at 1, shift mode left 20.450 ns after the
+   release, clk_nat 0.300 ns and clk_leg 0.775 ns after it: the first clk_trk edge seen, at 376494.320 ns, is the
+   rising edge 10 of clk_nat after the release, where the first pulse must be the fifth rising edge of clk_nat and
+   the first edge seen its rising edge 9 after the release
+
+The hold is then out of reset in shift mode and keeps ``applied`` at 1 through the pulse, and it is reset only at the
+exit, where its own synchronizer has taken one clk_scan edge. The mux restarts on clk_leg and is sent back to clk_nat
+at the exit. Every held select and every clk_ring reset fails, and so do the writes of 0 with the exit 47.3 ns or
+more after the release. The bench with its earlier cases passed all twelve runs on this variant (``--out build/b5``).
+For this variant alone a probe bound to the mux in a separate simulation of the same cases, not committed, saw both
+enables at 1 and both gated clocks high in 8 of the failing cases, 12.4 to 18.6 ns after the exit or, for two writes
+of 0, 5.2 and 7.0 ns before it. Those pulses come before the exit or within the first four clk_trk edges after it,
+which ``det_phase`` does not show, so the bench fails these cases on the edge at which clk_trk is found, and no short
+phase is seen.
+
+With ``hold_start_unfixed`` the ``legacy``, ``reset_trk`` and ``ring`` runs fail. All 80 release returns and the 8
+held selects of the scan restarts fail on a first clk_leg pulse before the hold's earliest first switch allows it::
+
+   release return: 80 of 80 cases failed
+   release return:   edge order in 80, first in write of 0, phase 0 (...): clk_trk's first clk_leg pulse at
+   1682029.170 ns comes before 1682089.170 ns, the fifth rising edge of clk_leg or the third after the earliest first
+   switch of the hold at 1682067.770 ns
+   scan restart: 8 of 24 cases failed
+   clock start: 16 of 32 starts failed
+   start sweep: 201 of 201 starts of clk_nat from -60.00 to 40.00 ns of the third clk_ring edge failed
+   both clocks late: 53 of 54 cases failed
+   long absence: 2 of 4 cases failed
+
+.. table:: Failed cases of the new groups (release returns of 80, scan restarts of 24)
+
+   ===================================  ==============  =============  =================================
+   RTL and bench                        release return  scan restart   runs failed
+   ===================================  ==============  =============  =================================
+   patch, bench before                  not run         not run        none
+   patch                                0               0              none
+   patch without the scan tie, before   not run         not run        none
+   patch without the scan tie           0               19             ``ring``
+   ``hold_start_unfixed``               80              8              ``legacy``, ``reset_trk``, ``ring``
+   ===================================  ==============  =============  =================================
+
+Not run
+~~~~~~~
+
+The bench runs the RTL without delays, and no synchronizer goes metastable. A release in shift mode with two or more
+clk_scan edges before the exit, and an exit with clk_scan low, were not run. Coverage, mutants and the netlist
+simulations were not run with the new cases.
+
+Release 1.5
+-----------
+
+The same checks ran on the synthesis of the patched RTL before the layout, as a flat netlist written by
+``scripts/netlist.py`` from the flow's synthesis, and then on the sign-off netlist and parasitics of the release
+run (``runs/release_1_5.rst``). The synthesis of release 1.4's RTL, with the spares' base flow, still fails 90 of
+the 2,068 cases at zero delay, all in the first 528::
+
+   cases: 2068, failed: 90
+   narrowest low pulse 0.050 ns at the merge gate: clk_nat late 4.050 ns after the third clk_ring edge, select 1, phase 2
+
+.. table:: Failed cases of ``check-clock-start`` and ``check-clock-start-timed``, 2,068 cases
+
+   ================================================  ==========  ===========  ====
