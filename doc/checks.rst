@@ -77,7 +77,8 @@ Checks
        delay before it, within 50 ps.
      - At the merge output, the scan mux output and each picked sink, in native and legacy mode at both corners:
        as ``check-clock-mux``, and each pad to clk_trk delay, rising and falling, within 10 ps of sta's. No
-       message from ``$sdf_annotate`` and no net of the cut without parasitics.
+       message from ``$sdf_annotate`` and no net of the cut with a load but without parasitics. A net that drives nothing has no
+       wire, and is listed as not judged.
      - ``CLOCK_MUX_TIMED_INPUT``, ``CLOCK_MUX_TIMED_PARASITICS``, ``CLOCK_MUX_TIMED_VIEWS``, by default the
        sign-off netlist, its parasitics folder and the partition's views. ``CLOCK_MUX_TIMED_CONSTRAINTS``, the
        SDC folder that the netlist was built with, by default ``constraints/deskew_top``
@@ -90,7 +91,8 @@ Checks
        edges is traced to the pad clock edge that came sta's delay before it, within 50 ps. Each run prints the
        narrowest high and low pulse over all cases and the number of cases with both gates open at once.
      - As ``check-clock-mux-return`` in every case, except that a pulse fails only under 3.0 ns. No message from
-       ``$sdf_annotate`` and no net of the cut without parasitics.
+       ``$sdf_annotate`` and no net of the cut with a load but without parasitics. A net that drives nothing has no
+       wire, and is listed as not judged.
      - The inputs of ``check-clock-mux-timed``
    * - ``check-clock-start``
      - The cut of ``check-clock-mux-return`` (its held form when the netlist holds ``u_select_hold``), with the
@@ -121,8 +123,8 @@ Checks
        fast corner with the SDF delays of ``check-clock-mux-timed``. Each corner is one run, which observes both
        places.
      - As ``check-clock-start`` at each corner, except that a pulse fails only under 3.0 ns, as in
-       ``check-clock-mux-return-timed``. No message from ``$sdf_annotate`` and no net of the cut without
-       parasitics.
+       ``check-clock-mux-return-timed``. No message from ``$sdf_annotate`` and no net of the cut with a load but
+       without parasitics.
      - The inputs of ``check-clock-mux-timed``
    * - ``check-loop-latency``
      - Simulation of the partition's netlist in Icarus. A step of 64 on one track's ``det_error`` is taken by the
@@ -170,8 +172,9 @@ Last results
 ------------
 
 The results below come from the ``make checks`` of the release 1.5 run (``runs/release_1_5.rst``), on the
-sign-off netlists and parasitics of the partition and of the ECO's top, built in the working build folder from
-the design files of commit 7028798.
+sign-off netlists and parasitics of the partition and of the ECO's top, built in a fresh clone of commit 665aee2
+whose ECO stages ran at b207b4a. ``check-clock-start-timed`` and ``check-clock-mux-return-timed`` were run again
+after the change that leaves nets without loads out of their parasitics count.
 
 .. list-table::
    :header-rows: 1
@@ -190,10 +193,10 @@ the design files of commit 7028798.
        switch, no unknown level.
    * - ``check-clock-mux-timed``
      - FAIL
-     - Narrowest native pulse 3.711 ns high at the mux output, 3.745 ns low at the scan clock mux, 3.592 ns
-       low at the tree's worst sink and 3.748 ns low at the partition pins ``u_quad0/clk_trk`` and
-       ``u_quad2/clk_trk`` (slow corner; 3.734, 3.746, 3.681 and 3.742 ns fast). Release 1.4 gave 3.712, 3.745,
-       3.608 and 3.747 ns.
+     - Narrowest native pulse 3.708 ns high at the mux output, 3.745 ns low at the scan clock mux and 3.594 ns
+       low at the tree's worst sink (slow corner; 3.733, 3.747 and 3.683 ns fast, where the partition pins
+       ``u_quad2/clk_trk`` and ``u_quad0/clk_trk`` read 3.739 and 3.740 ns). The candidate gave 3.711, 3.745 and
+       3.592 ns, release 1.4 3.712, 3.745 and 3.608 ns.
    * - ``check-clock-mux-return``
      - PASS
      - 9,025 cases of a select that returns during a switch, on the final top netlist with the clock select
@@ -201,20 +204,18 @@ the design files of commit 7028798.
    * - ``check-clock-mux-return-timed``
      - PASS
      - The same 9,025 cases at each corner with the sign-off SDF. Both gates never open at once. The narrowest
-       pulses are the duty-cycle miss of ``check-clock-mux-timed``.
+       pulses are the duty-cycle miss of ``check-clock-mux-timed``. Three nets of the hold that drive nothing
+       are listed as not judged.
    * - ``check-clock-start``
-     - PASS, then FAIL
-     - In the release run the check had 528 cases of a late pad clock, and none failed on the ECO's netlist
-       (narrowest pulse 3.750 ns), while the base's netlist fails 90, as release 1.4 does. With the cases of
-       review findings AB1 and AB2 added after the run, the ECO's netlist fails 359 of 2,068: 64 of AB1's 610
-       (both enables 1 at once, gates never both high, narrowest pulse 1.650 ns) and 295 of AB2's 930 (both
-       gated clocks high at once in 210, narrowest pulse 0.050 ns). The first 528 cases still pass.
+     - PASS
+     - 2,068 cases of a late pad clock on the ECO's netlist, the windows of review findings AB1 and AB2
+       included. None failed, narrowest pulse 3.750 ns, gates and enables never both open. The candidate's ECO
+       netlist failed 359, release 1.4's netlist 90 of the first 528.
    * - ``check-clock-start-timed``
-     - PASS, then FAIL
-     - The same 528 cases at each corner with the sign-off SDF passed in the release run, with the duty-cycle
-       miss of ``check-clock-mux-timed`` as the narrowest pulses, and the base's netlist fails 87 at the slow
-       corner. With the review's cases the ECO's netlist fails 363 of 2,068 at the slow corner and 332 at the
-       fast one (AB1 48 and 42, narrowest 1.409 ns slow; AB2 315 and 290, both gates open in 220 and 196).
+     - PASS
+     - The same 2,068 cases at each corner with the sign-off SDF. None failed, with the duty-cycle miss of
+       ``check-clock-mux-timed`` as the narrowest pulses. The candidate failed 363 at the slow corner and 332 at
+       the fast one.
    * - ``check-loop-latency``
      - PASS
      - 3 clk_trk cycles on every track of the final partition netlist.
@@ -223,16 +224,16 @@ the design files of commit 7028798.
      - Partition netlist with 4 chains of 1,737 registers, top netlist with 19 chains of 11,401 registers. Every scan register on a chain, no bit wrong. The spare flops are on no chain.
    * - ``check-clock-tree``
      - PASS
-     - clk_trk: insertion 3.733 ns (3.750 ns legacy), skew 0.391 ns. clk_fmt: insertion 3.277 ns, skew
-       0.528 ns. Release 1.4 gave 3.585 and 0.428 ns, 3.295 and 0.554 ns. Slow corner, every net annotated.
+     - clk_trk: insertion 3.766 ns (3.775 ns legacy), skew 0.464 ns. clk_fmt: insertion 3.225 ns, skew
+       0.521 ns. The candidate gave 3.733 and 0.391 ns, 3.277 and 0.528 ns. Slow corner, every net annotated.
    * - ``check-floorplan-targets``
      - PASS
-     - Partition utilization 52.8% as placed with the spares (58.2% routed, not judged), channels 19.68 um,
-       outline 2.00 to 1, static drop 0.211% on VDD and 0.170% on VSS across the levels.
+     - Partition utilization 52.8% as placed with the spares (58.3% routed, not judged), channels 19.68 um,
+       outline 2.00 to 1, static drop 0.189% on VDD and 0.168% on VSS across the levels.
    * - ``check-flat-timing``
      - PASS
-     - Worst setup +0.165 ns (native, slow), worst hold +0.034 ns (shift, fast), every net of both levels
-       annotated at both corners. Release 1.4 gave +0.185 and +0.033 ns.
+     - Worst setup +0.185 ns (native, slow), worst hold +0.028 ns (shift, slow), every loaded net of both levels
+       annotated at both corners. The candidate gave +0.165 and +0.034 ns.
 
 
 Clock mux with delays

@@ -90,9 +90,12 @@ cells' area, and cells counts standard cells with buffers and ties.
    track_quad release 1.4   e3e88cb   GDS, sign-off run    +0.251  0.000    +0.046   0         0     231,644   14,145
    deskew_top release 1.4   e3e88cb   GDS, sign-off run    +0.197  0.000    +0.024   0         0     558,356   27,498
    deskew_top ECO trial     e3e88cb   metal-only ECO       none    none     none     none      0     none      none
-   track_quad release 1.5   7028798   GDS, sign-off run    +0.284  0.000    +0.049   0         0     232,706   14,229
-   deskew_top 1.5 base      7028798   GDS, sign-off run    +0.165  0.000    +0.036   0         0     563,877   27,801
-   deskew_top release 1.5   7028798   metal-only ECO, GDS  +0.165  0.000    +0.034   0         0     563,877   27,801
+   track_quad 1.5 cand.     7028798   GDS, sign-off run    +0.284  0.000    +0.049   0         0     232,706   14,229
+   deskew_top cand. base    7028798   GDS, sign-off run    +0.165  0.000    +0.036   0         0     563,877   27,801
+   deskew_top 1.5 cand.     7028798   metal-only ECO, GDS  +0.165  0.000    +0.034   0         0     563,877   27,801
+   track_quad release 1.5   665aee2   GDS, sign-off run    +0.273  0.000    +0.050   0         0     232,969   14,238
+   deskew_top 1.5 base      665aee2   GDS, sign-off run    +0.185  0.000    +0.029   0         0     564,371   28,020
+   deskew_top release 1.5   977a123   metal-only ECO, GDS  +0.185  0.000    +0.028   0         0     564,371   28,020
    =======================  ========  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:
@@ -147,9 +150,10 @@ The records of the runs that decided something:
   clock balance and shift-mode port hold of release 1.3, the change, its review trials, whose figures are flat
   timing of both levels with the top's extraction before the sign-off run, and the release run)
 - mutant draws 2 and 3 of both levels: ``mutant_draws.rst``
-- deskew_top ECO trial, track_quad release 1.5, deskew_top 1.5 base and release 1.5: ``release_1_5.rst`` (the
-  metal-only ECO's trial on release 1.4's routed top, the base with spare cells and the ECO, with
-  ``clock_start.rst`` for the late pad clock checks on release 1.4)
+- deskew_top ECO trial, the rows of the release 1.5 candidate, track_quad release 1.5, deskew_top 1.5 base and
+  release 1.5: ``release_1_5.rst`` (the metal-only ECO's trial on release 1.4's routed top, the candidate's base
+  and ECO, and the release run from a fresh clone with the spare grid of review finding AB4 and the hold's
+  change, with ``clock_start.rst`` for the late pad clock checks)
 - views with OCV: ``deskew_top_models.rst`` and ``track_quad_models.rst`` (``make views`` on the databases of
   the rebuild of b2dae98, with both levels' timing models written with the block's OCV and an early twin, and
   the models read as a cell against flat timing; no flow stage run)
