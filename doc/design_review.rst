@@ -321,12 +321,12 @@ The plan was reviewed before design work by reading the requirements and the pla
      - Bounds counted from the release. With both pad clocks running and ``CLOCK_SELECT`` [0] at 1 through a clk_trk reset, the hold's first switch comes at the fifth clk_ring edge (160.5 to 199.5 ns after the release). A write of 0 taken 200.97 ns after the release is held and reaches clk_nat 153.34 ns after the write, and a clk_ring reset 1 ns after the first switch settles 341 to 392.45 ns after the release, against 80 ns and 280 ns. The candidate's hold already missed in 17 and 29 of 40 phases.
      - medium
      - The interface counts the release as a write taken at the hold's fifth clk_ring edge. A write or clk_ring reset at least ten clk_ring cycles after the release starts at once, and one that comes sooner is settled within ten clk_ring cycles and eight clk_leg cycles of the release (480 ns).
-     - the ``legacy`` run's writes and clk_ring resets after a release, over 40 clk_ring phases.
+     - the ``legacy`` run's 80 returns to clk_nat around the hold's first switch (a write of 0 and a clk_ring reset at each of 40 phases, back on clk_nat 334 to 398 ns after the release against 480 ns), which ``hold_start_unfixed`` fails in all 80.
    * - AC3
      - A clk_trk reset in shift mode. ``scan_mode`` held the hold's reset synchronizer off, so the mux restarted while the hold did not. With the native busy flag at 1 in reset the hold counted as settled on clk_leg and took shift-mode select values, and 8 of 300 pulses of ``rst_trk_n`` opened both gates, 21 of 300 on leaving shift mode 20 to 60 ns after the release, with phases down to 0.90 ns.
      - medium
      - The hold's reset synchronizer is no longer bypassed in shift mode. The hold's flops are on no chain. In the ECO the five flops' reset pins move from the bypass gate to the synchronizer's second flop.
-     - the testbench's scan phase with ``rst_trk_n`` released in shift mode and the select changing, and ``make check-scan-shift``.
+     - the ``ring`` run's 24 restarts by a pulse of ``rst_trk_n`` in shift mode with the select held at 1, written or reset, leaving shift mode 20.45 to 57.95 ns after the release. The patch without the change fails 19 of them, on the edge at which clk_trk is first seen, and the earlier testbench passed it.
    * - AC4
      - The ECO script's candidates. A register input could move to the output of an inverter whose loads had just moved to a flipped register, because candidates were judged on the unedited base, where that inverter still read the old storage. In a two-register example the edited unit differed from the new netlist in 199 of 200 cycles, and only the sign-off equivalence would have stopped it.
      - medium

@@ -216,17 +216,18 @@ that register's arrival rather than to either end of the range.
    ============  ==============================  ==============  ============  ============  ============
    pin           sinks                           mode            slow          typical       fast
    ============  ==============================  ==============  ============  ============  ============
-   ``clk_nat``   clk_trk, both levels (8,837)    native          3.34 to 3.73  2.13 to 2.42  1.45 to 1.68
-   ``clk_leg``   clk_trk, both levels (8,837)    legacy          3.36 to 3.75  2.14 to 2.43  1.46 to 1.69
-   ``clk_fmt``   clk_fmt, both levels (2,527)    native, legacy  2.75 to 3.28  1.77 to 2.12  1.23 to 1.48
-   ``clk_ring``  clk_ring, top (90)              native, legacy  1.52 to 1.89  0.95 to 1.22  0.64 to 0.84
-   ``clk_scan``  both levels (11,454)            shift           3.03 to 4.12  1.94 to 2.60  1.33 to 1.76
+   ``clk_nat``   clk_trk, both levels (8,837)    native          3.30 to 3.77  2.11 to 2.43  1.44 to 1.67
+   ``clk_leg``   clk_trk, both levels (8,837)    legacy          3.31 to 3.77  2.11 to 2.44  1.45 to 1.68
+   ``clk_fmt``   clk_fmt, both levels (2,527)    native, legacy  2.70 to 3.23  1.74 to 2.08  1.21 to 1.44
+   ``clk_ring``  clk_ring, top (90)              native, legacy  1.51 to 1.82  0.94 to 1.16  0.64 to 0.79
+   ``clk_scan``  both levels (11,454)            shift           2.99 to 4.04  1.91 to 2.54  1.32 to 1.71
    ============  ==============================  ==============  ============  ============  ============
 
 The counts are the sinks reached, registers and SRAM clock pins, and no spare flop is among them. The spread
-of clk_fmt across the levels is 0.528 ns at the slow corner, within the specification's 0.7 ns.
+of clk_fmt across the levels is 0.521 ns at the slow corner, within the specification's 0.7 ns.
 ``check-clock-tree``, which reads the sign-off run's netlists and parasitics with the project's constraints,
-gives the same latest sink and spread (clk_trk 3.733 and 0.391 ns, clk_fmt 3.277 and 0.528 ns). Release 1.4
+gives the same latest sink and spread (clk_trk 3.766 and 0.464 ns, clk_fmt 3.225 and 0.521 ns). The release
+1.5 candidate gave clk_trk 3.733 and 0.391 ns and clk_fmt 3.277 and 0.528 ns. Release 1.4
 gave clk_trk 3.585 and 0.428 ns and clk_fmt 3.295 and 0.554 ns. Release 1.3 gave clk_trk 3.055 to 3.530 ns and clk_fmt
 2.673 to 3.202 ns, with the partitions' registers earlier than the top's. Release 1.4 balances the partitions to
 the top at the transition that the top's trunk gives their clock pins, read from a table that the partition's
@@ -275,16 +276,16 @@ Resets
 The three resets are active low. Each is asserted asynchronously and released through a two-flop
 synchronizer in its own domain inside the top, so the chip may release it at any time while the domain's
 clock runs. Each acts on its own domain alone (plan, section Resets), and while ``scan_mode`` is 1 every reset
-is held inactive.
+is held inactive but that of the clock select hold, which follows ``rst_trk_n`` in shift mode too.
 
 .. table:: Resets
 
    ==============  ==================================  ================================================
    pin             clocks that must run to release it  seen at the block's ports while it is asserted
    ==============  ==================================  ================================================
-   ``rst_trk_n``   clk_nat and clk_leg, for the clock  clk_trk is stopped, ``det_phase`` and
-                   mux's own reset synchronizers,      ``det_locked`` are 0 and the detector inputs
-                   then clk_trk                        are ignored
+   ``rst_trk_n``   clk_nat for the clock mux to start  clk_trk is stopped, ``det_phase`` and
+                   clk_trk, clk_leg as well for a      ``det_locked`` are 0 and the detector inputs
+                   switch to it, then clk_trk          are ignored
    ``rst_fmt_n``   clk_fmt                             ``fmt_valid`` is 0
    ``rst_ring_n``  clk_ring                            ``ring_out_valid`` is 0 and ring input is
                                                        ignored
@@ -507,23 +508,24 @@ shift mode the models keep the arcs of ``rst_trk_n`` and ``rst_fmt_n``, which ``
 Open items
 ----------
 
-The block is not signed off. Release 1.5 is the base of commit 7028798, both levels laid out again with spare
-cells, changed by a metal-only ECO of the top that lets either pad clock start late. Both levels, the base and
-the ECO pass the sign-off command with their power goals, as does flat timing of both levels
-(``runs/release_1_5.rst``). ``signoff/pending`` holds the first two items below with their figures and causes.
+The block is not signed off. Release 1.5 is the base of commit 665aee2, both levels laid out again with spare
+cells, changed by a metal-only ECO of the top at commit 977a123 that lets either pad clock start late. Both
+levels, the base and the ECO pass the sign-off command with their power goals, as does flat timing of both
+levels (``runs/release_1_5.rst``). ``signoff/pending`` holds the first two items below with their figures and
+causes.
 
 - The clock mux with the sign-off SDF. The specification's 3.75 ns is exactly half the native period, and the
-  narrowest clk_trk pulse at the slow corner is 3.711 ns high at the clock mux output, 3.745 ns low at the scan
-  clock mux, 3.592 ns low at the tree's worst sink and 3.748 ns low at two partition pins
-  (``runs/clock_mux_duty.rst``, three attempts). The chip's own clock tree adds its own rise and fall difference.
-- The timing models (keys ``models`` and ``models-track_quad``). The top's agree with flat timing within 14 ps
-  at every output and 11 ps at every clock pin and differ by up to 0.048 ns at scan inputs with long wires. The
-  partition's agree within 0.030 ns, and keep in shift mode the reset arcs that ``scan_mode`` bypasses.
+  narrowest clk_trk pulse at the slow corner is 3.708 ns high at the clock mux output, 3.745 ns low at the scan
+  clock mux and 3.594 ns low at the tree's worst sink (``runs/clock_mux_duty.rst``, three attempts). The chip's
+  own clock tree adds its own rise and fall difference.
+- The timing models (keys ``models`` and ``models-track_quad``). The top's agree with flat timing within 15 ps
+  at every output and 9 ps at every clock pin and differ by up to 0.039 ns at scan inputs with long wires. The
+  partition's differ by up to 0.054 ns, through the insertion of its clk_trk pin, and keep in shift mode the
+  reset arcs that ``scan_mode`` bypasses.
 - The bench runs scan mode only with ``scan_en`` low, so scan shift is covered by ``check-scan-shift`` on the
   netlists.
 - The top's DRC in ``make signoff`` runs the kit's main rules only. The kit's full deck found no marker on the
-  top's GDS of release 1.3 (``runs/power_recovery.rst``). Its run on release 1.5's GDS is recorded in
-  ``runs/release_1_5.rst``.
+  top's GDS of release 1.5, with the partitions as black boxes (``runs/release_1_5.rst``).
 - The top's abstract is read by the chip stand-in run alone, and the hand-off SPEF only by ``make views`` and
   ``make check-models-deskew_top``. No chip-level LVS has been run with the netlist with supply pins, and the
   stand-in's chip grid has not been checked against the kit's DRC rules.

@@ -4,13 +4,13 @@ This block takes the channel bits of the 16 read detectors of a linear tape driv
 
 ![deskew_top layout](doc/images/deskew_top_layout.png)
 
-The picture shows the routed `deskew_top` of the release 1.5 candidate from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region. doc/images/deskew_top_spares.png shows the spare group below the clock mux (spares red, the mux's cells blue).
+The picture shows the routed `deskew_top` of release 1.5 from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region. doc/images/deskew_top_spares.png shows the spare group below the clock mux (spares red, the mux's cells blue).
 
-**Status: the release 1.5 candidate is the base of commit 7028798 changed by its metal-only ECO. Both levels, the base and the ECO pass the sign-off command with their workload power goals, the ECO passes `frozen` with the base layers kept, and the block timed flat passes setup and hold in all three modes at both corners. The block is not signed off, and the candidate is not yet released as 1.5**: `check-clock-mux-timed` still fails (3.592 ns at the tree's worst sink against 3.75 ns, exactly half the native period), and the review of the change, which ran beside the build, found a window of late clk_nat starts that still gives a 1.25 ns low phase (finding AB1) and a return to clk_nat with both clocks late that opens both gates (AB2). The interface keeps both out by two rules until a new base fixes them. The candidate puts spare cells into both levels (doc/spares.rst, whose reach at the top misses the east and west regions, AB4) and lets a pad clock start after the release of `rst_trk_n`, which release 1.4 forbade (runs/clock_start.rst, runs/release_1_5.rst). Releases 1.0 (dadf9df), 1.1 (28600b8), 1.2 (84a770f), 1.3 (cd3c728) and 1.4 (e3e88cb) stay buildable from their own commits.
+**Status: release 1.5 is the base of commit 665aee2 changed by the metal-only ECO of commit 977a123. Both levels, the base and the ECO pass the sign-off command with their workload power goals, the ECO passes `frozen` with the base layers kept, and the block timed flat passes setup and hold in all three modes at both corners. The block is not signed off**: `check-clock-mux-timed` still fails (3.594 ns at the tree's worst sink against 3.75 ns, exactly half the native period), and the timing models differ from flat timing by more than the project's 0.020 ns (`signoff/pending`). Release 1.5 puts spare cells into both levels (doc/spares.rst) and lets either pad clock start after the release of `rst_trk_n`, in either order, which release 1.4 forbade (runs/clock_start.rst, runs/release_1_5.rst). Releases 1.0 (dadf9df), 1.1 (28600b8), 1.2 (84a770f), 1.3 (cd3c728) and 1.4 (e3e88cb) stay buildable from their own commits.
 
 ## Targets and results
 
-Every figure below comes from the run of `make signoff SIGNOFF_FLAGS=--record` in the working build folder with the design, flow and configuration files of commit 7028798 (every stage of both levels was rebuilt, because the flow's configuration changed): the sign-off command's runs of the partition, the top's base and the ECO (runs/signoff.csv holds the partition's and the ECO's), and the project's own checks that it ran after them (doc/checks.rst). Bench figures come from the ECO's run. A repeat in a fresh clone of that commit was started and stopped for machine time in the partition's routing, so no run from a clean checkout of the candidate exists yet.
+Every figure below comes from the release run (runs/release_1_5.rst): `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 665aee2 with an empty build folder, whose ECO stages ran at commit b207b4a, followed by the ECO's sign-off run again at commit 977a123 with the testbench's last cases (every stage of both levels was current). runs/signoff.csv holds the partition's and the ECO's figures of that run. Bench figures come from the ECO's run.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -18,99 +18,69 @@ Every figure below comes from the run of `make signoff SIGNOFF_FLAGS=--record` i
 | Unerased bits per track | at least 2.0 bits per clk_trk cycle | 2.0 | bench run `workload` |
 | Relock after a dropout | at most 2,048 bits | 1,359 bits, worst phase, with a second dropout in RELOCK (1,289 without it) | bench run `dropout_phases` |
 | Loop latency, error to phase word | at most 5 clk_trk cycles | 3 cycles | `check-loop-latency` on the final partition netlist |
-| Workload power, partition | at most 19.96 mW (10% under release 1.2) | 18.30 mW | sign-off goal |
-| Workload power, top with partitions | at most 103.2 mW (10% under release 1.2) | 99.48 mW (base 99.48 mW) | sign-off goal |
+| Workload power, partition | at most 19.96 mW (10% under release 1.2) | 18.32 mW | sign-off goal |
+| Workload power, top with partitions | at most 103.2 mW (10% under release 1.2) | 98.84 mW (base 98.84 mW) | sign-off goal |
 | Clock mux, zero delay | no pulse under 3.75 ns, switch within 8 clk_leg cycles | narrowest pulse 3.750 ns, slowest switch 4.84 cycles (5.58 into legacy) | `check-clock-mux`, 400 switches on the final top netlist |
 | Clock mux, select returning during a switch | no pulse under 3.75 ns, never both gates open | every case passes, narrowest pulse 3.750 ns | `check-clock-mux-return`; bench run `legacy` |
-| Clock mux, a pad clock starting late | no pulse under 3.75 ns, never both gates open | not met: the first 528 cases pass at zero delay and with the sign-off SDF of both corners (the base's netlist fails 90 at zero delay and 87 at the slow corner), but the cases of review findings AB1 and AB2, added after the run, fail 359 of 2,068 (AB1 down to 1.650 ns, AB2 with both gates open in 210), 363 and 332 at the slow and fast corners (pending); the interface keeps both out by rule; 32 starts in the bench pass | `check-clock-start`, `check-clock-start-timed`; bench run `reset_trk` |
-| Clock mux, with the sign-off SDF | no pulse under 3.75 ns | 3.711 ns high at the mux output, 3.745 ns low at the scan clock mux, 3.592 ns low at the worst sink and 3.748 ns at two partition pins, slow corner (3.734, 3.746, 3.681 and 3.742 ns fast) (pending); with a returning select, gates never open together at either corner | `check-clock-mux-timed`, `check-clock-mux-return-timed` |
-| Setup slack, every mode, slow corner | not negative | partition +0.284 ns; top +0.165 ns; flat +0.165 ns | sign-off runs; `check-flat-timing` |
-| Hold slack, every mode, fast corner | not negative | partition +0.049 ns; top +0.034 ns (shift); flat +0.034 ns (shift) | sign-off runs; `check-flat-timing` |
-| clk_trk insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.733 ns and 0.391 ns, native; 3.750 and 0.391 ns, legacy | `check-clock-tree` |
-| clk_fmt insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.277 ns and 0.528 ns, native and legacy | `check-clock-tree` |
-| Clock pin slew | 150 ps | partition 67.5 ps; top 78.5 ps | sign-off runs |
-| Partition utilization | 52%, as placed | 52.8% placed with the spares; 58.2% routed, with the tree and repairs | `check-floorplan-targets` |
+| Clock mux, a pad clock starting late | no pulse under 3.75 ns, never both gates open | 2,068 cases of either pad clock late, in either order or both, pass at zero delay and with the sign-off SDF of both corners (the candidate's netlist failed 359, release 1.4's 90); the bench's late starts, sweeps and absences pass | `check-clock-start`, `check-clock-start-timed`; bench runs `reset_trk`, `legacy`, `ring` |
+| Clock mux, with the sign-off SDF | no pulse under 3.75 ns | 3.708 ns high at the mux output, 3.745 ns low at the scan clock mux, 3.594 ns low at the worst sink, slow corner (3.733, 3.747 and 3.683 ns fast, 3.739 ns at a partition pin) (pending); with a returning select or a late start, gates never open together at either corner | `check-clock-mux-timed`, `check-clock-mux-return-timed`, `check-clock-start-timed` |
+| Setup slack, every mode, slow corner | not negative | partition +0.273 ns; top +0.185 ns; flat +0.185 ns | sign-off runs; `check-flat-timing` |
+| Hold slack, every mode, fast corner | not negative | partition +0.050 ns; top +0.028 ns; flat +0.028 ns (shift, slow) | sign-off runs; `check-flat-timing` |
+| clk_trk insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.766 ns and 0.464 ns, native; 3.775 and 0.464 ns, legacy | `check-clock-tree` |
+| clk_fmt insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.225 ns and 0.521 ns, native and legacy | `check-clock-tree` |
+| Clock pin slew | 150 ps | partition 69.4 ps; top 82.7 ps | sign-off runs |
+| Partition utilization | 52%, as placed | 52.8% placed with the spares; 58.3% routed, with the tree and repairs | `check-floorplan-targets` |
 | Outline | about 2:1; 4,148,000 and 665,700 um2 at most | 2,880 x 1,440.18 um (4,147,718 um2); partition 640.32 x 1,039.50 um (665,613 um2) | `check-floorplan-targets`; sign-off goals |
 | Channels between partitions | at most 25 um | 19.68 um | `check-floorplan-targets` |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.097%, top 0.114%, worst rail of each | sign-off runs |
-| DRC, LVS, antennas | no marker | both levels clean (the top with the kit's main rules); the kit's full deck on the candidate's ECO GDS passes, with the partitions as black boxes | sign-off runs; `signoff run ... -D decks=full --only drc` |
-| Hand-off views | every view written and checked; the chip stand-in routes every port | `make views` passes; stand-in 544 of 544 ports routed, no marker | `make views`, `make standin-deskew_top` on the candidate |
-| Coverage | 90% of lines and branches | top 99.4% of lines and 98.7% of branches; partition 99.2% and 98.1% | sign-off function checks |
-| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 15 of 20; partition 28 of 30 and 18 of 20, default draws | sign-off function checks |
-| Metal-only ECO | no cell added, removed, resized or moved; base layers, pins and outline kept | 0, 0, 0, 0; `frozen` passes; 3 nets reconnected, 69 rerouted | `frozen` in the ECO's sign-off run |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.095%, top 0.094%, worst rail of each | sign-off runs |
+| DRC, LVS, antennas | no marker | both levels clean (the top with the kit's main rules); the kit's full deck on the ECO's GDS passes, with the partitions as black boxes (5,488 s on four jobs) | sign-off runs; `signoff run ... -D decks=full --only drc` |
+| Hand-off views | every view written and checked; the chip stand-in routes every port | `make views` passes; stand-in 544 of 544 ports routed, no marker | `make views`, `make standin-deskew_top` on the release run |
+| Coverage | 90% of lines and branches | COVERAGE_TOP; partition 99.2% and 98.1% | sign-off function checks |
+| Mutants | 85% of 30, 70% of 20 in control | MUTANTS_TOP; partition 28 of 30 and 18 of 20, default draws | sign-off function checks |
+| Metal-only ECO | no cell added, removed, resized or moved; base layers, pins and outline kept | 0, 0, 0, 0; `frozen` passes; 9 nets reconnected, 94 rerouted, no spare used | `frozen` in the ECO's sign-off run |
 
 ## Release
 
-The release 1.5 candidate is the base of commit 7028798, laid out with spare cells from the design files of
-release 1.4, changed by the metal-only ECO of mk/eco.mk (`make eco-final`). It is not released: besides the timed
-clock mux, the review of its three plans (findings AB1 to AB7 of doc/design_review.rst), which ran beside the
-build of the base and ended after its sign-off, found two faults of the fix (AB1, AB2) and a gap in the spares'
-reach (AB4) that the candidate does not mend. Since release 1.4 (e3e88cb) it changes the following:
+Release 1.5 is the base of commit 665aee2, laid out with spare cells from the design files of release 1.4, changed by the metal-only ECO of mk/eco.mk (`make eco-final`) at commit 977a123. An earlier candidate (base of 7028798 with an ECO of the clock mux alone) passed the sign-off command but was not released, because its review found a late clk_nat start that still gave a 1.25 ns low phase (review finding AB1), a return to clk_nat with both clocks late that opened both gates (AB2) and a spare grid that left the east region without spares (AB4). Since release 1.4 (e3e88cb) release 1.5 changes the following:
 
-- Spare cells in both levels (doc/spares.rst). Each group has an inverter, a NAND and a NOR gate, a multiplexer,
-  an `sg13g2_buf_8` and a delay cell on one tie cell, and every other group has a reset flop, on a 160 um grid.
-  The top has one more group below the clock mux and the select hold, with a `sg13g2_buf_16`.
+- Spare cells in both levels (doc/spares.rst). Each group has an inverter, a NAND and a NOR gate, a multiplexer, an `sg13g2_buf_8` and a delay cell on one tie cell, and every other group has a reset flop. The core of each level is cut into equal squares of at most its pitch (160 um at the top, 215 um in the partition, set by its utilization budget), and each square's group stands at the free place nearest its centre. The top has one more group below the clock mux and the select hold, with a `sg13g2_buf_16`. The farthest logic cell lies 126.6 um from a group at the top and 153.5 um in the partition.
 
   | Cell | Each partition | Top |
   |---|---|---|
-  | `sg13g2_inv_1` | 12 | 38 |
-  | `sg13g2_nand2_1`, `sg13g2_nor2_1`, `sg13g2_mux2_1`, `sg13g2_buf_8` | 12 each | 37 each |
-  | `sg13g2_dlygate4sd3_1` | 12 | 38 |
+  | `sg13g2_inv_1` | 13 | 79 |
+  | `sg13g2_nand2_1`, `sg13g2_nor2_1`, `sg13g2_mux2_1`, `sg13g2_buf_8` | 13 each | 78 each |
+  | `sg13g2_dlygate4sd3_1` | 13 | 79 |
   | `sg13g2_buf_16` | 0 | 1 |
-  | `sg13g2_dfrbp_1` | 6 | 20 |
-  | `sg13g2_tielo` | 18 | 56 |
-  | Total | 96 cells, 1,383 um2 | 301 cells, 4,413 um2 |
+  | `sg13g2_dfrbp_1` | 6 | 40 |
+  | `sg13g2_tielo` | 19 | 117 |
+  | Total | 103 cells, 1,468 um2 | 628 cells, 9,107 um2 |
 
-- The native busy synchronizer of the clock mux leaves reset at 1 (eco/clock_start.patch), so either pad clock
-  may start after the release of `rst_trk_n`. The native side's first pulse now comes at the fifth rising edge
-  of clk_nat, not the third. The change reconnects two existing flops and adds no cell. The testbench's patch
-  (eco/clock_start_bench.patch) adds 32 late starts to the `reset_trk` run and a second dropout in RELOCK to
-  `dropout_phases`.
-- The ECO: cells added 0, spares used 0, nets reconnected 3 (`native_busy`, `legacy_active` and the new net on
-  `u_leg_enable`'s Q_N), nets rerouted 69 by the command's count, since the router rewired neighbours, and every
-  routing layer from Metal1 to Metal5 may change; TopMetal1 and its vias are unchanged.
+- The clock mux's native busy synchronizer leaves reset at 1, the select hold's legacy busy synchronizer leaves reset at 0, and the hold's reset synchronizer is no longer bypassed in shift mode (eco/clock_start.patch). Either pad clock may start after the release of `rst_trk_n`. clk_trk starts on clk_nat at its fifth rising edge after every release, and with `CLOCK_SELECT` [0] at 1 it moves to clk_leg once both pad clocks have run, so a chip that uses clk_leg alone must still run clk_nat after each release until `CLOCK_SELECT` [1] reads 1 (doc/interface.rst). The testbench's patch (eco/clock_start_bench.patch) adds late starts, sweeps, absences, returns around the hold's first switch and restarts in shift mode to the `reset_trk`, `legacy` and `ring` runs, and a second dropout in RELOCK to `dropout_phases`.
+- The ECO: cells added 0, spares used 0, nets reconnected 9 (`native_busy`, `legacy_active`, the new net on `u_leg_enable`'s Q_N, and the hold's legacy busy input, its synchronizer's output and its reset), nets rerouted 94 by the command's count, since the router rewired neighbours, and every routing layer from Metal1 to Metal5 may change; TopMetal1 and its vias are unchanged. `eco_metal.py` compares the select hold, which synthesis mapped, by function, and stops unless the edited unit matches the new synthesis at every register input and output.
 
-| Figure | Release 1.4 (e3e88cb) | Release 1.5 candidate (base of 7028798 with the ECO) |
+| Figure | Release 1.4 (e3e88cb) | Release 1.5 |
 |---|---|---|
-| Setup, slow corner: partition, top, flat | +0.251, +0.197, +0.185 ns | +0.284, +0.165, +0.165 ns |
-| Hold, fast corner: partition, top, flat | +0.046, +0.024, +0.033 ns | +0.049, +0.034, +0.034 ns |
-| clk_trk insertion and skew across the levels | 3.585 and 0.428 ns | 3.733 and 0.391 ns |
-| clk_fmt insertion and skew across the levels | 3.295 and 0.554 ns | 3.277 and 0.528 ns |
-| Clock mux pulse, slow corner: mux output, scan mux, worst sink, partition pins | 3.712, 3.745, 3.608, 3.747 ns | 3.711, 3.745, 3.592, 3.748 ns |
-| Late pad clock starts that fail, zero delay: first 528 cases, all 2,068 | 90 of 528 | 0 of 528, 359 of 2,068 |
-| Static IR drop, worst rail: partition, top | 0.094%, 0.101% | 0.097%, 0.114% |
-| Power: partition, top | 18.32, 99.12 mW | 18.30, 99.48 mW |
-| Partition utilization, placed and routed | 52.4%, 58.0% | 52.8%, 58.2% |
-| Partition: placed cells, cell area | 14,145, 231,644 um2 | 14,229, 232,706 um2 |
-| Top: placed cells, cell area | 27,498, 558,356 um2 | 27,801, 563,877 um2 |
+| Setup, slow corner: partition, top, flat | +0.251, +0.197, +0.185 ns | +0.273, +0.185, +0.185 ns |
+| Hold, fast corner: partition, top, flat | +0.046, +0.024, +0.033 ns | +0.050, +0.028, +0.028 ns |
+| clk_trk insertion and skew across the levels | 3.585 and 0.428 ns | 3.766 and 0.464 ns |
+| clk_fmt insertion and skew across the levels | 3.295 and 0.554 ns | 3.225 and 0.521 ns |
+| Clock mux pulse, slow corner: mux output, scan mux, worst sink | 3.712, 3.745, 3.608 ns | 3.708, 3.745, 3.594 ns |
+| Late pad clock starts that fail, zero delay, of 2,068 | 90 | 0 |
+| Static IR drop, worst rail: partition, top | 0.094%, 0.101% | 0.095%, 0.094% |
+| Power: partition, top | 18.32, 99.12 mW | 18.32, 98.84 mW |
+| Partition utilization, placed and routed | 52.4%, 58.0% | 52.8%, 58.3% |
+| Partition: placed cells, cell area | 14,145, 231,644 um2 | 14,238, 232,969 um2 |
+| Top: placed cells, cell area | 27,498, 558,356 um2 | 28,020, 564,371 um2 |
 
-Open items of the release 1.5 candidate, with their figures and causes:
+Open items of release 1.5, with their figures and causes:
 
-- Review finding AB1: with `CLOCK_SELECT` [0] at 1, a clk_nat that starts 15 to 26.25 ns before the hold's first
-  switch gives clk_trk a low phase of as little as 1.25 ns, and a 5.1 ns first cycle out of reset. The hold takes
-  its first change on the reset value of its legacy busy synchronizer. The interface keeps such a start out; the
-  proposed fix needs a new base.
-- Review finding AB2: with both pad clocks late, the hold counts as settled on clk_leg while the native side is
-  in reset, and a return to clk_nat can open both gates. The interface asks for writes only while
-  `CLOCK_SELECT` [1] equals [0]; the proposed fix is an AND that spares can make.
-- Review finding AB4: the top's spare groups all stand in the north strip, because the grid's row lookup takes the
-  first row segment at a height, and 10% of the partition's logic area lies over 113 um from a group.
-- `check-clock-start` and `check-clock-start-timed` (`signoff/pending`) fail in the windows of AB1 and AB2, which
-  they cover since the release run; the bench places no start there.
-- The timed clock mux (`signoff/pending`), as in every release: 3.592 ns at the worst sink.
-- The ECO's router rewired 66 nets that the change did not touch, clock nets near the clock mux among them, so
-  only TopMetal1 is kept as a layer. Holding the other nets as special wires while the three nets are routed
-  was not tried.
-- The timing models (`signoff/pending`). The top's differ from flat timing by up to 0.025 ns in input hold at
-  scan inputs (0.048 ns in release 1.4). The partition's differ by up to 0.079 ns, because the insertion from its
-  clk_trk pin reads up to 0.068 ns less in the model than flat at the fast corner, where release 1.4 agreed
-  within 0.030 ns. The cause was not looked into.
-- The configuration's fault `clock_start_unfixed` (the bench must fail on the RTL without the fix) is planted
-  only by a release run (`--release`). The testbench's failure on the base RTL was shown by runs of the bench
-  alone (runs/release_1_5.rst).
-- The mutant draws of seeds 2 and 3 on the candidate's testbench pass at both levels: the partition's catch 27
-  and 28 of 30, the top's 27 and 26 of 30, where the top's draw 3 was under the bar with release 1.4's testbench
-  (runs/mutant_draws.rst). The select hold's reset synchronizer still survives both top draws.
+- The timed clock mux (`signoff/pending`), as in every release: 3.594 ns at the worst sink.
+- The timing models (`signoff/pending`). The top's differ from flat timing by up to 0.039 ns in input hold and 0.033 ns in input setup at `scan_in[14]`, whose net carries a long wire that the model session reads as lumped load. The partition's differ by up to 0.054 ns, because the insertion from its clk_trk pin reads up to 0.039 ns less in the model than flat at the fast corner, where release 1.4 agreed within 0.030 ns. The cause was not looked into.
+- The ECO's router rewired nets that the change did not touch, clock nets near the clock mux among them, so only TopMetal1 is kept as a layer (review finding AB7). Holding the other nets as special wires while the changed nets are routed was not tried.
+- The ECO stage's path that takes a spare is not exercised, because no change has needed one (review finding AB5).
+- The configuration's faults (`clock_start_unfixed`, `hold_start_unfixed`, `select_hold_bypass`) are planted only by a release run (`--release`), which was not made. The testbench's failure on each form was shown by runs of the bench alone (runs/clock_start.rst).
+- The bench sees clk_trk from its sixth rising edge after a release, so a short pulse among the first five is caught only through the edge at which clk_trk is first seen. The netlist checks see every edge at the mux.
+- DRAWS_LINE
 
 Every release builds from its own commit with `make signoff`:
 
@@ -121,20 +91,21 @@ Every release builds from its own commit with `make signoff`:
 | 1.2 | 84a770f | both levels as in 1.1, then the functional ECO of the top (`make eco-final`) |
 | 1.3 | cd3c728 | both levels from RTL |
 | 1.4 | e3e88cb | both levels from RTL; the partition's database is 1.3's |
-| 1.5 candidate base | 7028798 | both levels from the RTL of 1.4, with spare cells (`make final-deskew_top`, judged by `make signoff-base`) |
-| 1.5 candidate | 7028798 | the base, then the metal-only ECO of the top (`make eco-final`) |
+| 1.5 candidate | 7028798 | both levels from the RTL of 1.4 with spare cells, then the metal-only ECO of the clock mux; not released |
+| 1.5 base | 665aee2 | both levels from the RTL of 1.4, with spare cells (`make final-deskew_top`, judged by `make signoff-base`) |
+| 1.5 | 977a123 | the base, then the metal-only ECO of the top (`make eco-final`) |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst), the RTL
 of both levels with the clock select hold and the late pad clock fix, the reference model and the
 self-checking testbench, coverage and mutants in CI, the constraints of the three modes for both levels, scan
-insertion, placement with spare cells, the sized partition clock tree and the top's balance across the levels,
-the top's shift-mode hold repair of its clk_ring ports, routing, the ECO stage of both levels, the metal-only
-ECO of the top judged with `frozen`, GDS with each cell defined once, the partition's views one corner a
-session, stage reuse by content stamps, the sign-off of both levels, the base and the ECO by the command with
-both power goals, flat timing of both levels in all three modes at both corners, and nine of the project's
-twelve checks.
+insertion, placement with spare cells on a grid that reaches every region, the sized partition clock tree and
+the top's balance across the levels, the top's shift-mode hold repair of its clk_ring ports, routing, the ECO
+stage of both levels, the metal-only ECO of the top judged with `frozen`, GDS with each cell defined once, the
+partition's views one corner a session, stage reuse by content stamps, the sign-off of both levels, the base and
+the ECO by the command with both power goals, flat timing of both levels in all three modes at both corners,
+late pad clock starts in either order, and eleven of the project's twelve checks.
 
 Open:
 
@@ -144,7 +115,7 @@ Open:
   tolerance is a question for the customer. The check stops at the partitions' clock pins, so the partitions'
   own sinks are not simulated (review finding Z2).
 - The timing models (`signoff/pending`, keys `models` and `models-track_quad`), with the figures under Release.
-- The ECO's neighbouring reroutes and the select hold's surviving mutant, as listed under Release.
+- The ECO's neighbouring reroutes, its untested spare path and the release run's faults, as listed under Release.
 - The flow's two-mode hold repair sees shift mode alone once it is read, so it never checks native setup
   (review finding AA1). The partition's ports and the top's clk_trk and clk_fmt ports rely on the sign-off
   run for that.
@@ -170,7 +141,7 @@ A flow stage keeps its results while the content of everything it reads is uncha
 |---|---|
 | `make ci` | The test command: bench, coverage and mutants of both levels, the partition through placement with its constraint, supply and macro checks, the early sign-off checks of both levels, and the floorplan and pin order checks with their bad cases |
 | `make signoff` | Every level from a clean checkout to GDS: the partition, the top's base with spare cells and its metal-only ECO, the sign-off command on the partition, the base (`make signoff-base`, `-D release=1_5_base`) and the ECO, then the project's own checks; about two and a half hours on 15 cores with the pinned job counts. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. The top's DRC runs the kit's main rules only (`extra_rules = false` in signoff/deskew_top_decks_main.toml), since the extra rules take over an hour on the top |
-| `make eco-final` | The metal-only ECO on the routed base (mk/eco.mk): the patched RTL and testbench in build/eco/src, their synthesis, the netlist difference of `u_clock_mux` made on a copy of the routed base with its own cells and spares, and the report and GDS of the result in build/deskew_top_eco/final |
+| `make eco-final` | The metal-only ECO on the routed base (mk/eco.mk): the patched RTL and testbench in build/eco/src, their synthesis, the difference of `u_clock_mux` by name and of `u_select_hold` by function made on a copy of the routed base with its own cells and spares, and the report and GDS of the result in build/deskew_top_eco/final |
 | `make spare-picture` | The excerpt of the routed top around the spare group below the clock mux |
 | `make final-track_quad`, `make final-deskew_top` | One level to its final database and GDS, through the ECO stage (`make eco-LEVEL`: load and hold repair on extracted wires, a second hold round after load buffers, and the top's leaf splits), copied where its sign-off configuration reads them |
 | `make power-breakdown-track_quad`, `make power-breakdown-deskew_top` | Workload power by group, clock domain and unit, from the final database with the sign-off run's parasitics and activity (`POWER_STAGE=place` or `cts` for an earlier database on estimated wires), in build/LEVEL/power/ |
@@ -184,7 +155,7 @@ A flow stage keeps its results while the content of everything it reads is uncha
 | `make check-models-deskew_top`, `make check-models-track_quad` | A level's Liberty models, late and early, read as a cell in STA against its views timed flat (the top with its partitions), port by port; `make check-models-fault` shows it failing on a moved arc |
 | `make check-views-gds-fault` | The GDS check failing on a partition GDS with the kit's cells merged in again |
 | `make slack-gap-LEVEL` | The flow's final setup and hold at each corner, again with `scan_en` held low and with the sign-off run's parasitics |
-| `signoff run signoff/deskew_top.toml -D decks=full --only drc --out build/full-deck` | The top's DRC with the kit's full deck (main and extra rules); 66 to 88 minutes on four cores |
+| `signoff run signoff/deskew_top.toml -D decks=full --only drc --out build/full-deck` | The top's DRC with the kit's full deck (main and extra rules); 66 to 100 minutes on four cores |
 
 ## Documents
 
