@@ -73,3 +73,27 @@ never reset) and No. 24 (``u_track3.u_writer.live_taken`` never reset), and in c
 Draw 2 leaves No. 6 (``u_read_port.data_ready`` stuck at 1), No. 17 and No. 27. The top's draw 3 now catches 26 of 30, over the bar of 85% where release 1.4's testbench caught 25.
 The select hold's reset synchronizer (``u_select_hold.u_reset.stage2`` never reset) survives both top draws again.
 The survivors were not compared one by one with those of the release 1.4 draws.
+
+Draws 2 and 3 on the testbench of release 1.5
+---------------------------------------------
+
+The same draws were run again with the release's testbench, whose ``reset_trk``, ``legacy`` and ``ring`` runs
+gained the late starts and restarts of ``clock_start.rst``, on the RTL with ``eco/clock_start.patch`` applied (a
+clone of commit 977a123 with both patches on its working files; the top with ``-D release=1_5_base``).
+
+.. table:: Draws 2 and 3 on the release's testbench
+
+   ============  ====  ================  ==============  =======
+   level         draw  all modules       control logic   verdict
+   ============  ====  ================  ==============  =======
+   track_quad    2     27 of 30 (90%)    20 of 20        pass
+   track_quad    3     28 of 30 (93%)    17 of 20 (85%)  pass
+   deskew_top    2     27 of 30 (90%)    18 of 20 (90%)  pass
+   deskew_top    3     26 of 30 (87%)    16 of 20 (80%)  pass
+   ============  ====  ================  ==============  =======
+
+The counts equal those on the candidate's testbench. The select hold's reset synchronizer
+(``u_select_hold.u_reset.stage2`` never reset) survives both top draws again. Its first stage is still reset, so
+the mutant delays the hold's reset by one clk_ring edge, and no run asserts ``rst_trk_n`` for less than a
+clk_ring cycle while the hold holds clk_leg. The other survivors were not compared one by one with those of the
+candidate's draws.

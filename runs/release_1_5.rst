@@ -81,7 +81,8 @@ that now drive nothing and have no wire. The checks were changed to leave such n
 were run again and passed. The bench's last cases (AC2, AC3) then landed, and ``make eco-source
 signoff-deskew_top SIGNOFF_FLAGS=--record`` judged the ECO again at commit 977a123, whose stamps found every
 stage of both levels current. The clone first sat in a folder without the locked files, so the partition's and
-the base's runs give ``lock`` as not applicable. The ECO's runs compared the lock and passed it.
+the base's runs give ``lock`` as not applicable. The ECO's runs compared the lock and passed it, and ``signoff run
+... --only lock`` passed for the partition and the base once the locked files were in reach.
 
 Results
 -------
@@ -160,3 +161,28 @@ The top's setup slack rose from +0.165 to +0.185 ns against the candidate and it
 from 0.391 to 0.464 ns, both within their limits. The top's base and its ECO time alike, as expected of
 reconnected nets on clock domain crossings and a clk_ring reset. Eleven of the project's twelve checks pass on the
 release run. ``check-clock-mux-timed`` fails as in every release (``signoff/pending``).
+
+Views
+-----
+
+``make views`` on the ECO's top and the partition passed, and the chip stand-in routed 544 of 544 ports with no
+marker. ``make check-models-deskew_top`` fails in input setup at 6 ports and in input hold at 12, by up to
++0.033 and -0.039 ns at ``scan_in[14]`` (native, fast), whose net carries a long wire (the candidate: 0.025 ns).
+``make check-models-track_quad`` fails by up to 0.054 ns (the candidate: 0.079 ns, release 1.4 within 0.030 ns)::
+
+   largest native fast insertion max: -0.0390 ns at clk_trk fall (flat 0.7305, model 0.6915, 4 compared)
+   largest native fast output max: -0.0536 ns at cfg_rdata[10] (rising_edge to clk_trk) (flat 1.4226, model 1.3690, 280 compared)
+
+The ports timed against clk_trk follow the pin's insertion. Why the clk_trk pin's insertion differs between the
+model and the flat reading was not looked into. Both rows stay in ``signoff/pending``.
+
+The kit's full DRC deck on the ECO's GDS passed (``signoff run signoff/deskew_top.toml -D decks=full --only
+drc``, 5,488 s on four jobs, the partitions as black boxes, density not checked). The mutant draws of seeds 2
+and 3 on the release's testbench are in ``mutant_draws.rst``.
+
+What was not run
+----------------
+
+- A release run (``--release``), which alone plants the configuration's faults.
+- A spare taken by the ECO stage: the change needed none.
+- A pad clock that stops while clk_trk runs on it, and a synchronizer that goes metastable, in any simulation.

@@ -35,8 +35,8 @@ Every figure below comes from the release run (runs/release_1_5.rst): `make sign
 | Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.095%, top 0.094%, worst rail of each | sign-off runs |
 | DRC, LVS, antennas | no marker | both levels clean (the top with the kit's main rules); the kit's full deck on the ECO's GDS passes, with the partitions as black boxes (5,488 s on four jobs) | sign-off runs; `signoff run ... -D decks=full --only drc` |
 | Hand-off views | every view written and checked; the chip stand-in routes every port | `make views` passes; stand-in 544 of 544 ports routed, no marker | `make views`, `make standin-deskew_top` on the release run |
-| Coverage | 90% of lines and branches | COVERAGE_TOP; partition 99.2% and 98.1% | sign-off function checks |
-| Mutants | 85% of 30, 70% of 20 in control | MUTANTS_TOP; partition 28 of 30 and 18 of 20, default draws | sign-off function checks |
+| Coverage | 90% of lines and branches | top 99.4% of lines and 98.7% of branches; partition 99.2% and 98.1% | sign-off function checks |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 15 of 20; partition 28 of 30 and 18 of 20, default draws | sign-off function checks |
 | Metal-only ECO | no cell added, removed, resized or moved; base layers, pins and outline kept | 0, 0, 0, 0; `frozen` passes; 9 nets reconnected, 94 rerouted, no spare used | `frozen` in the ECO's sign-off run |
 
 ## Release
@@ -56,7 +56,7 @@ Release 1.5 is the base of commit 665aee2, laid out with spare cells from the de
   | Total | 103 cells, 1,468 um2 | 628 cells, 9,107 um2 |
 
 - The clock mux's native busy synchronizer leaves reset at 1, the select hold's legacy busy synchronizer leaves reset at 0, and the hold's reset synchronizer is no longer bypassed in shift mode (eco/clock_start.patch). Either pad clock may start after the release of `rst_trk_n`. clk_trk starts on clk_nat at its fifth rising edge after every release, and with `CLOCK_SELECT` [0] at 1 it moves to clk_leg once both pad clocks have run, so a chip that uses clk_leg alone must still run clk_nat after each release until `CLOCK_SELECT` [1] reads 1 (doc/interface.rst). The testbench's patch (eco/clock_start_bench.patch) adds late starts, sweeps, absences, returns around the hold's first switch and restarts in shift mode to the `reset_trk`, `legacy` and `ring` runs, and a second dropout in RELOCK to `dropout_phases`.
-- The ECO: cells added 0, spares used 0, nets reconnected 9 (`native_busy`, `legacy_active`, the new net on `u_leg_enable`'s Q_N, and the hold's legacy busy input, its synchronizer's output and its reset), nets rerouted 94 by the command's count, since the router rewired neighbours, and every routing layer from Metal1 to Metal5 may change; TopMetal1 and its vias are unchanged. `eco_metal.py` compares the select hold, which synthesis mapped, by function, and stops unless the edited unit matches the new synthesis at every register input and output.
+- The ECO: cells added 0, spares used 0, nets reconnected 9 (`native_busy`, `legacy_active` and the new net on `u_leg_enable`'s Q_N at the mux, and `legacy_busy`, the legacy busy synchronizer's output and input nets, and the hold's reset nets at the hold), nets rerouted 94 by the command's count, since the router rewired neighbours, and every routing layer from Metal1 to Metal5 may change; TopMetal1 and its vias are unchanged. `eco_metal.py` compares the select hold, which synthesis mapped, by function, and stops unless the edited unit matches the new synthesis at every register input and output.
 
 | Figure | Release 1.4 (e3e88cb) | Release 1.5 |
 |---|---|---|
@@ -80,7 +80,7 @@ Open items of release 1.5, with their figures and causes:
 - The ECO stage's path that takes a spare is not exercised, because no change has needed one (review finding AB5).
 - The configuration's faults (`clock_start_unfixed`, `hold_start_unfixed`, `select_hold_bypass`) are planted only by a release run (`--release`), which was not made. The testbench's failure on each form was shown by runs of the bench alone (runs/clock_start.rst).
 - The bench sees clk_trk from its sixth rising edge after a release, so a short pulse among the first five is caught only through the edge at which clk_trk is first seen. The netlist checks see every edge at the mux.
-- DRAWS_LINE
+- The mutant draws of seeds 2 and 3 on the release's testbench pass at both levels: the partition's catch 27 and 28 of 30, the top's 27 and 26 of 30 (runs/mutant_draws.rst). The select hold's reset synchronizer still survives both top draws, because its first stage is still reset and no run gives `rst_trk_n` a pulse shorter than a clk_ring cycle while clk_leg is applied.
 
 Every release builds from its own commit with `make signoff`:
 
