@@ -381,6 +381,7 @@ netlist simulations were not run with the new cases.
    netlist                                           zero delay  slow corner  fast corner
    ================================================  ==========  ===========  ===========
    release 1.4's RTL, synthesis of the base flow     90          not run      not run
+   release 1.5 base, sign-off netlist                90          87           90
    release 1.5 candidate, ECO netlist                359         363          332
    release 1.5 RTL, synthesis                        0           not run      not run
    release 1.5, ECO netlist of the release run       0           0            0

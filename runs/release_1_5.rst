@@ -134,7 +134,7 @@ Results
    * - Late starts failing (``check-clock-start``, zero delay; slow and fast corners), 2,068 cases
      - 90 of the first 528
      - 359; 363, 332
-     - not run
+     - 90; 87, 90
      - 0; 0, 0
    * - Flat timing, slow setup and worst hold
      - +0.185, +0.033 ns
