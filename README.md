@@ -22,7 +22,7 @@ Every figure below comes from the release run (runs/release_1_5.rst): `make sign
 | Workload power, top with partitions | at most 103.2 mW (10% under release 1.2) | 98.84 mW (base 98.84 mW) | sign-off goal |
 | Clock mux, zero delay | no pulse under 3.75 ns, switch within 8 clk_leg cycles | narrowest pulse 3.750 ns, slowest switch 4.84 cycles (5.58 into legacy) | `check-clock-mux`, 400 switches on the final top netlist |
 | Clock mux, select returning during a switch | no pulse under 3.75 ns, never both gates open | every case passes, narrowest pulse 3.750 ns | `check-clock-mux-return`; bench run `legacy` |
-| Clock mux, a pad clock starting late | no pulse under 3.75 ns, never both gates open | 2,068 cases of either pad clock late, in either order or both, pass at zero delay and with the sign-off SDF of both corners (the candidate's netlist failed 359, release 1.4's 90); the bench's late starts, sweeps and absences pass | `check-clock-start`, `check-clock-start-timed`; bench runs `reset_trk`, `legacy`, `ring` |
+| Clock mux, a pad clock starting late | no pulse under 3.75 ns, never both gates open | 2,068 cases of either pad clock late, in either order or both, pass at zero delay and with the sign-off SDF of both corners (the base's sign-off netlist fails 90 at zero delay and 87 and 90 at the corners, the candidate's failed 359); the bench's late starts, sweeps and absences pass | `check-clock-start`, `check-clock-start-timed`; bench runs `reset_trk`, `legacy`, `ring` |
 | Clock mux, with the sign-off SDF | no pulse under 3.75 ns | 3.708 ns high at the mux output, 3.745 ns low at the scan clock mux, 3.594 ns low at the worst sink, slow corner (3.733, 3.747 and 3.683 ns fast, 3.739 ns at a partition pin) (pending); with a returning select or a late start, gates never open together at either corner | `check-clock-mux-timed`, `check-clock-mux-return-timed`, `check-clock-start-timed` |
 | Setup slack, every mode, slow corner | not negative | partition +0.273 ns; top +0.185 ns; flat +0.185 ns | sign-off runs; `check-flat-timing` |
 | Hold slack, every mode, fast corner | not negative | partition +0.050 ns; top +0.028 ns; flat +0.028 ns (shift, slow) | sign-off runs; `check-flat-timing` |
