@@ -57,8 +57,14 @@ edge, both clocks late around a write or a clk_ring reset, long absences, return
 first switch and restarts by ``rst_trk_n`` in shift mode (``clock_start.rst``). All twelve runs pass on the
 patched RTL, and the candidate's and release 1.4's RTL fail them. The configuration's faults
 ``clock_start_unfixed`` and ``hold_start_unfixed`` plant the two old forms, and ``select_hold_bypass`` the form
-of release 1.1. A release run (``--release``) plants them, and none was made. The bench alone failed on each
-form by hand (``clock_start.rst``).
+of release 1.1. The top's release run (``signoff run signoff/deskew_top.toml --release``, in the release clone at
+commit 977a123, after the runs below) planted them. The bench failed on each, 6, 24 and 46 errors in the ``ring``
+run among others, and passed on the clean copy, and the run ended in SIGNOFF PASS with 33 checks, ``faults`` and
+``record`` among them::
+
+   PASS  faults       3 of 3 items passed, 1352 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS deskew_top: 33 passed; not applicable: rebuilt
 
 Review
 ------
@@ -183,6 +189,6 @@ and 3 on the release's testbench are in ``mutant_draws.rst``.
 What was not run
 ----------------
 
-- A release run (``--release``), which alone plants the configuration's faults.
+- A release run of the partition.
 - A spare taken by the ECO stage: the change needed none.
 - A pad clock that stops while clk_trk runs on it, and a synchronizer that goes metastable, in any simulation.

@@ -78,7 +78,7 @@ Open items of release 1.5, with their figures and causes:
 - The timing models (`signoff/pending`). The top's differ from flat timing by up to 0.039 ns in input hold and 0.033 ns in input setup at `scan_in[14]`, whose net carries a long wire that the model session reads as lumped load. The partition's differ by up to 0.054 ns, because the insertion from its clk_trk pin reads up to 0.039 ns less in the model than flat at the fast corner, where release 1.4 agreed within 0.030 ns. The cause was not looked into.
 - The ECO's router rewired nets that the change did not touch, clock nets near the clock mux among them, so only TopMetal1 is kept as a layer (review finding AB7). Holding the other nets as special wires while the changed nets are routed was not tried.
 - The ECO stage's path that takes a spare is not exercised, because no change has needed one (review finding AB5).
-- The configuration's faults (`clock_start_unfixed`, `hold_start_unfixed`, `select_hold_bypass`) are planted only by a release run (`--release`), which was not made. The testbench's failure on each form was shown by runs of the bench alone (runs/clock_start.rst).
+- The top's release run (`signoff run signoff/deskew_top.toml --release` in the release clone at commit 977a123) gave SIGNOFF PASS with 33 checks. Its faults check planted `clock_start_unfixed`, `hold_start_unfixed` and `select_hold_bypass`, and the bench failed on each (in `ring`, among other runs) and passed without them. No release run of the partition was made.
 - The bench sees clk_trk from its sixth rising edge after a release, so a short pulse among the first five is caught only through the edge at which clk_trk is first seen. The netlist checks see every edge at the mux.
 - The mutant draws of seeds 2 and 3 on the release's testbench pass at both levels: the partition's catch 27 and 28 of 30, the top's 27 and 26 of 30 (runs/mutant_draws.rst). The select hold's reset synchronizer still survives both top draws, because its first stage is still reset and no run gives `rst_trk_n` a pulse shorter than a clk_ring cycle while clk_leg is applied.
 
@@ -115,7 +115,7 @@ Open:
   tolerance is a question for the customer. The check stops at the partitions' clock pins, so the partitions'
   own sinks are not simulated (review finding Z2).
 - The timing models (`signoff/pending`, keys `models` and `models-track_quad`), with the figures under Release.
-- The ECO's neighbouring reroutes, its untested spare path and the release run's faults, as listed under Release.
+- The ECO's neighbouring reroutes and its untested spare path, as listed under Release.
 - The flow's two-mode hold repair sees shift mode alone once it is read, so it never checks native setup
   (review finding AA1). The partition's ports and the top's clk_trk and clk_fmt ports rely on the sign-off
   run for that.
