@@ -13,8 +13,7 @@ include mk/stamps.mk
 
 # Each level's final database and GDS and its constraints, as the views and the project's checks read them.
 FINAL_DIR_track_quad = build/track_quad/final
-# The top of release 1.5 is its base changed by the metal-only ECO of mk/eco.mk.
-FINAL_DIR_deskew_top = build/deskew_top_eco/final
+FINAL_DIR_deskew_top = build/deskew_top/final
 CONSTRAINTS_track_quad = constraints/track_quad
 CONSTRAINTS_deskew_top = constraints/deskew_top
 
@@ -226,9 +225,6 @@ bench-%:
 	  > build/ci/function-$*.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|SIGNOFF|figures)|^ +(fail|note: survivor)' build/ci/function-$*.log; \
 	  test $$status -eq 0
 
-# The top's bench runs on the release 1.5 RTL and testbench, which eco-source patches into build/eco/src.
-bench-deskew_top: eco-source
-
 ci-function: bench-deskew_top bench-track_quad
 
 # continuous integration
@@ -240,36 +236,25 @@ ci:
 
 # sign-off
 # Every level is rebuilt to GDS and judged, the partition first, because the top reads its views and its
-# run. The partition's run goes on beside the top's build, which needs only its views. The top's base is judged
-# beside the ECO that changes it, and the release, the ECO's result, after both. A failing level does not stop
-# the rest, and the target fails at the end if any step failed. SIGNOFF_FLAGS=--record renews
+# run. The partition's run goes on beside the top's build, which needs only its views. A failing level does
+# not stop the rest, and the target fails at the end if any step failed. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv from the run.
 SIGNOFF_JOBS_track_quad ?= 6
 SIGNOFF_JOBS_deskew_top ?= 8
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-% signoff-base
+.PHONY: signoff signoff-%
 signoff-%:
 	mkdir -p build/signoff
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) --out build/signoff/$* $(SIGNOFF_FLAGS) > build/signoff/$*.log 2>&1; status=$$?; \
 	  tail -40 build/signoff/$*.log; test $$status -eq 0 && ! grep -q '^SIGNOFF FAIL' build/signoff/$*.log
 
-signoff-base:
-	mkdir -p build/signoff
-	signoff run signoff/deskew_top.toml -D release=1_5_base -j $(SIGNOFF_JOBS_deskew_top) --out build/signoff/deskew_top_base \
-	  $(SIGNOFF_FLAGS) > build/signoff/deskew_top_base.log 2>&1; status=$$?; \
-	  tail -40 build/signoff/deskew_top_base.log; test $$status -eq 0 && ! grep -q '^SIGNOFF FAIL' build/signoff/deskew_top_base.log
-
 signoff:
 	failed=""; mkdir -p build/signoff; \
-	$(MAKE) --no-print-directory eco-source || failed="$$failed eco-source"; \
 	$(MAKE) --no-print-directory final-track_quad || failed="$$failed final-track_quad"; \
 	$(MAKE) --no-print-directory abstract-track_quad || failed="$$failed abstract-track_quad"; \
 	$(MAKE) --no-print-directory signoff-track_quad > build/signoff/track_quad.make.log 2>&1 & partition=$$!; \
 	$(MAKE) --no-print-directory final-deskew_top || failed="$$failed final-deskew_top"; \
-	$(MAKE) --no-print-directory signoff-base > build/signoff/deskew_top_base.make.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory eco-final || failed="$$failed eco-final"; \
 	wait $$partition || failed="$$failed signoff-track_quad"; cat build/signoff/track_quad.make.log; \
-	wait $$base || failed="$$failed signoff-base"; cat build/signoff/deskew_top_base.make.log; \
 	$(MAKE) --no-print-directory signoff-deskew_top || failed="$$failed signoff-deskew_top"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
@@ -279,7 +264,6 @@ include mk/checks.mk
 include mk/integration.mk
 include mk/views.mk
 include mk/power.mk
-include mk/eco.mk
 
 # documents
 

@@ -1,3 +1,5 @@
+# Release 1.5's metal-only ECO of the top. The Makefile does not include this file: it runs at commit 977a123,
+# where `make eco-final` builds it.
 # metal-only ECO of the routed top
 # The release 1.5 change is kept as a patch in eco/, applied to a copy of the RTL and the testbench, so that the
 # design's own files still build the base. The patched RTL is synthesized in a flow variant of its own, and the

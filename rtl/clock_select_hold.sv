@@ -14,11 +14,12 @@ module clock_select_hold (
   logic settled;
   logic applied;
 
-  // A clk_ring reset never reaches the hold, so it cannot cut a switch short.
+  // A clk_ring reset never reaches the hold, so it cannot cut a switch short. A clk_trk reset restarts the mux
+  // in shift mode too, so the hold, whose flops are on no chain, leaves its reset unbypassed there.
   reset_synchronizer u_reset (
     .clock       (clock),
     .reset_in_n  (trk_reset_n),
-    .scan_mode   (scan_mode),
+    .scan_mode   (1'b0),
     .reset_out_n (hold_reset_n)
   );
 
@@ -29,10 +30,9 @@ module clock_select_hold (
     .data_out (native_busy_ring)
   );
 
-  // The mux restarts on clk_nat after a clk_trk reset, so the hold leaves reset settled on clk_nat.
-  synchronizer #(
-    .RESET_VALUE (1'b1)
-  ) u_sync_legacy_busy (
+  // The hold's first switch waits until the legacy side has seen the native gate open. A clk_nat that starts
+  // late could otherwise open its gate on the select it sampled before that switch and close it again at once.
+  synchronizer u_sync_legacy_busy (
     .clock    (clock),
     .reset_n  (hold_reset_n),
     .data_in  (legacy_busy),

@@ -1,3 +1,4 @@
+# Release 1.5 alone: runs at commit 977a123.
 # release 1.5: the routed base changed by a metal-only ECO that lets either pad clock start late
 # The patched RTL and testbench are made in build/eco/src by make eco-source.
 design = "designs/deskew_top_eco.json"

@@ -1,3 +1,4 @@
+# Release 1.5 alone: runs at commit 977a123.
 # base of release 1.5: the design's own files laid out with spare cells
 design = "design.json"
 
