@@ -32,7 +32,8 @@ Checks
      - No X or Z on ``det_locked``, ``det_phase``, ``fmt_valid``, ``ring_out_valid`` and ``scan_out``, nor on
        ``fmt_data``, ``fmt_erasure`` and ``fmt_column`` while ``fmt_valid`` is 1 or on ``ring_out_data`` while
        ``ring_out_valid`` is 1. At least one beat and one ring byte must have been sent.
-     - ``FOUR_STATE_ROOT``, the folder of ``design.json`` and the RTL it lists
+     - ``FOUR_STATE_DESIGN``, the design file that the top's release configuration names (``design`` in
+       ``signoff/deskew_top_release_RELEASE.toml``), so the RTL that the release is built from
    * - ``check-clock-mux``
      - ``u_clock_mux`` and ``u_scan_mux_trk`` are cut out of the top's netlist by instance path, with the buffers
        that the flow put on their inputs, and simulated in Icarus with the kit's Verilog of their cells. Fifty

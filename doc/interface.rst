@@ -212,9 +212,9 @@ The ring carries packets of five bytes. A byte is transferred at each clk_ring e
    * - ``00``
      - error response
 
-The node address of ``deskew_top`` is ``6'h05``. A write or read request whose node field is ``6'h05`` is executed, and the node then sends a response in its place: op ``11``, node ``6'h05``, the same address, and the written data or the read data. If the register lies in a domain that is in reset, the access is not made and the node sends an error response (op ``00``, node ``6'h05``, the same address, data 0). A domain counts as in reset until four of its cycles after its synchronized reset is released, as seen two clk_ring cycles later. If the target domain enters reset while an access is in progress, the response is an error response and the access may or may not have been made. Every other packet, responses and requests for other nodes, is forwarded unchanged.
+The node address of ``deskew_top`` is ``6'h05``. A write or read request whose node field is ``6'h05`` is executed, and the node then sends a response in its place: op ``11``, node ``6'h05``, the same address, and the written data or the read data. If the register lies in a domain that is in reset, the access is not made and the node sends an error response (op ``00``, node ``6'h05``, the same address, data 0). A domain counts as in reset until four of its cycles after its synchronized reset is released, as seen two clk_ring cycles later. If the target domain's reset is asserted while an access is in progress and more than two clk_ring cycles before the first byte of the response, the response is an error response and the access may or may not have been made. A reset asserted later than that is not seen by the node. The response then carries the result of the access, which the target completed before its reset: the data that was read, or the written data. Every other packet, responses and requests for other nodes, is forwarded unchanged.
 
-A packet is sent as five bytes on consecutive cycles. The node holds one packet at a time. The first byte of the next packet may arrive once the last byte of the previous packet has been sent. A byte that arrives earlier is discarded, and it sets the overrun flag of ``RING_STATUS``. A forwarded packet starts within 2 cycles of its last input byte. A response starts within 16 cycles of the last byte of its request.
+A packet is sent as five bytes on consecutive cycles. The node holds one packet at a time. The first byte of the next packet may arrive from the edge that transfers the last byte of the previous packet. A byte that arrives earlier is discarded, and it sets the overrun flag of ``RING_STATUS``. A forwarded packet starts within 2 cycles of its last input byte. A response starts within 16 cycles of the last byte of its request.
 
 While the clk_ring domain is in reset, ``ring_out_valid`` is 0 and input bytes are ignored.
 
@@ -279,7 +279,7 @@ Registers are 16 bits wide. Reading an unmapped address returns 0, and writing o
      - clk_fmt
      - RO
      - 0
-     - Number of columns sent, modulo 65,536.
+     - Number of columns whose last beat has been taken, modulo 65,536.
    * - ``0x1000`` + ``0x100*p`` + *a*
      - track registers
      - clk_trk
@@ -446,7 +446,7 @@ The partition has the detector ports of its four tracks with the names of the to
      - clk_scan
      - Chains 0 to 2 on clk_trk, chain 3 on clk_fmt.
 
-A configuration request presented at edge *n* (``cfg_select`` 1) is registered at *n*+1. A write takes effect at *n*+2. For a read, ``cfg_rdata`` holds the data from edge *n*+3 until the next read. A read request presented at edge *n* (``rd_enable`` 1) gives ``rd_data`` from edge *n*+4 until the next read. While its domain is in reset, the partition ignores requests and drives ``cfg_rdata`` or ``rd_data`` to 0.
+A configuration request presented at edge *n* (``cfg_select`` 1) is registered at *n*+1. A write takes effect at *n*+2. A write that disables a track ignores the bits registered from *n*+1 on, though those of *n*+1 still enter the correlator history, and ``det_locked`` falls at *n*+4. For a read, ``cfg_rdata`` holds the data from edge *n*+3 until the next read. A read request presented at edge *n* (``rd_enable`` 1) gives ``rd_data`` from edge *n*+4 until the next read. While its domain is in reset, the partition ignores requests and drives ``cfg_rdata`` or ``rd_data`` to 0.
 
 Scan chains
 -----------

@@ -36,7 +36,7 @@ The dropout sequencer holds the track state. The track position is a frame count
      - Behaviour
      - Leaves to
    * - SEARCH
-     - No prediction. Compares every bit position. The first match starts a candidate and its frame number is captured 8 bits later. Matches while the frame number is pending are ignored.
+     - No prediction. Compares every bit position. The first match starts a candidate and its frame number is captured 8 bits later. Matches while the frame number is pending are ignored. A dropout cancels a pending candidate.
      - CONFIRM once the candidate's frame number is captured.
    * - CONFIRM
      - Counts received bits from the candidate's last sync bit. Exactly 1,024 bits after it, the correlator checks for a match, and 8 bits later for the frame number one above the candidate's. Both results are acted on with the frame number.
@@ -51,7 +51,7 @@ The dropout sequencer holds the track state. The track position is a frame count
      - The position advances with the received bits. The correlator accepts the first match whose last bit falls within ``W`` bits of predicted position 23 (``CONTROL`` [12:9], 10 after reset), and 8 bits later checks the predicted frame number.
      - LOCKED, with the position set to frame position 32, if the frame number is right. A wrong frame number or no match in the window is a miss, and the second miss in a row leads to SEARCH. Only the first match in a frame's window is tried. HOLD on ``det_dropout``.
 
-Entry to LOCKED from CONFIRM or RELOCK takes place when frame position 31 has been received, and writing starts with column 2 of that frame. Any miss in LOCKED stops writing, so a slipped bit never passes misaligned words as good beyond the frame in which it happened. Column 1 of a frame whose frame number is missed is not written. Consecutive misses are counted, and the count is cleared by a hit, by a relock and on entry to HOLD. After a miss in LOCKED, the window of the current frame counts as tried, and RELOCK looks at the next frame's. Bits that arrive with ``det_dropout`` set, or to a disabled track, are not received. A disabled track (``CONTROL`` [0] = 0) stays in SEARCH, ignores its inputs and writes nothing.
+Entry to LOCKED from CONFIRM or RELOCK takes place when frame position 31 has been received, and writing starts with column 2 of that frame. Any miss in LOCKED stops writing, so a slipped bit never passes misaligned words as good beyond the frame in which it happened. Columns 0 and 1 of a frame end before its frame number check, so they are written only after a hit: column 1 in the cycle of the check, and column 0, whose word is kept, two cycles later. A miss or a dropout before then leaves both unwritten. Consecutive misses are counted, and the count is cleared by a hit, by a relock and on entry to HOLD. After a miss in LOCKED, the window of the current frame counts as tried, and RELOCK looks at the next frame's. After HOLD the current frame's window counts as untried. Bits that arrive with ``det_dropout`` set, or to a disabled track, are not received. A disabled track (``CONTROL`` [0] = 0) stays in SEARCH, ignores its inputs and writes nothing.
 
 The track reports ``pos_locked`` = 1 and ``det_locked`` = 1 in state LOCKED only. A track in HOLD or RELOCK keeps its prediction but is not locked. Its column count still advances, and the aligner neither waits for it nor measures the window from it.
 
@@ -85,9 +85,9 @@ The phase accumulator wraps modulo 2\ :sup:`16`. In cycle *k*+3 the port flop ``
 Flywheel
 ~~~~~~~~
 
-In HOLD the position advances without received bits. The cycle in which ``det_dropout`` is first seen is the first cycle of HOLD. A 16-bit fraction *f*, 0 in that cycle, takes ``f + I`` each cycle, and the bit counter advances by ``(f + I) >> 16``. Column boundaries passed in HOLD are losses.
+In HOLD the position advances without received bits. The cycle in which ``det_dropout`` is first seen is the first cycle of HOLD. A 16-bit fraction *f*, 0 in that cycle, takes ``f + I`` each cycle, and the bit counter advances by ``(f + I) >> 16``. The error registered with ``det_dropout`` is not integrated, and the first step uses *I* with every earlier error. Column boundaries passed in HOLD are losses.
 
-The track's live column count is the label of the column that holds the next bit, ``{frame[5:0], bit[9:4]}``. It is defined in LOCKED, HOLD and RELOCK. In SEARCH and CONFIRM it keeps the value it had when the prediction was lost (0 after reset).
+The track's live column count is the label of the column that holds the next bit, ``{frame[5:0], bit[9:4]}``. It is defined in LOCKED, HOLD and RELOCK. In SEARCH and CONFIRM it keeps the count at the start of the clk_trk cycle in which the prediction was lost (0 after reset).
 
 Queue writer
 ~~~~~~~~~~~~
@@ -101,7 +101,7 @@ Position report
 
 Each track reports its valid run, the columns in [``pos_first``, ``pos_column``), and ``pos_locked``. Every column in the run was written and is still in the SRAM.
 
-- Normally ``pos_column`` is the live count and ``pos_first`` is the first column written since the last loss event. If that lies more than 256 columns behind the count, ``pos_first`` is the count less 256.
+- Normally ``pos_column`` is the live count and ``pos_first`` is the first column written since the last loss event. From the end of a frame's column 0 in LOCKED until column 0 is written, ``pos_column`` stays at column 0. If that lies more than 256 columns behind the count, ``pos_first`` is the count less 256.
 - When a loss event starts at column *s* while the reported run is not empty, ``rd_column_valid`` is 1 and ``rd_column_trk`` lies behind *s* by 1 to 256 columns (unread columns of the run remain), the report is held at its ``pos_first`` and ``pos_column`` = *s*. The hold ends as soon as ``rd_column_valid`` is 0 or ``rd_column_trk`` is no longer 1 to 256 columns behind *s*. A further loss event during a hold changes nothing, so the columns written between two losses that come before the read column reaches the first are reported as lost. This costs good columns in that rare case and never passes a stale word as good.
 
 The hold keeps the columns queued before a loss from being erased by it. After a reset of clk_trk every report is 0 and ``pos_locked`` is 0.
@@ -187,12 +187,14 @@ The estimator keeps the last ``INTERVALS`` intervals of each track (6, in the ra
 
 ``F = min(2^18 - 1, floor(2^26 * n * (INTERVALS - 2) / S))``
 
-which is 2\ :sup:`26` divided by the trimmed mean interval, in the units of the integrator. A new value of ``est_velocity`` is published within 64 cycles of the strobe that changed the inputs. With no qualifying track the last value is held. After a clk_trk reset and until a track first qualifies, ``est_velocity`` is ``{VELOCITY_PRESET, 2'b00}``.
+which is 2\ :sup:`26` divided by the trimmed mean interval, in the units of the integrator. Each computation reads the tracks one a cycle for 16 cycles, and a strobe or a clear that arrives while it reads takes effect after the reads, so every published value is the estimate of one state of all tracks. A new value of ``est_velocity`` is published within 64 cycles of the strobe or the clear that changed the inputs. With no qualifying track the last value is held. After a clk_trk reset and until a track first qualifies, ``est_velocity`` is ``{VELOCITY_PRESET, 2'b00}``.
 
 Position snapshot and read column
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 One handshake carries both directions. The clk_fmt side holds the read column and its valid bit and toggles a request. When the synchronized request reaches clk_trk, that side takes the read column as ``rd_column_trk`` and ``rd_column_valid`` of all partitions, samples all 16 tracks' ``pos_first``, ``pos_column`` and ``pos_locked`` in the same cycle, and toggles the acknowledge. When the synchronized acknowledge reaches clk_fmt, that side takes the snapshot and starts the next request. All tracks in a snapshot therefore have the same age.
+
+The aligner works a snapshot through a pipeline of its own and decides from it until it takes the next one. From the clk_trk edge that samples a snapshot, the acknowledge takes up to 3 clk_fmt cycles to become ``ready``, and the aligner takes it 5 cycles later. The next request takes up to 3 clk_trk cycles to be sampled, and that snapshot is taken up to 8 clk_fmt cycles after its sampling edge. A snapshot is therefore at most 16 clk_fmt cycles and 3 clk_trk cycles old (182.5 ns native, 190 ns legacy) when the aligner last decides from it. Its counts are the tracks' reported counts of 3 clk_trk cycles before its sampling edge.
 
 The read column sent is the lowest column whose data has not yet reached the merge, so every lower column has been read from the SRAMs. ``rd_column_valid`` is 0 while either domain is in reset, and the clk_fmt side discards its snapshot when either domain has been reset, so the aligner releases nothing until a fresh snapshot arrives.
 
@@ -209,7 +211,7 @@ The aligner holds the read column *R* and its valid bit, and decides from the la
    * - valid
      - ``d(first) <= 0 < d(count)``, so *R* lies in the track's run
    * - *L*
-     - the count of the locked track with the largest ``d(count)``, among tracks that are not empty or whose count has moved; it exists only when some such track is locked
+     - the count of the locked track with the largest ``d(count)``, among tracks that are not empty or whose count has moved since the previous snapshot; it exists only when some such track is locked. The first snapshot after a reset has no previous one, so it gives no *L*
    * - out of window
      - the track is locked, ``d(count) <= 0``, and its ``d(count)`` is more than 128 below ``d(L)``
    * - empty
@@ -230,7 +232,7 @@ The rules give the following. A column waits for every locked track in the windo
 Column merge
 ~~~~~~~~~~~~
 
-The merge holds released columns, whose data returns from the partitions a fixed number of cycles after the read. It sends each column as four beats. The formatter output flops (``fmt_data``, ``fmt_erasure``, ``fmt_column``, ``fmt_valid``) load in a cycle where ``fmt_valid`` is 0 or ``fmt_ready`` is 1, with ``fmt_ready`` driving their load enable directly. A two-entry skid buffer ahead of them is filled from registered state, so a late ``fmt_ready`` reaches only the output flops' enables and the buffer's read pointer. With ready high and a backlog, one beat leaves each cycle. The aligner issues reads only while the merge has room for their data.
+The merge holds released columns, whose data returns from the partitions a fixed number of cycles after the read. It sends each column as four beats. The formatter output flops (``fmt_data``, ``fmt_erasure``, ``fmt_column``, ``fmt_valid``) load in a cycle where ``fmt_valid`` is 0 or ``fmt_ready`` is 1, with ``fmt_ready`` driving their load enable directly. A two-entry skid buffer ahead of them is filled from registered state, so a late ``fmt_ready`` reaches only the output flops' enables and the buffer's read pointer. With ready high and a backlog, one beat leaves each cycle. The aligner issues reads only while the merge has room for their data, so at most three released columns are not yet sent: two in the merge's column buffer and one in the partitions' read flops.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -252,7 +254,7 @@ Each reset acts on its own domain alone.
    * - clk_fmt
      - The aligner invalidates *R* and marks every track empty, the merge drops its columns (a column in the middle of sending is cut short) and ``fmt_valid`` is 0. ``rd_column_valid`` falls in every partition, so the writers stop writing and record a loss. Tracks keep their lock. After the reset, *R* is re-anchored to ``L - 128``.
    * - clk_ring
-     - The ring node and its registers take their reset values. ``CLOCK_SELECT`` returns to native, so this reset is made only with the tape stopped. An access in progress in another domain completes there, and its response is discarded.
+     - The ring node and its registers take their reset values. ``CLOCK_SELECT`` returns to native, so this reset is made only with the tape stopped. An access in progress in another domain completes there with its own address and data, and its response is discarded.
 
 No port accepts a transfer while the logic behind it is in reset: the detector inputs are ignored, ``fmt_valid`` is 0, ring input is ignored, and a ring access to a domain in reset gets an error response.
 

@@ -38,9 +38,14 @@ checks:
 	echo "checks passed: $(CHECK_NAMES)"
 
 # four-state simulation of the RTL
+# It reads the design file that the top's release configuration names, so it follows the RTL that the
+# release is built from.
+RELEASE = $(shell sed -n 's/^release = "\(.*\)"/\1/p' signoff/deskew_top.toml)
 FOUR_STATE_ROOT ?= .
+FOUR_STATE_DESIGN ?= $(shell sed -n 's/^design = "\(.*\)"/\1/p' signoff/deskew_top_release_$(RELEASE).toml)
 check-four-state:
-	$(CHECKS_PYTHON) scripts/check_four_state.py --root $(FOUR_STATE_ROOT)
+	test -n "$(FOUR_STATE_DESIGN)" || { echo "CHECK four-state FAIL no design file named for release $(RELEASE)"; exit 1; }
+	$(CHECKS_PYTHON) scripts/check_four_state.py --root $(FOUR_STATE_ROOT) --design $(FOUR_STATE_DESIGN)
 
 # The bad case leaves det_locked out of its port flops' reset.
 check-four-state-fault:
@@ -48,7 +53,7 @@ check-four-state-fault:
 	cp -r design.json rtl $(FAULT_DIR)/four_state/
 	patch -s -p1 -d $(FAULT_DIR)/four_state < tests/cases/four_state_locked_without_reset.patch
 	$(call expect_failure,four-state,det_locked,$(MAKE) --no-print-directory check-four-state \
-	  FOUR_STATE_ROOT=$(FAULT_DIR)/four_state)
+	  FOUR_STATE_ROOT=$(FAULT_DIR)/four_state FOUR_STATE_DESIGN=design.json)
 
 # clock mux in netlist simulation
 CLOCK_MUX_INPUT ?= $(call newest_netlist,deskew_top)

@@ -68,6 +68,7 @@ module aligner (
   logic [15:0]       empty;
   logic [11:0]       leader;
   logic              any_locked;
+  logic              seen;
 
   // distances of the new counts
   logic              sample_clock;
@@ -95,9 +96,10 @@ module aligner (
         moved[t] <= snapshot_column[t] != column[t];
       end
       // an empty track whose count has not moved is no candidate, so a locked track that stopped
-      // receiving bits can never lead once the read column has passed it by half the label range
+      // receiving bits can never lead once the read column has passed it by half the label range.
+      // Before the first take every track is empty and no count is known to have moved.
       for (int t = 0; t < 16; t++) begin
-        candidate[t] <= snapshot_locked[t] && !(empty[t] && snapshot_column[t] == column[t]);
+        candidate[t] <= seen && snapshot_locked[t] && !(empty[t] && snapshot_column[t] == column[t]);
       end
       sample_base <= read_column;
     end
@@ -216,7 +218,6 @@ module aligner (
   logic        stale;
   logic [1:0]  settle;
   logic        snapshot_valid;
-  logic        seen;
   logic        judge;
   logic [15:0] waiting;
   logic [15:0] live;

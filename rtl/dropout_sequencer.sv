@@ -12,7 +12,9 @@ module dropout_sequencer (
   output logic [2:0]  state,
   output logic        locked,
   output logic [11:0] live_count,
+  output logic [11:0] complete_count,
   output logic        column_done,
+  output logic [11:0] write_column,
   output logic [15:0] word,
   output logic        loss,
   output logic        interval_strobe,
@@ -288,13 +290,71 @@ module dropout_sequencer (
   assign locked = state == LOCKED;
 
   // column completion
-  // column 1 ends on the frame number check and is written only if the track stays LOCKED through it
-  logic column_end;
-  logic leaving;
+  // Columns 0 and 1 end before the frame number check, so column 0's word is kept and both are written only
+  // after a hit: column 0 in the cycle of the check, which is also the end of column 1, and column 1 three
+  // cycles later, once column 0 has left the writer's address and data flops. The reported count stays on
+  // each column until it is written, so a slip found by the check leaves both out of the track's run.
+  logic        column_end;
+  logic        leaving;
+  logic        first_end;
+  logic        first_pending;
+  logic [2:0]  second_wait;
+  logic        second_ready;
+  logic [15:0] first_word;
+  logic [15:0] second_word;
+  logic [15:0] history_word;
   assign column_end = any && (position[3:0] == 4'd15 || (two && position[3:0] == 4'd14));
   assign leaving = number_here && !number_good;
-  assign column_done = enable && !lost && locked && column_end && !leaving;
-  assign word = (two && position[0]) ? history[16:1] : history[15:0];
+  assign first_end = column_end && position[9:4] == 6'd0;
+  assign second_ready = second_wait[2];
+  assign history_word = (two && position[0]) ? history[16:1] : history[15:0];
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      first_pending <= 1'b0;
+      second_wait <= 3'd0;
+    end else begin
+      first_pending <= enable && !lost && locked && (first_end || (first_pending && !number_here));
+      second_wait[0] <= enable && !lost && locked && first_pending && number_here && number_good;
+      second_wait[2:1] <= enable && !lost && locked ? second_wait[1:0] : 2'd0;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      first_word <= 16'd0;
+      second_word <= 16'd0;
+    end else if (first_end) begin
+      first_word <= history_word;
+    end else if (first_pending && number_here) begin
+      second_word <= history_word;
+    end
+  end
+
+  assign column_done = enable && !lost && locked && ((column_end && !leaving && !first_end) || second_ready);
+
+  always_comb begin
+    if (second_ready) begin
+      word = second_word;
+      write_column = {frame[5:0], 6'd1};
+    end else if (first_pending) begin
+      word = first_word;
+      write_column = {frame[5:0], 6'd0};
+    end else begin
+      word = history_word;
+      write_column = live_count;
+    end
+  end
+
+  always_comb begin
+    if (first_pending) begin
+      complete_count = {frame[5:0], 6'd0};
+    end else if (|second_wait) begin
+      complete_count = {frame[5:0], 6'd1};
+    end else begin
+      complete_count = live_count;
+    end
+  end
 
   // sync interval
   logic [11:0] interval_count;

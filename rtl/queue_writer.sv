@@ -4,7 +4,8 @@ module queue_writer (
   input  logic        scan_enable,
   input  logic        column_done,
   input  logic [15:0] word,
-  input  logic [11:0] live_count,
+  input  logic [11:0] write_column,
+  input  logic [11:0] complete_count,
   input  logic        state_loss,
   input  logic        locked,
   input  logic [11:0] read_column,
@@ -35,12 +36,13 @@ module queue_writer (
       write_address <= 8'd0;
       write_data <= 16'd0;
     end else begin
-      write_address <= live_count[7:0];
+      write_address <= write_column[7:0];
       write_data <= word;
     end
   end
 
   logic        pending;
+  logic [11:0] write_taken;
   logic [11:0] live_taken;
   logic        state_loss_taken;
   logic        locked_taken;
@@ -48,12 +50,14 @@ module queue_writer (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       pending <= 1'b0;
+      write_taken <= 12'd0;
       live_taken <= 12'd0;
       state_loss_taken <= 1'b0;
       locked_taken <= 1'b0;
     end else begin
       pending <= column_done;
-      live_taken <= live_count;
+      write_taken <= write_column;
+      live_taken <= complete_count;
       state_loss_taken <= state_loss;
       locked_taken <= locked;
     end
@@ -63,7 +67,7 @@ module queue_writer (
   logic room;
   logic write;
   logic loss;
-  assign room = read_valid && live_taken - read_column < 12'd256;
+  assign room = read_valid && write_taken - read_column < 12'd256;
   assign write = pending && room;
 
   // valid run

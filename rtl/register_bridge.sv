@@ -45,8 +45,10 @@ module register_bridge #(
   assign answered = request && acknowledge_ring;
   assign refused = (pending || request) && !target_active;
 
+  // A target whose reset the ring has seen answers with an error, even when its
+  // acknowledge from before the reset is still in the synchronizer.
   assign done = answered || refused;
-  assign error = !answered || target_error;
+  assign error = !answered || refused || target_error;
   assign read_data = response;
 
   always_ff @(posedge clock_ring or negedge reset_ring_n) begin
@@ -65,6 +67,21 @@ module register_bridge #(
       end else if (done) begin
         request <= 1'b0;
       end
+    end
+  end
+
+  // request fields
+  // They have no reset, since the target can still take a request for two of its
+  // cycles after a clk_ring reset has cleared it.
+  logic        held_write;
+  logic [15:0] held_address;
+  logic [15:0] held_data;
+
+  always_ff @(posedge clock_ring) begin
+    if (raise) begin
+      held_write <= request_write;
+      held_address <= request_address;
+      held_data <= request_data;
     end
   end
 
@@ -96,8 +113,6 @@ module register_bridge #(
       busy <= 1'b0;
       wait_count <= 3'd0;
       acknowledge <= 1'b0;
-      target_error <= 1'b0;
-      response <= 16'd0;
       access_valid <= 1'b0;
       access_write <= 1'b0;
       access_address <= 16'd0;
@@ -111,9 +126,9 @@ module register_bridge #(
       end
 
       if (accept && armed) begin
-        access_write <= request_write;
-        access_address <= request_address;
-        access_data <= request_data;
+        access_write <= held_write;
+        access_address <= held_address;
+        access_data <= held_data;
       end
 
       if (accept && armed) begin
@@ -125,19 +140,25 @@ module register_bridge #(
         busy <= 1'b0;
       end
 
-      if (busy && wait_count == 3'd0) begin
-        response <= access_read_data;
-      end
-
       if (accept && !armed) begin
         acknowledge <= 1'b1;
-        target_error <= 1'b1;
       end else if (busy && wait_count == 3'd0) begin
         acknowledge <= 1'b1;
-        target_error <= 1'b0;
       end else if (acknowledge && primed[1] && !request_target) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // response
+  // The result has no reset, so that an acknowledge from before a target reset,
+  // still in the ring's synchronizer, is answered with the access's own result.
+  always_ff @(posedge clock_target) begin
+    if (accept && !armed) begin
+      target_error <= 1'b1;
+    end else if (busy && wait_count == 3'd0) begin
+      target_error <= 1'b0;
+      response <= access_read_data;
     end
   end
 

@@ -107,6 +107,8 @@ module track_channel (
   // dropout sequencer
   logic        locked;
   logic        column_done;
+  logic [11:0] complete_count;
+  logic [11:0] write_column;
   logic [15:0] word;
   logic        state_loss;
   logic        interval_strobe;
@@ -126,7 +128,9 @@ module track_channel (
     .state           (state),
     .locked          (locked),
     .live_count      (live_count),
+    .complete_count  (complete_count),
     .column_done     (column_done),
+    .write_column    (write_column),
     .word            (word),
     .loss            (state_loss),
     .interval_strobe (interval_strobe),
@@ -147,7 +151,8 @@ module track_channel (
     .scan_enable   (scan_enable),
     .column_done   (column_done),
     .word          (word),
-    .live_count    (live_count),
+    .write_column  (write_column),
+    .complete_count (complete_count),
     .state_loss    (state_loss),
     .locked        (locked),
     .read_column   (read_column),

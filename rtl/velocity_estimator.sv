@@ -15,17 +15,49 @@ module velocity_estimator #(
   localparam int PAIRS = (INTERVALS + 1) / 2;
   localparam int SWEEP_STEPS = 20;
 
+  // sweep over the tracks after any change
+  // Sweeps start at least SWEEP_STEPS cycles apart, which is longer than a
+  // division. Every sweep result is therefore divided and none waits.
+  logic       pending;
+  logic       sweeping;
+  logic [4:0] step;
+  logic       start;
+  logic       reading;
+
+  assign start = pending && !sweeping;
+  assign reading = sweeping && !step[4];
+
   // interval history of each track
+  // A strobe or an unlock that comes while a sweep reads the tracks is kept and
+  // applied when the reads end, so that every sweep reads one state of all
+  // tracks. The interval port holds its value until the track's next strobe.
   logic [15:0][INTERVALS-1:0][11:0] history;
   logic [15:0][3:0]                 held;
   logic [15:0]                      qualified;
+  logic [15:0]                      strobe_due;
+  logic [15:0]                      unlock_due;
 
   for (genvar t = 0; t < 16; t++) begin : g_track
+    logic take_strobe;
+    logic take_unlock;
     logic history_clock;
+
+    assign take_strobe = !reading && (strobe[t] || strobe_due[t]);
+    assign take_unlock = !reading && (!locked[t] || unlock_due[t]);
+
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        strobe_due[t] <= 1'b0;
+        unlock_due[t] <= 1'b0;
+      end else begin
+        strobe_due[t] <= reading && (strobe[t] || strobe_due[t]);
+        unlock_due[t] <= reading && (!locked[t] || unlock_due[t]);
+      end
+    end
 
     clock_gate u_history_gate (
       .clock       (clock),
-      .enable      (strobe[t]),
+      .enable      (take_strobe),
       .test_enable (scan_en),
       .gated_clock (history_clock)
     );
@@ -45,9 +77,9 @@ module velocity_estimator #(
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         held[t] <= 4'd0;
-      end else if (!locked[t]) begin
+      end else if (take_unlock) begin
         held[t] <= 4'd0;
-      end else if (strobe[t] && !qualified[t]) begin
+      end else if (take_strobe && !qualified[t]) begin
         held[t] <= held[t] + 4'd1;
       end
     end
@@ -55,23 +87,13 @@ module velocity_estimator #(
     assign qualified[t] = held[t] == 4'(INTERVALS);
   end
 
-  // sweep over the tracks after any change
-  // Sweeps start at least SWEEP_STEPS cycles apart, which is longer than a
-  // division. Every sweep result is therefore divided and none waits.
-  logic       pending;
-  logic       sweeping;
-  logic [4:0] step;
-  logic       start;
-
-  assign start = pending && !sweeping;
-
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       pending <= 1'b0;
       sweeping <= 1'b0;
       step <= 5'd0;
     end else begin
-      pending <= (|strobe) || (|(qualified & ~locked)) || (pending && !start);
+      pending <= (|strobe) || (|(qualified & (~locked | unlock_due))) || (pending && !start);
 
       if (start) begin
         sweeping <= 1'b1;
@@ -90,9 +112,6 @@ module velocity_estimator #(
   logic [4:1]                 stage_first;
   logic [5:1]                 stage_last;
   logic [4:2]                 stage_qualified;
-  logic                       reading;
-
-  assign reading = sweeping && !step[4];
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin

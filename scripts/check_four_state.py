@@ -10,7 +10,8 @@ from check_common import ROOT, SCRIPTS, SRAM_MODELS, Check, need, run
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--root", default=str(ROOT), help="folder holding design.json and the RTL it lists")
+    parser.add_argument("--root", default=str(ROOT), help="folder that the design file's paths start from")
+    parser.add_argument("--design", default="design.json", help="design file that lists the RTL, from the root")
     parser.add_argument("--scratch", default="build/checks/four_state")
     parser.add_argument("--seed", default="1")
     parser.add_argument("--cycles", default="3200", help="clk_nat cycles after the start")
@@ -18,9 +19,10 @@ def main():
 
     with Check("four-state", arguments.scratch) as check:
         root = pathlib.Path(arguments.root)
-        design = json.loads(need(root / "design.json", "design.json").read_text())
+        design_file = root / arguments.design
+        design = json.loads(need(design_file, "design file").read_text())
         sources = [need(root / name, "RTL file") for name in design["files"]]
-        check.line(f"RTL: {len(sources)} files listed in {root / 'design.json'}")
+        check.line(f"RTL: {len(sources)} files listed in {design_file}")
 
         simulation = check.scratch / "four_state.vvp"
         models = [need(path, "SRAM model") for path in SRAM_MODELS]

@@ -90,8 +90,8 @@ reason = "read data and error of a bridge are held until the ring domain takes t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_ring.op", "u_register_ring.request_data", "u_register_ring.request_address"]
-reason = "a ring access is held until the bridge takes it on the synchronized request"
+from = ["u_bridge_trk.held_write", "u_bridge_trk.held_address", "u_bridge_trk.held_data", "u_bridge_fmt.held_address"]
+reason = "a ring access is held in the bridge's request fields, which no reset clears, until the target takes it on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
