@@ -51,7 +51,7 @@ The dropout sequencer holds the track state. The track position is a frame count
      - The position advances with the received bits. The correlator accepts the first match whose last bit falls within ``W`` bits of predicted position 23 (``CONTROL`` [12:9], 10 after reset), and 8 bits later checks the predicted frame number.
      - LOCKED, with the position set to frame position 32, if the frame number is right. A wrong frame number or no match in the window is a miss, and the second miss in a row leads to SEARCH. Only the first match in a frame's window is tried. HOLD on ``det_dropout``.
 
-Entry to LOCKED from CONFIRM or RELOCK takes place when frame position 31 has been received, and writing starts with column 2 of that frame. Any miss in LOCKED stops writing, so a slipped bit never passes misaligned words as good beyond the frame in which it happened. Columns 0 and 1 of a frame end before its frame number check, so they are written only after a hit: column 1 in the cycle of the check, and column 0, whose word is kept, two cycles later. A miss or a dropout before then leaves both unwritten. Consecutive misses are counted, and the count is cleared by a hit, by a relock and on entry to HOLD. After a miss in LOCKED, the window of the current frame counts as tried, and RELOCK looks at the next frame's. After HOLD the current frame's window counts as untried. Bits that arrive with ``det_dropout`` set, or to a disabled track, are not received. A disabled track (``CONTROL`` [0] = 0) stays in SEARCH, ignores its inputs and writes nothing.
+Entry to LOCKED from CONFIRM or RELOCK takes place when frame position 31 has been received, and writing starts with column 2 of that frame. Any miss in LOCKED stops writing, so a slipped bit never passes misaligned words as good beyond the frame in which it happened. Columns 0 and 1 of a frame end before its frame number check, so they are written only after a hit: column 0, whose word is kept, in the cycle of the check, and column 1 three cycles later. A miss, or a dropout before the check, leaves both unwritten. A dropout or a disable in the three cycles after the check loses column 1 alone. Consecutive misses are counted, and the count is cleared by a hit, by a relock and on entry to HOLD. After a miss in LOCKED, the window of the current frame counts as tried, and RELOCK looks at the next frame's. After HOLD the current frame's window counts as untried. Bits that arrive with ``det_dropout`` set, or to a disabled track, are not received. A disabled track (``CONTROL`` [0] = 0) stays in SEARCH, ignores its inputs and writes nothing.
 
 The track reports ``pos_locked`` = 1 and ``det_locked`` = 1 in state LOCKED only. A track in HOLD or RELOCK keeps its prediction but is not locked. Its column count still advances, and the aligner neither waits for it nor measures the window from it.
 
@@ -94,15 +94,15 @@ Queue writer
 
 While writing is on, the writer packs received bits into a 16-bit word, first bit in bit 15. When the last bit of a column is received, the column with label *c* is complete. It is written to SRAM port A at address ``c[7:0]`` only if ``rd_column_valid`` is 1 and ``(c - rd_column_trk) mod 4096`` is below 256. Otherwise the column is an overrun and is lost. The writer never writes without a valid read column, so a word that the aligner has not read is never overwritten.
 
-A *loss event* starts a run of lost columns. It is an overrun after a written column, or any exit from LOCKED (to HOLD, RELOCK or SEARCH, or by disabling the track). ``LOSSES`` counts loss events. The writer keeps the first column written since the last loss event. While no column has been written since the loss event, that value follows the live count.
+A *loss event* starts a run of lost columns. It is an overrun after a written column, or any exit from LOCKED (to HOLD, RELOCK or SEARCH, or by disabling the track). ``LOSSES`` counts loss events. The writer keeps the first column written since the last loss event. While no column has been written since the loss event, that value follows the reported count (*Position report*).
 
 Position report
 ~~~~~~~~~~~~~~~
 
 Each track reports its valid run, the columns in [``pos_first``, ``pos_column``), and ``pos_locked``. Every column in the run was written and is still in the SRAM.
 
-- Normally ``pos_column`` is the live count and ``pos_first`` is the first column written since the last loss event. From the end of a frame's column 0 in LOCKED until column 0 is written, ``pos_column`` stays at column 0. If that lies more than 256 columns behind the count, ``pos_first`` is the count less 256.
-- When a loss event starts at column *s* while the reported run is not empty, ``rd_column_valid`` is 1 and ``rd_column_trk`` lies behind *s* by 1 to 256 columns (unread columns of the run remain), the report is held at its ``pos_first`` and ``pos_column`` = *s*. The hold ends as soon as ``rd_column_valid`` is 0 or ``rd_column_trk`` is no longer 1 to 256 columns behind *s*. A further loss event during a hold changes nothing, so the columns written between two losses that come before the read column reaches the first are reported as lost. This costs good columns in that rare case and never passes a stale word as good.
+- Normally ``pos_column`` is the reported count and ``pos_first`` is the first column written since the last loss event. The reported count is the live count, except that it stays on each of a frame's columns 0 and 1 until that column is written: at column 0 from the end of column 0 in LOCKED to the frame number check, and at column 1 for the three cycles after a hit. If that lies more than 256 columns behind the count, ``pos_first`` is the count less 256.
+- When a loss event starts at column *s*, the reported count, while the reported run is not empty, ``rd_column_valid`` is 1 and ``rd_column_trk`` lies behind *s* by 1 to 256 columns (unread columns of the run remain), the report is held at its ``pos_first`` and ``pos_column`` = *s*. The hold ends as soon as ``rd_column_valid`` is 0 or ``rd_column_trk`` is no longer 1 to 256 columns behind *s*. A further loss event during a hold changes nothing, so the columns written between two losses that come before the read column reaches the first are reported as lost. This costs good columns in that rare case and never passes a stale word as good.
 
 The hold keeps the columns queued before a loss from being erased by it. After a reset of clk_trk every report is 0 and ``pos_locked`` is 0.
 
@@ -211,7 +211,7 @@ The aligner holds the read column *R* and its valid bit, and decides from the la
    * - valid
      - ``d(first) <= 0 < d(count)``, so *R* lies in the track's run
    * - *L*
-     - the count of the locked track with the largest ``d(count)``, among tracks that are not empty or whose count has moved since the previous snapshot; it exists only when some such track is locked. The first snapshot after a reset has no previous one, so it gives no *L*
+     - the count of the locked track with the largest ``d(count)``, among tracks that are not empty or whose count has moved since the previous snapshot; it exists only when some such track is locked. The first snapshot after a clk_fmt reset has no previous one, so it gives no *L*
    * - out of window
      - the track is locked, ``d(count) <= 0``, and its ``d(count)`` is more than 128 below ``d(L)``
    * - empty

@@ -21,7 +21,7 @@ module queue_writer (
 
   // completed column
   // word and address are taken as the column completes and hold at the sram pins for the write a cycle
-  // later, since the next column is at least eight cycles away
+  // later, since the next column is at least three cycles away
   logic word_clock;
 
   clock_gate u_word_gate (
