@@ -1,6 +1,7 @@
 module dropout_sequencer (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_enable,
   input  logic        enable,
   input  logic [3:0]  window,
   input  logic [1:0]  received,
@@ -14,7 +15,6 @@ module dropout_sequencer (
   output logic [11:0] live_count,
   output logic [11:0] complete_count,
   output logic        column_done,
-  output logic [11:0] write_column,
   output logic [15:0] word,
   output logic        loss,
   output logic        interval_strobe,
@@ -290,23 +290,26 @@ module dropout_sequencer (
   assign locked = state == LOCKED;
 
   // column completion
-  // Columns 0 and 1 end before the frame number check, so column 0's word is kept and both are written only
-  // after a hit: column 0 in the cycle of the check, which is also the end of column 1, and column 1 three
-  // cycles later, once column 0 has left the writer's address and data flops. The reported count stays on
-  // each column until it is written, so a slip found by the check leaves both out of the track's run.
+  // Columns 0 and 1 end before the frame number check, so both are written only after a hit: column 0, whose
+  // word is kept, in the cycle of the check, which is also the end of column 1, and column 1 three cycles
+  // later, once column 0 has left the writer's address and data flops. The kept word takes column 1 on the
+  // edge that hands column 0 to the writer. The reported count stays on each column until it is written, so
+  // a slip found by the check leaves both out of the track's run, and it is the address of every write.
   logic        column_end;
   logic        leaving;
   logic        first_end;
   logic        first_pending;
   logic [2:0]  second_wait;
   logic        second_ready;
-  logic [15:0] first_word;
-  logic [15:0] second_word;
+  logic        keep;
+  logic        kept_clock;
+  logic [15:0] kept_word;
   logic [15:0] history_word;
   assign column_end = any && (position[3:0] == 4'd15 || (two && position[3:0] == 4'd14));
   assign leaving = number_here && !number_good;
   assign first_end = column_end && position[9:4] == 6'd0;
   assign second_ready = second_wait[2];
+  assign keep = first_end || (first_pending && number_here);
   assign history_word = (two && position[0]) ? history[16:1] : history[15:0];
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -320,31 +323,23 @@ module dropout_sequencer (
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  clock_gate u_kept_gate (
+    .clock       (clock),
+    .enable      (keep),
+    .test_enable (scan_enable),
+    .gated_clock (kept_clock)
+  );
+
+  always_ff @(posedge kept_clock or negedge reset_n) begin
     if (!reset_n) begin
-      first_word <= 16'd0;
-      second_word <= 16'd0;
-    end else if (first_end) begin
-      first_word <= history_word;
-    end else if (first_pending && number_here) begin
-      second_word <= history_word;
+      kept_word <= 16'd0;
+    end else begin
+      kept_word <= history_word;
     end
   end
 
   assign column_done = enable && !lost && locked && ((column_end && !leaving && !first_end) || second_ready);
-
-  always_comb begin
-    if (second_ready) begin
-      word = second_word;
-      write_column = {frame[5:0], 6'd1};
-    end else if (first_pending) begin
-      word = first_word;
-      write_column = {frame[5:0], 6'd0};
-    end else begin
-      word = history_word;
-      write_column = live_count;
-    end
-  end
+  assign word = (first_pending || second_ready) ? kept_word : history_word;
 
   always_comb begin
     if (first_pending) begin

@@ -4,7 +4,6 @@ module queue_writer (
   input  logic        scan_enable,
   input  logic        column_done,
   input  logic [15:0] word,
-  input  logic [11:0] write_column,
   input  logic [11:0] complete_count,
   input  logic        state_loss,
   input  logic        locked,
@@ -36,13 +35,12 @@ module queue_writer (
       write_address <= 8'd0;
       write_data <= 16'd0;
     end else begin
-      write_address <= write_column[7:0];
+      write_address <= complete_count[7:0];
       write_data <= word;
     end
   end
 
   logic        pending;
-  logic [11:0] write_taken;
   logic [11:0] live_taken;
   logic        state_loss_taken;
   logic        locked_taken;
@@ -50,13 +48,11 @@ module queue_writer (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       pending <= 1'b0;
-      write_taken <= 12'd0;
       live_taken <= 12'd0;
       state_loss_taken <= 1'b0;
       locked_taken <= 1'b0;
     end else begin
       pending <= column_done;
-      write_taken <= write_column;
       live_taken <= complete_count;
       state_loss_taken <= state_loss;
       locked_taken <= locked;
@@ -67,7 +63,7 @@ module queue_writer (
   logic room;
   logic write;
   logic loss;
-  assign room = read_valid && write_taken - read_column < 12'd256;
+  assign room = read_valid && live_taken - read_column < 12'd256;
   assign write = pending && room;
 
   // valid run

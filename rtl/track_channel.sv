@@ -108,7 +108,6 @@ module track_channel (
   logic        locked;
   logic        column_done;
   logic [11:0] complete_count;
-  logic [11:0] write_column;
   logic [15:0] word;
   logic        state_loss;
   logic        interval_strobe;
@@ -117,6 +116,7 @@ module track_channel (
   dropout_sequencer u_sequencer (
     .clock           (clock),
     .reset_n         (reset_n),
+    .scan_enable     (scan_enable),
     .enable          (enable),
     .window          (window),
     .received        (received),
@@ -130,7 +130,6 @@ module track_channel (
     .live_count      (live_count),
     .complete_count  (complete_count),
     .column_done     (column_done),
-    .write_column    (write_column),
     .word            (word),
     .loss            (state_loss),
     .interval_strobe (interval_strobe),
@@ -151,7 +150,6 @@ module track_channel (
     .scan_enable   (scan_enable),
     .column_done   (column_done),
     .word          (word),
-    .write_column  (write_column),
     .complete_count (complete_count),
     .state_loss    (state_loss),
     .locked        (locked),
