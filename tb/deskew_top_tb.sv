@@ -4659,6 +4659,7 @@ module deskew_top_tb;
     wait (model_running);
     wait_locked('1, 3000);
     trk_wait(1500);
+    target_reset_sweep(1'b0);
   endtask
 
   // clk_fmt reset alone in the middle of a column, then a handshake on the first cycle
@@ -4709,6 +4710,7 @@ module deskew_top_tb;
     wait (access_done);
     trk_wait(3000);
     read_check(ADDRESS_COLUMNS_SENT);
+    target_reset_sweep(1'b1);
   endtask
 
   // register ring: every register, forwarding, overrun, the ring reset, track settings
@@ -4725,6 +4727,297 @@ module deskew_top_tb;
     end
     if (!ring_done[identifier])
       fail($sformatf("packet %h %h %h %h %h was not forwarded", b0, b1, b2, b3, b4));
+  endtask
+
+  // ring accesses cut by a reset
+  localparam logic [15:0] PRESET_HELD = 16'h10C8;
+  localparam logic [15:0] CONTROL_WRITTEN = 16'hABCD;
+  localparam logic [15:0] CONTROL_OTHER = 16'h5433;
+  localparam real CUT_HOLD_NS = 50.0;
+
+  bit cut_done;
+  bit cut_error;
+  logic [15:0] cut_result;
+
+  // The tape is stopped and every integrator is brought to its reset value, at which the phase accumulator stands
+  // still, so that the bench can stop ticking while clk_trk runs on.
+  task automatic pause_tracks();
+    int waited;
+    bit settled;
+    tape_running = 1'b0;
+    for (int track = 0; track < TRACKS; track++) begin
+      target_integrator[track] = INTEGRATOR_RESET;
+      quiet[track] = 1'b1;
+    end
+    waited = 0;
+    do begin
+      trk_wait(20);
+      waited += 20;
+      settled = 1'b1;
+      for (int track = 0; track < TRACKS; track++)
+        if (predicted_integrator(track, trk_cycle + 1) != INTEGRATOR_RESET)
+          settled = 1'b0;
+    end while (!settled && waited < 2000);
+    if (!settled)
+      fail("the integrators did not reach their reset value with the tape stopped");
+    trk_wait(20);
+    trk_paused = 1'b1;
+    for (int track = 0; track < TRACKS; track++)
+      models[track].measure_poisoned = 1'b1;
+  endtask
+
+  function automatic string operation_name(bit write);
+    return write ? "write" : "read";
+  endfunction
+
+  function automatic string reset_name(bit fmt_side);
+    return fmt_side ? "rst_fmt_n" : "rst_trk_n";
+  endfunction
+
+  task automatic target_reset(bit fmt_side);
+    if (!fmt_side) begin
+      trk_reset_now();
+      return;
+    end
+    rst_fmt_n = 1'b0;
+    #0.3;
+    if (fmt_valid !== 1'b0)
+      fail("fmt_valid did not clear when rst_fmt_n was asserted");
+    fmt_reset_assert.push_back($realtime);
+    reset_assert.push_back($realtime);
+    reset_release.push_back(-1.0);
+    reset_first_output.push_back(-1.0);
+    reset_domain.push_back(2);
+    epoch_open = 1'b1;
+    columns_sent = 0;
+    sent_count_time.push_back($realtime);
+    sent_count_time_count.push_back(0);
+  endtask
+
+  task automatic target_release(bit fmt_side);
+    if (fmt_side) begin
+      rst_fmt_n = 1'b1;
+      fmt_reset_release.push_back($realtime);
+    end else begin
+      rst_trk_n = 1'b1;
+      trk_reset_release.push_back($realtime);
+    end
+    reset_release[reset_release.size() - 1] = $realtime;
+  endtask
+
+  // An access of VELOCITY_PRESET (clk_trk) or READ_COLUMN (clk_fmt) whose domain is reset offset ns after the
+  // clk_ring edge that takes its last byte. A normal response is allowed only for a reset asserted at most two clk_ring
+  // cycles before its first byte, and then carries the value held before the reset. The read column moves with the
+  // traffic, so it must be valid and at most 64 columns past the one read before.
+  task automatic cut_access(bit fmt_side, bit write, real offset, bit hold_long, logic [15:0] held, inout real latest);
+    logic [15:0] address;
+    real taken;
+    real reset_at;
+    real first_byte;
+    string access;
+    address = fmt_side ? ADDRESS_READ_COLUMN : ADDRESS_VELOCITY_PRESET;
+    access = $sformatf("%s of %h with %s asserted %0.1f ns after the clk_ring edge that took the last byte",
+                       operation_name(write), address, reset_name(fmt_side), offset);
+    cut_done = 1'b0;
+    fork
+      begin
+        ring_access(write, address, PRESET_HELD, 0, cut_result, cut_error);
+        cut_done = 1'b1;
+      end
+    join_none
+    wait (ring_expected.size() > 0);
+    ring_expected[0].allow_error = 1'b1;
+    ring_expected[0].expect_error = 1'b0;
+    taken = ring_expected[0].time_last - 1.0 + ring_period;
+    #(taken + offset - $realtime);
+    reset_at = $realtime;
+    target_reset(fmt_side);
+    if (!fmt_side && !write)
+      mirror_preset = held;
+    if (hold_long)
+      wait (cut_done);
+    #(CUT_HOLD_NS);
+    target_release(fmt_side);
+    wait (cut_done);
+    if (!fmt_side)
+      mirror_preset = 16'h8000;
+
+    first_byte = ring_out_start_time;
+    if (first_byte - taken > latest)
+      latest = first_byte - taken;
+    if (cut_error && reset_at > first_byte)
+      fail($sformatf("%s: error response, whose first byte came %0.1f ns before the reset", access,
+                     reset_at - first_byte));
+    else if (!cut_error && first_byte - reset_at > 2.0 * ring_period)
+      fail($sformatf("%s: normal response %h, first byte %0.1f ns after the reset", access, cut_result,
+                     first_byte - reset_at));
+    else if (!cut_error && !write && !fmt_side && cut_result != held)
+      fail($sformatf("%s: normal response %h, the register held %h", access, cut_result, held));
+    else if (!cut_error && !write && fmt_side && (!cut_result[12] || ((cut_result - held) & 16'h0FFF) > 64))
+      fail($sformatf("%s: normal response %h, the register read %h before", access, cut_result, held));
+  endtask
+
+  // the first access after a reset is answered normally
+  task automatic access_after_reset(bit fmt_side, bit write, output logic [15:0] data);
+    logic [15:0] address;
+    address = fmt_side ? ADDRESS_READ_COLUMN : ADDRESS_VELOCITY_PRESET;
+    ring_access(write, address, PRESET_HELD, 0, data, cut_error);
+    if (cut_error)
+      fail($sformatf("%s of %h after the reset got an error response", operation_name(write), address));
+    else if (write)
+      mirror_preset = PRESET_HELD;
+  endtask
+
+  // Reads and writes alternate, and so do resets held past the response and 50 ns pulses. The sweep ends 40 ns
+  // after the latest first response byte seen. clk_trk is swept with the tape stopped, and clk_fmt during traffic,
+  // since the read column is valid after a clk_fmt reset only once the tracks move.
+  task automatic target_reset_sweep(bit fmt_side);
+    logic [15:0] held;
+    real latest;
+    int index;
+    int polls;
+    watchdog_at = $realtime + watchdog_ns;
+    if (!fmt_side)
+      pause_tracks();
+    latest = 0.0;
+    index = 0;
+    for (int step = -39; step < latest + 40.0; step += fmt_side && step < 80 ? 4 : 1) begin
+      if (fmt_side) begin
+        polls = 0;
+        do begin
+          access_after_reset(1'b1, 1'b0, held);
+          polls++;
+        end while (!held[12] && polls < 8);
+        if (!held[12])
+          fail($sformatf("READ_COLUMN still reads %h after %0d reads following the clk_fmt reset", held, polls));
+      end else begin
+        access_after_reset(1'b0, !index[0], held);
+        held = PRESET_HELD;
+      end
+      cut_access(fmt_side, index[0], step + 0.5, index[1], held, latest);
+      #(ring_period);
+      index++;
+    end
+    note($sformatf("%0d accesses cut by %s, first response bytes up to %0.1f ns after the last request byte",
+                   index, reset_name(fmt_side), latest));
+
+    // one more reset with the ticks running restarts the model
+    if (!fmt_side) begin
+      trk_reset_now();
+      trk_paused = 1'b0;
+      trk_wait(60);
+      release_trk_reset();
+      wait (model_running);
+      for (int track = 0; track < TRACKS; track++)
+        quiet[track] = 1'b0;
+      tape_running = 1'b1;
+      wait_locked('1, 4000);
+    end
+    trk_wait(1500);
+  endtask
+
+  // A clk_ring reset offset ns after the clk_ring edge that takes the last byte of a write of CONTROL of track 0. The
+  // write is handed to clk_trk at the third clk_ring edge after that one, and must be made as sent once a clk_trk edge
+  // has followed the hand-over. Before that it may be lost, so those cases write the value already held. A cut read
+  // of COLUMNS_SENT must leave READ_COLUMN as it was, with the tape stopped.
+  task automatic ring_reset_case(bit fmt_side, real offset, logic [15:0] column);
+    logic [7:0] bytes [5];
+    logic [15:0] data;
+    logic [15:0] result;
+    int identifier;
+    int guard;
+    real taken;
+    real seen;
+    string access;
+    string reference;
+    reference = "the clk_ring edge that took the last byte";
+    data = mirror_control[0] == CONTROL_WRITTEN ? CONTROL_OTHER : CONTROL_WRITTEN;
+    ring_wait_idle();
+    taken = $realtime + 5.0 * ring_period;
+    seen = native_rise + native_period * $ceil((taken + 3.0 * ring_period - native_rise) / native_period);
+    if (fmt_side) begin
+      access = $sformatf("read of COLUMNS_SENT with rst_ring_n asserted %0.1f ns after %s", offset, reference);
+      bytes = '{{2'b10, NODE_ADDRESS}, ADDRESS_COLUMNS_SENT[15:8], ADDRESS_COLUMNS_SENT[7:0], 8'h00, 8'h00};
+      ring_queue(bytes, 0, RING_RESPONSE, ADDRESS_COLUMNS_SENT, 1'b0, 16'h0000, identifier);
+    end else begin
+      if (taken + offset < seen)
+        data = mirror_control[0];
+      access = $sformatf("write of %h to CONTROL of track 0 with rst_ring_n asserted %0.1f ns after %s", data, offset,
+                         reference);
+      access = $sformatf("%s, %0.1f ns after the first clk_trk edge that can take it", access, taken + offset - seen);
+      bytes = '{{2'b01, NODE_ADDRESS}, 8'h10, 8'h00, data[15:8], data[7:0]};
+      ring_queue(bytes, 0, RING_RESPONSE, 16'h1000, 1'b1, data, identifier);
+    end
+    wait (ring_expected.size() > 0);
+    if (ring_expected[0].time_last - 1.0 + ring_period != taken)
+      fail($sformatf("the last byte of the %s was taken at %0.1f ns", access,
+                     ring_expected[0].time_last - 1.0 + ring_period));
+    #(taken + offset - $realtime);
+    ring_reset_now();
+    #(2.0 * ring_period);
+    rst_ring_n = 1'b1;
+    ring_reset_release.push_back($realtime);
+    if (!fmt_side)
+      mirror_control[0] = data;
+
+    // read back from the first cycle after the reset, the third clk_ring edge after the release
+    repeat (2) @(posedge clk_ring);
+    if (fmt_side) begin
+      bytes = '{{2'b10, NODE_ADDRESS}, ADDRESS_READ_COLUMN[15:8], ADDRESS_READ_COLUMN[7:0], 8'h00, 8'h00};
+      ring_queue(bytes, 0, RING_RESPONSE, ADDRESS_READ_COLUMN, 1'b0, 16'h0000, identifier);
+    end else begin
+      bytes = '{{2'b10, NODE_ADDRESS}, 8'h10, 8'h00, 8'h00, 8'h00};
+      ring_queue(bytes, 0, RING_RESPONSE, 16'h1000, 1'b0, 16'h0000, identifier);
+    end
+    guard = 0;
+    while (!ring_done[identifier] && guard < 400) begin
+      @(posedge clk_ring);
+      guard++;
+    end
+    if (!ring_done[identifier]) begin
+      fail($sformatf("no response to the read after the %s", access));
+      return;
+    end
+    result = ring_data[identifier];
+    if (ring_was_error[identifier])
+      fail($sformatf("the read after the %s got an error response", access));
+    else if (fmt_side && result != column)
+      fail($sformatf("READ_COLUMN reads %h after the %s, and %h before", result, access, column));
+    else if (!fmt_side && result != (data & 16'h1FFF)) begin
+      fail($sformatf("CONTROL of track 0 reads %h after the %s", result, access));
+      mirror_control[0] = result;
+    end
+  endtask
+
+  task automatic ring_reset_sweep();
+    logic [15:0] control;
+    logic [15:0] column;
+    logic [15:0] data;
+    watchdog_at = $realtime + watchdog_ns;
+    pause_tracks();
+    #(2000.0);
+    control = mirror_control[0];
+    ring_read(ADDRESS_READ_COLUMN, column);
+
+    // 1 ns steps from one clk_ring cycle before the hand-over to two after it
+    for (int step = 0; step < 360; step += (step >= 80 && step < 200) ? 1 : 5)
+      ring_reset_case(1'b0, step + 0.5, column);
+    for (int step = 0; step < 360; step += 10)
+      ring_reset_case(1'b1, step + 0.5, column);
+
+    // nothing else was written
+    for (int track = 0; track < TRACKS; track++) begin
+      read_track(track, REGISTER_CONTROL);
+      read_track(track, REGISTER_SYNC_HIGH);
+      read_track(track, REGISTER_SYNC_LOW);
+    end
+    read_check(ADDRESS_VELOCITY_PRESET);
+    ring_read(ADDRESS_READ_COLUMN, data);
+    if (data != column)
+      fail($sformatf("READ_COLUMN reads %h after the clk_ring resets, and %h before", data, column));
+    ring_write(track_address(0, REGISTER_CONTROL), control);
+    resume_after_switch();
+    trk_wait(300);
   endtask
 
   task automatic test_ring();
@@ -4993,6 +5286,7 @@ module deskew_top_tb;
     read_check(ADDRESS_VELOCITY_PRESET);
     read_check(ADDRESS_IDENTITY);
     trk_wait(1000);
+    ring_reset_sweep();
     test_scan_mode();
   endtask
 
