@@ -254,7 +254,7 @@ Each reset acts on its own domain alone.
    * - clk_fmt
      - The aligner invalidates *R* and marks every track empty, the merge drops its columns (a column in the middle of sending is cut short) and ``fmt_valid`` is 0. ``rd_column_valid`` falls in every partition, so the writers stop writing and record a loss. Tracks keep their lock. After the reset, *R* is re-anchored to ``L - 128``.
    * - clk_ring
-     - The ring node and its registers take their reset values. ``CLOCK_SELECT`` returns to native, so this reset is made only with the tape stopped. An access in progress in another domain completes there with its own address and data, and its response is discarded.
+     - The ring node and its registers take their reset values. ``CLOCK_SELECT`` returns to native, so this reset is made only with the tape stopped. An access is handed to its domain at the third clk_ring edge after the edge that takes its last byte. A clk_ring reset asserted after the first edge of the target clock that follows the hand-over leaves the access to be made there exactly as requested, one asserted earlier may leave it unmade, and no other access is made. The response is discarded.
 
 No port accepts a transfer while the logic behind it is in reset: the detector inputs are ignored, ``fmt_valid`` is 0, ring input is ignored, and a ring access to a domain in reset gets an error response.
 
