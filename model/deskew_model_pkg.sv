@@ -308,6 +308,7 @@ package deskew_model_pkg;
 
   typedef struct {
     real time_event;
+    longint cycle_event;
     int track;
     int interval;
     bit clear;
@@ -318,6 +319,9 @@ package deskew_model_pkg;
     longint return_bit;
     bit pending;
   } return_record_t;
+
+  // last clk_trk cycle that the track models have stepped
+  longint model_cycle_seen = -1;
 
   // one track channel, bit by bit
   class TrackModel;
@@ -345,6 +349,11 @@ package deskew_model_pkg;
     longint relock_frame;
     bit writing;
     logic [15:0] word;
+    bit column_zero_pending;
+    longint column_zero;
+    logic [15:0] column_zero_word;
+    longint hit_cycle;
+    longint hit_column;
     bit measure_valid;
     bit measure_poisoned;
     longint measure_start;
@@ -396,6 +405,8 @@ package deskew_model_pkg;
       tried_frame = -1;
       accepted = 1'b0;
       writing = 1'b0;
+      column_zero_pending = 1'b0;
+      hit_cycle = -1;
       measure_valid = 1'b0;
       measure_poisoned = 1'b0;
       losses = 0;
@@ -429,6 +440,7 @@ package deskew_model_pkg;
         if (state == LOCKED) begin
           interval_event_t clear;
           clear.time_event = now;
+          clear.cycle_event = cycle;
           clear.track = track;
           clear.interval = 0;
           clear.clear = 1'b1;
@@ -444,6 +456,13 @@ package deskew_model_pkg;
     function void lose(int kind);
       if (state == LOCKED)
         losses++;
+      column_zero_pending = 1'b0;
+      // columns 0 and 1 are written in the cycles after the hit, and a loss in those cycles may leave either out
+      if (hit_cycle >= 0 && cycle - hit_cycle <= 3)
+        for (longint column = hit_column; column <= hit_column + 1; column++)
+          if (records[int'(column & (RECORDS - 1))].column == column
+              && records[int'(column & (RECORDS - 1))].write_class == COLUMN_WRITTEN)
+            records[int'(column & (RECORDS - 1))].write_class = COLUMN_MAYBE;
       if (writing) begin
         writing = 1'b0;
         if (current_run >= 0) begin
@@ -471,6 +490,7 @@ package deskew_model_pkg;
       set_state(LOCKED, cause);
       misses = 0;
       writing = 1'b1;
+      column_zero_pending = 1'b0;
       word = '0;
       measure_valid = 1'b1;
       measure_poisoned = 1'b0;
@@ -478,7 +498,7 @@ package deskew_model_pkg;
       start_run();
     endfunction
 
-    function void column_done(longint column);
+    function void column_done(longint column, logic [15:0] value);
       int slot;
       slot = int'(column & (RECORDS - 1));
       // after a bit slip the words up to the next frame number check are written shifted, and
@@ -491,8 +511,8 @@ package deskew_model_pkg;
         records[slot].erased_seen = 1'b0;
         records[slot].misaligned = 1'b1;
       end else
-        records[slot].misaligned = records[slot].word !== word;
-      records[slot].written = word;
+        records[slot].misaligned = records[slot].word !== value;
+      records[slot].written = value;
       if (uncertain_cycle)
         records[slot].write_class = COLUMN_MAYBE;
       else
@@ -506,6 +526,7 @@ package deskew_model_pkg;
       misses = 0;
       if (measure_valid) begin
         strobe.time_event = now;
+        strobe.cycle_event = cycle;
         strobe.track = track;
         strobe.interval = int'((cycle - measure_start) > 4095 || measure_poisoned ? 4095 : (cycle - measure_start));
         strobe.clear = 1'b0;
@@ -584,19 +605,31 @@ package deskew_model_pkg;
         end
         LOCKED: begin
           phase = int'(position & 1023);
+          // column 0 ends before the sync and frame number checks, so its word waits for the hit
           if (writing) begin
             word = {word[14:0], value};
-            if ((phase & 15) == 15)
-              column_done(position >>> 4);
+            if (phase == 15) begin
+              column_zero_pending = 1'b1;
+              column_zero = position >>> 4;
+              column_zero_word = word;
+            end else if ((phase & 15) == 15)
+              column_done(position >>> 4, word);
           end
           if (phase == 23)
             sync_ok = found;
           position++;
           live_count = position >>> 4;
           if (phase == 31) begin
-            if (sync_ok && history[7:0] == 8'((position - 1) >>> 10))
+            if (sync_ok && history[7:0] == 8'((position - 1) >>> 10)) begin
+              if (column_zero_pending) begin
+                column_done(column_zero, column_zero_word);
+                records[int'(column_zero & (RECORDS - 1))].time_complete = now;
+                column_zero_pending = 1'b0;
+              end
+              hit_cycle = cycle;
+              hit_column = (position >>> 4) - 2;
               hit();
-            else
+            end else
               locked_miss(sync_ok ? CAUSE_MISS_NUMBER : CAUSE_MISS_SYNC);
           end
         end
@@ -653,6 +686,12 @@ package deskew_model_pkg;
       int slot;
       column = (stream_bit >>> 4) + unwrap / 16;
       slot = int'(column & (RECORDS - 1));
+      // after a repeated bit the track completes a column before the head passes its last bit
+      if (records[slot].column == column && records[slot].write_class != COLUMN_ABSENT) begin
+        records[slot].word = stream.word_at(stream_bit >>> 4);
+        records[slot].misaligned = records[slot].written !== records[slot].word;
+        return;
+      end
       records[slot].column = column;
       records[slot].word = stream.word_at(stream_bit >>> 4);
       records[slot].written = records[slot].word;
@@ -747,6 +786,7 @@ package deskew_model_pkg;
         if (((stream_first + index) & 15) == 15)
           create_record(stream_first + index, at, uncertain);
       cycle = at_cycle;
+      model_cycle_seen = at_cycle;
       now = at;
       uncertain_cycle = uncertain;
       if (!enabled) begin
@@ -900,11 +940,22 @@ package deskew_model_pkg;
   endclass
 
   // velocity estimator, followed for every allowed INTERVALS (4 to 8) at once
+  // A track's clear reaches the estimator some cycles after a strobe of the same cycle, so the inputs are also
+  // followed for each lag of the clears from 0 to CLEAR_LAGS - 1 cycles. All events that reach the estimator in one
+  // cycle are applied together, and every recorded value is the estimate of the inputs after one such cycle.
+  localparam int CLEAR_LAGS = 5;
+
   class Estimator;
-    int intervals [TRACKS][$];
-    bit preset_mode [4:8];
-    int value [4:8];
-    int tracks [4:8];
+    // queues of the lags side by side, in arrays of a power of two so that Verilator indexes them in place
+    int intervals [8 * TRACKS][$];
+    interval_event_t waiting [$];
+    int finished [$];
+    bit preset_mode [CLEAR_LAGS][4:8];
+    int value [CLEAR_LAGS][4:8];
+    int tracks [CLEAR_LAGS][4:8];
+    real lag_time [8 * 16][$];
+    int lag_value [8 * 16][$];
+    int lag_tracks [8 * 16][$];
     int preset;
     real history_time [16][$];
     int history_value [16][$];
@@ -917,25 +968,32 @@ package deskew_model_pkg;
       reset(0.0);
     endfunction
 
-    function void record(int count, real at);
+    function void record(int lag, int count, real at);
+      lag_time[lag * 16 + count].push_back(at);
+      lag_value[lag * 16 + count].push_back(value[lag][count]);
+      lag_tracks[lag * 16 + count].push_back(tracks[lag][count]);
       history_time[count].push_back(at);
-      history_value[count].push_back(value[count]);
-      history_tracks[count].push_back(tracks[count]);
+      history_value[count].push_back(value[lag][count]);
+      history_tracks[count].push_back(tracks[lag][count]);
     endfunction
 
     function void reset(real at);
-      for (int track = 0; track < TRACKS; track++)
-        intervals[track].delete();
       preset = 16'h8000;
-      for (int count = 4; count <= 8; count++) begin
-        preset_mode[count] = 1'b1;
-        value[count] = preset << 2;
-        tracks[count] = 0;
-        record(count, at);
+      waiting.delete();
+      finished.delete();
+      for (int lag = 0; lag < CLEAR_LAGS; lag++) begin
+        for (int track = 0; track < TRACKS; track++)
+          intervals[lag * TRACKS + track].delete();
+        for (int count = 4; count <= 8; count++) begin
+          preset_mode[lag][count] = 1'b1;
+          value[lag][count] = preset << 2;
+          tracks[lag][count] = 0;
+          record(lag, count, at);
+        end
       end
     endfunction
 
-    function void recompute(real at);
+    function void recompute(int lag, real at);
       longint sum;
       longint total;
       longint quotient;
@@ -947,18 +1005,18 @@ package deskew_model_pkg;
         total = 0;
         qualifying = 0;
         for (int track = 0; track < TRACKS; track++) begin
-          size = intervals[track].size();
+          size = intervals[lag * TRACKS + track].size();
           if (size < count)
             continue;
           sum = 0;
           largest = 0;
           smallest = 1 << 30;
           for (int index = size - count; index < size; index++) begin
-            sum += intervals[track][index];
-            if (intervals[track][index] > largest)
-              largest = intervals[track][index];
-            if (intervals[track][index] < smallest)
-              smallest = intervals[track][index];
+            sum += intervals[lag * TRACKS + track][index];
+            if (intervals[lag * TRACKS + track][index] > largest)
+              largest = intervals[lag * TRACKS + track][index];
+            if (intervals[lag * TRACKS + track][index] < smallest)
+              smallest = intervals[lag * TRACKS + track][index];
           end
           total += sum - largest - smallest;
           qualifying++;
@@ -967,47 +1025,102 @@ package deskew_model_pkg;
           quotient = (longint'(1) << 26) * qualifying * (count - 2) / total;
           if (quotient > INTEGRATOR_MAX)
             quotient = INTEGRATOR_MAX;
-          preset_mode[count] = 1'b0;
-          if (value[count] != int'(quotient) || tracks[count] != qualifying) begin
-            value[count] = int'(quotient);
-            tracks[count] = qualifying;
-            record(count, at);
+          preset_mode[lag][count] = 1'b0;
+          if (value[lag][count] != int'(quotient) || tracks[lag][count] != qualifying) begin
+            value[lag][count] = int'(quotient);
+            tracks[lag][count] = qualifying;
+            record(lag, count, at);
           end
-        end else if (preset_mode[count] && value[count] != preset << 2) begin
-          value[count] = preset << 2;
-          record(count, at);
+        end else if (preset_mode[lag][count] && value[lag][count] != preset << 2) begin
+          value[lag][count] = preset << 2;
+          record(lag, count, at);
         end
       end
     endfunction
 
-    function void apply(interval_event_t event_entry);
-      if (event_entry.clear)
-        intervals[event_entry.track].delete();
-      else begin
-        intervals[event_entry.track].push_back(event_entry.interval);
-        while (intervals[event_entry.track].size() > 8)
-          void'(intervals[event_entry.track].pop_front());
+    function longint effective(interval_event_t entry, int lag);
+      return entry.cycle_event + (entry.clear ? lag : 0);
+    endfunction
+
+    // events that reach the estimator up to cycle through are final
+    function void settle(longint through);
+      longint earliest;
+      longint cycle;
+      real at;
+      int size;
+      int slot;
+      int value_new;
+      interval_event_t entry;
+      size = waiting.size();
+      for (int lag = 0; lag < CLEAR_LAGS; lag++)
+        for (int group = 0; group < size; group++) begin
+          earliest = -1;
+          for (int index = 0; index < size; index++) begin
+            cycle = effective(waiting[index], lag);
+            if (finished[index][lag] == 1'b0 && (earliest < 0 || cycle < earliest))
+              earliest = cycle;
+          end
+          if (earliest < 0 || earliest > through)
+            break;
+          at = 0.0;
+          for (int index = 0; index < size; index++) begin
+            entry = waiting[index];
+            if (finished[index][lag] == 1'b0 && effective(entry, lag) == earliest) begin
+              finished[index] = finished[index] | (1 << lag);
+              if (entry.time_event > at)
+                at = entry.time_event;
+              slot = lag * TRACKS + entry.track;
+              value_new = entry.interval;
+              if (entry.clear)
+                intervals[slot].delete();
+              else begin
+                intervals[slot].push_back(value_new);
+                while (intervals[slot].size() > 8)
+                  void'(intervals[slot].pop_front());
+              end
+            end
+          end
+          recompute(lag, at);
+        end
+      while (waiting.size() > 0 && finished[0] == (1 << CLEAR_LAGS) - 1) begin
+        void'(waiting.pop_front());
+        void'(finished.pop_front());
       end
-      recompute(event_entry.time_event);
+    endfunction
+
+    function void apply(interval_event_t event_entry);
+      settle(event_entry.cycle_event - 1);
+      waiting.push_back(event_entry);
+      finished.push_back(0);
+    endfunction
+
+    function int intervals_held(int track);
+      settle(model_cycle_seen);
+      return intervals[track].size();
     endfunction
 
     function void set_preset(real at, int register_value);
+      settle(model_cycle_seen);
       preset = register_value & 16'hFFFF;
-      recompute(at);
+      for (int lag = 0; lag < CLEAR_LAGS; lag++)
+        recompute(lag, at);
     endfunction
 
     // values of est_velocity that may be seen at some time in [early, late]
     function void allowed(int count, real early, real late, ref int values [$], ref int counts [$]);
       int start;
-      start = 0;
-      for (int index = 0; index < history_time[count].size(); index++)
-        if (history_time[count][index] <= early)
-          start = index;
-      for (int index = start; index < history_time[count].size(); index++) begin
-        if (history_time[count][index] > late)
-          break;
-        values.push_back(history_value[count][index]);
-        counts.push_back(history_tracks[count][index]);
+      settle(model_cycle_seen);
+      for (int lag = 0; lag < CLEAR_LAGS; lag++) begin
+        start = 0;
+        for (int index = 0; index < lag_time[lag * 16 + count].size(); index++)
+          if (lag_time[lag * 16 + count][index] <= early)
+            start = index;
+        for (int index = start; index < lag_time[lag * 16 + count].size(); index++) begin
+          if (lag_time[lag * 16 + count][index] > late)
+            break;
+          values.push_back(lag_value[lag * 16 + count][index]);
+          counts.push_back(lag_tracks[lag * 16 + count][index]);
+        end
       end
     endfunction
 
@@ -1032,12 +1145,19 @@ package deskew_model_pkg;
     endfunction
 
     function void prune_history(real oldest);
-      for (int count = 4; count <= 8; count++)
+      for (int count = 4; count <= 8; count++) begin
+        for (int lag = 0; lag < CLEAR_LAGS; lag++)
+          while (lag_time[lag * 16 + count].size() > 2 && lag_time[lag * 16 + count][1] < oldest) begin
+            void'(lag_time[lag * 16 + count].pop_front());
+            void'(lag_value[lag * 16 + count].pop_front());
+            void'(lag_tracks[lag * 16 + count].pop_front());
+          end
         while (history_time[count].size() > 2 && history_time[count][1] < oldest) begin
           void'(history_time[count].pop_front());
           void'(history_value[count].pop_front());
           void'(history_tracks[count].pop_front());
         end
+      end
     endfunction
   endclass
 
