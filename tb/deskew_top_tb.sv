@@ -4254,6 +4254,7 @@ module deskew_top_tb;
     trk_wait(1500);
     read_track(2, REGISTER_LOSSES);
     read_track(9, REGISTER_LOSSES);
+    test_slips();
   endtask
 
   // wrong predictions: wrong held frequencies, a tape stop reported as a dropout, bit slips
@@ -4430,6 +4431,397 @@ module deskew_top_tb;
     trk_wait(800);
   endtask
 
+  // rates of single tracks
+  // A track gets no bits on the cycles picked by its idle share, so it moves 2 * (1 - share / 65536) bits a cycle.
+  // The shares change at idle_switch, and the pattern depends only on the cycle, so positions can be predicted.
+  bit rates_on = 1'b0;
+  int idle_before [TRACKS];
+  int idle_after [TRACKS];
+  longint idle_switch = 0;
+
+  function automatic bit tape_idle(int track, longint cycle);
+    longint share;
+    share = cycle < idle_switch ? idle_before[track] : idle_after[track];
+    return (((cycle + 1) * share) >>> 16) != ((cycle * share) >>> 16);
+  endfunction
+
+  task automatic drive_rates();
+    while (rates_on) begin
+      for (int track = 0; track < TRACKS; track++)
+        stopped[track] = tape_idle(track, trk_cycle + 1);
+      @(trk_tick_event);
+    end
+    for (int track = 0; track < TRACKS; track++)
+      stopped[track] = 1'b0;
+  endtask
+
+  function automatic void rate_targets(bit after);
+    for (int track = 0; track < TRACKS; track++)
+      target_integrator[track] = 2 * (65536 - (after ? idle_after[track] : idle_before[track]));
+  endfunction
+
+  // first bit that the track receives in a future cycle
+  function automatic longint position_at(int track, longint cycle);
+    longint position;
+    position = tape_position + offset[track];
+    for (longint step = trk_cycle + 1; step < cycle; step++)
+      if (!tape_idle(track, step))
+        position += 2;
+    return position;
+  endfunction
+
+  // first future cycle from which on the track receives frame position 31, -1 if none comes by the limit
+  function automatic longint next_sync(int track, longint from, longint limit);
+    longint position;
+    position = tape_position + offset[track];
+    for (longint cycle = trk_cycle + 1; cycle <= limit; cycle++)
+      if (!tape_idle(track, cycle)) begin
+        if (cycle >= from && ((position + 2 - 32) >>> 10) != ((position - 32) >>> 10))
+          return cycle;
+        position += 2;
+      end
+    return -1;
+  endfunction
+
+  function automatic bit all_qualified(bit [TRACKS-1:0] which);
+    for (int track = 0; track < TRACKS; track++)
+      if (which[track] && estimator.intervals_held(track) < 8)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_qualified(bit [TRACKS-1:0] which, int limit);
+    int waited;
+    waited = 0;
+    while (!all_qualified(which) && waited < limit) begin
+      trk_wait(50);
+      waited += 50;
+    end
+    if (!all_qualified(which))
+      fail($sformatf("tracks %h did not all hold eight intervals within %0d clk_trk cycles (model)", which, limit));
+  endtask
+
+  task automatic wait_cycle(longint cycle);
+    while (trk_cycle < cycle)
+      @(trk_tick_event);
+  endtask
+
+  // Every track runs at its own rate, tracks 0 to 3 among the slowest, until all 16 qualify. A strobe that no other
+  // strobe has preceded for 40 cycles starts a pass over the tracks, and every track drops out in the next cycle, so
+  // their clears come while the tracks are read. The estimate must stay one of the whole 16 tracks, which the reads
+  // and the integrator presets at the end of the dropout show.
+  task automatic estimate_after_unlock(output longint chosen);
+    int rank [TRACKS] = '{15, 12, 14, 10, 3, 7, 0, 9, 5, 13, 1, 8, 11, 2, 6, 4};
+    real mean;
+    real rate;
+    longint front;
+    longint checks [TRACKS][$];
+    longint check;
+    int count;
+    int strober;
+    bit quiet;
+    longint from;
+
+    assert_trk_reset();
+    rate_pattern = '{2};
+    rate_index = 0;
+    idle_switch = 64'h3FFF_FFFF_FFFF_FFFF;
+    mean = 0.0;
+    for (int track = 0; track < TRACKS; track++) begin
+      idle_before[track] = 4588 + 15073 * rank[track] / 15;
+      idle_after[track] = idle_before[track];
+      mean += 2.0 * (65536 - idle_before[track]) / 65536.0 / TRACKS;
+    end
+
+    // the fast tracks start behind, so that the tracks pass each other halfway to the case and stay in the window
+    front = 0;
+    for (int track = 0; track < TRACKS; track++)
+      if (tape_position + offset[track] > front)
+        front = tape_position + offset[track];
+    for (int track = 0; track < TRACKS; track++) begin
+      rate = 2.0 * (65536 - idle_before[track]) / 65536.0;
+      offset[track] = front + 2048 - tape_position + longint'((mean - rate) * 3700.0);
+    end
+    rate_targets(1'b0);
+    rates_on = 1'b1;
+    fork
+      drive_rates();
+    join_none
+    #400;
+    release_trk_reset();
+    wait (model_running);
+    wait_locked('1, 4000);
+    wait_qualified('1, 10000);
+    trk_wait(100);
+    read_check(ADDRESS_VELOCITY);
+    read_check(ADDRESS_VELOCITY_TRACKS);
+
+    // a strobe clear of the others
+    from = trk_cycle + 60;
+    for (int track = 0; track < TRACKS; track++) begin
+      check = next_sync(track, trk_cycle + 1, trk_cycle + 3000);
+      while (check >= 0) begin
+        checks[track].push_back(check);
+        check = next_sync(track, check + 1, trk_cycle + 3000);
+      end
+    end
+    chosen = -1;
+    for (longint cycle = from; cycle < from + 2900 && chosen < 0; cycle++) begin
+      count = 0;
+      quiet = 1'b1;
+      for (int track = 0; track < TRACKS; track++)
+        foreach (checks[track][index])
+          if (checks[track][index] == cycle) begin
+            count++;
+            strober = track;
+          end else if (checks[track][index] >= cycle - 40 && checks[track][index] < cycle)
+            quiet = 1'b0;
+      if (count == 1 && quiet)
+        chosen = cycle;
+    end
+    if (chosen < 0) begin
+      fail("no sync check clear of the others within 3,000 cycles");
+      chosen = trk_cycle;
+      return;
+    end
+    note($sformatf("track %0d strobes at clk_trk cycle %0d, every track drops out from the next cycle", strober, chosen));
+    for (int track = 0; track < TRACKS; track++)
+      add_dropout(track, chosen + 1, 1500);
+    wait_cycle(chosen + 300);
+    read_check(ADDRESS_VELOCITY);
+    read_check(ADDRESS_VELOCITY_TRACKS);
+    wait_cycle(chosen + 700);
+    read_check(ADDRESS_VELOCITY_TRACKS);
+  endtask
+
+  // Tracks 8, 0 and 15 share one rate from idle_switch on, with their heads 0, 11 and 20 bits apart, so in every
+  // frame the strobes of tracks 0 and 15 follow that of track 8 within the pass over the tracks that it starts,
+  // track 0 after its read and track 15 before its own. Before idle_switch the three run at 1.6, 1.5 and 1.7 bits a
+  // cycle, so the two later strobes change the estimate by different amounts. The other tracks are in dropout and
+  // return one by one across the time that the pass is published, each taking the estimate as its preset. A clk_trk
+  // reset starts the case, so that the loops are judged afresh.
+  task automatic estimate_two_strobes();
+    int gap [TRACKS];
+    longint target;
+    longint moved [TRACKS];
+    longint first;
+    longint second;
+    longint third;
+    longint start;
+    int probe;
+
+    assert_trk_reset();
+    idle_switch = trk_cycle + 5400;
+    for (int track = 0; track < TRACKS; track++) begin
+      idle_before[track] = 9830;
+      idle_after[track] = 6554;
+      gap[track] = 200 + 16 * track;
+    end
+    idle_before[8] = 13107;
+    idle_before[0] = 16384;
+    gap[8] = 0;
+    gap[0] = 11;
+    gap[15] = 20;
+    rate_targets(1'b0);
+
+    // heads moved forward only
+    target = 0;
+    for (int track = 0; track < TRACKS; track++)
+      if (position_at(track, idle_switch) + gap[track] > target)
+        target = position_at(track, idle_switch) + gap[track];
+    for (int track = 0; track < TRACKS; track++)
+      moved[track] = target - gap[track] - position_at(track, idle_switch);
+    for (int track = 0; track < TRACKS; track++)
+      offset[track] += moved[track];
+    #400;
+    release_trk_reset();
+    wait (model_running);
+    wait_locked('1, 4000);
+    wait_cycle(idle_switch);
+    rate_targets(1'b1);
+    trk_wait(1200);
+    wait_qualified(16'h8101, 4000);
+
+    // a read while the histories mix both rates leaves the model one INTERVALS, and so few presets to follow
+    read_check(ADDRESS_VELOCITY);
+
+    // the next frame of track 8
+    first = next_sync(8, trk_cycle + 500, trk_cycle + 1300);
+    if (first < 0) begin
+      fail("no sync check of track 8 within 1,000 cycles");
+      return;
+    end
+    second = next_sync(0, first, first + 700);
+    third = next_sync(15, first, first + 700);
+    note($sformatf("track 8 strobes at clk_trk cycle %0d, tracks 0 and 15 %0d and %0d cycles later", first,
+                   second - first, third - first));
+    if (!(second > first && third > second && third - first <= 16))
+      fail("the strobes of tracks 0 and 15 do not follow that of track 8 within 16 cycles");
+
+    // the probes drop out together where no strobe has started a pass, so that they leave one estimate of the
+    // three tracks
+    start = -1;
+    for (longint cycle = first - 150; cycle > first - 420 && start < 0; cycle--) begin
+      start = cycle;
+      for (int track = 0; track < TRACKS; track++)
+        if (next_sync(track, cycle - 45, cycle + 5) >= 0)
+          start = -1;
+    end
+    if (start < 0) begin
+      fail("no cycle without a strobe in the 45 before it for the probes to drop out");
+      start = first - 200;
+    end
+    probe = 0;
+    for (int track = 0; track < TRACKS; track++)
+      if (track != 0 && track != 8 && track != 15) begin
+        add_dropout(track, start, first + 30 + 3 * probe - start);
+        probe++;
+      end
+    wait_cycle(first + 300);
+    read_check(ADDRESS_VELOCITY);
+    read_check(ADDRESS_VELOCITY_TRACKS);
+    forget_returns();
+    wait_locked('1, 4000);
+    trk_wait(500);
+  endtask
+
+  // The estimate is the mean of tracks at other rates, so a track that returns from these dropouts may miss its
+  // relock window and acquire afresh. Its relock time is not judged.
+  function automatic void forget_returns();
+    for (int track = 0; track < TRACKS; track++)
+      foreach (models[track].returns[index])
+        models[track].returns[index].pending = 1'b0;
+  endfunction
+
+  task automatic test_estimate_states();
+    longint chosen;
+    estimate_after_unlock(chosen);
+    wait_cycle(chosen + 1700);
+    forget_returns();
+    estimate_two_strobes();
+    rates_on = 1'b0;
+    for (int track = 0; track < TRACKS; track++)
+      target_integrator[track] = INTEGRATOR_RESET;
+    trk_wait(400);
+  endtask
+
+  // One track loses a bit and another gets one bit twice in the payload of a frame, without det_dropout. Every
+  // column that either sends after the slip is judged against the tape. Columns of the slipped frame may carry the
+  // shifted words, but columns 0 and 1 of the next frame must go out erased, and no later column may be misaligned.
+  task automatic test_slips();
+    int tracks [2] = '{4, 11};
+    int shifts [2] = '{1, -1};
+    longint slip_column [2];
+    longint zero_column [2];
+    int shifted [2];
+    bit zero_seen [2];
+    longint last;
+    longint seen;
+    longint column;
+    int track;
+    int waited;
+    column_record_t record;
+
+    trk_wait(200);
+    for (int index = 0; index < 2; index++) begin
+      track = tracks[index];
+      wait_phase(track, 300, 700);
+      slip_column[index] = ((tape_position + offset[track]) >>> 4) + unwrap_columns;
+      zero_column[index] = (((tape_position + offset[track]) >>> 10) + 1) * 64 + unwrap_columns;
+      offset[track] += shifts[index];
+      note($sformatf("track %0d gets %s bit in column %0d", track, shifts[index] > 0 ? "one less" : "one more",
+                     slip_column[index] % 4096));
+      shifted[index] = 0;
+      zero_seen[index] = 1'b0;
+    end
+
+    // every column sent up to column 8 of the frame after next
+    last = zero_column[0] > zero_column[1] ? zero_column[0] : zero_column[1];
+    last += 72;
+    seen = columns_checked;
+    waited = 0;
+    while (last_column < last && waited < 4000) begin
+      @(posedge clk_fmt);
+      #2;
+      waited++;
+      if (columns_checked == seen)
+        continue;
+      seen = columns_checked;
+      waited = 0;
+      column = last_column;
+      for (int index = 0; index < 2; index++) begin
+        track = tracks[index];
+        if (column <= slip_column[index])
+          continue;
+        record = models[track].records[int'(column & (RECORDS - 1))];
+        if (column == zero_column[index])
+          zero_seen[index] = 1'b1;
+        if (column_mask[track])
+          continue;
+        if (column == zero_column[index] || column == zero_column[index] + 1)
+          fail($sformatf("track %0d column %0d, column %0d of the frame after the slip, sent unerased with %h (tape %h)",
+                         track, column % 4096, column - zero_column[index], column_words[track], record.word));
+        else if (record.column == column && column_words[track] !== record.word) begin
+          if (column > zero_column[index])
+            fail($sformatf("track %0d column %0d sent unerased with %h, the tape holds %h", track, column % 4096,
+                           column_words[track], record.word));
+          else
+            shifted[index]++;
+        end
+      end
+    end
+    for (int index = 0; index < 2; index++) begin
+      note($sformatf("track %0d sent %0d shifted words in the frame of the slip", tracks[index], shifted[index]));
+      if (!zero_seen[index])
+        fail($sformatf("column %0d was not sent after the slip of track %0d", zero_column[index] % 4096,
+                       tracks[index]));
+    end
+    wait_locked('1, 3000);
+    trk_wait(1000);
+  endtask
+
+  // Every track locked and the tape stopped without det_dropout, so the output drains up to the lowest count. A
+  // clk_fmt reset then leaves every track empty, and nothing may go out until the tape moves again.
+  task automatic reset_fmt_stopped();
+    longint lowest;
+    longint leading;
+    int sent;
+    int index;
+    real released;
+    ready_mode = 0;
+    tape_running = 1'b0;
+    trk_wait(40 * 8);
+    lowest = model_count[0];
+    leading = model_count[0];
+    for (int track = 1; track < TRACKS; track++) begin
+      if (model_count[track] < lowest)
+        lowest = model_count[track];
+      if (model_count[track] > leading)
+        leading = model_count[track];
+    end
+    note($sformatf("tape stopped with the counts from %0d to %0d, last column sent %0d", lowest % 4096,
+                   leading % 4096, last_column % 4096));
+    if (last_column >= lowest || last_column < lowest - 2)
+      fail($sformatf("the output stopped at column %0d, the lowest stopped count is %0d", last_column % 4096,
+                     lowest % 4096));
+
+    sent = output_time.size();
+    assert_fmt_reset();
+    #(random.range(50, 250));
+    release_fmt_reset();
+    released = $realtime;
+    #6000;
+    for (index = sent; index < output_time.size(); index++)
+      fail($sformatf("column %0d sent %0.1f ns after the clk_fmt reset, while the tape stood and no count had moved",
+                     output_column[index] % 4096, output_time[index] - released));
+
+    // the tape moves again
+    tape_running = 1'b1;
+    wait_columns(leading + 8, 20000);
+    read_check(ADDRESS_COLUMNS_SENT);
+    trk_wait(500);
+  endtask
+
   // skews just inside and just outside 128 columns, a stopped track, a dead and a disabled track over the label wrap
   task automatic test_window();
     longint held;
@@ -4575,6 +4967,7 @@ module deskew_top_tb;
     wait_locked('1, 5000);
     trk_wait(2000);
     jump_ahead(16'h00FF);
+    test_estimate_states();
   endtask
 
   // clk_trk reset alone in mid-traffic, the estimator preset, and the first accepted edge
@@ -4711,6 +5104,7 @@ module deskew_top_tb;
     trk_wait(3000);
     read_check(ADDRESS_COLUMNS_SENT);
     target_reset_sweep(1'b1);
+    reset_fmt_stopped();
   endtask
 
   // register ring: every register, forwarding, overrun, the ring reset, track settings
