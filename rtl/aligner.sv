@@ -76,6 +76,22 @@ module aligner (
   logic [15:0]       candidate;
   logic [15:0]       moved;
   logic [11:0]       sample_base;
+  logic [11:0]       reference;
+  logic [11:0]       base;
+
+  // Distances are signed, so without a valid read column they are taken from
+  // 1,024 columns behind a locked track, and every locked track within 1,024
+  // columns of it is ordered by its true lead however the labels wrap.
+  always_comb begin
+    reference = read_column;
+    for (int t = 15; t >= 0; t--) begin
+      if (snapshot_locked[t]) begin
+        reference = snapshot_column[t] - 12'd1024;
+      end
+    end
+  end
+
+  assign base = read_valid ? read_column : reference;
 
   clock_gate u_sample_gate (
     .clock       (clock),
@@ -92,7 +108,7 @@ module aligner (
       sample_base <= 12'd0;
     end else begin
       for (int t = 0; t < 16; t++) begin
-        distance[t] <= snapshot_column[t] - read_column;
+        distance[t] <= snapshot_column[t] - base;
         moved[t] <= snapshot_column[t] != column[t];
       end
       // an empty track whose count has not moved is no candidate, so a locked track that stopped
@@ -101,7 +117,7 @@ module aligner (
       for (int t = 0; t < 16; t++) begin
         candidate[t] <= seen && snapshot_locked[t] && !(empty[t] && snapshot_column[t] == column[t]);
       end
-      sample_base <= read_column;
+      sample_base <= base;
     end
   end
 
