@@ -12,7 +12,7 @@ A track is recorded as frames of 1,024 channel bits: a 24-bit sync pattern, an 8
 
 A track's SRAM holds 256 words of 16 bits and is addressed by the low eight bits of the label, so it holds four frames. The skew window of 2,048 bits is 128 columns, which leaves 128 columns of each SRAM for formatter back-pressure. The sync field and the frame number are stored with the payload.
 
-Positions are compared modulo 4,096. For a label *x* and the read column *R*, the distance ``d(x)`` is ``(x - R) mod 4096`` taken as a signed number in [-2048, 2047].
+Positions are compared modulo 4,096. For a label *x* and the read column *R*, the distance ``d(x)`` is ``(x - R) mod 4096`` taken as a signed number in [-2048, 2047]. While *R* is not valid, the aligner takes *R* in ``d`` as the count of the lowest-numbered locked track in the snapshot less 1,024.
 
 Track logic
 -----------
