@@ -21,7 +21,7 @@ The model package ``deskew_model_pkg`` holds one object of each kind per track a
    * - ``LoopModel``
      - The loop filter equations bit for bit, with the integrator preset from ``est_velocity`` on the first cycle without a dropout. While the preset value is open it follows each allowed value and keeps those that match ``det_phase``.
    * - ``Estimator``
-     - The trimmed mean of the last ``INTERVALS`` intervals of each qualifying track and ``F = min(2^18 - 1, floor(2^26 n (INTERVALS - 2) / S))``, followed for every ``INTERVALS`` from 4 to 8 with the time of each change. The values that ``VELOCITY`` reads rule out the others.
+     - The trimmed mean of the last ``INTERVALS`` intervals of each qualifying track and ``F = min(2^18 - 1, floor(2^26 n (INTERVALS - 2) / S))``, followed for every ``INTERVALS`` from 4 to 8 with the time of each change. The values that ``VELOCITY`` reads rule out the others. Strobes and clears of one cycle are applied together, so every listed estimate is that of a state the tracks had.
 
 The testbench applies the same stimulus to the model with a lag of four clk_trk cycles, so that the first clk_trk edge accepted after a reset is known from ``det_phase`` before the model starts. The stream position of each track is the tape position plus a per-track offset, so skews are exact in bits.
 
@@ -45,7 +45,7 @@ Checks
    * - unerased words
      - Equal to the word that the stream carried at that label on that track, and never a word of four frames earlier or from before a loss.
    * - erasure
-     - A word must be erased when the track never completed or never wrote that column (column 1 of a frame whose sync or frame number is missed is never written), when it was written before a reset, when a second loss of the track came while the first was held, when the read column had already passed it, or when it lies 256 or more beyond the highest possible read column. A word must be unerased when the track wrote it, no loss or reset can have removed it from the report, and the read column could not have passed it before it was complete. Every other word may be either.
+     - A word must be erased when the track never completed or never wrote that column (columns 0 and 1 of a frame whose sync or frame number is missed are never written, and a loss in the three cycles after a hit leaves column 1 unwritten), when it was written before a reset, when a second loss of the track came while the first was held, when the read column had already passed it, or when it lies 256 or more beyond the highest possible read column. A word must be unerased when the track wrote it, no loss or reset can have removed it from the report, and the read column could not have passed it before it was complete. Every other word may be either.
    * - release
      - A column is not released before every track that stayed locked and inside the window, with a moving count, from the earliest possible release less 600 ns until the send, has completed it.
    * - all-erased columns
@@ -53,7 +53,7 @@ Checks
    * - relock
      - From a return to the end of the first unerased column written after it, at most 2,048 bits.
    * - ring
-     - Forwarded packets unchanged and started within 2 cycles of their last byte, responses started within 16 cycles, five bytes on consecutive cycles, the header, address and data of each response, an error response to every access made well inside a reset of the target domain and to none made well outside one, and an error response to an access whose target domain enters reset after its last byte.
+     - Forwarded packets unchanged and started within 2 cycles of their last byte, responses started within 16 cycles, five bytes on consecutive cycles, the header, address and data of each response, an error response to every access made well inside a reset of the target domain and to none made well outside one, and an error response to an access whose target domain enters reset after its last byte. A normal response to an access cut by a reset of its target domain is accepted only when the reset came at most two clk_ring cycles before the response's first byte, and a read must then carry the value the register held before the reset.
    * - registers
      - Fixed registers and settings read back exactly. ``VELOCITY`` and ``VELOCITY_TRACKS`` against the estimator, ``STATUS``, ``LOSSES`` and ``INTEGRATOR`` against the model during the access, ``READ_COLUMN`` and ``COLUMNS_SENT`` against the columns sent.
    * - clock switch
@@ -87,7 +87,7 @@ The findings are those of the design review. Each reset is also checked to clear
      - R1
      - 
    * - ``dropout_phases``
-     - Skewed tracks with 109 dropouts whose returns fall on every bit of the sync, frame number and first data column, and on one bit of every later column. From release 1.5 every track then drops out a second time while it waits in RELOCK after its last return, and must relock on the predicted sync.
+     - Skewed tracks with 109 dropouts whose returns fall on every bit of the sync, frame number and first data column, and on one bit of every later column. From release 1.5 every track then drops out a second time while it waits in RELOCK after its last return, and must relock on the predicted sync. A locked track then slips by one bit, once short and once long, without ``det_dropout``, and every column sent after the slip is judged against the tape.
      - R2, R5, S6
      - ``relock_bits``
    * - ``skew_window``
@@ -107,19 +107,19 @@ The findings are those of the design review. Each reset is also checked to clear
      - R2, S4, S6
      - 
    * - ``all_dropout``
-     - Every track in dropout, long enough that the read column must be re-anchored, and again for a shorter time, at 1.6 bits per cycle. Then the other half of the tracks jump 140 columns ahead.
+     - Every track in dropout, long enough that the read column must be re-anchored, and again for a shorter time, at 1.6 bits per cycle. Then the other half of the tracks jump 140 columns ahead. Every track drops out in the cycle after a strobe that starts the estimator's pass, and strobes of tracks 0 and 15 fall into one pass, at rates between 1.38 and 1.90 bits a cycle. ``VELOCITY``, ``VELOCITY_TRACKS`` and the integrator presets must show the estimate of a state the tracks had.
      - R3, S5
      - 
    * - ``reset_trk``
-     - A clk_trk reset alone in mid-traffic with ring accesses during it, ``VELOCITY_PRESET`` written after it, a dropout before any track qualifies, a second reset after which a sync with two errors starts on the first accepted edge, and a third reset that starts while a read of ``VELOCITY_PRESET`` is in progress. From release 1.5 the run goes on with 32 late pad clock starts: each pad clock late, with ``CLOCK_SELECT`` [0] at 0 and at 1, 0.3 ns, half a cycle, 1, 3, 10 and 100 cycles after the release of ``rst_trk_n``, just past the third clk_ring edge after the release, and after 20 us. Each start is made twice. The first time every clk_trk edge is read from track 0's ``det_phase`` and judged against the specification (first pulse at the fifth rising edge of clk_nat, clk_leg only from the hold's first switch as the steps of *Cross-track deskew and dropout resynchronizer*, Clock selection, time it, no low phase under 3.75 ns, every edge of the clock in use), the second time with traffic, after which every track must lock and send unerased columns. Judged the first way alone, 201 starts of clk_nat with [0] at 1 follow, from 60 ns before to 40 ns after that clk_ring edge in steps of 0.5 ns at four phases of clk_leg, then 54 cases that stop both pad clocks at the release and start them in either order around a write of 0 or a clk_ring reset, and 4 in which one pad clock stays absent for 25 us while ``CLOCK_SELECT`` is written to the other value and read back.
+     - A clk_trk reset alone in mid-traffic with ring accesses during it, ``VELOCITY_PRESET`` written after it, a dropout before any track qualifies, a second reset after which a sync with two errors starts on the first accepted edge, and a third reset that starts while a read of ``VELOCITY_PRESET`` is in progress. From release 1.5 the run goes on with 32 late pad clock starts: each pad clock late, with ``CLOCK_SELECT`` [0] at 0 and at 1, 0.3 ns, half a cycle, 1, 3, 10 and 100 cycles after the release of ``rst_trk_n``, just past the third clk_ring edge after the release, and after 20 us. Each start is made twice. The first time every clk_trk edge is read from track 0's ``det_phase`` and judged against the specification (first pulse at the fifth rising edge of clk_nat, clk_leg only from the hold's first switch as the steps of *Cross-track deskew and dropout resynchronizer*, Clock selection, time it, no low phase under 3.75 ns, every edge of the clock in use), the second time with traffic, after which every track must lock and send unerased columns. Judged the first way alone, 201 starts of clk_nat with [0] at 1 follow, from 60 ns before to 40 ns after that clk_ring edge in steps of 0.5 ns at four phases of clk_leg, then 54 cases that stop both pad clocks at the release and start them in either order around a write of 0 or a clk_ring reset, and 4 in which one pad clock stays absent for 25 us while ``CLOCK_SELECT`` is written to the other value and read back. A sweep of ``rst_trk_n`` across reads and writes of ``VELOCITY_PRESET`` in 1 ns steps (359 cases, held resets and 50 ns pulses) judges each response against the error rule, and the first access after each reset must get a normal response.
      - R3, R6, AB1, AB2, late pad clock start
      - 
    * - ``reset_fmt``
-     - A clk_fmt reset alone in the middle of a column, ring accesses during it, ``fmt_ready`` high from the first cycle after it, and a second reset that starts while a read of ``COLUMNS_SENT`` is in progress.
+     - A clk_fmt reset alone in the middle of a column, ring accesses during it, ``fmt_ready`` high from the first cycle after it, and a second reset that starts while a read of ``COLUMNS_SENT`` is in progress. The same sweep of ``rst_fmt_n`` across reads of ``READ_COLUMN`` runs during traffic (229 cases). A clk_fmt reset with the tape stopped must send no column until a count moves.
      - R3
      - 
    * - ``ring``
-     - Wrong frame numbers on the confirming sync of two tracks, dropouts on three tracks while they acquire, and a dropout on every fourth track while it confirms its candidate, which sends it back to SEARCH. Reads and writes of every register, ``STATUS``, ``LOSSES`` and ``INTEGRATOR`` of all 16 tracks, unmapped addresses, packets for other nodes and responses passed on with idle cycles between bytes, a byte while the node is busy, loop gains, threshold, sync pattern and relock window of single tracks, a wrong frame number on the first relock sync after a dropout of two tracks, which is one miss after which the track relocks on the next sync, distinct settings of one partition's tracks read back alternately, one track's integrator driven to both limits with ``ki`` = 7, and every track given the sync pattern ``24'h000001`` with a threshold of 1 and then a slip of 10 bits, so that in its relock the bit before the accepted match also matches, one bit outside the window and in the same cycle. Every track is disabled, with ``STATUS`` and ``LOSSES`` read, and enabled again, and a clk_ring reset comes while a response is being sent, with a read on the first cycle after it. The run ends in scan mode, with clk_scan at 40 ns and every reset asserted, and the functional checks stop there. From release 1.5 clk_scan is then moved onto the clk_ring edges and clk_trk is restarted 24 times in shift mode, at 8 phases of the pad clocks. With clk_trk on clk_leg through the hold, ``rst_trk_n`` is asserted for 56 ns and shift mode is left 20.45 to 57.95 ns after the release, while clk_scan is still high. ``CLOCK_SELECT`` [0] is held at 1, written to 0 at the first clk_scan edge after the release, or returned to 0 by a clk_ring reset at the exit, with ``rst_ring_n`` held low through shift mode. From the exit clk_trk is judged like a late start of the ``reset_trk`` run.
+     - Wrong frame numbers on the confirming sync of two tracks, dropouts on three tracks while they acquire, and a dropout on every fourth track while it confirms its candidate, which sends it back to SEARCH. Reads and writes of every register, ``STATUS``, ``LOSSES`` and ``INTEGRATOR`` of all 16 tracks, unmapped addresses, packets for other nodes and responses passed on with idle cycles between bytes, a byte while the node is busy, loop gains, threshold, sync pattern and relock window of single tracks, a wrong frame number on the first relock sync after a dropout of two tracks, which is one miss after which the track relocks on the next sync, distinct settings of one partition's tracks read back alternately, one track's integrator driven to both limits with ``ki`` = 7, and every track given the sync pattern ``24'h000001`` with a threshold of 1 and then a slip of 10 bits, so that in its relock the bit before the accepted match also matches, one bit outside the window and in the same cycle. Every track is disabled, with ``STATUS`` and ``LOSSES`` read, and enabled again, and a clk_ring reset comes while a response is being sent, with a read on the first cycle after it. The run ends in scan mode, with clk_scan at 40 ns and every reset asserted, and the functional checks stop there. From release 1.5 clk_scan is then moved onto the clk_ring edges and clk_trk is restarted 24 times in shift mode, at 8 phases of the pad clocks. With clk_trk on clk_leg through the hold, ``rst_trk_n`` is asserted for 56 ns and shift mode is left 20.45 to 57.95 ns after the release, while clk_scan is still high. ``CLOCK_SELECT`` [0] is held at 1, written to 0 at the first clk_scan edge after the release, or returned to 0 by a clk_ring reset at the exit, with ``rst_ring_n`` held low through shift mode. From the exit clk_trk is judged like a late start of the ``reset_trk`` run. ``rst_ring_n`` is swept across writes of ``CONTROL`` of track 0 from 80.5 to 355.5 ns after the edge that takes the last byte, and once a clk_trk edge has followed the hand-over the write must be made as sent. All tracks' ``CONTROL``, ``SYNC_HIGH`` and ``SYNC_LOW`` and ``VELOCITY_PRESET`` are read back at the end.
      - 
      - 
 
@@ -335,4 +335,4 @@ The lines and branches that no run reaches are these.
 Not checked
 -----------
 
-Scan shift is not run. ``scan_en`` stays at 0 in every run, because the chains exist only in the netlists after scan insertion, so the test enables of the clock gates are left to the scan shift simulation on the netlists. Only the rising edges of clk_trk are seen at the ports, so the clock switch check bounds the time between rising edges, and the width of each high and low phase is left to the clock mux simulations of the netlist. After a release in shift mode only clk_trk edges from the fifth after the exit are seen, so an overlap of the two gates just after the exit shows only through the edge at which clk_trk is found. ``LOSSES`` saturation and the wrap of ``COLUMNS_SENT`` are not reached. The boundary at which a ring access to a domain leaving reset stops getting an error response is not judged, since the specification does not fix the cycle in which the node decides. No bit slip of a locked track inserts a bit (the head moves back only during a dropout, in ``relock_edge``), and no locked track resumes after the read column has passed its count by more than 2,048 columns.
+Scan shift is not run. ``scan_en`` stays at 0 in every run, because the chains exist only in the netlists after scan insertion, so the test enables of the clock gates are left to the scan shift simulation on the netlists. Only the rising edges of clk_trk are seen at the ports, so the clock switch check bounds the time between rising edges, and the width of each high and low phase is left to the clock mux simulations of the netlist. After a release in shift mode only clk_trk edges from the fifth after the exit are seen, so an overlap of the two gates just after the exit shows only through the edge at which clk_trk is found. ``LOSSES`` saturation and the wrap of ``COLUMNS_SENT`` are not reached. The boundary at which a ring access to a domain leaving reset stops getting an error response is not judged, since the specification does not fix the cycle in which the node decides. No locked track resumes after the read column has passed its count by more than 2,048 columns. The simulations have no delays, so a ring request whose fields are partly cleared by a clk_ring reset cannot appear, and only the read-back of every register at the end of the ``ring`` run covers that case. A cut write of ``VELOCITY_PRESET`` cannot show whether it was made, because the reset clears the register.
