@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading the requirements and the plan alone, working concrete cases through it, and recomputing its budgets. Findings R1 to R8 come from the first review of the plan, S1 to S6 from a second review of the plan, T1 to T4 from the review of the partition's floorplan change that followed its first global route, U1 to U6 from the review of the top's port buffer, clock root and scan clock change, V1 to V7 from the review of the top's clock balance across the levels, W1 to W4 from the review of the clock mux's falling-edge enables, X1 to X3 from the review of clk_trk's tree of inverter pairs, which was built, measured and taken out again, Y1 to Y6 from the review of the clock select hold of release 1.2, made before it was coded, Z1 to Z3 from the review of the power change of release 1.3, made before it was coded with the requirements, the specification and the power breakdown of release 1.2, on trial clock trees built by the flow's own tree step on the placed release 1.2 databases, AA1 to AA6 from the review of the flat clock balance and shift-mode port hold of release 1.4, made with the requirements, the specification and the flat measurements of release 1.3 (``runs/flat_clock_balance.rst``), on a trial tree step of the change, AB1 to AB7 from the review of the spare cells, the late pad clock fix and the metal-only ECO of release 1.5, made with the requirements, the specification, the plans and ``runs/clock_start.rst``, by simulation of the mux and the hold and on the placed and routed databases, and AC1 to AC5 from the review of the hold's change that fixes AB1 and of the functional comparison of the ECO script, made with the requirements, the specification and the patch, by simulation of the patched mux and hold and of the testbench. The first review ran beside the build of the release 1.5 candidate, so AB1, AB2 and AB4 were fixed in a new base and ECO, and AB5 and AB7 stay open. Each was checked against the plan and held. The fix is in the specification (``plan.rst``, ``interface.rst``), and the last column names the testbench run (``verification.rst``) or the flow step that covers it.
+The plan was reviewed before design work by reading the requirements and the plan alone, working concrete cases through it, and recomputing its budgets. Findings R1 to R8 come from the first review of the plan, S1 to S6 from a second review of the plan, T1 to T4 from the review of the partition's floorplan change that followed its first global route, U1 to U6 from the review of the top's port buffer, clock root and scan clock change, V1 to V7 from the review of the top's clock balance across the levels, W1 to W4 from the review of the clock mux's falling-edge enables, X1 to X3 from the review of clk_trk's tree of inverter pairs, which was built, measured and taken out again, Y1 to Y6 from the review of the clock select hold of release 1.2, made before it was coded, Z1 to Z3 from the review of the power change of release 1.3, made before it was coded with the requirements, the specification and the power breakdown of release 1.2, on trial clock trees built by the flow's own tree step on the placed release 1.2 databases, AA1 to AA6 from the review of the flat clock balance and shift-mode port hold of release 1.4, made with the requirements, the specification and the flat measurements of release 1.3 (``runs/flat_clock_balance.rst``), on a trial tree step of the change, AB1 to AB7 from the review of the spare cells, the late pad clock fix and the metal-only ECO of release 1.5, made with the requirements, the specification, the plans and ``runs/clock_start.rst``, by simulation of the mux and the hold and on the placed and routed databases, and AC1 to AC5 from the review of the hold's change that fixes AB1 and of the functional comparison of the ECO script, made with the requirements, the specification and the patch, by simulation of the patched mux and hold and of the testbench, and AD1 to AD4 from the review of the five functional mends of release 1.6, made with the requirements, the specification and the RTL change, by simulation of the estimator and of the sequencer with the writer. The first review ran beside the build of the release 1.5 candidate, so AB1, AB2 and AB4 were fixed in a new base and ECO, and AB5 and AB7 stay open. Each was checked against the plan and held. The fix is in the specification (``plan.rst``, ``interface.rst``), and the last column names the testbench run (``verification.rst``) or the flow step that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -337,3 +337,24 @@ The plan was reviewed before design work by reading the requirements and the pla
      - low
      - Each move names the driver that the base's synthesis gave the pin, and the stage checks it in the routed base, through repair's buffers, before any edit.
      - the ECO stage's log of the release run.
+   * - AD1
+     - The specification said column 1 is written at the frame number check and column 0 two cycles later, where the RTL writes column 0 at the check and column 1 three cycles later. A model written from the text fails on every frame.
+     - medium
+     - The specification gives the RTL's order and spacing.
+     - every run through the model's written columns.
+   * - AD2
+     - From the check to column 1's write the reported count stays at column 1 while the live count runs on, and a dropout or disable in those three cycles writes column 0, loses column 1 and holds the report at column 1. The specification named neither, so a model that took the live count at the loss would pass the unwritten column 1 as good.
+     - medium
+     - The specification defines the reported count, which ``pos_column``, the loss's column and the first written column take, and says that a loss in the three cycles after a hit loses column 1 alone.
+     - ``dropout_phases``, ``all_dropout``, ``ready_random`` through the model.
+   * - AD3
+     - After a clk_trk reset alone the aligner's ``seen`` stays set, so the first snapshot is compared with the last one taken before the reset, which the text ("after a reset") did not allow. Every track is unlocked for at least two frames after a clk_trk reset, so no port shows it.
+     - low
+     - The specification says the first snapshot after a clk_fmt reset gives no *L*.
+     - ``reset_trk``.
+   * - AD4
+     - The writer's comment gave eight cycles between completed columns, where columns 0 and 1 now come three cycles apart. Two are enough, since the address and data are reloaded after the write.
+     - low
+     - The comment gives three cycles.
+     - the ``four-state`` check and every run's data check.
+

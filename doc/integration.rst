@@ -298,7 +298,8 @@ reset order can open both clock gates. From release 1.5 either pad clock may sta
 at 1 it moves to clk_leg once both pad clocks have run, so a chip that uses clk_leg alone must still run clk_nat
 after each release until ``CLOCK_SELECT`` [1] reads 1 (``plan.rst``, section Clock selection). The select hold
 is reset by ``rst_trk_n`` in shift mode as well. A ring
-access to a domain in reset gets an error response (*Interface*, section Ring interface).
+access to a domain in reset gets an error response, and so does one whose target domain's reset is asserted
+more than two clk_ring cycles before the response (*Interface*, section Ring interface).
 
 Scan chains
 -----------
