@@ -6,7 +6,7 @@ import re
 import sys
 
 from check_clock_mux import ROLES, cut_mux
-from check_common import CELL_VERILOG, SCRIPTS, Check, need, netlist, run
+from check_common import CELL_VERILOG, SCRIPTS, Check, Failed, need, netlist, run
 
 KEEP = ["u_clock_mux", "u_scan_mux_trk"]
 GATED = ["nat_gated=u_clock_mux/u_nat_gate/GCLK", "leg_gated=u_clock_mux/u_leg_gate/GCLK"]
@@ -17,18 +17,34 @@ GATED = ["nat_gated=u_clock_mux/u_nat_gate/GCLK", "leg_gated=u_clock_mux/u_leg_g
 # ring's scan clock mux join the cut.
 HOLD = "u_select_hold"
 HELD_ROLES = [role for role in ROLES if not role.startswith("select_legacy=")] + [
-    "select_next=u_select_hold/_7_/A",
     "clk_ring=u_scan_mux_ring/u_cell/X",
 ]
+
+
+def select_next_pin(check, text):
+    """The input pin of the hold's inverter of the ring's next value: the one inverter of the hold, outside its
+    reset synchronizer, that reads no synchronizer output. Synthesis names it anew each time."""
+    pattern = rf"^\s*sg13g2_inv_\d+\s+\\?({HOLD}/_\d+_)\s*\(([^;]*)\);"
+    pins = []
+    for match in re.finditer(pattern, text, re.M):
+        net = re.search(r"\.A\(\s*\\?(\S+?)\s*\)", match.group(2))
+        if net and not net.group(1).endswith("_ring"):
+            pins.append(f"{match.group(1)}/A")
+    if len(pins) != 1:
+        raise Failed(f"{len(pins)} candidate inverters of the next select in {HOLD}: {pins}")
+    check.line(f"select_next: {pins[0]}")
+    return pins[0]
 HELD_OUTPUTS = ["select_legacy=u_clock_mux/u_nat_select1/D"]
 
 
 def cut_return(check, source, partition_lib, outputs=(), precision="10ps"):
     """Whether the netlist has the select hold, and the cut of its form with the kit's models of the cells."""
-    held = re.search(rf"^\s*\S+\s+\\?{HOLD}[/.]", source.read_text(), re.M) is not None
+    text = source.read_text()
+    held = re.search(rf"^\s*\S+\s+\\?{HOLD}[/.]", text, re.M) is not None
     if held:
         check.line(f"form: select held by {HOLD}")
-        cut, cells = cut_mux(check, source, partition_lib, KEEP + [HOLD], HELD_ROLES,
+        roles = HELD_ROLES + [f"select_next={select_next_pin(check, text)}"]
+        cut, cells = cut_mux(check, source, partition_lib, KEEP + [HOLD], roles,
                              GATED + HELD_OUTPUTS + list(outputs), precision)
     else:
         check.line("form: select straight from the ring register")

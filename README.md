@@ -140,8 +140,8 @@ A flow stage keeps its results while the content of everything it reads is uncha
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: bench, coverage and mutants of both levels, the partition through placement with its constraint, supply and macro checks, the early sign-off checks of both levels, and the floorplan and pin order checks with their bad cases |
-| `make signoff` | Every level from a clean checkout to GDS: the partition, the top's base with spare cells and its metal-only ECO, the sign-off command on the partition, the base (`make signoff-base`, `-D release=1_5_base`) and the ECO, then the project's own checks; about two and a half hours on 15 cores with the pinned job counts. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. The top's DRC runs the kit's main rules only (`extra_rules = false` in signoff/deskew_top_decks_main.toml), since the extra rules take over an hour on the top |
-| `make eco-final` | The metal-only ECO on the routed base (mk/eco.mk): the patched RTL and testbench in build/eco/src, their synthesis, the difference of `u_clock_mux` by name and of `u_select_hold` by function made on a copy of the routed base with its own cells and spares, and the report and GDS of the result in build/deskew_top_eco/final |
+| `make signoff` | Every level from a clean checkout to GDS: the partition and its views, the top, the sign-off command on both levels, then the project's own checks; about two and a half hours on 15 cores with the pinned job counts. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. The top's DRC runs the kit's main rules only (`extra_rules = false` in signoff/deskew_top_decks_main.toml), since the extra rules take over an hour on the top |
+| `make eco-final` at commit 977a123 | Release 1.5's metal-only ECO on its routed base (mk/eco.mk, eco/, flow/common/eco_metal.py and eco_metal.tcl stay in the tree but are outside the build and CI from release 1.6) |
 | `make spare-picture` | The excerpt of the routed top around the spare group below the clock mux |
 | `make final-track_quad`, `make final-deskew_top` | One level to its final database and GDS, through the ECO stage (`make eco-LEVEL`: load and hold repair on extracted wires, a second hold round after load buffers, and the top's leaf splits), copied where its sign-off configuration reads them |
 | `make power-breakdown-track_quad`, `make power-breakdown-deskew_top` | Workload power by group, clock domain and unit, from the final database with the sign-off run's parasitics and activity (`POWER_STAGE=place` or `cts` for an earlier database on estimated wires), in build/LEVEL/power/ |
