@@ -172,10 +172,8 @@ clock mux and loop latency limits are those of *Interface* (sections *Registers*
 Last results
 ------------
 
-The results below come from the ``make checks`` of the release 1.5 run (``runs/release_1_5.rst``), on the
-sign-off netlists and parasitics of the partition and of the ECO's top, built in a fresh clone of commit 665aee2
-whose ECO stages ran at b207b4a. ``check-clock-start-timed`` and ``check-clock-mux-return-timed`` were run again
-after the change that leaves nets without loads out of their parasitics count.
+The results below come from the ``make checks`` of release 1.6 (``runs/release_1_6.rst``) at commit 9828ba5, on the
+sign-off netlists and parasitics of the partition and the top.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +184,8 @@ after the change that leaves nets without loads out of their parasitics count.
      - Figures
    * - ``check-four-state``
      - PASS
-     - No control output unknown in 24,348 samples. 1,237 beats and 15 ring bytes were checked.
+     - No control output unknown in 24,348 samples. 1,236 beats and 15 ring bytes were checked. The RTL is the
+       one that ``design.json`` lists, which the release configuration names.
    * - ``check-clock-mux``
      - PASS
      - 400 switches on the final top netlist. Narrowest pulses 3.750 ns high and low, slowest switch 48.4 ns
@@ -194,47 +193,48 @@ after the change that leaves nets without loads out of their parasitics count.
        switch, no unknown level.
    * - ``check-clock-mux-timed``
      - FAIL
-     - Narrowest native pulse 3.708 ns high at the mux output, 3.745 ns low at the scan clock mux and 3.594 ns
-       low at the tree's worst sink (slow corner; 3.733, 3.747 and 3.683 ns fast, where the partition pins
-       ``u_quad2/clk_trk`` and ``u_quad0/clk_trk`` read 3.739 and 3.740 ns). The candidate gave 3.711, 3.745 and
-       3.592 ns, release 1.4 3.712, 3.745 and 3.608 ns.
+     - Narrowest native pulse 3.711 ns high at the mux output, 3.740 ns low at the scan clock mux and 3.588 ns
+       low at the tree's worst sink (slow corner; 3.736, 3.743 and 3.679 ns fast, where the partition pins
+       ``u_quad2/clk_trk`` and ``u_quad3/clk_trk`` read 3.726 and 3.727 ns slow). Release 1.5 gave 3.708, 3.745
+       and 3.594 ns.
    * - ``check-clock-mux-return``
      - PASS
      - 9,025 cases of a select that returns during a switch, on the final top netlist with the clock select
-       hold. No pulse under 3.750 ns, both gates never open at once. Release 1.1 fails 779.
+       hold, whose inverter of the next select is found by structure. No pulse under 3.750 ns, both gates never
+       open at once. Release 1.1 fails 779.
    * - ``check-clock-mux-return-timed``
      - PASS
      - The same 9,025 cases at each corner with the sign-off SDF. Both gates never open at once. The narrowest
-       pulses are the duty-cycle miss of ``check-clock-mux-timed``. Three nets of the hold that drive nothing
-       are listed as not judged.
+       pulses are the duty-cycle miss of ``check-clock-mux-timed``.
    * - ``check-clock-start``
      - PASS
-     - 2,068 cases of a late pad clock on the ECO's netlist, the windows of review findings AB1 and AB2
-       included. None failed, narrowest pulse 3.750 ns, gates and enables never both open. The candidate's ECO
-       netlist failed 359, release 1.4's netlist 90 of the first 528.
+     - 2,068 cases of a late pad clock, the windows of review findings AB1 and AB2 included. None failed,
+       narrowest pulse 3.750 ns, gates and enables never both open. Release 1.4's netlist failed 90 of the first
+       528.
    * - ``check-clock-start-timed``
      - PASS
      - The same 2,068 cases at each corner with the sign-off SDF. None failed, with the duty-cycle miss of
-       ``check-clock-mux-timed`` as the narrowest pulses. The candidate failed 363 at the slow corner and 332 at
-       the fast one.
+       ``check-clock-mux-timed`` as the narrowest pulses (3.711 ns slow, 3.736 ns fast, at the merge gate).
    * - ``check-loop-latency``
      - PASS
      - 3 clk_trk cycles on every track of the final partition netlist.
    * - ``check-scan-shift``
      - PASS
-     - Partition netlist with 4 chains of 1,737 registers, top netlist with 19 chains of 11,401 registers. Every scan register on a chain, no bit wrong. The spare flops are on no chain.
+     - Partition netlist with 4 chains of 1,817 registers, top netlist with 19 chains of 11,802 registers. Every
+       scan register on a chain, no bit wrong. The spare flops are on no chain.
    * - ``check-clock-tree``
      - PASS
-     - clk_trk: insertion 3.766 ns (3.775 ns legacy), skew 0.464 ns. clk_fmt: insertion 3.225 ns, skew
-       0.521 ns. The candidate gave 3.733 and 0.391 ns, 3.277 and 0.528 ns. Slow corner, every net annotated.
+     - clk_trk: insertion 3.762 ns (3.771 ns legacy), skew 0.486 ns. clk_fmt: insertion 3.216 ns, skew
+       0.579 ns. Slow corner, every net annotated.
    * - ``check-floorplan-targets``
-     - PASS
-     - Partition utilization 52.8% as placed with the spares (58.3% routed, not judged), channels 19.68 um,
-       outline 2.00 to 1, static drop 0.189% on VDD and 0.168% on VSS across the levels.
+     - FAIL
+     - Partition utilization 54.5% as placed with the spares, against 52% within 1 point (60.2% routed, not
+       judged). Channels 19.68 um, outline 2.00 to 1, static drop 0.167% on VDD and 0.164% on VSS across the
+       levels.
    * - ``check-flat-timing``
      - PASS
-     - Worst setup +0.185 ns (native, slow), worst hold +0.028 ns (shift, slow), every loaded net of both levels
-       annotated at both corners. The candidate gave +0.165 and +0.034 ns.
+     - Worst setup +0.079 ns (native and legacy, slow), worst hold +0.042 ns (fast), every loaded net of both
+       levels annotated at both corners. Release 1.5 gave +0.185 and +0.028 ns.
 
 
 Clock mux with delays

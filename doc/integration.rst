@@ -509,24 +509,26 @@ shift mode the models keep the arcs of ``rst_trk_n`` and ``rst_fmt_n``, which ``
 Open items
 ----------
 
-The block is not signed off. Release 1.5 is the base of commit 665aee2, both levels laid out again with spare
-cells, changed by a metal-only ECO of the top at commit 977a123 that lets either pad clock start late. Both
-levels, the base and the ECO pass the sign-off command with their power goals, as does flat timing of both
-levels (``runs/release_1_5.rst``). ``signoff/pending`` holds the first two items below with their figures and
-causes.
+The block is not signed off. Release 1.6 is both levels laid out from the RTL of commit 52f3d2c, which mends
+five functional faults of release 1.5. Both levels pass the sign-off command with their power goals, as does flat
+timing of both levels (``runs/release_1_6.rst``). ``signoff/pending`` holds the first three items below with
+their figures and causes.
 
 - The clock mux with the sign-off SDF. The specification's 3.75 ns is exactly half the native period, and the
-  narrowest clk_trk pulse at the slow corner is 3.708 ns high at the clock mux output, 3.745 ns low at the scan
-  clock mux and 3.594 ns low at the tree's worst sink (``runs/clock_mux_duty.rst``, three attempts). The chip's
+  narrowest clk_trk pulse at the slow corner is 3.711 ns high at the clock mux output, 3.740 ns low at the scan
+  clock mux and 3.588 ns low at the tree's worst sink (``runs/clock_mux_duty.rst``, three attempts). The chip's
   own clock tree adds its own rise and fall difference.
-- The timing models (keys ``models`` and ``models-track_quad``). The top's agree with flat timing within 15 ps
-  at every output and 9 ps at every clock pin and differ by up to 0.039 ns at scan inputs with long wires. The
-  partition's differ by up to 0.054 ns, through the insertion of its clk_trk pin, and keep in shift mode the
-  reset arcs that ``scan_mode`` bypasses.
+- The timing models (keys ``models`` and ``models-track_quad``). The top's agree with flat timing within 16 ps
+  at every output and clock pin and differ by up to 0.031 ns at scan inputs with long wires. The partition's
+  differ by up to 0.021 ns at ``cfg_rdata[3]``, and keep in shift mode the reset arcs that ``scan_mode``
+  bypasses.
+- The partition's utilization (key ``floorplan-targets``): 54.5% as placed against 52%, within the outline
+  frozen at RTL freeze.
 - The bench runs scan mode only with ``scan_en`` low, so scan shift is covered by ``check-scan-shift`` on the
   netlists.
 - The top's DRC in ``make signoff`` runs the kit's main rules only. The kit's full deck found no marker on the
-  top's GDS of release 1.5, with the partitions as black boxes (``runs/release_1_5.rst``).
+  top's GDS of release 1.5, with the partitions as black boxes (``runs/release_1_5.rst``), and was not run on
+  release 1.6.
 - The top's abstract is read by the chip stand-in run alone, and the hand-off SPEF only by ``make views`` and
   ``make check-models-deskew_top``. No chip-level LVS has been run with the netlist with supply pins, and the
   stand-in's chip grid has not been checked against the kit's DRC rules.

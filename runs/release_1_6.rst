@@ -93,14 +93,97 @@ until it changed.
 How the run was made
 --------------------
 
-RESULTS_HOW
+The build folder was empty, since the machine was new. Both levels were laid out with ``make final-track_quad``,
+``make abstract-track_quad`` and ``make final-deskew_top`` on eight threads: the partition from the RTL of commit
+83dd95a (its own files are unchanged since), the top from that of commit 52f3d2c. An earlier top layout, from
+83dd95a, was dropped when the aligner changed, and one before it was stopped when a comment edit made the flow
+tool's own finish step start again from synthesis, so comments in the RTL are now changed only before a layout.
+
+``make signoff-track_quad SIGNOFF_FLAGS=--record`` ran at commit 2adbb2e, whose testbench holds every case above,
+beside ``make signoff-deskew_top``. The top's LVS gave an error there::
+
+   ERROR lvs          10 of 11 items passed, 1650 s
+           error inside/track_quad: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+because the partition's run, which had emptied its folder, had not yet ended. ``make signoff`` runs the partition
+first for this reason. The top's run was made again (``signoff run signoff/deskew_top.toml -j 7 --record --out
+build/signoff/deskew_top_second``) once the partition had passed. ``make checks``, ``make views`` and ``make
+standin-deskew_top`` ran at commit 9828ba5, which changes the clock mux checks' way of finding the select hold's
+inverter, whose synthesized name had changed, and stopped four checks.
 
 Results
 -------
 
-RESULTS_TABLE
+.. list-table:: Sign-off runs of release 1.5 and 1.6
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (977a123)
+     - First layout of the mends (bd67d5e)
+     - Release 1.6
+   * - ``track_quad`` verdict, power
+     - PASS 29, 18.32 mW
+     - FAIL (power goal, and the bench on the earlier model), 20.71 mW
+     - PASS 29, 18.67 mW
+   * - ``deskew_top`` verdict, power
+     - PASS 31, 98.84 mW
+     - not run
+     - TOP_VERDICT, 100.76 mW
+   * - Setup slack, slow corner: partition, top, flat
+     - +0.273, +0.185, +0.185 ns
+     - +0.293 ns, partition
+     - +0.164, +0.079, +0.079 ns
+   * - Hold slack, fast corner: partition, top, flat
+     - +0.050, +0.028, +0.028 ns
+     - +0.041 ns, partition
+     - +0.047, +0.044, +0.042 ns
+   * - Partition: synthesized cells, cell area, utilization as placed
+     - 11,835, 232,969 um2, 52.8%
+     - 12,666, 254,750 um2, not measured
+     - 12,033, 240,669 um2, 54.5%
+   * - clk_trk insertion and skew; clk_fmt insertion and skew
+     - 3.766, 0.464; 3.225, 0.521 ns
+     -
+     - 3.762, 0.486; 3.216, 0.579 ns
+   * - Narrowest clk_trk phase, slow corner: mux output, scan mux, worst sink
+     - 3.708, 3.745, 3.594 ns
+     -
+     - 3.711, 3.740, 3.588 ns
+   * - Late starts failing, zero delay; slow and fast corners, of 2,068
+     - 0; 0, 0
+     -
+     - 0; 0, 0
+   * - Static IR drop, worst rail: partition, top
+     - 0.095%, 0.094%
+     -
+     - 0.090%, 0.080%
+   * - Coverage of lines and branches: top, partition
+     - 99.4%, 98.7%; 99.2%, 98.1%
+     -
+     - 99.7%, 99.0%; 99.3%, 98.2%
+   * - Mutants caught: top, partition
+     - 29 of 30, 15 of 20; 28 of 30, 18 of 20
+     -
+     - 29 of 30, 15 of 20; 28 of 30, 18 of 20
+
+The top's setup slack fell from +0.185 to +0.079 ns and stays positive in every mode and corner. Ten of the
+project's twelve checks pass. ``check-clock-mux-timed`` fails as in every release, and ``check-floorplan-targets``
+fails on the partition's utilization of 54.5% as placed (``signoff/pending``)::
+
+   FAIL track_quad utilization as placed 54.5% (217739 um2 of cells in 399584 um2), 52% within 1 point
+
+``make views`` passed, and the chip stand-in routed 544 of 544 ports with no marker. ``make
+check-models-track_quad`` now differs by at most 0.021 ns (``cfg_rdata[3]``, output max, fast corner), and ``make
+check-models-deskew_top`` by up to 0.031 ns at ``scan_in[13]``. Local CI (``.ci/run`` in a fresh clone of commit
+2adbb2e with an empty environment) passed, with mutants of both levels and coverage.
 
 What was not run
 ----------------
 
-NOT_RUN
+- A release run (``--release``) of either level, so the eight faults of the top's configuration were not planted
+  by the command. Each new bench case was seen to fail on release 1.5's RTL.
+- The kit's full DRC deck on release 1.6's GDS, and the mutant draws of seeds 2 and 3.
+- A clk_fmt reset while the tape stands, followed by a restart, on the question whether the writers record a
+  loss: a trial bench case on release 1.5's RTL sent columns written before the reset unerased afterwards, and
+  it was not tried on release 1.6.
+- A pad clock that stops while clk_trk runs on it, and a synchronizer that goes metastable, in any simulation.

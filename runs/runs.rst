@@ -96,6 +96,9 @@ cells' area, and cells counts standard cells with buffers and ties.
    track_quad release 1.5   665aee2   GDS, sign-off run    +0.273  0.000    +0.050   0         0     232,969   14,238
    deskew_top 1.5 base      665aee2   GDS, sign-off run    +0.185  0.000    +0.029   0         0     564,371   28,020
    deskew_top release 1.5   977a123   metal-only ECO, GDS  +0.185  0.000    +0.028   0         0     564,371   28,020
+   track_quad mends 1       bd67d5e   GDS, sign-off run    +0.293  0.000    +0.041   none      0     254,750   none
+   track_quad release 1.6   83dd95a   GDS, sign-off run    +0.164  0.000    +0.047   none      0     240,669   14,505
+   deskew_top release 1.6   52f3d2c   GDS, sign-off run    +0.079  0.000    +0.044   none      0     576,959   29,100
    =======================  ========  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:
@@ -154,6 +157,8 @@ The records of the runs that decided something:
   release 1.5: ``release_1_5.rst`` (the metal-only ECO's trial on release 1.4's routed top, the candidate's base
   and ECO, and the release run from a fresh clone with the spare grid of review finding AB4 and the hold's
   change, with ``clock_start.rst`` for the late pad clock checks)
+- track_quad mends 1, track_quad and deskew_top release 1.6: ``release_1_6.rst`` (the first layout of the mends,
+  which missed the partition's power goal, and the release runs)
 - views with OCV: ``deskew_top_models.rst`` and ``track_quad_models.rst`` (``make views`` on the databases of
   the rebuild of b2dae98, with both levels' timing models written with the block's OCV and an early twin, and
   the models read as a cell against flat timing; no flow stage run)

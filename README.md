@@ -4,83 +4,77 @@ This block takes the channel bits of the 16 read detectors of a linear tape driv
 
 ![deskew_top layout](doc/images/deskew_top_layout.png)
 
-The picture shows the routed `deskew_top` of release 1.5 from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region. doc/images/deskew_top_spares.png shows the spare group below the clock mux (spares red, the mux's cells blue).
+The picture shows the routed `deskew_top` of release 1.6 from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region. doc/images/deskew_top_spares.png shows the spare group below the clock mux (spares red, the mux's cells blue).
 
-**Status: release 1.5 is the base of commit 665aee2 changed by the metal-only ECO of commit 977a123. Both levels, the base and the ECO pass the sign-off command with their workload power goals, the ECO passes `frozen` with the base layers kept, and the block timed flat passes setup and hold in all three modes at both corners. The block is not signed off**: `check-clock-mux-timed` still fails (3.594 ns at the tree's worst sink against 3.75 ns, exactly half the native period), and the timing models differ from flat timing by more than the project's 0.020 ns (`signoff/pending`). Release 1.5 puts spare cells into both levels (doc/spares.rst) and lets either pad clock start after the release of `rst_trk_n`, in either order, which release 1.4 forbade (runs/clock_start.rst, runs/release_1_5.rst). Releases 1.0 (dadf9df), 1.1 (28600b8), 1.2 (84a770f), 1.3 (cd3c728) and 1.4 (e3e88cb) stay buildable from their own commits.
+**Status: release 1.6 is both levels laid out from the design's own files at commit 52f3d2c. It mends five functional faults of release 1.5 in the RTL. Both levels pass the sign-off command with their workload power goals, and the block timed flat passes setup and hold in all three modes at both corners. The block is not signed off**: `check-clock-mux-timed` still fails (3.588 ns at the tree's worst sink against 3.75 ns, exactly half the native period), the timing models differ from flat timing by more than the project's 0.020 ns, and the partition's cells fill 54.5% of its core as placed against 52% (`signoff/pending`). Releases 1.0 (dadf9df), 1.1 (28600b8), 1.2 (84a770f), 1.3 (cd3c728), 1.4 (e3e88cb) and 1.5 (977a123) stay buildable from their own commits.
 
 ## Targets and results
 
-Every figure below comes from the release run (runs/release_1_5.rst): `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 665aee2 with an empty build folder, whose ECO stages ran at commit b207b4a, followed by the ECO's sign-off run again at commit 977a123 with the testbench's last cases (every stage of both levels was current). runs/signoff.csv holds the partition's and the ECO's figures of that run. Bench figures come from the ECO's run.
+Every figure below comes from the release 1.6 runs in this checkout's build folder, made from empty: both levels laid out from the RTL of commit 52f3d2c (the partition's own files unchanged since 83dd95a), `make signoff-track_quad` and `make signoff-deskew_top` with `SIGNOFF_FLAGS=--record` at commit 2adbb2e, the top's sign-off run repeated once the partition's run had ended (runs/release_1_6.rst), and `make checks`, `make views` and `make standin-deskew_top` at commit 9828ba5. runs/signoff.csv holds both levels' figures. Bench figures come from the top's run.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Columns to the formatter | at most 4.0 clk_fmt cycles a column | 4.0 | bench run `workload` |
 | Unerased bits per track | at least 2.0 bits per clk_trk cycle | 2.0 | bench run `workload` |
-| Relock after a dropout | at most 2,048 bits | 1,359 bits, worst phase, with a second dropout in RELOCK (1,289 without it) | bench run `dropout_phases` |
+| Relock after a dropout | at most 2,048 bits | 1,359 bits, worst phase, with a second dropout in RELOCK | bench run `dropout_phases` |
 | Loop latency, error to phase word | at most 5 clk_trk cycles | 3 cycles | `check-loop-latency` on the final partition netlist |
-| Workload power, partition | at most 19.96 mW (10% under release 1.2) | 18.32 mW | sign-off goal |
-| Workload power, top with partitions | at most 103.2 mW (10% under release 1.2) | 98.84 mW (base 98.84 mW) | sign-off goal |
+| Workload power, partition | at most 19.96 mW (10% under release 1.2) | 18.67 mW | sign-off goal |
+| Workload power, top with partitions | at most 103.2 mW (10% under release 1.2) | 100.76 mW | sign-off goal |
 | Clock mux, zero delay | no pulse under 3.75 ns, switch within 8 clk_leg cycles | narrowest pulse 3.750 ns, slowest switch 4.84 cycles (5.58 into legacy) | `check-clock-mux`, 400 switches on the final top netlist |
-| Clock mux, select returning during a switch | no pulse under 3.75 ns, never both gates open | every case passes, narrowest pulse 3.750 ns | `check-clock-mux-return`; bench run `legacy` |
-| Clock mux, a pad clock starting late | no pulse under 3.75 ns, never both gates open | 2,068 cases of either pad clock late, in either order or both, pass at zero delay and with the sign-off SDF of both corners (the base's sign-off netlist fails 90 at zero delay and 87 and 90 at the corners, the candidate's failed 359); the bench's late starts, sweeps and absences pass | `check-clock-start`, `check-clock-start-timed`; bench runs `reset_trk`, `legacy`, `ring` |
-| Clock mux, with the sign-off SDF | no pulse under 3.75 ns | 3.708 ns high at the mux output, 3.745 ns low at the scan clock mux, 3.594 ns low at the worst sink, slow corner (3.733, 3.747 and 3.683 ns fast, 3.739 ns at a partition pin) (pending); with a returning select or a late start, gates never open together at either corner | `check-clock-mux-timed`, `check-clock-mux-return-timed`, `check-clock-start-timed` |
-| Setup slack, every mode, slow corner | not negative | partition +0.273 ns; top +0.185 ns; flat +0.185 ns | sign-off runs; `check-flat-timing` |
-| Hold slack, every mode, fast corner | not negative | partition +0.050 ns; top +0.028 ns; flat +0.028 ns (shift, slow) | sign-off runs; `check-flat-timing` |
-| clk_trk insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.766 ns and 0.464 ns, native; 3.775 and 0.464 ns, legacy | `check-clock-tree` |
-| clk_fmt insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.225 ns and 0.521 ns, native and legacy | `check-clock-tree` |
-| Clock pin slew | 150 ps | partition 69.4 ps; top 82.7 ps | sign-off runs |
-| Partition utilization | 52%, as placed | 52.8% placed with the spares; 58.3% routed, with the tree and repairs | `check-floorplan-targets` |
+| Clock mux, select returning during a switch | no pulse under 3.75 ns, never both gates open | every case passes at zero delay, narrowest pulse 3.750 ns; with the sign-off SDF the gates never open together | `check-clock-mux-return`, `check-clock-mux-return-timed`; bench run `legacy` |
+| Clock mux, a pad clock starting late | no pulse under 3.75 ns, never both gates open | at zero delay 2,068 cases of either pad clock late, in either order or both, pass with no pulse under 3.75 ns. The runs with the sign-off SDF of both corners check that the gates never open together, which holds in all 2,068 at each corner, and fail a pulse only under 3.0 ns; their narrowest pulses, 3.711 ns slow and 3.736 ns fast at the merge gate, are the duty-cycle miss of `check-clock-mux-timed` (pending) | `check-clock-start`, `check-clock-start-timed`; bench runs `reset_trk`, `legacy`, `ring` |
+| Clock mux, with the sign-off SDF | no pulse under 3.75 ns | 3.711 ns high at the mux output, 3.740 ns low at the scan clock mux, 3.588 ns low at the worst sink, slow corner (3.736, 3.743 and 3.679 ns fast) (pending) | `check-clock-mux-timed` |
+| Setup slack, every mode, slow corner | not negative | partition +0.164 ns; top +0.079 ns; flat +0.079 ns | sign-off runs; `check-flat-timing` |
+| Hold slack, every mode, fast corner | not negative | partition +0.047 ns; top +0.044 ns; flat +0.042 ns | sign-off runs; `check-flat-timing` |
+| clk_trk insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.762 ns and 0.486 ns, native; 3.771 and 0.486 ns, legacy | `check-clock-tree` |
+| clk_fmt insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.216 ns and 0.579 ns, native and legacy | `check-clock-tree` |
+| Clock pin slew | 150 ps | partition 67.1 ps; top 78.5 ps | sign-off runs |
+| Partition utilization | 52%, as placed | 54.5% placed with the spares (pending); 60.2% routed, with the tree and repairs | `check-floorplan-targets` |
 | Outline | about 2:1; 4,148,000 and 665,700 um2 at most | 2,880 x 1,440.18 um (4,147,718 um2); partition 640.32 x 1,039.50 um (665,613 um2) | `check-floorplan-targets`; sign-off goals |
 | Channels between partitions | at most 25 um | 19.68 um | `check-floorplan-targets` |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.095%, top 0.094%, worst rail of each | sign-off runs |
-| DRC, LVS, antennas | no marker | both levels clean (the top with the kit's main rules); the kit's full deck on the ECO's GDS passes, with the partitions as black boxes (5,488 s on four jobs) | sign-off runs; `signoff run ... -D decks=full --only drc` |
-| Hand-off views | every view written and checked; the chip stand-in routes every port | `make views` passes; stand-in 544 of 544 ports routed, no marker | `make views`, `make standin-deskew_top` on the release run |
-| Coverage | 90% of lines and branches | top 99.4% of lines and 98.7% of branches; partition 99.2% and 98.1% | sign-off function checks |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.090%, top 0.080%, worst rail of each | sign-off runs |
+| DRC, LVS, antennas | no marker | both levels clean (the top with the kit's main rules; the kit's full deck was not run on release 1.6) | sign-off runs |
+| Hand-off views | every view written and checked; the chip stand-in routes every port | `make views` passes; stand-in 544 of 544 ports routed, no marker | `make views`, `make standin-deskew_top` |
+| Coverage | 90% of lines and branches | top 99.7% of lines and 99.0% of branches; partition 99.3% and 98.2% | sign-off function checks |
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 15 of 20; partition 28 of 30 and 18 of 20, default draws | sign-off function checks |
-| Metal-only ECO | no cell added, removed, resized or moved; base layers, pins and outline kept | 0, 0, 0, 0; `frozen` passes; 9 nets reconnected, 94 rerouted, no spare used | `frozen` in the ECO's sign-off run |
 
 ## Release
 
-Release 1.5 is the base of commit 665aee2, laid out with spare cells from the design files of release 1.4, changed by the metal-only ECO of mk/eco.mk (`make eco-final`) at commit 977a123. An earlier candidate (base of 7028798 with an ECO of the clock mux alone) passed the sign-off command but was not released, because its review found a late clk_nat start that still gave a 1.25 ns low phase (review finding AB1), a return to clk_nat with both clocks late that opened both gates (AB2) and a spare grid that left the east region without spares (AB4). Since release 1.4 (e3e88cb) release 1.5 changes the following:
+Release 1.6 lays both levels out again from RTL. The clock start change of release 1.5, which its metal-only ECO applied, is part of the RTL and the testbench. Release 1.5's ECO scripts and patches (mk/eco.mk, eco/, flow/common/eco_metal.py and eco_metal.tcl, signoff/deskew_top_release_1_5.toml) stay in the tree outside the build and CI, and run at commit 977a123. Since release 1.5 the RTL changes as follows (runs/release_1_6.rst):
 
-- Spare cells in both levels (doc/spares.rst). Each group has an inverter, a NAND and a NOR gate, a multiplexer, an `sg13g2_buf_8` and a delay cell on one tie cell, and every other group has a reset flop. The core of each level is cut into equal squares of at most its pitch (160 um at the top, 215 um in the partition, set by its utilization budget), and each square's group stands at the free place nearest its centre. The top has one more group below the clock mux and the select hold, with a `sg13g2_buf_16`. The farthest logic cell lies 126.6 um from a group at the top and 153.5 um in the partition.
+- The velocity estimator applies a strobe or an unlock that arrives while a pass reads the tracks once the reads end, so every published estimate is that of one state of all tracks.
+- Columns 0 and 1 of a frame are written only after its frame number check, column 0 at the check and column 1 three cycles later, and the count reported to the top stays on each until it is written, so a bit slip never sends column 0 of the next frame unerased.
+- The aligner takes no leader from the first snapshot after a clk_fmt reset, and while its read column is not valid it measures distances from 1,024 columns behind a locked track, so the first anchor follows the true leader when the counts straddle label 2,048.
+- A ring access whose target domain's reset the node has seen gets an error response, and the bridge keeps the access's response through the target's reset.
+- A ring request's address and data are held in the bridge with no reset, so a clk_ring reset never turns a request in flight into another access.
+- In each partition a kept word with a clock gate and the reported count as write address keep the workload power under its goal.
 
-  | Cell | Each partition | Top |
-  |---|---|---|
-  | `sg13g2_inv_1` | 13 | 79 |
-  | `sg13g2_nand2_1`, `sg13g2_nor2_1`, `sg13g2_mux2_1`, `sg13g2_buf_8` | 13 each | 78 each |
-  | `sg13g2_dlygate4sd3_1` | 13 | 79 |
-  | `sg13g2_buf_16` | 0 | 1 |
-  | `sg13g2_dfrbp_1` | 6 | 40 |
-  | `sg13g2_tielo` | 19 | 117 |
-  | Total | 103 cells, 1,468 um2 | 628 cells, 9,107 um2 |
+Each fault has a bench case that fails on the RTL of release 1.5 and passes now, and `signoff/deskew_top_release_1_6.toml` plants all eight known faults (tests/cases) for a release run.
 
-- The clock mux's native busy synchronizer leaves reset at 1, the select hold's legacy busy synchronizer leaves reset at 0, and the hold's reset synchronizer is no longer bypassed in shift mode (eco/clock_start.patch). Either pad clock may start after the release of `rst_trk_n`. clk_trk starts on clk_nat at its fifth rising edge after every release, and with `CLOCK_SELECT` [0] at 1 it moves to clk_leg once both pad clocks have run, so a chip that uses clk_leg alone must still run clk_nat after each release until `CLOCK_SELECT` [1] reads 1 (doc/interface.rst). The testbench's patch (eco/clock_start_bench.patch) adds late starts, sweeps, absences, returns around the hold's first switch and restarts in shift mode to the `reset_trk`, `legacy` and `ring` runs, and a second dropout in RELOCK to `dropout_phases`.
-- The ECO: cells added 0, spares used 0, nets reconnected 9 (`native_busy`, `legacy_active` and the new net on `u_leg_enable`'s Q_N at the mux, and `legacy_busy`, the legacy busy synchronizer's output and input nets, and the hold's reset nets at the hold), nets rerouted 94 by the command's count, since the router rewired neighbours, and every routing layer from Metal1 to Metal5 may change; TopMetal1 and its vias are unchanged. `eco_metal.py` compares the select hold, which synthesis mapped, by function, and stops unless the edited unit matches the new synthesis at every register input and output.
-
-| Figure | Release 1.4 (e3e88cb) | Release 1.5 |
+| Figure | Release 1.5 (977a123) | Release 1.6 |
 |---|---|---|
-| Setup, slow corner: partition, top, flat | +0.251, +0.197, +0.185 ns | +0.273, +0.185, +0.185 ns |
-| Hold, fast corner: partition, top, flat | +0.046, +0.024, +0.033 ns | +0.050, +0.028, +0.028 ns |
-| clk_trk insertion and skew across the levels | 3.585 and 0.428 ns | 3.766 and 0.464 ns |
-| clk_fmt insertion and skew across the levels | 3.295 and 0.554 ns | 3.225 and 0.521 ns |
-| Clock mux pulse, slow corner: mux output, scan mux, worst sink | 3.712, 3.745, 3.608 ns | 3.708, 3.745, 3.594 ns |
-| Late pad clock starts that fail, zero delay, of 2,068 | 90 | 0 |
-| Static IR drop, worst rail: partition, top | 0.094%, 0.101% | 0.095%, 0.094% |
-| Power: partition, top | 18.32, 99.12 mW | 18.32, 98.84 mW |
-| Partition utilization, placed and routed | 52.4%, 58.0% | 52.8%, 58.3% |
-| Partition: placed cells, cell area | 14,145, 231,644 um2 | 14,238, 232,969 um2 |
-| Top: placed cells, cell area | 27,498, 558,356 um2 | 28,020, 564,371 um2 |
+| Setup, slow corner: partition, top, flat | +0.273, +0.185, +0.185 ns | +0.164, +0.079, +0.079 ns |
+| Hold, fast corner: partition, top, flat | +0.050, +0.028, +0.028 ns | +0.047, +0.044, +0.042 ns |
+| clk_trk insertion and skew across the levels | 3.766 and 0.464 ns | 3.762 and 0.486 ns |
+| clk_fmt insertion and skew across the levels | 3.225 and 0.521 ns | 3.216 and 0.579 ns |
+| Clock mux pulse, slow corner: mux output, scan mux, worst sink | 3.708, 3.745, 3.594 ns | 3.711, 3.740, 3.588 ns |
+| Static IR drop, worst rail: partition, top | 0.095%, 0.094% | 0.090%, 0.080% |
+| Power: partition, top | 18.32, 98.84 mW | 18.67, 100.76 mW |
+| Partition utilization, placed and routed | 52.8%, 58.3% | 54.5%, 60.2% |
+| Partition: placed cells, cell area | 14,238, 232,969 um2 | 14,505, 240,669 um2 |
+| Top: placed cells, cell area | 28,020, 564,371 um2 | 29,100, 576,959 um2 |
 
-Open items of release 1.5, with their figures and causes:
+Open items of release 1.6, with their figures and causes:
 
-- The timed clock mux (`signoff/pending`), as in every release: 3.594 ns at the worst sink.
-- The timing models (`signoff/pending`). The top's differ from flat timing by up to 0.039 ns in input hold and 0.033 ns in input setup at `scan_in[14]`, whose net carries a long wire that the model session reads as lumped load. The partition's differ by up to 0.054 ns, because the insertion from its clk_trk pin reads up to 0.039 ns less in the model than flat at the fast corner, where release 1.4 agreed within 0.030 ns. The cause was not looked into.
-- The ECO's router rewired nets that the change did not touch, clock nets near the clock mux among them, so only TopMetal1 is kept as a layer (review finding AB7). Holding the other nets as special wires while the changed nets are routed was not tried.
-- The ECO stage's path that takes a spare is not exercised, because no change has needed one (review finding AB5).
-- The top's release run (`signoff run signoff/deskew_top.toml --release` in the release clone at commit 977a123) gave SIGNOFF PASS with 33 checks. Its faults check planted `clock_start_unfixed`, `hold_start_unfixed` and `select_hold_bypass`, and the bench failed on each (in `ring`, among other runs) and passed without them. No release run of the partition was made.
+- The timed clock mux (`signoff/pending`), as in every release: 3.588 ns at the worst sink.
+- The timing models (`signoff/pending`). The top's differ from flat timing by up to 0.031 ns in input hold and 0.027 ns in input setup at `scan_in[13]`, whose net carries a long wire that the model session reads as lumped load. The partition's differ by up to 0.021 ns at `cfg_rdata[3]` (release 1.5: 0.054 ns).
+- The partition's utilization (`signoff/pending`): 54.5% as placed against 52% within 1 point. The mends added about 200 cells to each partition, and the outline, frozen at RTL freeze, was not grown.
+- The top's first sign-off run ran beside the partition's and gave an LVS error, because the partition's report was not yet there to show the macro clean. The top's run was made again once the partition's had passed.
+- No release run (`--release`) of either level was made, so the eight planted faults were not run by the command. Each fault's bench case was seen to fail on release 1.5's RTL.
+- The kit's full DRC deck and the mutant draws of other seeds were not run on release 1.6.
+- The writer may record no loss when a clk_fmt reset comes while the tape stands, so that columns written before the reset could later go out unerased. This was seen on release 1.5's RTL in a trial of the bench and not tried on release 1.6.
 - The bench sees clk_trk from its sixth rising edge after a release, so a short pulse among the first five is caught only through the edge at which clk_trk is first seen. The netlist checks see every edge at the mux.
-- The mutant draws of seeds 2 and 3 on the release's testbench pass at both levels: the partition's catch 27 and 28 of 30, the top's 27 and 26 of 30 (runs/mutant_draws.rst). The select hold's reset synchronizer still survives both top draws, because its first stage is still reset and no run gives `rst_trk_n` a pulse shorter than a clk_ring cycle while clk_leg is applied.
+- The select hold's reset synchronizer still survives the mutant draws of release 1.5, because its first stage is still reset and no run gives `rst_trk_n` a pulse shorter than a clk_ring cycle while clk_leg is applied.
 
 Every release builds from its own commit with `make signoff`:
 
@@ -94,18 +88,19 @@ Every release builds from its own commit with `make signoff`:
 | 1.5 candidate | 7028798 | both levels from the RTL of 1.4 with spare cells, then the metal-only ECO of the clock mux; not released |
 | 1.5 base | 665aee2 | both levels from the RTL of 1.4, with spare cells (`make final-deskew_top`, judged by `make signoff-base`) |
 | 1.5 | 977a123 | the base, then the metal-only ECO of the top (`make eco-final`) |
+| 1.6 | 52f3d2c, records in later commits | both levels from RTL |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review table (doc/design_review.rst), the RTL
-of both levels with the clock select hold and the late pad clock fix, the reference model and the
-self-checking testbench, coverage and mutants in CI, the constraints of the three modes for both levels, scan
-insertion, placement with spare cells on a grid that reaches every region, the sized partition clock tree and
-the top's balance across the levels, the top's shift-mode hold repair of its clk_ring ports, routing, the ECO
-stage of both levels, the metal-only ECO of the top judged with `frozen`, GDS with each cell defined once, the
-partition's views one corner a session, stage reuse by content stamps, the sign-off of both levels, the base and
-the ECO by the command with both power goals, flat timing of both levels in all three modes at both corners,
-late pad clock starts in either order, and eleven of the project's twelve checks.
+of both levels with the clock select hold, the late pad clock fix and the mends of release 1.6, the reference
+model and the self-checking testbench, coverage and mutants in CI, the constraints of the three modes for both
+levels, scan insertion, placement with spare cells on a grid that reaches every region, the sized partition
+clock tree and the top's balance across the levels, the top's shift-mode hold repair of its clk_ring ports,
+routing, the ECO stage of both levels, GDS with each cell defined once, the partition's views one corner a
+session, stage reuse by content stamps, the sign-off of both levels by the command with both power goals, flat
+timing of both levels in all three modes at both corners, late pad clock starts in either order, and ten of the
+project's twelve checks.
 
 Open:
 
@@ -115,7 +110,9 @@ Open:
   tolerance is a question for the customer. The check stops at the partitions' clock pins, so the partitions'
   own sinks are not simulated (review finding Z2).
 - The timing models (`signoff/pending`, keys `models` and `models-track_quad`), with the figures under Release.
-- The ECO's neighbouring reroutes and its untested spare path, as listed under Release.
+- The partition's utilization as placed (`signoff/pending`), with the figures under Release.
+- Release 1.5's metal-only ECO, which runs at its own commit, rerouted neighbouring nets and never took a spare
+  (review findings AB7 and AB5).
 - The flow's two-mode hold repair sees shift mode alone once it is read, so it never checks native setup
   (review finding AA1). The partition's ports and the top's clk_trk and clk_fmt ports rely on the sign-off
   run for that.
