@@ -128,7 +128,7 @@ Results
    * - ``deskew_top`` verdict, power
      - PASS 31, 98.84 mW
      - not run
-     - TOP_VERDICT, 100.76 mW
+     - PASS 30 (the repeated run), 100.76 mW
    * - Setup slack, slow corner: partition, top, flat
      - +0.273, +0.185, +0.185 ns
      - +0.293 ns, partition
