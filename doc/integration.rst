@@ -299,7 +299,7 @@ at 1 it moves to clk_leg once both pad clocks have run, so a chip that uses clk_
 after each release until ``CLOCK_SELECT`` [1] reads 1 (``plan.rst``, section Clock selection). The select hold
 is reset by ``rst_trk_n`` in shift mode as well. A ring
 access to a domain in reset gets an error response, and so does one whose target domain's reset is asserted
-more than two clk_ring cycles before the response (*Interface*, section Ring interface).
+more than three clk_ring cycles before the response (*Interface*, section Ring interface).
 
 Scan chains
 -----------

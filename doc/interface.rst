@@ -173,7 +173,7 @@ A column leaves as four beats in order, beat *k* carrying tracks 4k to 4k+3. All
 
 A beat is taken at an edge where ``fmt_valid`` and ``fmt_ready`` are both 1. While ``fmt_valid`` is 1 and ``fmt_ready`` is 0, the beat stays on the bus unchanged. ``fmt_ready`` may change at any edge, including in the middle of a column; no beat is ever lost or repeated. With ``fmt_ready`` held at 1 and a backlog in the SRAMs, one beat is sent each cycle, so a column takes four clk_fmt cycles.
 
-Labels of consecutive columns increase by one, modulo 4,096. The exception is a re-anchoring of the read column (plan, section *Aligner*), after which the label jumps forward without the skipped labels being sent. After a reset of clk_fmt or clk_trk the first label sent is ``L - 128`` and has no relation to the labels sent before the reset.
+Labels of consecutive columns increase by one, modulo 4,096. The exception is a re-anchoring of the read column (plan, section *Aligner*), after which the label jumps forward without the skipped labels being sent. While the locked tracks' counts lie more than 2,048 columns apart, consecutive labels can differ by any amount. After a reset of clk_fmt or clk_trk the first label sent is ``L - 128`` and has no relation to the labels sent before the reset.
 
 While the clk_fmt domain is in reset, ``fmt_valid`` is 0.
 
@@ -212,7 +212,7 @@ The ring carries packets of five bytes. A byte is transferred at each clk_ring e
    * - ``00``
      - error response
 
-The node address of ``deskew_top`` is ``6'h05``. A write or read request whose node field is ``6'h05`` is executed, and the node then sends a response in its place: op ``11``, node ``6'h05``, the same address, and the written data or the read data. If the register lies in a domain that is in reset, the access is not made and the node sends an error response (op ``00``, node ``6'h05``, the same address, data 0). A domain counts as in reset until four of its cycles after its synchronized reset is released, as seen two clk_ring cycles later. If the target domain's reset is asserted while an access is in progress and more than two clk_ring cycles before the first byte of the response, the response is an error response and the access may or may not have been made. A reset asserted later than that is not seen by the node. The response then carries the result of the access, which the target completed before its reset: the data that was read, or the written data. Every other packet, responses and requests for other nodes, is forwarded unchanged.
+The node address of ``deskew_top`` is ``6'h05``. A write or read request whose node field is ``6'h05`` is executed, and the node then sends a response in its place: op ``11``, node ``6'h05``, the same address, and the written data or the read data. If the register lies in a domain that is in reset, the access is not made and the node sends an error response (op ``00``, node ``6'h05``, the same address, data 0). A domain counts as in reset until four of its cycles after its synchronized reset is released, as seen two clk_ring cycles later. If the target domain's reset is asserted while an access is in progress and more than three clk_ring cycles before the first byte of the response, the response is an error response and the access may or may not have been made. A reset asserted later than that is not seen by the node. The response then carries the result of the access, which the target completed before its reset: the data that was read, or the written data. Every other packet, responses and requests for other nodes, is forwarded unchanged.
 
 A packet is sent as five bytes on consecutive cycles. The node holds one packet at a time. The first byte of the next packet may arrive from the edge that transfers the last byte of the previous packet. A byte that arrives earlier is discarded, and it sets the overrun flag of ``RING_STATUS``. A forwarded packet starts within 2 cycles of its last input byte. A response starts within 16 cycles of the last byte of its request.
 

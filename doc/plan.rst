@@ -187,7 +187,7 @@ The estimator keeps the last ``INTERVALS`` intervals of each track (6, in the ra
 
 ``F = min(2^18 - 1, floor(2^26 * n * (INTERVALS - 2) / S))``
 
-which is 2\ :sup:`26` divided by the trimmed mean interval, in the units of the integrator. Each computation reads the tracks one a cycle for 16 cycles, and a strobe or a clear that arrives while it reads takes effect after the reads, so every published value is the estimate of one state of all tracks. A new value of ``est_velocity`` is published within 64 cycles of the strobe or the clear that changed the inputs. With no qualifying track the last value is held. After a clk_trk reset and until a track first qualifies, ``est_velocity`` is ``{VELOCITY_PRESET, 2'b00}``.
+which is 2\ :sup:`26` divided by the trimmed mean interval, in the units of the integrator. Each computation reads the tracks one a cycle for 16 cycles, and a strobe or a clear that arrives while it reads takes effect after the reads, so every published value is the estimate of one state of all tracks. Strobes and clears that arrive during the reads take effect together after them, so a state that lasts only until then is not published. A new value of ``est_velocity`` is published within 64 cycles of the strobe or the clear that changed the inputs. With no qualifying track the last published value is held. After a clk_trk reset and until a track first qualifies, ``est_velocity`` is ``{VELOCITY_PRESET, 2'b00}``.
 
 Position snapshot and read column
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -227,7 +227,7 @@ Column *R* is released when *R* is valid, no track is waiting, and there is live
 
 *R* is re-anchored to ``L - 128`` when some track is locked and either *R* is not valid or ``d(L) > 256`` and there is no live data. The skipped labels are not sent. This happens after a reset, and after a formatter stall long enough that every buffered column has been sent. *R* never moves backwards.
 
-The rules give the following. A column waits for every locked track in the window, so a track up to 128 columns behind the leader is never erased for lack of time. A track more than 128 columns behind the leader is not waited for and is erased on every column that it has not completed. The window is judged on the track's count and never on the column's age, so a formatter stall does not erase good columns. A column that a track has completed is sent unerased whatever the track's distance from the leader, which also keeps a track whose report is held at a loss from losing its queued columns while its live position runs on. A track in dropout neither holds the release nor moves *L*, and when it relocks in the window its columns are sent unerased from the first one written. With no locked track, columns that some track holds are still released, so the last columns of a recording are sent, and nothing else is released, so *R* never runs on through empty labels. A track whose count stops is marked empty once *R* reaches it and stays erased however far the labels wrap. A locked track that stops receiving bits without ``det_dropout`` keeps its count, so it is waited for until it falls out of the window, and once empty it can never become the leader when the labels wrap. After a clk_fmt reset every track is empty until its count moves.
+Positions are compared modulo 4,096, so the rules give the following only while the locked tracks' counts lie within 2,048 columns of one another. A column waits for every locked track in the window, so a track up to 128 columns behind the leader is never erased for lack of time. A track more than 128 columns behind the leader is not waited for and is erased on every column that it has not completed. The window is judged on the track's count and never on the column's age, so a formatter stall does not erase good columns. A column that a track has completed is sent unerased whatever the track's distance from the leader, which also keeps a track whose report is held at a loss from losing its queued columns while its live position runs on. A track in dropout neither holds the release nor moves *L*, and when it relocks in the window its columns are sent unerased from the first one written. With no locked track, columns that some track holds are still released, so the last columns of a recording are sent, and nothing else is released, so *R* never runs on through empty labels. A track whose count stops is marked empty once *R* reaches it and stays erased however far the labels wrap. A locked track that stops receiving bits without ``det_dropout`` keeps its count, so it is waited for until it falls out of the window, and once empty it can never become the leader when the labels wrap. After a clk_fmt reset every track is empty until its count moves.
 
 Column merge
 ~~~~~~~~~~~~
@@ -252,7 +252,7 @@ Each reset acts on its own domain alone.
    * - clk_trk
      - Every track returns to SEARCH with zero counts and empty runs, the track registers, the estimator and ``VELOCITY_PRESET`` take their reset values, and clk_trk is stopped until the reset ends. The SRAM contents are kept but no run refers to them. The clk_fmt side invalidates *R* and its snapshot, so output stops until a track locks and *R* is re-anchored.
    * - clk_fmt
-     - The aligner invalidates *R* and marks every track empty, the merge drops its columns (a column in the middle of sending is cut short) and ``fmt_valid`` is 0. ``rd_column_valid`` falls in every partition, so the writers stop writing and record a loss. Tracks keep their lock. After the reset, *R* is re-anchored to ``L - 128``.
+     - The aligner invalidates *R* and marks every track empty, the merge drops its columns (a column in the middle of sending is cut short) and ``fmt_valid`` is 0. ``rd_column_valid`` falls in every partition, so the writers stop writing and record a loss at the next column that each track completes. Tracks keep their lock. After the reset, *R* is re-anchored to ``L - 128``.
    * - clk_ring
      - The ring node and its registers take their reset values. ``CLOCK_SELECT`` returns to native, so this reset is made only with the tape stopped. An access is handed to its domain at the third clk_ring edge after the edge that takes its last byte. A clk_ring reset asserted after the first edge of the target clock that follows the hand-over leaves the access to be made there exactly as requested, one asserted earlier may leave it unmade, and no other access is made. The response is discarded.
 

@@ -72,7 +72,6 @@ Open items of release 1.6, with their figures and causes:
 - The top's first sign-off run ran beside the partition's and gave an LVS error, because the partition's report was not yet there to show the macro clean. The top's run was made again once the partition's had passed.
 - No release run (`--release`) of either level was made, so the eight planted faults were not run by the command. Each fault's bench case was seen to fail on release 1.5's RTL.
 - The kit's full DRC deck and the mutant draws of other seeds were not run on release 1.6.
-- The writer may record no loss when a clk_fmt reset comes while the tape stands, so that columns written before the reset could later go out unerased. This was seen on release 1.5's RTL in a trial of the bench and not tried on release 1.6.
 - The bench sees clk_trk from its sixth rising edge after a release, so a short pulse among the first five is caught only through the edge at which clk_trk is first seen. The netlist checks see every edge at the mux.
 - The select hold's reset synchronizer still survives the mutant draws of release 1.5, because its first stage is still reset and no run gives `rst_trk_n` a pulse shorter than a clk_ring cycle while clk_leg is applied.
 
