@@ -41,7 +41,8 @@ FLOW_OVERRIDES = $(foreach name,$(filter-out NUM_CORES,$(filter $(FLOW_VARIABLES
 # inputs.STAGE holds files read at both levels, inputs.STAGE.LEVEL those of one level.
 inputs.synth = constraints/$(1)/native.sdc constraints/$(1)/functional.sdc constraints/$(1)/common.sdc \
   $(SIGNOFF_SDC) flow/$(1)/config.mk flow/common/platform.mk flow/common/cell_count.tcl $(KIT_VIEWS) $(FLOW_SCRIPTS)
-inputs.synth.track_quad = $(filter-out rtl/deskew_top.sv,$(sort $(wildcard rtl/*.sv)))
+inputs.synth.track_quad = $(filter-out rtl/deskew_top.sv,$(sort $(wildcard rtl/*.sv))) flow/common/synth.tcl \
+  flow/common/area_mapping.abc
 inputs.synth.deskew_top = $(sort $(wildcard rtl/*.sv)) build/track_quad/views/track_quad.lef \
   $(foreach corner,slow typ fast,build/track_quad/views/track_quad_$(corner).lib)
 tools.synth = yosys openroad

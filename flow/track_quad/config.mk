@@ -8,6 +8,13 @@ export FLOW_SDC = $(WORK_HOME)/flow.sdc
 # synthesis
 export ABC_CLOCK_PERIOD_IN_PS = 7500
 export SYNTH_HIERARCHICAL = 1
+# The dropout sequencer keeps the flow's ABC script, whose sizing serves the one-cycle path from the loop's
+# integrator through the flywheel to the frame number, and every other module is mapped for area. The flow's
+# script throughout placed the partition at 54.5%, and area mapping throughout left that path 1.1 ns short at
+# placement.
+export SYNTH_SCRIPT = $(FLOW_LIBRARY)/common/synth.tcl
+export SYNTH_DELAY_MODULES = dropout_sequencer
+export ABC_AREA_SCRIPT = $(FLOW_LIBRARY)/common/area_mapping.abc
 
 # floorplan
 export DIE_AREA = 0 0 640.32 1039.5
@@ -34,9 +41,9 @@ export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_LIBRARY)/track_quad/interface.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIBRARY)/track_quad/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIBRARY)/common/post_detail_place.tcl
-# The spare grid's pitch is set by the utilization budget. Without spares the partition places at about 52.45%,
-# and a point above 52% leaves about 2,200 um2. Squares of 212 by 206 um give at most 15 groups (about
-# 1,700 um2), with every cell within about 148 um of every kind.
+# The spare grid's pitch is set by the utilization budget of 52% within a point. Without spares the partition
+# places at about 51.7%. Squares of 212 by 206 um give at most 15 groups (about 1,700 um2, 0.4 point), with every
+# cell within about 148 um of every kind.
 export SPARE_PITCH = 215
 export SPARE_KEEPOUT = $(SRAM_HALO)
 export SPARE_CELLS = sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_buf_8 sg13g2_dlygate4sd3_1
