@@ -317,6 +317,54 @@ proc feed_clock_gate {port gate} {
 feed_clock_gate clk_nat u_clock_mux/u_nat_gate
 feed_clock_gate clk_leg u_clock_mux/u_leg_gate
 
+# delay line of the top's registers
+# The tree builder holds the top's register tree back behind a line of delay buffers that balances it against the
+# partitions, and each of those stages delays a falling edge about 7 ps more than a rising one, which narrows the
+# low phase of clk_trk at the top's registers. Each stage of the line becomes a pair of inverters at its place.
+proc pair_delay_line {clock mux_name} {
+  set block [ord::get_db_block]
+  set mux [$block findInst $mux_name]
+  if {$mux eq "NULL"} {
+    error "delay line: $mux_name is missing"
+  }
+  set inverter [[ord::get_db] findMaster $::env(DELAY_LINE_INVERTER)]
+  set net [[output_of $mux] getNet]
+  set stages 0
+  while {1} {
+    set lines [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] && [string match delaybuf_* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
+    }]
+    if {[llength $lines] == 0} {
+      break
+    }
+    if {[llength $lines] > 1} {
+      error "delay line: [$net getName] drives [llength $lines] delay buffers"
+    }
+    set stage [lindex $lines 0]
+    set input $net
+    set net [[$stage findITerm X] getNet]
+    lassign [$stage getLocation] x y
+    set name [$stage getName]
+    odb::dbInst_destroy $stage
+    set first [odb::dbInst_create $block $inverter "${name}_invert_1"]
+    set second [odb::dbInst_create $block $inverter "${name}_invert_2"]
+    set middle [odb::dbNet_create $block "${name}_invert_net"]
+    $middle setSigType CLOCK
+    [$first findITerm A] connect $input
+    [$first findITerm Y] connect $middle
+    [$second findITerm A] connect $middle
+    [$second findITerm Y] connect $net
+    foreach inst [list $first $second] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    incr stages
+  }
+  puts "clock balance: $clock delay line of $stages stages made of inverter pairs"
+}
+
+pair_delay_line clk_trk u_scan_mux_trk/u_cell
+
 # The partition's views give its mean register insertion from each clock pin at the slow corner, by the
 # transition at the pin.
 set channel [open $::env(PARTITION_INSERTION)]

@@ -74,7 +74,8 @@ export HOLD_SLACK_MARGIN = 0.12
 export SCAN_CLOCK_DELAY_CELLS = 3
 
 # clock balance across the levels
-# After the tree, each clock mux gate takes its pad clock through a pair of inverters beside it, top leaves
+# After the tree, each clock mux gate takes its pad clock through a pair of inverters beside it, each stage of
+# the tree builder's delay line ahead of clk_trk's top registers becomes a pair of inverters, top leaves
 # whose registers all arrive more than 0.35 ns before the latest top register get one buffer ahead of their
 # leaf buffer, in up to three rounds, and the partitions' clock pins get trunks of their own that bring the
 # partitions' mean register arrival to the top's. The partition's mean insertion from its clock pins is read
@@ -82,6 +83,7 @@ export SCAN_CLOCK_DELAY_CELLS = 3
 # above the partitions' pins, clear of their halos.
 export CLOCK_BALANCE_TCL = $(FLOW_LIBRARY)/deskew_top/clock_balance.tcl
 export MUX_INPUT_INVERTER = sg13g2_inv_4
+export DELAY_LINE_INVERTER = sg13g2_inv_8
 export LIFT_MARGIN = 0.35
 export LIFT_ROUNDS = 3
 export PARTITION_INSERTION = $(PARTITION_VIEWS)/track_quad_insertion.txt
