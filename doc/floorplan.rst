@@ -87,6 +87,16 @@ went to the south band. The core less SRAMs and halos, and with it the utilizati
 defines it, is unchanged, but it now includes about 26,000 um2 of channel rows that hold only ties and
 buffers. Over the rows open to the logic, the standard cells fill about 56% at placement.
 
+The outline was frozen with these figures. The writers' kept words and the reported count of release 1.6 added
+about 7,700 um2 of synthesized cells, and with the flow's ABC script on every module the partition placed at
+54.5%. Synthesis therefore maps every module except ``dropout_sequencer`` and ``track_registers`` for area
+(``flow/common/synth.tcl`` and ``flow/common/area_mapping.abc``). Those two keep the flow's script, whose gate
+sizing serves the sequencer's one-cycle path from the loop's integrator through the flywheel to the frame
+number and the registers' paths from ``rst_trk_n`` to clock gate enables. Mapped for area, the first missed by
+1.1 ns at placement and the second by 0.37 ns at sign-off. The area-mapped gates are weaker, so the flow's
+timing and sign-off's differ more, and repair keeps 0.4 ns of setup in hand. The partition of release 1.7
+places at 52.1% (208,184 um2 in 399,584 um2).
+
 Pins
 ~~~~
 
@@ -301,7 +311,11 @@ First, each of the clock mux's gates takes its pad clock straight from the pad t
 beside it. The tree builder had reached each gate through six delay buffers that balanced it against the mux's
 own flops, and every buffer stage delays a falling edge more than a rising one, which clk_trk's low phase
 can't spare. The enables change on the falling edge, half a cycle before the gate samples them, so the gate
-needs no balance against its enable flop. Then, for each of clk_fmt and clk_trk:
+needs no balance against its enable flop. For the same reason each stage of the delay line that the tree
+builder puts ahead of clk_trk's top register tree (eleven ``sg13g2_buf_16`` in release 1.7) becomes a pair of
+``sg13g2_inv_8`` at its place. Each ``sg13g2_buf_16`` stage delays a falling edge about 7 ps more than a rising
+one, and on the path to the estimator's registers the line's stages and the tree's levels added 0.16 ns of
+fall less rise in release 1.6. Then, for each of clk_fmt and clk_trk:
 
 1. Leaves whose registers all arrive more than 0.35 ns before the latest top register of the clock get one
    buffer ahead of their leaf buffer, in up to three rounds, each measured again. These are mostly the ungated aligner and column merge registers, which

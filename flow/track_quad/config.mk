@@ -8,12 +8,14 @@ export FLOW_SDC = $(WORK_HOME)/flow.sdc
 # synthesis
 export ABC_CLOCK_PERIOD_IN_PS = 7500
 export SYNTH_HIERARCHICAL = 1
-# The dropout sequencer keeps the flow's ABC script, whose sizing serves the one-cycle path from the loop's
-# integrator through the flywheel to the frame number, and every other module is mapped for area. The flow's
-# script throughout placed the partition at 54.5%, and area mapping throughout left that path 1.1 ns short at
-# placement.
+# The dropout sequencer and the track registers keep the flow's ABC script, and every other module is mapped
+# for area. The script's sizing serves the sequencer's one-cycle path from the loop's integrator through the
+# flywheel to the frame number, and the registers' paths from rst_trk_n, which has half a cycle, to clock gate
+# enables high in the tree. The flow's script throughout placed the partition at 54.5%. Area mapping left the
+# flywheel path 1.1 ns short at placement, and in the registers it left weak gates on long enable wires, which
+# missed by 0.37 ns at sign-off.
 export SYNTH_SCRIPT = $(FLOW_LIBRARY)/common/synth.tcl
-export SYNTH_DELAY_MODULES = dropout_sequencer
+export SYNTH_DELAY_MODULES = dropout_sequencer track_registers
 export ABC_AREA_SCRIPT = $(FLOW_LIBRARY)/common/area_mapping.abc
 
 # floorplan
@@ -62,9 +64,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
 # reading at the fast corner, so hold is repaired with 0.08 ns to spare.
 export POST_CTS_TCL = $(FLOW_LIBRARY)/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.08
-# The reset's recovery path through its buffer tree met by 15 ps at sign-off in the first routed partition, so
-# repair keeps 0.1 ns of setup margin.
-export SETUP_SLACK_MARGIN = 0.1
+# Sign-off reads the slow corner with 1.12 times the extracted capacitance, which the flow's estimate lacks, and
+# on the area-mapped writers' weak gates with long wires that cost up to 0.5 ns between the flow's final timing
+# and sign-off, so repair keeps 0.4 ns of setup in hand, as at the top.
+export SETUP_SLACK_MARGIN = 0.4
 
 # routing
 # Antennas are repaired at global route, and what detailed routing leaves is repaired after it. The flow's own
