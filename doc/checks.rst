@@ -172,7 +172,7 @@ clock mux and loop latency limits are those of *Interface* (sections *Registers*
 Last results
 ------------
 
-The results below come from the ``make checks`` of release 1.6 (``runs/release_1_6.rst``) at commit 9828ba5, on the
+The results below come from the ``make checks`` of release 1.7 (``runs/release_1_7.rst``), on the
 sign-off netlists and parasitics of the partition and the top.
 
 .. list-table::
@@ -193,10 +193,10 @@ sign-off netlists and parasitics of the partition and the top.
        switch, no unknown level.
    * - ``check-clock-mux-timed``
      - FAIL
-     - Narrowest native pulse 3.711 ns high at the mux output, 3.740 ns low at the scan clock mux and 3.588 ns
-       low at the tree's worst sink (slow corner; 3.736, 3.743 and 3.679 ns fast, where the partition pins
-       ``u_quad2/clk_trk`` and ``u_quad3/clk_trk`` read 3.726 and 3.727 ns slow). Release 1.5 gave 3.708, 3.745
-       and 3.594 ns.
+     - Narrowest native pulse 3.711 ns high at the mux output, 3.742 ns low at the scan clock mux and 3.650 ns
+       low at the tree's worst sink, an estimator register (slow corner; 3.735, 3.744 and 3.703 ns fast, where
+       the partition pins ``u_quad2/clk_trk`` and ``u_quad3/clk_trk`` read 3.728 and 3.729 ns slow). Release
+       1.6 gave 3.711, 3.740 and 3.588 ns.
    * - ``check-clock-mux-return``
      - PASS
      - 9,025 cases of a select that returns during a switch, on the final top netlist with the clock select
@@ -214,7 +214,7 @@ sign-off netlists and parasitics of the partition and the top.
    * - ``check-clock-start-timed``
      - PASS
      - The same 2,068 cases at each corner with the sign-off SDF. None failed, with the duty-cycle miss of
-       ``check-clock-mux-timed`` as the narrowest pulses (3.711 ns slow, 3.736 ns fast, at the merge gate).
+       ``check-clock-mux-timed`` as the narrowest pulses (3.711 ns slow, 3.735 ns fast, at the merge gate).
    * - ``check-loop-latency``
      - PASS
      - 3 clk_trk cycles on every track of the final partition netlist.
@@ -224,17 +224,18 @@ sign-off netlists and parasitics of the partition and the top.
        scan register on a chain, no bit wrong. The spare flops are on no chain.
    * - ``check-clock-tree``
      - PASS
-     - clk_trk: insertion 3.762 ns (3.771 ns legacy), skew 0.486 ns. clk_fmt: insertion 3.216 ns, skew
-       0.579 ns. Slow corner, every net annotated.
+     - clk_trk: insertion 3.815 ns (3.827 ns legacy), skew 0.473 ns. clk_fmt: insertion 3.307 ns, skew
+       0.555 ns. Slow corner, every net annotated.
    * - ``check-floorplan-targets``
-     - FAIL
-     - Partition utilization 54.5% as placed with the spares, against 52% within 1 point (60.2% routed, not
-       judged). Channels 19.68 um, outline 2.00 to 1, static drop 0.167% on VDD and 0.164% on VSS across the
-       levels.
-   * - ``check-flat-timing``
      - PASS
-     - Worst setup +0.079 ns (native and legacy, slow), worst hold +0.042 ns (fast), every loaded net of both
-       levels annotated at both corners. Release 1.5 gave +0.185 and +0.028 ns.
+     - Partition utilization 52.1% as placed with the spares, against 52% within 1 point (57.8% routed, not
+       judged). Release 1.6 failed it at 54.5%. Channels 19.68 um, outline 2.00 to 1, static drop 0.184% on VDD
+       and 0.185% on VSS across the levels.
+   * - ``check-flat-timing``
+     - FAIL
+     - Setup misses by 0.250 and 0.125 ns at two bits of ``u_bridge_trk/read_data``, from ``u_quad3``'s
+       ``cfg_rdata`` registers (native, slow). Legacy setup +0.235 ns, worst hold +0.031 ns (shift, fast), every
+       loaded net of both levels annotated at both corners. Release 1.6 gave +0.079 and +0.042 ns.
 
 
 Clock mux with delays

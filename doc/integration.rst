@@ -509,26 +509,28 @@ shift mode the models keep the arcs of ``rst_trk_n`` and ``rst_fmt_n``, which ``
 Open items
 ----------
 
-The block is not signed off. Release 1.6 is both levels laid out from the RTL of commit 52f3d2c, which mends
-five functional faults of release 1.5. Both levels pass the sign-off command with their power goals, as does flat
-timing of both levels (``runs/release_1_6.rst``). ``signoff/pending`` holds the first three items below with
-their figures and causes.
+The block is not signed off. Release 1.7 is release 1.6's RTL laid out again from commit f87b9e8
+(``runs/release_1_7.rst``). The partition passes the sign-off command with its power goal. The top meets its
+power goal and fails setup at one endpoint and one port buffer's load limit. ``signoff/pending`` holds the first
+four items below with their figures and causes.
+
+- The top's configuration read path from ``u_quad3``'s ``cfg_rdata[1]`` to ``u_bridge_trk/read_data[1]`` misses
+  setup by 0.049 ns (native, slow), and by 0.250 ns when both levels are timed flat. The port buffer of
+  ``ring_in_data[0]`` drives 305.1 fF against its 300 fF limit.
 
 - The clock mux with the sign-off SDF. The specification's 3.75 ns is exactly half the native period, and the
-  narrowest clk_trk pulse at the slow corner is 3.711 ns high at the clock mux output, 3.740 ns low at the scan
-  clock mux and 3.588 ns low at the tree's worst sink (``runs/clock_mux_duty.rst``, three attempts). The chip's
+  narrowest clk_trk pulse at the slow corner is 3.711 ns high at the clock mux output, 3.742 ns low at the scan
+  clock mux and 3.650 ns low at the tree's worst sink (``runs/clock_mux_duty.rst``, three attempts). The chip's
   own clock tree adds its own rise and fall difference.
-- The timing models (keys ``models`` and ``models-track_quad``). The top's agree with flat timing within 16 ps
-  at every output and clock pin and differ by up to 0.031 ns at scan inputs with long wires. The partition's
-  differ by up to 0.021 ns at ``cfg_rdata[3]``, and keep in shift mode the reset arcs that ``scan_mode``
+- The timing models (keys ``models`` and ``models-track_quad``). The top's agree with flat timing within 19 ps
+  at every output and clock pin and differ by up to 0.060 ns at scan inputs with long wires. The partition's
+  differ by up to 0.0202 ns at ``cfg_rdata[12]``, and keep in shift mode the reset arcs that ``scan_mode``
   bypasses.
-- The partition's utilization (key ``floorplan-targets``): 54.5% as placed against 52%, within the outline
-  frozen at RTL freeze.
 - The bench runs scan mode only with ``scan_en`` low, so scan shift is covered by ``check-scan-shift`` on the
   netlists.
 - The top's DRC in ``make signoff`` runs the kit's main rules only. The kit's full deck found no marker on the
-  top's GDS of release 1.5, with the partitions as black boxes (``runs/release_1_5.rst``), and was not run on
-  release 1.6.
+  top's GDS of release 1.5, with the partitions as black boxes (``runs/release_1_5.rst``). On release 1.7 it ran
+  862 rules on the top's GDS, with the partitions as black boxes, and found no marker.
 - The top's abstract is read by the chip stand-in run alone, and the hand-off SPEF only by ``make views`` and
   ``make check-models-deskew_top``. No chip-level LVS has been run with the netlist with supply pins, and the
   stand-in's chip grid has not been checked against the kit's DRC rules.

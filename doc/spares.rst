@@ -49,13 +49,11 @@ At the top the pitch is 160 um, which puts a cell within about 113 um of a group
 centre of its square. At the flow's wire values 160 um is about 28 fF, which an ``sg13g2_inv_1`` drives in about
 0.1 ns at the slow corner, and the buffer of every group can take over a longer branch. The top's 78 grid groups
 stand in the north strip, in the east region and in the rows of port buffers south of the partitions. In release
-1.6 its farthest cell, ``wire6701``, a repeater that placement's repair put on a long net, lies 263.5 um from a
-group, and 46 of 23,807 cells lie beyond 112.7 um, where a square's group had to stand off its centre (release
-1.5: 126.6 um, 39 of 22,500). In the partition the pitch is set by the utilization budget. Release 1.4 placed at about
-52.45% without spares, and the specification's 52% with the check's band of one point leaves about 2,200 um2.
-Squares of 211.5 by 206.4 um give 13 groups (two squares lie on the SRAMs with no channel), 1,468 um2, and a
-placed utilization of 52.8% in release 1.5. The RTL of release 1.6 places at 54.5% with the same groups. The
-farthest cell lies 153.5 um from a group (9 of 13,773 cells lie beyond the half diagonal of 147.8 um).
+1.7 its farthest cell, ``u_column_merge/_3882_``, lies 124.8 um from a group, and 45 of 23,825 cells lie beyond
+112.7 um, where a square's group had to stand off its centre. In the partition the pitch is set by the
+utilization budget of 52% within the check's point. Squares of 211.5 by 206.4 um give 13 groups (two squares lie
+on the SRAMs with no channel), 1,468 um2, and the partition of release 1.7 places at 52.1% with them. The
+farthest cell lies 153.5 um from a group (11 of 12,024 cells lie beyond the half diagonal of 147.8 um).
 
 Up to the release 1.5 candidate the grid took one point at each square's centre and the first row segment at its
 height, which at the top is the one west of the partitions. A point on a keep-out was dropped. All 36 top groups

@@ -99,6 +99,9 @@ cells' area, and cells counts standard cells with buffers and ties.
    track_quad mends 1       bd67d5e   GDS, sign-off run    +0.293  0.000    +0.041   none      0     254,750   none
    track_quad release 1.6   83dd95a   GDS, sign-off run    +0.164  0.000    +0.047   none      0     240,669   14,505
    deskew_top release 1.6   52f3d2c   GDS, sign-off run    +0.079  0.000    +0.044   none      0     576,959   29,100
+   track_quad mapping 1     7b135ab   GDS, part sign-off   -0.370  -0.987   +0.060   none      none  none      none
+   track_quad release 1.7   f87b9e8   GDS, sign-off run    +0.119  0.000    +0.028   none      0     231,048   12,721
+   deskew_top release 1.7   f87b9e8   GDS, sign-off run    -0.049  -0.049   +0.031   none      0     584,940   29,327
    =======================  ========  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:
@@ -159,6 +162,8 @@ The records of the runs that decided something:
   change, with ``clock_start.rst`` for the late pad clock checks)
 - track_quad mends 1, track_quad and deskew_top release 1.6: ``release_1_6.rst`` (the first layout of the mends,
   which missed the partition's power goal, and the release runs)
+- track_quad mapping 1, track_quad and deskew_top release 1.7: ``release_1_7.rst`` (the mapping probes, the
+  first layout with the track registers mapped for area, which missed setup at sign-off, and the release runs)
 - views with OCV: ``deskew_top_models.rst`` and ``track_quad_models.rst`` (``make views`` on the databases of
   the rebuild of b2dae98, with both levels' timing models written with the block's OCV and an early twin, and
   the models read as a cell against flat timing; no flow stage run)
