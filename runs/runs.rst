@@ -101,7 +101,7 @@ cells' area, and cells counts standard cells with buffers and ties.
    deskew_top release 1.6   52f3d2c   GDS, sign-off run    +0.079  0.000    +0.044   none      0     576,959   29,100
    track_quad mapping 1     7b135ab   GDS, part sign-off   -0.370  -0.987   +0.060   none      none  none      none
    track_quad release 1.7   f87b9e8   GDS, sign-off run    +0.119  0.000    +0.028   none      0     231,048   12,721
-   deskew_top release 1.7   f87b9e8   GDS, sign-off run    -0.049  -0.049   +0.031   none      0     584,940   29,327
+   deskew_top release 1.7   f87b9e8   GDS, sign-off run    -0.049  -0.049   +0.031   none      0     584,943   29,327
    =======================  ========  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:

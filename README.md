@@ -59,7 +59,7 @@ Release 1.5's ECO scripts and patches (mk/eco.mk, eco/, flow/common/eco_metal.py
 | Power: partition, top | 18.67, 100.76 mW | 18.32, 102.97 mW |
 | Partition utilization, placed and routed | 54.5%, 60.2% | 52.1%, 57.8% |
 | Partition: synthesized cells, cell area | 12,033, 240,669 um2 | 10,056, 231,048 um2 |
-| Top: cell area | 576,959 um2 | 584,940 um2 |
+| Top: cell area | 576,959 um2 | 584,943 um2 |
 
 Open items of release 1.7, with their figures and causes:
 
