@@ -70,6 +70,7 @@ inputs.route.deskew_top = flow/deskew_top/partition_antennas.tcl flow/deskew_top
 inputs.eco = flow/common/eco.tcl flow/common/eco_loads.tcl flow/common/eco_find.tcl flow/common/eco_find_shift.tcl \
   flow/common/eco_hold.tcl \
   flow/$(1)/eco.tcl
+inputs.eco.deskew_top = flow/deskew_top/eco_sizing.tcl
 
 inputs.finish = $(KIT_LAYOUT)
 inputs.finish.deskew_top = flow/deskew_top/route_timing.tcl build/track_quad/final/track_quad.gds flow/common/gds_shell.py

@@ -139,4 +139,44 @@ puts "eco: $split_sinks sinks behind $splits leaf copies"
 global_connect
 
 source $::env(FLOW_LIBRARY)/common/eco_loads.tcl
+
+# sizes on extracted wires
+# eco_sizing.tcl names, in a session of its own, the drivers to size up for setup and for load. A driver that
+# eco_loads.tcl has just buffered keeps its size. A resized cell is legalized with the new cells, and every
+# net on its pins is routed again.
+exec $::env(OPENROAD_EXE) -threads 2 -no_init -no_splash -exit $::env(FLOW_LIBRARY)/deskew_top/eco_sizing.tcl \
+  >& $::env(LOG_DIR)/5_4_eco_sizing.log
+set file [open $::env(RESULTS_DIR)/5_4_eco_loads.txt]
+set buffered_drivers [lmap line [split [string trim [read $file]] "\n"] { lindex [split $line " "] 0 }]
+close $file
+set file [open $::env(RESULTS_DIR)/5_4_eco_sizing.txt]
+set sizes [split [string trim [read $file]] "\n"]
+close $file
+set resized 0
+foreach line $sizes {
+  if {$line eq ""} {
+    continue
+  }
+  lassign [split $line " "] inst_name master_name
+  if {$inst_name in $buffered_drivers} {
+    continue
+  }
+  set inst [$block findInst $inst_name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "eco: $inst_name or $master_name is missing"
+  }
+  puts "eco: $inst_name from [[$inst getMaster] getName] to $master_name"
+  $inst swapMaster $master
+  unset -nocomplain existing($inst_name)
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend ::eco_nets [$net getName]
+    }
+  }
+  incr resized
+}
+puts "eco: $resized cells sized up"
+
 source $::env(FLOW_LIBRARY)/common/eco_hold.tcl
