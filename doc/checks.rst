@@ -173,7 +173,7 @@ Last results
 ------------
 
 The results below come from the ``make checks`` of release 1.7 (``runs/release_1_7.rst``), on the
-sign-off netlists and parasitics of the partition and the top.
+sign-off netlists and parasitics of the partition and of the top after its ECO (commit c97f3ca).
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +195,7 @@ sign-off netlists and parasitics of the partition and the top.
      - FAIL
      - Narrowest native pulse 3.711 ns high at the mux output, 3.742 ns low at the scan clock mux and 3.650 ns
        low at the tree's worst sink, an estimator register (slow corner; 3.735, 3.744 and 3.703 ns fast, where
-       the partition pins ``u_quad2/clk_trk`` and ``u_quad3/clk_trk`` read 3.728 and 3.729 ns slow). Release
+       the partition pins ``u_quad2/clk_trk`` and ``u_quad3/clk_trk`` read 3.729 and 3.730 ns slow). Release
        1.6 gave 3.711, 3.740 and 3.588 ns.
    * - ``check-clock-mux-return``
      - PASS
@@ -224,18 +224,18 @@ sign-off netlists and parasitics of the partition and the top.
        scan register on a chain, no bit wrong. The spare flops are on no chain.
    * - ``check-clock-tree``
      - PASS
-     - clk_trk: insertion 3.815 ns (3.827 ns legacy), skew 0.473 ns. clk_fmt: insertion 3.307 ns, skew
-       0.555 ns. Slow corner, every net annotated.
+     - clk_trk: insertion 3.812 ns (3.824 ns legacy), skew 0.462 ns. clk_fmt: insertion 3.314 ns, skew
+       0.537 ns. Slow corner, every net annotated.
    * - ``check-floorplan-targets``
      - PASS
      - Partition utilization 52.1% as placed with the spares, against 52% within 1 point (57.8% routed, not
        judged). Release 1.6 failed it at 54.5%. Channels 19.68 um, outline 2.00 to 1, static drop 0.184% on VDD
        and 0.185% on VSS across the levels.
    * - ``check-flat-timing``
-     - FAIL
-     - Setup misses by 0.250 and 0.125 ns at two bits of ``u_bridge_trk/read_data``, from ``u_quad3``'s
-       ``cfg_rdata`` registers (native, slow). Legacy setup +0.235 ns, worst hold +0.031 ns (shift, fast), every
-       loaded net of both levels annotated at both corners. Release 1.6 gave +0.079 and +0.042 ns.
+     - PASS
+     - Worst setup +0.119 ns (native, slow) and +0.269 ns (legacy, slow), worst hold +0.033 ns (shift, fast),
+       every loaded net of both levels annotated at both corners. Before the top's ECO the configuration read
+       path from ``u_quad3`` missed setup by 0.250 ns. Release 1.6 gave +0.079 and +0.042 ns.
 
 
 Clock mux with delays

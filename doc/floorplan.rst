@@ -356,6 +356,18 @@ shift-mode delays from it. A delay cell on another port could take its native bu
 ``fmt_ready`` in a trial (review finding AA1), so those ports keep their shift-mode hold to the sign-off
 reading.
 
+ECO on extracted wires
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels end with an ECO stage on the routed database, which buffers drivers near their load limit and
+repairs hold on extracted wires. At the top the flow's own setup figure is set by paths from ``scan_en``,
+which sign-off holds by case analysis, so the top's stage also reads native mode at the slow corner as
+sign-off does, with the capacitance raised by 15%. Every driver above 75% of its load limit gets the next size
+of its function, because routes added by the ECO itself coupled about 75 fF more onto a long port wire in release 1.7. Every
+cell on the worst path of an endpoint within 0.3 ns of a setup miss that drives more than 40 fF for each unit
+of its drive gets the next size too, while that gains. On release 1.7 this sized 62 cells, most of them
+repeaters that placement's repair had inserted on long wires.
+
 Scan
 ----
 

@@ -127,14 +127,14 @@ The static drop limit of 3% of the supply per rail is shared between the levels,
 top's TopMetal1 straps with each partition drawing its current at its own pins. The drop in the chip's grid
 above the TopMetal1 straps comes on top of these and is the chip's to budget.
 
-.. table:: Static IR drop, release 1.1 design (rebuild of commit b2dae98), each level's sign-off run
+.. table:: Static IR drop, release 1.7, each level's sign-off run
 
    ============  =====  ==================  ==================  ==============================================
    level         limit  VDD                 VSS                 power at the workload, typical corner
    ============  =====  ==================  ==================  ==============================================
-   track_quad    2.0%   0.133% (1.60 mV)    0.090% (1.08 mV)    22.18 mW a partition
-   deskew_top    1.0%   0.085% (1.02 mV)    0.096% (1.15 mV)    114.66 mW, the four partitions included
-   both levels   3.0%   0.218%              0.186%
+   track_quad    2.0%   0.101% (1.21 mV)    0.084% (1.00 mV)    18.32 mW a partition
+   deskew_top    1.0%   0.083% (1.00 mV)    0.102% (1.22 mV)    102.97 mW, the four partitions included
+   both levels   3.0%   0.184%              0.186%
    ============  =====  ==================  ==================  ==============================================
 
 The sign-off runs feed each level over all its TopMetal1 strap pins as ideal supplies at 1.2 V. The sum of the
@@ -207,29 +207,27 @@ with the latency that the block's registers see.
 The table gives the insertion from each clock pin to the register and SRAM clock pins that it reaches, as the
 latest arrival of the rising edge with 5% derates, from the earliest to the latest sink. It was read flat by
 ``make views`` on both levels' hand-off netlists and parasitics with the top's hand-off SDC, on the final
-databases of release 1.5. The port budgets count from the register nearest the mean arrival of each
+databases of release 1.7. The port budgets count from the register nearest the mean arrival of each
 clock, which the hand-off SDC names as the ``-reference_pin`` of every port delay, so the chip balances to
 that register's arrival rather than to either end of the range.
 
-.. table:: Clock insertion, ns, earliest to latest sink, release 1.5
+.. table:: Clock insertion, ns, earliest to latest sink, release 1.7
 
    ============  ==============================  ==============  ============  ============  ============
    pin           sinks                           mode            slow          typical       fast
    ============  ==============================  ==============  ============  ============  ============
-   ``clk_nat``   clk_trk, both levels (8,837)    native          3.30 to 3.77  2.11 to 2.43  1.44 to 1.67
-   ``clk_leg``   clk_trk, both levels (8,837)    legacy          3.31 to 3.77  2.11 to 2.44  1.45 to 1.68
-   ``clk_fmt``   clk_fmt, both levels (2,527)    native, legacy  2.70 to 3.23  1.74 to 2.08  1.21 to 1.44
-   ``clk_ring``  clk_ring, top (90)              native, legacy  1.51 to 1.82  0.94 to 1.16  0.64 to 0.79
-   ``clk_scan``  both levels (11,454)            shift           2.99 to 4.04  1.91 to 2.54  1.32 to 1.71
+   ``clk_nat``   clk_trk, both levels (9,189)    native          3.35 to 3.81  2.14 to 2.47  1.45 to 1.72
+   ``clk_leg``   clk_trk, both levels (9,189)    legacy          3.36 to 3.82  2.15 to 2.48  1.46 to 1.73
+   ``clk_fmt``   clk_fmt, both levels (2,527)    native, legacy  2.78 to 3.31  1.78 to 2.14  1.24 to 1.48
+   ``clk_ring``  clk_ring, top (139)             native, legacy  1.67 to 2.02  1.04 to 1.28  0.70 to 0.88
+   ``clk_scan``  both levels (11,855)            shift           3.01 to 4.18  1.93 to 2.63  1.32 to 1.78
    ============  ==============================  ==============  ============  ============  ============
 
 The counts are the sinks reached, registers and SRAM clock pins, and no spare flop is among them. The spread
-of clk_fmt across the levels is 0.521 ns at the slow corner, within the specification's 0.7 ns.
-``check-clock-tree``, which reads the sign-off run's netlists and parasitics with the project's constraints,
-gives the same latest sink and spread (clk_trk 3.766 and 0.464 ns, clk_fmt 3.225 and 0.521 ns). The release
-1.5 candidate gave clk_trk 3.733 and 0.391 ns and clk_fmt 3.277 and 0.528 ns. Release 1.4
-gave clk_trk 3.585 and 0.428 ns and clk_fmt 3.295 and 0.554 ns. Release 1.3 gave clk_trk 3.055 to 3.530 ns and clk_fmt
-2.673 to 3.202 ns, with the partitions' registers earlier than the top's. Release 1.4 balances the partitions to
+of clk_trk across the levels is 0.462 ns and that of clk_fmt 0.537 ns at the slow corner, within the
+specification's 0.7 ns. ``check-clock-tree``, which reads the sign-off run's netlists and parasitics with the
+project's constraints, gives the same latest sink and spread (clk_trk 3.812 and 0.462 ns in native mode and 3.824 and 0.462 ns
+in legacy, clk_fmt 3.314 and 0.537 ns). The partitions are balanced to
 the top at the transition that the top's trunk gives their clock pins, read from a table that the partition's
 views write for the flow alone (``build/track_quad/views/track_quad_insertion.txt``). No hand-off view carries
 that table, and the partition's hand-off views are unchanged.
@@ -509,14 +507,10 @@ shift mode the models keep the arcs of ``rst_trk_n`` and ``rst_fmt_n``, which ``
 Open items
 ----------
 
-The block is not signed off. Release 1.7 is release 1.6's RTL laid out again from commit f87b9e8
-(``runs/release_1_7.rst``). The partition passes the sign-off command with its power goal. The top meets its
-power goal and fails setup at one endpoint and one port buffer's load limit. ``signoff/pending`` holds the first
-four items below with their figures and causes.
-
-- The top's configuration read path from ``u_quad3``'s ``cfg_rdata[1]`` to ``u_bridge_trk/read_data[1]`` misses
-  setup by 0.049 ns (native, slow), and by 0.250 ns when both levels are timed flat. The port buffer of
-  ``ring_in_data[0]`` drives 305.1 fF against its 300 fF limit.
+The block is not signed off. Release 1.7 is release 1.6's RTL laid out again, the partition from commit
+f87b9e8 and the top from commit c97f3ca, whose ECO sizes up drivers on extracted wires
+(``runs/release_1_7.rst``). Both levels pass the sign-off command with their power goals, and flat timing
+passes. ``signoff/pending`` holds the first two items below with their figures and causes.
 
 - The clock mux with the sign-off SDF. The specification's 3.75 ns is exactly half the native period, and the
   narrowest clk_trk pulse at the slow corner is 3.711 ns high at the clock mux output, 3.742 ns low at the scan
@@ -529,8 +523,7 @@ four items below with their figures and causes.
 - The bench runs scan mode only with ``scan_en`` low, so scan shift is covered by ``check-scan-shift`` on the
   netlists.
 - The top's DRC in ``make signoff`` runs the kit's main rules only. The kit's full deck found no marker on the
-  top's GDS of release 1.5, with the partitions as black boxes (``runs/release_1_5.rst``). On release 1.7 it ran
-  862 rules on the top's GDS, with the partitions as black boxes, and found no marker.
+  top's GDS of release 1.7 after its ECO (862 rules, the partitions as black boxes).
 - The top's abstract is read by the chip stand-in run alone, and the hand-off SPEF only by ``make views`` and
   ``make check-models-deskew_top``. No chip-level LVS has been run with the netlist with supply pins, and the
   stand-in's chip grid has not been checked against the kit's DRC rules.

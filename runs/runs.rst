@@ -101,7 +101,8 @@ cells' area, and cells counts standard cells with buffers and ties.
    deskew_top release 1.6   52f3d2c   GDS, sign-off run    +0.079  0.000    +0.044   none      0     576,959   29,100
    track_quad mapping 1     7b135ab   GDS, part sign-off   -0.370  -0.987   +0.060   none      none  none      none
    track_quad release 1.7   f87b9e8   GDS, sign-off run    +0.119  0.000    +0.028   none      0     231,048   12,721
-   deskew_top release 1.7   f87b9e8   GDS, sign-off run    -0.049  -0.049   +0.031   none      0     584,943   29,327
+   deskew_top layout 1.7    f87b9e8   GDS, sign-off run    -0.049  -0.049   +0.031   none      0     584,943   29,327
+   deskew_top release 1.7   c97f3ca   GDS, sign-off run    +0.269  0.000    +0.033   none      0     585,262   29,335
    =======================  ========  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:
@@ -162,8 +163,9 @@ The records of the runs that decided something:
   change, with ``clock_start.rst`` for the late pad clock checks)
 - track_quad mends 1, track_quad and deskew_top release 1.6: ``release_1_6.rst`` (the first layout of the mends,
   which missed the partition's power goal, and the release runs)
-- track_quad mapping 1, track_quad and deskew_top release 1.7: ``release_1_7.rst`` (the mapping probes, the
-  first layout with the track registers mapped for area, which missed setup at sign-off, and the release runs)
+- track_quad mapping 1, deskew_top layout 1.7, track_quad and deskew_top release 1.7: ``release_1_7.rst`` (the
+  mapping probes, the first layout with the track registers mapped for area, which missed setup at sign-off,
+  the top's layout that missed setup and a load limit before its ECO sizing, and the release runs)
 - views with OCV: ``deskew_top_models.rst`` and ``track_quad_models.rst`` (``make views`` on the databases of
   the rebuild of b2dae98, with both levels' timing models written with the block's OCV and an early twin, and
   the models read as a cell against flat timing; no flow stage run)
