@@ -6,11 +6,11 @@ This block takes the channel bits of the 16 read detectors of a linear tape driv
 
 The picture shows the routed `deskew_top` of release 1.7 from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region. doc/images/deskew_top_spares.png shows the spare group below the clock mux (spares red, the mux's cells blue).
 
-**Status: release 1.7 is release 1.6's RTL laid out again from the design's own files at commit f87b9e8, with the partition mapped for area outside its timing-critical modules and the top's clk_trk delay line built of inverter pairs. The partition passes the sign-off command (SIGNOFF PASS) with its workload power goal, and its cells fill 52.1% of its core as placed. The block is not signed off**: the top's sign-off run fails setup by 0.049 ns at one endpoint and a port buffer's load limit by 5 fF, `check-clock-mux-timed` still fails (3.650 ns at the tree's worst sink against 3.75 ns, exactly half the native period), and the timing models differ from flat timing by more than the project's 0.020 ns (`signoff/pending`). Releases 1.0 (dadf9df), 1.1 (28600b8), 1.2 (84a770f), 1.3 (cd3c728), 1.4 (e3e88cb), 1.5 (977a123) and 1.6 (52f3d2c) stay buildable from their own commits.
+**Status: release 1.7 is release 1.6's RTL laid out again from the design's own files, the partition at commit f87b9e8 and the top at commit c97f3ca, with the partition mapped for area outside its timing-critical modules, the top's clk_trk delay line built of inverter pairs, and the top's ECO sizing drivers up on extracted wires. Both levels pass the sign-off command (SIGNOFF PASS) with their workload power goals, and so do their release runs, in which the top's eight planted faults are caught. Flat timing passes, and the partition's cells fill 52.1% of its core as placed. The block is not signed off**: `check-clock-mux-timed` still fails (3.650 ns at the tree's worst sink against 3.75 ns, exactly half the native period), and the timing models differ from flat timing by more than the project's 0.020 ns (`signoff/pending`). Releases 1.0 (dadf9df), 1.1 (28600b8), 1.2 (84a770f), 1.3 (cd3c728), 1.4 (e3e88cb), 1.5 (977a123) and 1.6 (52f3d2c) stay buildable from their own commits.
 
 ## Targets and results
 
-Every figure below comes from the release 1.7 runs in this checkout's build folder: both levels laid out from commit f87b9e8 (the RTL is release 1.6's), `make signoff-track_quad` and `make signoff-deskew_top` with `SIGNOFF_FLAGS=--record`, the partition's first, then `make checks`, `make views`, `make standin-deskew_top` and both `make check-models-LEVEL` on those results (runs/release_1_7.rst). runs/signoff.csv holds both levels' figures. Bench figures come from the top's run.
+Every figure below comes from the release 1.7 runs in this checkout's build folder: the partition laid out from commit f87b9e8 and the top from commit c97f3ca (the RTL is release 1.6's, and c97f3ca changes only the top's ECO stage), `make signoff-track_quad` and `make signoff-deskew_top` with `SIGNOFF_FLAGS=--record`, the partition's first, then `make checks`, `make views`, `make standin-deskew_top` and both `make check-models-LEVEL` on those results (runs/release_1_7.rst). runs/signoff.csv holds both levels' figures. Bench figures come from the top's run.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -24,11 +24,11 @@ Every figure below comes from the release 1.7 runs in this checkout's build fold
 | Clock mux, select returning during a switch | no pulse under 3.75 ns, never both gates open | every case passes at zero delay, narrowest pulse 3.750 ns; with the sign-off SDF the gates never open together | `check-clock-mux-return`, `check-clock-mux-return-timed`; bench run `legacy` |
 | Clock mux, a pad clock starting late | no pulse under 3.75 ns, never both gates open | at zero delay 2,068 cases of either pad clock late, in either order or both, pass with no pulse under 3.75 ns. The runs with the sign-off SDF of both corners check that the gates never open together, which holds in all 2,068 at each corner, and fail a pulse only under 3.0 ns; their narrowest pulses at the merge gate are the duty-cycle miss of `check-clock-mux-timed` (pending) | `check-clock-start`, `check-clock-start-timed`; bench runs `reset_trk`, `legacy`, `ring` |
 | Clock mux, with the sign-off SDF | no pulse under 3.75 ns | 3.711 ns high at the mux output, 3.742 ns low at the scan clock mux, 3.650 ns low at the worst sink, slow corner (3.735, 3.744 and 3.703 ns fast) (pending) | `check-clock-mux-timed` |
-| Setup slack, every mode, slow corner | not negative | partition +0.119 ns; top -0.049 ns at one endpoint, native (pending); flat -0.250 ns at two endpoints of the same path, native (pending) | sign-off runs; `check-flat-timing` |
-| Hold slack, every mode, fast corner | not negative | partition +0.028 ns; top +0.031 ns; flat +0.031 ns | sign-off runs; `check-flat-timing` |
-| clk_trk insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.815 ns and 0.473 ns, native; 3.827 and 0.473 ns, legacy | `check-clock-tree` |
-| clk_fmt insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.307 ns and 0.555 ns, native and legacy | `check-clock-tree` |
-| Clock pin slew | 150 ps | partition 52.6 ps; top 105.8 ps (typical corner) | sign-off runs |
+| Setup slack, every mode, slow corner | not negative | partition +0.119 ns; top +0.269 ns; flat +0.119 ns | sign-off runs; `check-flat-timing` |
+| Hold slack, every mode, fast corner | not negative | partition +0.028 ns; top +0.033 ns; flat +0.033 ns | sign-off runs; `check-flat-timing` |
+| clk_trk insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.812 ns and 0.462 ns, native; 3.824 and 0.462 ns, legacy | `check-clock-tree` |
+| clk_fmt insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.314 ns and 0.537 ns, native and legacy | `check-clock-tree` |
+| Clock pin slew | 150 ps | partition 52.6 ps; top 104.4 ps (typical corner) | sign-off runs |
 | Partition utilization | 52%, as placed | 52.1% placed with the spares; 57.8% routed, with the tree and repairs | `check-floorplan-targets` |
 | Outline | about 2:1; 4,148,000 and 665,700 um2 at most | 2,880 x 1,440.18 um (4,147,718 um2); partition 640.32 x 1,039.50 um (665,613 um2) | `check-floorplan-targets`; sign-off goals |
 | Channels between partitions | at most 25 um | 19.68 um | `check-floorplan-targets` |
@@ -40,35 +40,34 @@ Every figure below comes from the release 1.7 runs in this checkout's build fold
 
 ## Release
 
-Release 1.7 lays out the RTL of release 1.6 again, unchanged, with two changes to the flow (runs/release_1_7.rst):
+Release 1.7 lays out the RTL of release 1.6 again, unchanged, with three changes to the flow (runs/release_1_7.rst):
 
 - Synthesis of the partition maps `dropout_sequencer` and `track_registers` with the flow's ABC script and every other module for area (flow/common/synth.tcl, flow/common/area_mapping.abc). The mends of release 1.6 had brought the partition to 54.5% as placed in its frozen outline, and it now places at 52.1%. The partition's repair keeps 0.4 ns of setup in hand, as the top's does, because the area-mapped gates widen the gap between the flow's timing and sign-off's.
 - The top's clock balance turns each stage of the tree builder's delay line ahead of clk_trk's top register tree into a pair of `sg13g2_inv_8`, since every `sg13g2_buf_16` stage delays a falling edge more than a rising one. The narrowest clk_trk phase at the tree's worst sink widens from 3.588 to 3.650 ns.
+- The top's ECO stage sizes drivers up on extracted wires (flow/deskew_top/eco_sizing.tcl): every driver above 75% of its load limit, and the weak cells on the worst paths of endpoints within 0.3 ns of a setup miss, read in native mode at the slow corner as sign-off reads it. Without it, the top's layout from f87b9e8 failed sign-off by 0.049 ns of setup on the configuration read path from `u_quad3` and by 5 fF at the port buffer of `ring_in_data[0]`. It sized 62 cells, and the top passes with +0.269 ns.
 
 Release 1.5's ECO scripts and patches (mk/eco.mk, eco/, flow/common/eco_metal.py and eco_metal.tcl, signoff/deskew_top_release_1_5.toml) stay in the tree outside the build and CI, and run at commit 977a123. `signoff/deskew_top_release_1_7.toml` plants the eight known faults of releases 1.1 to 1.6 (tests/cases) for a release run.
 
-| Figure | Release 1.6 (52f3d2c) | Release 1.7 (f87b9e8) |
+| Figure | Release 1.6 (52f3d2c) | Release 1.7 (partition f87b9e8, top c97f3ca) |
 |---|---|---|
-| Sign-off verdict: partition, top | PASS 29, PASS 30 | PASS 29, FAIL (setup -0.049 ns at one endpoint, one pin 5 fF over its load limit) |
-| Setup, slow corner: partition, top, flat | +0.164, +0.079, +0.079 ns | +0.119, -0.049, -0.250 ns |
-| Hold, fast corner: partition, top, flat | +0.047, +0.044, +0.042 ns | +0.028, +0.031, +0.031 ns |
-| clk_trk insertion and skew across the levels | 3.762 and 0.486 ns | 3.815 and 0.473 ns |
-| clk_fmt insertion and skew across the levels | 3.216 and 0.579 ns | 3.307 and 0.555 ns |
+| Sign-off verdict: partition, top | PASS 29, PASS 30 | PASS 29, PASS 30 |
+| Release run (`--release`): partition, top | not run | PASS 30, PASS 32 with the eight planted faults caught |
+| Setup, slow corner: partition, top, flat | +0.164, +0.079, +0.079 ns | +0.119, +0.269, +0.119 ns |
+| Hold, fast corner: partition, top, flat | +0.047, +0.044, +0.042 ns | +0.028, +0.033, +0.033 ns |
+| clk_trk insertion and skew across the levels | 3.762 and 0.486 ns | 3.812 and 0.462 ns |
+| clk_fmt insertion and skew across the levels | 3.216 and 0.579 ns | 3.314 and 0.537 ns |
 | Clock mux pulse, slow corner: mux output, scan mux, worst sink | 3.711, 3.740, 3.588 ns | 3.711, 3.742, 3.650 ns |
 | Static IR drop, worst rail: partition, top | 0.090%, 0.080% | 0.101%, 0.102% |
 | Power: partition, top | 18.67, 100.76 mW | 18.32, 102.97 mW |
 | Partition utilization, placed and routed | 54.5%, 60.2% | 52.1%, 57.8% |
 | Partition: synthesized cells, cell area | 12,033, 240,669 um2 | 10,056, 231,048 um2 |
-| Top: cell area | 576,959 um2 | 584,943 um2 |
+| Top: cell area | 576,959 um2 | 585,262 um2 |
 
 Open items of release 1.7, with their figures and causes:
 
-- The top's setup (`signoff/pending`): -0.049 ns from `u_quad3/cfg_rdata[1]` to `u_bridge_trk/read_data[1]`, native mode, slow corner, the only endpoint that misses. The configuration read path from the east partition to the bridge runs through repeaters of `sg13g2_buf_1` and `sg13g2_buf_2` that each drive about 220 fF of extracted wire. The flow's final setup figure is set by paths from `scan_en`, which sign-off holds by case analysis, so the flow gave no reading of this path, and the ECO stage repairs loads and hold but not setup.
-- Flat timing (`signoff/pending`, key `flat-timing`): the same configuration read path misses by 0.250 ns at `u_bridge_trk/read_data[1]` and 0.125 ns at a second bit when both levels' netlists and parasitics are timed flat. There the partition's own output buffer of `cfg_rdata[1]`, an `sg13g2_buf_1`, drives the top's wire to its port buffer in 0.948 ns. Every other mode and corner passes, and hold passes everywhere (+0.031 ns).
-- The top's load limit (`signoff/pending`): the port buffer of `ring_in_data[0]` drives 305.1 fF against 300 fF. The ECO stage's second round names it on the edited database and repairs hold only.
 - The timed clock mux (`signoff/pending`), as in every release: 3.650 ns at the worst sink.
 - The timing models (`signoff/pending`). The top's differ from flat timing by up to 0.060 ns in input hold and 0.052 ns in input setup at `scan_in[12]`, whose net carries a long wire that the model session reads as lumped load. The partition's differ by up to 0.0202 ns at `cfg_rdata[12]` (release 1.6: 0.021 ns at `cfg_rdata[3]`).
-- No release run (`--release`) of the top was made, since its recording run failed, so the eight planted faults were not run by the command on this layout. The partition's release run gives SIGNOFF PASS with 30 checks, its figures agreeing with the record.
+- The top's power is 0.23 mW under its goal of 103.2 mW, so a later change that adds switching cells at the top has little room.
 - The mutant draws of other seeds were not run on release 1.7.
 - The bench sees clk_trk from its sixth rising edge after a release, so a short pulse among the first five is caught only through the edge at which clk_trk is first seen. The netlist checks see every edge at the mux.
 - The select hold's reset synchronizer still survives the mutant draws of release 1.5, because its first stage is still reset and no run gives `rst_trk_n` a pulse shorter than a clk_ring cycle while clk_leg is applied.
@@ -86,7 +85,7 @@ Every release builds from its own commit with `make signoff`:
 | 1.5 base | 665aee2 | both levels from the RTL of 1.4, with spare cells (`make final-deskew_top`, judged by `make signoff-base`) |
 | 1.5 | 977a123 | the base, then the metal-only ECO of the top (`make eco-final`) |
 | 1.6 | 52f3d2c, records in later commits | both levels from RTL |
-| 1.7 | f87b9e8, records in later commits | both levels from the RTL of 1.6, with the partition mapped by module and the top's inverter-pair delay line; the top's sign-off run fails (see above) |
+| 1.7 | c97f3ca (the partition's files as at f87b9e8), records in later commits | both levels from the RTL of 1.6, with the partition mapped by module, the top's inverter-pair delay line and the top's ECO sizing |
 
 ## What is closed and what is open
 
@@ -96,14 +95,12 @@ model and the self-checking testbench, coverage and mutants in CI, the constrain
 levels, scan insertion, placement with spare cells on a grid that reaches every region, the sized partition
 clock tree and the top's balance across the levels, the top's shift-mode hold repair of its clk_ring ports,
 routing, the ECO stage of both levels, GDS with each cell defined once, the partition's views one corner a
-session, stage reuse by content stamps, the partition's utilization as placed, the sign-off of the partition by
-the command with its power goal, the top's power goal, late pad clock starts in either order, and ten of the
-project's twelve checks.
+session, stage reuse by content stamps, the partition's utilization as placed, the sign-off of both levels by
+the command with their power goals, flat timing of both levels, late pad clock starts in either order, and
+eleven of the project's twelve checks.
 
 Open:
 
-- The top's setup at one endpoint and one port buffer's load (`signoff/pending`), with the figures under Release.
-  A scripted ECO on the routed top, with setup read on extracted wires, is the next step.
 - The clock mux with the sign-off SDF (`signoff/pending`), with the figures above. The specification's
   3.75 ns is exactly half the native period, so any difference between rise and fall delay puts one phase of
   clk_trk under it. Three attempts were made (runs/clock_mux_duty.rst), and release 1.7 narrowed the gap at the top's registers with an inverter-pair delay line (runs/release_1_7.rst). Whether the limit allows a duty-cycle
@@ -139,7 +136,7 @@ A flow stage keeps its results while the content of everything it reads is uncha
 | `make signoff` | Every level from a clean checkout to GDS: the partition and its views, the top, the sign-off command on both levels, then the project's own checks; about two and a half hours on 15 cores with the pinned job counts. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. The top's DRC runs the kit's main rules only (`extra_rules = false` in signoff/deskew_top_decks_main.toml), since the extra rules take over an hour on the top |
 | `make eco-final` at commit 977a123 | Release 1.5's metal-only ECO on its routed base (mk/eco.mk, eco/, flow/common/eco_metal.py and eco_metal.tcl stay in the tree but are outside the build and CI from release 1.6) |
 | `make spare-picture` | The excerpt of the routed top around the spare group below the clock mux |
-| `make final-track_quad`, `make final-deskew_top` | One level to its final database and GDS, through the ECO stage (`make eco-LEVEL`: load and hold repair on extracted wires, a second hold round after load buffers, and the top's leaf splits), copied where its sign-off configuration reads them |
+| `make final-track_quad`, `make final-deskew_top` | One level to its final database and GDS, through the ECO stage (`make eco-LEVEL`: load and hold repair on extracted wires, a second hold round after load buffers, and at the top the leaf splits and drivers sized up for load and setup on extracted wires), copied where its sign-off configuration reads them |
 | `make power-breakdown-track_quad`, `make power-breakdown-deskew_top` | Workload power by group, clock domain and unit, from the final database with the sign-off run's parasitics and activity (`POWER_STAGE=place` or `cts` for an earlier database on estimated wires), in build/LEVEL/power/ |
 | `make abstract-track_quad` | The partition's LEF and one Liberty view per corner from its routed database, each corner in its own session |
 | `make check-floorplan-track_quad` | The floorplan and scan targets on the placed partition |
