@@ -179,4 +179,46 @@ foreach line $sizes {
 }
 puts "eco: $resized cells sized up"
 
+# buffers for weak gates
+# Each gate that eco_sizing.tcl names drives its loads through a buffer beside it. Its nets are routed again.
+set file [open $::env(RESULTS_DIR)/5_4_eco_sizing_buffers.txt]
+set weak [split [string trim [read $file]] "\n"]
+close $file
+set master [[ord::get_db] findMaster $::env(ECO_LOAD_BUFFER)]
+set inserted 0
+foreach line $weak {
+  if {$line eq ""} {
+    continue
+  }
+  lassign [split $line " "] inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco: weak gate $inst_name is missing"
+  }
+  set driver [$inst findITerm $pin_name]
+  set net [$driver getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  incr inserted
+  set buffer [odb::dbInst_create $block $master "eco_setup_buffer_$inserted"]
+  set output [odb::dbNet_create $block "eco_setup_net_$inserted"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  lassign [$driver getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend ::eco_nets [$net getName] [$output getName]
+  lappend ::eco_load_outputs "eco_setup_buffer_$inserted/X"
+  puts "eco: $inst_name/$pin_name drives its [llength $loads] loads through eco_setup_buffer_$inserted"
+}
+global_connect
+
 source $::env(FLOW_LIBRARY)/common/eco_hold.tcl

@@ -118,6 +118,39 @@ foreach end $ends {
 }
 set targets [lmap end $ends { lindex $end 0 }]
 set worst [tcl::mathfunc::min $setup_margin {*}[lmap end $ends { lindex $end 1 }]]
+
+# weak gates on those paths
+# A gate that has no larger size and drives more than load_per_drive fF for each unit of its drive gets a
+# buffer beside it that takes all its loads, inserted by eco.tcl. Its sizes here are tried without it.
+set weak {}
+foreach target $targets {
+  set path [lindex [find_timing_paths -path_delay max -to [get_pins $target]] 0]
+  if {$path eq ""} {
+    continue
+  }
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    set master [master_of $inst]
+    if {![regexp {^sg13g2_(and|or|nand|nor|a2|o2|xor|xnor|mux)} $master] || [next_size $master] ne ""} {
+      continue
+    }
+    set load [output_load $pin]
+    if {$load > $load_per_drive * [drive_of $master] && ![dict exists $weak [get_full_name $pin]]} {
+      dict set weak [get_full_name $pin] [list [get_full_name $inst] [get_property $pin lib_pin_name]]
+      puts [format "eco: %s (%s) drives %.0f fF and gets a buffer" [get_full_name $pin] $master [expr {$load * 1e15}]]
+    }
+  }
+}
+set file [open $::env(RESULTS_DIR)/5_4_eco_sizing_buffers.txt w]
+dict for {pin driver} $weak {
+  lassign $driver inst_name pin_name
+  puts $file "[string map {[ \\[ ] \\]} $inst_name] $pin_name"
+}
+close $file
 for {set round 1} {$round <= 4 && [llength $targets] > 0} {incr round} {
   set changes {}
   foreach target $targets {
