@@ -221,4 +221,46 @@ foreach line $weak {
 }
 global_connect
 
+# inputs far from their first load
+# buffer_ports passes over an input whose net timing-driven placement has already buffered, and such a pin
+# can reach its first cell across a millimetre of wire. The timing models take the chip's driver into lumped
+# pin capacitance, which that wire breaks, so each such input gets a buffer at its pin that drives the wire.
+# scan_en and scan_mode are held constant in every mode that the chip times, so they have no arcs and keep
+# their nets.
+set reach [expr {round(50.0 * $dbu)}]
+set added 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  set name [$port getName]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getIoType] ne "INPUT" || \
+      [string match {clk_*} $name] || $name in {scan_en scan_mode}} {
+    continue
+  }
+  set port_box [$port getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set farthest 0
+  foreach load [$net getITerms] {
+    lassign [$load getAvgXY] found load_x load_y
+    set farthest [expr {max($farthest, abs($load_x - $port_x) + abs($load_y - $port_y))}]
+  }
+  if {$farthest <= $reach} {
+    continue
+  }
+  incr added
+  set buffer [odb::dbInst_create $block $master "eco_port_buffer_$added"]
+  set inner [odb::dbNet_create $block "eco_port_net_$added"]
+  foreach load [$net getITerms] {
+    $load disconnect
+    $load connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $inner
+  $buffer setLocation $port_x [expr {min($port_y, [[$block getCoreArea] yMax] - [$master getHeight])}]
+  $buffer setPlacementStatus PLACED
+  lappend ::eco_nets [$net getName] [$inner getName]
+  puts [format "eco: %s reached a load %.0f um away and is buffered at its pin" $name [expr {double($farthest) / $dbu}]]
+}
+global_connect
+
 source $::env(FLOW_LIBRARY)/common/eco_hold.tcl

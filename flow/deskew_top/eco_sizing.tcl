@@ -1,9 +1,10 @@
 # drivers to size up, found on extracted wires
 # The native mode is read at the slow corner as sign-off reads it, with scan_en held by case analysis, and the
 # routed wires are extracted with their capacitance raised by ECO_CAP_MARGIN percent. A driver whose load lies
-# above load_fraction of its limit gets the next size of its function. So does a cell on the worst path to an
-# endpoint under setup_margin ns that drives more than load_per_drive fF for each unit of its drive. Those
-# sizes are tried here in rounds and kept only while the worst of the endpoints gains.
+# above load_fraction of its limit, or within load_headroom of it, gets the next size of its function. So does
+# a cell on the worst path to an endpoint under setup_margin ns that drives more than load_per_drive fF for
+# each unit of its drive. Those sizes are tried here in rounds and kept only while the worst of the endpoints
+# gains.
 foreach library $::env(SLOW_LIB_FILES) {
   read_liberty $library
 }
@@ -19,6 +20,10 @@ read_spef $::env(RESULTS_DIR)/5_4_eco_sizing.spef
 set setup_margin 0.3
 set load_per_drive 40e-15
 set load_fraction 0.75
+
+# The ECO's own hold cells and reroutes come after this reading, and their routes added up to 88 fF of coupling
+# to a long port wire beside them.
+set load_headroom 0.1
 set dont_use [lmap pattern $::env(DONT_USE_CELLS) { string map {* .*} $pattern }]
 
 # the next size of a cell's function, or none
@@ -88,7 +93,7 @@ foreach line $lines {
     continue
   }
   incr checked
-  if {$load <= $load_fraction * $limit} {
+  if {$load <= $load_fraction * $limit && $load <= $limit - $load_headroom} {
     continue
   }
   set pin [get_pins -quiet $name]
