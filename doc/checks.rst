@@ -172,8 +172,9 @@ clock mux and loop latency limits are those of *Interface* (sections *Registers*
 Last results
 ------------
 
-The results below come from the ``make checks`` of release 1.7 (``runs/release_1_7.rst``), on the
-sign-off netlists and parasitics of the partition and of the top after its ECO (commit c97f3ca).
+The results below come from the ``make checks`` of release 1.8 (``runs/release_1_8.rst``), on the
+sign-off netlists and parasitics of the partition (commit f87b9e8) and of the top after its ECO (commit
+2a910d2).
 
 .. list-table::
    :header-rows: 1
@@ -193,10 +194,10 @@ sign-off netlists and parasitics of the partition and of the top after its ECO (
        switch, no unknown level.
    * - ``check-clock-mux-timed``
      - FAIL
-     - Narrowest native pulse 3.711 ns high at the mux output, 3.742 ns low at the scan clock mux and 3.650 ns
-       low at the tree's worst sink, an estimator register (slow corner; 3.735, 3.744 and 3.703 ns fast, where
-       the partition pins ``u_quad2/clk_trk`` and ``u_quad3/clk_trk`` read 3.729 and 3.730 ns slow). Release
-       1.6 gave 3.711, 3.740 and 3.588 ns.
+     - Narrowest native pulse 3.712 ns high at the mux output, 3.741 ns low at the scan clock mux and 3.649 ns
+       low at the tree's worst sinks, two estimator registers (slow corner; 3.735, 3.744 and 3.703 ns fast,
+       where the partition pin ``u_quad2/clk_trk`` reads 3.729 ns slow). Release 1.7 gave 3.711, 3.742 and
+       3.650 ns.
    * - ``check-clock-mux-return``
      - PASS
      - 9,025 cases of a select that returns during a switch, on the final top netlist with the clock select
@@ -214,7 +215,7 @@ sign-off netlists and parasitics of the partition and of the top after its ECO (
    * - ``check-clock-start-timed``
      - PASS
      - The same 2,068 cases at each corner with the sign-off SDF. None failed, with the duty-cycle miss of
-       ``check-clock-mux-timed`` as the narrowest pulses (3.711 ns slow, 3.735 ns fast, at the merge gate).
+       ``check-clock-mux-timed`` as the narrowest pulses (3.712 ns slow, 3.735 ns fast, at the merge gate).
    * - ``check-loop-latency``
      - PASS
      - 3 clk_trk cycles on every track of the final partition netlist.
@@ -224,8 +225,8 @@ sign-off netlists and parasitics of the partition and of the top after its ECO (
        scan register on a chain, no bit wrong. The spare flops are on no chain.
    * - ``check-clock-tree``
      - PASS
-     - clk_trk: insertion 3.812 ns (3.824 ns legacy), skew 0.462 ns. clk_fmt: insertion 3.314 ns, skew
-       0.537 ns. Slow corner, every net annotated.
+     - clk_trk: insertion 3.812 ns (3.825 ns legacy), skew 0.468 ns. clk_fmt: insertion 3.304 ns, skew
+       0.524 ns. Slow corner, every net annotated.
    * - ``check-floorplan-targets``
      - PASS
      - Partition utilization 52.1% as placed with the spares, against 52% within 1 point (57.8% routed, not
@@ -233,9 +234,8 @@ sign-off netlists and parasitics of the partition and of the top after its ECO (
        and 0.185% on VSS across the levels.
    * - ``check-flat-timing``
      - PASS
-     - Worst setup +0.119 ns (native, slow) and +0.269 ns (legacy, slow), worst hold +0.033 ns (shift, fast),
-       every loaded net of both levels annotated at both corners. Before the top's ECO the configuration read
-       path from ``u_quad3`` missed setup by 0.250 ns. Release 1.6 gave +0.079 and +0.042 ns.
+     - Worst setup +0.119 ns (native, slow) and +0.380 ns (legacy, slow), worst hold +0.035 ns (shift, fast),
+       every loaded net of both levels annotated at both corners. Release 1.7 gave +0.119 and +0.033 ns.
 
 
 Clock mux with delays

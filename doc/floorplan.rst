@@ -212,6 +212,12 @@ two rows between the core's south edge and the partitions' halos, which is why t
 rows above that edge. Clock, reset and test
 pins are at the centre of the north edge.
 
+Every input that the chip times drives a single buffer near its pin, so the chip's driver sees a short wire and
+the buffer's input. ``buffer_ports`` passes over an input whose net placement's repair has already buffered,
+and the top's ECO stage puts a buffer at the pin of each such input whose loads lie more than 50 um from it
+(``scan_in[12]`` to ``scan_in[14]``). ``scan_en`` and ``scan_mode`` are held constant in every mode that the
+chip times and keep the nets that placement gave them.
+
 Power grid
 ~~~~~~~~~~
 
@@ -362,11 +368,15 @@ ECO on extracted wires
 Both levels end with an ECO stage on the routed database, which buffers drivers near their load limit and
 repairs hold on extracted wires. At the top the flow's own setup figure is set by paths from ``scan_en``,
 which sign-off holds by case analysis, so the top's stage also reads native mode at the slow corner as
-sign-off does, with the capacitance raised by 15%. Every driver above 75% of its load limit gets the next size
-of its function, because routes added by the ECO itself coupled about 75 fF more onto a long port wire in release 1.7. Every
-cell on the worst path of an endpoint within 0.3 ns of a setup miss that drives more than 40 fF for each unit
-of its drive gets the next size too, while that gains. On release 1.7 this sized 62 cells, most of them
-repeaters that placement's repair had inserted on long wires.
+sign-off does, with the capacitance raised by 15%. Every driver above 75% of its load limit, or within 100 fF
+of it, gets the next size of its function, because the ECO's own later routes and hold cells couple onto a long
+wire beside them, by up to 88 fF on a ring input's 1.25 mm wire. Every cell on the worst path of an endpoint
+within 0.3 ns of a setup miss that drives more than 40 fF for each unit of its drive gets the next size too,
+while that gains. A gate on such a path that has no larger size and drives more than that load gets a buffer
+beside it, which takes all its loads. The stage also buffers inputs far from their loads at their pins (Pins).
+On release 1.8 it sized 85 cells, most of them repeaters that placement's repair had inserted on long wires,
+buffered six gates in the aligner, the column merge and the top's own logic that drove 43 to 115 fF, and buffered
+three scan inputs.
 
 Scan
 ----

@@ -127,7 +127,7 @@ The static drop limit of 3% of the supply per rail is shared between the levels,
 top's TopMetal1 straps with each partition drawing its current at its own pins. The drop in the chip's grid
 above the TopMetal1 straps comes on top of these and is the chip's to budget.
 
-.. table:: Static IR drop, release 1.7, each level's sign-off run
+.. table:: Static IR drop, release 1.8, each level's sign-off run
 
    ============  =====  ==================  ==================  ==============================================
    level         limit  VDD                 VSS                 power at the workload, typical corner
@@ -207,34 +207,34 @@ with the latency that the block's registers see.
 The table gives the insertion from each clock pin to the register and SRAM clock pins that it reaches, as the
 latest arrival of the rising edge with 5% derates, from the earliest to the latest sink. It was read flat by
 ``make views`` on both levels' hand-off netlists and parasitics with the top's hand-off SDC, on the final
-databases of release 1.7. The port budgets count from the register nearest the mean arrival of each
+databases of release 1.8. The port budgets count from the register nearest the mean arrival of each
 clock, which the hand-off SDC names as the ``-reference_pin`` of every port delay, so the chip balances to
 that register's arrival rather than to either end of the range.
 
-.. table:: Clock insertion, ns, earliest to latest sink, release 1.7
+.. table:: Clock insertion, ns, earliest to latest sink, release 1.8
 
    ============  ==============================  ==============  ============  ============  ============
    pin           sinks                           mode            slow          typical       fast
    ============  ==============================  ==============  ============  ============  ============
-   ``clk_nat``   clk_trk, both levels (9,189)    native          3.35 to 3.81  2.14 to 2.47  1.45 to 1.72
-   ``clk_leg``   clk_trk, both levels (9,189)    legacy          3.36 to 3.82  2.15 to 2.48  1.46 to 1.73
-   ``clk_fmt``   clk_fmt, both levels (2,527)    native, legacy  2.78 to 3.31  1.78 to 2.14  1.24 to 1.48
+   ``clk_nat``   clk_trk, both levels (9,189)    native          3.34 to 3.81  2.14 to 2.47  1.45 to 1.72
+   ``clk_leg``   clk_trk, both levels (9,189)    legacy          3.36 to 3.83  2.15 to 2.48  1.45 to 1.73
+   ``clk_fmt``   clk_fmt, both levels (2,527)    native, legacy  2.78 to 3.30  1.78 to 2.13  1.24 to 1.47
    ``clk_ring``  clk_ring, top (139)             native, legacy  1.67 to 2.02  1.04 to 1.28  0.70 to 0.88
    ``clk_scan``  both levels (11,855)            shift           3.01 to 4.18  1.93 to 2.63  1.32 to 1.78
    ============  ==============================  ==============  ============  ============  ============
 
 The counts are the sinks reached, registers and SRAM clock pins, and no spare flop is among them. The spread
-of clk_trk across the levels is 0.462 ns and that of clk_fmt 0.537 ns at the slow corner, within the
+of clk_trk across the levels is 0.468 ns and that of clk_fmt 0.524 ns at the slow corner, within the
 specification's 0.7 ns. ``check-clock-tree``, which reads the sign-off run's netlists and parasitics with the
-project's constraints, gives the same latest sink and spread (clk_trk 3.812 and 0.462 ns in native mode and 3.824 and 0.462 ns
-in legacy, clk_fmt 3.314 and 0.537 ns). The partitions are balanced to
+project's constraints, gives the same latest sink and spread (clk_trk 3.812 and 0.468 ns in native mode and 3.825 and 0.468 ns
+in legacy, clk_fmt 3.304 and 0.524 ns). The partitions are balanced to
 the top at the transition that the top's trunk gives their clock pins, read from a table that the partition's
 views write for the flow alone (``build/track_quad/views/track_quad_insertion.txt``). No hand-off view carries
 that table, and the partition's hand-off views are unchanged.
 
 ``clk_nat`` and ``clk_leg`` also reach the clock mux's own rising-edge registers (six on each side)
 directly, in every mode, at 0.43 to 0.44 ns and 0.42 ns at the slow corner. The Liberty models carry the
-same insertion on each clock pin, within 0.008 ns of the flat figures (Views, Timing models read as a cell).
+same insertion on each clock pin, within 0.009 ns of the flat figures (Views, Timing models read as a cell).
 
 Port budgets
 ------------
@@ -439,11 +439,11 @@ models at -55 C), and the modes ``native``, ``legacy`` and ``shift``.
        the top's. The sign-off runs read the project's constraints, from which these are written.
    * - ``deskew_top.lef``
      - the chip stand-in run ``make standin-deskew_top`` (Chip stand-in), on the views of 1.0, of the
-       release 1.1 design and of release 1.2
+       release 1.1 design, of release 1.2 and of release 1.8
    * - ``deskew_top_<mode>_<corner>.lib``, ``deskew_top_<mode>_<corner>_early.lib``
      - ``make check-models-deskew_top``, as a cell against both levels' views timed flat, on the views of 1.0
-       and of the release 1.1 design, on the pairs of models written by the present views scripts from the
-       release 1.1 design (``runs/deskew_top_models.rst``), and on those of release 1.2
+       and of the release 1.1 design (``runs/deskew_top_models.rst``), and on those of release 1.8, where it
+       passes (``runs/release_1_8.rst``)
 
 Chip stand-in
 ~~~~~~~~~~~~~
@@ -484,18 +484,13 @@ input pin a range of capacitance, so the early model takes those arcs from a sec
 copies at the low end of each range. It takes an ideal edge at every pin, so each input is given the slew of
 the hand-off driver.
 
-On the pairs written from the release 1.1 design every port of every mode and corner agrees with flat timing
-within 20 ps but one. On those of release 1.2 a second port differs: ``rst_trk_n`` in shift mode at the slow
-corner, whose net now carries the ECO's 1.2 mm branch to the clock select hold's reset synchronizer, by
-0.088 ns on setup, where the model is optimistic, with 6.1 ns of slack. ``scan_in[14]``, whose net carries 0.19 pF of wire to its buffer, differs by up to 0.025 ns
-on hold, where the model is pessimistic, and by 0.0205 ns on setup at the fast corner, where it is optimistic.
-The check therefore fails and stands in ``signoff/pending``. Outputs agree within 0.011 ns and clock insertion
-within 0.008 ns. The insertion that a model carries on a clock pin is the derated arrival at the latest and
-earliest sink from the hand-off driver's edge, the figure of the table in *Clocks* without the driver's own
-delay into the pin, which the chip's timing adds.
-
-The models of release 1.1 as first written, without these three, were optimistic by up to 0.30 ns on input
-setup and hold and 0.11 ns on output hold at the slow corner.
+Every input but the clocks drives one buffer at its pin (*Floorplan and clocking*, section Pins), so the pin's capacitance in a
+model is that buffer's input and a few um of wire, which the chip's driver sees as a lumped load without
+error. On the models of release 1.8 every port of every mode and corner agrees with flat timing within 20 ps,
+and the check passes. Inputs agree within 0.009 ns, outputs within 0.019 ns and clock insertion within
+0.009 ns. The insertion that a model carries on a clock pin is the derated arrival at the latest and earliest
+sink from the hand-off driver's edge, the figure of the table in *Clocks* without the driver's own delay into
+the pin, which the chip's timing adds.
 
 ``make check-models-track_quad`` reads the partition's pairs the same way, against the partition's hand-off
 netlist and parasitics timed flat with its hand-off SDC of each mode. They agree within 0.026 ns. The
@@ -507,23 +502,22 @@ shift mode the models keep the arcs of ``rst_trk_n`` and ``rst_fmt_n``, which ``
 Open items
 ----------
 
-The block is not signed off. Release 1.7 is release 1.6's RTL laid out again, the partition from commit
-f87b9e8 and the top from commit c97f3ca, whose ECO sizes up drivers on extracted wires
-(``runs/release_1_7.rst``). Both levels pass the sign-off command with their power goals, and flat timing
+The block is not signed off. Release 1.8 is release 1.7's layout, the partition from commit f87b9e8 and the
+top from commit 2a910d2, whose ECO also buffers inputs far from their loads and weak gates on near-critical
+paths (``runs/release_1_8.rst``). Both levels pass the sign-off command with their power goals, and flat timing
 passes. ``signoff/pending`` holds the first two items below with their figures and causes.
 
 - The clock mux with the sign-off SDF. The specification's 3.75 ns is exactly half the native period, and the
-  narrowest clk_trk pulse at the slow corner is 3.711 ns high at the clock mux output, 3.742 ns low at the scan
-  clock mux and 3.650 ns low at the tree's worst sink (``runs/clock_mux_duty.rst``, three attempts). The chip's
+  narrowest clk_trk pulse at the slow corner is 3.712 ns high at the clock mux output, 3.741 ns low at the scan
+  clock mux and 3.649 ns low at the tree's worst sinks (``runs/clock_mux_duty.rst``, three attempts). The chip's
   own clock tree adds its own rise and fall difference.
-- The timing models (keys ``models`` and ``models-track_quad``). The top's agree with flat timing within 19 ps
-  at every output and clock pin and differ by up to 0.060 ns at scan inputs with long wires. The partition's
-  differ by up to 0.0202 ns at ``cfg_rdata[12]``, and keep in shift mode the reset arcs that ``scan_mode``
-  bypasses.
+- The partition's timing models (key ``models-track_quad``). They differ from flat timing by up to 0.0202 ns at
+  ``cfg_rdata[12]``, and keep in shift mode the reset arcs that ``scan_mode`` bypasses. The top's models agree
+  within 20 ps at every port.
 - The bench runs scan mode only with ``scan_en`` low, so scan shift is covered by ``check-scan-shift`` on the
   netlists.
 - The top's DRC in ``make signoff`` runs the kit's main rules only. The kit's full deck found no marker on the
-  top's GDS of release 1.7 after its ECO (862 rules, the partitions as black boxes).
+  top's GDS of release 1.8 (862 rules, the partitions as black boxes).
 - The top's abstract is read by the chip stand-in run alone, and the hand-off SPEF only by ``make views`` and
   ``make check-models-deskew_top``. No chip-level LVS has been run with the netlist with supply pins, and the
   stand-in's chip grid has not been checked against the kit's DRC rules.

@@ -103,6 +103,8 @@ cells' area, and cells counts standard cells with buffers and ties.
    track_quad release 1.7   f87b9e8   GDS, sign-off run    +0.119  0.000    +0.028   none      0     231,048   12,721
    deskew_top layout 1.7    f87b9e8   GDS, sign-off run    -0.049  -0.049   +0.031   none      0     584,943   29,327
    deskew_top release 1.7   c97f3ca   GDS, sign-off run    +0.269  0.000    +0.033   none      0     585,262   29,335
+   deskew_top ports 1.8     1e20559   GDS, sign-off run    +0.230  0.000    +0.032   none      0     593,993   none
+   deskew_top release 1.8   2a910d2   GDS, sign-off run    +0.380  0.000    +0.035   none      0     585,505   29,346
    =======================  ========  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:
@@ -166,6 +168,9 @@ The records of the runs that decided something:
 - track_quad mapping 1, deskew_top layout 1.7, track_quad and deskew_top release 1.7: ``release_1_7.rst`` (the
   mapping probes, the first layout with the track registers mapped for area, which missed setup at sign-off,
   the top's layout that missed setup and a load limit before its ECO sizing, and the release runs)
+- deskew_top ports 1.8 and deskew_top release 1.8: ``release_1_8.rst`` (the first layout with the scan inputs
+  buffered after global placement, which missed a load limit and the power goal, and the release with the
+  buffers added by the ECO)
 - views with OCV: ``deskew_top_models.rst`` and ``track_quad_models.rst`` (``make views`` on the databases of
   the rebuild of b2dae98, with both levels' timing models written with the block's OCV and an early twin, and
   the models read as a cell against flat timing; no flow stage run)

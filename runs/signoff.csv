@@ -2,19 +2,19 @@ name,figure,value
 deskew_top,bench_column_cycles,4
 deskew_top,bench_relock_bits,1359
 deskew_top,bench_track_bits_per_clock,2
-deskew_top,cell_area_um2,585262
+deskew_top,cell_area_um2,585505
 deskew_top,core_area_um2,4.11769e+06
 deskew_top,die_area_um2,4.14772e+06
 deskew_top,excepted_endpoints,3106
 deskew_top,exceptions,45
-deskew_top,hold_slack_ns,0.032777
+deskew_top,hold_slack_ns,0.034763
 deskew_top,max_delays_ns,7.5
 deskew_top,period_ns,7.5
 deskew_top,power_mw,102.971
-deskew_top,setup_slack_ns,0.269183
+deskew_top,setup_slack_ns,0.380331
 deskew_top,synth_cells,19777
 deskew_top,timed_endpoints,38724
-deskew_top,wire_length_um,2.44638e+06
+deskew_top,wire_length_um,2.44693e+06
 track_quad,bench_column_cycles,4
 track_quad,bench_relock_bits,1359
 track_quad,bench_track_bits_per_clock,2

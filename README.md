@@ -4,13 +4,13 @@ This block takes the channel bits of the 16 read detectors of a linear tape driv
 
 ![deskew_top layout](doc/images/deskew_top_layout.png)
 
-The picture shows the routed `deskew_top` of release 1.7 from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region. doc/images/deskew_top_spares.png shows the spare group below the clock mux (spares red, the mux's cells blue).
+The picture shows the routed `deskew_top` of release 1.8 from its GDS on Metal3 to Metal5: the four partitions in a row above the south edge, each with its SRAM column in the north-west corner and its routes in the east column and the channels, the detector port buffers in the two rows below them, and the top's logic in the north strip and the east region. doc/images/deskew_top_spares.png shows the spare group below the clock mux (spares red, the mux's cells blue).
 
-**Status: release 1.7 is release 1.6's RTL laid out again from the design's own files, the partition at commit f87b9e8 and the top at commit c97f3ca, with the partition mapped for area outside its timing-critical modules, the top's clk_trk delay line built of inverter pairs, and the top's ECO sizing drivers up on extracted wires. Both levels pass the sign-off command (SIGNOFF PASS) with their workload power goals, and so do their release runs, in which the top's eight planted faults are caught. Flat timing passes, and the partition's cells fill 52.1% of its core as placed. The block is not signed off**: `check-clock-mux-timed` still fails (3.650 ns at the tree's worst sink against 3.75 ns, exactly half the native period), and the timing models differ from flat timing by more than the project's 0.020 ns (`signoff/pending`). Releases 1.0 (dadf9df), 1.1 (28600b8), 1.2 (84a770f), 1.3 (cd3c728), 1.4 (e3e88cb), 1.5 (977a123) and 1.6 (52f3d2c) stay buildable from their own commits.
+**Status: release 1.8 is release 1.7's layout with three additions to the top's ECO stage: a buffer at the pin of each timed input whose first load lay 1.2 mm away (`scan_in[12]` to `scan_in[14]`), a buffer beside each weak gate on a near-critical path, and 100 fF of load headroom. The partition is release 1.7's (commit f87b9e8) and the top is built at commit 2a910d2. Both levels pass the sign-off command (SIGNOFF PASS) with their workload power goals, the top's release run catches its eight planted faults, flat timing passes, and the top's timing models now agree with flat timing within 0.020 ns at every port. The block is not signed off**: `check-clock-mux-timed` still fails (3.649 ns at the tree's worst sink against 3.75 ns, exactly half the native period), and the partition's timing models differ from flat timing by 0.0202 ns at one port against the project's 0.020 ns (`signoff/pending`). Releases 1.0 (dadf9df), 1.1 (28600b8), 1.2 (84a770f), 1.3 (cd3c728), 1.4 (e3e88cb), 1.5 (977a123), 1.6 (52f3d2c) and 1.7 (c97f3ca) stay buildable from their own commits.
 
 ## Targets and results
 
-Every figure below comes from the release 1.7 runs in this checkout's build folder: the partition laid out from commit f87b9e8 and the top from commit c97f3ca (the RTL is release 1.6's, and c97f3ca changes only the top's ECO stage), `make signoff-track_quad` and `make signoff-deskew_top` with `SIGNOFF_FLAGS=--record`, the partition's first, then `make checks`, `make views`, `make standin-deskew_top` and both `make check-models-LEVEL` on those results (runs/release_1_7.rst). runs/signoff.csv holds both levels' figures. Bench figures come from the top's run.
+Every figure below comes from the release 1.8 runs in this checkout's build folder. The partition is laid out from commit f87b9e8; its figures come from `make signoff-track_quad` with `SIGNOFF_FLAGS=--record`, made again in this release with release 1.7's figures, and from its views and `make check-models-track_quad` of release 1.7. The top is built at commit 2a910d2 (the RTL is release 1.6's), and its figures come from `make signoff-deskew_top` with `SIGNOFF_FLAGS=--record`, then `make checks`, `make views-deskew_top`, `make standin-deskew_top` and `make check-models-deskew_top` on those results (runs/release_1_8.rst). runs/signoff.csv holds both levels' figures. Bench figures come from the top's run.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -23,11 +23,11 @@ Every figure below comes from the release 1.7 runs in this checkout's build fold
 | Clock mux, zero delay | no pulse under 3.75 ns, switch within 8 clk_leg cycles | narrowest pulse 3.750 ns, slowest switch 4.84 cycles (5.58 into legacy) | `check-clock-mux`, 400 switches on the final top netlist |
 | Clock mux, select returning during a switch | no pulse under 3.75 ns, never both gates open | every case passes at zero delay, narrowest pulse 3.750 ns; with the sign-off SDF the gates never open together | `check-clock-mux-return`, `check-clock-mux-return-timed`; bench run `legacy` |
 | Clock mux, a pad clock starting late | no pulse under 3.75 ns, never both gates open | at zero delay 2,068 cases of either pad clock late, in either order or both, pass with no pulse under 3.75 ns. The runs with the sign-off SDF of both corners check that the gates never open together, which holds in all 2,068 at each corner, and fail a pulse only under 3.0 ns; their narrowest pulses at the merge gate are the duty-cycle miss of `check-clock-mux-timed` (pending) | `check-clock-start`, `check-clock-start-timed`; bench runs `reset_trk`, `legacy`, `ring` |
-| Clock mux, with the sign-off SDF | no pulse under 3.75 ns | 3.711 ns high at the mux output, 3.742 ns low at the scan clock mux, 3.650 ns low at the worst sink, slow corner (3.735, 3.744 and 3.703 ns fast) (pending) | `check-clock-mux-timed` |
-| Setup slack, every mode, slow corner | not negative | partition +0.119 ns; top +0.269 ns; flat +0.119 ns | sign-off runs; `check-flat-timing` |
-| Hold slack, every mode, fast corner | not negative | partition +0.028 ns; top +0.033 ns; flat +0.033 ns | sign-off runs; `check-flat-timing` |
-| clk_trk insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.812 ns and 0.462 ns, native; 3.824 and 0.462 ns, legacy | `check-clock-tree` |
-| clk_fmt insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.314 ns and 0.537 ns, native and legacy | `check-clock-tree` |
+| Clock mux, with the sign-off SDF | no pulse under 3.75 ns | 3.712 ns high at the mux output, 3.741 ns low at the scan clock mux, 3.649 ns low at the worst sink, slow corner (3.735, 3.744 and 3.703 ns fast) (pending) | `check-clock-mux-timed` |
+| Setup slack, every mode, slow corner | not negative | partition +0.119 ns; top +0.380 ns; flat +0.119 ns | sign-off runs; `check-flat-timing` |
+| Hold slack, every mode, fast corner | not negative | partition +0.028 ns; top +0.035 ns; flat +0.035 ns | sign-off runs; `check-flat-timing` |
+| clk_trk insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.812 ns and 0.468 ns, native; 3.825 and 0.468 ns, legacy | `check-clock-tree` |
+| clk_fmt insertion and skew across partitions | 5.1 ns and 0.7 ns | 3.304 ns and 0.524 ns, native and legacy | `check-clock-tree` |
 | Clock pin slew | 150 ps | partition 52.6 ps; top 104.4 ps (typical corner) | sign-off runs |
 | Partition utilization | 52%, as placed | 52.1% placed with the spares; 57.8% routed, with the tree and repairs | `check-floorplan-targets` |
 | Outline | about 2:1; 4,148,000 and 665,700 um2 at most | 2,880 x 1,440.18 um (4,147,718 um2); partition 640.32 x 1,039.50 um (665,613 um2) | `check-floorplan-targets`; sign-off goals |
@@ -35,40 +35,45 @@ Every figure below comes from the release 1.7 runs in this checkout's build fold
 | Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.101%, top 0.102%, worst rail of each | sign-off runs |
 | DRC, LVS, antennas | no marker | both levels clean (the top with the kit's main rules); the kit's full deck (862 rules) on the top's GDS, with the partitions as black boxes checked in their own run: no marker | sign-off runs; `signoff run ... -D decks=full --only drc` |
 | Hand-off views | every view written and checked; the chip stand-in routes every port | `make views` passes; stand-in 544 of 544 ports routed, no marker | `make views`, `make standin-deskew_top` |
+| Timing models against flat timing | within 0.020 ns at every port (the project's figure) | top within 0.0188 ns; partition 0.0202 ns at `cfg_rdata[12]` (pending) | `make check-models-deskew_top`, `make check-models-track_quad` |
 | Coverage | 90% of lines and branches | top 99.7% of lines and 99.0% of branches; partition 99.25% and 98.2% | sign-off function checks |
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 15 of 20; partition 28 of 30 and 18 of 20, default draws | sign-off function checks |
 
 ## Release
 
-Release 1.7 lays out the RTL of release 1.6 again, unchanged, with three changes to the flow (runs/release_1_7.rst):
+Release 1.8 is release 1.7's layout, with three additions to the top's ECO stage on the routed database (flow/deskew_top/eco.tcl and eco_sizing.tcl, runs/release_1_8.rst):
 
-- Synthesis of the partition maps `dropout_sequencer` and `track_registers` with the flow's ABC script and every other module for area (flow/common/synth.tcl, flow/common/area_mapping.abc). The mends of release 1.6 had brought the partition to 54.5% as placed in its frozen outline, and it now places at 52.1%. The partition's repair keeps 0.4 ns of setup in hand, as the top's does, because the area-mapped gates widen the gap between the flow's timing and sign-off's.
-- The top's clock balance turns each stage of the tree builder's delay line ahead of clk_trk's top register tree into a pair of `sg13g2_inv_8`, since every `sg13g2_buf_16` stage delays a falling edge more than a rising one. The narrowest clk_trk phase at the tree's worst sink widens from 3.588 to 3.650 ns.
-- The top's ECO stage sizes drivers up on extracted wires (flow/deskew_top/eco_sizing.tcl): every driver above 75% of its load limit, and the weak cells on the worst paths of endpoints within 0.3 ns of a setup miss, read in native mode at the slow corner as sign-off reads it. Without it, the top's layout from f87b9e8 failed sign-off by 0.049 ns of setup on the configuration read path from `u_quad3` and by 5 fF at the port buffer of `ring_in_data[0]`. It sized 62 cells, and the top passes with +0.269 ns.
+- An input other than a clock, `scan_en` and `scan_mode` whose loads lie more than 50 um from its pin gets an `sg13g2_buf_8` at the pin. `buffer_ports` had passed over `scan_in[12]` to `scan_in[14]`, whose nets ran 1.2 mm to a placement repeater, and the top's timing models, which take the chip's driver into lumped pin capacitance, differed from flat timing by up to 0.060 ns there. They now agree within 0.008 ns there and within 0.019 ns at every port.
+- A gate on the worst path of an endpoint within 0.3 ns of a setup miss that has no larger size and drives more than 40 fF for each unit of its drive gets a buffer beside it. Six were buffered, among them the `sg13g2_o21ai_1` and `sg13g2_a22oi_1` of the clk_trk to clk_fmt position path in the aligner, which drove 68 and 49 fF.
+- The load rule also sizes up every driver within 100 fF of its limit, because the ECO's later hold cells and routes couple onto a long wire beside them, by up to 88 fF on a ring input's 1.25 mm wire.
 
-Release 1.5's ECO scripts and patches (mk/eco.mk, eco/, flow/common/eco_metal.py and eco_metal.tcl, signoff/deskew_top_release_1_5.toml) stay in the tree outside the build and CI, and run at commit 977a123. `signoff/deskew_top_release_1_7.toml` plants the eight known faults of releases 1.1 to 1.6 (tests/cases) for a release run.
+The buffers are added in the ECO stage, and placement, tree and routes are built from release 1.7's files, because a placement that moved cost the top 0.79 mW of power and 8,731 um2 of cells (runs/release_1_8.rst).
 
-| Figure | Release 1.6 (52f3d2c) | Release 1.7 (partition f87b9e8, top c97f3ca) |
+The ECO sized 85 cells, buffered 4 drivers near their load limit, 6 weak gates and 3 scan inputs, split 2 clock leaves and added 26 hold cells.
+
+Release 1.5's ECO scripts and patches (mk/eco.mk, eco/, flow/common/eco_metal.py and eco_metal.tcl, signoff/deskew_top_release_1_5.toml) stay in the tree outside the build and CI, and run at commit 977a123. `signoff/deskew_top_release_1_8.toml` plants the eight known faults of releases 1.1 to 1.6 (tests/cases) for a release run.
+
+| Figure | Release 1.7 (partition f87b9e8, top c97f3ca) | Release 1.8 (partition f87b9e8, top 2a910d2) |
 |---|---|---|
 | Sign-off verdict: partition, top | PASS 29, PASS 30 | PASS 29, PASS 30 |
-| Release run (`--release`): partition, top | not run | PASS 30, PASS 32 with the eight planted faults caught |
-| Setup, slow corner: partition, top, flat | +0.164, +0.079, +0.079 ns | +0.119, +0.269, +0.119 ns |
-| Hold, fast corner: partition, top, flat | +0.047, +0.044, +0.042 ns | +0.028, +0.033, +0.033 ns |
-| clk_trk insertion and skew across the levels | 3.762 and 0.486 ns | 3.812 and 0.462 ns |
-| clk_fmt insertion and skew across the levels | 3.216 and 0.579 ns | 3.314 and 0.537 ns |
-| Clock mux pulse, slow corner: mux output, scan mux, worst sink | 3.711, 3.740, 3.588 ns | 3.711, 3.742, 3.650 ns |
-| Static IR drop, worst rail: partition, top | 0.090%, 0.080% | 0.101%, 0.102% |
-| Power: partition, top | 18.67, 100.76 mW | 18.32, 102.97 mW |
-| Partition utilization, placed and routed | 54.5%, 60.2% | 52.1%, 57.8% |
-| Partition: synthesized cells, cell area | 12,033, 240,669 um2 | 10,056, 231,048 um2 |
-| Top: cell area | 576,959 um2 | 585,262 um2 |
+| Release run (`--release`): partition, top | PASS 30, PASS 32 with the eight planted faults caught | not made again, PASS 32 with the eight planted faults caught |
+| Setup, slow corner: partition, top, flat | +0.119, +0.269, +0.119 ns | +0.119, +0.380, +0.119 ns |
+| Hold, fast corner: partition, top, flat | +0.028, +0.033, +0.033 ns | +0.028, +0.035, +0.035 ns |
+| clk_trk insertion and skew across the levels | 3.812 and 0.462 ns | 3.812 and 0.468 ns |
+| clk_fmt insertion and skew across the levels | 3.314 and 0.537 ns | 3.304 and 0.524 ns |
+| Clock mux pulse, slow corner: mux output, scan mux, worst sink | 3.711, 3.742, 3.650 ns | 3.712, 3.741, 3.649 ns |
+| Static IR drop, worst rail: partition, top | 0.101%, 0.102% | 0.101%, 0.102% |
+| Power: partition, top | 18.32, 102.97 mW | 18.32, 102.97 mW |
+| Partition utilization, placed and routed | 52.1%, 57.8% | 52.1%, 57.8% |
+| Top: cell area, heaviest load | 585,262 um2, 233.5 fF | 585,505 um2, 233.5 fF |
+| Top's models, largest difference from flat timing | 0.060 ns at `scan_in[12]` | 0.019 ns at `scan_out[8]` (0.008 ns at `scan_in[12]`) |
 
-Open items of release 1.7, with their figures and causes:
+Open items of release 1.8, with their figures and causes:
 
-- The timed clock mux (`signoff/pending`), as in every release: 3.650 ns at the worst sink.
-- The timing models (`signoff/pending`). The top's differ from flat timing by up to 0.060 ns in input hold and 0.052 ns in input setup at `scan_in[12]`, whose net carries a long wire that the model session reads as lumped load. The partition's differ by up to 0.0202 ns at `cfg_rdata[12]` (release 1.6: 0.021 ns at `cfg_rdata[3]`).
-- The top's power is 0.23 mW under its goal of 103.2 mW, so a later change that adds switching cells at the top has little room.
-- The mutant draws of other seeds were not run on release 1.7.
+- The timed clock mux (`signoff/pending`), as in every release: 3.649 ns at the worst sink, 1 ps under release 1.7's 3.650 ns. The worst sinks are now `u_velocity_estimator/g_track[0].intervals[40]` and `[18]`, and which change of this release moved them was not found.
+- The partition's timing models (`signoff/pending`, key `models-track_quad`), which differ from flat timing by up to 0.0202 ns at `cfg_rdata[12]` (release 1.6: 0.021 ns at `cfg_rdata[3]`).
+- The top's power is 0.23 mW under its goal of 103.2 mW, so a later change that adds switching cells at the top, or moves its placement, has little room.
+- The mutant draws of other seeds were not run on release 1.8.
 - The bench sees clk_trk from its sixth rising edge after a release, so a short pulse among the first five is caught only through the edge at which clk_trk is first seen. The netlist checks see every edge at the mux.
 - The select hold's reset synchronizer still survives the mutant draws of release 1.5, because its first stage is still reset and no run gives `rst_trk_n` a pulse shorter than a clk_ring cycle while clk_leg is applied.
 
@@ -86,6 +91,7 @@ Every release builds from its own commit with `make signoff`:
 | 1.5 | 977a123 | the base, then the metal-only ECO of the top (`make eco-final`) |
 | 1.6 | 52f3d2c, records in later commits | both levels from RTL |
 | 1.7 | c97f3ca (the partition's files as at f87b9e8), records in later commits | both levels from the RTL of 1.6, with the partition mapped by module, the top's inverter-pair delay line and the top's ECO sizing |
+| 1.8 | 2a910d2 (the partition's files as at f87b9e8), records in later commits | release 1.7's layout, with the top's ECO buffering far inputs and weak gates and keeping 100 fF of load headroom |
 
 ## What is closed and what is open
 
@@ -96,8 +102,8 @@ levels, scan insertion, placement with spare cells on a grid that reaches every 
 clock tree and the top's balance across the levels, the top's shift-mode hold repair of its clk_ring ports,
 routing, the ECO stage of both levels, GDS with each cell defined once, the partition's views one corner a
 session, stage reuse by content stamps, the partition's utilization as placed, the sign-off of both levels by
-the command with their power goals, flat timing of both levels, late pad clock starts in either order, and
-eleven of the project's twelve checks.
+the command with their power goals, flat timing of both levels, late pad clock starts in either order, the
+top's timing models against flat timing, and eleven of the project's twelve checks.
 
 Open:
 
@@ -106,7 +112,7 @@ Open:
   clk_trk under it. Three attempts were made (runs/clock_mux_duty.rst), and release 1.7 narrowed the gap at the top's registers with an inverter-pair delay line (runs/release_1_7.rst). Whether the limit allows a duty-cycle
   tolerance is a question for the customer. The check stops at the partitions' clock pins, so the partitions'
   own sinks are not simulated (review finding Z2).
-- The timing models (`signoff/pending`, keys `models` and `models-track_quad`), with the figures under Release.
+- The partition's timing models (`signoff/pending`, key `models-track_quad`), with the figure under Release.
 - Release 1.5's metal-only ECO, which runs at its own commit, rerouted neighbouring nets and never took a spare
   (review findings AB7 and AB5).
 - The flow's two-mode hold repair sees shift mode alone once it is read, so it never checks native setup
@@ -136,7 +142,7 @@ A flow stage keeps its results while the content of everything it reads is uncha
 | `make signoff` | Every level from a clean checkout to GDS: the partition and its views, the top, the sign-off command on both levels, then the project's own checks; about two and a half hours on 15 cores with the pinned job counts. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv. The top's DRC runs the kit's main rules only (`extra_rules = false` in signoff/deskew_top_decks_main.toml), since the extra rules take over an hour on the top |
 | `make eco-final` at commit 977a123 | Release 1.5's metal-only ECO on its routed base (mk/eco.mk, eco/, flow/common/eco_metal.py and eco_metal.tcl stay in the tree but are outside the build and CI from release 1.6) |
 | `make spare-picture` | The excerpt of the routed top around the spare group below the clock mux |
-| `make final-track_quad`, `make final-deskew_top` | One level to its final database and GDS, through the ECO stage (`make eco-LEVEL`: load and hold repair on extracted wires, a second hold round after load buffers, and at the top the leaf splits and drivers sized up for load and setup on extracted wires), copied where its sign-off configuration reads them |
+| `make final-track_quad`, `make final-deskew_top` | One level to its final database and GDS, through the ECO stage (`make eco-LEVEL`: load and hold repair on extracted wires, a second hold round after load buffers, and at the top the leaf splits, drivers sized up for load and setup on extracted wires, buffers beside weak gates on near-critical paths and at the pins of inputs far from their loads), copied where its sign-off configuration reads them |
 | `make power-breakdown-track_quad`, `make power-breakdown-deskew_top` | Workload power by group, clock domain and unit, from the final database with the sign-off run's parasitics and activity (`POWER_STAGE=place` or `cts` for an earlier database on estimated wires), in build/LEVEL/power/ |
 | `make abstract-track_quad` | The partition's LEF and one Liberty view per corner from its routed database, each corner in its own session |
 | `make check-floorplan-track_quad` | The floorplan and scan targets on the placed partition |
