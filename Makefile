@@ -232,6 +232,7 @@ ci:
 	$(MAKE) --no-print-directory -j3 ci-function ci-flow
 	$(MAKE) --no-print-directory check-floorplan-fault
 	$(MAKE) --no-print-directory check-pin-order-fault
+	$(MAKE) --no-print-directory check-antennas-fault
 
 
 # sign-off

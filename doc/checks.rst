@@ -2,8 +2,8 @@ Own sign-off checks
 ===================
 
 The sign-off command judges function, logic, timing per level and layout. The targets of the specification
-(*Cross-track deskew and dropout resynchronizer*) that it does not measure are held by twelve checks of the
-project's own, in ``scripts/`` with their make targets in ``mk/checks.mk``. ``make checks`` runs all twelve.
+(*Cross-track deskew and dropout resynchronizer*) that it does not measure are held by thirteen checks of the
+project's own, in ``scripts/`` with their make targets in ``mk/checks.mk``. ``make checks`` runs all thirteen.
 Each check prints one line for each measured item and ends with ``CHECK NAME PASS`` or ``CHECK NAME FAIL`` and
 the reason, and exits non-zero on a failure. A missing input, tool or report section, a crash
 and a time-out are failures.
@@ -165,6 +165,15 @@ Checks
        native, legacy and shift mode at the slow corner (maximum RC) and the fast corner (minimum RC).
      - Setup and hold slack not negative in every mode and corner.
      - ``FLAT_TOP``, ``FLAT_PARTITION``, ``FLAT_TOP_PARASITICS``, ``FLAT_PARTITION_PARASITICS``
+   * - ``check-antennas``
+     - The kit's KLayout antenna deck, in a copy written at run time in which a diode or a driver counts only
+       for the layers from the one that joins it upwards, on each level's final GDS, the gates and wires inside
+       the partitions and SRAMs included. The kit's own deck counts a diode anywhere on the net, and
+       ``check_antennas`` in the sign-off command sees a macro only through its LEF, so neither finds a net
+       that reaches a macro's gates with too much metal.
+     - No marker, except cumulative metal ratios of up to 220 against the rule's 200 (Ant.b), which are
+       printed as standing.
+     - ``build/LEVEL/final/LEVEL.gds`` of both levels
 
 The partition's utilization is judged within 1 point of 52% as placed, closer than the floorplan check's 3 points, which bound the placement's density map. The outline's band of 0.1 is that of the floorplan check. The
 clock mux and loop latency limits are those of *Interface* (sections *Registers* and *Detector interface*).
@@ -373,8 +382,8 @@ has parasitics at both corners.
 Bad cases
 ---------
 
-Each check has a target ``check-NAME-fault`` that runs it on a bad input from ``tests/cases/`` and passes only if
-the check failed and named the expected cause. Each was seen to fail as listed.
+Each check has a target ``check-NAME-fault`` that runs it on a bad input from ``tests/cases/`` or written by a
+script, and passes only if the check failed and named the expected cause. Each was seen to fail as listed.
 
 .. list-table::
    :header-rows: 1
@@ -432,6 +441,10 @@ the check failed and named the expected cause. Each was seen to fail as listed.
    * - ``check-flat-timing-fault``
      - 150 delay cells in front of one scan register of the partition.
      - Setup of -54.7 ns in shift mode at the slow corner.
+   * - ``check-antennas-fault``
+     - A GDS written by ``scripts/antenna_fault_gds.py``: an ``sg13g2_inv_1`` whose input carries 1 mm of
+       Metal3 and no diode. It also runs in CI.
+     - Ten markers, Ant.b from Metal3 to TopMetal2, ratio 828.1 at both gates.
 
 What the checks leave out
 -------------------------

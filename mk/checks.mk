@@ -3,7 +3,7 @@
 # variables, so the same checks run on the synthesized, placed and final netlists and databases.
 CHECKS_PYTHON ?= python3
 CHECK_NAMES = four-state clock-mux clock-mux-return clock-mux-timed clock-mux-return-timed clock-start \
-  clock-start-timed loop-latency scan-shift clock-tree floorplan-targets flat-timing
+  clock-start-timed loop-latency scan-shift clock-tree floorplan-targets flat-timing antennas
 FAULT_DIR = build/checks/faults
 
 # the most advanced view of a level: the sign-off netlist, the flow's latest database, or the synthesized netlist
@@ -263,3 +263,23 @@ flat-clocks:
 	  > $(FLAT_CLOCKS_DIR)/$(subst :,_,$(run)).log 2>&1 & ) wait
 	grep -H -E '^(REGISTERS|PIN|REFERENCE|PORTFLOPS)' $(FLAT_CLOCKS_DIR)/*.log | sed 's|^$(FLAT_CLOCKS_DIR)/||'
 	for log in $(FLAT_CLOCKS_DIR)/*.log; do grep -q '^THIN outputs' $$log || { echo "flat-clocks: $$log is incomplete"; exit 1; }; done
+
+# antenna ratios of both levels' GDS, the gates and wires inside macros included, by a strict copy of the kit's
+# deck that counts a diode or driver only from the layer that joins it; the two levels run side by side
+ANTENNA_DIR = build/checks/antennas
+ANTENNA_THREADS ?= 4
+check-antennas:
+	mkdir -p $(ANTENNA_DIR)
+	$(foreach level,track_quad deskew_top,$(CHECKS_PYTHON) scripts/check_antennas.py --gds $(FINAL_DIR_$(level))/$(level).gds \
+	  --top $(level) --out $(ANTENNA_DIR)/$(level) --threads $(ANTENNA_THREADS) > $(ANTENNA_DIR)/$(level).log 2>&1 & ) wait
+	cat $(ANTENNA_DIR)/track_quad.log $(ANTENNA_DIR)/deskew_top.log
+	if grep -q '^CHECK antennas PASS' $(ANTENNA_DIR)/track_quad.log && grep -q '^CHECK antennas PASS' $(ANTENNA_DIR)/deskew_top.log; then \
+	  echo "CHECK antennas PASS"; else echo "CHECK antennas FAIL on one level or both"; exit 1; fi
+
+# The bad case is an inverter whose input carries 1 mm of Metal3 and no diode (scripts/antenna_fault_gds.py).
+check-antennas-fault:
+	mkdir -p $(FAULT_DIR)/antennas
+	$(PYTHON_EXE) scripts/antenna_fault_gds.py --cells $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+	  --out $(FAULT_DIR)/antennas/antenna_fault.gds
+	$(call expect_failure,antennas,[0-9]* antenna markers on antenna_fault,$(CHECKS_PYTHON) scripts/check_antennas.py \
+	  --gds $(FAULT_DIR)/antennas/antenna_fault.gds --top antenna_fault --out $(FAULT_DIR)/antennas/run --threads 1)
