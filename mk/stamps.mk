@@ -64,11 +64,13 @@ inputs.cts.deskew_top = flow/deskew_top/post_cts.tcl flow/deskew_top/clock_balan
   build/track_quad/views/track_quad_insertion.txt
 values.cts = shift_mode=$(if $(filter $(1),$(SHIFT_MODE_LEVELS)),yes,no)
 
-inputs.route = flow/common/fastroute.tcl flow/$(1)/global_route.tcl flow/$(1)/detail_route.tcl
-inputs.route.deskew_top = flow/deskew_top/partition_antennas.tcl flow/deskew_top/route_timing.tcl
+inputs.route = flow/common/fastroute.tcl flow/$(1)/global_route.tcl flow/$(1)/detail_route.tcl \
+  flow/common/pin_diodes.tcl flow/$(1)/diode_pins.tcl
+inputs.route.track_quad = flow/common/incremental_overflow.tcl
+inputs.route.deskew_top = flow/deskew_top/route_timing.tcl
 
 inputs.eco = flow/common/eco.tcl flow/common/eco_loads.tcl flow/common/eco_find.tcl flow/common/eco_find_shift.tcl \
-  flow/common/eco_hold.tcl \
+  flow/common/eco_hold.tcl flow/common/pin_diodes.tcl flow/$(1)/diode_pins.tcl \
   flow/$(1)/eco.tcl
 inputs.eco.deskew_top = flow/deskew_top/eco_sizing.tcl
 

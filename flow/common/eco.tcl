@@ -13,6 +13,7 @@ if {![file exists $level_eco]} {
 }
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_LIBRARY)/common/pin_diodes.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set ::eco_nets {}
@@ -29,6 +30,9 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 source $level_eco
+set diode_nets [add_pin_diodes [diode_pins] eco_antenna]
+puts "eco: [llength $diode_nets] pins given a diode again"
+lappend ::eco_nets {*}$diode_nets
 set ::eco_nets [lsort -unique $::eco_nets]
 puts "eco: [llength $::eco_nets] nets to route again, [expr {[llength [$block getInsts]] - $before}] cells added"
 
@@ -106,6 +110,9 @@ if {[llength $::eco_load_outputs] > 0} {
   }
   global_route -start_incremental
   source $::env(FLOW_LIBRARY)/common/eco_hold.tcl
+  set diode_nets [add_pin_diodes [diode_pins] eco_antenna]
+  puts "eco: second round, [llength $diode_nets] pins given a diode again"
+  lappend ::eco_nets {*}$diode_nets
   set ::eco_nets [lsort -unique $::eco_nets]
   puts "eco: second round, [llength $::eco_nets] nets to route again"
   if {[llength $::eco_nets] > 0} {
@@ -113,6 +120,11 @@ if {[llength $::eco_load_outputs] > 0} {
   } else {
     global_route -end_incremental
   }
+}
+
+# Every named pin must leave the stage with a diode on its net.
+if {[lindex [report_pin_diodes [diode_pins] $::env(REPORTS_DIR)/5_4_pin_diodes.txt] 0] > 0} {
+  error "eco: pins without a diode remain"
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -1,4 +1,11 @@
-source $::env(FLOW_LIBRARY)/deskew_top/partition_antennas.tcl
+# diodes at the partitions' pins
+source $::env(FLOW_LIBRARY)/common/pin_diodes.tcl
+set diode_nets [add_pin_diodes [diode_pins] partition_antenna]
+puts "pin diodes: [llength $diode_nets] added"
+global_connect
+detailed_placement
+check_placement -verbose
+report_pin_diodes [diode_pins] $::env(REPORTS_DIR)/5_1_pin_diodes.txt
 
 # wire capacitance
 # Metal5 carries most of the north strip's long nets, and extraction of the routed top gives it 0.209 fF/um
