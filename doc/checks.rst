@@ -181,9 +181,8 @@ clock mux and loop latency limits are those of *Interface* (sections *Registers*
 Last results
 ------------
 
-The results below come from the ``make checks`` of release 1.8 (``runs/release_1_8.rst``), on the
-sign-off netlists and parasitics of the partition (commit f87b9e8) and of the top after its ECO (commit
-2a910d2).
+The results below come from the ``make checks`` of release 1.9 (``runs/release_1_9.rst``), on the
+sign-off netlists, parasitics and GDS of both levels laid out at commit 8e55189.
 
 .. list-table::
    :header-rows: 1
@@ -203,10 +202,10 @@ sign-off netlists and parasitics of the partition (commit f87b9e8) and of the to
        switch, no unknown level.
    * - ``check-clock-mux-timed``
      - FAIL
-     - Narrowest native pulse 3.712 ns high at the mux output, 3.741 ns low at the scan clock mux and 3.649 ns
-       low at the tree's worst sinks, two estimator registers (slow corner; 3.735, 3.744 and 3.703 ns fast,
-       where the partition pin ``u_quad2/clk_trk`` reads 3.729 ns slow). Release 1.7 gave 3.711, 3.742 and
-       3.650 ns.
+     - Narrowest native pulse 3.712 ns high at the mux output, 3.743 ns low at the scan clock mux and 3.670 ns
+       low at the tree's worst sinks, two estimator registers (slow corner; 3.736, 3.744 and 3.711 ns fast,
+       where the partition pins ``u_quad2/clk_trk`` and ``u_quad3/clk_trk`` read 3.736 ns slow). Release 1.8
+       gave 3.712, 3.741 and 3.649 ns.
    * - ``check-clock-mux-return``
      - PASS
      - 9,025 cases of a select that returns during a switch, on the final top netlist with the clock select
@@ -224,7 +223,7 @@ sign-off netlists and parasitics of the partition (commit f87b9e8) and of the to
    * - ``check-clock-start-timed``
      - PASS
      - The same 2,068 cases at each corner with the sign-off SDF. None failed, with the duty-cycle miss of
-       ``check-clock-mux-timed`` as the narrowest pulses (3.712 ns slow, 3.735 ns fast, at the merge gate).
+       ``check-clock-mux-timed`` as the narrowest pulses (3.712 ns slow, 3.736 ns fast, at the merge gate).
    * - ``check-loop-latency``
      - PASS
      - 3 clk_trk cycles on every track of the final partition netlist.
@@ -234,17 +233,23 @@ sign-off netlists and parasitics of the partition (commit f87b9e8) and of the to
        scan register on a chain, no bit wrong. The spare flops are on no chain.
    * - ``check-clock-tree``
      - PASS
-     - clk_trk: insertion 3.812 ns (3.825 ns legacy), skew 0.468 ns. clk_fmt: insertion 3.304 ns, skew
-       0.524 ns. Slow corner, every net annotated.
+     - clk_trk: insertion 3.632 ns (3.659 ns legacy), skew 0.347 ns. clk_fmt: insertion 3.132 ns, skew
+       0.462 ns. Slow corner, every net annotated.
    * - ``check-floorplan-targets``
      - PASS
-     - Partition utilization 52.1% as placed with the spares, against 52% within 1 point (57.8% routed, not
-       judged). Release 1.6 failed it at 54.5%. Channels 19.68 um, outline 2.00 to 1, static drop 0.184% on VDD
-       and 0.185% on VSS across the levels.
+     - Partition utilization 52.1% as placed with the spares, against 52% within 1 point (58.2% routed, not
+       judged). Release 1.6 failed it at 54.5%. Channels 19.68 um, outline 2.00 to 1, static drop 0.174% on VDD
+       and 0.211% on VSS across the levels.
    * - ``check-flat-timing``
      - PASS
-     - Worst setup +0.119 ns (native, slow) and +0.380 ns (legacy, slow), worst hold +0.035 ns (shift, fast),
-       every loaded net of both levels annotated at both corners. Release 1.7 gave +0.119 and +0.033 ns.
+     - Worst setup +0.149 ns (native and legacy, slow), worst hold +0.030 ns (shift, fast), every loaded net of
+       both levels annotated at both corners. Release 1.8 gave +0.119 and +0.035 ns.
+   * - ``check-antennas``
+     - FAIL
+     - Partition: no marker, in 205 s on three threads. Top: 56 markers on the gates of six partition nets,
+       each at Metal4 and every layer above, worst 629.2 at ``u_quad2/scan_in[3]`` (a hold cell inside the
+       partition), and three nets standing between 200 and 220. The top's diodes on these nets are joined
+       through Metal5 (``runs/release_1_9.rst``).
 
 
 Clock mux with delays
@@ -501,6 +506,9 @@ What the checks leave out
   has written one.
 - The flat timing check fails until a whole sign-off run of each level has written its final netlist and SPEF.
   Given other netlists, it fails on their nets without parasitics.
+- The antenna check lets a cumulative metal ratio of up to 220 stand against the rule's 200 and prints each
+  one, so a net between the two passes it. Via ratios and the kit's other antenna rules are judged at their
+  limits. The check reads the kit's deck, so an antenna rule that the deck lacks is not checked either.
 
 Once both levels are routed and signed off, every check is to be run again by ``make checks``, with no change of
 its inputs.

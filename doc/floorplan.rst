@@ -374,9 +374,10 @@ wire beside them, by up to 88 fF on a ring input's 1.25 mm wire. Every cell on t
 within 0.3 ns of a setup miss that drives more than 40 fF for each unit of its drive gets the next size too,
 while that gains. A gate on such a path that has no larger size and drives more than that load gets a buffer
 beside it, which takes all its loads. The stage also buffers inputs far from their loads at their pins (Pins).
-On release 1.8 it sized 85 cells, most of them repeaters that placement's repair had inserted on long wires,
-buffered six gates in the aligner, the column merge and the top's own logic that drove 43 to 115 fF, and buffered
-three scan inputs.
+On release 1.9 it sized 56 cells, most of them repeaters that placement's repair had inserted on long wires,
+buffered two gates in the aligner and the column merge that drove 66 and 53 fF, and buffered five scan inputs
+(``scan_in[11]`` to ``scan_in[15]``). The stage also gives a diode again to every pin named for one whose
+diode a buffer or a move has cut off (``runs/release_1_9.rst``).
 
 Scan
 ----

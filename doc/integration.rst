@@ -127,14 +127,14 @@ The static drop limit of 3% of the supply per rail is shared between the levels,
 top's TopMetal1 straps with each partition drawing its current at its own pins. The drop in the chip's grid
 above the TopMetal1 straps comes on top of these and is the chip's to budget.
 
-.. table:: Static IR drop, release 1.8, each level's sign-off run
+.. table:: Static IR drop, release 1.9, each level's sign-off run
 
    ============  =====  ==================  ==================  ==============================================
    level         limit  VDD                 VSS                 power at the workload, typical corner
    ============  =====  ==================  ==================  ==============================================
-   track_quad    2.0%   0.101% (1.21 mV)    0.084% (1.00 mV)    18.32 mW a partition
-   deskew_top    1.0%   0.083% (1.00 mV)    0.102% (1.22 mV)    102.97 mW, the four partitions included
-   both levels   3.0%   0.184%              0.186%
+   track_quad    2.0%   0.099% (1.19 mV)    0.085% (1.02 mV)    18.32 mW a partition
+   deskew_top    1.0%   0.075% (0.90 mV)    0.127% (1.52 mV)    98.61 mW, the four partitions included
+   both levels   3.0%   0.174%              0.211%
    ============  =====  ==================  ==================  ==============================================
 
 The sign-off runs feed each level over all its TopMetal1 strap pins as ideal supplies at 1.2 V. The sum of the
@@ -207,34 +207,34 @@ with the latency that the block's registers see.
 The table gives the insertion from each clock pin to the register and SRAM clock pins that it reaches, as the
 latest arrival of the rising edge with 5% derates, from the earliest to the latest sink. It was read flat by
 ``make views`` on both levels' hand-off netlists and parasitics with the top's hand-off SDC, on the final
-databases of release 1.8. The port budgets count from the register nearest the mean arrival of each
+databases of release 1.9. The port budgets count from the register nearest the mean arrival of each
 clock, which the hand-off SDC names as the ``-reference_pin`` of every port delay, so the chip balances to
 that register's arrival rather than to either end of the range.
 
-.. table:: Clock insertion, ns, earliest to latest sink, release 1.8
+.. table:: Clock insertion, ns, earliest to latest sink, release 1.9
 
    ============  ==============================  ==============  ============  ============  ============
    pin           sinks                           mode            slow          typical       fast
    ============  ==============================  ==============  ============  ============  ============
-   ``clk_nat``   clk_trk, both levels (9,189)    native          3.34 to 3.81  2.14 to 2.47  1.45 to 1.72
-   ``clk_leg``   clk_trk, both levels (9,189)    legacy          3.36 to 3.83  2.15 to 2.48  1.45 to 1.73
-   ``clk_fmt``   clk_fmt, both levels (2,527)    native, legacy  2.78 to 3.30  1.78 to 2.13  1.24 to 1.47
-   ``clk_ring``  clk_ring, top (139)             native, legacy  1.67 to 2.02  1.04 to 1.28  0.70 to 0.88
-   ``clk_scan``  both levels (11,855)            shift           3.01 to 4.18  1.93 to 2.63  1.32 to 1.78
+   ``clk_nat``   clk_trk, both levels (9,189)    native          3.29 to 3.63  2.11 to 2.32  1.43 to 1.60
+   ``clk_leg``   clk_trk, both levels (9,189)    legacy          3.31 to 3.66  2.12 to 2.33  1.44 to 1.61
+   ``clk_fmt``   clk_fmt, both levels (2,527)    native, legacy  2.67 to 3.13  1.72 to 2.00  1.18 to 1.38
+   ``clk_ring``  clk_ring, top (139)             native, legacy  1.55 to 1.82  0.97 to 1.16  0.66 to 0.79
+   ``clk_scan``  both levels (11,855)            shift           2.93 to 3.90  1.88 to 2.46  1.28 to 1.67
    ============  ==============================  ==============  ============  ============  ============
 
 The counts are the sinks reached, registers and SRAM clock pins, and no spare flop is among them. The spread
-of clk_trk across the levels is 0.468 ns and that of clk_fmt 0.524 ns at the slow corner, within the
+of clk_trk across the levels is 0.347 ns and that of clk_fmt 0.462 ns at the slow corner, within the
 specification's 0.7 ns. ``check-clock-tree``, which reads the sign-off run's netlists and parasitics with the
-project's constraints, gives the same latest sink and spread (clk_trk 3.812 and 0.468 ns in native mode and 3.825 and 0.468 ns
-in legacy, clk_fmt 3.304 and 0.524 ns). The partitions are balanced to
+project's constraints, gives the same latest sink and spread (clk_trk 3.632 and 0.347 ns in native mode and
+3.659 and 0.347 ns in legacy, clk_fmt 3.132 and 0.462 ns). The partitions are balanced to
 the top at the transition that the top's trunk gives their clock pins, read from a table that the partition's
 views write for the flow alone (``build/track_quad/views/track_quad_insertion.txt``). No hand-off view carries
 that table, and the partition's hand-off views are unchanged.
 
 ``clk_nat`` and ``clk_leg`` also reach the clock mux's own rising-edge registers (six on each side)
-directly, in every mode, at 0.43 to 0.44 ns and 0.42 ns at the slow corner. The Liberty models carry the
-same insertion on each clock pin, within 0.009 ns of the flat figures (Views, Timing models read as a cell).
+directly, in every mode, at 0.43 ns and 0.42 ns at the slow corner. The Liberty models carry the
+same insertion on each clock pin, within 0.008 ns of the flat figures (Views, Timing models read as a cell).
 
 Port budgets
 ------------
@@ -392,6 +392,10 @@ models at -55 C), and the modes ``native``, ``legacy`` and ``shift``.
 - The partition's abstract obstructs Metal1 to Metal5 over its core and leaves TopMetal1 open between its
   strap pins, where the top routes. The top's abstract obstructs Metal1 to TopMetal1 over its core. Neither
   has a shape on TopMetal2.
+- Neither abstract gives antenna values for its pins, so the chip's antenna repair does not see the gates
+  and wires behind the top's ports. A port's gate inside the block must be protected by a diode that the
+  chip's route joins at or below the layer of its first wire, or judged on the merged GDS with the kit's
+  deck, which the project runs on its own levels in the strict form of ``check-antennas``.
 - The partition has one timing model a corner for all three modes, because its clock pins are the same in
   each. It is timed from the native constraints with ``scan_en`` left free, so the scan arcs stay in. The top
   has one model a mode and corner, read flat so that its arcs cross the partitions on their own cells. Its
@@ -439,11 +443,11 @@ models at -55 C), and the modes ``native``, ``legacy`` and ``shift``.
        the top's. The sign-off runs read the project's constraints, from which these are written.
    * - ``deskew_top.lef``
      - the chip stand-in run ``make standin-deskew_top`` (Chip stand-in), on the views of 1.0, of the
-       release 1.1 design, of release 1.2 and of release 1.8
+       release 1.1 design, of release 1.2, of release 1.8 and of release 1.9
    * - ``deskew_top_<mode>_<corner>.lib``, ``deskew_top_<mode>_<corner>_early.lib``
      - ``make check-models-deskew_top``, as a cell against both levels' views timed flat, on the views of 1.0
-       and of the release 1.1 design (``runs/deskew_top_models.rst``), and on those of release 1.8, where it
-       passes (``runs/release_1_8.rst``)
+       and of the release 1.1 design (``runs/deskew_top_models.rst``), and on those of releases 1.8 and 1.9, where
+       it passes (``runs/release_1_8.rst``, ``runs/release_1_9.rst``)
 
 Chip stand-in
 ~~~~~~~~~~~~~
@@ -486,38 +490,41 @@ the hand-off driver.
 
 Every input but the clocks drives one buffer at its pin (*Floorplan and clocking*, section Pins), so the pin's capacitance in a
 model is that buffer's input and a few um of wire, which the chip's driver sees as a lumped load without
-error. On the models of release 1.8 every port of every mode and corner agrees with flat timing within 20 ps,
-and the check passes. Inputs agree within 0.009 ns, outputs within 0.019 ns and clock insertion within
-0.009 ns. The insertion that a model carries on a clock pin is the derated arrival at the latest and earliest
+error. On the models of release 1.9 every port of every mode and corner agrees with flat timing within 20 ps,
+and the check passes. Inputs agree within 0.010 ns, outputs within 0.017 ns and clock insertion within
+0.008 ns. The insertion that a model carries on a clock pin is the derated arrival at the latest and earliest
 sink from the hand-off driver's edge, the figure of the table in *Clocks* without the driver's own delay into
 the pin, which the chip's timing adds.
 
 ``make check-models-track_quad`` reads the partition's pairs the same way, against the partition's hand-off
-netlist and parasitics timed flat with its hand-off SDC of each mode. They agree within 0.026 ns. The
-differences over 20 ps are at the ``clk_fmt`` pin, whose net carries 0.096 pF of wire to the tree's first
-buffers, so that the model's clk_fmt insertion is up to 0.026 ns late, and at the ports timed against it. In
-shift mode the models keep the arcs of ``rst_trk_n`` and ``rst_fmt_n``, which ``scan_mode`` bypasses
-(``runs/track_quad_models.rst``).
+netlist and parasitics timed flat with its hand-off SDC of each mode. On the views of release 1.9 they agree
+within 0.020 ns at every port and clock pin, with the largest difference 0.0198 ns at ``cfg_rdata[0]``
+(output, fast corner). In shift mode the models keep the setup and hold arcs of ``rst_trk_n`` and
+``rst_fmt_n``, which ``scan_mode`` bypasses, and the check fails on them (``runs/track_quad_models.rst``).
 
 Open items
 ----------
 
-The block is not signed off. Release 1.8 is release 1.7's layout, the partition from commit f87b9e8 and the
-top from commit 2a910d2, whose ECO also buffers inputs far from their loads and weak gates on near-critical
-paths (``runs/release_1_8.rst``). Both levels pass the sign-off command with their power goals, and flat timing
-passes. ``signoff/pending`` holds the first two items below with their figures and causes.
+The block is not signed off. Release 1.9 lays out both levels at commit 8e55189, with antenna diodes at the
+partition's SRAM inputs, at the top's partition pins and at the top's gates that partitions drive
+(``runs/release_1_9.rst``). Both levels pass the sign-off command with their power goals, and flat timing
+passes. ``signoff/pending`` holds the first three items below with their figures and causes.
 
+- The top's antennas with the partitions' gates and wires. The strict antenna check fails the top on six
+  partition nets, worst 629.2 against 200 at ``u_quad2/scan_in[3]``, because the top's route joins their
+  diodes through Metal5 only. Until diodes inside the partition beside its ports replace them, the chip
+  inherits nets whose gates inside the block are not protected at Metal4.
 - The clock mux with the sign-off SDF. The specification's 3.75 ns is exactly half the native period, and the
-  narrowest clk_trk pulse at the slow corner is 3.712 ns high at the clock mux output, 3.741 ns low at the scan
-  clock mux and 3.649 ns low at the tree's worst sinks (``runs/clock_mux_duty.rst``, three attempts). The chip's
+  narrowest clk_trk pulse at the slow corner is 3.712 ns high at the clock mux output, 3.743 ns low at the scan
+  clock mux and 3.670 ns low at the tree's worst sinks (``runs/clock_mux_duty.rst``, three attempts). The chip's
   own clock tree adds its own rise and fall difference.
-- The partition's timing models (key ``models-track_quad``). They differ from flat timing by up to 0.0202 ns at
-  ``cfg_rdata[12]``, and keep in shift mode the reset arcs that ``scan_mode`` bypasses. The top's models agree
-  within 20 ps at every port.
+- The partition's timing models (key ``models-track_quad``). They agree with flat timing within 20 ps at every
+  port, and keep in shift mode the reset arcs that ``scan_mode`` bypasses. The top's models agree within 20 ps
+  at every port.
 - The bench runs scan mode only with ``scan_en`` low, so scan shift is covered by ``check-scan-shift`` on the
   netlists.
 - The top's DRC in ``make signoff`` runs the kit's main rules only. The kit's full deck found no marker on the
-  top's GDS of release 1.8 (862 rules, the partitions as black boxes).
+  top's GDS of release 1.8 (862 rules, the partitions as black boxes) and was not run on release 1.9.
 - The top's abstract is read by the chip stand-in run alone, and the hand-off SPEF only by ``make views`` and
   ``make check-models-deskew_top``. No chip-level LVS has been run with the netlist with supply pins, and the
   stand-in's chip grid has not been checked against the kit's DRC rules.

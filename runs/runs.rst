@@ -105,6 +105,8 @@ cells' area, and cells counts standard cells with buffers and ties.
    deskew_top release 1.7   c97f3ca   GDS, sign-off run    +0.269  0.000    +0.033   none      0     585,262   29,335
    deskew_top ports 1.8     1e20559   GDS, sign-off run    +0.230  0.000    +0.032   none      0     593,993   none
    deskew_top release 1.8   2a910d2   GDS, sign-off run    +0.380  0.000    +0.035   none      0     585,505   29,346
+   track_quad release 1.9   8e55189   GDS, sign-off run    +0.304  0.000    +0.067   none      0     232,532   13,007
+   deskew_top release 1.9   8e55189   GDS, sign-off run    +0.149  0.000    +0.030   none      0     573,566   29,316
    =======================  ========  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:
@@ -171,6 +173,8 @@ The records of the runs that decided something:
 - deskew_top ports 1.8 and deskew_top release 1.8: ``release_1_8.rst`` (the first layout with the scan inputs
   buffered after global placement, which missed a load limit and the power goal, and the release with the
   buffers added by the ECO)
+- track_quad and deskew_top release 1.9: ``release_1_9.rst`` (diodes at the macro gates that the flow's antenna
+  check can't see, and the strict antenna reading of both levels' GDS)
 - views with OCV: ``deskew_top_models.rst`` and ``track_quad_models.rst`` (``make views`` on the databases of
   the rebuild of b2dae98, with both levels' timing models written with the block's OCV and an early twin, and
   the models read as a cell against flat timing; no flow stage run)
