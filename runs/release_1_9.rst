@@ -167,10 +167,17 @@ output max, native, fast) and fails on the shift-mode reset arcs that its pendin
 
    CHECK models-track_quad FAIL input setup of rst_fmt_n timed in the model session only in shift at slow; ...
 
+The top's release run (``signoff run signoff/deskew_top.toml -j 5 --release``, its own output folder) ran
+beside the checks and caught the eight planted faults of the release configuration::
+
+   PASS  faults       8 of 8 items passed, 2115 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS deskew_top: 32 passed; not applicable: frozen, rebuilt
+
 What was not run
 ----------------
 
 - A review of the change.
-- The release runs of both levels.
+- The partition's release run.
 - The mutant draws of seeds 2 and 3.
 - The kit's full DRC deck on the top's GDS.

@@ -57,7 +57,7 @@ Release 1.5's ECO scripts and patches (mk/eco.mk, eco/, flow/common/eco_metal.py
 | Figure | Release 1.8 (partition f87b9e8, top 2a910d2) | Release 1.9 (both levels 8e55189) |
 |---|---|---|
 | Sign-off verdict: partition, top | PASS 29, PASS 30 | PASS 29, PASS 30 |
-| Release run (`--release`) of the top | PASS 32 with the eight planted faults caught | not run |
+| Release run (`--release`) of the top | PASS 32 with the eight planted faults caught | PASS 32 with the eight planted faults caught |
 | Strict antenna check: partition, top | 235 at one SRAM address pin, 685 at one partition input (the same reading of release 1.8's GDS, made before `check-antennas` existed) | no marker; 56 markers on six nets, worst 629.2 |
 | Setup, slow corner: partition, top, flat | +0.119, +0.380, +0.119 ns | +0.304, +0.149, +0.149 ns |
 | Hold, fast corner: partition, top, flat | +0.028, +0.035, +0.035 ns | +0.067, +0.030, +0.030 ns |
@@ -76,7 +76,7 @@ Open items of release 1.9, with their figures and causes:
 - The timed clock mux (`signoff/pending`), as in every release: 3.670 ns at the worst sink, `u_velocity_estimator/g_pair[0].first[5]`.
 - The partition's timing models (`signoff/pending`, key `models-track_quad`): every port agrees within 0.020 ns, and the check fails on shift mode, where the models keep the setup and hold arcs of `rst_trk_n` and `rst_fmt_n` that `scan_mode` bypasses.
 - The top's ECO counts a diode beyond 60 um as missing, and the legalizer had put 144 of the route stage's diodes up to 75 um away, so those pins got a second diode in the ECO's first round and a third in its second. The ECO added 152 and 148 diodes, where 8 pins beyond those 144 needed one.
-- The kit's full DRC deck, the mutant draws of other seeds and the release runs of both levels were not run on release 1.9.
+- The kit's full DRC deck, the mutant draws of other seeds and the partition's release run were not run on release 1.9.
 - The bench sees clk_trk from its sixth rising edge after a release, so a short pulse among the first five is caught only through the edge at which clk_trk is first seen. The netlist checks see every edge at the mux.
 - The select hold's reset synchronizer still survives the mutant draws of release 1.5, because its first stage is still reset and no run gives `rst_trk_n` a pulse shorter than a clk_ring cycle while clk_leg is applied.
 
