@@ -215,7 +215,7 @@ pins are at the centre of the north edge.
 Every input that the chip times drives a single buffer near its pin, so the chip's driver sees a short wire and
 the buffer's input. ``buffer_ports`` passes over an input whose net placement's repair has already buffered,
 and the top's ECO stage puts a buffer at the pin of each such input whose loads lie more than 50 um from it
-(``scan_in[12]`` to ``scan_in[14]``). ``scan_en`` and ``scan_mode`` are held constant in every mode that the
+(section ECO on extracted wires). ``scan_en`` and ``scan_mode`` are held constant in every mode that the
 chip times and keep the nets that placement gave them.
 
 Power grid

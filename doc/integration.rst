@@ -488,7 +488,7 @@ input pin a range of capacitance, so the early model takes those arcs from a sec
 copies at the low end of each range. It takes an ideal edge at every pin, so each input is given the slew of
 the hand-off driver.
 
-Every input but the clocks drives one buffer at its pin (*Floorplan and clocking*, section Pins), so the pin's capacitance in a
+Every input but the clocks, ``scan_en`` and ``scan_mode`` drives one buffer at its pin (*Floorplan and clocking*, section Pins), so the pin's capacitance in a
 model is that buffer's input and a few um of wire, which the chip's driver sees as a lumped load without
 error. On the models of release 1.9 every port of every mode and corner agrees with flat timing within 20 ps,
 and the check passes. Inputs agree within 0.010 ns, outputs within 0.017 ns and clock insertion within

@@ -227,7 +227,7 @@ Column *R* is released when *R* is valid, no track is waiting, and there is live
 
 *R* is re-anchored to ``L - 128`` when some track is locked and either *R* is not valid or ``d(L) > 256`` and there is no live data. The skipped labels are not sent. This happens after a reset, and after a formatter stall long enough that every buffered column has been sent. *R* never moves backwards.
 
-Positions are compared modulo 4,096, so the rules give the following only while the locked tracks' counts lie within 2,048 columns of one another. A column waits for every locked track in the window, so a track up to 128 columns behind the leader is never erased for lack of time. A track more than 128 columns behind the leader is not waited for and is erased on every column that it has not completed. The window is judged on the track's count and never on the column's age, so a formatter stall does not erase good columns. A column that a track has completed is sent unerased whatever the track's distance from the leader, which also keeps a track whose report is held at a loss from losing its queued columns while its live position runs on. A track in dropout neither holds the release nor moves *L*, and when it relocks in the window its columns are sent unerased from the first one written. With no locked track, columns that some track holds are still released, so the last columns of a recording are sent, and nothing else is released, so *R* never runs on through empty labels. A track whose count stops is marked empty once *R* reaches it and stays erased however far the labels wrap. A locked track that stops receiving bits without ``det_dropout`` keeps its count, so it is waited for until it falls out of the window, and once empty it can never become the leader when the labels wrap. After a clk_fmt reset every track is empty until its count moves.
+Positions are compared modulo 4,096, so the rules give the following only while the locked tracks' counts lie within 2,048 columns of one another. A column waits for every locked track in the window that is not empty, so such a track up to 128 columns behind the leader is never erased for lack of time. A track more than 128 columns behind the leader is not waited for and is erased on every column that it has not completed. The window is judged on the track's count and never on the column's age, so a formatter stall does not erase good columns. Unless the track is empty, a column that it has completed is sent unerased whatever its distance from the leader, which also keeps a track whose report is held at a loss from losing its queued columns while its live position runs on. A track in dropout neither holds the release nor moves *L*. It becomes empty if *R* reaches its reported count while the snapshot shows it unlocked, and is then waited for and sent unerased only from the first column that *R* reaches after a later snapshot shows its count changed, even once it has relocked; otherwise its columns are sent unerased from the first one written after the relock. With no locked track, columns that some track holds are still released, so the last columns of a recording are sent, and nothing else is released, so *R* never runs on through empty labels. A track whose count stops is marked empty once *R* reaches it and stays erased however far the labels wrap. A locked track that stops receiving bits without ``det_dropout`` keeps its count, so it is waited for until it falls out of the window, and once empty it can never become the leader when the labels wrap. After a clk_fmt reset every track is empty until its count moves.
 
 Column merge
 ~~~~~~~~~~~~
