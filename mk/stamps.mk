@@ -56,7 +56,7 @@ inputs.floorplan.deskew_top = flow/deskew_top/straps.tcl
 
 inputs.place = flow/$(1)/post_global_place.tcl flow/common/post_global_place.tcl flow/common/scan.tcl flow/common/spares.tcl \
   flow/common/post_detail_place.tcl
-inputs.place.track_quad = flow/track_quad/interface.tcl flow/track_quad/channel_geometry.tcl
+inputs.place.track_quad = flow/track_quad/interface.tcl flow/track_quad/channel_geometry.tcl flow/track_quad/port_diodes.tcl
 inputs.place.deskew_top = flow/deskew_top/port_buffers.tcl
 
 inputs.cts = flow/common/post_cts.tcl flow/common/stray_clock_sinks.tcl flow/common/shift_mode.tcl constraints/$(1)/shift.sdc
@@ -66,7 +66,7 @@ values.cts = shift_mode=$(if $(filter $(1),$(SHIFT_MODE_LEVELS)),yes,no)
 
 inputs.route = flow/common/fastroute.tcl flow/$(1)/global_route.tcl flow/$(1)/detail_route.tcl \
   flow/common/pin_diodes.tcl flow/$(1)/diode_pins.tcl
-inputs.route.track_quad = flow/common/incremental_overflow.tcl
+inputs.route.track_quad = flow/common/incremental_overflow.tcl flow/track_quad/port_diodes.tcl
 inputs.route.deskew_top = flow/deskew_top/route_timing.tcl
 
 inputs.eco = flow/common/eco.tcl flow/common/eco_loads.tcl flow/common/eco_find.tcl flow/common/eco_find_shift.tcl \

@@ -1,8 +1,10 @@
-# diodes at the SRAM inputs
-# They go in after the flow's repairs at global route, so that no repair buffer comes between a diode and its
-# pin, and the legalizer's moves are routed again incrementally.
+# diodes at the SRAM inputs and the ports
+# They join their nets after the flow's repairs at global route, so that no repair buffer comes between a diode
+# and its pin, and the legalizer's moves are routed again incrementally.
 source $::env(FLOW_LIBRARY)/common/pin_diodes.tcl
+source $::env(FLOW_LIBRARY)/track_quad/port_diodes.tcl
 global_route -start_incremental
+connect_port_diodes
 set diode_nets [add_pin_diodes [diode_pins] sram_antenna]
 puts "pin diodes: [llength $diode_nets] added"
 global_connect

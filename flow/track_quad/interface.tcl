@@ -165,3 +165,6 @@ set rows [lreverse [rows_between $block [$core xMin] [[$lowest getBBox] xMax] [$
   [expr {[[$lowest getBBox] yMin] - $halo_y}]]]
 beside_pins $others $rows [$core xMin] $site_width 6
 puts [format "%s: %d interface cells beside its pins in the south band" [$lowest getName] [llength $others]]
+
+source $::env(FLOW_LIBRARY)/track_quad/port_diodes.tcl
+place_port_diodes
