@@ -70,9 +70,8 @@ inputs.route.track_quad = flow/common/incremental_overflow.tcl flow/track_quad/p
 inputs.route.deskew_top = flow/deskew_top/route_timing.tcl
 
 inputs.eco = flow/common/eco.tcl flow/common/eco_loads.tcl flow/common/eco_find.tcl flow/common/eco_find_shift.tcl \
-  flow/common/eco_hold.tcl flow/common/pin_diodes.tcl flow/$(1)/diode_pins.tcl \
+  flow/common/eco_hold.tcl flow/common/eco_sizing.tcl flow/common/eco_sizing_apply.tcl flow/common/pin_diodes.tcl flow/$(1)/diode_pins.tcl \
   flow/$(1)/eco.tcl
-inputs.eco.deskew_top = flow/deskew_top/eco_sizing.tcl
 
 inputs.finish = $(KIT_LAYOUT)
 inputs.finish.deskew_top = flow/deskew_top/route_timing.tcl build/track_quad/final/track_quad.gds flow/common/gds_shell.py
