@@ -18,6 +18,7 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set ::eco_nets {}
 set ::eco_load_outputs {}
+set ::eco_resized 0
 set ::eco_hold_list 5_4_eco_hold.txt
 set block [ord::get_db_block]
 
@@ -91,11 +92,12 @@ proc place_and_route {} {
 place_and_route
 
 # hold after the edits
-# A load buffer takes a long wire off its driver and can make a path a few tenths of a ns faster than the
-# extraction before the edits saw. A partition's SRAM address lost 0.38 ns so and missed hold by 0.011 ns at
-# sign-off. When the edits added load buffers, the edited database is extracted again in a session of its own,
-# and the endpoints that it names get delay cells in a second round.
-if {[llength $::eco_load_outputs] > 0} {
+# A load buffer takes a long wire off its driver, and a larger driver drives it faster, so either can make a
+# path a few tenths of a ns faster than the extraction before the edits saw. A partition's SRAM address lost
+# 0.38 ns so and missed hold by 0.011 ns at sign-off. When the edits added buffers or sized cells up, the
+# edited database is extracted again in a session of its own, and the endpoints that it names get delay cells
+# in a second round.
+if {[llength $::eco_load_outputs] > 0 || $::eco_resized > 0} {
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_edited.odb
   set ::env(ECO_FIND_DATABASE) 5_4_eco_edited.odb
   set ::env(ECO_FIND_STEM) 5_4_eco_edited

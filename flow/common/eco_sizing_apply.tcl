@@ -36,6 +36,7 @@ foreach line $sizes {
   incr resized
 }
 puts "eco: $resized cells sized up"
+set ::eco_resized $resized
 
 # buffers for weak gates
 # Each gate that eco_sizing.tcl names drives its loads through a buffer beside it. Its nets are routed again.
