@@ -1,11 +1,11 @@
 include = ["signoff/deskew_top.limits.toml", "signoff/deskew_top_decks_$decks.toml",
   "signoff/deskew_top_release_$release.toml"]
 
-# The DRC deck is chosen with -D decks=main or -D decks=full. Release 1.9 is laid out from the design's own
+# The DRC deck is chosen with -D decks=main or -D decks=full. Release 1.10 is laid out from the design's own
 # files. The configurations of release 1.5 (-D release=1_5 and 1_5_base) run at commit 977a123.
 [vars]
 decks = "main"
-release = "1_9"
+release = "1_10"
 
 # workload power
 # Release 1.2 spent 114.68 mW in the workload run, the four partitions' 88.72 mW included (its make signoff run,

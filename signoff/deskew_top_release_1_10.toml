@@ -1,4 +1,4 @@
-# release 1.9: both levels laid out from the design's own files
+# release 1.10: both levels laid out from the design's own files
 design = "design.json"
 
 [files]
