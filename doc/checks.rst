@@ -181,8 +181,8 @@ clock mux and loop latency limits are those of *Interface* (sections *Registers*
 Last results
 ------------
 
-The results below come from the ``make checks`` of release 1.9 (``runs/release_1_9.rst``), on the
-sign-off netlists, parasitics and GDS of both levels laid out at commit 8e55189.
+The results below come from the ``make checks`` of release 1.10 (``runs/release_1_10.rst``), on the
+sign-off netlists, parasitics and GDS of both levels laid out at commit b81d2aa.
 
 .. list-table::
    :header-rows: 1
@@ -202,10 +202,10 @@ sign-off netlists, parasitics and GDS of both levels laid out at commit 8e55189.
        switch, no unknown level.
    * - ``check-clock-mux-timed``
      - FAIL
-     - Narrowest native pulse 3.712 ns high at the mux output, 3.743 ns low at the scan clock mux and 3.670 ns
-       low at the tree's worst sinks, two estimator registers (slow corner; 3.736, 3.744 and 3.711 ns fast,
-       where the partition pins ``u_quad2/clk_trk`` and ``u_quad3/clk_trk`` read 3.736 ns slow). Release 1.8
-       gave 3.712, 3.741 and 3.649 ns.
+     - Narrowest native pulse 3.711 ns high at the mux output, 3.742 ns low at the scan clock mux and 3.644 ns
+       low at the tree's worst sinks, four estimator registers (slow corner; 3.735, 3.744 and 3.699 ns fast,
+       where the partition pins ``u_quad2/clk_trk`` and ``u_quad3/clk_trk`` read 3.730 ns slow). Release 1.9
+       gave 3.712, 3.743 and 3.670 ns.
    * - ``check-clock-mux-return``
      - PASS
      - 9,025 cases of a select that returns during a switch, on the final top netlist with the clock select
@@ -223,7 +223,7 @@ sign-off netlists, parasitics and GDS of both levels laid out at commit 8e55189.
    * - ``check-clock-start-timed``
      - PASS
      - The same 2,068 cases at each corner with the sign-off SDF. None failed, with the duty-cycle miss of
-       ``check-clock-mux-timed`` as the narrowest pulses (3.712 ns slow, 3.736 ns fast, at the merge gate).
+       ``check-clock-mux-timed`` as the narrowest pulses (3.711 ns slow, 3.735 ns fast, at the merge gate).
    * - ``check-loop-latency``
      - PASS
      - 3 clk_trk cycles on every track of the final partition netlist.
@@ -232,24 +232,26 @@ sign-off netlists, parasitics and GDS of both levels laid out at commit 8e55189.
      - Partition netlist with 4 chains of 1,817 registers, top netlist with 19 chains of 11,802 registers. Every
        scan register on a chain, no bit wrong. The spare flops are on no chain.
    * - ``check-clock-tree``
-     - PASS
-     - clk_trk: insertion 3.632 ns (3.659 ns legacy), skew 0.347 ns. clk_fmt: insertion 3.132 ns, skew
-       0.462 ns. Slow corner, every net annotated.
+     - FAIL
+     - clk_trk: insertion 3.832 ns (3.875 ns legacy), skew 0.459 ns. clk_fmt: insertion 3.338 ns, skew
+       0.716 ns in both modes, from the top's ``u_column_merge/skid_column[2]`` at 2.622 ns to
+       ``u_quad0/u_track0/read_address[5]``. Slow corner, every net annotated. Release 1.9 gave 0.347 and
+       0.462 ns.
    * - ``check-floorplan-targets``
      - PASS
-     - Partition utilization 52.1% as placed with the spares, against 52% within 1 point (58.2% routed, not
-       judged). Release 1.6 failed it at 54.5%. Channels 19.68 um, outline 2.00 to 1, static drop 0.174% on VDD
-       and 0.211% on VSS across the levels.
+     - Partition utilization 52.7% as placed with the spares and port diodes, against 52% within 1 point
+       (58.8% routed, not judged). Release 1.6 failed it at 54.5%. Channels 19.68 um, outline 2.00 to 1, static
+       drop 0.158% on VDD and 0.186% on VSS across the levels.
    * - ``check-flat-timing``
      - PASS
-     - Worst setup +0.149 ns (native and legacy, slow), worst hold +0.030 ns (shift, fast), every loaded net of
-       both levels annotated at both corners. Release 1.8 gave +0.119 and +0.035 ns.
+     - Worst setup +0.235 ns (native, slow), worst hold +0.041 ns (shift, fast), every loaded net of both
+       levels annotated at both corners. Release 1.9 gave +0.149 and +0.030 ns.
    * - ``check-antennas``
-     - FAIL
-     - Partition: no marker, in 205 s on three threads. Top: 56 markers on the gates of six partition nets,
-       each at Metal4 and every layer above, worst 629.2 at ``u_quad2/scan_in[3]`` (a hold cell inside the
-       partition), and three nets standing between 200 and 220. The top's diodes on these nets are joined
-       through Metal5 (``runs/release_1_9.rst``).
+     - PASS
+     - Partition: no marker. Top: no marker, with one top net standing at 200.3, the input of ``place7845``,
+       at Metal3 and every layer above, in 18 minutes with both levels on four threads each. Release 1.9's top
+       had 56 markers on six partition nets, worst 629.2 at ``u_quad2/scan_in[3]``, which the partition's
+       port diodes now protect (``runs/release_1_10.rst``).
 
 
 Clock mux with delays

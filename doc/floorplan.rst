@@ -95,7 +95,8 @@ sizing serves the sequencer's one-cycle path from the loop's integrator through 
 number and the registers' paths from ``rst_trk_n`` to clock gate enables. Mapped for area, the first missed by
 1.1 ns at placement and the second by 0.37 ns at sign-off. The area-mapped gates are weaker, so the flow's
 timing and sign-off's differ more, and repair keeps 0.4 ns of setup in hand. The partition of release 1.7
-places at 52.1% (208,184 um2 in 399,584 um2).
+places at 52.1% (208,184 um2 in 399,584 um2), and that of release 1.10, with its port diodes, at 52.7%
+(210,420 um2).
 
 Pins
 ~~~~
@@ -106,6 +107,11 @@ north edge. ``clk_trk`` and ``clk_fmt`` are at the middle of the edge. Every oth
 east column, because a pin above the SRAMs could reach the logic only along the north channel: the clk_fmt
 interface and its scan pins first, then every clk_trk interface, spread evenly over the column's width from
 4.8 um inside it, on Metal2 and Metal4 in turn, so that pins on one layer are at least 0.96 um apart.
+
+Every signal and clock pin has an ``sg13g2_antennanp`` on its own net in the edge row beside it, placed before
+global placement and joined at global route after the repairs, so that no buffer comes between the two. The
+partition's route joins the diode at the pin, below any metal of the top, and it protects the gates on both
+sides of the boundary. On release 1.10 the diodes lie 5.5 to 23.0 um from their pins.
 
 Power grid
 ~~~~~~~~~~
@@ -365,19 +371,21 @@ reading.
 ECO on extracted wires
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Both levels end with an ECO stage on the routed database, which buffers drivers near their load limit and
-repairs hold on extracted wires. At the top the flow's own setup figure is set by paths from ``scan_en``,
-which sign-off holds by case analysis, so the top's stage also reads native mode at the slow corner as
-sign-off does, with the capacitance raised by 15%. Every driver above 75% of its load limit, or within 100 fF
-of it, gets the next size of its function, because the ECO's own later routes and hold cells couple onto a long
-wire beside them, by up to 88 fF on a ring input's 1.25 mm wire. Every cell on the worst path of an endpoint
-within 0.3 ns of a setup miss that drives more than 40 fF for each unit of its drive gets the next size too,
-while that gains. A gate on such a path that has no larger size and drives more than that load gets a buffer
-beside it, which takes all its loads. The stage also buffers inputs far from their loads at their pins (Pins).
-On release 1.9 it sized 56 cells, most of them repeaters that placement's repair had inserted on long wires,
-buffered two gates in the aligner and the column merge that drove 66 and 53 fF, and buffered five scan inputs
-(``scan_in[11]`` to ``scan_in[15]``). The stage also gives a diode again to every pin named for one whose
-diode a buffer or a move has cut off (``runs/release_1_9.rst``).
+Both levels end with an ECO stage on the routed database, which buffers drivers near their load limit, sizes
+drivers up and repairs hold on extracted wires. The flow's own setup figure is set by paths from ``scan_en``,
+which sign-off holds by case analysis, so the sizing reads native mode at the slow corner as sign-off does,
+with the capacitance raised by 15%. Every driver above 75% of its load limit, or within 100 fF of it, gets the
+next size of its function, because the ECO's own later routes and hold cells couple onto a long wire beside
+them, by up to 88 fF on a ring input's 1.25 mm wire. Every cell on the worst path of an endpoint within 0.3 ns
+of a setup miss that drives more than 40 fF for each unit of its drive gets the next size too, while that
+gains. A gate on such a path that has no larger size and drives more than that load gets a buffer beside it,
+which takes all its loads. A second hold round follows on the edited database whenever a cell was buffered or
+sized. At the top the stage also splits wide clock leaves and buffers inputs far from their loads at their
+pins (Pins). On release 1.10 it sized 41 cells in the partition, among them a placement repeater that drove
+222 fF to the write enable register beside the lowest SRAM, and 65 at the top, where it also buffered four
+aligner gates and three scan inputs (``scan_in[12]`` to ``scan_in[14]``). The stage also gives a diode again
+to every named pin, and in the partition to every port, whose diode a buffer or a move has cut off
+(``runs/release_1_10.rst``).
 
 Scan
 ----

@@ -127,14 +127,14 @@ The static drop limit of 3% of the supply per rail is shared between the levels,
 top's TopMetal1 straps with each partition drawing its current at its own pins. The drop in the chip's grid
 above the TopMetal1 straps comes on top of these and is the chip's to budget.
 
-.. table:: Static IR drop, release 1.9, each level's sign-off run
+.. table:: Static IR drop, release 1.10, each level's sign-off run
 
    ============  =====  ==================  ==================  ==============================================
    level         limit  VDD                 VSS                 power at the workload, typical corner
    ============  =====  ==================  ==================  ==============================================
-   track_quad    2.0%   0.099% (1.19 mV)    0.085% (1.02 mV)    18.32 mW a partition
-   deskew_top    1.0%   0.075% (0.90 mV)    0.127% (1.52 mV)    98.61 mW, the four partitions included
-   both levels   3.0%   0.174%              0.211%
+   track_quad    2.0%   0.086% (1.03 mV)    0.098% (1.18 mV)    18.37 mW a partition
+   deskew_top    1.0%   0.073% (0.87 mV)    0.088% (1.05 mV)    103.52 mW, the four partitions included
+   both levels   3.0%   0.158%              0.186%
    ============  =====  ==================  ==================  ==============================================
 
 The sign-off runs feed each level over all its TopMetal1 strap pins as ideal supplies at 1.2 V. The sum of the
@@ -207,27 +207,28 @@ with the latency that the block's registers see.
 The table gives the insertion from each clock pin to the register and SRAM clock pins that it reaches, as the
 latest arrival of the rising edge with 5% derates, from the earliest to the latest sink. It was read flat by
 ``make views`` on both levels' hand-off netlists and parasitics with the top's hand-off SDC, on the final
-databases of release 1.9. The port budgets count from the register nearest the mean arrival of each
+databases of release 1.10. The port budgets count from the register nearest the mean arrival of each
 clock, which the hand-off SDC names as the ``-reference_pin`` of every port delay, so the chip balances to
 that register's arrival rather than to either end of the range.
 
-.. table:: Clock insertion, ns, earliest to latest sink, release 1.9
+.. table:: Clock insertion, ns, earliest to latest sink, release 1.10
 
    ============  ==============================  ==============  ============  ============  ============
    pin           sinks                           mode            slow          typical       fast
    ============  ==============================  ==============  ============  ============  ============
-   ``clk_nat``   clk_trk, both levels (9,189)    native          3.29 to 3.63  2.11 to 2.32  1.43 to 1.60
-   ``clk_leg``   clk_trk, both levels (9,189)    legacy          3.31 to 3.66  2.12 to 2.33  1.44 to 1.61
-   ``clk_fmt``   clk_fmt, both levels (2,527)    native, legacy  2.67 to 3.13  1.72 to 2.00  1.18 to 1.38
-   ``clk_ring``  clk_ring, top (139)             native, legacy  1.55 to 1.82  0.97 to 1.16  0.66 to 0.79
-   ``clk_scan``  both levels (11,855)            shift           2.93 to 3.90  1.88 to 2.46  1.28 to 1.67
+   ``clk_nat``   clk_trk, both levels (9,189)    native          3.37 to 3.83  2.16 to 2.47  1.48 to 1.72
+   ``clk_leg``   clk_trk, both levels (9,189)    legacy          3.42 to 3.88  2.18 to 2.50  1.49 to 1.74
+   ``clk_fmt``   clk_fmt, both levels (2,527)    native, legacy  2.62 to 3.34  1.68 to 2.17  1.16 to 1.51
+   ``clk_ring``  clk_ring, top (139)             native, legacy  1.67 to 1.99  1.04 to 1.27  0.70 to 0.87
+   ``clk_scan``  both levels (11,855)            shift           2.84 to 4.10  1.81 to 2.59  1.25 to 1.76
    ============  ==============================  ==============  ============  ============  ============
 
 The counts are the sinks reached, registers and SRAM clock pins, and no spare flop is among them. The spread
-of clk_trk across the levels is 0.347 ns and that of clk_fmt 0.462 ns at the slow corner, within the
-specification's 0.7 ns. ``check-clock-tree``, which reads the sign-off run's netlists and parasitics with the
-project's constraints, gives the same latest sink and spread (clk_trk 3.632 and 0.347 ns in native mode and
-3.659 and 0.347 ns in legacy, clk_fmt 3.132 and 0.462 ns). The partitions are balanced to
+of clk_trk across the levels is 0.459 ns at the slow corner, within the specification's 0.7 ns, and that of
+clk_fmt 0.716 ns, over it, from the top's earliest column merge register to track 0's read address registers in
+``u_quad0``. ``check-clock-tree``, which reads the sign-off run's netlists and parasitics with the project's
+constraints, gives the same latest sink and spread (clk_trk 3.832 and 0.459 ns in native mode and 3.875 and
+0.459 ns in legacy, clk_fmt 3.338 and 0.716 ns) and fails on clk_fmt. The partitions are balanced to
 the top at the transition that the top's trunk gives their clock pins, read from a table that the partition's
 views write for the flow alone (``build/track_quad/views/track_quad_insertion.txt``). No hand-off view carries
 that table, and the partition's hand-off views are unchanged.
@@ -443,11 +444,11 @@ models at -55 C), and the modes ``native``, ``legacy`` and ``shift``.
        the top's. The sign-off runs read the project's constraints, from which these are written.
    * - ``deskew_top.lef``
      - the chip stand-in run ``make standin-deskew_top`` (Chip stand-in), on the views of 1.0, of the
-       release 1.1 design, of release 1.2, of release 1.8 and of release 1.9
+       release 1.1 design, of release 1.2, of release 1.8, of release 1.9 and of release 1.10
    * - ``deskew_top_<mode>_<corner>.lib``, ``deskew_top_<mode>_<corner>_early.lib``
      - ``make check-models-deskew_top``, as a cell against both levels' views timed flat, on the views of 1.0
-       and of the release 1.1 design (``runs/deskew_top_models.rst``), and on those of releases 1.8 and 1.9, where
-       it passes (``runs/release_1_8.rst``, ``runs/release_1_9.rst``)
+       and of the release 1.1 design (``runs/deskew_top_models.rst``), and on those of releases 1.8 to 1.10,
+       where it passes (``runs/release_1_8.rst``, ``runs/release_1_9.rst``, ``runs/release_1_10.rst``)
 
 Chip stand-in
 ~~~~~~~~~~~~~
@@ -490,41 +491,42 @@ the hand-off driver.
 
 Every input but the clocks, ``scan_en`` and ``scan_mode`` drives one buffer at its pin (*Floorplan and clocking*, section Pins), so the pin's capacitance in a
 model is that buffer's input and a few um of wire, which the chip's driver sees as a lumped load without
-error. On the models of release 1.9 every port of every mode and corner agrees with flat timing within 20 ps,
-and the check passes. Inputs agree within 0.010 ns, outputs within 0.017 ns and clock insertion within
-0.008 ns. The insertion that a model carries on a clock pin is the derated arrival at the latest and earliest
+error. On the models of release 1.10 every port of every mode and corner agrees with flat timing within 20 ps,
+and the check passes. Inputs agree within 0.011 ns, outputs within 0.017 ns and clock insertion within
+0.011 ns. The insertion that a model carries on a clock pin is the derated arrival at the latest and earliest
 sink from the hand-off driver's edge, the figure of the table in *Clocks* without the driver's own delay into
 the pin, which the chip's timing adds.
 
 ``make check-models-track_quad`` reads the partition's pairs the same way, against the partition's hand-off
-netlist and parasitics timed flat with its hand-off SDC of each mode. On the views of release 1.9 they agree
-within 0.020 ns at every port and clock pin, with the largest difference 0.0198 ns at ``cfg_rdata[0]``
-(output, fast corner). In shift mode the models keep the setup and hold arcs of ``rst_trk_n`` and
+netlist and parasitics timed flat with its hand-off SDC of each mode. On the views of release 1.10 they agree
+within 0.020 ns at every port and clock pin except 12 ``cfg_rdata`` outputs, whose output max differs by up to
+0.0239 ns (``cfg_rdata[0]``, fast corner). Their output buffers lie 690 to 880 um from their pins. In shift mode the models keep the setup and hold arcs of ``rst_trk_n`` and
 ``rst_fmt_n``, which ``scan_mode`` bypasses, and the check fails on them (``runs/track_quad_models.rst``).
 
 Open items
 ----------
 
-The block is not signed off. Release 1.9 lays out both levels at commit 8e55189, with antenna diodes at the
-partition's SRAM inputs, at the top's partition pins and at the top's gates that partitions drive
-(``runs/release_1_9.rst``). Both levels pass the sign-off command with their power goals, and flat timing
-passes. ``signoff/pending`` holds the first three items below with their figures and causes.
+The block is not signed off. Release 1.10 lays out both levels at commit b81d2aa, with a diode beside every
+partition port on the port's own net (``runs/release_1_10.rst``). Both levels pass the strict antenna check,
+the partition passes the sign-off command with its power goal, and flat timing passes. ``signoff/pending``
+holds the first four items below with their figures and causes.
 
-- The top's antennas with the partitions' gates and wires. The strict antenna check fails the top on six
-  partition nets, worst 629.2 against 200 at ``u_quad2/scan_in[3]``, because the top's route joins their
-  diodes through Metal5 only. Until diodes inside the partition beside its ports replace them, the chip
-  inherits nets whose gates inside the block are not protected at Metal4.
+- The top's workload power, 103.52 mW against its goal of 103.2 mW, on which the top fails the sign-off
+  command.
+- clk_fmt skew across the levels, 0.716 ns against 0.7 ns, from the top's earliest column merge register to
+  track 0's read address registers in ``u_quad0``. The chip's tree adds nothing to it, since both ends hang
+  on the block's ``clk_fmt`` pin.
 - The clock mux with the sign-off SDF. The specification's 3.75 ns is exactly half the native period, and the
-  narrowest clk_trk pulse at the slow corner is 3.712 ns high at the clock mux output, 3.743 ns low at the scan
-  clock mux and 3.670 ns low at the tree's worst sinks (``runs/clock_mux_duty.rst``, three attempts). The chip's
+  narrowest clk_trk pulse at the slow corner is 3.711 ns high at the clock mux output, 3.742 ns low at the scan
+  clock mux and 3.644 ns low at the tree's worst sinks (``runs/clock_mux_duty.rst``, three attempts). The chip's
   own clock tree adds its own rise and fall difference.
 - The partition's timing models (key ``models-track_quad``). They agree with flat timing within 20 ps at every
-  port, and keep in shift mode the reset arcs that ``scan_mode`` bypasses. The top's models agree within 20 ps
-  at every port.
+  port but 12 ``cfg_rdata`` outputs (up to 0.0239 ns), and keep in shift mode the reset arcs that
+  ``scan_mode`` bypasses. The top's models agree within 20 ps at every port.
 - The bench runs scan mode only with ``scan_en`` low, so scan shift is covered by ``check-scan-shift`` on the
   netlists.
 - The top's DRC in ``make signoff`` runs the kit's main rules only. The kit's full deck found no marker on the
-  top's GDS of release 1.8 (862 rules, the partitions as black boxes) and was not run on release 1.9.
+  top's GDS of release 1.8 (862 rules, the partitions as black boxes) and was not run on releases 1.9 and 1.10.
 - The top's abstract is read by the chip stand-in run alone, and the hand-off SPEF only by ``make views`` and
   ``make check-models-deskew_top``. No chip-level LVS has been run with the netlist with supply pins, and the
   stand-in's chip grid has not been checked against the kit's DRC rules.

@@ -107,6 +107,10 @@ cells' area, and cells counts standard cells with buffers and ties.
    deskew_top release 1.8   2a910d2   GDS, sign-off run    +0.380  0.000    +0.035   none      0     585,505   29,346
    track_quad release 1.9   8e55189   GDS, sign-off run    +0.304  0.000    +0.067   none      0     232,532   13,007
    deskew_top release 1.9   8e55189   GDS, sign-off run    +0.149  0.000    +0.030   none      0     573,566   29,316
+   track_quad diodes 1.10   b1c7ecf   GDS, sign-off run    -0.362  none     none     none      none  none      none
+   track_quad sizing 1.10   57f70ce   GDS, sign-off run    none    none     -0.017   none      none  none      none
+   track_quad release 1.10  b81d2aa   GDS, sign-off run    +0.235  0.000    +0.050   none      0     235,063   13,439
+   deskew_top release 1.10  b81d2aa   GDS, sign-off run    +0.295  0.000    +0.041   none      0     589,714   29,801
    =======================  ========  ===================  ======  =======  =======  ========  ====  ========  ======
 
 The records of the runs that decided something:
@@ -175,6 +179,9 @@ The records of the runs that decided something:
   buffers added by the ECO)
 - track_quad and deskew_top release 1.9: ``release_1_9.rst`` (diodes at the macro gates that the flow's antenna
   check can't see, and the strict antenna reading of both levels' GDS)
+- track_quad diodes 1.10, track_quad sizing 1.10 and track_quad and deskew_top release 1.10: ``release_1_10.rst``
+  (a diode beside every partition port, the partition's first sign-off runs, which missed setup without ECO
+  sizing and then hold without a second hold round after it, and the release, whose top misses its power goal)
 - views with OCV: ``deskew_top_models.rst`` and ``track_quad_models.rst`` (``make views`` on the databases of
   the rebuild of b2dae98, with both levels' timing models written with the block's OCV and an early twin, and
   the models read as a cell against flat timing; no flow stage run)
