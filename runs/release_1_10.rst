@@ -99,8 +99,16 @@ Eleven of the project's thirteen checks pass. ``check-clock-mux-timed`` fails as
    CLOCK clk_fmt 2527 3.338 0.716
    CHECK clock-tree FAIL native clk_fmt skew 0.716 ns, over 0.7 ns, latest in u_quad0; legacy clk_fmt skew 0.716 ns, over 0.7 ns, latest in u_quad0
 
-Each partition's own clk_fmt registers spread over 0.42 ns, with track 0's read address registers, beside the
-lowest SRAM, the latest, and the top's tree step left four clk_fmt leaves early after its three lift rounds.
+Each partition's own clk_fmt registers spread over 0.42 ns. The latest, four of track 0's read address
+registers beside the lowest SRAM, hang on a stray-sink buffer at the end of a level-3 buffer's long net (the
+partition's sign-off netlist and parasitics, slow corner)::
+
+   2    0.26    0.19    0.17   11.14 ^ clkbuf_3_1_0_clk_fmt_regs/X (sg13g2_buf_8)
+   4    0.02    0.05    0.35   11.49 ^ clkbuf_stray_9/X (sg13g2_buf_8)
+                0.05    0.00   11.50 ^ u_track0/read_address[5]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+
+where the earliest, ``u_track2/read_address[3]``, takes 0.12 ns on its level-3 buffer and has no stray
+level. The top's tree step left four clk_fmt leaves early after its three lift rounds.
 The three misses are in ``signoff/pending``. None was mended in this release.
 
 .. list-table:: Release 1.9 and release 1.10

@@ -70,7 +70,7 @@ Release 1.5's ECO scripts and patches (mk/eco.mk, eco/, flow/common/eco_metal.py
 Open items of release 1.10, with their figures and causes:
 
 - The top's workload power (`signoff/pending`, key `deskew_top:goals:power_mw`): 103.52 mW against 103.2 mW. The top's own cells take 29.6 mW in `make power-breakdown-deskew_top`, its clock network 19.6 mW of it.
-- clk_fmt skew across the levels (`signoff/pending`, key `clock-tree`): 0.716 ns from the top's earliest clk_fmt register to track 0's read address registers in `u_quad0`. Each partition's own clk_fmt registers spread over 0.42 ns.
+- clk_fmt skew across the levels (`signoff/pending`, key `clock-tree`): 0.716 ns from the top's earliest clk_fmt register to track 0's read address registers in `u_quad0`. Each partition's own clk_fmt registers spread over 0.42 ns, and the latest hang on a stray-sink buffer at the end of a 0.26 pF clock net.
 - The timed clock mux (`signoff/pending`), as in every release: 3.644 ns at the worst sink, `u_velocity_estimator/dividing`.
 - The partition's timing models (`signoff/pending`, key `models-track_quad`): 12 `cfg_rdata` outputs differ by more than 0.020 ns (largest 0.0239 ns at `cfg_rdata[0]`, fast corner), and the check fails on shift mode, where the models keep the setup and hold arcs of `rst_trk_n` and `rst_fmt_n` that `scan_mode` bypasses.
 - The partition's `cfg_rdata` output buffers lie 460 to 880 um from their pins.
