@@ -166,10 +166,20 @@ arcs of its pending row and, new in this release, on output max at 12 ``cfg_rdat
 Their output buffers lie 690 to 880 um from their pins, and each net now also reaches a port diode beside its
 pin. Why the diode widens the difference from 0.0198 ns was not analysed.
 
+Release runs
+------------
+
+The top's release run (``signoff run signoff/deskew_top.toml -j 5 --release``, its own output folder) ran
+beside the checks and CI. Every check but the power goal passed, and five of the eight planted faults had
+failed the bench as they must (``select_hold_bypass``, ``clock_start_unfixed``, ``hold_start_unfixed``,
+``slip_first_column_written_early``, ``velocity_sweep_mixed_states``) when the run was stopped with the other
+three still in simulation. The partition's release run (``-j 6``) had passed every check up to LVS when it
+was stopped.
+
 What was not run
 ----------------
 
 - A review of the change.
-- The partition's release run.
+- The rest of both release runs, as above.
 - The mutant draws of seeds 2 and 3.
 - The kit's full DRC deck on the top's GDS.

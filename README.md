@@ -75,7 +75,7 @@ Open items of release 1.10, with their figures and causes:
 - The partition's timing models (`signoff/pending`, key `models-track_quad`): 12 `cfg_rdata` outputs differ by more than 0.020 ns (largest 0.0239 ns at `cfg_rdata[0]`, fast corner), and the check fails on shift mode, where the models keep the setup and hold arcs of `rst_trk_n` and `rst_fmt_n` that `scan_mode` bypasses.
 - The partition's `cfg_rdata` output buffers lie 460 to 880 um from their pins.
 - The top's ECO counts a diode beyond 60 um as missing, and the legalizer puts many of the route stage's diodes up to about 75 um away, so the ECO gave 155 and then 146 pins a diode again.
-- The kit's full DRC deck, the mutant draws of other seeds and the partition's release run were not run on release 1.10.
+- The kit's full DRC deck and the mutant draws of other seeds were not run on release 1.10. Both release runs were stopped before they ended: the top's had caught five of its eight planted faults, with every check but the power goal passed, and the partition's had passed every check up to LVS.
 - The bench sees clk_trk from its sixth rising edge after a release, so a short pulse among the first five is caught only through the edge at which clk_trk is first seen. The netlist checks see every edge at the mux.
 - The select hold's reset synchronizer still survives the mutant draws of release 1.5, because its first stage is still reset and no run gives `rst_trk_n` a pulse shorter than a clk_ring cycle while clk_leg is applied.
 
